@@ -1,0 +1,231 @@
+File formats
+============
+
+quinag-skew passes three files between the Tcl layer inside OpenROAD and the
+``qskew`` engine: the snapshot, the reference and the change list. The engine
+writes two more: the predicted-slack table and the unfixed-endpoint report.
+Every file is plain ASCII text with one record per line. The first word of a
+line is the record kind, and the fields that follow are separated by one or
+more blanks. Blank lines and lines that begin with ``#`` are ignored.
+
+Units are fixed: times in ps, capacitance in fF, lengths and coordinates in
+um, area in um2. Numbers are written in decimal, with at most three digits
+after the point for times and four for lengths.
+
+Names
+-----
+
+Instance, net and pin names are OpenDB names, written exactly as
+``dbInst::getName`` and ``dbNet::getName`` return them, with the backslash
+escapes that OpenDB keeps. A pin is ``INSTANCE/TERMINAL``, and a block port
+is ``PORT`` with no slash. OpenDB names never contain blanks, so a name is one
+field. A name that contains a blank, a ``#`` at the start of a field, or a
+control character makes the writer stop with an error.
+
+Identifiers (``ID`` below) are decimal integers chosen by the writer. Each
+record kind has its own numbering, and an identifier is declared before it is
+used.
+
+Snapshot
+--------
+
+The snapshot is written by ``qskew::export``. It describes the clock tree, the
+edits that can be made on it, and the timing around every clock sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``qskew-snapshot``
+     - ``VERSION BLOCK CHECKSUM PASS``. First line. ``VERSION`` is 1,
+       ``CHECKSUM`` is the database checksum (below), ``PASS`` is ``tree`` or
+       ``route``.
+   * - ``units``
+     - ``ps um fF``. Second line, exactly as shown.
+   * - ``scene``
+     - ``NAME MODE CORNER ROLE LATE_DERATE EARLY_DERATE``. ``ROLE`` is
+       ``slow``, ``typical`` or ``fast``. Derates are the factors applied to
+       cells and nets (1.05 and 0.95).
+   * - ``limits``
+     - ``KEY VALUE``, one record a key. The keys are listed below.
+   * - ``clock``
+     - ``NAME PERIOD_PS``. Every clock that reaches a sink.
+   * - ``net``
+     - ``ID NAME DRIVER_KIND DRIVER PARENT FLAGS``. A net of the clock tree.
+       ``DRIVER_KIND`` is ``port``, ``buffer``, ``inverter``, ``gate``, ``mux``,
+       ``divider`` or ``other``. ``DRIVER`` is the driving instance (the port
+       name for ``port``). ``PARENT`` is the ``ID`` of the net that drives the
+       driver's clock input, or ``-`` at a root. ``FLAGS`` is ``-`` or a comma
+       list of ``dont_touch`` and ``fixed`` (the driver may not move or be
+       resized).
+   * - ``sink``
+     - ``ID PIN KIND NET CLOCK PORT_REGISTER``. A clock pin at the end of the
+       tree. ``KIND`` is ``register``, ``sram``, ``gate`` or ``divider``.
+       ``NET`` is the ``ID`` of the net that drives it. ``CLOCK`` is the clock
+       that reaches it in the first scene (``-`` if none). ``PORT_REGISTER``
+       is 1 if the register launches or captures a path to a block port.
+   * - ``movable``
+     - ``SINK FLAGS``. The sink may be moved by edits. ``FLAGS`` is ``-`` or
+       ``fixed`` for a clock gate whose placement is fixed (buffers are then
+       inserted beside it, and it is never resized).
+   * - ``arrival``
+     - ``SINK SCENE RISE_PS``. Arrival of the active clock edge at the sink,
+       clock source latency included, midway between early and late.
+   * - ``edit``
+     - ``ID SINK STEPS KIND AREA SLEW_PS CAP_FF ARGUMENTS``. One way to move
+       ``SINK`` by ``STEPS`` whole steps (positive is later). ``KIND`` is
+       ``insert``, ``remove``, ``resize`` or ``move``. ``AREA`` is the change
+       of standard-cell area. ``SLEW_PS`` and ``CAP_FF`` are the worst clock
+       slew and the largest load of a clock net that the edit changes, at the
+       typical scene, wire included. ``ARGUMENTS`` are the fields of the
+       change-list records that realize the edit, joined by ``;`` with no
+       blanks (see the change list).
+   * - ``delay``
+     - ``EDIT SCENE PS``. The shift of the sink's own arrival in that scene
+       when the edit is made alone.
+   * - ``side``
+     - ``EDIT NET SCENE PS``. The shift, in that scene, of every sink in the
+       subtree of ``NET`` other than the edited sink, when the edit is made
+       alone. Side shifts of nested nets add up.
+   * - ``endpoint``
+     - ``ID PIN KIND CAPTURE TARGET``. A timing endpoint. ``KIND`` is
+       ``sram_data``, ``sram_address``, ``sram_control``, ``gate_enable``,
+       ``register``, ``output`` or ``other``. ``CAPTURE`` is the ``ID`` of the
+       sink whose clock captures it, or ``-`` for an output port. ``TARGET``
+       is 1 for the SRAM and clock-gate kinds.
+   * - ``arc``
+     - ``SCENE CHECK LAUNCH ENDPOINT SLACK_PS START END``. The worst slack of
+       the paths from one launch point to one endpoint in one scene.
+       ``CHECK`` is ``setup`` or ``hold``. ``LAUNCH`` is a sink ``ID``, or
+       ``port`` for a path from an input port (whose launch never moves).
+       ``START`` and ``END`` are the first and last pins of the worst path.
+   * - ``mean``
+     - ``CLOCK CORNER SINK PS``. The register that the constraints take as the
+       mean clock arrival, and the mean itself.
+   * - ``keepout``
+     - ``KIND X1 Y1 X2 Y2``. ``KIND`` is ``core`` (exactly one record),
+       ``macro`` (outline with halo) or ``blockage``.
+
+The ``limits`` keys:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``hold_guard``
+     - hold slack that every endpoint must keep after the edits, in ps
+   * - ``setup_guard``
+     - setup slack below which a non-target endpoint may not be pushed
+   * - ``baseline_wns``
+     - worst setup slack of the block at the start, over every scene (a
+       target endpoint may not end below it)
+   * - ``area_budget``
+     - standard-cell area that the edits may add, in um2
+   * - ``max_clock_slew``
+     - clock slew limit at the typical scene, in ps
+   * - ``max_clock_cap``
+     - load limit of a clock net, in fF
+   * - ``port_skew``
+     - how far a port register may lie from its clock's mean arrival, in ps
+   * - ``mean_shift``
+     - how far the edits may move a clock's mean arrival, in ps
+   * - ``hold_step_allowance``
+     - in the tree pass, how far data-path hold may fall below the guard band
+       where the flow's own hold repair follows, in ps (0 in the route pass)
+   * - ``hold_pad_area``
+     - area of one hold buffer, charged to the budget for each endpoint that
+       uses the allowance
+
+Every ``limits`` key must be present. A missing key, an unknown record kind,
+a field that does not parse, a reference to an undeclared identifier, or a
+version other than 1 is an error, reported with the file name and line
+number, and the engine then writes no output.
+
+The database checksum is the hex MD5 of the sorted lines ``INSTANCE MASTER
+X Y ORIENT`` for every instance, followed by ``NET PIN...`` for every clock
+net with its sorted pins. It changes when any instance, location or clock
+connection changes, and not when signal wires are rerouted.
+
+Reference
+---------
+
+The reference holds the floors of one pass. It is written once, at the start
+of the pass (for the route pass, from the rerun with no edits), and never
+replaced by a later export.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``qskew-reference``
+     - ``VERSION BLOCK PASS``. First line.
+   * - ``floor``
+     - ``PIN SCENE SETUP_PS HOLD_PS``. Worst setup and hold slack of the
+       endpoint at the start of the pass. ``-`` where the endpoint has no
+       such check.
+
+Endpoints are matched by pin name, so a reference stays valid after edits
+change the identifiers of a later snapshot.
+
+Change list
+-----------
+
+The change list is written by the engine and applied by ``qskew::apply``. Its
+records are applied in order, and each one names the state it expects, so a
+record that meets another state stops the apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``qskew-changes``
+     - ``VERSION BLOCK CHECKSUM``. First line. ``CHECKSUM`` repeats the
+       snapshot's, and ``qskew::apply`` refuses a database with another one.
+   * - ``insert``
+     - ``INSTANCE CELL LOAD_PIN FROM_NET NEW_NET X Y``. Creates buffer
+       ``INSTANCE`` of ``CELL`` at ``X Y``, driven by ``FROM_NET``, and moves
+       ``LOAD_PIN`` from ``FROM_NET`` to ``NEW_NET``, which the buffer drives.
+   * - ``remove``
+     - ``INSTANCE CELL IN_NET OUT_NET``. Removes a buffer and joins its loads
+       to ``IN_NET``.
+   * - ``resize``
+     - ``INSTANCE FROM_CELL TO_CELL``. Swaps a clock buffer's master.
+   * - ``move``
+     - ``PIN FROM_NET TO_NET``. Moves a sink to another tap.
+
+Inside an ``edit`` record of the snapshot the same records are written with
+``:`` in place of blanks and ``;`` between records, for example
+``insert:qskew_buf_12:BUFx4_ASAP7_75t_R:u_ram/clk:clknet_3:qskew_net_12:104.2:88.6``.
+
+Predicted slack
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``qskew-predict``
+     - ``VERSION BLOCK``. First line.
+   * - ``shift``
+     - ``SINK_PIN SCENE PS``. Predicted arrival shift of every sink that moves.
+   * - ``predict``
+     - ``PIN SCENE START_SETUP START_HOLD SETUP HOLD``. Slack of every endpoint
+       whose slack changes, before and after, as the engine predicts it.
+
+Unfixed-endpoint report
+-----------------------
+
+The report is text for the reader, with one block for each endpoint that ends
+below its bar. The block's first line is::
+
+    unfixed PIN SCENE CHECK SLACK_PS BAR_PS CAUSE
+
+``CAUSE`` is one of ``chain``, ``step``, ``area``, ``floor`` or ``range``.
+For ``chain``, the lines that follow list the constraint cycle that makes the
+fix impossible, one arc or range bound a line, with its scene and its exact
+weight, and a last line with the cycle's total.

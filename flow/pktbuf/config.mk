@@ -1,0 +1,43 @@
+# Packet buffer, ASAP7
+export PLATFORM       = asap7
+export DESIGN_NAME   ?= pktbuf
+export DESIGN_NICKNAME ?= $(DESIGN_NAME)
+
+export VERILOG_FILES  = $(sort $(wildcard $(PROJECT_ROOT)/rtl/pktbuf/*.sv))
+export SDC_FILE       = $(PROJECT_ROOT)/flow/pktbuf/pktbuf.sdc
+export BLOCK_SDC      = $(SDC_FILE)
+
+# Libraries and corners
+export ASAP7_USE_VT   = RVT LVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SRAM_NAMES     = fakeram7_256x32 fakeram7_64x21
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE  :=
+export ABC_AREA        = 0
+
+# Floorplan
+export CORE_UTILIZATION ?= 55
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN      = 2
+export MACRO_PLACE_HALO = 4 4
+export PLACE_DENSITY   ?= 0.68
+
+# Clock tree and repair
+export SET_RC_TCL       = $(PROJECT_ROOT)/flow/pktbuf/set_rc.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(PROJECT_ROOT)/flow/pktbuf/post_cts.tcl
+export HOLD_SLACK_MARGIN ?= 10
+export TNS_END_PERCENT  = 100
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
