@@ -78,7 +78,10 @@ The shift of sink ``s`` in scene ``c`` is the sum of:
   lies in the subtree of that edit's own sink.
 
 An edit whose clock slew or clock-net load exceeds the limits is never
-chosen, even when the export offers it.
+chosen, even when the export offers it. Nor is a ``move`` whose new tap does
+not have the same nearest clock gate, mux or divider above it as the sink's
+present net, because such a move would ungate the sink or give it the other
+mode's clock.
 
 Timing
 ~~~~~~
@@ -164,7 +167,9 @@ Unfixed endpoints
 -----------------
 
 Every endpoint that ends below its bar (a negative setup slack at a target,
-or a negative hold slack anywhere) is listed in the report with one cause.
+or a negative hold slack anywhere) is listed in the report with one cause. An
+endpoint has one block for each check that fails, given at the scene where its
+slack is lowest.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +191,8 @@ or a negative hold slack anywhere) is listed in the report with one cause.
 
 To find a chain, the engine adds the constraint that would close the
 endpoint to the relaxed constraint graph and runs Bellman-Ford. A negative
-cycle is then weighed again with the exact shifts of the edits it involves,
-and it is printed only if it is still negative. The report lists the arcs,
+cycle is then weighed again in ps, with the exact shifts of the edits it
+involves, and it is printed only if it is still negative. The report lists the arcs,
 scenes and range bounds of the cycle in order. Where the exact weights show
 no negative cycle, the cause is ``step``.
 

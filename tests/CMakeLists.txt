@@ -1,0 +1,43 @@
+# Engine unit tests
+
+find_program(TCLSH_PROGRAM NAMES tclsh8.6 tclsh REQUIRED)
+find_program(TIMEOUT_PROGRAM timeout REQUIRED)
+
+set(QSKEW_CASES
+    sram_basic
+    dr1_shared_leaf
+    dr2_tap_across
+    dr3_floors
+    dr6_mean_shift
+    dr6_port_skew
+    dr6_port_arcs
+    dr7_chain
+    dr7_step
+    dr7_area
+    dr10_slew_cap
+    fixed_arc_below_guard
+    side_shift_fixed_reference
+    tree_hold_allowance
+    max_steps_cap
+    mode_shared_tree
+    bad_unknown_record
+    bad_field_count
+    bad_undeclared_id
+    bad_missing_limit
+    bad_version
+    bad_number
+    bad_reference_block
+    bad_reference_field
+    determinism
+    report_one_block
+)
+
+# Add one test for each case folder
+foreach(case IN LISTS QSKEW_CASES)
+    add_test(NAME solve_${case}
+        COMMAND ${TCLSH_PROGRAM} ${CMAKE_CURRENT_SOURCE_DIR}/unit/run_case.tcl
+                $<TARGET_FILE:qskew>
+                ${CMAKE_CURRENT_SOURCE_DIR}/cases/${case}
+                ${CMAKE_CURRENT_BINARY_DIR}/solve/${case})
+    set_tests_properties(solve_${case} PROPERTIES LABELS engine TIMEOUT 300)
+endforeach()
