@@ -220,12 +220,33 @@ Predicted slack
 Unfixed-endpoint report
 -----------------------
 
-The report is text for the reader, with one block for each endpoint that ends
-below its bar. The block's first line is::
+The report is text for the reader. It begins with a ``#`` comment line, and
+has one block for each endpoint that ends below its bar, given for the
+endpoint's worst failing check. The block's first line is::
 
     unfixed PIN SCENE CHECK SLACK_PS BAR_PS CAUSE
 
-``CAUSE`` is one of ``chain``, ``step``, ``area``, ``floor`` or ``range``.
-For ``chain``, the lines that follow list the constraint cycle that makes the
-fix impossible, one arc or range bound a line, with its scene and its exact
-weight, and a last line with the cycle's total.
+``BAR_PS`` is 0 for both checks. ``CAUSE`` is one of ``area``, ``floor``,
+``range``, ``chain`` or ``step``, taken in that order of precedence. For
+``chain``, the lines that follow list the constraint cycle that makes the fix
+impossible, each weighed in ps in the scene of the closing arc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``close SCENE CHECK START END PS``
+     - the constraint that would close the endpoint
+   * - ``arc SCENE CHECK START END PS``
+     - a hard constraint of the cycle, given by its worst path
+   * - ``range - PIN later|earlier PS``
+     - a sink that can move no further in that direction
+   * - ``mean SCENE PIN PS``
+     - the bound on the named mean register
+   * - ``port SCENE PIN MEAN_PIN PS``
+     - a port register's window around the mean register
+   * - ``average SCENE CLOCK PS``
+     - the bound on the clock's mean arrival
+   * - ``total PS``
+     - the weight of the cycle, always negative

@@ -82,6 +82,9 @@ if [ -z "$start" ]; then
 fi
 
 nproc_share=${NUM_CORES:-$(nproc)}
+overrides=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" \
+  WORK_HOME="$work" PROJECT_ROOT="$root" print-FLOW_OVERRIDES | sed -n 's/^FLOW_OVERRIDES: //p')
+read -r -a overrides <<< "$overrides"
 run=0
 for stage in "${stages[@]}"; do
   [ "$stage" = "$start" ] && run=1
@@ -91,7 +94,7 @@ for stage in "${stages[@]}"; do
   begin=$(date +%s)
   make --no-print-directory -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$config" WORK_HOME="$work" FLOW_VARIANT="$variant" \
-    PROJECT_ROOT="$root" NUM_CORES="$nproc_share" "${settings[@]}" \
+    PROJECT_ROOT="$root" NUM_CORES="$nproc_share" "${overrides[@]}" "${settings[@]}" \
     ${targets[$stage]}
   [ -f "$results/${outputs[$stage]}" ] || { echo "flow.sh: stage $stage left no ${outputs[$stage]}" >&2; exit 1; }
   echo "${want[$stage]}" > "$stamps/$stage"

@@ -31,12 +31,15 @@ export MACRO_PLACE_HALO = 4 4
 export PLACE_DENSITY   ?= 0.68
 
 # Clock tree and repair
-export SET_RC_TCL       = $(PROJECT_ROOT)/flow/pktbuf/set_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(PROJECT_ROOT)/flow/pktbuf/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
 export TNS_END_PERCENT  = 100
 export SKIP_REPORT_METRICS = 1
+
+# Settings that the platform's own file would overwrite; the stage runner puts
+# them on make's command line
+export FLOW_OVERRIDES = SET_RC_TCL=$(PROJECT_ROOT)/flow/pktbuf/set_rc.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

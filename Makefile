@@ -1,0 +1,45 @@
+# quinag-skew
+
+ROOT     := $(abspath .)
+BUILD    := $(ROOT)/build
+ENGINE   := $(BUILD)/engine
+QSKEW    := $(ENGINE)/qskew
+CORES    ?= $(shell nproc)
+
+.PHONY: all engine unit test frozen pktbuf-small-baseline pktbuf-small-tool \
+        pktbuf-baseline pktbuf-tool full clean-engine
+
+all: engine
+
+# Engine and unit tests
+engine:
+	cmake -S $(ROOT) -B $(ENGINE) -DCMAKE_BUILD_TYPE=Release >/dev/null
+	cmake --build $(ENGINE) -j $(CORES)
+
+unit: engine
+	cd $(ENGINE) && ctest --output-on-failure -j 4
+
+frozen:
+	scripts/check_frozen.sh
+
+# CI: unit tests, frozen sources, the reduced block end to end
+test: unit frozen pktbuf-small-tool
+
+# Reduced packet buffer
+pktbuf-small-baseline:
+	NUM_CORES=$(CORES) scripts/flow.sh pktbuf_small base final
+
+pktbuf-small-tool: engine pktbuf-small-baseline
+	scripts/qskew_pass.sh pktbuf_small
+
+# Full-size packet buffer, outside CI
+pktbuf-baseline:
+	NUM_CORES=$(CORES) scripts/flow.sh pktbuf base final
+
+pktbuf-tool: engine pktbuf-baseline
+	scripts/qskew_pass.sh pktbuf
+
+full: pktbuf-tool
+
+clean-engine:
+	rm -rf $(ENGINE)

@@ -1,0 +1,235 @@
+// qskew command line
+#include <algorithm>
+#include <chrono>
+#include <cstdio>
+#include <cstring>
+#include <exception>
+#include <map>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "relax.hpp"
+#include "search.hpp"
+#include "snapshot.hpp"
+#include "synth.hpp"
+#include "unfixed.hpp"
+#include "writers.hpp"
+
+namespace {
+
+using namespace qskew;
+
+class UsageError : public std::runtime_error {
+public:
+    using std::runtime_error::runtime_error;
+};
+
+const char* kUsage =
+    "usage: qskew solve --snapshot FILE --reference FILE --changes FILE\n"
+    "                   --predict FILE --report FILE [--max-steps N] [--quiet]\n"
+    "       qskew synth-snapshot --snapshot FILE --reference FILE [--sinks N] [--movable N]\n"
+    "                   [--edits N] [--scenes N] [--arcs N] [--seed N] [--pass tree|route]\n";
+
+std::map<std::string, std::string> parseOptions(int argc, char** argv, const std::vector<std::string>& valued,
+                                                const std::vector<std::string>& flags)
+{
+    std::map<std::string, std::string> options;
+    for (int i = 2; i < argc; ++i) {
+        std::string name = argv[i];
+        if (std::find(flags.begin(), flags.end(), name) != flags.end()) {
+            options[name] = "1";
+            continue;
+        }
+        if (std::find(valued.begin(), valued.end(), name) == valued.end())
+            throw UsageError("unknown option " + name);
+        if (i + 1 >= argc)
+            throw UsageError("option " + name + " needs a value");
+        options[name] = argv[++i];
+    }
+    return options;
+}
+
+long long integerOption(const std::map<std::string, std::string>& options, const std::string& name,
+                        long long fallback, long long lowest)
+{
+    auto found = options.find(name);
+    if (found == options.end())
+        return fallback;
+    long long value;
+    if (!parseInteger(found->second, value) || value < lowest)
+        throw UsageError("bad value for " + name + ": " + found->second);
+    return value;
+}
+
+std::string required(const std::map<std::string, std::string>& options, const std::string& name)
+{
+    auto found = options.find(name);
+    if (found == options.end())
+        throw UsageError("missing " + name);
+    return found->second;
+}
+
+std::string ps(Time value)
+{
+    return formatTime(value);
+}
+
+int solve(int argc, char** argv)
+{
+    auto options = parseOptions(argc, argv,
+                                {"--snapshot", "--reference", "--changes", "--predict", "--report", "--max-steps"},
+                                {"--quiet"});
+    OutputPaths outputs{required(options, "--changes"), required(options, "--predict"),
+                        required(options, "--report")};
+    std::string snapshotPath = required(options, "--snapshot");
+    std::string referencePath = required(options, "--reference");
+    long long maxSteps = integerOption(options, "--max-steps", 4, 0);
+    if (maxSteps > 1000)
+        throw UsageError("--max-steps is at most 1000");
+    bool quiet = options.count("--quiet") > 0;
+    auto began = std::chrono::steady_clock::now();
+    auto say = [&](const std::string& text) {
+        if (!quiet)
+            std::fprintf(stderr, "qskew: %s\n", text.c_str());
+    };
+
+    // Read inputs
+    Snapshot snapshot = readSnapshot(snapshotPath);
+    Reference reference = readReference(referencePath, snapshot);
+    Model model = buildModel(snapshot, reference, static_cast<int>(maxSteps));
+    int usable = 0;
+    int dropped[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    for (EditStatus status : model.status) {
+        ++dropped[static_cast<int>(status)];
+        usable += status == EditStatus::Usable ? 1 : 0;
+    }
+    say("read " + std::to_string(snapshot.sinks.size()) + " sinks, " + std::to_string(model.movableCount()) +
+        " movable, " + std::to_string(snapshot.edits.size()) + " edits (" + std::to_string(usable) + " usable), " +
+        std::to_string(snapshot.scenes.size()) + " scenes, " + std::to_string(snapshot.arcs.size()) + " arcs");
+    if (usable < static_cast<int>(snapshot.edits.size()))
+        say("edits never chosen: " + std::to_string(dropped[1]) + " over slew, " + std::to_string(dropped[2]) +
+            " over load, " + std::to_string(dropped[3]) + " beyond max steps, " + std::to_string(dropped[4]) +
+            " in a keepout, " + std::to_string(dropped[5]) + " touching dont-touch or fixed cells, " +
+            std::to_string(dropped[6]) + " tapping across a gate, mux or divider, " + std::to_string(dropped[7]) +
+            " changing a driver that other sinks share");
+
+    // Relax and solve exactly in a common step unit
+    ConstraintGraph graph = buildGraph(model, false);
+    Relaxation relaxation = relax(model, graph);
+    int relaxedSteps = 0;
+    for (int steps : relaxation.steps)
+        relaxedSteps += steps < 0 ? -steps : steps;
+    say("relaxation: " + std::to_string(relaxation.nodes) + " nodes, " + std::to_string(relaxation.arcs) +
+        " arcs, cost " + ps(relaxation.cost) + " ps, " + std::to_string(relaxedSteps) + " steps");
+
+    // Check exactly, repair, improve and meet the area budget
+    Search relaxed(model);
+    relaxed.start(chooseEdits(model, relaxation.steps));
+    Time relaxedCost = relaxed.cost();
+    relaxed.repair();
+    relaxed.improve();
+    relaxed.meetArea();
+    const SearchStats& stats = relaxed.stats();
+    say("exact check: " + std::to_string(stats.startBroken) + " broken by " + ps(stats.startViolation) +
+        " ps, cost " + ps(relaxedCost) + " ps; repaired in " + std::to_string(stats.repairMoves) + " moves and " +
+        std::to_string(stats.retreatMoves) + " retreats");
+    say("improved in " + std::to_string(stats.improveMoves) + " moves; area budget dropped " +
+        std::to_string(stats.areaDrops + stats.areaRetreats) + " steps");
+
+    // Search from the start as well, so the result is never worse than no edit
+    Search unmoved(model);
+    unmoved.start(std::vector<int>(model.movableCount(), -1));
+    Time startCost = unmoved.cost();
+    unmoved.improve();
+    unmoved.meetArea();
+    bool keepRelaxed = relaxed.cost() < unmoved.cost() ||
+                       (relaxed.cost() == unmoved.cost() && relaxed.area() <= unmoved.area());
+    const Search& search = keepRelaxed ? relaxed : unmoved;
+    say("start cost " + ps(startCost) + " ps; search from the start reaches " + ps(unmoved.cost()) +
+        " ps, from the relaxation " + ps(relaxed.cost()) + " ps");
+    for (const Search* result : {&relaxed, &unmoved}) {
+        if (result->violation() != 0)
+            throw std::logic_error("search ended with a broken hard constraint");
+        if (!result->consistent())
+            throw std::logic_error("incremental slack differs from a full recount");
+    }
+
+    // Explain what stays below its bar
+    std::vector<Unfixed> unfixed = findUnfixed(model, buildGraph(model, true), search);
+    std::map<std::string, int> causes;
+    for (const Unfixed& entry : unfixed)
+        ++causes[entry.cause];
+    std::string summary;
+    for (const auto& [cause, count] : causes)
+        summary += " " + cause + " " + std::to_string(count);
+    int moved = 0;
+    for (int edit : search.choice())
+        moved += edit >= 0 ? 1 : 0;
+    char area[64];
+    std::snprintf(area, sizeof area, "%.4f um2 of %.4f with %d hold pads", search.area(), snapshot.limits.areaBudget,
+                  search.padEndpoints());
+    say("final cost " + ps(search.cost()) + " ps, " + std::to_string(moved) + " sinks moved, area " + area +
+        ", " + std::to_string(unfixed.size()) + " unfixed" + (summary.empty() ? "" : " (" + summary.substr(1) + ")"));
+
+    writeOutputs(model, search, unfixed, outputs);
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - began).count();
+    char done[64];
+    std::snprintf(done, sizeof done, "done in %.2f s", seconds);
+    say(done);
+    return 0;
+}
+
+int synth(int argc, char** argv)
+{
+    auto options = parseOptions(argc, argv,
+                                {"--snapshot", "--reference", "--sinks", "--movable", "--edits", "--scenes",
+                                 "--arcs", "--seed", "--pass"},
+                                {});
+    SynthOptions synth;
+    synth.snapshotPath = required(options, "--snapshot");
+    synth.referencePath = required(options, "--reference");
+    synth.sinks = static_cast<int>(integerOption(options, "--sinks", synth.sinks, 10));
+    synth.movable = static_cast<int>(integerOption(options, "--movable", synth.movable, 1));
+    synth.edits = static_cast<int>(integerOption(options, "--edits", synth.edits, 1));
+    synth.scenes = static_cast<int>(integerOption(options, "--scenes", synth.scenes, 1));
+    synth.arcs = static_cast<int>(integerOption(options, "--arcs", synth.arcs, 1));
+    synth.seed = static_cast<unsigned long long>(integerOption(options, "--seed", 1, 0));
+    if (options.count("--pass")) {
+        std::string pass = options["--pass"];
+        if (pass != "tree" && pass != "route")
+            throw UsageError("--pass must be tree or route");
+        synth.tree = pass == "tree";
+    }
+    if (synth.scenes > 6)
+        throw UsageError("--scenes is at most 6");
+    if (synth.movable * 20 > synth.sinks)
+        throw UsageError("--sinks must be at least 20 times --movable");
+    writeSynthetic(synth);
+    return 0;
+}
+
+}  // namespace
+
+int main(int argc, char** argv)
+{
+    try {
+        if (argc < 2)
+            throw UsageError("missing subcommand");
+        std::string command = argv[1];
+        if (command == "solve")
+            return solve(argc, argv);
+        if (command == "synth-snapshot")
+            return synth(argc, argv);
+        throw UsageError("unknown subcommand " + command);
+    } catch (const UsageError& error) {
+        std::fprintf(stderr, "qskew: %s\n%s", error.what(), kUsage);
+        return 1;
+    } catch (const InputError& error) {
+        std::fprintf(stderr, "%s\n", error.what());
+        return 1;
+    } catch (const std::exception& error) {
+        std::fprintf(stderr, "qskew: internal error: %s\n", error.what());
+        return 2;
+    }
+}

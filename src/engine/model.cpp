@@ -1,0 +1,495 @@
+// Solve model
+#include "model.hpp"
+
+#include <algorithm>
+#include <cmath>
+#include <unordered_map>
+#include <unordered_set>
+
+namespace qskew {
+
+namespace {
+
+std::string instanceOf(const std::string& pin)
+{
+    std::size_t slash = pin.rfind('/');
+    return slash == std::string::npos ? std::string() : pin.substr(0, slash);
+}
+
+// Lay the sinks out so that every net and every movable gate owns one
+// contiguous range of positions.
+void orderTree(const Snapshot& s, Model& model)
+{
+    int netCount = static_cast<int>(s.nets.size());
+    int sinkCount = static_cast<int>(s.sinks.size());
+
+    std::vector<std::vector<int>> children(netCount), sinksOn(netCount), outputs(sinkCount);
+    std::unordered_map<std::string, std::vector<int>> netsByDriver;
+    for (int n = 0; n < netCount; ++n) {
+        if (s.nets[n].parent >= 0)
+            children[s.nets[n].parent].push_back(n);
+        if (s.nets[n].driverKind != DriverKind::Port)
+            netsByDriver[s.nets[n].driver].push_back(n);
+    }
+    for (int i = 0; i < sinkCount; ++i)
+        sinksOn[s.sinks[i].net].push_back(i);
+
+    // Find the nets that each sink drives
+    std::vector<char> claimed(netCount, 0);
+    for (int i = 0; i < sinkCount; ++i) {
+        const Sink& sink = s.sinks[i];
+        auto found = netsByDriver.find(instanceOf(sink.pin));
+        if (found == netsByDriver.end())
+            continue;
+        for (int n : found->second) {
+            if (s.nets[n].parent == sink.net && !claimed[n]) {
+                outputs[i].push_back(n);
+                claimed[n] = 1;
+            } else if (sink.movable && s.nets[n].parent != sink.net) {
+                throw InputError(s.path, s.nets[n].line,
+                                 "net " + s.nets[n].name + " is driven by movable gate " + sink.pin +
+                                     " but its parent is not the gate's net");
+            }
+        }
+    }
+
+    // Walk the tree without recursion
+    enum Kind { VisitNet, EndNet, EmitSink, EndSink };
+    struct Task {
+        Kind kind;
+        int id;
+    };
+    model.position.assign(sinkCount, -1);
+    model.sinkAt.clear();
+    model.netBegin.assign(netCount, 0);
+    model.netEnd.assign(netCount, 0);
+    std::vector<int> sinkEnd(sinkCount, 0);
+    std::vector<Task> stack;
+    for (int root = 0; root < netCount; ++root) {
+        if (s.nets[root].parent >= 0)
+            continue;
+        stack.push_back({VisitNet, root});
+        while (!stack.empty()) {
+            Task task = stack.back();
+            stack.pop_back();
+            int here = static_cast<int>(model.sinkAt.size());
+            switch (task.kind) {
+            case VisitNet:
+                model.netBegin[task.id] = here;
+                stack.push_back({EndNet, task.id});
+                for (auto it = children[task.id].rbegin(); it != children[task.id].rend(); ++it)
+                    if (!claimed[*it])
+                        stack.push_back({VisitNet, *it});
+                for (auto it = sinksOn[task.id].rbegin(); it != sinksOn[task.id].rend(); ++it)
+                    stack.push_back({EmitSink, *it});
+                break;
+            case EndNet:
+                model.netEnd[task.id] = here;
+                break;
+            case EmitSink:
+                model.position[task.id] = here;
+                model.sinkAt.push_back(task.id);
+                stack.push_back({EndSink, task.id});
+                for (auto it = outputs[task.id].rbegin(); it != outputs[task.id].rend(); ++it)
+                    stack.push_back({VisitNet, *it});
+                break;
+            case EndSink:
+                sinkEnd[task.id] = here;
+                break;
+            }
+        }
+    }
+
+    // Group sinks under their nearest movable ancestor
+    model.movableOf.assign(sinkCount, -1);
+    model.movableSink.clear();
+    std::vector<int> byPosition;
+    for (int i = 0; i < sinkCount; ++i)
+        if (s.sinks[i].movable)
+            byPosition.push_back(i);
+    std::sort(byPosition.begin(), byPosition.end(),
+              [&](int a, int b) { return model.position[a] < model.position[b]; });
+    model.groupAt.assign(sinkCount, -1);
+    for (int sink : byPosition) {
+        int m = static_cast<int>(model.movableSink.size());
+        model.movableSink.push_back(sink);
+        model.movableOf[sink] = m;
+        int begin = model.position[sink];
+        model.subBegin.push_back(begin);
+        model.subEnd.push_back(sinkEnd[sink]);
+        model.parent.push_back(model.groupAt[begin]);
+        std::fill(model.groupAt.begin() + begin, model.groupAt.begin() + sinkEnd[sink], m);
+    }
+    model.chain.resize(model.movableSink.size());
+    for (int m = 0; m < model.movableCount(); ++m)
+        for (int g = m; g >= 0; g = model.parent[g])
+            model.chain[m].push_back(g);
+}
+
+bool insideStrictly(const Keepout& box, double x, double y)
+{
+    return x > box.x1 && x < box.x2 && y > box.y1 && y < box.y2;
+}
+
+// Nearest net above (or at) n that a clock gate, mux or divider drives
+int nearestSelector(const Snapshot& s, int n)
+{
+    for (; n >= 0; n = s.nets[n].parent) {
+        DriverKind kind = s.nets[n].driverKind;
+        if (kind == DriverKind::Gate || kind == DriverKind::Mux || kind == DriverKind::Divider)
+            return n;
+    }
+    return -1;
+}
+
+EditStatus judgeEdit(const Snapshot& s, const Model& model, const Edit& edit, int maxSteps,
+                     const std::unordered_map<std::string, int>& netByName,
+                     const std::unordered_map<std::string, std::vector<int>>& netsByDriver)
+{
+    if (edit.slew > s.limits.maxClockSlew)
+        return EditStatus::OverSlew;
+    if (edit.cap > s.limits.maxClockCap)
+        return EditStatus::OverCap;
+    if (edit.steps > maxSteps || edit.steps < -maxSteps)
+        return EditStatus::OutOfRange;
+
+    auto untouchableNet = [&](const std::string& name) {
+        auto found = netByName.find(name);
+        return found != netByName.end() && s.nets[found->second].dontTouch;
+    };
+    const Sink& sink = s.sinks[edit.sink];
+    int movable = model.movableOf[edit.sink];
+    auto netOf = [&](const std::string& name) {
+        auto found = netByName.find(name);
+        return found == netByName.end() ? -1 : found->second;
+    };
+    auto servesAlone = [&](int n) {
+        return n >= 0 && model.netBegin[n] >= model.subBegin[movable] && model.netEnd[n] <= model.subEnd[movable];
+    };
+    for (const ChangeRecord& record : edit.records) {
+        const std::vector<std::string>& f = record.fields;
+        if (f[0] == "insert") {
+            double x = 0, y = 0;
+            parseDecimal(f[6], 4, x);
+            parseDecimal(f[7], 4, y);
+            for (const Keepout& box : s.keepouts) {
+                if (box.kind == "core" && (x < box.x1 || x > box.x2 || y < box.y1 || y > box.y2))
+                    return EditStatus::Keepout;
+                if (box.kind != "core" && insideStrictly(box, x, y))
+                    return EditStatus::Keepout;
+            }
+            if (untouchableNet(f[4]))
+                return EditStatus::Untouchable;
+        } else if (f[0] == "remove") {
+            if (untouchableNet(f[3]) || untouchableNet(f[4]))
+                return EditStatus::Untouchable;
+            if (!servesAlone(netOf(f[4])))
+                return EditStatus::Shared;
+        } else if (f[0] == "move") {
+            if (untouchableNet(f[2]) || untouchableNet(f[3]))
+                return EditStatus::Untouchable;
+            int from = netOf(f[2]);
+            int to = netOf(f[3]);
+            if (from < 0 || to < 0 || nearestSelector(s, from) != nearestSelector(s, to))
+                return EditStatus::AcrossTap;
+        } else if (f[0] == "resize") {
+            if (sink.fixedPlacement && f[1] == instanceOf(sink.pin))
+                return EditStatus::Untouchable;
+            auto driven = netsByDriver.find(f[1]);
+            if (driven == netsByDriver.end())
+                return EditStatus::Shared;
+            for (int n : driven->second) {
+                if (s.nets[n].dontTouch || s.nets[n].fixed)
+                    return EditStatus::Untouchable;
+                if (!servesAlone(n))
+                    return EditStatus::Shared;
+            }
+        }
+    }
+    return EditStatus::Usable;
+}
+
+void chooseOptions(const Snapshot& s, Model& model)
+{
+    std::unordered_map<std::string, int> netByName;
+    std::unordered_map<std::string, std::vector<int>> netsByDriver;
+    for (int n = 0; n < static_cast<int>(s.nets.size()); ++n) {
+        netByName.emplace(s.nets[n].name, n);
+        if (s.nets[n].driverKind != DriverKind::Port)
+            netsByDriver[s.nets[n].driver].push_back(n);
+    }
+
+    int movables = model.movableCount();
+    model.status.assign(s.edits.size(), EditStatus::Usable);
+    model.options.assign(movables, {});
+    for (int e = 0; e < static_cast<int>(s.edits.size()); ++e) {
+        model.status[e] = judgeEdit(s, model, s.edits[e], model.maxSteps, netByName, netsByDriver);
+        if (model.status[e] == EditStatus::Usable)
+            model.options[model.movableOf[s.edits[e].sink]].push_back(e);
+    }
+
+    model.offered.assign(movables, {});
+    model.low.assign(movables, 0);
+    model.high.assign(movables, 0);
+    for (int m = 0; m < movables; ++m) {
+        auto& options = model.options[m];
+        std::sort(options.begin(), options.end(), [&](int a, int b) {
+            if (s.edits[a].steps != s.edits[b].steps)
+                return s.edits[a].steps < s.edits[b].steps;
+            return s.edits[a].id < s.edits[b].id;
+        });
+        std::vector<int>& steps = model.offered[m];
+        steps.push_back(0);
+        for (int e : options)
+            steps.push_back(s.edits[e].steps);
+        std::sort(steps.begin(), steps.end());
+        steps.erase(std::unique(steps.begin(), steps.end()), steps.end());
+        model.low[m] = steps.front();
+        model.high[m] = steps.back();
+    }
+}
+
+// Take the median own shift of one step over the usable edits, or over every
+// edit when none is usable, so that the unit never depends on a single sink.
+void measureSteps(const Snapshot& s, Model& model)
+{
+    int scenes = model.scenes;
+    int movables = model.movableCount();
+    model.stepUnit.assign(scenes, kTimeScale);
+    for (int c = 0; c < scenes; ++c) {
+        std::vector<Time> perStep;
+        for (int pass = 0; pass < 2 && perStep.empty(); ++pass)
+            for (int e = 0; e < static_cast<int>(s.edits.size()); ++e)
+                if (pass == 1 || model.status[e] == EditStatus::Usable)
+                    perStep.push_back(static_cast<Time>(
+                        std::llround(static_cast<double>(s.edits[e].delay[c]) / s.edits[e].steps)));
+        if (perStep.empty())
+            continue;
+        std::nth_element(perStep.begin(), perStep.begin() + perStep.size() / 2, perStep.end());
+        Time median = perStep[perStep.size() / 2];
+        model.stepUnit[c] = median > 0 ? median : 1;
+    }
+
+    model.perStepMin.assign(movables * scenes, 0.0);
+    model.perStepMax.assign(movables * scenes, 0.0);
+    model.ownMin.assign(movables * scenes, 0);
+    model.ownMax.assign(movables * scenes, 0);
+    for (int m = 0; m < movables; ++m) {
+        for (int c = 0; c < scenes; ++c) {
+            double lowest = 0, highest = 0;
+            Time ownLow = 0, ownHigh = 0;
+            for (int e : model.options[m]) {
+                double perStep = static_cast<double>(s.edits[e].delay[c]) / s.edits[e].steps;
+                if (perStep > 0) {
+                    lowest = lowest == 0 ? perStep : std::min(lowest, perStep);
+                    highest = std::max(highest, perStep);
+                }
+                ownLow = std::min(ownLow, s.edits[e].delay[c]);
+                ownHigh = std::max(ownHigh, s.edits[e].delay[c]);
+            }
+            model.perStepMin[m * scenes + c] = lowest;
+            model.perStepMax[m * scenes + c] = highest;
+            model.ownMin[m * scenes + c] = ownLow;
+            model.ownMax[m * scenes + c] = ownHigh;
+        }
+    }
+}
+
+bool registerEndpoint(EndpointKind kind)
+{
+    return kind == EndpointKind::Register || kind == EndpointKind::SramData ||
+           kind == EndpointKind::SramAddress || kind == EndpointKind::SramControl;
+}
+
+void buildChecks(const Snapshot& s, const Reference& reference, Model& model)
+{
+    const Limits& limits = s.limits;
+    int scenes = model.scenes;
+    auto positionOf = [&](int sink) { return sink < 0 ? -1 : model.position[sink]; };
+
+    // Build one endpoint check a scene and check type
+    std::vector<int> order(s.arcs.size());
+    for (std::size_t i = 0; i < order.size(); ++i)
+        order[i] = static_cast<int>(i);
+    std::sort(order.begin(), order.end(), [&](int a, int b) {
+        const Arc& p = s.arcs[a];
+        const Arc& q = s.arcs[b];
+        if (p.endpoint != q.endpoint)
+            return p.endpoint < q.endpoint;
+        if (p.scene != q.scene)
+            return p.scene < q.scene;
+        if (p.hold != q.hold)
+            return !p.hold;
+        return a < b;
+    });
+
+    for (std::size_t i = 0; i < order.size();) {
+        const Arc& first = s.arcs[order[i]];
+        std::size_t j = i;
+        Check check;
+        check.kind = CheckKind::Endpoint;
+        check.endpoint = first.endpoint;
+        check.scene = first.scene;
+        check.hold = first.hold;
+        check.termBegin = static_cast<int>(model.terms.size());
+        check.start = first.slack;
+        int checkIndex = static_cast<int>(model.checks.size());
+        const Endpoint& endpoint = s.endpoints[first.endpoint];
+        for (; j < order.size(); ++j) {
+            const Arc& arc = s.arcs[order[j]];
+            if (arc.endpoint != first.endpoint || arc.scene != first.scene || arc.hold != first.hold)
+                break;
+            check.start = std::min(check.start, arc.slack);
+            Term term;
+            term.scene = arc.scene;
+            term.base = arc.slack;
+            term.check = checkIndex;
+            term.arc = order[j];
+            if (arc.hold) {
+                term.x = positionOf(arc.launch);
+                term.y = positionOf(endpoint.capture);
+            } else {
+                term.x = positionOf(endpoint.capture);
+                term.y = positionOf(arc.launch);
+            }
+            model.terms.push_back(term);
+        }
+        check.termEnd = static_cast<int>(model.terms.size());
+
+        auto floors = reference.floors.find(endpoint.pin);
+        if (floors != reference.floors.end())
+            check.floor = check.hold ? floors->second[check.scene].hold : floors->second[check.scene].setup;
+
+        if (check.hold) {
+            Time allowance = (s.pass == Pass::Tree && registerEndpoint(endpoint.kind))
+                                 ? limits.holdStepAllowance
+                                 : 0;
+            Time withoutAllowance = std::min(limits.holdGuard, check.start);
+            check.bound = withoutAllowance - allowance;
+            if (allowance > 0)
+                check.padBound = withoutAllowance;
+            check.weight = 10;
+        } else if (endpoint.target) {
+            check.bound = std::min(limits.baselineWns, check.start);
+            check.weight = s.scenes[check.scene].role == Role::Slow ? 1 : 0;
+        } else {
+            check.bound = std::min(limits.setupGuard, check.start);
+            if (check.floor != kNoTime)
+                check.bound = std::min(check.bound, check.floor);
+        }
+        model.checks.push_back(check);
+        i = j;
+    }
+
+    // Bound the mean registers and port registers
+    std::vector<std::vector<int>> meanOf(s.clocks.size(), std::vector<int>(s.corners.size(), -1));
+    for (int i = 0; i < static_cast<int>(s.means.size()); ++i)
+        meanOf[s.means[i].clock][s.means[i].corner] = i;
+    auto addLimit = [&](CheckKind kind, int scene, int sink, int mean, int x, int y, Time base, Time limit) {
+        Check check;
+        check.kind = kind;
+        check.scene = scene;
+        check.sink = sink;
+        check.mean = mean;
+        check.start = base;
+        check.limit = limit;
+        check.termBegin = static_cast<int>(model.terms.size());
+        check.termEnd = check.termBegin + 1;
+        Term term;
+        term.scene = scene;
+        term.x = x;
+        term.y = y;
+        term.base = base;
+        term.check = static_cast<int>(model.checks.size());
+        model.terms.push_back(term);
+        model.checks.push_back(check);
+    };
+    for (int i = 0; i < static_cast<int>(s.means.size()); ++i)
+        for (int c = 0; c < scenes; ++c)
+            if (s.scenes[c].corner == s.means[i].corner)
+                addLimit(CheckKind::MeanRegister, c, s.means[i].sink, i, positionOf(s.means[i].sink), -1, 0,
+                         limits.meanShift);
+    for (int p = 0; p < static_cast<int>(s.sinks.size()); ++p) {
+        const Sink& sink = s.sinks[p];
+        if (!sink.portRegister || sink.clock < 0)
+            continue;
+        for (int c = 0; c < scenes; ++c) {
+            int mean = meanOf[sink.clock][s.scenes[c].corner];
+            Time arrival = s.arrivalOf(p, c);
+            if (mean < 0 || arrival == kNoTime || s.means[mean].sink == p)
+                continue;
+            Time offset = arrival - s.means[mean].arrival;
+            Time limit = std::max(limits.portSkew, offset < 0 ? -offset : offset);
+            addLimit(CheckKind::PortRegister, c, p, mean, positionOf(p), positionOf(s.means[mean].sink), offset,
+                     limit);
+        }
+    }
+
+    // Count each clock's registers for its mean
+    int clocks = static_cast<int>(s.clocks.size());
+    int sinkCount = model.sinkCount();
+    model.registersBefore.assign(clocks, std::vector<int>(sinkCount + 1, 0));
+    for (int k = 0; k < clocks; ++k) {
+        std::vector<int>& before = model.registersBefore[k];
+        for (int pos = 0; pos < sinkCount; ++pos) {
+            const Sink& sink = s.sinks[model.sinkAt[pos]];
+            before[pos + 1] = before[pos] + (sink.kind == SinkKind::Register && sink.clock == k ? 1 : 0);
+        }
+        if (before[sinkCount] == 0)
+            continue;
+        for (int c = 0; c < scenes; ++c)
+            model.averages.push_back({k, c, before[sinkCount], limits.meanShift});
+    }
+
+    // Index terms by position
+    model.byX.assign(scenes, {});
+    model.byY.assign(scenes, {});
+    model.byXOffset.assign(scenes, std::vector<int>(sinkCount + 1, 0));
+    model.byYOffset.assign(scenes, std::vector<int>(sinkCount + 1, 0));
+    auto index = [&](bool useX, std::vector<std::vector<int>>& lists, std::vector<std::vector<int>>& offsets) {
+        for (int t = 0; t < static_cast<int>(model.terms.size()); ++t) {
+            const Term& term = model.terms[t];
+            int pos = useX ? term.x : term.y;
+            if (pos >= 0)
+                ++offsets[term.scene][pos + 1];
+        }
+        for (int c = 0; c < scenes; ++c) {
+            for (int pos = 0; pos < sinkCount; ++pos)
+                offsets[c][pos + 1] += offsets[c][pos];
+            lists[c].assign(offsets[c][sinkCount], 0);
+        }
+        std::vector<std::vector<int>> fill(scenes);
+        for (int c = 0; c < scenes; ++c)
+            fill[c].assign(offsets[c].begin(), offsets[c].end() - 1);
+        for (int t = 0; t < static_cast<int>(model.terms.size()); ++t) {
+            const Term& term = model.terms[t];
+            int pos = useX ? term.x : term.y;
+            if (pos >= 0)
+                lists[term.scene][fill[term.scene][pos]++] = t;
+        }
+    };
+    index(true, model.byX, model.byXOffset);
+    index(false, model.byY, model.byYOffset);
+}
+
+}  // namespace
+
+std::vector<int> Model::chainOfNode(int node) const
+{
+    return node == 0 ? std::vector<int>() : chain[node - 1];
+}
+
+Model buildModel(const Snapshot& snapshot, const Reference& reference, int maxSteps)
+{
+    Model model;
+    model.snapshot = &snapshot;
+    model.scenes = static_cast<int>(snapshot.scenes.size());
+    model.maxSteps = maxSteps;
+    orderTree(snapshot, model);
+    chooseOptions(snapshot, model);
+    measureSteps(snapshot, model);
+    buildChecks(snapshot, reference, model);
+    return model;
+}
+
+}  // namespace qskew
