@@ -1,0 +1,379 @@
+Packet buffer
+=============
+
+The packet buffer (``pktbuf``) stores packets from several ingress ports in one
+shared memory and sends them out on several egress ports, each with its own
+output scheduler. Packets are held in cells striped across single-port SRAM
+banks. Each egress port keeps its descriptors in its own SRAM, divided into
+priority queues, and serves them by deficit round robin. Packets leave through
+an asynchronous FIFO into the egress clock domain, where a CRC-32 is appended.
+Per-queue counters run on a statistics clock derived from the core clock.
+
+The reduced top ``pktbuf_small`` instantiates ``pktbuf`` with smaller
+parameters. It has the same ports, with widths that follow its parameters.
+
+Operation
+---------
+
+Ingress
+~~~~~~~
+
+Every ingress port is a valid/ready stream on the core clock. A word is
+transferred on a rising edge of ``clk_core`` at which both ``in_valid`` and
+``in_ready`` are high. A packet starts with a word that has ``in_sop`` set and
+ends with a word that has ``in_eop`` set (a one-word packet has both). The
+first word is the header, and it is stored and sent out with the packet.
+``in_sop`` is looked at only on the first word of a packet. Words that arrive
+outside a packet are discarded.
+
+The ingress pins are registered before use, so a transferred word is acted on
+one cycle later. The port collects words into a staging buffer of ``NUM_BANKS``
+words. When the buffer is full, or holds the last word of the packet, it asks
+for a write slot and ``in_ready`` stays low until the cell has been written.
+Expect ``in_ready`` to drop for at least three cycles at every cell boundary.
+
+.. table:: Header word
+
+   ========  ===========================================================
+   Bits      Use
+   ========  ===========================================================
+   31:16     Free for your own use (carried through unchanged)
+   15:8      Destination egress port. The low log2(``NUM_OUT``) bits are used
+   7:0       Queue (priority) index. The low log2(``QUEUES``) bits are used
+   ========  ===========================================================
+
+Cells and the write slot
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cell is ``NUM_BANKS`` words, one in each data bank, at the same address (the
+cell pointer). The banks are single-port, so in each core cycle they serve
+either one cell write or one cell read. One round-robin arbiter over all
+ingress ports and all egress ports decides each slot one cycle ahead.
+
+The cell allocator keeps a bitmap of free cells and takes the lowest free cell
+for a write in the same cycle as the write. A link table in flip-flops holds the
+next cell of every cell, so a packet is a linked list. A cell returns to the free
+bitmap in the cycle it is read out.
+
+A last cell is written only if the destination queue has room. The cell's
+descriptor is then written into the destination port's descriptor SRAM in the
+same cycle. The descriptor is 21 bits. It holds the head cell pointer in its top
+``CELL_BITS`` bits and the packet length in words (header included) in the
+remaining ``21 - CELL_BITS`` bits.
+
+Drops
+~~~~~
+
+A packet is dropped whole, and counted once as dropped against its queue, in
+either of two cases:
+
+* a cell of the packet finds no free cell when its slot comes,
+* the last cell finds its queue full (``64 / QUEUES`` descriptors waiting).
+
+The cells already written for a dropped packet return to the free bitmap in the
+same cycle. If the drop happens before the end of the packet, the port still
+accepts the rest of the packet and discards it.
+
+Order
+~~~~~
+
+Packets from one ingress port to one queue leave in the order they arrived.
+Packets from different ingress ports to the same queue are queued in the order
+in which their last cells were written, which the slot arbiter decides. You
+must not rely on any order between them, nor between queues of one egress port.
+
+Scheduler
+~~~~~~~~~
+
+Each egress port serves its queues by deficit round robin in its surplus form.
+When the scheduler moves to a queue, it adds the queue's quantum (in words) to
+that queue's deficit counter. It then starts packets from the queue while the
+counter is above zero, and subtracts each packet's length when its descriptor
+is read. A counter left below zero carries over to the next round. A queue found
+empty loses its counter. The scheduler starts at most one packet at a time per
+egress port.
+
+A started packet reads its descriptor, and in the next cycle the head cell
+pointer from the descriptor SRAM addresses the data banks directly. Later cells
+follow the link table.
+
+Egress
+~~~~~~
+
+Each egress port loads a whole cell into a cell register and shifts it out one
+word per cycle into an asynchronous FIFO of ``FIFO_DEPTH`` words. The FIFO uses
+Gray-coded pointers with two-flop synchronizers. On the egress clock the words
+go to the output register and the CRC is computed.
+
+The egress port is a valid/ready stream on the egress clock. A word is
+transferred on a rising edge of the egress clock at which ``out_valid`` and
+``out_ready`` are both high. A packet is sent as its words followed by one CRC
+word. ``out_sop`` marks the header and ``out_eop`` marks the CRC word.
+
+The CRC is the Ethernet CRC-32 (reflected polynomial ``0xEDB88320``, initial
+value ``0xFFFFFFFF``, final inversion) over the bytes of the packet words, each
+word taken least significant byte first. The CRC word carries the result as a
+32-bit number. For example, the two words ``0x34333231`` and ``0x38373635``
+(the bytes of "12345678") give the CRC word ``0x9AE0DAAF``.
+
+A packet that is cut by a core reset ends with one extra word with both
+``out_eop`` and ``out_error`` set. Its data is the CRC register without the
+final inversion, so a receiver that checks the CRC also rejects it.
+``out_error`` is never set on any other word.
+
+Statistics
+~~~~~~~~~~
+
+Four 32-bit counters are kept for every queue of every egress port. They wrap
+at 2\ :sup:`32`.
+
+.. table:: Statistics counters
+
+   =======  ====================  =========================================
+   Select   Counter               Counts
+   =======  ====================  =========================================
+   0        Enqueued packets      Descriptors written to the queue
+   1        Enqueued words        Words of those packets, header included
+   2        Dropped packets       Packets dropped on a full queue or buffer
+   3        Dequeued packets      Descriptors read by the scheduler
+   =======  ====================  =========================================
+
+A packet that is discarded on the core side while the egress side is in reset
+counts as dequeued, not as dropped.
+
+Events are collected on the core clock for two core cycles and handed over on
+the core edge between two statistics edges. The next statistics edge then adds
+them to the counters. A count therefore appears in the counters at most four
+core cycles after its event.
+
+You read a counter through the statistics port on the statistics clock. Put the
+queue number (port times ``QUEUES`` plus queue) in ``stat_addr[STAT-1:2]``, the
+counter select in ``stat_addr[1:0]``, and raise ``stat_req``. Every statistics
+edge that samples ``stat_req`` high is one request. ``stat_ack`` rises on the
+next statistics edge and stays high for one statistics cycle, with the counter
+value on ``stat_data``. An address beyond the last queue reads zero.
+A counter updated in the cycle it is read returns its old value.
+
+The statistics clock is not a pin. ``stat_phase`` is a core-clock register that
+is high while the statistics clock is high, so a statistics rising edge is the
+core rising edge at which ``stat_phase`` rises. Drive ``stat_req`` and
+``stat_addr`` from that edge, and sample ``stat_ack`` and ``stat_data`` after it.
+
+Ports
+-----
+
+``N`` is ``NUM_IN``, ``M`` is ``NUM_OUT`` and ``STAT`` is
+log2(``NUM_OUT`` x ``QUEUES``) + 2.
+
+.. table:: Ports
+
+   =======================  =========  ========  ===============  ==============================================
+   Port                     Direction  Width     Clock            Description
+   =======================  =========  ========  ===============  ==============================================
+   ``clk_core``             in         1                          Core clock
+   ``clk_egress_a``         in         1                          Egress clock, functional mode
+   ``clk_egress_b``         in         1                          Egress clock, alternate mode
+   ``egress_clock_select``  in         1         static           Egress clock select (0 for a, 1 for b)
+   ``rst_core_n``           in         1         async            Core reset, active low
+   ``rst_egress_n``         in         1         async            Egress reset, active low
+   ``rst_stats_n``          in         1         async            Statistics reset, active low
+   ``in_valid``             in         N         core             Word valid, one bit per ingress port
+   ``in_ready``             out        N         core             Port accepts a word
+   ``in_sop``               in         N         core             First word of a packet
+   ``in_eop``               in         N         core             Last word of a packet
+   ``in_data``              in         32 N      core             Words, port i in bits 32i+31:32i
+   ``out_valid``            out        M         egress           Word valid, one bit per egress port
+   ``out_ready``            in         M         egress           Receiver accepts a word
+   ``out_sop``              out        M         egress           Header word
+   ``out_eop``              out        M         egress           CRC word, or the closing word of a cut packet
+   ``out_error``            out        M         egress           Packet cut by a reset
+   ``out_data``             out        32 M      egress           Words, port j in bits 32j+31:32j
+   ``stat_phase``           out        1         core             High while the statistics clock is high
+   ``stat_req``             in         1         statistics       Read request
+   ``stat_addr``            in         STAT      statistics       Queue number and counter select
+   ``stat_ack``             out        1         statistics       Read data valid
+   ``stat_data``            out        32        statistics       Counter value
+   =======================  =========  ========  ===============  ==============================================
+
+Clocks and modes
+----------------
+
+.. table:: Clocks
+
+   ==============  ===============================  ==================================================
+   Clock           Source                           Period
+   ==============  ===============================  ==================================================
+   core            ``clk_core`` pin                 ``core_period``
+   egress          ``clk_egress_a`` in functional   ``egress_a_period``
+                   mode, ``clk_egress_b`` in
+                   alternate mode
+   statistics      core clock divided by two        2 x ``core_period``
+   ==============  ===============================  ==================================================
+
+The periods are parameters of the constraints and are set by the flow. The
+egress clock is unrelated to the core clock in both modes.
+
+The egress clock mux is an ``AO22x2_ASAP7_75t_R`` cell inside the wrapper
+``pb_clock_mux``. Its flat instance name is ``u_egress_clock_mux.u_mux``.
+``egress_clock_select`` is 0 in the functional mode and 1 in the alternate mode.
+It must not change while the block runs, because the mux is not glitch-free.
+Define each mode with ``set_case_analysis`` on ``egress_clock_select``.
+
+The statistics clock comes from a divider flip-flop on the core clock followed
+by the buffer ``u_stats_clock_buffer`` (``BUFx4_ASAP7_75t_R``). Define the
+generated clock on the buffer output pin ``u_stats_clock_buffer/Y``, divided by
+two from ``clk_core``. The divider has no reset, so a core reset does not stop
+the statistics clock.
+
+Paths between the core and statistics domains are synchronous and are timed
+as they are, with no exception. The core domain knows the divider phase and
+changes the hand-over registers only on the core edge between two statistics
+edges. Paths between the core and egress domains pass only through the FIFO
+synchronizers and the FIFO storage read, and need a clock-group or maximum-delay
+constraint.
+
+.. table:: Clock crossings
+
+   =====================  =================  ==================================  ===============
+   From                   To                 Signals                             Scheme
+   =====================  =================  ==================================  ===============
+   core                   egress             FIFO write pointer, flush request   two flops, Gray
+   egress                 core               FIFO read pointer, flush need, ack  two flops, Gray
+   core                   egress             FIFO storage words                  guarded by the pointers
+   core                   statistics         hand-over counts and bank enables   synchronous
+   =====================  =================  ==================================  ===============
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released on the second rising
+edge of its own clock by a two-flop synchronizer. These six flip-flops are the
+only ones with an asynchronous reset. Every other control register has a
+synchronous reset from its domain's synchronized reset. Wide data registers
+(input data, staging buffers, cell registers, FIFO storage, link table) have
+none.
+
+No port accepts a transfer while the logic behind it is in reset. ``in_ready``
+is low while the core domain is in reset, ``out_valid`` is low while the egress
+domain is in reset, and ``stat_ack`` is low while the statistics domain is in
+reset. Each of these outputs is gated by the synchronized reset, so it falls as
+soon as the reset pin is asserted. A port takes a transfer in the first cycle
+after its reset ends.
+
+.. table:: Effect of one reset alone
+
+   ==========  ===========================================================================
+   Reset       Effect
+   ==========  ===========================================================================
+   core        Every queue and every cell is freed, and packets being received are
+               lost. The FIFOs are flushed on both sides. A packet that has started on
+               an egress port is closed with an ``out_error`` word. Statistics counters
+               keep their values, but counts not yet handed over are lost.
+   egress      The egress side of every FIFO and every output register is cleared.
+               A packet being sent stops with no closing word, so a receiver in the
+               egress domain must discard its partial packet on this reset. Until
+               the FIFOs have been flushed, the core side keeps scheduling packets
+               and discards them, and they count as dequeued. No packet in a queue
+               is lost otherwise.
+   statistics  Every counter is cleared. Counts handed over during the reset are lost.
+               No packet is lost.
+   ==========  ===========================================================================
+
+The FIFO flush is a handshake. The core side stops writing and raises a flush
+request, either on a core reset or when the egress side reports that it came
+out of reset. The egress side holds its read pointer at zero and acknowledges.
+The core side then returns its write pointer to zero and drops the request, and
+writes again once the acknowledge has dropped. Each pointer jumps to zero only
+while the other side is not using it. The handshake takes about ten cycles of
+the slower clock after the last reset ends.
+
+SRAMs
+-----
+
+.. table:: SRAM instances (full configuration)
+
+   ===============================  ===================  =====  ==================================================
+   Flat instance name               Macro                Count  Contents
+   ===============================  ===================  =====  ==================================================
+   ``bank[b].u_data_bank``          ``fakeram7_256x32``  8      Word b of every cell, at the cell pointer
+                                                                (b from 0 to 7)
+   ``egress[j].u_descriptor_ram``   ``fakeram7_64x21``   4      Descriptors of egress port j (j from 0 to 3),
+                                                                queue q at addresses 16 q to 16 q + 15
+   ===============================  ===================  =====  ==================================================
+
+The data banks share address, chip enable and write enable. Only address bits
+``CELL_BITS-1:0`` are used. Each descriptor SRAM is accessed at most once per
+core cycle, by either a descriptor write or a scheduler read. The reduced
+configuration has ``bank[0].u_data_bank`` and ``egress[0].u_descriptor_ram``,
+with two queues of 32 descriptors.
+
+Clock gates
+-----------
+
+Every clock gate is an ``ICGx1_ASAP7_75t_R`` inside the wrapper
+``pb_clock_gate``, with its test enable tied low. The flat name of each cell
+ends in ``.u_icg``.
+
+.. table:: Clock gates
+
+   =================================================  ==========  =====  =====================================================
+   Instance                                           Clock       Count  Enabled when
+   =================================================  ==========  =====  =====================================================
+   ``ingress[i].u_ingress.stage[r].u_row_gate``       core        32     A packet word is stored into staging row r
+   ``egress[j].u_cell.u_cell_gate``                   core        4      A cell is loaded or a word is shifted out
+   ``egress[j].u_scheduler.u_deficit_gate``           core        4      Reset, the scheduler moves to the next queue, or a
+                                                                         head descriptor is read
+   ``egress[j].u_fifo.store[k].u_entry_gate``         core        32     A word is pushed into FIFO entry k
+   ``u_statistics.queue[n].u_bank_gate``              statistics  16     Reset, or the hand-over for queue n is not zero
+   =================================================  ==========  =====  =====================================================
+
+The counts are for the full configuration (88 gates). The reduced configuration
+has 10. Every enable is computed from registered state. The enable of a
+statistics gate comes from a core-domain register through the synchronous
+crossing.
+
+Parameters
+----------
+
+.. table:: Parameters
+
+   ================  =================================  ====================  ===================
+   Parameter         Meaning                            ``pktbuf``            ``pktbuf_small``
+   ================  =================================  ====================  ===================
+   ``NUM_IN``        Ingress ports                      4                     2
+   ``NUM_OUT``       Egress ports, a power of two       4                     1
+   ``NUM_BANKS``     Data banks, words per cell         8                     1
+   ``QUEUES``        Queues per egress port, a power    4                     2
+                     of two from 2 to 64
+   ``CELL_BITS``     Cell pointer width, at most 8      8                     6
+   ``FIFO_DEPTH``    Egress FIFO words, a power of two  8                     4
+                     of at least 4
+   ``QUANTUM_BITS``  Width of one quantum               12                    12
+   ``QUANTA``        Quantum of queue q in words, in    512, 256, 128, 64     64, 32
+                     bits q x 12 + 11 to q x 12
+   ================  =================================  ====================  ===================
+
+The buffer holds ``NUM_BANKS`` x 2\ :sup:`CELL_BITS` words (2048 and 64). A
+packet longer than the buffer can never be stored, so it is always dropped.
+
+Expected long paths
+-------------------
+
+The following paths are long by design and are the ones that close last:
+
+* the free-cell encoder, from the free bitmap registers to ``addr_in`` of the
+  data banks, in the cycle of a write,
+* the head cell pointer, from ``rd_out`` of a descriptor SRAM through the read
+  selection to ``addr_in`` of the data banks, which is an SRAM-to-SRAM path,
+* the same ``rd_out`` into the link table read, the free bitmap and the deficit
+  counters,
+* ``rd_out`` of the data banks into the egress cell registers,
+* the enables of the deficit gates, which depend on the queue occupancy and the
+  deficit of the current queue,
+* the enables of the FIFO entry gates and cell register gates, which depend on
+  the FIFO full flag and the state of the cell register.
+
+Period and utilization
+----------------------
+
+The clock periods and the placement utilization are set by the flow.
