@@ -52,8 +52,9 @@ ingress ports and all egress ports decides each slot one cycle ahead.
 
 The cell allocator keeps a bitmap of free cells and takes the lowest free cell
 for a write in the same cycle as the write. A link table in flip-flops holds the
-next cell of every cell, so a packet is a linked list. A cell returns to the free
-bitmap in the cycle it is read out.
+next cell of every cell, so a packet is a linked list. A cell's link is looked
+up in the cycle after the cell is read, and the cell returns to the free bitmap
+in that same cycle.
 
 A last cell is written only if the destination queue has room. The cell's
 descriptor is then written into the destination port's descriptor SRAM in the
@@ -88,8 +89,8 @@ Scheduler
 Each egress port serves its queues by deficit round robin in its surplus form.
 When the scheduler moves to a queue, it adds the queue's quantum (in words) to
 that queue's deficit counter. It then starts packets from the queue while the
-counter is above zero, and subtracts each packet's length when its descriptor
-is read. A counter left below zero carries over to the next round. A queue found
+counter is above zero, and subtracts each packet's length in the cycle after
+its descriptor is read. A counter left below zero carries over to the next round. A queue found
 empty loses its counter. The scheduler starts at most one packet at a time per
 egress port.
 
@@ -143,7 +144,7 @@ counts as dequeued, not as dropped.
 
 Events are collected on the core clock for two core cycles and handed over on
 the core edge between two statistics edges. The next statistics edge then adds
-them to the counters. A count therefore appears in the counters at most four
+them to the counters. A count therefore appears in the counters at most five
 core cycles after its event.
 
 You read a counter through the statistics port on the statistics clock. Put the
@@ -156,7 +157,8 @@ A counter updated in the cycle it is read returns its old value.
 
 The statistics clock is not a pin. ``stat_phase`` is a core-clock register that
 is high while the statistics clock is high, so a statistics rising edge is the
-core rising edge at which ``stat_phase`` rises. Drive ``stat_req`` and
+core rising edge at which ``stat_phase`` rises. It is held low while the core
+domain is in reset, although the statistics clock keeps running. Drive ``stat_req`` and
 ``stat_addr`` from that edge, and sample ``stat_ack`` and ``stat_data`` after it.
 
 Ports
@@ -322,6 +324,7 @@ ends in ``.u_icg``.
    ``ingress[i].u_ingress.stage[r].u_row_gate``       core        32     A packet word is stored into staging row r
    ``egress[j].u_cell.u_cell_gate``                   core        4      A cell is loaded or a word is shifted out
    ``egress[j].u_scheduler.u_deficit_gate``           core        4      Reset, the scheduler moves to the next queue, or a
+                                                                         packet's length is charged, one cycle after its
                                                                          head descriptor is read
    ``egress[j].u_fifo.store[k].u_entry_gate``         core        32     A word is pushed into FIFO entry k
    ``u_statistics.queue[n].u_bank_gate``              statistics  16     Reset, or the hand-over for queue n is not zero
@@ -365,8 +368,7 @@ The following paths are long by design and are the ones that close last:
   data banks, in the cycle of a write,
 * the head cell pointer, from ``rd_out`` of a descriptor SRAM through the read
   selection to ``addr_in`` of the data banks, which is an SRAM-to-SRAM path,
-* the same ``rd_out`` into the link table read, the free bitmap and the deficit
-  counters,
+* the same ``rd_out`` into the packet length register of the egress port,
 * ``rd_out`` of the data banks into the egress cell registers,
 * the enables of the deficit gates, which depend on the queue occupancy and the
   deficit of the current queue,

@@ -59,22 +59,43 @@ stage_files() {
 
 tool_version=$( (openroad -version 2>/dev/null; yosys -V 2>/dev/null) | tr -d '\n')
 
+# A variant seeded by another tool (FLOW_SEED_STAGE and FLOW_SEED_HASH) takes
+# the stages up to the seeded one as given, keyed on the seed's own hash.
+seed_stage=${FLOW_SEED_STAGE:-}
+seeding=0
+[ -n "$seed_stage" ] && seeding=1
 previous="$tool_version ${settings[*]:-}"
 start=""
 declare -A want
 for stage in "${stages[@]}"; do
-  files=$(stage_files "$stage" | sort -u)
-  content=$(for f in $files; do sha256sum "$f" | cut -d' ' -f1; done)
-  want[$stage]=$(printf '%s\n%s\n%s\n' "$previous" "$stage" "$content" | sha256sum | cut -d' ' -f1)
+  output=$results/${outputs[$stage]}
+  if [ $seeding = 1 ]; then
+    want[$stage]=$(printf '%s\n%s\n' "$FLOW_SEED_HASH" "$stage" | sha256sum | cut -d' ' -f1)
+    if [ "$stage" = "$seed_stage" ]; then seeding=0; else output=/dev/null; fi
+  else
+    files=$(stage_files "$stage" | sort -u)
+    content=$(for f in $files; do sha256sum "$f" | cut -d' ' -f1; done)
+    want[$stage]=$(printf '%s\n%s\n%s\n' "$previous" "$stage" "$content" | sha256sum | cut -d' ' -f1)
+  fi
   previous=${want[$stage]}
   if [ -z "$start" ]; then
     have=$(cat "$stamps/$stage" 2>/dev/null || true)
-    if [ "$have" != "${want[$stage]}" ] || [ ! -f "$results/${outputs[$stage]}" ]; then
+    if [ "$have" != "${want[$stage]}" ] || [ ! -e "$output" ]; then
       start=$stage
     fi
   fi
   [ "$stage" = "$last" ] && break
 done
+
+if [ -n "${FLOW_WRITE_SEED:-}" ]; then
+  # record the seeded stages as done and stop
+  for stage in "${stages[@]}"; do
+    echo "${want[$stage]}" > "$stamps/$stage"
+    [ "$stage" = "$seed_stage" ] && break
+  done
+  echo "flow.sh: $design/$variant seeded through $seed_stage"
+  exit 0
+fi
 
 if [ -z "$start" ]; then
   echo "flow.sh: $design/$variant is up to date through $last"

@@ -32,6 +32,7 @@ export PLACE_DENSITY   ?= 0.68
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/pktbuf/pre_place.tcl
 export POST_CTS_TCL     = $(PROJECT_ROOT)/flow/pktbuf/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
 export TNS_END_PERCENT  = 100

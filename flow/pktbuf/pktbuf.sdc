@@ -11,8 +11,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set pktbuf_mode flow
 }
 set core_period   [expr {[info exists ::env(PKTBUF_CORE_PERIOD)] ? $::env(PKTBUF_CORE_PERIOD) : 500}]
-set egress_period_a 800
-set egress_period_b 1000
+set egress_period_a 1100
+set egress_period_b 1400
 
 # Core clock
 create_clock -name clk_core -period $core_period [get_ports clk_core]

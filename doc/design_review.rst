@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan of quinag-skew was reviewed against the requirements before design
+work began, by working concrete cases through it. A second review added four
+cases later. The table gives each failing case, its severity, the fix that the
+design carries, and the test or run that covers it. Status is "covered" only
+where that test or run exists and passes today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - A step at a clock gate moves the flops behind it, and a buffer at an
+       SRAM clock pin lightens a leaf shared with 20 flops, which then arrive
+       earlier. With those flops in the fixed reference, hold broke where the
+       engine believed it held.
+     - serious
+     - Sinks belong to the group of their nearest movable ancestor. Each edit
+       records the side shift it causes on every net whose load it changes.
+     - engine test ``dr1_shared_leaf``; full-size predicted against re-timed
+       arrivals
+     - test covered, run open
+   * - DR-2
+     - A tap above a clock gate ungates the SRAM, and one above the egress mux
+       gives it the other mode's clock. Resizing a leaf driver moves every
+       sink on it.
+     - serious
+     - A move keeps the same nearest gate, mux or divider above the sink.
+       Removal and upsizing only on drivers that serve the sink alone.
+     - engine test ``dr2_tap_across``; signoff equivalence on the full-size
+       result
+     - test covered, run open
+   * - DR-3
+     - A hold violation at the start was kept as its own floor and never
+       listed, and each round took the latest export as its floors.
+     - serious
+     - Hold bound is the guard band (or the start slack where lower), with a
+       cost on every negative hold. Floors come from one reference a pass.
+       Every endpoint below its bar is listed with a cause.
+     - engine test ``dr3_floors``
+     - covered
+   * - DR-4
+     - Three routed rounds take 17 to 25 minutes each at full size, and a zero
+       guard band makes every round break a constraint.
+     - serious
+     - Guard bands sized to the measured rerouting noise. The extracted
+       result is judged on the bars, and the start is kept otherwise.
+     - full-size route pass, time per step recorded
+     - open
+   * - DR-5
+     - With every corner loaded in one session, a divided clock's fast-corner
+       latency reads slow, hiding hold.
+     - serious
+     - Export, re-timing and measurement load one corner a session.
+     - the export refuses a session with several corners; full-size tool
+       against signoff hold figures
+     - partly covered
+   * - DR-6
+     - Gate steps move the mean arrival that port budgets count from, so an
+       untouched port register leaves its window.
+     - serious
+     - The snapshot names the mean register. The engine bounds the mean's
+       shift and each port register's distance from it.
+     - engine tests ``dr6_mean_shift``, ``dr6_port_skew``, ``dr6_port_arcs``
+     - covered
+   * - DR-7
+     - No single step unit fits both a 76 ps SRAM step and a 35 ps gate step,
+       so chain reports were missed or false.
+     - serious
+     - Each cycle is weighed again in ps with the exact shifts and printed
+       only if still negative.
+     - engine tests ``dr7_chain``, ``dr7_step``, ``dr7_area``
+     - covered
+   * - DR-8
+     - A failed legalization or an ECO route stopped by DRT-1231 leaves a
+       half-edited database.
+     - serious
+     - Apply and the route-pass ECO write their output only at the end of a
+       clean run, so the input is never touched.
+     - Tcl tests ``apply.*`` and the route-apply check on the tiny block
+     - covered
+   * - DR-9
+     - fakeram7 needs 50 ps of hold, so one SRAM step breaks hold on many pins
+       and the SRAM range becomes zero.
+     - serious
+     - In the tree pass hold may fall by the hold allowance where the flow's
+       own repair follows, charged one hold buffer each.
+     - engine test ``tree_hold_allowance``; full-size tree pass
+     - test covered, run open
+   * - DR-10
+     - The cheapest buffer at a 25 fF SRAM clock pin breaks the 60 ps clock
+       slew limit.
+     - serious
+     - The export offers only edits within the slew limit, and the engine
+       refuses any edit over the slew or load limit.
+     - engine test ``dr10_slew_cap``; signoff clocks and electrical checks
+     - test covered, run open
+   * - DR-11
+     - Both reduced blocks with several routed rounds take 40 to 60 minutes in
+       CI.
+     - minor
+     - CI runs the reduced packet buffer alone, one round.
+     - CI time
+     - open
+   * - DR-12
+     - ORFS infers no clock gates and ASAP7 bars ICG cells, so the block would
+       have no clock-gate endpoints.
+     - serious
+     - Clock gates are instantiated in the RTL through a wrapper.
+     - synthesis report of the block (88 gates at full size)
+     - covered
+   * - R2-1
+     - An untouched path below the guard band, or a floor a few tenths of a
+       ps above the present slack, makes the solve infeasible and every round
+       counts a broken constraint.
+     - serious
+     - A bound never lies above the start slack. Rounds are judged on the
+       bars themselves.
+     - engine test ``fixed_arc_below_guard``; ``qskew::judge``
+     - covered
+   * - R2-2
+     - Rounds judged on global-route estimates miss what detailed routing does
+       to an edited clock leg.
+     - serious
+     - The route pass extracts the edited layout and judges that, keeping the
+       start where a bar figure got worse.
+     - full-size route pass
+     - open
+   * - R2-3
+     - Port arcs that follow the mean register let a failing port path sign
+       off clean after a gate moves the mean.
+     - serious
+     - Port arcs move only with their inner register, and the mean's shift is
+       bounded.
+     - engine test ``dr6_port_arcs``
+     - covered
+   * - R2-4
+     - Side shifts on part of a group can't be represented, so the engine
+       misses a hold break inside the fixed reference.
+     - serious
+     - Side shifts are recorded per net and applied to every sink below it.
+     - engine test ``side_shift_fixed_reference``
+     - covered

@@ -1,0 +1,27 @@
+# Packet buffer, one variant of its layout
+include = "signoff/pktbuf.limits.toml"
+design = "designs/pktbuf.json"
+name = "pktbuf-$variant"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/pktbuf/results/asap7/pktbuf/base/1_2_yosys.v"
+odb = "build/pktbuf/results/asap7/pktbuf/$variant/6_final.odb"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/pktbuf/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/pktbuf/models/fakeram7_64x21.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/pktbuf/pktbuf.sdc"]
+
+[[mode]]
+name = "alt"
+sdc = ["flow/pktbuf/pktbuf.sdc"]
