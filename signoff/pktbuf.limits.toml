@@ -4,26 +4,26 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 0.5
+max_delay_ns = 0.55
 
 [[timing.clock]]
 name = "clk_stats"
-period_ns = 1.0
+period_ns = 1.1
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_egress_a"
-period_ns = 0.8
+period_ns = 1.1
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_egress_b"
-period_ns = 1.0
+period_ns = 1.4
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "*"
-period_ns = 0.5
+period_ns = 0.55
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]

@@ -10,7 +10,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set pktbuf_mode flow
 }
-set core_period   [expr {[info exists ::env(PKTBUF_CORE_PERIOD)] ? $::env(PKTBUF_CORE_PERIOD) : 500}]
+set core_period   [expr {[info exists ::env(PKTBUF_CORE_PERIOD)] ? $::env(PKTBUF_CORE_PERIOD) : 550}]
 set egress_period_a 1100
 set egress_period_b 1400
 

@@ -40,8 +40,8 @@
 
   // Settings
   real    core_ns     = 0.5;
-  real    egress_a_ns = 0.5;
-  real    egress_b_ns = 0.6;
+  real    egress_a_ns = 1.1;
+  real    egress_b_ns = 1.4;
   int     seed        = 1;
   string  mode        = "func";
   int     errors      = 0;
