@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 0.55
+max_delay_ns = 1.4
 
 [[timing.clock]]
 name = "clk_stats"

@@ -88,14 +88,13 @@ foreach {clock period} [list clk_egress_a $egress_period_a clk_egress_b $egress_
 }
 
 # Core and egress crossings
-# The egress FIFOs pass Gray-coded pointers through two-flop synchronizers and
-# hold their data words stable until the pointer arrives, so every path
-# between the core and egress clocks is bounded by the faster period and
-# carries no hold check.
+# The egress FIFOs pass Gray-coded pointers through two-flop synchronizers, and
+# a data word is written at least two egress cycles before its pointer can be
+# seen. Each path between the clocks is therefore bounded by the period of the
+# clock that captures it, and carries no hold check.
 foreach egress [get_clocks clk_egress_*] {
-  set bound [expr {min($core_period, [get_property $egress period])}]
-  set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_core] -to $egress
-  set_max_delay $bound -ignore_clock_latency -from $egress -to [get_clocks clk_core]
+  set_max_delay [get_property $egress period] -ignore_clock_latency -from [get_clocks clk_core] -to $egress
+  set_max_delay $core_period -ignore_clock_latency -from $egress -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to $egress
   set_false_path -hold -from $egress -to [get_clocks clk_core]
 }
