@@ -1,0 +1,266 @@
+# quinag-skew snapshot merge
+
+# Join the snapshots of single scenes into one
+proc qskew::merge {args} {
+    if {[lindex $args 0] ne "-out" || [llength $args] < 3} {
+        error "qskew::merge: usage is qskew::merge -out FILE SNAPSHOT..."
+    }
+    set out [lindex $args 1]
+    set paths [lrange $args 2 end]
+    variable snapshot_fields
+
+    # Read and check every file
+    set files {}
+    foreach path $paths {
+        set records [read_records $path]
+        check_records $path $records $snapshot_fields qskew-snapshot
+        lappend files [list $path $records]
+    }
+
+    # Headers and limits must agree
+    set first_path [lindex $files 0 0]
+    set first_records [lindex $files 0 1]
+    set header [lindex $first_records 0 2]
+    if {[lindex $header 0] != 1} {
+        error "$first_path:[lindex $first_records 0 0]: snapshot version [lindex $header 0] is not 1"
+    }
+    set first_limits [merge_kind $first_records limits]
+    foreach file [lrange $files 1 end] {
+        lassign $file path records
+        set other [lindex $records 0 2]
+        foreach field {version block checksum pass} index {0 1 2 3} {
+            if {[lindex $other $index] ne [lindex $header $index]} {
+                error "$path:[lindex $records 0 0]: $field '[lindex $other $index]' differs from '[lindex $header $index]' in $first_path, so the sessions did not read the same database"
+            }
+        }
+        if {[merge_kind $records limits] ne $first_limits} {
+            error "$path: limits differ from those in $first_path"
+        }
+    }
+
+    # Structure records must agree line for line
+    foreach kind {net sink movable edit endpoint keepout} {
+        set reference [structure_keys $kind $first_records]
+        foreach file [lrange $files 1 end] {
+            lassign $file path records
+            set keys [structure_keys $kind $records]
+            set count [expr {min([llength $keys], [llength $reference])}]
+            for {set i 0} {$i < $count} {incr i} {
+                if {[lindex $keys $i 1] ne [lindex $reference $i 1]} {
+                    error "$path:[lindex $keys $i 0]: $kind record '[lindex $keys $i 1]' differs from $first_path:[lindex $reference $i 0] '[lindex $reference $i 1]'"
+                }
+            }
+            if {[llength $keys] != [llength $reference]} {
+                error "$path: [llength $keys] $kind records, but $first_path has [llength $reference]"
+            }
+        }
+    }
+
+    # Scenes must be distinct, and one must be typical
+    set scenes {}
+    set typical ""
+    foreach file $files {
+        lassign $file path records
+        foreach record [merge_kind $records scene] {
+            set name [lindex $record 0]
+            if {[dict exists $scenes $name]} {
+                error "$path: scene $name is also in [dict get $scenes $name]"
+            }
+            dict set scenes $name $path
+            if {[lindex $record 3] eq "typical" && $typical eq ""} {
+                set typical $path
+            }
+        }
+    }
+    if {$typical eq ""} {
+        error "qskew::merge: no typical scene among [join $paths {, }], so no edit has its clock slew and load"
+    }
+
+    # Clocks are the union, with one period each
+    set clocks {}
+    foreach file $files {
+        lassign $file path records
+        foreach record [merge_kind $records clock] {
+            lassign $record name period
+            if {[dict exists $clocks $name] && [dict get $clocks $name] != $period} {
+                error "$path: clock $name has period $period here and [dict get $clocks $name] in an earlier file"
+            }
+            dict set clocks $name $period
+        }
+    }
+
+    # Clock slew and load of each edit from the typical scene
+    set slew_cap {}
+    foreach file $files {
+        lassign $file path records
+        if {$path ne $typical} {
+            continue
+        }
+        foreach record [merge_kind $records edit] {
+            lassign $record id sink steps kind area slew cap
+            if {![string is double -strict $slew] || ![string is double -strict $cap]} {
+                error "$path: edit $id has no clock slew and load, though its scene is typical"
+            }
+            dict set slew_cap $id [list $slew $cap]
+        }
+    }
+
+    # Keep the smallest insert of each step count that meets the slew and load limits
+    set limits {}
+    foreach record $first_limits {
+        dict set limits {*}$record
+    }
+    set best {}
+    foreach record [merge_kind $first_records edit] {
+        lassign $record id sink steps kind area
+        lassign [dict get $slew_cap $id] slew cap
+        if {$kind ne "insert" || $slew > [dict get $limits max_clock_slew] || $cap > [dict get $limits max_clock_cap]} {
+            continue
+        }
+        set key $sink,$steps
+        if {![dict exists $best $key] || $area < [lindex [dict get $best $key] 1]} {
+            dict set best $key [list $id $area]
+        }
+    }
+    set dropped {}
+    set kept_sinks {}
+    foreach record [merge_kind $first_records edit] {
+        lassign $record id sink steps kind
+        if {$kind eq "insert" && (![dict exists $best $sink,$steps] || [lindex [dict get $best $sink,$steps] 0] != $id)} {
+            dict set dropped $id 1
+        } else {
+            dict set kept_sinks $sink 1
+        }
+    }
+
+    # Port registers by any scene, clock names by the first
+    set port_registers {}
+    foreach file $files {
+        lassign $file path records
+        foreach record [merge_kind $records sink] {
+            if {[lindex $record 5]} {
+                dict set port_registers [lindex $record 0] 1
+            }
+        }
+    }
+
+    # Write the joined snapshot
+    set lines [list "qskew-snapshot [join $header]" "units ps um fF"]
+    foreach file $files {
+        foreach record [merge_kind [lindex $file 1] scene] {
+            lappend lines "scene [join $record]"
+        }
+    }
+    foreach record $first_limits {
+        lappend lines "limits [join $record]"
+    }
+    dict for {name period} $clocks {
+        lappend lines "clock $name $period"
+    }
+    foreach record [merge_kind $first_records net] {
+        lappend lines "net [join $record]"
+    }
+    foreach record [merge_kind $first_records sink] {
+        set id [lindex $record 0]
+        lset record 5 [expr {[dict exists $port_registers $id] ? 1 : 0}]
+        lappend lines "sink [join $record]"
+    }
+    foreach record [merge_kind $first_records movable] {
+        if {[dict exists $kept_sinks [lindex $record 0]]} {
+            lappend lines "movable [join $record]"
+        }
+    }
+    foreach file $files {
+        foreach record [merge_kind [lindex $file 1] arrival] {
+            lappend lines "arrival [join $record]"
+        }
+    }
+    set shifts {}
+    foreach kind {delay side} {
+        foreach file $files {
+            foreach shift [merge_kind [lindex $file 1] $kind] {
+                dict lappend shifts [lindex $shift 0] "$kind [join $shift]"
+            }
+        }
+    }
+    foreach record [merge_kind $first_records edit] {
+        set id [lindex $record 0]
+        if {[dict exists $dropped $id]} {
+            continue
+        }
+        lassign [dict get $slew_cap $id] slew cap
+        lset record 5 $slew
+        lset record 6 $cap
+        lappend lines "edit [join $record]"
+        if {[dict exists $shifts $id]} {
+            lappend lines {*}[dict get $shifts $id]
+        }
+    }
+    foreach record [merge_kind $first_records endpoint] {
+        lappend lines "endpoint [join $record]"
+    }
+    foreach file $files {
+        foreach record [merge_kind [lindex $file 1] arc] {
+            lappend lines "arc [join $record]"
+        }
+    }
+
+    # One mean for each clock and corner
+    set means {}
+    foreach file $files {
+        lassign $file path records
+        foreach record [merge_kind $records mean] {
+            lassign $record clock corner sink time
+            if {[dict exists $means $clock,$corner]} {
+                lassign [dict get $means $clock,$corner] kept_sink kept_time
+                if {$kept_sink ne $sink || abs($kept_time - $time) > 0.5} {
+                    puts "qskew::merge: mean of $clock at $corner is sink $sink at $time ps in $path, but sink $kept_sink at $kept_time ps earlier; the earlier one is kept"
+                }
+                continue
+            }
+            dict set means $clock,$corner [list $sink $time]
+            lappend lines "mean [join $record]"
+        }
+    }
+    foreach record [merge_kind $first_records keepout] {
+        lappend lines "keepout [join $record]"
+    }
+
+    set channel [open $out.tmp w]
+    puts $channel [join $lines \n]
+    close $channel
+    file rename -force $out.tmp $out
+    puts "qskew::merge: joined [llength $files] scenes into $out, [dict size $dropped] surplus inserts left out"
+}
+
+# Fields of every record of one kind
+proc qskew::merge_kind {records kind} {
+    set found {}
+    foreach record $records {
+        if {[lindex $record 1] eq $kind} {
+            lappend found [lindex $record 2]
+        }
+    }
+    return $found
+}
+
+# {line key} of each structure record, without the fields that differ by scene
+proc qskew::structure_keys {kind records} {
+    set keys {}
+    foreach record $records {
+        lassign $record line record_kind fields
+        if {$record_kind ne $kind} {
+            continue
+        }
+        switch $kind {
+            sink {
+                set fields [lrange $fields 0 3]
+            }
+            edit {
+                set fields [lreplace $fields 5 6]
+            }
+        }
+        lappend keys [list $line [join $fields]]
+    }
+    return $keys
+}

@@ -1,0 +1,70 @@
+# Change lists for the apply tests
+# Usage: tclsh apply_lists.tcl SNAPSHOT WORK_DIR
+
+source [file join [file dirname [file normalize [info script]]] .. .. tcl qskew qskew.tcl]
+lassign $argv path work
+
+set records [qskew::read_records $path]
+lassign [lindex $records 0 2] version block checksum pass
+set header "qskew-changes 1 $block $checksum"
+
+set sinks {}
+foreach record [qskew::merge_kind $records sink] {
+    dict set sinks [lindex $record 1] [lindex $record 0]
+}
+proc edit_records {records sink steps} {
+    foreach record [qskew::merge_kind $records edit] {
+        lassign $record id edit_sink edit_steps kind area slew cap arguments
+        if {$edit_sink == $sink && $edit_steps == $steps && $kind eq "insert"} {
+            return [lmap part [split $arguments \;] {join [split $part :]}]
+        }
+    }
+    error "no insert of $steps steps for sink $sink"
+}
+proc write_list {name lines} {
+    set channel [open [file join $::work $name.changes] w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts "  wrote $name.changes"
+}
+
+proc kind_records {records sink wanted} {
+    foreach record [qskew::merge_kind $records edit] {
+        lassign $record id edit_sink edit_steps kind area slew cap arguments
+        if {$edit_sink == $sink && $kind eq $wanted} {
+            return [list [join [split $arguments :]]]
+        }
+    }
+    error "no $wanted for sink $sink"
+}
+
+set ram [edit_records $records [dict get $sinks u_ram/clk] 1]
+set gate [edit_records $records [dict get $sinks u_gate_bank/CLK] 2]
+
+# Good list: one buffer in front of the SRAM
+write_list good [list $header {*}$ram]
+
+# Move only: no instance changes, so only the clock nets change the checksum
+write_list move [list $header {*}[kind_records $records [dict get $sinks u_gate_bank/CLK] move]]
+
+# One record of each earlier step
+write_list mixed [list $header {*}[kind_records $records [dict get $sinks u_gate_out/CLK] resize] \
+    {*}[kind_records $records [dict get $sinks u_gate_bank/CLK] move] \
+    {*}[kind_records $records [dict get $sinks u_ram/clk] remove]]
+
+# Bad last record: the gate pin is not on the net the record names
+set gate_net [lindex $gate 0 4]
+write_list bad_last [list $header {*}$ram {*}$gate "move u_gate_out/CLK $gate_net clk"]
+
+# Location that cannot be legalized: the middle of the SRAM
+foreach record [qskew::merge_kind $records keepout] {
+    lassign $record kind x1 y1 x2 y2
+    if {$kind eq "macro"} {
+        set middle [list [format %.4f [expr {($x1 + $x2) / 2}]] [format %.4f [expr {($y1 + $y2) / 2}]]]
+    }
+}
+set inside [lreplace [lindex $ram 0] 6 7 {*}$middle]
+write_list bad_legal [list $header $inside]
+
+write_list bad_checksum [list "qskew-changes 1 $block [string repeat 0 32]" {*}$ram]
+write_list bad_cell [list $header [lreplace [lindex $ram 0] 2 2 NO_SUCH_CELL]]

@@ -1,0 +1,377 @@
+#!/bin/bash
+# Route pass apply on the routed tiny block
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+tiny=$root/tests/cases/tiny
+work=${QSKEW_TINY_WORK:-$root/build/tiny}
+cores=${NUM_CORES:-4}
+flow_home=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}
+results=$work/results/asap7/qskew_tiny/base
+out=${QSKEW_TEST_OUT:-$work/route-apply-tests}
+logs=$out/logs
+mkdir -p "$logs"
+
+passed=0
+failed=0
+
+elapsed() { echo $(( $(date +%s) - $1 )); }
+
+finish() {
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+    exit
+}
+
+# Run one check, counting its result
+check() {
+    local name=$1
+    shift
+    local start
+    start=$(date +%s)
+    if "$@" >"$logs/$name.log" 2>&1; then
+        echo "pass  $name ($(elapsed "$start") s)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name ($(elapsed "$start") s), from $logs/$name.log:"
+        if grep -q "^  FAIL" "$logs/$name.log"; then
+            grep "^  FAIL" "$logs/$name.log" | sed 's/^  /      /'
+        else
+            tail -n 8 "$logs/$name.log" | sed 's/^/      /'
+        fi
+        failed=$((failed + 1))
+    fi
+}
+
+# Run one check that must fail, with every given pattern in its log
+check_refused() {
+    local name=$1
+    shift
+    local patterns=()
+    while [ "$1" != "--" ]; do
+        patterns+=("$1")
+        shift
+    done
+    shift
+    if "$@" >"$logs/$name.log" 2>&1; then
+        echo "FAIL  $name: accepted, but must be refused"
+        failed=$((failed + 1))
+        return
+    fi
+    local pattern
+    for pattern in "${patterns[@]}"; do
+        if ! grep -q -- "$pattern" "$logs/$name.log"; then
+            echo "FAIL  $name: refused without '$pattern', last lines of $logs/$name.log:"
+            tail -n 5 "$logs/$name.log" | sed 's/^/      /'
+            failed=$((failed + 1))
+            return
+        fi
+    done
+    echo "pass  $name (refused: $(grep -m1 -- "${patterns[0]}" "$logs/$name.log" | cut -c1-110))"
+    passed=$((passed + 1))
+}
+
+flow_make() {
+    make --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$tiny/config.mk" \
+        WORK_HOME="$work" NUM_CORES="$cores" "$@"
+}
+flow_variable() { flow_make "print-$1" | sed -n "s/^$1: //p"; }
+
+# Build the tiny block up to its final layout when it is missing
+echo "tiny block in $work, results in $out"
+if [ ! -f "$results/6_final.odb" ]; then
+    start=$(date +%s)
+    echo "running the flow on the tiny block"
+    if ! flow_make finish >"$logs/flow.log" 2>&1; then
+        echo "FAIL  flow, see $logs/flow.log"
+        failed=$((failed + 1))
+        finish
+    fi
+    echo "flow done in $(elapsed "$start") s"
+fi
+
+# Take the platform settings from the flow
+export QSKEW_GRT_TCL=$(flow_variable FASTROUTE_TCL)
+export QSKEW_MIN_ROUTING_LAYER=$(flow_variable MIN_ROUTING_LAYER)
+export QSKEW_MAX_ROUTING_LAYER=$(flow_variable MAX_ROUTING_LAYER)
+export QSKEW_MIN_CLK_ROUTING_LAYER=$(flow_variable MIN_CLK_ROUTING_LAYER)
+export QSKEW_FILL_CELLS=$(flow_variable FILL_CELLS)
+export QSKEW_THREADS=$cores
+end_iteration=$(flow_variable DETAILED_ROUTE_END_ITERATION)
+drt_arguments="-droute_end_iter $end_iteration -verbose 1"
+for variable in QSKEW_GRT_TCL QSKEW_MIN_ROUTING_LAYER QSKEW_MAX_ROUTING_LAYER QSKEW_MIN_CLK_ROUTING_LAYER \
+    QSKEW_FILL_CELLS end_iteration; do
+    if [ -z "${!variable}" ]; then
+        echo "FAIL  the flow gave no value for $variable"
+        failed=$((failed + 1))
+        finish
+    fi
+done
+echo "routing $QSKEW_MIN_ROUTING_LAYER-$QSKEW_MAX_ROUTING_LAYER, clock from $QSKEW_MIN_CLK_ROUTING_LAYER, $QSKEW_THREADS threads"
+
+# Work on a copy, so that a rerun of the flow cannot change the input during the test
+input=$out/input.odb
+cp "$results/6_final.odb" "$input"
+before=$(md5sum "$input" | cut -d' ' -f1)
+
+# Write the change lists
+cat >"$out/lists.tcl" <<'EOF'
+source [file join $env(QSKEW_ROOT) tcl qskew qskew.tcl]
+read_db $env(QSKEW_INPUT)
+set block [ord::get_db_block]
+set work $env(QSKEW_TEST_OUT)
+set clock_nets [lmap net [qskew::clock_nets $block] {$net getName}]
+
+# Find the clock pin of an SRAM, or else of a clock gate
+set sink NULL
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match *ICG* [$master getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getName] in $clock_nets} {
+            set sink $iterm
+            break
+        }
+    }
+    if {$sink ne "NULL" && [$master isBlock]} {
+        break
+    }
+}
+if {$sink eq "NULL"} {
+    error "no SRAM or clock-gate clock pin on a clock net"
+}
+set pin [qskew::iterm_name $sink]
+set net [$sink getNet]
+
+# Copy the clock buffer that drives it, and place the new one on top of it for the legalizer to resolve
+set driver NULL
+foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+    }
+}
+if {$driver eq "NULL"} {
+    error "$pin is not driven by a cell"
+}
+set cell [[$driver getMaster] getName]
+qskew::apply_buffer_terms $pin [$driver getMaster]
+lassign [$driver getLocation] x y
+set x [qskew::format_length [qskew::dbu_to_um $block $x]]
+set y [qskew::format_length [qskew::dbu_to_um $block $y]]
+set other [lindex [lsearch -all -inline -not -exact $clock_nets [$net getName]] 0]
+
+set header "qskew-changes 1 [$block getName] [qskew::checksum $block]"
+set insert [list insert qskew_test_buf $cell $pin [$net getName] qskew_test_net $x $y]
+
+# Place the bad insert in the middle of a macro, or else far outside the core
+set core [$block getCoreArea]
+set middle [list [expr {[qskew::dbu_to_um $block [$core xMax]] + 50}] [expr {[qskew::dbu_to_um $block [$core yMax]] + 50}]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set middle [list [qskew::dbu_to_um $block [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [qskew::dbu_to_um $block [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        break
+    }
+}
+
+foreach {name lines} [list \
+    good [list $header [join $insert]] \
+    bad_record [list $header [join [lreplace $insert 4 4 $other]]] \
+    bad_legal [list $header [join [lreplace $insert 6 7 {*}$middle]]] \
+    bad_checksum [list "qskew-changes 1 [$block getName] [string repeat 0 32]" [join $insert]]] {
+    set channel [open [file join $work $name.changes] w]
+    puts $channel [join $lines \n]
+    close $channel
+}
+set channel [open [file join $work sink.txt] w]
+puts $channel "$pin qskew_test_buf [$net getName]"
+close $channel
+puts "sink $pin on [$net getName], driven by [$driver getName] ($cell) at $x $y"
+EOF
+export QSKEW_ROOT=$root QSKEW_TEST_OUT=$out
+rm -f "$out"/*.changes "$out/sink.txt"
+check lists env QSKEW_INPUT="$input" openroad -exit -no_init "$out/lists.tcl"
+if [ ! -s "$out/sink.txt" ]; then
+    finish
+fi
+read -r sink buffer from_net <"$out/sink.txt"
+echo "$(grep '^sink' "$logs/lists.log")"
+
+# Check a result database
+cat >"$out/verify.tcl" <<'EOF'
+source [file join $env(QSKEW_ROOT) tcl qskew qskew.tcl]
+set failures 0
+proc fail {message} {
+    global failures
+    puts "  FAIL $message"
+    incr failures
+}
+
+set input_db [odb::read_db [odb::dbDatabase_create] $env(QSKEW_INPUT)]
+set input_fillers 0
+foreach inst [[[$input_db getChip] getBlock] getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        incr input_fillers
+    }
+}
+read_db $env(QSKEW_RESULT)
+set block [ord::get_db_block]
+set_thread_count $env(QSKEW_THREADS)
+
+# Sink on the new buffer, the buffer on the old net
+set buffer [$block findInst $env(QSKEW_BUFFER)]
+set iterm [qskew::find_iterm $block $env(QSKEW_SINK)]
+set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+if {$buffer eq "NULL" || $net eq "NULL"} {
+    fail "no buffer $env(QSKEW_BUFFER), or $env(QSKEW_SINK) is on no net"
+} else {
+    set drivers {}
+    foreach term [$net getITerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+            lappend drivers [[$term getInst] getName]
+        }
+    }
+    if {$drivers ne [list $env(QSKEW_BUFFER)]} {
+        fail "$env(QSKEW_SINK) is driven by '$drivers', not by $env(QSKEW_BUFFER)"
+    }
+    foreach term [$buffer getITerms] {
+        set type [[$term getMTerm] getSigType]
+        set name [expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}]
+        if {$type in {POWER GROUND} && $name eq ""} {
+            fail "supply pin [[$term getMTerm] getName] of $env(QSKEW_BUFFER) is not connected"
+        }
+        if {[$term getIoType] eq "INPUT" && $type eq "SIGNAL" && $name ne $env(QSKEW_FROM_NET)} {
+            fail "$env(QSKEW_BUFFER) input is on '$name', not on $env(QSKEW_FROM_NET)"
+        }
+    }
+    puts "  $env(QSKEW_SINK) on [$net getName], driven by $drivers"
+}
+
+# Placement and fill
+if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+}
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        incr fillers
+    }
+}
+puts "  $fillers filler cells, $input_fillers in the input"
+if {$fillers < 0.95 * $input_fillers} {
+    fail "only $fillers filler cells against $input_fillers in the input"
+}
+
+# Routing
+if {![design_is_routed -verbose]} {
+    fail "unrouted nets"
+}
+set category [$block findMarkerCategory DRC]
+if {$category eq "NULL"} {
+    fail "no router DRC markers in the database"
+} elseif {[$category getMarkerCount] != 0} {
+    fail "[$category getMarkerCount] router DRC markers"
+}
+drt::check_drc_cmd $env(QSKEW_DRC_OUT) 0 0 0 0 qskew_check
+set count [[$block findMarkerCategory qskew_check] getMarkerCount]
+puts "  fresh DRC check: $count violations"
+if {$count != 0} {
+    fail "the fresh DRC check finds $count violations"
+}
+
+puts "  $failures failures"
+exit [expr {$failures != 0}]
+EOF
+
+verify() {
+    env QSKEW_INPUT="$input" QSKEW_RESULT="$1" QSKEW_SINK="$sink" QSKEW_BUFFER="$buffer" \
+        QSKEW_FROM_NET="$from_net" QSKEW_DRC_OUT="$1.drc.rpt" openroad -exit -no_init "$out/verify.tcl"
+}
+
+route_apply() {
+    local name=$1
+    shift
+    rm -f "$out/$name.odb"
+    env QSKEW_ODB="$input" QSKEW_CHANGES="$out/$name.changes" QSKEW_OUT="$out/$name.odb" \
+        QSKEW_DRT_ARGS="$drt_arguments" "$@" openroad -exit -no_init "$root/scripts/qskew_route_apply.tcl"
+}
+
+# No scratch file may remain, and the input must be as it was
+clean() {
+    local name=$1 file
+    for file in "$out/$name.odb.tmp" "$out/$name.odb.placed" "$out/$name.odb.unfilled.changes"; do
+        [ ! -e "$file" ] || { echo "$name left $file"; return 1; }
+    done
+    [ "$(md5sum "$input" | cut -d' ' -f1)" = "$before" ] || { echo "$name changed the input database"; return 1; }
+}
+
+# A failed run must leave no output either
+untouched() {
+    [ ! -e "$out/$1.odb" ] || { echo "$1 left $out/$1.odb"; return 1; }
+    clean "$1"
+}
+
+# Good list: one buffer in front of the sink
+check route.good route_apply good
+grep "qskew_route_apply: " "$logs/route.good.log" | sed 's/^qskew_route_apply: /      /'
+check route.good.result verify "$out/good.odb"
+check route.good.clean clean good
+
+# The checks of a result must fail on the unedited input and on a broken copy of the result
+check_refused verify.input "no buffer" -- verify "$input"
+cat >"$out/break.tcl" <<'EOF'
+read_db $env(QSKEW_RESULT)
+set block [ord::get_db_block]
+set buffer [$block findInst $env(QSKEW_BUFFER)]
+
+# Pull the buffer onto its driver, unroute its input net and cut its supply
+foreach term [[$block findNet $env(QSKEW_FROM_NET)] getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+        $buffer setLocation {*}[[$term getInst] getLocation]
+    }
+}
+odb::dbWire_destroy [[$block findNet $env(QSKEW_FROM_NET)] getWire]
+foreach term [$buffer getITerms] {
+    if {[[$term getMTerm] getSigType] eq "GROUND" || [$term getIoType] eq "INPUT"} {
+        $term disconnect
+    }
+}
+
+# Hand the sink back to its old net
+set sink [[$block findInst [file dirname $env(QSKEW_SINK)]] findITerm [file tail $env(QSKEW_SINK)]]
+$sink disconnect
+$sink connect [$block findNet $env(QSKEW_FROM_NET)]
+
+# Strip the fill and leave one router marker
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        odb::dbInst_destroy $inst
+    }
+}
+odb::dbMarker_create [$block findMarkerCategory DRC]
+write_db $env(QSKEW_BROKEN)
+EOF
+check break env QSKEW_RESULT="$out/good.odb" QSKEW_BUFFER="$buffer" QSKEW_SINK="$sink" QSKEW_FROM_NET="$from_net" \
+    QSKEW_BROKEN="$out/broken.odb" openroad -exit -no_init "$out/break.tcl"
+check_refused verify.broken "is driven by" "input is on" "check_placement" "supply pin" "filler cells against" "unrouted nets" \
+    "router DRC markers" "the fresh DRC check finds" -- verify "$out/broken.odb"
+
+# Bad lists: each must fail and leave nothing behind
+check_refused route.bad_record "is on net" -- route_apply bad_record
+check route.bad_record.untouched untouched bad_record
+check_refused route.bad_legal "legalization failed" -- route_apply bad_legal QSKEW_MAX_DISPLACEMENT=1
+check route.bad_legal.untouched untouched bad_legal
+check_refused route.bad_checksum "does not match the database" -- route_apply bad_checksum
+check route.bad_checksum.untouched untouched bad_checksum
+
+# A route cut short leaves violations, which must stop the apply
+cp "$out/good.changes" "$out/short_route.changes"
+check_refused route.short_route "detailed_route left .* violations" -- \
+    route_apply short_route QSKEW_DRT_ARGS="-droute_end_iter 1 -verbose 1"
+check route.short_route.untouched untouched short_route
+
+finish
