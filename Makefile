@@ -6,7 +6,7 @@ ENGINE   := $(BUILD)/engine
 QSKEW    := $(ENGINE)/qskew
 CORES    ?= $(shell nproc)
 
-.PHONY: all engine unit test frozen pktbuf-small-baseline pktbuf-small-tool \
+.PHONY: all engine unit tcl-test test frozen pktbuf-small-baseline pktbuf-small-tool \
         pktbuf-baseline pktbuf-tool full clean-engine
 
 all: engine
@@ -22,8 +22,12 @@ unit: engine
 frozen:
 	scripts/check_frozen.sh
 
+# Tcl layer on the tiny block
+tcl-test: engine
+	QSKEW_ENGINE=$(QSKEW) NUM_CORES=4 tests/tcl/run.sh
+
 # CI: unit tests, frozen sources, the reduced block end to end
-test: unit frozen pktbuf-small-tool
+test: unit tcl-test frozen pktbuf-small-tool
 
 # Reduced packet buffer
 pktbuf-small-baseline:

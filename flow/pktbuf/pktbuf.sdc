@@ -10,11 +10,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set pktbuf_mode flow
 }
-set core_period   [expr {[info exists ::env(PKTBUF_CORE_PERIOD)] ? $::env(PKTBUF_CORE_PERIOD) : 550}]
-set egress_period_a 1100
-set egress_period_b 1400
 
 # Core clock
+# The flow reads this line for synthesis, so it keeps the name clk_period
+set clk_period 550
+set core_period $clk_period
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # Statistics clock, divided by two behind the divider's buffer. The generated
@@ -24,6 +24,8 @@ create_generated_clock -name clk_stats -source [get_ports clk_core] -divide_by 2
   [get_pins *u_stats_clock_buffer/Y]
 
 # Egress clocks, selected by egress_clock_select
+set egress_period_a 1100
+set egress_period_b 1400
 create_clock -name clk_egress_a -period $egress_period_a [get_ports clk_egress_a]
 create_clock -name clk_egress_b -period $egress_period_b [get_ports clk_egress_b]
 if {$pktbuf_mode eq "func"} {
