@@ -106,7 +106,7 @@ measure_all() {
 # Extract parasitics of a routed database
 extract() {
   local odb=$1 spef=$2
-  QSKEW_ODB=$odb QSKEW_SPEF=$spef QSKEW_RCX_RULES=$rcx_rules \
+  QSKEW_ODB=$odb QSKEW_SPEF=$spef QSKEW_RCX_RULES=$rcx_rules QSKEW_THREADS=$cores \
     openroad -exit -no_init "$root/scripts/qskew_extract.tcl" > "$spef.log" 2>&1 || {
       say "extraction of $odb failed"; tail -n 8 "$spef.log" >&2; return 1; }
 }
@@ -224,7 +224,9 @@ route_pass() {
   mkdir -p "$variant"
   rm -f "$variant"/*.odb "$variant"/*.sdc
   QSKEW_ODB=$input QSKEW_CHANGES=$dir/changes QSKEW_OUT=$dir/edited.odb QSKEW_THREADS=$cores \
-    QSKEW_GRT_TCL=$FLOW_HOME/platforms/asap7/fastroute.tcl QSKEW_FILL_CELLS="$(flow_setting FILL_CELLS)" \
+    QSKEW_GRT_TCL=$(flow_setting FASTROUTE_TCL) QSKEW_FILL_CELLS="$(flow_setting FILL_CELLS)" \
+    QSKEW_MIN_ROUTING_LAYER=$(flow_setting MIN_ROUTING_LAYER) QSKEW_MAX_ROUTING_LAYER=$(flow_setting MAX_ROUTING_LAYER) \
+    QSKEW_MIN_CLK_ROUTING_LAYER=$(flow_setting MIN_CLK_ROUTING_LAYER) PLATFORM_DIR=$(flow_setting PLATFORM_DIR) \
     openroad -exit -no_init "$root/scripts/qskew_route_apply.tcl" > "$dir/route_apply.log" 2>&1 || {
       say "route apply failed, the result stays the pass's start:"; tail -n 8 "$dir/route_apply.log" >&2
       cp "$input" "$variant/6_final.odb"; cp "$results/tool/6_final.sdc" "$variant/6_final.sdc"

@@ -276,11 +276,35 @@ if {$category eq "NULL"} {
 } elseif {[$category getMarkerCount] != 0} {
     fail "[$category getMarkerCount] router DRC markers"
 }
+
+# Check DRC afresh against the input's own check
+# The router's markers miss some rules that the standalone check reports (end-of-line keep-out among them), so only violations absent from the input count.
+proc drc_entries {path} {
+    set entries {}
+    set channel [open $path r]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line]} {
+            set type $line
+        } elseif {[string match "bbox*" $line]} {
+            lappend entries "$type $line"
+        }
+    }
+    close $channel
+    return $entries
+}
 drt::check_drc_cmd $env(QSKEW_DRC_OUT) 0 0 0 0 qskew_check
-set count [[$block findMarkerCategory qskew_check] getMarkerCount]
-puts "  fresh DRC check: $count violations"
-if {$count != 0} {
-    fail "the fresh DRC check finds $count violations"
+set known [drc_entries $env(QSKEW_INPUT_DRC)]
+set found [drc_entries $env(QSKEW_DRC_OUT)]
+set new 0
+foreach entry $found {
+    if {$entry ni $known} {
+        incr new
+    }
+}
+puts "  fresh DRC check: [llength $found] violations, [llength $known] in the input, $new new"
+if {$new != 0} {
+    fail "the fresh DRC check finds $new violations that the input does not have"
 }
 
 puts "  $failures failures"
@@ -289,8 +313,20 @@ EOF
 
 verify() {
     env QSKEW_INPUT="$input" QSKEW_RESULT="$1" QSKEW_SINK="$sink" QSKEW_BUFFER="$buffer" \
-        QSKEW_FROM_NET="$from_net" QSKEW_DRC_OUT="$1.drc.rpt" openroad -exit -no_init "$out/verify.tcl"
+        QSKEW_FROM_NET="$from_net" QSKEW_DRC_OUT="$1.drc.rpt" QSKEW_INPUT_DRC="$input.drc.rpt" \
+        openroad -exit -no_init "$out/verify.tcl"
 }
+
+# Check the input's DRC once, for the results to be judged against
+cat >"$out/drc.tcl" <<'EOF'
+set_thread_count $env(QSKEW_THREADS)
+read_db $env(QSKEW_INPUT)
+drt::check_drc_cmd $env(QSKEW_DRC_OUT) 0 0 0 0 qskew_check
+puts "  [[[ord::get_db_block] findMarkerCategory qskew_check] getMarkerCount] violations in the input"
+EOF
+rm -f "$input.drc.rpt"
+check input.drc env QSKEW_INPUT="$input" QSKEW_DRC_OUT="$input.drc.rpt" openroad -exit -no_init "$out/drc.tcl"
+grep "violations in the input" "$logs/input.drc.log"
 
 route_apply() {
     local name=$1
@@ -358,7 +394,7 @@ EOF
 check break env QSKEW_RESULT="$out/good.odb" QSKEW_BUFFER="$buffer" QSKEW_SINK="$sink" QSKEW_FROM_NET="$from_net" \
     QSKEW_BROKEN="$out/broken.odb" openroad -exit -no_init "$out/break.tcl"
 check_refused verify.broken "is driven by" "input is on" "check_placement" "supply pin" "filler cells against" "unrouted nets" \
-    "router DRC markers" "the fresh DRC check finds" -- verify "$out/broken.odb"
+    "router DRC markers" "that the input does not have" -- verify "$out/broken.odb"
 
 # Bad lists: each must fail and leave nothing behind
 check_refused route.bad_record "is on net" -- route_apply bad_record
