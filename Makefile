@@ -25,6 +25,7 @@ frozen:
 # Tcl layer on the tiny block
 tcl-test: engine
 	QSKEW_ENGINE=$(QSKEW) NUM_CORES=4 tests/tcl/run.sh
+	QSKEW_THREADS=4 tests/tcl/route_apply_check.sh
 
 # CI: unit tests, frozen sources, the reduced block end to end
 test: unit tcl-test frozen pktbuf-small-tool

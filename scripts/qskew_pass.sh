@@ -36,6 +36,7 @@ slow_libs=$(flow_setting SLOW_LIB_FILES)
 fast_libs=$(flow_setting FAST_LIB_FILES)
 typical_libs="$(flow_setting TC_NLDM_LIB_FILES) $macro_libs"
 rcx_rules=$(flow_setting RCX_RULES)
+export PLATFORM_DIR=$(flow_setting PLATFORM_DIR)
 export QSKEW_SDC=$root/$QSKEW_SDC_FILE
 export QSKEW_RC=$root/$QSKEW_RC_FILE
 export QSKEW_HALO QSKEW_BUFFERS
