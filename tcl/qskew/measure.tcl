@@ -91,14 +91,33 @@ proc qskew::measure {args} {
   set target_tns 0.0
   set target_failing 0
   set target_wns ""
+  array set kind_tns {sram 0.0 gate 0.0}
+  array set kind_count {sram 0 gate 0}
   foreach pin [qskew::target_pins] {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack eq "INF"} continue
+    set kind [expr {[qskew::is_clock_gate [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]] ? "gate" : "sram"}]
+    incr kind_count($kind)
     lappend rows [list [get_full_name $pin] $slack]
     if {$target_wns eq "" || $slack < $target_wns} { set target_wns $slack }
     if {$slack < 0} {
       set target_tns [expr {$target_tns + $slack}]
+      set kind_tns($kind) [expr {$kind_tns($kind) + $slack}]
       incr target_failing
+    }
+  }
+
+  # Latency and skew of each clock at its registers
+  set latency {}
+  if {[namespace exists ::clock_arrival]} {
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      set times {}
+      dict for {pin corners} $pins { lappend times {*}[dict values $corners] }
+      if {[llength $times]} {
+        set low [sta::time_sta_ui [tcl::mathfunc::min {*}$times]]
+        set high [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]
+        lappend latency $clock [format "%.1f %.1f %d" $low $high [llength $times]]
+      }
     }
   }
 
@@ -111,6 +130,10 @@ proc qskew::measure {args} {
   puts $file "target_failing $target_failing"
   puts $file "target_endpoints [llength $rows]"
   puts $file [format "target_wns %s" [expr {$target_wns eq "" ? "-" : [format %.3f $target_wns]}]]
+  puts $file [format "sram_input_tns %.3f" $kind_tns(sram)]
+  puts $file [format "gate_enable_tns %.3f" $kind_tns(gate)]
+  puts $file "sram_inputs $kind_count(sram)"
+  puts $file "gate_enables $kind_count(gate)"
   puts $file [format "setup_wns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $file [format "setup_tns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $file "setup_violations [sta::endpoint_violation_count max]"
@@ -123,6 +146,12 @@ proc qskew::measure {args} {
   puts $file "max_capacitance_violations [sta::max_capacitance_violation_count]"
   puts $file [format "cell_area %.4f" $area]
   puts $file "cells $cells"
+  foreach {clock figures} $latency {
+    lassign $figures low high count
+    puts $file "latency_min_$clock $low"
+    puts $file "latency_max_$clock $high"
+    puts $file [format "skew_$clock %.1f" [expr {$high - $low}]]
+  }
   close $file
 
   if {$option(-targets) ne ""} {
