@@ -15,7 +15,8 @@ are setup slack at the slow corner with placement estimates, read with
 | c | reduced, global placement | 500 ps | none | aborted: `RequiredCmp::requiredsSave` assertion in timing-driven placement | bisected on the constraints: only the statistics generated clock triggers it; dont-touch on the divider's output net avoids it |
 | d | reduced, placement | 500 ps | -250 ps (egress) | CRC after the egress FIFO, bounded by the crossing's 500 ps `set_max_delay` | bound each crossing by the capturing clock's period; egress clocks to 1.1 and 1.4 ns |
 | e | full, floorplan | 550 ps | -243 ps | data bank `addr_in` | the constraints' `$core_period` had reached ABC as its delay target, so synthesis ran without one; the core period is now a plain `set clk_period` line |
-| f | full, floorplan | 650 ps | -143 ps | data bank `addr_in` | period kept for the baseline |
+| f | full, floorplan | 650 ps | -143 ps | data bank `addr_in` | period tried for the baseline, see h |
+| h | full, tree | 650 ps | -292 ps before repair, -272 ps after 25 minutes of it | free map and allocator registers, 5,731 failing endpoints | stopped; core period to 820 ps, from the worst path of about 920 ps after the tree less what repair had won |
 | g | reduced, tree | 550 ps | hold -387 ps | core to statistics handoff | the flow padded 254 hold buffers against the coincident-edge hold check, which the handoff never exercises; hold check moved back one statistics cycle, with an assertion on the handoff phase |
 
 ## Lines from the reports
@@ -42,5 +43,6 @@ Run g, post-tree hold repair:
 ## Not checked
 
 Run b and run e were stopped at floorplan, so their placement figures were
-never read. The period of run f was chosen from floorplan and reduced-block
-placement figures, not from a routed full-size run.
+never read. The period of run h was chosen from floorplan and reduced-block placement
+figures, and that of the baseline from run h's post-tree figures, not from a
+routed full-size run.
