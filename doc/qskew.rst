@@ -196,6 +196,95 @@ involves, and it is printed only if it is still negative. The report lists the a
 scenes and range bounds of the cycle in order. Where the exact weights show
 no negative cycle, the cause is ``step``.
 
+Running a pass
+--------------
+
+``scripts/qskew_pass.sh DESIGN STEP`` runs the passes on a block whose flow
+settings are in ``flow/DESIGN``. Its settings, the guard bands and limits
+among them, are in ``flow/DESIGN/qskew.env``. The steps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does
+   * - ``tree``
+     - measures the ``base`` variant's tree database, exports every scene,
+       solves, applies the change list into the ``tool`` variant and
+       measures it again
+   * - ``flow``
+     - runs the stock flow's routing and finishing on the ``tool`` variant
+   * - ``route``
+     - extracts and measures the routed ``tool`` variant, exports, solves,
+       applies and routes the change list as an ECO, extracts and measures
+       the result, and keeps it in ``tool_route`` only if no bar figure got
+       worse, else keeps the start
+   * - ``measure``
+     - extracts and measures ``base``, ``tool`` and ``tool_route`` and writes
+       the bar table
+   * - ``all``
+     - every step in order
+
+Each scene is exported and measured in an openroad session of its own, with
+one corner's Liberty loaded, because a session with several corners gives a
+divided clock the wrong latency at the fast corner. The scenes are every mode
+at the slow and the fast corner, and the first mode at the typical corner for
+clock slew.
+
+Guard bands and limits
+----------------------
+
+The guard bands cover the change that routing brings to nets that were never
+edited. An ECO route of one inserted clock buffer on the reduced packet buffer
+moved the slack of 1,723 untouched endpoints by at most 0.68 ps in setup and
+1.69 ps in hold (mean 0.25 ps and 0.14 ps), and a rerun with no edit by at most
+0.39 ps on the tiny test block. The hold and setup guard bands are 5 ps, which
+is about three times the largest change seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - packet buffer
+     - reason
+   * - ``hold_guard``, ``setup_guard``
+     - 5 ps
+     - rerouting change, above
+   * - ``max_clock_slew``
+     - 60 ps
+     - ASAP7 clock-pin slew limit at the typical corner
+   * - ``max_clock_cap``
+     - 40 fF
+     - well inside the drive of the clock buffers offered
+   * - ``port_skew``
+     - 25 ps
+     - the tighter of the kit's port-register bounds (5% of a 500 ps
+       period, or 30 ps)
+   * - ``mean_shift``
+     - 3 ps
+     - keeps the signoff timer's choice of mean register, and so the port
+       budgets, where the export found them
+   * - ``hold_step_allowance``
+     - 15 ps in the tree pass
+     - less than one SRAM step at the fast corner, which the flow's hold
+       repair pads after the tree pass
+   * - area budget
+     - 1% of the start in the tree pass, 2% of the baseline in all
+     - the area bar
+
+Measuring the bars
+------------------
+
+``qskew::measure`` reads a final database and the parasitics extracted from
+it, with the committed constraints, one scene a session. It reports the setup
+TNS of the target endpoints (split into SRAM inputs and clock-gate enables),
+block setup WNS and TNS, hold violations, slew and capacitance violations on
+clock nets, standard-cell area without fill, taps and macros, and each clock's
+latency and skew at its registers. ``qskew::bar_table`` compares the result
+with the baseline. The official checks of timing, layout and logic come from
+``signoff run --only`` on the baseline and the result, each with its own
+output folder.
+
 Command line
 ------------
 
