@@ -257,9 +257,9 @@ is about three times the largest change seen.
      - 40 fF
      - well inside the drive of the clock buffers offered
    * - ``port_skew``
-     - 25 ps
-     - the tighter of the kit's port-register bounds (5% of a 500 ps
-       period, or 30 ps)
+     - 30 ps
+     - the tighter of the kit's port-register bounds (5% of the 820 ps
+       core period, or 30 ps)
    * - ``mean_shift``
      - 3 ps
      - keeps the signoff timer's choice of mean register, and so the port
