@@ -67,13 +67,13 @@ export_all() {
     name=$1
     ( QSKEW_PASS=$pass QSKEW_ODB=$odb QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
         QSKEW_SPEF=$spef QSKEW_OUT=$dir/$name.snap QSKEW_LIMITS="$limits" \
-        openroad -exit -no_init "$root/scripts/qskew_export.tcl" > "$dir/export.$name.log" 2>&1
-      echo $? > "$dir/export.$name.rc" ) &
+        openroad -exit -no_init "$root/scripts/qskew_export.tcl" > "$dir/export.$name.log" 2>&1 \
+        && echo 0 > "$dir/export.$name.rc" || echo 1 > "$dir/export.$name.rc" ) &
   done
   wait
   for scene in "${scenes[@]}"; do
     set -- $scene
-    if [ "$(cat "$dir/export.$1.rc")" != 0 ] || [ ! -s "$dir/$1.snap" ]; then
+    if [ "$(cat "$dir/export.$1.rc" 2>/dev/null)" != 0 ] || [ ! -s "$dir/$1.snap" ]; then
       say "export of $1 failed:"; tail -n 8 "$dir/export.$1.log" >&2
       return 1
     fi
@@ -91,13 +91,13 @@ measure_all() {
     set -- $scene
     ( QSKEW_ODB=$odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
         QSKEW_OUT=$dir/$1.figures QSKEW_TARGETS=$dir/$1.targets \
-        openroad -exit -no_init "$root/scripts/qskew_measure.tcl" > "$dir/measure.$1.log" 2>&1
-      echo $? > "$dir/measure.$1.rc" ) &
+        openroad -exit -no_init "$root/scripts/qskew_measure.tcl" > "$dir/measure.$1.log" 2>&1 \
+        && echo 0 > "$dir/measure.$1.rc" || echo 1 > "$dir/measure.$1.rc" ) &
   done
   wait
   for scene in "${scenes[@]}"; do
     set -- $scene
-    if [ "$(cat "$dir/measure.$1.rc")" != 0 ] || [ ! -s "$dir/$1.figures" ]; then
+    if [ "$(cat "$dir/measure.$1.rc" 2>/dev/null)" != 0 ] || [ ! -s "$dir/$1.figures" ]; then
       say "measure of $1 failed:"; tail -n 8 "$dir/measure.$1.log" >&2
       return 1
     fi
@@ -224,6 +224,15 @@ route_pass() {
   local variant=$results/tool_route
   mkdir -p "$variant"
   rm -f "$variant"/*.odb "$variant"/*.sdc
+
+  # Keep the start when there is nothing to apply; an ECO route of no edit
+  # would only reroute the clock trunks
+  if [ "$(grep -c -v '^qskew-changes' "$dir/changes")" = 0 ]; then
+    say "no edits, the result is the pass's start"
+    cp "$input" "$variant/6_final.odb"; cp "$results/tool/6_final.sdc" "$variant/6_final.sdc"
+    return 0
+  fi
+
   QSKEW_ODB=$input QSKEW_CHANGES=$dir/changes QSKEW_OUT=$dir/edited.odb QSKEW_THREADS=$cores \
     QSKEW_GRT_TCL=$(flow_setting FASTROUTE_TCL) QSKEW_FILL_CELLS="$(flow_setting FILL_CELLS)" \
     QSKEW_MIN_ROUTING_LAYER=$(flow_setting MIN_ROUTING_LAYER) QSKEW_MAX_ROUTING_LAYER=$(flow_setting MAX_ROUTING_LAYER) \
