@@ -92,10 +92,15 @@ proc qskew::bar_table {dir out} {
   # Bars against the baseline
   set base_tns [qskew::target_tns $data(base)]
   set result_tns [qskew::target_tns $data(tool_route)]
-  set ratio [expr {$base_tns < 0 ? $result_tns / $base_tns : 1.0}]
   lappend lines ""
-  lappend lines [format "target TNS, slow scenes: base %.1f, result %.1f, %.1f%% of base (bar: 40%% at most) %s" \
-    $base_tns $result_tns [expr {100 * $ratio}] [expr {$ratio <= 0.4 ? "met" : "NOT MET"}]]
+  if {$base_tns < 0} {
+    set ratio [expr {$result_tns / $base_tns}]
+    lappend lines [format "target TNS, slow scenes: base %.1f, result %.1f, %.1f%% of base (bar: 40%% at most) %s" \
+      $base_tns $result_tns [expr {100 * $ratio}] [expr {$ratio <= 0.4 ? "met" : "NOT MET"}]]
+  } else {
+    lappend lines [format "target TNS, slow scenes: base %.1f, result %.1f (no target endpoint fails in the base, so the bar does not apply)" \
+      $base_tns $result_tns]
+  }
   set worst_base ""
   set worst_result ""
   set hold 0
