@@ -35,14 +35,16 @@ pktbuf-small-baseline:
 	NUM_CORES=$(CORES) scripts/flow.sh pktbuf_small base final
 
 pktbuf-small-tool: engine pktbuf-small-baseline
-	scripts/qskew_pass.sh pktbuf_small
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_small
+	signoff run signoff/pktbuf_small.toml -D variant=tool_route --only timing \
+	  --out build/signoff/pktbuf_small-tool_route-timing
 
 # Full-size packet buffer, outside CI
 pktbuf-baseline:
 	NUM_CORES=$(CORES) scripts/flow.sh pktbuf base final
 
 pktbuf-tool: engine pktbuf-baseline
-	scripts/qskew_pass.sh pktbuf
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf
 
 full: pktbuf-tool
 
