@@ -1,5 +1,5 @@
 # Packet buffer, one variant of its layout
-include = "signoff/pktbuf.limits.toml"
+include = ["signoff/pktbuf.limits.toml", "signoff/pktbuf.crossings.toml"]
 design = "designs/pktbuf.json"
 name = "pktbuf-$variant"
 

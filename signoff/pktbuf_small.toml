@@ -1,5 +1,5 @@
 # Reduced packet buffer, one variant of its layout
-include = "signoff/pktbuf.limits.toml"
+include = ["signoff/pktbuf.limits.toml", "signoff/pktbuf.crossings.toml"]
 design = "designs/pktbuf_small.json"
 name = "pktbuf_small-$variant"
 
