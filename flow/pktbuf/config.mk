@@ -35,7 +35,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/pktbuf/pre_place.tcl
 export POST_CTS_TCL     = $(PROJECT_ROOT)/flow/pktbuf/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
-export TNS_END_PERCENT  = 100
+export TNS_END_PERCENT  = 5
 export SKIP_REPORT_METRICS = 1
 
 # Settings that the platform's own file would overwrite; the stage runner puts

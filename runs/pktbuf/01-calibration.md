@@ -17,6 +17,7 @@ are setup slack at the slow corner with placement estimates, read with
 | e | full, floorplan | 550 ps | -243 ps | data bank `addr_in` | the constraints' `$core_period` had reached ABC as its delay target, so synthesis ran without one; the core period is now a plain `set clk_period` line |
 | f | full, floorplan | 650 ps | -143 ps | data bank `addr_in` | period tried for the baseline, see h |
 | h | full, tree | 650 ps | -292 ps before repair, -272 ps after 25 minutes of it | free map and allocator registers, 5,731 failing endpoints | stopped; core period to 820 ps, from the worst path of about 920 ps after the tree less what repair had won |
+| i | full, tree | 820 ps | -407 ps before repair, -242 ps after 60 of 4,129 endpoints | SRAM inputs first, then the link table | stopped: repair of every failing endpoint (TNS_END_PERCENT = 100) would have taken hours; repair limited to the worst 5% of endpoints, the flow's own setting for run time |
 | g | reduced, tree | 550 ps | hold -387 ps | core to statistics handoff | the flow padded 254 hold buffers against the coincident-edge hold check, which the handoff never exercises; hold check moved back one statistics cycle, with an assertion on the handoff phase |
 
 ## Lines from the reports
