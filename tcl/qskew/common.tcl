@@ -10,6 +10,9 @@ namespace eval qskew {
     }
     variable change_fields {qskew-changes 3 insert 7 remove 4 resize 3 move 3}
 
+    # Longest chain of inserted clock buffers offered at one sink
+    variable insert_steps 4
+
     variable limit_keys {
         hold_guard setup_guard baseline_wns area_budget max_clock_slew
         max_clock_cap port_skew mean_shift hold_step_allowance hold_pad_area

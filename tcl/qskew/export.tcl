@@ -616,7 +616,7 @@ proc qskew::snap::make_edits {} {
         set sink_id [dict get $state sink_id $pin]
         set sink_edits {}
 
-        # One or two clock buffers in front of the pin
+        # A chain of one to four clock buffers in front of the pin
         lassign [$iterm getAvgXY] found pin_x pin_y
         set pin_x [qskew::dbu_to_um $block $pin_x]
         set pin_y [qskew::dbu_to_um $block $pin_y]
@@ -625,21 +625,18 @@ proc qskew::snap::make_edits {} {
             set master [$db findMaster $cell]
             set width [qskew::dbu_to_um $block [$master getWidth]]
             set height [qskew::dbu_to_um $block [$master getHeight]]
-            set first [clear_origin [expr {$pin_x - $width / 2}] [expr {$pin_y - $height / 2}] $width $height]
-            if {$first eq ""} {
-                continue
+            set records {}
+            set from $net_name
+            set origin [clear_origin [expr {$pin_x - $width / 2}] [expr {$pin_y - $height / 2}] $width $height]
+            for {set step 1} {$step <= $qskew::insert_steps && $origin ne ""} {incr step} {
+                set new_net ${prefix}net_${sink_id}_$step
+                lappend records [list insert ${prefix}buf_${sink_id}_$step $cell $pin $from $new_net \
+                    {*}[lmap value $origin {qskew::format_length $value}]]
+                lappend sink_edits [dict create steps $step kind insert area [expr {$step * $area}] \
+                    records $records changed [list $net_name]]
+                set from $new_net
+                set origin [clear_origin [expr {[lindex $origin 0] + $width}] [lindex $origin 1] $width $height]
             }
-            set second [clear_origin [expr {[lindex $first 0] + $width}] [lindex $first 1] $width $height]
-            if {$second eq ""} {
-                continue
-            }
-            set one [list insert ${prefix}buf_${sink_id}_1 $cell $pin $net_name ${prefix}net_${sink_id}_1 \
-                {*}[lmap value $first {qskew::format_length $value}]]
-            set two [list insert ${prefix}buf_${sink_id}_2 $cell $pin ${prefix}net_${sink_id}_1 ${prefix}net_${sink_id}_2 \
-                {*}[lmap value $second {qskew::format_length $value}]]
-            lappend sink_edits [dict create steps 1 kind insert area $area records [list $one] changed [list $net_name]]
-            lappend sink_edits [dict create steps 2 kind insert area [expr {2 * $area}] records [list $one $two] \
-                changed [list $net_name]]
         }
 
         # One step earlier, where the driver allows it
