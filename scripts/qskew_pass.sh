@@ -183,6 +183,7 @@ tree_pass() {
   start=$(date +%s)
   measure_all "$variant/4_cts.odb" "" "$dir/after"
   say "tree re-timed in $(elapsed "$start") s; tree pass took $(elapsed "$begin") s"
+  say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$dir/after/${first_mode}_slow.targets")"
   seed=$(cat "$variant/4_cts.odb" "$dir/changes" | sha256sum | cut -d' ' -f1)
   FLOW_SEED_STAGE=cts FLOW_SEED_HASH=$seed FLOW_WRITE_SEED=1 "$root/scripts/flow.sh" "$design" tool cts
   echo "$seed" > "$work/tool.seed"
@@ -248,6 +249,7 @@ route_pass() {
   extract "$dir/edited.odb" "$dir/edited.spef"
   measure_all "$dir/edited.odb" "$dir/edited.spef" "$dir/edited"
   local verdict
+  say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$dir/edited/${first_mode}_slow.targets")"
   verdict=$(tclsh "$root/scripts/qskew_call.tcl" qskew::judge "$dir/start" "$dir/edited")
   say "route result: $verdict (judged in $(elapsed "$start") s)"
   if [[ $verdict == keep* ]]; then

@@ -126,3 +126,33 @@ proc qskew::bar_table {dir out} {
   close $output
   return $out
 }
+
+# Predicted against re-timed setup slack of the target endpoints in one scene
+proc qskew::compare_predict {predict scene targets} {
+  set predicted [dict create]
+  set input [open $predict r]
+  while {[gets $input line] >= 0} {
+    if {[lindex $line 0] eq "predict" && [lindex $line 2] eq $scene} {
+      dict set predicted [lindex $line 1] [lindex $line 5]
+    }
+  }
+  close $input
+  set count 0
+  set total 0.0
+  set worst 0.0
+  set worst_pin ""
+  set input [open $targets r]
+  while {[gets $input line] >= 0} {
+    if {[llength $line] != 2} { close $input; error "qskew::compare_predict: $targets: unparsed line '$line'" }
+    lassign $line pin slack
+    if {![dict exists $predicted $pin]} continue
+    set error [expr {$slack - [dict get $predicted $pin]}]
+    incr count
+    set total [expr {$total + abs($error)}]
+    if {abs($error) > abs($worst)} { set worst $error; set worst_pin $pin }
+  }
+  close $input
+  if {!$count} { return "no predicted target endpoint of $scene was re-timed" }
+  return [format "%d target endpoints of %s: mean error %.1f ps, largest %+.1f ps at %s" \
+    $count $scene [expr {$total / $count}] $worst $worst_pin]
+}
