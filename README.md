@@ -9,54 +9,64 @@ list, legalizes and routes it, and the result is timed again before it is
 kept. For every endpoint left below its bar the engine names the cause,
 including the chain of constraints that makes a fix impossible.
 
-The user guide is `doc/qskew.rst`, the file formats are in `doc/formats.rst`
-and the review of the design is in `doc/design_review.rst`. The packet buffer
-test block is specified in `doc/pktbuf.rst`.
+| document | contents |
+|---|---|
+| `doc/qskew.rst` | user guide: model, constraints, passes, guard bands, measuring the bars |
+| `doc/formats.rst` | snapshot, reference, change list, prediction and report formats |
+| `doc/design_review.rst` | the review of the design, with the test or run that covers each case |
+| `doc/pktbuf.rst` | specification of the packet buffer test block |
+| `runs/` | records of the runs that decided something |
 
 ## Build and test
 
 You need the tools of this machine: OpenROAD, Yosys, OpenROAD-flow-scripts in
-`$FLOW_HOME`, signoff, Verilator, and from Debian cmake, g++, tcl8.6, tcllib
-and liblemon-dev (`.ci/run` installs the Debian packages).
+`$FLOW_HOME`, signoff and Verilator, and from Debian cmake, g++, tcl8.6,
+tcllib and liblemon-dev (`.ci/run` installs the Debian packages).
 
     make test
 
-builds the engine, runs its unit tests, checks that the frozen block sources
-are unchanged, and runs the tool end to end on the reduced packet buffer:
-stock flow, tree pass, stock routing of the edited tree, route pass, and the
-bar figures of the result against the baseline. `make unit` runs the engine
-tests alone.
+builds the engine and runs its unit tests, runs the Tcl layer's tests on a
+tiny ASAP7 block, checks that the frozen block sources are unchanged, and
+runs the tool end to end on the reduced packet buffer: the stock flow, the
+tree pass, the stock routing of the edited tree, the route pass, the bar
+table against the baseline, and signoff's timing checks on the result.
+`make unit` runs the engine tests alone.
 
 ## Full-size runs
 
-Full-size runs are not part of CI. Each is one make target, and every stage
-is redone only when the content of its inputs changes.
+Full-size runs are not part of CI. Each is one make target, and a stage is
+redone only when the content of its inputs changes.
 
 | target | what it does |
 |---|---|
 | `make pktbuf-baseline` | the stock flow on the full packet buffer, every stage's database kept under `build/pktbuf` |
-| `make pktbuf-tool` | the tree pass, the stock flow's routing of the edited tree, the route pass and the bar table |
+| `make pktbuf-tool` | the tree pass, the stock routing of the edited tree, the route pass and the bar table |
 | `make full` | both, from a clean checkout |
-
-Records of the runs that decided something are in `runs/`.
 
 ## Status
 
-The status below is that of the commit that carries this file.
+Figures below come from the runs recorded in `runs/`, each of which names the
+commit it ran on.
 
 ### Met
 
-- Engine and unit tests: 27 ctest cases written from the user guide, one for
-  each design-review finding that names a unit test, pass.
+- The engine, the Tcl layer and the pass driver are built. The 27 engine
+  tests written from the user guide pass, as do the 32 Tcl-layer checks and
+  the route-apply check on the tiny block.
+- The reduced packet buffer runs end to end, and signoff's timing checks pass
+  on its result.
 
 ### Open
 
-See the known issues below.
+Every open item is in the known issues below.
 
 ## Known issues
 
-Each entry is a missed target, a failing test, or a part not yet built, with
-its reason.
-
 1. The full-size tree and route passes have not yet completed on the frozen
    baseline, so no bar is met yet on the packet buffer.
+2. signoff's crossings check fails on the packet buffer: the egress FIFO forms
+   its Gray pointers combinationally ahead of the synchronizers. The fix is an
+   RTL change, which reopens the frozen baseline.
+3. The header parser on IHP SG13G2 is not built.
+4. CI takes longer than the 20 minutes aimed at, mostly in the reduced
+   block's stock flow and the route pass's detailed routing.
