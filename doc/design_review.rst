@@ -131,9 +131,11 @@ where that test or run exists and passes today.
        to an edited clock leg.
      - serious
      - The route pass extracts the edited layout and judges that, keeping the
-       start where a bar figure got worse.
-     - full-size route pass
-     - open
+       start where a bar figure got worse. A further solve and ECO route from
+       the extracted result, before falling back to the start, is not built.
+     - ``qskew::judge`` on the reduced block's route pass; full-size route
+       pass
+     - partly covered
    * - R2-3
      - Port arcs that follow the mean register let a failing port path sign
        off clean after a gate moves the mean.

@@ -70,3 +70,9 @@ Every open item is in the known issues below.
 3. The header parser on IHP SG13G2 is not built.
 4. CI takes longer than the 20 minutes aimed at, mostly in the reduced
    block's stock flow and the route pass's detailed routing.
+5. The route pass runs one round. When the extracted result breaks a bar it
+   keeps its start; a further solve and ECO route from the extracted result
+   is not built.
+6. The engine's relaxation uses one step unit for every sink, which fits
+   SRAM steps (about 31 ps at the slow corner) and clock-gate steps badly, so
+   the local search does most of the work and can stop at a local optimum.
