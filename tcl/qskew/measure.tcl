@@ -96,7 +96,11 @@ proc qskew::measure {args} {
   foreach pin [qskew::target_pins] {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack eq "INF"} continue
-    set kind [expr {[qskew::is_clock_gate [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]] ? "gate" : "sram"}]
+    set kind sram
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    foreach pattern $qskew::clock_gate_patterns {
+      if {[string match $pattern $cell]} { set kind gate }
+    }
     incr kind_count($kind)
     lappend rows [list [get_full_name $pin] $slack]
     if {$target_wns eq "" || $slack < $target_wns} { set target_wns $slack }
