@@ -148,15 +148,23 @@ violation that it finds at the start where a move can.
 Solving
 -------
 
-The engine first solves a relaxation. Every step is taken to have the same
-delay in each scene (the scene's step unit, the median own shift of one step
-over all edits), each hard constraint is rounded to whole steps on the safe
-side, and the piecewise-linear cost is convex in the difference of two step
-counts. This is a convex-cost tension problem, which the engine solves
-exactly through its dual minimum-cost flow.
+The engine first solves a relaxation in ps, with one continuous shift for
+each movable sink at the slow scene of the first mode, bounded by the own
+shifts of its usable edits and scaled to every other scene by the sink's own
+ratio of scene delay to reference delay. Each hard constraint takes the
+largest ratio of the sinks it spans, which is exact where they share a ratio
+and safe where they move against it, and the convex piecewise-linear cost is
+solved exactly as the dual minimum-cost flow of a tension problem. Any
+constraint that the ratio model or an exact check of the nearest edits finds
+broken is tightened by that amount (never below zero margin) and the
+relaxation solved again, for at most 12 rounds.
 
-The integer result is then checked with the exact own and side shifts of
-each chosen edit. A hard constraint that the exact check finds broken is
+Each sink is then snapped twice, to the edit whose own shifts lie closest to
+its relaxed shift over every scene and to the smallest edit that reaches
+it, and the cheaper of the two results below is kept.
+
+Each snapped result is checked with the exact own and side shifts of each
+chosen edit. A hard constraint that the exact check finds broken is
 repaired by a local search that changes one sink by one step at a time,
 taking the change that lowers the broken amount the most and the cost the
 least. The mean and port-register constraints are enforced in the same
@@ -190,7 +198,8 @@ slack is lowest.
        slack since the reference was taken
 
 To find a chain, the engine adds the constraint that would close the
-endpoint to the relaxed constraint graph and runs Bellman-Ford. A negative
+endpoint to a constraint graph in whole steps of each scene's step unit (the
+median own shift of one step over all edits), and runs Bellman-Ford. A negative
 cycle is then weighed again in ps, with the exact shifts of the edits it
 involves, and it is printed only if it is still negative. The report lists the arcs,
 scenes and range bounds of the cycle in order. Where the exact weights show

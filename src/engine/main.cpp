@@ -7,6 +7,7 @@
 #include <map>
 #include <stdexcept>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "relax.hpp"
@@ -114,28 +115,33 @@ int solve(int argc, char** argv)
             std::to_string(dropped[6]) + " tapping across a gate, mux or divider, " + std::to_string(dropped[7]) +
             " changing a driver that other sinks share");
 
-    // Relax and solve exactly in a common step unit
-    ConstraintGraph graph = buildGraph(model, false);
-    Relaxation relaxation = relax(model, graph);
-    int relaxedSteps = 0;
-    for (int steps : relaxation.steps)
-        relaxedSteps += steps < 0 ? -steps : steps;
-    say("relaxation: " + std::to_string(relaxation.nodes) + " nodes, " + std::to_string(relaxation.arcs) +
-        " arcs, cost " + ps(relaxation.cost) + " ps, " + std::to_string(relaxedSteps) + " steps");
+    // Relax in ps of the reference scene and solve exactly
+    Relaxation relaxation = relax(model);
+    Time relaxedShift = 0;
+    for (Time shift : relaxation.shift)
+        relaxedShift += shift < 0 ? -shift : shift;
+    say("relaxation at " + snapshot.scenes[relaxation.scene].name + ": " + std::to_string(relaxation.nodes) +
+        " nodes, " + std::to_string(relaxation.arcs) + " arcs, optimum " + ps(relaxation.optimum) + " ps, kept cost " + ps(relaxation.cost) + " ps, shifts " +
+        ps(relaxedShift) + " ps in all; " + std::to_string(relaxation.rounds) + " rounds, " +
+        std::to_string(relaxation.tightened) + " bounds tightened, " + std::to_string(relaxation.broken) +
+        " left broken in the ratio model");
 
-    // Check exactly, repair, improve and meet the area budget
-    Search relaxed(model);
-    relaxed.start(chooseEdits(model, relaxation.steps));
-    Time relaxedCost = relaxed.cost();
-    relaxed.repair();
-    relaxed.improve();
-    relaxed.meetArea();
-    const SearchStats& stats = relaxed.stats();
-    say("exact check: " + std::to_string(stats.startBroken) + " broken by " + ps(stats.startViolation) +
-        " ps, cost " + ps(relaxedCost) + " ps; repaired in " + std::to_string(stats.repairMoves) + " moves and " +
-        std::to_string(stats.retreatMoves) + " retreats");
-    say("improved in " + std::to_string(stats.improveMoves) + " moves; area budget dropped " +
-        std::to_string(stats.areaDrops + stats.areaRetreats) + " steps");
+    // Check each snap exactly, repair, improve and meet the area budget
+    Search nearest(model), outward(model);
+    for (auto [search, snap, name] : {std::make_tuple(&nearest, Snap::Nearest, "nearest"),
+                                      std::make_tuple(&outward, Snap::Outward, "outward")}) {
+        search->start(chooseEdits(model, relaxation, snap));
+        Time snappedCost = search->cost();
+        search->repair();
+        search->improve();
+        search->meetArea();
+        const SearchStats& stats = search->stats();
+        say(std::string(name) + " snap: exact check " + std::to_string(stats.startBroken) + " broken by " +
+            ps(stats.startViolation) + " ps, cost " + ps(snappedCost) + " ps; repaired in " +
+            std::to_string(stats.repairMoves) + " moves and " + std::to_string(stats.retreatMoves) +
+            " retreats, improved in " + std::to_string(stats.improveMoves) + " moves, area budget dropped " +
+            std::to_string(stats.areaDrops + stats.areaRetreats) + " steps, cost " + ps(search->cost()) + " ps");
+    }
 
     // Search from the start as well, so the result is never worse than no edit
     Search unmoved(model);
@@ -143,17 +149,20 @@ int solve(int argc, char** argv)
     Time startCost = unmoved.cost();
     unmoved.improve();
     unmoved.meetArea();
-    bool keepRelaxed = relaxed.cost() < unmoved.cost() ||
-                       (relaxed.cost() == unmoved.cost() && relaxed.area() <= unmoved.area());
-    const Search& search = keepRelaxed ? relaxed : unmoved;
-    say("start cost " + ps(startCost) + " ps; search from the start reaches " + ps(unmoved.cost()) +
-        " ps, from the relaxation " + ps(relaxed.cost()) + " ps");
-    for (const Search* result : {&relaxed, &unmoved}) {
+    say("start cost " + ps(startCost) + " ps; search from the start reaches " + ps(unmoved.cost()) + " ps");
+
+    // Keep the cheapest result, then the smallest area, then the first found
+    const Search* kept = nullptr;
+    for (const Search* result : {&outward, &nearest, &unmoved}) {
         if (result->violation() != 0)
             throw std::logic_error("search ended with a broken hard constraint");
         if (!result->consistent())
             throw std::logic_error("incremental slack differs from a full recount");
+        if (!kept || result->cost() < kept->cost() ||
+            (result->cost() == kept->cost() && result->area() < kept->area()))
+            kept = result;
     }
+    const Search& search = *kept;
 
     // Explain what stays below its bar
     std::vector<Unfixed> unfixed = findUnfixed(model, buildGraph(model, true), search);

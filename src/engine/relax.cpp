@@ -1,10 +1,12 @@
-// Relaxed constraint graph and its solution
+// Relaxation in ps and its constraint graph
 #include "relax.hpp"
+#include "search.hpp"
 
 #include <algorithm>
 #include <cmath>
 #include <limits>
 #include <stdexcept>
+#include <tuple>
 #include <unordered_map>
 
 #include <lemon/network_simplex.h>
@@ -142,11 +144,172 @@ ConstraintGraph buildGraph(const Model& model, bool withAverages)
     return graph;
 }
 
-Relaxation relax(const Model& model, const ConstraintGraph& graph)
+int referenceScene(const Snapshot& snapshot)
+{
+    for (int c = 0; c < static_cast<int>(snapshot.scenes.size()); ++c)
+        if (snapshot.scenes[c].mode == snapshot.scenes[0].mode && snapshot.scenes[c].role == Role::Slow)
+            return c;
+    return 0;
+}
+
+std::vector<double> shiftRatios(const Model& model, int reference)
+{
+    const Snapshot& s = *model.snapshot;
+    int scenes = model.scenes;
+    std::vector<double> ratio(model.movableCount() * scenes, 1.0);
+    for (int m = 0; m < model.movableCount(); ++m) {
+        for (int c = 0; c < scenes; ++c) {
+            double product = 0, square = 0;
+            for (int e : model.options[m]) {
+                double here = static_cast<double>(s.edits[e].delay[reference]);
+                product += here * static_cast<double>(s.edits[e].delay[c]);
+                square += here * here;
+            }
+            if (square > 0)
+                ratio[m * scenes + c] = std::max(1e-3, product / square);
+        }
+    }
+    return ratio;
+}
+
+namespace {
+
+constexpr long long kRatioScale = 1000;
+constexpr int kMaxRounds = 12;
+
+// One hard bound in scene ps: S(to) - S(from) <= margin - tightening, where
+// S is the scene shift of a node's group under the ratio model
+struct Limit {
+    int pair = 0;
+    int scene = 0;
+    Time margin = 0;
+    Time tightening = 0;
+    long long ratio = kRatioScale;
+};
+
+struct Pair {
+    int from = 0;
+    int to = 0;
+    std::vector<std::pair<int, int>> path;
+};
+
+class RatioModel {
+public:
+    RatioModel(const Model& model, int reference) : model_(model), ratio_(shiftRatios(model, reference))
+    {
+        int scenes = model.scenes;
+        for (int m = 0; m < model.movableCount(); ++m) {
+            low_.push_back(model.ownMin[m * scenes + reference]);
+            high_.push_back(model.ownMax[m * scenes + reference]);
+        }
+    }
+
+    const std::vector<double>& ratios() const { return ratio_; }
+    Time low(int m) const { return low_[m]; }
+    Time high(int m) const { return high_[m]; }
+    double ratio(int m, int scene) const { return ratio_[m * model_.scenes + scene]; }
+
+    int pairOf(int from, int to)
+    {
+        long long key = static_cast<long long>(from) * (model_.movableCount() + 1) + to;
+        auto [found, fresh] = pairIndex_.emplace(key, static_cast<int>(pairs_.size()));
+        if (fresh)
+            pairs_.push_back({from, to, pathBetween(model_, from, to)});
+        return found->second;
+    }
+
+    const Pair& pair(int index) const { return pairs_[index]; }
+    int pairCount() const { return static_cast<int>(pairs_.size()); }
+
+    // Largest S(to) - S(from) over the ranges
+    double reach(int index, int scene) const
+    {
+        double total = 0;
+        for (auto [m, sign] : pairs_[index].path)
+            total += ratio(m, scene) * static_cast<double>(sign > 0 ? high_[m] : -low_[m]);
+        return total;
+    }
+
+    // Largest ratio on the path, in thousandths rounded up. It is exact when
+    // every sink on the path has one ratio, and safe whenever the sinks move
+    // the way that lowers the bound's slack.
+    long long pathRatio(int index, int scene) const
+    {
+        double largest = 0;
+        for (auto [m, sign] : pairs_[index].path)
+            if (high_[m] > low_[m])
+                largest = std::max(largest, ratio(m, scene));
+        if (largest == 0)
+            return kRatioScale;
+        return std::max(1LL, static_cast<long long>(std::ceil(largest * kRatioScale - 1e-6)));
+    }
+
+    double shiftBetween(int index, int scene, const std::vector<Time>& shift) const
+    {
+        double total = 0;
+        for (auto [m, sign] : pairs_[index].path)
+            total += sign * ratio(m, scene) * static_cast<double>(shift[m]);
+        return total;
+    }
+
+private:
+    const Model& model_;
+    std::vector<double> ratio_;
+    std::vector<Time> low_;
+    std::vector<Time> high_;
+    std::unordered_map<long long, int> pairIndex_;
+    std::vector<Pair> pairs_;
+};
+
+long long roundedDiv(long long numerator, long long denominator)
+{
+    return floorDiv(2 * numerator + denominator, 2 * denominator);
+}
+
+}  // namespace
+
+Relaxation relax(const Model& model)
 {
     using Digraph = lemon::SmartDigraph;
     using Simplex = lemon::NetworkSimplex<Digraph, long long, long long>;
     constexpr long long kInfinite = -1;
+
+    int reference = referenceScene(*model.snapshot);
+    RatioModel ratios(model, reference);
+    int movables = model.movableCount();
+    int nodes = movables + 1;
+
+    // Collect the hard bounds, the tightest per pair and scene
+    // A term's lower limit keeps its slack above the bound, and its upper
+    // limit keeps a mean or port register inside its window
+    std::vector<Limit> limits;
+    std::unordered_map<long long, int> limitOf;
+    std::vector<int> lowerOf(model.terms.size(), -1), upperOf(model.terms.size(), -1);
+    auto addLimit = [&](int from, int to, int scene, Time margin) {
+        if (from == to)
+            return -1;
+        int pair = ratios.pairOf(from, to);
+        long long key = static_cast<long long>(pair) * model.scenes + scene;
+        auto [found, fresh] = limitOf.emplace(key, static_cast<int>(limits.size()));
+        if (fresh)
+            limits.push_back({pair, scene, margin, 0, ratios.pathRatio(pair, scene)});
+        else
+            limits[found->second].margin = std::min(limits[found->second].margin, margin);
+        return found->second;
+    };
+    for (const Check& check : model.checks) {
+        for (int t = check.termBegin; t < check.termEnd; ++t) {
+            const Term& term = model.terms[t];
+            int x = model.nodeOfPosition(term.x);
+            int y = model.nodeOfPosition(term.y);
+            if (check.kind == CheckKind::Endpoint) {
+                lowerOf[t] = addLimit(x, y, term.scene, term.base - check.bound);
+            } else {
+                upperOf[t] = addLimit(y, x, term.scene, check.limit - term.base);
+                lowerOf[t] = addLimit(x, y, term.scene, check.limit + term.base);
+            }
+        }
+    }
 
     struct ArcData {
         int from;
@@ -156,45 +319,43 @@ Relaxation relax(const Model& model, const ConstraintGraph& graph)
         bool primary;
     };
     std::vector<ArcData> arcs;
-    int movables = model.movableCount();
-    int nodes = movables + 1;
 
-    // Scale the timing cost so that one step of tie-break never outweighs it
-    long long scale = static_cast<long long>(movables) * model.maxSteps + 1;
-
-    // Keep the hard bounds that the ranges do not already imply
-    for (const GraphEdge& edge : graph.edges) {
-        bool range = false;
-        for (const Bound& bound : edge.bounds)
-            range = range || bound.kind == BoundKind::RangeLater || bound.kind == BoundKind::RangeEarlier;
-        if (range || edge.relaxed < maxDifference(model, edge.from, edge.to))
-            arcs.push_back({edge.from, edge.to, edge.relaxed, kInfinite, false});
+    // Bound the range of every movable sink
+    for (int m = 0; m < movables; ++m) {
+        int above = model.parent[m] + 1;
+        arcs.push_back({above, m + 1, ratios.high(m), kInfinite, false});
+        arcs.push_back({m + 1, above, -ratios.low(m), kInfinite, false});
     }
 
-    // Add the convex cost of every weighted check
+    // Add the convex cost of every weighted check in its own scene
     struct Side {
         int node;
         Time base;
+        int pair;
     };
     std::vector<Side> sides;
     Time constant = 0;
     for (const Check& check : model.checks) {
         if (check.kind != CheckKind::Endpoint || check.weight == 0)
             continue;
-        Time unit = model.stepUnit[check.scene];
         const Term& first = model.terms[check.termBegin];
         int fixed = check.hold ? model.nodeOfPosition(first.y) : model.nodeOfPosition(first.x);
 
         sides.clear();
+        long long ratio = 0;
         for (int t = check.termBegin; t < check.termEnd; ++t) {
             const Term& term = model.terms[t];
-            int other = check.hold ? model.nodeOfPosition(term.x) : model.nodeOfPosition(term.y);
-            long long reach = check.hold ? maxDifference(model, other, fixed) : maxDifference(model, fixed, other);
-            if (floorDiv(term.base, unit) >= reach)
+            int x = model.nodeOfPosition(term.x);
+            int y = model.nodeOfPosition(term.y);
+            int other = check.hold ? x : y;
+            int pair = ratios.pairOf(x, y);
+            if (static_cast<double>(term.base) >= ratios.reach(pair, check.scene))
                 continue;
+            if (other != fixed)
+                ratio = std::max(ratio, ratios.pathRatio(pair, check.scene));
             auto found = std::find_if(sides.begin(), sides.end(), [&](const Side& s) { return s.node == other; });
             if (found == sides.end())
-                sides.push_back({other, term.base});
+                sides.push_back({other, term.base, pair});
             else
                 found->base = std::min(found->base, term.base);
         }
@@ -203,46 +364,43 @@ Relaxation relax(const Model& model, const ConstraintGraph& graph)
         if (sides.empty() || (sides.size() == 1 && sides[0].node == fixed))
             continue;
 
-        long long weight = static_cast<long long>(check.weight) * scale;
+        long long slope = static_cast<long long>(check.weight) * ratio;
         if (sides.size() == 1) {
-            Time base = sides[0].base;
-            long long steps = floorDiv(base, unit);
-            long long first = unit * (steps + 1) - base;
-            long long second = base - unit * steps;
-            int from = check.hold ? sides[0].node : fixed;
-            int to = check.hold ? fixed : sides[0].node;
-            arcs.push_back({from, to, steps, weight * first, true});
-            if (second > 0)
-                arcs.push_back({from, to, steps + 1, weight * second, true});
+            const Pair& pair = ratios.pair(sides[0].pair);
+            arcs.push_back({pair.from, pair.to, roundedDiv(sides[0].base * kRatioScale, ratio), slope, true});
             continue;
         }
-
         int aux = nodes++;
-        Time worst = sides[0].base;
         for (const Side& side : sides) {
-            worst = std::min(worst, side.base);
-            long long steps = floorDiv(side.base, unit);
+            long long threshold = roundedDiv(side.base * kRatioScale, ratio);
             if (check.hold)
-                arcs.push_back({side.node, aux, steps, kInfinite, false});
+                arcs.push_back({side.node, aux, threshold, kInfinite, false});
             else
-                arcs.push_back({aux, side.node, steps, kInfinite, false});
+                arcs.push_back({aux, side.node, threshold, kInfinite, false});
         }
-        long long remainder = floorMod(worst, unit);
-        int from = check.hold ? aux : fixed;
-        int to = check.hold ? fixed : aux;
-        arcs.push_back({from, to, 0, weight * (unit - remainder), true});
-        if (remainder > 0)
-            arcs.push_back({from, to, 1, weight * remainder, true});
+        arcs.push_back({check.hold ? aux : fixed, check.hold ? fixed : aux, 0, slope, true});
     }
 
-    // Prefer fewer steps among equal costs
+    // Prefer smaller shifts among equal costs
     for (int m = 0; m < movables; ++m) {
         int above = model.parent[m] + 1;
         arcs.push_back({above, m + 1, 0, 1, false});
         arcs.push_back({m + 1, above, 0, 1, false});
     }
 
-    // Solve the dual minimum-cost flow
+    // Give each pair one arc, weighed afresh every round. A pair whose bounds
+    // no shift within range can break gets a cost that never binds.
+    constexpr long long kLoose = 1LL << 50;
+    int firstLimitArc = static_cast<int>(arcs.size());
+    std::vector<int> arcOfPair(ratios.pairCount(), -1);
+    for (const Limit& limit : limits) {
+        if (arcOfPair[limit.pair] >= 0)
+            continue;
+        arcOfPair[limit.pair] = static_cast<int>(arcs.size());
+        const Pair& pair = ratios.pair(limit.pair);
+        arcs.push_back({pair.from, pair.to, 0, kInfinite, false});
+    }
+
     Digraph digraph;
     digraph.reserveNode(nodes);
     digraph.reserveArc(static_cast<int>(arcs.size()));
@@ -251,80 +409,165 @@ Relaxation relax(const Model& model, const ConstraintGraph& graph)
         node[i] = digraph.addNode();
     for (const ArcData& arc : arcs)
         digraph.addArc(node[arc.from], node[arc.to]);
-    Simplex simplex(digraph);
-    Digraph::ArcMap<long long> cost(digraph), capacity(digraph);
-    for (int i = 0; i < static_cast<int>(arcs.size()); ++i) {
-        Digraph::Arc arc = digraph.arcFromId(i);
-        cost[arc] = arcs[i].cost;
-        capacity[arc] = arcs[i].capacity == kInfinite ? simplex.INF : arcs[i].capacity;
-    }
-    simplex.costMap(cost).upperMap(capacity);
-    if (simplex.run() != Simplex::OPTIMAL)
-        throw std::logic_error("relaxation has no optimal solution");
-
-    // Read potentials and confirm optimality by duality
-    std::vector<long long> potential(nodes);
-    long long origin = simplex.potential(node[0]);
-    for (int i = 0; i < nodes; ++i)
-        potential[i] = simplex.potential(node[i]) - origin;
-    long long tension = 0;
-    long long primary = 0;
-    for (const ArcData& arc : arcs) {
-        long long difference = potential[arc.to] - potential[arc.from];
-        if (arc.capacity == kInfinite) {
-            if (difference > arc.cost)
-                throw std::logic_error("relaxation potentials break a hard bound");
-            continue;
-        }
-        long long paid = arc.capacity * std::max(0LL, difference - arc.cost);
-        tension += paid;
-        if (arc.primary)
-            primary += paid;
-    }
-    if (tension != -simplex.totalCost())
-        throw std::logic_error("relaxation cost differs from its dual");
 
     Relaxation result;
+    result.scene = reference;
+    result.ratio = ratios.ratios();
     result.nodes = nodes;
     result.arcs = static_cast<int>(arcs.size());
-    result.cost = primary / scale + constant;
-    result.steps.resize(movables);
-    for (int m = 0; m < movables; ++m) {
-        long long steps = potential[m + 1] - potential[model.parent[m] + 1];
-        if (steps < model.low[m] || steps > model.high[m])
-            throw std::logic_error("relaxation steps outside the sink range");
-        result.steps[m] = static_cast<int>(steps);
+    result.shift.assign(movables, 0);
+    std::vector<char> tightened(limits.size(), 0);
+    std::vector<long long> potential(nodes);
+    Search exact(model);
+    std::pair<Time, Time> bestScore;
+    std::vector<Time> bestShift;
+    Time bestCost = 0;
+    while (true) {
+        ++result.rounds;
+
+        // Weigh each pair by its tightest bound
+        for (int a = firstLimitArc; a < static_cast<int>(arcs.size()); ++a)
+            arcs[a].cost = kLoose;
+        for (const Limit& limit : limits) {
+            if (limit.tightening == 0 && ratios.reach(limit.pair, limit.scene) <= static_cast<double>(limit.margin))
+                continue;
+            long long bound = floorDiv((limit.margin - limit.tightening) * kRatioScale, limit.ratio);
+            ArcData& arc = arcs[arcOfPair[limit.pair]];
+            arc.cost = std::min(arc.cost, bound);
+        }
+
+        // Solve the dual minimum-cost flow
+        Simplex simplex(digraph);
+        Digraph::ArcMap<long long> cost(digraph), capacity(digraph);
+        for (int i = 0; i < static_cast<int>(arcs.size()); ++i) {
+            Digraph::Arc arc = digraph.arcFromId(i);
+            cost[arc] = arcs[i].cost;
+            capacity[arc] = arcs[i].capacity == kInfinite ? simplex.INF : arcs[i].capacity;
+        }
+        simplex.costMap(cost).upperMap(capacity);
+        if (simplex.run() != Simplex::OPTIMAL)
+            throw std::logic_error("relaxation has no optimal solution");
+
+        // Read potentials and confirm optimality by duality
+        long long origin = simplex.potential(node[0]);
+        for (int i = 0; i < nodes; ++i)
+            potential[i] = simplex.potential(node[i]) - origin;
+        long long tension = 0;
+        long long primary = 0;
+        for (const ArcData& arc : arcs) {
+            long long difference = potential[arc.to] - potential[arc.from];
+            if (arc.capacity == kInfinite) {
+                if (difference > arc.cost)
+                    throw std::logic_error("relaxation potentials break a hard bound");
+                continue;
+            }
+            long long paid = arc.capacity * std::max(0LL, difference - arc.cost);
+            tension += paid;
+            if (arc.primary)
+                primary += paid;
+        }
+        if (tension != -simplex.totalCost())
+            throw std::logic_error("relaxation cost differs from its dual");
+        result.cost = roundedDiv(primary, kRatioScale) + constant;
+        if (result.rounds == 1)
+            result.optimum = result.cost;
+        for (int m = 0; m < movables; ++m) {
+            Time shift = potential[m + 1] - potential[model.parent[m] + 1];
+            if (shift < ratios.low(m) || shift > ratios.high(m))
+                throw std::logic_error("relaxed shift outside the sink range");
+            result.shift[m] = shift;
+        }
+
+        // Tighten a bound that the ratio model finds broken, and one whose
+        // terms the exact check of the nearest edits finds broken. A bound is
+        // never tightened below zero margin, so that no edit at all stays
+        // feasible.
+        std::vector<Time> excess(limits.size(), 0);
+        for (std::size_t i = 0; i < limits.size(); ++i) {
+            const Limit& limit = limits[i];
+            double over = ratios.shiftBetween(limit.pair, limit.scene, result.shift) - static_cast<double>(limit.margin);
+            if (over > 0.5)
+                excess[i] = static_cast<Time>(std::ceil(over));
+        }
+        exact.start(chooseEdits(model, result, Snap::Nearest));
+        for (std::size_t t = 0; t < model.terms.size(); ++t) {
+            const Check& check = model.checks[model.terms[t].check];
+            Time value = exact.value(static_cast<int>(t));
+            Time below = check.kind == CheckKind::Endpoint ? check.bound - value : -check.limit - value;
+            Time above = check.kind == CheckKind::Endpoint ? 0 : value - check.limit;
+            if (below > 0 && lowerOf[t] >= 0)
+                excess[lowerOf[t]] = std::max(excess[lowerOf[t]], below);
+            if (above > 0 && upperOf[t] >= 0)
+                excess[upperOf[t]] = std::max(excess[upperOf[t]], above);
+        }
+
+        // Keep the round whose nearest edits break least, then cost least
+        auto score = std::make_pair(exact.violation(), exact.cost());
+        if (result.rounds == 1 || score < bestScore) {
+            bestScore = score;
+            bestShift = result.shift;
+            bestCost = result.cost;
+        }
+
+        bool changed = false;
+        for (std::size_t i = 0; i < limits.size(); ++i) {
+            Limit& limit = limits[i];
+            if (excess[i] == 0)
+                continue;
+            Time tightening = std::min(limit.margin, limit.tightening + excess[i]);
+            if (tightening == limit.tightening)
+                continue;
+            limit.tightening = tightening;
+            tightened[i] = 1;
+            changed = true;
+        }
+        if (!changed || result.rounds == kMaxRounds)
+            break;
     }
+    result.shift = bestShift;
+    result.cost = bestCost;
+
+    // Count the bounds that the kept shifts break in the ratio model
+    result.broken = 0;
+    for (const Limit& limit : limits)
+        if (ratios.shiftBetween(limit.pair, limit.scene, result.shift) > static_cast<double>(limit.margin) + 0.5)
+            ++result.broken;
+    result.tightened = static_cast<int>(std::count(tightened.begin(), tightened.end(), 1));
     return result;
 }
 
-std::vector<int> chooseEdits(const Model& model, const std::vector<int>& steps)
+std::vector<int> chooseEdits(const Model& model, const Relaxation& relaxation, Snap snap)
 {
-    const Snapshot& s = *model.snapshot;
+    int scenes = model.scenes;
+    int reference = relaxation.scene;
     std::vector<int> choice(model.movableCount(), -1);
+    std::vector<Time> wanted(scenes);
     for (int m = 0; m < model.movableCount(); ++m) {
-        // Step back toward zero over any gap in the offered counts
-        int wanted = steps[m];
-        const std::vector<int>& offered = model.offered[m];
-        while (wanted != 0 && std::find(offered.begin(), offered.end(), wanted) == offered.end())
-            wanted += wanted > 0 ? -1 : 1;
-        if (wanted == 0)
-            continue;
+        Time shift = relaxation.shift[m];
+        for (int c = 0; c < scenes; ++c)
+            wanted[c] = static_cast<Time>(std::llround(relaxation.ratio[m * scenes + c] * static_cast<double>(shift)));
 
-        // Take the edit closest to the relaxed shift
-        Time bestGap = 0;
-        for (int e : model.options[m]) {
-            if (s.edits[e].steps != wanted)
-                continue;
+        // Rank by reach first when snapping outward, then by the gap over
+        // every scene, then by area
+        auto rank = [&](int e) {
+            Time own = model.own(e, reference);
+            bool reaches = shift > 0 ? own >= shift : shift < 0 ? own <= shift : e < 0;
+            Time excess = own > shift ? own - shift : shift - own;
             Time gap = 0;
-            for (int c = 0; c < model.scenes; ++c) {
-                Time difference = s.edits[e].delay[c] - wanted * model.stepUnit[c];
+            for (int c = 0; c < scenes; ++c) {
+                Time difference = model.own(e, c) - wanted[c];
                 gap += difference < 0 ? -difference : difference;
             }
-            if (choice[m] < 0 || gap < bestGap ||
-                (gap == bestGap && s.edits[e].area < s.edits[choice[m]].area)) {
+            if (snap == Snap::Nearest)
+                return std::make_tuple(false, Time(0), gap, model.area(e));
+            return std::make_tuple(!reaches, reaches ? excess : Time(0), gap, model.area(e));
+        };
+        auto best = rank(-1);
+        for (int e : model.options[m]) {
+            auto candidate = rank(e);
+            if (candidate < best) {
+                best = candidate;
                 choice[m] = e;
-                bestGap = gap;
             }
         }
     }

@@ -1,4 +1,4 @@
-// Relaxed constraint graph and its solution
+// Relaxation in ps and its constraint graph
 #pragma once
 
 #include <vector>
@@ -7,8 +7,9 @@
 
 namespace qskew {
 
-// Node 0 is the fixed reference and node m + 1 the group of movable sink m.
-// An edge from u to v bounds P(v) - P(u) from above, in whole steps.
+// Step graph for the unfixed-endpoint analysis. Node 0 is the fixed
+// reference and node m + 1 the group of movable sink m. An edge from u to v
+// bounds P(v) - P(u) from above, in whole steps of the scene's step unit.
 enum class BoundKind { RangeLater, RangeEarlier, Term, Average };
 
 struct Bound {
@@ -44,16 +45,38 @@ long long maxDifference(const Model& model, int from, int to);
 // Movable sinks whose steps change P(to) - P(from), as (movable, sign)
 std::vector<std::pair<int, int>> pathBetween(const Model& model, int from, int to);
 
+// Relaxed own shift of every movable sink, in ps of the reference scene. A
+// sink's shift in scene c is taken as shift * ratio[m * scenes + c]. The
+// optimum is the cost of the first round, before any bound was tightened, and
+// the cost is that of the shifts kept.
 struct Relaxation {
-    std::vector<int> steps;
+    int scene = 0;
+    std::vector<Time> shift;
+    std::vector<double> ratio;
+    Time optimum = 0;
     Time cost = 0;
     int nodes = 0;
     int arcs = 0;
+    int rounds = 0;
+    int tightened = 0;
+    int broken = 0;
 };
 
-Relaxation relax(const Model& model, const ConstraintGraph& graph);
+// The slow scene of the first mode, or the first scene when that mode has none
+int referenceScene(const Snapshot& snapshot);
 
-// First choice of edit for each movable sink from the relaxed step counts
-std::vector<int> chooseEdits(const Model& model, const std::vector<int>& steps);
+// Least-squares ratio of each movable sink's own shift in every scene to its
+// own shift at the reference scene, over its usable edits
+std::vector<double> shiftRatios(const Model& model, int reference);
+
+Relaxation relax(const Model& model);
+
+// First choice of edit for each movable sink. Nearest takes the edit whose
+// own shifts lie closest to the relaxed shift over every scene. Outward takes
+// the smallest edit that reaches the relaxed shift at the reference scene,
+// because a relaxed shift stops where the slack it buys reaches zero.
+enum class Snap { Nearest, Outward };
+
+std::vector<int> chooseEdits(const Model& model, const Relaxation& relaxation, Snap snap);
 
 }  // namespace qskew

@@ -1,5 +1,6 @@
 // Engine self-test
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <random>
 #include <stdexcept>
@@ -19,9 +20,9 @@ struct Instance {
     std::string reference;
 };
 
-// Build a random small block. Brute force over its step counts must find
-// the same relaxed optimum as the network simplex.
-Instance makeInstance(unsigned seed)
+// Build a random small block. With a shared ratio every sink's fast step is
+// two fifths of its slow step, so the ratio model of the relaxation is exact.
+Instance makeInstance(unsigned seed, bool sharedRatio)
 {
     std::mt19937 random(seed);
     auto draw = [&](int low, int high) { return low + static_cast<int>(random() % (high - low + 1)); };
@@ -41,6 +42,10 @@ Instance makeInstance(unsigned seed)
     int edit = 0;
     for (int sink = 0; sink < 3; ++sink) {
         int unitSlow = draw(30, 80), unitFast = draw(12, 35);
+        if (sharedRatio) {
+            unitSlow = 5 * draw(6, 16);
+            unitFast = unitSlow * 2 / 5;
+        }
         for (int steps = -2; steps <= 2; ++steps) {
             if (steps == 0 || draw(0, 3) == 0)
                 continue;
@@ -94,49 +99,51 @@ void save(const std::string& path, const std::string& text)
     std::fclose(file);
 }
 
-// Relaxed cost of the step counts, or -1 where a hard bound breaks. A check
-// that sees several launch groups is charged in whole steps of its worst
-// launch, with the fraction of its worst arc at the start.
-long long relaxedCost(const Model& model, const ConstraintGraph& graph, const std::vector<int>& steps)
+// Slack of every term under the ratio model, with each movable sink at the
+// given own shift of the reference scene
+std::vector<double> termValues(const Model& model, const Relaxation& relaxation, const std::vector<Time>& shift)
 {
-    std::vector<long long> potential(model.movableCount() + 1, 0);
-    for (int m = 0; m < model.movableCount(); ++m)
-        for (int g : model.chain[m])
-            potential[m + 1] += steps[g];
-    for (const GraphEdge& edge : graph.edges)
-        if (potential[edge.to] - potential[edge.from] > edge.relaxed)
-            return -1;
-    long long cost = 0;
+    int scenes = model.scenes;
+    std::vector<double> values(model.terms.size());
+    auto shiftOf = [&](int position, int scene) {
+        double total = 0;
+        if (position < 0 || model.groupAt[position] < 0)
+            return total;
+        for (int m : model.chain[model.groupAt[position]])
+            total += relaxation.ratio[m * scenes + scene] * static_cast<double>(shift[m]);
+        return total;
+    };
+    for (std::size_t t = 0; t < model.terms.size(); ++t) {
+        const Term& term = model.terms[t];
+        values[t] = static_cast<double>(term.base) + shiftOf(term.x, term.scene) - shiftOf(term.y, term.scene);
+    }
+    return values;
+}
+
+// Largest amount by which a hard bound is broken
+double worstBreak(const Model& model, const std::vector<double>& values)
+{
+    double worst = 0;
+    for (const Check& check : model.checks) {
+        for (int t = check.termBegin; t < check.termEnd; ++t) {
+            double excess = check.kind == CheckKind::Endpoint ? static_cast<double>(check.bound) - values[t]
+                                                              : std::abs(values[t]) - static_cast<double>(check.limit);
+            worst = std::max(worst, excess);
+        }
+    }
+    return worst;
+}
+
+double costOf(const Model& model, const std::vector<double>& values)
+{
+    double cost = 0;
     for (const Check& check : model.checks) {
         if (check.kind != CheckKind::Endpoint || check.weight == 0)
             continue;
-        Time unit = model.stepUnit[check.scene];
-        Time slack = 0;
-        std::vector<int> groups;
-        long long whole = 0;
-        Time worst = 0;
-        for (int t = check.termBegin; t < check.termEnd; ++t) {
-            const Term& term = model.terms[t];
-            int x = model.nodeOfPosition(term.x), y = model.nodeOfPosition(term.y);
-            Time value = term.base + unit * (potential[x] - potential[y]);
-            slack = t == check.termBegin ? value : std::min(slack, value);
-            int fixed = check.hold ? y : x, other = check.hold ? x : y;
-            long long reach = check.hold ? maxDifference(model, other, fixed) : maxDifference(model, fixed, other);
-            if (floorDiv(term.base, unit) >= reach)
-                continue;
-            long long steps = (check.hold ? potential[fixed] - potential[other] : potential[other] - potential[fixed]) -
-                              floorDiv(term.base, unit);
-            if (groups.empty() || steps > whole)
-                whole = steps;
-            if (groups.empty() || term.base < worst)
-                worst = term.base;
-            if (std::find(groups.begin(), groups.end(), other) == groups.end())
-                groups.push_back(other);
-        }
-        if (groups.size() > 1)
-            cost += check.weight * std::max<Time>(0, unit * whole - floorMod(worst, unit));
-        else
-            cost += check.weight * std::max<Time>(0, -slack);
+        double slack = values[check.termBegin];
+        for (int t = check.termBegin + 1; t < check.termEnd; ++t)
+            slack = std::min(slack, values[t]);
+        cost += check.weight * std::max(0.0, -slack);
     }
     return cost;
 }
@@ -146,58 +153,82 @@ long long relaxedCost(const Model& model, const ConstraintGraph& graph, const st
 int main()
 {
     int failures = 0;
+    int brokenBlocks = 0;
     const int instances = 150;
-    std::printf("selftest: relaxation against brute force on %d blocks\n", instances);
+    std::printf("selftest: relaxation against the ratio model and brute force on %d blocks\n", instances);
     for (unsigned seed = 1; seed <= static_cast<unsigned>(instances); ++seed) {
-        Instance instance = makeInstance(seed);
+        bool shared = seed % 2 == 0;
+        Instance instance = makeInstance(seed, shared);
         std::string snapshotPath = "selftest_snapshot.txt", referencePath = "selftest_reference.txt";
         save(snapshotPath, instance.snapshot);
         save(referencePath, instance.reference);
         Snapshot snapshot = readSnapshot(snapshotPath);
         Reference reference = readReference(referencePath, snapshot);
         Model model = buildModel(snapshot, reference, 4);
-        ConstraintGraph graph = buildGraph(model, false);
-        Relaxation relaxation = relax(model, graph);
-
-        // Enumerate every step count in range
+        Relaxation relaxation = relax(model);
         int movables = model.movableCount();
-        std::vector<int> steps(movables);
-        for (int m = 0; m < movables; ++m)
-            steps[m] = model.low[m];
-        long long best = -1;
-        int bestSteps = 0;
-        while (true) {
-            long long cost = relaxedCost(model, graph, steps);
-            int total = 0;
-            for (int k : steps)
-                total += k < 0 ? -k : k;
-            if (cost >= 0 && (best < 0 || cost < best || (cost == best && total < bestSteps))) {
-                best = cost;
-                bestSteps = total;
-            }
-            int m = 0;
-            while (m < movables && ++steps[m] > model.high[m]) {
-                steps[m] = model.low[m];
-                ++m;
-            }
-            if (m == movables)
-                break;
-        }
-        long long found = relaxedCost(model, graph, relaxation.steps);
-        int foundSteps = 0;
-        for (int k : relaxation.steps)
-            foundSteps += k < 0 ? -k : k;
-        if (found != best || relaxation.cost != best || foundSteps != bestSteps) {
-            std::printf("selftest: block %u: relaxation cost %lld (%d steps), brute force %lld (%d steps)\n", seed,
-                        found, foundSteps, best, bestSteps);
+
+        // Check the relaxed shifts against every hard bound of the ratio model
+        std::vector<double> values = termValues(model, relaxation, relaxation.shift);
+        double worst = worstBreak(model, values);
+        if (relaxation.broken > 0)
+            ++brokenBlocks;
+        if ((relaxation.broken == 0 && worst > 0.01 * kTimeScale) || (shared && relaxation.broken > 0)) {
+            std::printf("selftest: block %u: relaxed shifts break a hard bound by %.3f ps (%d left broken)\n", seed,
+                        worst / kTimeScale, relaxation.broken);
             ++failures;
             continue;
+        }
+
+        // With a shared ratio the relaxed cost is exact, and no edit
+        // combination within the bounds costs less than the optimum
+        if (shared) {
+            double relaxedCost = costOf(model, values);
+            double tolerance = 0.05 * kTimeScale;
+            double best = -1;
+            std::vector<int> pick(movables, -1);
+            std::vector<Time> shift(movables, 0);
+            while (true) {
+                for (int m = 0; m < movables; ++m)
+                    shift[m] = model.own(pick[m], relaxation.scene);
+                std::vector<double> discrete = termValues(model, relaxation, shift);
+                double cost = costOf(model, discrete);
+                if (worstBreak(model, discrete) == 0 && (best < 0 || cost < best))
+                    best = cost;
+                int m = 0;
+                while (m < movables) {
+                    const std::vector<int>& options = model.options[m];
+                    auto at = std::find(options.begin(), options.end(), pick[m]);
+                    if (pick[m] < 0 && !options.empty()) {
+                        pick[m] = options.front();
+                        break;
+                    }
+                    if (pick[m] >= 0 && at + 1 != options.end()) {
+                        pick[m] = *(at + 1);
+                        break;
+                    }
+                    pick[m] = -1;
+                    ++m;
+                }
+                if (m == movables)
+                    break;
+            }
+            double optimum = static_cast<double>(relaxation.optimum);
+            if (std::abs(relaxedCost - static_cast<double>(relaxation.cost)) > tolerance ||
+                optimum > relaxedCost + tolerance || optimum > best + tolerance) {
+                std::printf("selftest: block %u: relaxed cost %.3f ps (reported %.3f, optimum %.3f), best edit "
+                            "combination %.3f ps\n",
+                            seed, relaxedCost / kTimeScale, static_cast<double>(relaxation.cost) / kTimeScale,
+                            optimum / kTimeScale, best / kTimeScale);
+                ++failures;
+                continue;
+            }
         }
 
         // Check that the search ends feasible and agrees with a full recount
         Search search(model);
         search.verifyCache(true);
-        search.start(chooseEdits(model, relaxation.steps));
+        search.start(chooseEdits(model, relaxation, seed % 4 < 2 ? Snap::Nearest : Snap::Outward));
         bool consistent = false;
         try {
             search.repair();
@@ -214,6 +245,7 @@ int main()
     }
     std::remove("selftest_snapshot.txt");
     std::remove("selftest_reference.txt");
+    std::printf("selftest: %d blocks left a bound broken after the last round\n", brokenBlocks);
     std::printf("selftest: %d of %d blocks failed\n", failures, instances);
     return failures == 0 ? 0 : 1;
 }
