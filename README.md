@@ -73,6 +73,7 @@ Every open item is in the known issues below.
 5. The route pass runs one round. When the extracted result breaks a bar it
    keeps its start; a further solve and ECO route from the extracted result
    is not built.
-6. The engine's relaxation uses one step unit for every sink, which fits
-   SRAM steps (about 31 ps at the slow corner) and clock-gate steps badly, so
-   the local search does most of the work and can stop at a local optimum.
+6. The engine's relaxation does not model side shifts, so a step that
+   breaks an arc between two fixed registers through a shared leaf is only
+   caught by the exact check, and the local search, which changes one sink
+   by one step at a time, can stop at a local optimum.
