@@ -145,8 +145,8 @@ solve() {
 }
 
 tree_pass() {
-  local dir=$work/tree start begin
-  local input=$results/base/4_cts.odb
+  local dir=$work/${QSKEW_TREE_NAME:-tree} start begin
+  local input=$results/${QSKEW_TREE_FROM:-base}/4_cts.odb
   [ -f "$input" ] || { say "no $input (make the baseline first)"; return 1; }
   rm -rf "$dir"; mkdir -p "$dir"
   begin=$(date +%s)
@@ -170,13 +170,13 @@ tree_pass() {
 
   # Apply into the tool variant and let the stock flow route it
   start=$(date +%s)
-  local variant=$results/tool
+  local variant=$results/${QSKEW_TREE_TO:-tool}
   mkdir -p "$variant"
   rm -f "$variant"/*.odb "$variant"/*.sdc
-  QSKEW_ODB=$input QSKEW_CHANGES=$dir/changes QSKEW_OUT=$variant/4_cts.odb \
+  QSKEW_ODB=$input QSKEW_CHANGES=$dir/changes QSKEW_OUT=$variant/4_cts.odb QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
     openroad -exit -no_init "$root/scripts/qskew_apply.tcl" > "$dir/apply.log" 2>&1 || {
       say "apply failed, the tool variant keeps no database:"; tail -n 8 "$dir/apply.log" >&2; return 1; }
-  cp "$results/base/4_cts.sdc" "$variant/4_cts.sdc"
+  cp "$results/${QSKEW_TREE_FROM:-base}/4_cts.sdc" "$variant/4_cts.sdc"
   say "tree apply in $(elapsed "$start") s"
 
   # Re-time the edited tree against the prediction
@@ -185,8 +185,8 @@ tree_pass() {
   say "tree re-timed in $(elapsed "$start") s; tree pass took $(elapsed "$begin") s"
   say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$dir/after/${first_mode}_slow.targets")"
   seed=$(cat "$variant/4_cts.odb" "$dir/changes" | sha256sum | cut -d' ' -f1)
-  FLOW_SEED_STAGE=cts FLOW_SEED_HASH=$seed FLOW_WRITE_SEED=1 "$root/scripts/flow.sh" "$design" tool cts
-  echo "$seed" > "$work/tool.seed"
+  FLOW_SEED_STAGE=cts FLOW_SEED_HASH=$seed FLOW_WRITE_SEED=1 "$root/scripts/flow.sh" "$design" "${QSKEW_TREE_TO:-tool}" cts
+  echo "$seed" > "$work/${QSKEW_TREE_TO:-tool}.seed"
 }
 
 tool_flow() {
@@ -235,6 +235,7 @@ route_pass() {
   fi
 
   QSKEW_ODB=$input QSKEW_CHANGES=$dir/changes QSKEW_OUT=$dir/edited.odb QSKEW_THREADS=$cores \
+    QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
     QSKEW_GRT_TCL=$(flow_setting FASTROUTE_TCL) QSKEW_FILL_CELLS="$(flow_setting FILL_CELLS)" \
     QSKEW_MIN_ROUTING_LAYER=$(flow_setting MIN_ROUTING_LAYER) QSKEW_MAX_ROUTING_LAYER=$(flow_setting MAX_ROUTING_LAYER) \
     QSKEW_MIN_CLK_ROUTING_LAYER=$(flow_setting MIN_CLK_ROUTING_LAYER) PLATFORM_DIR=$(flow_setting PLATFORM_DIR) \
