@@ -35,5 +35,5 @@ gui::show {
     select -name $name -type Inst -highlight 1
   }
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 600.0}] $::qskew_png
+  save_image -resolution [expr {$height / 560.0}] $::qskew_png
 } false
