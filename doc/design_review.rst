@@ -26,8 +26,8 @@ where that test or run exists and passes today.
      - Sinks belong to the group of their nearest movable ancestor. Each edit
        records the side shift it causes on every net whose load it changes.
      - engine test ``dr1_shared_leaf``; full-size predicted against re-timed
-       arrivals
-     - test covered, run open
+       target slack (mean error 15.3 ps in the first tree pass)
+     - test covered, run partly covered
    * - DR-2
      - A tap above a clock gate ungates the SRAM, and one above the egress mux
        gives it the other mode's clock. Resizing a leaf driver moves every
@@ -53,7 +53,7 @@ where that test or run exists and passes today.
      - serious
      - Guard bands sized to the measured rerouting noise. The extracted
        result is judged on the bars, and the start is kept otherwise.
-     - full-size route pass, time per step recorded
+     - full-size route pass, time per step recorded (tree pass recorded)
      - open
    * - DR-5
      - With every corner loaded in one session, a divided clock's fast-corner

@@ -53,27 +53,46 @@ commit it ran on.
 - The engine, the Tcl layer and the pass driver are built. The 27 engine
   tests written from the user guide pass, as do the 32 Tcl-layer checks and
   the route-apply check on the tiny block.
-- The reduced packet buffer runs end to end, and signoff's timing checks pass
-  on its result.
+- The reduced packet buffer runs end to end in `make test`, and signoff's
+  timing checks pass on its result.
+- The tree pass runs at full size on the packet buffer (10,667 sinks, 100
+  movable sinks, 84,640 arcs): export 7.3 minutes, solve 4 s, apply 34 s
+  (`runs/pktbuf/02-tree-pass-prerepair.md`, commit f4c2397).
 
 ### Open
 
-Every open item is in the known issues below.
+No bar is met yet on the packet buffer. The full-size figures so far come from
+a tree pass on the tree before the flow's own repair, which is not the pass's
+defined input: hold violations at the slow corner fell from 412 to 155, but
+target setup TNS stayed at -49.5 ns, because the SRAMs' read paths fail as
+well as their inputs. Every open item is in the known issues below.
 
 ## Known issues
 
-1. The full-size tree and route passes have not yet completed on the frozen
-   baseline, so no bar is met yet on the packet buffer.
-2. signoff's crossings check fails on the packet buffer: the egress FIFO forms
+1. The frozen full-size baseline (core clock 820 ps) has not completed: its
+   post-tree repair of the worst 5% of 4,250 failing endpoints ran for more
+   than 50 minutes without finishing. No route pass, no bar figure and no
+   signoff check exists yet at full size, and the baseline's setup WNS is not
+   yet known; after the tree and before repair it was -329 ps, 40% of the
+   period against the 5 to 10% aimed at.
+2. The stock tree clocks the SRAMs 129 ps before the registers on average, and
+   both the SRAMs' inputs and their read paths fail. The engine may not make a
+   failing non-target endpoint worse, so it leaves most SRAM inputs with cause
+   `range`, and target TNS did not move in the first full-size tree pass.
+3. signoff's crossings check fails on the packet buffer: the egress FIFO forms
    its Gray pointers combinationally ahead of the synchronizers. The fix is an
    RTL change, which reopens the frozen baseline.
-3. The header parser on IHP SG13G2 is not built.
-4. CI takes longer than the 20 minutes aimed at, mostly in the reduced
-   block's stock flow and the route pass's detailed routing.
-5. The route pass runs one round. When the extracted result breaks a bar it
+4. The header parser on IHP SG13G2 is not built.
+5. CI takes longer than the 20 minutes aimed at (about 35 minutes), mostly in
+   the reduced block's stock flow and the route pass's detailed routing.
+6. The route pass runs one round. When the extracted result breaks a bar it
    keeps its start; a further solve and ECO route from the extracted result
    is not built.
-6. The engine's relaxation does not model side shifts, so a step that
+7. The engine's relaxation does not model side shifts, so a step that
    breaks an arc between two fixed registers through a shared leaf is only
    caught by the exact check, and the local search, which changes one sink
    by one step at a time, can stop at a local optimum.
+8. The pass does not yet meet its 30-minute aim at full size on its own
+   evidence: the tree pass took about 11 minutes, and the route pass's ECO
+   detailed route took 12 minutes on a 21,600-instance block, which scales to
+   about 25 minutes at full size.
