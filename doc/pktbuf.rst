@@ -378,4 +378,36 @@ The following paths are long by design and are the ones that close last:
 Period and utilization
 ----------------------
 
-The clock periods and the placement utilization are set by the flow.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk_core``
+     - 820 ps
+     - pin
+   * - ``clk_stats``
+     - 1640 ps
+     - ``clk_core`` divided by two
+   * - ``clk_egress_a``
+     - 1100 ps
+     - pin, functional mode
+   * - ``clk_egress_b``
+     - 1400 ps
+     - pin, alternate mode
+
+The core period is set so that the stock flow's setup WNS at the slow corner
+lands near 5 to 10% of the period. After the clock tree, and before the
+flow's repair, the worst path of the full block was about 920 ps (272 ps short
+at a 650 ps period, the repair having won some 20 ps), mostly SRAM address and
+enable inputs and the allocator's registers, so 820 ps was chosen. Whether the
+routed baseline lands in the window is recorded with its run.
+
+The egress periods are set by the CRC of the egress output, about 870 ps after
+placement, with margin for the egress tree. The statistics counters have two
+core periods.
+
+The flow sizes the core for 55% of the synthesized cell and macro area. The
+flow's buffering, taps, clock tree and repair add 7 to 10 points, which puts
+the placed utilization near 65%.
