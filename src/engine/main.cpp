@@ -162,6 +162,15 @@ int solve(int argc, char** argv)
             (result->cost() == kept->cost() && result->area() < kept->area()))
             kept = result;
     }
+
+    // Keep no edit unless the edits lower the cost, so an edit that only saves
+    // area never moves a sink that other endpoints see
+    Search untouched(model);
+    untouched.start(std::vector<int>(model.movableCount(), -1));
+    if (untouched.violation() != 0)
+        throw std::logic_error("the start breaks a hard constraint");
+    if (kept->cost() >= untouched.cost())
+        kept = &untouched;
     const Search& search = *kept;
 
     // Explain what stays below its bar
