@@ -83,7 +83,7 @@ well as their inputs. Every open item is in the known issues below.
    its Gray pointers combinationally ahead of the synchronizers. The fix is an
    RTL change, which reopens the frozen baseline.
 4. The header parser on IHP SG13G2 is not built.
-5. CI takes longer than the 20 minutes aimed at (about 35 minutes), mostly in
+5. CI takes longer than the 20 minutes aimed at (53 minutes in one run beside other work), mostly in
    the reduced block's stock flow and the route pass's detailed routing.
 6. The route pass runs one round. When the extracted result breaks a bar it
    keeps its start; a further solve and ECO route from the extracted result
