@@ -6,7 +6,7 @@ ENGINE   := $(BUILD)/engine
 QSKEW    := $(ENGINE)/qskew
 CORES    ?= $(shell nproc)
 
-.PHONY: all engine unit tcl-test test frozen pktbuf-small-baseline pktbuf-small-tool \
+.PHONY: all engine unit tcl-test test frozen planted pktbuf-small-baseline pktbuf-small-tool \
         pktbuf-baseline pktbuf-tool full clean-engine
 
 all: engine
@@ -27,8 +27,13 @@ tcl-test: engine
 	QSKEW_ENGINE=$(QSKEW) NUM_CORES=4 tests/tcl/run.sh
 	QSKEW_THREADS=4 tests/tcl/route_apply_check.sh
 
-# CI: unit tests, frozen sources, the reduced block end to end
-test: unit tcl-test frozen pktbuf-small-tool
+# Planted faults, each in a copy of the tree, on the tiny block and the placed reduced block
+planted:
+	tclsh tests/planted/run.tcl --cores 4 --tiny $(BUILD)/tiny \
+	  --odb $(BUILD)/pktbuf_small/results/asap7/pktbuf_small/base/3_place.odb
+
+# CI: unit tests, frozen sources, the reduced block end to end, planted faults
+test: unit tcl-test frozen pktbuf-small-tool planted
 
 # Reduced packet buffer
 pktbuf-small-baseline:

@@ -54,3 +54,56 @@ Blank lines and lines that begin with `#` are ignored. The first three kinds set
 | `report_one_block` | an endpoint that fails in two scenes has one block in the report |
 
 The comment at the top of each `expect.txt` works the case through. Where the user guide leaves a choice open, the comment says which reading the case takes.
+
+## Planted faults
+
+CI plants faults in copies of the tree and fails unless a check catches each one. The faults are rows of `cases/planted_faults.tsv`, drawn by `planted/draw.tcl` and run by `planted/run.tcl`, which `make planted` calls last in `make test`, once the tiny block and the reduced block's placed database exist.
+
+A row gives the file, the line as it was drawn (its text and its number), the operator, the faulted line and the check that is expected to catch it. For each row the runner copies every file that git knows of, build/ aside, into a folder of its own under `$TMPDIR`. It then finds the line by its text, taking the one nearest the drawn number when several are equal, puts the faulted line in its place and runs the check in the copy. Every check is first run on a clean copy, where it must pass, and each step uses at most 4 cores. A check that runs past ten times its clean run, and past 120 s, is stopped and counts as hung.
+
+| group | files | check | caught when |
+|---|---|---|---|
+| `engine` | `src/engine/*.cpp` but `synth.cpp` | the engine is built in the copy (Release) and ctest runs | a test fails |
+| `tcl` | `common`, `export`, `merge`, `apply` and `reference.tcl` of `tcl/qskew` | `tcl/run.sh` with the copy's engine, on the tiny block's layouts taken from `build/tiny` | a check fails |
+| `rtl` | `rtl/pktbuf/*.sv` | `signoff run --only bench` on `pktbuf_small`, then on `pktbuf` | a run of either bench fails |
+| `sdc` | `flow/pktbuf/pktbuf.sdc` | `signoff run --early` on `build/pktbuf_small/results/asap7/pktbuf_small/base/3_place.odb` | the sdc, constrained or exceptions check fails |
+
+The runner confirms that the bench compiled, and the timer read, the copy's file rather than the checkout's. The frozen-file manifest is reported for a row when it flags the change, but it never counts as a catch. Some files are never drawn, because no check in CI reaches them: `synth.cpp` writes synthetic snapshots for scale runs, `measure.tcl` and `report.tcl` serve only the end-to-end pass, and the flow settings (`config.mk`, `qskew.env`) are read only by the reduced block's whole flow, which holds them to no figure.
+
+| operator | fault |
+|---|---|
+| `relational` | `<` and `<=`, `>` and `>=`, `==` and `!=` (in Tcl also `eq` and `ne`) swapped; in SystemVerilog `<=` is never taken, because it is also an assignment |
+| `arithmetic` | binary `+` and `-` swapped, and in C++ also `+=` and `-=`, `++` and `--` |
+| `constant` | a number stepped up or down by one unit of its last digit, a sized Verilog literal within its width; parameter defaults are left out, because an instance sets them |
+| `condition` | the condition of an `if` or `while` negated |
+| `bitwise` | binary `&` and `\|` swapped |
+| `logical` | `&&` and `\|\|` swapped |
+| `drop` | a whole statement, or one Tcl command, removed |
+
+Comments and string literals are never changed, and a line that holds a tab is never drawn. In Tcl an operator counts only inside an expression. For `drop`, an assignment, call or command counts only when it is the whole line and the line before it ends a statement.
+
+### Running and reading the result
+
+    make planted
+    tclsh tests/planted/run.tcl --tiny build/tiny --odb PLACED_ODB 3 5 --keep
+
+The second form runs rows 3 and 5 only and keeps the copies and logs. Each row ends with one verdict:
+
+| verdict | meaning | what you do |
+|---|---|---|
+| CAUGHT | the check failed, or hung | nothing |
+| MISSED | the check passed with the fault in place | write a test that catches it, or show that the fault is equivalent |
+| NO BUILD | the engine does not compile, or the bench does not elaborate | delete the row and draw another from its group |
+| LINE GONE | no line of the file has the row's text | delete the row and draw another from its group |
+| CANNOT RUN | the check did not pass on a clean copy, or a tool, layout or report is missing | mend the check or its input |
+| EQUIVALENT | the row is listed in `cases/planted_equivalent.tsv` | nothing |
+
+The runner exits with 1 unless every row that is not equivalent is CAUGHT. It also exits with 1 when the table has fewer than three such rows, or lacks one in the tool (`engine` or `tcl`), one in the design (`rtl`) or one in the constraints (`sdc`). On six rows it takes about 3.5 minutes.
+
+### Drawing rows
+
+    tclsh tests/planted/draw.tcl -seed N -count K [-group GROUP]
+
+Draws take the groups in turn (`engine`, `tcl`, `rtl`, `sdc`), carrying on from the number of rows in the table, and `-group` keeps them to one group. For each row an operator is picked among those that apply somewhere in the group, then a line that it applies to, then one of its faults on that line. A line already in the table is never drawn again, and the same seed on the same table gives the same rows. The script only appends. Commit new rows before you run them.
+
+A row leaves the table only when its line is gone or its fault does not build, in a commit of its own that gives the reason. Draw its replacement with `-group`. A fault that is shown to be equivalent keeps its row. Add a line with its id and the reason to `cases/planted_equivalent.tsv` (columns `id` and `reason`, tab-separated, under a column line), and draw another row.
