@@ -14,6 +14,8 @@ set(QSKEW_CASES
     dr7_chain
     dr7_step
     dr7_area
+    area_retreat
+    area_retreat_three
     dr10_slew_cap
     fixed_arc_below_guard
     side_shift_fixed_reference

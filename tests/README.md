@@ -44,6 +44,7 @@ Blank lines and lines that begin with `#` are ignored. The first three kinds set
 | `dr6_port_arcs` | port arcs move with their inner register only |
 | `dr7_chain`, `dr7_step`, `dr7_area` | an endpoint left by a true constraint cycle, by step size and by the area budget, each with its cause |
 | `dr10_slew_cap` | an edit over the slew or load limit is never taken, one at the limit is |
+| `area_retreat`, `area_retreat_three` | two SRAM steps that keep a hold between them only together, over the area budget, are both given up, a third step that fits is kept, and the pair's targets are listed with cause `area` |
 | `fixed_arc_below_guard` | arcs below their guard that no edit reaches do not stop the solve |
 | `side_shift_fixed_reference` | an edit whose side shift breaks hold in the fixed reference is left out |
 | `tree_hold_allowance` | in the tree pass hold may use the allowance, and each endpoint that does is charged a hold buffer |
