@@ -173,8 +173,19 @@ int solve(int argc, char** argv)
         kept = &untouched;
     const Search& search = *kept;
 
-    // Explain what stays below its bar
-    std::vector<Unfixed> unfixed = findUnfixed(model, buildGraph(model, true), search);
+    // Explain what stays below its bar. A search that dropped steps for the
+    // area budget shows what the budget cost, even when it was not kept.
+    std::vector<Time> beforeArea(model.checks.size());
+    for (int i = 0; i < static_cast<int>(model.checks.size()); ++i)
+        beforeArea[i] = search.slack(i);
+    for (const Search* result : {&outward, &nearest, &unmoved}) {
+        const SearchStats& stats = result->stats();
+        if (stats.areaDrops + stats.areaRetreats == 0)
+            continue;
+        for (int i = 0; i < static_cast<int>(model.checks.size()); ++i)
+            beforeArea[i] = std::max(beforeArea[i], result->slackBeforeArea(i));
+    }
+    std::vector<Unfixed> unfixed = findUnfixed(model, buildGraph(model, true), search, beforeArea);
     std::map<std::string, int> causes;
     for (const Unfixed& entry : unfixed)
         ++causes[entry.cause];

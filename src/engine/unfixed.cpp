@@ -211,7 +211,8 @@ bool withinRange(const Model& model, const Search& search, int t)
 
 }  // namespace
 
-std::vector<Unfixed> findUnfixed(const Model& model, const ConstraintGraph& graph, const Search& search)
+std::vector<Unfixed> findUnfixed(const Model& model, const ConstraintGraph& graph, const Search& search,
+                                 const std::vector<Time>& beforeArea)
 {
     const Snapshot& s = *model.snapshot;
     ChainFinder chains(model, graph);
@@ -245,7 +246,7 @@ std::vector<Unfixed> findUnfixed(const Model& model, const ConstraintGraph& grap
             if (search.value(t) < search.value(worst))
                 worst = t;
 
-        if (search.slackBeforeArea(i) > unfixed.slack) {
+        if (std::max(search.slackBeforeArea(i), beforeArea[i]) > unfixed.slack) {
             unfixed.cause = "area";
         } else if (check.floor != kNoTime && check.start < check.floor) {
             unfixed.cause = "floor";

@@ -16,6 +16,9 @@ struct Unfixed {
     std::vector<std::string> cycle;
 };
 
-std::vector<Unfixed> findUnfixed(const Model& model, const ConstraintGraph& graph, const Search& search);
+// beforeArea holds, for every check, the best slack that a search reached
+// before the area budget dropped its steps
+std::vector<Unfixed> findUnfixed(const Model& model, const ConstraintGraph& graph, const Search& search,
+                                 const std::vector<Time>& beforeArea);
 
 }  // namespace qskew
