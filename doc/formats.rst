@@ -216,6 +216,7 @@ Predicted slack
    * - ``predict``
      - ``PIN SCENE START_SETUP START_HOLD SETUP HOLD``. Slack of every endpoint
        whose slack changes, before and after, as the engine predicts it.
+       ``-`` where the endpoint has no such check in the scene.
 
 Unfixed-endpoint report
 -----------------------

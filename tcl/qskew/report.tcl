@@ -132,7 +132,8 @@ proc qskew::compare_predict {predict scene targets} {
   set predicted [dict create]
   set input [open $predict r]
   while {[gets $input line] >= 0} {
-    if {[lindex $line 0] eq "predict" && [lindex $line 2] eq $scene} {
+    # Skip endpoints that have no setup check in the scene ("-")
+    if {[lindex $line 0] eq "predict" && [lindex $line 2] eq $scene && [lindex $line 5] ne "-"} {
       dict set predicted [lindex $line 1] [lindex $line 5]
     }
   }
