@@ -50,11 +50,20 @@ cell pointer). The banks are single-port, so in each core cycle they serve
 either one cell write or one cell read. One round-robin arbiter over all
 ingress ports and all egress ports decides each slot one cycle ahead.
 
-The cell allocator keeps a bitmap of free cells and takes the lowest free cell
-for a write in the same cycle as the write. A link table in flip-flops holds the
-next cell of every cell, so a packet is a linked list. A cell's link is looked
-up in the cycle after the cell is read, and the cell returns to the free bitmap
-in that same cycle.
+The cell allocator keeps a bitmap of free cells and one reserved cell in a
+register. A write takes the reserved cell, and in the same cycle the lowest free
+cell of the bitmap is reserved in its place, so the reserved cell is valid
+again one cycle later. In the first cycle after a core reset no cell is
+reserved. A link table in flip-flops holds the next cell of every cell, so a
+packet is a linked list. A link is written one cycle after the cell write that
+makes it, and a read of that link in the same cycle takes it from the write
+register. A cell's link is looked up in the cycle after the cell is read, and
+the cell returns to the free bitmap in that same cycle.
+
+The arbiter grants each slot one cycle ahead, and the writer's packet fields
+(first and last cell, head and tail cell, port, queue and length) are taken
+into registers at the grant. They cannot change before the slot, because an
+ingress port with a cell waiting for its slot takes no beat.
 
 A last cell is written only if the destination queue has room. The cell's
 descriptor is then written into the destination port's descriptor SRAM in the
@@ -103,7 +112,8 @@ Egress
 
 Each egress port loads a whole cell into a cell register and shifts it out one
 word per cycle into an asynchronous FIFO of ``FIFO_DEPTH`` words. The FIFO uses
-Gray-coded pointers with two-flop synchronizers. On the egress clock the words
+Gray-coded pointers, each kept in a register of its own, with two-flop
+synchronizers. On the egress clock the words
 go to the output register and the CRC is computed.
 
 The egress port is a valid/ready stream on the egress clock. A word is
@@ -364,8 +374,11 @@ Expected long paths
 
 The following paths are long by design and are the ones that close last:
 
-* the free-cell encoder, from the free bitmap registers to ``addr_in`` of the
-  data banks, in the cycle of a write,
+* the write decision, from the granted writer's registers and the queue's
+  full flag to ``ce_in`` and ``we_in`` of the data banks and the descriptor
+  SRAM, and on to the allocator's owner registers,
+* the slot arbiter, from the schedulers' requests through the grant to
+  ``ce_in`` and ``addr_in`` of the descriptor SRAMs and to the queue pointers,
 * the head cell pointer, from ``rd_out`` of a descriptor SRAM through the read
   selection to ``addr_in`` of the data banks, which is an SRAM-to-SRAM path,
 * the same ``rd_out`` into the packet length register of the egress port,

@@ -8,8 +8,8 @@ reason = "each reset pin is asserted asynchronously and released through its own
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_fifo.wr_pointer", "*u_fifo.rd_pointer", "*u_fifo.u_to_read.data_in"]
-reason = "Gray-coded FIFO pointers, two stages into the other clock"
+from = ["*u_fifo.wr_gray", "*u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, each in a register of its own, two stages into the other clock"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -39,6 +39,12 @@ module pb_async_fifo #(
   logic               flush_sync;
   logic [DEPTH*WIDTH-1:0] entries;
 
+  // Keep each Gray pointer in its own register, so only one bit changes at a
+  // synchronizer's first stage per edge
+  function automatic logic [ADDR_BITS:0] gray(input logic [ADDR_BITS:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
   pb_sync #(.WIDTH(ADDR_BITS + 3)) u_to_write (
     .clk      (wr_clk),
     .data_in  ({rd_gray, need_flush, flush_ack}),
@@ -61,11 +67,14 @@ module pb_async_fifo #(
     if (wr_reset | flush)                              opened <= 1'b0;
     else if (~ack_sync & rd_gray_sync == wr_gray)      opened <= 1'b1;
 
-    if (flush & ack_sync) wr_pointer <= '0;
-    else if (push)        wr_pointer <= wr_pointer + 1'b1;
+    if (flush & ack_sync) begin
+      wr_pointer <= '0;
+      wr_gray    <= '0;
+    end else if (push) begin
+      wr_pointer <= wr_pointer + 1'b1;
+      wr_gray    <= gray(wr_pointer + 1'b1);
+    end
   end
-
-  assign wr_gray = wr_pointer ^ (wr_pointer >> 1);
   assign wr_full = wr_gray == {~rd_gray_sync[ADDR_BITS -: 2], rd_gray_sync[ADDR_BITS-2:0]};
   assign wr_open = opened;
   assign wr_drop = need_sync;
@@ -97,11 +106,14 @@ module pb_async_fifo #(
     if (rd_reset | flush_sync | need_flush) hold <= 1'b1;
     else if (wr_gray_sync == '0)            hold <= 1'b0;
 
-    if (hold)     rd_pointer <= '0;
-    else if (pop) rd_pointer <= rd_pointer + 1'b1;
+    if (hold) begin
+      rd_pointer <= '0;
+      rd_gray    <= '0;
+    end else if (pop) begin
+      rd_pointer <= rd_pointer + 1'b1;
+      rd_gray    <= gray(rd_pointer + 1'b1);
+    end
   end
-
-  assign rd_gray  = rd_pointer ^ (rd_pointer >> 1);
   assign rd_empty = hold | rd_gray == wr_gray_sync;
   assign rd_hold  = hold;
   assign pop_data = entries[rd_pointer[ADDR_BITS-1:0]*WIDTH +: WIDTH];

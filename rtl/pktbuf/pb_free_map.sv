@@ -29,39 +29,66 @@ module pb_free_map #(
   logic [CELLS-1:0]     taken;
   logic [CELLS-1:0]     returned;
 
+  logic                 pick_valid;
+  logic [CELL_BITS-1:0] pick;
+  logic                 refill;
+
   logic [GROUPS-1:0]    group_any;
-  logic [LOW_BITS-1:0]  group_first [GROUPS];
-  logic [HIGH_BITS-1:0] group_pick;
+  logic [GROUPS-1:0]    group_lower;
+  logic [CELLS-1:0]     lower;
+  logic [CELLS-1:0]     lowest;
+  logic [CELL_BITS-1:0] lowest_cell;
 
-  // Find the first free cell, in groups
+  // Hand out a cell reserved a cycle ahead, so the writers see a register
+  assign free_cell = pick;
+  assign any_free  = pick_valid;
+  assign refill    = ~pick_valid | allocate;
+
+  // Isolate the lowest free cell, in groups
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_any[g]   = |free[g*GROUP +: GROUP];
-      group_first[g] = '0;
-      for (int c = GROUP - 1; c >= 0; c--)
-        if (free[g*GROUP + c]) group_first[g] = LOW_BITS'(c);
-    end
-    group_pick = '0;
-    for (int g = GROUPS - 1; g >= 0; g--)
-      if (group_any[g]) group_pick = HIGH_BITS'(g);
-  end
+    for (int g = 0; g < GROUPS; g++)
+      group_any[g] = |free[g*GROUP +: GROUP];
 
-  assign any_free  = |group_any;
-  assign free_cell = {group_pick, group_first[group_pick]};
+    group_lower[0] = 1'b0;
+    for (int g = 1; g < GROUPS; g++)
+      group_lower[g] = group_lower[g-1] | group_any[g-1];
+
+    for (int g = 0; g < GROUPS; g++) begin
+      lower[g*GROUP] = 1'b0;
+      for (int c = 1; c < GROUP; c++)
+        lower[g*GROUP + c] = lower[g*GROUP + c - 1] | free[g*GROUP + c - 1];
+    end
+
+    for (int i = 0; i < CELLS; i++)
+      lowest[i] = free[i] & ~lower[i] & ~group_lower[i / GROUP];
+
+    lowest_cell = '0;
+    for (int i = 0; i < CELLS; i++)
+      if (lowest[i]) lowest_cell = lowest_cell | CELL_BITS'(i);
+  end
 
   // Collect cells coming back
   always_comb begin
     taken = '0;
-    if (allocate) taken[free_cell] = 1'b1;
+    if (allocate) taken[pick] = 1'b1;
     returned = '0;
     if (release_valid) returned[release_cell] = 1'b1;
     for (int i = 0; i < NUM_IN; i++)
       if (owner_drop[i]) returned = returned | owned[i];
   end
 
+  // Reserve the next cell whenever the current one is taken or missing
   always_ff @(posedge clk)
-    if (reset) free <= '1;
-    else       free <= (free & ~taken) | returned;
+    if (reset) begin
+      free       <= '1;
+      pick_valid <= 1'b0;
+    end else begin
+      free <= (refill ? free & ~lowest : free) | returned;
+      if (refill) pick_valid <= |group_any;
+    end
+
+  always_ff @(posedge clk)
+    if (refill) pick <= lowest_cell;
 
   // Remember the cells of each packet still being written
   for (genvar i = 0; i < NUM_IN; i++) begin : owner

@@ -152,6 +152,11 @@ module pktbuf #(
   end
 
   // Select the writer of this slot
+  logic [REQUESTERS-1:0]              requests;
+  logic [REQUESTERS-1:0]              masked;
+  logic [REQUESTERS-1:0]              candidates;
+  logic [REQUESTERS-1:0]              grant;
+  logic [REQUESTERS-1:0]              arbiter_mask;
   logic [NUM_BANKS*32-1:0]            writer_words;
   logic                               writer_last;
   logic                               writer_first;
@@ -164,26 +169,33 @@ module pktbuf #(
   logic [NUM_OUT-1:0][QUEUES-1:0]     queue_full;
 
   always_comb begin
-    writer_words  = '0;
-    writer_last   = 1'b0;
-    writer_first  = 1'b0;
-    writer_head   = '0;
-    writer_tail   = '0;
-    writer_port   = '0;
-    writer_queue  = '0;
-    writer_length = '0;
+    writer_words = '0;
     for (int i = 0; i < NUM_IN; i++)
-      if (slot_writer[i]) begin
-        writer_words  = writer_words  | write_words[i];
-        writer_last   = writer_last   | write_last[i];
-        writer_first  = writer_first  | write_first[i];
-        writer_head   = writer_head   | write_head[i];
-        writer_tail   = writer_tail   | write_tail[i];
-        writer_port   = writer_port   | write_port[i];
-        writer_queue  = writer_queue  | write_queue[i];
-        writer_length = writer_length | write_length[i];
-      end
+      if (slot_writer[i]) writer_words = writer_words | write_words[i];
   end
+
+  // Take the writer's packet fields at its grant. They hold still until its
+  // slot, because a writer with a cell pending takes no beat.
+  always_ff @(posedge clk_core)
+    if (grant[NUM_IN-1:0] != '0) begin
+      writer_last   <= 1'b0;
+      writer_first  <= 1'b0;
+      writer_head   <= '0;
+      writer_tail   <= '0;
+      writer_port   <= '0;
+      writer_queue  <= '0;
+      writer_length <= '0;
+      for (int i = 0; i < NUM_IN; i++)
+        if (grant[i]) begin
+          writer_last   <= write_last[i];
+          writer_first  <= write_first[i];
+          writer_head   <= write_head[i];
+          writer_tail   <= write_tail[i];
+          writer_port   <= write_port[i];
+          writer_queue  <= write_queue[i];
+          writer_length <= write_length[i];
+        end
+    end
 
   assign writer_full = queue_full[writer_port][writer_queue];
 
@@ -348,11 +360,6 @@ module pktbuf #(
   end
 
   // Grant one bank slot per cycle, round robin over writers and readers
-  logic [REQUESTERS-1:0] requests;
-  logic [REQUESTERS-1:0] masked;
-  logic [REQUESTERS-1:0] candidates;
-  logic [REQUESTERS-1:0] grant;
-  logic [REQUESTERS-1:0] arbiter_mask;
 
   assign requests     = {head_request | next_request,
                          write_request & ~(slot_write ? slot_writer : '0)};
