@@ -398,10 +398,10 @@ Period and utilization
      - period
      - source
    * - ``clk_core``
-     - 820 ps
+     - 750 ps
      - pin
    * - ``clk_stats``
-     - 1640 ps
+     - 1500 ps
      - ``clk_core`` divided by two
    * - ``clk_egress_a``
      - 1100 ps
@@ -411,11 +411,13 @@ Period and utilization
      - pin, alternate mode
 
 The core period is set so that the stock flow's setup WNS at the slow corner
-lands near 5 to 10% of the period. After the clock tree, and before the
-flow's repair, the worst path of the full block was about 920 ps (272 ps short
-at a 650 ps period, the repair having won some 20 ps), mostly SRAM address and
-enable inputs and the allocator's registers, so 820 ps was chosen. Whether the
-routed baseline lands in the window is recorded with its run.
+lands between 5 and 10% of the period. The flow's repair after the tree closes
+the worst endpoints down to the paths that it cannot shorten further, so the
+WNS that it leaves does not follow the period one for one. After that repair
+the WNS was -23 ps at 820 ps (2.8%) and -25 ps at 780 ps (3.2%), both short of
+the window, while at 750 ps the allocator's lowest-free-cell loop and the
+descriptor SRAMs' enables stay about 60 ps short (8%). 750 ps was chosen.
+Whether the routed baseline lands in the window is recorded with its run.
 
 The egress periods are set by the CRC of the egress output, about 870 ps after
 placement, with margin for the egress tree. The statistics counters have two

@@ -21,7 +21,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE  :=
-export ABC_AREA        = 0
+# The flow's "area" script for ABC maps against the delay target and then
+# buffers and sizes; after the tree it started repair at -182 ps, against
+# -366 ps with the speed script
+export ABC_AREA        = 1
 
 # Floorplan
 export CORE_UTILIZATION ?= 55
