@@ -398,10 +398,10 @@ Period and utilization
      - period
      - source
    * - ``clk_core``
-     - 750 ps
+     - 780 ps
      - pin
    * - ``clk_stats``
-     - 1500 ps
+     - 1560 ps
      - ``clk_core`` divided by two
    * - ``clk_egress_a``
      - 1100 ps
@@ -412,12 +412,13 @@ Period and utilization
 
 The core period is set so that the stock flow's setup WNS at the slow corner
 lands between 5 and 10% of the period. The flow's repair after the tree closes
-the worst endpoints down to the paths that it cannot shorten further, so the
-WNS that it leaves does not follow the period one for one. After that repair
-the WNS was -23 ps at 820 ps (2.8%) and -25 ps at 780 ps (3.2%), both short of
-the window, while at 750 ps the allocator's lowest-free-cell loop and the
-descriptor SRAMs' enables stay about 60 ps short (8%). 750 ps was chosen.
-Whether the routed baseline lands in the window is recorded with its run.
+the worst endpoints down to the paths that it cannot shorten further, and its
+hold repair then costs some of that back, so the WNS does not follow the period
+one for one. Timed after the tree and both repairs, with the derates of the
+constraints, the block had -12 ps at 820 ps once routed (1.4%), -86 ps at
+780 ps (11%) and -114 ps at 750 ps (15%). At 820 ps the routed WNS improved on
+the figure after the tree, so 780 ps was chosen. Whether the routed baseline
+lands in the window is recorded with its run.
 
 The egress periods are set by the CRC of the egress output, about 870 ps after
 placement, with margin for the egress tree. The statistics counters have two

@@ -267,7 +267,7 @@ is about three times the largest change seen.
      - well inside the drive of the clock buffers offered
    * - ``port_skew``
      - 30 ps
-     - the tighter of the kit's port-register bounds (5% of the 750 ps
+     - the tighter of the kit's port-register bounds (5% of the 780 ps
        core period, or 30 ps)
    * - ``mean_shift``
      - 3 ps

@@ -13,7 +13,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # Core clock
 # The flow reads this line for synthesis, so it keeps the name clk_period
-set clk_period 750
+set clk_period 780
 set core_period $clk_period
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
