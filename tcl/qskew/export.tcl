@@ -1118,7 +1118,9 @@ proc qskew::snap::measure_edits {} {
 proc qskew::snap::side_sets {edit} {
     upvar #0 ::qskew::snap_data::state state
     upvar #0 ::qskew::snap_data::net net
-    set own [own_subtree [dict get $edit sink]]
+    # Compare names without escapes: the edit names its sink as OpenDB does,
+    # while the subtree lists may hold the same pin unescaped
+    set own [lmap pin [own_subtree [dict get $edit sink]] {string map {\\ {}} $pin}]
     set changed [dict get $edit changed]
     set sets {}
     foreach name $changed {
@@ -1135,8 +1137,10 @@ proc qskew::snap::side_sets {edit} {
             }
         }
         set pins {}
+        set below [lmap pin $below {string map {\\ {}} $pin}]
         foreach pin [lsort [subtree_sinks $name]] {
-            if {$pin ni $own && $pin ni $below && [arrival_known $pin]} {
+            set plain [string map {\\ {}} $pin]
+            if {$plain ni $own && $plain ni $below && [arrival_known $pin]} {
                 lappend pins $pin
             }
         }
