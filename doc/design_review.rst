@@ -26,8 +26,10 @@ where that test or run exists and passes today.
      - Sinks belong to the group of their nearest movable ancestor. Each edit
        records the side shift it causes on every net whose load it changes.
      - engine test ``dr1_shared_leaf``; full-size predicted against re-timed
-       target slack (mean error 15.3 ps in the first tree pass)
-     - test covered, run partly covered
+       target slack (mean error 6.7 ps, largest 15.9 ps, in the tree pass on
+       the frozen baseline; 13.8 and 61.2 ps before the export compared
+       side-set pins without escapes)
+     - test covered, run covered at the tree pass
    * - DR-2
      - A tap above a clock gate ungates the SRAM, and one above the egress mux
        gives it the other mode's clock. Resizing a leaf driver moves every
@@ -93,8 +95,9 @@ where that test or run exists and passes today.
      - serious
      - In the tree pass hold may fall by the hold allowance where the flow's
        own repair follows, charged one hold buffer each.
-     - engine test ``tree_hold_allowance``; full-size tree pass
-     - test covered, run open
+     - engine test ``tree_hold_allowance``; full-size tree pass (hold
+       violations 8 to 0 at the slow corner, area +0.008%, before routing)
+     - test covered, routed run open
    * - DR-10
      - The cheapest buffer at a 25 fF SRAM clock pin breaks the 60 ps clock
        slew limit.
