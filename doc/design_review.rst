@@ -38,8 +38,8 @@ where that test or run exists and passes today.
      - A move keeps the same nearest gate, mux or divider above the sink.
        Removal and upsizing only on drivers that serve the sink alone.
      - engine test ``dr2_tap_across``; signoff equivalence on the full-size
-       result
-     - test covered, run open
+       result (passed on the routed tree-pass result)
+     - covered
    * - DR-3
      - A hold violation at the start was kept as its own floor and never
        listed, and each round took the latest export as its floors.
@@ -63,8 +63,9 @@ where that test or run exists and passes today.
      - serious
      - Export, re-timing and measurement load one corner a session.
      - the export refuses a session with several corners; full-size tool
-       against signoff hold figures
-     - partly covered
+       against signoff hold figures (fast-corner hold WNS +5.86 ps on the
+       baseline and +7.47 ps on the result in both)
+     - covered
    * - DR-6
      - Gate steps move the mean arrival that port budgets count from, so an
        untouched port register leaves its window.
@@ -105,7 +106,10 @@ where that test or run exists and passes today.
      - The export offers only edits within the slew limit, and the engine
        refuses any edit over the slew or load limit.
      - engine test ``dr10_slew_cap``; signoff clocks and electrical checks
-     - test covered, run open
+       (clocks passed on the routed tree-pass result; electrical fails there
+       and on the baseline alike, on the stock tree's slew at the egress
+       clock mux input)
+     - test covered, run partly covered
    * - DR-11
      - Both reduced blocks with several routed rounds take 40 to 60 minutes in
        CI.
