@@ -26,11 +26,13 @@ tcllib and liblemon-dev (`.ci/run` installs the Debian packages).
     make test
 
 builds the engine and runs its unit tests, runs the Tcl layer's tests on a
-tiny ASAP7 block, checks that the frozen block sources are unchanged, and
-runs the tool end to end on the reduced packet buffer: the stock flow, the
-tree pass, the stock routing of the edited tree, the route pass, the bar
-table against the baseline, and signoff's timing checks on the result.
-`make unit` runs the engine tests alone.
+tiny ASAP7 block, checks that the frozen block sources are unchanged, runs
+the tool end to end on the reduced packet buffer (the stock flow, the tree
+pass, the stock routing of the edited tree, the route pass, the bar table
+against the baseline, and signoff's timing checks on the result), and last
+plants the faults of `tests/cases/planted_faults.tsv` in copies of the tree
+and fails unless a check catches each (`make planted`). `make unit` runs the
+engine tests alone.
 
 ## Full-size runs
 
@@ -50,41 +52,64 @@ commit it ran on.
 
 ### Met
 
-- The engine, the Tcl layer and the pass driver are built. The 27 engine
+- The engine, the Tcl layer and the pass driver are built. The 29 engine
   tests written from the user guide pass, as do the 32 Tcl-layer checks and
   the route-apply check on the tiny block.
 - The reduced packet buffer runs end to end in `make test`, and signoff's
   timing checks pass on its result.
-- The tree pass runs at full size on the packet buffer (10,667 sinks, 100
-  movable sinks, 84,640 arcs): export 7.3 minutes, solve 4 s, apply 34 s
-  (`runs/pktbuf/02-tree-pass-prerepair.md`, commit f4c2397).
+- CI plants six faults drawn from the tool, the RTL and the constraints, and
+  its checks catch each (`tests/cases/planted_faults.tsv`).
+- The packet buffer's RTL passes its benches in both modes and signoff's
+  crossings check. Its stock flow, frozen at a 780 ps core period, runs to a
+  routed baseline that signoff's timing, layout and logic checks pass but
+  for the negative slack and two slew misses of the stock tree, both listed
+  as pending (`runs/pktbuf/05-baseline.md`, commit 3a769a9).
+- The tree pass runs at full size on the frozen baseline's tree: target
+  setup TNS -211 ps to -95 ps (55% less), hold violations at the slow corner
+  8 to 0, area +0.008%, in about 10 minutes, with predicted target slack
+  within 6.7 ps on average of the re-timed (`runs/pktbuf/04-tree-pass.md`,
+  second run, commit 0832b5e).
+
+- On the routed full-size packet buffer, the tree pass followed by the
+  stock flow's routing meets every bar against the routed baseline: target
+  setup TNS over both modes -51.9 ps to -14.0 ps (27% of the baseline),
+  block WNS -14.7 ps to -7.0 ps, no hold violation in any mode or corner,
+  no clock-net slew or capacitance violation, cell area -0.015%, and the same
+  signoff timing, layout and logic checks passing as on the baseline
+  (`runs/pktbuf/06-tool-result.md`, tree pass of commit 3a769a9).
 
 ### Open
 
-No bar is met yet on the packet buffer. The full-size figures so far come from
-a tree pass on the tree before the flow's own repair, which is not the pass's
-defined input: hold violations at the slow corner fell from 412 to 155, but
-target setup TNS stayed at -49.5 ns, because the SRAMs' read paths fail as
-well as their inputs. Every open item is in the known issues below.
+The baseline these bars were met against misses the specification's WNS
+window (known issue 1), so release 1.0 is not yet met. Every open item is in
+the known issues below.
 
 ## Known issues
 
-1. The frozen full-size baseline (core clock 820 ps) has not completed: its
-   post-tree repair of the worst 5% of 4,250 failing endpoints ran for more
-   than 50 minutes without finishing. No route pass, no bar figure and no
-   signoff check exists yet at full size, and the baseline's setup WNS is not
-   yet known; after the tree and before repair it was -329 ps, 40% of the
-   period against the 5 to 10% aimed at.
-2. The stock tree clocks the SRAMs 129 ps before the registers on average, and
-   both the SRAMs' inputs and their read paths fail. The engine may not make a
-   failing non-target endpoint worse, so it leaves most SRAM inputs with cause
-   `range`, and target TNS did not move in the first full-size tree pass.
-3. signoff's crossings check fails on the packet buffer: the egress FIFO forms
-   its Gray pointers combinationally ahead of the synchronizers. The fix is an
-   RTL change, which reopens the frozen baseline.
+1. The baseline's setup WNS misses the 5 to 10% window: -14.7 ps at the
+   780 ps core period (1.9%), with target TNS -25.9 ps on three descriptor
+   SRAM enables (`runs/pktbuf/05-baseline.md`, commit 3a769a9). The flow's
+   repair after global routing recovers most of what is missing after the
+   tree, so the WNS hardly follows the period: 820 ps gave -11.9 ps routed,
+   and 750 ps gave -114 ps after the tree and was not routed. A shorter
+   period is the next attempt, at about three hours of flow each.
+2. The routed tool variant carries the edits of the first tree pass, whose
+   export counted an SRAM's own insert as a side shift of the other SRAM on
+   its clock net (fixed in commit 0832b5e; the pass with the fix was re-timed
+   but not routed). Its block WNS came out 1.2 ps worse than the start after
+   the tree, on a path whose floor is its own start slack.
+3. The route pass at full size has not yet given a judged result: on the
+   routed tool result it chose 8 records (an SRAM buffer and the removal of
+   7 tree-pass buffers), and its ECO detailed route swept the whole die for
+   over 30 minutes (`runs/pktbuf/07-route-pass.md`). The rerouting noise on
+   untouched nets was not measured at full size, so the 5 ps guard bands rest
+   on the reduced block's figures.
 4. The header parser on IHP SG13G2 is not built.
-5. CI takes longer than the 20 minutes aimed at (53 minutes in one run beside other work), mostly in
-   the reduced block's stock flow and the route pass's detailed routing.
+5. CI takes longer than the 20 minutes aimed at: 28 minutes on an idle
+   machine before the planted faults were added (about 3.5 minutes more),
+   and 52 minutes for `.ci/run` on a clean clone of commit 0832b5e beside
+   the full-size runs, mostly in the reduced block's stock flow and the
+   route pass's detailed routing.
 6. The route pass runs one round. When the extracted result breaks a bar it
    keeps its start; a further solve and ECO route from the extracted result
    is not built.
@@ -92,7 +117,11 @@ well as their inputs. Every open item is in the known issues below.
    breaks an arc between two fixed registers through a shared leaf is only
    caught by the exact check, and the local search, which changes one sink
    by one step at a time, can stop at a local optimum.
-8. The pass does not yet meet its 30-minute aim at full size on its own
-   evidence: the tree pass took about 11 minutes, and the route pass's ECO
-   detailed route took 12 minutes on a 21,600-instance block, which scales to
-   about 25 minutes at full size.
+8. The stock flow's routing of the full block takes 95 minutes (72 of them
+   in detailed routing), and the route pass's ECO detailed route sweeps the
+   whole die, so a full-size pass does not meet its 30-minute aim.
+9. The Tcl-layer tests use a tiny block whose pin names hold no brackets, so
+   the escaped-name fault of the first full-size tree pass was not caught
+   by a test; no test covers it yet.
+10. signoff's drc and lvs checks were not run on the full-size baseline or
+    result; the router's own check (signoff `routing`) passed on both.
