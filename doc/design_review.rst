@@ -55,8 +55,9 @@ where that test or run exists and passes today.
      - serious
      - Guard bands sized to the measured rerouting noise. The extracted
        result is judged on the bars, and the start is kept otherwise.
-     - full-size route pass, time per step recorded (tree pass recorded)
-     - open
+     - full-size route pass, time per step recorded (51 minutes, 40 in the
+       ECO detailed route); rerouting noise at full size not measured
+     - partly covered
    * - DR-5
      - With every corner loaded in one session, a divided clock's fast-corner
        latency reads slow, hiding hold.

@@ -98,12 +98,15 @@ the known issues below.
    its clock net (fixed in commit 0832b5e; the pass with the fix was re-timed
    but not routed). Its block WNS came out 1.2 ps worse than the start after
    the tree, on a path whose floor is its own start slack.
-3. The route pass at full size has not yet given a judged result: on the
-   routed tool result it chose 8 records (an SRAM buffer and the removal of
-   7 tree-pass buffers), and its ECO detailed route swept the whole die for
-   over 30 minutes (`runs/pktbuf/07-route-pass.md`). The rerouting noise on
-   untouched nets was not measured at full size, so the 5 ps guard bands rest
-   on the reduced block's figures.
+3. The route pass ran at full size on the routed tool result (51 minutes,
+   40 of them in an ECO detailed route of the whole die). Its extracted
+   result closed the last target endpoint (slow-corner WNS -7.0 ps to
+   +2.2 ps, no hold violation), but the judge rejected it because the
+   fast corner's worst setup slack fell from +171.5 ps to +170.0 ps: it
+   compares every scene's worst slack, also where it is positive. The pass
+   kept its start (`runs/pktbuf/07-route-pass.md`, commit 0832b5e). The
+   rerouting noise on untouched nets was not measured at full size, so the
+   5 ps guard bands rest on the reduced block's figures.
 4. The header parser on IHP SG13G2 is not built.
 5. CI takes longer than the 20 minutes aimed at: 28 minutes on an idle
    machine before the planted faults were added (about 3.5 minutes more),
