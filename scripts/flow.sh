@@ -25,18 +25,19 @@ results=$work/results/asap7/$design/$variant
 stamps=$work/stamps/$variant
 mkdir -p "$stamps"
 
-stages=(synth floorplan place cts route final)
+stages=(synth floorplan place cts grt route final)
 declare -A targets=(
   [synth]="do-yosys-canonicalize do-yosys do-1_synth"
   [floorplan]="do-floorplan"
   [place]="do-place"
   [cts]="do-cts"
-  [route]="do-route"
+  [grt]="do-grt"
+  [route]="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
   [final]="do-finish"
 )
 declare -A outputs=(
   [synth]=1_synth.odb [floorplan]=2_floorplan.odb [place]=3_place.odb
-  [cts]=4_cts.odb [route]=5_route.odb [final]=6_final.odb
+  [cts]=4_cts.odb [grt]=5_1_grt.odb [route]=5_route.odb [final]=6_final.odb
 )
 
 # list the project files each stage reads

@@ -27,7 +27,7 @@ export ADDER_MAP_FILE  :=
 export ABC_AREA        = 1
 
 # Floorplan
-export CORE_UTILIZATION ?= 55
+export CORE_UTILIZATION ?= 58
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN      = 2
 export MACRO_PLACE_HALO = 4 4
@@ -38,7 +38,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/pktbuf/pre_place.tcl
 export POST_CTS_TCL     = $(PROJECT_ROOT)/flow/pktbuf/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
-export TNS_END_PERCENT  = 5
+# Every failing endpoint is repaired at each stage. The post-tree repair reads
+# its own share, which post_cts.tcl applies.
+export TNS_END_PERCENT  = 100
+export CTS_TNS_END_PERCENT ?= 100
 export SKIP_REPORT_METRICS = 1
 
 # Settings that the platform's own file would overwrite; the stage runner puts

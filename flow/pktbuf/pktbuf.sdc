@@ -12,8 +12,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Core clock
-# The flow reads this line for synthesis, so it keeps the name clk_period
-set clk_period 780
+# The flow reads the next line for synthesis, so it keeps the name clk_period.
+# The reduced configuration sets its own period in PKTBUF_CORE_PERIOD.
+set clk_period 750
+if {[info exists ::env(PKTBUF_CORE_PERIOD)]} {
+  set clk_period $::env(PKTBUF_CORE_PERIOD)
+}
 set core_period $clk_period
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
