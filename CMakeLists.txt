@@ -1,5 +1,5 @@
 cmake_minimum_required(VERSION 3.16)
-project(quinag-skew LANGUAGES CXX)
+project(quinag-skew VERSION 1.0 LANGUAGES CXX)
 
 set(CMAKE_CXX_STANDARD 17)
 set(CMAKE_CXX_STANDARD_REQUIRED ON)
@@ -35,6 +35,7 @@ set_source_files_properties(src/engine/relax.cpp PROPERTIES COMPILE_OPTIONS -Wno
 
 add_executable(qskew src/engine/main.cpp)
 target_link_libraries(qskew PRIVATE qskew_engine)
+target_compile_definitions(qskew PRIVATE QSKEW_VERSION="${PROJECT_VERSION}")
 set_target_properties(qskew PROPERTIES RUNTIME_OUTPUT_DIRECTORY ${CMAKE_BINARY_DIR})
 
 enable_testing()

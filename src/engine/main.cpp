@@ -26,8 +26,13 @@ public:
     using std::runtime_error::runtime_error;
 };
 
+#ifndef QSKEW_VERSION
+#define QSKEW_VERSION "unknown"
+#endif
+
 const char* kUsage =
-    "usage: qskew solve --snapshot FILE --reference FILE --changes FILE\n"
+    "usage: qskew version\n"
+    "       qskew solve --snapshot FILE --reference FILE --changes FILE\n"
     "                   --predict FILE --report FILE [--max-steps N] [--quiet]\n"
     "       qskew synth-snapshot --snapshot FILE --reference FILE [--sinks N] [--movable N]\n"
     "                   [--edits N] [--scenes N] [--arcs N] [--seed N] [--pass tree|route]\n";
@@ -94,6 +99,8 @@ int solve(int argc, char** argv)
         if (!quiet)
             std::fprintf(stderr, "qskew: %s\n", text.c_str());
     };
+
+    say(std::string("quinag-skew ") + QSKEW_VERSION);
 
     // Read inputs
     Snapshot snapshot = readSnapshot(snapshotPath);
@@ -246,6 +253,10 @@ int main(int argc, char** argv)
         if (argc < 2)
             throw UsageError("missing subcommand");
         std::string command = argv[1];
+        if (command == "version" || command == "--version") {
+            std::printf("quinag-skew %s\n", QSKEW_VERSION);
+            return 0;
+        }
         if (command == "solve")
             return solve(argc, argv);
         if (command == "synth-snapshot")
