@@ -1,0 +1,659 @@
+# quinag-skew clock-net mending
+
+namespace eval qskew::mend {}
+
+# Write a change list of buffer insertions that clear the clock network's slew and capacitance violations
+proc qskew::mend_clock_nets {args} {
+    set options [parse_options qskew::mend_clock_nets $args {-out -buffers -max_displacement -halo} {-out}]
+    set out [dict get $options -out]
+    set reach [expr {[dict exists $options -max_displacement] ? [dict get $options -max_displacement] : 5}]
+    if {![string is double -strict $reach] || $reach <= 0} {
+        error "qskew::mend_clock_nets: -max_displacement is a distance in um, not '$reach'"
+    }
+    set halo [expr {[dict exists $options -halo] ? [dict get $options -halo] : {0 0}}]
+    if {[llength $halo] != 2 || ![string is double -strict [lindex $halo 0]] || ![string is double -strict [lindex $halo 1]]} {
+        error "qskew::mend_clock_nets: -halo is {X Y} in um, got '$halo'"
+    }
+    file delete -force $out $out.tmp
+
+    # Check the session
+    set block [ord::get_db_block]
+    if {$block eq "NULL"} {
+        error "qskew::mend_clock_nets: no database is loaded"
+    }
+    set loaded [get_scenes]
+    if {[llength $loaded] != 1} {
+        error "qskew::mend_clock_nets: the session has [llength $loaded] timing corners ([join $loaded {, }]); load exactly one"
+    }
+
+    # Reset the state of any earlier run in this session
+    if {[namespace exists ::qskew::mend_data]} {
+        namespace delete ::qskew::mend_data
+    }
+    namespace eval ::qskew::mend_data {}
+    upvar #0 ::qskew::mend_data::state state
+    set state [dict create block $block reach $reach count 0 kept {} claimed {}]
+
+    # Take the checksum before the first trial edit
+    set checksum [checksum $block]
+    mend::choose_buffers [expr {[dict exists $options -buffers] ? [dict get $options -buffers] : ""}]
+    mend::choose_prefix
+    mend::read_rows $halo
+
+    # Find the violations on the loaded parasitics
+    set violators [clock_network_violators]
+    set groups [dict create]
+    foreach violator $violators {
+        lassign $violator kind pin value limit
+        dict lappend groups [mend::pin_net $block $pin] $violator
+    }
+    mend::progress "[llength $violators] clock-network violations on [dict size $groups] nets"
+
+    # Read each net's checks before the estimate replaces the loaded parasitics
+    set before [dict create]
+    dict for {name list} $groups {
+        dict set before $name [mend::net_checks $name]
+    }
+    set baseline [dict create]
+    if {[dict size $groups]} {
+        if {![est::have_estimated_parasitics]} {
+            mend::progress "estimating parasitics from placement for the trials"
+            estimate_parasitics -placement
+        }
+        foreach violator [clock_network_violators] {
+            dict set baseline [lrange $violator 0 1] 1
+        }
+    }
+    dict set state baseline $baseline
+
+    # Mend one net at a time, keeping each accepted edit in the session for the next
+    set records {}
+    set unmended {}
+    foreach name [lsort [dict keys $groups]] {
+        set factors [mend::factors [dict get $before $name] [mend::net_checks $name]]
+        mend::progress "$name: estimates scaled by [format %.3f [dict get $factors slew]] for slew and [format %.3f [dict get $factors capacitance]] for capacitance"
+        set result [mend::mend_net $name $factors]
+        if {[dict get $result records] ne ""} {
+            lappend records {*}[dict get $result records]
+            mend::progress "mended $name with [dict get $result summary]"
+            continue
+        }
+        foreach violator [dict get $groups $name] {
+            lassign $violator kind pin value limit
+            lappend unmended $violator
+            puts "qskew::mend_clock_nets: unmended $pin $kind [mend::format_value $kind $value], limit\
+                [mend::format_value $kind $limit]: [dict get $result reason]"
+        }
+    }
+
+    # Undo every kept edit
+    foreach undo [lreverse [dict get $state kept]] {
+        mend::undo $undo
+    }
+    mend::pool_clear
+
+    set channel [open $out.tmp w]
+    puts $channel [join [list qskew-changes 1 [$block getName] $checksum]]
+    foreach record $records {
+        puts $channel [join $record]
+    }
+    foreach violator $unmended {
+        lassign $violator kind pin value limit
+        puts $channel "# unmended $pin [expr {$kind eq "slew" ? "slew" : "cap"}] [format %.3f $value] [format %.3f $limit]"
+    }
+    close $channel
+    file rename -force $out.tmp $out
+    mend::progress "wrote $out: [llength $records] records, [llength $unmended] violations unmended"
+    return [dict create records [llength $records] mended [expr {[llength $violators] - [llength $unmended]}] \
+        unmended [llength $unmended]]
+}
+
+proc qskew::mend::progress {message} {
+    puts "qskew::mend_clock_nets: $message"
+}
+
+proc qskew::mend::format_value {kind value} {
+    return "[format %.3f $value] [expr {$kind eq "slew" ? "ps" : "fF"}]"
+}
+
+# Net of a pin named as OpenDB names it
+proc qskew::mend::pin_net {block pin} {
+    set iterm [qskew::find_iterm $block $pin]
+    set object [expr {$iterm ne "NULL" ? $iterm : [$block findBTerm $pin]}]
+    if {$object eq "NULL" || [$object getNet] eq "NULL"} {
+        error "qskew::mend_clock_nets: violating pin $pin is on no net"
+    }
+    return [[$object getNet] getName]
+}
+
+# Clock buffers to insert, smallest area first
+# Without a list the buffers that already drive the clock network are used.
+proc qskew::mend::choose_buffers {given} {
+    upvar #0 ::qskew::mend_data::state state
+    set block [dict get $state block]
+    set db [ord::get_db]
+    if {![llength $given] && [info exists ::env(QSKEW_BUFFERS)]} {
+        set given $::env(QSKEW_BUFFERS)
+    }
+    if {![llength $given]} {
+        foreach name [qskew::clock_network_nets] {
+            set driver [[$block findNet $name] getFirstOutput]
+            if {$driver ne "NULL" && [get_property [sta::find_instance [[$driver getInst] getName]] is_buffer]} {
+                lappend given [[[$driver getInst] getMaster] getName]
+            }
+        }
+    }
+    set cells {}
+    foreach name [lsort -unique $given] {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} {
+            error "qskew::mend_clock_nets: clock buffer $name is not a master in the database"
+        }
+        set lib_cell [get_lib_cells -quiet */$name]
+        if {![llength $lib_cell] || ![get_property [lindex $lib_cell 0] is_buffer]} {
+            error "qskew::mend_clock_nets: clock buffer $name is not a buffer in the loaded Liberty"
+        }
+        qskew::apply_buffer_terms qskew::mend_clock_nets $master
+        set area [expr {[qskew::dbu_to_um $block [$master getWidth]] * [qskew::dbu_to_um $block [$master getHeight]]}]
+        lappend cells [list $name $area]
+    }
+    if {![llength $cells]} {
+        error "qskew::mend_clock_nets: no clock buffer cells; give -buffers"
+    }
+    dict set state buffers [lsort -real -index 1 [lsort -index 0 $cells]]
+}
+
+# Pick a name prefix that no instance or net uses yet
+proc qskew::mend::choose_prefix {} {
+    upvar #0 ::qskew::mend_data::state state
+    set block [dict get $state block]
+    set used {}
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        if {[regexp {^qskew_mend(\d+)_} [$object getName] -> number]} {
+            dict set used $number 1
+        }
+    }
+    set number 1
+    while {[dict exists $used $number]} {
+        incr number
+    }
+    dict set state prefix qskew_mend${number}_
+}
+
+# Occupied stretches of every row level
+# Filler cells count as free, because both apply paths place into a block without them. Macros with
+# their halos and placement blockages are taken as occupied. A level can hold several rows where macros
+# cut it.
+proc qskew::mend::read_rows {halo} {
+    upvar #0 ::qskew::mend_data::state state
+    set block [dict get $state block]
+    lassign $halo default_x default_y
+    set default_x [qskew::um_to_dbu $block $default_x]
+    set default_y [qskew::um_to_dbu $block $default_y]
+
+    # Group the rows of the core by their bottom edge
+    set core [$block getCoreArea]
+    set levels [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$row getDirection] ne "HORIZONTAL" || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+            continue
+        }
+        dict lappend levels [$box yMin] [list [$box yMax] [$box xMin] [$box xMax] [$row getSpacing]]
+    }
+    if {![dict size $levels]} {
+        error "qskew::mend_clock_nets: the block has no placement rows"
+    }
+    set bottoms [lsort -integer [dict keys $levels]]
+    set busy [lrepeat [llength $bottoms] {}]
+
+    # Boxes that no new cell may overlap
+    set boxes {}
+    array set filler {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {![info exists filler($name)]} {
+            set filler($name) [$master isFiller]
+        }
+        if {$filler($name) || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$master isBlock]} {
+            set inst_halo [$inst getHalo]
+            if {$inst_halo ne "NULL"} {
+                lappend boxes [list [expr {[$box xMin] - [$inst_halo xMin]}] [expr {[$box yMin] - [$inst_halo yMin]}] \
+                    [expr {[$box xMax] + [$inst_halo xMax]}] [expr {[$box yMax] + [$inst_halo yMax]}]]
+            } else {
+                lappend boxes [list [expr {[$box xMin] - $default_x}] [expr {[$box yMin] - $default_y}] \
+                    [expr {[$box xMax] + $default_x}] [expr {[$box yMax] + $default_y}]]
+            }
+            continue
+        }
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set index [expr {max(0, [lsearch -sorted -integer -bisect $bottoms $y1])}]
+        for {} {$index < [llength $bottoms]} {incr index} {
+            set bottom [lindex $bottoms $index]
+            if {$bottom >= $y2} {
+                break
+            }
+            if {[lindex [dict get $levels $bottom] 0 0] > $y1} {
+                lset busy $index [concat [lindex $busy $index] [list [list $x1 $x2]]]
+            }
+        }
+    }
+
+    # Merge each level's stretches
+    set merged [dict create]
+    foreach bottom $bottoms stretches $busy {
+        set list {}
+        foreach stretch [lsort -integer -index 0 $stretches] {
+            lassign $stretch x1 x2
+            if {[llength $list] && $x1 <= [lindex $list end 1]} {
+                lset list end 1 [expr {max([lindex $list end 1], $x2)}]
+            } else {
+                lappend list [list $x1 $x2]
+            }
+        }
+        dict set merged $bottom $list
+    }
+    dict set state levels $levels
+    dict set state busy $merged
+}
+
+# Lower-left corner of the free legal site nearest a point, within reach, or an empty list
+proc qskew::mend::free_site {cell x y} {
+    upvar #0 ::qskew::mend_data::state state
+    set block [dict get $state block]
+    set master [[ord::get_db] findMaster $cell]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set reach [qskew::um_to_dbu $block [dict get $state reach]]
+    set x [qskew::um_to_dbu $block $x]
+    set y [qskew::um_to_dbu $block $y]
+
+    set best {}
+    dict for {bottom rows} [dict get $state levels] {
+        if {abs($bottom + $height / 2 - $y) > $reach} {
+            continue
+        }
+        set stretches [dict get $state busy $bottom]
+        foreach claim [dict get $state claimed] {
+            lassign $claim claim_bottom x1 x2
+            if {$claim_bottom == $bottom} {
+                lappend stretches [list $x1 $x2]
+            }
+        }
+        set stretches [lsort -integer -index 0 $stretches]
+
+        # Try each gap between occupied stretches in each row of the level
+        foreach row $rows {
+            lassign $row top left right spacing
+            if {$top - $bottom != $height} {
+                continue
+            }
+            set start $left
+            foreach stretch [concat $stretches [list [list $right $right]]] {
+                lassign $stretch x1 x2
+                set end [expr {min($x1, $right)}]
+                set low [expr {$left + (($start - $left + $spacing - 1) / $spacing) * $spacing}]
+                set high [expr {$left + (($end - $width - $left) / $spacing) * $spacing}]
+                if {$end - $width >= $left && $high >= $low} {
+                    set want [expr {$left + round(double($x - $width / 2 - $left) / $spacing) * $spacing}]
+                    set site_x [expr {min(max($want, $low), $high)}]
+                    set distance [expr {abs($site_x + $width / 2 - $x) + abs($bottom + $height / 2 - $y)}]
+                    if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+                        set best [list $distance $site_x $bottom]
+                    }
+                }
+                set start [expr {max($start, $x2)}]
+                if {$start >= $right} {
+                    break
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        return {}
+    }
+    return [list [qskew::dbu_to_um $block [lindex $best 1]] [qskew::dbu_to_um $block [lindex $best 2]]]
+}
+
+# Limit checks of one net's pins, as a dict from {KIND PIN} to {VALUE LIMIT} in ps and fF
+proc qskew::mend::net_checks {name} {
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} {
+        error "qskew::mend_clock_nets: the timer has no net $name"
+    }
+    sta::redirect_string_begin
+    report_check_types -net $net -max_slew -max_capacitance -max_count 1000000 -no_line_splits -digits 4
+    set text [sta::redirect_string_end]
+    set checks [dict create]
+    foreach row [qskew::check_report_rows $text] {
+        lassign $row kind pin limit value
+        dict set checks [list $kind $pin] [list [qskew::check_units $kind $value] [qskew::check_units $kind $limit]]
+    }
+    return $checks
+}
+
+# How far the estimate reads under the loaded parasitics on a net, for each kind of check
+# A trial is seen through the placement estimate, which on a routed block can read a long net well under
+# its extracted figure, so every estimate on the net is scaled up by the worst such ratio.
+proc qskew::mend::factors {loaded estimated} {
+    set factors [dict create slew 1.0 capacitance 1.0]
+    dict for {key figures} $loaded {
+        if {![dict exists $estimated $key]} {
+            continue
+        }
+        set kind [lindex $key 0]
+        set value [lindex $figures 0]
+        set estimate [lindex [dict get $estimated $key] 0]
+        if {$estimate > 0 && $value / $estimate > [dict get $factors $kind]} {
+            dict set factors $kind [expr {$value / $estimate}]
+        }
+    }
+    return $factors
+}
+
+# Worst scaled figure over limit on the given nets, with the pin and kind where it lies
+proc qskew::mend::worst {names factors} {
+    set worst [list 0.0 - - -]
+    foreach name $names {
+        dict for {key figures} [net_checks $name] {
+            lassign $key kind pin
+            lassign $figures value limit
+            set ratio [expr {$value * [dict get $factors $kind] / $limit}]
+            if {$ratio > [lindex $worst 0]} {
+                set worst [list $ratio $name $pin $kind]
+            }
+        }
+    }
+    return $worst
+}
+
+# Mend one net with up to four buffers, each chosen by trial
+proc qskew::mend::mend_net {name factors} {
+    upvar #0 ::qskew::mend_data::state state
+    set block [dict get $state block]
+    set net [$block findNet $name]
+    if {[$net isDoNotTouch]} {
+        return [dict create records {} reason "the net is dont_touch"]
+    }
+
+    set nets [list $name]
+    set kept {}
+    set records {}
+    set summary {}
+    set current [worst $nets $factors]
+    set tried 0
+    for {set round 0} {$round < 4 && [lindex $current 0] > 1.0} {incr round} {
+        set target [lindex $current 1]
+        set best {}
+        foreach candidate [candidates $target] {
+            lassign $candidate cell loads x y
+            set trial [records $cell $loads $target $x $y [dict get $state count]]
+            incr tried
+            set undo [trial $trial 1]
+            set result [worst [concat $nets [list [dict get $undo new]]] $factors]
+            undo $undo
+            set area [lindex [lsearch -inline -index 0 [dict get $state buffers] $cell] 1]
+            set pass [expr {[lindex $result 0] <= 1.0}]
+
+            # Prefer a candidate that clears every pin, then the smallest buffer, then the widest margin
+            set key [list [expr {!$pass}] [expr {$pass ? $area : 0}] [lindex $result 0]]
+            if {$best eq "" || [compare_keys $key [lindex $best 0]] < 0} {
+                set best [list $key $trial $candidate]
+            }
+        }
+        if {$best eq "" || [lindex $best 0 2] >= [lindex $current 0]} {
+            break
+        }
+
+        # Keep the chosen edit under its own names
+        lassign $best key trial candidate
+        set undo [trial $trial 0]
+        lappend kept $undo
+        dict lappend state kept $undo
+        dict incr state count
+        lassign $candidate cell loads x y
+        dict lappend state claimed [list [qskew::um_to_dbu $block $y] [qskew::um_to_dbu $block $x] \
+            [expr {[qskew::um_to_dbu $block $x] + [[[ord::get_db] findMaster $cell] getWidth]}]]
+        lappend records {*}$trial
+        lappend nets [dict get $undo new]
+        set current [worst $nets $factors]
+        lappend summary "$cell at ([format %.3f $x], [format %.3f $y]) taking [llength $loads] of its loads,\
+            worst pin then at [format %.0f [expr {100 * [lindex $current 0]}]]% of its limit"
+    }
+
+    # Accept the edits only if they clear the net and break nothing else on the network
+    set reason ""
+    if {![llength $kept] && [lindex $current 0] <= 1.0} {
+        set reason "no pin of the net breaks its limit in the trial estimate"
+    } elseif {[lindex $current 0] > 1.0} {
+        if {!$tried} {
+            set reason "no buffer fits, for want of a single driver, a movable load or a free site within reach"
+        } else {
+            set reason "no trial edit clears it, the best leaves [lindex $current 2] at [format %.0f [expr {100 * [lindex $current 0]}]]% of its limit"
+        }
+    } elseif {[llength $kept]} {
+        set new {}
+        foreach violator [qskew::clock_network_violators] {
+            if {![dict exists [dict get $state baseline] [lrange $violator 0 1]]} {
+                lappend new "[lindex $violator 1] [lindex $violator 0]"
+            }
+        }
+        if {[llength $new] > 4} {
+            set reason "the edit leaves [llength $new] new violations, at [join [lrange $new 0 3] {, }] and others"
+        } elseif {[llength $new]} {
+            set reason "the edit leaves new violations at [join $new {, }]"
+        }
+    }
+    if {$reason ne ""} {
+        foreach undo [lreverse $kept] {
+            undo $undo
+            dict set state kept [lrange [dict get $state kept] 0 end-1]
+            dict set state claimed [lrange [dict get $state claimed] 0 end-1]
+        }
+        return [dict create records {} reason $reason]
+    }
+    return [dict create records $records summary [join $summary {; }]]
+}
+
+proc qskew::mend::compare_keys {a b} {
+    foreach x $a y $b {
+        if {$x < $y} {
+            return -1
+        }
+        if {$x > $y} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Candidate edits of a net: {CELL LOADS X Y}
+# The buffer takes every load, or either half of them split across their wider spread, and sits at
+# one of five points on the way from the driver to those loads, nearest the driver first.
+proc qskew::mend::candidates {name} {
+    upvar #0 ::qskew::mend_data::state state
+    set block [dict get $state block]
+    set net [$block findNet $name]
+
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            lappend drivers [pin_point $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set box [$bterm getBBox]
+            lappend drivers [list [qskew::dbu_to_um $block [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [qskew::dbu_to_um $block [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+    }
+    if {[llength $drivers] != 1} {
+        return {}
+    }
+    lassign [lindex $drivers 0] driver_x driver_y
+
+    # Loads that may move, never those of a dont_touch instance
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![[$iterm getInst] isDoNotTouch]} {
+            lappend loads [list [qskew::iterm_name $iterm] {*}[pin_point $iterm]]
+        }
+    }
+    if {![llength $loads]} {
+        return {}
+    }
+    set groups [list $loads]
+    if {[llength $loads] > 1} {
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -real -index $axis $loads]
+        set half [expr {[llength $sorted] / 2}]
+        lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+
+    set candidates {}
+    foreach group $groups {
+        set center_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set center_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        set pins [lmap load $group {lindex $load 0}]
+        foreach buffer [dict get $state buffers] {
+            set cell [lindex $buffer 0]
+            set seen {}
+            foreach fraction {0.0 0.25 0.5 0.75 1.0} {
+                set site [free_site $cell [expr {$driver_x + $fraction * ($center_x - $driver_x)}] \
+                    [expr {$driver_y + $fraction * ($center_y - $driver_y)}]]
+                if {$site ne "" && $site ni $seen} {
+                    lappend seen $site
+                    lappend candidates [list $cell $pins {*}$site]
+                }
+            }
+        }
+    }
+    return $candidates
+}
+
+proc qskew::mend::pin_point {iterm} {
+    set block [ord::get_db_block]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [qskew::dbu_to_um $block $x] [qskew::dbu_to_um $block $y]]
+}
+
+# Change records of one buffer on a net: an insert for its first load and a move for each other one
+proc qskew::mend::records {cell loads from x y number} {
+    upvar #0 ::qskew::mend_data::state state
+    set prefix [dict get $state prefix]
+    set buffer ${prefix}buf_[expr {$number + 1}]
+    set net ${prefix}net_[expr {$number + 1}]
+    set records [list [list insert $buffer $cell [lindex $loads 0] $from $net \
+        [qskew::format_length $x] [qskew::format_length $y]]]
+    foreach load [lrange $loads 1 end] {
+        lappend records [list move $load $from $net]
+    }
+    return $records
+}
+
+# Make the records' edits in the session, returning how to undo them
+# A trial borrows a buffer from a pool, because every new instance makes the timer levelize the whole
+# graph again. A kept edit creates its buffer under the record's own name.
+proc qskew::mend::trial {records borrow} {
+    upvar #0 ::qskew::mend_data::state state
+    set block [dict get $state block]
+    set db [ord::get_db]
+    lassign [lindex $records 0] kind name cell load from_name new_name x y
+    set master [$db findMaster $cell]
+    if {$borrow} {
+        set inst [pool_take $cell]
+    } else {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setPlacementStatus PLACED
+    }
+    $inst setLocation [qskew::um_to_dbu $block $x] [qskew::um_to_dbu $block $y]
+    lassign [qskew::apply_buffer_terms qskew::mend_clock_nets $master] input output
+    set from [$block findNet $from_name]
+    set new [odb::dbNet_create $block $new_name]
+    $new setSigType CLOCK
+    [$inst findITerm $input] connect $from
+    [$inst findITerm $output] connect $new
+    set moved {}
+    foreach record $records {
+        set pin [expr {[lindex $record 0] eq "insert" ? [lindex $record 3] : [lindex $record 1]}]
+        set iterm [qskew::find_iterm $block $pin]
+        $iterm disconnect
+        $iterm connect $new
+        lappend moved $iterm
+    }
+    qskew::snap::estimate_nets [list $from_name $new_name]
+    return [dict create inst $inst borrowed $borrow from $from new $new_name moved $moved]
+}
+
+proc qskew::mend::undo {undo} {
+    set block [ord::get_db_block]
+    set from [dict get $undo from]
+    foreach iterm [dict get $undo moved] {
+        $iterm disconnect
+        $iterm connect $from
+    }
+    set inst [dict get $undo inst]
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+            $term disconnect
+        }
+    }
+    odb::dbNet_destroy [$block findNet [dict get $undo new]]
+    if {[dict get $undo borrowed]} {
+        pool_return $inst
+    } else {
+        odb::dbInst_destroy $inst
+    }
+    qskew::snap::estimate_nets [list [$from getName]]
+}
+
+proc qskew::mend::pool_take {cell} {
+    upvar #0 ::qskew::mend_data::state state
+    upvar #0 ::qskew::mend_data::pool pool
+    if {[info exists pool($cell)] && [llength $pool($cell)]} {
+        set inst [lindex $pool($cell) end]
+        set pool($cell) [lrange $pool($cell) 0 end-1]
+        return $inst
+    }
+    dict incr state pool_count
+    set inst [odb::dbInst_create [dict get $state block] [[ord::get_db] findMaster $cell] \
+        [dict get $state prefix]trial_[dict get $state pool_count]]
+    $inst setPlacementStatus PLACED
+    dict lappend state pool_all $inst
+    return $inst
+}
+
+proc qskew::mend::pool_return {inst} {
+    upvar #0 ::qskew::mend_data::pool pool
+    lappend pool([[$inst getMaster] getName]) $inst
+}
+
+proc qskew::mend::pool_clear {} {
+    upvar #0 ::qskew::mend_data::state state
+    upvar #0 ::qskew::mend_data::pool pool
+    array unset pool
+    if {[dict exists $state pool_all]} {
+        foreach inst [dict get $state pool_all] {
+            odb::dbInst_destroy $inst
+        }
+        dict unset state pool_all
+    }
+}
