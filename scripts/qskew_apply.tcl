@@ -1,5 +1,6 @@
 # quinag-skew change list apply
-# Usage: QSKEW_ODB (input), QSKEW_CHANGES and QSKEW_OUT (output database) set, with QSKEW_MAX_DISPLACEMENT (um) optional, then openroad -exit -no_init scripts/qskew_apply.tcl
+# Usage: QSKEW_ODB (input), QSKEW_CHANGES and QSKEW_OUT (output database) set, with QSKEW_MAX_DISPLACEMENT (um)
+# and QSKEW_EDITED (list of edited instances) optional, then openroad -exit -no_init scripts/qskew_apply.tcl
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -24,6 +25,9 @@ if {[catch {
     set arguments [list -changes [env_required QSKEW_CHANGES] -out [env_required QSKEW_OUT] -input $input]
     if {[env_or QSKEW_MAX_DISPLACEMENT ""] ne ""} {
         lappend arguments -max_displacement [env_or QSKEW_MAX_DISPLACEMENT ""]
+    }
+    if {[env_or QSKEW_EDITED ""] ne ""} {
+        lappend arguments -edited [env_or QSKEW_EDITED ""]
     }
     qskew::apply {*}$arguments
 } message]} {

@@ -2,7 +2,7 @@
 
 # Apply a change list to the loaded database, legalize, and write the result
 proc qskew::apply {args} {
-    set options [parse_options qskew::apply $args {-changes -out -input -max_displacement} {-changes -out}]
+    set options [parse_options qskew::apply $args {-changes -out -input -max_displacement -edited} {-changes -out}]
     set path [dict get $options -changes]
     set out [dict get $options -out]
     set max_displacement [expr {[dict exists $options -max_displacement] ? [dict get $options -max_displacement] : 5}]
@@ -69,6 +69,7 @@ proc qskew::apply {args} {
     }
 
     set moved {}
+    set edited {}
     set count 0
     foreach record [lrange $records 1 end] {
         lassign $record line kind fields
@@ -76,16 +77,31 @@ proc qskew::apply {args} {
         switch $kind {
             insert {
                 lappend moved [apply_insert $where $block $db {*}$fields]
+                lappend edited [list added [lindex $fields 0]] [list driver [file dirname [lindex $fields 2]]]
             }
             remove {
+                # Note the loads before the buffer goes, since they change driver
+                set out_net [$block findNet [lindex $fields 3]]
+                if {$out_net ne "NULL"} {
+                    foreach iterm [$out_net getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            lappend edited [list driver [[$iterm getInst] getName]]
+                        }
+                    }
+                }
                 apply_remove $where $block $status {*}$fields
+                lappend edited [list removed [lindex $fields 0]]
             }
             resize {
                 lappend moved [apply_resize $where $block $db $status {*}$fields]
             }
             move {
                 apply_move $where $block {*}$fields
+                lappend edited [list driver [file dirname [lindex $fields 0]]]
             }
+        }
+        if {$kind eq "resize"} {
+            lappend edited [list resized [lindex $fields 0]]
         }
         incr count
     }
@@ -132,6 +148,15 @@ proc qskew::apply {args} {
     write_db $out.tmp
     file rename -force $out.tmp $out
     puts "qskew::apply: wrote $out, checksum [checksum $block]"
+
+    # List the instances that the records added, removed, resized or gave a new clock driver
+    if {[dict exists $options -edited]} {
+        set channel [open [dict get $options -edited] w]
+        foreach entry [lsort -unique $edited] {
+            puts $channel [join $entry " "]
+        }
+        close $channel
+    }
 }
 
 proc qskew::apply_master {path line db cell} {
@@ -210,7 +235,7 @@ proc qskew::apply_insert {where block db name cell load from_name new_name x y} 
     $inst setLocation [um_to_dbu $block $x] [um_to_dbu $block $y]
     $inst setPlacementStatus PLACED
     set new [odb::dbNet_create $block $new_name]
-    $new setSigType CLOCK
+    $new setSigType [$from getSigType]
     $iterm disconnect
     [$inst findITerm $input] connect $from
     [$inst findITerm $output] connect $new
