@@ -271,6 +271,15 @@ proc check_tcl {copy dir limit file} {
         file copy -force [file join $from $name] $to
     }
 
+    # Likewise the clock mux block's tree database
+    set from [file join [file dirname $tiny] mux_port results asap7 qskew_mux_port base 4_cts.odb]
+    set to [file join $dir mux_port results asap7 qskew_mux_port base]
+    if {![file isfile $from]} {
+        return [list cannot "no $from; make tcl-test builds the clock mux block"]
+    }
+    file mkdir $to
+    file copy -force $from $to
+
     set built [build_engine $copy $dir 900]
     if {$built ne "ok"} {
         return [list cannot "engine for the Tcl checks: [lindex $built 1]"]
@@ -279,12 +288,16 @@ proc check_tcl {copy dir limit file} {
     set log $dir/tcl.log
     lassign [run_logged $log $limit $copy env QSKEW_ENGINE=[file join $copy build engine qskew] \
         NUM_CORES=$cores QSKEW_TINY_WORK=[file join $dir tiny] QSKEW_TEST_OUT=[file join $dir tiny qskew-tests] \
+        QSKEW_MUX_PORT_WORK=[file join $dir mux_port] \
         [file join $copy tests tcl run.sh]] status
     if {$status eq "timeout"} {
         return [list timeout "the Tcl-layer checks ran past $limit s"]
     }
     if {[log_lines $log {^running the flow on the tiny block}] ne ""} {
         return [list cannot "the tiny block was rebuilt, so its layouts were not taken from $tiny"]
+    }
+    if {[log_lines $log {^running the flow on the clock mux block}] ne ""} {
+        return [list cannot "the clock mux block was rebuilt, so its tree database was not taken from the build"]
     }
     if {![regexp {([0-9]+) passed, ([0-9]+) failed} [log_lines $log {^[0-9]+ passed, [0-9]+ failed$}] -> passed failed]} {
         return [list cannot "the Tcl-layer checks ended without a count ($status): [log_tail $log]"]
