@@ -438,7 +438,12 @@ proc qskew::snap::add_sink {pin kind net_name} {
     upvar #0 ::qskew::snap_data::sink sink
     upvar #0 ::qskew::snap_data::state state
     set sink($pin) [dict create kind $kind net $net_name clock - port_register 0]
-    dict lappend state net_sinks $net_name $pin
+    set pins {}
+    if {[dict exists $state net_sinks $net_name]} {
+        set pins [dict get $state net_sinks $net_name]
+    }
+    lappend pins $pin
+    dict set state net_sinks $net_name $pins
     dict set state sink_of_inst [lindex [split_pin $pin] 0] $pin
 }
 
