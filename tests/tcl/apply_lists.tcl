@@ -12,6 +12,7 @@ set sinks {}
 foreach record [qskew::merge_kind $records sink] {
     dict set sinks [lindex $record 1] [lindex $record 0]
 }
+# Records are split at blanks, never read as Tcl lists, so that escaped pin names keep their backslashes
 proc edit_records {records sink steps} {
     foreach record [qskew::merge_kind $records edit] {
         lassign $record id edit_sink edit_steps kind area slew cap arguments
@@ -38,23 +39,30 @@ proc kind_records {records sink wanted} {
     error "no $wanted for sink $sink"
 }
 
-set ram [edit_records $records [dict get $sinks u_ram/clk] 1]
-set gate [edit_records $records [dict get $sinks u_gate_bank/CLK] 2]
+# Sinks of the tiny block, named as OpenDB escapes them
+set ram_pin {lane\[0\].u_ram/clk}
+set bank_pin {lane\[0\].u_gate_bank/CLK}
+set out_pin {half\[0\].u_gate_out/CLK}
+set other_out_pin {half\[1\].u_gate_out/CLK}
+
+set ram [edit_records $records [dict get $sinks $ram_pin] 1]
+set gate [edit_records $records [dict get $sinks $bank_pin] 2]
 
 # Good list: one buffer in front of the SRAM
 write_list good [list $header {*}$ram]
 
 # Move only: no instance changes, so only the clock nets change the checksum
-write_list move [list $header {*}[kind_records $records [dict get $sinks u_gate_bank/CLK] move]]
+write_list move [list $header {*}[kind_records $records [dict get $sinks $bank_pin] move]]
 
 # One record of each earlier step
-write_list mixed [list $header {*}[kind_records $records [dict get $sinks u_gate_out/CLK] resize] \
-    {*}[kind_records $records [dict get $sinks u_gate_bank/CLK] move] \
-    {*}[kind_records $records [dict get $sinks u_ram/clk] remove]]
+# The two SRAMs share their leaf, so the removal is taken at the other egress gate.
+write_list mixed [list $header {*}[kind_records $records [dict get $sinks $out_pin] resize] \
+    {*}[kind_records $records [dict get $sinks $bank_pin] move] \
+    {*}[kind_records $records [dict get $sinks $other_out_pin] remove]]
 
 # Bad last record: the gate pin is not on the net the record names
-set gate_net [lindex $gate 0 4]
-write_list bad_last [list $header {*}$ram {*}$gate "move u_gate_out/CLK $gate_net clk"]
+set gate_net [lindex [split [lindex $gate 0]] 4]
+write_list bad_last [list $header {*}$ram {*}$gate [join [list move $out_pin $gate_net clk]]]
 
 # Location that cannot be legalized: the middle of the SRAM
 foreach record [qskew::merge_kind $records keepout] {
@@ -63,8 +71,8 @@ foreach record [qskew::merge_kind $records keepout] {
         set middle [list [format %.4f [expr {($x1 + $x2) / 2}]] [format %.4f [expr {($y1 + $y2) / 2}]]]
     }
 }
-set inside [lreplace [lindex $ram 0] 6 7 {*}$middle]
+set inside [join [lreplace [split [lindex $ram 0]] 6 7 {*}$middle]]
 write_list bad_legal [list $header $inside]
 
 write_list bad_checksum [list "qskew-changes 1 $block [string repeat 0 32]" {*}$ram]
-write_list bad_cell [list $header [lreplace [lindex $ram 0] 2 2 NO_SUCH_CELL]]
+write_list bad_cell [list $header [join [lreplace [split [lindex $ram 0]] 2 2 NO_SUCH_CELL]]]

@@ -57,6 +57,22 @@ flow_make() {
         WORK_HOME="$work" NUM_CORES="$cores" "$@"
 }
 
+# Judge and port budget cases, which need no layout
+status=""
+: >"$logs/figures.log"
+while IFS= read -r line; do
+    case $line in
+        "pass "*) echo "$line"; passed=$((passed + 1)) ;;
+        "FAIL "*) echo "$line"; failed=$((failed + 1)) ;;
+        "figures_check exit "*) status=${line##* } ;;
+        *) echo "$line" >>"$logs/figures.log" ;;
+    esac
+done < <(tclsh "$here/figures_check.tcl" "$out/figures" 2>&1; echo "figures_check exit $?")
+if [ "$status" != 0 ] && [ "$failed" -eq 0 ]; then
+    echo "FAIL  figures: the case script stopped with exit '$status', see $logs/figures.log"
+    failed=$((failed + 1))
+fi
+
 # Build the tiny block up to its final layout when it is missing
 echo "tiny block in $work"
 if [ ! -f "$results/6_final.odb" ] || [ ! -f "$results/4_cts.odb" ]; then
@@ -64,7 +80,7 @@ if [ ! -f "$results/6_final.odb" ] || [ ! -f "$results/4_cts.odb" ]; then
     echo "running the flow on the tiny block"
     if ! flow_make finish >"$logs/flow.log" 2>&1; then
         echo "FAIL  flow, see $logs/flow.log"
-        echo "0 passed, 1 failed"
+        echo "$passed passed, $((failed + 1)) failed"
         exit 1
     fi
     echo "flow done in $(elapsed "$start") s"
@@ -76,7 +92,7 @@ fast_libs=$(lib_list FAST_LIB_FILES)
 typical_libs="$(lib_list TC_NLDM_LIB_FILES) $flow_home/platforms/asap7/lib/NLDM/fakeram7_64x21.lib"
 if [ -z "$slow_libs" ] || [ -z "$fast_libs" ]; then
     echo "FAIL  no Liberty lists from the flow"
-    echo "0 passed, 1 failed"
+    echo "$passed passed, $((failed + 1)) failed"
     exit 1
 fi
 
@@ -155,6 +171,14 @@ check trials env QSKEW_PASS=tree QSKEW_ODB="$results/4_cts.odb" QSKEW_SCENE="fun
     QSKEW_LIBERTY="$slow_libs" QSKEW_OUT="$out/trial.snap" \
     openroad -exit -no_init "$here/trial_check.tcl"
 
+# Side shifts, against database pins and against a full estimate
+side_check() {
+    env QSKEW_SIDE_CHECK="$1" QSKEW_ODB="$results/4_cts.odb" QSKEW_SCENE="func_slow func slow slow" \
+        QSKEW_LIBERTY="$slow_libs" QSKEW_OUT="$out/side.$1.snap" openroad -exit -no_init "$here/side_check.tcl"
+}
+check sides.own side_check own
+check sides.retimed side_check retimed
+
 # Engine on the merged snapshot
 solve() {
     [ -x "$engine" ] || { echo "no engine at $engine"; return 1; }
@@ -218,6 +242,7 @@ check merge.route tclsh "$here/call.tcl" qskew::merge -out "$out/route.snap" \
     "$out/route.func_slow.snap" "$out/route.func_typical.snap"
 check read.route tclsh "$here/snapshot_check.tcl" "$out/route.snap"
 check spef.read grep -q "parasitics from" "$logs/export.route.func_slow.log"
+"$here/mux_port_check.sh" || failed=$((failed + 1))
 
 echo "tree snapshot: $(wc -l <"$out/tree.snap") lines, $(wc -c <"$out/tree.snap") bytes"
 echo "$passed passed, $failed failed"

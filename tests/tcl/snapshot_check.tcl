@@ -222,7 +222,10 @@ foreach id [array names edit] {
 
 # Contents the tiny block must show
 if {$expectation eq "tiny"} {
-    set want [lsort {u_gate_bank/CLK u_gate_out/CLK u_ram/clk}]
+    set want [lsort {
+        {lane\[0\].u_gate_bank/CLK} {lane\[1\].u_gate_bank/CLK} {lane\[0\].u_ram/clk} {lane\[1\].u_ram/clk}
+        {half\[0\].u_gate_out/CLK} {half\[1\].u_gate_out/CLK}
+    }]
     if {![info exists movable] || [lsort $movable] ne $want} {
         fail "movable sinks are '[expr {[info exists movable] ? [lsort $movable] : {}}]', expected '$want'"
     }
@@ -252,7 +255,9 @@ if {$expectation eq "tiny"} {
     foreach {id entry} [array get sink] {
         dict set port_registers [lindex $entry 0] [lindex $port_flag($id) 0]
     }
-    foreach {pin flag} {{data_q\[0\]$_DFF_P_/CLK} 1 {out_data\[0\]$_DFF_P_/CLK} 1 {hist2\[0\]$_DFF_P_/CLK} 0} {
+    foreach {pin flag} {
+        {data_q\[0\]$_DFF_P_/CLK} 1 {half\[0\].data\[0\]$_DFF_P_/CLK} 1 {lane\[0\].hist2\[0\]$_DFF_P_/CLK} 0
+    } {
         if {![dict exists $port_registers $pin] || [dict get $port_registers $pin] != $flag} {
             fail "sink $pin should have port register flag $flag"
         }

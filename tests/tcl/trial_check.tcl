@@ -10,13 +10,25 @@ proc fail {message} {
     incr failures
 }
 
+# Database identity of a pin, whichever way its name is escaped
+proc pin_key {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [set iterm [sta::sta_to_db_pin $pin]] eq "NULL"} {
+        error "$name is not a pin of the design"
+    }
+    return [$iterm getId]
+}
+
 proc all_arrivals {} {
     upvar #0 ::qskew::snap_data::sink sink
+    global pin_names
     set found {}
     foreach pin [lsort [array names sink]] {
         set time [qskew::snap::arrival $pin]
         if {$time ne ""} {
-            dict set found $pin $time
+            set key [pin_key $pin]
+            dict set found $key $time
+            set pin_names($key) $pin
         }
     }
     return $found
@@ -25,11 +37,11 @@ proc all_arrivals {} {
 proc compare {label expected actual} {
     set worst 0.0
     set where ""
-    dict for {pin time} $expected {
-        set difference [expr {abs($time - [dict get $actual $pin])}]
+    dict for {key time} $expected {
+        set difference [expr {abs($time - [dict get $actual $key])}]
         if {$difference > $worst} {
             set worst $difference
-            set where $pin
+            set where $::pin_names($key)
         }
     }
     if {$worst > 0.01} {
@@ -53,7 +65,8 @@ proc qskew::snap::measure_edits {} {
         estimate_parasitics -placement
         set full [all_arrivals]
         set worst [compare "edit $id applied" $full $incremental]
-        set own [expr {[dict get $full $pin] - [dict get $base $pin]}]
+        set key [pin_key $pin]
+        set own [expr {[dict get $full $key] - [dict get $base $key]}]
         if {abs($own - [dict get $result own]) > 0.01} {
             fail "edit $id: recorded shift [dict get $result own] ps, full estimate gives $own ps"
         }
@@ -62,7 +75,8 @@ proc qskew::snap::measure_edits {} {
             lassign $entry name pins ancestors
             set total 0.0
             foreach member $pins {
-                set total [expr {$total + [dict get $full $member] - [dict get $base $member]}]
+                set key [pin_key $member]
+                set total [expr {$total + [dict get $full $key] - [dict get $base $key]}]
             }
             set shift [expr {$total / [llength $pins]}]
             foreach ancestor $ancestors {

@@ -10,7 +10,7 @@ export SDC_FILE      = $(TINY_DIR)constraint.sdc
 export TINY_SDC      = $(TINY_DIR)constraint.sdc
 
 # Synthesis
-# The slow corner sets the logic, and the SRAM is a black box there.
+# The slow corner sets the logic, and the SRAMs are black boxes there.
 export CORNER          = WC
 export SYNTH_HIERARCHICAL = 0
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x21.lef

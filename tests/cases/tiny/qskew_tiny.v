@@ -8,7 +8,7 @@ module qskew_tiny (
   input  wire        in_valid,
   input  wire [7:0]  in_data,
   output reg         out_valid,
-  output reg  [7:0]  out_data,
+  output wire [7:0]  out_data,
   output wire [3:0]  stat_out
 );
 
@@ -42,45 +42,56 @@ module qskew_tiny (
     end
   end
 
-  // Gated history bank
-  reg  bank_en;
-  wire clk_bank;
-  always @(posedge clk) bank_en <= valid_q & (bank == 2'd3);
-  ICGx1_ASAP7_75t_R u_gate_bank (.CLK(clk), .ENA(bank_en), .SE(1'b0), .GCLK(clk_bank));
-
-  reg [7:0] hist0, hist1, hist2, hist3;
-  always @(posedge clk_bank) begin
-    hist0 <= data_q;
-    hist1 <= hist0 ^ {data_q[3:0], data_q[7:4]};
-    hist2 <= hist1 + hist0;
-    hist3 <= hist2 ^ (hist1 << 1);
-  end
-
-  // Running checksum
-  reg [12:0] acc;
+  // Running checksum over both lanes
+  reg  [12:0] acc;
+  wire [15:0] lane_hist2;
+  wire [15:0] lane_hist3;
+  wire [41:0] lane_read;
   always @(posedge clk) begin
     if (rst) acc <= 13'd0;
-    else     acc <= {acc[11:0], acc[12]} ^ {hist3, hist2[4:0]} ^ {5'd0, data_q};
+    else     acc <= {acc[11:0], acc[12]} ^ {lane_hist3[7:0] ^ lane_hist3[15:8], lane_hist2[4:0]} ^ {5'd0, data_q};
   end
 
-  // Packet memory
-  wire [20:0] ram_q;
-  fakeram7_64x21 u_ram (
-    .clk     (clk),
-    .ce_in   (1'b1),
-    .we_in   (valid_q),
-    .addr_in (valid_q ? wr_ptr : rd_ptr),
-    .wd_in   ({data_q + hist3, acc}),
-    .rd_out  (ram_q)
-  );
+  // Two lanes, each a gated history bank and a packet memory
+  genvar index;
+  generate
+    for (index = 0; index < 2; index = index + 1) begin : lane
+      reg  bank_en;
+      wire clk_bank;
+      always @(posedge clk) bank_en <= valid_q & (bank == 2 * index + 1);
+      ICGx1_ASAP7_75t_R u_gate_bank (.CLK(clk), .ENA(bank_en), .SE(1'b0), .GCLK(clk_bank));
 
-  reg [20:0] read_q;
-  always @(posedge clk) read_q <= ram_q;
+      reg [7:0] hist0, hist1, hist2, hist3;
+      always @(posedge clk_bank) begin
+        hist0 <= index ? ~data_q : data_q;
+        hist1 <= hist0 ^ {data_q[3:0], data_q[7:4]};
+        hist2 <= hist1 + hist0;
+        hist3 <= hist2 ^ (hist1 << 1);
+      end
+      assign lane_hist2[8*index +: 8] = hist2;
+      assign lane_hist3[8*index +: 8] = hist3;
+
+      wire [20:0] ram_q;
+      fakeram7_64x21 u_ram (
+        .clk     (clk),
+        .ce_in   (1'b1),
+        .we_in   (valid_q & (bank[1] == index)),
+        .addr_in (valid_q ? wr_ptr : rd_ptr),
+        .wd_in   ({data_q + hist3, acc}),
+        .rd_out  (ram_q)
+      );
+
+      reg [20:0] read_q;
+      always @(posedge clk) read_q <= ram_q;
+      assign lane_read[21*index +: 21] = read_q;
+    end
+  endgenerate
 
   reg [7:0] mix_q;
   reg       mix_valid;
   always @(posedge clk) begin
-    mix_q     <= read_q[20:13] ^ read_q[7:0] ^ {read_q[12:9], read_q[3:0]};
+    mix_q     <= lane_read[20:13] ^ lane_read[7:0] ^ {lane_read[12:9], lane_read[3:0]}
+               ^ lane_read[41:34] ^ lane_read[28:21];
     mix_valid <= ~valid_q;
   end
 
@@ -112,18 +123,24 @@ module qskew_tiny (
   always @(posedge clk_egress) toggle_sync <= {toggle_sync[1:0], toggle};
   wire take = toggle_sync[2] ^ toggle_sync[1];
 
-  // Gated egress stage
-  reg  take_q;
-  wire clk_out;
+  reg take_q;
   always @(posedge clk_egress) take_q <= take;
-  ICGx1_ASAP7_75t_R u_gate_out (.CLK(clk_egress), .ENA(take_q), .SE(1'b0), .GCLK(clk_out));
 
   reg [7:0] stage_q;
   always @(posedge clk_egress) if (take) stage_q <= hold_q;
 
-  always @(posedge clk_out) begin
-    out_data  <= stage_q ^ {stage_q[0], stage_q[7:1]};
-    out_valid <= ~out_valid;
-  end
+  // Gated egress stage, one gate for each half of the output
+  wire [1:0] clk_out;
+  generate
+    for (index = 0; index < 2; index = index + 1) begin : half
+      ICGx1_ASAP7_75t_R u_gate_out (.CLK(clk_egress), .ENA(take_q), .SE(1'b0), .GCLK(clk_out[index]));
+
+      reg [3:0] data;
+      always @(posedge clk_out[index]) data <= stage_q[4*index +: 4] ^ {stage_q[4*(1-index)], stage_q[4*(1-index)+1 +: 3]};
+      assign out_data[4*index +: 4] = data;
+    end
+  endgenerate
+
+  always @(posedge clk_out[0]) out_valid <= ~out_valid;
 
 endmodule

@@ -1,0 +1,190 @@
+# Judge and port budget cases
+# Usage: tclsh figures_check.tcl WORK_DIR
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set call [file join $root scripts qskew_call.tcl]
+set work [file normalize [lindex $argv 0]]
+if {$work eq ""} {
+    puts stderr "usage: tclsh figures_check.tcl WORK_DIR"
+    exit 2
+}
+file delete -force $work
+file mkdir $work
+
+set passed 0
+set failed 0
+proc pass {name detail} {
+    global passed
+    puts "pass  $name ($detail)"
+    incr passed
+}
+proc failure {name detail} {
+    global failed
+    puts "FAIL  $name: $detail"
+    incr failed
+}
+
+proc read_text {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_text {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# Case lines of a table, as {name fields...}
+proc case_lines {path} {
+    set cases {}
+    foreach line [split [read_text $path] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lappend cases [regexp -all -inline {\S+} $line]
+    }
+    if {![llength $cases]} {
+        error "no cases in $path"
+    }
+    return $cases
+}
+
+# Copy a case's folders and make its changes
+proc build_case {source target folders changes} {
+    file mkdir $target
+    foreach folder $folders {
+        file copy [file join $source $folder] [file join $target $folder]
+    }
+    foreach change $changes {
+        if {[regexp {^(\w+)=(\w+)$} $change -> to from]} {
+            file delete -force [file join $target $to]
+            file copy [file join $source $from] [file join $target $to]
+            continue
+        }
+        if {![regexp {^(\w+)/(\w+)(?::(\w+)(?:=(\S+))?)?$} $change -> folder scene key value]} {
+            error "change '$change' is not FOLDER/SCENE\[:KEY\[=VALUE\]\]"
+        }
+        set path [file join $target $folder $scene.figures]
+        if {![file exists $path]} {
+            error "change '$change': no file $folder/$scene.figures"
+        }
+        if {$key eq ""} {
+            file delete $path
+            continue
+        }
+        set lines {}
+        set found 0
+        foreach line [split [string trimright [read_text $path] \n] \n] {
+            if {[lindex [split $line] 0] eq $key} {
+                set found 1
+                if {$value eq ""} {
+                    continue
+                }
+                set line "$key $value"
+            }
+            lappend lines $line
+        }
+        if {!$found} {
+            error "change '$change': $folder/$scene.figures has no $key"
+        }
+        write_text $path "[join $lines \n]\n"
+    }
+}
+
+# Run one procedure through the shell's entry point, as {exit stdout stderr}
+proc call {args} {
+    set errors [file join $::work stderr.txt]
+    if {[catch {exec tclsh $::call {*}$args 2> $errors} output options]} {
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS"} {
+            return [list -1 "" "could not run $::call: $output"]
+        }
+        return [list [lindex $code 2] $output [read_text $errors]]
+    }
+    return [list 0 $output [read_text $errors]]
+}
+
+# An error outcome: non-zero exit, the name in the message, and no verdict
+proc check_error {name expected result} {
+    lassign $result code output errors
+    set wanted [string range $expected [string length error:] end]
+    set errors [string map [list $::work WORK_DIR] $errors]
+    if {$code == 0} {
+        failure $name "expected an error naming $wanted, got exit 0 and '$output'"
+    } elseif {[string first $wanted $errors] < 0} {
+        failure $name "exit $code, but the message does not name $wanted: '[string trim $errors]'"
+    } elseif {[regexp -line {^(keep|reject):} $output]} {
+        failure $name "exit $code with a verdict: '$output'"
+    } else {
+        pass $name "error: [string trim $errors]"
+    }
+}
+
+# Judge cases
+# Case folders are numbered, because a message must not name the scene through the case's own name.
+set built 0
+set cases [file join $root tests cases judge]
+foreach fields [case_lines [file join $cases cases.txt]] {
+    set changes [lassign $fields case expected]
+    set name judge.$case
+    set dir [file join $work judge [incr built]]
+    if {[catch {build_case $cases $dir {start edited} $changes} message]} {
+        failure $name "case cannot be built: $message"
+        continue
+    }
+    set result [call qskew::judge [file join $dir start] [file join $dir edited]]
+    lassign $result code output errors
+    if {[string match error:* $expected]} {
+        check_error $name $expected $result
+    } elseif {$expected ni {keep reject}} {
+        failure $name "unknown outcome '$expected' in the table"
+    } elseif {$code != 0} {
+        failure $name "expected $expected, got exit $code: '[string trim $errors]'"
+    } elseif {![string match "$expected:*" $output]} {
+        failure $name "expected a line beginning '$expected:', got '$output'"
+    } else {
+        pass $name $output
+    }
+}
+
+# Port budget cases
+set cases [file join $root tests cases port_budget]
+set number {[-+]?\d+(?:\.\d+)?}
+foreach fields [case_lines [file join $cases cases.txt]] {
+    set changes [lassign $fields case bound expected worst]
+    set name ports.$case
+    set dir [file join $work ports [incr built]]
+    if {[catch {build_case $cases $dir {base result} $changes} message]} {
+        failure $name "case cannot be built: $message"
+        continue
+    }
+    set result [call qskew::port_budget_change [file join $dir base] [file join $dir result] $bound]
+    lassign $result code output errors
+    if {[string match error:* $expected]} {
+        check_error $name $expected $result
+        continue
+    }
+    if {$expected ni {within EXCEEDED} || ![string is double -strict $worst]} {
+        failure $name "unknown outcome '$expected $worst' in the table"
+        continue
+    }
+    set values [regexp -all -inline $number $output]
+    set matched [lsearch -exact -all -inline [lmap value $values {expr {abs($value - $worst) < 0.0005}}] 1]
+    set verdict_word [expr {[regexp {\mEXCEEDED\M} $output] ? "EXCEEDED" : [regexp {\mwithin\M} $output] ? "within" : ""}]
+    if {$code != 0} {
+        failure $name "expected $worst ps $expected, got exit $code: '[string trim $errors]'"
+    } elseif {![llength $matched]} {
+        failure $name "expected the worst change $worst ps in the line, got '$output'"
+    } elseif {$verdict_word ne $expected} {
+        failure $name "expected '$expected', got '$output'"
+    } else {
+        pass $name $output
+    }
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed != 0}]

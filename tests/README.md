@@ -56,6 +56,28 @@ Blank lines and lines that begin with `#` are ignored. The first three kinds set
 
 The comment at the top of each `expect.txt` works the case through. Where the user guide leaves a choice open, the comment says which reading the case takes.
 
+## Tcl layer tests
+
+`make tcl-test` runs `tcl/run.sh` and then `tcl/route_apply_check.sh` on the tiny block in `cases/tiny`, which is taken through the stock flow into `build/tiny` when its layouts are missing. Before the flow, `tcl/run.sh` runs the judge and port budget cases of `tcl/figures_check.tcl`, which need no layout. Every check prints one line with its result, and a script exits with 1 if any check fails. You can run the figure cases alone:
+
+    tclsh tests/tcl/figures_check.tcl /tmp/figures
+
+The tiny block has two lanes, made by a generate loop, each with a clock gate (`lane[0].u_gate_bank`) and an SRAM (`lane[0].u_ram`), and an egress stage with one clock gate for each half of the output (`half[0].u_gate_out`). Most of its sinks and several of its clock nets therefore have names that OpenDB keeps with backslash escapes (`lane\[0\].u_ram/clk`). The two SRAMs share one clock leaf, and so do the two lane gates.
+
+| checks | what they show |
+|---|---|
+| `exported.*`, `merge.*`, `read.*`, `spef.read` | every scene exports in its own process, the merge keeps one insert per step count and refuses snapshots that differ, and the reader refuses a short record |
+| `trials` | every trial edit, and its undo, agrees with a full estimate of the parasitics |
+| `sides.own` | no sample of a side shift holds a pin that moves with the edit itself, comparing database pins rather than their names, so that a mix of escaped and plain names is caught |
+| `sides.retimed` | under a full estimate, every sink that does not move with an edit moves by the sum of the side shifts recorded on its net and on the nets above it, within 2 ps |
+| `solve`, `apply.*` | the engine's change list applies, good lists give the described database, and a bad list fails and leaves the input untouched |
+| `judge.*` | `qskew::judge` on the cases of `cases/judge/cases.txt` |
+| `ports.*` | `qskew::port_budget_change` on the cases of `cases/port_budget/cases.txt` |
+| `route.*`, `verify.*` | a change list applied to the routed block, routed again and checked for placement, fill, routing and DRC |
+| `block.*`, `network.*`, `parser.refused`, `before.*`, `mend.*`, `after.*`, `connections.*` | `tcl/mux_port_check.sh`, which `tcl/run.sh` calls, takes the clock mux block of `cases/mux_port` to its clock tree. There the net from clock port clk_b to the mux breaks the 320 ps slew limit at the slow corner in both modes, and no other pin breaks a limit. The checks show that the measurement counts it in each mode and refuses a report line it cannot read, that the mend clears it in both modes with no `# unmended` line and without writing the database, and that the applied list rewires no other net. |
+
+The judge cases start from the figures of the full-size route pass, which must be kept, and change one rule's inputs each: a negative WNS that gets worse, target TNS that falls, each violation count rising by one, a scene or a key the judge needs left out. The port budget cases move every reference arrival by 5 ps and every port figure by what that shift costs, so the held figures equal the base's, and then take 4.2 ps or 2.5 ps from one held figure or leave a key out. The comment at the top of each table gives its columns.
+
 ## Planted faults
 
 CI plants faults in copies of the tree and fails unless a check catches each one. The faults are rows of `cases/planted_faults.tsv`, drawn by `planted/draw.tcl` and run by `planted/run.tcl`, which `make planted` calls last in `make test`, once the tiny block and the reduced block's placed database exist.
