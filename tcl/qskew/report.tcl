@@ -73,6 +73,9 @@ proc qskew::milli {value} {
 # edited value is negative, the violation counts of each timed scene, and,
 # given a limit (um2), the cell area
 proc qskew::judge {start_dir edited_dir {area_limit ""}} {
+  if {$area_limit ne "" && (![string is double -strict $area_limit] || $area_limit <= 0)} {
+    error "qskew::judge: area limit '$area_limit' is not a number of um2"
+  }
   set start [qskew::read_figures $start_dir]
   set edited [qskew::read_figures $edited_dir]
   foreach scene [lsort [dict keys $start]] {
@@ -299,9 +302,24 @@ proc qskew::compare_predict {predict scene targets} {
 proc qskew::check_result {base_dir result_dir} {
   set base [qskew::read_figures $base_dir base_paths]
   set result [qskew::read_figures $result_dir result_paths]
+
+  # Both sides must hold the same scenes, each mode at both corners
+  foreach {side other} [list $base_dir $result_dir $result_dir $base_dir] {
+    set here [expr {$side eq $base_dir ? $base : $result}]
+    set there [expr {$side eq $base_dir ? $result : $base}]
+    foreach scene [dict keys $there] {
+      if {![dict exists $here $scene]} { error "qskew::check_result: $side has no scene $scene, which $other has" }
+    }
+  }
+  foreach scene [dict keys $base] {
+    foreach {corner pair} {_slow _fast _fast _slow} {
+      if {[string match *$corner $scene] && ![dict exists $base [string range $scene 0 end-[string length $corner]]$pair]} {
+        error "qskew::check_result: $base_dir has $scene but no [string range $scene 0 end-[string length $corner]]$pair"
+      }
+    }
+  }
   set timed [qskew::timed_scenes $base]
   foreach scene $timed {
-    if {![dict exists $result $scene]} { error "qskew::check_result: $result_dir has no scene $scene" }
     foreach side {base result} {
       qskew::require_figures [dict get [set ${side}_paths] $scene] [dict get [set $side] $scene] cell_area
     }
@@ -330,10 +348,10 @@ proc qskew::check_result {base_dir result_dir} {
   }
   set first [lindex $timed 0]
   set growth [expr {100.0 * ([dict get $result $first cell_area] - [dict get $base $first cell_area]) / [dict get $base $first cell_area]}]
-  if {$growth > 2.0} { lappend broken [format "cell area +%.2f%%" $growth] }
+  if {$growth > 2.0} { lappend broken [format "cell area +%.4f%%, over 2%%" $growth] }
   if {[llength $broken]} {
     error "qskew::check_result: [join $broken {; }]"
   }
   return [format "qskew::check_result: target TNS %.3f -> %.3f (%.1f%% of the base), every other bar met" \
-    $before $after [expr {100.0 * $after / $before}]]
+    $before $after [expr {[qskew::milli $after] == 0 ? 0.0 : 100.0 * $after / $before}]]
 }

@@ -1,4 +1,4 @@
-# Judge and port budget cases
+# Judge, result check and port budget cases
 # Usage: tclsh figures_check.tcl WORK_DIR
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
@@ -103,24 +103,70 @@ proc call {args} {
         if {[lindex $code 0] ne "CHILDSTATUS"} {
             return [list -1 "" "could not run $::call: $output"]
         }
+        # Strip the note that exec adds to the standard output of a failed child
+        regsub {\n?child process exited abnormally$} $output "" output
         return [list [lindex $code 2] $output [read_text $errors]]
     }
     return [list 0 $output [read_text $errors]]
 }
 
-# An error outcome: non-zero exit, the name in the message, and no verdict
+# Pattern of one name as a whole word, any case, an underscore matching a space too
+proc name_pattern {name} {
+    set words [lmap word [split $name _] {regsub -all {\W} $word {\\&}}]
+    return "(?i)\\m[join $words {[_ ]}]\\M"
+}
+
+# Words of a SCENE/KEY name that the message does not hold
+proc unnamed {name text} {
+    set missing {}
+    foreach word [split $name /] {
+        if {![regexp [name_pattern $word] $text]} {
+            lappend missing $word
+        }
+    }
+    return $missing
+}
+
+# Match a verdict's reasons, split at semicolons, to a comma list of bars, one
+# reason each; returns what is wrong, or nothing
+proc unmatched_reasons {text bars} {
+    set reasons [lmap reason [split $text ";"] {string trim $reason}]
+    foreach bar [split $bars ,] {
+        set index 0
+        foreach reason $reasons {
+            if {![llength [unnamed $bar $reason]]} {
+                break
+            }
+            incr index
+        }
+        if {$index == [llength $reasons]} {
+            return "no reason names $bar"
+        }
+        set reasons [lreplace $reasons $index $index]
+    }
+    if {[llength $reasons]} {
+        return "reasons beyond the expected bars: [join $reasons {; }]"
+    }
+    return ""
+}
+
+# An error outcome: exit 1, every word of the name in the message, and
+# nothing on standard output
 proc check_error {name expected result} {
     lassign $result code output errors
     set wanted [string range $expected [string length error:] end]
-    set errors [string map [list $::work WORK_DIR] $errors]
+    set errors [string trim [string map [list $::work WORK_DIR] $errors]]
+    set missing [unnamed $wanted $errors]
     if {$code == 0} {
         failure $name "expected an error naming $wanted, got exit 0 and '$output'"
-    } elseif {[string first $wanted $errors] < 0} {
-        failure $name "exit $code, but the message does not name $wanted: '[string trim $errors]'"
-    } elseif {[regexp -line {^(keep|reject):} $output]} {
-        failure $name "exit $code with a verdict: '$output'"
+    } elseif {$code != 1} {
+        failure $name "expected exit 1, got exit $code: '$errors'"
+    } elseif {[llength $missing]} {
+        failure $name "exit 1, but the message does not name [join $missing {, }]: '$errors'"
+    } elseif {$output ne ""} {
+        failure $name "exit 1 with output: '$output'"
     } else {
-        pass $name "error: [string trim $errors]"
+        pass $name "error: $errors"
     }
 }
 
@@ -132,22 +178,73 @@ foreach fields [case_lines [file join $cases cases.txt]] {
     set changes [lassign $fields case expected]
     set name judge.$case
     set dir [file join $work judge [incr built]]
+    set arguments [list [file join $dir start] [file join $dir edited]]
+    foreach limit [lsearch -all -inline -glob $changes area_limit=*] {
+        lappend arguments [string range $limit [string length area_limit=] end]
+    }
+    set changes [lsearch -all -inline -not -glob $changes area_limit=*]
+    if {[llength $arguments] > 3} {
+        failure $name "more than one area limit in the table"
+        continue
+    }
     if {[catch {build_case $cases $dir {start edited} $changes} message]} {
         failure $name "case cannot be built: $message"
         continue
     }
-    set result [call qskew::judge [file join $dir start] [file join $dir edited]]
+    set result [call qskew::judge {*}$arguments]
     lassign $result code output errors
     if {[string match error:* $expected]} {
         check_error $name $expected $result
-    } elseif {$expected ni {keep reject}} {
+    } elseif {$expected ne "keep" && ![regexp {^reject:(\S+)$} $expected -> bars]} {
         failure $name "unknown outcome '$expected' in the table"
     } elseif {$code != 0} {
         failure $name "expected $expected, got exit $code: '[string trim $errors]'"
-    } elseif {![string match "$expected:*" $output]} {
-        failure $name "expected a line beginning '$expected:', got '$output'"
+    } elseif {$expected eq "keep"} {
+        if {[string match "keep:*" $output]} {
+            pass $name $output
+        } else {
+            failure $name "expected a line beginning 'keep:', got '$output'"
+        }
+    } elseif {![regexp {^reject: (.*)$} $output -> reasons]} {
+        failure $name "expected a line beginning 'reject:', got '$output'"
+    } elseif {[set wrong [unmatched_reasons $reasons $bars]] ne ""} {
+        failure $name "$wrong, in '$output'"
     } else {
         pass $name $output
+    }
+}
+
+# Result check cases
+set cases [file join $root tests cases check_result]
+foreach fields [case_lines [file join $cases cases.txt]] {
+    set changes [lassign $fields case expected]
+    set name check.$case
+    set dir [file join $work check [incr built]]
+    if {[catch {build_case $cases $dir {base result} $changes} message]} {
+        failure $name "case cannot be built: $message"
+        continue
+    }
+    set result [call qskew::check_result [file join $dir base] [file join $dir result]]
+    lassign $result code output errors
+    set errors [string trim [string map [list $work WORK_DIR] $errors]]
+    if {[string match error:* $expected]} {
+        check_error $name $expected $result
+    } elseif {$expected eq "pass"} {
+        if {$code == 0 && [string match "qskew::check_result: target TNS*" $output]} {
+            pass $name $output
+        } else {
+            failure $name "expected exit 0 and a line beginning 'qskew::check_result: target TNS', got exit $code, '$output' '$errors'"
+        }
+    } elseif {![regexp {^fail:(\S+)$} $expected -> bars]} {
+        failure $name "unknown outcome '$expected' in the table"
+    } elseif {$code != 1 || $output ne ""} {
+        failure $name "expected exit 1 naming $bars, got exit $code, '$output' '$errors'"
+    } elseif {![regexp {^qskew::check_result: (.*)$} $errors -> reasons]} {
+        failure $name "expected a message beginning 'qskew::check_result:', got '$errors'"
+    } elseif {[set wrong [unmatched_reasons $reasons $bars]] ne ""} {
+        failure $name "$wrong, in '$errors'"
+    } else {
+        pass $name "fails: $errors"
     }
 }
 

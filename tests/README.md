@@ -71,7 +71,8 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `sides.own` | no sample of a side shift holds a pin that moves with the edit itself, comparing database pins rather than their names, so that a mix of escaped and plain names is caught |
 | `sides.retimed` | under a full estimate, every sink that does not move with an edit moves by the sum of the side shifts recorded on its net and on the nets above it, within 2 ps |
 | `solve`, `apply.*` | the engine's change list applies, good lists give the described database, and a bad list fails and leaves the input untouched |
-| `judge.*` | `qskew::judge` on the cases of `cases/judge/cases.txt` |
+| `judge.*` | `qskew::judge` on the cases of `cases/judge/cases.txt`, each rejection naming exactly the bars that broke, including a hold WNS that goes deeper below zero at an equal hold count and an area over the given limit |
+| `check.*` | `qskew::check_result`, the check CI runs on the reduced block's result, on the cases of `cases/check_result/cases.txt`: it passes only a result that cuts the base's target TNS and breaks no other bar, fails naming every broken bar, fails when the base has no failing target endpoint, and stops with an error on a missing folder, scene or key |
 | `ports.*` | `qskew::port_budget_change` on the cases of `cases/port_budget/cases.txt` |
 | `route.*`, `verify.*` | a change list applied to the routed block, routed again and checked for placement, fill, routing and DRC |
 | `block.*`, `network.*`, `parser.refused`, `before.*`, `mend.*`, `after.*`, `connections.*` | `tcl/mux_port_check.sh`, which `tcl/run.sh` calls, takes the clock mux block of `cases/mux_port` to its clock tree. There the net from clock port clk_b to the mux breaks the 320 ps slew limit at the slow corner in both modes, and no other pin breaks a limit. The checks show that the measurement counts it in each mode and refuses a report line it cannot read, that the mend clears it in both modes with no `# unmended` line and without writing the database, and that the applied list rewires no other net. |
