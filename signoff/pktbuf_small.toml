@@ -21,7 +21,9 @@ model = ["tb/pktbuf/models/fakeram7_64x21.sv"]
 [[mode]]
 name = "func"
 sdc = ["flow/pktbuf/pktbuf.sdc"]
+vars = { PKTBUF_CORE_PERIOD = "560" }
 
 [[mode]]
 name = "alt"
 sdc = ["flow/pktbuf/pktbuf.sdc"]
+vars = { PKTBUF_CORE_PERIOD = "560" }
