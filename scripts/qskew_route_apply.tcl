@@ -47,6 +47,106 @@ proc placement_state {block} {
     return $state
 }
 
+# Offsets of the tracks that cross an instance on its pin layers and the two routing layers above them
+proc track_offsets {grids inst} {
+    set box [$inst getBBox]
+    set top 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set layer [$geometry getTechLayer]
+                if {$layer ne "NULL"} {
+                    set top [expr {max($top, [$layer getRoutingLevel])}]
+                }
+            }
+        }
+    }
+    set offsets {}
+    foreach {level xs ys} $grids {
+        if {$level > $top + 2} {
+            continue
+        }
+        foreach {coordinates low high} [list $xs [$box xMin] [$box xMax] $ys [$box yMin] [$box yMax]] {
+            set first [expr {[lsearch -sorted -integer -bisect $coordinates [expr {$low - 1}]] + 1}]
+            set last [lsearch -sorted -integer -bisect $coordinates $high]
+            lappend offsets [lmap coordinate [lrange $coordinates $first $last] {expr {$coordinate - $low}}]
+        }
+    }
+    return $offsets
+}
+
+# Write a wire again with every path of the given type
+# The opcodes are those of dbWireDecoder (0 path, 1 junction, 4 point, 5 extended point, 6 via, 7 tech via, 8 rect, 11 rule, 12 end).
+# The decoder gives no access to a patch rectangle from Tcl, so those are read from the raw wire data in order.
+proc set_wire_type {wire type} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set operations {}
+    while {[set opcode [$decoder next]] != 12} {
+        switch $opcode {
+            0 {
+                lappend operations [list path [$decoder getLayer]]
+            }
+            1 {
+                lappend operations [list path [$decoder getJunctionValue]]
+            }
+            4 {
+                lappend operations [list point {*}[$decoder getPoint]]
+            }
+            5 {
+                lappend operations [list point {*}[$decoder getPoint_ext]]
+            }
+            6 {
+                lappend operations [list via [$decoder getVia]]
+            }
+            7 {
+                lappend operations [list tech_via [$decoder getTechVia]]
+            }
+            8 {
+                if {![info exists rects]} {
+                    set rects {}
+                    for {set index 0} {$index < [$wire length]} {incr index} {
+                        if {([$wire getOpcode $index] & 31) == 14} {
+                            lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+                        }
+                    }
+                }
+                set rects [lassign $rects rect]
+                lappend operations [list rect {*}$rect]
+            }
+            11 {
+                lset operations end [list {*}[lindex $operations end] [$decoder getRule]]
+            }
+            default {
+                error "the wire of [[$wire getNet] getName] holds decoder opcode $opcode, which cannot be written again"
+            }
+        }
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach operation $operations {
+        set arguments [lassign $operation kind]
+        switch $kind {
+            path {
+                $encoder newPath [lindex $arguments 0] $type {*}[lrange $arguments 1 end]
+            }
+            point {
+                $encoder addPoint {*}$arguments
+            }
+            via {
+                $encoder addVia {*}$arguments
+            }
+            tech_via {
+                $encoder addTechVia {*}$arguments
+            }
+            rect {
+                $encoder addRect {*}$arguments
+            }
+        }
+    }
+    $encoder end
+}
+
 set started [clock milliseconds]
 set scratch {}
 if {[catch {
@@ -126,6 +226,9 @@ if {[catch {
     if {[env_or QSKEW_MAX_DISPLACEMENT ""] ne ""} {
         lappend arguments -max_displacement [env_or QSKEW_MAX_DISPLACEMENT ""]
     }
+    if {[env_or QSKEW_EDITED ""] ne ""} {
+        lappend arguments -edited [env_or QSKEW_EDITED ""]
+    }
     timed apply {
         qskew::apply {*}$arguments
     }
@@ -147,12 +250,12 @@ if {[catch {
             }
         }
     }
-    set changed 0
+    set changed {}
     dict for {name state} [placement_state $block] {
         if {[dict exists $before $name] && [dict get $before $name] eq $state} {
             continue
         }
-        incr changed
+        lappend changed $name
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -164,28 +267,197 @@ if {[catch {
     timed destroy_wires {
         set destroyed [destroy_wires $block $touched]
     }
-    puts "qskew_route_apply: $changed cells new or changed, [llength $touched] nets touched, $destroyed wires destroyed"
+    puts "qskew_route_apply: [llength $changed] cells new or changed, [llength $touched] nets touched, $destroyed wires destroyed"
 
     timed end_incremental {
         global_route -end_incremental
     }
 
-    # Route in detail
+    # Give new and changed cells the pin access of an unchanged twin
+    # This lets the router read every access point from the database. Its own pin access pass covers every cell of the block and takes six minutes at full size.
+    # A twin has the same master and orientation and sees the same track offsets. Without one the router's pass runs after all.
+    timed pin_access {
+        set grids {}
+        foreach grid [$block getTrackGrids] {
+            lappend grids [[$grid getTechLayer] getRoutingLevel] [lsort -integer -unique [$grid getGridX]] [lsort -integer -unique [$grid getGridY]]
+        }
+        set twins [dict create]
+        foreach inst [$block getInsts] {
+            if {[$inst getName] ni $changed} {
+                dict lappend twins [list [[$inst getMaster] getName] [$inst getOrient]] $inst
+            }
+        }
+        set lacking {}
+        foreach name $changed {
+            set inst [$block findInst $name]
+            set key [list [[$inst getMaster] getName] [$inst getOrient]]
+            set offsets [track_offsets $grids $inst]
+            set twin NULL
+            foreach candidate [expr {[dict exists $twins $key] ? [dict get $twins $key] : {}}] {
+                if {[$candidate getPinAccessIdx] < 0 || [$candidate getPinAccessIdx] > 65535} {
+                    continue
+                }
+                if {[track_offsets $grids $candidate] eq $offsets} {
+                    set twin $candidate
+                    break
+                }
+            }
+            if {$twin eq "NULL"} {
+                lappend lacking $name
+                continue
+            }
+            $inst setPinAccessIdx [$twin getPinAccessIdx]
+            foreach iterm [$inst getITerms] {
+                $iterm clearPrefAccessPoints
+                foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+                    $iterm setAccessPoint [$point getMPin] $point
+                }
+            }
+        }
+    }
+    set pin_access_arguments -no_pin_access
+    if {[llength $lacking]} {
+        puts "qskew_route_apply: no twin for [join [lrange $lacking 0 4] {, }], so the router runs its own pin access"
+        set pin_access_arguments {}
+    }
+
+    # Route in detail only the nets left without wires, inside a window around them
+    # This router has no net list or area option. On a routed block it sweeps every worker of the die three times, and it rewires untouched nets, chiefly the clock nets with non-default spacing, over violations it finds among their unchanged wires.
     # The input's DRC markers are dropped first, so that the count below is the router's own.
-    # A routed block can stop the router with DRT-1231 on a pin that the edit never touched. The pin's net then loses its wires too and the route is run again, at most twice.
+    # A routed block can stop the router with DRT-1231 on a pin that the edit never touched. The pin's net then loses its wires too and the route is run again with the router's own pin access, at most twice.
     set stale [$block findMarkerCategory DRC]
     if {$stale ne "NULL"} {
         odb::dbMarkerCategory_destroy $stale
     }
     set drt_arguments [env_or QSKEW_DRT_ARGS ""]
+
+    # Step the router through its iterations
+    # Its own schedule makes the first three iterations full sweeps of the window once any net is fixed, about 20 minutes each at full size. Here only the first one sweeps, to route the touched nets, and the repair steps after it take the sizes and costs of the router's own repair iterations from the fourth on, which rip up only around violations.
+    set end_iteration 64
+    if {[set index [lsearch -exact $drt_arguments -droute_end_iter]] >= 0} {
+        set end_iteration [lindex $drt_arguments $index+1]
+    }
+    set repairs {}
+    foreach {drc_cost fixed_cost} {8 16 16 24 16 32} {
+        foreach offset {0 -1 -2 -3 -4 -5 -6} {
+            lappend repairs [list 7 $offset 8 $drc_cost 32 $fixed_cost 0.95 0 0]
+        }
+    }
     if {[env_or QSKEW_DRC_REPORT ""] ne ""} {
         lappend drt_arguments -output_drc [env_or QSKEW_DRC_REPORT ""]
     }
+    # Lay the window on the uniform gcell grid that the global route has just written
+    set gcells [$block getGCellGrid]
+    set pattern_x [$gcells getGridPatternX 0]
+    set pattern_y [$gcells getGridPatternY 0]
+    set die [$block getDieArea]
+    set die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set unrouted $touched
     for {set attempt 0} {1} {incr attempt} {
-        set failed 0
-        timed detailed_route {
-            set failed [catch {tee -variable drt_log [list detailed_route {*}$drt_arguments]} message]
+
+        # Find the window, on the gcell grid with a margin of ten gcells
+        set routed_nets {}
+        set window {}
+        foreach name $unrouted {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL"} {
+                continue
+            }
+            lappend routed_nets $net
+            set boxes [lmap guide [$net getGuides] {$guide getBox}]
+            foreach iterm [$net getITerms] {
+                lappend boxes [$iterm getBBox]
+            }
+            foreach bterm [$net getBTerms] {
+                lappend boxes [$bterm getBBox]
+            }
+            foreach box $boxes {
+                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {$window eq ""} {
+                    set window $corners
+                }
+                lassign $window x0 y0 x1 y1
+                set window [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+                    [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+            }
         }
+        if {$window eq ""} {
+            puts "qskew_route_apply: no net is left without wires, so nothing is routed"
+            break
+        }
+        set cells {}
+        foreach pattern [list $pattern_x $pattern_y] low [lrange $window 0 1] high [lrange $window 2 3] {
+            lassign $pattern origin count step
+            set first [expr {max(0, ($low - $origin) / $step - 10)}]
+            set last [expr {min($count, ($high - $origin + $step - 1) / $step + 10)}]
+            lappend cells [list [expr {$origin + $first * $step}] [expr {$last - $first}] $step]
+        }
+        lassign $cells cells_x cells_y
+        puts [format "qskew_route_apply: routing %d nets in a window of %d x %d gcells at (%.1f, %.1f) um" [llength $routed_nets] \
+            [lindex $cells_x 1] [lindex $cells_y 1] [qskew::dbu_to_um $block [lindex $cells_x 0]] [qskew::dbu_to_um $block [lindex $cells_y 0]]]
+
+        # Freeze every other routed net and hold back its guides
+        # The router never rips up a net whose wires are FIXED, reports no violation between two such nets, and leaves their wires in the database as they were.
+        # Guides outside the window would be piled up on its edge, so the frozen nets' guides are taken out for the route.
+        timed freeze {
+            set frozen {}
+            foreach net [$block getNets] {
+                set wire [$net getWire]
+                if {$wire eq "NULL" || [$net isSpecial] || $net in $routed_nets} {
+                    continue
+                }
+                set decoder [odb::dbWireDecoder]
+                $decoder begin $wire
+                if {[$decoder next] != 0 || [$decoder getWireType] ne "ROUTED"} {
+                    continue
+                }
+                set_wire_type $wire FIXED
+                set guides {}
+                foreach guide [$net getGuides] {
+                    set box [$guide getBox]
+                    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+                    odb::dbGuide_destroy $guide
+                }
+                lappend frozen $net $guides
+            }
+        }
+
+        # Cut the die and the gcell grid down to the window
+        # The router gives its first and last workers of a row or column everything up to the die edge, so the die must shrink with the grid.
+        set failed 0
+        $block setDieArea [odb::new_Rect [lindex $cells_x 0] [lindex $cells_y 0] \
+            [expr {[lindex $cells_x 0] + [lindex $cells_x 1] * [lindex $cells_x 2]}] [expr {[lindex $cells_y 0] + [lindex $cells_y 1] * [lindex $cells_y 2]}]]
+        $gcells resetGrid
+        $gcells addGridPatternX {*}$cells_x
+        $gcells addGridPatternY {*}$cells_y
+        timed detailed_route {
+            set failed [catch {
+                tee -variable drt_log [list detailed_route -single_step_dr {*}$pin_access_arguments {*}$drt_arguments]
+                drt::step_dr 7 0 3 8 0 8 0.95 3 1
+                for {set step 1} {$step <= $end_iteration && [detailed_route_num_drvs] > 0} {incr step} {
+                    drt::step_dr {*}[lindex $repairs [expr {($step - 1) % [llength $repairs]}]]
+                }
+                drt::step_end
+            } message]
+        }
+        $block setDieArea [odb::new_Rect {*}$die]
+        $gcells resetGrid
+        $gcells addGridPatternX {*}$pattern_x
+        $gcells addGridPatternY {*}$pattern_y
+
+        timed thaw {
+            foreach {net guides} $frozen {
+                set_wire_type [$net getWire] ROUTED
+                foreach guide $guides {
+                    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper terminal
+                    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+                    $guide setIsJumper $jumper
+                    $guide setIsConnectedToTerm $terminal
+                }
+            }
+        }
+
         if {!$failed} {
             break
         }
@@ -210,6 +482,8 @@ if {[catch {
         set nets [lsort -unique $nets]
         puts "qskew_route_apply: DRT-1231 on [llength $nets] nets ([join [lrange $nets 0 4] {, }]), destroying their wires and routing again"
         destroy_wires $block $nets
+        lappend unrouted {*}$nets
+        set pin_access_arguments {}
     }
 
     timed filler_placement {
@@ -223,13 +497,15 @@ if {[catch {
     # Check placement, routing and antennas
     timed checks {
         check_placement -verbose
-        set category [$block findMarkerCategory DRC]
-        if {$category eq "NULL"} {
-            error "the router left no DRC marker category, so its violations cannot be counted"
-        }
-        set violations [$category getMarkerCount]
-        if {$violations != 0} {
-            error "detailed_route left $violations violations"
+        if {[llength $routed_nets]} {
+            set category [$block findMarkerCategory DRC]
+            if {$category eq "NULL"} {
+                error "the router left no DRC marker category, so its violations cannot be counted"
+            }
+            set violations [$category getMarkerCount]
+            if {$violations != 0} {
+                error "detailed_route left $violations violations"
+            }
         }
         if {![design_is_routed -verbose]} {
             error "the design has unrouted nets"

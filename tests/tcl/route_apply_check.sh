@@ -404,10 +404,32 @@ check route.bad_legal.untouched untouched bad_legal
 check_refused route.bad_checksum "does not match the database" -- route_apply bad_checksum
 check route.bad_checksum.untouched untouched bad_checksum
 
-# A route cut short leaves violations, which must stop the apply
-cp "$out/good.changes" "$out/short_route.changes"
-check_refused route.short_route "detailed_route left .* violations" -- \
-    route_apply short_route QSKEW_DRT_ARGS="-droute_end_iter 1 -verbose 1"
-check route.short_route.untouched untouched short_route
+# A route that cannot be finished leaves violations, which must stop the apply
+# Obstructions on every routing layer around the moved clock pin keep the
+# router from reaching it. They change no instance or clock net, so the
+# change list's checksum still matches.
+cat >"$out/obstruct.tcl" <<'EOF'
+read_db $env(QSKEW_INPUT)
+set block [ord::get_db_block]
+set box [[[$block findInst [file dirname $env(QSKEW_SINK)]] findITerm [file tail $env(QSKEW_SINK)]] getBBox]
+set margin [expr {[$block getDbUnitsPerMicron] * 3 / 10}]
+foreach layer {M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {[$box xMin] - $margin}] \
+        [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+write_db $env(QSKEW_BLOCKED)
+EOF
+blocked=$out/blocked.odb
+check obstruct env QSKEW_INPUT="$input" QSKEW_SINK="$sink" QSKEW_BLOCKED="$blocked" openroad -exit -no_init "$out/obstruct.tcl"
+blocked_before=$(md5sum "$blocked" | cut -d' ' -f1)
+cp "$out/good.changes" "$out/blocked_route.changes"
+check_refused route.blocked_route "detailed_route left .* violations" -- \
+    env QSKEW_ODB="$blocked" QSKEW_CHANGES="$out/blocked_route.changes" QSKEW_OUT="$out/blocked_route.odb" \
+    QSKEW_DRT_ARGS="$drt_arguments" openroad -exit -no_init "$root/scripts/qskew_route_apply.tcl"
+check route.blocked_route.untouched untouched blocked_route
+same_file() {
+    [ "$(md5sum "$1" | cut -d' ' -f1)" = "$2" ] || { echo "$1 changed"; return 1; }
+}
+check route.blocked_route.input same_file "$blocked" "$blocked_before"
 
 finish
