@@ -25,7 +25,7 @@ results=$work/results/asap7/$design/$variant
 stamps=$work/stamps/$variant
 mkdir -p "$stamps"
 
-stages=(synth floorplan place cts grt route final)
+stages=(synth floorplan place cts grt route final gds)
 declare -A targets=(
   [synth]="do-yosys-canonicalize do-yosys do-1_synth"
   [floorplan]="do-floorplan"
@@ -34,10 +34,11 @@ declare -A targets=(
   [grt]="do-grt"
   [route]="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
   [final]="do-finish"
+  [gds]="do-gds"
 )
 declare -A outputs=(
   [synth]=1_synth.odb [floorplan]=2_floorplan.odb [place]=3_place.odb
-  [cts]=4_cts.odb [grt]=5_1_grt.odb [route]=5_route.odb [final]=6_final.odb
+  [cts]=4_cts.odb [grt]=5_1_grt.odb [route]=5_route.odb [final]=6_final.odb [gds]=6_final.gds
 )
 
 # list the project files each stage reads

@@ -9,6 +9,7 @@ variant = "base"
 [files]
 synth = "build/pktbuf/results/asap7/pktbuf/base/1_2_yosys.v"
 odb = "build/pktbuf/results/asap7/pktbuf/$variant/6_final.odb"
+gds = "build/pktbuf/results/asap7/pktbuf/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"

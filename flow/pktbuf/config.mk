@@ -38,10 +38,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/pktbuf/pre_place.tcl
 export POST_CTS_TCL     = $(PROJECT_ROOT)/flow/pktbuf/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
-# Every failing endpoint is repaired at each stage. The post-tree repair reads
-# its own share, which post_cts.tcl applies.
+# Every failing endpoint is repaired at each stage but the post-tree repair,
+# which post_cts.tcl runs at its own share. At 100% that repair had not
+# finished after two hours at 750 ps (2,277 failing endpoints), so it takes
+# the flow's run-time share of 5%.
 export TNS_END_PERCENT  = 100
-export CTS_TNS_END_PERCENT ?= 100
+export CTS_TNS_END_PERCENT ?= 5
 export SKIP_REPORT_METRICS = 1
 
 # Settings that the platform's own file would overwrite; the stage runner puts
@@ -51,3 +53,7 @@ export FLOW_OVERRIDES = SET_RC_TCL=$(PROJECT_ROOT)/flow/pktbuf/set_rc.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The kit ships no layout for the fakeram macros, so the GDS leaves them as
+# empty cells
+export GDS_ALLOW_EMPTY = fakeram7_.*

@@ -5,7 +5,7 @@
 # see it. A name that is not found stops the stage.
 set block [ord::get_db_block]
 if {$::env(DESIGN_NAME) eq "pktbuf"} {
-  set bank {bank\[0\].u_data_bank}
+  set held [list {bank\[0\].u_data_bank} clk]
   set queue {egress\[3\].u_descriptor_ram}
   set gates {
     {egress\[3\].u_fifo.store\[6\].u_entry_gate.u_icg}
@@ -13,7 +13,8 @@ if {$::env(DESIGN_NAME) eq "pktbuf"} {
     {ingress\[1\].u_ingress.stage\[4\].u_row_gate.u_icg}
   }
 } else {
-  set bank {u_pktbuf.bank\[0\].u_data_bank}
+  # The reduced block's two SRAMs share one leaf, so hold a gate's leaf there
+  set held [list {u_pktbuf.ingress\[0\].u_ingress.stage\[0\].u_row_gate.u_icg} CLK]
   set queue {u_pktbuf.egress\[0\].u_descriptor_ram}
   set gates {
     {u_pktbuf.egress\[0\].u_fifo.store\[2\].u_entry_gate.u_icg}
@@ -30,11 +31,12 @@ proc pktbuf_instance {block name} {
   return $inst
 }
 
-# Keep the leaf clock net of data bank 0 as the tree built it, as an owner
-# does for a net balanced by hand. No later edit may change it.
-set bank_net [[[pktbuf_instance $block $bank] findITerm clk] getNet]
-$bank_net setDoNotTouch 1
-puts "post_cts.tcl: dont_touch on clock net [$bank_net getName]"
+# Keep one leaf clock net as the tree built it (data bank 0's on the full
+# block), as an owner does for a net balanced by hand. No later edit may
+# change it.
+set held_net [[[pktbuf_instance $block [lindex $held 0]] findITerm [lindex $held 1]] getNet]
+$held_net setDoNotTouch 1
+puts "post_cts.tcl: dont_touch on clock net [$held_net getName]"
 
 # Fix three clock gates in place, as an owner does for gates placed by plan.
 # Buffers may go beside them, but they never move. The FIFO entry gate is one
@@ -44,9 +46,9 @@ foreach name $gates {
   puts "post_cts.tcl: fixed clock gate $name"
 }
 
-# Keep cells out of 5 um by 5 um beside the clock pin of a descriptor queue,
-# just outside its halo, so that the router keeps its access to the queue's
-# pins on that edge.
+# Keep cells out of up to 5 um by 5 um beside the clock pin of a descriptor
+# queue, just outside its halo, so that the router keeps its access to the
+# queue's pins on that edge.
 set ram [pktbuf_instance $block $queue]
 set pin_box [[$ram findITerm clk] getBBox]
 set ram_box [$ram getBBox]
@@ -63,6 +65,22 @@ if {[$pin_box xMin] - [$ram_box xMin] < [$ram_box xMax] - [$pin_box xMax]} {
 }
 set y1 [expr {$pin_y - $side / 2}]
 set y2 [expr {$y1 + $side}]
+
+# Stop the blockage short of fixed cells (row-end taps beside another macro),
+# which the legalizer can't move off it
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || $inst eq $ram} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+  if {$x1 == [$ram_box xMax] + $halo} {
+    set x2 [expr {min($x2, [$box xMin])}]
+  } else {
+    set x1 [expr {max($x1, [$box xMax])}]
+  }
+}
+if {$x2 - $x1 < $units} {
+  error "post_cts.tcl: fixed cells leave less than 1 um for the blockage beside [$ram getName]"
+}
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 puts [format "post_cts.tcl: placement blockage %.3f %.3f %.3f %.3f" \
   [expr {$x1 / double($units)}] [expr {$y1 / double($units)}] [expr {$x2 / double($units)}] [expr {$y2 / double($units)}]]
