@@ -6,8 +6,8 @@ ENGINE   := $(BUILD)/engine
 QSKEW    := $(ENGINE)/qskew
 CORES    ?= $(shell nproc)
 
-.PHONY: all engine unit tcl-test test frozen planted pktbuf-small-baseline pktbuf-small-tool \
-        pktbuf-baseline pktbuf-tool full clean-engine
+.PHONY: all engine unit tcl-test test frozen planted planted-in-test pktbuf-small-cts pktbuf-small-baseline pktbuf-small-tree pktbuf-small-tool \
+        pktbuf-baseline pktbuf-tool pktbuf-signoff full clean-engine
 
 all: engine
 
@@ -28,30 +28,75 @@ tcl-test: engine
 	QSKEW_THREADS=4 tests/tcl/route_apply_check.sh
 
 # Planted faults, each in a copy of the tree, on the tiny block and the placed reduced block
-planted:
-	tclsh tests/planted/run.tcl --cores 4 --tiny $(BUILD)/tiny \
+PLANTED = tclsh tests/planted/run.tcl --cores 4 --tiny $(BUILD)/tiny \
 	  --odb $(BUILD)/pktbuf_small/results/asap7/pktbuf_small/base/3_place.odb
 
-# CI: unit tests, frozen sources, the reduced block end to end, planted faults
-test: unit tcl-test frozen pktbuf-small-tool planted
+planted:
+	$(PLANTED)
 
-# Reduced packet buffer
-pktbuf-small-baseline:
-	NUM_CORES=$(CORES) scripts/flow.sh pktbuf_small base final
+# In CI the planted faults start as soon as their layouts exist
+planted-in-test: tcl-test pktbuf-small-cts
+	$(PLANTED)
 
-pktbuf-small-tool: engine pktbuf-small-baseline
-	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_small
+# CI: unit tests, frozen sources, the reduced block end to end and the planted
+# faults, side by side
+test:
+	$(MAKE) --no-print-directory -j 4 unit tcl-test frozen pktbuf-small-tool planted-in-test
+
+# Reduced packet buffer: the baseline routes while the tree pass and the
+# stock routing of its result run beside it
+HALF := $(shell echo $$(( ($(CORES) + 1) / 2 )))
+
+pktbuf-small-cts:
+	NUM_CORES=$(CORES) scripts/flow.sh pktbuf_small base cts
+
+pktbuf-small-baseline: pktbuf-small-cts
+	NUM_CORES=$(HALF) scripts/flow.sh pktbuf_small base final
+
+pktbuf-small-tree: engine pktbuf-small-cts
+	NUM_CORES=$(HALF) scripts/qskew_pass.sh pktbuf_small tree
+	NUM_CORES=$(HALF) scripts/qskew_pass.sh pktbuf_small flow
+
+pktbuf-small-tool: pktbuf-small-baseline pktbuf-small-tree
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_small route
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_small measure
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_small check
 	signoff run signoff/pktbuf_small.toml -D variant=tool_route --only timing \
 	  --out build/signoff/pktbuf_small-tool_route-timing
+	signoff run build/pktbuf_small/qskew/frozen-tool_route.toml -D variant=tool_route --only frozen \
+	  --out build/signoff/pktbuf_small-tool_route-frozen
 
-# Full-size packet buffer, outside CI
+# Full-size packet buffer, outside CI: the baseline, both passes, the no-edit
+# rerun and the bar table, then signoff's checks of each result in processes
+# of their own; the target fails if any signoff run fails
 pktbuf-baseline:
-	NUM_CORES=$(CORES) scripts/flow.sh pktbuf base final
+	NUM_CORES=$(CORES) scripts/flow.sh pktbuf base gds
 
 pktbuf-tool: engine pktbuf-baseline
-	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf tree
+	QSKEW_FLOW_LAST=gds NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf flow
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf route
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf rerun
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf measure
+
+pktbuf-signoff:
+	status=0; \
+	for variant in base rerun tool tool_route; do \
+	  signoff run signoff/pktbuf.toml -D variant=$$variant --only timing,layout,logic \
+	    --out build/signoff/pktbuf-$$variant || status=1; \
+	  for check in drc lvs; do \
+	    signoff run signoff/pktbuf.toml -D variant=$$variant --only $$check \
+	      --out build/signoff/pktbuf-$$variant-$$check || status=1; \
+	  done; \
+	done; \
+	for variant in tool tool_route; do \
+	  signoff run build/pktbuf/qskew/frozen-$$variant.toml -D variant=$$variant --only frozen \
+	    --out build/signoff/pktbuf-$$variant-frozen || status=1; \
+	done; \
+	exit $$status
 
 full: pktbuf-tool
+	$(MAKE) --no-print-directory pktbuf-signoff
 
 clean-engine:
 	rm -rf $(ENGINE)

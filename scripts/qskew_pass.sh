@@ -1,12 +1,13 @@
 #!/bin/bash
 # Skew passes on a block
 #
-# usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|measure|all]
+# usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|check|all]
 #
 # The tree pass edits the base variant's tree database into the tool variant,
 # the stock flow then routes it, and the route pass edits the routed tool
 # variant into tool_route. measure writes the bar figures of base, tool and
-# tool_route. Settings come from flow/DESIGN/qskew.env.
+# tool_route. check fails unless tool_route cuts the target TNS of base and
+# breaks no other bar. Settings come from flow/DESIGN/qskew.env.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -136,12 +137,55 @@ worst_setup() {
 }
 
 solve() {
-  local dir=$1
-  tclsh "$root/scripts/qskew_call.tcl" qskew::write_reference "$dir/snapshot" "$dir/reference" > /dev/null
-  "$engine" solve --snapshot "$dir/snapshot" --reference "$dir/reference" \
+  local dir=$1 reference=${2:-$1/reference}
+  [ -n "${2:-}" ] || tclsh "$root/scripts/qskew_call.tcl" qskew::write_reference "$dir/snapshot" "$reference" > /dev/null
+  "$engine" solve --snapshot "$dir/snapshot" --reference "$reference" \
     --changes "$dir/changes" --predict "$dir/predict" --report "$dir/report" 2> "$dir/solve.log"
   cat "$dir/solve.log"
   say "$(grep -c -v '^qskew-changes' "$dir/changes") change records, $(grep -c '^unfixed' "$dir/report") endpoints left below their bar"
+}
+
+# Record a step's time in the pass's table
+step_time() {
+  local dir=$1 name=$2 since=$3
+  printf '%-28s %6d s\n' "$name" "$(elapsed "$since")" >> "$dir/times.txt"
+  say "$name in $(elapsed "$since") s"
+}
+
+# Mend clock-network slew and capacitance violations of a database: write
+# DIR/mend.changes from the first mode's slow scene
+mend_clock_nets() {
+  local odb=$1 spef=$2 dir=$3
+  local scene=${scenes[0]}
+  set -- $scene
+  QSKEW_ODB=$odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
+    QSKEW_OUT=$dir/mend.changes \
+    openroad -exit -no_init "$root/scripts/qskew_mend.tcl" > "$dir/mend.log" 2>&1 || {
+      say "clock-net mend failed:"; tail -n 8 "$dir/mend.log" >&2; return 1; }
+  say "clock-net mend: $(grep -c -v -e '^qskew-changes' -e '^#' "$dir/mend.changes" || true) records, $(grep -c '^# unmended' "$dir/mend.changes" || true) violations left"
+  grep '^# unmended' "$dir/mend.changes" >&2 || true
+}
+
+# signoff configuration whose [frozen] check holds the clock tree of a
+# result to the baseline's tree database, but for the instances that the
+# change lists edited
+frozen_config() {
+  local variant=$1 names
+  local out=$work/frozen-$variant.toml
+  names=$(awk '{ gsub(/\\/, "", $2) } !seen[$2]++ { printf "%s\"%s\"", (count++ ? ", " : ""), $2 }' "$work/$variant.edited")
+  {
+    echo "# Written by scripts/qskew_pass.sh from $variant.edited"
+    echo "include = [\"signoff/$design.toml\"]"
+    echo
+    echo "[frozen]"
+    echo "start = \"build/$design/results/asap7/$design/${QSKEW_TREE_FROM:-base}/4_cts.odb\""
+    echo "keep = [\"clock_tree\"]"
+    if [ -n "$names" ]; then
+      echo "except = [$names]"
+      echo "reason = \"added, removed, resized or given a new clock driver by the change lists\""
+    fi
+  } > "$out"
+  say "frozen check of $variant: signoff run ${out#$root/} -D variant=$variant --only frozen"
 }
 
 tree_pass() {
@@ -157,16 +201,28 @@ tree_pass() {
   local area wns
   area=$(figure "$dir/start/${first_mode}_slow.figures" cell_area)
   wns=$(worst_setup "$dir/start")
-  say "start measured in $(elapsed "$start") s: cell area $area, worst setup $wns"
+  step_time "$dir" "start measure" "$start"
+  say "start: cell area $area, worst setup $wns"
+
+  # Mend the clock network first, so that the export sees the mended tree
+  start=$(date +%s)
+  mend_clock_nets "$input" "" "$dir"
+  if [ "$(grep -c -v -e '^qskew-changes' -e '^#' "$dir/mend.changes" || true)" != 0 ]; then
+    QSKEW_ODB=$input QSKEW_CHANGES=$dir/mend.changes QSKEW_OUT=$dir/mended.odb QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
+      QSKEW_EDITED=$dir/mend.list openroad -exit -no_init "$root/scripts/qskew_apply.tcl" > "$dir/mend_apply.log" 2>&1 || {
+        say "applying the clock-net mend failed:"; tail -n 8 "$dir/mend_apply.log" >&2; return 1; }
+    input=$dir/mended.odb
+  fi
+  step_time "$dir" "clock-net mend" "$start"
 
   start=$(date +%s)
   export_all tree "$input" "" "$dir" \
     "$(limits tree "$wns" "$(awk -v a="$area" -v p="$QSKEW_TREE_AREA_PCT" 'BEGIN { printf "%.3f", a * p / 100 }')" "$QSKEW_HOLD_STEP_ALLOWANCE")"
-  say "tree export in $(elapsed "$start") s"
+  step_time "$dir" "export" "$start"
 
   start=$(date +%s)
   solve "$dir"
-  say "tree solve in $(elapsed "$start") s"
+  step_time "$dir" "solve" "$start"
 
   # Apply into the tool variant and let the stock flow route it
   start=$(date +%s)
@@ -174,29 +230,129 @@ tree_pass() {
   mkdir -p "$variant"
   rm -f "$variant"/*.odb "$variant"/*.sdc
   QSKEW_ODB=$input QSKEW_CHANGES=$dir/changes QSKEW_OUT=$variant/4_cts.odb QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
-    openroad -exit -no_init "$root/scripts/qskew_apply.tcl" > "$dir/apply.log" 2>&1 || {
+    QSKEW_EDITED=$dir/edited.list openroad -exit -no_init "$root/scripts/qskew_apply.tcl" > "$dir/apply.log" 2>&1 || {
       say "apply failed, the tool variant keeps no database:"; tail -n 8 "$dir/apply.log" >&2; return 1; }
   cp "$results/${QSKEW_TREE_FROM:-base}/4_cts.sdc" "$variant/4_cts.sdc"
-  say "tree apply in $(elapsed "$start") s"
+  step_time "$dir" "apply" "$start"
 
   # Re-time the edited tree against the prediction
   start=$(date +%s)
   measure_all "$variant/4_cts.odb" "" "$dir/after"
-  say "tree re-timed in $(elapsed "$start") s; tree pass took $(elapsed "$begin") s"
+  step_time "$dir" "re-time" "$start"
+  step_time "$dir" "tree pass" "$begin"
   say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$dir/after/${first_mode}_slow.targets")"
   seed=$(cat "$variant/4_cts.odb" "$dir/changes" | sha256sum | cut -d' ' -f1)
   FLOW_SEED_STAGE=cts FLOW_SEED_HASH=$seed FLOW_WRITE_SEED=1 "$root/scripts/flow.sh" "$design" "${QSKEW_TREE_TO:-tool}" cts
   echo "$seed" > "$work/${QSKEW_TREE_TO:-tool}.seed"
+  touch "$dir/mend.list"
+  sort -u "$dir/mend.list" "$dir/edited.list" > "$work/${QSKEW_TREE_TO:-tool}.edited"
+  frozen_config "${QSKEW_TREE_TO:-tool}"
 }
 
 tool_flow() {
   local seed
   seed=$(cat "$work/tool.seed")
-  FLOW_SEED_STAGE=cts FLOW_SEED_HASH=$seed NUM_CORES=$cores "$root/scripts/flow.sh" "$design" tool final
+  FLOW_SEED_STAGE=cts FLOW_SEED_HASH=$seed NUM_CORES=$cores "$root/scripts/flow.sh" "$design" tool "${QSKEW_FLOW_LAST:-final}"
+}
+
+# Write the DEF and stream the GDS of a variant that the tool wrote, as the
+# flow's own gds stage does for the others
+stream() {
+  local variant=$1
+  local dir=$results/$variant
+  cat > "$dir/write_def.tcl" <<EOF
+read_db $dir/6_final.odb
+write_def $dir/6_final.def
+EOF
+  openroad -exit -no_init "$dir/write_def.tcl" > "$dir/write_def.log" 2>&1 || {
+    say "cannot write the DEF of $variant:"; tail -n 8 "$dir/write_def.log" >&2; return 1; }
+  rm -f "$dir/6_final.gds"
+  mkdir -p "$root/build/$design/logs/asap7/$design/$variant" "$root/build/$design/reports/asap7/$design/$variant"
+  make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" WORK_HOME="$root/build/$design" \
+    FLOW_VARIANT="$variant" PROJECT_ROOT="$root" do-gds > "$dir/gds.log" 2>&1 && [ -s "$dir/6_final.gds" ] || {
+      say "cannot stream the GDS of $variant:"; tail -n 8 "$dir/gds.log" >&2; return 1; }
+}
+
+# Apply a change list to a routed database and route what it touched:
+# route_apply INPUT CHANGES OUTPUT DIR, with the log and the list of edited
+# instances in DIR
+route_apply() {
+  local input=$1 changes=$2 output=$3 dir=$4
+  QSKEW_ODB=$input QSKEW_CHANGES=$changes QSKEW_OUT=$output QSKEW_THREADS=$cores \
+    QSKEW_EDITED=$dir/edited.list QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
+    QSKEW_GRT_TCL=$(flow_setting FASTROUTE_TCL) QSKEW_FILL_CELLS="$(flow_setting FILL_CELLS)" \
+    QSKEW_MIN_ROUTING_LAYER=$(flow_setting MIN_ROUTING_LAYER) QSKEW_MAX_ROUTING_LAYER=$(flow_setting MAX_ROUTING_LAYER) \
+    QSKEW_MIN_CLK_ROUTING_LAYER=$(flow_setting MIN_CLK_ROUTING_LAYER) PLATFORM_DIR=$(flow_setting PLATFORM_DIR) \
+    openroad -exit -no_init "$root/scripts/qskew_route_apply.tcl" > "$dir/route_apply.log" 2>&1
+}
+
+# One round of the route pass from FROM_ODB and its parasitics: the clock-net
+# mend alone (KIND mend) or an engine solve against the pass's reference (KIND
+# engine), applied and routed into DIR/edited.odb, extracted and measured.
+# Returns 1 when there is nothing to judge.
+route_round() {
+  local pass_dir=$1 dir=$2 from_odb=$3 from_spef=$4 from_figures=$5 kind=$6 start
+  local area wns budget base_area records name
+  name=$(basename "$dir")
+  mkdir -p "$dir"
+
+  if [ "$kind" = mend ]; then
+    start=$(date +%s)
+    mend_clock_nets "$from_odb" "$from_spef" "$dir"
+    cp "$dir/mend.changes" "$dir/all.changes"
+    step_time "$pass_dir" "$name mend" "$start"
+  else
+    # The area left is 2% of the baseline's less what is already added, and
+    # every target must stay at or above the baseline's worst setup slack
+    area=$(figure "$from_figures/${first_mode}_slow.figures" cell_area)
+    base_area=$(figure "$work/measure/base/${first_mode}_slow.figures" cell_area)
+    wns=$(worst_setup "$work/measure/base")
+    budget=$(awk -v a="$area" -v b="$base_area" -v p="$QSKEW_AREA_PCT" 'BEGIN { v = b * p / 100 - (a - b); printf "%.3f", (v > 0 ? v : 0) }')
+
+    start=$(date +%s)
+    export_all route "$from_odb" "$from_spef" "$dir" "$(limits route "$wns" "$budget" 0)"
+    step_time "$pass_dir" "$name export" "$start"
+
+    # Floors come from the pass's one reference, never from a later export
+    start=$(date +%s)
+    [ -f "$pass_dir/reference" ] || tclsh "$root/scripts/qskew_call.tcl" qskew::write_reference "$dir/snapshot" "$pass_dir/reference" > /dev/null
+    solve "$dir" "$pass_dir/reference"
+    cp "$dir/changes" "$dir/all.changes"
+    step_time "$pass_dir" "$name solve" "$start"
+  fi
+  records=$(grep -c -v -e '^qskew-changes' -e '^#' "$dir/all.changes" || true)
+  if [ "$records" = 0 ]; then
+    say "$name: no edits"
+    return 1
+  fi
+
+  start=$(date +%s)
+  route_apply "$from_odb" "$dir/all.changes" "$dir/edited.odb" "$dir" || {
+      say "$name: route apply failed:"; tail -n 8 "$dir/route_apply.log" >&2
+      return 1; }
+  grep '^qskew_route_apply: ' "$dir/route_apply.log" | sed "s/^qskew_route_apply: /  /" >> "$pass_dir/times.txt"
+  step_time "$pass_dir" "$name apply and route" "$start"
+
+  start=$(date +%s)
+  extract "$dir/edited.odb" "$dir/edited.spef"
+  measure_all "$dir/edited.odb" "$dir/edited.spef" "$dir/edited"
+  step_time "$pass_dir" "$name extract and measure" "$start"
+  [ "$kind" = mend ] || say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$dir/edited/${first_mode}_slow.targets")"
+}
+
+# Judge a round against the pass's start; on keep it becomes the current result
+judge_round() {
+  local dir=$1 round=$2 verdict limit
+  limit=$(awk -v b="$(figure "$work/measure/base/${first_mode}_slow.figures" cell_area)" -v p="$QSKEW_AREA_PCT" \
+    'BEGIN { printf "%.4f", b * (1 + p / 100) }')
+  verdict=$(tclsh "$root/scripts/qskew_call.tcl" qskew::judge "$dir/start" "$dir/$round/edited" "$limit")
+  say "$round result: $verdict"
+  echo "$round $verdict" >> "$dir/verdicts.txt"
+  [[ $verdict == keep* ]]
 }
 
 route_pass() {
-  local dir=$work/route start begin
+  local dir=$work/route start begin round_begin
   local input=$results/tool/6_final.odb
   [ -f "$input" ] || { say "no $input (run the tree pass and the flow first)"; return 1; }
   rm -rf "$dir"; mkdir -p "$dir"
@@ -205,61 +361,76 @@ route_pass() {
   start=$(date +%s)
   extract "$input" "$dir/start.spef"
   measure_all "$input" "$dir/start.spef" "$dir/start"
-  say "start extracted and measured in $(elapsed "$start") s"
+  step_time "$dir" "start extract and measure" "$start"
 
-  local area wns budget base_area
-  area=$(figure "$dir/start/${first_mode}_slow.figures" cell_area)
-  base_area=$(figure "$work/measure/base/${first_mode}_slow.figures" cell_area)
-  wns=$(worst_setup "$dir/start")
-  budget=$(awk -v a="$area" -v b="$base_area" -v p="$QSKEW_AREA_PCT" 'BEGIN { v = b * p / 100 - (a - b); printf "%.3f", (v > 0 ? v : 0) }')
+  # The current result and the rounds it took
+  local odb=$input spef=$dir/start.spef figures=$dir/start kept=()
 
-  start=$(date +%s)
-  export_all route "$input" "$dir/start.spef" "$dir" "$(limits route "$wns" "$budget" 0)"
-  say "route export in $(elapsed "$start") s"
+  # Mend the clock network in a round of its own first, so that the engine
+  # solves on the mended tree
+  if route_round "$dir" "$dir/mend" "$odb" "$spef" "$figures" mend && judge_round "$dir" mend; then
+    odb=$dir/mend/edited.odb spef=$dir/mend/edited.spef figures=$dir/mend/edited kept+=(mend)
+  fi
 
-  start=$(date +%s)
-  solve "$dir"
-  say "route solve in $(elapsed "$start") s"
+  # Round 1 solves from there. If its routed result breaks a bar, round 2
+  # solves again from that result against the same reference, if the time
+  # left allows, and the rounds fall back to the last kept result otherwise.
+  round_begin=$(date +%s)
+  if route_round "$dir" "$dir/round1" "$odb" "$spef" "$figures" engine; then
+    if judge_round "$dir" round1; then
+      odb=$dir/round1/edited.odb kept+=(round1)
+    elif [ $(( $(date +%s) - begin + $(date +%s) - round_begin )) -gt $(( QSKEW_ROUTE_MINUTES * 60 )) ]; then
+      say "round2 left out: it would end past QSKEW_ROUTE_MINUTES=$QSKEW_ROUTE_MINUTES"
+      echo "round2 left out for time" >> "$dir/verdicts.txt"
+    elif route_round "$dir" "$dir/round2" "$dir/round1/edited.odb" "$dir/round1/edited.spef" "$dir/round1/edited" engine \
+        && judge_round "$dir" round2; then
+      odb=$dir/round2/edited.odb kept+=(round1 round2)
+    fi
+  fi
 
-  start=$(date +%s)
-  local variant=$results/tool_route
+  local variant=$results/tool_route round
   mkdir -p "$variant"
   rm -f "$variant"/*.odb "$variant"/*.sdc
-
-  # Keep the start when there is nothing to apply; an ECO route of no edit
-  # would only reroute the clock trunks
-  if [ "$(grep -c -v '^qskew-changes' "$dir/changes")" = 0 ]; then
-    say "no edits, the result is the pass's start"
-    cp "$input" "$variant/6_final.odb"; cp "$results/tool/6_final.sdc" "$variant/6_final.sdc"
-    return 0
-  fi
-
-  QSKEW_ODB=$input QSKEW_CHANGES=$dir/changes QSKEW_OUT=$dir/edited.odb QSKEW_THREADS=$cores \
-    QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
-    QSKEW_GRT_TCL=$(flow_setting FASTROUTE_TCL) QSKEW_FILL_CELLS="$(flow_setting FILL_CELLS)" \
-    QSKEW_MIN_ROUTING_LAYER=$(flow_setting MIN_ROUTING_LAYER) QSKEW_MAX_ROUTING_LAYER=$(flow_setting MAX_ROUTING_LAYER) \
-    QSKEW_MIN_CLK_ROUTING_LAYER=$(flow_setting MIN_CLK_ROUTING_LAYER) PLATFORM_DIR=$(flow_setting PLATFORM_DIR) \
-    openroad -exit -no_init "$root/scripts/qskew_route_apply.tcl" > "$dir/route_apply.log" 2>&1 || {
-      say "route apply failed, the result stays the pass's start:"; tail -n 8 "$dir/route_apply.log" >&2
-      cp "$input" "$variant/6_final.odb"; cp "$results/tool/6_final.sdc" "$variant/6_final.sdc"
-      return 0; }
-  say "route apply in $(elapsed "$start") s"
-
-  # Judge the extracted result on the bars, else keep the start
-  start=$(date +%s)
-  extract "$dir/edited.odb" "$dir/edited.spef"
-  measure_all "$dir/edited.odb" "$dir/edited.spef" "$dir/edited"
-  local verdict
-  say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$dir/edited/${first_mode}_slow.targets")"
-  verdict=$(tclsh "$root/scripts/qskew_call.tcl" qskew::judge "$dir/start" "$dir/edited")
-  say "route result: $verdict (judged in $(elapsed "$start") s)"
-  if [[ $verdict == keep* ]]; then
-    cp "$dir/edited.odb" "$variant/6_final.odb"
-  else
-    cp "$input" "$variant/6_final.odb"
-  fi
+  cp "$odb" "$variant/6_final.odb"
   cp "$results/tool/6_final.sdc" "$variant/6_final.sdc"
-  say "route pass took $(elapsed "$begin") s"
+  cp "$work/tool.edited" "$work/tool_route.edited"
+  for round in "${kept[@]}"; do
+    cat "$dir/$round/edited.list" >> "$work/tool_route.edited"
+  done
+  say "route pass keeps ${kept[*]:-its start} ($odb)"
+  stream tool_route
+  sort -u -o "$work/tool_route.edited" "$work/tool_route.edited"
+  frozen_config tool_route
+  step_time "$dir" "route pass" "$begin"
+}
+
+# The no-edit rerun: the routed baseline through the route pass's apply and
+# ECO route with an empty change list. Its figures are the reference for the
+# counts that must not get worse, and its difference from the baseline is
+# the rerouting noise of a pass that edits nothing.
+rerun() {
+  local dir=$work/rerun start
+  local input=$results/base/6_final.odb
+  [ -f "$input" ] || { say "no $input (make the baseline first)"; return 1; }
+  rm -rf "$dir"; mkdir -p "$dir"
+  start=$(date +%s)
+  # Write an empty change list for the baseline's checksum
+  cat > "$dir/checksum.tcl" <<EOF
+source $root/tcl/qskew/qskew.tcl
+read_db $input
+puts "qskew-changes 1 [[ord::get_db_block] getName] [qskew::checksum [ord::get_db_block]]"
+EOF
+  openroad -exit -no_init "$dir/checksum.tcl" 2> "$dir/checksum.log" | grep '^qskew-changes' > "$dir/changes" || {
+    say "cannot read the baseline's checksum"; tail -n 8 "$dir/checksum.log" >&2; return 1; }
+  mkdir -p "$results/rerun"
+  route_apply "$input" "$dir/changes" "$results/rerun/6_final.odb" "$dir" || {
+      say "no-edit rerun failed:"; tail -n 8 "$dir/route_apply.log" >&2; return 1; }
+  cp "$results/base/6_final.sdc" "$results/rerun/6_final.sdc"
+  stream rerun
+  grep '^qskew_route_apply: ' "$dir/route_apply.log" | sed "s/^qskew_route_apply: /  /" > "$dir/times.txt"
+  extract "$results/rerun/6_final.odb" "$work/measure/rerun.spef"
+  measure_all "$results/rerun/6_final.odb" "$work/measure/rerun.spef" "$work/measure/rerun"
+  step_time "$dir" "no-edit rerun" "$start"
 }
 
 measure_results() {
@@ -273,7 +444,7 @@ measure_results() {
     measure_all "$odb" "$spef" "$work/measure/$variant"
     say "measured $variant"
   done
-  tclsh "$root/scripts/qskew_call.tcl" qskew::bar_table "$work/measure" "$work/bars.txt"
+  tclsh "$root/scripts/qskew_call.tcl" qskew::bar_table "$work/measure" "$work/bars.txt" "$QSKEW_MEAN_SHIFT"
   cat "$work/bars.txt"
 }
 
@@ -288,7 +459,9 @@ case $what in
   tree) tree_pass ;;
   flow) tool_flow ;;
   route) measure_base; route_pass ;;
+  rerun) measure_base; rerun ;;
   measure) measure_results ;;
+  check) tclsh "$root/scripts/qskew_call.tcl" qskew::check_result "$work/measure/base" "$work/measure/tool_route" ;;
   all) tree_pass; tool_flow; measure_base; route_pass; measure_results ;;
-  *) echo "usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|measure|all]" >&2; exit 1 ;;
+  *) echo "usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|check|all]" >&2; exit 1 ;;
 esac
