@@ -3,7 +3,8 @@ Design review
 
 The plan of quinag-skew was reviewed against the requirements before design
 work began, by working concrete cases through it. A second review added four
-cases later. The table gives each failing case, its severity, the fix that the
+cases later, and a third (R3) reviewed the clock-network mend and the route
+pass's recovery round against the requirements and the plan alone. The table gives each failing case, its severity, the fix that the
 design carries, and the test or run that covers it. Status is "covered" only
 where that test or run exists and passes today.
 
@@ -159,3 +160,110 @@ where that test or run exists and passes today.
      - Side shifts are recorded per net and applied to every sink below it.
      - engine test ``side_shift_fixed_reference``
      - covered
+   * - R3-1
+     - The route pass's mend was applied in the same change list as the
+       engine's records, so the engine solved on arrivals that the mend
+       then moved (a split SRAM leaf, a buffer at the statistics clock
+       root).
+     - serious
+     - The route pass runs the mend in a round of its own, routed,
+       extracted and judged, and the engine solves on its result. In the
+       tree pass the mend is applied before the export.
+     - full-size route pass
+     - open until the full-size run
+   * - R3-2
+     - A mend record and an engine record on the same clock pin in one
+       change list land in the wrong order or fail the apply.
+     - serious
+     - The mend and the engine never share a change list (R3-1).
+     - ``qskew_pass.sh`` route pass structure
+     - covered by construction
+   * - R3-3
+     - A leaf split below a clock gate, mux or divider by a parallel
+       buffer from the driver's input would ungate or unselect half the
+       loads.
+     - serious
+     - The mend splits a net only by inserting buffers in series on the
+       net it mends, below its own driver.
+     - mend test ``mux_port_check.sh``; signoff equiv on the full-size
+       result
+     - open until the full-size run
+   * - R3-4
+     - Slew limits checked only at the slow corner of one mode miss
+       signoff's clock-pin limit at typical (60 ps on ASAP7) and
+       violations only the other mode's mux input produces.
+     - serious
+     - The clock network is traced from the netlist in every mode.
+       Counting the typical clock-pin limit is not built.
+     - measure against signoff on the full-size block
+     - partly covered
+   * - R3-5
+     - The judge compared hold by count, so a result that fixed two
+       shallow hold misses and made two deep ones was kept. Area was not
+       judged.
+     - serious
+     - The judge also rejects a hold WNS that is negative and lower than
+       the start's, and a cell area over 2% above the baseline's.
+     - judge tests in ``tests/tcl``
+     - covered
+   * - R3-6
+     - The area budget of a later round could ignore the growth before the
+       pass.
+     - serious
+     - Every round's budget is 2% of the baseline area less the area
+       already added, measured on the round's input.
+     - full-size route pass record
+     - covered by construction
+   * - R3-7
+     - The route pass bounded targets by its own start's WNS, which can be
+       below the baseline's.
+     - serious
+     - Targets are bounded by the baseline's worst setup slack. Floors
+       still come from the pass start's export, not from a no-edit rerun
+       matched by name.
+     - full-size route pass
+     - partly covered
+   * - R3-8
+     - Round 2 starts from round 1's result, so damage to an arc that no
+       edit reaches cannot be undone and round 2 is rejected too.
+     - serious
+     - None in the round structure, which the requirements fix. Arcs below
+       their bound that no edit reaches do not stop the solve, and the
+       pass falls back to the last kept result.
+     - engine test ``fixed_arc_below_guard``
+     - known weakness
+   * - R3-9
+     - On IHP, a sink move onto a full tap breaks Liberty's fanout limit
+       of 8 on a clock net.
+     - serious
+     - Not built. The parser block is not yet built.
+     - none
+     - open
+   * - R3-10
+     - No platform sets a clock buffer list.
+     - minor
+     - The buffer list is the block's own setting (``QSKEW_BUFFERS``).
+     - ``flow/pktbuf/qskew.env``
+     - covered
+   * - R3-11
+     - With the statistics clock defined after the divider register, the
+       net from the register to that gate would be missed.
+     - minor
+     - The network trace takes the nets from a generated clock's divider
+       register to its source pin.
+     - measure on the reduced block
+     - covered
+   * - R3-12
+     - Two routed rounds overrun the 30-minute pass.
+     - minor
+     - Round 2 runs only if it can end within ``QSKEW_ROUTE_MINUTES``.
+     - full-size route pass record
+     - open until the full-size run
+   * - R3-13
+     - Tree-pass floors are written after the mend, so a path the mend
+       hurts keeps its loss as its floor.
+     - minor
+     - Not fixed. The tree-pass mend above the egress mux moves one mode's
+       sinks together.
+     - none
+     - known weakness

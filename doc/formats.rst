@@ -195,7 +195,17 @@ record that meets another state stops the apply.
    * - ``resize``
      - ``INSTANCE FROM_CELL TO_CELL``. Swaps a clock buffer's master.
    * - ``move``
-     - ``PIN FROM_NET TO_NET``. Moves a sink to another tap.
+     - ``PIN FROM_NET TO_NET``. Moves a load pin to another net, a sink to
+       another tap.
+
+A change list written by ``qskew::mend_clock_nets`` holds ``insert`` records,
+each followed by a ``move`` record for every other load that its buffer takes.
+It lists each clock-net violation that it could not clear as a comment line::
+
+    # unmended PIN KIND VALUE LIMIT
+
+``KIND`` is ``slew``, with ``VALUE`` and ``LIMIT`` in ps, or ``cap``, in fF.
+``VALUE`` is the figure in the scene the list was made from.
 
 Inside an ``edit`` record of the snapshot the same records are written with
 ``:`` in place of blanks and ``;`` between records, for example

@@ -398,10 +398,10 @@ Period and utilization
      - period
      - source
    * - ``clk_core``
-     - 780 ps
+     - 750 ps (``pktbuf_small``: 560 ps)
      - pin
    * - ``clk_stats``
-     - 1560 ps
+     - 2 x ``clk_core``
      - ``clk_core`` divided by two
    * - ``clk_egress_a``
      - 1100 ps
@@ -410,20 +410,27 @@ Period and utilization
      - 1400 ps
      - pin, alternate mode
 
-The core period is set so that the stock flow's setup WNS at the slow corner
-lands between 5 and 10% of the period. The flow's repair after the tree closes
-the worst endpoints down to the paths that it cannot shorten further, and its
-hold repair then costs some of that back, so the WNS does not follow the period
-one for one. Timed after the tree and both repairs, with the derates of the
-constraints, the block had -12 ps at 820 ps once routed (1.4%), -86 ps at
-780 ps (11%) and -114 ps at 750 ps (15%). At 820 ps the routed WNS improved on
-the figure after the tree, so 780 ps was chosen. Whether the routed baseline
-lands in the window is recorded with its run.
+The core period is set so that the stock flow's setup WNS at the slow corner,
+with every repair step on, lands between 5 and 10% of the period once routed.
+The flow's repair after the tree closes the worst endpoints down to the paths
+that it cannot shorten further, and the repair after global routing wins back
+most of what is left, so the routed WNS does not follow the period one for
+one. With repair of 5% of the failing endpoints, the block had -11.9 ps at
+820 ps once routed (1.5%) and -14.7 ps at 780 ps (1.9%), after -86 ps at
+780 ps and -114 ps at 750 ps after the tree. The period is therefore being
+chosen again from runs at 735, 750 and 765 ps with every failing endpoint
+repaired after global routing. 750 ps is the figure in the constraints until
+those runs are routed.
+
+The reduced configuration has its own period, because its SRAM and gate
+paths are short: its routed baseline had no failing target at 600 ps or
+above, and two at 560 ps.
 
 The egress periods are set by the CRC of the egress output, about 870 ps after
 placement, with margin for the egress tree. The statistics counters have two
 core periods.
 
-The flow sizes the core for 55% of the synthesized cell and macro area. The
-flow's buffering, taps, clock tree and repair add 7 to 10 points, which puts
-the placed utilization near 65%.
+The flow sizes the core for 58% utilization of the synthesized design. At 55%
+the routed baseline had 60.6% as signoff reports it, so the buffering, the
+clock tree and the repair add about a tenth, which puts the final figure near
+the 65% aimed at.

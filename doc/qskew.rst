@@ -35,16 +35,138 @@ Parts
    * - ``qskew::apply``
      - openroad
      - checks a change list against the database, applies it and legalizes
-   * - ``qskew::run``
-     - openroad, driving the others
-     - one pass: export, solve, apply, re-time, then keep, repeat or roll back
+   * - ``scripts/qskew_pass.sh``
+     - shell, driving the others
+     - one pass: mend, export, solve, apply, re-time, then keep, repeat or
+       roll back
    * - ``qskew::measure``
      - openroad, a fresh session a corner
      - reports the bar figures of a final database from given parasitics
+   * - ``qskew::mend_clock_nets``
+     - openroad, one scene a session
+     - writes a change list of clock buffers that clear the clock network's
+       slew and capacitance violations
 
 The formats of the files between them are given in the File formats guide.
 The engine knows no block by name. Everything it knows about a block comes
 through the snapshot.
+
+Running the tool on your block
+------------------------------
+
+The tool works on a block that the stock flow (OpenROAD-flow-scripts) takes
+through its stages with every stage's database kept. The baseline is the
+flow's ``base`` variant, and the tool writes the variants ``tool`` (the tree
+pass and the stock routing after it) and ``tool_route`` (the route pass). A
+block needs these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``flow/DESIGN/config.mk``
+     - the flow settings, read by ``scripts/flow.sh``, which redoes a stage
+       only when the content of its inputs changes
+   * - the block's SDC
+     - every clock, the mode selected by ``SIGNOFF_MODE`` (one value a mode,
+       for example ``func`` and ``alt``), and the port delays given with
+       ``at_mean_arrival`` so that port budgets follow the tree. The tool
+       reads it again in every session.
+   * - ``flow/DESIGN/qskew.env``
+     - the tool's settings (below)
+
+Clock gates are recognized by their cell names (``ICG*``, ``*_lgcp_*``,
+``*__dlclkp_*``) and SRAMs as block masters. Dont-touch nets, fixed
+(``FIRM`` or ``LOCKED``) clock gates and placement blockages in the database
+are honoured: no edit touches a dont-touch net, a fixed gate gets buffers
+beside it but never moves, and no buffer is placed over a blockage.
+
+Run the steps in this order::
+
+    make engine
+    scripts/flow.sh DESIGN base cts        # the tree pass's input
+    scripts/qskew_pass.sh DESIGN tree      # mend, export, solve, apply into tool
+    scripts/qskew_pass.sh DESIGN flow      # the stock flow routes tool
+    scripts/flow.sh DESIGN base final      # the routed baseline
+    scripts/qskew_pass.sh DESIGN route     # the route pass into tool_route
+    scripts/qskew_pass.sh DESIGN rerun     # the baseline through the route pass with no edit
+    scripts/qskew_pass.sh DESIGN measure   # bar table in build/DESIGN/qskew/bars.txt
+
+Each pass keeps its files under ``build/DESIGN/qskew``: the snapshot, the
+reference, the change list, the predicted slack, the unfixed report, the
+measured figures of every scene, and ``times.txt`` with the time of each step.
+The route pass also keeps ``verdicts.txt``, the judge's verdict on each of its
+rounds. Judge the final result with signoff in fresh processes: its timing,
+layout and logic checks with ``signoff run signoff/DESIGN.toml -D
+variant=tool_route --only timing,layout,logic``, and the frozen clock tree
+with the configuration that the route pass writes,
+``build/DESIGN/qskew/frozen-tool_route.toml``. That configuration holds the
+clock tree to the baseline's tree database, but for the instances that the
+change lists added, removed, resized or gave a new clock driver, so a moved
+fixed gate or an edited dont-touch net fails it.
+
+Settings
+--------
+
+``flow/DESIGN/qskew.env`` is a shell file of ``NAME=VALUE`` lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - packet buffer
+     - meaning and how to choose it
+   * - ``QSKEW_MODES``
+     - ``func alt``
+     - the modes, as ``SIGNOFF_MODE`` values of the SDC. Every mode is timed
+       at the slow and the fast corner, the first also at typical.
+   * - ``QSKEW_SDC_FILE``, ``QSKEW_RC_FILE``
+     - the block's SDC and wire RC script
+     - the files the sessions read, relative to the repository
+   * - ``QSKEW_BUFFERS``
+     - ``BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R``
+     - clock buffers for inserts and the mend. Take the kit's clock buffers
+       whose slew at an SRAM clock pin meets ``QSKEW_MAX_CLOCK_SLEW``, so
+       that each step is as fine as the slew limit allows.
+   * - ``QSKEW_HALO``
+     - ``4 4``
+     - the macro halo of the floorplan, in um, kept free of inserted buffers
+   * - ``QSKEW_MAX_DISPLACEMENT``
+     - 10 um
+     - how far legalization may move an inserted buffer from its record's
+       place before the apply fails
+   * - ``QSKEW_HOLD_GUARD``, ``QSKEW_SETUP_GUARD``
+     - 5 ps
+     - the slack every non-target endpoint keeps (see Guard bands and limits)
+   * - ``QSKEW_MAX_CLOCK_SLEW``, ``QSKEW_MAX_CLOCK_CAP``
+     - 60 ps, 40 fF
+     - limits on the nets an edit changes, at typical with wire. Take the
+       clock-pin slew limit that signoff applies at typical.
+   * - ``QSKEW_PORT_SKEW``
+     - 30 ps
+     - how far a port register may sit from its clock's mean arrival
+   * - ``QSKEW_MEAN_SHIFT``
+     - 3 ps
+     - how far the edits may move a clock's mean arrival, which the port
+       budgets follow; also the bound of the port-path figure in the bar table
+   * - ``QSKEW_HOLD_STEP_ALLOWANCE``, ``QSKEW_HOLD_PAD_AREA``
+     - 15 ps, 0.0729 um2
+     - in the tree pass only, how far data-path hold may fall below its
+       guard where the flow's hold repair will pad it, and the area charged
+       for each such pad (one delay buffer)
+   * - ``QSKEW_ARC_CUTOFF``
+     - 0.5
+     - arcs with more slack than this share of the period are left out of
+       the snapshot, to keep it small
+   * - ``QSKEW_TREE_AREA_PCT``, ``QSKEW_AREA_PCT``
+     - 1, 2
+     - the area budget: a share of the tree pass's start area, and the
+       bar's share of the baseline area for the route pass
+   * - ``QSKEW_ROUTE_MINUTES``
+     - 30
+     - the route pass runs its recovery round only if that round can end
+       within this time from the pass's start
 
 Model
 -----
@@ -205,6 +327,34 @@ involves, and it is printed only if it is still negative. The report lists the a
 scenes and range bounds of the cycle in order. Where the exact weights show
 no negative cycle, the cause is ``step``.
 
+Reading the results
+-------------------
+
+The change list gives one edit a line, in the order the apply makes them::
+
+    insert qskew1_buf_303_1 BUFx8_ASAP7_75t_R egress\[0\].u_descriptor_ram/clk delaynet_8_clk_core qskew1_net_303_1 11.2260 21.4000
+
+This inserts buffer ``qskew1_buf_303_1`` at (11.226, 21.4) um, driven from
+the net that fed the SRAM's clock pin, and moves the pin to the buffer's new
+net: a step that delays the SRAM's clock. ``remove`` takes a buffer out and
+joins its loads to its input net, ``resize`` swaps a buffer's cell, and
+``move`` moves a clock pin to another tap. The list is replayable: apply it to
+the database whose checksum its header gives, with
+``scripts/qskew_apply.tcl`` or ``scripts/qskew_route_apply.tcl``.
+
+The unfixed report names every endpoint left below its bar::
+
+    unfixed egress\[3\].u_descriptor_ram/ce_in func_slow setup -36.190 0.000 step
+
+The fields are the pin, the scene where its slack is lowest, the check, the
+predicted slack, the bar, and the cause (see Unfixed endpoints). A ``chain``
+cause is followed by the cycle's lines, each an arc with its scene and bound,
+and a total. The predicted-slack table (``predict``) gives, for every endpoint
+that an edit moves, its start and predicted slack in each scene, and the
+``shift`` lines give each moved sink's predicted arrival shift. The pass
+prints the mean and the largest error of the prediction against the re-timed
+target slack.
+
 Running a pass
 --------------
 
@@ -218,21 +368,54 @@ among them, are in ``flow/DESIGN/qskew.env``. The steps are:
    * - step
      - what it does
    * - ``tree``
-     - measures the ``base`` variant's tree database, exports every scene,
-       solves, applies the change list into the ``tool`` variant and
-       measures it again
+     - measures the ``base`` variant's tree database, mends its clock
+       network, exports every scene, solves, applies the change list into
+       the ``tool`` variant and measures it again
    * - ``flow``
      - runs the stock flow's routing and finishing on the ``tool`` variant
    * - ``route``
-     - extracts and measures the routed ``tool`` variant, exports, solves,
-       applies and routes the change list as an ECO, extracts and measures
-       the result, and keeps it in ``tool_route`` only if no bar figure got
-       worse, else keeps the start
+     - the route pass on the routed ``tool`` variant, into ``tool_route``
+       (below)
+   * - ``rerun``
+     - puts the routed ``base`` variant through the route pass's apply and
+       ECO route with an empty change list, into ``rerun``, and measures it.
+       Its figures are the reference for the counts that must not get worse.
    * - ``measure``
      - extracts and measures ``base``, ``tool`` and ``tool_route`` and writes
        the bar table
+   * - ``check``
+     - fails unless ``tool_route`` cuts the target TNS of ``base`` and breaks
+       no other bar (``qskew::check_result``), as CI runs it on the reduced
+       block
    * - ``all``
-     - every step in order
+     - ``tree``, ``flow``, ``route`` and ``measure`` in order
+
+The route pass extracts and measures its start and then works in rounds, each
+applied and routed as an ECO, extracted, measured and judged against the
+start (see Measuring the bars). A round that the judge keeps becomes the
+input of the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - runs
+     - edits
+   * - ``mend``
+     - when the start has clock-network violations
+     - the mend's buffers alone, so that the engine then solves on the
+       mended tree
+   * - ``round1``
+     - always
+     - the engine's change list, solved against the pass's reference, which
+       is written once from this round's export
+   * - ``round2``
+     - when the judge rejects round 1 and the round can end within
+       ``QSKEW_ROUTE_MINUTES`` of the pass's start
+     - a new solve from round 1's extracted result, against the same
+       reference
+
+The pass keeps the last round that the judge kept, or its start.
 
 Each scene is exported and measured in an openroad session of its own, with
 one corner's Liberty loaded, because a session with several corners gives a
@@ -240,15 +423,136 @@ divided clock the wrong latency at the fast corner. The scenes are every mode
 at the slow and the fast corner, and the first mode at the typical corner for
 clock slew.
 
+Routing the route pass's edits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route pass applies its change list to the routed database with
+``scripts/qskew_route_apply.tcl``. The script removes the filler cells, starts
+an incremental global route, applies the list and legalizes it with every
+unchanged cell locked, destroys the wires of the nets that the list touched,
+ends the global route, routes those nets in detail, places the fillers again
+and checks the block. It prints the time of every step, and it writes its
+output only when every check has passed:
+
+- ``check_placement`` passes,
+- the router leaves no DRC marker,
+- every net is routed,
+- there are no more antenna violations than in the input.
+
+The detailed router has no option that routes a list of nets or an area.
+Given a routed database, it leaves the nets that have wires out of its first
+three iterations, but it still builds and checks every worker of the die in
+each of them. It also reports Metal Spacing on M1 and M2 among the unchanged
+wires of the input, the same whether or not the block was edited, and it
+clears those only from its fourth iteration on, by ripping up and rerouting
+the nets involved. On the reduced block these were every one of the 35
+clock nets that carry the CTS non-default rule (twice the default spacing on
+M2 to M7) and 18 other nets. A plain ``detailed_route`` therefore sweeps the
+whole die several times and rewires nets that the change list never touched.
+
+The script confines the route with these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does
+   * - ``pin_access``
+     - gives each new or changed cell the stored pin access of an unchanged
+       cell with the same master and orientation that sees the same track
+       offsets on its pin layer and the two routing layers above, so that the
+       router can skip its own pin access pass over every cell of the block.
+       Where no such cell exists, the router's pass runs.
+   * - window
+     - takes the bounding box of the pins and guides of the nets left without
+       wires, widened by ten gcells and laid on the gcell grid
+   * - ``freeze``
+     - writes the wires of every other routed net again as ``FIXED`` and
+       takes out its guides. The router never rips up a fixed net, reports no
+       violation between two fixed nets, and leaves their wires in the
+       database as they were.
+   * - ``detailed_route``
+     - runs with the die area and the gcell grid cut down to the window. The
+       die must shrink with the grid, because the router extends the first and
+       last worker of each row and column to the die edge. The router is
+       stepped: one sweep of the window routes the touched nets, and repair
+       steps with the router's own later settings follow only while
+       violations remain.
+   * - ``thaw``
+     - restores the die area, the gcell grid, the ``ROUTED`` wire type and the
+       guides
+
+Note that inside the window the router counts only violations that involve a
+touched net. A violation between two untouched nets was in the input and is
+still there, and the fresh DRC check of the route apply test compares the
+result with the input to show that no new one appears.
+
+If the router stops with DRT-1231 on a pin that the edit never touched, the
+script destroys the wires of that pin's net as well and routes again with the
+router's own pin access pass, at most twice. A touched net that cannot be
+routed inside the window leaves violations, so the apply fails without an
+output and the pass keeps its start. A change list that leaves no net without
+wires, such as the no-edit rerun's, is applied without a detailed route.
+
+The table compares a plain ``detailed_route`` with the confined one on the
+packet buffer. The reduced block's list
+inserts one buffer in front of an SRAM clock pin. The full-size list is the
+route pass's own (one inserted buffer and seven removed ones, four nets to
+route), whose window is 221 by 166 of the 255 by 255 gcells because two long
+clock leaves lost their wires. Every run used 4 threads but the plain
+full-size one, which used 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - route
+     - ``detailed_route``
+     - whole apply
+     - untouched nets rewired
+     - peak memory
+   * - reduced
+     - plain
+     - 926 s
+     - 951 s
+     - 53
+     - 3.9 GB
+   * - reduced
+     - confined
+     - 15 s
+     - 32 s
+     - 0
+     - 1.5 GB
+   * - full size
+     - plain
+     - 2,395 s
+     - 2,466 s
+     - not counted
+     - 20.1 GB
+   * - full size
+     - confined
+     - 1,358 s
+     - 1,569 s
+     - 0
+     - 16.7 GB
+
+On the full-size block the router's one sweep of the window took 1,326 s and
+a single repair step cleared its 3 violations in 20 s.
+
 Guard bands and limits
 ----------------------
 
 The guard bands cover the change that routing brings to nets that were never
 edited. An ECO route of one inserted clock buffer on the reduced packet buffer
 moved the slack of 1,723 untouched endpoints by at most 0.68 ps in setup and
-1.69 ps in hold (mean 0.25 ps and 0.14 ps), and a rerun with no edit by at most
-0.39 ps on the tiny test block. The hold and setup guard bands are 5 ps, which
-is about three times the largest change seen.
+1.69 ps in hold (mean 0.25 ps and 0.14 ps), and a rerun with no edit by at
+most 0.39 ps on the tiny test block as it was before its names took brackets.
+The hold and setup guard bands are 5 ps, which is about three times the
+largest change seen. These figures were taken with an earlier route apply that
+let the router rewire untouched nets. The confined route (see Routing the
+route pass's edits) leaves their wires as they were, so their slack changes
+only through coupling to the touched nets. That change is not yet measured on
+the full block.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +571,8 @@ is about three times the largest change seen.
      - well inside the drive of the clock buffers offered
    * - ``port_skew``
      - 30 ps
-     - the tighter of the kit's port-register bounds (5% of the 780 ps
-       core period, or 30 ps)
+     - the tighter of the kit's port-register bounds (5% of the core
+       period, or 30 ps)
    * - ``mean_shift``
      - 3 ps
      - keeps the signoff timer's choice of mean register, and so the port
@@ -285,14 +589,197 @@ Measuring the bars
 ------------------
 
 ``qskew::measure`` reads a final database and the parasitics extracted from
-it, with the committed constraints, one scene a session. It reports the setup
-TNS of the target endpoints (split into SRAM inputs and clock-gate enables),
-block setup WNS and TNS, hold violations, slew and capacitance violations on
-clock nets, standard-cell area without fill, taps and macros, and each clock's
-latency and skew at its registers. ``qskew::bar_table`` compares the result
-with the baseline. The official checks of timing, layout and logic come from
+it, with the committed constraints, one scene a session, and writes the
+scene's figures to ``SCENE.figures``, one key and value a line. It reports the
+setup TNS of the target endpoints (split into SRAM inputs and clock-gate
+enables), block setup WNS and TNS, setup and hold violations, slew and
+capacitance violations on clock nets, the Liberty and SDC slew, capacitance
+and fanout violations (``max_slew_violations``,
+``max_capacitance_violations``, ``max_fanout_violations``), standard-cell area
+without fill, taps and macros, and each clock's latency and skew at its
+registers.
+
+For every clock whose port delays ``at_mean_arrival`` referenced to a
+register's clock pin, it adds the port figures, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - figure
+   * - ``port_reference_CLOCK``
+     - the clock's arrival at the reference pin, midway between early and
+       late, the figure ``at_mean_arrival`` ranks registers on
+   * - ``port_reference_late_CLOCK``, ``port_reference_early_CLOCK``
+     - the late and early arrivals at the reference pin
+   * - ``port_input_setup_CLOCK``, ``port_input_hold_CLOCK``
+     - the worst setup and hold slack of the paths from input ports launched
+       by the clock's input delays
+   * - ``port_output_setup_CLOCK``, ``port_output_hold_CLOCK``
+     - the worst setup and hold slack of the paths to output ports captured
+       by the clock's output delays
+
+A slack is ``-`` where no such path is timed. A clock that times ports
+without a reference pin chosen by ``at_mean_arrival`` stops the measurement.
+
+``qskew::judge`` decides whether the route pass keeps its edited result,
+against the pass's start. It rejects the result when the target TNS (the sum
+over the slow scenes) falls, when a timed scene (every scene but the typical
+one) ends with a negative setup or hold WNS below the start's, when a timed
+scene's setup, hold, clock-net slew, clock-net capacitance, slew, capacitance
+or fanout violations rise, or when the cell area exceeds 2% over the
+baseline's. A positive WNS that falls but stays positive is no reason. The verdict names each broken bar with its scene and both
+values. A figures file without a key the judge needs, or a scene of the start
+missing from the result, is an error, never a pass.
+
+``qskew::bar_table`` compares the result with the baseline. Its last line,
+from ``qskew::port_budget_change``, is the worst change of port-path slack
+over every scene and clock, with the result's port budgets moved back to the
+baseline's reference arrival; a loss beyond ``mean_shift`` is marked
+``EXCEEDED``. Setup budgets are moved back by the change of the reference's
+late arrival and hold budgets by that of its early arrival, as the timer
+counts them, so the held figure is exact where both files give the two
+arrivals.
+
+The official checks of timing, layout and logic come from
 ``signoff run --only`` on the baseline and the result, each with its own
 output folder.
+
+Clock-net violations
+--------------------
+
+The clock-net bar covers the whole clock network in every mode, from the
+clock ports through the egress clock mux, the statistics divider and the clock
+gates down to the sinks. The network is found in the netlist, so it is the
+same whichever mode is loaded. It starts at the source of every clock that the
+constraints create, generated clocks included, and crosses a cell only along a
+combinational arc of the cell's Liberty, which takes it through buffers,
+inverters, muxes and the CLK to GCLK arc of a clock gate. It stops at the clock
+pins of registers, latches and SRAMs. The nets from a divider register's
+output to the source pin of its generated clock belong to the network too.
+``qskew::clock_network_nets`` returns the names of the network's nets.
+
+A pin counts as a violation when the timer of the loaded scene reports it over
+its slew or capacitance limit, from Liberty or the constraints, and the pin
+lies on a network net or is another input of a cell that the clock passes
+through (a mux select or a clock-gate enable). The rest of the net that drives
+such an input is data and does not count. On the packet buffer, for example,
+the select input of the egress clock mux (``u_egress_clock_mux.u_mux/A2``)
+counts, while the inverter that drives it from the select port does not.
+
+``qskew::clock_net_violations`` returns the slew and the capacitance count, and
+``qskew::measure`` writes them as ``clock_slew_violations`` and
+``clock_capacitance_violations``. The count is read from
+``report_check_types``. A report line that it cannot read is an error, and so
+is a scene whose timer checks no slew or no capacitance limit. You can hand it
+a saved report with ``-report TEXT``.
+
+Mending
+~~~~~~~
+
+``qskew::mend_clock_nets`` writes a change list of clock buffer insertions that
+clear the violations it finds in the loaded scene. Run it at the slow corner,
+on the extracted parasitics where the block is routed. The driver
+``scripts/qskew_mend.tcl`` loads the scene and calls it::
+
+    QSKEW_ODB=6_final.odb QSKEW_SPEF=6_final.spef QSKEW_LIBERTY="$SLOW_LIB_FILES" \
+    QSKEW_SDC=flow/pktbuf/pktbuf.sdc QSKEW_RC=flow/pktbuf/set_rc.tcl \
+    QSKEW_SCENE="func_slow func slow slow" QSKEW_OUT=mend.changes \
+        openroad -exit -no_init scripts/qskew_mend.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - option
+     - meaning
+   * - ``QSKEW_ODB``
+     -
+     - the database, which is never written
+   * - ``QSKEW_LIBERTY``
+     -
+     - the corner's Liberty files
+   * - ``QSKEW_SDC``, ``QSKEW_SDC_VARS``
+     -
+     - the constraints, and Tcl variables set before they are read
+   * - ``QSKEW_RC``
+     -
+     - the wire parasitics script for estimates
+   * - ``QSKEW_SCENE``
+     -
+     - ``NAME MODE CORNER ROLE``
+   * - ``QSKEW_SPEF``
+     -
+     - extracted parasitics of a routed database (optional)
+   * - ``QSKEW_OUT``
+     - ``-out``
+     - the change list to write
+   * - ``QSKEW_BUFFERS``
+     - ``-buffers``
+     - the clock buffers to insert (default: the buffers that already drive
+       the clock network)
+   * - ``QSKEW_HALO``
+     - ``-halo``
+     - ``X Y`` halo in um around a macro that has none of its own (default
+       ``0 0``)
+   * - ``QSKEW_MAX_DISPLACEMENT``
+     - ``-max_displacement``
+     - how far in um a buffer may sit from its point on the net (default 5)
+
+Each net with a violating pin is mended by trial. A buffer takes every load of
+the net, or either half of them split across their wider spread, and is placed
+on the free legal site nearest one of five points on the way from the driver
+to those loads, a quarter of the way apart and the driver's end first. A site
+over a macro, its halo or a placement blockage is never used, and filler cells
+count as free space. Each trial edit is made in the session, the touched nets
+are estimated from placement, their pins are checked against their limits,
+and the edit is undone. The trial that clears every pin with the smallest
+buffer, and then with the widest margin, is kept. Where none clears, the one
+that brings the worst pin lowest is kept and the net is tried again, with up
+to four buffers a net. The edits of a net are accepted only if the whole
+network, checked again, shows no violation that was not there before.
+
+On extracted parasitics the trials still see the placement estimate, which
+reads a long route low. Every estimate on a net is therefore scaled by the
+net's largest ratio of extracted to estimated figure, for slew and for
+capacitance separately, before it is compared with the limit. The session is
+left on placement estimates.
+
+A dont_touch net is never edited, and a pin of a dont_touch instance is never
+moved. No placed cell moves, because every edit adds a buffer. A violation
+that no edit clears is printed with its pin and the reason, and listed as a
+comment in the change list, which is written in any case.
+
+Apply the list with ``scripts/qskew_apply.tcl`` to a database without filler
+cells (the tree pass's), or with ``scripts/qskew_route_apply.tcl`` to a routed
+one, which removes the fillers first. The list carries the checksum of the
+database it was made from and is refused by any other. Note that a buffer
+added on a clock net delays every sink below it by one buffer delay, and the
+mend looks at neither skew nor hold, so time the block again after you apply
+a list.
+
+Limits
+------
+
+- Latency moves in whole buffer steps. An SRAM step on ASAP7 is about 55 ps
+  at the slow corner and 27 ps at the fast one, so an endpoint that needs less
+  than a step is left with cause ``step``.
+- The engine's relaxation does not model side shifts, which only the exact
+  check and the local search see, and the local search changes one sink by
+  one step at a time, so it can stop at a local optimum.
+- Floors come from the pass start's export, not from a no-edit rerun matched
+  by name.
+- The route pass routes only what its change list touched, and the wires of
+  every other net stay as they were. New wires still change the coupling of
+  untouched nets nearby, which the guard bands cover.
+- The route window is one rectangle around every net left without wires, so
+  a removed buffer whose input is a long clock leaf makes the window, and the
+  router's first sweep, cover much of the die.
+- The mend is judged on estimated parasitics, scaled to the extracted ones
+  where the block is routed, and looks at neither skew nor hold, so every
+  mended result is timed again.
+- The typical corner's clock-pin slew limit of signoff is applied to the
+  tool's own edits but is not counted by ``qskew::measure``.
 
 Command line
 ------------
