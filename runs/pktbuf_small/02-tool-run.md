@@ -2,7 +2,8 @@
 
 The tool ran end to end on the reduced block at 560 ps (`make
 pktbuf-small-tool` on the tree of commit d4589de with the flow settings of
-commit 2560e18, in a copy of the tree, on a machine loaded about twice over).
+commit 2560e18, less that commit's clipping of the queue blockage at fixed
+cells, in a copy of the tree, on a machine loaded about twice over).
 This is the run that CI repeats.
 
 A first run with the earlier owner's constraints held the leaf clock net of
