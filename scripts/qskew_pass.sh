@@ -10,6 +10,10 @@
 # breaks no other bar. Settings come from flow/DESIGN/qskew.env.
 set -euo pipefail
 
+# Run the flow's make serially even under a parallel make, whose job server
+# would otherwise run the flow's ordered steps at once
+unset MAKEFLAGS MFLAGS MAKELEVEL
+
 root=$(cd "$(dirname "$0")/.." && pwd)
 design=$1
 what=${2:-all}

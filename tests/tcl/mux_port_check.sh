@@ -2,6 +2,10 @@
 # Clock-network violations on the clock mux block
 set -u
 
+# Run the flow's make serially even under a parallel make, whose job server
+# would otherwise run the flow's ordered steps at once
+unset MAKEFLAGS MFLAGS MAKELEVEL
+
 root=$(cd "$(dirname "$0")/../.." && pwd)
 block=$root/tests/cases/mux_port
 work=${QSKEW_MUX_PORT_WORK:-$root/build/mux_port}

@@ -2,6 +2,10 @@
 # Route pass apply on the routed tiny block
 set -u
 
+# Run the flow's make serially even under a parallel make, whose job server
+# would otherwise run the flow's ordered steps at once
+unset MAKEFLAGS MFLAGS MAKELEVEL
+
 root=$(cd "$(dirname "$0")/../.." && pwd)
 tiny=$root/tests/cases/tiny
 work=${QSKEW_TINY_WORK:-$root/build/tiny}

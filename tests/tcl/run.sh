@@ -2,6 +2,10 @@
 # Tcl layer tests on the tiny block
 set -u
 
+# Run the flow's make serially even under a parallel make, whose job server
+# would otherwise run the flow's ordered steps at once
+unset MAKEFLAGS MFLAGS MAKELEVEL
+
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/tcl
 tiny=$root/tests/cases/tiny
