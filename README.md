@@ -25,14 +25,18 @@ tcllib and liblemon-dev (`.ci/run` installs the Debian packages).
 
     make test
 
-builds the engine and runs its unit tests, runs the Tcl layer's tests on a
-tiny ASAP7 block, checks that the frozen block sources are unchanged, runs
-the tool end to end on the reduced packet buffer (the stock flow, the tree
-pass, the stock routing of the edited tree, the route pass, the bar table
-against the baseline, and signoff's timing checks on the result), and last
-plants the faults of `tests/cases/planted_faults.tsv` in copies of the tree
-and fails unless a check catches each (`make planted`). `make unit` runs the
-engine tests alone.
+builds the engine and runs its unit tests, and side by side the Tcl layer's
+tests (the judge and bar cases, a tiny ASAP7 block with bracketed names, and a
+block with a long net from a clock port to a clock mux), the check that the
+frozen block sources are unchanged, and the tool end to end on the reduced
+packet buffer: the stock flow, the tree pass, the stock routing of the edited
+tree, the route pass, the bar table against the baseline, the gain check
+(`qskew_pass.sh pktbuf_small check`, which fails unless the result cuts the
+baseline's target TNS and breaks no other bar), and signoff's timing and
+frozen checks on the result. Last it plants the faults of
+`tests/cases/planted_faults.tsv` in copies of the tree and fails unless a
+check catches each (`make planted`). `make unit` runs the engine tests alone.
+`qskew version` prints the tool's version (1.0).
 
 ## Full-size runs
 
@@ -41,90 +45,96 @@ redone only when the content of its inputs changes.
 
 | target | what it does |
 |---|---|
-| `make pktbuf-baseline` | the stock flow on the full packet buffer, every stage's database kept under `build/pktbuf` |
-| `make pktbuf-tool` | the tree pass, the stock routing of the edited tree, the route pass and the bar table |
-| `make full` | both, from a clean checkout |
+| `make pktbuf-baseline` | the stock flow on the full packet buffer to its GDS, every stage's database kept under `build/pktbuf` |
+| `make pktbuf-tool` | the tree pass, the stock routing of the edited tree, the route pass, the no-edit rerun and the bar table |
+| `make pktbuf-signoff` | signoff's timing, layout and logic checks, drc and lvs of the baseline, the rerun and both results, and the frozen check of both results, each with its own output folder |
+| `make full` | all of them, from a clean checkout |
 
 ## Status
 
-Figures below come from the runs recorded in `runs/`, each of which names the
-commit it ran on.
+Release 1.0 is not reached: the release run on the new baseline has not been
+made, because the new baseline is still being built. Figures below come from
+the runs recorded in `runs/`, each of which names its commit.
 
 ### Met
 
-- The engine, the Tcl layer and the pass driver are built. The 29 engine
-  tests written from the user guide pass, as do the 32 Tcl-layer checks and
-  the route-apply check on the tiny block.
-- The reduced packet buffer runs end to end in `make test`, and signoff's
-  timing checks pass on its result.
+- The engine, the Tcl layer and the pass driver are built. The engine tests
+  written from the user guide pass, as do the Tcl-layer checks (116 judge,
+  gain-check and port-budget cases, the tiny block's and the clock mux
+  block's) and the 18 route-apply checks.
+- The route pass is judged on the bars themselves (negative setup and hold
+  WNS per mode and corner, violation counts, area), runs a recovery round
+  from a rejected result, mends clock-network slew and capacitance
+  violations in a round of its own, and routes only the nets its change list
+  touched. On the full-size route pass of the 780 ps baseline, the new judge
+  keeps the result that the old one threw away (target TNS -14.0 ps to 0,
+  judged on the recorded figures with the then missing fanout count added as
+  0). The confined ECO route took 1,358 s at full size against 2,395 s
+  before, with no untouched net rewired (`runs/pktbuf/09-confined-eco-route.md`).
+- The clock network is traced from the netlist in every mode, and its count
+  agrees with signoff's electrical check on the full-size tool result (one
+  pin, the egress clock mux's select input `u_egress_clock_mux.u_mux/A2`,
+  345 ps against 320 ps in both modes). The mend inserts one BUFx4 there, and
+  on placement estimates the pin falls from 292 ps to 92 ps; the mended
+  block was not routed and extracted.
+- The reduced packet buffer has failing targets again at 560 ps
+  (`runs/pktbuf_small/01-period.md`). The tool run on it cuts target TNS from
+  -89.5 ps to -60.9 ps (68% of the baseline, short of the 40% bar on this
+  block) with WNS -74.6 ps to -70.6 ps, no hold or clock-net violation and
+  area +0.09%; the route pass's round is kept by the new judge, and the
+  frozen check passes (`runs/pktbuf_small/02-tool-run.md`). CI fails unless
+  the result cuts target TNS and breaks no other bar.
+- The export fault that lost the side shifts of every sink but the last on a
+  shared clock net is fixed and covered by the tiny block's checks.
+- The full block's flow carries the owner's constraints on the tree: a
+  dont-touch leaf net, three fixed clock gates and a placement blockage at a
+  descriptor queue's clock pin.
 - CI plants six faults drawn from the tool, the RTL and the constraints, and
   its checks catch each (`tests/cases/planted_faults.tsv`).
-- The packet buffer's RTL passes its benches in both modes and signoff's
-  crossings check. Its stock flow, frozen at a 780 ps core period, runs to a
-  routed baseline that signoff's timing, layout and logic checks pass but
-  for the negative slack and two slew misses of the stock tree, both listed
-  as pending (`runs/pktbuf/05-baseline.md`, commit 3a769a9).
-- The tree pass runs at full size on the frozen baseline's tree: target
-  setup TNS -211 ps to -95 ps (55% less), hold violations at the slow corner
-  8 to 0, area +0.008%, in about 10 minutes, with predicted target slack
-  within 6.7 ps on average of the re-timed (`runs/pktbuf/04-tree-pass.md`,
-  second run, commit 0832b5e).
-
-- On the routed full-size packet buffer, the tree pass followed by the
-  stock flow's routing meets every bar against the routed baseline: target
-  setup TNS over both modes -51.9 ps to -14.0 ps (27% of the baseline),
-  block WNS -14.7 ps to -7.0 ps, no hold violation in any mode or corner,
-  no clock-net slew or capacitance violation, cell area -0.015%, and the same
-  signoff timing, layout and logic checks passing as on the baseline
-  (`runs/pktbuf/06-tool-result.md`, tree pass of commit 3a769a9).
+- Earlier full-size figures, on the 780 ps baseline (`runs/pktbuf/05` to
+  `07`): the tree pass and the stock routing met every bar against that
+  baseline (target TNS -51.9 ps to -14.0 ps over both modes, WNS -14.7 ps to
+  -7.0 ps, no hold or clock-net violation, area -0.015%).
 
 ### Open
 
-The baseline these bars were met against misses the specification's WNS
-window (known issue 1), so release 1.0 is not yet met. Every open item is in
-the known issues below.
+Every open item is in the known issues below.
 
 ## Known issues
 
-1. The baseline's setup WNS misses the 5 to 10% window: -14.7 ps at the
-   780 ps core period (1.9%), with target TNS -25.9 ps on three descriptor
-   SRAM enables (`runs/pktbuf/05-baseline.md`, commit 3a769a9). The flow's
-   repair after global routing recovers most of what is missing after the
-   tree, so the WNS hardly follows the period: 820 ps gave -11.9 ps routed,
-   and 750 ps gave -114 ps after the tree and was not routed. A shorter
-   period is the next attempt, at about three hours of flow each.
-2. The routed tool variant carries the edits of the first tree pass, whose
-   export counted an SRAM's own insert as a side shift of the other SRAM on
-   its clock net (fixed in commit 0832b5e; the pass with the fix was re-timed
-   but not routed). Its block WNS came out 1.2 ps worse than the start after
-   the tree, on a path whose floor is its own start slack.
-3. The route pass ran at full size on the routed tool result (51 minutes,
-   40 of them in an ECO detailed route of the whole die). Its extracted
-   result closed the last target endpoint (slow-corner WNS -7.0 ps to
-   +2.2 ps, no hold violation), but the judge rejected it because the
-   fast corner's worst setup slack fell from +171.5 ps to +170.0 ps: it
-   compares every scene's worst slack, also where it is positive. The pass
-   kept its start (`runs/pktbuf/07-route-pass.md`, commit 0832b5e). The
-   rerouting noise on untouched nets was not measured at full size, so the
-   5 ps guard bands rest on the reduced block's figures.
-4. The header parser on IHP SG13G2 is not built.
-5. CI takes longer than the 20 minutes aimed at: 28 minutes on an idle
-   machine before the planted faults were added (about 3.5 minutes more),
-   and 52 minutes for `.ci/run` on a clean clone of commit 0832b5e beside
-   the full-size runs, mostly in the reduced block's stock flow and the
-   route pass's detailed routing.
-6. The route pass runs one round. When the extracted result breaks a bar it
-   keeps its start; a further solve and ECO route from the extracted result
-   is not built.
-7. The engine's relaxation does not model side shifts, so a step that
-   breaks an arc between two fixed registers through a shared leaf is only
-   caught by the exact check, and the local search, which changes one sink
-   by one step at a time, can stop at a local optimum.
-8. The stock flow's routing of the full block takes 95 minutes (72 of them
-   in detailed routing), and the route pass's ECO detailed route sweeps the
-   whole die, so a full-size pass does not meet its 30-minute aim.
-9. The Tcl-layer tests use a tiny block whose pin names hold no brackets, so
-   the escaped-name fault of the first full-size tree pass was not caught
-   by a test; no test covers it yet.
-10. signoff's drc and lvs checks were not run on the full-size baseline or
-    result; the router's own check (signoff `routing`) passed on both.
+1. The new baseline is not built yet (`runs/pktbuf/08-baseline-periods.md`).
+   With every failing endpoint repaired, the floorplan's repair takes 12 to
+   16 minutes, and the post-tree repair took 2 h 33 min at 750 ps at 100%
+   (2 h 13 min at 5%), so it runs at the 5% share. At 765 ps global routing
+   started with 2,687 failing endpoints, all of which its repair covers, and
+   that repair will take hours. None of the runs at 735, 750 and 765 ps was
+   routed, so the specification's WNS window is still unmet and the
+   baseline's signoff figures are not recorded. The 780 ps baseline missed
+   the window at -14.7 ps (1.9%). signoff's drc and lvs both pass on that
+   baseline (drc on 45 of its 225 windows, 23 minutes; lvs 80 s), so they
+   can run at full size.
+2. Release 1.0 (both passes from a clean checkout on the new baseline, every
+   bar judged by `qskew::measure` and signoff) is not run.
+3. The full-size ECO route still takes 23 minutes, because the touched nets
+   of the route pass's list span most of the die (a window of 221 by 166 of
+   255 by 255 gcells), so a full-size route pass does not meet its 30-minute
+   aim. The router has no net-list or area option, and per-net windows are
+   not tried.
+4. The rerouting noise on untouched nets is not measured at full size, so the
+   5 ps guard bands rest on the reduced block's figures. The no-edit rerun
+   (`qskew_pass.sh DESIGN rerun`) is built, and since the confined route
+   leaves untouched nets as they were, it equals the baseline.
+5. The mend looks at neither skew nor hold, and is judged on estimated
+   parasitics scaled to the extracted ones. Its counting takes every input of
+   a cell the clock passes through (mux selects, clock-gate enables) as part
+   of the network. Signoff's clock-pin slew limit at typical (60 ps) is
+   applied to the tool's own edits but is not counted by `qskew::measure`.
+6. Floors of the route pass come from its start's export, not from a no-edit
+   rerun matched by name, and tree-pass floors are written after the mend.
+7. The engine's relaxation does not model side shifts, and the local search
+   changes one sink by one step at a time, so it can stop at a local
+   optimum.
+8. The header parser on IHP SG13G2 is not built.
+9. CI time is not yet measured on this commit; it was 28 minutes idle before,
+   mostly in the reduced block's two detailed routes, which now run side by
+   side.

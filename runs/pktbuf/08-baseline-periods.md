@@ -28,23 +28,47 @@ minutes at 5%.
 ## Post-tree repair
 
 At 750 ps the tree left 2,277 failing endpoints, WNS -207 ps and TNS
--65.8 ns at the start of the repair. At 100% the repair had not finished
-after two hours:
+-65.8 ns at the start of the repair. Both shares ran to their end there:
 
-    1140* | 13 | 758 | 57 | 2 | 143 | +0.1% | -84.010 | -23828.6 | -71429.9 | 2277
+| share | repair time | setup WNS | endpoint TNS | failing endpoints |
+|---|---|---|---|---|
+| 100% | 9,157 s (2 h 33 min) | -82.8 ps | -25.9 ns | 1,032 |
+| 5% | 7,952 s (2 h 13 min) | -82.8 ps | -30.9 ns | 1,448 |
 
-(iteration, removed, resized, inserted, cloned, pin swaps, area, WNS in ps,
-TNS in ps). At 735 and 765 ps the 100% runs were stopped after 85 minutes
-(WNS -86.8 ps and -61.0 ps) and started again at 5% from their placement,
-whose stages do not read the share. The 5% run at 750 ps was at the same
-iteration and WNS as the 100% run after two hours, because both repair the
-worst path first and differ only in how many endpoints the later pass
-covers. The 780 ps baseline's 5% repair took 47 minutes. The post-tree
-repair therefore takes the 5% share (`CTS_TNS_END_PERCENT`), as the flow
-settings now say.
+    final |      19 |    2451 |       68 |      3 |   175 |    +0.1% |  -82.775 |   -16491.6 |   -25861.9 |   1032 | egress\[0\].u_descriptor_ram/ce_in
+
+Both repair the worst path first and differ only in how many endpoints the
+later pass covers, so the WNS is the same. At 100% the repair ran past the two
+hours allowed it, so the post-tree repair takes the 5% share
+(`CTS_TNS_END_PERCENT`), as the flow settings now say. The 780 ps baseline's
+5% repair took 47 minutes. At 735 and 765 ps the 100% runs were stopped after
+85 minutes (WNS -86.8 ps and -61.0 ps) and started again at 5% from their
+placement, whose stages do not read the share.
+
+Both 750 ps runs then failed in the stage's last legalization check
+(DPL-0033): the 5 um blockage beside the clock pin of descriptor queue 3 lay,
+at this period's placement, over 18 fixed row-end taps of a neighbouring
+macro. The blockage now stops short of fixed cells (commit 2560e18). It
+covered none at 735 and 765 ps, whose runs went on. The 750 ps run at 5% was
+started again from its placement at 05:09.
+
+The hold repair that follows could not close an SRAM input at 750 ps:
+
+    final |       1 |      81 |            0 |    +1.3% | -44.251 | -2248.305 | egress[2].u_descriptor_ram/addr_in[1]
+
+At 765 ps the tree and the 5% repair took 4,577 s and left setup WNS
+-107.6 ps, TNS -27.2 ns over 1,578 failing endpoints, and the hold repair
+met its margin with 3,124 hold buffers (+1.9% area).
+
+## Global routing
+
+Global routing at 765 ps started at 05:21 with 2,687 failing endpoints
+(WNS -141 ps on global-route parasitics), all of which its repair now
+covers. The 780 ps baseline's repair after global routing took 15 minutes for
+5% of 810 failing endpoints, so a repair of every one of 2,687 will take
+hours.
 
 ## Not yet run
 
-Global routing with its repair at 100%, detailed routing, signoff, and the
-choice of period. The 780 ps baseline's repair after global routing took
-15 minutes for 5% of 810 failing endpoints.
+The end of global routing, detailed routing, signoff, and the choice of
+period. The runs stop with the session; their completed stages are kept.
