@@ -135,6 +135,9 @@ Every open item is in the known issues below.
    changes one sink by one step at a time, so it can stop at a local
    optimum.
 8. The header parser on IHP SG13G2 is not built.
-9. CI time is not yet measured on this commit; it was 28 minutes idle before,
-   mostly in the reduced block's two detailed routes, which now run side by
-   side.
+9. CI takes longer than the 20 minutes aimed at: `.ci/run` on a clean clone
+   of commit e7b64c1, with an empty HOME, passed in 43.7 minutes beside three
+   full-size flow runs (load average about 20 on 15 cores); its time on an
+   idle machine was not measured. Most of it is the reduced block's detailed
+   routing (18 to 19 minutes for each of its two routes under that load,
+   side by side).
