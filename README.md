@@ -74,9 +74,11 @@ the runs recorded in `runs/`, each of which names its commit.
 - The clock network is traced from the netlist in every mode, and its count
   agrees with signoff's electrical check on the full-size tool result (one
   pin, the egress clock mux's select input `u_egress_clock_mux.u_mux/A2`,
-  345 ps against 320 ps in both modes). The mend inserts one BUFx4 there, and
-  on placement estimates the pin falls from 292 ps to 92 ps; the mended
-  block was not routed and extracted.
+  345 ps against 320 ps in both modes). The route pass's mend round inserts
+  one BUFx4 there; routed and extracted, the full-size result has no clock-net
+  or other slew violation in either mode, and signoff's electrical check
+  passes every item on it (worst slew 282 ps), timed at the 750 ps
+  constraints (`runs/pktbuf/10-route-pass-mend.md`, commit e7b64c1).
 - The reduced packet buffer has failing targets again at 560 ps
   (`runs/pktbuf_small/01-period.md`). The tool run on it cuts target TNS from
   -89.5 ps to -60.9 ps (68% of the baseline, short of the 40% bar on this
@@ -120,22 +122,31 @@ Every open item is in the known issues below.
    255 by 255 gcells), so a full-size route pass does not meet its 30-minute
    aim. The router has no net-list or area option, and per-net windows are
    not tried.
-4. The rerouting noise on untouched nets is not measured at full size, so the
+4. The route pass's ECO route has no recovery for DRT-0218. On the 780 ps
+   tool result (timed at the 750 ps constraints) its mend round routed,
+   extracted and was kept, clearing the egress clock mux select pin's slew
+   (signoff's electrical check then passes every item), but round 1 stopped
+   in the router with DRT-0218 on the short net of a buffer inserted below
+   the tree pass's buffer at a descriptor SRAM, and was lost
+   (`runs/pktbuf/10-route-pass-mend.md`). On a tool variant made by an
+   earlier version the pass also stops without a message where it copies
+   the variant's list of edited instances.
+5. The rerouting noise on untouched nets is not measured at full size, so the
    5 ps guard bands rest on the reduced block's figures. The no-edit rerun
    (`qskew_pass.sh DESIGN rerun`) is built, and since the confined route
    leaves untouched nets as they were, it equals the baseline.
-5. The mend looks at neither skew nor hold, and is judged on estimated
+6. The mend looks at neither skew nor hold, and is judged on estimated
    parasitics scaled to the extracted ones. Its counting takes every input of
    a cell the clock passes through (mux selects, clock-gate enables) as part
    of the network. Signoff's clock-pin slew limit at typical (60 ps) is
    applied to the tool's own edits but is not counted by `qskew::measure`.
-6. Floors of the route pass come from its start's export, not from a no-edit
+7. Floors of the route pass come from its start's export, not from a no-edit
    rerun matched by name, and tree-pass floors are written after the mend.
-7. The engine's relaxation does not model side shifts, and the local search
+8. The engine's relaxation does not model side shifts, and the local search
    changes one sink by one step at a time, so it can stop at a local
    optimum.
-8. The header parser on IHP SG13G2 is not built.
-9. CI takes longer than the 20 minutes aimed at: `.ci/run` on a clean clone
+9. The header parser on IHP SG13G2 is not built.
+10. CI takes longer than the 20 minutes aimed at: `.ci/run` on a clean clone
    of commit e7b64c1, with an empty HOME, passed in 43.7 minutes beside three
    full-size flow runs (load average about 20 on 15 cores); its time on an
    idle machine was not measured. Most of it is the reduced block's detailed
