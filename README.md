@@ -109,9 +109,11 @@ Every open item is in the known issues below.
    16 minutes, and the post-tree repair took 2 h 33 min at 750 ps at 100%
    (2 h 13 min at 5%), so it runs at the 5% share. At 765 ps global routing
    started with 2,687 failing endpoints, all of which its repair covers, and
-   that repair will take hours. None of the runs at 735, 750 and 765 ps was
-   routed, so the specification's WNS window is still unmet and the
-   baseline's signoff figures are not recorded. The 780 ps baseline missed
+   that repair took 36 minutes. Routed, 765 ps gave a slow-corner WNS of
+   -119.4 ps (15.6%, outside the window), with 101 failing targets and a core
+   clock skew of 247 ps at the slow corner; 735 and 750 ps were not routed.
+   The specification's WNS window is still unmet, and the baseline's signoff
+   figures are not recorded. The 780 ps baseline missed
    the window at -14.7 ps (1.9%). signoff's drc and lvs both pass on that
    baseline (drc on 45 of its 225 windows, 23 minutes; lvs 80 s), so they
    can run at full size.

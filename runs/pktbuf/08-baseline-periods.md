@@ -1,4 +1,4 @@
-# New baseline: periods 735, 750 and 765 ps (in progress)
+# New baseline: periods 735, 750 and 765 ps
 
 The baseline frozen at 780 ps routed to a slow-corner setup WNS of -14.7 ps
 (1.9% of the period), short of the specification's window of 5 to 10%, and
@@ -60,15 +60,44 @@ At 765 ps the tree and the 5% repair took 4,577 s and left setup WNS
 -107.6 ps, TNS -27.2 ns over 1,578 failing endpoints, and the hold repair
 met its margin with 3,124 hold buffers (+1.9% area).
 
-## Global routing
+## Global routing and the routed result at 765 ps
 
 Global routing at 765 ps started at 05:21 with 2,687 failing endpoints
-(WNS -141 ps on global-route parasitics), all of which its repair now
-covers. The 780 ps baseline's repair after global routing took 15 minutes for
-5% of 810 failing endpoints, so a repair of every one of 2,687 will take
-hours.
+(WNS -141 ps on global-route parasitics). Its repair of every one took
+2,142 s and left 2,461 failing, and the stage 3,022 s:
+
+    final |      23 |    1065 |      155 |      2 |   261 |    +0.1% | -140.809 |   -24701.6 |   -84657.6 |   2461 | egress\[2\].u_descriptor_ram/ce_in
+
+Detailed routing (10 threads) went from 13,574 violations to none in five
+iterations. Measured by `qskew::measure` on parasitics extracted from
+`6_final.odb`, with the run's own constraints at 765 ps:
+
+| figure | func_slow | alt_slow | func_fast, alt_fast |
+|---|---|---|---|
+| setup WNS | -119.4 ps | -119.4 ps | +145.7 ps |
+| setup TNS | -32.1 ns | -31.3 ns | 0 |
+| failing endpoints | 1,684 | 1,636 | 0 |
+| target TNS | -2,774.5 ps | -2,774.5 ps | 0 |
+| of it SRAM inputs, gate enables | -1,898.1, -876.5 ps | the same | |
+| failing targets | 101 | 101 | 0 |
+| hold violations | 0 | 0 | 2 |
+| clock-net slew violations | 0 | 0 | 0 |
+| clk_core latency, skew at registers | 534 ps, 247 ps | | 301 ps, 130 ps |
+| cells, cell area | 60,658, 8,975.5 um2 | | |
+
+The routed WNS is 15.6% of the period, outside the window of 5 to 10%,
+and the first of the attempts. Its cause is visible in the figures: the
+post-tree repair left -107.6 ps at 765 ps, worse than the -82.8 ps it left
+at 750 ps, and the core clock's skew at its registers is 247 ps at the slow
+corner, against 90 ps on the 780 ps baseline. The tree, not the period, sets
+this WNS, so a longer period alone would not bring it into the window. The
+skew was not yet traced to its source (the macro tree, the gates fixed in
+place, or the dont-touch leaf). Signoff was not run on this result, and its
+utilization was not read.
 
 ## Not yet run
 
-The end of global routing, detailed routing, signoff, and the choice of
-period. The runs stop with the session; their completed stages are kept.
+The routing of 735 and 750 ps (both in global routing at 07:38), signoff on
+any candidate, and the choice of period. The runs stop with the session;
+their completed stages are kept in the copies of the tree under
+/var/cache/quinag-skew.
