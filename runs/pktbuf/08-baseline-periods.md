@@ -98,6 +98,6 @@ utilization was not read.
 ## Not yet run
 
 The routing of 735 and 750 ps (both in global routing at 07:38), signoff on
-any candidate, and the choice of period. The runs stop with the session;
-their completed stages are kept in the copies of the tree under
+any candidate, and the choice of period. The runs were stopped
+there, and their completed stages are kept in the copies of the tree under
 /var/cache/quinag-skew.
