@@ -462,7 +462,9 @@ The script confines the route with these steps:
        cell with the same master and orientation that sees the same track
        offsets on its pin layer and the two routing layers above, so that the
        router can skip its own pin access pass over every cell of the block.
-       Where no such cell exists, the router's pass runs.
+       The twin must have an access point on every pin that is on a net in
+       the new cell, so a CTS dummy load, whose output is on no net, is never
+       taken. Where no such cell exists, the router's pass runs.
    * - window
      - takes the bounding box of the pins and guides of the nets left without
        wires, widened by ten gcells and laid on the gcell grid
@@ -489,7 +491,10 @@ result with the input to show that no new one appears.
 
 If the router stops with DRT-1231 on a pin that the edit never touched, the
 script destroys the wires of that pin's net as well and routes again with the
-router's own pin access pass, at most twice. A touched net that cannot be
+router's own pin access pass, at most twice. If it stops with DRT-0218 after
+finding a pin outside its net's guides (DRT-0215), the guides of the nets to
+route, which the router drops when it stops, are written back and the route
+runs again with the router's own pin access. A touched net that cannot be
 routed inside the window leaves violations, so the apply fails without an
 output and the pass keeps its start. A change list that leaves no net without
 wires, such as the no-edit rerun's, is applied without a detailed route.

@@ -244,7 +244,7 @@ tree_pass() {
   measure_all "$variant/4_cts.odb" "" "$dir/after"
   step_time "$dir" "re-time" "$start"
   step_time "$dir" "tree pass" "$begin"
-  say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$dir/after/${first_mode}_slow.targets")"
+  say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$dir/start/${first_mode}_slow.targets" "$dir/after/${first_mode}_slow.targets")"
   seed=$(cat "$variant/4_cts.odb" "$dir/changes" | sha256sum | cut -d' ' -f1)
   FLOW_SEED_STAGE=cts FLOW_SEED_HASH=$seed FLOW_WRITE_SEED=1 "$root/scripts/flow.sh" "$design" "${QSKEW_TREE_TO:-tool}" cts
   echo "$seed" > "$work/${QSKEW_TREE_TO:-tool}.seed"
@@ -341,7 +341,7 @@ route_round() {
   extract "$dir/edited.odb" "$dir/edited.spef"
   measure_all "$dir/edited.odb" "$dir/edited.spef" "$dir/edited"
   step_time "$pass_dir" "$name extract and measure" "$start"
-  [ "$kind" = mend ] || say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$dir/edited/${first_mode}_slow.targets")"
+  [ "$kind" = mend ] || say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$from_figures/${first_mode}_slow.targets" "$dir/edited/${first_mode}_slow.targets")"
 }
 
 # Judge a round against the pass's start; on keep it becomes the current result
@@ -359,6 +359,7 @@ route_pass() {
   local dir=$work/route start begin round_begin
   local input=$results/tool/6_final.odb
   [ -f "$input" ] || { say "no $input (run the tree pass and the flow first)"; return 1; }
+  [ -f "$work/tool.edited" ] || { say "no $work/tool.edited, the tree pass's list of edited instances (run the tree pass again)"; return 1; }
   rm -rf "$dir"; mkdir -p "$dir"
   begin=$(date +%s)
 

@@ -39,6 +39,39 @@ proc destroy_wires {block names} {
     return $count
 }
 
+# Guides of the given nets, as a list of net and guide fields, each net's guides destroyed if asked
+proc save_guides {nets {destroy 0}} {
+    set saved {}
+    foreach net $nets {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+            if {$destroy} {
+                odb::dbGuide_destroy $guide
+            }
+        }
+        lappend saved $net $guides
+    }
+    return $saved
+}
+
+# Give each net of a save_guides list exactly its saved guides
+proc restore_guides {saved} {
+    foreach {net guides} $saved {
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper terminal
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $terminal
+        }
+    }
+}
+
 proc placement_state {block} {
     set state [dict create]
     foreach inst [$block getInsts] {
@@ -297,7 +330,23 @@ if {[catch {
                 if {[$candidate getPinAccessIdx] < 0 || [$candidate getPinAccessIdx] > 65535} {
                     continue
                 }
-                if {[track_offsets $grids $candidate] eq $offsets} {
+                if {[track_offsets $grids $candidate] ne $offsets} {
+                    continue
+                }
+
+                # The router gives no access point to a pin on no net, such as a dummy load's output
+                set served 1
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    if {![llength [[$candidate findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints]]} {
+                        set served 0
+                        break
+                    }
+                }
+                if {$served} {
                     set twin $candidate
                     break
                 }
@@ -396,11 +445,14 @@ if {[catch {
         puts [format "qskew_route_apply: routing %d nets in a window of %d x %d gcells at (%.1f, %.1f) um" [llength $routed_nets] \
             [lindex $cells_x 1] [lindex $cells_y 1] [qskew::dbu_to_um $block [lindex $cells_x 0]] [qskew::dbu_to_um $block [lindex $cells_y 0]]]
 
+        # Keep the guides of the nets to route, which the router drops if it stops
+        set saved [save_guides $routed_nets]
+
         # Freeze every other routed net and hold back its guides
         # The router never rips up a net whose wires are FIXED, reports no violation between two such nets, and leaves their wires in the database as they were.
         # Guides outside the window would be piled up on its edge, so the frozen nets' guides are taken out for the route.
         timed freeze {
-            set frozen {}
+            set held {}
             foreach net [$block getNets] {
                 set wire [$net getWire]
                 if {$wire eq "NULL" || [$net isSpecial] || $net in $routed_nets} {
@@ -412,15 +464,9 @@ if {[catch {
                     continue
                 }
                 set_wire_type $wire FIXED
-                set guides {}
-                foreach guide [$net getGuides] {
-                    set box [$guide getBox]
-                    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-                    odb::dbGuide_destroy $guide
-                }
-                lappend frozen $net $guides
+                lappend held $net
             }
+            set frozen [save_guides $held 1]
         }
 
         # Cut the die and the gcell grid down to the window
@@ -447,19 +493,21 @@ if {[catch {
         $gcells addGridPatternY {*}$pattern_y
 
         timed thaw {
-            foreach {net guides} $frozen {
+            foreach net $held {
                 set_wire_type [$net getWire] ROUTED
-                foreach guide $guides {
-                    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper terminal
-                    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-                    $guide setIsJumper $jumper
-                    $guide setIsConnectedToTerm $terminal
-                }
             }
+            restore_guides $frozen
         }
 
         if {!$failed} {
             break
+        }
+        # Route again with the router's own pin access where it finds a pin outside its net's guides
+        restore_guides $saved
+        if {[regexp {DRT-0215\] Pin (\S+) not covered by guide} $drt_log -> pin] && $pin_access_arguments ne "" && $attempt < 2} {
+            puts "qskew_route_apply: DRT-0215 on $pin, routing again with the router's own pin access"
+            set pin_access_arguments {}
+            continue
         }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $drt_log]
         if {![llength $pins] || $attempt == 2} {

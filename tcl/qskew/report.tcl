@@ -266,35 +266,51 @@ proc qskew::bar_table {dir out {mean_shift ""}} {
   return $out
 }
 
-# Predicted against re-timed setup slack of the target endpoints in one scene
-proc qskew::compare_predict {predict scene targets} {
+# Predicted against re-timed setup slack of the target endpoints in one scene.
+# The snapshot holds only the arcs that an edit can move, so an endpoint whose
+# measured start slack is another path's than the snapshot's is counted apart.
+proc qskew::compare_predict {predict scene start_targets targets} {
   set predicted [dict create]
   set input [open $predict r]
   while {[gets $input line] >= 0} {
     # Skip endpoints that have no setup check in the scene ("-")
-    if {[lindex $line 0] eq "predict" && [lindex $line 2] eq $scene && [lindex $line 5] ne "-"} {
-      dict set predicted [lindex $line 1] [lindex $line 5]
+    if {[lindex $line 0] eq "predict" && [lindex $line 2] eq $scene && [lindex $line 5] ne "-" && [lindex $line 3] ne "-"} {
+      dict set predicted [lindex $line 1] [list [lindex $line 3] [lindex $line 5]]
     }
   }
   close $input
+  set measured {}
+  foreach file [list $start_targets $targets] {
+    set slacks [dict create]
+    set input [open $file r]
+    while {[gets $input line] >= 0} {
+      if {[llength $line] != 2} { close $input; error "qskew::compare_predict: $file: unparsed line '$line'" }
+      dict set slacks {*}$line
+    }
+    close $input
+    lappend measured $slacks
+  }
+  lassign $measured before after
   set count 0
+  set apart 0
   set total 0.0
   set worst 0.0
   set worst_pin ""
-  set input [open $targets r]
-  while {[gets $input line] >= 0} {
-    if {[llength $line] != 2} { close $input; error "qskew::compare_predict: $targets: unparsed line '$line'" }
-    lassign $line pin slack
-    if {![dict exists $predicted $pin]} continue
-    set error [expr {$slack - [dict get $predicted $pin]}]
+  dict for {pin slacks} $predicted {
+    if {![dict exists $before $pin] || ![dict exists $after $pin]} continue
+    lassign $slacks start predicted_slack
+    if {abs([dict get $before $pin] - $start) > 1.0} {
+      incr apart
+      continue
+    }
+    set error [expr {[dict get $after $pin] - $predicted_slack}]
     incr count
     set total [expr {$total + abs($error)}]
     if {abs($error) > abs($worst)} { set worst $error; set worst_pin $pin }
   }
-  close $input
-  if {!$count} { return "no predicted target endpoint of $scene was re-timed" }
-  return [format "%d target endpoints of %s: mean error %.1f ps, largest %+.1f ps at %s" \
-    $count $scene [expr {$total / $count}] $worst $worst_pin]
+  if {!$count} { return "no predicted target endpoint of $scene was re-timed ($apart whose worst path is not in the snapshot)" }
+  return [format "%d target endpoints of %s: mean error %.1f ps, largest %+.1f ps at %s; %d more whose worst path is not in the snapshot" \
+    $count $scene [expr {$total / $count}] $worst $worst_pin $apart]
 }
 
 # Pass only if the result cuts the base's target TNS and breaks no other bar:

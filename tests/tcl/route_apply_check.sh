@@ -170,6 +170,41 @@ set other [lindex [lsearch -all -inline -not -exact $clock_nets [$net getName]] 
 set header "qskew-changes 1 [$block getName] [qskew::checksum $block]"
 set insert [list insert qskew_test_buf $cell $pin [$net getName] qskew_test_net $x $y]
 
+# A second insert at the clock pin of a gate or SRAM on another clock net, the farthest from the first
+set first [$sink getBBox]
+set far NULL
+set distance -1
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match *ICG* [$master getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set other_net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $other_net eq "NULL" || $other_net eq $net || [$other_net getName] ni $clock_nets} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set length [expr {abs([$box xMin] - [$first xMin]) + abs([$box yMin] - [$first yMin])}]
+        if {$length > $distance} {
+            set far $iterm
+            set distance $length
+        }
+    }
+}
+if {$far eq "NULL"} {
+    error "no second gate or SRAM clock pin on another clock net"
+}
+foreach iterm [[$far getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+        set far_driver [$iterm getInst]
+    }
+}
+qskew::apply_buffer_terms [qskew::iterm_name $far] [$far_driver getMaster]
+lassign [$far_driver getLocation] far_x far_y
+set second [list insert qskew_test_buf2 [[$far_driver getMaster] getName] [qskew::iterm_name $far] [[$far getNet] getName] qskew_test_net2 \
+    [qskew::format_length [qskew::dbu_to_um $block $far_x]] [qskew::format_length [qskew::dbu_to_um $block $far_y]]]
+
 # Place the bad insert in the middle of a macro, or else far outside the core
 set core [$block getCoreArea]
 set middle [list [expr {[qskew::dbu_to_um $block [$core xMax]] + 50}] [expr {[qskew::dbu_to_um $block [$core yMax]] + 50}]]
@@ -184,6 +219,7 @@ foreach inst [$block getInsts] {
 
 foreach {name lines} [list \
     good [list $header [join $insert]] \
+    two [list $header [join $insert] [join $second]] \
     bad_record [list $header [join [lreplace $insert 4 4 $other]]] \
     bad_legal [list $header [join [lreplace $insert 6 7 {*}$middle]]] \
     bad_checksum [list "qskew-changes 1 [$block getName] [string repeat 0 32]" [join $insert]]] {
@@ -360,6 +396,12 @@ check route.good route_apply good
 grep "qskew_route_apply: " "$logs/route.good.log" | sed 's/^qskew_route_apply: /      /'
 check route.good.result verify "$out/good.odb"
 check route.good.clean clean good
+
+# Two inserts far apart, on two clock nets, routed in one window
+check route.two route_apply two
+grep "qskew_route_apply: routing" "$logs/route.two.log" | sed 's/^qskew_route_apply: /      /'
+check route.two.result verify "$out/two.odb"
+check route.two.clean clean two
 
 # The checks of a result must fail on the unedited input and on a broken copy of the result
 check_refused verify.input "no buffer" -- verify "$input"
