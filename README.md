@@ -119,20 +119,21 @@ Every open item is in the known issues below.
    can run at full size.
 2. Release 1.0 (both passes from a clean checkout on the new baseline, every
    bar judged by `qskew::measure` and signoff) is not run.
-3. The full-size ECO route still takes 23 minutes, because the touched nets
-   of the route pass's list span most of the die (a window of 221 by 166 of
-   255 by 255 gcells), so a full-size route pass does not meet its 30-minute
-   aim. The router has no net-list or area option, and per-net windows are
-   not tried.
-4. The route pass's ECO route has no recovery for DRT-0218. On the 780 ps
-   tool result (timed at the 750 ps constraints) its mend round routed,
-   extracted and was kept, clearing the egress clock mux select pin's slew
-   (signoff's electrical check then passes every item), but round 1 stopped
-   in the router with DRT-0218 on the short net of a buffer inserted below
-   the tree pass's buffer at a descriptor SRAM, and was lost
-   (`runs/pktbuf/10-route-pass-mend.md`). On a tool variant made by an
-   earlier version the pass also stops without a message where it copies
-   the variant's list of edited instances.
+3. The full-size ECO route still takes 23 minutes, and 42 minutes when the
+   router runs its own pin access beside other full-size runs, because the
+   touched nets of the route pass's list span most of the die (a window of
+   221 by 217 of 255 by 255 gcells), so a full-size route pass does not meet
+   its 30-minute aim. The router has no net-list or area option. Routing one
+   window per group of nets in turn does not work in one session, because
+   the router keeps the design it read at its first call (the second window
+   stopped with DRT-0406).
+4. The route pass's round 1 on the 780 ps tool result stopped with DRT-0218
+   because an inserted buffer had copied the pin access of a CTS dummy load,
+   which has no access point on its output. A twin must now have an access
+   point on every connected pin, and the same list then routed clean
+   (`runs/pktbuf/11-route-pass-pin-access.md`). The retry after DRT-0215 that
+   was added with it has not been reached in a run, and no test plants such a
+   twin.
 5. The rerouting noise on untouched nets is not measured at full size, so the
    5 ps guard bands rest on the reduced block's figures. The no-edit rerun
    (`qskew_pass.sh DESIGN rerun`) is built, and since the confined route
