@@ -125,10 +125,14 @@ Settings
      - the block's SDC and wire RC script
      - the files the sessions read, relative to the repository
    * - ``QSKEW_BUFFERS``
-     - ``BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R``
-     - clock buffers for inserts and the mend. Take the kit's clock buffers
-       whose slew at an SRAM clock pin meets ``QSKEW_MAX_CLOCK_SLEW``, so
-       that each step is as fine as the slew limit allows.
+     - ``BUFx4_ASAP7_75t_R BUFx24_ASAP7_75t_R``
+     - clock buffers for inserts and the mend. Take a small buffer for the
+       clock gates, whose pins load little, and the smallest clock buffer
+       whose slew at an SRAM clock pin meets ``QSKEW_MAX_CLOCK_SLEW``. The
+       merge drops every insert over the limit, so an SRAM whose inserts all
+       fail it can only move earlier. Read the slew column of the typical
+       scene's snapshot to check (on the packet buffer, BUFx8 gave 75 to
+       110 ps at the SRAM clock pins and BUFx24 45 to 53 ps).
    * - ``QSKEW_HALO``
      - ``4 4``
      - the macro halo of the floorplan, in um, kept free of inserted buffers
