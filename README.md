@@ -145,9 +145,17 @@ Every open item is in the known issues below.
    applied to the tool's own edits but is not counted by `qskew::measure`.
 7. Floors of the route pass come from its start's export, not from a no-edit
    rerun matched by name, and tree-pass floors are written after the mend.
-8. The engine's relaxation does not model side shifts, and the local search
-   changes one sink by one step at a time, so it can stop at a local
-   optimum.
+8. The engine ends far above its relaxation's optimum on full-size
+   snapshots (tree pass at 750 ps: start 20,591 ps of cost, relaxation
+   3,622 ps, result 9,941 ps; route pass at 780 ps: 735, 64 and 502 ps).
+   Splitting the gap on those snapshots showed that rounding to whole steps
+   is most of it (an SRAM's first step is 62 to 75 ps and a gate's 33 to
+   53 ps, against relaxed shifts of 9 to 47 ps), and that side shifts break
+   the rounded choice's checks. An integer step cut over each sink's edits
+   and a compound move in the local search took the two tree-pass snapshots
+   to 3,841 and 8,036 ps and left the route-pass one at 502 ps. It is not
+   merged, since it changes the engine's method and has had no design
+   review, and it moved no result of this release.
 9. The header parser on IHP SG13G2 is not built.
 10. CI takes longer than the 20 minutes aimed at: `.ci/run` on a clean clone
    of commit e7b64c1, with an empty HOME, passed in 43.7 minutes beside three
