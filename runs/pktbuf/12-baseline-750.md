@@ -9,6 +9,8 @@ the command line of the GDS step (`/var/cache/quinag-skew/p750s`, started by
 `scripts/flow.sh pktbuf base final`, then `make do-gds`). Global routing started at 08:08 from the tree database of
 `08-baseline-periods.md`, and the GDS was written at 11:23.
 
+The placement is in `12-baseline-750-placement.png`.
+
 ## Routed figures
 
 Measured by `qskew::measure` in one fresh session per scene, on parasitics
