@@ -412,15 +412,22 @@ Period and utilization
 
 The core period is set so that the stock flow's setup WNS at the slow corner,
 with every repair step on, lands between 5 and 10% of the period once routed.
-The flow's repair after the tree closes the worst endpoints down to the paths
-that it cannot shorten further, and the repair after global routing wins back
-most of what is left, so the routed WNS does not follow the period one for
-one. With repair of 5% of the failing endpoints, the block had -11.9 ps at
-820 ps once routed (1.5%) and -14.7 ps at 780 ps (1.9%), after -86 ps at
-780 ps and -114 ps at 750 ps after the tree. The period is therefore being
-chosen again from runs at 735, 750 and 765 ps with every failing endpoint
-repaired after global routing. 750 ps is the figure in the constraints until
-those runs are routed.
+The worst paths of this block end at the descriptor SRAM enables and at the
+deficit registers behind their gates, and their slack is set less by the
+period than by the skew that the tree's latency balancing leaves between the
+gated and SRAM branches and the plain registers. The balancing inserted 27 to
+42 delay buffers on the core clock from run to run, and the core skew at the
+registers ranged from 90 to 247 ps at the slow corner. With repair of every
+failing endpoint after global routing, the routed WNS was -119.4 ps at 765 ps
+(15.6%) and -82.7 ps at 750 ps (11.0%). At 790 ps the post-tree repair
+already left only -23.3 ps (3%). No period has yet landed in the window. The
+constraints keep 750 ps, the nearest, and the baseline is the routed 750 ps
+result.
+
+The post-tree repair covers the worst 5% of the failing endpoints, not all of
+them, because at 750 ps the repair of every one took 2 h 33 min (2,277
+failing endpoints at its start) against 2 h 13 min at 5%, with the same WNS.
+Every other repair step covers every failing endpoint.
 
 The reduced configuration has its own period, because its SRAM and gate
 paths are short: its routed baseline had no failing target at 600 ps or
@@ -432,5 +439,5 @@ core periods.
 
 The flow sizes the core for 58% utilization of the synthesized design. At 55%
 the routed baseline had 60.6% as signoff reports it, so the buffering, the
-clock tree and the repair add about a tenth, which puts the final figure near
-the 65% aimed at.
+clock tree and the repair add about a tenth. At 58% the routed 750 ps
+baseline has 64.3%, inside the 63 to 67% aimed at.
