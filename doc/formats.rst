@@ -78,7 +78,9 @@ edits that can be made on it, and the timing around every clock sink.
        ``insert``, ``remove``, ``resize`` or ``move``. ``AREA`` is the change
        of standard-cell area. ``SLEW_PS`` and ``CAP_FF`` are the worst clock
        slew and the largest load of a clock net that the edit changes, at the
-       typical scene, wire included. ``ARGUMENTS`` are the fields of the
+       typical scene, wire included. A net that was over
+       ``max_clock_slew`` or ``max_clock_cap`` before the edit and is no
+       worse after it counts at the limit. ``ARGUMENTS`` are the fields of the
        change-list records that realize the edit, joined by ``;`` with no
        blanks (see the change list).
    * - ``delay``

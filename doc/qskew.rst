@@ -146,7 +146,10 @@ Settings
    * - ``QSKEW_MAX_CLOCK_SLEW``, ``QSKEW_MAX_CLOCK_CAP``
      - 60 ps, 40 fF
      - limits on the nets an edit changes, at typical with wire. Take the
-       clock-pin slew limit that signoff applies at typical.
+       clock-pin slew limit that signoff applies at typical. A net that the
+       tree builder left over a limit may still be changed by an edit that
+       makes it no worse, such as an insert that takes an SRAM clock pin off
+       an overloaded leaf.
    * - ``QSKEW_PORT_SKEW``
      - 30 ps
      - how far a port register may sit from its clock's mean arrival

@@ -1106,12 +1106,15 @@ proc qskew::snap::measure_edits {} {
         set slew -
         set cap -
         if {$typical} {
-            lassign [edit_slew_cap [dict get $undo nets]] slew cap
+            set after [net_slew_cap [dict get $undo nets]]
         }
         trial_undo $undo
         set restored [arrival $pin]
         if {abs($restored - $base($pin)) > 0.01} {
             error "qskew::export: undoing edit [dict get $edit id] left $pin at $restored ps, not $base($pin) ps"
+        }
+        if {$typical} {
+            lassign [edit_slew_cap $after [net_slew_cap [dict keys $after]]] slew cap
         }
         lappend results [dict create own $own sides $sides slew $slew cap $cap]
     }
@@ -1369,23 +1372,47 @@ proc qskew::snap::estimate_nets {names} {
     }
 }
 
-# Worst clock slew and largest load over the nets an edit touches
-proc qskew::snap::edit_slew_cap {names} {
+# Worst clock slew and largest load of each named net that exists
+proc qskew::snap::net_slew_cap {names} {
     upvar #0 ::qskew::snap_data::state state
     set block [dict get $state block]
     set scene [sta::cmd_scene]
-    set slew 0.0
-    set cap 0.0
+    set figures [dict create]
     foreach name $names {
         set db_net [$block findNet $name]
         if {$db_net eq "NULL"} {
             continue
         }
         set sta_net [sta::find_net $name]
-        set cap [expr {max($cap, [$sta_net capacitance $scene max] * 1e15)}]
+        set slew 0.0
         foreach iterm [load_iterms $db_net] {
             set pin [sta::find_pin [qskew::iterm_name $iterm]]
             set slew [expr {max($slew, [ps [get_property $pin slew_max]])}]
+        }
+        dict set figures $name [list $slew [expr {[$sta_net capacitance $scene max] * 1e15}]]
+    }
+    return $figures
+}
+
+# Worst clock slew and largest load over the nets an edit touches, from
+# their figures after and before the edit
+# A net that broke a limit before the edit and is no worse after it counts
+# at the limit, so that an edit which unloads an overloaded net stays usable.
+proc qskew::snap::edit_slew_cap {after before} {
+    upvar #0 ::qskew::snap_data::state state
+    set limits [dict get $state limits]
+    set slew 0.0
+    set cap 0.0
+    dict for {name figures} $after {
+        foreach value $figures limit [list [dict get $limits max_clock_slew] [dict get $limits max_clock_cap]] index {0 1} {
+            if {$value > $limit && [dict exists $before $name] && $value <= [lindex [dict get $before $name] $index]} {
+                set value $limit
+            }
+            if {$index == 0} {
+                set slew [expr {max($slew, $value)}]
+            } else {
+                set cap [expr {max($cap, $value)}]
+            }
         }
     }
     return [list $slew $cap]

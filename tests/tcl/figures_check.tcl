@@ -283,5 +283,28 @@ foreach fields [case_lines [file join $cases cases.txt]] {
     }
 }
 
+# Slew and load of an edit against the clock limits of 60 ps and 40 fF: a net
+# over a limit before the edit counts at the limit only if the edit makes it
+# no worse
+namespace eval qskew {}
+source [file join $root tcl qskew export.tcl]
+namespace eval ::qskew::snap_data {}
+set ::qskew::snap_data::state [dict create limits {max_clock_slew 60 max_clock_cap 40}]
+foreach {name after before expected} {
+    limits.new_net_within     {new {51 28}}                 {}               {51 28}
+    limits.new_net_over       {new {75 30}}                 {}               {75 30}
+    limits.unloaded_leaf      {leaf {65 62} new {51 28}}    {leaf {70 85}}   {60 40}
+    limits.leaf_made_worse    {leaf {72 90} new {51 28}}    {leaf {70 85}}   {72 90}
+    limits.leaf_pushed_over   {leaf {62 41}}                {leaf {55 35}}   {62 41}
+    limits.slew_only_better   {leaf {65 45}}                {leaf {70 38}}   {60 45}
+} {
+    set got [qskew::snap::edit_slew_cap $after $before]
+    if {[lmap value $got {format %.1f $value}] eq [lmap value $expected {format %.1f $value}]} {
+        pass $name "slew and load $got"
+    } else {
+        failure $name "expected $expected, got $got"
+    }
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed != 0}]
