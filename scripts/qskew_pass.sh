@@ -171,10 +171,10 @@ mend_clock_nets() {
 }
 
 # signoff configuration whose [frozen] check holds the clock tree of a
-# result to the baseline's tree database, but for the instances that the
-# change lists edited
+# result to its start database (the baseline's tree by default), but for the
+# instances that the change lists edited
 frozen_config() {
-  local variant=$1 names
+  local variant=$1 start=${2:-${QSKEW_TREE_FROM:-base}/4_cts.odb} names
   local out=$work/frozen-$variant.toml
   names=$(awk '{ gsub(/\\/, "", $2) } !seen[$2]++ { printf "%s\"%s\"", (count++ ? ", " : ""), $2 }' "$work/$variant.edited")
   {
@@ -182,7 +182,7 @@ frozen_config() {
     echo "include = [\"signoff/$design.toml\"]"
     echo
     echo "[frozen]"
-    echo "start = \"build/$design/results/asap7/$design/${QSKEW_TREE_FROM:-base}/4_cts.odb\""
+    echo "start = \"build/$design/results/asap7/$design/$start\""
     echo "keep = [\"clock_tree\"]"
     if [ -n "$names" ]; then
       echo "except = [$names]"
@@ -405,7 +405,10 @@ route_pass() {
   say "route pass keeps ${kept[*]:-its start} ($odb)"
   stream tool_route
   sort -u -o "$work/tool_route.edited" "$work/tool_route.edited"
-  frozen_config tool_route
+
+  # The stock flow's routing moves clock gates of the tree too, in the
+  # baseline as well, so the route pass is held to its own start
+  frozen_config tool_route tool/6_final.odb
   step_time "$dir" "route pass" "$begin"
 }
 
