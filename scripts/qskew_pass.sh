@@ -174,11 +174,11 @@ mend_clock_nets() {
 # result to its start database (the baseline's tree by default), but for the
 # instances that the change lists edited
 frozen_config() {
-  local variant=$1 start=${2:-${QSKEW_TREE_FROM:-base}/4_cts.odb} names
+  local variant=$1 start=${2:-${QSKEW_TREE_FROM:-base}/4_cts.odb} list=${3:-$variant.edited} names
   local out=$work/frozen-$variant.toml
-  names=$(awk '{ gsub(/\\/, "", $2) } !seen[$2]++ { printf "%s\"%s\"", (count++ ? ", " : ""), $2 }' "$work/$variant.edited")
+  names=$(awk '{ gsub(/\\/, "", $2) } !seen[$2]++ { printf "%s\"%s\"", (count++ ? ", " : ""), $2 }' "$work/$list")
   {
-    echo "# Written by scripts/qskew_pass.sh from $variant.edited"
+    echo "# Written by scripts/qskew_pass.sh from $list"
     echo "include = [\"signoff/$design.toml\"]"
     echo
     echo "[frozen]"
@@ -398,17 +398,18 @@ route_pass() {
   rm -f "$variant"/*.odb "$variant"/*.sdc
   cp "$odb" "$variant/6_final.odb"
   cp "$results/tool/6_final.sdc" "$variant/6_final.sdc"
-  cp "$work/tool.edited" "$work/tool_route.edited"
+  : > "$work/route.edited"
   for round in "${kept[@]}"; do
-    cat "$dir/$round/edited.list" >> "$work/tool_route.edited"
+    cat "$dir/$round/edited.list" >> "$work/route.edited"
   done
+  cat "$work/tool.edited" "$work/route.edited" > "$work/tool_route.edited"
   say "route pass keeps ${kept[*]:-its start} ($odb)"
   stream tool_route
   sort -u -o "$work/tool_route.edited" "$work/tool_route.edited"
 
   # The stock flow's routing moves clock gates of the tree too, in the
-  # baseline as well, so the route pass is held to its own start
-  frozen_config tool_route tool/6_final.odb
+  # baseline as well, so the route pass is held to its own start and edits
+  frozen_config tool_route tool/6_final.odb route.edited
   step_time "$dir" "route pass" "$begin"
 }
 

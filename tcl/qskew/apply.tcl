@@ -107,6 +107,27 @@ proc qskew::apply {args} {
     }
     puts "qskew::apply: applied $count records"
 
+    # Note a driver that moves took every load from, which stays in place without one
+    foreach record [lrange $records 1 end] {
+        lassign $record line kind fields
+        set net [expr {$kind eq "move" ? [$block findNet [lindex $fields 1]] : "NULL"}]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]
+            }
+        }
+        if {!$loads && $driver ne ""} {
+            lappend edited [list unloaded $driver]
+        }
+    }
+
     # Legalize with every unchanged cell held in place
     set requested {}
     foreach name $moved {
