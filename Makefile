@@ -7,7 +7,8 @@ QSKEW    := $(ENGINE)/qskew
 CORES    ?= $(shell nproc)
 
 .PHONY: all engine unit tcl-test test frozen planted planted-in-test pktbuf-small-cts pktbuf-small-baseline pktbuf-small-tree pktbuf-small-tool \
-        pktbuf-baseline pktbuf-tool pktbuf-signoff full clean-engine
+        pktbuf-cts pktbuf-baseline pktbuf-tree pktbuf-tool pktbuf-signoff-base pktbuf-signoff-tool \
+        pktbuf-signoff-after pktbuf-signoff full clean-engine
 
 all: engine
 
@@ -68,35 +69,56 @@ pktbuf-small-tool: pktbuf-small-baseline pktbuf-small-tree
 
 # Full-size packet buffer, outside CI: the baseline, both passes, the no-edit
 # rerun and the bar table, then signoff's checks of each result in processes
-# of their own; the target fails if any signoff run fails
-pktbuf-baseline:
-	NUM_CORES=$(CORES) scripts/flow.sh pktbuf base gds
+# of their own; the target fails if any signoff run fails. The tree pass and
+# the stock routing of its result start from the baseline's tree database
+# and run beside the baseline's own routing, each on half the cores.
+pktbuf-cts:
+	NUM_CORES=$(CORES) scripts/flow.sh pktbuf base cts
 
-pktbuf-tool: engine pktbuf-baseline
-	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf tree
-	QSKEW_FLOW_LAST=gds NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf flow
+pktbuf-baseline: pktbuf-cts
+	NUM_CORES=$(HALF) scripts/flow.sh pktbuf base gds
+
+pktbuf-tree: engine pktbuf-cts
+	NUM_CORES=$(HALF) scripts/qskew_pass.sh pktbuf tree
+	QSKEW_FLOW_LAST=gds NUM_CORES=$(HALF) scripts/qskew_pass.sh pktbuf flow
+
+pktbuf-tool: pktbuf-baseline pktbuf-tree
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf route
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf rerun
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf measure
 
-pktbuf-signoff:
-	status=0; \
-	for variant in base rerun tool tool_route; do \
-	  signoff run signoff/pktbuf.toml -D variant=$$variant --only timing,layout,logic \
-	    --out build/signoff/pktbuf-$$variant || status=1; \
-	  for check in drc lvs; do \
-	    signoff run signoff/pktbuf.toml -D variant=$$variant --only $$check \
-	      --out build/signoff/pktbuf-$$variant-$$check || status=1; \
-	  done; \
+# signoff of one variant: timing, layout and logic, then drc and lvs, each
+# with its own output folder; the tool's results also get the frozen check
+SIGNOFF_VARIANT = status=0; v=$(1); \
+	signoff run signoff/pktbuf.toml -D variant=$$v --only timing,layout,logic \
+	  --out build/signoff/pktbuf-$$v || status=1; \
+	for check in drc lvs; do \
+	  signoff run signoff/pktbuf.toml -D variant=$$v --only $$check \
+	    --out build/signoff/pktbuf-$$v-$$check || status=1; \
 	done; \
-	for variant in tool tool_route; do \
-	  signoff run build/pktbuf/qskew/frozen-$$variant.toml -D variant=$$variant --only frozen \
-	    --out build/signoff/pktbuf-$$variant-frozen || status=1; \
-	done; \
+	if [ -f build/pktbuf/qskew/frozen-$$v.toml ]; then \
+	  signoff run build/pktbuf/qskew/frozen-$$v.toml -D variant=$$v --only frozen \
+	    --out build/signoff/pktbuf-$$v-frozen || status=1; \
+	elif [ $$v != base ] && [ $$v != rerun ]; then \
+	  echo "signoff: no frozen configuration for $$v" >&2; status=1; \
+	fi; \
 	exit $$status
 
-full: pktbuf-tool
-	$(MAKE) --no-print-directory pktbuf-signoff
+pktbuf-signoff-base: pktbuf-baseline
+	$(call SIGNOFF_VARIANT,base)
+
+pktbuf-signoff-tool: pktbuf-tree
+	$(call SIGNOFF_VARIANT,tool)
+
+pktbuf-signoff-after: pktbuf-tool
+	$(call SIGNOFF_VARIANT,rerun)
+	$(call SIGNOFF_VARIANT,tool_route)
+
+pktbuf-signoff: pktbuf-signoff-base pktbuf-signoff-tool pktbuf-signoff-after
+
+# Everything from an empty build folder: one command
+full:
+	$(MAKE) --no-print-directory -j 4 -k pktbuf-signoff
 
 clean-engine:
 	rm -rf $(ENGINE)
