@@ -174,7 +174,10 @@ mend_clock_nets() {
 # result to its start database (the baseline's tree by default), but for the
 # instances that the change lists edited
 frozen_config() {
-  local variant=$1 start=${2:-${QSKEW_TREE_FROM:-base}/4_cts.odb} list=${3:-$variant.edited} names
+  # Declare the variant first, since one local statement expands every value
+  # before it sets any, and the tree pass's own variant would be read instead
+  local variant=$1
+  local start=${2:-${QSKEW_TREE_FROM:-base}/4_cts.odb} list=${3:-$1.edited} names
   local out=$work/frozen-$variant.toml
   names=$(awk '{ gsub(/\\/, "", $2) } !seen[$2]++ { printf "%s\"%s\"", (count++ ? ", " : ""), $2 }' "$work/$list")
   {
