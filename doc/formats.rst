@@ -207,11 +207,27 @@ It lists each clock-net violation that it could not clear as a comment line::
     # unmended PIN KIND VALUE LIMIT
 
 ``KIND`` is ``slew``, with ``VALUE`` and ``LIMIT`` in ps, or ``cap``, in fF.
-``VALUE`` is the figure in the scene the list was made from.
+``VALUE`` is the figure in the scene the list was made from. A register clock
+pin over the clock-pin slew limit is listed as ``slew`` with that limit. A list
+made with ``-prior`` holds the prior list's records ahead of its own, and the
+prior list's comment lines ahead of its own. The mend takes as a prior only a
+list of inserts, each followed by the moves to its new net, made from the
+database whose checksum it repeats.
 
 Inside an ``edit`` record of the snapshot the same records are written with
 ``:`` in place of blanks and ``;`` between records, for example
 ``insert:qskew_buf_12:BUFx4_ASAP7_75t_R:u_ram/clk:clknet_3:qskew_net_12:104.2:88.6``.
+
+Measured figures
+----------------
+
+``qskew::measure`` writes one ``SCENE.figures`` file a scene, with one
+``KEY VALUE`` line for each figure. ``VALUE`` is one Tcl list element, so a
+pin name with backslash escapes is written in braces. The keys are listed in
+the user guide under Measuring the bars. The judge, the bar table and the
+result check refuse a file without a key that they use, and they need
+``clock_pin_slew_violations`` in every typical scene, so the figures of a
+typical scene measured without the clock-pin count must be measured again.
 
 Predicted slack
 ---------------

@@ -45,7 +45,8 @@ Parts
    * - ``qskew::mend_clock_nets``
      - openroad, one scene a session
      - writes a change list of clock buffers that clear the clock network's
-       slew and capacitance violations
+       slew and capacitance violations, and the register clock pins over the
+       clock-pin slew limit at typical
 
 The formats of the files between them are given in the File formats guide.
 The engine knows no block by name. Everything it knows about a block comes
@@ -149,7 +150,8 @@ Settings
        clock-pin slew limit that signoff applies at typical. A net that the
        tree builder left over a limit may still be changed by an edit that
        makes it no worse, such as an insert that takes an SRAM clock pin off
-       an overloaded leaf.
+       an overloaded leaf. The measurement and the mend hold register clock
+       pins to the same slew limit at typical.
    * - ``QSKEW_PORT_SKEW``
      - 30 ps
      - how far a port register may sit from its clock's mean arrival
@@ -611,6 +613,28 @@ and fanout violations (``max_slew_violations``,
 without fill, taps and macros, and each clock's latency and skew at its
 registers.
 
+In a typical scene it also counts the register clock pins whose slew exceeds
+the clock-pin slew limit, which it takes from ``QSKEW_MAX_CLOCK_SLEW``
+(``-max_clock_slew``). The pins are those of signoff's clock check: every
+register clock pin that a clock reaches, apart from those of macros and pads.
+SRAM clock pins are therefore left out, and so are the ASAP7 clock gates,
+which the timer does not list as registers. A typical scene without the
+limit, or without such a pin, stops the measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - figure, typical scenes only
+   * - ``clock_pin_slew_limit``
+     - the limit, in ps
+   * - ``clock_pin_slew_pins``
+     - the number of clock pins checked
+   * - ``clock_pin_slew_violations``
+     - the clock pins over the limit
+   * - ``clock_pin_slew_worst``, ``clock_pin_slew_worst_pin``
+     - the worst slew, in ps, and its pin
+
 For every clock whose port delays ``at_mean_arrival`` referenced to a
 register's clock pin, it adds the port figures, in ps:
 
@@ -639,12 +663,18 @@ against the pass's start. It rejects the result when the target TNS (the sum
 over the slow scenes) falls, when a timed scene (every scene but the typical
 one) ends with a negative setup or hold WNS below the start's, when a timed
 scene's setup, hold, clock-net slew, clock-net capacitance, slew, capacitance
-or fanout violations rise, or when the cell area exceeds 2% over the
-baseline's. A positive WNS that falls but stays positive is no reason. The verdict names each broken bar with its scene and both
-values. A figures file without a key the judge needs, or a scene of the start
-missing from the result, is an error, never a pass.
+or fanout violations rise, when a typical scene has more clock pins over the
+slew limit, or when the cell area exceeds 2% over the baseline's. A positive
+WNS that falls but stays positive is no reason. The verdict names each broken
+bar with its scene and both values. A figures file without a key the judge
+needs, or a scene of the start missing from the result, is an error, never a
+pass.
 
-``qskew::bar_table`` compares the result with the baseline. Its last line,
+``qskew::bar_table`` compares the result with the baseline. It lists each
+typical scene's clock pins over the slew limit and the worst slew, and its
+clock-pin line is met only where the result has none. ``qskew::check_result``
+likewise fails a result with any clock-net violation or clock pin over the
+limit, whatever the baseline had. The bar table's last line,
 from ``qskew::port_budget_change``, is the worst change of port-path slack
 over every scene and clock, with the result's port budgets moved back to the
 baseline's reference arrival; a loss beyond ``mean_shift`` is marked
@@ -686,12 +716,25 @@ counts, while the inverter that drives it from the select port does not.
 is a scene whose timer checks no slew or no capacitance limit. You can hand it
 a saved report with ``-report TEXT``.
 
+Signoff also holds register clock pins to a slew limit of its own at the
+typical corner (60 ps on ASAP7, far below the Liberty limits).
+``qskew::clock_pin_slew_violators LIMIT`` lists the pins over it in the loaded
+scene, with the population given in Measuring the bars, and the slew of a pin
+is the worse of its rising and falling slew, the figure that signoff reads.
+``qskew::measure`` writes their count as ``clock_pin_slew_violations``.
+
 Mending
 ~~~~~~~
 
 ``qskew::mend_clock_nets`` writes a change list of clock buffer insertions that
-clear the violations it finds in the loaded scene. Run it at the slow corner,
-on the extracted parasitics where the block is routed. The driver
+clear the violations it finds in the loaded scene. Given ``-max_clock_slew``,
+it also takes every register clock pin over that limit as a violation, and
+holds those pins to it in its trials wherever it is tighter than their Liberty
+limit. Run it on the extracted parasitics where the block is routed. The pass
+runs it at the first mode's slow scene and then at its typical scene with the
+clock-pin limit. The typical run gets the slow run's list as ``-prior``, makes
+those edits in the session before it looks for violations, and writes them at
+the head of its own list, so that one list clears both scenes. The driver
 ``scripts/qskew_mend.tcl`` loads the scene and calls it::
 
     QSKEW_ODB=6_final.odb QSKEW_SPEF=6_final.spef QSKEW_LIBERTY="$SLOW_LIB_FILES" \
@@ -726,6 +769,13 @@ on the extracted parasitics where the block is routed. The driver
    * - ``QSKEW_OUT``
      - ``-out``
      - the change list to write
+   * - ``QSKEW_MAX_CLOCK_SLEW``
+     - ``-max_clock_slew``
+     - the clock-pin slew limit in ps, required in a typical scene
+   * - ``QSKEW_PRIOR``
+     - ``-prior``
+     - a list that the mend wrote from the same database, whose edits are
+       made first and written ahead of this list's own
    * - ``QSKEW_BUFFERS``
      - ``-buffers``
      - the clock buffers to insert (default: the buffers that already drive
@@ -741,11 +791,14 @@ on the extracted parasitics where the block is routed. The driver
 Each net with a violating pin is mended by trial. A buffer takes every load of
 the net, or either half of them split across their wider spread, and is placed
 on the free legal site nearest one of five points on the way from the driver
-to those loads, a quarter of the way apart and the driver's end first. A site
-over a macro, its halo or a placement blockage is never used, and filler cells
-count as free space. Each trial edit is made in the session, the touched nets
-are estimated from placement, their pins are checked against their limits,
-and the edit is undone. The trial that clears every pin with the smallest
+to those loads, a quarter of the way apart and the driver's end first. The
+buffer's input is always on the violating net, so its loads still get their
+clock through the same clock gate, mux or divider, and no buffer is ever
+driven from the input of the net's driver. A site over a macro, its halo or a
+placement blockage is never used, and filler cells count as free space. Each
+trial edit is made in the session, the touched nets are estimated from
+placement, their pins are checked against their limits, and the edit is
+undone. The trial that clears every pin with the smallest
 buffer, and then with the widest margin, is kept. Where none clears, the one
 that brings the worst pin lowest is kept and the net is tried again, with up
 to four buffers a net. The edits of a net are accepted only if the whole
@@ -755,7 +808,9 @@ On extracted parasitics the trials still see the placement estimate, which
 reads a long route low. Every estimate on a net is therefore scaled by the
 net's largest ratio of extracted to estimated figure, for slew and for
 capacitance separately, before it is compared with the limit. The session is
-left on placement estimates.
+left on placement estimates. The nets that a prior list edits are read on the
+estimate after its edits, unscaled, because their extracted figures belong to
+the nets as they were.
 
 A dont_touch net is never edited, and a pin of a dont_touch instance is never
 moved. No placed cell moves, because every edit adds a buffer. A violation
@@ -790,8 +845,8 @@ Limits
 - The mend is judged on estimated parasitics, scaled to the extracted ones
   where the block is routed, and looks at neither skew nor hold, so every
   mended result is timed again.
-- The typical corner's clock-pin slew limit of signoff is applied to the
-  tool's own edits but is not counted by ``qskew::measure``.
+- The clock-pin slew limit is counted and mended in the first mode's typical
+  scene only, while signoff checks it in every mode.
 
 Command line
 ------------

@@ -1,5 +1,5 @@
 # quinag-skew clock-net mending of one scene
-# Usage: QSKEW_ODB, QSKEW_LIBERTY (the corner's files), QSKEW_SDC, QSKEW_RC, QSKEW_SCENE ("NAME MODE CORNER ROLE") and QSKEW_OUT (the change list) set, with QSKEW_SPEF, QSKEW_BUFFERS, QSKEW_HALO, QSKEW_MAX_DISPLACEMENT and QSKEW_SDC_VARS optional, then openroad -exit -no_init scripts/qskew_mend.tcl
+# Usage: QSKEW_ODB, QSKEW_LIBERTY (the corner's files), QSKEW_SDC, QSKEW_RC, QSKEW_SCENE ("NAME MODE CORNER ROLE") and QSKEW_OUT (the change list) set, QSKEW_MAX_CLOCK_SLEW set for a typical scene, with QSKEW_SPEF, QSKEW_PRIOR, QSKEW_BUFFERS, QSKEW_HALO, QSKEW_MAX_DISPLACEMENT and QSKEW_SDC_VARS optional, then openroad -exit -no_init scripts/qskew_mend.tcl
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -32,10 +32,15 @@ if {[catch {
     puts "qskew_mend: loaded [lindex $scene 0] in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
 
     set arguments [list -out [env_required QSKEW_OUT]]
-    foreach {variable option} {QSKEW_BUFFERS -buffers QSKEW_HALO -halo QSKEW_MAX_DISPLACEMENT -max_displacement} {
+    foreach {variable option} {QSKEW_BUFFERS -buffers QSKEW_HALO -halo QSKEW_MAX_DISPLACEMENT -max_displacement QSKEW_PRIOR -prior} {
         if {[env_or $variable ""] ne ""} {
             lappend arguments $option [env_or $variable ""]
         }
+    }
+
+    # Hold clock pins to their own slew limit at typical, where signoff checks it
+    if {[lindex $scene 3] eq "typical"} {
+        lappend arguments -max_clock_slew [env_required QSKEW_MAX_CLOCK_SLEW]
     }
     set result [qskew::mend_clock_nets {*}$arguments]
     puts "qskew_mend: [dict get $result mended] violations mended, [dict get $result unmended] unmended,\

@@ -95,7 +95,7 @@ measure_all() {
     while [ "$(jobs -r | wc -l)" -ge "$cores" ]; do wait -n || true; done
     set -- $scene
     ( QSKEW_ODB=$odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
-        QSKEW_OUT=$dir/$1.figures QSKEW_TARGETS=$dir/$1.targets \
+        QSKEW_OUT=$dir/$1.figures QSKEW_TARGETS=$dir/$1.targets QSKEW_MAX_CLOCK_SLEW=$QSKEW_MAX_CLOCK_SLEW \
         openroad -exit -no_init "$root/scripts/qskew_measure.tcl" > "$dir/measure.$1.log" 2>&1 \
         && echo 0 > "$dir/measure.$1.rc" || echo 1 > "$dir/measure.$1.rc" ) &
   done
@@ -157,15 +157,20 @@ step_time() {
 }
 
 # Mend clock-network slew and capacitance violations of a database: write
-# DIR/mend.changes from the first mode's slow scene
+# DIR/mend.changes from the first mode's slow scene, and then from its typical
+# scene, which makes the slow scene's list first and adds the clock pins over
+# QSKEW_MAX_CLOCK_SLEW
 mend_clock_nets() {
-  local odb=$1 spef=$2 dir=$3
-  local scene=${scenes[0]}
-  set -- $scene
-  QSKEW_ODB=$odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
-    QSKEW_OUT=$dir/mend.changes \
-    openroad -exit -no_init "$root/scripts/qskew_mend.tcl" > "$dir/mend.log" 2>&1 || {
-      say "clock-net mend failed:"; tail -n 8 "$dir/mend.log" >&2; return 1; }
+  local odb=$1 spef=$2 dir=$3 prior="" scene
+  for scene in "${scenes[0]}" "${scenes[${#scenes[@]}-1]}"; do
+    set -- $scene
+    QSKEW_ODB=$odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
+      QSKEW_PRIOR=$prior QSKEW_MAX_CLOCK_SLEW=$QSKEW_MAX_CLOCK_SLEW QSKEW_OUT=$dir/mend.$1.changes \
+      openroad -exit -no_init "$root/scripts/qskew_mend.tcl" > "$dir/mend.$1.log" 2>&1 || {
+        say "clock-net mend at $1 failed:"; tail -n 8 "$dir/mend.$1.log" >&2; return 1; }
+    prior=$dir/mend.$1.changes
+  done
+  cp "$prior" "$dir/mend.changes"
   say "clock-net mend: $(grep -c -v -e '^qskew-changes' -e '^#' "$dir/mend.changes" || true) records, $(grep -c '^# unmended' "$dir/mend.changes" || true) violations left"
   grep '^# unmended' "$dir/mend.changes" >&2 || true
 }

@@ -356,6 +356,41 @@ proc qskew::clock_net_violations {args} {
   return [list $slew $capacitance]
 }
 
+# Slew at every register clock pin that a clock reaches, as {PIN PS}
+# The population is that of signoff's clock check: the timer's register clock pins, less those of macros
+# and pads. SRAM clock pins are therefore not in it, and neither are ASAP7's clock gates, which the timer
+# does not take as registers.
+proc qskew::clock_pin_slews {} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isPad] || ![llength [get_property $pin clocks]]} {
+      continue
+    }
+    lappend slews [list [qskew::iterm_name $iterm] [qskew::pin_slew $pin]]
+  }
+  return $slews
+}
+
+# Worst of a pin's rising and falling slew, in ps
+proc qskew::pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+}
+
+# Clock pins over a slew limit (ps), as {slew PIN VALUE LIMIT} in the order of clock_network_violators
+proc qskew::clock_pin_slew_violators {limit} {
+  set found {}
+  foreach entry [qskew::clock_pin_slews] {
+    lassign $entry pin slew
+    if {$slew > $limit} {
+      lappend found [list slew $pin $slew $limit]
+    }
+  }
+  return $found
+}
+
 # Standard-cell area without fill, taps and macros
 proc qskew::cell_area {} {
   set area 0.0
@@ -373,9 +408,17 @@ proc qskew::cell_area {} {
 
 # Write the figures of the loaded scene
 proc qskew::measure {args} {
-  array set option {-scene "" -out "" -targets ""}
+  array set option {-scene "" -role "" -out "" -targets "" -max_clock_slew ""}
   array set option $args
-  if {$option(-scene) eq "" || $option(-out) eq ""} { error "usage: qskew::measure -scene NAME -out FILE ?-targets FILE?" }
+  if {$option(-scene) eq "" || $option(-out) eq "" || $option(-role) eq ""} {
+    error "usage: qskew::measure -scene NAME -role slow|typical|fast -out FILE ?-targets FILE? ?-max_clock_slew PS?"
+  }
+  if {$option(-role) ni {slow typical fast}} {
+    error "qskew::measure: role '$option(-role)' is not slow, typical or fast"
+  }
+  if {$option(-role) eq "typical" && (![string is double -strict $option(-max_clock_slew)] || $option(-max_clock_slew) <= 0)} {
+    error "qskew::measure: the typical scene $option(-scene) needs the clock-pin slew limit in ps (-max_clock_slew, QSKEW_MAX_CLOCK_SLEW), not '$option(-max_clock_slew)'"
+  }
 
   report_worst_slack -max
   set rows {}
@@ -417,6 +460,25 @@ proc qskew::measure {args} {
   }
 
   lassign [qskew::clock_net_violations] clock_slew clock_capacitance
+
+  # Count clock pins over the slew limit at typical, where signoff checks it
+  if {$option(-role) eq "typical"} {
+    set pin_slews [qskew::clock_pin_slews]
+    if {![llength $pin_slews]} {
+      error "qskew::measure: no clock reaches a register clock pin in $option(-scene), so the clock-pin slew cannot be checked"
+    }
+    set pin_over 0
+    set worst_pin ""
+    set worst_slew ""
+    foreach entry $pin_slews {
+      lassign $entry pin slew
+      if {$slew > $option(-max_clock_slew)} { incr pin_over }
+      if {$worst_slew eq "" || $slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin $pin
+      }
+    }
+  }
   lassign [qskew::cell_area] area cells
 
   # max_fanout_violation_count crashes until a fanout check has been reported in the session
@@ -443,6 +505,13 @@ proc qskew::measure {args} {
   puts $file "hold_violations [sta::endpoint_violation_count min]"
   puts $file "clock_slew_violations $clock_slew"
   puts $file "clock_capacitance_violations $clock_capacitance"
+  if {$option(-role) eq "typical"} {
+    puts $file [format "clock_pin_slew_limit %.3f" $option(-max_clock_slew)]
+    puts $file "clock_pin_slew_pins [llength $pin_slews]"
+    puts $file "clock_pin_slew_violations $pin_over"
+    puts $file [format "clock_pin_slew_worst %.3f" $worst_slew]
+    puts $file [list clock_pin_slew_worst_pin $worst_pin]
+  }
   puts $file "max_slew_violations [sta::max_slew_violation_count]"
   puts $file "max_capacitance_violations [sta::max_capacitance_violation_count]"
   puts $file "max_fanout_violations $fanout"
@@ -463,4 +532,7 @@ proc qskew::measure {args} {
     close $file
   }
   puts "qskew::measure: $option(-scene) target TNS [format %.1f $target_tns] over $target_failing endpoints, WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]], hold violations [sta::endpoint_violation_count min]"
+  if {$option(-role) eq "typical"} {
+    puts "qskew::measure: $option(-scene) clock pins over [format %g $option(-max_clock_slew)] ps: $pin_over of [llength $pin_slews], worst [format %.1f $worst_slew] ps at $worst_pin"
+  }
 }

@@ -4,7 +4,8 @@ namespace eval qskew::mend {}
 
 # Write a change list of buffer insertions that clear the clock network's slew and capacitance violations
 proc qskew::mend_clock_nets {args} {
-    set options [parse_options qskew::mend_clock_nets $args {-out -buffers -max_displacement -halo} {-out}]
+    set options [parse_options qskew::mend_clock_nets $args \
+        {-out -buffers -max_displacement -halo -max_clock_slew -prior} {-out}]
     set out [dict get $options -out]
     set reach [expr {[dict exists $options -max_displacement] ? [dict get $options -max_displacement] : 5}]
     if {![string is double -strict $reach] || $reach <= 0} {
@@ -13,6 +14,10 @@ proc qskew::mend_clock_nets {args} {
     set halo [expr {[dict exists $options -halo] ? [dict get $options -halo] : {0 0}}]
     if {[llength $halo] != 2 || ![string is double -strict [lindex $halo 0]] || ![string is double -strict [lindex $halo 1]]} {
         error "qskew::mend_clock_nets: -halo is {X Y} in um, got '$halo'"
+    }
+    set pin_limit [expr {[dict exists $options -max_clock_slew] ? [dict get $options -max_clock_slew] : ""}]
+    if {$pin_limit ne "" && (![string is double -strict $pin_limit] || $pin_limit <= 0)} {
+        error "qskew::mend_clock_nets: -max_clock_slew is a slew in ps, not '$pin_limit'"
     }
     file delete -force $out $out.tmp
 
@@ -32,16 +37,65 @@ proc qskew::mend_clock_nets {args} {
     }
     namespace eval ::qskew::mend_data {}
     upvar #0 ::qskew::mend_data::state state
-    set state [dict create block $block reach $reach count 0 kept {} claimed {}]
+    set state [dict create block $block reach $reach count 0 kept {} claimed {} pin_limit $pin_limit clock_pins {}]
 
     # Take the checksum before the first trial edit
     set checksum [checksum $block]
+    set prior [dict create groups {} nets {} comments {}]
+    if {[dict exists $options -prior]} {
+        set prior [mend::read_prior [dict get $options -prior] $checksum]
+    }
     mend::choose_buffers [expr {[dict exists $options -buffers] ? [dict get $options -buffers] : ""}]
-    mend::choose_prefix
     mend::read_rows $halo
+    if {$pin_limit ne ""} {
+        foreach entry [clock_pin_slews] {
+            dict set state clock_pins [lindex $entry 0] 1
+        }
+    }
 
-    # Find the violations on the loaded parasitics
-    set violators [clock_network_violators]
+    # Find the violations on the loaded parasitics, away from the nets that the prior list edits
+    set touched [dict get $prior nets]
+    set violators {}
+    set checked [dict create]
+    set before [dict create]
+    foreach violator [mend::violators] {
+        set name [mend::pin_net $block [lindex $violator 1]]
+        if {$name in $touched} {
+            continue
+        }
+        lappend violators $violator
+
+        # Read the net's checks before the estimate replaces the loaded parasitics
+        if {![dict exists $checked $name]} {
+            dict set checked $name 1
+            set before [dict merge $before [mend::net_checks $name]]
+        }
+    }
+
+    # Make the prior list's edits, then read the nets they touch on the estimate
+    # The extracted figures of those nets belong to the nets as they were, so their violations are found again.
+    set baseline [dict create]
+    if {[llength $violators] || [llength $touched]} {
+        if {![est::have_estimated_parasitics]} {
+            mend::progress "estimating parasitics from placement for the trials"
+            estimate_parasitics -placement
+        }
+        foreach group [dict get $prior groups] {
+            mend::keep $group
+        }
+        foreach violator [mend::violators] {
+            dict set baseline [lrange $violator 0 1] 1
+            if {[mend::pin_net $block [lindex $violator 1]] in $touched} {
+                lappend violators $violator
+            }
+        }
+    }
+    dict set state baseline $baseline
+    mend::choose_prefix
+    if {[llength [dict get $prior groups]]} {
+        mend::progress "made the edits of [dict get $options -prior] first, [llength [dict get $prior groups]] buffers"
+    }
+
     set groups [dict create]
     foreach violator $violators {
         lassign $violator kind pin value limit
@@ -49,28 +103,11 @@ proc qskew::mend_clock_nets {args} {
     }
     mend::progress "[llength $violators] clock-network violations on [dict size $groups] nets"
 
-    # Read each net's checks before the estimate replaces the loaded parasitics
-    set before [dict create]
-    dict for {name list} $groups {
-        dict set before $name [mend::net_checks $name]
-    }
-    set baseline [dict create]
-    if {[dict size $groups]} {
-        if {![est::have_estimated_parasitics]} {
-            mend::progress "estimating parasitics from placement for the trials"
-            estimate_parasitics -placement
-        }
-        foreach violator [clock_network_violators] {
-            dict set baseline [lrange $violator 0 1] 1
-        }
-    }
-    dict set state baseline $baseline
-
     # Mend one net at a time, keeping each accepted edit in the session for the next
     set records {}
     set unmended {}
     foreach name [lsort [dict keys $groups]] {
-        set factors [mend::factors [dict get $before $name] [mend::net_checks $name]]
+        set factors [mend::factors $before [mend::net_checks $name]]
         mend::progress "$name: estimates scaled by [format %.3f [dict get $factors slew]] for slew and [format %.3f [dict get $factors capacitance]] for capacitance"
         set result [mend::mend_net $name $factors]
         if {[dict get $result records] ne ""} {
@@ -92,10 +129,19 @@ proc qskew::mend_clock_nets {args} {
     }
     mend::pool_clear
 
+    # Write the prior list's records and comments ahead of this scene's own
     set channel [open $out.tmp w]
     puts $channel [join [list qskew-changes 1 [$block getName] $checksum]]
+    foreach group [dict get $prior groups] {
+        foreach record $group {
+            puts $channel [join $record]
+        }
+    }
     foreach record $records {
         puts $channel [join $record]
+    }
+    foreach line [dict get $prior comments] {
+        puts $channel $line
     }
     foreach violator $unmended {
         lassign $violator kind pin value limit
@@ -110,6 +156,68 @@ proc qskew::mend_clock_nets {args} {
 
 proc qskew::mend::progress {message} {
     puts "qskew::mend_clock_nets: $message"
+}
+
+# Violations of the loaded scene: the clock network's limits, and the clock-pin slew limit where one is given
+proc qskew::mend::violators {} {
+    upvar #0 ::qskew::mend_data::state state
+    set found [dict create]
+    foreach violator [qskew::clock_network_violators] {
+        dict set found [lrange $violator 0 1] $violator
+    }
+    if {[dict get $state pin_limit] ne ""} {
+        foreach violator [qskew::clock_pin_slew_violators [dict get $state pin_limit]] {
+            set key [lrange $violator 0 1]
+            if {![dict exists $found $key] || [lindex $violator 3] < [lindex [dict get $found $key] 3]} {
+                dict set found $key $violator
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Buffers of a list that the mend wrote from the same database, each an insert with its moves
+proc qskew::mend::read_prior {path checksum} {
+    set records [qskew::read_records $path]
+    qskew::check_records $path $records $qskew::change_fields qskew-changes
+    set header [lindex $records 0 2]
+    if {[lindex $header 2] ne $checksum} {
+        error "qskew::mend_clock_nets: $path was made from a database with checksum [lindex $header 2], not this one's $checksum"
+    }
+    set groups {}
+    set nets {}
+    foreach record [lrange $records 1 end] {
+        lassign $record line kind fields
+        if {$kind eq "insert"} {
+            lappend groups [list [list insert {*}$fields]]
+            lappend nets [lindex $fields 3] [lindex $fields 4]
+        } elseif {$kind eq "move" && [llength $groups] && [lindex $fields 2] eq [lindex $groups end 0 5]} {
+            lset groups end end+1 [list move {*}$fields]
+        } else {
+            error "qskew::mend_clock_nets: $path:$line: a mend list holds inserts, each followed by the moves to its net, not this $kind record"
+        }
+    }
+
+    # Keep the comments on what it left unmended
+    set channel [open $path r]
+    set comments [lsearch -all -inline -regexp [split [read $channel] \n] {^#\s*unmended\s}]
+    close $channel
+    return [dict create groups $groups nets [lsort -unique $nets] comments $comments]
+}
+
+# Make one buffer's records in the session and keep them, with its site claimed
+proc qskew::mend::keep {records} {
+    upvar #0 ::qskew::mend_data::state state
+    set block [dict get $state block]
+    lassign [lindex $records 0] kind name cell load from new x y
+    if {[$block findInst $name] ne "NULL" || [$block findNet $new] ne "NULL" || [$block findNet $from] eq "NULL"} {
+        error "qskew::mend_clock_nets: the insert of $name from net $from to net $new does not fit this database"
+    }
+    set undo [trial $records 0]
+    dict lappend state kept $undo
+    dict lappend state claimed [list [qskew::um_to_dbu $block $y] [qskew::um_to_dbu $block $x] \
+        [expr {[qskew::um_to_dbu $block $x] + [[[ord::get_db] findMaster $cell] getWidth]}]]
+    return $undo
 }
 
 proc qskew::mend::format_value {kind value} {
@@ -328,7 +436,9 @@ proc qskew::mend::free_site {cell x y} {
 }
 
 # Limit checks of one net's pins, as a dict from {KIND PIN} to {VALUE LIMIT} in ps and fF
+# A register clock pin is held to the clock-pin slew limit where that is the tighter one.
 proc qskew::mend::net_checks {name} {
+    upvar #0 ::qskew::mend_data::state state
     set net [sta::find_net $name]
     if {$net eq "NULL"} {
         error "qskew::mend_clock_nets: the timer has no net $name"
@@ -340,6 +450,22 @@ proc qskew::mend::net_checks {name} {
     foreach row [qskew::check_report_rows $text] {
         lassign $row kind pin limit value
         dict set checks [list $kind $pin] [list [qskew::check_units $kind $value] [qskew::check_units $kind $limit]]
+    }
+
+    set limit [dict get $state pin_limit]
+    if {$limit ne ""} {
+        foreach iterm [[[dict get $state block] findNet $name] getITerms] {
+            set db_name [qskew::iterm_name $iterm]
+            if {![dict exists $state clock_pins $db_name]} {
+                continue
+            }
+            set pin [sta::find_pin $db_name]
+            set key [list slew [get_full_name $pin]]
+            if {[dict exists $checks $key] && [lindex [dict get $checks $key] 1] <= $limit} {
+                continue
+            }
+            dict set checks $key [list [qskew::pin_slew $pin] $limit]
+        }
     }
     return $checks
 }
@@ -419,13 +545,10 @@ proc qskew::mend::mend_net {name factors} {
 
         # Keep the chosen edit under its own names
         lassign $best key trial candidate
-        set undo [trial $trial 0]
+        set undo [keep $trial]
         lappend kept $undo
-        dict lappend state kept $undo
         dict incr state count
         lassign $candidate cell loads x y
-        dict lappend state claimed [list [qskew::um_to_dbu $block $y] [qskew::um_to_dbu $block $x] \
-            [expr {[qskew::um_to_dbu $block $x] + [[[ord::get_db] findMaster $cell] getWidth]}]]
         lappend records {*}$trial
         lappend nets [dict get $undo new]
         set current [worst $nets $factors]
@@ -445,7 +568,7 @@ proc qskew::mend::mend_net {name factors} {
         }
     } elseif {[llength $kept]} {
         set new {}
-        foreach violator [qskew::clock_network_violators] {
+        foreach violator [violators] {
             if {![dict exists [dict get $state baseline] [lrange $violator 0 1]]} {
                 lappend new "[lindex $violator 1] [lindex $violator 0]"
             }

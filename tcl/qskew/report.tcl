@@ -9,6 +9,9 @@ set qskew::judge_counts {
   max_slew_violations max_capacitance_violations max_fanout_violations
 }
 
+# The count the judge compares in every typical scene
+set qskew::typical_counts {clock_pin_slew_violations}
+
 # Read every SCENE.figures file of a folder into {scene {key value ...}}, and
 # with paths_var, {scene path} into that variable. Every key the judge uses
 # must be there, as a number.
@@ -31,6 +34,9 @@ proc qskew::read_figures {dir {paths_var ""}} {
     set scene [dict get $figures scene]
     if {[dict exists $paths $scene]} { error "qskew: $path and [dict get $paths $scene] are both scene $scene" }
     qskew::require_figures $path $figures [list target_tns setup_wns {*}$qskew::judge_counts]
+    if {[string match *_typical $scene]} {
+      qskew::require_figures $path $figures $qskew::typical_counts
+    }
     dict set scenes $scene $figures
     dict set paths $scene $path
   }
@@ -49,6 +55,13 @@ proc qskew::require_figures {path figures keys} {
 
 proc qskew::timed_scenes {scenes} {
   return [lsearch -all -inline -not [lsort [dict keys $scenes]] *_typical]
+}
+
+# Typical scenes of a folder's figures, at least one
+proc qskew::typical_scenes {scenes dir} {
+  set typical [lsearch -all -inline [lsort [dict keys $scenes]] *_typical]
+  if {![llength $typical]} { error "qskew: $dir has no typical scene, so the clock-pin slew is not measured" }
+  return $typical
 }
 
 # Sum of target TNS over the slow scenes, or over those of names
@@ -70,8 +83,9 @@ proc qskew::milli {value} {
 
 # Keep an edited result only if no bar got worse than at the start: target
 # TNS over the slow scenes, setup and hold WNS in each timed scene where the
-# edited value is negative, the violation counts of each timed scene, and,
-# given a limit (um2), the cell area
+# edited value is negative, the violation counts of each timed scene, the
+# clock pins over the slew limit in each typical scene, and, given a limit
+# (um2), the cell area
 proc qskew::judge {start_dir edited_dir {area_limit ""}} {
   if {$area_limit ne "" && (![string is double -strict $area_limit] || $area_limit <= 0)} {
     error "qskew::judge: area limit '$area_limit' is not a number of um2"
@@ -104,6 +118,13 @@ proc qskew::judge {start_dir edited_dir {area_limit ""}} {
       }
     }
     foreach key $qskew::judge_counts {
+      set was [dict get $start $scene $key]
+      set now [dict get $edited $scene $key]
+      if {$now > $was} { lappend reasons "$scene $key $was -> $now" }
+    }
+  }
+  foreach scene [qskew::typical_scenes $start $start_dir] {
+    foreach key $qskew::typical_counts {
       set was [dict get $start $scene $key]
       set now [dict get $edited $scene $key]
       if {$now > $was} { lappend reasons "$scene $key $was -> $now" }
@@ -208,12 +229,28 @@ proc qskew::bar_table {dir out {mean_shift ""}} {
       if {![dict exists $data($variant) $scene]} { error "qskew::bar_table: [file join $dir $variant] has no scene $scene" }
     }
   }
+  set typical [qskew::typical_scenes $data(base) [file join $dir base]]
+  foreach variant {tool tool_route} {
+    foreach scene $typical {
+      if {![dict exists $data($variant) $scene]} { error "qskew::bar_table: [file join $dir $variant] has no scene $scene" }
+    }
+  }
   set lines {}
   lappend lines [format "%-38s %14s %14s %14s" figure {*}$variants]
   foreach scene $timed {
     foreach key $keys {
       set row [format "%-38s" "$scene $key"]
       foreach variant $variants {
+        append row [format " %14s" [dict get $data($variant) $scene $key]]
+      }
+      lappend lines $row
+    }
+  }
+  foreach scene $typical {
+    foreach key {clock_pin_slew_violations clock_pin_slew_worst} {
+      set row [format "%-38s" "$scene $key"]
+      foreach variant $variants {
+        if {![dict exists $data($variant) $scene $key]} { error "qskew::bar_table: [file join $dir $variant] $scene has no $key" }
         append row [format " %14s" [dict get $data($variant) $scene $key]]
       }
       lappend lines $row
@@ -253,7 +290,16 @@ proc qskew::bar_table {dir out {mean_shift ""}} {
   lappend lines [format "block WNS: base %.1f, result %.1f; bar: no scene negative and below its base %s" $worst_base $worst_result \
     [expr {[llength $broken] ? "NOT MET ([join $broken {, }])" : "met"}]]
   lappend lines "hold violations over all scenes of the result: $hold [expr {$hold == 0 ? {met} : {NOT MET}}]"
+  set pins 0
+  set worst {}
+  foreach scene $typical {
+    set figures [dict get $data(tool_route) $scene]
+    if {![dict exists $figures clock_pin_slew_worst_pin]} { error "qskew::bar_table: [file join $dir tool_route] $scene has no clock_pin_slew_worst_pin" }
+    incr pins [dict get $figures clock_pin_slew_violations]
+    lappend worst "[dict get $figures clock_pin_slew_worst] ps at [dict get $figures clock_pin_slew_worst_pin] in $scene"
+  }
   lappend lines "clock-net slew and capacitance violations of the result: $clock [expr {$clock == 0 ? {met} : {NOT MET}}]"
+  lappend lines "clock pins over the slew limit at typical in the result: $pins (worst [join $worst {, }]) [expr {$pins == 0 ? {met} : {NOT MET}}]"
   set area_base [dict get $data(base) $first cell_area]
   set area_result [dict get $data(tool_route) $first cell_area]
   set growth [expr {100.0 * ($area_result - $area_base) / $area_base}]
@@ -314,8 +360,9 @@ proc qskew::compare_predict {predict scene start_targets targets} {
 }
 
 # Pass only if the result cuts the base's target TNS and breaks no other bar:
-# setup WNS no worse where negative, no hold or clock-net violation, cell area
-# at most 2% over the base, and no other violation count above the base's
+# setup WNS no worse where negative, no hold or clock-net violation and no
+# clock pin over the slew limit at typical, cell area at most 2% over the
+# base, and no other violation count above the base's
 proc qskew::check_result {base_dir result_dir} {
   set base [qskew::read_figures $base_dir base_paths]
   set result [qskew::read_figures $result_dir result_paths]
@@ -361,6 +408,11 @@ proc qskew::check_result {base_dir result_dir} {
       if {[dict get $result $scene $key] > [dict get $base $scene $key]} {
         lappend broken "$scene $key [dict get $base $scene $key] -> [dict get $result $scene $key]"
       }
+    }
+  }
+  foreach scene [qskew::typical_scenes $base $base_dir] {
+    foreach key $qskew::typical_counts {
+      if {[dict get $result $scene $key] > 0} { lappend broken "$scene $key [dict get $result $scene $key]" }
     }
   }
   set first [lindex $timed 0]

@@ -71,11 +71,12 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `sides.own` | no sample of a side shift holds a pin that moves with the edit itself, comparing database pins rather than their names, so that a mix of escaped and plain names is caught |
 | `sides.retimed` | under a full estimate, every sink that does not move with an edit moves by the sum of the side shifts recorded on its net and on the nets above it, within 2 ps |
 | `solve`, `apply.*` | the engine's change list applies, good lists give the described database, and a bad list fails and leaves the input untouched |
-| `judge.*` | `qskew::judge` on the cases of `cases/judge/cases.txt`, each rejection naming exactly the bars that broke, including a hold WNS that goes deeper below zero at an equal hold count and an area over the given limit |
+| `judge.*` | `qskew::judge` on the cases of `cases/judge/cases.txt`, each rejection naming exactly the bars that broke, including a hold WNS that goes deeper below zero at an equal hold count, more clock pins over the slew limit in the typical scene, and an area over the given limit |
 | `check.*` | `qskew::check_result`, the check CI runs on the reduced block's result, on the cases of `cases/check_result/cases.txt`: it passes only a result that cuts the base's target TNS and breaks no other bar, fails naming every broken bar, fails when the base has no failing target endpoint, and stops with an error on a missing folder, scene or key |
 | `ports.*` | `qskew::port_budget_change` on the cases of `cases/port_budget/cases.txt` |
 | `route.*`, `verify.*` | a change list applied to the routed block, routed again and checked for placement, fill, routing and DRC |
 | `block.*`, `network.*`, `parser.refused`, `before.*`, `mend.*`, `after.*`, `connections.*` | `tcl/mux_port_check.sh`, which `tcl/run.sh` calls, takes the clock mux block of `cases/mux_port` to its clock tree. There the net from clock port clk_b to the mux breaks the 320 ps slew limit at the slow corner in both modes, and no other pin breaks a limit. The checks show that the measurement counts it in each mode and refuses a report line it cannot read, that the mend clears it in both modes with no `# unmended` line and without writing the database, and that the applied list rewires no other net. |
+| `weaken`, `count.*`, `measure.*`, `judge.weak`, `judge.refused`, `judge.mended`, `mend.*`, `apply`, `bars.*` (clock-pin slew) | `tcl/clock_pin_check.sh`, which `tcl/run.sh` calls, swaps the driver of the tiny block's leaf with the most register clock pins (17, on `clknet_3_7__leaf_clk_regs`) for a hold buffer in a copy of the tree database, which puts those pins at 161.7 ps against the 60 ps clock-pin limit at typical. The checks show that the measured count, pin population and worst pin agree with a plain listing of signoff's population, that a typical scene without the limit stops the measurement, that the judge rejects the weakened copy for its clock pins, and that the mend, run at the slow scene and then at typical from the slow scene's list, clears them with buffers driven from the weakened net, with no `# unmended` line. A mend from its own list must add nothing, the applied list must leave no pin over the limit, and the bar table must give each variant's count and fail the clock-pin line of a result that keeps the weakened leaf. Crafted inputs show that the count comparison, the judge check, the series check of the mend's list and the bar-table check can fail. |
 
 The judge cases start from the figures of the full-size route pass, which must be kept, and change one rule's inputs each: a negative WNS that gets worse, target TNS that falls, each violation count rising by one, a scene or a key the judge needs left out. The port budget cases move every reference arrival by 5 ps and every port figure by what that shift costs, so the held figures equal the base's, and then take 4.2 ps or 2.5 ps from one held figure or leave a key out. The comment at the top of each table gives its columns.
 
