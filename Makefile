@@ -86,6 +86,7 @@ pktbuf-tool: pktbuf-baseline pktbuf-tree
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf route
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf rerun
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf measure
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf noise
 
 # signoff of one variant: timing, layout and logic, then drc and lvs, each
 # with its own output folder; the tool's results also get the frozen check

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Skew passes on a block
 #
-# usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|check|all]
+# usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|noise|check|all]
 #
 # The tree pass edits the base variant's tree database into the tool variant,
 # the stock flow then routes it, and the route pass edits the routed tool
@@ -177,17 +177,31 @@ mend_clock_nets() {
 
 # signoff configuration whose [frozen] check holds the clock tree of a
 # result to its start database (the baseline's tree by default), but for the
-# instances that the change lists edited
+# instances that the change lists edited. With a database other than the
+# variant's final one it reads the design's settings but not its files.
 frozen_config() {
   # Declare the variant first, since one local statement expands every value
   # before it sets any, and the tree pass's own variant would be read instead
   local variant=$1
-  local start=${2:-${QSKEW_TREE_FROM:-base}/4_cts.odb} list=${3:-$1.edited} names
+  local start=${2:-${QSKEW_TREE_FROM:-base}/4_cts.odb} list=${3:-$1.edited} odb=${4:-} names
   local out=$work/frozen-$variant.toml
   names=$(awk '{ gsub(/\\/, "", $2) } !seen[$2]++ { printf "%s\"%s\"", (count++ ? ", " : ""), $2 }' "$work/$list")
   {
     echo "# Written by scripts/qskew_pass.sh from $list"
-    echo "include = [\"signoff/$design.toml\"]"
+    if [ -z "$odb" ]; then
+      echo "include = [\"signoff/$design.toml\"]"
+    else
+      # Copy the design's keys and tables but its name, variables and files
+      awk '/^\[/ { exit } /^(name = |#)/ { next } { print }' "$root/signoff/$design.toml"
+      echo "name = \"$design-\$variant-frozen\""
+      echo
+      echo "[vars]"
+      echo "variant = \"$variant\""
+      echo
+      echo "[files]"
+      echo "odb = \"build/$design/results/asap7/$design/$odb\""
+      awk '/^\[/ { table = 1; skip = ($0 == "[vars]" || $0 == "[files]") } table && !skip' "$root/signoff/$design.toml"
+    fi
     echo
     echo "[frozen]"
     echo "start = \"build/$design/results/asap7/$design/$start\""
@@ -258,7 +272,9 @@ tree_pass() {
   echo "$seed" > "$work/${QSKEW_TREE_TO:-tool}.seed"
   touch "$dir/mend.list"
   sort -u "$dir/mend.list" "$dir/edited.list" > "$work/${QSKEW_TREE_TO:-tool}.edited"
-  frozen_config "${QSKEW_TREE_TO:-tool}"
+  # The stock flow's routing moves clock gates that no edit touched, in the
+  # baseline as well, so the check reads the tree pass's own result
+  frozen_config "${QSKEW_TREE_TO:-tool}" "" "" "${QSKEW_TREE_TO:-tool}/4_cts.odb"
 }
 
 tool_flow() {
@@ -411,6 +427,7 @@ route_pass() {
     cat "$dir/$round/edited.list" >> "$work/route.edited"
   done
   cat "$work/tool.edited" "$work/route.edited" > "$work/tool_route.edited"
+  printf '%s\n' "${kept[@]}" | sed '/^$/d' > "$dir/kept.txt"
   say "route pass keeps ${kept[*]:-its start} ($odb)"
   stream tool_route
   sort -u -o "$work/tool_route.edited" "$work/tool_route.edited"
@@ -450,6 +467,46 @@ EOF
   step_time "$dir" "no-edit rerun" "$start"
 }
 
+# Rerouting noise of the route pass: slack of every endpoint whose path no
+# kept edit reaches, at the pass's start and in its result, per slow and fast
+# scene
+noise() {
+  local dir=$work/noise pass=$work/route scene name round rounds changes spef
+  local start_odb=$results/tool/6_final.odb result_odb=$results/tool_route/6_final.odb
+  [ -f "$pass/start.spef" ] && [ -f "$result_odb" ] || { say "no route pass to measure (run the route pass first)"; return 1; }
+  rm -rf "$dir"; mkdir -p "$dir"
+
+  # Gather the kept rounds' records under one header
+  changes=$dir/kept.changes
+  : > "$changes"
+  if [ -f "$pass/kept.txt" ]; then
+    rounds=$(cat "$pass/kept.txt")
+  else
+    rounds=$(awk '$2 == "keep:" { print $1; if ($1 == "round2") print "round1" }' "$pass/verdicts.txt" | sort)
+  fi
+  for round in $rounds; do
+    [ -s "$changes" ] || head -n 1 "$pass/$round/all.changes" > "$changes"
+    grep -v -e '^qskew-changes' -e '^#' "$pass/$round/all.changes" >> "$changes" || true
+    spef=$pass/$round/edited.spef
+  done
+  [ -s "$changes" ] || { say "the route pass kept no round, so it rerouted nothing"; return 1; }
+
+  for scene in "${scenes[@]}"; do
+    set -- $scene
+    name=$1
+    [ "$3" = typical ] && continue
+    QSKEW_ODB=$start_odb QSKEW_SPEF=$pass/start.spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
+      QSKEW_CHANGES=$changes QSKEW_OUT=$dir/$name.start \
+      openroad -exit -no_init "$root/scripts/qskew_noise.tcl" > "$dir/$name.start.log" 2>&1 || {
+        say "noise at the start of $name failed:"; tail -n 8 "$dir/$name.start.log" >&2; return 1; }
+    QSKEW_ODB=$result_odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
+      QSKEW_CHANGES=$changes QSKEW_REFERENCE=$dir/$name.start QSKEW_OUT=$dir/$name.result \
+      openroad -exit -no_init "$root/scripts/qskew_noise.tcl" > "$dir/$name.result.log" 2>&1 || {
+        say "noise in the result of $name failed:"; tail -n 8 "$dir/$name.result.log" >&2; return 1; }
+    say "$name: $(grep -E 'endpoints compared|mean change' "$dir/$name.result.log" | sed 's/^qskew_noise: //' | paste -sd ' ')"
+  done
+}
+
 measure_results() {
   local variant odb spef
   for variant in base tool tool_route; do
@@ -478,7 +535,8 @@ case $what in
   route) measure_base; route_pass ;;
   rerun) measure_base; rerun ;;
   measure) measure_results ;;
+  noise) noise ;;
   check) tclsh "$root/scripts/qskew_call.tcl" qskew::check_result "$work/measure/base" "$work/measure/tool_route" ;;
   all) tree_pass; tool_flow; measure_base; route_pass; measure_results ;;
-  *) echo "usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|check|all]" >&2; exit 1 ;;
+  *) echo "usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|noise|check|all]" >&2; exit 1 ;;
 esac
