@@ -194,8 +194,11 @@ where that test or run exists and passes today.
        violations only the other mode's mux input produces.
      - serious
      - The clock network is traced from the netlist in every mode.
-       Counting the typical clock-pin limit is not built.
-     - measure against signoff on the full-size block
+       Register clock pins over the typical clock-pin limit are counted
+       in the first mode's typical scene, held by the judge and the gain
+       check, and mended. The other mode's typical scene is not measured.
+     - clock-pin checks on the tiny block; measure against signoff on the
+       full-size block
      - partly covered
    * - R3-5
      - The judge compared hold by count, so a result that fixed two

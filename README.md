@@ -46,46 +46,59 @@ redone only when the content of its inputs changes.
 | target | what it does |
 |---|---|
 | `make pktbuf-baseline` | the stock flow on the full packet buffer to its GDS, every stage's database kept under `build/pktbuf` |
-| `make pktbuf-tool` | the tree pass, the stock routing of the edited tree, the route pass, the no-edit rerun and the bar table |
+| `make pktbuf-tree` | the tree pass on the baseline's tree database and the stock routing of its result, beside the baseline's own routing |
+| `make pktbuf-tool` | then the route pass, the no-edit rerun, the bar table and the rerouting noise |
 | `make pktbuf-signoff` | signoff's timing, layout and logic checks, drc and lvs of the baseline, the rerun and both results, and the frozen check of both results, each with its own output folder |
-| `make full` | all of them, from a clean checkout |
+| `make full` | all of them, from a clean checkout, four make jobs at once |
 
 ## Status
 
-Release 1.0 is not reached: the release run on the new baseline has not been
-made, because the new baseline is still being built. Figures below come from
-the runs recorded in `runs/`, each of which names its commit.
+Release 1.0 is not reached. The release run (`make full` on the 750 ps
+baseline) was started on an empty build folder during the work of commit
+73b410c and its figures are not in yet; see known issue 2. Figures below come
+from the runs recorded in `runs/`, each of which names its commit.
 
 ### Met
 
 - The engine, the Tcl layer and the pass driver are built. The engine tests
-  written from the user guide pass, as do the Tcl-layer checks (116 judge,
-  gain-check and port-budget cases, the tiny block's and the clock mux
-  block's) and the 18 route-apply checks.
+  written from the user guide pass (29 cases), as do the Tcl-layer checks
+  (169, with 135 judge, gain-check and port-budget cases), the clock mux
+  block's 34, the 24 clock-pin slew checks and the 21 route-apply checks.
 - The route pass is judged on the bars themselves (negative setup and hold
-  WNS per mode and corner, violation counts, area), runs a recovery round
-  from a rejected result, mends clock-network slew and capacitance
-  violations in a round of its own, and routes only the nets its change list
-  touched. On the full-size route pass of the 780 ps baseline, the new judge
-  keeps the result that the old one threw away (target TNS -14.0 ps to 0,
-  judged on the recorded figures with the then missing fanout count added as
-  0). The confined ECO route took 1,358 s at full size against 2,395 s
-  before, with no untouched net rewired (`runs/pktbuf/09-confined-eco-route.md`).
+  WNS per mode and corner, violation counts, clock pins over the slew limit
+  at typical, area), runs a recovery round from a rejected result, mends
+  clock-network violations in a round of its own, and routes only the nets
+  its change list touched. On the full-size route pass of the 780 ps
+  baseline, the new judge keeps the result that the old one threw away
+  (target TNS -14.0 ps to 0, judged on the recorded figures with the then
+  missing fanout count added as 0). The confined ECO route took 1,358 s at
+  full size against 2,395 s before, with no untouched net rewired
+  (`runs/pktbuf/09-confined-eco-route.md`).
 - The clock network is traced from the netlist in every mode, and its count
   agrees with signoff's electrical check on the full-size tool result (one
   pin, the egress clock mux's select input `u_egress_clock_mux.u_mux/A2`,
   345 ps against 320 ps in both modes). The route pass's mend round inserts
-  one BUFx4 there; routed and extracted, the full-size result has no clock-net
-  or other slew violation in either mode, and signoff's electrical check
-  passes every item on it (worst slew 282 ps), timed at the 750 ps
-  constraints (`runs/pktbuf/10-route-pass-mend.md`, commit e7b64c1).
-- The reduced packet buffer has failing targets again at 560 ps
+  one BUFx4 there; routed and extracted, the full-size result has no
+  clock-net or other slew violation in either mode, and signoff's electrical
+  check passes every item on it (`runs/pktbuf/10-route-pass-mend.md`,
+  commit e7b64c1).
+- Register clock pins over the clock-pin slew limit at typical (60 ps on
+  ASAP7, signoff's clock check) are counted by `qskew::measure`, held by the
+  judge, the bar table and the gain check, and mended (commit 3cb21e2). This
+  is checked on the tiny block only.
+- The reduced packet buffer has failing targets at 560 ps
   (`runs/pktbuf_small/01-period.md`). The tool run on it cuts target TNS from
   -89.5 ps to -60.9 ps (68% of the baseline, short of the 40% bar on this
   block) with WNS -74.6 ps to -70.6 ps, no hold or clock-net violation and
-  area +0.09%; the route pass's round is kept by the new judge, and the
-  frozen check passes (`runs/pktbuf_small/02-tool-run.md`). CI fails unless
-  the result cuts target TNS and breaks no other bar.
+  area +0.09% (`runs/pktbuf_small/02-tool-run.md`). CI fails unless the
+  result cuts target TNS and breaks no other bar.
+- The 750 ps baseline is routed, frozen and recorded with signoff's checks,
+  drc and lvs among them, all passing but the open slack
+  (`runs/pktbuf/12-baseline-750.md`).
+- Both passes ran on the 750 ps baseline. The route pass's first attempt cut
+  the slow scenes' target TNS from -1,903.3 ps to -1,323.5 ps with no hold
+  or clock-net violation and area +0.04% (`runs/pktbuf/13-tool-run-750.md`);
+  the bars it missed are known issues 11 to 13.
 - The export fault that lost the side shifts of every sink but the last on a
   shared clock net is fixed and covered by the tiny block's checks.
 - The full block's flow carries the owner's constraints on the tree: a
@@ -93,10 +106,6 @@ the runs recorded in `runs/`, each of which names its commit.
   descriptor queue's clock pin.
 - CI plants six faults drawn from the tool, the RTL and the constraints, and
   its checks catch each (`tests/cases/planted_faults.tsv`).
-- Earlier full-size figures, on the 780 ps baseline (`runs/pktbuf/05` to
-  `07`): the tree pass and the stock routing met every bar against that
-  baseline (target TNS -51.9 ps to -14.0 ps over both modes, WNS -14.7 ps to
-  -7.0 ps, no hold or clock-net violation, area -0.015%).
 
 ### Open
 
@@ -104,29 +113,32 @@ Every open item is in the known issues below.
 
 ## Known issues
 
-1. The new baseline is not built yet (`runs/pktbuf/08-baseline-periods.md`).
-   With every failing endpoint repaired, the floorplan's repair takes 12 to
-   16 minutes, and the post-tree repair took 2 h 33 min at 750 ps at 100%
-   (2 h 13 min at 5%), so it runs at the 5% share. At 765 ps global routing
-   started with 2,687 failing endpoints, all of which its repair covers, and
-   that repair took 36 minutes. Routed, 765 ps gave a slow-corner WNS of
-   -119.4 ps (15.6%, outside the window), with 101 failing targets and a core
-   clock skew of 247 ps at the slow corner; 735 and 750 ps were not routed.
-   The specification's WNS window is still unmet, and the baseline's signoff
-   figures are not recorded. The 780 ps baseline missed
-   the window at -14.7 ps (1.9%). signoff's drc and lvs both pass on that
-   baseline (drc on 45 of its 225 windows, 23 minutes; lvs 80 s), so they
-   can run at full size.
-2. Release 1.0 (both passes from a clean checkout on the new baseline, every
-   bar judged by `qskew::measure` and signoff) is not run.
+1. The baseline's slow-corner WNS is outside the specification's window of 5
+   to 10% of the period. Three periods were routed to the end with every
+   repair after global routing at 100%: 780 ps gave -14.7 ps (1.9%), 765 ps
+   -119.4 ps (15.6%) and 750 ps -82.7 ps (11.0%, the nearest, kept as the
+   baseline). The cause is the tree's latency balancing, which leaves the
+   descriptor SRAM enables and the deficit registers behind gates early and
+   inserts a number of delay buffers that changes from run to run (27 to 42),
+   so the routed WNS does not follow the period. 735 ps (global route
+   -110.8 ps) and 790 ps (-23.3 ps after the tree) were not routed to the
+   end. The post-tree repair runs at 5% of the failing endpoints, because at
+   100% it took 2 h 33 min at 750 ps (`runs/pktbuf/08-baseline-periods.md`,
+   `12-baseline-750.md`).
+2. Release 1.0 (both passes on the baseline from a clean checkout, every bar
+   judged by `qskew::measure` and signoff) has no recorded result. The machine
+   that held the 750 ps runs was replaced and their databases were lost, and
+   the release run that rebuilds them from an empty build folder had not
+   finished when these figures were written.
 3. The full-size ECO route still takes 23 minutes, and 42 minutes when the
    router runs its own pin access beside other full-size runs, because the
    touched nets of the route pass's list span most of the die (a window of
    221 by 217 of 255 by 255 gcells), so a full-size route pass does not meet
-   its 30-minute aim. The router has no net-list or area option. Routing one
-   window per group of nets in turn does not work in one session, because
-   the router keeps the design it read at its first call (the second window
-   stopped with DRT-0406).
+   its 30-minute aim (the 750 ps route pass took 1,603 s, of it 595 s of ECO
+   route). The router has no net-list or area option. Routing one window per
+   group of nets in turn does not work in one session, because the router
+   keeps the design it read at its first call (the second window stopped
+   with DRT-0406).
 4. The route pass's round 1 on the 780 ps tool result stopped with DRT-0218
    because an inserted buffer had copied the pin access of a CTS dummy load,
    which has no access point on its output. A twin must now have an access
@@ -135,31 +147,45 @@ Every open item is in the known issues below.
    was added with it has not been reached in a run, and no test plants such a
    twin.
 5. The rerouting noise on untouched nets is not measured at full size, so the
-   5 ps guard bands rest on the reduced block's figures. The no-edit rerun
-   (`qskew_pass.sh DESIGN rerun`) is built, and since the confined route
-   leaves untouched nets as they were, it equals the baseline.
+   5 ps guard bands rest on the reduced block's figures. The noise step
+   (`qskew_pass.sh DESIGN noise`) is built; on the reduced block it compared
+   116 endpoints that no kept edit reaches and found no change in either
+   check. The no-edit rerun leaves every net as it was, so it equals the
+   baseline and shows no noise.
 6. The mend looks at neither skew nor hold, and is judged on estimated
    parasitics scaled to the extracted ones. Its counting takes every input of
    a cell the clock passes through (mux selects, clock-gate enables) as part
-   of the network. Signoff's clock-pin slew limit at typical (60 ps) is
-   applied to the tool's own edits but is not counted by `qskew::measure`.
+   of the network. The clock-pin slew at typical is measured in the first
+   mode's typical scene only, while signoff checks every mode at typical.
 7. Floors of the route pass come from its start's export, not from a no-edit
    rerun matched by name, and tree-pass floors are written after the mend.
 8. The engine ends far above its relaxation's optimum on full-size
    snapshots (tree pass at 750 ps: start 20,591 ps of cost, relaxation
    3,622 ps, result 9,941 ps; route pass at 780 ps: 735, 64 and 502 ps).
-   Splitting the gap on those snapshots showed that rounding to whole steps
-   is most of it (an SRAM's first step is 62 to 75 ps and a gate's 33 to
-   53 ps, against relaxed shifts of 9 to 47 ps), and that side shifts break
-   the rounded choice's checks. An integer step cut over each sink's edits
-   and a compound move in the local search took the two tree-pass snapshots
-   to 3,841 and 8,036 ps and left the route-pass one at 502 ps. It is not
-   merged, since it changes the engine's method and has had no design
-   review, and it moved no result of this release.
+   Rounding to whole steps is most of the gap (an SRAM's first step is 62 to
+   75 ps and a gate's 33 to 53 ps, against relaxed shifts of 9 to 47 ps), and
+   side shifts break the rounded choice's checks.
 9. The header parser on IHP SG13G2 is not built.
-10. CI takes longer than the 20 minutes aimed at: `.ci/run` on a clean clone
-   of commit e7b64c1, with an empty HOME, passed in 43.7 minutes beside three
-   full-size flow runs (load average about 20 on 15 cores); its time on an
-   idle machine was not measured. Most of it is the reduced block's detailed
-   routing (18 to 19 minutes for each of its two routes under that load,
-   side by side).
+10. CI takes longer than the 20 minutes aimed at. A clean clone of commit
+   45c8749 took 31.8 minutes to its first failure beside the full-size
+   release run, and the reduced block's two detailed routes took 15 and 20
+   minutes there (75 minutes of processor time each). Its time on an idle
+   machine was not measured on this machine.
+11. Target TNS: the 750 ps route pass's first attempt ended at 69.5% of the
+   baseline, against a bar of 40% (`runs/pktbuf/13-tool-run-750.md`). Of the
+   35 targets left below their bar, 27 give `step`, 7 `range` and 1 a chain.
+   That is one attempt with the route pass's BUFx24 at SRAMs. The export
+   rule of commit b84ea25, which frees the inserts at the overloaded
+   descriptor SRAM leaf, runs in the release run.
+12. Block WNS: the same result ended at -84.9 ps against the baseline's
+   -82.7 ps, at the enable of descriptor SRAM 3, which the stock routing of
+   the tree pass's result took from -57.5 ps to -88.1 ps.
+13. The worst port-path slack change with the port budgets held was -3.6 ps
+   (alt_slow input setup) on that result, over the 3 ps bound.
+14. signoff's clock check failed on the 750 ps tool variant (11 register
+   clock pins at up to 64.9 ps against 60 ps at typical), which no pass then
+   counted. They are counted and mended now (commit 3cb21e2); no full-size
+   result has been judged with it.
+15. The route pass can leave a clock buffer without loads when it moves all
+   its sinks (`clkbuf_leaf_13` at 750 ps). The apply lists it as `unloaded`
+   but does not remove it.
