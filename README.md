@@ -130,12 +130,13 @@ Every open item is in the known issues below.
    that held the 750 ps runs was replaced and their databases were lost, and
    the release run that rebuilds them from an empty build folder had not
    finished when these figures were written.
-3. The full-size ECO route still takes 23 minutes, and 42 minutes when the
-   router runs its own pin access beside other full-size runs, because the
-   touched nets of the route pass's list span most of the die (a window of
-   221 by 217 of 255 by 255 gcells), so a full-size route pass does not meet
-   its 30-minute aim (the 750 ps route pass took 1,603 s, of it 595 s of ECO
-   route). The router has no net-list or area option. Routing one window per
+3. The ECO route is confined to a window around the touched nets, not to
+   the nets themselves, because the installed router has no net-list or area
+   option. On the 750 ps tool result the window was 149 by 136 gcells and
+   took 595 s, and the route pass 1,603 s in all (the tree pass 1,136 s), so
+   both passes stayed under 30 minutes there. On the 780 ps tool result the
+   touched nets spanned 221 by 217 of 255 by 255 gcells, and the ECO route
+   took 23 minutes, 42 beside other full-size runs. Routing one window per
    group of nets in turn does not work in one session, because the router
    keeps the design it read at its first call (the second window stopped
    with DRT-0406).
