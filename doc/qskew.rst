@@ -101,11 +101,15 @@ The route pass also keeps ``verdicts.txt``, the judge's verdict on each of its
 rounds. Judge the final result with signoff in fresh processes: its timing,
 layout and logic checks with ``signoff run signoff/DESIGN.toml -D
 variant=tool_route --only timing,layout,logic``, and the frozen clock tree
-with the configuration that the route pass writes,
-``build/DESIGN/qskew/frozen-tool_route.toml``. That configuration holds the
-clock tree to the baseline's tree database, but for the instances that the
-change lists added, removed, resized or gave a new clock driver, so a moved
-fixed gate or an edited dont-touch net fails it.
+with the configurations that the passes write. ``build/DESIGN/qskew/frozen-tool.toml``
+holds the tree pass's own database to the baseline's tree database, and
+``build/DESIGN/qskew/frozen-tool_route.toml`` holds the route pass's result to
+the routed database it started from. Each check allows the instances that its
+pass's change lists added, removed, resized or gave a new clock driver, and a
+clock driver that moves left with no load that drives anything, so a moved
+fixed gate or an edited dont-touch net fails it. The stock flow's own routing
+moves clock gates that no edit touched, in the baseline as well, so neither
+check spans it.
 
 Settings
 --------
