@@ -108,23 +108,49 @@ proc qskew::apply {args} {
     puts "qskew::apply: applied $count records"
 
     # Note a driver that moves took every load from, which stays in place without one
+    # A CTS dummy load drives nothing, so it leaves the driver outside the clock tree. A driver
+    # left so can leave its own driver without loads, so each one found sends its input net back.
+    set nets {}
     foreach record [lrange $records 1 end] {
         lassign $record line kind fields
-        set net [expr {$kind eq "move" ? [$block findNet [lindex $fields 1]] : "NULL"}]
+        if {$kind eq "move"} {
+            lappend nets [lindex $fields 1]
+        }
+    }
+    set unloaded {}
+    while {[llength $nets]} {
+        set nets [lassign $nets name]
+        set net [$block findNet $name]
         if {$net eq "NULL" || [llength [$net getBTerms]]} {
             continue
         }
-        set driver ""
+        set driver NULL
         set loads 0
         foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
             if {[$iterm isInputSignal]} {
-                incr loads
+                if {[[$inst getMaster] isBlock] || ([qskew::drives_anything $inst] && [$inst getName] ni $unloaded)} {
+                    incr loads
+                }
             } elseif {[$iterm isOutputSignal]} {
-                set driver [[$iterm getInst] getName]
+                set driver $inst
             }
         }
-        if {!$loads && $driver ne ""} {
-            lappend edited [list unloaded $driver]
+        if {$loads || $driver eq "NULL" || [$driver getName] in $unloaded} {
+            continue
+        }
+        lappend unloaded [$driver getName]
+        lappend edited [list unloaded [$driver getName]]
+
+        # Follow a buffer or inverter up, never a gate's enable into the logic
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [[$iterm getNet] getName]
+            }
+        }
+        if {[llength $inputs] == 1} {
+            lappend nets {*}$inputs
         }
     }
 
@@ -178,6 +204,20 @@ proc qskew::apply {args} {
         }
         close $channel
     }
+}
+
+# 1 where an instance's output reaches another pin or a port
+proc qskew::drives_anything {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc qskew::apply_master {path line db cell} {

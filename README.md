@@ -63,7 +63,8 @@ from the runs recorded in `runs/`, each of which names its commit.
 - The engine, the Tcl layer and the pass driver are built. The engine tests
   written from the user guide pass (29 cases), as do the Tcl-layer checks
   (169, with 135 judge, gain-check and port-budget cases), the clock mux
-  block's 34, the 24 clock-pin slew checks and the 21 route-apply checks.
+  block's 34, the 24 clock-pin slew checks, the 17 checks of drivers left
+  without loads and the 21 route-apply checks.
 - The route pass is judged on the bars themselves (negative setup and hold
   WNS per mode and corner, violation counts, clock pins over the slew limit
   at typical, area), runs a recovery round from a rejected result, mends
@@ -187,6 +188,8 @@ Every open item is in the known issues below.
    clock pins at up to 64.9 ps against 60 ps at typical), which no pass then
    counted. They are counted and mended now (commit 3cb21e2); no full-size
    result has been judged with it.
-15. The route pass can leave a clock buffer without loads when it moves all
-   its sinks (`clkbuf_leaf_13` at 750 ps). The apply lists it as `unloaded`
-   but does not remove it.
+15. A pass can leave a clock buffer without loads when it moves all its
+   sinks (`clkbuf_leaf_13_clk_core` in the 750 ps tree pass, which also kept
+   a CTS dummy load). The apply names it, and each driver above it that is
+   left so, as `unloaded` in its list of edited instances, so the frozen
+   check allows it, but the buffer is not removed.
