@@ -17,8 +17,16 @@ if(NOT LEMON_HEADERS OR NOT LEMON_LIB)
   message(FATAL_ERROR "LEMON graph library not found")
 endif()
 
+# OR-Tools brings its own Abseil and Protobuf, which must win over any in the system
+list(APPEND CMAKE_PREFIX_PATH /opt/or-tools)
+find_package(ortools CONFIG QUIET)
+if(NOT ortools_FOUND)
+  message(FATAL_ERROR "OR-Tools not found (looked in /opt/or-tools and CMAKE_PREFIX_PATH)")
+endif()
+
 add_library(qskew_engine STATIC
   src/engine/model.cpp
+  src/engine/program.cpp
   src/engine/relax.cpp
   src/engine/search.cpp
   src/engine/snapshot.cpp
@@ -28,7 +36,7 @@ add_library(qskew_engine STATIC
   src/engine/writers.cpp)
 target_include_directories(qskew_engine PUBLIC src/engine)
 target_include_directories(qskew_engine SYSTEM PUBLIC ${LEMON_HEADERS})
-target_link_libraries(qskew_engine PUBLIC ${LEMON_LIB})
+target_link_libraries(qskew_engine PUBLIC ${LEMON_LIB} PRIVATE ortools::ortools)
 
 # LEMON's graph containers raise a false uninitialized warning once inlined
 set_source_files_properties(src/engine/relax.cpp PROPERTIES COMPILE_OPTIONS -Wno-maybe-uninitialized)

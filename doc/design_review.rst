@@ -3,8 +3,10 @@ Design review
 
 The plan of quinag-skew was reviewed against the requirements before design
 work began, by working concrete cases through it. A second review added four
-cases later, and a third (R3) reviewed the clock-network mend and the route
-pass's recovery round against the requirements and the plan alone. The table gives each failing case, its severity, the fix that the
+cases later, a third (R3) reviewed the clock-network mend and the route
+pass's recovery round against the requirements and the plan alone, and a
+fourth (R4) the engine's integer program over whole edits, against the
+requirements, the plan and the user guide's section on solving. The table gives each failing case, its severity, the fix that the
 design carries, and the test or run that covers it. Status is "covered" only
 where that test or run exists and passes today.
 
@@ -270,3 +272,52 @@ where that test or run exists and passes today.
        sinks together.
      - none
      - known weakness
+   * - R4-1
+     - A sink that a move takes to another tap still gets the side shift
+       that another chosen edit causes on its old net. Leaf L holds SRAMs
+       A and C and register r1 below tap T. A's move to T shifts it -20 ps,
+       C's insert shifts L by -37 ps, and both are chosen at cost 0. On T, A
+       moves -20 ps only, so its enable target stays at -37 ps and r1's
+       setup falls to -7 ps against a bound of 5 ps.
+     - serious
+     - Not fixed. Side shifts add as fixed amounts in the exact check, the
+       search and the program alike, so a move and another edit that
+       side-shifts its old or new net must not be chosen together (one
+       at-most-one row per such group, and the same rule in the search).
+       The route pass's re-time and judge see the real result.
+     - none
+     - open
+   * - R4-2
+     - Load and slew limits are checked one edit at a time. Two SRAM moves
+       to a tap of 12 fF each leave it at 37 fF under its 40 fF limit, and
+       both together at 62 fF.
+     - serious
+     - Not fixed. One load row per net (or at most one chosen edit adding
+       load to a net) is needed in the search and the program.
+     - none
+     - open
+   * - R4-3
+     - Port arcs keep their outer side fixed, so a 3 ps mean shift allowed
+       at the fast corner turns an input hold of +2 ps into -1 ps unseen.
+     - minor
+     - Not fixed. The error is bounded by ``mean_shift`` and the re-time
+       sees it.
+     - none
+     - open
+   * - R4-4
+     - The solver's deterministic work limit does not bound its wall time.
+       A synthetic snapshot twice the block's size was still in presolve
+       after 9 minutes; the full-size tree pass solved in 34 to 47 s.
+     - minor
+     - Not fixed. A wall-time cap would make the result depend on the
+       machine's load only where it is hit.
+     - ``qskew`` log of each solve
+     - open
+   * - R4-5
+     - The program meets the area budget without dropping a step, so an
+       endpoint that the budget left open was reported as ``step``.
+     - serious
+     - Where the budget may bind, the program is solved again without it,
+       and an endpoint that the unbudgeted choice closes gets ``area``.
+     - engine test ``program_area_cause``
+     - covered

@@ -295,16 +295,119 @@ broken is tightened by that amount (never below zero margin) and the
 relaxation solved again, for at most 12 rounds.
 
 Each sink is then snapped twice, to the edit whose own shifts lie closest to
-its relaxed shift over every scene and to the smallest edit that reaches
-it, and the cheaper of the two results below is kept.
-
+its relaxed shift over every scene and to the smallest edit that reaches it.
 Each snapped result is checked with the exact own and side shifts of each
 chosen edit. A hard constraint that the exact check finds broken is
 repaired by a local search that changes one sink by one step at a time,
 taking the change that lowers the broken amount the most and the cost the
 least. The mean and port-register constraints are enforced in the same
 search. The area budget is met last, by dropping the steps with the smallest
-gain per area until the edits fit.
+gain per area until the edits fit. A third search starts from no edit and
+only takes changes that lower the cost, or the area at equal cost.
+
+Integer program
+~~~~~~~~~~~~~~~
+
+Rounding to whole steps is where the searches lose most. An SRAM's first step
+can be twice the shift that the relaxation asks for, and an edit's side
+shifts can break a hold that the relaxed shift kept, so the nearest whole
+step is often not the best one, and a better choice may need several sinks
+to change at once. The engine therefore solves the problem once more as an
+integer program over whole edits, starting from the cheapest search result.
+
+The program has one 0-1 variable for each usable edit, and at most one edit
+of a sink is chosen (none leaves the sink where it is). Shifts add, so the
+shift of a sink in a scene is a fixed amount for every chosen edit: the
+edit's own shift where the sink lies in the edited sink's subtree, and its
+side shift where the sink lies below an edited net but outside that
+subtree. These are the amounts that the exact check adds up, so the program
+uses neither the step unit nor the ratios of the relaxation. All sinks on
+one clock net that have the same nearest movable sink above them (a movable
+sink being its own, and the fixed reference counting as one) shift alike, so
+each such class gets one integer shift variable a scene, equal to the sum of
+its amounts over the chosen edits. An arc's slack is then its start slack
+plus the difference of two class shifts, with the sign that the slack
+formulas of the timing model give it. The rows are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - for every
+     - condition
+   * - hard bound
+     - arc of every endpoint and scene
+     - slack at or above the bound of the constraint table
+   * - mean register
+     - clock and scene of the mean's corner
+     - shift of the register that the snapshot names as the mean within
+       ``mean_shift``
+   * - port register
+     - port register and scene
+     - offset from the mean register within its limit
+   * - register mean
+     - clock and scene
+     - sum of the shifts of the clock's registers within ``mean_shift`` times
+       their number
+   * - area
+     - block
+     - edit area plus ``hold_pad_area`` for each padded endpoint, at most
+       ``area_budget``
+   * - deficit
+     - arc of every weighted endpoint check
+     - the check's deficit, which is never negative, at or above the arc's
+       negative slack
+   * - pad
+     - hold arc that may use the allowance, where ``hold_pad_area`` is above
+       zero
+     - slack at or above ``min(hold_guard, start)`` unless the endpoint is
+       padded
+
+The objective is the sum of the deficits times the weights of the cost
+above, which is the engine's cost exactly, times a factor larger than the
+widest spread of area between two choices, plus the area in units of
+0.001 um2. The cost
+therefore always comes first, and area only breaks ties. These reductions,
+made in this order, keep the program small and leave its optimum unchanged:
+
+- Every edit that breaks a hard row which only its own sink's edits can
+  change is ruled out.
+- A row that no remaining choice can break is left out. That is the case
+  when it still holds with every sink at whichever of its remaining edits,
+  or no edit, harms the row most.
+- Rows on the same two class shifts are merged into the tightest.
+- A weighted check whose hard bound is zero or above gets no deficit,
+  because its hard rows already keep its slack from going negative.
+- A deficit or a pad whose rows only one sink's edits can change becomes a
+  property of those edits. Each edit's cost grows by the change that it
+  makes to the check's deficit, and each edit that breaks a pad row is
+  charged ``hold_pad_area``.
+
+The program is solved with the CP-SAT solver of OR-Tools, on one thread with
+a fixed seed, with the cheapest search result as its hint and a work limit
+of 4 of the solver's deterministic seconds. The limit counts the solver's
+own work rather than wall time, so the same inputs always give the same
+files, whatever the load of the machine. The solve keeps its hint unless it
+finds a choice with a lower objective. When it ends optimal, no choice of
+whole edits that meets every hard constraint costs less, and otherwise none
+costs less than the bound it reports. On the full
+packet buffer's tree pass the solve reaches the limit in about 40 s.
+
+The program's choice is then checked with the exact own and side shifts like
+every other result. A broken hard constraint, or a cost that differs from the
+program's own, stops the engine with an internal error. The choice then goes
+through the same one-sink improvement and area steps as the searches. These
+find nothing to change after an optimal solve, but a choice that the solve
+left at its limit often lies near a better one that they reach.
+
+Of the four results (outward snap, nearest snap, search from no edit,
+integer program) the engine keeps the cheapest, then the one with the
+smallest area, then the first in that order. It keeps no edit at all unless
+that result costs less than the start. The log gives the program's size and
+then its result, for example from the full packet buffer's tree pass::
+
+    qskew: integer program: 482 edits, 6264 hard rows, 18570 cost rows, 18334 pad rows, 74604 bounds that no choice can break
+    qskew: integer program from 9460.052 ps: stopped at its work limit, cost 7709.616 ps, bound 5608.048 ps; local search to 6609.024 ps; 40.03 s
 
 Unfixed endpoints
 -----------------
@@ -835,9 +938,11 @@ Limits
 - Latency moves in whole buffer steps. An SRAM step on ASAP7 is about 55 ps
   at the slow corner and 27 ps at the fast one, so an endpoint that needs less
   than a step is left with cause ``step``.
-- The engine's relaxation does not model side shifts, which only the exact
-  check and the local search see, and the local search changes one sink by
-  one step at a time, so it can stop at a local optimum.
+- The engine's relaxation does not model side shifts, which the exact check,
+  the local search and the integer program see. The result is the best
+  choice of whole edits only when the program's log line says optimal. On
+  the full packet buffer it does not, and the bound in that line shows how
+  far the result may be from the best.
 - Floors come from the pass start's export, not from a no-edit rerun matched
   by name.
 - The route pass routes only what its change list touched, and the wires of

@@ -32,6 +32,11 @@ set(QSKEW_CASES
     bad_reference_field
     determinism
     report_one_block
+    program_rounding
+    program_side_shift
+    program_area_choice
+    program_tie
+    program_area_cause
 )
 
 # Add one test for each case folder

@@ -10,6 +10,7 @@
 #include <tuple>
 #include <vector>
 
+#include "program.hpp"
 #include "relax.hpp"
 #include "search.hpp"
 #include "snapshot.hpp"
@@ -29,6 +30,10 @@ public:
 #ifndef QSKEW_VERSION
 #define QSKEW_VERSION "unknown"
 #endif
+
+// Limit the integer program to 4 of the solver's deterministic seconds,
+// about 40 s on the full packet buffer with two routing runs beside it
+constexpr double kProgramEffort = 4.0;
 
 const char* kUsage =
     "usage: qskew version\n"
@@ -158,9 +163,37 @@ int solve(int argc, char** argv)
     unmoved.meetArea();
     say("start cost " + ps(startCost) + " ps; search from the start reaches " + ps(unmoved.cost()) + " ps");
 
+    // Solve the integer program from the best search so far, and run the
+    // local search from its choice
+    const Search* best = nullptr;
+    for (const Search* result : {&outward, &nearest, &unmoved})
+        if (!best || result->cost() < best->cost() || (result->cost() == best->cost() && result->area() < best->area()))
+            best = result;
+    auto programBegan = std::chrono::steady_clock::now();
+    IntegerProgram program(model);
+    ProgramSize size = program.size();
+    say("integer program: " + std::to_string(size.variables) + " edits, " + std::to_string(size.rows) +
+        " hard rows, " + std::to_string(size.costRows) + " cost rows, " + std::to_string(size.padRows) +
+        " pad rows, " + std::to_string(size.neverBinding) + " bounds that no choice can break");
+    ProgramResult solved = program.solve(best->choice(), kProgramEffort);
+    Search exact(model);
+    exact.start(solved.choice);
+    if (exact.violation() != 0)
+        throw std::logic_error("the integer program's choice breaks a hard constraint");
+    if (exact.cost() != solved.cost)
+        throw std::logic_error("the integer program's cost differs from the exact check");
+    exact.improve();
+    exact.meetArea();
+    char line[200];
+    std::snprintf(line, sizeof line, "%s, cost %s ps, bound %s ps; local search to %s ps; %.2f s",
+                  solved.optimal ? "optimal" : "stopped at its work limit", ps(solved.cost).c_str(),
+                  ps(solved.bound).c_str(), ps(exact.cost()).c_str(),
+                  std::chrono::duration<double>(std::chrono::steady_clock::now() - programBegan).count());
+    say(std::string("integer program from ") + ps(best->cost()) + " ps: " + line);
+
     // Keep the cheapest result, then the smallest area, then the first found
     const Search* kept = nullptr;
-    for (const Search* result : {&outward, &nearest, &unmoved}) {
+    for (const Search* result : {&outward, &nearest, &unmoved, &exact}) {
         if (result->violation() != 0)
             throw std::logic_error("search ended with a broken hard constraint");
         if (!result->consistent())
@@ -185,12 +218,29 @@ int solve(int argc, char** argv)
     std::vector<Time> beforeArea(model.checks.size());
     for (int i = 0; i < static_cast<int>(model.checks.size()); ++i)
         beforeArea[i] = search.slack(i);
-    for (const Search* result : {&outward, &nearest, &unmoved}) {
+    for (const Search* result : {&outward, &nearest, &unmoved, &exact}) {
         const SearchStats& stats = result->stats();
         if (stats.areaDrops + stats.areaRetreats == 0)
             continue;
         for (int i = 0; i < static_cast<int>(model.checks.size()); ++i)
             beforeArea[i] = std::max(beforeArea[i], result->slackBeforeArea(i));
+    }
+
+    // Solve again without the budget where the budget may have kept an edit
+    // out, since the program meets it without dropping a step
+    double largest = 0;
+    for (std::size_t edit = 0; edit < snapshot.edits.size(); ++edit)
+        largest = std::max(largest, model.area(static_cast<int>(edit)));
+    if (search.area() + largest + snapshot.limits.holdPadArea > snapshot.limits.areaBudget) {
+        ProgramResult unlimited = program.solve(search.choice(), kProgramEffort, false);
+        Search unbudgeted(model);
+        unbudgeted.start(unlimited.choice);
+        if (unbudgeted.violation() == 0 && unbudgeted.cost() < search.cost()) {
+            for (int i = 0; i < static_cast<int>(model.checks.size()); ++i)
+                beforeArea[i] = std::max(beforeArea[i], unbudgeted.slack(i));
+            say("integer program without the area budget: cost " + ps(unbudgeted.cost()) + " ps, area " +
+                std::to_string(unbudgeted.area()) + " um2");
+        }
     }
     std::vector<Unfixed> unfixed = findUnfixed(model, buildGraph(model, true), search, beforeArea);
     std::map<std::string, int> causes;

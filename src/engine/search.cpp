@@ -194,16 +194,15 @@ bool Search::consistent() const
            fresh.violation_ == violation_ && fresh.cost_ == cost_ && fresh.padEndpoints_ == padEndpoints_;
 }
 
-void Search::updatesFor(int movable, int edit, std::vector<Update>& out) const
+void editUpdates(const Model& model, int movable, int old, int edit, std::vector<Update>& out)
 {
     out.clear();
-    const Snapshot& s = *model_.snapshot;
-    int old = choice_[movable];
-    int own = model_.subBegin[movable];
-    int ownEnd = model_.subEnd[movable];
+    const Snapshot& s = *model.snapshot;
+    int own = model.subBegin[movable];
+    int ownEnd = model.subEnd[movable];
 
-    for (int c = 0; c < model_.scenes; ++c) {
-        Time delta = model_.own(edit, c) - model_.own(old, c);
+    for (int c = 0; c < model.scenes; ++c) {
+        Time delta = model.own(edit, c) - model.own(old, c);
         if (delta != 0)
             out.push_back({c, own, ownEnd, delta});
     }
@@ -214,8 +213,8 @@ void Search::updatesFor(int movable, int edit, std::vector<Update>& out) const
         if (e < 0)
             return;
         for (const SideShift& side : s.edits[e].sides) {
-            int begin = model_.netBegin[side.net];
-            int end = model_.netEnd[side.net];
+            int begin = model.netBegin[side.net];
+            int end = model.netEnd[side.net];
             Time delta = sign * side.shift;
             if (ownEnd <= begin || own >= end) {
                 out.push_back({side.scene, begin, end, delta});
@@ -227,6 +226,11 @@ void Search::updatesFor(int movable, int edit, std::vector<Update>& out) const
     };
     addSides(old, -1);
     addSides(edit, 1);
+}
+
+void Search::updatesFor(int movable, int edit, std::vector<Update>& out) const
+{
+    editUpdates(model_, movable, choice_[movable], edit, out);
 }
 
 const Search::Crossing& Search::crossing(int begin, int end)

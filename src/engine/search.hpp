@@ -15,6 +15,10 @@ struct Update {
     Time delta = 0;
 };
 
+// Shifts that changing one sink from edit old to edit (-1 for none) makes,
+// each over a range of positions in one scene
+void editUpdates(const Model& model, int movable, int old, int edit, std::vector<Update>& out);
+
 struct Change {
     Time violation = 0;
     Time cost = 0;

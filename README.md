@@ -20,8 +20,9 @@ including the chain of constraints that makes a fix impossible.
 ## Build and test
 
 You need the tools of this machine: OpenROAD, Yosys, OpenROAD-flow-scripts in
-`$FLOW_HOME`, signoff and Verilator, and from Debian cmake, g++, tcl8.6,
-tcllib and liblemon-dev (`.ci/run` installs the Debian packages).
+`$FLOW_HOME`, signoff, Verilator and OR-Tools in `/opt/or-tools`, and from
+Debian cmake, g++, tcl8.6, tcllib and liblemon-dev (`.ci/run` installs the
+Debian packages).
 
     make test
 

@@ -53,6 +53,11 @@ Blank lines and lines that begin with `#` are ignored. The first three kinds set
 | `bad_*` | malformed input gives exit 1, an error that names the file and line, and no output |
 | `determinism` | tied choices give the same files in three runs |
 | `report_one_block` | an endpoint that fails in two scenes has one block in the report |
+| `program_rounding` | an SRAM's relaxed shift lies under half its step, and the one whole-step optimum takes the SRAM step together with the three gate steps that keep hold between the two |
+| `program_side_shift` | an SRAM insert's side shift breaks hold behind a clock gate on the same leaf, one gate step is not enough, and the insert is kept with two |
+| `program_area_choice` | the budget holds one step at one SRAM or two steps at another, and the two steps, which cut more, are kept |
+| `program_tie` | two identical SRAM and gate pairs tie for a budget that holds one, and three runs keep the same pair and write the same files |
+| `program_area_cause` | of two such pairs the one that cuts more is kept, and the targets of the other are listed with cause `area` |
 
 The comment at the top of each `expect.txt` works the case through. Where the user guide leaves a choice open, the comment says which reading the case takes.
 
