@@ -62,7 +62,7 @@ from the runs recorded in `runs/`, each of which names its commit.
 ### Met
 
 - The engine, the Tcl layer and the pass driver are built. The engine tests
-  written from the user guide pass (29 cases), as do the Tcl-layer checks
+  written from the user guide pass (34 cases), as do the Tcl-layer checks
   (169, with 135 judge, gain-check and port-budget cases), the clock mux
   block's 34, the 24 clock-pin slew checks, the 17 checks of drivers left
   without loads and the 21 route-apply checks.
@@ -162,12 +162,18 @@ Every open item is in the known issues below.
    mode's typical scene only, while signoff checks every mode at typical.
 7. Floors of the route pass come from its start's export, not from a no-edit
    rerun matched by name, and tree-pass floors are written after the mend.
-8. The engine ends far above its relaxation's optimum on full-size
-   snapshots (tree pass at 750 ps: start 20,591 ps of cost, relaxation
-   3,622 ps, result 9,941 ps; route pass at 780 ps: 735, 64 and 502 ps).
-   Rounding to whole steps is most of the gap (an SRAM's first step is 62 to
-   75 ps and a gate's 33 to 53 ps, against relaxed shifts of 9 to 47 ps), and
-   side shifts break the rounded choice's checks.
+8. The engine ends above its relaxation's optimum on full-size snapshots,
+   because rounding to whole steps loses most (an SRAM's first step is 62 to
+   75 ps and a gate's 33 to 53 ps, against relaxed shifts of 9 to 47 ps)
+   and side shifts break the rounded choice's checks. An integer program
+   over whole edits now follows the searches (commit 3b86164). On the
+   release run's tree-pass snapshot at 750 ps the searches ended at 9,460 ps
+   of cost from a start of 20,591 ps (relaxation 2,863 ps), and the program
+   with the local search after it at 6,609 ps, against a proven lower bound
+   of 5,608 ps for whole edits, in 37 s. No full-size pass has run with it.
+   The review of the program found faults in the model that the searches
+   share (a move and a side shift on its old net, net load checked one edit
+   at a time), listed in the design review as R4-1 to R4-4.
 9. The header parser on IHP SG13G2 is not built.
 10. CI takes longer than the 20 minutes aimed at. A clean clone of commit
    45c8749 took 31.8 minutes to its first failure beside the full-size
@@ -177,9 +183,15 @@ Every open item is in the known issues below.
 11. Target TNS: the 750 ps route pass's first attempt ended at 69.5% of the
    baseline, against a bar of 40% (`runs/pktbuf/13-tool-run-750.md`). Of the
    35 targets left below their bar, 27 give `step`, 7 `range` and 1 a chain.
-   That is one attempt with the route pass's BUFx24 at SRAMs. The export
-   rule of commit b84ea25, which frees the inserts at the overloaded
-   descriptor SRAM leaf, runs in the release run.
+   Three attempts are under way, each from that report. The first gave the
+   route pass BUFx24 at SRAM clock pins (that result). The second, the export
+   rule of commit b84ea25 that frees the inserts at the overloaded
+   descriptor SRAM leaf, runs in the release run, whose tree pass cut target
+   TNS from -3,911.4 ps to -2,055.8 ps a slow scene on placement parasitics
+   (`runs/pktbuf/14-release-run.md`); its routed figures are not in. The
+   third is the integer program of known issue 8, which on the same
+   snapshot predicts -3,451.9 ps over both slow scenes against the searches'
+   -3,853.3 ps (start -7,744.8 ps), and has not run through a pass.
 12. Block WNS: the same result ended at -84.9 ps against the baseline's
    -82.7 ps, at the enable of descriptor SRAM 3, which the stock routing of
    the tree pass's result took from -57.5 ps to -88.1 ps.
