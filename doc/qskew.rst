@@ -93,6 +93,7 @@ Run the steps in this order::
     scripts/qskew_pass.sh DESIGN route     # the route pass into tool_route
     scripts/qskew_pass.sh DESIGN rerun     # the baseline through the route pass with no edit
     scripts/qskew_pass.sh DESIGN measure   # bar table in build/DESIGN/qskew/bars.txt
+    scripts/qskew_pass.sh DESIGN noise     # slack change of untouched endpoints in the route pass
 
 Each pass keeps its files under ``build/DESIGN/qskew``: the snapshot, the
 reference, the change list, the predicted slack, the unfixed report, the
@@ -672,8 +673,13 @@ The hold and setup guard bands are 5 ps, which is about three times the
 largest change seen. These figures were taken with an earlier route apply that
 let the router rewire untouched nets. The confined route (see Routing the
 route pass's edits) leaves their wires as they were, so their slack changes
-only through coupling to the touched nets. That change is not yet measured on
-the full block.
+only through coupling to the touched nets. The noise step
+(``qskew_pass.sh DESIGN noise``) measures it after a route pass: it times every
+endpoint whose net, and whose worst setup and hold paths' start and end
+registers, no kept edit touches, at the pass's start and in its result, in
+each slow and fast scene, and prints the mean and the largest change. On the
+reduced block it found no change on the 116 endpoints so left. It has not run
+on the full block.
 
 .. list-table::
    :header-rows: 1
