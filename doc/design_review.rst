@@ -281,20 +281,25 @@ where that test or run exists and passes today.
        setup falls to -7 ps against a bound of 5 ps.
      - serious
      - Not fixed. Side shifts add as fixed amounts in the exact check, the
-       search and the program alike, so a move and another edit that
-       side-shifts its old or new net must not be chosen together (one
-       at-most-one row per such group, and the same rule in the search).
-       The route pass's re-time and judge see the real result.
-     - none
+       search and the program alike. Keeping apart every move and every
+       edit of another sink that side-shifts its old or new net closes
+       the case, but on the full packet buffer's tree pass it also keeps
+       apart 16 gate moves onto one net and raises the cost from 6,609 to
+       10,111 ps (175 endpoints below their bar against 111), more than the
+       searches alone reach, so it is not merged. The route pass's re-time
+       and judge see the real result.
+     - engine test ``r4_move_side_shift``, a known miss
      - open
    * - R4-2
      - Load and slew limits are checked one edit at a time. Two SRAM moves
        to a tap of 12 fF each leave it at 37 fF under its 40 fF limit, and
        both together at 62 fF.
      - serious
-     - Not fixed. One load row per net (or at most one chosen edit adding
-       load to a net) is needed in the search and the program.
-     - none
+     - Not fixed. The snapshot carries no pin or net loads, so the engine
+       cannot sum them. At most one chosen edit adding load to a net closes
+       the cases at the cost given in R4-1. The export must write each
+       net's load and each edit's added load, for one load row per net.
+     - engine tests ``r4_tap_load`` and ``r4_leaf_load``, known misses
      - open
    * - R4-3
      - Port arcs keep their outer side fixed, so a 3 ps mean shift allowed

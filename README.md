@@ -173,7 +173,10 @@ Every open item is in the known issues below.
    of 5,608 ps for whole edits, in 37 s. No full-size pass has run with it.
    The review of the program found faults in the model that the searches
    share (a move and a side shift on its old net, net load checked one edit
-   at a time), listed in the design review as R4-1 to R4-4.
+   at a time), listed in the design review as R4-1 to R4-4. Their three
+   engine cases fail today and run as known misses
+   (`ctest -L known_miss`). Keeping such edits apart closes them but raised
+   the full-size cost to 10,111 ps, so it is not merged.
 9. The header parser on IHP SG13G2 is not built.
 10. CI takes longer than the 20 minutes aimed at. A clean clone of commit
    45c8749 took 31.8 minutes to its first failure beside the full-size

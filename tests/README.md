@@ -59,6 +59,19 @@ Blank lines and lines that begin with `#` are ignored. The first three kinds set
 | `program_tie` | two identical SRAM and gate pairs tie for a budget that holds one, and three runs keep the same pair and write the same files |
 | `program_area_cause` | of two such pairs the one that cuts more is kept, and the targets of the other are listed with cause `area` |
 
+## Known misses
+
+These cases describe what the engine must do and fails to do today. Each is a
+ctest test `known_miss_CASE` that passes only while the engine shows the
+failure recorded in `CMakeLists.txt`, so a fix, or any other change in how the
+case fails, shows as a failed test. When the engine meets a case, move it to
+the list above.
+
+| case | what it shows |
+|---|---|
+| `r4_move_side_shift` | an SRAM moved to the tap above its leaf is never chosen with an insert whose side shift speeds that leaf, and the insert alone is kept at 20 ps |
+| `r4_tap_load`, `r4_leaf_load` | two SRAM moves onto one tap, or two gate inserts that each load one leaf, meet the load limit alone but not together, and only one of each pair is kept |
+
 The comment at the top of each `expect.txt` works the case through. Where the user guide leaves a choice open, the comment says which reading the case takes.
 
 ## Tcl layer tests
