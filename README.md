@@ -55,9 +55,11 @@ redone only when the content of its inputs changes.
 ## Status
 
 Release 1.0 is not reached. The release run (`make full` on the 750 ps
-baseline) was started on an empty build folder during the work of commit
-73b410c and its figures are not in yet; see known issue 2. Figures below come
-from the runs recorded in `runs/`, each of which names its commit.
+baseline, from an empty build folder) reached the detailed routing of the
+baseline and of the tree pass's result; the route pass, the bars and
+signoff's checks of the release are not in (`runs/pktbuf/14-release-run.md`,
+tool steps at commit 73b410c). Figures below come from the runs recorded in
+`runs/`, each of which names its commit.
 
 ### Met
 
@@ -128,10 +130,14 @@ Every open item is in the known issues below.
    100% it took 2 h 33 min at 750 ps (`runs/pktbuf/08-baseline-periods.md`,
    `12-baseline-750.md`).
 2. Release 1.0 (both passes on the baseline from a clean checkout, every bar
-   judged by `qskew::measure` and signoff) has no recorded result. The machine
-   that held the 750 ps runs was replaced and their databases were lost, and
-   the release run that rebuilds them from an empty build folder had not
-   finished when these figures were written.
+   judged by `qskew::measure` and signoff) has no result. The machine that
+   held the 750 ps runs was replaced and their databases were lost. The
+   release run that rebuilds them from an empty build folder reproduced the
+   baseline's tree database, ran the tree pass and both global routes (the
+   tool variant at -77.5 ps of WNS on global-route parasitics against the
+   baseline's -106.5 ps), and stopped in the detailed routes
+   (`runs/pktbuf/14-release-run.md`). Its clone was fast-forwarded twice
+   before the first tool step, so it is not a run of one commit throughout.
 3. The ECO route is confined to a window around the touched nets, not to
    the nets themselves, because the installed router has no net-list or area
    option. On the 750 ps tool result the window was 149 by 136 gcells and
@@ -192,9 +198,9 @@ Every open item is in the known issues below.
    descriptor SRAM leaf, runs in the release run, whose tree pass cut target
    TNS from -3,911.4 ps to -2,055.8 ps a slow scene on placement parasitics
    (`runs/pktbuf/14-release-run.md`); its routed figures are not in. The
-   third is the integer program of known issue 8, which on the same
-   snapshot predicts -3,451.9 ps over both slow scenes against the searches'
-   -3,853.3 ps (start -7,744.8 ps), and has not run through a pass.
+   third is the integer program of known issue 8, whose tree pass on the
+   same tree database reached -1,947.8 ps a slow scene on placement
+   parasitics with half the hold violations, and has not been routed.
 12. Block WNS: the same result ended at -84.9 ps against the baseline's
    -82.7 ps, at the enable of descriptor SRAM 3, which the stock routing of
    the tree pass's result took from -57.5 ps to -88.1 ps.
