@@ -208,8 +208,10 @@ Every open item is in the known issues below.
    (alt_slow input setup) on that result, over the 3 ps bound.
 14. signoff's clock check failed on the 750 ps tool variant (11 register
    clock pins at up to 64.9 ps against 60 ps at typical), which no pass then
-   counted. They are counted and mended now (commit 3cb21e2); no full-size
-   result has been judged with it.
+   counted. They are counted and mended now (commit 3cb21e2). In the
+   release run the tree pass's mend found 3 such pins in the baseline's tree
+   on placement parasitics and cleared them with one BUFx4, but no routed
+   full-size result has been judged with it.
 15. A pass can leave a clock buffer without loads when it moves all its
    sinks (`clkbuf_leaf_13_clk_core` in the 750 ps tree pass, which also kept
    a CTS dummy load). The apply names it, and each driver above it that is
