@@ -94,8 +94,9 @@ tool steps at commit 73b410c). Figures below come from the runs recorded in
   (`runs/pktbuf_small/01-period.md`). The tool run on it cuts target TNS from
   -89.5 ps to -60.9 ps (68% of the baseline, short of the 40% bar on this
   block) with WNS -74.6 ps to -70.6 ps, no hold or clock-net violation and
-  area +0.09% (`runs/pktbuf_small/02-tool-run.md`). CI fails unless the
-  result cuts target TNS and breaks no other bar.
+  area +0.09% (`runs/pktbuf_small/02-tool-run.md`); in the CI run of commit
+  7534a3c it reached -53.9 ps (60.2%), every other bar met. CI fails unless
+  the result cuts target TNS and breaks no other bar.
 - The 750 ps baseline is routed, frozen and recorded with signoff's checks,
   drc and lvs among them, all passing but the open slack
   (`runs/pktbuf/12-baseline-750.md`).
@@ -184,11 +185,14 @@ Every open item is in the known issues below.
    (`ctest -L known_miss`). Keeping such edits apart closes them but raised
    the full-size cost to 10,111 ps, so it is not merged.
 9. The header parser on IHP SG13G2 is not built.
-10. CI takes longer than the 20 minutes aimed at. A clean clone of commit
-   45c8749 took 31.8 minutes to its first failure beside the full-size
-   release run, and the reduced block's two detailed routes took 15 and 20
-   minutes there (75 minutes of processor time each). Its time on an idle
-   machine was not measured on this machine.
+10. CI takes longer than the 20 minutes aimed at. `.ci/run` on a clean clone
+   of commit 7534a3c, with an empty HOME, passed in 69.9 minutes beside the
+   release run's two full-size detailed routes and a full-size tree pass
+   (44 of 47 GB in use), and failed on commit 45c8749 at its tree pass after
+   31.8 minutes beside the release run's tree stage. The reduced block's two
+   detailed routes take 15 to 20 minutes each there (75 minutes of processor
+   time each), and the planted faults, run one after another, about 16
+   minutes. Its time on an idle machine was not measured on this machine.
 11. Target TNS: the 750 ps route pass's first attempt ended at 69.5% of the
    baseline, against a bar of 40% (`runs/pktbuf/13-tool-run-750.md`). Of the
    35 targets left below their bar, 27 give `step`, 7 `range` and 1 a chain.
