@@ -29,7 +29,7 @@ tcl-test: engine
 	QSKEW_THREADS=4 tests/tcl/route_apply_check.sh
 
 # Planted faults, each in a copy of the tree, on the tiny block and the placed reduced block
-PLANTED = tclsh tests/planted/run.tcl --cores 4 --tiny $(BUILD)/tiny \
+PLANTED = tclsh tests/planted/run.tcl --cores 4 --jobs 3 --tiny $(BUILD)/tiny \
 	  --odb $(BUILD)/pktbuf_small/results/asap7/pktbuf_small/base/3_place.odb
 
 planted:

@@ -481,8 +481,21 @@ if {[catch {
             set failed [catch {
                 tee -variable drt_log [list detailed_route -single_step_dr {*}$pin_access_arguments {*}$drt_arguments]
                 drt::step_dr 7 0 3 8 0 8 0.95 3 1
-                for {set step 1} {$step <= $end_iteration && [detailed_route_num_drvs] > 0} {incr step} {
+                # Give up once ten repair steps in a row find no fewer violations, since the rest of
+                # the schedule then only repeats them (an obstructed pin took all 64 steps otherwise)
+                set fewest [detailed_route_num_drvs]
+                set stalled 0
+                for {set step 1} {$step <= $end_iteration && [detailed_route_num_drvs] > 0 && $stalled < 10} {incr step} {
                     drt::step_dr {*}[lindex $repairs [expr {($step - 1) % [llength $repairs]}]]
+                    if {[detailed_route_num_drvs] < $fewest} {
+                        set fewest [detailed_route_num_drvs]
+                        set stalled 0
+                    } else {
+                        incr stalled
+                    }
+                }
+                if {$stalled >= 10} {
+                    puts "qskew_route_apply: stopped after repair step [expr {$step - 1}], the last 10 left at least $fewest violations"
                 }
                 drt::step_end
             } message]

@@ -9,13 +9,16 @@ set equivalent_path [file join $root tests cases planted_equivalent.tsv]
 set odb [file join $root build pktbuf_small results asap7 pktbuf_small base 3_place.odb]
 set tiny [file join $root build tiny]
 set cores 4
+set jobs 1
 set keep 0
 set only {}
+set worker {}
+set self [file normalize [info script]]
 set columns {id seed group file line operator check original faulted}
 
 proc usage {} {
     puts stderr "usage: tclsh tests/planted/run.tcl \[--table FILE\] \[--equivalent FILE\] \[--odb PLACED_ODB\]\
-        \[--tiny TINY_WORK\] \[--cores N\] \[--keep\] \[ID...\]"
+        \[--tiny TINY_WORK\] \[--cores N\] \[--jobs N\] \[--keep\] \[ID...\]"
     exit 2
 }
 
@@ -34,7 +37,9 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         --odb { set odb [file normalize $value]; incr i }
         --tiny { set tiny [file normalize $value]; incr i }
         --cores { set cores $value; incr i }
+        --jobs { set jobs $value; incr i }
         --keep { set keep 1 }
+        --worker { set worker [lrange $argv [expr {$i + 1}] [expr {$i + 5}]]; incr i 5 }
         default {
             if {![string is integer -strict $argument]} {
                 usage
@@ -43,7 +48,10 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         }
     }
 }
-if {![string is integer -strict $cores] || $cores < 1} {
+if {![string is integer -strict $cores] || $cores < 1 || ![string is integer -strict $jobs] || $jobs < 1} {
+    usage
+}
+if {$worker ne "" && [llength $worker] != 5} {
     usage
 }
 
@@ -81,68 +89,6 @@ proc read_table {path expected} {
     }
     return $rows
 }
-
-if {[catch {read_table $table_path $columns} rows]} {
-    say "planted: $rows"
-    exit 1
-}
-set equivalent {}
-if {[file exists $equivalent_path]} {
-    if {[catch {read_table $equivalent_path {id reason}} listed]} {
-        say "planted: $listed"
-        exit 1
-    }
-    foreach entry $listed {
-        dict set equivalent [dict get $entry id] [dict get $entry reason]
-    }
-}
-set ids [lmap row $rows {dict get $row id}]
-foreach id [concat [dict keys $equivalent] $only] {
-    if {$id ni $ids} {
-        say "planted: row $id is not in $table_path"
-        exit 1
-    }
-}
-if {$only ne ""} {
-    set chosen {}
-    foreach row $rows {
-        if {[dict get $row id] in $only} {
-            lappend chosen $row
-        }
-    }
-    set rows $chosen
-}
-
-# The whole table must keep three live rows: tool, design, constraints
-if {$only eq ""} {
-    set live {}
-    foreach row $rows {
-        if {![dict exists $equivalent [dict get $row id]]} {
-            dict lappend live [dict get $row group] [dict get $row id]
-        }
-    }
-    set short {}
-    foreach {kind groups} {tool {engine tcl} design {rtl} constraints {sdc}} {
-        set found 0
-        foreach group $groups {
-            if {[dict exists $live $group]} {
-                set found 1
-            }
-        }
-        if {!$found} {
-            lappend short $kind
-        }
-    }
-    set count [llength [concat {*}[dict values $live]]]
-    if {$count < 3 || $short ne ""} {
-        say "planted: the table has $count live rows and none in: [join $short {, }]; draw more"
-        exit 1
-    }
-}
-
-set work [exec mktemp -d [file join [expr {[info exists env(TMPDIR)] ? $env(TMPDIR) : "/tmp"}] planted.XXXXXX]]
-say "planted: [llength $rows] rows from $table_path, work in $work"
-set run_start [clock seconds]
 
 # Copy the files that git knows of, and no build folder
 proc copy_tree {dest} {
@@ -458,6 +404,136 @@ proc plant {copy row} {
     return [list planted [expr {$index + 1}]]
 }
 
+# Run one check in a process of its own and leave its result in DIR/result
+if {$worker ne ""} {
+    lassign $worker command copy dir limit file
+    set result [$command $copy $dir $limit $file]
+    set channel [open $dir/result.part w]
+    puts $channel $result
+    close $channel
+    file rename -force $dir/result.part $dir/result
+    exit 0
+}
+
+if {[catch {read_table $table_path $columns} rows]} {
+    say "planted: $rows"
+    exit 1
+}
+set equivalent {}
+if {[file exists $equivalent_path]} {
+    if {[catch {read_table $equivalent_path {id reason}} listed]} {
+        say "planted: $listed"
+        exit 1
+    }
+    foreach entry $listed {
+        dict set equivalent [dict get $entry id] [dict get $entry reason]
+    }
+}
+set ids [lmap row $rows {dict get $row id}]
+foreach id [concat [dict keys $equivalent] $only] {
+    if {$id ni $ids} {
+        say "planted: row $id is not in $table_path"
+        exit 1
+    }
+}
+if {$only ne ""} {
+    set chosen {}
+    foreach row $rows {
+        if {[dict get $row id] in $only} {
+            lappend chosen $row
+        }
+    }
+    set rows $chosen
+}
+
+# The whole table must keep three live rows: tool, design, constraints
+if {$only eq ""} {
+    set live {}
+    foreach row $rows {
+        if {![dict exists $equivalent [dict get $row id]]} {
+            dict lappend live [dict get $row group] [dict get $row id]
+        }
+    }
+    set short {}
+    foreach {kind groups} {tool {engine tcl} design {rtl} constraints {sdc}} {
+        set found 0
+        foreach group $groups {
+            if {[dict exists $live $group]} {
+                set found 1
+            }
+        }
+        if {!$found} {
+            lappend short $kind
+        }
+    }
+    set count [llength [concat {*}[dict values $live]]]
+    if {$count < 3 || $short ne ""} {
+        say "planted: the table has $count live rows and none in: [join $short {, }]; draw more"
+        exit 1
+    }
+}
+
+set work [exec mktemp -d [file join [expr {[info exists env(TMPDIR)] ? $env(TMPDIR) : "/tmp"}] planted.XXXXXX]]
+say "planted: [llength $rows] rows from $table_path, work in $work"
+set run_start [clock seconds]
+
+# Job pool: each check runs as a worker process, at most --jobs at once
+set running {}
+set waiting {}
+set finished {}
+
+proc launch {key command copy dir limit file} {
+    global self tiny odb cores running
+    set arguments [list --tiny $tiny --odb $odb --cores $cores --worker $command $copy $dir $limit $file]
+    set channel [open |[list [info nameofexecutable] $self {*}$arguments 2>@1] r]
+    fconfigure $channel -blocking 0
+    fileevent $channel readable [list worker_done $key $channel $dir]
+    dict set running $key [list $channel [clock seconds]]
+}
+
+proc worker_done {key channel dir} {
+    global running finished
+    set log [open $dir/worker.log a]
+    puts -nonewline $log [read $channel]
+    close $log
+    if {![eof $channel]} {
+        return
+    }
+    fconfigure $channel -blocking 1
+    set status [catch {close $channel}]
+    set started [lindex [dict get $running $key] 1]
+    dict unset running $key
+    set result [list cannot "the worker exited without a result: [log_tail $dir/worker.log]"]
+    if {[file exists $dir/result]} {
+        set result_channel [open $dir/result]
+        set result [string trim [read $result_channel]]
+        close $result_channel
+    } elseif {!$status} {
+        set result [list cannot "the worker ended cleanly without a result"]
+    }
+    lappend finished [list $key $result [expr {[clock seconds] - $started}]]
+}
+
+# Run every queued check and return {key result seconds} for each
+proc run_pool {queue} {
+    global jobs running finished
+    set finished {}
+    while {[llength $queue] || [dict size $running]} {
+        while {[llength $queue] && [dict size $running] < $jobs} {
+            launch {*}[lindex $queue 0]
+            set queue [lrange $queue 1 end]
+        }
+        set count [llength $finished]
+        while {[llength $finished] == $count} {
+            vwait finished
+        }
+        foreach entry [lrange $finished $count end] {
+            report_finished $entry
+        }
+    }
+    return $finished
+}
+
 # Clean copy first: each check must pass without a fault
 set needed {}
 foreach row $rows {
@@ -469,6 +545,7 @@ set known {unit {900 check_unit src/engine/main.cpp} tcl {1800 check_tcl tcl/qsk
     bench {900 check_bench rtl/pktbuf/pktbuf.sv} early {900 check_early flow/pktbuf/pktbuf.sdc}}
 set baseline {}
 set limits {}
+set queue {}
 foreach check $needed {
     if {![dict exists $known $check]} {
         dict set baseline $check [list cannot "no check is named $check"]
@@ -478,15 +555,41 @@ foreach check $needed {
     set dir [file join $work baseline.$check]
     file mkdir $dir
     copy_tree [file join $dir tree]
-    say "planted: $check without a fault"
-    set start [clock seconds]
-    set result [$command [file join $dir tree] $dir $limit $sample]
-    set seconds [expr {[clock seconds] - $start}]
+    say "planted: $check without a fault, started"
+    lappend queue [list $check $command [file join $dir tree] $dir $limit $sample]
+}
+
+proc report_finished {entry} {
+    global phase
+    lassign $entry key result seconds
+    if {$phase eq "baseline"} {
+        set shown [dict get {pass passes fail "FAILS without a fault" nobuild "DOES NOT BUILD without a fault"
+            timeout "TIMES OUT without a fault" cannot "CANNOT RUN"} [lindex $result 0]]
+        say "planted: $key without a fault $shown in $seconds s: [lindex $result 1]"
+    } else {
+        lassign [verdict_of $result] verdict reason
+        say "planted: row $key $verdict in $seconds s: $reason"
+    }
+}
+
+proc verdict_of {result} {
+    lassign $result result reason
+    switch -- $result {
+        fail { set verdict CAUGHT }
+        timeout { set verdict CAUGHT; set reason "hangs: $reason" }
+        pass { set verdict MISSED }
+        nobuild { set verdict "NO BUILD" }
+        default { set verdict "CANNOT RUN" }
+    }
+    return [list $verdict $reason]
+}
+
+set phase baseline
+foreach entry [run_pool $queue] {
+    lassign $entry check result seconds
     dict set baseline $check $result
-    dict set limits $check [expr {max(120, min($limit, 10 * $seconds))}]
-    set shown [dict get {pass passes fail "FAILS without a fault" nobuild "DOES NOT BUILD without a fault"
-        timeout "TIMES OUT without a fault" cannot "CANNOT RUN"} [lindex $result 0]]
-    say "    $shown in $seconds s: [lindex $result 1]"
+    # A row may take ten times its check's clean run, which ran beside the others
+    dict set limits $check [expr {max(120, min([lindex [dict get $known $check] 0], 10 * $seconds))}]
 }
 
 # The manifest of frozen files is reported only where it passes without a fault
@@ -503,6 +606,7 @@ if {$needed ne ""} {
 
 # Each row in its own copy
 set verdicts {}
+set queue {}
 foreach row $rows {
     set id [dict get $row id]
     set check [dict get $row check]
@@ -535,19 +639,13 @@ foreach row $rows {
     if {$frozen_clean && [catch {exec bash [file join $copy scripts check_frozen.sh] >& $dir/frozen.log}]} {
         say "    the frozen-file manifest flags the change as well"
     }
+    lappend queue [list $id [lindex [dict get $known $check] 1] $copy $dir [dict get $limits $check] [dict get $row file]]
+}
 
-    set start [clock seconds]
-    lassign [[lindex [dict get $known $check] 1] $copy $dir [dict get $limits $check] [dict get $row file]] result reason
-    set seconds [expr {[clock seconds] - $start}]
-    switch -- $result {
-        fail { set verdict CAUGHT }
-        timeout { set verdict CAUGHT; set reason "hangs: $reason" }
-        pass { set verdict MISSED }
-        nobuild { set verdict "NO BUILD" }
-        default { set verdict "CANNOT RUN" }
-    }
-    say "    $verdict in $seconds s: $reason"
-    dict set verdicts $id [list $verdict $reason]
+set phase row
+foreach entry [run_pool $queue] {
+    lassign $entry id result seconds
+    dict set verdicts $id [verdict_of $result]
 }
 
 # Summary
