@@ -536,9 +536,22 @@ The pass keeps the last round that the judge kept, or its start.
 
 Each scene is exported and measured in an openroad session of its own, with
 one corner's Liberty loaded, because a session with several corners gives a
-divided clock the wrong latency at the fast corner. The scenes are every mode
-at the slow and the fast corner, and the first mode at the typical corner for
-clock slew.
+divided clock the wrong latency at the fast corner. The exported scenes are
+every mode at the slow and the fast corner, and the first mode at the typical
+corner for the clock slew of each edit. The route pass, the no-edit rerun and
+the bar table also measure every other mode at the typical corner, where
+signoff checks the clock-pin slew, and the route pass's mend round works
+through each typical scene in turn. The tree pass measures and mends the
+first mode's typical scene only, so a clock pin over the limit in another
+mode alone is left to the route pass.
+
+A tree pass whose inputs are unchanged is not run again. Its stamp is the
+hash of the input tree database, the engine's sources, the Tcl layer, the
+block's ``qskew.env``, SDC and RC files, the scenes and the shell functions
+that the pass runs, and it is kept in the pass's folder. The stock routing of
+the ``tool`` variant is stamped from the hash of the tree pass's database and
+change list, so an unchanged tree also keeps its routed databases, and a
+changed one removes them.
 
 Routing the route pass's edits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -613,7 +626,10 @@ finding a pin outside its net's guides (DRT-0215), the guides of the nets to
 route, which the router drops when it stops, are written back and the route
 runs again with the router's own pin access. A touched net that cannot be
 routed inside the window leaves violations, so the apply fails without an
-output and the pass keeps its start. A change list that leaves no net without
+output and the pass keeps its start. The repair steps stop once ten in a row
+have found no fewer violations than the fewest so far, because the rest of
+the router's schedule then repeats them. A pin walled in by obstructions on
+the tiny block otherwise took all 64 steps, about ten minutes. A change list that leaves no net without
 wires, such as the no-edit rerun's, is applied without a detailed route.
 
 The table compares a plain ``detailed_route`` with the confined one on the

@@ -53,6 +53,15 @@ done
 first_mode=${QSKEW_MODES%% *}
 scenes+=("${first_mode}_typical $first_mode typical typical")
 
+# The route pass and the bars measure every mode at typical, where signoff
+# checks the clock-pin slew; the tree pass and the exports keep the first
+# mode's typical scene alone
+measure_scenes=("${scenes[@]}")
+check_scenes=("${scenes[@]}")
+for mode in ${QSKEW_MODES#$first_mode}; do
+  check_scenes+=("${mode}_typical $mode typical typical")
+done
+
 corner_libs() {
   case $1 in
     slow) echo "$slow_libs" ;;
@@ -91,7 +100,7 @@ export_all() {
 measure_all() {
   local odb=$1 spef=$2 dir=$3 scene
   mkdir -p "$dir"
-  for scene in "${scenes[@]}"; do
+  for scene in "${measure_scenes[@]}"; do
     while [ "$(jobs -r | wc -l)" -ge "$cores" ]; do wait -n || true; done
     set -- $scene
     ( QSKEW_ODB=$odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
@@ -100,7 +109,7 @@ measure_all() {
         && echo 0 > "$dir/measure.$1.rc" || echo 1 > "$dir/measure.$1.rc" ) &
   done
   wait
-  for scene in "${scenes[@]}"; do
+  for scene in "${measure_scenes[@]}"; do
     set -- $scene
     if [ "$(cat "$dir/measure.$1.rc" 2>/dev/null)" != 0 ] || [ ! -s "$dir/$1.figures" ]; then
       say "measure of $1 failed:"; tail -n 8 "$dir/measure.$1.log" >&2
@@ -157,12 +166,15 @@ step_time() {
 }
 
 # Mend clock-network slew and capacitance violations of a database: write
-# DIR/mend.changes from the first mode's slow scene, and then from its typical
-# scene, which makes the slow scene's list first and adds the clock pins over
-# QSKEW_MAX_CLOCK_SLEW
+# DIR/mend.changes from the first mode's slow scene, and then from each
+# measured typical scene in turn, each taking the list before it and adding
+# the clock pins over QSKEW_MAX_CLOCK_SLEW
 mend_clock_nets() {
-  local odb=$1 spef=$2 dir=$3 prior="" scene
-  for scene in "${scenes[0]}" "${scenes[${#scenes[@]}-1]}"; do
+  local odb=$1 spef=$2 dir=$3 prior="" scene typical=()
+  for scene in "${measure_scenes[@]}"; do
+    [ "${scene##* }" = typical ] && typical+=("$scene")
+  done
+  for scene in "${scenes[0]}" "${typical[@]}"; do
     set -- $scene
     QSKEW_ODB=$odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
       QSKEW_PRIOR=$prior QSKEW_MAX_CLOCK_SLEW=$QSKEW_MAX_CLOCK_SLEW QSKEW_OUT=$dir/mend.$1.changes \
@@ -214,10 +226,35 @@ frozen_config() {
   say "frozen check of $variant: signoff run ${out#$root/} -D variant=$variant --only frozen"
 }
 
+# Content stamp of a tree pass: its input database, the engine's sources, the
+# Tcl layer, the block's settings and constraints, and the shell functions the
+# pass runs
+tree_stamp() {
+  local input=$1
+  {
+    sha256sum "$input" | cut -d' ' -f1
+    (cd "$root" && find CMakeLists.txt src/engine tcl/qskew scripts/qskew_export.tcl scripts/qskew_apply.tcl \
+      scripts/qskew_measure.tcl scripts/qskew_mend.tcl scripts/qskew_call.tcl -type f -print0 | sort -z | xargs -0 sha256sum)
+    cat "$root/flow/$design/qskew.env" "$QSKEW_SDC" "$QSKEW_RC"
+    declare -f tree_pass export_all measure_all mend_clock_nets solve limits worst_setup frozen_config corner_libs
+    printf '%s\n' "${scenes[@]}" "${QSKEW_TREE_FROM:-base}" "${QSKEW_TREE_TO:-tool}" "$macro_libs $slow_libs $fast_libs $typical_libs"
+  } | sha256sum | cut -d' ' -f1
+}
+
 tree_pass() {
   local dir=$work/${QSKEW_TREE_NAME:-tree} start begin
   local input=$results/${QSKEW_TREE_FROM:-base}/4_cts.odb
+  local to=${QSKEW_TREE_TO:-tool} stamp
   [ -f "$input" ] || { say "no $input (make the baseline first)"; return 1; }
+
+  # Keep a tree pass whose inputs are unchanged, since the stock routing of
+  # its result is seeded by the result's own hash
+  stamp=$(tree_stamp "$input")
+  if [ "$(cat "$dir/stamp" 2>/dev/null)" = "$stamp" ] && [ -s "$results/$to/4_cts.odb" ] \
+      && [ -s "$work/$to.seed" ] && [ -f "$work/$to.edited" ] && [ -s "$work/frozen-$to.toml" ]; then
+    say "tree pass is current (stamp $stamp), kept"
+    return 0
+  fi
   rm -rf "$dir"; mkdir -p "$dir"
   begin=$(date +%s)
 
@@ -254,7 +291,7 @@ tree_pass() {
   start=$(date +%s)
   local variant=$results/${QSKEW_TREE_TO:-tool}
   mkdir -p "$variant"
-  rm -f "$variant"/*.odb "$variant"/*.sdc
+  rm -f "$variant/4_cts.odb" "$variant/4_cts.sdc"
   QSKEW_ODB=$input QSKEW_CHANGES=$dir/changes QSKEW_OUT=$variant/4_cts.odb QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
     QSKEW_EDITED=$dir/edited.list openroad -exit -no_init "$root/scripts/qskew_apply.tcl" > "$dir/apply.log" 2>&1 || {
       say "apply failed, the tool variant keeps no database:"; tail -n 8 "$dir/apply.log" >&2; return 1; }
@@ -268,6 +305,12 @@ tree_pass() {
   step_time "$dir" "tree pass" "$begin"
   say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$dir/start/${first_mode}_slow.targets" "$dir/after/${first_mode}_slow.targets")"
   seed=$(cat "$variant/4_cts.odb" "$dir/changes" | sha256sum | cut -d' ' -f1)
+
+  # Drop the routed databases of an earlier, different tree; the same tree
+  # keeps them, since the flow's stamps chain from the seed
+  if [ "$seed" != "$(cat "$work/${QSKEW_TREE_TO:-tool}.seed" 2>/dev/null)" ]; then
+    rm -f "$variant"/[56]_*
+  fi
   FLOW_SEED_STAGE=cts FLOW_SEED_HASH=$seed FLOW_WRITE_SEED=1 "$root/scripts/flow.sh" "$design" "${QSKEW_TREE_TO:-tool}" cts
   echo "$seed" > "$work/${QSKEW_TREE_TO:-tool}.seed"
   touch "$dir/mend.list"
@@ -275,6 +318,7 @@ tree_pass() {
   # The stock flow's routing moves clock gates that no edit touched, in the
   # baseline as well, so the check reads the tree pass's own result
   frozen_config "${QSKEW_TREE_TO:-tool}" "" "" "${QSKEW_TREE_TO:-tool}/4_cts.odb"
+  echo "$stamp" > "$dir/stamp"
 }
 
 tool_flow() {
@@ -529,6 +573,9 @@ measure_base() {
   measure_all "$odb" "$work/measure/base.spef" "$work/measure/base"
 }
 
+# Every step after the tree pass measures every mode at typical
+case $what in tree|flow|all) ;; *) measure_scenes=("${check_scenes[@]}") ;; esac
+
 case $what in
   tree) tree_pass ;;
   flow) tool_flow ;;
@@ -537,6 +584,6 @@ case $what in
   measure) measure_results ;;
   noise) noise ;;
   check) tclsh "$root/scripts/qskew_call.tcl" qskew::check_result "$work/measure/base" "$work/measure/tool_route" ;;
-  all) tree_pass; tool_flow; measure_base; route_pass; measure_results ;;
+  all) tree_pass; tool_flow; measure_scenes=("${check_scenes[@]}"); measure_base; route_pass; measure_results ;;
   *) echo "usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|noise|check|all]" >&2; exit 1 ;;
 esac
