@@ -126,7 +126,9 @@ Settings
    * - ``QSKEW_MODES``
      - ``func alt``
      - the modes, as ``SIGNOFF_MODE`` values of the SDC. Every mode is timed
-       at the slow and the fast corner, the first also at typical.
+       at the slow and the fast corner. The exports and the tree pass time
+       the first mode at typical as well, and the route pass and the bars
+       every mode.
    * - ``QSKEW_SDC_FILE``, ``QSKEW_RC_FILE``
      - the block's SDC and wire RC script
      - the files the sessions read, relative to the repository
