@@ -6,7 +6,7 @@ ENGINE   := $(BUILD)/engine
 QSKEW    := $(ENGINE)/qskew
 CORES    ?= $(shell nproc)
 
-.PHONY: all engine unit tcl-test test frozen planted planted-in-test pktbuf-small-cts pktbuf-small-baseline pktbuf-small-tree pktbuf-small-tool \
+.PHONY: all engine unit tcl-test test frozen planted planted-in-test pktbuf-small-cts pktbuf-small-baseline pktbuf-small-tree pktbuf-small-route pktbuf-small-check pktbuf-small-signoff pktbuf-small-tool \
         pktbuf-cts pktbuf-baseline pktbuf-tree pktbuf-tool pktbuf-signoff-base pktbuf-signoff-tool \
         pktbuf-signoff-after pktbuf-signoff full clean-engine
 
@@ -58,14 +58,21 @@ pktbuf-small-tree: engine pktbuf-small-cts
 	NUM_CORES=$(HALF) scripts/qskew_pass.sh pktbuf_small tree
 	NUM_CORES=$(HALF) scripts/qskew_pass.sh pktbuf_small flow
 
-pktbuf-small-tool: pktbuf-small-baseline pktbuf-small-tree
+pktbuf-small-route: pktbuf-small-baseline pktbuf-small-tree
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_small route
-	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_small measure
-	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_small check
+
+# The bar table with the gain check, and signoff's checks of the result, side by side
+pktbuf-small-check: pktbuf-small-route
+	NUM_CORES=$(HALF) scripts/qskew_pass.sh pktbuf_small measure
+	scripts/qskew_pass.sh pktbuf_small check
+
+pktbuf-small-signoff: pktbuf-small-route
 	signoff run signoff/pktbuf_small.toml -D variant=tool_route --only timing \
 	  --out build/signoff/pktbuf_small-tool_route-timing
 	signoff run build/pktbuf_small/qskew/frozen-tool_route.toml -D variant=tool_route --only frozen \
 	  --out build/signoff/pktbuf_small-tool_route-frozen
+
+pktbuf-small-tool: pktbuf-small-check pktbuf-small-signoff
 
 # Full-size packet buffer, outside CI: the baseline, both passes, the no-edit
 # rerun and the bar table, then signoff's checks of each result in processes
