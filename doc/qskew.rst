@@ -967,6 +967,11 @@ Limits
   choice of whole edits only when the program's log line says optimal. On
   the full packet buffer it does not, and the bound in that line shows how
   far the result may be from the best.
+- Side shifts add as fixed amounts, so a sink that a move takes to another
+  tap is still counted with the side shift of an edit on its old net, and
+  the load and slew limits of a net are checked for each edit alone, not for
+  every chosen edit on it together. The re-time and the judge see the real
+  result (design review, R4-1 and R4-2).
 - Floors come from the pass start's export, not from a no-edit rerun matched
   by name.
 - The route pass routes only what its change list touched, and the wires of
@@ -978,8 +983,8 @@ Limits
 - The mend is judged on estimated parasitics, scaled to the extracted ones
   where the block is routed, and looks at neither skew nor hold, so every
   mended result is timed again.
-- The clock-pin slew limit is counted and mended in the first mode's typical
-  scene only, while signoff checks it in every mode.
+- The tree pass counts and mends the clock-pin slew limit in the first
+  mode's typical scene only. The route pass and the bars cover every mode.
 
 Command line
 ------------

@@ -55,11 +55,14 @@ redone only when the content of its inputs changes.
 ## Status
 
 Release 1.0 is not reached. The release run (`make full` on the 750 ps
-baseline, from an empty build folder) reached the detailed routing of the
-baseline and of the tree pass's result; the route pass, the bars and
-signoff's checks of the release are not in (`runs/pktbuf/14-release-run.md`,
-tool steps at commit 73b410c). Figures below come from the runs recorded in
-`runs/`, each of which names its commit.
+baseline, from a clean clone and an empty build folder) was started again
+after the machine and its build folder were replaced. Its tree pass, with
+the integer program, is done and repeats the earlier figures exactly; both
+global routes and detailed routes were still running when this was written,
+so the route pass, the bars and signoff's checks of the release are not in
+(`runs/pktbuf/15-release-run-clean.md`, tool steps at commit cf6d1c4).
+Figures below come from the runs recorded in `runs/`, each of which names
+its commit.
 
 ### Met
 
@@ -88,8 +91,11 @@ tool steps at commit 73b410c). Figures below come from the runs recorded in
   commit e7b64c1).
 - Register clock pins over the clock-pin slew limit at typical (60 ps on
   ASAP7, signoff's clock check) are counted by `qskew::measure`, held by the
-  judge, the bar table and the gain check, and mended (commit 3cb21e2). This
-  is checked on the tiny block only.
+  judge, the bar table and the gain check, and mended (commit 3cb21e2). The
+  route pass and the bar table measure every mode at typical, as signoff
+  does (commit 15ee48e, both modes measured on the reduced block). The
+  checks run on the tiny block; at full size the release tree pass's mend
+  cleared the 3 pins it found (`runs/pktbuf/15-release-run-clean.md`).
 - The reduced packet buffer has failing targets at 560 ps
   (`runs/pktbuf_small/01-period.md`). The tool run on it cuts target TNS from
   -89.5 ps to -60.9 ps (68% of the baseline, short of the 40% bar on this
@@ -132,13 +138,18 @@ Every open item is in the known issues below.
    `12-baseline-750.md`).
 2. Release 1.0 (both passes on the baseline from a clean checkout, every bar
    judged by `qskew::measure` and signoff) has no result. The machine that
-   held the 750 ps runs was replaced and their databases were lost. The
-   release run that rebuilds them from an empty build folder reproduced the
-   baseline's tree database, ran the tree pass and both global routes (the
-   tool variant at -77.5 ps of WNS on global-route parasitics against the
-   baseline's -106.5 ps), and stopped in the detailed routes
-   (`runs/pktbuf/14-release-run.md`). Its clone was fast-forwarded twice
-   before the first tool step, so it is not a run of one commit throughout.
+   held the 750 ps runs was replaced twice and their databases were lost.
+   The first release run from an empty build folder stopped in its detailed
+   routes (`runs/pktbuf/14-release-run.md`). The second, from a clean clone
+   of commit 7cc3f6a fast-forwarded to cf6d1c4 before any tool step, has
+   finished its tree pass and was in its global and detailed routes when
+   this was written (`runs/pktbuf/15-release-run-clean.md`). A release run
+   from an empty build folder takes about seven hours (baseline to its tree
+   65 to 97 minutes, tree pass 13, each global route about 2 hours and each
+   detailed route about 1 h 45 min, then the route pass, the rerun and
+   signoff), so it finishes only when a later `make full` finds the build
+   folder. Every stage is stamped by content, so such a run resumes where
+   it stopped.
 3. The ECO route is confined to a window around the touched nets, not to
    the nets themselves, because the installed router has no net-list or area
    option. On the 750 ps tool result the window was 149 by 136 gcells and
@@ -165,8 +176,10 @@ Every open item is in the known issues below.
 6. The mend looks at neither skew nor hold, and is judged on estimated
    parasitics scaled to the extracted ones. Its counting takes every input of
    a cell the clock passes through (mux selects, clock-gate enables) as part
-   of the network. The clock-pin slew at typical is measured in the first
-   mode's typical scene only, while signoff checks every mode at typical.
+   of the network. The tree pass measures and mends the clock-pin slew in
+   the first mode's typical scene only, so a pin over the limit in another
+   mode alone is left to the route pass, which, like the bar table, measures
+   every mode at typical.
 7. Floors of the route pass come from its start's export, not from a no-edit
    rerun matched by name, and tree-pass floors are written after the mend.
 8. The engine ends above its relaxation's optimum on full-size snapshots,
@@ -177,7 +190,8 @@ Every open item is in the known issues below.
    release run's tree-pass snapshot at 750 ps the searches ended at 9,460 ps
    of cost from a start of 20,591 ps (relaxation 2,863 ps), and the program
    with the local search after it at 6,609 ps, against a proven lower bound
-   of 5,608 ps for whole edits, in 37 s. No full-size pass has run with it.
+   of 5,608 ps for whole edits, in 37 s. The second release run's tree pass
+   used it and reached the same cost in 16 s; its routed result is not in.
    The review of the program found faults in the model that the searches
    share (a move and a side shift on its old net, net load checked one edit
    at a time), listed in the design review as R4-1 to R4-4. Their three
@@ -186,25 +200,32 @@ Every open item is in the known issues below.
    the full-size cost to 10,111 ps, so it is not merged.
 9. The header parser on IHP SG13G2 is not built.
 10. CI takes longer than the 20 minutes aimed at. `.ci/run` on a clean clone
-   of commit 7534a3c, with an empty HOME, passed in 69.9 minutes beside the
-   release run's two full-size detailed routes and a full-size tree pass
-   (44 of 47 GB in use), and failed on commit 45c8749 at its tree pass after
-   31.8 minutes beside the release run's tree stage. The reduced block's two
-   detailed routes take 15 to 20 minutes each there (75 minutes of processor
-   time each), and the planted faults, run one after another, about 16
-   minutes. Its time on an idle machine was not measured on this machine.
+   of commit cf6d1c4, with an empty HOME, passed in 31.0 minutes beside the
+   release run's two full-size global routes. The reduced block sets it:
+   7 minutes to its tree, 3 for global routing, 11 to 12 for each of its two
+   detailed routes (about 50 minutes of processor time each, run side by
+   side on 8 threads; 15 threads each gained nothing), and 5 for the route
+   pass. The planted faults now run three checks at once and end inside
+   that time (8 minutes), and the route-apply test's obstructed route stops
+   after 11 repair steps instead of 64 (10 minutes before). The reduced
+   block's flow settings are frozen, so its routing was not made lighter.
 11. Target TNS: the 750 ps route pass's first attempt ended at 69.5% of the
    baseline, against a bar of 40% (`runs/pktbuf/13-tool-run-750.md`). Of the
    35 targets left below their bar, 27 give `step`, 7 `range` and 1 a chain.
    Three attempts are under way, each from that report. The first gave the
    route pass BUFx24 at SRAM clock pins (that result). The second, the export
    rule of commit b84ea25 that frees the inserts at the overloaded
-   descriptor SRAM leaf, runs in the release run, whose tree pass cut target
-   TNS from -3,911.4 ps to -2,055.8 ps a slow scene on placement parasitics
-   (`runs/pktbuf/14-release-run.md`); its routed figures are not in. The
-   third is the integer program of known issue 8, whose tree pass on the
-   same tree database reached -1,947.8 ps a slow scene on placement
-   parasitics with half the hold violations, and has not been routed.
+   descriptor SRAM leaf, ran in the first release run, whose tree pass cut
+   target TNS from -3,911.4 ps to -2,055.8 ps a slow scene on placement
+   parasitics (`runs/pktbuf/14-release-run.md`) and was never routed. The
+   third is the integer program of known issue 8, which the second release
+   run uses: its tree pass reached -1,947.8 ps (49.8% of the start) with
+   half the hold violations (`runs/pktbuf/15-release-run-clean.md`). Of the
+   72 setup targets it leaves below their bar, 55 give `step` (-1,004 ps of
+   predicted slack), 10 a chain (-650 ps) and 7 `range` (-69 ps): an SRAM
+   that needs a later clock by less than its first insert (62 to 75 ps)
+   cannot take it without breaking its read paths. Its routed figures are
+   not in.
 12. Block WNS: the same result ended at -84.9 ps against the baseline's
    -82.7 ps, at the enable of descriptor SRAM 3, which the stock routing of
    the tree pass's result took from -57.5 ps to -88.1 ps.
@@ -212,12 +233,14 @@ Every open item is in the known issues below.
    (alt_slow input setup) on that result, over the 3 ps bound.
 14. signoff's clock check failed on the 750 ps tool variant (11 register
    clock pins at up to 64.9 ps against 60 ps at typical), which no pass then
-   counted. They are counted and mended now (commit 3cb21e2). In the
-   release run the tree pass's mend found 3 such pins in the baseline's tree
-   on placement parasitics and cleared them with one BUFx4, but no routed
-   full-size result has been judged with it.
+   counted. They are counted and mended now (commit 3cb21e2). In both
+   release runs the tree pass's mend found 3 such pins in the baseline's
+   tree on placement parasitics and cleared them with one BUFx4, but no
+   routed full-size result has been judged with it.
 15. A pass can leave a clock buffer without loads when it moves all its
    sinks (`clkbuf_leaf_13_clk_core` in the 750 ps tree pass, which also kept
-   a CTS dummy load). The apply names it, and each driver above it that is
-   left so, as `unloaded` in its list of edited instances, so the frozen
-   check allows it, but the buffer is not removed.
+   a CTS dummy load, and five leaf buffers of the core clock in the second
+   release run's tree pass). The apply names it, and each driver above it
+   that is left so, as `unloaded` in its list of edited instances, so the
+   frozen check allows it (it passed on the second release run's tree
+   pass), but the buffer is not removed.
