@@ -183,6 +183,11 @@ Settings
      - 30
      - the route pass runs its recovery round only if that round can end
        within this time from the pass's start
+   * - ``QSKEW_TAP_RADIUS``
+     - unset (0)
+     - the distance in um within which the export offers moves to other
+       taps (see Steps and edits), or 0 for none. Each sink then takes up
+       to four more edits to measure by trial, so the export takes longer.
 
 Model
 -----
@@ -207,6 +212,19 @@ earlier tap of the same clock gate, mux or divider, removes a buffer that
 serves it alone, or upsizes a driver that serves it alone. The edit records
 the sink's own shift in every scene and the side shift that it causes at
 other sinks because it changes the load of a shared net.
+
+With ``QSKEW_TAP_RADIUS`` above zero the export also offers tap moves, which
+give steps finer than a buffer. For each movable sink it takes up to four
+other clock nets, nearest first, whose driving buffer or inverter lies
+within that Manhattan distance of the sink's clock pin, and which have the
+same clock root, the same nearest clock gate, mux or divider and the same
+number of inverters from the root, modulo two, as the sink's present net.
+The sink's parent net, which the one-step-earlier move already offers, and
+nets marked dont-touch or fixed are never taken. Each scene's export writes
+such a move with a step count of 0, because it cannot know its direction
+alone. The merge makes it one step later where the sink's own shift is at
+least +0.5 ps in every scene, one step earlier where it is at most -0.5 ps in
+every scene, and leaves it out otherwise.
 
 The shift of sink ``s`` in scene ``c`` is the sum of:
 

@@ -44,7 +44,7 @@ rcx_rules=$(flow_setting RCX_RULES)
 export PLATFORM_DIR=$(flow_setting PLATFORM_DIR)
 export QSKEW_SDC=$root/$QSKEW_SDC_FILE
 export QSKEW_RC=$root/$QSKEW_RC_FILE
-export QSKEW_HALO QSKEW_BUFFERS
+export QSKEW_HALO QSKEW_BUFFERS QSKEW_TAP_RADIUS
 
 scenes=()
 for mode in $QSKEW_MODES; do
@@ -236,6 +236,7 @@ tree_stamp() {
     (cd "$root" && find CMakeLists.txt src/engine tcl/qskew scripts/qskew_export.tcl scripts/qskew_apply.tcl \
       scripts/qskew_measure.tcl scripts/qskew_mend.tcl scripts/qskew_call.tcl -type f -print0 | sort -z | xargs -0 sha256sum)
     cat "$root/flow/$design/qskew.env" "$QSKEW_SDC" "$QSKEW_RC"
+    echo "tap radius ${QSKEW_TAP_RADIUS:-0}"
     declare -f tree_pass export_all measure_all mend_clock_nets solve limits worst_setup frozen_config corner_libs
     printf '%s\n' "${scenes[@]}" "${QSKEW_TREE_FROM:-base}" "${QSKEW_TREE_TO:-tool}" "$macro_libs $slow_libs $fast_libs $typical_libs"
   } | sha256sum | cut -d' ' -f1

@@ -12,6 +12,7 @@ namespace eval qskew {
 
     # Longest chain of inserted clock buffers offered at one sink
     variable insert_steps 4
+    variable tap_choices 4
 
     variable limit_keys {
         hold_guard setup_guard baseline_wns area_budget max_clock_slew

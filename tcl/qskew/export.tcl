@@ -4,7 +4,7 @@ namespace eval qskew::snap {}
 
 proc qskew::export {args} {
     set options [parse_options qskew::export $args \
-        {-out -pass -scenes -limits -buffers -halo -derates -sample -signoff_sdc} {-out -pass -scenes -limits}]
+        {-out -pass -scenes -limits -buffers -halo -derates -sample -signoff_sdc -tap_radius} {-out -pass -scenes -limits}]
     set started [clock milliseconds]
 
     # Reset the state of any earlier export in this session
@@ -68,6 +68,11 @@ proc qskew::export {args} {
     dict set state sample [expr {[dict exists $options -sample] ? [dict get $options -sample] : 64}]
     dict set state ps_per_unit [expr {[sta::time_ui_sta 1.0] * 1e12}]
     dict set state halo [expr {[dict exists $options -halo] ? [dict get $options -halo] : {0 0}}]
+    set tap_radius [expr {[dict exists $options -tap_radius] ? [dict get $options -tap_radius] : 0}]
+    if {![string is double -strict $tap_radius] || $tap_radius < 0} {
+        error "qskew::export: -tap_radius is a distance in um, at least 0, not '$tap_radius'"
+    }
+    dict set state tap_radius $tap_radius
 
     # Mean arrivals come from the signoff helper, which the constraints may not have read
     if {[info commands ::clock_arrival::measure] eq ""} {
@@ -671,6 +676,15 @@ proc qskew::snap::make_edits {} {
             }
         }
 
+        # Moves to nearby taps of the same root, gate, mux or divider and polarity, whose
+        # direction the merge takes from the measured shift
+        if {[dict get $state tap_radius] > 0} {
+            foreach to [nearby_taps $net_name $pin_x $pin_y] {
+                lappend sink_edits [dict create steps 0 kind move area 0.0 \
+                    records [list [list move $pin $net_name $to]] changed [list $to $net_name]]
+            }
+        }
+
         if {![llength $sink_edits]} {
             continue
         }
@@ -688,6 +702,58 @@ proc qskew::snap::make_edits {} {
     dict set state movable $movable
     dict set state edits $edits
     progress "[dict size $movable] movable sinks, [llength $edits] edits"
+}
+
+# The nearest other taps of a net's root, gate, mux or divider and polarity, within the tap radius
+proc qskew::snap::nearby_taps {net_name x y} {
+    upvar #0 ::qskew::snap_data::state state
+    upvar #0 ::qskew::snap_data::net net
+    set block [dict get $state block]
+    if {![dict exists $state tap_context]} {
+        set context {}
+        foreach name [dict get $state net_order] {
+            set parent [dict get $net($name) parent]
+            set kind [dict get $net($name) kind]
+            if {$parent eq "" || ![dict exists $context $parent]} {
+                lassign [list $name "" 0] root selector parity
+            } else {
+                lassign [dict get $context $parent] root selector parity place
+            }
+            if {$kind in {gate mux divider}} {
+                set selector $name
+            } elseif {$kind eq "inverter"} {
+                set parity [expr {1 - $parity}]
+            }
+            set place ""
+            set driver [$block findInst [dict get $net($name) driver]]
+            if {$kind in {buffer inverter} && $driver ne "NULL"} {
+                set box [$driver getBBox]
+                set place [list [qskew::dbu_to_um $block [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [qskew::dbu_to_um $block [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            }
+            dict set context $name [list $root $selector $parity $place]
+        }
+        dict set state tap_context $context
+    }
+    set context [dict get $state tap_context]
+    set radius [dict get $state tap_radius]
+    lassign [dict get $context $net_name] root selector parity
+    set parent [dict get $net($net_name) parent]
+    set found {}
+    dict for {name entry} $context {
+        lassign $entry other_root other_selector other_parity place
+        if {$name eq $net_name || $name eq $parent || $place eq "" || [llength [dict get $net($name) flags]]
+            || $other_root ne $root || $other_selector ne $selector || $other_parity != $parity} {
+            continue
+        }
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$distance <= $radius} {
+            lappend found [list $name $distance]
+        }
+    }
+    return [lmap entry [lrange [lsort -real -index 1 [lsort -index 0 $found]] 0 [expr {$qskew::tap_choices - 1}]] {
+        lindex $entry 0
+    }]
 }
 
 proc qskew::snap::load_iterms {db_net} {

@@ -122,10 +122,34 @@ proc qskew::merge {args} {
             dict set best $key [list $id $area]
         }
     }
+    # A tap move comes with no direction: it is one step later or earlier as its
+    # own shift is in every scene, and is dropped where the scenes disagree
+    set directions {}
+    foreach file $files {
+        foreach record [merge_kind [lindex $file 1] delay] {
+            lassign $record id scene shift
+            set sign [expr {$shift >= 0.5 ? 1 : ($shift <= -0.5 ? -1 : 0)}]
+            dict lappend directions $id $sign
+        }
+    }
     set dropped {}
     set kept_sinks {}
+    set tap_steps {}
+    set tap_dropped 0
     foreach record [merge_kind $first_records edit] {
         lassign $record id sink steps kind
+        if {$steps == 0} {
+            set signs [expr {[dict exists $directions $id] ? [lsort -unique [dict get $directions $id]] : 0}]
+            if {$kind ne "move"} {
+                error "$first_path: edit $id has a step count of 0, which only a tap move may have, not a $kind"
+            }
+            if {[llength $signs] != 1 || $signs == 0} {
+                dict set dropped $id 1
+                incr tap_dropped
+                continue
+            }
+            dict set tap_steps $id $signs
+        }
         if {$kind eq "insert" && (![dict exists $best $sink,$steps] || [lindex [dict get $best $sink,$steps] 0] != $id)} {
             dict set dropped $id 1
         } else {
@@ -191,6 +215,9 @@ proc qskew::merge {args} {
         lassign [dict get $slew_cap $id] slew cap
         lset record 5 $slew
         lset record 6 $cap
+        if {[dict exists $tap_steps $id]} {
+            lset record 2 [dict get $tap_steps $id]
+        }
         lappend lines "edit [join $record]"
         if {[dict exists $shifts $id]} {
             lappend lines {*}[dict get $shifts $id]
@@ -230,7 +257,11 @@ proc qskew::merge {args} {
     puts $channel [join $lines \n]
     close $channel
     file rename -force $out.tmp $out
-    puts "qskew::merge: joined [llength $files] scenes into $out, [dict size $dropped] surplus inserts left out"
+    set message "qskew::merge: joined [llength $files] scenes into $out, [expr {[dict size $dropped] - $tap_dropped}] surplus inserts left out"
+    if {[dict size $tap_steps] || $tap_dropped} {
+        append message ", [dict size $tap_steps] tap moves kept and $tap_dropped with no one direction left out"
+    }
+    puts $message
 }
 
 # Fields of every record of one kind
