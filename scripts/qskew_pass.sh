@@ -540,14 +540,26 @@ noise() {
     set -- $scene
     name=$1
     [ "$3" = typical ] && continue
-    QSKEW_ODB=$start_odb QSKEW_SPEF=$pass/start.spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
-      QSKEW_CHANGES=$changes QSKEW_OUT=$dir/$name.start \
-      openroad -exit -no_init "$root/scripts/qskew_noise.tcl" > "$dir/$name.start.log" 2>&1 || {
-        say "noise at the start of $name failed:"; tail -n 8 "$dir/$name.start.log" >&2; return 1; }
-    QSKEW_ODB=$result_odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
-      QSKEW_CHANGES=$changes QSKEW_REFERENCE=$dir/$name.start QSKEW_OUT=$dir/$name.result \
-      openroad -exit -no_init "$root/scripts/qskew_noise.tcl" > "$dir/$name.result.log" 2>&1 || {
-        say "noise in the result of $name failed:"; tail -n 8 "$dir/$name.result.log" >&2; return 1; }
+    while [ "$(jobs -r | wc -l)" -ge "$(( (cores + 1) / 2 ))" ]; do wait -n || true; done
+
+    # Each scene's start, then its result against it, beside the other scenes
+    ( QSKEW_ODB=$start_odb QSKEW_SPEF=$pass/start.spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
+        QSKEW_CHANGES=$changes QSKEW_OUT=$dir/$name.start \
+        openroad -exit -no_init "$root/scripts/qskew_noise.tcl" > "$dir/$name.start.log" 2>&1 \
+      && QSKEW_ODB=$result_odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
+        QSKEW_CHANGES=$changes QSKEW_REFERENCE=$dir/$name.start QSKEW_OUT=$dir/$name.result \
+        openroad -exit -no_init "$root/scripts/qskew_noise.tcl" > "$dir/$name.result.log" 2>&1 \
+      && echo 0 > "$dir/$name.rc" || echo 1 > "$dir/$name.rc" ) &
+  done
+  wait
+  for scene in "${scenes[@]}"; do
+    set -- $scene
+    name=$1
+    [ "$3" = typical ] && continue
+    if [ "$(cat "$dir/$name.rc" 2>/dev/null)" != 0 ]; then
+      say "noise of $name failed:"; tail -n 8 "$dir/$name.start.log" "$dir/$name.result.log" >&2
+      return 1
+    fi
     say "$name: $(grep -E 'endpoints compared|mean change' "$dir/$name.result.log" | sed 's/^qskew_noise: //' | paste -sd ' ')"
   done
 }
