@@ -6,7 +6,9 @@ work began, by working concrete cases through it. A second review added four
 cases later, a third (R3) reviewed the clock-network mend and the route
 pass's recovery round against the requirements and the plan alone, and a
 fourth (R4) the engine's integer program over whole edits, against the
-requirements, the plan and the user guide's section on solving. The table gives each failing case, its severity, the fix that the
+requirements, the plan and the user guide's section on solving. A fifth
+(R5) reviewed the export's tap moves against the requirements, the plan and
+a note of the method. The table gives each failing case, its severity, the fix that the
 design carries, and the test or run that covers it. Status is "covered" only
 where that test or run exists and passes today.
 
@@ -325,4 +327,56 @@ where that test or run exists and passes today.
      - Where the budget may bind, the program is solved again without it,
        and an endpoint that the unbudgeted choice closes gets ``area``.
      - engine test ``program_area_cause``
+     - covered
+   * - R5-1
+     - A tap move onto a net whose driver serves one other sink alone. That
+       sink's own edit removes or upsizes the driver, and both edits are
+       legal against the unedited database, so the change list either fails
+       to apply every round or leaves the moved pin on a deleted net.
+     - serious
+     - Nets with a single load are never tap targets.
+     - Tcl-layer export checks of tap moves on the tiny block
+     - covered
+   * - R5-2
+     - A tap target holds part of a gate's group or fixed-reference
+       registers, so a side shift credited to a whole group hides a hold
+       loss at one register.
+     - serious
+     - None needed. Side shifts apply to every sink of the net's subtree,
+       fixed-reference registers included, never to a whole group.
+     - engine test ``side_shift_fixed_reference``
+     - covered
+   * - R5-3
+     - A tap move that meets the 60 ps clock slew at typical exceeds it at
+       the slow corner.
+     - minor
+     - None. The 60 ps limit is signoff's clock-pin check at typical; the
+       slow and fast scenes are held to the Liberty limits, which the bar
+       table counts.
+     - bar table, every scene
+     - covered
+   * - R5-4
+     - A tap move of a sink that is its net's only load leaves the net's
+       driver without loads.
+     - minor
+     - Not fixed. The apply names the driver as ``unloaded`` and it stays
+       in the design, as for the one-step-earlier move.
+     - Tcl-layer unloaded-driver checks
+     - open
+   * - R5-5
+     - Every tap move is labelled one step, whether it shifts the sink by
+       0.6 ps or by 31 ps, so the relaxation's rounding in step units no
+       longer holds on the safe side.
+     - minor
+     - Not fixed. The exact check, the integer program and the local
+       search use each edit's own shifts, and the re-time sees the result.
+     - none
+     - open
+   * - R5-6
+     - A clock mux built from ordinary logic would let a tap move cross it.
+     - minor
+     - None needed. Every logic cell in the clock network is classed as a
+       gate or a mux, so the walk for the nearest gate, mux or divider
+       stops at it.
+     - Tcl-layer checks of the clock mux block
      - covered

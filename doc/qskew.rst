@@ -214,13 +214,18 @@ the sink's own shift in every scene and the side shift that it causes at
 other sinks because it changes the load of a shared net.
 
 With ``QSKEW_TAP_RADIUS`` above zero the export also offers tap moves, which
-give steps finer than a buffer. For each movable sink it takes up to four
-other clock nets, nearest first, whose driving buffer or inverter lies
-within that Manhattan distance of the sink's clock pin, and which have the
-same clock root, the same nearest clock gate, mux or divider and the same
-number of inverters from the root, modulo two, as the sink's present net.
-The sink's parent net, which the one-step-earlier move already offers, and
-nets marked dont-touch or fixed are never taken. Each scene's export writes
+give steps finer than a buffer. A clock net can be the tap of a sink when its
+driving buffer or inverter lies within that Manhattan distance of the sink's
+clock pin, and it has the same clock root, the same nearest clock gate, mux
+or divider and the same number of inverters from the root, modulo two, as
+the sink's present net. Each such net is offered to its nearest sink alone,
+and each sink takes up to four of the nets offered to it, nearest first. The
+engine weighs the load that an edit adds to a net by itself, so two sinks
+moved onto one net would slow it more than either edit shows. For the same
+reason these nets are never taken: the parent of any SRAM's or clock gate's
+present net, which the one-step-earlier moves load, nets marked dont-touch
+or fixed, and nets with a single load, whose driver that load's own edit may
+remove or resize. Each scene's export writes
 such a move with a step count of 0, because it cannot know its direction
 alone. The merge makes it one step later where the sink's own shift is at
 least +0.5 ps in every scene, one step earlier where it is at most -0.5 ps in

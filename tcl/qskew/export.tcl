@@ -69,8 +69,8 @@ proc qskew::export {args} {
     dict set state ps_per_unit [expr {[sta::time_ui_sta 1.0] * 1e12}]
     dict set state halo [expr {[dict exists $options -halo] ? [dict get $options -halo] : {0 0}}]
     set tap_radius [expr {[dict exists $options -tap_radius] ? [dict get $options -tap_radius] : 0}]
-    if {![string is double -strict $tap_radius] || $tap_radius < 0} {
-        error "qskew::export: -tap_radius is a distance in um, at least 0, not '$tap_radius'"
+    if {![string is double -strict $tap_radius] || [catch {expr {$tap_radius >= 0 && $tap_radius < 1e6}} finite] || !$finite} {
+        error "qskew::export: -tap_radius is a distance in um, at least 0 and finite, not '$tap_radius'"
     }
     dict set state tap_radius $tap_radius
 
@@ -609,6 +609,10 @@ proc qskew::snap::make_edits {} {
     set prefix qskew${number}_
     dict set state prefix $prefix
 
+    if {[dict get $state tap_radius] > 0} {
+        assign_taps
+    }
+
     set edits {}
     set edit_id 0
     set movable {}
@@ -678,8 +682,8 @@ proc qskew::snap::make_edits {} {
 
         # Moves to nearby taps of the same root, gate, mux or divider and polarity, whose
         # direction the merge takes from the measured shift
-        if {[dict get $state tap_radius] > 0} {
-            foreach to [nearby_taps $net_name $pin_x $pin_y] {
+        if {[dict exists $state taps $pin]} {
+            foreach to [dict get $state taps $pin] {
                 lappend sink_edits [dict create steps 0 kind move area 0.0 \
                     records [list [list move $pin $net_name $to]] changed [list $to $net_name]]
             }
@@ -704,56 +708,94 @@ proc qskew::snap::make_edits {} {
     progress "[dict size $movable] movable sinks, [llength $edits] edits"
 }
 
-# The nearest other taps of a net's root, gate, mux or divider and polarity, within the tap radius
-proc qskew::snap::nearby_taps {net_name x y} {
+# Tap moves of every movable sink: each net within the tap radius of the
+# same root, gate, mux or divider and polarity is offered to its nearest
+# sink alone, because the engine weighs each edit's added load by itself
+proc qskew::snap::assign_taps {} {
     upvar #0 ::qskew::snap_data::state state
     upvar #0 ::qskew::snap_data::net net
+    upvar #0 ::qskew::snap_data::sink sink
     set block [dict get $state block]
-    if {![dict exists $state tap_context]} {
-        set context {}
-        foreach name [dict get $state net_order] {
-            set parent [dict get $net($name) parent]
-            set kind [dict get $net($name) kind]
-            if {$parent eq "" || ![dict exists $context $parent]} {
-                lassign [list $name "" 0] root selector parity
-            } else {
-                lassign [dict get $context $parent] root selector parity place
-            }
-            if {$kind in {gate mux divider}} {
-                set selector $name
-            } elseif {$kind eq "inverter"} {
-                set parity [expr {1 - $parity}]
-            }
-            set place ""
-            set driver [$block findInst [dict get $net($name) driver]]
-            if {$kind in {buffer inverter} && $driver ne "NULL"} {
-                set box [$driver getBBox]
-                set place [list [qskew::dbu_to_um $block [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                    [qskew::dbu_to_um $block [expr {([$box yMin] + [$box yMax]) / 2}]]]
-            }
-            dict set context $name [list $root $selector $parity $place]
-        }
-        dict set state tap_context $context
-    }
-    set context [dict get $state tap_context]
     set radius [dict get $state tap_radius]
-    lassign [dict get $context $net_name] root selector parity
-    set parent [dict get $net($net_name) parent]
-    set found {}
-    dict for {name entry} $context {
-        lassign $entry other_root other_selector other_parity place
-        if {$name eq $net_name || $name eq $parent || $place eq "" || [llength [dict get $net($name) flags]]
-            || $other_root ne $root || $other_selector ne $selector || $other_parity != $parity} {
+
+    # Root, nearest selector, parity and driver place of every net
+    set context {}
+    foreach name [dict get $state net_order] {
+        set parent [dict get $net($name) parent]
+        set kind [dict get $net($name) kind]
+        if {$parent eq "" || ![dict exists $context $parent]} {
+            lassign [list $name "" 0] root selector parity
+        } else {
+            lassign [dict get $context $parent] root selector parity
+        }
+        if {$kind in {gate mux divider}} {
+            set selector $name
+        } elseif {$kind eq "inverter"} {
+            set parity [expr {1 - $parity}]
+        }
+        set place ""
+        set driver [$block findInst [dict get $net($name) driver]]
+        if {$kind in {buffer inverter} && $driver ne "NULL"} {
+            set box [$driver getBBox]
+            set place [list [qskew::dbu_to_um $block [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [qskew::dbu_to_um $block [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+        dict set context $name [list $root $selector $parity $place]
+    }
+
+    # Nets that other edits load: parents of the nets of movable sinks
+    set loaded {}
+    set candidates {}
+    foreach pin [lsort [array names sink]] {
+        if {[dict get $sink($pin) kind] ni {sram gate}} {
             continue
         }
-        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-        if {$distance <= $radius} {
-            lappend found [list $name $distance]
+        set net_name [dict get $sink($pin) net]
+        dict set loaded [dict get $net($net_name) parent] 1
+    }
+
+    # Candidates of each sink, with their distance
+    foreach pin [lsort [array names sink]] {
+        if {[dict get $sink($pin) kind] ni {sram gate}} {
+            continue
+        }
+        set net_name [dict get $sink($pin) net]
+        set iterm [qskew::find_iterm $block $pin]
+        lassign [$iterm getAvgXY] found x y
+        set x [qskew::dbu_to_um $block $x]
+        set y [qskew::dbu_to_um $block $y]
+        lassign [dict get $context $net_name] root selector parity
+        dict for {name entry} $context {
+            lassign $entry other_root other_selector other_parity place
+            if {$name eq $net_name || [dict exists $loaded $name] || $place eq "" || [llength [dict get $net($name) flags]]
+                || $other_root ne $root || $other_selector ne $selector || $other_parity != $parity} {
+                continue
+            }
+            set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+            if {$distance > $radius} {
+                continue
+            }
+            # Skip a net with one load, whose driver that load's own edit may remove or resize
+            if {[llength [load_iterms [$block findNet $name]]] < 2} {
+                continue
+            }
+            dict lappend candidates $name [list $pin $distance]
         }
     }
-    return [lmap entry [lrange [lsort -real -index 1 [lsort -index 0 $found]] 0 [expr {$qskew::tap_choices - 1}]] {
-        lindex $entry 0
-    }]
+
+    # Give each net to its nearest sink, then each sink its nearest nets
+    set offered {}
+    dict for {name entries} $candidates {
+        lassign [lindex [lsort -real -index 1 [lsort -index 0 $entries]] 0] pin distance
+        dict lappend offered $pin [list $name $distance]
+    }
+    set taps {}
+    dict for {pin entries} $offered {
+        dict set taps $pin [lmap entry [lrange [lsort -real -index 1 [lsort -index 0 $entries]] 0 [expr {$qskew::tap_choices - 1}]] {
+            lindex $entry 0
+        }]
+    }
+    dict set state taps $taps
 }
 
 proc qskew::snap::load_iterms {db_net} {

@@ -141,7 +141,7 @@ proc qskew::merge {args} {
         if {$steps == 0} {
             set signs [expr {[dict exists $directions $id] ? [lsort -unique [dict get $directions $id]] : 0}]
             if {$kind ne "move"} {
-                error "$first_path: edit $id has a step count of 0, which only a tap move may have, not a $kind"
+                error "$first_path: edit $id is a $kind with a step count of 0, which only a tap move may have"
             }
             if {[llength $signs] != 1 || $signs == 0} {
                 dict set dropped $id 1
