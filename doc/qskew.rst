@@ -188,6 +188,9 @@ Settings
      - the distance in um within which the export offers moves to other
        taps (see Steps and edits), or 0 for none. Each sink then takes up
        to four more edits to measure by trial, so the export takes longer.
+       Leave it unset. On the packet buffer's tree at 30 um the tree pass
+       ended with a target TNS worse than its start, because the engine
+       weighs the load and the side shifts of each edit alone (see Limits).
 
 Model
 -----

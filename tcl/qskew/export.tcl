@@ -68,9 +68,13 @@ proc qskew::export {args} {
     dict set state sample [expr {[dict exists $options -sample] ? [dict get $options -sample] : 64}]
     dict set state ps_per_unit [expr {[sta::time_ui_sta 1.0] * 1e12}]
     dict set state halo [expr {[dict exists $options -halo] ? [dict get $options -halo] : {0 0}}]
-    set tap_radius [expr {[dict exists $options -tap_radius] ? [dict get $options -tap_radius] : 0}]
-    if {![string is double -strict $tap_radius] || [catch {expr {$tap_radius >= 0 && $tap_radius < 1e6}} finite] || !$finite} {
-        error "qskew::export: -tap_radius is a distance in um, at least 0 and finite, not '$tap_radius'"
+    # Check the radius as text first, since expr fails on a NaN before any test of it
+    set tap_radius 0
+    if {[dict exists $options -tap_radius]} {
+        set tap_radius [dict get $options -tap_radius]
+    }
+    if {![string is double -strict $tap_radius] || [regexp -nocase {nan|inf} $tap_radius] || $tap_radius < 0} {
+        error "qskew::export: -tap_radius (QSKEW_TAP_RADIUS) is a finite distance in um, at least 0, not '$tap_radius'"
     }
     dict set state tap_radius $tap_radius
 

@@ -249,6 +249,7 @@ check spef.read grep -q "parasitics from" "$logs/export.route.func_slow.log"
 "$here/mux_port_check.sh" || failed=$((failed + 1))
 QSKEW_TINY_WORK=$work "$here/clock_pin_check.sh" || failed=$((failed + 1))
 QSKEW_TINY_WORK=$work "$here/unloaded_check.sh" || failed=$((failed + 1))
+QSKEW_TINY_WORK=$work "$here/tap_check.sh" || failed=$((failed + 1))
 
 echo "tree snapshot: $(wc -l <"$out/tree.snap") lines, $(wc -c <"$out/tree.snap") bytes"
 echo "$passed passed, $failed failed"
