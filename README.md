@@ -70,7 +70,7 @@ its commit.
   written from the user guide pass (34 cases), as do the Tcl-layer checks
   (169, with 135 judge, gain-check and port-budget cases), the clock mux
   block's 34, the 24 clock-pin slew checks, the 17 checks of drivers left
-  without loads and the 21 route-apply checks.
+  without loads, the 29 tap-move checks and the 21 route-apply checks.
 - The route pass is judged on the bars themselves (negative setup and hold
   WNS per mode and corner, violation counts, clock pins over the slew limit
   at typical, area), runs a recovery round from a rejected result, mends
@@ -201,7 +201,8 @@ Every open item is in the known issues below.
 9. The header parser on IHP SG13G2 is not built.
 10. CI takes longer than the 20 minutes aimed at. `.ci/run` on a clean clone
    of commit cf6d1c4, with an empty HOME, passed in 31.0 minutes beside the
-   release run's two full-size global routes. The reduced block sets it:
+   release run's two full-size global routes, and on commit f6762f7 in 43.4
+   minutes beside its two full-size detailed routes (46 of 47 GB in use). The reduced block sets it:
    7 minutes to its tree, 3 for global routing, 11 to 12 for each of its two
    detailed routes (about 50 minutes of processor time each, run side by
    side on 8 threads; 15 threads each gained nothing), and 5 for the route
@@ -225,7 +226,14 @@ Every open item is in the known issues below.
    predicted slack), 10 a chain (-650 ps) and 7 `range` (-69 ps): an SRAM
    that needs a later clock by less than its first insert (62 to 75 ps)
    cannot take it without breaking its read paths. Its routed figures are
-   not in.
+   not in. A fourth attempt offered tap moves, steps finer than a buffer
+   (`QSKEW_TAP_RADIUS`, commit cfa77ad). Both of its full-size tree passes
+   ended worse than their start once re-timed (-3,934 and -4,266 ps), since
+   the engine weighs the load that each edit adds to a net alone and several
+   chosen moves landed on one net, so the setting stays off
+   (`runs/pktbuf/16-tap-moves.md`). The best figure so far is the integer
+   program's, and what limits it is the step size at the SRAMs and the
+   model's one-edit-at-a-time load and side shifts (known issue 8).
 12. Block WNS: the same result ended at -84.9 ps against the baseline's
    -82.7 ps, at the enable of descriptor SRAM 3, which the stock routing of
    the tree pass's result took from -57.5 ps to -88.1 ps.
