@@ -55,14 +55,16 @@ redone only when the content of its inputs changes.
 ## Status
 
 Release 1.0 is not reached. The release run (`make full` on the 750 ps
-baseline, from a clean clone and an empty build folder) was started again
-after the machine and its build folder were replaced. Its tree pass, with
-the integer program, is done and repeats the earlier figures exactly; both
-global routes and detailed routes were still running when this was written,
-so the route pass, the bars and signoff's checks of the release are not in
-(`runs/pktbuf/15-release-run-clean.md`, tool steps at commit cf6d1c4).
-Figures below come from the runs recorded in `runs/`, each of which names
-its commit.
+baseline, from a clean clone and an empty build folder, tree pass at commit
+cf6d1c4 and route pass at f6762f7) ran to its bar table
+(`runs/pktbuf/15-release-run-clean.md`). Against the baseline it met block
+WNS (-82.7 to -70.5 ps), hold (2 violations to 0), clock-net slew and
+capacitance (0), area (+0.43%) and the other violation counts, with drc,
+lvs, equiv and the frozen check passing. It missed target TNS (58.1% of the
+baseline against 40%), the clock-pin slew at typical (8 register clock pins
+a mode at up to 64.9 ps against 60 ps, signoff's clock check fails) and the
+port-path bound (-3.9 ps against 3 ps). Figures below come from the runs
+recorded in `runs/`, each of which names its commit.
 
 ### Met
 
@@ -137,19 +139,23 @@ Every open item is in the known issues below.
    100% it took 2 h 33 min at 750 ps (`runs/pktbuf/08-baseline-periods.md`,
    `12-baseline-750.md`).
 2. Release 1.0 (both passes on the baseline from a clean checkout, every bar
-   judged by `qskew::measure` and signoff) has no result. The machine that
+   judged by `qskew::measure` and signoff) misses three bars (see Status and
+   known issues 11, 13 and 14). The route pass kept its start, because its
+   mend round and its round 1 each left two hold violations, so signoff's
+   runs of `rerun` and `tool_route` were not made by the target (the noise
+   step stops when no round is kept), and `tool_route` is the tool
+   variant's database, whose signoff runs are in the record. The machine that
    held the 750 ps runs was replaced twice and their databases were lost.
    The first release run from an empty build folder stopped in its detailed
    routes (`runs/pktbuf/14-release-run.md`). The second, from a clean clone
-   of commit 7cc3f6a fast-forwarded to cf6d1c4 before any tool step, has
-   finished its tree pass and was in its global and detailed routes when
-   this was written (`runs/pktbuf/15-release-run-clean.md`). A release run
+   of commit 7cc3f6a fast-forwarded to cf6d1c4 before any tool step and to
+   f6762f7 before the route pass, ran to its bars in five hours
+   (`runs/pktbuf/15-release-run-clean.md`). A release run
    from an empty build folder takes about seven hours (baseline to its tree
-   65 to 97 minutes, tree pass 13, each global route about 2 hours and each
-   detailed route about 1 h 45 min, then the route pass, the rerun and
-   signoff), so it finishes only when a later `make full` finds the build
-   folder. Every stage is stamped by content, so such a run resumes where
-   it stopped.
+   65 to 97 minutes, tree pass 13, each global route 68 to 118 minutes and
+   each detailed route 90 to 105 minutes, then the route pass, the rerun and
+   signoff), which only just fits a working day on an idle machine. Every
+   stage is stamped by content, so a stopped run resumes where it stopped.
 3. The ECO route is confined to a window around the touched nets, not to
    the nets themselves, because the installed router has no net-list or area
    option. On the 750 ps tool result the window was 149 by 136 gcells and
@@ -167,8 +173,11 @@ Every open item is in the known issues below.
    (`runs/pktbuf/11-route-pass-pin-access.md`). The retry after DRT-0215 that
    was added with it has not been reached in a run, and no test plants such a
    twin.
-5. The rerouting noise on untouched nets is not measured at full size, so the
-   5 ps guard bands rest on the reduced block's figures. The noise step
+5. The rerouting noise on untouched nets was measured at full size only on
+   the release route pass's rejected round 1, by hand: none of the 721
+   endpoints whose paths no record reaches changed its slack in any scene,
+   so the confined route adds no noise there and the 5 ps guard bands are
+   not derived from a measured spread. The noise step
    (`qskew_pass.sh DESIGN noise`) is built; on the reduced block it compared
    116 endpoints that no kept edit reaches and found no change in either
    check. The no-edit rerun leaves every net as it was, so it equals the
@@ -225,26 +234,35 @@ Every open item is in the known issues below.
    72 setup targets it leaves below their bar, 55 give `step` (-1,004 ps of
    predicted slack), 10 a chain (-650 ps) and 7 `range` (-69 ps): an SRAM
    that needs a later clock by less than its first insert (62 to 75 ps)
-   cannot take it without breaking its read paths. Its routed figures are
-   not in. A fourth attempt offered tap moves, steps finer than a buffer
+   cannot take it without breaking its read paths. Routed, the release
+   result reached -1,105.8 ps over both slow scenes against the baseline's
+   -1,903.3 ps (58.1%), the best figure so far; the route pass's round 1
+   gained 13.8 ps a scene more but broke hold and was not kept. A fourth attempt offered tap moves, steps finer than a buffer
    (`QSKEW_TAP_RADIUS`, commit cfa77ad). Both of its full-size tree passes
    ended worse than their start once re-timed (-3,934 and -4,266 ps), since
    the engine weighs the load that each edit adds to a net alone and several
    chosen moves landed on one net, so the setting stays off
-   (`runs/pktbuf/16-tap-moves.md`). The best figure so far is the integer
-   program's, and what limits it is the step size at the SRAMs and the
-   model's one-edit-at-a-time load and side shifts (known issue 8).
-12. Block WNS: the same result ended at -84.9 ps against the baseline's
-   -82.7 ps, at the enable of descriptor SRAM 3, which the stock routing of
-   the tree pass's result took from -57.5 ps to -88.1 ps.
+   (`runs/pktbuf/16-tap-moves.md`). The bar is not met after these four
+   attempts. What limits it is the step size at the SRAMs and the model's
+   one-edit-at-a-time load and side shifts (known issue 8).
+12. Block WNS: the first attempt's result ended at -84.9 ps against the
+   baseline's -82.7 ps, at the enable of descriptor SRAM 3. The release
+   result meets the bar at -70.5 ps.
 13. The worst port-path slack change with the port budgets held was -3.6 ps
-   (alt_slow input setup) on that result, over the 3 ps bound.
+   (alt_slow input setup) on the first attempt's result and -3.9 ps
+   (alt_slow `clk_egress_b` output setup) on the release result, over the
+   3 ps bound.
 14. signoff's clock check failed on the 750 ps tool variant (11 register
    clock pins at up to 64.9 ps against 60 ps at typical), which no pass then
    counted. They are counted and mended now (commit 3cb21e2). In both
    release runs the tree pass's mend found 3 such pins in the baseline's
-   tree on placement parasitics and cleared them with one BUFx4, but no
-   routed full-size result has been judged with it.
+   tree on placement parasitics and cleared them with one BUFx4. Routed, the
+   release's tool variant had 8 other pins over the limit in each mode (row 4
+   of ingress 3, up to 64.9 ps), which the base does not have, so signoff's
+   clock check fails on the release result. The route pass's mend cleared
+   them with one BUFx4 but left two hold violations at 4.1 ps, and the judge
+   rejected it. The mend looks at no hold, and the route pass does not
+   repair the hold misses of a mended result.
 15. A pass can leave a clock buffer without loads when it moves all its
    sinks (`clkbuf_leaf_13_clk_core` in the 750 ps tree pass, which also kept
    a CTS dummy load, and five leaf buffers of the core clock in the second
