@@ -722,8 +722,12 @@ only through coupling to the touched nets. The noise step
 endpoint whose net, and whose worst setup and hold paths' start and end
 registers, no kept edit touches, at the pass's start and in its result, in
 each slow and fast scene, and prints the mean and the largest change. On the
-reduced block it found no change on the 116 endpoints so left. It has not run
-on the full block.
+reduced block it found no change on the 116 endpoints so left. On the full
+packet buffer it was run on a round that the judge rejected (17 nets routed
+in a window of 172 by 221 gcells), and none of the 721 endpoints so left
+changed its slack in any scene. The endpoints it keeps are those far from
+every edit, so these figures bound the noise only there. The 5 ps guard
+bands therefore still rest on the earlier, unconfined figures above.
 
 .. list-table::
    :header-rows: 1
