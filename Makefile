@@ -7,8 +7,8 @@ QSKEW    := $(ENGINE)/qskew
 CORES    ?= $(shell nproc)
 
 .PHONY: all engine unit tcl-test test frozen planted planted-in-test pktbuf-small-cts pktbuf-small-baseline pktbuf-small-tree pktbuf-small-route pktbuf-small-check pktbuf-small-signoff pktbuf-small-tool \
-        pktbuf-cts pktbuf-baseline pktbuf-tree pktbuf-tool pktbuf-signoff-base pktbuf-signoff-tool \
-        pktbuf-signoff-after pktbuf-signoff full clean-engine
+        pktbuf-cts pktbuf-baseline pktbuf-tree pktbuf-route pktbuf-noise pktbuf-tool pktbuf-signoff-base \
+        pktbuf-signoff-tool pktbuf-signoff-rerun pktbuf-signoff-route pktbuf-signoff-after pktbuf-signoff full clean-engine
 
 all: engine
 
@@ -89,11 +89,17 @@ pktbuf-tree: engine pktbuf-cts
 	NUM_CORES=$(HALF) scripts/qskew_pass.sh pktbuf tree
 	QSKEW_FLOW_LAST=gds NUM_CORES=$(HALF) scripts/qskew_pass.sh pktbuf flow
 
-pktbuf-tool: pktbuf-baseline pktbuf-tree
+pktbuf-route: pktbuf-baseline pktbuf-tree
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf route
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf rerun
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf measure
+
+# The rerouting noise of the route pass; it fails when the pass kept no
+# round, since nothing was rerouted to measure, and signoff runs regardless
+pktbuf-noise: pktbuf-route
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf noise
+
+pktbuf-tool: pktbuf-route pktbuf-noise
 
 # signoff of one variant: timing, layout and logic, then drc and lvs, each
 # with its own output folder; the tool's results also get the frozen check
@@ -118,11 +124,15 @@ pktbuf-signoff-base: pktbuf-baseline
 pktbuf-signoff-tool: pktbuf-tree
 	$(call SIGNOFF_VARIANT,tool)
 
-pktbuf-signoff-after: pktbuf-tool
+pktbuf-signoff-rerun: pktbuf-route
 	$(call SIGNOFF_VARIANT,rerun)
+
+pktbuf-signoff-route: pktbuf-route
 	$(call SIGNOFF_VARIANT,tool_route)
 
-pktbuf-signoff: pktbuf-signoff-base pktbuf-signoff-tool pktbuf-signoff-after
+pktbuf-signoff-after: pktbuf-signoff-rerun pktbuf-signoff-route
+
+pktbuf-signoff: pktbuf-signoff-base pktbuf-signoff-tool pktbuf-signoff-after pktbuf-noise
 
 # Everything from an empty build folder: one command
 full:

@@ -1,5 +1,5 @@
 # quinag-skew clock-net mending of one scene
-# Usage: QSKEW_ODB, QSKEW_LIBERTY (the corner's files), QSKEW_SDC, QSKEW_RC, QSKEW_SCENE ("NAME MODE CORNER ROLE") and QSKEW_OUT (the change list) set, QSKEW_MAX_CLOCK_SLEW set for a typical scene, with QSKEW_SPEF, QSKEW_PRIOR, QSKEW_BUFFERS, QSKEW_HALO, QSKEW_MAX_DISPLACEMENT and QSKEW_SDC_VARS optional, then openroad -exit -no_init scripts/qskew_mend.tcl
+# Usage: QSKEW_ODB, QSKEW_LIBERTY (the corner's files), QSKEW_SDC, QSKEW_RC, QSKEW_SCENE ("NAME MODE CORNER ROLE") and QSKEW_OUT (the change list) set, QSKEW_MAX_CLOCK_SLEW set for a typical scene, with QSKEW_SPEF, QSKEW_PRIOR, QSKEW_SNAPSHOT (a merged snapshot of the same database, whose arcs the mend keeps), QSKEW_BUFFERS, QSKEW_HALO, QSKEW_MAX_DISPLACEMENT and QSKEW_SDC_VARS optional, then openroad -exit -no_init scripts/qskew_mend.tcl
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -32,7 +32,7 @@ if {[catch {
     puts "qskew_mend: loaded [lindex $scene 0] in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
 
     set arguments [list -out [env_required QSKEW_OUT]]
-    foreach {variable option} {QSKEW_BUFFERS -buffers QSKEW_HALO -halo QSKEW_MAX_DISPLACEMENT -max_displacement QSKEW_PRIOR -prior} {
+    foreach {variable option} {QSKEW_BUFFERS -buffers QSKEW_HALO -halo QSKEW_MAX_DISPLACEMENT -max_displacement QSKEW_PRIOR -prior QSKEW_SNAPSHOT -snapshot} {
         if {[env_or $variable ""] ne ""} {
             lappend arguments $option [env_or $variable ""]
         }

@@ -168,16 +168,18 @@ step_time() {
 # Mend clock-network slew and capacitance violations of a database: write
 # DIR/mend.changes from the first mode's slow scene, and then from each
 # measured typical scene in turn, each taking the list before it and adding
-# the clock pins over QSKEW_MAX_CLOCK_SLEW
+# the clock pins over QSKEW_MAX_CLOCK_SLEW. Given a merged snapshot of the
+# same database, the mend prefers edits that keep the timing arcs of the
+# sinks they shift.
 mend_clock_nets() {
-  local odb=$1 spef=$2 dir=$3 prior="" scene typical=()
+  local odb=$1 spef=$2 dir=$3 snapshot=${4:-} prior="" scene typical=()
   for scene in "${measure_scenes[@]}"; do
     [ "${scene##* }" = typical ] && typical+=("$scene")
   done
   for scene in "${scenes[0]}" "${typical[@]}"; do
     set -- $scene
     QSKEW_ODB=$odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
-      QSKEW_PRIOR=$prior QSKEW_MAX_CLOCK_SLEW=$QSKEW_MAX_CLOCK_SLEW QSKEW_OUT=$dir/mend.$1.changes \
+      QSKEW_PRIOR=$prior QSKEW_SNAPSHOT=$snapshot QSKEW_MAX_CLOCK_SLEW=$QSKEW_MAX_CLOCK_SLEW QSKEW_OUT=$dir/mend.$1.changes \
       openroad -exit -no_init "$root/scripts/qskew_mend.tcl" > "$dir/mend.$1.log" 2>&1 || {
         say "clock-net mend at $1 failed:"; tail -n 8 "$dir/mend.$1.log" >&2; return 1; }
     prior=$dir/mend.$1.changes
@@ -359,33 +361,42 @@ route_apply() {
     openroad -exit -no_init "$root/scripts/qskew_route_apply.tcl" > "$dir/route_apply.log" 2>&1
 }
 
+# Limits of a route-pass export from a measured database: the area left is
+# 2% of the baseline's less what is already added, and every target must stay
+# at or above the baseline's worst setup slack
+route_limits() {
+  local figures=$1 area base_area wns budget
+  area=$(figure "$figures/${first_mode}_slow.figures" cell_area)
+  base_area=$(figure "$work/measure/base/${first_mode}_slow.figures" cell_area)
+  wns=$(worst_setup "$work/measure/base")
+  budget=$(awk -v a="$area" -v b="$base_area" -v p="$QSKEW_AREA_PCT" 'BEGIN { v = b * p / 100 - (a - b); printf "%.3f", (v > 0 ? v : 0) }')
+  limits route "$wns" "$budget" 0
+}
+
 # One round of the route pass from FROM_ODB and its parasitics: the clock-net
 # mend alone (KIND mend) or an engine solve against the pass's reference (KIND
 # engine), applied and routed into DIR/edited.odb, extracted and measured.
 # Returns 1 when there is nothing to judge.
 route_round() {
   local pass_dir=$1 dir=$2 from_odb=$3 from_spef=$4 from_figures=$5 kind=$6 start
-  local area wns budget base_area records name
+  local records name
   name=$(basename "$dir")
   mkdir -p "$dir"
 
   if [ "$kind" = mend ]; then
     start=$(date +%s)
-    mend_clock_nets "$from_odb" "$from_spef" "$dir"
+    mend_clock_nets "$from_odb" "$from_spef" "$dir" "$pass_dir/start_export/snapshot"
     cp "$dir/mend.changes" "$dir/all.changes"
     step_time "$pass_dir" "$name mend" "$start"
+  elif [ "$from_spef" = "$pass_dir/start.spef" ]; then
+    # Solving from the pass's start reuses its export
+    cp "$pass_dir/start_export/snapshot" "$dir/snapshot"
   else
-    # The area left is 2% of the baseline's less what is already added, and
-    # every target must stay at or above the baseline's worst setup slack
-    area=$(figure "$from_figures/${first_mode}_slow.figures" cell_area)
-    base_area=$(figure "$work/measure/base/${first_mode}_slow.figures" cell_area)
-    wns=$(worst_setup "$work/measure/base")
-    budget=$(awk -v a="$area" -v b="$base_area" -v p="$QSKEW_AREA_PCT" 'BEGIN { v = b * p / 100 - (a - b); printf "%.3f", (v > 0 ? v : 0) }')
-
     start=$(date +%s)
-    export_all route "$from_odb" "$from_spef" "$dir" "$(limits route "$wns" "$budget" 0)"
+    export_all route "$from_odb" "$from_spef" "$dir" "$(route_limits "$from_figures")"
     step_time "$pass_dir" "$name export" "$start"
-
+  fi
+  if [ "$kind" != mend ]; then
     # Floors come from the pass's one reference, never from a later export
     start=$(date +%s)
     [ -f "$pass_dir/reference" ] || tclsh "$root/scripts/qskew_call.tcl" qskew::write_reference "$dir/snapshot" "$pass_dir/reference" > /dev/null
@@ -436,6 +447,13 @@ route_pass() {
   extract "$input" "$dir/start.spef"
   measure_all "$input" "$dir/start.spef" "$dir/start"
   step_time "$dir" "start extract and measure" "$start"
+
+  # Export the start once: the mend keeps the timing arcs it gives, round 1
+  # solves on it when the mend is not kept, and the pass's floors come from it
+  start=$(date +%s)
+  export_all route "$input" "$dir/start.spef" "$dir/start_export" "$(route_limits "$dir/start")"
+  tclsh "$root/scripts/qskew_call.tcl" qskew::write_reference "$dir/start_export/snapshot" "$dir/reference" > /dev/null
+  step_time "$dir" "start export" "$start"
 
   # The current result and the rounds it took
   local odb=$input spef=$dir/start.spef figures=$dir/start kept=()

@@ -5,7 +5,7 @@ namespace eval qskew::mend {}
 # Write a change list of buffer insertions that clear the clock network's slew and capacitance violations
 proc qskew::mend_clock_nets {args} {
     set options [parse_options qskew::mend_clock_nets $args \
-        {-out -buffers -max_displacement -halo -max_clock_slew -prior} {-out}]
+        {-out -buffers -max_displacement -halo -max_clock_slew -prior -snapshot} {-out}]
     set out [dict get $options -out]
     set reach [expr {[dict exists $options -max_displacement] ? [dict get $options -max_displacement] : 5}]
     if {![string is double -strict $reach] || $reach <= 0} {
@@ -45,6 +45,9 @@ proc qskew::mend_clock_nets {args} {
     if {[dict exists $options -prior]} {
         set prior [mend::read_prior [dict get $options -prior] $checksum]
     }
+    if {[dict exists $options -snapshot]} {
+        mend::read_timing [dict get $options -snapshot] $checksum
+    }
     mend::choose_buffers [expr {[dict exists $options -buffers] ? [dict get $options -buffers] : ""}]
     mend::read_rows $halo
     if {$pin_limit ne ""} {
@@ -65,10 +68,16 @@ proc qskew::mend_clock_nets {args} {
         }
         lappend violators $violator
 
-        # Read the net's checks before the estimate replaces the loaded parasitics
+        # Read the net's checks and its loads' arrivals before the estimate replaces the loaded parasitics
         if {![dict exists $checked $name]} {
             dict set checked $name 1
             set before [dict merge $before [mend::net_checks $name]]
+            mend::record_offsets $name
+        }
+    }
+    foreach name $touched {
+        if {[$block findNet $name] ne "NULL"} {
+            mend::record_offsets $name
         }
     }
 
@@ -520,31 +529,52 @@ proc qskew::mend::mend_net {name factors} {
     set summary {}
     set current [worst $nets $factors]
     set tried 0
-    for {set round 0} {$round < 4 && [lindex $current 0] > 1.0} {incr round} {
-        set target [lindex $current 1]
+    set breaks [list 0 0.0 ""]
+    for {set round 0} {$round < 4 && ([lindex $current 0] > 1.0 || [lindex $breaks 0] > 0)} {incr round} {
+        # Clear the worst pin first; once the net is clear, try each net of the mend for the broken arcs
+        set repair [expr {[lindex $current 0] <= 1.0}]
         set best {}
-        foreach candidate [candidates $target] {
+        set choices {}
+        foreach target [expr {$repair ? $nets : [list [lindex $current 1]]}] {
+            foreach candidate [candidates $target] {
+                lappend choices [list $target $candidate]
+            }
+        }
+        foreach choice $choices {
+            lassign $choice target candidate
             lassign $candidate cell loads x y
             set trial [records $cell $loads $target $x $y [dict get $state count]]
             incr tried
             set undo [trial $trial 1]
             set result [worst [concat $nets [list [dict get $undo new]]] $factors]
-            undo $undo
             set area [lindex [lsearch -inline -index 0 [dict get $state buffers] $cell] 1]
             set pass [expr {[lindex $result 0] <= 1.0}]
+            set breaks [expr {$pass ? [timing_breaks [concat $nets [list [dict get $undo new]]]] : [list 0 0.0 ""]}]
+            undo $undo
+            set broken [expr {[lindex $breaks 0] > 0}]
 
-            # Prefer a candidate that clears every pin, then the smallest buffer, then the widest margin
-            set key [list [expr {!$pass}] [expr {$pass ? $area : 0}] [lindex $result 0]]
+            # Prefer a candidate that clears every pin, then one that keeps the timing arcs of the sinks it
+            # shifts (or breaks them least), then the smallest buffer, then the widest margin
+            set key [list [expr {!$pass}] $broken [expr {-[lindex $breaks 1]}] [expr {$pass ? $area : 0}] [lindex $result 0]]
             if {$best eq "" || [compare_keys $key [lindex $best 0]] < 0} {
-                set best [list $key $trial $candidate]
+                set best [list $key $trial $candidate $breaks]
             }
         }
-        if {$best eq "" || [lindex $best 0 2] >= [lindex $current 0]} {
+        if {$best eq ""} {
+            break
+        }
+        if {$repair} {
+            # A buffer for broken arcs must keep the net clear and break fewer of them, or break them less
+            lassign [lindex $best 3] count low
+            if {[lindex $best 0 0] || $count > [lindex $breaks 0] || ($count == [lindex $breaks 0] && $low <= [lindex $breaks 1])} {
+                break
+            }
+        } elseif {[lindex $best 0 4] >= [lindex $current 0]} {
             break
         }
 
         # Keep the chosen edit under its own names
-        lassign $best key trial candidate
+        lassign $best key trial candidate breaks
         set undo [keep $trial]
         lappend kept $undo
         dict incr state count
@@ -552,8 +582,13 @@ proc qskew::mend::mend_net {name factors} {
         lappend records {*}$trial
         lappend nets [dict get $undo new]
         set current [worst $nets $factors]
+        set timing_note ""
+        if {[dict exists $state timing]} {
+            set timing_note [expr {[lindex $breaks 0] ? ", breaking [lindex $breaks 0] timing arcs by up to\
+                [format %.3f [expr {-[lindex $breaks 1]}]] ps ([lindex $breaks 2])" : ", every timing arc of the shifted sinks kept"}]
+        }
         lappend summary "$cell at ([format %.3f $x], [format %.3f $y]) taking [llength $loads] of its loads,\
-            worst pin then at [format %.0f [expr {100 * [lindex $current 0]}]]% of its limit"
+            worst pin then at [format %.0f [expr {100 * [lindex $current 0]}]]% of its limit$timing_note"
     }
 
     # Accept the edits only if they clear the net and break nothing else on the network
@@ -639,6 +674,21 @@ proc qskew::mend::candidates {name} {
         return {}
     }
     set groups [list $loads]
+
+    # Where buffers share the net with clock pins, the clock pins alone may go behind the new buffer, when
+    # the mend weighs timing
+    set pins {}
+    if {[dict exists $state timing]} {
+        foreach load $loads {
+            set inst [sta::find_instance [file dirname [lindex $load 0]]]
+            if {$inst ne "NULL" && ![get_property $inst is_buffer] && ![get_property $inst is_inverter]} {
+                lappend pins $load
+            }
+        }
+    }
+    if {[llength $pins] && [llength $pins] < [llength $loads]} {
+        lappend groups $pins
+    }
     if {[llength $loads] > 1} {
         set xs [lmap load $loads {lindex $load 1}]
         set ys [lmap load $loads {lindex $load 2}]
@@ -779,4 +829,385 @@ proc qskew::mend::pool_clear {} {
         }
         dict unset state pool_all
     }
+}
+
+# Timing of the sinks that a mend may shift, from a merged snapshot of the same database
+# The snapshot's arcs give each sink's room: how far its clock may move, alone or with the other end of
+# each of its arcs, before the arc falls below min(guard, start). The mend then prefers, among the edits
+# that clear a net, one that keeps every arc of the sinks it shifts at or above that bound, and where its
+# edit breaks arcs it tries more buffers on the nets it made until none is broken.
+proc qskew::mend::read_timing {path checksum} {
+    upvar #0 ::qskew::mend_data::state state
+    namespace eval ::qskew::snap_data {}
+    set channel [open $path r]
+    set header [regexp -all -inline {\S+} [gets $channel]]
+    if {[lindex $header 0] ne "qskew-snapshot" || [lindex $header 1] ne "1" || [llength $header] != 5} {
+        close $channel
+        error "qskew::mend_clock_nets: $path:1: not a version 1 snapshot"
+    }
+    if {[lindex $header 3] ne $checksum} {
+        close $channel
+        error "qskew::mend_clock_nets: $path was exported from a database with checksum [lindex $header 3], not this one's $checksum"
+    }
+    set limits [dict create]
+    set scenes [dict create]
+    set typical ""
+    set sink_id [dict create]
+    set sink_net [dict create]
+    set sink_clock [dict create]
+    set driven [dict create]
+    set children [dict create]
+    set arrival [dict create]
+    set capture [dict create]
+    set target [dict create]
+    set means [dict create]
+    set arcs {}
+    set by_sink [dict create]
+    set number 1
+    while {[gets $channel line] >= 0} {
+        incr number
+        set fields [regexp -all -inline {\S+} $line]
+        switch -- [lindex $fields 0] {
+            limits {
+                dict set limits [lindex $fields 1] [lindex $fields 2]
+            }
+            scene {
+                dict set scenes [lindex $fields 1] [list [lindex $fields 3] [lindex $fields 4]]
+                if {[lindex $fields 4] eq "typical" && $typical eq ""} {
+                    set typical [lindex $fields 1]
+                }
+            }
+            net {
+                lassign $fields - id name kind driver parent
+                if {$kind ne "port"} {
+                    dict set driven $driver $id
+                }
+                if {$parent ne "-"} {
+                    dict lappend children $parent $id
+                }
+            }
+            sink {
+                lassign $fields - id pin kind net clock
+                dict set sink_id $pin $id
+                dict set sink_net $id $net
+                dict set sink_clock $id $clock
+            }
+            arrival {
+                dict set arrival [list [lindex $fields 1] [lindex $fields 2]] [lindex $fields 3]
+            }
+            endpoint {
+                lassign $fields - id pin kind sink is_target
+                dict set capture $id $sink
+                dict set target $id $is_target
+            }
+            mean {
+                lassign $fields - clock corner sink
+                dict set means [list $clock $corner] $sink
+            }
+            arc {
+                if {[llength $fields] != 8} {
+                    close $channel
+                    error "qskew::mend_clock_nets: $path:$number: bad arc record"
+                }
+                lassign $fields - scene check launch endpoint slack
+                if {![dict exists $capture $endpoint]} {
+                    close $channel
+                    error "qskew::mend_clock_nets: $path:$number: arc names undeclared endpoint $endpoint"
+                }
+                set into [dict get $capture $endpoint]
+                # A failing setup check, target or not, may not fall further, since the route pass's judge
+                # holds target TNS and the failing count to its start
+                set bound [expr {min([dict get $limits [expr {$check eq "hold" ? "hold_guard" : "setup_guard"}]], $slack)}]
+                set index [llength $arcs]
+                lappend arcs [list $scene $check $launch $into $slack $bound]
+                foreach end [lsort -unique [list $launch $into]] {
+                    if {$end ni {port -}} {
+                        dict lappend by_sink $end $index
+                    }
+                }
+            }
+        }
+    }
+    close $channel
+    foreach key {hold_guard setup_guard} {
+        if {![dict exists $limits $key]} {
+            error "qskew::mend_clock_nets: $path has no $key limit"
+        }
+    }
+    if {$typical eq ""} {
+        error "qskew::mend_clock_nets: $path has no typical scene to scale the mend's shifts from"
+    }
+    dict set state timing [dict create path $path scenes $scenes typical $typical sink_id $sink_id \
+        sink_net $sink_net sink_clock $sink_clock driven $driven children $children arrival $arrival \
+        means $means arcs $arcs by_sink $by_sink]
+    progress "timing of [dict size $sink_id] sinks and [llength $arcs] arcs from $path"
+}
+
+# The clock input of a net's driver, whose arrival no edit on the net changes, or "" for a port
+proc qskew::mend::anchor {name} {
+    set net [[dict get $::qskew::mend_data::state block] findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set inputs {}
+        foreach term [[$iterm getInst] getITerms] {
+            if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+                lappend inputs $term
+            }
+        }
+        foreach term $inputs {
+            if {[[$term getNet] getSigType] eq "CLOCK"} {
+                return [qskew::iterm_name $term]
+            }
+        }
+        if {[llength $inputs]} {
+            return [qskew::iterm_name [lindex $inputs 0]]
+        }
+    }
+    return ""
+}
+
+# Clock arrival of a pin's active edge in ps, midway between early and late, or "" where none arrives
+proc qskew::mend::arrival_of {pin} {
+    if {$pin eq ""} {
+        return 0.0
+    }
+    set sta_pin [sta::find_pin $pin]
+    set edge [qskew::snap::active_edge $pin]
+    set late [get_property $sta_pin arrival_max_$edge]
+    set early [get_property $sta_pin arrival_min_$edge]
+    if {abs($late) > 1e20 || abs($early) > 1e20} {
+        return ""
+    }
+    return [expr {($late + $early) / 2.0 * [sta::time_ui_sta 1.0] * 1e12}]
+}
+
+# Each load's clock arrival behind its net's driver input on the loaded parasitics, before any edit
+proc qskew::mend::record_offsets {name} {
+    upvar #0 ::qskew::mend_data::state state
+    if {![dict exists $state timing] || [dict exists $state anchored $name]} {
+        return
+    }
+    # Propagate data arrivals once, since the violation checks time the clock network alone
+    if {![dict exists $state searched]} {
+        sta::redirect_string_begin
+        report_worst_slack -max
+        sta::redirect_string_end
+        dict set state searched 1
+    }
+    set anchor [anchor $name]
+    set base [arrival_of $anchor]
+    dict set state anchored $name $anchor
+    if {$base eq ""} {
+        return
+    }
+    foreach iterm [[[dict get $state block] findNet $name] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set pin [qskew::iterm_name $iterm]
+        set value [arrival_of $pin]
+        if {$value eq ""} {
+            continue
+        }
+        set launch [launch_of $iterm]
+        if {$launch eq ""} {
+            set launch [list $value $value]
+        }
+        lassign $launch early late
+        dict set state offsets $pin [list $anchor [expr {$value - $base}] [expr {$early - $base}] [expr {$late - $base}]]
+    }
+}
+
+# Earliest and latest data arrival at the outputs of a clock pin's register or SRAM, in ps, or "" for
+# another cell: a launch moves with its clock-to-output delay, which the clock pin's slew changes as well
+proc qskew::mend::launch_of {iterm} {
+    set timing [dict get $::qskew::mend_data::state timing]
+    if {![dict exists $timing sink_id [qskew::iterm_name $iterm]]} {
+        return ""
+    }
+    set scale [expr {[sta::time_ui_sta 1.0] * 1e12}]
+    set early ""
+    set late ""
+    foreach term [[$iterm getInst] getITerms] {
+        if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL" || [[$term getNet] getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set sta_pin [sta::find_pin [qskew::iterm_name $term]]
+        if {$sta_pin eq "NULL"} {
+            continue
+        }
+        foreach edge {rise fall} {
+            set low [get_property $sta_pin arrival_min_$edge]
+            set high [get_property $sta_pin arrival_max_$edge]
+            if {abs($low) < 1e20 && ($early eq "" || $low * $scale < $early)} {
+                set early [expr {$low * $scale}]
+            }
+            if {abs($high) < 1e20 && ($late eq "" || $high * $scale > $late)} {
+                set late [expr {$high * $scale}]
+            }
+        }
+    }
+    if {$early eq "" || $late eq ""} {
+        return ""
+    }
+    return [list $early $late]
+}
+
+# Sinks at and below a load pin, each an ID of the snapshot
+proc qskew::mend::sinks_below {timing pin} {
+    upvar #0 ::qskew::mend_data::below cache
+    if {[info exists cache($pin)]} {
+        return $cache($pin)
+    }
+    set cache($pin) [find_sinks_below $timing $pin]
+    return $cache($pin)
+}
+
+proc qskew::mend::find_sinks_below {timing pin} {
+    if {[dict exists $timing sink_id $pin]} {
+        return [list [dict get $timing sink_id $pin]]
+    }
+    set inst [file dirname $pin]
+    if {![dict exists $timing driven $inst]} {
+        return {}
+    }
+    set nets [list [dict get $timing driven $inst]]
+    set below {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        lappend below $net
+        if {[dict exists $timing children $net]} {
+            lappend nets {*}[dict get $timing children $net]
+        }
+    }
+    set found {}
+    set wanted [dict create]
+    foreach net $below {
+        dict set wanted $net 1
+    }
+    dict for {sink net} [dict get $timing sink_net] {
+        if {[dict exists $wanted $net]} {
+            lappend found $sink
+        }
+    }
+    return $found
+}
+
+# Arcs that a trial's shifts break: the loads of the given nets, each shifted by its arrival now against
+# its recorded offset, moved with every sink below it, and each arc checked with the shift as measured and
+# as scaled to the arc's scene by the sink's own ratio of arrivals. Returns {COUNT WORST DESCRIPTION}.
+proc qskew::mend::timing_breaks {names} {
+    upvar #0 ::qskew::mend_data::state state
+    if {![dict exists $state timing]} {
+        return [list 0 0.0 ""]
+    }
+    set timing [dict get $state timing]
+    set block [dict get $state block]
+    set shift [dict create]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set pin [qskew::iterm_name $iterm]
+            if {![dict exists $state offsets $pin]} {
+                continue
+            }
+            lassign [dict get $state offsets $pin] anchor offset early_offset late_offset
+            set base [arrival_of $anchor]
+            set value [arrival_of $pin]
+            if {$base eq "" || $value eq ""} {
+                continue
+            }
+            set delta [expr {$value - $base - $offset}]
+            set launch [launch_of $iterm]
+            if {$launch eq ""} {
+                set deltas [list $delta $delta $delta]
+            } else {
+                lassign $launch early late
+                set deltas [list $delta [expr {$early - $base - $early_offset}] [expr {$late - $base - $late_offset}]]
+            }
+            foreach sink [sinks_below $timing $pin] {
+                dict set shift $sink $deltas
+            }
+        }
+    }
+    set typical [dict get $timing typical]
+    set count 0
+    set worst 0.0
+    set where ""
+    set seen [dict create]
+    dict for {sink delta} $shift {
+        if {![dict exists $timing by_sink $sink]} {
+            continue
+        }
+        foreach index [dict get $timing by_sink $sink] {
+            if {[dict exists $seen $index]} {
+                continue
+            }
+            dict set seen $index 1
+            lassign [lindex [dict get $timing arcs] $index] scene check launch into slack bound
+            set broken 0
+            set low 0.0
+            foreach scaled {0 1} {
+                # A launch moves with its earliest output for hold and its latest for setup
+                set moves {}
+                foreach end [list $launch $into] which [list [expr {$check eq "hold" ? 1 : 2}] 0] {
+                    set value 0.0
+                    if {[dict exists $shift $end]} {
+                        set value [lindex [dict get $shift $end] $which]
+                        if {$scaled} {
+                            set value [expr {$value * [ratio $timing $end $scene $typical]}]
+                        }
+                    }
+                    lappend moves $value
+                }
+                lassign $moves launched captured
+                set after [expr {$check eq "hold" ? $slack - $captured + $launched : $slack + $captured - $launched}]
+                if {$after < $bound - 0.0005} {
+                    set broken 1
+                    set low [expr {min($low, $after - $bound)}]
+                }
+            }
+            if {$broken} {
+                incr count
+                if {$low < $worst} {
+                    set worst $low
+                    set where "$scene $check [expr {$launch in {port -} ? "port" : [pin_of $timing $launch]}] to [pin_of $timing $into]"
+                }
+            }
+        }
+    }
+    return [list $count $worst $where]
+}
+
+proc qskew::mend::ratio {timing sink scene typical} {
+    set arrivals [dict get $timing arrival]
+    if {![dict exists $arrivals [list $sink $scene]] || ![dict exists $arrivals [list $sink $typical]]} {
+        return 1.0
+    }
+    set reference [dict get $arrivals [list $sink $typical]]
+    if {$reference <= 0} {
+        return 1.0
+    }
+    return [expr {[dict get $arrivals [list $sink $scene]] / $reference}]
+}
+
+proc qskew::mend::pin_of {timing sink} {
+    if {$sink in {port -}} {
+        return port
+    }
+    dict for {pin id} [dict get $timing sink_id] {
+        if {$id == $sink} {
+            return $pin
+        }
+    }
+    return $sink
 }
