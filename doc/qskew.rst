@@ -535,10 +535,11 @@ among them, are in ``flow/DESIGN/qskew.env``. The steps are:
    * - ``all``
      - ``tree``, ``flow``, ``route`` and ``measure`` in order
 
-The route pass extracts and measures its start and then works in rounds, each
-applied and routed as an ECO, extracted, measured and judged against the
-start (see Measuring the bars). A round that the judge keeps becomes the
-input of the next.
+The route pass extracts, measures and exports its start, writes the pass's
+reference from that export, and then works in rounds, each applied and
+routed as an ECO, extracted, measured and judged against the start (see
+Measuring the bars). A round that the judge keeps becomes the input of the
+next.
 
 .. list-table::
    :header-rows: 1
@@ -548,12 +549,14 @@ input of the next.
      - edits
    * - ``mend``
      - when the start has clock-network violations
-     - the mend's buffers alone, so that the engine then solves on the
-       mended tree
+     - the mend's buffers alone, chosen to keep the timing arcs of the start's
+       export (see Mending), so that the engine then solves on the mended
+       tree
    * - ``round1``
      - always
-     - the engine's change list, solved against the pass's reference, which
-       is written once from this round's export
+     - the engine's change list, solved against the pass's reference, on the
+       start's export when the mend was not kept and on an export of the
+       mended result when it was
    * - ``round2``
      - when the judge rejects round 1 and the round can end within
        ``QSKEW_ROUTE_MINUTES`` of the pass's start
@@ -948,6 +951,10 @@ the head of its own list, so that one list clears both scenes. The driver
    * - ``QSKEW_MAX_DISPLACEMENT``
      - ``-max_displacement``
      - how far in um a buffer may sit from its point on the net (default 5)
+   * - ``QSKEW_SNAPSHOT``
+     - ``-snapshot``
+     - a merged snapshot exported from the same database, whose timing arcs
+       the mend keeps (optional; the route pass gives its start's export)
 
 Each net with a violating pin is mended by trial. A buffer takes every load of
 the net, or either half of them split across their wider spread, and is placed
@@ -964,6 +971,37 @@ buffer, and then with the widest margin, is kept. Where none clears, the one
 that brings the worst pin lowest is kept and the net is tried again, with up
 to four buffers a net. The edits of a net are accepted only if the whole
 network, checked again, shows no violation that was not there before.
+
+Given a snapshot, the mend also weighs timing. The snapshot must come from
+the same database (its checksum is compared) and have a typical scene.
+Before the estimate replaces the loaded parasitics, the mend reads, for
+every load of a violating net, its clock arrival and, for a register or an
+SRAM, the earliest and latest data arrival at its outputs, each measured
+from the arrival at the clock input of the net's driver. In each trial that
+clears the net it reads them again, and the difference is the shift of that
+load: the clock pin's for a capture, the outputs' for a launch, so that the
+change of the clock-to-output delay with the clock pin's slew counts (a
+register that a long leaf had held to a slow clock edge launches earlier by
+more than its clock arrival moves). A load that drives more of the tree
+passes its clock shift to every sink of the snapshot below it. Every arc of
+the snapshot that a shifted sink launches or captures is then checked in its
+own scene, with the shift as measured at the typical corner and as scaled
+by the sink's ratio of arrival in the arc's scene to its typical arrival,
+against the bound ``min(guard, start)``: the hold guard for hold, and the
+setup guard for setup, targets included, because the route pass's judge holds
+target TNS and the failing count to the start. Port ends do not move.
+
+Among the trials that clear every pin, the mend keeps one that breaks no arc,
+else the one whose worst broken arc lies least below its bound, and only then
+looks at buffer area and margin. Where the kept buffer breaks arcs, the mend
+tries a further buffer on each net that it has made so far, the clock pins of
+a net alone (without the buffers on it) as well as the usual groups, and
+keeps the trial that still clears every pin and breaks fewer arcs, or as
+many less deeply, up to four buffers a net. Its line for the net says which
+arcs the kept buffers still break, if any. The mend sees only the arcs of the
+snapshot, which leaves out arcs with more slack than the export's cutoff, and
+its shifts come from the placement estimate, so the mended result is routed,
+extracted and judged like every other round.
 
 On extracted parasitics the trials still see the placement estimate, which
 reads a long route low. Every estimate on a net is therefore scaled by the
@@ -982,9 +1020,9 @@ Apply the list with ``scripts/qskew_apply.tcl`` to a database without filler
 cells (the tree pass's), or with ``scripts/qskew_route_apply.tcl`` to a routed
 one, which removes the fillers first. The list carries the checksum of the
 database it was made from and is refused by any other. Note that a buffer
-added on a clock net delays every sink below it by one buffer delay, and the
-mend looks at neither skew nor hold, so time the block again after you apply
-a list.
+added on a clock net delays every sink below it by one buffer delay, and
+without a snapshot the mend looks at neither skew nor hold, so time the block
+again after you apply a list.
 
 Limits
 ------
@@ -1011,7 +1049,10 @@ Limits
   a removed buffer whose input is a long clock leaf makes the window, and the
   router's first sweep, cover much of the die.
 - The mend is judged on estimated parasitics, scaled to the extracted ones
-  where the block is routed, and looks at neither skew nor hold, so every
+  where the block is routed. The tree pass's mend looks at neither skew nor
+  hold, which the stock flow's repair after it covers; the route pass's
+  weighs the arcs of its start's export but predicts each shift from the
+  placement estimate and sees no arc beyond the export's cutoff, so every
   mended result is timed again.
 - The tree pass counts and mends the clock-pin slew limit in the first
   mode's typical scene only. The route pass and the bars cover every mode.
