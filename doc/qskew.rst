@@ -258,11 +258,15 @@ output port)::
     setup slack = start setup slack + C - L
     hold slack  = start hold slack  - C + L
 
-The slack of an endpoint in a scene is the smallest slack of its arcs. Port
-arcs move only with the register at their inner end, because the latency of
-the outside launch or capture is fixed. The export checks that the mean
-arrival that the constraints count port budgets from stays within
-``mean_shift`` (below), so that this holds in the signoff timer too.
+The slack of an endpoint in a scene is the smallest slack of its arcs. A
+port arc is counted twice. Once its outer end stays where it is, because the
+latency of the outside launch or capture is fixed. Once its outer end moves
+with the mean register of the inner register's clock (the ``mean`` record),
+because the constraints take each port budget from that register's arrival,
+as the signoff timer will. The arc's slack is the smaller of the two, so a
+move of the mean register never counts as a gain on a port path and never
+hides a loss. The mean register's shift is bounded by ``mean_shift``
+(below).
 
 Constraints
 ~~~~~~~~~~~
@@ -1042,6 +1046,11 @@ Limits
   result (design review, R4-1 and R4-2).
 - Floors come from the pass start's export, not from a no-edit rerun matched
   by name.
+- A port arc's budget follows the mean register of its inner register's
+  clock in the first scene, at each corner as the export found it. A session
+  that times the result picks the register nearest the new mean afresh,
+  which may be another register, and the budget then moves by the
+  difference.
 - The route pass routes only what its change list touched, and the wires of
   every other net stay as they were. New wires still change the coupling of
   untouched nets nearby, which the guard bands cover.

@@ -307,6 +307,18 @@ void buildChecks(const Snapshot& s, const Reference& reference, Model& model)
     int scenes = model.scenes;
     auto positionOf = [&](int sink) { return sink < 0 ? -1 : model.position[sink]; };
 
+    std::vector<std::vector<int>> meanOf(s.clocks.size(), std::vector<int>(s.corners.size(), -1));
+    for (int i = 0; i < static_cast<int>(s.means.size()); ++i)
+        meanOf[s.means[i].clock][s.means[i].corner] = i;
+
+    // Position of the mean register that a port budget follows, from the register at the path's inner end
+    auto budgetPosition = [&](int inner, int scene) {
+        if (inner < 0 || s.sinks[inner].clock < 0)
+            return -1;
+        int mean = meanOf[s.sinks[inner].clock][s.scenes[scene].corner];
+        return mean < 0 ? -1 : positionOf(s.means[mean].sink);
+    };
+
     // Build one endpoint check a scene and check type
     std::vector<int> order(s.arcs.size());
     for (std::size_t i = 0; i < order.size(); ++i)
@@ -353,6 +365,22 @@ void buildChecks(const Snapshot& s, const Reference& reference, Model& model)
                 term.y = positionOf(arc.launch);
             }
             model.terms.push_back(term);
+
+            // A port path is held both with its budget fixed and with the budget following the mean register,
+            // as the constraints time it, so a move of the mean never hides a loss nor counts as a gain
+            bool fromPort = arc.launch < 0;
+            bool toPort = endpoint.capture < 0;
+            if (fromPort != toPort) {
+                int budget = budgetPosition(fromPort ? endpoint.capture : arc.launch, arc.scene);
+                if (budget >= 0) {
+                    bool launchSide = fromPort;
+                    if (arc.hold == launchSide)
+                        term.x = budget;
+                    else
+                        term.y = budget;
+                    model.terms.push_back(term);
+                }
+            }
         }
         check.termEnd = static_cast<int>(model.terms.size());
 
@@ -382,9 +410,6 @@ void buildChecks(const Snapshot& s, const Reference& reference, Model& model)
     }
 
     // Bound the mean registers and port registers
-    std::vector<std::vector<int>> meanOf(s.clocks.size(), std::vector<int>(s.corners.size(), -1));
-    for (int i = 0; i < static_cast<int>(s.means.size()); ++i)
-        meanOf[s.means[i].clock][s.means[i].corner] = i;
     auto addLimit = [&](CheckKind kind, int scene, int sink, int mean, int x, int y, Time base, Time limit) {
         Check check;
         check.kind = kind;
