@@ -179,7 +179,8 @@ mend_clock_nets() {
   for scene in "${scenes[0]}" "${typical[@]}"; do
     set -- $scene
     QSKEW_ODB=$odb QSKEW_SPEF=$spef QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
-      QSKEW_PRIOR=$prior QSKEW_SNAPSHOT=$snapshot QSKEW_MAX_CLOCK_SLEW=$QSKEW_MAX_CLOCK_SLEW QSKEW_OUT=$dir/mend.$1.changes \
+      QSKEW_PRIOR=$prior QSKEW_SNAPSHOT=$snapshot QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
+      QSKEW_MAX_CLOCK_SLEW=$QSKEW_MAX_CLOCK_SLEW QSKEW_OUT=$dir/mend.$1.changes \
       openroad -exit -no_init "$root/scripts/qskew_mend.tcl" > "$dir/mend.$1.log" 2>&1 || {
         say "clock-net mend at $1 failed:"; tail -n 8 "$dir/mend.$1.log" >&2; return 1; }
     prior=$dir/mend.$1.changes

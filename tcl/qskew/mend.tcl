@@ -92,6 +92,7 @@ proc qskew::mend_clock_nets {args} {
         foreach group [dict get $prior groups] {
             mend::keep $group
         }
+        dict set state settled $touched
         foreach violator [mend::violators] {
             dict set baseline [lrange $violator 0 1] 1
             if {[mend::pin_net $block [lindex $violator 1]] in $touched} {
@@ -622,6 +623,7 @@ proc qskew::mend::mend_net {name factors} {
         }
         return [dict create records {} reason $reason]
     }
+    dict lappend state settled {*}$nets
     return [dict create records $records summary [join $summary {; }]]
 }
 
@@ -1107,6 +1109,11 @@ proc qskew::mend::timing_breaks {names} {
     set timing [dict get $state timing]
     set block [dict get $state block]
     set shift [dict create]
+
+    # Count the shifts of the edits already kept on other nets, from earlier runs as well
+    if {[dict exists $state settled]} {
+        set names [lsort -unique [concat $names [dict get $state settled]]]
+    }
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -1154,26 +1161,42 @@ proc qskew::mend::timing_breaks {names} {
             }
             dict set seen $index 1
             lassign [lindex [dict get $timing arcs] $index] scene check launch into slack bound
+
+            # A port end stays where it is, and moves with the mean register that its budget follows
+            set budget ""
+            if {($launch eq "port") != ($into eq "-")} {
+                set inner [expr {$launch eq "port" ? $into : $launch}]
+                set key [list [dict get $timing sink_clock $inner] [lindex [dict get $timing scenes $scene] 0]]
+                if {[dict exists $timing means $key] && [dict exists $shift [dict get $timing means $key]]} {
+                    set budget [dict get $timing means $key]
+                }
+            }
             set broken 0
             set low 0.0
             foreach scaled {0 1} {
-                # A launch moves with its earliest output for hold and its latest for setup
-                set moves {}
-                foreach end [list $launch $into] which [list [expr {$check eq "hold" ? 1 : 2}] 0] {
-                    set value 0.0
-                    if {[dict exists $shift $end]} {
-                        set value [lindex [dict get $shift $end] $which]
-                        if {$scaled} {
-                            set value [expr {$value * [ratio $timing $end $scene $typical]}]
+                foreach outer [lsort -unique [list "" $budget]] {
+                    # A launch moves with its earliest output for hold and its latest for setup
+                    set moves {}
+                    foreach end [list $launch $into] which [list [expr {$check eq "hold" ? 1 : 2}] 0] {
+                        set value 0.0
+                        if {$end in {port -}} {
+                            set end $outer
+                            set which 0
                         }
+                        if {[dict exists $shift $end]} {
+                            set value [lindex [dict get $shift $end] $which]
+                            if {$scaled} {
+                                set value [expr {$value * [ratio $timing $end $scene $typical]}]
+                            }
+                        }
+                        lappend moves $value
                     }
-                    lappend moves $value
-                }
-                lassign $moves launched captured
-                set after [expr {$check eq "hold" ? $slack - $captured + $launched : $slack + $captured - $launched}]
-                if {$after < $bound - 0.0005} {
-                    set broken 1
-                    set low [expr {min($low, $after - $bound)}]
+                    lassign $moves launched captured
+                    set after [expr {$check eq "hold" ? $slack - $captured + $launched : $slack + $captured - $launched}]
+                    if {$after < $bound - 0.0005} {
+                        set broken 1
+                        set low [expr {min($low, $after - $bound)}]
+                    }
                 }
             }
             if {$broken} {
