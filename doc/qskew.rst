@@ -265,8 +265,9 @@ with the mean register of the inner register's clock (the ``mean`` record),
 because the constraints take each port budget from that register's arrival,
 as the signoff timer will. The arc's slack is the smaller of the two, so a
 move of the mean register never counts as a gain on a port path and never
-hides a loss. The mean register's shift is bounded by ``mean_shift``
-(below).
+hides a loss. Where the snapshot names no mean register for the clock and
+corner, the budget counts as fixed, as the constraints then time it. The
+mean register's shift is bounded by ``mean_shift`` (below).
 
 Constraints
 ~~~~~~~~~~~

@@ -11,6 +11,7 @@ set(QSKEW_CASES
     dr6_mean_shift
     dr6_port_skew
     dr6_port_arcs
+    port_budget_views
     dr7_chain
     dr7_step
     dr7_area

@@ -193,6 +193,9 @@ set pass ""
 set block ""
 set checksum ""
 set sink_pin {}
+set sink_clock {}
+set scene_corner {}
+set mean_sink {}
 set endpoints {}
 set arcs {}
 set floors {}
@@ -200,7 +203,12 @@ foreach words [records $snapshot_path] {
     switch -- [lindex $words 0] {
         qskew-snapshot {lassign [lrange $words 1 end] version block checksum pass}
         limits {dict set limits [lindex $words 1] [lindex $words 2]}
-        sink {dict set sink_pin [lindex $words 1] [lindex $words 2]}
+        scene {dict set scene_corner [lindex $words 1] [lindex $words 3]}
+        sink {
+            dict set sink_pin [lindex $words 1] [lindex $words 2]
+            dict set sink_clock [lindex $words 1] [lindex $words 5]
+        }
+        mean {dict set mean_sink [lindex $words 1],[lindex $words 2] [lindex $words 3]}
         endpoint {dict set endpoints [lindex $words 1] [lrange $words 2 end]}
         arc {lappend arcs [lrange $words 1 end]}
     }
@@ -214,6 +222,19 @@ if {[file exists $reference_path]} {
     }
 }
 
+# Find the mean register that a port budget follows in a scene
+proc mean_pin {inner scene} {
+    global sink_clock sink_pin scene_corner mean_sink
+    if {![dict exists $sink_clock $inner] || ![dict exists $scene_corner $scene]} {
+        return ""
+    }
+    set key [dict get $sink_clock $inner],[dict get $scene_corner $scene]
+    if {![dict exists $mean_sink $key]} {
+        return ""
+    }
+    return [dict get $sink_pin [dict get $mean_sink $key]]
+}
+
 # Group arcs by endpoint pin, scene and check
 set start_arcs {}
 foreach arc $arcs {
@@ -224,13 +245,30 @@ foreach arc $arcs {
     lassign [dict get $endpoints $endpoint] pin kind capture target
     set launch_pin ""
     set capture_pin ""
+    set outer ""
+    set follow_pin ""
     if {$launch ne "port" && [dict exists $sink_pin $launch]} {
         set launch_pin [dict get $sink_pin $launch]
     }
     if {$capture ne "-" && [dict exists $sink_pin $capture]} {
         set capture_pin [dict get $sink_pin $capture]
     }
-    dict lappend start_arcs [list $pin $scene $check] [list $slack $launch_pin $capture_pin]
+    if {$launch eq "port" && $capture ne "-"} {
+        set outer launch
+        set follow_pin [mean_pin $capture $scene]
+    } elseif {$capture eq "-" && $launch ne "port"} {
+        set outer capture
+        set follow_pin [mean_pin $launch $scene]
+    }
+    dict lappend start_arcs [list $pin $scene $check] [list $slack $launch_pin $capture_pin $outer $follow_pin]
+}
+
+# Move an arc by its launch and capture shifts
+proc moved_slack {check slack launch_shift capture_shift} {
+    if {$check eq "setup"} {
+        return [expr {$slack + $capture_shift - $launch_shift}]
+    }
+    return [expr {$slack - $capture_shift + $launch_shift}]
 }
 
 proc start_slack {key} {
@@ -307,6 +345,32 @@ proc final_slack {pin scene check} {
         return $value
     }
     return [start_slack [list $pin $scene $check]]
+}
+
+# Move every arc of an endpoint by the shift table and take the smallest
+proc shifted_slack {key} {
+    global start_arcs
+    lassign $key pin scene check
+    set final ""
+    foreach arc [dict get $start_arcs $key] {
+        lassign $arc slack launch_pin capture_pin outer follow_pin
+        set capture_shift [shift_of $capture_pin $scene]
+        set launch_shift [shift_of $launch_pin $scene]
+        set moved [moved_slack $check $slack $launch_shift $capture_shift]
+
+        # A port arc also takes its outer end with the mean register
+        if {$follow_pin ne ""} {
+            set follow_shift [shift_of $follow_pin $scene]
+            if {$outer eq "launch"} {
+                set following [moved_slack $check $slack $follow_shift $capture_shift]
+            } else {
+                set following [moved_slack $check $slack $launch_shift $follow_shift]
+            }
+            set moved [expr {min($moved, $following)}]
+        }
+        if {$final eq "" || $moved < $final} {set final $moved}
+    }
+    return $final
 }
 
 proc find_block {pin scene check} {
@@ -440,22 +504,10 @@ foreach entry $checks {
             predict-consistent {
                 # Recompute every endpoint from the shift table and the arcs
                 set problems {}
-                dict for {key arc_list} $start_arcs {
+                foreach key [dict keys $start_arcs] {
                     lassign $key pin scene check
-                    set start ""
-                    set final ""
-                    foreach arc $arc_list {
-                        lassign $arc slack launch_pin capture_pin
-                        set capture_shift [shift_of $capture_pin $scene]
-                        set launch_shift [shift_of $launch_pin $scene]
-                        if {$check eq "setup"} {
-                            set moved [expr {$slack + $capture_shift - $launch_shift}]
-                        } else {
-                            set moved [expr {$slack - $capture_shift + $launch_shift}]
-                        }
-                        if {$start eq "" || $slack < $start} {set start $slack}
-                        if {$final eq "" || $moved < $final} {set final $moved}
-                    }
+                    set start [start_slack $key]
+                    set final [shifted_slack $key]
                     set index [expr {$check eq "setup" ? 0 : 1}]
                     if {[dict exists $predictions $pin,$scene]} {
                         set row [dict get $predictions $pin,$scene]
@@ -507,6 +559,12 @@ foreach entry $checks {
                             }
                             if {![is_number $final] || $final < $bound - $tolerance} {
                                 lappend problems "$pin $scene $check $final below $bound"
+                            }
+
+                            # Hold the shifted arcs to the bound as well, so that a wrong prediction cannot hide a break
+                            set shifted [shifted_slack $key]
+                            if {$shifted < $bound - $tolerance} {
+                                lappend problems "$pin $scene $check shifts give $shifted below $bound"
                             }
                         }
                     }

@@ -21,8 +21,8 @@ Blank lines and lines that begin with `#` are ignored. The first three kinds set
 | `changes N` | the change list holds exactly `N` records |
 | `shift PIN SCENE OP VALUE` | predicted arrival shift of a sink (0 when it has no `shift` record) |
 | `predict PIN SCENE CHECK OP VALUE` | predicted setup or hold slack of an endpoint (its start slack when it has no `predict` record) |
-| `predict-consistent` | every `predict` record agrees with the snapshot's arcs moved by the `shift` records, and every endpoint whose slack moves has a record |
-| `bounds-kept` | every endpoint in every scene ends at or above the hard bound of the user guide's constraint table |
+| `predict-consistent` | every `predict` record agrees with the snapshot's arcs moved by the `shift` records, and every endpoint whose slack moves has a record. A port arc is moved twice, once with its port end fixed and once with that end taking the shift of the `mean` register of its inner register's clock at the scene's corner, and the smaller slack counts |
+| `bounds-kept` | every endpoint in every scene ends at or above the hard bound of the user guide's constraint table, both in the predict table and with its arcs moved by the `shift` records |
 | `unfixed PIN SCENE CHECK CAUSE [slack OP VALUE]` | the report has a block for this endpoint with this cause (`a\|b` accepts either, `*` any) |
 | `not-unfixed PIN` | the report exists and has no block for the pin |
 | `unfixed-count N` | the report exists and holds exactly `N` blocks |
@@ -41,7 +41,8 @@ Blank lines and lines that begin with `#` are ignored. The first three kinds set
 | `dr2_tap_across` | a `move` to a net under another clock gate or mux is never taken, while a legal tap is |
 | `dr3_floors` | a start hold violation is listed, and setup floors come from the reference |
 | `dr6_mean_shift`, `dr6_port_skew` | a gate step that moves the mean register past `mean_shift`, or a port register past `port_skew`, is not taken |
-| `dr6_port_arcs` | port arcs move with their inner register only |
+| `dr6_port_arcs` | a gate insert that moves the mean register gives the port arcs no gain and hides no loss, because each arc keeps the smaller slack of its fixed and its mean-following view |
+| `port_budget_views` | with the mean register behind one gate at the slow corner and behind another at the fast corner, the mean-following view of an output-port setup refuses one gate step and that of an input-port hold cuts the other gate's two steps to one, and both targets are listed with cause `chain` |
 | `dr7_chain`, `dr7_step`, `dr7_area` | an endpoint left by a true constraint cycle, by step size and by the area budget, each with its cause |
 | `dr10_slew_cap` | an edit over the slew or load limit is never taken, one at the limit is |
 | `area_retreat`, `area_retreat_three` | two SRAM steps that keep a hold between them only together, over the area budget, are both given up, a third step that fits is kept, and the pair's targets are listed with cause `area` |
