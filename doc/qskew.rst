@@ -978,23 +978,27 @@ to four buffers a net. The edits of a net are accepted only if the whole
 network, checked again, shows no violation that was not there before.
 
 Given a snapshot, the mend also weighs timing. The snapshot must come from
-the same database (its checksum is compared) and have a typical scene.
-Before the estimate replaces the loaded parasitics, the mend reads, for
-every load of a violating net, its clock arrival and, for a register or an
-SRAM, the earliest and latest data arrival at its outputs, each measured
-from the arrival at the clock input of the net's driver. In each trial that
-clears the net it reads them again, and the difference is the shift of that
-load: the clock pin's for a capture, the outputs' for a launch, so that the
-change of the clock-to-output delay with the clock pin's slew counts (a
-register that a long leaf had held to a slow clock edge launches earlier by
-more than its clock arrival moves). A load that drives more of the tree
-passes its clock shift to every sink of the snapshot below it. Every arc of
-the snapshot that a shifted sink launches or captures is then checked in its
-own scene, with the shift as measured at the typical corner and as scaled
-by the sink's ratio of arrival in the arc's scene to its typical arrival,
+the same database (its checksum is compared) and have a scene at the corner
+of the mend's own session. Before the estimate replaces the loaded
+parasitics, the mend reads, for every load of a violating net, its clock
+arrival and, for a register or an SRAM, the earliest and latest data arrival
+at its outputs, each measured from the arrival at the clock input of the
+net's driver. In each trial that clears the net it reads them again, and the
+difference is the shift of that load: the clock pin's for a capture, the
+outputs' for a launch, so that the change of the clock-to-output delay with
+the clock pin's slew counts (a register that a long leaf had held to a slow
+clock edge launches earlier by more than its clock arrival moves). A load
+that drives more of the tree (a buffer, a clock gate or a divider) passes
+its clock shift to every sink of the snapshot below it. The shifts of the
+nets that earlier buffers and the prior list changed count as well. Every
+arc of the snapshot that a shifted sink launches or captures is then checked
+in its own scene, with the shift as measured and as scaled by the sink's
+ratio of arrival in the arc's scene to its arrival in the session's scene,
 against the bound ``min(guard, start)``: the hold guard for hold, and the
-setup guard for setup, targets included, because the route pass's judge holds
-target TNS and the failing count to the start. Port ends do not move.
+setup guard for setup, targets included, because the route pass's judge
+holds target TNS and the failing count to the start. A port end is checked
+both fixed and moving with the mean register that its budget follows, as in
+the engine.
 
 Among the trials that clear every pin, the mend keeps one that breaks no arc,
 else the one whose worst broken arc lies least below its bound, and only then

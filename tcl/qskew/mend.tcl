@@ -853,7 +853,6 @@ proc qskew::mend::read_timing {path checksum} {
     }
     set limits [dict create]
     set scenes [dict create]
-    set typical ""
     set sink_id [dict create]
     set sink_net [dict create]
     set sink_clock [dict create]
@@ -875,9 +874,6 @@ proc qskew::mend::read_timing {path checksum} {
             }
             scene {
                 dict set scenes [lindex $fields 1] [list [lindex $fields 3] [lindex $fields 4]]
-                if {[lindex $fields 4] eq "typical" && $typical eq ""} {
-                    set typical [lindex $fields 1]
-                }
             }
             net {
                 lassign $fields - id name kind driver parent
@@ -936,10 +932,19 @@ proc qskew::mend::read_timing {path checksum} {
             error "qskew::mend_clock_nets: $path has no $key limit"
         }
     }
-    if {$typical eq ""} {
-        error "qskew::mend_clock_nets: $path has no typical scene to scale the mend's shifts from"
+    # Scale shifts from the scene of the session's own corner
+    set corner [lindex [get_scenes] 0]
+    set measured ""
+    dict for {name entry} $scenes {
+        if {[lindex $entry 0] eq $corner} {
+            set measured $name
+            break
+        }
     }
-    dict set state timing [dict create path $path scenes $scenes typical $typical sink_id $sink_id \
+    if {$measured eq ""} {
+        error "qskew::mend_clock_nets: $path has no scene at the $corner corner to scale the mend's shifts from"
+    }
+    dict set state timing [dict create path $path scenes $scenes measured $measured sink_id $sink_id \
         sink_net $sink_net sink_clock $sink_clock driven $driven children $children arrival $arrival \
         means $means arcs $arcs by_sink $by_sink]
     progress "timing of [dict size $sink_id] sinks and [llength $arcs] arcs from $path"
@@ -1068,12 +1073,14 @@ proc qskew::mend::sinks_below {timing pin} {
 }
 
 proc qskew::mend::find_sinks_below {timing pin} {
+    # A clock gate or divider moves as a sink and carries the sinks below it along
+    set found {}
     if {[dict exists $timing sink_id $pin]} {
-        return [list [dict get $timing sink_id $pin]]
+        lappend found [dict get $timing sink_id $pin]
     }
     set inst [file dirname $pin]
     if {![dict exists $timing driven $inst]} {
-        return {}
+        return $found
     }
     set nets [list [dict get $timing driven $inst]]
     set below {}
@@ -1085,7 +1092,6 @@ proc qskew::mend::find_sinks_below {timing pin} {
             lappend nets {*}[dict get $timing children $net]
         }
     }
-    set found {}
     set wanted [dict create]
     foreach net $below {
         dict set wanted $net 1
@@ -1146,7 +1152,7 @@ proc qskew::mend::timing_breaks {names} {
             }
         }
     }
-    set typical [dict get $timing typical]
+    set measured [dict get $timing measured]
     set count 0
     set worst 0.0
     set where ""
@@ -1186,7 +1192,7 @@ proc qskew::mend::timing_breaks {names} {
                         if {[dict exists $shift $end]} {
                             set value [lindex [dict get $shift $end] $which]
                             if {$scaled} {
-                                set value [expr {$value * [ratio $timing $end $scene $typical]}]
+                                set value [expr {$value * [ratio $timing $end $scene $measured]}]
                             }
                         }
                         lappend moves $value
@@ -1211,12 +1217,12 @@ proc qskew::mend::timing_breaks {names} {
     return [list $count $worst $where]
 }
 
-proc qskew::mend::ratio {timing sink scene typical} {
+proc qskew::mend::ratio {timing sink scene measured} {
     set arrivals [dict get $timing arrival]
-    if {![dict exists $arrivals [list $sink $scene]] || ![dict exists $arrivals [list $sink $typical]]} {
+    if {![dict exists $arrivals [list $sink $scene]] || ![dict exists $arrivals [list $sink $measured]]} {
         return 1.0
     }
-    set reference [dict get $arrivals [list $sink $typical]]
+    set reference [dict get $arrivals [list $sink $measured]]
     if {$reference <= 0} {
         return 1.0
     }
