@@ -153,9 +153,11 @@ where that test or run exists and passes today.
      - Port arcs that follow the mean register let a failing port path sign
        off clean after a gate moves the mean.
      - serious
-     - Port arcs move only with their inner register, and the mean's shift is
+     - A port arc also keeps its outer end fixed, and takes the smaller
+       slack of that view and of the view that follows the mean register
+       (R4-3), so the mean's move is never a gain. The mean's shift is
        bounded.
-     - engine test ``dr6_port_arcs``
+     - engine tests ``dr6_port_arcs`` and ``port_budget_views``
      - covered
    * - R2-4
      - Side shifts on part of a group can't be represented, so the engine
@@ -307,10 +309,12 @@ where that test or run exists and passes today.
      - Port arcs keep their outer side fixed, so a 3 ps mean shift allowed
        at the fast corner turns an input hold of +2 ps into -1 ps unseen.
      - minor
-     - Not fixed. The error is bounded by ``mean_shift`` and the re-time
-       sees it.
-     - none
-     - open
+     - Each port arc is held twice, with its outer end fixed and with it
+       on the mean register of the inner register's clock at the scene's
+       corner, and keeps the smaller slack. A change of the register
+       nearest the mean in a later session is not modelled.
+     - engine tests ``dr6_port_arcs`` and ``port_budget_views``
+     - fixed
    * - R4-4
      - The solver's deterministic work limit does not bound its wall time.
        A synthetic snapshot twice the block's size was still in presolve
@@ -380,3 +384,247 @@ where that test or run exists and passes today.
        stops at it.
      - Tcl-layer checks of the clock mux block
      - covered
+   * - R6-1
+     - Two nets mended in one run are each checked with the shifts of that
+       net alone. The kept buffer on net N1 moves launch register a by -6 ps at
+       the fast corner, and the one on N2 moves capture register b by +5 ps.
+       The hold arc from a to b starts at +14 ps against the 5 ps guard. The
+       check of N1 puts it at +8 ps and that of N2 at +9 ps, but with both
+       edits it is at +3 ps. The same happens when N2 lies below a buffer
+       that N1 loads, because the shifts of N2 are read from the input of
+       its driver.
+     - serious
+     - The trial adds the shifts of every net that earlier buffers of the
+       run and the prior list changed, so two mended nets joined by one
+       arc are checked together.
+     - none yet
+     - fixed
+   * - R6-2
+     - The snapshot predates the edits of earlier runs. The first mode's
+       slow run splits leaf L and moves its half A by -4 ps at the fast
+       corner, which takes a hold arc from A to an SRAM data pin from +11
+       to +7 ps. In the typical run the net to half A is still over the
+       60 ps clock-pin limit and gets a further buffer, another -4 ps. Its
+       check starts from the snapshot's +11 ps and finds +7 ps, while the
+       arc is at +3 ps. That net has no extracted parasitics and no record
+       in the snapshot, so its values before the trial are read with the
+       earlier edits in place and their shifts drop out of the check.
+     - serious
+     - The loads of the prior list's nets are read on the extracted
+       parasitics before the prior edits are made, and their shifts count
+       in every later trial, so an earlier run's shift is not used twice
+       unseen.
+     - none yet
+     - fixed
+   * - R6-3
+     - An arc keeps only the worst path from a launch group to an endpoint,
+       while the mend shifts single registers inside a group. Registers r1
+       and r5 of the fixed reference both reach SRAM data pin D. The fast
+       hold arc to D names the path from r1 at +6 ps, and the path from r5
+       is at +9 ps. A trial that moves r5 by -6 ps and leaves r1 puts the
+       path from r5 at +3 ps, below the guard, and no arc names r5 as its
+       launch. Charging the shift of r5 to every arc of its group instead
+       gives false breaks for an earlier launch, and credits r1's path with
+       a later one that can hide a real capture loss at D. Any cut of the
+       export's arcs by slack or path count loses more arcs in the same
+       way.
+     - serious
+     - Not a fault as written. An arc of the snapshot is the worst path
+       from one launch sink, not from a group, to one endpoint. An arc
+       that the export's cutoff leaves out has more slack than half the
+       period, far beyond any shift of a mend.
+     - none
+     - not a fault
+   * - R6-4
+     - Only a buffer load passes its shift to the sinks below it. The stock
+       tree's slew violation at the egress clock mux input (DR-10) is
+       mended on a net whose load is the mux input, so the functional-mode
+       shift of the egress sinks, port registers included, goes unchecked.
+       A clock gate on a violating leaf has its enable checked as a
+       capture, but the flops behind it move too and are not checked. The
+       statistics divider register is checked as a launch from its output,
+       while the statistics-clock sinks move with it and the arcs
+       between the core and statistics clocks are not checked. An inverter
+       load passes the shift of the wrong edge. Even at a buffer, the
+       arrival at its input leaves out the change of the buffer's delay
+       with its input slew.
+     - serious
+     - A buffer, clock gate or divider among the loads passes its clock
+       shift to every sink of the snapshot below it, a gate or divider
+       also moving as a sink itself. A mux input passes it in every mode,
+       which can refuse a trial needlessly but hides nothing. An inverter
+       passes the shift of its input edge, and the change of a load's own
+       delay with its input slew is left out.
+     - none yet
+     - partly fixed
+   * - R6-5
+     - A ratio of clock arrivals cannot carry a shift that is the
+       difference of two terms to another corner. A buffer's delay follows
+       the process corner, and the wire and slew gain it buys follows the
+       RC corner (maximum RC at slow, minimum at fast). A full-load buffer
+       of 14 ps at typical that gains 13 ps on the wire and edge measures
+       +1 ps, and the ratio gives under +1 ps at fast. If the buffer falls
+       to 9 ps at fast while the gain stays at 12 ps, the registers launch
+       3 ps earlier, a hold loss where the check saw a gain. Neither the
+       typical shift nor its scaled value bounds the fast shift. The
+       clock-to-output part (6 ps of about 23 ps on the packet buffer's
+       9-register leaf) does not follow the clock arrival at all.
+     - serious
+     - Measure each trial's shifts in the slow and fast corners as well,
+       each in its own openroad process beside the typical one, as the
+       export does. Where that costs too much, measure in this way only the
+       trials that clear every pin at typical, before the choice is made.
+     - mend test comparing scaled and measured fast shifts of a full-load
+       buffer on a resistive leaf, and the full-size route pass record of
+       predicted and extracted shifts per scene
+     - open
+   * - R6-6
+     - The ratio is taken against the wrong arrival in two runs. In the
+       first mode's slow run the trial is timed at slow, and its shift is
+       then scaled by slow over typical a second time (a ratio of 1.4
+       becomes 1.96) and carried to fast by fast over typical. The start
+       export has no typical scene for the alternate mode, so for an egress
+       sink clocked in that mode through the other mux pin, its arrivals in
+       the alternate mode are divided by a typical arrival of the first
+       mode, taken through a different pin above the mux.
+     - minor
+     - The shift is scaled from the snapshot's scene at the corner of the
+       mend's own session, so the slow run is no longer scaled twice. The
+       alternate mode's typical arrivals are still taken from the first
+       mode's scene.
+     - none yet
+     - partly fixed
+   * - R6-7
+     - Each shift is a trial reading on the scaled estimate less a reading
+       taken before on extracted parasitics. It therefore contains the
+       estimate's error, and a trial that changes nothing still shows
+       a shift. On a 9-register leaf whose resistive detour lies near r1 to
+       r4, extraction can give 25 ps to r1 and 8 ps to r9 where the
+       estimate, scaled to the net's total, gives about 15 ps to each. An
+       empty trial then moves r1 by -10 ps and r9 by +7 ps. Where the
+       estimate also replaces the extracted parasitics of the registers'
+       output nets, their clock-to-output adds to the error. After a split
+       both halves take the whole net's ratio, though the detour stays with
+       one half or is lost in the ECO route.
+     - serious
+     - Read the values before the trial after the estimate has replaced the
+       extracted parasitics, with no edit made, so both readings share one
+       model. The slack itself still comes from the snapshot. Scale each
+       load's branch by the ratio of extracted to estimated delay on that
+       branch, not by the ratio of the whole net. Record the predicted and extracted shift of each
+       mended load after the ECO route, and widen the arc bounds by the
+       largest error seen on the first block.
+     - mend test with an empty trial, which must give zero shifts, and the
+       full-size route pass record of predicted against extracted shifts
+     - open
+   * - R6-8
+     - Arrival differences leave two terms of a check out. With the 5%
+       early and late derates, a hold arc between the two halves of a split
+       leaf loses the common-path credit on both new buffers, about 2 ps
+       for two 20 ps buffers against a 5 ps guard. A flop's setup and hold
+       times are tables over its clock pin's slew, so a capture whose slew
+       falls from 65 ps changes its requirement as well as its arrival.
+     - minor
+     - For arcs whose two ends both lie below the trial's nets, and for the
+       checks at each capture on them, take the change of the check's slack
+       in the trial (launch path, capture path and common-path credit
+       together), on one model as in R6-7.
+     - mend test on a split leaf with a shift-register chain across the
+       halves
+     - open
+   * - R6-9
+     - Among trials that all break an arc, the choice follows the depth
+       below the bound, not what the judge rejects. Trial A takes a fast
+       hold arc that starts at +2 ps, which is its bound, to -1 ps, 3 ps
+       below. Trial B takes one that starts at +20 ps to +1 ps, 4 ps below
+       the 5 ps guard. The rule keeps A, a new hold violation with a hold
+       WNS below the start's, which the judge rejects (R3-5). B would pass.
+     - serious
+     - Rank trials first by the judge's tests on predicted slack (new hold
+       violations, hold WNS against the start, target TNS and the count of
+       failing endpoints against the start, block WNS against the
+       baseline), then by depth below the guard, then by area and slew
+       margin. The further-buffer step compares trials in the same order.
+     - mend test with the two trials above
+     - open
+   * - R6-10
+     - A mend that still breaks an arc with four buffers a net is applied,
+       judged alone and rejected. Round 1 then solves from the start, and
+       the route pass ends with the clock-net violation that the mend was
+       to clear. On the packet buffer's leaf this happens whenever no
+       split leaves the two SRAM write-data holds clean, although the
+       engine could restore them by moving the SRAM's group or the leaf's.
+     - serious
+     - Where the judge rejects the mend on timing figures alone and the
+       mend lowers the count of clock-net violations, solve round 1 on an
+       export of the mended result with the start's floors, and judge the
+       two together against the start. The start is kept only if that
+       fails as well.
+     - route pass on the reduced block with a mend case in which every
+       split breaks a hold, and the full-size route pass
+     - open
+   * - R6-11
+     - The mend holds port ends fixed and never checks port registers
+       against the mean. The split leaf holds the core clock's mean
+       register m, and the kept trial moves m by -6 ps at the fast corner.
+       A port register that arrives 17 ps after m, under a 20 ps
+       port-register skew limit, is then 23 ps from it, which signoff
+       counts, and no arc breaks. The core clock's port budgets count from
+       m, so each core port arc moves by 6 ps and loses it on its setup or
+       its hold, while the check holds it still. If the shifts change which
+       register lies nearest the mean, each budget jumps by the gap between
+       the two registers.
+     - serious
+     - A port end is checked both fixed and moving with the mean register
+       that its budget follows, as in the engine. Port-register skew
+       against the mean and a change of the register nearest the mean are
+       not checked.
+     - none yet
+     - partly fixed
+   * - R6-12
+     - The five trial points lie on the line from the driver toward the
+       loads, and no step keeps them out of macros, halos and blockages. On
+       a leaf to an SRAM clock pin driven from beyond the macro's corner,
+       the middle points fall in the halo. Legalization then moves the
+       buffer to the halo edge, away from the point whose slew and shifts
+       the trial measured.
+     - minor
+     - Not a fault as written. Each of the five points is moved to the
+       nearest free legal site within the mend's displacement setting,
+       and a site over a macro, its halo or a placement blockage is never
+       used, so legalization keeps the buffer where it was timed.
+     - none
+     - not a fault
+   * - R6-13
+     - The tree pass's mend still splits leaves without weighing timing.
+       The packet buffer's leaf split there would break the two SRAM
+       write-data holds before routing, and the stock hold repair that
+       follows pads those pins. The pads' delay comes off the setup of the
+       same SRAM data pins at the slow corner. These are target endpoints,
+       and the route pass edits only the clock tree, so it cannot remove
+       the pads.
+     - minor
+     - Run the same weighing in the tree pass, on an export of the tree's
+       database taken before the mend. There the trials and the snapshot
+       share placement parasitics, and the first error of R6-7 does not
+       arise.
+     - tree pass on the reduced block with a mend case whose split breaks
+       an SRAM hold, comparing the stock repair's hold buffers with and
+       without the weighing
+     - open
+   * - R6-14
+     - The search for further buffers has no time bound. The first buffer
+       is chosen from 15 trials (all loads and either half, at five
+       points). Each further buffer tries four groups at five points on
+       each net made so far, so the second to fourth buffers cost 40, 60
+       and 80 trials, up to 195 for one net in one run, and a net can come
+       up in each of the three runs. Each trial updates timing and checks
+       the arcs of the sinks below its loads. The time per trial is not
+       recorded, and the full-size route pass already takes 51 minutes
+       (DR-4).
+     - minor
+     - Try further buffers only on nets that carry an end of a broken arc.
+       Stop the search at a share of ``QSKEW_ROUTE_MINUTES`` and keep the
+       best trial so far. Record the trial count and minutes per net.
+     - full-size route pass record of the mend's trials and time
+     - open
