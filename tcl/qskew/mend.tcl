@@ -537,7 +537,7 @@ proc qskew::mend::mend_net {name factors} {
         set best {}
         set choices {}
         foreach target [expr {$repair ? $nets : [list [lindex $current 1]]}] {
-            foreach candidate [candidates $target] {
+            foreach candidate [candidates $target $repair] {
                 lappend choices [list $target $candidate]
             }
         }
@@ -550,22 +550,24 @@ proc qskew::mend::mend_net {name factors} {
             set result [worst [concat $nets [list [dict get $undo new]]] $factors]
             set area [lindex [lsearch -inline -index 0 [dict get $state buffers] $cell] 1]
             set pass [expr {[lindex $result 0] <= 1.0}]
-            set breaks [expr {$pass ? [timing_breaks [concat $nets [list [dict get $undo new]]]] : [list 0 0.0 ""]}]
+            set trial_breaks [expr {$pass ? [timing_breaks [concat $nets [list [dict get $undo new]]]] : [list 0 0.0 ""]}]
             undo $undo
-            set broken [expr {[lindex $breaks 0] > 0}]
 
             # Prefer a candidate that clears every pin, then one that keeps the timing arcs of the sinks it
-            # shifts (or breaks them least), then the smallest buffer, then the widest margin
-            set key [list [expr {!$pass}] $broken [expr {-[lindex $breaks 1]}] [expr {$pass ? $area : 0}] [lindex $result 0]]
+            # shifts (or breaks them least), then the smallest buffer, then the widest margin. A further
+            # buffer for broken arcs is ranked by how many it leaves broken first.
+            set count [lindex $trial_breaks 0]
+            set broken [expr {$repair ? $count : $count > 0}]
+            set key [list [expr {!$pass}] $broken [expr {-[lindex $trial_breaks 1]}] [expr {$pass ? $area : 0}] [lindex $result 0]]
             if {$best eq "" || [compare_keys $key [lindex $best 0]] < 0} {
-                set best [list $key $trial $candidate $breaks]
+                set best [list $key $trial $candidate $trial_breaks]
             }
         }
         if {$best eq ""} {
             break
         }
         if {$repair} {
-            # A buffer for broken arcs must keep the net clear and break fewer of them, or break them less
+            # A buffer for broken arcs must keep the net clear and break fewer of them, or as many less deeply
             lassign [lindex $best 3] count low
             if {[lindex $best 0 0] || $count > [lindex $breaks 0] || ($count == [lindex $breaks 0] && $low <= [lindex $breaks 1])} {
                 break
@@ -642,7 +644,7 @@ proc qskew::mend::compare_keys {a b} {
 # Candidate edits of a net: {CELL LOADS X Y}
 # The buffer takes every load, or either half of them split across their wider spread, and sits at
 # one of five points on the way from the driver to those loads, nearest the driver first.
-proc qskew::mend::candidates {name} {
+proc qskew::mend::candidates {name {pins_alone 0}} {
     upvar #0 ::qskew::mend_data::state state
     set block [dict get $state block]
     set net [$block findNet $name]
@@ -677,10 +679,10 @@ proc qskew::mend::candidates {name} {
     }
     set groups [list $loads]
 
-    # Where buffers share the net with clock pins, the clock pins alone may go behind the new buffer, when
-    # the mend weighs timing
+    # Where buffers share the net with clock pins, a further buffer for broken arcs may take the clock
+    # pins alone
     set pins {}
-    if {[dict exists $state timing]} {
+    if {$pins_alone} {
         foreach load $loads {
             set inst [sta::find_instance [file dirname [lindex $load 0]]]
             if {$inst ne "NULL" && ![get_property $inst is_buffer] && ![get_property $inst is_inverter]} {
@@ -911,6 +913,16 @@ proc qskew::mend::read_timing {path checksum} {
                 if {![dict exists $capture $endpoint]} {
                     close $channel
                     error "qskew::mend_clock_nets: $path:$number: arc names undeclared endpoint $endpoint"
+                }
+                if {$launch ne "port" && ![dict exists $sink_net $launch]} {
+                    close $channel
+                    error "qskew::mend_clock_nets: $path:$number: arc names undeclared launch sink $launch"
+                }
+                foreach key {hold_guard setup_guard} {
+                    if {![dict exists $limits $key]} {
+                        close $channel
+                        error "qskew::mend_clock_nets: $path:$number: arc before a $key limit, which the snapshot must give first"
+                    }
                 }
                 set into [dict get $capture $endpoint]
                 # A failing setup check, target or not, may not fall further, since the route pass's judge

@@ -248,6 +248,7 @@ check read.route tclsh "$here/snapshot_check.tcl" "$out/route.snap"
 check spef.read grep -q "parasitics from" "$logs/export.route.func_slow.log"
 "$here/mux_port_check.sh" || failed=$((failed + 1))
 QSKEW_TINY_WORK=$work "$here/clock_pin_check.sh" || failed=$((failed + 1))
+QSKEW_TINY_WORK=$work "$here/mend_timing_check.sh" || failed=$((failed + 1))
 QSKEW_TINY_WORK=$work "$here/unloaded_check.sh" || failed=$((failed + 1))
 QSKEW_TINY_WORK=$work "$here/tap_check.sh" || failed=$((failed + 1))
 

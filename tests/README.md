@@ -96,6 +96,7 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `route.*`, `verify.*` | a change list applied to the routed block, routed again and checked for placement, fill, routing and DRC |
 | `block.*`, `network.*`, `parser.refused`, `before.*`, `mend.*`, `after.*`, `connections.*` | `tcl/mux_port_check.sh`, which `tcl/run.sh` calls, takes the clock mux block of `cases/mux_port` to its clock tree. There the net from clock port clk_b to the mux breaks the 320 ps slew limit at the slow corner in both modes, and no other pin breaks a limit. The checks show that the measurement counts it in each mode and refuses a report line it cannot read, that the mend clears it in both modes with no `# unmended` line and without writing the database, and that the applied list rewires no other net. |
 | `weaken`, `count.*`, `measure.*`, `judge.weak`, `judge.refused`, `judge.mended`, `mend.*`, `apply`, `bars.*` (clock-pin slew) | `tcl/clock_pin_check.sh`, which `tcl/run.sh` calls, swaps the driver of the tiny block's leaf with the most register clock pins (17, on `clknet_3_7__leaf_clk_regs`) for a hold buffer in a copy of the tree database, which puts those pins at 161.7 ps against the 60 ps clock-pin limit at typical. The checks show that the measured count, pin population and worst pin agree with a plain listing of signoff's population, that a typical scene without the limit stops the measurement, that the judge rejects the weakened copy for its clock pins, and that the mend, run at the slow scene and then at typical from the slow scene's list, clears them with buffers driven from the weakened net, with no `# unmended` line. A mend from its own list must add nothing, the applied list must leave no pin over the limit, and the bar table must give each variant's count and fail the clock-pin line of a result that keeps the weakened leaf. Crafted inputs show that the count comparison, the judge check, the series check of the mend's list and the bar-table check can fail. |
+| `mend.*`, `tighten.*`, `pick.sink`, `mixed.copy`, `spoiled`, `refused.*`, `weak.untouched` (mend timing) | `tcl/mend_timing_check.sh`, which `tcl/run.sh` calls, weakens the same leaf as the clock-pin checks and exports the weakened copy at the slow, fast and typical scenes of the first mode, as the route pass exports its start. Given the merged snapshot, the mend, run at the slow scene and then at typical, must clear the clock pins, and its line for the net must say whether it kept every timing arc of the shifted sinks. Copies of the snapshot then put arcs at their bound, min(guard, start). When every arc of the 17 sinks on the net is at its bound, every trial that clears the net breaks an arc, so the line must report broken arcs. When every arc of the one sink there whose arcs break on a shift either way (`valid_q`) is at its bound, the first buffer must break its arcs, and the line must end either with broken arcs or with every arc kept after a further buffer. There can be no more of them than the sinks on the net launch or capture, the worst one named must be such an arc, and it must lose slack when the applied list is timed again. Arcs of the other sinks at their bound must change neither the list nor the line. Without a snapshot the mend must write the list that it writes with the smallest buffer alone, which clears the net with one insert. With every arc raised by 1000 ps, so that none can break, it must write the list that it writes without a snapshot, on the weakened copy and on a copy where 8 of the net's loads already sit behind a buffer. On that copy, with the arcs of the 8 sinks behind the buffer at their bound, the line must report broken arcs, because a shift at the buffer's input moves every sink below it. A snapshot of the tree database, one without a typical scene, a version 2 header, a change list, an arc with a field missing, an arc that names an undeclared endpoint or launch sink, a snapshot without `hold_guard` or `setup_guard`, and a missing file must each stop the mend with a message that names the file and the fault, and no list may be written. The weakened database must be left as it was. |
 | `merge.tap.*`, `export.*`, `flag`, `taps.*` (tap moves) | `tcl/tap_check.sh`, which `tcl/run.sh` calls, first merges three hand-written scenes (`tcl/tap_merge_check.tcl`). A tap move whose own shift is at least +0.5 ps in every scene must get STEPS 1, one at most -0.5 ps in every scene -1, and one with mixed signs or a shift within 0.5 ps of zero in any scene must be left out with its delay and side lines. A sink whose only edits were left out must not be listed as movable. An insert, remove or resize with STEPS 0 must be refused with nothing written, and the message must read like `edit 8 is a remove with a step count of 0, which only a tap move may have`. The script then exports the tiny block's slow scene from a copy of the tree database with the radius unset and at 0, where no edit may have STEPS 0 and every move must go to the parent net, and at -5, `12um`, `nan` and `inf`, which must be refused with nothing written and a message that names `tap_radius` and the value. It also exports at 15 um, once from that copy and once from a second copy in which the nearest offered taps of four sinks are marked (one net dont-touch, one driver `FIRM`, one `LOCKED` and one leaf driver swapped for an inverter). `tcl/tap_export_check.tcl` derives the taps from OpenDB and the Liberty functions alone. It finds every SRAM and clock-gate clock pin in the database and fails if the snapshot lists a different set. The net above a chain of buffers and inverters stands for the root, gate, mux or divider, and a tap's distance is taken from its driver's center to the clock pin's average position. A net can serve a sink when it lies within the radius and has the same chain top and polarity, unless it is the sink's present net, the parent of any SRAM's or clock gate's net, marked, or a net with one load. The net goes to the nearest of the pins it can serve, and every movable sink must get the nearest four of its nets, or all of them where it has fewer, nearest first. Distances within 0.001 um of each other or of the radius may go either way. The check then recomputes the taps with each rule dropped in turn and fails if a rule changes no sink's taps. On the unmarked copy this is asked of the nearest pin, the limit of four, the parent, single-load, chain-top and radius rules, and on the marked copy of the marks and the polarity. All six SRAM and clock-gate pins of the tiny block are movable, so it cannot show whether a pin that is not movable keeps the nets nearest to it. |
 
 The judge cases start from the figures of the full-size route pass, which must be kept, and change one rule's inputs each: a negative WNS that gets worse, target TNS that falls, each violation count rising by one, a scene or a key the judge needs left out. The port budget cases move every reference arrival by 5 ps and every port figure by what that shift costs, so the held figures equal the base's, and then take 4.2 ps or 2.5 ps from one held figure or leave a key out. The comment at the top of each table gives its columns.
