@@ -561,14 +561,19 @@ next.
      - always
      - the engine's change list, solved against the pass's reference, on the
        start's export when the mend was not kept and on an export of the
-       mended result when it was
+       mended result when it was kept or carried (below)
    * - ``round2``
      - when the judge rejects round 1 and the round can end within
        ``QSKEW_ROUTE_MINUTES`` of the pass's start
      - a new solve from round 1's extracted result, against the same
        reference
 
-The pass keeps the last round that the judge kept, or its start.
+The pass keeps the last round that the judge kept, or its start. A mend that
+the judge rejects on timing figures alone (target TNS, setup and hold WNS and
+violation counts), while it leaves fewer clock-net and clock-pin violations
+than the start, is carried: round 1 solves on the mended result, and its
+result, which holds the mend's edits too, is judged against the start. The
+engine's cost then works to win back what the mend lost.
 
 Each scene is exported and measured in an openroad session of its own, with
 one corner's Liberty loaded, because a session with several corners gives a

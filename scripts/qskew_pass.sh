@@ -436,6 +436,26 @@ judge_round() {
   [[ $verdict == keep* ]]
 }
 
+# Whether the judge rejected a round on timing figures alone (target TNS,
+# setup and hold WNS and violation counts)
+timing_only() {
+  local verdict
+  verdict=$(awk -v round="$2" '$1 == round { sub(/^[^ ]+ reject: /, ""); print }' "$1/verdicts.txt" | tail -n 1)
+  [ -n "$verdict" ] || return 1
+  echo "$verdict" | tr ';' '\n' | sed 's/^ *//' | grep -v -E '^(target TNS|[a-z_]+ (setup|hold)_(wns|violations)) ' | grep -q . && return 1
+  return 0
+}
+
+# Whether a result has fewer clock-net and clock-pin violations over its
+# scenes than the start
+fewer_clock_violations() {
+  local count
+  count() {
+    cat "$1"/*.figures | awk '$1 ~ /^clock_(slew|capacitance|pin_slew)_violations$/ { total += $2 } END { print total + 0 }'
+  }
+  [ "$(count "$2")" -lt "$(count "$1")" ]
+}
+
 route_pass() {
   local dir=$work/route start begin round_begin
   local input=$results/tool/6_final.odb
@@ -456,13 +476,24 @@ route_pass() {
   tclsh "$root/scripts/qskew_call.tcl" qskew::write_reference "$dir/start_export/snapshot" "$dir/reference" > /dev/null
   step_time "$dir" "start export" "$start"
 
-  # The current result and the rounds it took
-  local odb=$input spef=$dir/start.spef figures=$dir/start kept=()
+  # The kept result and the rounds it took, and the result that round 1
+  # solves on with the rounds that it carries
+  local result=$input kept=()
+  local odb=$input spef=$dir/start.spef figures=$dir/start carried=()
 
   # Mend the clock network in a round of its own first, so that the engine
-  # solves on the mended tree
-  if route_round "$dir" "$dir/mend" "$odb" "$spef" "$figures" mend && judge_round "$dir" mend; then
-    odb=$dir/mend/edited.odb spef=$dir/mend/edited.spef figures=$dir/mend/edited kept+=(mend)
+  # solves on the mended tree. A mend that clears clock-network violations
+  # but loses timing is carried into round 1, which solves on it and is
+  # judged with it.
+  if route_round "$dir" "$dir/mend" "$odb" "$spef" "$figures" mend; then
+    if judge_round "$dir" mend; then
+      result=$dir/mend/edited.odb kept+=(mend)
+      odb=$result spef=$dir/mend/edited.spef figures=$dir/mend/edited
+    elif timing_only "$dir" mend && fewer_clock_violations "$dir/start" "$dir/mend/edited"; then
+      say "mend carried into round 1: it clears clock-network violations and breaks timing bars alone"
+      echo "mend carried into round 1" >> "$dir/verdicts.txt"
+      odb=$dir/mend/edited.odb spef=$dir/mend/edited.spef figures=$dir/mend/edited carried=(mend)
+    fi
   fi
 
   # Round 1 solves from there. If its routed result breaks a bar, round 2
@@ -471,15 +502,16 @@ route_pass() {
   round_begin=$(date +%s)
   if route_round "$dir" "$dir/round1" "$odb" "$spef" "$figures" engine; then
     if judge_round "$dir" round1; then
-      odb=$dir/round1/edited.odb kept+=(round1)
+      result=$dir/round1/edited.odb kept+=("${carried[@]}" round1)
     elif [ $(( $(date +%s) - begin + $(date +%s) - round_begin )) -gt $(( QSKEW_ROUTE_MINUTES * 60 )) ]; then
       say "round2 left out: it would end past QSKEW_ROUTE_MINUTES=$QSKEW_ROUTE_MINUTES"
       echo "round2 left out for time" >> "$dir/verdicts.txt"
     elif route_round "$dir" "$dir/round2" "$dir/round1/edited.odb" "$dir/round1/edited.spef" "$dir/round1/edited" engine \
         && judge_round "$dir" round2; then
-      odb=$dir/round2/edited.odb kept+=(round1 round2)
+      result=$dir/round2/edited.odb kept+=("${carried[@]}" round1 round2)
     fi
   fi
+  odb=$result
 
   local variant=$results/tool_route round
   mkdir -p "$variant"
