@@ -287,7 +287,8 @@ means the slack in the snapshot, and floor means the slack in the reference.
    * - not a target, setup
      - ``min(setup_guard, floor, start)``
    * - target, setup
-     - ``min(baseline_wns, start)``
+     - ``min(baseline_wns, start)``, and in the route pass
+       ``min(setup_guard, start)`` for a target that passes at the start
 
 A bound never lies above the start slack, so an arc that no edit can change
 never makes the problem infeasible.
@@ -762,9 +763,15 @@ bands therefore still rest on the earlier, unconfined figures above.
      - the tighter of the kit's port-register bounds (5% of the core
        period, or 30 ps)
    * - ``mean_shift``
-     - 3 ps
+     - 3 ps, and in the route pass at most half the smallest port-path
+       slack that passes at the round's start in a slow or fast scene
      - keeps the signoff timer's choice of mean register, and so the port
-       budgets, where the export found them
+       budgets, where the export found them. A routed block's hold repair
+       can leave input-port holds a fraction of a picosecond above zero
+       (0.27 ps on the packet buffer), and a fresh session takes the port
+       budgets from whichever register then lies nearest the mean, so the
+       route pass lets the mean move by half that slack and leaves the
+       other half for the new pick
    * - ``hold_step_allowance``
      - 15 ps in the tree pass
      - less than one SRAM step at the fast corner, which the flow's hold

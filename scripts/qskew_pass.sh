@@ -130,10 +130,10 @@ extract() {
 figure() { awk -v key="$2" '$1 == key { print $2 }' "$1"; }
 
 limits() {
-  local pass=$1 baseline_wns=$2 area_budget=$3 allowance=$4
+  local pass=$1 baseline_wns=$2 area_budget=$3 allowance=$4 mean_shift=${5:-$QSKEW_MEAN_SHIFT}
   echo "hold_guard $QSKEW_HOLD_GUARD setup_guard $QSKEW_SETUP_GUARD baseline_wns $baseline_wns" \
        "area_budget $area_budget max_clock_slew $QSKEW_MAX_CLOCK_SLEW max_clock_cap $QSKEW_MAX_CLOCK_CAP" \
-       "port_skew $QSKEW_PORT_SKEW mean_shift $QSKEW_MEAN_SHIFT hold_step_allowance $allowance" \
+       "port_skew $QSKEW_PORT_SKEW mean_shift $mean_shift hold_step_allowance $allowance" \
        "hold_pad_area $QSKEW_HOLD_PAD_AREA arc_cutoff $QSKEW_ARC_CUTOFF"
 }
 
@@ -366,12 +366,24 @@ route_apply() {
 # 2% of the baseline's less what is already added, and every target must stay
 # at or above the baseline's worst setup slack
 route_limits() {
-  local figures=$1 area base_area wns budget
+  local figures=$1 area base_area wns budget mean_shift scene
   area=$(figure "$figures/${first_mode}_slow.figures" cell_area)
   base_area=$(figure "$work/measure/base/${first_mode}_slow.figures" cell_area)
   wns=$(worst_setup "$work/measure/base")
   budget=$(awk -v a="$area" -v b="$base_area" -v p="$QSKEW_AREA_PCT" 'BEGIN { v = b * p / 100 - (a - b); printf "%.3f", (v > 0 ? v : 0) }')
-  limits route "$wns" "$budget" 0
+
+  # Port budgets follow the register nearest each clock's mean arrival, which
+  # a fresh session picks again, so the mean may move by half the smallest
+  # port-path slack that still passes, the other half left for that pick
+  mean_shift=$QSKEW_MEAN_SHIFT
+  for scene in "${scenes[@]}"; do
+    set -- $scene
+    [ "$4" = typical ] && continue
+    mean_shift=$(awk -v limit="$mean_shift" '$1 ~ /^port_(input|output)_(setup|hold)_/ && $2 >= 0 && $2 / 2 < limit { limit = $2 / 2 }
+      END { printf "%.3f", limit }' "$figures/$1.figures")
+  done
+  say "route pass mean shift limit $mean_shift ps" >&2
+  limits route "$wns" "$budget" 0 "$mean_shift"
 }
 
 # One round of the route pass from FROM_ODB and its parasitics: the clock-net

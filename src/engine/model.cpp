@@ -398,7 +398,10 @@ void buildChecks(const Snapshot& s, const Reference& reference, Model& model)
                 check.padBound = withoutAllowance;
             check.weight = 10;
         } else if (endpoint.target) {
-            check.bound = std::min(limits.baselineWns, check.start);
+            // A routed target that passes must keep passing, since the route pass's judge counts failing
+            // endpoints; before routing the stock flow's repair still follows
+            bool passing = s.pass == Pass::Route && check.start >= 0;
+            check.bound = std::min(passing ? limits.setupGuard : limits.baselineWns, check.start);
             check.weight = s.scenes[check.scene].role == Role::Slow ? 1 : 0;
         } else {
             check.bound = std::min(limits.setupGuard, check.start);

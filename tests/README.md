@@ -59,6 +59,7 @@ Blank lines and lines that begin with `#` are ignored. The first three kinds set
 | `program_area_choice` | the budget holds one step at one SRAM or two steps at another, and the two steps, which cut more, are kept |
 | `program_tie` | two identical SRAM and gate pairs tie for a budget that holds one, and three runs keep the same pair and write the same files |
 | `program_area_cause` | of two such pairs the one that cuts more is kept, and the targets of the other are listed with cause `area` |
+| | `program_rounding`, `program_tie` and `program_area_cause` are tree-pass snapshots, because their choices trade a passing gate enable into failing, which the route pass no longer allows |
 
 ## Known misses
 
