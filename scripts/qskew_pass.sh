@@ -367,6 +367,11 @@ route_apply() {
 # at or above the baseline's worst setup slack
 route_limits() {
   local figures=$1 area base_area wns budget mean_shift scene
+  for scene in "${scenes[@]}"; do
+    set -- $scene
+    [ -s "$figures/$1.figures" ] || { say "no figures of $1 in $figures" >&2; return 1; }
+  done
+  [ -s "$work/measure/base/${first_mode}_slow.figures" ] || { say "no figures of the baseline in $work/measure/base" >&2; return 1; }
   area=$(figure "$figures/${first_mode}_slow.figures" cell_area)
   base_area=$(figure "$work/measure/base/${first_mode}_slow.figures" cell_area)
   wns=$(worst_setup "$work/measure/base")
@@ -406,7 +411,11 @@ route_round() {
     cp "$pass_dir/start_export/snapshot" "$dir/snapshot"
   else
     start=$(date +%s)
-    export_all route "$from_odb" "$from_spef" "$dir" "$(route_limits "$from_figures")"
+    # A round that cannot be exported stops the pass, since the rounds run
+    # inside conditions that would otherwise pass over the failure
+    local round_limits
+    round_limits=$(route_limits "$from_figures") || exit 1
+    export_all route "$from_odb" "$from_spef" "$dir" "$round_limits" || { say "$name: export failed"; exit 1; }
     step_time "$pass_dir" "$name export" "$start"
   fi
   if [ "$kind" != mend ]; then
@@ -484,7 +493,9 @@ route_pass() {
   # Export the start once: the mend keeps the timing arcs it gives, round 1
   # solves on it when the mend is not kept, and the pass's floors come from it
   start=$(date +%s)
-  export_all route "$input" "$dir/start.spef" "$dir/start_export" "$(route_limits "$dir/start")"
+  local start_limits
+  start_limits=$(route_limits "$dir/start") || return 1
+  export_all route "$input" "$dir/start.spef" "$dir/start_export" "$start_limits" || return 1
   tclsh "$root/scripts/qskew_call.tcl" qskew::write_reference "$dir/start_export/snapshot" "$dir/reference" > /dev/null
   step_time "$dir" "start export" "$start"
 

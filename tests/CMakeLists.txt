@@ -38,6 +38,8 @@ set(QSKEW_CASES
     program_area_choice
     program_tie
     program_area_cause
+    route_passing_target
+    tree_passing_target
 )
 
 # Add one test for each case folder

@@ -546,6 +546,8 @@ foreach entry $checks {
                                     set allowance [dict get $limits hold_step_allowance]
                                 }
                                 set bound [expr {min([dict get $limits hold_guard], $start) - $allowance}]
+                            } elseif {$target && $pass eq "route" && $start >= 0} {
+                                set bound [expr {min([dict get $limits setup_guard], $start)}]
                             } elseif {$target} {
                                 set bound [expr {min([dict get $limits baseline_wns], $start)}]
                             } else {

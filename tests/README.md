@@ -59,6 +59,7 @@ Blank lines and lines that begin with `#` are ignored. The first three kinds set
 | `program_area_choice` | the budget holds one step at one SRAM or two steps at another, and the two steps, which cut more, are kept |
 | `program_tie` | two identical SRAM and gate pairs tie for a budget that holds one, and three runs keep the same pair and write the same files |
 | `program_area_cause` | of two such pairs the one that cuts more is kept, and the targets of the other are listed with cause `area` |
+| `route_passing_target`, `tree_passing_target` | two SRAMs each launch a gate enable that passes at the start. The route pass leaves the SRAM whose every step takes its enable below its start (cause `chain`), and gives the other one step, which keeps its enable above the setup guard, where two steps would leave it passing but below the guard. The same numbers as a tree-pass snapshot take both trades, bounded by `baseline_wns` alone, and one enable ends at -25 ps |
 | | `program_rounding`, `program_tie` and `program_area_cause` are tree-pass snapshots, because their choices trade a passing gate enable into failing, which the route pass no longer allows |
 
 ## Known misses
@@ -78,7 +79,7 @@ The comment at the top of each `expect.txt` works the case through. Where the us
 
 ## Tcl layer tests
 
-`make tcl-test` runs `tcl/run.sh` and then `tcl/route_apply_check.sh` on the tiny block in `cases/tiny`, which is taken through the stock flow into `build/tiny` when its layouts are missing. Before the flow, `tcl/run.sh` runs the judge and port budget cases of `tcl/figures_check.tcl`, which need no layout. Every check prints one line with its result, and a script exits with 1 if any check fails. You can run the figure cases alone:
+`make tcl-test` runs `tcl/run.sh` and then `tcl/route_apply_check.sh` on the tiny block in `cases/tiny`, which is taken through the stock flow into `build/tiny` when its layouts are missing. Before the flow, `tcl/run.sh` runs the judge and port budget cases of `tcl/figures_check.tcl` and the route pass limits of `tcl/route_limits_check.sh`, which need no layout. Every check prints one line with its result, and a script exits with 1 if any check fails. You can run the figure cases alone:
 
     tclsh tests/tcl/figures_check.tcl /tmp/figures
 
@@ -94,6 +95,7 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `judge.*` | `qskew::judge` on the cases of `cases/judge/cases.txt`, each rejection naming exactly the bars that broke, including a hold WNS that goes deeper below zero at an equal hold count, more clock pins over the slew limit in the typical scene, and an area over the given limit |
 | `check.*` | `qskew::check_result`, the check CI runs on the reduced block's result, on the cases of `cases/check_result/cases.txt`: it passes only a result that cuts the base's target TNS and breaks no other bar, fails naming every broken bar, fails when the base has no failing target endpoint, and stops with an error on a missing folder, scene or key |
 | `ports.*` | `qskew::port_budget_change` on the cases of `cases/port_budget/cases.txt` |
+| `extract`, `mean.*`, `missing.*`, `limits.*`, `message.stderr` (route limits) | `tcl/route_limits_check.sh` takes the shell functions and scene lists out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and calls `route_limits` on folders of hand-written figures with the packet buffer's settings. The `mean_shift` it gives must be half the smallest port-path slack of zero or more over the slow and fast scenes (1.3 ps from 2.6 ps at `alt_fast`, 0.55 ps from 1.1 ps at `func_slow`, 0 from a slack of exactly 0), whatever the typical scenes and the failing slacks hold, and `QSKEW_MEAN_SHIFT` where that half is larger or no slack passes. A missing figures file, of the first scene read or of the last, must end the call with a non-zero status and no limits line. The line must hold only key and value pairs, every key of the snapshot's `limits` among them, with the guards of the settings and no hold allowance, while the progress message goes to standard error. |
 | `route.*`, `verify.*` | a change list applied to the routed block, routed again and checked for placement, fill, routing and DRC |
 | `block.*`, `network.*`, `parser.refused`, `before.*`, `mend.*`, `after.*`, `connections.*` | `tcl/mux_port_check.sh`, which `tcl/run.sh` calls, takes the clock mux block of `cases/mux_port` to its clock tree. There the net from clock port clk_b to the mux breaks the 320 ps slew limit at the slow corner in both modes, and no other pin breaks a limit. The checks show that the measurement counts it in each mode and refuses a report line it cannot read, that the mend clears it in both modes with no `# unmended` line and without writing the database, and that the applied list rewires no other net. |
 | `weaken`, `count.*`, `measure.*`, `judge.weak`, `judge.refused`, `judge.mended`, `mend.*`, `apply`, `bars.*` (clock-pin slew) | `tcl/clock_pin_check.sh`, which `tcl/run.sh` calls, swaps the driver of the tiny block's leaf with the most register clock pins (17, on `clknet_3_7__leaf_clk_regs`) for a hold buffer in a copy of the tree database, which puts those pins at 161.7 ps against the 60 ps clock-pin limit at typical. The checks show that the measured count, pin population and worst pin agree with a plain listing of signoff's population, that a typical scene without the limit stops the measurement, that the judge rejects the weakened copy for its clock pins, and that the mend, run at the slow scene and then at typical from the slow scene's list, clears them with buffers driven from the weakened net, with no `# unmended` line. A mend from its own list must add nothing, the applied list must leave no pin over the limit, and the bar table must give each variant's count and fail the clock-pin line of a result that keeps the weakened leaf. Crafted inputs show that the count comparison, the judge check, the series check of the mend's list and the bar-table check can fail. |
