@@ -555,14 +555,13 @@ where that test or run exists and passes today.
        split leaves the two SRAM write-data holds clean, although the
        engine could restore them by moving the SRAM's group or the leaf's.
      - serious
-     - Where the judge rejects the mend on timing figures alone and the
-       mend lowers the count of clock-net violations, solve round 1 on an
-       export of the mended result with the start's floors, and judge the
-       two together against the start. The start is kept only if that
-       fails as well.
-     - route pass on the reduced block with a mend case in which every
-       split breaks a hold, and the full-size route pass
-     - open
+     - A mend that the judge rejects on timing figures alone, while it
+       leaves fewer clock-net and clock-pin violations than the start, is
+       carried: round 1 solves on it and is judged with it against the
+       start.
+     - full-size route passes at be688ea and 67bde5a, where round 1
+       solved on the carried mend
+     - fixed
    * - R6-11
      - The mend holds port ends fixed and never checks port registers
        against the mean. The split leaf holds the core clock's mean
@@ -576,10 +575,14 @@ where that test or run exists and passes today.
        the two registers.
      - serious
      - A port end is checked both fixed and moving with the mean register
-       that its budget follows, as in the engine. Port-register skew
-       against the mean and a change of the register nearest the mean are
-       not checked.
-     - none yet
+       that its budget follows, as in the engine, and the route pass lets
+       each clock's mean move by half the smallest passing port-path slack.
+       A change of the register nearest the mean is not refused: on the
+       full-size route pass at 67bde5a the mean moved by 0.02 ps, the
+       session that timed the result took the budget from a register 0.2 ps
+       earlier, and two input-port holds 0.1 ps above zero failed.
+       Port-register skew against the mean is not checked.
+     - full-size route pass at 67bde5a
      - partly fixed
    * - R6-12
      - The five trial points lie on the line from the driver toward the

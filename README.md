@@ -63,16 +63,37 @@ capacitance (0), area (+0.43%) and the other violation counts, with drc,
 lvs, equiv and the frozen check passing. It missed target TNS (58.1% of the
 baseline against 40%), the clock-pin slew at typical (8 register clock pins
 a mode at up to 64.9 ps against 60 ps, signoff's clock check fails) and the
-port-path bound (-3.9 ps against 3 ps). Figures below come from the runs
-recorded in `runs/`, each of which names its commit.
+port-path bound (-3.9 ps against 3 ps). The route pass was run three more
+times on the same routed tool variant, with a mend that weighs timing and
+with a round 1 that solves on the mended tree (commits c86e3c8, be688ea and
+67bde5a, `runs/pktbuf/17-route-pass-timing-mend.md`). The last run's mend
+and round 1 cleared the 8 pins and reached 54.1% of the baseline's target
+TNS, but left two input-port holds at -0.1 ps, so the judge rejected it and
+the release result stands. Figures below come from the runs recorded in
+`runs/`, each of which names its commit.
 
 ### Met
 
 - The engine, the Tcl layer and the pass driver are built. The engine tests
-  written from the user guide pass (34 cases), as do the Tcl-layer checks
-  (169, with 135 judge, gain-check and port-budget cases), the clock mux
-  block's 34, the 24 clock-pin slew checks, the 17 checks of drivers left
-  without loads, the 29 tap-move checks and the 21 route-apply checks.
+  written from the user guide pass (37 cases, and 3 known misses), as do the
+  Tcl-layer checks (169, with 135 judge, gain-check and port-budget cases),
+  the clock mux block's 34, the 24 clock-pin slew checks, 69 of the 70 mend
+  timing checks (one a known miss, known issue 16), the 13 route-limit
+  checks, the 17 checks of drivers left without loads, the 29 tap-move
+  checks and the 21 route-apply checks.
+- The route pass's mend weighs the timing arcs of the sinks it shifts, from
+  an export of the pass's start (commit 4780fa2 and after). On the release
+  tool variant it predicted that its old one-buffer split breaks two SRAM
+  write-data holds by 8.7 ps below the guard (9.1 ps once routed), and put
+  each half of the resistive leaf behind its own buffer instead: routed, the
+  8 clock pins went to 0 and no hold fell below zero
+  (`runs/pktbuf/17-route-pass-timing-mend.md`). A mend that the judge
+  rejects on timing alone is carried into round 1 and judged with it.
+- The engine holds each port arc with its budget fixed and with the budget
+  following the mean register, and keeps the smaller slack (design review
+  R4-3). In the route pass a target that passes at the start must keep
+  passing, and each clock's mean may move by half the smallest passing
+  port-path slack.
 - The route pass is judged on the bars themselves (negative setup and hold
   WNS per mode and corner, violation counts, clock pins over the slew limit
   at typical, area), runs a recovery round from a rejected result, mends
@@ -140,11 +161,14 @@ Every open item is in the known issues below.
    `12-baseline-750.md`).
 2. Release 1.0 (both passes on the baseline from a clean checkout, every bar
    judged by `qskew::measure` and signoff) misses three bars (see Status and
-   known issues 11, 13 and 14). The route pass kept its start, because its
-   mend round and its round 1 each left two hold violations, so signoff's
-   runs of `rerun` and `tool_route` were not made by the target (the noise
-   step stops when no round is kept), and `tool_route` is the tool
-   variant's database, whose signoff runs are in the record. The machine that
+   known issues 11, 13 and 14). The route pass kept its start in the
+   release run and in the three runs after it (known issue 14). The noise
+   step stops when no round is kept; since commit 4780fa2 signoff's runs of
+   `rerun` and `tool_route` no longer wait on it, and they ran at 67bde5a
+   (`runs/pktbuf/17-route-pass-timing-mend.md`). The release figures still
+   come from a run whose tree pass and route pass ran at two commits, and a
+   release run of the present commit from an empty build folder has not
+   been made. The machine that
    held the 750 ps runs was replaced twice and their databases were lost.
    The first release run from an empty build folder stopped in its detailed
    routes (`runs/pktbuf/14-release-run.md`). The second, from a clean clone
@@ -182,13 +206,20 @@ Every open item is in the known issues below.
    116 endpoints that no kept edit reaches and found no change in either
    check. The no-edit rerun leaves every net as it was, so it equals the
    baseline and shows no noise.
-6. The mend looks at neither skew nor hold, and is judged on estimated
-   parasitics scaled to the extracted ones. Its counting takes every input of
-   a cell the clock passes through (mux selects, clock-gate enables) as part
-   of the network. The tree pass measures and mends the clock-pin slew in
-   the first mode's typical scene only, so a pin over the limit in another
-   mode alone is left to the route pass, which, like the bar table, measures
-   every mode at typical.
+6. The mend is judged on estimated parasitics scaled to the extracted ones.
+   The tree pass's mend looks at neither skew nor hold; the route pass's
+   weighs the arcs of its start's export, but predicts each shift from the
+   placement estimate, leaves out the change of a capture's setup and hold
+   time with its clock slew and the common-path credit (design review R6-5
+   to R6-8), and sees no arc beyond the export's cutoff. Its counting takes
+   every input of a cell the clock passes through (mux selects, clock-gate
+   enables) as part of the network. The tree pass measures and mends the
+   clock-pin slew in the first mode's typical scene only, so a pin over the
+   limit in another mode alone is left to the route pass, which, like the
+   bar table, measures every mode at typical. The other open rows of the
+   design review's R6 table (the judge's own tests in the mend's ranking,
+   port-register skew, the tree pass's mend, the mend's search time) are
+   not built.
 7. Floors of the route pass come from its start's export, not from a no-edit
    rerun matched by name, and tree-pass floors are written after the mend.
 8. The engine ends above its relaxation's optimum on full-size snapshots,
@@ -244,7 +275,10 @@ Every open item is in the known issues below.
    chosen moves landed on one net, so the setting stays off
    (`runs/pktbuf/16-tap-moves.md`). The bar is not met after these four
    attempts. What limits it is the step size at the SRAMs and the model's
-   one-edit-at-a-time load and side shifts (known issue 8).
+   one-edit-at-a-time load and side shifts (known issue 8). The route pass's
+   round 1 on the mended release result later reached 54.1% of the baseline
+   once routed, but was rejected for two input-port holds (known issue 14),
+   so the kept figure is still 58.1%.
 12. Block WNS: the first attempt's result ended at -84.9 ps against the
    baseline's -82.7 ps, at the enable of descriptor SRAM 3. The release
    result meets the bar at -70.5 ps.
@@ -252,17 +286,29 @@ Every open item is in the known issues below.
    (alt_slow input setup) on the first attempt's result and -3.9 ps
    (alt_slow `clk_egress_b` output setup) on the release result, over the
    3 ps bound.
-14. signoff's clock check failed on the 750 ps tool variant (11 register
-   clock pins at up to 64.9 ps against 60 ps at typical), which no pass then
-   counted. They are counted and mended now (commit 3cb21e2). In both
-   release runs the tree pass's mend found 3 such pins in the baseline's
-   tree on placement parasitics and cleared them with one BUFx4. Routed, the
-   release's tool variant had 8 other pins over the limit in each mode (row 4
-   of ingress 3, up to 64.9 ps), which the base does not have, so signoff's
-   clock check fails on the release result. The route pass's mend cleared
-   them with one BUFx4 but left two hold violations at 4.1 ps, and the judge
-   rejected it. The mend looks at no hold, and the route pass does not
-   repair the hold misses of a mended result.
+14. signoff's clock check fails on the release result: 8 register clock
+   pins a mode at up to 64.9 ps against 60 ps at typical, all on one leaf of
+   ingress 3 whose route in the tool variant is resistive (3.1 against
+   1.9 kohm in the base). Four attempts at full size have missed it. The
+   release route pass's mend split the leaf with one buffer, and the
+   registers left on the rerouted leaf launched 23 ps earlier at the fast
+   corner and broke two SRAM write-data holds by 4.1 ps. The timing-weighed
+   mend (commit 4780fa2) put each half behind a buffer, cleared the pins and
+   kept every hold, but lost 0.9 ps of target TNS to 0.1 to 0.2 ps errors in
+   its launch shifts, which the judge holds to the start. Carried into round
+   1 (be688ea), it reached -1,070.5 ps but round 1 traded passing gate
+   enables into failing and moved the mean, breaking three input-port holds.
+   With passing targets kept and the mean held to half the smallest port
+   slack (67bde5a), mend and round 1 reached -1,030.3 ps (54.1% of the
+   baseline), 3 fewer failing setup endpoints and no pin over the limit, but
+   two input-port holds fell from +0.107 to -0.102 ps: the session that timed
+   the result took the input budget from a register 0.2 ps earlier than
+   before, because the constraints pick the register nearest the mean anew
+   in each session and the mean had moved by 0.02 ps. With the stock flow's
+   hold repair leaving those holds within 0.3 ps of zero, that pick alone
+   decides them (`runs/pktbuf/17-route-pass-timing-mend.md`). Round 2 was
+   left out each time by the pass's 30-minute limit (the pass took 1,604 to
+   1,716 s).
 15. A pass can leave a clock buffer without loads when it moves all its
    sinks (`clkbuf_leaf_13_clk_core` in the 750 ps tree pass, which also kept
    a CTS dummy load, and five leaf buffers of the core clock in the second
@@ -270,3 +316,10 @@ Every open item is in the known issues below.
    that is left so, as `unloaded` in its list of edited instances, so the
    frozen check allows it (it passed on the second release run's tree
    pass), but the buffer is not removed.
+16. One mend timing check fails and runs as a known miss
+   (`tests/tcl/mend_timing_check.sh`, `mend.tight.retimed`): on arcs put at
+   their bound, the worst arc that the mend names, a hold from an SRAM into
+   a register behind its new buffers, gains 11 ps once the list is applied
+   instead of losing the predicted 17.8 ps, because that register's hold
+   time falls with its clock slew (252 to 88 ps), which the mend does not
+   model (design review R6-8).
