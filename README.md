@@ -323,3 +323,8 @@ Every open item is in the known issues below.
    instead of losing the predicted 17.8 ps, because that register's hold
    time falls with its clock slew (252 to 88 ps), which the mend does not
    model (design review R6-8).
+17. When the route pass keeps its start, `tool_route` is a copy of the tool
+   variant's routed database, and signoff refuses its frozen check ("frozen.start
+   is the final layout itself"), so `make full` ends with that error even
+   though every other check of the result has run. The tree pass's frozen
+   check covers that database.

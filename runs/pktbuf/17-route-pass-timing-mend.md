@@ -112,5 +112,21 @@ The edits of the mend and of round 1 (17 cells) are marked in
 The pass kept its start each time, so the release result is unchanged:
 target TNS 58.1% of the baseline, and signoff's clock check fails on the 8
 pins of the resistive leaf. The no-edit rerun, the bar table and signoff's
-runs of `rerun` and `tool_route` ran at 67bde5a; the noise step stopped
-because no round was kept, and no longer keeps signoff from running.
+runs of `rerun` and `tool_route` ran at 67bde5a, each with its own output
+folder under `build/signoff`; the noise step stopped because no round was
+kept, and no longer keeps signoff from running.
+
+| check | rerun | tool_route (the tool variant's database) |
+|---|---|---|
+| timing, layout, logic | open: slack only | fail: clocks (8 pins at 64.911 ps a mode at TT, limit 60 ps), open: slack |
+| equiv | pass | pass |
+| drc | pass (3 of 3) | pass (3 of 3) |
+| lvs | pass (7 of 7) | pass (7 of 7) |
+| frozen | | error: frozen.start is the final layout itself |
+
+    fail slew/func/TT: 64.911 ps (at most 60), ingress[3].u_ingress.stage[4].row_word[14]$_DFF_P_/CLK; 8 of 10652 pins over
+
+The frozen check of `tool_route` cannot run when the pass keeps its start,
+because its start and its layout are then the same file, so `make full`
+ends with that error; the tree pass's own frozen check of the same database
+passed (`15-release-run-clean.md`).
