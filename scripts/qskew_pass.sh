@@ -463,18 +463,38 @@ timing_only() {
   local verdict
   verdict=$(awk -v round="$2" '$1 == round { sub(/^[^ ]+ reject: /, ""); print }' "$1/verdicts.txt" | tail -n 1)
   [ -n "$verdict" ] || return 1
-  echo "$verdict" | tr ';' '\n' | sed 's/^ *//' | grep -v -E '^(target TNS|[a-z_]+ (setup|hold)_(wns|violations)) ' | grep -q . && return 1
+  echo "$verdict" | tr ';' '\n' | sed 's/^ *//' | grep -v -E '^(target TNS|[a-z0-9_]+ (setup|hold)_(wns|violations)) ' | grep -q . && return 1
   return 0
 }
 
 # Whether a result has fewer clock-net and clock-pin violations over its
 # scenes than the start
 fewer_clock_violations() {
-  local count
-  count() {
-    cat "$1"/*.figures | awk '$1 ~ /^clock_(slew|capacitance|pin_slew)_violations$/ { total += $2 } END { print total + 0 }'
-  }
-  [ "$(count "$2")" -lt "$(count "$1")" ]
+  local file scene before=0 after=0 count
+  for file in "$1"/*.figures; do
+    [ -f "$file" ] || { say "no figures in $1"; return 1; }
+    scene=${file##*/}
+    [ -f "$2/$scene" ] || { say "no $2/$scene"; return 1; }
+    count=$(clock_violation_count "$file") || return 1
+    before=$((before + count))
+    count=$(clock_violation_count "$2/$scene") || return 1
+    after=$((after + count))
+  done
+  [ "$after" -lt "$before" ]
+}
+
+# Clock-net and clock-pin violations of one figures file; a count the
+# measurement writes for the scene must be there
+clock_violation_count() {
+  local keys="clock_slew_violations clock_capacitance_violations"
+  [[ $1 == *_typical.figures ]] && keys="$keys clock_pin_slew_violations"
+  awk -v keys="$keys" -v file="$1" '
+    BEGIN { n = split(keys, wanted); for (i = 1; i <= n; i++) need[wanted[i]] = 1 }
+    ($1 in need) && $2 ~ /^[0-9]+$/ { total += $2; seen[$1] = 1 }
+    END {
+      for (key in need) if (!(key in seen)) { print "qskew_pass.sh: " file " has no count " key > "/dev/stderr"; exit 1 }
+      print total
+    }' "$1"
 }
 
 route_pass() {
