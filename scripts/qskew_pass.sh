@@ -461,7 +461,7 @@ judge_round() {
 # setup and hold WNS and violation counts)
 timing_only() {
   local verdict
-  verdict=$(awk -v round="$2" '$1 == round { sub(/^[^ ]+ reject: /, ""); print }' "$1/verdicts.txt" | tail -n 1)
+  verdict=$(awk -v round="$2" '$1 == round && ($2 == "reject:" || $2 == "keep:") { sub(/^[^ ]+ reject: /, ""); print }' "$1/verdicts.txt" | tail -n 1)
   [ -n "$verdict" ] || return 1
   echo "$verdict" | tr ';' '\n' | sed 's/^ *//' | grep -v -E '^(target TNS|[a-z0-9_]+ (setup|hold)_(wns|violations)) ' | grep -q . && return 1
   return 0
