@@ -559,8 +559,8 @@ where that test or run exists and passes today.
        leaves fewer clock-net and clock-pin violations than the start, is
        carried: round 1 solves on it and is judged with it against the
        start.
-     - full-size route passes at be688ea and 67bde5a, where round 1
-       solved on the carried mend
+     - Tcl-layer carry checks, and the full-size route passes at be688ea
+       and 67bde5a, where round 1 solved on the carried mend
      - fixed
    * - R6-11
      - The mend holds port ends fixed and never checks port registers

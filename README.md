@@ -79,7 +79,8 @@ the release result stands. Figures below come from the runs recorded in
   Tcl-layer checks (169, with 135 judge, gain-check and port-budget cases),
   the clock mux block's 34, the 24 clock-pin slew checks, 69 of the 70 mend
   timing checks (one a known miss, known issue 16), the 13 route-limit
-  checks, the 17 checks of drivers left without loads, the 29 tap-move
+  checks, the 44 checks of the decision to carry a mend into round 1, the
+  17 checks of drivers left without loads, the 29 tap-move
   checks and the 21 route-apply checks.
 - The route pass's mend weighs the timing arcs of the sinks it shifts, from
   an export of the pass's start (commit 4780fa2 and after). On the release
