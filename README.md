@@ -241,9 +241,11 @@ Every open item is in the known issues below.
    the full-size cost to 10,111 ps, so it is not merged.
 9. The header parser on IHP SG13G2 is not built.
 10. CI takes longer than the 20 minutes aimed at. `.ci/run` on a clean clone
-   of commit cf6d1c4, with an empty HOME, passed in 31.0 minutes beside the
-   release run's two full-size global routes, and on commit f6762f7 in 43.4
-   minutes beside its two full-size detailed routes (46 of 47 GB in use). The reduced block sets it:
+   of commit 27e2229, with an empty HOME, passed in 24.4 minutes with no
+   full-size run beside it (its gain check: target TNS -89.5 to -57.2 ps,
+   63.9% of the reduced block's baseline, every other bar met); commit
+   f6762f7 took 43.4 minutes beside two full-size detailed routes (46 of 47
+   GB in use). The reduced block sets it:
    7 minutes to its tree, 3 for global routing, 11 to 12 for each of its two
    detailed routes (about 50 minutes of processor time each, run side by
    side on 8 threads; 15 threads each gained nothing), and 5 for the route
