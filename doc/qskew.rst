@@ -569,12 +569,21 @@ next.
      - a new solve from round 1's extracted result, against the same
        reference
 
-The pass keeps the last round that the judge kept, or its start. A mend that
-the judge rejects on timing figures alone (target TNS, setup and hold WNS and
-violation counts), while it leaves fewer clock-net and clock-pin violations
-than the start, is carried: round 1 solves on the mended result, and its
-result, which holds the mend's edits too, is judged against the start. The
-engine's cost then works to win back what the mend lost.
+The pass keeps the last round that the judge kept, or its start. Each round
+is judged against the result it would replace, so round 1 and round 2 are
+held to the mended result when the mend was kept. A mend that the judge
+rejects on target TNS alone, while it leaves fewer clock-net and clock-pin
+violations than the start, is kept all the same, because signoff fails a
+block on a clock-network violation whatever its slack, and the stock flow
+repairs slew and capacitance before timing for the same reason. The pass
+then notes ``mend kept for the clock network`` in its verdicts, and the loss
+shows in the bar table. A mend that the judge rejects on other timing figures
+(setup and hold WNS and violation counts, with or without target TNS), while
+it leaves fewer clock-net and clock-pin violations than the start, is
+carried: round 1 solves on the mended result, and its result, which holds
+the mend's edits too, is judged against the start. The engine's cost then
+works to win back what the mend lost. A mend that raises any other count or
+the area is dropped.
 
 Each scene is exported and measured in an openroad session of its own, with
 one corner's Liberty loaded, because a session with several corners gives a

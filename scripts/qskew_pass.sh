@@ -446,25 +446,63 @@ route_round() {
   [ "$kind" = mend ] || say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$from_figures/${first_mode}_slow.targets" "$dir/edited/${first_mode}_slow.targets")"
 }
 
-# Judge a round against the pass's start; on keep it becomes the current result
+# Judge a round against the result it would replace (the pass's start or a
+# kept round)
 judge_round() {
-  local dir=$1 round=$2 verdict limit
+  local dir=$1 round=$2 against=$3 verdict limit
   limit=$(awk -v b="$(figure "$work/measure/base/${first_mode}_slow.figures" cell_area)" -v p="$QSKEW_AREA_PCT" \
     'BEGIN { printf "%.4f", b * (1 + p / 100) }')
-  verdict=$(tclsh "$root/scripts/qskew_call.tcl" qskew::judge "$dir/start" "$dir/$round/edited" "$limit")
+  verdict=$(tclsh "$root/scripts/qskew_call.tcl" qskew::judge "$against" "$dir/$round/edited" "$limit")
   say "$round result: $verdict"
   echo "$round $verdict" >> "$dir/verdicts.txt"
   [[ $verdict == keep* ]]
 }
 
+# The reasons of the last rejection of a round, one a line; nothing for a
+# kept round, and a failure when the round has no verdict
+rejection_reasons() {
+  local verdict
+  verdict=$(awk -v round="$2" '$1 == round && ($2 == "reject:" || $2 == "keep:")' "$1/verdicts.txt" | tail -n 1)
+  [ -n "$verdict" ] || return 1
+  [[ $verdict == "$2 reject: "* ]] || return 0
+  echo "${verdict#"$2 reject: "}" | tr ';' '\n' | sed 's/^ *//'
+}
+
 # Whether the judge rejected a round on timing figures alone (target TNS,
 # setup and hold WNS and violation counts)
 timing_only() {
-  local verdict
-  verdict=$(awk -v round="$2" '$1 == round && ($2 == "reject:" || $2 == "keep:") { sub(/^[^ ]+ reject: /, ""); print }' "$1/verdicts.txt" | tail -n 1)
-  [ -n "$verdict" ] || return 1
-  echo "$verdict" | tr ';' '\n' | sed 's/^ *//' | grep -v -E '^(target TNS|[a-z0-9_]+ (setup|hold)_(wns|violations)) ' | grep -q . && return 1
+  local reasons
+  reasons=$(rejection_reasons "$1" "$2") || return 1
+  [ -n "$reasons" ] || return 1
+  echo "$reasons" | grep -v -E '^(target TNS|[a-z0-9_]+ (setup|hold)_(wns|violations)) ' | grep -q . && return 1
   return 0
+}
+
+# Whether the judge rejected a round on target TNS alone
+tns_only() {
+  local reasons
+  reasons=$(rejection_reasons "$1" "$2") || return 1
+  [ -n "$reasons" ] || return 1
+  echo "$reasons" | grep -v -E '^target TNS ' | grep -q . && return 1
+  return 0
+}
+
+# Decide on the mend round into mend_verdict: kept, kept for the clock
+# network, carried into round 1, or dropped. Clock-network violations fail
+# signoff outright, so a mend that clears some of them and costs target TNS
+# alone is kept, as the stock flow repairs slew and capacitance before
+# timing.
+mend_decision() {
+  local dir=$1
+  if judge_round "$dir" mend "$dir/start"; then
+    mend_verdict=kept
+  elif tns_only "$dir" mend && fewer_clock_violations "$dir/start" "$dir/mend/edited"; then
+    mend_verdict=clock
+  elif timing_only "$dir" mend && fewer_clock_violations "$dir/start" "$dir/mend/edited"; then
+    mend_verdict=carried
+  else
+    mend_verdict=dropped
+  fi
 }
 
 # Whether a result has fewer clock-net and clock-pin violations over its
@@ -526,17 +564,24 @@ route_pass() {
 
   # Mend the clock network in a round of its own first, so that the engine
   # solves on the mended tree. A mend that clears clock-network violations
-  # but loses timing is carried into round 1, which solves on it and is
-  # judged with it.
+  # and loses timing elsewhere is carried into round 1, which solves on it
+  # and is judged with it. Each later round is judged against the result it
+  # would replace.
+  local against=$dir/start mend_verdict=""
   if route_round "$dir" "$dir/mend" "$odb" "$spef" "$figures" mend; then
-    if judge_round "$dir" mend; then
-      result=$dir/mend/edited.odb kept+=(mend)
-      odb=$result spef=$dir/mend/edited.spef figures=$dir/mend/edited
-    elif timing_only "$dir" mend && fewer_clock_violations "$dir/start" "$dir/mend/edited"; then
-      say "mend carried into round 1: it clears clock-network violations and breaks timing bars alone"
-      echo "mend carried into round 1" >> "$dir/verdicts.txt"
-      odb=$dir/mend/edited.odb spef=$dir/mend/edited.spef figures=$dir/mend/edited carried=(mend)
-    fi
+    mend_decision "$dir"
+    case $mend_verdict in
+      kept|clock)
+        [ "$mend_verdict" = clock ] && {
+          say "mend kept: it clears clock-network violations and loses target TNS alone"
+          echo "mend kept for the clock network" >> "$dir/verdicts.txt"; }
+        result=$dir/mend/edited.odb kept+=(mend)
+        odb=$result spef=$dir/mend/edited.spef figures=$dir/mend/edited against=$dir/mend/edited ;;
+      carried)
+        say "mend carried into round 1: it clears clock-network violations and breaks timing bars alone"
+        echo "mend carried into round 1" >> "$dir/verdicts.txt"
+        odb=$dir/mend/edited.odb spef=$dir/mend/edited.spef figures=$dir/mend/edited carried=(mend) ;;
+    esac
   fi
 
   # Round 1 solves from there. If its routed result breaks a bar, round 2
@@ -544,13 +589,13 @@ route_pass() {
   # left allows, and the rounds fall back to the last kept result otherwise.
   round_begin=$(date +%s)
   if route_round "$dir" "$dir/round1" "$odb" "$spef" "$figures" engine; then
-    if judge_round "$dir" round1; then
+    if judge_round "$dir" round1 "$against"; then
       result=$dir/round1/edited.odb kept+=("${carried[@]}" round1)
     elif [ $(( $(date +%s) - begin + $(date +%s) - round_begin )) -gt $(( QSKEW_ROUTE_MINUTES * 60 )) ]; then
       say "round2 left out: it would end past QSKEW_ROUTE_MINUTES=$QSKEW_ROUTE_MINUTES"
       echo "round2 left out for time" >> "$dir/verdicts.txt"
     elif route_round "$dir" "$dir/round2" "$dir/round1/edited.odb" "$dir/round1/edited.spef" "$dir/round1/edited" engine \
-        && judge_round "$dir" round2; then
+        && judge_round "$dir" round2 "$against"; then
       result=$dir/round2/edited.odb kept+=("${carried[@]}" round1 round2)
     fi
   fi

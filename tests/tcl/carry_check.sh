@@ -42,7 +42,7 @@ sed -n '/^scenes=()/,/^corner_libs() {/p' "$pass_script" | sed '$d' >"$out/scene
 
 # Check the extracted text before any case uses it
 problem=""
-for wanted in judge_round timing_only fewer_clock_violations; do
+for wanted in judge_round timing_only tns_only fewer_clock_violations mend_decision; do
     if ! grep -q "^$wanted() {" "$out/functions.sh"; then
         problem="no $wanted in $pass_script"
         break
@@ -151,16 +151,10 @@ reject() {
     echo "$line"
 }
 
-# Decide on the mend round as the route pass does
-mend_decision() {
-    local dir=$1
-    if judge_round "$dir" mend; then
-        echo "decision kept"
-    elif timing_only "$dir" mend && fewer_clock_violations "$dir/start" "$dir/mend/edited"; then
-        echo "decision carried"
-    else
-        echo "decision dropped"
-    fi
+# Decide on the mend round with the pass's own decision
+decide() {
+    mend_decision "$1"
+    echo "decision $mend_verdict"
 }
 
 # Call a function of the pass in the condition of an if, inside a strict
@@ -374,7 +368,7 @@ done
 judge_case() {
     local check=$1 name=$2 expected=$3 reason line decision
     shift 3
-    run_case "$name" mend_decision "$out/$name"
+    run_case "$name" decide "$out/$name"
     line=$(grep '^mend ' "$out/$name/verdicts.txt" 2>/dev/null | head -n 1)
     decision=$(sed -n 's/^decision //p' "$out/$name/stdout")
     for reason in "$@"; do
