@@ -6,7 +6,7 @@ ENGINE   := $(BUILD)/engine
 QSKEW    := $(ENGINE)/qskew
 CORES    ?= $(shell nproc)
 
-.PHONY: all engine unit tcl-test test frozen planted planted-in-test pktbuf-small-cts pktbuf-small-baseline pktbuf-small-tree pktbuf-small-route pktbuf-small-check pktbuf-small-signoff pktbuf-small-tool \
+.PHONY: all engine unit test-blocks tcl-test test frozen planted planted-in-test pktbuf-small-cts pktbuf-small-baseline pktbuf-small-tree pktbuf-small-route pktbuf-small-check pktbuf-small-signoff pktbuf-small-tool \
         pktbuf-cts pktbuf-baseline pktbuf-tree pktbuf-route pktbuf-noise pktbuf-tool pktbuf-signoff-base \
         pktbuf-signoff-tool pktbuf-signoff-rerun pktbuf-signoff-route pktbuf-signoff-after pktbuf-signoff full clean-engine
 
@@ -23,8 +23,12 @@ unit: engine
 frozen:
 	scripts/check_frozen.sh
 
+# Layouts of the tiny block and the clock mux block
+test-blocks:
+	NUM_CORES=4 tests/tcl/build_blocks.sh
+
 # Tcl layer on the tiny block
-tcl-test: engine
+tcl-test: engine test-blocks
 	QSKEW_ENGINE=$(QSKEW) NUM_CORES=4 tests/tcl/run.sh
 	QSKEW_THREADS=4 tests/tcl/route_apply_check.sh
 
@@ -36,7 +40,7 @@ planted:
 	$(PLANTED)
 
 # In CI the planted faults start as soon as their layouts exist
-planted-in-test: tcl-test pktbuf-small-cts
+planted-in-test: test-blocks pktbuf-small-cts
 	$(PLANTED)
 
 # CI: unit tests, frozen sources, the reduced block end to end and the planted

@@ -576,12 +576,17 @@ where that test or run exists and passes today.
      - serious
      - A port end is checked both fixed and moving with the mean register
        that its budget follows, as in the engine, and the route pass lets
-       each clock's mean move by half the smallest passing port-path slack.
-       A change of the register nearest the mean is not refused: on the
-       full-size route pass at 67bde5a the mean moved by 0.02 ps, the
+       each clock's mean move by half the smallest passing port-path slack
+       less the distance of the picked register from the mean, which bounds
+       the budget's jump when a fresh session picks another register. On
+       the full-size route pass at 67bde5a the mean moved by 0.02 ps, the
        session that timed the result took the budget from a register 0.2 ps
-       earlier, and two input-port holds 0.1 ps above zero failed.
-       Port-register skew against the mean is not checked.
+       earlier, and two input-port holds 0.1 ps above zero failed. With
+       the two picks 0.2 ps apart either side of the mean, the bound leaves
+       the mean no room there. A moved register that lands
+       nearer the mean than the pick can still change the pick with the
+       mean held, by up to twice that distance. Port-register skew against
+       the mean is not checked.
      - full-size route pass at 67bde5a
      - partly fixed
    * - R6-12

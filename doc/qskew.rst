@@ -773,14 +773,18 @@ bands therefore still rest on the earlier, unconfined figures above.
        period, or 30 ps)
    * - ``mean_shift``
      - 3 ps, and in the route pass at most half the smallest port-path
-       slack that passes at the round's start in a slow or fast scene
+       slack that passes at the round's start in a slow or fast scene, less
+       that clock's ``port_reference_offset``, and never below 0
      - keeps the signoff timer's choice of mean register, and so the port
        budgets, where the export found them. A routed block's hold repair
        can leave input-port holds a fraction of a picosecond above zero
        (0.27 ps on the packet buffer), and a fresh session takes the port
-       budgets from whichever register then lies nearest the mean, so the
-       route pass lets the mean move by half that slack and leaves the
-       other half for the new pick
+       budgets from whichever register then lies nearest the mean. When the
+       mean moves by d, that register can lie up to 2 (offset + d) from the
+       one picked before, where offset is the old pick's distance from the
+       mean, so the route pass bounds d to keep that jump within the
+       slack. Where the offset alone takes half the slack, the mean must
+       stay where it is, and the engine then finds few edits or none
    * - ``hold_step_allowance``
      - 15 ps in the tree pass
      - less than one SRAM step at the fast corner, which the flow's hold
@@ -838,6 +842,9 @@ register's clock pin, it adds the port figures, in ps:
        late, the figure ``at_mean_arrival`` ranks registers on
    * - ``port_reference_late_CLOCK``, ``port_reference_early_CLOCK``
      - the late and early arrivals at the reference pin
+   * - ``port_reference_offset_CLOCK``
+     - the distance of ``port_reference_CLOCK`` from the mean of the
+       clock's register arrivals, as ``at_mean_arrival`` takes it
    * - ``port_input_setup_CLOCK``, ``port_input_hold_CLOCK``
      - the worst setup and hold slack of the paths from input ports launched
        by the clock's input delays

@@ -378,14 +378,26 @@ route_limits() {
   budget=$(awk -v a="$area" -v b="$base_area" -v p="$QSKEW_AREA_PCT" 'BEGIN { v = b * p / 100 - (a - b); printf "%.3f", (v > 0 ? v : 0) }')
 
   # Port budgets follow the register nearest each clock's mean arrival, which
-  # a fresh session picks again, so the mean may move by half the smallest
-  # port-path slack that still passes, the other half left for that pick
+  # a fresh session picks again. With the mean moved by d, the new pick can
+  # sit up to 2 (offset + d) from the old one, where offset is the old pick's
+  # distance from the mean, so d may reach half the smallest port-path slack
+  # that still passes, less that offset.
   mean_shift=$QSKEW_MEAN_SHIFT
   for scene in "${scenes[@]}"; do
     set -- $scene
     [ "$4" = typical ] && continue
-    mean_shift=$(awk -v limit="$mean_shift" '$1 ~ /^port_(input|output)_(setup|hold)_/ && $2 >= 0 && $2 / 2 < limit { limit = $2 / 2 }
-      END { printf "%.3f", limit }' "$figures/$1.figures")
+    mean_shift=$(awk -v limit="$mean_shift" -v file="$figures/$1.figures" '
+      $1 ~ /^port_reference_offset_/ { offset[substr($1, 23)] = $2 }
+      $1 ~ /^port_(input|output)_(setup|hold)_/ && $2 >= 0 {
+        clock = $1; sub(/^port_(input|output)_(setup|hold)_/, "", clock); slack[$1] = $2; of[$1] = clock }
+      END {
+        for (key in slack) {
+          if (!(of[key] in offset)) { print "qskew_pass.sh: " file " has " key " but no port_reference_offset_" of[key] > "/dev/stderr"; exit 1 }
+          room = slack[key] / 2 - offset[of[key]]
+          if (room < limit) limit = room
+        }
+        printf "%.3f", (limit > 0 ? limit : 0)
+      }' "$figures/$1.figures") || return 1
   done
   say "route pass mean shift limit $mean_shift ps" >&2
   limits route "$wns" "$budget" 0 "$mean_shift"

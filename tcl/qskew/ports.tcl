@@ -6,6 +6,7 @@ namespace eval qskew {}
 # clock whose port delays at_mean_arrival referenced to a register's clock pin:
 #   port_reference_CLOCK     arrival at the reference pin, midway between early and late
 #   port_reference_late_CLOCK, port_reference_early_CLOCK  its late and early arrivals
+#   port_reference_offset_CLOCK  distance of the reference arrival from the mean
 #   port_input_setup_CLOCK   worst slack of the paths from input ports launched by CLOCK
 #   port_output_setup_CLOCK  worst slack of the paths to output ports captured by CLOCK
 #   port_input_hold_CLOCK, port_output_hold_CLOCK  the same for hold
@@ -74,7 +75,17 @@ proc qskew::port_figures {path} {
         if {![dict exists $arrivals $clock] || [dict size [dict get $arrivals $clock]] != 1} {
             error "qskew::port_figures: no single-corner arrival of $clock at its reference pin [sta::get_full_name $pin]"
         }
-        dict set figures port_reference_$clock [qskew::format_time [sta::time_sta_ui [lindex [dict get $arrivals $clock] 1]]]
+        set reference [lindex [dict get $arrivals $clock] 1]
+        dict set figures port_reference_$clock [qskew::format_time [sta::time_sta_ui $reference]]
+
+        # A fresh session picks the register nearest the mean again, so the
+        # budget can jump by twice this distance once the mean moves
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {[dict size $means] != 1} {
+            error "qskew::port_figures: no single-corner mean arrival of $clock"
+        }
+        set offset [expr {abs($reference - [lindex $means 1])}]
+        dict set figures port_reference_offset_$clock [qskew::format_time [sta::time_sta_ui $offset]]
 
         # Setup budgets count from the reference's late arrival and hold
         # budgets from its early one, so write both

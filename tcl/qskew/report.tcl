@@ -155,7 +155,7 @@ proc qskew::port_budget_change {base_dir result_dir bound} {
     if {![dict exists $result $scene]} { error "qskew::port_budget_change: $result_dir has no scene $scene" }
     set clocks {}
     foreach key [dict keys [dict get $base $scene] port_reference_*] {
-      if {[string match port_reference_late_* $key] || [string match port_reference_early_* $key]} continue
+      if {[string match port_reference_late_* $key] || [string match port_reference_early_* $key] || [string match port_reference_offset_* $key]} continue
       lappend clocks [string range $key [string length port_reference_] end]
     }
     foreach clock [lsort $clocks] {

@@ -82,6 +82,7 @@ clock_capacitance_violations 0
 port_reference_clk_core 402.100
 port_reference_late_clk_core 410.300
 port_reference_early_clk_core 393.900
+port_reference_offset_clk_core 0.000
 port_input_setup_clk_core $input_setup
 port_input_hold_clk_core $input_hold
 port_output_setup_clk_core $output_setup
@@ -89,6 +90,7 @@ port_output_hold_clk_core $output_hold
 port_reference_clk_io 388.000
 port_reference_late_clk_io 395.000
 port_reference_early_clk_io 381.000
+port_reference_offset_clk_io 0.000
 port_input_setup_clk_io -
 port_input_hold_clk_io -
 port_output_setup_clk_io -
