@@ -387,7 +387,9 @@ route_limits() {
     set -- $scene
     [ "$4" = typical ] && continue
     mean_shift=$(awk -v limit="$mean_shift" -v file="$figures/$1.figures" '
-      $1 ~ /^port_reference_offset_/ { offset[substr($1, 23)] = $2 }
+      $1 ~ /^port_reference_offset_/ {
+        if ($2 !~ /^[0-9]+(\.[0-9]+)?$/) { print "qskew_pass.sh: " file ": " $1 " " $2 " is not a distance" > "/dev/stderr"; exit 1 }
+        offset[substr($1, 23)] = $2 }
       $1 ~ /^port_(input|output)_(setup|hold)_/ && $2 >= 0 {
         clock = $1; sub(/^port_(input|output)_(setup|hold)_/, "", clock); slack[$1] = $2; of[$1] = clock }
       END {
@@ -396,7 +398,9 @@ route_limits() {
           room = slack[key] / 2 - offset[of[key]]
           if (room < limit) limit = room
         }
-        printf "%.3f", (limit > 0 ? limit : 0)
+        # Round down to the 0.001 ps of the figures, so that the limit never
+        # exceeds the room, with a margin for binary fractions
+        printf "%.3f", (limit > 0 ? int(limit * 1000 + 1e-6) / 1000 : 0)
       }' "$figures/$1.figures") || return 1
   done
   say "route pass mean shift limit $mean_shift ps" >&2

@@ -130,6 +130,10 @@ proc qskew::judge {start_dir edited_dir {area_limit ""}} {
       if {$now > $was} { lappend reasons "$scene $key $was -> $now" }
     }
   }
+  # A scene that only the result has was never compared
+  foreach scene [lsort [dict keys $edited]] {
+    if {![dict exists $start $scene]} { error "qskew::judge: $start_dir has no scene $scene" }
+  }
   if {$area_limit ne ""} {
     set first [lindex $timed 0]
     if {![dict exists $edited $first cell_area]} { error "qskew::judge: $edited_dir $first has no cell_area" }

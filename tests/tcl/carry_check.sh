@@ -1,5 +1,5 @@
 #!/bin/bash
-# Carrying a rejected mend into round 1
+# Route pass decisions on the mend and later rounds
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -101,17 +101,20 @@ EOF
     fi
 }
 
-# Make a case folder laid out as the route pass's: the start, the mend's
-# measured result and the base figures that set the area limit. Every
-# SIDE/SCENE:KEY=VALUE argument sets one figure, and SCENE may be a pattern.
+# Make a case folder laid out as the route pass's: the start, the measured
+# results of the mend and of round 1, and the base figures that set the area
+# limit. Every SIDE/SCENE:KEY=VALUE argument sets one figure, where SIDE is
+# start, edited (the mend), round1 or base, and SIDE and SCENE may be
+# patterns.
 make_case() {
     local name=$1
     shift
     local dir=$out/$name side folder scene role setting file
-    for side in start edited base; do
+    for side in start edited round1 base; do
         case $side in
             start) folder=$dir/start ;;
             edited) folder=$dir/mend/edited ;;
+            round1) folder=$dir/round1/edited ;;
             base) folder=$dir/work/measure/base ;;
         esac
         mkdir -p "$folder"
@@ -285,6 +288,67 @@ write_verdicts twice_area "$(reject mend "$tns")" "$(reject mend "$tns" "$area")
 run_case twice_area timing_only "$out/twice_area" mend
 expect twice.area twice_area false
 
+# Take a rejection on target TNS alone
+write_verdicts tns_alone "$(reject mend "$tns")"
+run_case tns_alone tns_only "$out/tns_alone" mend
+expect tns.alone tns_alone true
+
+# Refuse target TNS with any other reason beside it
+for reason in setup_wns hold_wns setup_count hold_count clock_pin clock_slew clock_cap max_slew max_cap max_fanout area; do
+    name=tns_$reason
+    write_verdicts "$name" "$(reject mend "$tns" "${!reason}")"
+    run_case "$name" tns_only "$out/$name" mend
+    expect "tns.$reason" "$name" false
+done
+
+write_verdicts tns_hold_first "$(reject mend "$hold_wns" "$tns")"
+run_case tns_hold_first tns_only "$out/tns_hold_first" mend
+expect tns.hold_first tns_hold_first false
+
+# Refuse timing reasons without target TNS
+write_verdicts tns_hold_alone "$(reject mend "$hold_wns" "$hold_count")"
+run_case tns_hold_alone tns_only "$out/tns_hold_alone" mend
+expect tns.hold_alone tns_hold_alone false
+
+# Refuse a kept round, a round without a line and a missing file
+write_verdicts tns_kept "mend keep: target TNS -301.400 -> -212.880"
+run_case tns_kept tns_only "$out/tns_kept" mend
+expect tns.kept tns_kept false
+
+write_verdicts tns_absent_round "$(reject round1 "$tns")"
+run_case tns_absent_round tns_only "$out/tns_absent_round" mend
+expect tns.absent.round tns_absent_round false
+
+mkdir -p "$out/tns_absent_file"
+run_case tns_absent_file tns_only "$out/tns_absent_file" mend
+expect tns.absent.file tns_absent_file not-true
+
+# Read past the pass's own note on the mend
+write_verdicts tns_note "$(reject mend "$tns")" "mend kept for the clock network"
+run_case tns_note tns_only "$out/tns_note" mend
+expect tns.note tns_note true
+
+# Read only the asked round's line
+write_verdicts tns_own_mend "$(reject mend "$tns" "$hold_count")" "$(reject round1 "$tns")"
+run_case tns_own_mend tns_only "$out/tns_own_mend" mend
+expect tns.own.mend tns_own_mend false
+cp -r "$out/tns_own_mend" "$out/tns_own_round1"
+run_case tns_own_round1 tns_only "$out/tns_own_round1" round1
+expect tns.own.round1 tns_own_round1 true
+
+# Take the last of two lines for one round
+write_verdicts tns_twice_alone "$(reject mend "$tns" "$hold_wns")" "$(reject mend "$tns")"
+run_case tns_twice_alone tns_only "$out/tns_twice_alone" mend
+expect tns.twice.alone tns_twice_alone true
+
+write_verdicts tns_twice_hold "$(reject mend "$tns")" "$(reject mend "$tns" "$hold_wns")"
+run_case tns_twice_hold tns_only "$out/tns_twice_hold" mend
+expect tns.twice.hold tns_twice_hold false
+
+write_verdicts tns_twice_kept "$(reject mend "$tns")" "mend keep: target TNS -301.400 -> -290.100"
+run_case tns_twice_kept tns_only "$out/tns_twice_kept" mend
+expect tns.twice.kept tns_twice_kept false
+
 # Count clock-net and clock-pin violations over every scene
 make_case fewer_both "start/func_slow:clock_slew_violations=2" "start/func_slow:clock_capacitance_violations=1" \
     "start/func_typical:clock_pin_slew_violations=3"
@@ -412,6 +476,138 @@ judge_case judge.same judge_same dropped "mend reject: target TNS"
 make_case judge_missing "${mended[@]}"
 rm "$out/judge_missing/mend/edited/func_typical.figures"
 judge_case judge.missing judge_missing dropped
+
+# Keep a mend that clears the clock network at a cost in target TNS alone
+cleared=("start/func_slow:clock_slew_violations=2" "start/func_typical:clock_pin_slew_violations=3"
+    "edited/func_slow:target_tns=-190.200")
+tns_lost="mend reject: target TNS over alt_slow, func_slow -301.400 -> -340.900"
+
+make_case judge_clock "${cleared[@]}"
+judge_case judge.clock judge_clock clock "$tns_lost"
+
+make_case judge_clock_pins "start/alt_typical:clock_pin_slew_violations=2" "edited/alt_typical:clock_pin_slew_violations=1" \
+    "edited/func_slow:target_tns=-190.200"
+judge_case judge.clock.pins judge_clock_pins clock "$tns_lost"
+
+make_case judge_clock_cap "start/alt_fast:clock_capacitance_violations=1" "edited/func_slow:target_tns=-190.200"
+judge_case judge.clock.capacitance judge_clock_cap clock "$tns_lost"
+
+# Keep it when a positive hold WNS falls
+make_case judge_clock_positive "${cleared[@]}" "edited/func_fast:hold_wns=0.050"
+judge_case judge.clock.positive judge_clock_positive clock "$tns_lost"
+
+# Drop a loss of target TNS alone that clears nothing
+make_case judge_tns_clean "edited/func_slow:target_tns=-190.200"
+judge_case judge.tns.clean judge_tns_clean dropped "$tns_lost"
+
+make_case judge_tns_moved "start/func_slow:clock_slew_violations=2" "edited/func_typical:clock_slew_violations=2" \
+    "edited/func_slow:target_tns=-190.200"
+judge_case judge.tns.moved judge_tns_moved dropped "$tns_lost"
+
+# Drop it when another count or the area rises
+make_case judge_tns_area "${cleared[@]}" "edited/*:cell_area=4190.0000"
+judge_case judge.tns.area judge_tns_area dropped "cell_area 4190.0000 over 4180.0824"
+
+make_case judge_tns_slew "${cleared[@]}" "edited/alt_slow:max_slew_violations=1"
+judge_case judge.tns.max_slew judge_tns_slew dropped "alt_slow max_slew_violations 0 -> 1"
+
+make_case judge_tns_pin "${cleared[@]}" "edited/alt_typical:clock_pin_slew_violations=1"
+judge_case judge.tns.clock_pin judge_tns_pin dropped "alt_typical clock_pin_slew_violations 0 -> 1"
+
+make_case judge_tns_net "${cleared[@]}" "edited/alt_fast:clock_slew_violations=1"
+judge_case judge.tns.clock_slew judge_tns_net dropped "alt_fast clock_slew_violations 0 -> 1"
+
+# Carry a mend that also breaks a setup or hold bar
+make_case judge_setup_wns "${cleared[@]}" "edited/func_slow:setup_wns=-24.600"
+judge_case judge.setup_wns judge_setup_wns carried "$tns_lost" "func_slow setup_wns -18.250 -> -24.600"
+
+make_case judge_setup_count "${cleared[@]}" "edited/alt_slow:setup_violations=41"
+judge_case judge.setup_count judge_setup_count carried "$tns_lost" "alt_slow setup_violations 37 -> 41"
+
+make_case judge_hold_alone "start/func_slow:clock_slew_violations=2" "edited/alt_fast:hold_violations=2" \
+    "edited/alt_fast:hold_wns=-0.800"
+judge_case judge.hold_alone judge_hold_alone carried "mend reject: alt_fast hold_wns 0.310 -> -0.800" \
+    "alt_fast hold_violations 0 -> 2"
+
+# Keep what the judge keeps
+make_case judge_keep_equal "start/func_slow:clock_slew_violations=2"
+judge_case judge.keep.equal judge_keep_equal kept "mend keep: target TNS -301.400 -> -301.400"
+
+make_case judge_keep_clean "edited/func_slow:target_tns=-140.000"
+judge_case judge.keep.clean judge_keep_clean kept "mend keep: target TNS -301.400 -> -290.700"
+
+# Judge a round against the folder given, as the route pass judges round 1
+# and round 2, and compare the line it adds to verdicts.txt
+against_case() {
+    local check=$1 name=$2 round=$3 against=$4 expected=$5 wanted=$6 got line
+    run_case "$name" judge_round "$out/$name" "$round" "$against"
+    got=$(outcome "$name")
+    line=$(tail -n 1 "$out/$name/verdicts.txt" 2>/dev/null)
+    if [ "$got" != "$expected" ]; then
+        fail "$check" "$got, expected $expected: ${line:-no line}"
+    elif [ "$line" != "$wanted" ]; then
+        fail "$check" "the line is '${line:-none}', expected '$wanted'"
+    else
+        pass "$check" "$got: $(cut -c1-110 <<<"$line")"
+    fi
+}
+
+# Hold round 1 to a kept mend that gained target TNS
+make_case against_mend "edited/func_slow:target_tns=-80.000" "round1/func_slow:target_tns=-110.000"
+write_verdicts against_mend "mend keep: target TNS -301.400 -> -230.700"
+cp -r "$out/against_mend" "$out/against_start"
+cp -r "$out/against_mend" "$out/against_round2"
+cp -r "$out/against_round2/round1" "$out/against_round2/round2"
+
+against_case against.mend against_mend round1 "$out/against_mend/mend/edited" false \
+    "round1 reject: target TNS over alt_slow, func_slow -230.700 -> -260.700"
+against_case against.start against_start round1 "$out/against_start/start" true \
+    "round1 keep: target TNS -301.400 -> -260.700"
+against_case against.round2 against_round2 round2 "$out/against_round2/mend/edited" false \
+    "round2 reject: target TNS over alt_slow, func_slow -230.700 -> -260.700"
+
+# Append the line after the mend's
+lines=$(cat "$out/against_mend/verdicts.txt")
+if [ "$lines" = "mend keep: target TNS -301.400 -> -230.700
+round1 reject: target TNS over alt_slow, func_slow -230.700 -> -260.700" ]; then
+    pass against.appended "$(wc -l <"$out/against_mend/verdicts.txt") lines"
+else
+    fail against.appended "verdicts.txt holds '$(tr '\n' '|' <<<"$lines")'"
+fi
+
+# Hold round 1 to a mend kept for the clock network
+make_case against_clock "${cleared[@]}" "round1/func_slow:target_tns=-170.000"
+write_verdicts against_clock "$tns_lost" "mend kept for the clock network"
+cp -r "$out/against_clock" "$out/against_clock_start"
+
+against_case against.clock against_clock round1 "$out/against_clock/mend/edited" true \
+    "round1 keep: target TNS -340.900 -> -320.700"
+against_case against.clock.start against_clock_start round1 "$out/against_clock_start/start" false \
+    "round1 reject: target TNS over alt_slow, func_slow -301.400 -> -320.700"
+
+make_case against_raised "${cleared[@]}" "round1/func_slow:clock_slew_violations=1" "round1/func_slow:target_tns=-170.000"
+write_verdicts against_raised "$tns_lost" "mend kept for the clock network"
+against_case against.raised against_raised round1 "$out/against_raised/mend/edited" false \
+    "round1 reject: func_slow clock_slew_violations 0 -> 1"
+
+# Never keep a round judged against figures that are not there
+for kind in missing empty; do
+    name=against_$kind
+    make_case "$name" "edited/func_slow:target_tns=-80.000" "round1/func_slow:target_tns=-110.000"
+    against=$out/$name/mend/edited
+    if [ "$kind" = missing ]; then
+        against=$out/$name/mend/kept
+    else
+        rm "$against/"*.figures
+    fi
+    run_case "$name" judge_round "$out/$name" round1 "$against"
+    got=$(outcome "$name")
+    if [ "$got" = true ] || grep -q '^round1 keep' "$out/$name/verdicts.txt" 2>/dev/null; then
+        fail "against.$kind" "$got, and verdicts.txt holds '$(tr '\n' '|' <"$out/$name/verdicts.txt" 2>/dev/null)'"
+    else
+        pass "against.$kind" "$got: $(tail -n 1 "$out/$name/stderr" | cut -c1-100)"
+    fi
+done
 
 echo "carry: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

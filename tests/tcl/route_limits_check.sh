@@ -117,6 +117,32 @@ make_case() {
     done <<<"$scene_names"
 }
 
+# Set one figure of a case's start in every scene that matches PATTERN
+set_figure() {
+    local name=$1 pattern=$2 key=$3 value=$4 scene role file count=0
+    while read -r scene role; do
+        case $scene in
+            $pattern) ;;
+            *) continue ;;
+        esac
+        file=$out/$name/start/$scene.figures
+        grep -q "^$key " "$file" || continue
+        sed -i "s/^$key .*/$key $value/" "$file"
+        count=$((count + 1))
+    done <<<"$scene_names"
+    [ "$count" -gt 0 ] || fail "$name.figures" "no scene matching '$pattern' has $key"
+}
+
+# Give clk_io the port slacks SETUP_IN,HOLD_IN,SETUP_OUT,HOLD_OUT
+set_io_slacks() {
+    local name=$1 pattern=$2 input_setup input_hold output_setup output_hold
+    IFS=, read -r input_setup input_hold output_setup output_hold <<<"$3"
+    set_figure "$name" "$pattern" port_input_setup_clk_io "$input_setup"
+    set_figure "$name" "$pattern" port_input_hold_clk_io "$input_hold"
+    set_figure "$name" "$pattern" port_output_setup_clk_io "$output_setup"
+    set_figure "$name" "$pattern" port_output_hold_clk_io "$output_hold"
+}
+
 # Call route_limits as the pass does, inside a command substitution of a
 # strict shell, and keep its status, output and messages
 run_limits() {
@@ -149,6 +175,8 @@ expect_mean_shift() {
         fail "$check" "route_limits exited $(cat "$out/$name/status"): $(tail -n 1 "$out/$name/stderr")"
     elif [ -z "$value" ]; then
         fail "$check" "no mean_shift in '$(head -c 200 "$out/$name/stdout")'"
+    elif [ "$expected" = 0 ] && { [ "${value#-}" != "$value" ] || ! awk -v a="$value" 'BEGIN { exit !(a == 0) }'; }; then
+        fail "$check" "mean_shift $value, expected exactly 0"
     elif awk -v a="$value" -v b="$expected" 'BEGIN { exit !(a - b <= 0.001 && b - a <= 0.001) }'; then
         pass "$check" "mean_shift $value"
     else
@@ -210,6 +238,127 @@ for scene in func_slow alt_fast; do
         pass "missing.$scene" "exit $status: $(tail -n 1 "$out/$name/stderr" | cut -c1-100)"
     else
         fail "missing.$scene" "exit $status, mean_shift '$value' without $scene.figures"
+    fi
+done
+
+# Take the offset from half the slack, here 2.6 / 2 - 0.4 at alt_fast
+make_case offset_part 40.5,12.0,30.2,9.1 \
+    func_fast=80.0,4.4,60.0,7.0 alt_slow=35.0,8.0,22.0,6.5 alt_fast=70.0,3.9,55.0,2.6
+set_figure offset_part '*' port_reference_offset_clk_core 0.400
+run_limits offset_part
+expect_mean_shift offset.part offset_part 0.9
+
+# Leave the mean no room when the offset is half the slack
+make_case offset_half 40.5,12.0,30.2,9.1 func_fast=80.0,4.4,60.0,7.0 alt_fast=70.0,3.9,55.0,2.6
+set_figure offset_half alt_fast port_reference_offset_clk_core 1.300
+run_limits offset_half
+expect_mean_shift offset.half offset_half 0
+
+# Clamp at zero when the offset is over half the slack. The scene is the
+# first one read, so the larger room of later scenes must not lift it.
+make_case offset_over 40.5,12.0,30.2,9.1 func_slow=40.5,12.0,30.2,2.6 alt_fast=70.0,3.9,55.0,2.6
+set_figure offset_over func_slow port_reference_offset_clk_core 2.000
+run_limits offset_over
+expect_mean_shift offset.over offset_over 0
+
+# Apply each offset to its own clock only. clk_core gives 2.6 / 2 - 0.3
+# at alt_fast and clk_io 14.0 / 2 - 5.0 everywhere, so clk_core binds.
+make_case offset_own 40.5,12.0,30.2,9.1 \
+    func_fast=80.0,4.4,60.0,7.0 alt_slow=35.0,8.0,22.0,6.5 alt_fast=70.0,3.9,55.0,2.6
+set_figure offset_own '*' port_reference_offset_clk_core 0.300
+set_figure offset_own '*' port_reference_offset_clk_io 5.000
+set_io_slacks offset_own '*' 20.0,14.0,25.0,16.0
+run_limits offset_own
+expect_mean_shift offset.own offset_own 1.0
+
+# Let another clock bind through its offset in the same scene, at alt_fast
+# 2.6 / 2 - 0 for clk_core and 3.0 / 2 - 1.0 for clk_io. The user guide can
+# also be read as taking the offset of the clock with the smallest slack.
+# This case takes the smallest room over the clocks instead, because each
+# clock's new pick must stay within that clock's own slack.
+make_case offset_other 40.5,12.0,30.2,9.1 alt_fast=70.0,3.9,55.0,2.6
+set_figure offset_other alt_fast port_reference_offset_clk_io 1.000
+set_io_slacks offset_other alt_fast -,3.0,-,8.0
+run_limits offset_other
+expect_mean_shift offset.other offset_other 0.5
+
+# Count a fast scene's offset against a smaller slack at a slow scene:
+# 2.0 / 2 at func_slow, 3.0 / 2 - 1.2 at alt_fast
+make_case offset_fast 40.5,12.0,30.2,9.1 func_slow=40.5,12.0,30.2,2.0 alt_fast=70.0,3.0,55.0,4.0
+set_figure offset_fast alt_fast port_reference_offset_clk_core 1.200
+run_limits offset_fast
+expect_mean_shift offset.fast offset_fast 0.3
+
+# Count a slow scene's offset against a smaller slack at a fast scene:
+# 2.0 / 2 at func_fast, 4.0 / 2 - 1.6 at alt_slow
+make_case offset_slow 40.5,12.0,30.2,9.1 func_fast=80.0,2.0,60.0,7.0 alt_slow=35.0,4.0,22.0,6.5
+set_figure offset_slow alt_slow port_reference_offset_clk_core 1.600
+run_limits offset_slow
+expect_mean_shift offset.slow offset_slow 0.4
+
+# Ignore the offsets of the typical scenes
+make_case offset_typical 40.5,12.0,30.2,9.1 \
+    alt_fast=70.0,3.9,55.0,2.6 func_typical=30.0,2.0,20.0,0.8 alt_typical=30.0,2.0,20.0,0.8
+set_figure offset_typical '*_typical' port_reference_offset_clk_core 3.000
+run_limits offset_typical
+expect_mean_shift offset.typical offset_typical 1.3
+
+# Ignore failing and untimed port slacks with offsets present. clk_io has
+# no passing slack, so its large offset must not count.
+make_case offset_negative 40.5,12.0,30.2,9.1 \
+    func_slow=-12.0,12.0,30.2,9.1 func_fast=80.0,-0.5,60.0,7.0 \
+    alt_slow=-,8.0,-,6.5 alt_fast=70.0,3.9,55.0,2.6
+set_figure offset_negative '*' port_reference_offset_clk_core 0.400
+set_figure offset_negative '*' port_reference_offset_clk_io 2.000
+set_io_slacks offset_negative alt_fast -1.5,-,-0.2,-
+set_io_slacks offset_negative func_fast -,-3.0,-,-
+run_limits offset_negative
+expect_mean_shift offset.negative offset_negative 0.9
+
+# Cap at QSKEW_MEAN_SHIFT when the room left by the offset is larger:
+# 7.4 / 2 - 0.5 at func_fast
+make_case offset_cap 40.5,12.0,30.2,9.1 func_fast=80.0,7.4,60.0,9.0
+set_figure offset_cap '*' port_reference_offset_clk_core 0.500
+run_limits offset_cap
+expect_mean_shift offset.cap offset_cap "$QSKEW_MEAN_SHIFT"
+
+# Keep the whole QSKEW_MEAN_SHIFT when no port slack passes
+make_case offset_none -4.0,-1.5,-,- func_slow=-,-,-,- alt_fast=-0.2,-3.0,-,-
+set_figure offset_none '*' port_reference_offset_clk_core 2.000
+run_limits offset_none
+expect_mean_shift offset.none offset_none "$QSKEW_MEAN_SHIFT"
+
+# Stop when a clock with a passing port slack has no offset, in the first
+# scene read for clk_core and at alt_fast for clk_io
+for missing in func_slow:clk_core alt_fast:clk_io; do
+    scene=${missing%%:*}
+    clock=${missing#*:}
+    name=offset_missing_$clock
+    make_case "$name" 40.5,12.0,30.2,9.1 alt_fast=70.0,3.9,55.0,2.6
+    set_io_slacks "$name" alt_fast -,5.0,-,-
+    sed -i "/^port_reference_offset_$clock /d" "$out/$name/start/$scene.figures"
+    run_limits "$name"
+    status=$(cat "$out/$name/status")
+    value=$(limit_of "$name" mean_shift)
+    if [ "$status" != 0 ] && [ -z "$value" ] && grep -q "port_reference_offset_$clock" "$out/$name/stderr"; then
+        pass "offset.missing.$clock" "exit $status: ...$(tail -n 1 "$out/$name/stderr" | rev | cut -c1-80 | rev)"
+    else
+        fail "offset.missing.$clock" "exit $status, mean_shift '$value' without port_reference_offset_$clock at $scene"
+    fi
+done
+
+# Stop on an offset that is not a distance
+for value in - -0.400 nan; do
+    name=offset_bad_${value//[^a-z0-9]/_}
+    make_case "$name" 40.5,12.0,30.2,9.1
+    set_figure "$name" func_slow port_reference_offset_clk_core "$value"
+    run_limits "$name"
+    status=$(cat "$out/$name/status")
+    limit=$(limit_of "$name" mean_shift)
+    if [ "$status" != 0 ] && [ -z "$limit" ] && grep -q "is not a distance" "$out/$name/stderr"; then
+        pass "offset.bad.$value" "exit $status"
+    else
+        fail "offset.bad.$value" "exit $status, mean_shift '$limit' with offset '$value'"
     fi
 done
 

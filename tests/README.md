@@ -95,8 +95,8 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `judge.*` | `qskew::judge` on the cases of `cases/judge/cases.txt`, each rejection naming exactly the bars that broke, including a hold WNS that goes deeper below zero at an equal hold count, more clock pins over the slew limit in the typical scene, and an area over the given limit |
 | `check.*` | `qskew::check_result`, the check CI runs on the reduced block's result, on the cases of `cases/check_result/cases.txt`: it passes only a result that cuts the base's target TNS and breaks no other bar, fails naming every broken bar, fails when the base has no failing target endpoint, and stops with an error on a missing folder, scene or key |
 | `ports.*` | `qskew::port_budget_change` on the cases of `cases/port_budget/cases.txt` |
-| `extract`, `mean.*`, `missing.*`, `limits.*`, `message.stderr` (route limits) | `tcl/route_limits_check.sh` takes the shell functions and scene lists out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and calls `route_limits` on folders of hand-written figures with the packet buffer's settings. The `mean_shift` it gives must be half the smallest port-path slack of zero or more over the slow and fast scenes (1.3 ps from 2.6 ps at `alt_fast`, 0.55 ps from 1.1 ps at `func_slow`, 0 from a slack of exactly 0), whatever the typical scenes and the failing slacks hold, and `QSKEW_MEAN_SHIFT` where that half is larger or no slack passes. A missing figures file, of the first scene read or of the last, must end the call with a non-zero status and no limits line. The line must hold only key and value pairs, every key of the snapshot's `limits` among them, with the guards of the settings and no hold allowance, while the progress message goes to standard error. |
-| `extract`, `only.*`, `other.*`, `kept`, `absent.*`, `own.*`, `twice.*`, `fewer.*`, `same`, `same.other`, `moved`, `more`, `zero`, `missing.*`, `judge.*` (carry) | `tcl/carry_check.sh` takes the same functions out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and calls `timing_only` on hand-written `verdicts.txt` files and `fewer_clock_violations` on folders of hand-written figures. A rejection that names target TNS, setup or hold WNS, or setup or hold violations, alone or together, must count as one on timing alone. One that also names clock pins over the slew limit, clock-net slew or capacitance, the slew, capacitance or fanout counts, or the cell area must not, and neither must a kept round, a round without a line, or a note such as `round2 left out for time`. Where a round has two lines the last one counts, a case that the user guide does not settle. The clock-net slew and capacitance counts of every scene and the clock-pin counts of the typical scenes are summed, and only a smaller sum than the start's counts as fewer. A missing folder, file or count of the mended result must never count as fewer. The `judge.*` checks let the pass's `mend_decision` call `judge_round` and the real judge on crafted figures. A mend that clears the clock network but loses hold and target TNS must be carried, and one that also raises a fanout count, a clock-pin count or the area, clears nothing, or leaves a figures file out must be dropped. |
+| `extract`, `mean.*`, `offset.*`, `missing.*`, `limits.*`, `message.stderr` (route limits) | `tcl/route_limits_check.sh` takes the shell functions and scene lists out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and calls `route_limits` on folders of hand-written figures with the packet buffer's settings. The `mean_shift` it gives must be half the smallest port-path slack of zero or more over the slow and fast scenes (1.3 ps from 2.6 ps at `alt_fast`, 0.55 ps from 1.1 ps at `func_slow`, 0 from a slack of exactly 0), whatever the typical scenes and the failing slacks hold, and `QSKEW_MEAN_SHIFT` where that half is larger or no slack passes. The `offset.*` checks add each clock's `port_reference_offset_CLOCK`, and the `mean_shift` must then be the smallest room over the slow and fast scenes and the clocks, where a clock's room is half its smallest passing port-path slack less its own offset in that scene, never below 0 (0.9 ps from 2.6 ps less 0.4 ps, 0 from an offset of half the slack or more, 0.5 ps where clk_io's 3.0 ps less 1.0 ps binds beside clk_core's 2.6 ps). It must not depend on the typical scenes, the failing or `-` slacks, or the offset of a clock without a passing slack. A clock with a passing port slack but no offset line, or an offset that is not a distance (`-`, a negative figure, `nan`), must end the call with a non-zero status and no limits line. A missing figures file, of the first scene read or of the last, must end the call with a non-zero status and no limits line. The line must hold only key and value pairs, every key of the snapshot's `limits` among them, with the guards of the settings and no hold allowance, while the progress message goes to standard error. |
+| `extract`, `only.*`, `other.*`, `kept`, `absent.*`, `own.*`, `twice.*`, `tns.*`, `fewer.*`, `same`, `same.other`, `moved`, `more`, `zero`, `missing.*`, `judge.*`, `against.*` (carry) | `tcl/carry_check.sh` takes the same functions out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and calls `timing_only` on hand-written `verdicts.txt` files and `fewer_clock_violations` on folders of hand-written figures. A rejection that names target TNS, setup or hold WNS, or setup or hold violations, alone or together, must count as one on timing alone. One that also names clock pins over the slew limit, clock-net slew or capacitance, the slew, capacitance or fanout counts, or the cell area must not, and neither must a kept round, a round without a line, or a note such as `round2 left out for time`. Where a round has two lines the last one counts, a case that the user guide does not settle. The clock-net slew and capacitance counts of every scene and the clock-pin counts of the typical scenes are summed, and only a smaller sum than the start's counts as fewer. A missing folder, file or count of the mended result must never count as fewer. The `judge.*` checks let the pass's `mend_decision` call `judge_round` and the real judge on crafted figures. A mend that clears the clock network but loses hold and target TNS must be carried, and one that also raises a fanout count, a clock-pin count or the area, clears nothing, or leaves a figures file out must be dropped. `tns_only` must hold for a round whose last rejection names target TNS alone, and not when another reason stands beside it, nor for a kept round or a missing line or file. Through `mend_decision`, a mend that lowers the clock-net and clock-pin sum and loses target TNS alone must be kept for the clock network (`clock`), one that also worsens a negative setup WNS or a setup or hold count must be carried, and one whose sum does not fall, whose violation only moves into a typical scene, or that raises another count or the area must be dropped. The `against.*` checks call `judge_round` with the folder that a round would replace, and a round must be held to a kept mend's figures rather than the start's, appended to `verdicts.txt` under its own name, and never kept against a missing or empty folder. |
 | `route.*`, `verify.*` | a change list applied to the routed block, routed again and checked for placement, fill, routing and DRC |
 | `block.*`, `network.*`, `parser.refused`, `before.*`, `mend.*`, `after.*`, `connections.*` | `tcl/mux_port_check.sh`, which `tcl/run.sh` calls, takes the clock mux block of `cases/mux_port` to its clock tree. There the net from clock port clk_b to the mux breaks the 320 ps slew limit at the slow corner in both modes, and no other pin breaks a limit. The checks show that the measurement counts it in each mode and refuses a report line it cannot read, that the mend clears it in both modes with no `# unmended` line and without writing the database, and that the applied list rewires no other net. |
 | `weaken`, `count.*`, `measure.*`, `judge.weak`, `judge.refused`, `judge.mended`, `mend.*`, `apply`, `bars.*` (clock-pin slew) | `tcl/clock_pin_check.sh`, which `tcl/run.sh` calls, swaps the driver of the tiny block's leaf with the most register clock pins (17, on `clknet_3_7__leaf_clk_regs`) for a hold buffer in a copy of the tree database, which puts those pins at 161.7 ps against the 60 ps clock-pin limit at typical. The checks show that the measured count, pin population and worst pin agree with a plain listing of signoff's population, that a typical scene without the limit stops the measurement, that the judge rejects the weakened copy for its clock pins, and that the mend, run at the slow scene and then at typical from the slow scene's list, clears them with buffers driven from the weakened net, with no `# unmended` line. A mend from its own list must add nothing, the applied list must leave no pin over the limit, and the bar table must give each variant's count and fail the clock-pin line of a result that keeps the weakened leaf. Crafted inputs show that the count comparison, the judge check, the series check of the mend's list and the bar-table check can fail. |
