@@ -8,7 +8,10 @@ pass's recovery round against the requirements and the plan alone, and a
 fourth (R4) the engine's integer program over whole edits, against the
 requirements, the plan and the user guide's section on solving. A fifth
 (R5) reviewed the export's tap moves against the requirements, the plan and
-a note of the method. The table gives each failing case, its severity, the fix that the
+a note of the method, a sixth (R6) the route pass's timing-weighed mend in
+the same way, and a seventh (R7) the keeping of a mend for the clock network
+and the bound on the mean's shift from the pick of the register nearest the
+mean. The table gives each failing case, its severity, the fix that the
 design carries, and the test or run that covers it. Status is "covered" only
 where that test or run exists and passes today.
 
@@ -635,4 +638,161 @@ where that test or run exists and passes today.
        Stop the search at a share of ``QSKEW_ROUTE_MINUTES`` and keep the
        best trial so far. Record the trial count and minutes per net.
      - full-size route pass record of the mend's trials and time
+     - open
+   * - R7-1
+     - A mend that the judge rejects on target TNS alone is kept for the
+       clock network, whatever it loses. The packet buffer's route pass
+       starts at -1,105.766 ps against a baseline of -1,903.3 ps. A leaf
+       whose registers launch 20 failing SRAM write-data pins, where every
+       trial delays the launch by one 20 ps buffer at the slow corner,
+       loses 800 ps over the two modes (20 pins, 20 ps, two modes). It is
+       kept at -1,905.8 ps if it clears a single clock pin. Round 1 is then
+       judged against the mend, so if round 1 is rejected, or round 2 has
+       no time left, the pass returns a target TNS below the baseline's.
+     - serious
+     - A mend is kept for the clock network only while its loss of target
+       TNS stays within ``QSKEW_MEND_TNS_LOSS_PCT`` (1%) of the baseline's
+       target TNS, summed over the slow scenes, which covers the 0.892 ps of
+       the full-size case 20 times over. A mend over it is carried, so round
+       1 must win the loss back against the start. Missing baseline figures
+       never count as a loss within the share.
+     - Tcl-layer carry checks ``judge.clock.over``, ``judge.clock.at``,
+       ``judge.clock.base`` and ``judge.clock.no_base``
+     - covered
+   * - R7-2
+     - After a kept mend the rounds are judged against the mend, but the
+       engine still solves against the floors of the pass start, which are
+       never replaced. An SRAM write-data pin starts at -0.3 ps of fast
+       hold, listed, and the mend's split takes it to +0.2 ps, so that
+       scene's hold violations fall from 1 to 0. Its bound stays at
+       -0.3 ps, and round 1 may take it back to -0.2 ps for a step that
+       gains 12 ps on 30 SRAM data pins, 720 ps over the two modes. That
+       round passes against the start (hold WNS -0.3 to -0.2 ps, one
+       violation before and after) and fails against the mend, so the gain
+       and a routed round are lost. The other way round, the pin that the
+       mend took from +0.267 to +0.107 ps keeps its bound of +0.267 ps, a
+       floor above the present slack as in R2-1, and the engine must spend
+       a whole step to win back 0.16 ps that the judge no longer asks for.
+     - serious
+     - When a mend is kept, write the reference once more from the kept
+       mend's extracted result and use it for rounds 1 and 2, so that the
+       engine's floors and the judge's figures come from the same result.
+       A carried mend leaves the pass start's reference in place.
+     - Tcl-layer test of a kept mend that clears one listed hold and lowers
+       another positive one, checking the floors that round 1 reads
+     - open. The floors still come from one reference per pass (DR-3),
+       written from the start
+   * - R7-3
+     - The limit on the mean's shift counts only port paths that pass, at
+       their slack before the solve. A failing port path gets no protection.
+       An input port path at -40 ps of setup is the worst in its slow
+       scene, every passing port path has 6 ps or more, and the pick lies
+       0.1 ps before the mean, so the limit is 2.9 ps. The engine holds the
+       path at its floor in both port views and moves the mean 0.02 ps
+       later. The fresh session then picks the register 0.1 ps after the
+       mean, the full-size event in the other direction, and the path falls
+       to -40.21 ps (0.2 ps at the late derate). The judge rejects the round
+       on setup WNS. A passing path is held by the engine only to its bound,
+       not to its slack. With every passing input hold at 8 ps or more, an
+       offset of 0.5 ps and a 5 ps hold guard band, the limit is 3 ps. The
+       engine may take one input hold from +12 to +5 ps and move the mean
+       3 ps earlier, and a new pick up to 7 ps earlier (6.65 ps at the early
+       derate) leaves it at -1.65 ps. A new pick right at the new mean
+       still takes 3.3 ps of the guard band that rerouting is given.
+     - serious
+     - Bound the jump per arc in the engine instead of through the limit.
+       Each port arc, failing ones included, gets a third view whose outer
+       end moves by 2(d - e), where d is the clock's mean shift in that
+       scene and e is the signed distance of the pick from the mean, which
+       the export writes. With the pick held still (R7-4), the jump always
+       lies between this view and the fixed one, and the view is linear in
+       the potentials. It applies only when some register of the clock
+       moves, because otherwise the pick stays, and the integer program can
+       carry that with one binary for each clock.
+     - engine tests with a failing input port path at the worst slack of
+       its scene, and with a passing one that the solve takes to the guard
+       band
+     - open
+   * - R7-4
+     - The bound assumes that the picked register itself stays, but the
+       engine may move it with its group, and the fresh session then picks
+       another register. On a core clock of 4,000 registers the pick lies
+       0.10 ps after the mean, and the nearest registers outside its leaf
+       lie 0.30 ps before the mean and 0.35 ps after it. The smallest passing port slack is
+       an input hold of 0.23 ps, so the limit is 0.015 ps. A buffer above
+       the pick's 8-register leaf moves it 7 ps later at the fast corner,
+       a mean shift of 0.014 ps, within the limit. Both port views pass,
+       since the later outer end only gains input hold. The fresh session
+       picks the register 0.30 ps before the mean, a jump of -0.40 ps where
+       the bound allows 0.228 ps, and the input hold ends at -0.15 ps
+       (0.38 ps lost at the early derate). R6-11 shows the mend moving the
+       core clock's pick by 6 ps as well.
+     - serious
+     - In the route pass, give a range of zero to every group that holds a
+       clock's pick at the slow or fast corner, and refuse mend trials that
+       shift a pick. The premise of the bound then holds, and the port
+       view that follows the pick's group always equals the fixed one.
+     - engine test with the pick on a leaf that a buffer moves by 7 ps and
+       no other register within 0.3 ps of the mean
+     - open
+   * - R7-5
+     - The mean shift is summed from group shifts, so the side shifts that
+       an edit causes on a shared net are left out, although every plain
+       register counts in the mean that the SDC takes. On a core clock of
+       4,000 registers, six SRAM buffers each lighten a leaf shared with
+       20 core flops, which arrive 4 ps earlier at the fast corner (DR-1).
+       The engine sees a mean shift of 0 while the mean moves by -0.12 ps.
+       With the pick 0.05 ps after the mean and a smallest passing input
+       hold of 0.12 ps, the limit is 0.01 ps, and the solve meets it. A new
+       pick at the new mean is 0.17 ps earlier, which takes the hold to
+       -0.04 ps at the early derate. Counted in full, the shift would have
+       needed a limit of 0.12 ps and allowed none.
+     - serious
+     - Count every shift of a plain register in the mean. The export writes,
+       for each net whose load an edit changes, the number of plain
+       registers of each clock below it, and the engine adds each side
+       shift weighted by that number. The port-register skew check of DR-6
+       reads the same sum.
+     - engine test with SRAM buffers that side-shift a shared leaf of plain
+       registers, checking the mean shift that the engine holds
+     - open
+   * - R7-6
+     - The limit is one figure, the least over every clock and scene, and it
+       is 0 in the full-size case that prompted it. There the input port
+       holds are +0.107 ps and the two picks lie 0.2 ps apart on either side
+       of the mean, so the old pick was 0.08 to 0.10 ps from it and the term
+       is below 0.0535 - 0.08 = -0.0265 ps. Every clock then gets 0,
+       including a clock whose own port paths have 40 ps. Making no edit
+       meets that limit, so the problem stays feasible. Any edit that moves
+       a plain register, however, now needs another whose mean shift
+       cancels it exactly in both the slow and the fast scene, which steps
+       of unequal delay almost never give. Every clock-gate step moves the
+       flops behind the gate, and every fix of a gate enable moves those
+       flops or the registers that launch the enable, so no clock-gate
+       target can be worked. A clock without port delays is held to 0 as
+       well.
+     - serious
+     - Hold each clock's mean in each corner to a limit taken from that
+       clock's own port paths, and set none for a clock without port
+       delays. With the jump modelled per arc (R7-3), the mean needs no
+       limit of its own.
+     - engine test with two clocks, one with a 0.107 ps port hold and the
+       other with 40 ps, checking that a gate step on the second clock is
+       still taken
+     - open
+   * - R7-7
+     - The offset and the mean shift are midway arrivals, but an input
+       path's setup reads the late arrival of its reference pin, which
+       moves 1.05 times as far under the 5% derate. With the smallest
+       passing input setup at 2.0 ps at the slow corner and the pick 0.2 ps
+       before the mean, the limit is 0.8 ps. A mean moved 0.8 ps later
+       allows a new pick up to 2.0 ps later in midway arrival, which is
+       2.1 ps in late arrival, and the path ends at -0.1 ps.
+     - minor
+     - Divide the slack by 2.1 instead of 2, that is twice the late derate,
+       or take the offset, the mean and the slack in the arrival that each
+       check reads.
+     - Tcl-layer check on the reduced block that moves the reference pin
+       by a known midway amount and compares the change of input setup
+       slack
      - open

@@ -183,6 +183,14 @@ Settings
      - 30
      - the route pass runs its recovery round only if that round can end
        within this time from the pass's start
+   * - ``QSKEW_MEND_TNS_LOSS_PCT``
+     - 1
+     - the share of the baseline's target TNS, summed over the slow scenes,
+       that a mend clearing clock-network violations may lose and still be
+       kept (see Running a pass). The mend's predicted launch shifts miss by 0.1 to
+       0.2 ps on each SRAM data pin that a moved register drives, which came
+       to 0.05% on the packet buffer, so 1% leaves room for that error and
+       no more
    * - ``QSKEW_TAP_RADIUS``
      - unset (0)
      - the distance in um within which the export offers moves to other
@@ -573,13 +581,14 @@ The pass keeps the last round that the judge kept, or its start. Each round
 is judged against the result it would replace, so round 1 and round 2 are
 held to the mended result when the mend was kept. A mend that the judge
 rejects on target TNS alone, while it leaves fewer clock-net and clock-pin
-violations than the start, is kept all the same, because signoff fails a
-block on a clock-network violation whatever its slack, and the stock flow
-repairs slew and capacitance before timing for the same reason. The pass
-then notes ``mend kept for the clock network`` in its verdicts, and the loss
-shows in the bar table. A mend that the judge rejects on other timing figures
-(setup and hold WNS and violation counts, with or without target TNS), while
-it leaves fewer clock-net and clock-pin violations than the start, is
+violations than the start, is kept all the same if it loses no more than
+``QSKEW_MEND_TNS_LOSS_PCT`` of the baseline's target TNS, because signoff
+fails a block on a clock-network violation whatever its slack, and the stock
+flow repairs slew and capacitance before timing for the same reason. The
+pass then notes ``mend kept for the clock network`` in its verdicts, and the
+loss shows in the bar table. A mend that loses more, or that the judge
+rejects on other timing figures (setup and hold WNS and violation counts),
+while it leaves fewer clock-net and clock-pin violations than the start, is
 carried: round 1 solves on the mended result, and its result, which holds
 the mend's edits too, is judged against the start. The engine's cost then
 works to win back what the mend lost. A mend that raises any other count or

@@ -503,16 +503,37 @@ tns_only() {
   return 0
 }
 
+# Whether the mend's loss of target TNS is within QSKEW_MEND_TNS_LOSS_PCT of
+# the baseline's target TNS, all summed over the slow scenes
+mend_loss_within() {
+  local dir=$1 folder file
+  local -A total
+  for folder in "$dir/start" "$dir/mend/edited" "$work/measure/base"; do
+    total[$folder]=$(awk -v folder="$folder" '
+      FNR == 1 { files++ }
+      $1 == "target_tns" { if ($2 ~ /^-?[0-9]+(\.[0-9]+)?$/) { sum += $2; found++ } else { bad = 1 } }
+      END {
+        if (bad || files == 0 || found != files) { print "qskew_pass.sh: no target TNS in every slow scene of " folder > "/dev/stderr"; exit 1 }
+        printf "%.3f", sum
+      }' "$folder"/*_slow.figures) || return 1
+  done
+  awk -v start="${total[$dir/start]}" -v mended="${total[$dir/mend/edited]}" -v base="${total[$work/measure/base]}" \
+    -v pct="$QSKEW_MEND_TNS_LOSS_PCT" 'BEGIN {
+      loss = start - mended
+      allowed = (base < 0 ? -base : base) * pct / 100
+      exit !(loss <= allowed + 0.0005) }'
+}
+
 # Decide on the mend round into mend_verdict: kept, kept for the clock
 # network, carried into round 1, or dropped. Clock-network violations fail
-# signoff outright, so a mend that clears some of them and costs target TNS
-# alone is kept, as the stock flow repairs slew and capacitance before
-# timing.
+# signoff outright, so a mend that clears some of them and costs a little
+# target TNS alone is kept, as the stock flow repairs slew and capacitance
+# before timing. A larger loss is carried, for round 1 to win back.
 mend_decision() {
   local dir=$1
   if judge_round "$dir" mend "$dir/start"; then
     mend_verdict=kept
-  elif tns_only "$dir" mend && fewer_clock_violations "$dir/start" "$dir/mend/edited"; then
+  elif tns_only "$dir" mend && fewer_clock_violations "$dir/start" "$dir/mend/edited" && mend_loss_within "$dir"; then
     mend_verdict=clock
   elif timing_only "$dir" mend && fewer_clock_violations "$dir/start" "$dir/mend/edited"; then
     mend_verdict=carried

@@ -479,29 +479,50 @@ judge_case judge.missing judge_missing dropped
 
 # Keep a mend that clears the clock network at a cost in target TNS alone
 cleared=("start/func_slow:clock_slew_violations=2" "start/func_typical:clock_pin_slew_violations=3"
-    "edited/func_slow:target_tns=-190.200")
-tns_lost="mend reject: target TNS over alt_slow, func_slow -301.400 -> -340.900"
+    "edited/func_slow:target_tns=-152.700")
+tns_lost="mend reject: target TNS over alt_slow, func_slow -301.400 -> -303.400"
 
 make_case judge_clock "${cleared[@]}"
 judge_case judge.clock judge_clock clock "$tns_lost"
 
 make_case judge_clock_pins "start/alt_typical:clock_pin_slew_violations=2" "edited/alt_typical:clock_pin_slew_violations=1" \
-    "edited/func_slow:target_tns=-190.200"
+    "edited/func_slow:target_tns=-152.700"
 judge_case judge.clock.pins judge_clock_pins clock "$tns_lost"
 
-make_case judge_clock_cap "start/alt_fast:clock_capacitance_violations=1" "edited/func_slow:target_tns=-190.200"
+make_case judge_clock_cap "start/alt_fast:clock_capacitance_violations=1" "edited/func_slow:target_tns=-152.700"
 judge_case judge.clock.capacitance judge_clock_cap clock "$tns_lost"
+
+# Carry a loss over QSKEW_MEND_TNS_LOSS_PCT of the baseline's target TNS
+# (1% of -301.4 ps is 3.014 ps), keep one exactly at it
+make_case judge_clock_over "${cleared[@]}" "edited/func_slow:target_tns=-190.200"
+judge_case judge.clock.over judge_clock_over carried "mend reject: target TNS over alt_slow, func_slow -301.400 -> -340.900"
+
+make_case judge_clock_at "${cleared[@]}" "edited/func_slow:target_tns=-153.714"
+judge_case judge.clock.at judge_clock_at clock "mend reject: target TNS over alt_slow, func_slow -301.400 -> -304.414"
+
+make_case judge_clock_base "${cleared[@]}" "edited/func_slow:target_tns=-190.200" "base/*_slow:target_tns=-3000.000"
+judge_case judge.clock.base judge_clock_base clock "mend reject: target TNS over alt_slow, func_slow -301.400 -> -340.900"
+
+# Never take missing baseline figures for a loss within the share
+make_case judge_clock_nobase "${cleared[@]}"
+sed -i '/^target_tns /d' "$out/judge_clock_nobase/work/measure/base/alt_slow.figures"
+judge_case judge.clock.no_base judge_clock_nobase carried "$tns_lost"
+if grep -q "no target TNS in every slow scene of .*/work/measure/base" "$out/judge_clock_nobase/stderr"; then
+    pass judge.clock.no_base.message "$(grep -m1 "no target TNS" "$out/judge_clock_nobase/stderr" | rev | cut -c1-60 | rev)"
+else
+    fail judge.clock.no_base.message "no message naming the baseline's figures: $(tail -n 1 "$out/judge_clock_nobase/stderr")"
+fi
 
 # Keep it when a positive hold WNS falls
 make_case judge_clock_positive "${cleared[@]}" "edited/func_fast:hold_wns=0.050"
 judge_case judge.clock.positive judge_clock_positive clock "$tns_lost"
 
 # Drop a loss of target TNS alone that clears nothing
-make_case judge_tns_clean "edited/func_slow:target_tns=-190.200"
+make_case judge_tns_clean "edited/func_slow:target_tns=-152.700"
 judge_case judge.tns.clean judge_tns_clean dropped "$tns_lost"
 
 make_case judge_tns_moved "start/func_slow:clock_slew_violations=2" "edited/func_typical:clock_slew_violations=2" \
-    "edited/func_slow:target_tns=-190.200"
+    "edited/func_slow:target_tns=-152.700"
 judge_case judge.tns.moved judge_tns_moved dropped "$tns_lost"
 
 # Drop it when another count or the area rises
@@ -576,16 +597,16 @@ else
 fi
 
 # Hold round 1 to a mend kept for the clock network
-make_case against_clock "${cleared[@]}" "round1/func_slow:target_tns=-170.000"
+make_case against_clock "${cleared[@]}" "round1/func_slow:target_tns=-151.700"
 write_verdicts against_clock "$tns_lost" "mend kept for the clock network"
 cp -r "$out/against_clock" "$out/against_clock_start"
 
 against_case against.clock against_clock round1 "$out/against_clock/mend/edited" true \
-    "round1 keep: target TNS -340.900 -> -320.700"
+    "round1 keep: target TNS -303.400 -> -302.400"
 against_case against.clock.start against_clock_start round1 "$out/against_clock_start/start" false \
-    "round1 reject: target TNS over alt_slow, func_slow -301.400 -> -320.700"
+    "round1 reject: target TNS over alt_slow, func_slow -301.400 -> -302.400"
 
-make_case against_raised "${cleared[@]}" "round1/func_slow:clock_slew_violations=1" "round1/func_slow:target_tns=-170.000"
+make_case against_raised "${cleared[@]}" "round1/func_slow:clock_slew_violations=1" "round1/func_slow:target_tns=-151.700"
 write_verdicts against_raised "$tns_lost" "mend kept for the clock network"
 against_case against.raised against_raised round1 "$out/against_raised/mend/edited" false \
     "round1 reject: func_slow clock_slew_violations 0 -> 1"
