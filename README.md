@@ -63,23 +63,25 @@ capacitance (0), area (+0.43%) and the other violation counts, with drc,
 lvs, equiv and the frozen check passing. It missed target TNS (58.1% of the
 baseline against 40%), the clock-pin slew at typical (8 register clock pins
 a mode at up to 64.9 ps against 60 ps, signoff's clock check fails) and the
-port-path bound (-3.9 ps against 3 ps). The route pass was run three more
-times on the same routed tool variant, with a mend that weighs timing and
-with a round 1 that solves on the mended tree (commits c86e3c8, be688ea and
-67bde5a, `runs/pktbuf/17-route-pass-timing-mend.md`). The last run's mend
-and round 1 cleared the 8 pins and reached 54.1% of the baseline's target
-TNS, but left two input-port holds at -0.1 ps, so the judge rejected it and
-the release result stands. Figures below come from the runs recorded in
+port-path bound (-3.9 ps against 3 ps). The route pass was then run four
+more times on the same routed tool variant (commits c86e3c8, be688ea,
+67bde5a and 092875a, `runs/pktbuf/17-route-pass-timing-mend.md` and
+`18-route-pass-mend-kept.md`). At 092875a the pass kept its timing-weighed
+mend, which clears the 8 pins at a cost of 0.9 ps of target TNS: the bar
+table of that result meets every bar but target TNS (58.1%) and the
+port-path bound (-3.9 ps), and signoff's clock, drc, lvs, equiv and frozen
+checks pass on it. A release run of the present commit from an empty build
+folder has not been completed. Figures below come from the runs recorded in
 `runs/`, each of which names its commit.
 
 ### Met
 
 - The engine, the Tcl layer and the pass driver are built. The engine tests
   written from the user guide pass (37 cases, and 3 known misses), as do the
-  Tcl-layer checks (169, with 135 judge, gain-check and port-budget cases),
+  Tcl-layer checks (170, with 136 judge, gain-check and port-budget cases),
   the clock mux block's 34, the 24 clock-pin slew checks, 69 of the 70 mend
-  timing checks (one a known miss, known issue 16), the 13 route-limit
-  checks, the 44 checks of the decision to carry a mend into round 1, the
+  timing checks (one a known miss, known issue 16), the 29 route-limit
+  checks, the 96 checks of the route pass's decision on its mend, the
   17 checks of drivers left without loads, the 29 tap-move
   checks and the 21 route-apply checks.
 - The route pass's mend weighs the timing arcs of the sinks it shifts, from
@@ -88,13 +90,20 @@ the release result stands. Figures below come from the runs recorded in
   write-data holds by 8.7 ps below the guard (9.1 ps once routed), and put
   each half of the resistive leaf behind its own buffer instead: routed, the
   8 clock pins went to 0 and no hold fell below zero
-  (`runs/pktbuf/17-route-pass-timing-mend.md`). A mend that the judge
-  rejects on timing alone is carried into round 1 and judged with it.
+  (`runs/pktbuf/17-route-pass-timing-mend.md`). A mend that clears
+  clock-network violations at a cost in target TNS alone, within 1% of the
+  baseline's, is kept, and each later round is judged against it (commits
+  092875a and 19fe68d). On the release tool variant the pass kept that mend,
+  and signoff's clock check passes on its result
+  (`runs/pktbuf/18-route-pass-mend-kept.md`). A mend that breaks other
+  timing bars is carried into round 1 and judged with it.
 - The engine holds each port arc with its budget fixed and with the budget
   following the mean register, and keeps the smaller slack (design review
   R4-3). In the route pass a target that passes at the start must keep
   passing, and each clock's mean may move by half the smallest passing
-  port-path slack.
+  port-path slack less the distance of the register nearest the mean from
+  it, which bounds the jump of the port budgets when a fresh session picks
+  another register (commit fbe283f).
 - The route pass is judged on the bars themselves (negative setup and hold
   WNS per mode and corner, violation counts, clock pins over the slew limit
   at typical, area), runs a recovery round from a rejected result, mends
@@ -161,15 +170,15 @@ Every open item is in the known issues below.
    100% it took 2 h 33 min at 750 ps (`runs/pktbuf/08-baseline-periods.md`,
    `12-baseline-750.md`).
 2. Release 1.0 (both passes on the baseline from a clean checkout, every bar
-   judged by `qskew::measure` and signoff) misses three bars (see Status and
-   known issues 11, 13 and 14). The route pass kept its start in the
-   release run and in the three runs after it (known issue 14). The noise
-   step stops when no round is kept; since commit 4780fa2 signoff's runs of
-   `rerun` and `tool_route` no longer wait on it, and they ran at 67bde5a
-   (`runs/pktbuf/17-route-pass-timing-mend.md`). The release figures still
-   come from a run whose tree pass and route pass ran at two commits, and a
-   release run of the present commit from an empty build folder has not
-   been made. The machine that
+   judged by `qskew::measure` and signoff) misses two bars on its best
+   result (see Status and known issues 11 and 13). The route pass kept its
+   start in the release run and in the three runs after it, and its mend in
+   the fourth (known issue 14). The noise step stops when no round is kept;
+   since commit 4780fa2 signoff's runs of `rerun` and `tool_route` no
+   longer wait on it. The best figures still come from a run whose tree
+   pass and route pass ran at different commits, and a release run of the
+   present commit from an empty build folder has not been completed. The
+   machine that
    held the 750 ps runs was replaced twice and their databases were lost.
    The first release run from an empty build folder stopped in its detailed
    routes (`runs/pktbuf/14-release-run.md`). The second, from a clean clone
@@ -198,15 +207,19 @@ Every open item is in the known issues below.
    (`runs/pktbuf/11-route-pass-pin-access.md`). The retry after DRT-0215 that
    was added with it has not been reached in a run, and no test plants such a
    twin.
-5. The rerouting noise on untouched nets was measured at full size only on
-   the release route pass's rejected round 1, by hand: none of the 721
-   endpoints whose paths no record reaches changed its slack in any scene,
-   so the confined route adds no noise there and the 5 ps guard bands are
-   not derived from a measured spread. The noise step
-   (`qskew_pass.sh DESIGN noise`) is built; on the reduced block it compared
-   116 endpoints that no kept edit reaches and found no change in either
-   check. The no-edit rerun leaves every net as it was, so it equals the
-   baseline and shows no noise.
+5. The rerouting noise on untouched nets was measured at full size on two
+   route passes of the release tool variant. On the rejected round 1 of the
+   release run, by hand, none of the 721 endpoints whose paths no record
+   reaches changed its slack in any scene. On the kept mend at 092875a the
+   noise step compared 12,086 endpoints a scene and found worst losses of
+   4.6 ps of setup and 1.6 ps of hold at the slow corner, and 2.0 and 1.5 ps
+   at the fast one, with 42 endpoints moved by more than 0.5 ps of setup
+   (`runs/pktbuf/18-route-pass-mend-kept.md`). Those paths were not traced,
+   so it is not known whether rerouted nets, the port budgets of a new
+   mean-register pick or newly worst paths from moved registers caused
+   them. The 5 ps guard bands cover what was measured, but they are not
+   derived from a measured spread, and the no-edit route pass on the
+   baseline leaves every net as it was, so it shows no noise.
 6. The mend is judged on estimated parasitics scaled to the extracted ones.
    The tree pass's mend looks at neither skew nor hold; the route pass's
    weighs the arcs of its start's export, but predicts each shift from the
@@ -240,19 +253,19 @@ Every open item is in the known issues below.
    (`ctest -L known_miss`). Keeping such edits apart closes them but raised
    the full-size cost to 10,111 ps, so it is not merged.
 9. The header parser on IHP SG13G2 is not built.
-10. CI takes longer than the 20 minutes aimed at. `.ci/run` on a clean clone
-   of commit 27e2229, with an empty HOME, passed in 24.4 minutes with no
-   full-size run beside it (its gain check: target TNS -89.5 to -57.2 ps,
-   63.9% of the reduced block's baseline, every other bar met); commit
-   f6762f7 took 43.4 minutes beside two full-size detailed routes (46 of 47
-   GB in use). The reduced block sets it:
-   7 minutes to its tree, 3 for global routing, 11 to 12 for each of its two
+10. CI runs close to the 20 minutes aimed at, and only on an idle machine.
+   `.ci/run` on a clean clone of commit fe1c944, with an empty HOME and no
+   full-size run beside it, passed in 20.6 minutes (its gain check: target
+   TNS -89.5 to -57.2 ps, 63.9% of the reduced block's baseline, every
+   other bar met); commit f6762f7 took 43.4 minutes beside two full-size
+   detailed routes (46 of 47 GB in use). The reduced block sets it: 4.5
+   minutes to its tree, 1.5 for global routing, 9.5 for each of its two
    detailed routes (about 50 minutes of processor time each, run side by
-   side on 8 threads; 15 threads each gained nothing), and 5 for the route
-   pass. The planted faults now run three checks at once and end inside
-   that time (8 minutes), and the route-apply test's obstructed route stops
-   after 11 repair steps instead of 64 (10 minutes before). The reduced
-   block's flow settings are frozen, so its routing was not made lighter.
+   side on 8 threads; 15 threads each gained nothing), and 2 for the route
+   pass. The planted faults start once the test blocks are laid out
+   instead of after the whole Tcl-layer run (commit fbe283f), and end
+   inside that time. The reduced block's flow settings are frozen, so its
+   routing was not made lighter.
 11. Target TNS: the 750 ps route pass's first attempt ended at 69.5% of the
    baseline, against a bar of 40% (`runs/pktbuf/13-tool-run-750.md`). Of the
    35 targets left below their bar, 27 give `step`, 7 `range` and 1 a chain.
@@ -289,29 +302,27 @@ Every open item is in the known issues below.
    (alt_slow input setup) on the first attempt's result and -3.9 ps
    (alt_slow `clk_egress_b` output setup) on the release result, over the
    3 ps bound.
-14. signoff's clock check fails on the release result: 8 register clock
-   pins a mode at up to 64.9 ps against 60 ps at typical, all on one leaf of
-   ingress 3 whose route in the tool variant is resistive (3.1 against
-   1.9 kohm in the base). Four attempts at full size have missed it. The
-   release route pass's mend split the leaf with one buffer, and the
-   registers left on the rerouted leaf launched 23 ps earlier at the fast
-   corner and broke two SRAM write-data holds by 4.1 ps. The timing-weighed
-   mend (commit 4780fa2) put each half behind a buffer, cleared the pins and
-   kept every hold, but lost 0.9 ps of target TNS to 0.1 to 0.2 ps errors in
-   its launch shifts, which the judge holds to the start. Carried into round
-   1 (be688ea), it reached -1,070.5 ps but round 1 traded passing gate
-   enables into failing and moved the mean, breaking three input-port holds.
-   With passing targets kept and the mean held to half the smallest port
-   slack (67bde5a), mend and round 1 reached -1,030.3 ps (54.1% of the
-   baseline), 3 fewer failing setup endpoints and no pin over the limit, but
-   two input-port holds fell from +0.107 to -0.102 ps: the session that timed
-   the result took the input budget from a register 0.2 ps earlier than
-   before, because the constraints pick the register nearest the mean anew
-   in each session and the mean had moved by 0.02 ps. With the stock flow's
-   hold repair leaving those holds within 0.3 ps of zero, that pick alone
-   decides them (`runs/pktbuf/17-route-pass-timing-mend.md`). Round 2 was
-   left out each time by the pass's 30-minute limit (the pass took 1,604 to
-   1,716 s).
+14. The clock-pin miss of the release run (8 register clock pins a mode at
+   up to 64.9 ps against 60 ps at typical, on one leaf of ingress 3 whose
+   route in the tool variant is resistive, 3.1 against 1.9 kohm in the
+   base) took five full-size route passes. The release route pass's
+   one-buffer split broke two SRAM write-data holds. The timing-weighed
+   mend (commit 4780fa2) put each half of the leaf behind a buffer,
+   cleared the pins and kept every hold, but lost 0.9 ps of target TNS to
+   0.1 to 0.2 ps errors in its launch shifts, which the judge held to the
+   start. Carried into round 1 (be688ea and 67bde5a), it was lost with
+   round 1, whose edits moved the core clock's mean by 0.02 ps, so that the
+   session timing the result took the input budget from a register 0.2 ps
+   earlier and two input-port holds fell from +0.107 to -0.102 ps. Since
+   092875a the pass keeps such a mend on its own, and the result passes
+   signoff's clock check (`runs/pktbuf/18-route-pass-mend-kept.md`). That
+   fix has run on the release run's routed tool variant only, not in a
+   release run of the present commit. Round 1 still broke the two holds
+   there; the bound on the mean's shift of commit fbe283f, which counts the
+   jump of a new pick, has not run at full size, and by the figures of that
+   run it leaves the mean no room, so round 1 can then take few edits or
+   none (design review R7-6). Round 2 was left out each time by the pass's
+   30-minute limit (the pass took 1,604 to 1,716 s).
 15. A pass can leave a clock buffer without loads when it moves all its
    sinks (`clkbuf_leaf_13_clk_core` in the 750 ps tree pass, which also kept
    a CTS dummy load, and five leaf buffers of the core clock in the second
@@ -331,3 +342,12 @@ Every open item is in the known issues below.
    is the final layout itself"), so `make full` ends with that error even
    though every other check of the result has run. The tree pass's frozen
    check covers that database.
+18. Six rows of the design review's R7 table are open. Floors of rounds
+   after a kept mend still come from the pass's start (R7-2). The bound on
+   the mean's shift protects only port paths that pass, assumes that the
+   register nearest the mean does not move and leaves out side shifts on
+   plain registers (R7-3 to R7-5), and it is one figure for every clock,
+   the least over all, so a small port-hold slack on one clock can hold
+   every clock's mean still and leave the engine little to do (R7-6). It
+   works in midway arrivals, while an input path's setup reads the late
+   arrival, 5% further (R7-7).
