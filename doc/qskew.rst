@@ -546,14 +546,40 @@ among them, are in ``flow/DESIGN/qskew.env``. The steps are:
      - fails unless ``tool_route`` cuts the target TNS of ``base`` and breaks
        no other bar (``qskew::check_result``), as CI runs it on the reduced
        block
+   * - ``noise``
+     - times, at every slow and fast scene, the endpoints whose worst path
+       no kept record of the route pass reaches, in its start and in its
+       result, and reports the change of their setup and hold slack
    * - ``all``
      - ``tree``, ``flow``, ``route`` and ``measure`` in order
 
+The script reads a few settings from the environment as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``NUM_CORES``
+     - the number of processors
+     - openroad sessions run side by side, and threads of the routers
+   * - ``QSKEW_ENGINE``
+     - ``build/engine/qskew``
+     - the engine to run, for instance one built elsewhere
+   * - ``QSKEW_TREE_FROM``, ``QSKEW_TREE_TO``
+     - ``base``, ``tool``
+     - the flow variants that the tree pass reads and writes
+   * - ``QSKEW_FLOW_LAST``
+     - ``final``
+     - the last stage that the ``flow`` step runs on the ``tool`` variant
+       (``gds`` to stream it for signoff's layout checks)
+
 The route pass extracts, measures and exports its start, writes the pass's
 reference from that export, and then works in rounds, each applied and
-routed as an ECO, extracted, measured and judged against the start (see
-Measuring the bars). A round that the judge keeps becomes the input of the
-next.
+routed as an ECO, extracted, measured and judged against the result it
+would replace (see Measuring the bars). A round that the judge keeps
+becomes the input of the next.
 
 .. list-table::
    :header-rows: 1
