@@ -199,7 +199,10 @@ Every open item is in the known issues below.
    took 23 minutes, 42 beside other full-size runs. Routing one window per
    group of nets in turn does not work in one session, because the router
    keeps the design it read at its first call (the second window stopped
-   with DRT-0406).
+   with DRT-0406). Nets inside the window that no record touched can be
+   rerouted too: the mend's 64 by 57 gcell window on the release tool
+   variant moved two traced data paths by -2.2 and -4.6 ps of setup
+   (`runs/pktbuf/18-route-pass-mend-kept.md`).
 4. The route pass's round 1 on the 780 ps tool result stopped with DRT-0218
    because an inserted buffer had copied the pin access of a CTS dummy load,
    which has no access point on its output. A twin must now have an access
@@ -214,12 +217,12 @@ Every open item is in the known issues below.
    noise step compared 12,086 endpoints a scene and found worst losses of
    4.6 ps of setup and 1.6 ps of hold at the slow corner, and 2.0 and 1.5 ps
    at the fast one, with 42 endpoints moved by more than 0.5 ps of setup
-   (`runs/pktbuf/18-route-pass-mend-kept.md`). Those paths were not traced,
-   so it is not known whether rerouted nets, the port budgets of a new
-   mean-register pick or newly worst paths from moved registers caused
-   them. The 5 ps guard bands cover what was measured, but they are not
-   derived from a measured spread, and the no-edit route pass on the
-   baseline leaves every net as it was, so it shows no noise.
+   (`runs/pktbuf/18-route-pass-mend-kept.md`). The two worst that were
+   traced come from data nets that no record touched but that the ECO
+   route rerouted inside its window (known issue 3). The 5 ps guard bands
+   cover what was measured, by 0.4 ps at worst, but they are not derived
+   from a measured spread, and the no-edit route pass on the baseline
+   leaves every net as it was, so it shows no noise.
 6. The mend is judged on estimated parasitics scaled to the extracted ones.
    The tree pass's mend looks at neither skew nor hold; the route pass's
    weighs the arcs of its start's export, but predicts each shift from the

@@ -72,10 +72,14 @@ worst path no kept edit reaches:
 
 42 endpoints moved by more than 0.5 ps of setup at func_slow. The worst is
 `bank[1].u_data_bank/wd_in[26]` (-4.6 ps), then the `row_word[23]` data
-pins of every stage of ingress 2 (about -2.2 ps). Their paths were not
-traced, so whether they come from rerouted nets, from the port budgets
-that a new register pick moves, or from a path that a moved register makes
-the worst is not known. The worst loss stays inside the 5 ps guard bands.
+pins of every stage of ingress 2 (about -2.2 ps). Two of them were traced
+with `report_checks` at func_slow on the start and on the mended result.
+Both are rerouting noise on nets that no record touched, inside the ECO
+route's window: the output net of `ingress[2].u_ingress.data_q[23]` (its
+clock-to-output 131.0 to 132.2 ps, the next buffer 56.4 to 57.4 ps) and the
+net from `_46368_` to `place9798` (46.1 to 48.7 ps, then 48.8 to 50.8 ps).
+The clock paths of both are unchanged to 0.002 ps. The worst loss stays
+inside the 5 ps guard bands, but by 0.4 ps only.
 
 ## Times
 
