@@ -304,7 +304,15 @@ Every open item is in the known issues below.
 13. The worst port-path slack change with the port budgets held was -3.6 ps
    (alt_slow input setup) on the first attempt's result and -3.9 ps
    (alt_slow `clk_egress_b` output setup) on the release result, over the
-   3 ps bound.
+   3 ps bound. On the release result the egress clock's reference register
+   arrives 2.6 ps later than in the base at alt_slow (late arrival 218.3 to
+   220.9 ps), inside the tree pass's 3 ps mean limit, and the worst output
+   setup fell by 1.3 ps with the budget following it (422.2 to 420.9 ps),
+   so held at the base's budget it lost 3.9 ps. The tree pass bounds only
+   the mean's shift, not the paths that the stock flow routes anew after
+   it, so a tree-pass mean limit below 3 ps by a routing allowance would be
+   needed to hold the bound. That was not tried, because it changes the
+   tree pass and so every routed database after it.
 14. The clock-pin miss of the release run (8 register clock pins a mode at
    up to 64.9 ps against 60 ps at typical, on one leaf of ingress 3 whose
    route in the tool variant is resistive, 3.1 against 1.9 kohm in the
