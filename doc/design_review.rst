@@ -584,9 +584,13 @@ where that test or run exists and passes today.
        the budget's jump when a fresh session picks another register. On
        the full-size route pass at 67bde5a the mean moved by 0.02 ps, the
        session that timed the result took the budget from a register 0.2 ps
-       earlier, and two input-port holds 0.1 ps above zero failed. With
-       the two picks 0.2 ps apart either side of the mean, the bound leaves
-       the mean no room there. A moved register that lands
+       earlier, and two input-port holds 0.1 ps above zero failed. The
+       bound does not cover that case: at fe1c944 the mended result's pick
+       lay 0.002 ps from the mean and the limit was 0.051 ps, and the early
+       arrival that sets the input hold budget still moved by 0.21 ps
+       between picks whose midway arrivals differ by 0.03 ps, because the
+       spread between early and late arrival differs from register to
+       register (R7-7). A moved register that lands
        nearer the mean than the pick can still change the pick with the
        mean held, by up to twice that distance. Port-register skew against
        the mean is not checked.
@@ -782,16 +786,22 @@ where that test or run exists and passes today.
      - open
    * - R7-7
      - The offset and the mean shift are midway arrivals, but an input
-       path's setup reads the late arrival of its reference pin, which
-       moves 1.05 times as far under the 5% derate. With the smallest
-       passing input setup at 2.0 ps at the slow corner and the pick 0.2 ps
-       before the mean, the limit is 0.8 ps. A mean moved 0.8 ps later
-       allows a new pick up to 2.0 ps later in midway arrival, which is
-       2.1 ps in late arrival, and the path ends at -0.1 ps.
-     - minor
-     - Divide the slack by 2.1 instead of 2, that is twice the late derate,
-       or take the offset, the mean and the slack in the arrival that each
-       check reads.
+       path's setup reads the late arrival of its reference pin and its
+       hold the early one, whose distance from the midway arrival differs
+       between registers. With the smallest passing input setup at 2.0 ps
+       at the slow corner and the pick 0.2 ps before the mean, the limit is
+       0.8 ps. A mean moved 0.8 ps later allows a new pick up to 2.0 ps
+       later in midway arrival, which is 2.1 ps in late arrival under the
+       5% derate, and the path ends at -0.1 ps. On the full-size route pass
+       at fe1c944 the core clock's pick at the fast corner moved 0.017 and
+       then 0.026 ps in midway arrival while its early arrival moved -0.160
+       and +0.211 ps (230.766, 230.606 and 230.817 ps at the start, the
+       mend and round 1), and the input holds followed the early arrival
+       (+0.267, +0.107 and +0.318 ps).
+     - serious
+     - Take the offset, the mean and the slack in the arrival that each
+       check reads, or widen the bound by the range of the half spread
+       between early and late arrival over the registers near the mean.
      - Tcl-layer check on the reduced block that moves the reference pin
        by a known midway amount and compares the change of input setup
        slack

@@ -819,7 +819,13 @@ bands therefore still rest on the earlier, unconfined figures above.
        one picked before, where offset is the old pick's distance from the
        mean, so the route pass bounds d to keep that jump within the
        slack. Where the offset alone takes half the slack, the mean must
-       stay where it is, and the engine then finds few edits or none
+       stay where it is, and the engine then finds few edits or none. The
+       bound is in midway arrivals, while hold budgets follow the pick's
+       early arrival and setup budgets its late one, and the spread between
+       them differs from register to register: on the packet buffer two
+       picks 0.03 ps apart in midway arrival were 0.21 ps apart in early
+       arrival. Port paths within a few tenths of a picosecond of zero are
+       therefore left to the judge after routing
    * - ``hold_step_allowance``
      - 15 ps in the tree pass
      - less than one SRAM step at the fast corner, which the flow's hold

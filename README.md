@@ -328,12 +328,14 @@ Every open item is in the known issues below.
    092875a the pass keeps such a mend on its own, and the result passes
    signoff's clock check (`runs/pktbuf/18-route-pass-mend-kept.md`). That
    fix has run on the release run's routed tool variant only, not in a
-   release run of the present commit. Round 1 still broke the two holds
-   there; the bound on the mean's shift of commit fbe283f, which counts the
-   jump of a new pick, has not run at full size, and by the figures of that
-   run it leaves the mean no room, so round 1 can then take few edits or
-   none (design review R7-6). Round 2 was left out each time by the pass's
-   30-minute limit (the pass took 1,604 to 1,716 s).
+   release run of the present commit. Round 1 broke the two holds again at
+   092875a. At fe1c944, with the bound on the mean's shift that counts the
+   jump of a new pick, round 1 took nine edits and was kept, but the bound
+   barely moved (0.051 against 0.053 ps): the input holds follow the
+   pick's early arrival, which moved by -0.16 and +0.21 ps between picks
+   0.02 to 0.03 ps apart in midway arrival, so the holds went from +0.107
+   to +0.318 ps there by the pick alone (design review R7-7). Round 2 was
+   left out each time by the pass's 30-minute limit.
 15. A pass can leave a clock buffer without loads when it moves all its
    sinks (`clkbuf_leaf_13_clk_core` in the 750 ps tree pass, which also kept
    a CTS dummy load, and five leaf buffers of the core clock in the second
@@ -360,5 +362,7 @@ Every open item is in the known issues below.
    plain registers (R7-3 to R7-5), and it is one figure for every clock,
    the least over all, so a small port-hold slack on one clock can hold
    every clock's mean still and leave the engine little to do (R7-6). It
-   works in midway arrivals, while an input path's setup reads the late
-   arrival, 5% further (R7-7).
+   works in midway arrivals, while the port budgets follow the pick's late
+   and early arrivals, whose spread differs from register to register, so
+   a new pick moved the input hold budget by 0.21 ps at full size where
+   its midway arrival moved 0.03 ps (R7-7).
