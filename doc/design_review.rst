@@ -585,7 +585,7 @@ where that test or run exists and passes today.
        the full-size route pass at 67bde5a the mean moved by 0.02 ps, the
        session that timed the result took the budget from a register 0.2 ps
        earlier, and two input-port holds 0.1 ps above zero failed. The
-       bound does not cover that case: at fe1c944 the mended result's pick
+       bound does not cover that case: at de0bd4f the mended result's pick
        lay 0.002 ps from the mean and the limit was 0.051 ps, and the early
        arrival that sets the input hold budget still moved by 0.21 ps
        between picks whose midway arrivals differ by 0.03 ps, because the
@@ -793,7 +793,7 @@ where that test or run exists and passes today.
        0.8 ps. A mean moved 0.8 ps later allows a new pick up to 2.0 ps
        later in midway arrival, which is 2.1 ps in late arrival under the
        5% derate, and the path ends at -0.1 ps. On the full-size route pass
-       at fe1c944 the core clock's pick at the fast corner moved 0.017 and
+       at de0bd4f the core clock's pick at the fast corner moved 0.017 and
        then 0.026 ps in midway arrival while its early arrival moved -0.160
        and +0.211 ps (230.766, 230.606 and 230.817 ps at the start, the
        mend and round 1), and the input holds followed the early arrival

@@ -63,16 +63,19 @@ capacitance (0), area (+0.43%) and the other violation counts, with drc,
 lvs, equiv and the frozen check passing. It missed target TNS (58.1% of the
 baseline against 40%), the clock-pin slew at typical (8 register clock pins
 a mode at up to 64.9 ps against 60 ps, signoff's clock check fails) and the
-port-path bound (-3.9 ps against 3 ps). The route pass was then run four
+port-path bound (-3.9 ps against 3 ps). The route pass was then run five
 more times on the same routed tool variant (commits c86e3c8, be688ea,
-67bde5a and 092875a, `runs/pktbuf/17-route-pass-timing-mend.md` and
-`18-route-pass-mend-kept.md`). At 092875a the pass kept its timing-weighed
-mend, which clears the 8 pins at a cost of 0.9 ps of target TNS: the bar
-table of that result meets every bar but target TNS (58.1%) and the
-port-path bound (-3.9 ps), and signoff's clock, drc, lvs, equiv and frozen
-checks pass on it. A release run of the present commit from an empty build
-folder has not been completed. Figures below come from the runs recorded in
-`runs/`, each of which names its commit.
+67bde5a, 092875a and de0bd4f, `runs/pktbuf/17-route-pass-timing-mend.md`
+to `19-route-pass-round1-kept.md`). Since 092875a the pass keeps its
+timing-weighed mend, which clears the 8 pins at a cost of 0.9 ps of target
+TNS, and at de0bd4f it kept round 1 as well. That result, the best so far,
+meets every bar but target TNS (54.6% of the baseline's -1,903.3 ps, against
+40%) and the port-path bound (-4.0 ps against 3 ps), and signoff's clock,
+electrical, drc, lvs, equiv and frozen checks pass on it. It comes from the
+release run's tree pass and routing and a route pass at a later commit; a
+release run of the present commit from an empty build folder has not been
+completed. Figures below come from the runs recorded in `runs/`, each of
+which names its commit.
 
 ### Met
 
@@ -295,15 +298,18 @@ Every open item is in the known issues below.
    (`runs/pktbuf/16-tap-moves.md`). The bar is not met after these four
    attempts. What limits it is the step size at the SRAMs and the model's
    one-edit-at-a-time load and side shifts (known issue 8). The route pass's
-   round 1 on the mended release result later reached 54.1% of the baseline
-   once routed, but was rejected for two input-port holds (known issue 14),
-   so the kept figure is still 58.1%.
+   round 1 on the mended release result reached 54.1% of the baseline once
+   routed at 67bde5a but was rejected for two input-port holds (known issue
+   14), and was kept at de0bd4f with 54.6%, the best figure so far
+   (`runs/pktbuf/19-route-pass-round1-kept.md`). Of the 24 endpoints that
+   round 1 left below their bar, 20 give `step`, 1 `range` and 2 a chain.
 12. Block WNS: the first attempt's result ended at -84.9 ps against the
    baseline's -82.7 ps, at the enable of descriptor SRAM 3. The release
    result meets the bar at -70.5 ps.
 13. The worst port-path slack change with the port budgets held was -3.6 ps
-   (alt_slow input setup) on the first attempt's result and -3.9 ps
-   (alt_slow `clk_egress_b` output setup) on the release result, over the
+   (alt_slow input setup) on the first attempt's result, -3.9 ps
+   (alt_slow `clk_egress_b` output setup) on the release result and -4.0 ps
+   (alt_slow `clk_core` input setup) on the result of record 19, over the
    3 ps bound. On the release result the egress clock's reference register
    arrives 2.6 ps later than in the base at alt_slow (late arrival 218.3 to
    220.9 ps), inside the tree pass's 3 ps mean limit, and the worst output
@@ -329,13 +335,13 @@ Every open item is in the known issues below.
    signoff's clock check (`runs/pktbuf/18-route-pass-mend-kept.md`). That
    fix has run on the release run's routed tool variant only, not in a
    release run of the present commit. Round 1 broke the two holds again at
-   092875a. At fe1c944, with the bound on the mean's shift that counts the
+   092875a. At de0bd4f, with the bound on the mean's shift that counts the
    jump of a new pick, round 1 took nine edits and was kept, but the bound
    barely moved (0.051 against 0.053 ps): the input holds follow the
    pick's early arrival, which moved by -0.16 and +0.21 ps between picks
    0.02 to 0.03 ps apart in midway arrival, so the holds went from +0.107
    to +0.318 ps there by the pick alone (design review R7-7). Round 2 was
-   left out each time by the pass's 30-minute limit.
+   left out by the pass's 30-minute limit each time round 1 was rejected.
 15. A pass can leave a clock buffer without loads when it moves all its
    sinks (`clkbuf_leaf_13_clk_core` in the 750 ps tree pass, which also kept
    a CTS dummy load, and five leaf buffers of the core clock in the second
