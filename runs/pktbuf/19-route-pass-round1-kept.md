@@ -79,6 +79,12 @@ The engine left 24 endpoints below their bar in round 1: 20 give `step`
 | lvs | pass (7 of 7) | pass (7 of 7) |
 | frozen | | pass (2 of 2, 27 changes allowed) |
 
+signoff's own figures agree with the tool's measurement to the last digit
+it prints: setup WNS -70.452 ps and hold WNS +0.318 ps on tool_route,
+-82.678 and -2.850 ps on the rerun.
+
+    figures: ... setup_slack_ns=-0.070452 hold_slack_ns=0.000318 ...    (tool_route)
+    figures: ... setup_slack_ns=-0.082678 hold_slack_ns=-0.00285 ...    (rerun)
     fail setup/func/SS: -0.070452 ns (at least 0), egress[0].u_scheduler.occupancy[11]$_SDFFE_PN0P_/Q to egress[2].u_descriptor_ram/ce_in; 275 of 11189 endpoints miss
     fail output_setup/func/SS: -0.004821 ns (at least 0), ingress[3].u_ingress.valid_q$_SDFF_PN0_/Q to in_ready[3]; 3 of 182 endpoints miss
 
