@@ -79,7 +79,7 @@ The comment at the top of each `expect.txt` works the case through. Where the us
 
 ## Tcl layer tests
 
-`make tcl-test` runs `tcl/run.sh` and then `tcl/route_apply_check.sh` on the tiny block in `cases/tiny`. Before them, `make test-blocks` (`tcl/build_blocks.sh`) takes the tiny block through the stock flow into `build/tiny` and the clock mux block to its tree into `build/mux_port`, side by side, where their layouts are missing, so that the planted faults can start as soon as those layouts exist; `tcl/run.sh` and `tcl/mux_port_check.sh` still build a missing layout themselves when run alone. Before the flow, `tcl/run.sh` runs the judge and port budget cases of `tcl/figures_check.tcl`, the route pass limits of `tcl/route_limits_check.sh` and the route pass's decision to carry a rejected mend, in `tcl/carry_check.sh`, which need no layout. Every check prints one line with its result, and a script exits with 1 if any check fails. You can run the figure cases alone:
+`make tcl-test` runs `tcl/run.sh` and then `tcl/route_apply_check.sh` on the tiny block in `cases/tiny`. Before them, `make test-blocks` (`tcl/build_blocks.sh`) takes the tiny block through the stock flow into `build/tiny` and the clock mux block to its tree into `build/mux_port`, side by side, where their layouts are missing, so that the planted faults can start as soon as those layouts exist. `tcl/run.sh` and `tcl/mux_port_check.sh` still build a missing layout themselves when run alone. Before the flow, `tcl/run.sh` runs the judge and port budget cases of `tcl/figures_check.tcl`, the route pass limits of `tcl/route_limits_check.sh` and the route pass's decision to carry a rejected mend, in `tcl/carry_check.sh`, which need no layout. Every check prints one line with its result, and a script exits with 1 if any check fails. You can run the figure cases alone:
 
     tclsh tests/tcl/figures_check.tcl /tmp/figures
 
