@@ -620,6 +620,13 @@ the mend's edits too, is judged against the start. The engine's cost then
 works to win back what the mend lost. A mend that raises any other count or
 the area is dropped.
 
+A round whose mend, export, engine, extraction, measurement or judge cannot
+run stops the pass with an error, and no ``tool_route`` is written, because
+a result that was not measured and judged must never be taken for one that
+was. A round whose apply or ECO route fails leaves its input untouched (see
+Routing the route pass's edits), so the pass notes ``ROUND apply failed, the
+round's start kept`` in its verdicts and goes on.
+
 Each scene is exported and measured in an openroad session of its own, with
 one corner's Liberty loaded, because a session with several corners gives a
 divided clock the wrong latency at the fast corner. The exported scenes are

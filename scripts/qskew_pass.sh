@@ -417,9 +417,11 @@ route_round() {
   name=$(basename "$dir")
   mkdir -p "$dir"
 
+  # A step of a round that cannot run stops the pass, since the rounds run
+  # inside conditions that would otherwise pass over the failure
   if [ "$kind" = mend ]; then
     start=$(date +%s)
-    mend_clock_nets "$from_odb" "$from_spef" "$dir" "$pass_dir/start_export/snapshot"
+    mend_clock_nets "$from_odb" "$from_spef" "$dir" "$pass_dir/start_export/snapshot" || { say "$name: mend failed"; exit 1; }
     cp "$dir/mend.changes" "$dir/all.changes"
     step_time "$pass_dir" "$name mend" "$start"
   elif [ "$from_spef" = "$pass_dir/start.spef" ]; then
@@ -427,8 +429,6 @@ route_round() {
     cp "$pass_dir/start_export/snapshot" "$dir/snapshot"
   else
     start=$(date +%s)
-    # A round that cannot be exported stops the pass, since the rounds run
-    # inside conditions that would otherwise pass over the failure
     local round_limits
     round_limits=$(route_limits "$from_figures") || exit 1
     export_all route "$from_odb" "$from_spef" "$dir" "$round_limits" || { say "$name: export failed"; exit 1; }
@@ -439,6 +439,8 @@ route_round() {
     start=$(date +%s)
     [ -f "$pass_dir/reference" ] || tclsh "$root/scripts/qskew_call.tcl" qskew::write_reference "$dir/snapshot" "$pass_dir/reference" > /dev/null
     solve "$dir" "$pass_dir/reference"
+    # The engine writes nothing when it fails
+    [ -f "$dir/changes" ] && [ -f "$dir/report" ] || { say "$name: the engine wrote no change list:"; tail -n 8 "$dir/solve.log" >&2; exit 1; }
     cp "$dir/changes" "$dir/all.changes"
     step_time "$pass_dir" "$name solve" "$start"
   fi
@@ -451,13 +453,14 @@ route_round() {
   start=$(date +%s)
   route_apply "$from_odb" "$dir/all.changes" "$dir/edited.odb" "$dir" || {
       say "$name: route apply failed:"; tail -n 8 "$dir/route_apply.log" >&2
+      echo "$name apply failed, the round's start kept" >> "$pass_dir/verdicts.txt"
       return 1; }
   grep '^qskew_route_apply: ' "$dir/route_apply.log" | sed "s/^qskew_route_apply: /  /" >> "$pass_dir/times.txt"
   step_time "$pass_dir" "$name apply and route" "$start"
 
   start=$(date +%s)
-  extract "$dir/edited.odb" "$dir/edited.spef"
-  measure_all "$dir/edited.odb" "$dir/edited.spef" "$dir/edited"
+  extract "$dir/edited.odb" "$dir/edited.spef" || exit 1
+  measure_all "$dir/edited.odb" "$dir/edited.spef" "$dir/edited" || exit 1
   step_time "$pass_dir" "$name extract and measure" "$start"
   [ "$kind" = mend ] || say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$from_figures/${first_mode}_slow.targets" "$dir/edited/${first_mode}_slow.targets")"
 }
@@ -468,7 +471,9 @@ judge_round() {
   local dir=$1 round=$2 against=$3 verdict limit
   limit=$(awk -v b="$(figure "$work/measure/base/${first_mode}_slow.figures" cell_area)" -v p="$QSKEW_AREA_PCT" \
     'BEGIN { printf "%.4f", b * (1 + p / 100) }')
-  verdict=$(tclsh "$root/scripts/qskew_call.tcl" qskew::judge "$against" "$dir/$round/edited" "$limit")
+  # A judge that cannot read the figures stops the pass
+  verdict=$(tclsh "$root/scripts/qskew_call.tcl" qskew::judge "$against" "$dir/$round/edited" "$limit") \
+    || { say "$round: the judge could not run"; exit 1; }
   say "$round result: $verdict"
   echo "$round $verdict" >> "$dir/verdicts.txt"
   [[ $verdict == keep* ]]

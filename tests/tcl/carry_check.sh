@@ -472,10 +472,16 @@ judge_case judge.keep judge_keep kept "mend keep: target TNS -301.400 -> -271.10
 make_case judge_same "*/func_slow:clock_slew_violations=2" "edited/func_slow:target_tns=-190.200"
 judge_case judge.same judge_same dropped "mend reject: target TNS"
 
-# Drop a mend whose result the judge cannot read
+# Stop the pass when the judge cannot read the mend's result
 make_case judge_missing "${mended[@]}"
 rm "$out/judge_missing/mend/edited/func_typical.figures"
-judge_case judge.missing judge_missing dropped
+run_case judge_missing decide "$out/judge_missing"
+if [ "$(outcome judge_missing)" != true ] && ! grep -q "^decision" "$out/judge_missing/stdout" \
+        && grep -q "the judge could not run" "$out/judge_missing/stdout" "$out/judge_missing/stderr"; then
+    pass judge.missing "stopped: $(grep -h "could not run" "$out/judge_missing/stdout" "$out/judge_missing/stderr" | head -n 1)"
+else
+    fail judge.missing "$(outcome judge_missing), decision '$(sed -n 's/^decision //p' "$out/judge_missing/stdout")', expected a stop naming the judge"
+fi
 
 # Keep a mend that clears the clock network at a cost in target TNS alone
 cleared=("start/func_slow:clock_slew_violations=2" "start/func_typical:clock_pin_slew_violations=3"

@@ -83,6 +83,9 @@ QSKEW_ROUTE_LIMITS_OUT=$out/route-limits "$here/route_limits_check.sh" || failed
 # Decide on carrying a rejected mend, from crafted verdicts and figures
 QSKEW_CARRY_OUT=$out/carry "$here/carry_check.sh" || failed=$((failed + 1))
 
+# Wire the route pass's rounds together over stubbed steps
+QSKEW_WIRING_OUT=$out/route-wiring "$here/route_wiring_check.sh" || failed=$((failed + 1))
+
 # Build the tiny block up to its final layout when it is missing
 echo "tiny block in $work"
 if [ ! -f "$results/6_final.odb" ] || [ ! -f "$results/4_cts.odb" ]; then

@@ -79,7 +79,7 @@ The comment at the top of each `expect.txt` works the case through. Where the us
 
 ## Tcl layer tests
 
-`make tcl-test` runs `tcl/run.sh` and then `tcl/route_apply_check.sh` on the tiny block in `cases/tiny`. Before them, `make test-blocks` (`tcl/build_blocks.sh`) takes the tiny block through the stock flow into `build/tiny` and the clock mux block to its tree into `build/mux_port`, side by side, where their layouts are missing, so that the planted faults can start as soon as those layouts exist. `tcl/run.sh` and `tcl/mux_port_check.sh` still build a missing layout themselves when run alone. Before the flow, `tcl/run.sh` runs the judge and port budget cases of `tcl/figures_check.tcl`, the route pass limits of `tcl/route_limits_check.sh` and the route pass's decision to carry a rejected mend, in `tcl/carry_check.sh`, which need no layout. Every check prints one line with its result, and a script exits with 1 if any check fails. You can run the figure cases alone:
+`make tcl-test` runs `tcl/run.sh` and then `tcl/route_apply_check.sh` on the tiny block in `cases/tiny`. Before them, `make test-blocks` (`tcl/build_blocks.sh`) takes the tiny block through the stock flow into `build/tiny` and the clock mux block to its tree into `build/mux_port`, side by side, where their layouts are missing, so that the planted faults can start as soon as those layouts exist. `tcl/run.sh` and `tcl/mux_port_check.sh` still build a missing layout themselves when run alone. Before the flow, `tcl/run.sh` runs the judge and port budget cases of `tcl/figures_check.tcl`, the route pass limits of `tcl/route_limits_check.sh` the route pass's decision to carry a rejected mend, in `tcl/carry_check.sh`, and the wiring of the route pass's rounds, in `tcl/route_wiring_check.sh`, which need no layout. Every check prints one line with its result, and a script exits with 1 if any check fails. You can run the figure cases alone:
 
     tclsh tests/tcl/figures_check.tcl /tmp/figures
 
@@ -97,6 +97,7 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `ports.*` | `qskew::port_budget_change` on the cases of `cases/port_budget/cases.txt` |
 | `extract`, `mean.*`, `offset.*`, `missing.*`, `limits.*`, `message.stderr` (route limits) | `tcl/route_limits_check.sh` takes the shell functions and scene lists out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and calls `route_limits` on folders of hand-written figures with the packet buffer's settings. The `mean_shift` it gives must be half the smallest port-path slack of zero or more over the slow and fast scenes (1.3 ps from 2.6 ps at `alt_fast`, 0.55 ps from 1.1 ps at `func_slow`, 0 from a slack of exactly 0), whatever the typical scenes and the failing slacks hold, and `QSKEW_MEAN_SHIFT` where that half is larger or no slack passes. The `offset.*` checks add each clock's `port_reference_offset_CLOCK`, and the `mean_shift` must then be the smallest room over the slow and fast scenes and the clocks, where a clock's room is half its smallest passing port-path slack less its own offset in that scene, never below 0 (0.9 ps from 2.6 ps less 0.4 ps, 0 from an offset of half the slack or more, 0.5 ps where clk_io's 3.0 ps less 1.0 ps binds beside clk_core's 2.6 ps). It must not depend on the typical scenes, the failing or `-` slacks, or the offset of a clock without a passing slack. A clock with a passing port slack but no offset line, or an offset that is not a distance (`-`, a negative figure, `nan`), must end the call with a non-zero status and no limits line. A missing figures file, of the first scene read or of the last, must end the call with a non-zero status and no limits line. The line must hold only key and value pairs, every key of the snapshot's `limits` among them, with the guards of the settings and no hold allowance, while the progress message goes to standard error. |
 | `extract`, `only.*`, `other.*`, `kept`, `absent.*`, `own.*`, `twice.*`, `tns.*`, `fewer.*`, `same`, `same.other`, `moved`, `more`, `zero`, `missing.*`, `judge.*`, `against.*` (carry) | `tcl/carry_check.sh` takes the same functions out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and calls `timing_only` on hand-written `verdicts.txt` files and `fewer_clock_violations` on folders of hand-written figures. A rejection that names target TNS, setup or hold WNS, or setup or hold violations, alone or together, must count as one on timing alone. One that also names clock pins over the slew limit, clock-net slew or capacitance, the slew, capacitance or fanout counts, or the cell area must not, and neither must a kept round, a round without a line, or a note such as `round2 left out for time`. Where a round has two lines the last one counts, a case that the user guide does not settle. The clock-net slew and capacitance counts of every scene and the clock-pin counts of the typical scenes are summed, and only a smaller sum than the start's counts as fewer. A missing folder, file or count of the mended result must never count as fewer. The `judge.*` checks let the pass's `mend_decision` call `judge_round` and the real judge on crafted figures. A mend that clears the clock network but loses hold and target TNS must be carried, and one that also raises a fanout count, a clock-pin count or the area, clears nothing, or leaves a figures file out must be dropped. `tns_only` must hold for a round whose last rejection names target TNS alone, and not when another reason stands beside it, nor for a kept round or a missing line or file. Through `mend_decision`, a mend that lowers the clock-net and clock-pin sum and loses target TNS alone must be kept for the clock network (`clock`), one that also worsens a negative setup WNS or a setup or hold count must be carried, and one whose sum does not fall, whose violation only moves into a typical scene, or that raises another count or the area must be dropped. The `against.*` checks call `judge_round` with the folder that a round would replace, and a round must be held to a kept mend's figures rather than the start's, appended to `verdicts.txt` under its own name, and never kept against a missing or empty folder. |
+| `extract`, `*.status`, `*.from`, `*.against`, `*.verdicts`, `*.kept`, `*.edited`, `*.final`, `*.written`, `start.steps`, `real_*`, `fail_*` (route wiring) | `tcl/route_wiring_check.sh` takes the same functions out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and runs the pass's own `route_pass` in a strict shell, with its mend decision and `qskew::judge` deciding on hand-written figures. Every step that needs openroad, the engine or the flow is replaced by a stand-in that logs its arguments and writes small placeholder files, and `date` reads a clock file that each round moves on by its planned minutes. In most cases `route_round` is such a stand-in as well, which writes a prepared result for the round or reports no edits. The pass must end with status 0 after extracting, measuring and exporting its start once and writing the reference from that export. After a mend that is kept, or kept for the clock network, round 1 must start from the mend's database, parasitics and figures, and round 1 and round 2 must be judged against the mend's figures. A carried mend must give round 1 the same inputs, but both rounds must be judged against the start. After a dropped mend, or a mend round with no edits, round 1 must start from the start and be judged against it, and a mend with no edits must get no verdict line. Round 2 must start from round 1's result, and only after the judge rejects round 1. It must be left out, with the line `round2 left out for time`, when `QSKEW_ROUTE_MINUTES` is 0, when the pass has used 35 of 30 minutes, and when round 1 ends at 25 of 30 minutes after taking 20, and it must run when round 1 ends at 20 of 45 minutes after taking 10. A round 1 with no edits is not judged and is followed by no round 2. `verdicts.txt` must hold the judge's lines with the notes `mend kept for the clock network` and `mend carried into round 1` in their place, and `kept.txt` and `route.edited` must name exactly the rounds whose edits the kept database holds, so a carried mend counts only when a later round is kept. `results/tool_route/6_final.odb` must be a copy of the last kept round's database, or of the input when no round is kept, and the pass must stream `tool_route` and write its frozen check against `tool/6_final.odb` with `route.edited`. The `real_*` cases run the pass's own `route_round` over stand-ins for the mend, solve, apply, extract and measure steps. The mend must be given the start's export, so that it keeps that export's timing arcs. Round 1 must solve on the start's export after a dropped mend or none, and on an export of the mended result after a kept or carried mend, round 2 must export round 1's result, and every solve must use the one reference. The `fail_*` cases make the measurement of the mend or of round 1, or the engine, fail, and the pass must then stop with a non-zero status, a message naming the step, and no `tool_route` database. |
 | `route.*`, `verify.*` | a change list applied to the routed block, routed again and checked for placement, fill, routing and DRC |
 | `block.*`, `network.*`, `parser.refused`, `before.*`, `mend.*`, `after.*`, `connections.*` | `tcl/mux_port_check.sh`, which `tcl/run.sh` calls, takes the clock mux block of `cases/mux_port` to its clock tree. There the net from clock port clk_b to the mux breaks the 320 ps slew limit at the slow corner in both modes, and no other pin breaks a limit. The checks show that the measurement counts it in each mode and refuses a report line it cannot read, that the mend clears it in both modes with no `# unmended` line and without writing the database, and that the applied list rewires no other net. |
 | `weaken`, `count.*`, `measure.*`, `judge.weak`, `judge.refused`, `judge.mended`, `mend.*`, `apply`, `bars.*` (clock-pin slew) | `tcl/clock_pin_check.sh`, which `tcl/run.sh` calls, swaps the driver of the tiny block's leaf with the most register clock pins (17, on `clknet_3_7__leaf_clk_regs`) for a hold buffer in a copy of the tree database, which puts those pins at 161.7 ps against the 60 ps clock-pin limit at typical. The checks show that the measured count, pin population and worst pin agree with a plain listing of signoff's population, that a typical scene without the limit stops the measurement, that the judge rejects the weakened copy for its clock pins, and that the mend, run at the slow scene and then at typical from the slow scene's list, clears them with buffers driven from the weakened net, with no `# unmended` line. A mend from its own list must add nothing, the applied list must leave no pin over the limit, and the bar table must give each variant's count and fail the clock-pin line of a result that keeps the weakened leaf. Crafted inputs show that the count comparison, the judge check, the series check of the mend's list and the bar-table check can fail. |
