@@ -84,7 +84,8 @@ which names its commit.
   Tcl-layer checks (170, with 136 judge, gain-check and port-budget cases),
   the clock mux block's 34, the 24 clock-pin slew checks, 69 of the 70 mend
   timing checks (one a known miss, known issue 16), the 29 route-limit
-  checks, the 96 checks of the route pass's decision on its mend, the
+  checks, the 96 checks of the route pass's decision on its mend, the 246
+  checks of how the route pass wires its rounds together, the
   17 checks of drivers left without loads, the 29 tap-move
   checks and the 21 route-apply checks.
 - The route pass's mend weighs the timing arcs of the sinks it shifts, from
@@ -181,7 +182,12 @@ Every open item is in the known issues below.
    longer wait on it. The best figures still come from a run whose tree
    pass and route pass ran at different commits, and a release run of the
    present commit from an empty build folder has not been completed. The
-   machine that
+   third, from a clean clone of 701be09 fast-forwarded to 19fe68d before
+   its tree pass, reproduced the release run's tree databases, tree-pass
+   change list and final baseline bit for bit, but the tool variant's
+   detailed route was killed by the out-of-memory killer while a route
+   pass and signoff ran beside it (`runs/pktbuf/20-release-run-empty-folder.md`);
+   `make full` in that clone resumes there. The machine that
    held the 750 ps runs was replaced twice and their databases were lost.
    The first release run from an empty build folder stopped in its detailed
    routes (`runs/pktbuf/14-release-run.md`). The second, from a clean clone
@@ -259,9 +265,9 @@ Every open item is in the known issues below.
    (`ctest -L known_miss`). Keeping such edits apart closes them but raised
    the full-size cost to 10,111 ps, so it is not merged.
 9. The header parser on IHP SG13G2 is not built.
-10. CI runs close to the 20 minutes aimed at, and only on an idle machine.
-   `.ci/run` on a clean clone of commit fe1c944, with an empty HOME and no
-   full-size run beside it, passed in 20.6 minutes (its gain check: target
+10. CI meets the 20 minutes aimed at only on an idle machine.
+   `.ci/run` on a clean clone of commit 33a6667, with an empty HOME and no
+   full-size run beside it, passed in 19.7 minutes (20.6 at fe1c944; its gain check: target
    TNS -89.5 to -57.2 ps, 63.9% of the reduced block's baseline, every
    other bar met); commit f6762f7 took 43.4 minutes beside two full-size
    detailed routes (46 of 47 GB in use). The reduced block sets it: 4.5
