@@ -54,28 +54,21 @@ redone only when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is not reached. The release run (`make full` on the 750 ps
-baseline, from a clean clone and an empty build folder, tree pass at commit
-cf6d1c4 and route pass at f6762f7) ran to its bar table
-(`runs/pktbuf/15-release-run-clean.md`). Against the baseline it met block
-WNS (-82.7 to -70.5 ps), hold (2 violations to 0), clock-net slew and
-capacitance (0), area (+0.43%) and the other violation counts, with drc,
-lvs, equiv and the frozen check passing. It missed target TNS (58.1% of the
-baseline against 40%), the clock-pin slew at typical (8 register clock pins
-a mode at up to 64.9 ps against 60 ps, signoff's clock check fails) and the
-port-path bound (-3.9 ps against 3 ps). The route pass was then run five
-more times on the same routed tool variant (commits c86e3c8, be688ea,
-67bde5a, 092875a and de0bd4f, `runs/pktbuf/17-route-pass-timing-mend.md`
-to `19-route-pass-round1-kept.md`). Since 092875a the pass keeps its
-timing-weighed mend, which clears the 8 pins at a cost of 0.9 ps of target
-TNS, and at de0bd4f it kept round 1 as well. That result, the best so far,
-meets every bar but target TNS (54.6% of the baseline's -1,903.3 ps, against
-40%) and the port-path bound (-4.0 ps against 3 ps), and signoff's clock,
-electrical, drc, lvs, equiv and frozen checks pass on it. It comes from the
-release run's tree pass and routing and a route pass at a later commit; a
-release run of the present commit from an empty build folder has not been
-completed. Figures below come from the runs recorded in `runs/`, each of
-which names its commit.
+This is release 1.0, which does not meet every bar. The release run
+(`make full` on the 750 ps baseline, from a clean clone and an empty build
+folder, every stage built by the code of commit 33a6667) took the packet
+buffer through the stock flow, the tree pass, the stock routing of its
+result, the route pass, the no-edit rerun, the bar table and signoff
+(`runs/pktbuf/21-release-run.md`). Its result meets block WNS (-82.7 to
+-70.5 ps), hold (2 violations to 0), clock-net slew and capacitance (0),
+the clock-pin slew at typical (0), area (+0.43%) and every other violation
+count, and signoff's clock, electrical, equiv, drc, lvs and frozen checks
+pass on it. It misses target TNS (54.6% of the baseline's -1,903.3 ps,
+against 40%, after the attempts of known issue 11) and the port-path bound
+(-4.0 ps against 3 ps, known issue 13). The route pass took 27.5 minutes.
+The run's figures equal those of the earlier release run and its route
+passes (records 15 and 19), whose databases it reproduces. Figures below
+come from the runs recorded in `runs/`, each of which names its commit.
 
 ### Met
 
@@ -173,32 +166,23 @@ Every open item is in the known issues below.
    end. The post-tree repair runs at 5% of the failing endpoints, because at
    100% it took 2 h 33 min at 750 ps (`runs/pktbuf/08-baseline-periods.md`,
    `12-baseline-750.md`).
-2. Release 1.0 (both passes on the baseline from a clean checkout, every bar
-   judged by `qskew::measure` and signoff) misses two bars on its best
-   result (see Status and known issues 11 and 13). The route pass kept its
-   start in the release run and in the three runs after it, and its mend in
-   the fourth (known issue 14). The noise step stops when no round is kept;
-   since commit 4780fa2 signoff's runs of `rerun` and `tool_route` no
-   longer wait on it. The best figures still come from a run whose tree
-   pass and route pass ran at different commits, and a release run of the
-   present commit from an empty build folder has not been completed. The
-   third, from a clean clone of 701be09 fast-forwarded to 19fe68d before
-   its tree pass, reproduced the release run's tree databases, tree-pass
-   change list and final baseline bit for bit, but the tool variant's
-   detailed route was killed by the out-of-memory killer while a route
-   pass and signoff ran beside it (`runs/pktbuf/20-release-run-empty-folder.md`);
-   `make full` in that clone resumes there. The machine that
-   held the 750 ps runs was replaced twice and their databases were lost.
-   The first release run from an empty build folder stopped in its detailed
-   routes (`runs/pktbuf/14-release-run.md`). The second, from a clean clone
-   of commit 7cc3f6a fast-forwarded to cf6d1c4 before any tool step and to
-   f6762f7 before the route pass, ran to its bars in five hours
-   (`runs/pktbuf/15-release-run-clean.md`). A release run
-   from an empty build folder takes about seven hours (baseline to its tree
-   65 to 97 minutes, tree pass 13, each global route 68 to 118 minutes and
-   each detailed route 90 to 105 minutes, then the route pass, the rerun and
-   signoff), which only just fits a working day on an idle machine. Every
-   stage is stamped by content, so a stopped run resumes where it stopped.
+2. Release 1.0 misses two bars on its result (target TNS and the port-path
+   bound, known issues 11 and 13). Its release run from an empty build
+   folder (`runs/pktbuf/21-release-run.md`) was run in three parts: the
+   detailed route of the tool variant was killed by the out-of-memory killer
+   while another full-size route pass and signoff ran beside it
+   (`runs/pktbuf/20-release-run-empty-folder.md`), and the route pass was
+   cut by a stop of the machine once. Each time `make full` resumed from the
+   stages stamped by content, and the route pass ran again from its start.
+   The clone was fast-forwarded from 701be09 to 19fe68d before the tree
+   pass and to 33a6667 before the route pass, and every stage's stamp is
+   current at 33a6667. A release run from an empty build folder takes about
+   seven hours (baseline to its tree 51 minutes, tree pass 8, the two global
+   routes 67 to 83 minutes side by side, each detailed route about 60
+   minutes alone and 90 to 105 beside another, then the route pass, the
+   rerun and signoff), which only just fits a working day on an idle
+   machine. No full-size route pass may run beside the two detailed routes
+   of a release run, since the three together exceed the machine's 47 GB.
 3. The ECO route is confined to a window around the touched nets, not to
    the nets themselves, because the installed router has no net-list or area
    option. On the 750 ps tool result the window was 149 by 136 gcells and
@@ -211,7 +195,11 @@ Every open item is in the known issues below.
    with DRT-0406). Nets inside the window that no record touched can be
    rerouted too: the mend's 64 by 57 gcell window on the release tool
    variant moved two traced data paths by -2.2 and -4.6 ps of setup
-   (`runs/pktbuf/18-route-pass-mend-kept.md`).
+   (`runs/pktbuf/18-route-pass-mend-kept.md`). With a kept mend and a
+   kept round 1 the pass exports twice and routes twice, and took 1,863 s
+   (record 19) and 1,648 s (the release run, `21-release-run.md`) on the
+   same tree, the same 13 nets taking 545 and 302 s of detailed routing, so
+   the 30 minutes aimed at is met only narrowly.
 4. The route pass's round 1 on the 780 ps tool result stopped with DRT-0218
    because an inserted buffer had copied the pin access of a CTS dummy load,
    which has no access point on its output. A twin must now have an access
@@ -338,16 +326,16 @@ Every open item is in the known issues below.
    session timing the result took the input budget from a register 0.2 ps
    earlier and two input-port holds fell from +0.107 to -0.102 ps. Since
    092875a the pass keeps such a mend on its own, and the result passes
-   signoff's clock check (`runs/pktbuf/18-route-pass-mend-kept.md`). That
-   fix has run on the release run's routed tool variant only, not in a
-   release run of the present commit. Round 1 broke the two holds again at
+   signoff's clock check (`runs/pktbuf/18-route-pass-mend-kept.md`), in the
+   release run as well (`runs/pktbuf/21-release-run.md`). Round 1 broke the two holds again at
    092875a. At de0bd4f, with the bound on the mean's shift that counts the
    jump of a new pick, round 1 took nine edits and was kept, but the bound
    barely moved (0.051 against 0.053 ps): the input holds follow the
    pick's early arrival, which moved by -0.16 and +0.21 ps between picks
    0.02 to 0.03 ps apart in midway arrival, so the holds went from +0.107
-   to +0.318 ps there by the pick alone (design review R7-7). Round 2 was
-   left out by the pass's 30-minute limit each time round 1 was rejected.
+   to +0.318 ps there by the pick alone (design review R7-7), and the
+   release run at 33a6667 kept the same round 1. Round 2 was left out by
+   the pass's 30-minute limit every time.
 15. A pass can leave a clock buffer without loads when it moves all its
    sinks (`clkbuf_leaf_13_clk_core` in the 750 ps tree pass, which also kept
    a CTS dummy load, and five leaf buffers of the core clock in the second
@@ -362,11 +350,13 @@ Every open item is in the known issues below.
    instead of losing the predicted 17.8 ps, because that register's hold
    time falls with its clock slew (252 to 88 ps), which the mend does not
    model (design review R6-8).
-17. When the route pass keeps its start, `tool_route` is a copy of the tool
-   variant's routed database, and signoff refuses its frozen check ("frozen.start
-   is the final layout itself"), so `make full` ends with that error even
-   though every other check of the result has run. The tree pass's frozen
-   check covers that database.
+17. `make full` ends with an error on the release run, because the tool
+   variant (the stock routing of the tree pass's result) fails signoff's
+   clock check with 8 register clock pins over the limit at typical, which
+   the route pass's mend then clears. When the route pass keeps its start,
+   `tool_route` is a copy of the tool variant's routed database, and signoff
+   refuses its frozen check as well ("frozen.start is the final layout
+   itself"). The tree pass's frozen check covers that database.
 18. Six rows of the design review's R7 table are open. Floors of rounds
    after a kept mend still come from the pass's start (R7-2). The bound on
    the mean's shift protects only port paths that pass, assumes that the
