@@ -106,8 +106,9 @@ where that test or run exists and passes today.
      - In the tree pass hold may fall by the hold allowance where the flow's
        own repair follows, charged one hold buffer each.
      - engine test ``tree_hold_allowance``; full-size tree pass (hold
-       violations 8 to 0 at the slow corner, area +0.008%, before routing)
-     - test covered, routed run open
+       violations 8 to 0 at the slow corner, area +0.008%, before routing);
+       release run (no hold violation in any scene once routed, area +0.43%)
+     - covered
    * - DR-10
      - The cheapest buffer at a 25 fF SRAM clock pin breaks the 60 ps clock
        slew limit.
@@ -115,17 +116,16 @@ where that test or run exists and passes today.
      - The export offers only edits within the slew limit, and the engine
        refuses any edit over the slew or load limit.
      - engine test ``dr10_slew_cap``; signoff clocks and electrical checks
-       (clocks passed on the routed tree-pass result; electrical fails there
-       and on the baseline alike, on the stock tree's slew at the egress
-       clock mux input)
-     - test covered, run partly covered
+       (release run: both pass on the route pass's result)
+     - covered
    * - DR-11
      - Both reduced blocks with several routed rounds take 40 to 60 minutes in
        CI.
      - minor
      - CI runs the reduced packet buffer alone, one round.
-     - CI time
-     - open
+     - CI time (19.7 minutes on an idle machine, longer beside full-size
+       runs)
+     - partly covered
    * - DR-12
      - ORFS infers no clock gates and ASAP7 bars ICG cells, so the block would
        have no clock-gate endpoints.
@@ -178,8 +178,9 @@ where that test or run exists and passes today.
      - The route pass runs the mend in a round of its own, routed,
        extracted and judged, and the engine solves on its result. In the
        tree pass the mend is applied before the export.
-     - full-size route pass
-     - open until the full-size run
+     - release run (mend routed, extracted, judged and kept, then round 1
+       solved on its result and kept)
+     - covered
    * - R3-2
      - A mend record and an engine record on the same clock pin in one
        change list land in the wrong order or fail the apply.
@@ -195,8 +196,8 @@ where that test or run exists and passes today.
      - The mend splits a net only by inserting buffers in series on the
        net it mends, below its own driver.
      - mend test ``mux_port_check.sh``; signoff equiv on the full-size
-       result
-     - open until the full-size run
+       result (passes in the release run)
+     - covered
    * - R3-4
      - Slew limits checked only at the slow corner of one mode miss
        signoff's clock-pin limit at typical (60 ps on ASAP7) and
@@ -269,8 +270,9 @@ where that test or run exists and passes today.
      - Two routed rounds overrun the 30-minute pass.
      - minor
      - Round 2 runs only if it can end within ``QSKEW_ROUTE_MINUTES``.
-     - full-size route pass record
-     - open until the full-size run
+     - release run (27.5 minutes with mend and round 1, round 2 not
+       started)
+     - covered
    * - R3-13
      - Tree-pass floors are written after the mend, so a path the mend
        hurts keeps its loss as its floor.

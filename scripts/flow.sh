@@ -24,8 +24,10 @@ settings=("$@")
 config=$root/flow/$design/config.mk
 [ -f "$config" ] || { echo "flow.sh: no $config" >&2; exit 1; }
 
+platform=$(sed -n 's/^export PLATFORM *= *//p' "$config" | head -n 1)
+[ -n "$platform" ] || { echo "flow.sh: $config sets no PLATFORM" >&2; exit 1; }
 work=$root/build/$design
-results=$work/results/asap7/$design/$variant
+results=$work/results/$platform/$design/$variant
 stamps=$work/stamps/$variant
 mkdir -p "$stamps"
 
