@@ -6,7 +6,7 @@ ENGINE   := $(BUILD)/engine
 QSKEW    := $(ENGINE)/qskew
 CORES    ?= $(shell nproc)
 
-.PHONY: all engine unit test-blocks tcl-test test frozen planted planted-in-test pktbuf-small-cts pktbuf-small-baseline pktbuf-small-tree pktbuf-small-route pktbuf-small-check pktbuf-small-signoff pktbuf-small-tool \
+.PHONY: all engine unit test-blocks tcl-test test frozen hparse-bench planted planted-in-test pktbuf-small-cts pktbuf-small-baseline pktbuf-small-tree pktbuf-small-route pktbuf-small-check pktbuf-small-signoff pktbuf-small-tool \
         pktbuf-cts pktbuf-baseline pktbuf-tree pktbuf-route pktbuf-noise pktbuf-tool pktbuf-signoff-base \
         pktbuf-signoff-tool pktbuf-signoff-rerun pktbuf-signoff-route pktbuf-signoff-after pktbuf-signoff full clean-engine
 
@@ -43,10 +43,13 @@ planted:
 planted-in-test: test-blocks pktbuf-small-cts
 	$(PLANTED)
 
-# CI: unit tests, frozen sources, the reduced block end to end and the planted
-# faults, side by side
+# CI: unit tests, frozen sources, the header parser's testbench, the reduced
+# block end to end and the planted faults, side by side
 test:
-	$(MAKE) --no-print-directory -j 4 unit tcl-test frozen pktbuf-small-tool planted-in-test
+	$(MAKE) --no-print-directory -j 4 unit tcl-test frozen hparse-bench pktbuf-small-tool planted-in-test
+
+hparse-bench:
+	tests/hparse_bench.sh all
 
 # Reduced packet buffer: the baseline routes while the tree pass and the
 # stock routing of its result run beside it

@@ -15,6 +15,7 @@ including the chain of constraints that makes a fix impossible.
 | `doc/formats.rst` | snapshot, reference, change list, prediction and report formats |
 | `doc/design_review.rst` | the review of the design, with the test or run that covers each case |
 | `doc/pktbuf.rst` | specification of the packet buffer test block |
+| `doc/hparse.rst` | specification of the header parser test block |
 | `runs/` | records of the runs that decided something |
 
 ## Build and test
@@ -29,7 +30,9 @@ Debian packages).
 builds the engine and runs its unit tests, and side by side the Tcl layer's
 tests (the judge and bar cases, a tiny ASAP7 block with bracketed names, and a
 block with a long net from a clock port to a clock mux), the check that the
-frozen block sources are unchanged, and the tool end to end on the reduced
+frozen block sources are unchanged, the header parser's testbench
+(`tests/hparse_bench.sh`, lint and eight self-checking runs in Verilator),
+and the tool end to end on the reduced
 packet buffer: the stock flow, the tree pass, the stock routing of the edited
 tree, the route pass, the bar table against the baseline, the gain check
 (`qskew_pass.sh pktbuf_small check`, which fails unless the result cuts the
@@ -252,7 +255,22 @@ Every open item is in the known issues below.
    engine cases fail today and run as known misses
    (`ctest -L known_miss`). Keeping such edits apart closes them but raised
    the full-size cost to 10,111 ps, so it is not merged.
-9. The header parser on IHP SG13G2 is not built.
+9. The header parser on IHP SG13G2 is not finished. Its RTL, user guide
+   and testbench are written, and the testbench passes against its
+   reference model with the kit's SRAM and cell models, resets and drifting
+   clocks included. Its first layout (`runs/hparse/01-first-layout.md`)
+   stopped after the clock tree by choice: the two CRC-32 hashes of the
+   destination lookup sit in one pipeline stage, 52.7 ns of logic against
+   the 10 ns period, so setup WNS is -40.3 ns and hold repair could insert
+   nothing. The flow also gives 37,000 logic cells and 7,000 tie cells
+   against about 25,000 aimed at, and sizes the core from the area before
+   ABC's buffers are removed. The hashes must be pipelined and the period
+   and core size set again before the block is routed, frozen and
+   recorded. The reduced top has 6,718 cells in a plain Yosys mapping, more
+   than a reduced configuration needs. The pass driver (`qskew_pass.sh`)
+   still reads its results from the ASAP7 folder, no signoff configuration
+   or tool settings (`qskew.env`) exist for the block, and the tool has not
+   run on it.
 10. CI meets the 20 minutes aimed at only on an idle machine.
    `.ci/run` on a clean clone of commit 33a6667, with an empty HOME and no
    full-size run beside it, passed in 19.7 minutes (20.6 at fe1c944; its gain check: target

@@ -106,6 +106,18 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 
 The judge cases start from the figures of the full-size route pass, which must be kept, and change one rule's inputs each: a negative WNS that gets worse, target TNS that falls, each violation count rising by one, a scene or a key the judge needs left out. The port budget cases move every reference arrival by 5 ps and every port figure by what that shift costs, so the held figures equal the base's, and then take 4.2 ps or 2.5 ps from one held figure or leave a key out. The comment at the top of each table gives its columns.
 
+## Header parser testbench
+
+`tests/hparse_bench.sh` lints both tops of the header parser with Verilator
+and runs the self-checking testbench of `tb/hparse` on each top at four clock
+settings (table clock at 3.1, 13 and 37 ns, and both clocks at 7.3 ns, with
+both periods drifting in the later phases). The bench reads the kit's own
+SRAM and cell models and checks every result record against its reference
+model, through normal traffic with stalls, table updates during traffic, a
+reset of each clock domain alone in mid-traffic, and a transfer in the first
+cycle after each reset ends. A run passes only when its log has the line
+`BENCH PASS`. A missing Verilator or kit stops the script with an error.
+
 ## Planted faults
 
 CI plants faults in copies of the tree and fails unless a check catches each one. The faults are rows of `cases/planted_faults.tsv`, drawn by `planted/draw.tcl` and run by `planted/run.tcl`, which `make planted` calls last in `make test`, once the tiny block and the reduced block's placed database exist.
