@@ -24,7 +24,8 @@ settings=("$@")
 config=$root/flow/$design/config.mk
 [ -f "$config" ] || { echo "flow.sh: no $config" >&2; exit 1; }
 
-platform=$(sed -n 's/^export PLATFORM *= *//p' "$config" | head -n 1)
+platform=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" \
+  WORK_HOME="$root/build/$design" PROJECT_ROOT="$root" print-PLATFORM | sed -n 's/^PLATFORM: //p')
 [ -n "$platform" ] || { echo "flow.sh: $config sets no PLATFORM" >&2; exit 1; }
 work=$root/build/$design
 results=$work/results/$platform/$design/$variant
