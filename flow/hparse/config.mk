@@ -34,11 +34,12 @@ export ABC_AREA        = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-export CORE_UTILIZATION ?= 45
+export CORE_UTILIZATION ?= 65
 export CORE_ASPECT_RATIO = 1
 export MACRO_PLACE_HALO = 40 40
-export PLACE_DENSITY   ?= 0.65
+export PLACE_DENSITY   ?= 0.72
 export PDN_TCL          = $(PROJECT_ROOT)/flow/hparse/pdn.tcl
+export MAKE_TRACKS      = $(PROJECT_ROOT)/flow/hparse/make_tracks.tcl
 export FILL_CELLS       = sg13g2_fill_1 sg13g2_fill_2
 
 # Clock tree and repair

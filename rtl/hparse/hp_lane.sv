@@ -45,12 +45,20 @@ module hp_lane #(
   localparam logic [31:0] POLY_A = 32'h04C1_1DB7;
   localparam logic [31:0] POLY_B = 32'h1EDC_6F41;
 
-  function automatic logic [31:0] crc(input logic [KEY_BITS-1:0] key, input logic [31:0] poly);
-    logic [31:0] value;
-    value = '1;
-    for (int i = KEY_BITS - 1; i >= 0; i--)
-      value = (value << 1) ^ ((value[31] ^ key[i]) ? poly : 32'h0);
-    return value;
+  // Each hash bit is the parity of a fixed set of key bits, inverted where the
+  // start value reaches it. Written as a parity, it synthesizes to a balanced
+  // XOR tree. The bit-serial form gave a 300-stage chain of 50 ns.
+  function automatic logic [31:0][KEY_BITS:0] crc_terms(input logic [31:0] poly);
+    logic [31:0][KEY_BITS:0] state;
+    logic [KEY_BITS:0]       feedback;
+    for (int b = 0; b < 32; b++) state[b] = {1'b1, KEY_BITS'(0)};
+    for (int i = KEY_BITS - 1; i >= 0; i--) begin
+      feedback    = state[31];
+      feedback[i] = ~feedback[i];
+      for (int b = 31; b > 0; b--) state[b] = state[b-1] ^ (poly[b] ? feedback : '0);
+      state[0] = poly[0] ? feedback : '0;
+    end
+    return state;
   endfunction
 
   // Intake
@@ -289,8 +297,13 @@ module hp_lane #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] way_entry [2];
 
-  assign hash_a = crc(s2_key, POLY_A);
-  assign hash_b = crc(s2_key, POLY_B);
+  localparam logic [31:0][KEY_BITS:0] TERMS_A = crc_terms(POLY_A);
+  localparam logic [31:0][KEY_BITS:0] TERMS_B = crc_terms(POLY_B);
+
+  for (genvar j = 0; j < 32; j++) begin : hash_bit
+    assign hash_a[j] = TERMS_A[j][KEY_BITS] ^ (^(s2_key & TERMS_A[j][KEY_BITS-1:0]));
+    assign hash_b[j] = TERMS_B[j][KEY_BITS] ^ (^(s2_key & TERMS_B[j][KEY_BITS-1:0]));
+  end
 
   for (genvar w = 0; w < 2; w++) begin : way
     hp_table_ram #(
