@@ -226,7 +226,7 @@ Measured figures
 ----------------
 
 ``qskew::measure`` writes one ``SCENE.figures`` file a scene, with one
-``KEY VALUE`` line for each figure. ``VALUE`` is one Tcl list element, so a
+``KEY VALUE`` line for each figure, times in ps as in every other file. ``VALUE`` is one Tcl list element, so a
 pin name with backslash escapes is written in braces. The keys are listed in
 the user guide under Measuring the bars. The judge, the bar table and the
 result check refuse a file without a key that they use, and they need

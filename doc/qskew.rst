@@ -77,8 +77,8 @@ block needs these files:
    * - ``flow/DESIGN/qskew.env``
      - the tool's settings (below)
 
-Clock gates are recognized by their cell names (``ICG*``, ``*_lgcp_*``,
-``*__dlclkp_*``) and SRAMs as block masters. Dont-touch nets, fixed
+Clock gates are recognized as their Liberty marks them
+(``clock_gating_integrated_cell``) and SRAMs as block masters. Dont-touch nets, fixed
 (``FIRM`` or ``LOCKED``) clock gates and placement blockages in the database
 are honoured: no edit touches a dont-touch net, a fixed gate gets buffers
 beside it but never moves, and no buffer is placed over a blockage.
@@ -110,7 +110,17 @@ pass's change lists added, removed, resized or gave a new clock driver, and a
 clock driver that moves left with no load that drives anything, so a moved
 fixed gate or an edited dont-touch net fails it. The stock flow's own routing
 moves clock gates that no edit touched, in the baseline as well, so neither
-check spans it.
+check spans it. A block without ``signoff/DESIGN.toml`` gets no frozen
+check configuration, and the pass says so.
+
+The pass takes the platform, the results folder and the Liberty of each
+corner from the flow's own reading of ``config.mk``, with the settings that
+the stage runner puts on make's command line. The typical corner is read from
+``TYP_LIB_FILES`` where the platform sets it (IHP SG13G2) and from
+``TC_NLDM_LIB_FILES`` otherwise (ASAP7), with ``ADDITIONAL_LIBS`` added once.
+Every file that the tool writes holds times in ps and loads in fF, whatever
+the Liberty's units, and check reports are read in the timer's own units and
+converted.
 
 Settings
 --------
@@ -122,18 +132,25 @@ Settings
 
    * - setting
      - packet buffer
+     - header parser
      - meaning and how to choose it
    * - ``QSKEW_MODES``
      - ``func alt``
+     - ``func``
      - the modes, as ``SIGNOFF_MODE`` values of the SDC. Every mode is timed
        at the slow and the fast corner. The exports and the tree pass time
        the first mode at typical as well, and the route pass and the bars
        every mode.
    * - ``QSKEW_SDC_FILE``, ``QSKEW_RC_FILE``
      - the block's SDC and wire RC script
-     - the files the sessions read, relative to the repository
+     - ``flow/hparse/hparse.sdc``, unset
+     - the files the sessions read, relative to the repository. Without
+       ``QSKEW_RC_FILE`` the sessions read the wire RC script that the
+       flow's stages read, ``LAYER_PARASITICS_FILE`` or else the platform's
+       ``setRC.tcl``
    * - ``QSKEW_BUFFERS``
      - ``BUFx4_ASAP7_75t_R BUFx24_ASAP7_75t_R``
+     - ``sg13g2_buf_2 sg13g2_buf_16``
      - clock buffers for inserts and the mend. Take a small buffer for the
        clock gates, whose pins load little, and the smallest clock buffer
        whose slew at an SRAM clock pin meets ``QSKEW_MAX_CLOCK_SLEW``. The
@@ -143,47 +160,69 @@ Settings
        110 ps at the SRAM clock pins and BUFx24 45 to 53 ps).
    * - ``QSKEW_HALO``
      - ``4 4``
+     - ``40 40``
      - the macro halo of the floorplan, in um, kept free of inserted buffers
    * - ``QSKEW_MAX_DISPLACEMENT``
      - 10 um
+     - 20 um
      - how far legalization may move an inserted buffer from its record's
-       place before the apply fails
+       place before the apply fails. Where the export finds no free site
+       within this distance of a buffer's place, it offers the buffer at the
+       nearest free site within ten times the distance, so that the trial
+       measures it where it will stay (on the reduced header parser, whose
+       cells are packed to 97% around the clock gates)
    * - ``QSKEW_HOLD_GUARD``, ``QSKEW_SETUP_GUARD``
      - 5 ps
+     - 30 ps
      - the slack every non-target endpoint keeps (see Guard bands and limits)
    * - ``QSKEW_MAX_CLOCK_SLEW``, ``QSKEW_MAX_CLOCK_CAP``
      - 60 ps, 40 fF
+     - 150 ps, 300 fF
      - limits on the nets an edit changes, at typical with wire. Take the
        clock-pin slew limit that signoff applies at typical. A net that the
        tree builder left over a limit may still be changed by an edit that
        makes it no worse, such as an insert that takes an SRAM clock pin off
        an overloaded leaf. The measurement and the mend hold register clock
        pins to the same slew limit at typical.
+   * - ``QSKEW_MAX_CLOCK_FANOUT``
+     - unset (0)
+     - 8
+     - the most loads a clock net may have, or 0 for no limit. The export
+       offers no move onto a net that the moves offered onto it could take
+       over the limit, since the engine may choose them all. Set it where
+       the Liberty's fanout limit binds clock nets (8 on IHP SG13G2).
    * - ``QSKEW_PORT_SKEW``
      - 30 ps
+     - 2% of the parse period
      - how far a port register may sit from its clock's mean arrival
    * - ``QSKEW_MEAN_SHIFT``
      - 3 ps
+     - 30 ps
      - how far the edits may move a clock's mean arrival, which the port
        budgets follow; also the bound of the port-path figure in the bar table
    * - ``QSKEW_HOLD_STEP_ALLOWANCE``, ``QSKEW_HOLD_PAD_AREA``
      - 15 ps, 0.0729 um2
+     - 100 ps, 7.2576 um2
      - in the tree pass only, how far data-path hold may fall below its
        guard where the flow's hold repair will pad it, and the area charged
        for each such pad (one delay buffer)
    * - ``QSKEW_ARC_CUTOFF``
      - 0.5
+     - 0.5
      - arcs with more slack than this share of the period are left out of
        the snapshot, to keep it small
    * - ``QSKEW_TREE_AREA_PCT``, ``QSKEW_AREA_PCT``
+     - 1, 2
      - 1, 2
      - the area budget: a share of the tree pass's start area, and the
        bar's share of the baseline area for the route pass
    * - ``QSKEW_ROUTE_MINUTES``
      - 30
+     - 30
      - the route pass runs its recovery round only if that round can end
        within this time from the pass's start
    * - ``QSKEW_MEND_TNS_LOSS_PCT``
+     - 1
      - 1
      - the share of the baseline's target TNS, summed over the slow scenes,
        that a mend clearing clock-network violations may lose and still be
@@ -192,6 +231,7 @@ Settings
        to 0.05% on the packet buffer, so 1% leaves room for that error and
        no more
    * - ``QSKEW_TAP_RADIUS``
+     - unset (0)
      - unset (0)
      - the distance in um within which the export offers moves to other
        taps (see Steps and edits), or 0 for none. Each sink then takes up

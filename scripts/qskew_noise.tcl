@@ -39,7 +39,7 @@ proc slack_text {value} {
     if {$value eq "" || [string match *INF* $value]} {
         return -
     }
-    return [format %.3f $value]
+    return [format %.3f [qskew::timer_to_ps $value]]
 }
 
 set started [clock milliseconds]
@@ -135,7 +135,7 @@ if {[catch {
         lappend rows [list $name [slack_text [get_property $pin slack_max]] [slack_text [get_property $pin slack_min]]]
     }
     set channel [open $out.tmp w]
-    puts $channel "# endpoint setup hold ([lindex $scene 0], time unit of the timer)"
+    puts $channel "# endpoint setup hold ([lindex $scene 0], ps)"
     foreach row [lsort -index 0 $rows] {
         puts $channel [join $row]
     }

@@ -20,31 +20,72 @@ what=${2:-all}
 cores=${NUM_CORES:-$(nproc)}
 engine=${QSKEW_ENGINE:-$root/build/engine/qskew}
 config=$root/flow/$design/config.mk
-results=$root/build/$design/results/asap7/$design
 work=$root/build/$design/qskew
-mkdir -p "$work"
-
-source "$root/flow/$design/qskew.env"
-[ -x "$engine" ] || { echo "qskew_pass.sh: no engine at $engine (make engine)" >&2; exit 1; }
 
 elapsed() { echo $(( $(date +%s) - $1 )); }
 say() { echo "qskew_pass.sh: $design: $*"; }
+pass_error() { echo "qskew_pass.sh: $design: $*" >&2; exit 1; }
 
-# Ask the flow for a setting of this design
-flow_setting() {
+# Check the block's files and settings before anything is written
+[ -f "$config" ] || pass_error "no flow settings $config"
+[ -f "$root/flow/$design/qskew.env" ] || pass_error "no tool settings flow/$design/qskew.env"
+source "$root/flow/$design/qskew.env"
+[ -x "$engine" ] || pass_error "no engine at $engine (make engine)"
+for name in QSKEW_MODES QSKEW_SDC_FILE QSKEW_BUFFERS QSKEW_HALO; do
+  [ -n "${!name:-}" ] || pass_error "flow/$design/qskew.env sets no $name"
+done
+for name in QSKEW_MAX_DISPLACEMENT QSKEW_HOLD_GUARD QSKEW_SETUP_GUARD QSKEW_MAX_CLOCK_SLEW QSKEW_MAX_CLOCK_CAP \
+    QSKEW_PORT_SKEW QSKEW_MEAN_SHIFT QSKEW_HOLD_STEP_ALLOWANCE QSKEW_HOLD_PAD_AREA QSKEW_ARC_CUTOFF \
+    QSKEW_TREE_AREA_PCT QSKEW_AREA_PCT QSKEW_ROUTE_MINUTES QSKEW_MEND_TNS_LOSS_PCT; do
+  [[ ${!name:-} =~ ^[0-9]+(\.[0-9]+)?$ ]] || pass_error "flow/$design/qskew.env: $name is '${!name:-}', not a number at or above 0"
+done
+[[ $QSKEW_HALO =~ ^[0-9]+(\.[0-9]+)?\ +[0-9]+(\.[0-9]+)?$ ]] || pass_error "flow/$design/qskew.env: QSKEW_HALO is '$QSKEW_HALO', not two distances in um"
+[[ ${QSKEW_MAX_CLOCK_FANOUT:-0} =~ ^[0-9]+$ ]] || pass_error "flow/$design/qskew.env: QSKEW_MAX_CLOCK_FANOUT is '$QSKEW_MAX_CLOCK_FANOUT', not a whole number"
+
+# Ask the flow for a setting of this design, with the settings that the stage
+# runner puts on make's command line
+flow_query() {
   make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" \
-    WORK_HOME="$root/build/$design" PROJECT_ROOT="$root" "print-$1" | sed -n "s/^$1: //p"
+    WORK_HOME="$root/build/$design" PROJECT_ROOT="$root" "$@"
+}
+read -r -a flow_overrides <<< "$(flow_query print-FLOW_OVERRIDES | sed -n 's/^FLOW_OVERRIDES: //p')"
+flow_setting() {
+  flow_query "${flow_overrides[@]}" "print-$1" | sed -n "s/^$1: //p"
 }
 
+platform=$(flow_setting PLATFORM)
+[ -n "$platform" ] || pass_error "$config sets no PLATFORM"
+results=$root/build/$design/results/$platform/$design
+mkdir -p "$work"
+
+# Take the typical libraries by whichever name the platform gives them, and
+# the macros' views once
 macro_libs=$(flow_setting ADDITIONAL_LIBS)
 slow_libs=$(flow_setting SLOW_LIB_FILES)
 fast_libs=$(flow_setting FAST_LIB_FILES)
-typical_libs="$(flow_setting TC_NLDM_LIB_FILES) $macro_libs"
+typical_libs=$(flow_setting TYP_LIB_FILES)
+[ -n "$typical_libs" ] || typical_libs=$(flow_setting TC_NLDM_LIB_FILES)
+[ -n "$slow_libs" ] && [ -n "$fast_libs" ] && [ -n "$typical_libs" ] \
+  || pass_error "the flow of $platform names no slow, fast or typical Liberty (SLOW_LIB_FILES, FAST_LIB_FILES, TYP_LIB_FILES or TC_NLDM_LIB_FILES)"
+typical_libs=$(printf '%s\n' $typical_libs $macro_libs | awk '!seen[$0]++' | paste -sd ' ')
+for file in $slow_libs $fast_libs $typical_libs; do
+  [ -f "$file" ] || pass_error "the flow names the Liberty $file, which does not exist"
+done
 rcx_rules=$(flow_setting RCX_RULES)
 export PLATFORM_DIR=$(flow_setting PLATFORM_DIR)
 export QSKEW_SDC=$root/$QSKEW_SDC_FILE
-export QSKEW_RC=$root/$QSKEW_RC_FILE
-export QSKEW_HALO QSKEW_BUFFERS QSKEW_TAP_RADIUS
+[ -f "$QSKEW_SDC" ] || pass_error "no constraints $QSKEW_SDC_FILE (QSKEW_SDC_FILE)"
+
+# Wire RC for estimates: the block's own script, else the one the flow's
+# stages read
+if [ -n "${QSKEW_RC_FILE:-}" ]; then
+  export QSKEW_RC=$root/$QSKEW_RC_FILE
+else
+  export QSKEW_RC=$(flow_setting LAYER_PARASITICS_FILE)
+  [ -n "$QSKEW_RC" ] || QSKEW_RC=$PLATFORM_DIR/setRC.tcl
+fi
+[ -f "$QSKEW_RC" ] || pass_error "no wire RC script $QSKEW_RC (QSKEW_RC_FILE, the flow's LAYER_PARASITICS_FILE or the platform's setRC.tcl)"
+export QSKEW_HALO QSKEW_BUFFERS QSKEW_TAP_RADIUS QSKEW_MAX_CLOCK_FANOUT
 
 scenes=()
 for mode in $QSKEW_MODES; do
@@ -80,7 +121,7 @@ export_all() {
     set -- $scene
     name=$1
     ( QSKEW_PASS=$pass QSKEW_ODB=$odb QSKEW_SCENE="$scene" QSKEW_LIBERTY="$(corner_libs "$3")" \
-        QSKEW_SPEF=$spef QSKEW_OUT=$dir/$name.snap QSKEW_LIMITS="$limits" \
+        QSKEW_SPEF=$spef QSKEW_OUT=$dir/$name.snap QSKEW_LIMITS="$limits" QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
         openroad -exit -no_init "$root/scripts/qskew_export.tcl" > "$dir/export.$name.log" 2>&1 \
         && echo 0 > "$dir/export.$name.rc" || echo 1 > "$dir/export.$name.rc" ) &
   done
@@ -200,6 +241,11 @@ frozen_config() {
   local variant=$1
   local start=${2:-${QSKEW_TREE_FROM:-base}/4_cts.odb} list=${3:-$1.edited} odb=${4:-} names
   local out=$work/frozen-$variant.toml
+  if [ ! -f "$root/signoff/$design.toml" ]; then
+    rm -f "$out"
+    say "no signoff/$design.toml, so no frozen check of $variant is written"
+    return 0
+  fi
   names=$(awk '{ gsub(/\\/, "", $2) } !seen[$2]++ { printf "%s\"%s\"", (count++ ? ", " : ""), $2 }' "$work/$list")
   {
     echo "# Written by scripts/qskew_pass.sh from $list"
@@ -214,12 +260,12 @@ frozen_config() {
       echo "variant = \"$variant\""
       echo
       echo "[files]"
-      echo "odb = \"build/$design/results/asap7/$design/$odb\""
+      echo "odb = \"build/$design/results/$platform/$design/$odb\""
       awk '/^\[/ { table = 1; skip = ($0 == "[vars]" || $0 == "[files]") } table && !skip' "$root/signoff/$design.toml"
     fi
     echo
     echo "[frozen]"
-    echo "start = \"build/$design/results/asap7/$design/$start\""
+    echo "start = \"build/$design/results/$platform/$design/$start\""
     echo "keep = [\"clock_tree\"]"
     if [ -n "$names" ]; then
       echo "except = [$names]"
@@ -255,7 +301,8 @@ tree_pass() {
   # its result is seeded by the result's own hash
   stamp=$(tree_stamp "$input")
   if [ "$(cat "$dir/stamp" 2>/dev/null)" = "$stamp" ] && [ -s "$results/$to/4_cts.odb" ] \
-      && [ -s "$work/$to.seed" ] && [ -f "$work/$to.edited" ] && [ -s "$work/frozen-$to.toml" ]; then
+      && [ -s "$work/$to.seed" ] && [ -f "$work/$to.edited" ] \
+      && { [ ! -f "$root/signoff/$design.toml" ] || [ -s "$work/frozen-$to.toml" ]; }; then
     say "tree pass is current (stamp $stamp), kept"
     return 0
   fi
@@ -343,9 +390,9 @@ EOF
   openroad -exit -no_init "$dir/write_def.tcl" > "$dir/write_def.log" 2>&1 || {
     say "cannot write the DEF of $variant:"; tail -n 8 "$dir/write_def.log" >&2; return 1; }
   rm -f "$dir/6_final.gds"
-  mkdir -p "$root/build/$design/logs/asap7/$design/$variant" "$root/build/$design/reports/asap7/$design/$variant"
+  mkdir -p "$root/build/$design/logs/$platform/$design/$variant" "$root/build/$design/reports/$platform/$design/$variant"
   make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" WORK_HOME="$root/build/$design" \
-    FLOW_VARIANT="$variant" PROJECT_ROOT="$root" do-gds > "$dir/gds.log" 2>&1 && [ -s "$dir/6_final.gds" ] || {
+    FLOW_VARIANT="$variant" PROJECT_ROOT="$root" "${flow_overrides[@]}" do-gds > "$dir/gds.log" 2>&1 && [ -s "$dir/6_final.gds" ] || {
       say "cannot stream the GDS of $variant:"; tail -n 8 "$dir/gds.log" >&2; return 1; }
 }
 

@@ -206,9 +206,19 @@ if {[catch {
     # Read the platform settings before any edit, so that a missing one costs no routing time
     # The platform's global route script reads the flow's own variable names.
     set grt_tcl [env_required QSKEW_GRT_TCL]
-    foreach {variable name} {QSKEW_MIN_ROUTING_LAYER MIN_ROUTING_LAYER QSKEW_MAX_ROUTING_LAYER MAX_ROUTING_LAYER
-        QSKEW_MIN_CLK_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
+    foreach {variable name} {QSKEW_MIN_ROUTING_LAYER MIN_ROUTING_LAYER QSKEW_MAX_ROUTING_LAYER MAX_ROUTING_LAYER} {
         set ::env($name) [env_required $variable]
+    }
+    # A platform without a clock layer range routes clock nets on the signal layers
+    set clock_layer [env_or QSKEW_MIN_CLK_ROUTING_LAYER ""]
+    if {$clock_layer ne ""} {
+        set ::env(MIN_CLK_ROUTING_LAYER) $clock_layer
+    }
+    foreach name [list $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER) {*}$clock_layer] {
+        set layer [[[ord::get_db] getTech] findLayer $name]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+            error "routing layer $name is not a routing layer of the technology"
+        }
     }
     set fill_cells [env_required QSKEW_FILL_CELLS]
     foreach cell $fill_cells {
@@ -247,7 +257,9 @@ if {[catch {
     # Set up global routing
     source $grt_tcl
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    if {$clock_layer ne ""} {
+        set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    }
 
     timed start_incremental {
         global_route -start_incremental

@@ -59,6 +59,15 @@ proc qskew::format_time {ps} {
     return $text
 }
 
+# Timer figures in ps, from its internal seconds or from its own time unit
+proc qskew::seconds_to_ps {seconds} {
+    return [expr {$seconds * 1e12}]
+}
+
+proc qskew::timer_to_ps {value} {
+    return [expr {[sta::time_ui_sta $value] * 1e12}]
+}
+
 proc qskew::format_length {um} {
     set text [format %.4f $um]
     if {$text eq "-0.0000"} {
@@ -153,6 +162,149 @@ proc qskew::checksum {block} {
 
     package require md5
     return [string tolower [md5::md5 -hex $text]]
+}
+
+# Occupied stretches of every row level
+# Filler cells count as free, because both apply paths place into a block without them. Macros with
+# their halos and placement blockages are taken as occupied. A level can hold several rows where macros
+# cut it.
+proc qskew::row_occupancy {block halo caller} {
+    lassign $halo default_x default_y
+    set default_x [um_to_dbu $block $default_x]
+    set default_y [um_to_dbu $block $default_y]
+
+    # Group the rows of the core by their bottom edge
+    set core [$block getCoreArea]
+    set levels [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$row getDirection] ne "HORIZONTAL" || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+            continue
+        }
+        dict lappend levels [$box yMin] [list [$box yMax] [$box xMin] [$box xMax] [$row getSpacing]]
+    }
+    if {![dict size $levels]} {
+        error "$caller: the block has no placement rows"
+    }
+    set bottoms [lsort -integer [dict keys $levels]]
+    set busy [lrepeat [llength $bottoms] {}]
+
+    # Boxes that no new cell may overlap
+    set boxes {}
+    array set filler {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {![info exists filler($name)]} {
+            set filler($name) [$master isFiller]
+        }
+        if {$filler($name) || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$master isBlock]} {
+            set inst_halo [$inst getHalo]
+            if {$inst_halo ne "NULL"} {
+                lappend boxes [list [expr {[$box xMin] - [$inst_halo xMin]}] [expr {[$box yMin] - [$inst_halo yMin]}] \
+                    [expr {[$box xMax] + [$inst_halo xMax]}] [expr {[$box yMax] + [$inst_halo yMax]}]]
+            } else {
+                lappend boxes [list [expr {[$box xMin] - $default_x}] [expr {[$box yMin] - $default_y}] \
+                    [expr {[$box xMax] + $default_x}] [expr {[$box yMax] + $default_y}]]
+            }
+            continue
+        }
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set index [expr {max(0, [lsearch -sorted -integer -bisect $bottoms $y1])}]
+        for {} {$index < [llength $bottoms]} {incr index} {
+            set bottom [lindex $bottoms $index]
+            if {$bottom >= $y2} {
+                break
+            }
+            if {[lindex [dict get $levels $bottom] 0 0] > $y1} {
+                lset busy $index [concat [lindex $busy $index] [list [list $x1 $x2]]]
+            }
+        }
+    }
+
+    # Merge each level's stretches
+    set merged [dict create]
+    foreach bottom $bottoms stretches $busy {
+        set list {}
+        foreach stretch [lsort -integer -index 0 $stretches] {
+            lassign $stretch x1 x2
+            if {[llength $list] && $x1 <= [lindex $list end 1]} {
+                lset list end 1 [expr {max([lindex $list end 1], $x2)}]
+            } else {
+                lappend list [list $x1 $x2]
+            }
+        }
+        dict set merged $bottom $list
+    }
+    return [dict create levels $levels busy $merged]
+}
+
+# Lower-left corner of the free legal site nearest a point, within reach, or an empty list
+# A claim is {BOTTOM X1 X2} in database units, a stretch that an earlier new cell has taken.
+proc qskew::free_site {block occupancy claimed cell x y reach} {
+    set master [[ord::get_db] findMaster $cell]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set reach [um_to_dbu $block $reach]
+    set x [um_to_dbu $block $x]
+    set y [um_to_dbu $block $y]
+
+    set best {}
+    dict for {bottom rows} [dict get $occupancy levels] {
+        if {abs($bottom + $height / 2 - $y) > $reach} {
+            continue
+        }
+        set stretches [dict get $occupancy busy $bottom]
+        foreach claim $claimed {
+            lassign $claim claim_bottom x1 x2
+            if {$claim_bottom == $bottom} {
+                lappend stretches [list $x1 $x2]
+            }
+        }
+        set stretches [lsort -integer -index 0 $stretches]
+
+        # Try each gap between occupied stretches in each row of the level
+        foreach row $rows {
+            lassign $row top left right spacing
+            if {$top - $bottom != $height} {
+                continue
+            }
+            set start $left
+            foreach stretch [concat $stretches [list [list $right $right]]] {
+                lassign $stretch x1 x2
+                set end [expr {min($x1, $right)}]
+                set low [expr {$left + (($start - $left + $spacing - 1) / $spacing) * $spacing}]
+                set high [expr {$left + (($end - $width - $left) / $spacing) * $spacing}]
+                if {$end - $width >= $left && $high >= $low} {
+                    set want [expr {$left + round(double($x - $width / 2 - $left) / $spacing) * $spacing}]
+                    set site_x [expr {min(max($want, $low), $high)}]
+                    set distance [expr {abs($site_x + $width / 2 - $x) + abs($bottom + $height / 2 - $y)}]
+                    if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+                        set best [list $distance $site_x $bottom]
+                    }
+                }
+                set start [expr {max($start, $x2)}]
+                if {$start >= $right} {
+                    break
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        return {}
+    }
+    return [list [dbu_to_um $block [lindex $best 1]] [dbu_to_um $block [lindex $best 2]]]
 }
 
 # Split a record file into {line kind fields} entries

@@ -4,7 +4,7 @@ namespace eval qskew::snap {}
 
 proc qskew::export {args} {
     set options [parse_options qskew::export $args \
-        {-out -pass -scenes -limits -buffers -halo -derates -sample -signoff_sdc -tap_radius} {-out -pass -scenes -limits}]
+        {-out -pass -scenes -limits -buffers -halo -derates -sample -signoff_sdc -tap_radius -max_fanout -max_displacement} {-out -pass -scenes -limits}]
     set started [clock milliseconds]
 
     # Reset the state of any earlier export in this session
@@ -77,6 +77,22 @@ proc qskew::export {args} {
         error "qskew::export: -tap_radius (QSKEW_TAP_RADIUS) is a finite distance in um, at least 0, not '$tap_radius'"
     }
     dict set state tap_radius $tap_radius
+    set max_fanout 0
+    if {[dict exists $options -max_fanout]} {
+        set max_fanout [dict get $options -max_fanout]
+    }
+    if {![string is integer -strict $max_fanout] || $max_fanout < 0} {
+        error "qskew::export: -max_fanout (QSKEW_MAX_CLOCK_FANOUT) is a whole number of loads, or 0 for no limit, not '$max_fanout'"
+    }
+    dict set state max_fanout $max_fanout
+    set max_displacement 0
+    if {[dict exists $options -max_displacement]} {
+        set max_displacement [dict get $options -max_displacement]
+    }
+    if {![string is double -strict $max_displacement] || [regexp -nocase {nan|inf} $max_displacement] || $max_displacement < 0} {
+        error "qskew::export: -max_displacement (QSKEW_MAX_DISPLACEMENT) is a distance in um, at least 0, not '$max_displacement'"
+    }
+    dict set state max_displacement $max_displacement
 
     # Mean arrivals come from the signoff helper, which the constraints may not have read
     if {[info commands ::clock_arrival::measure] eq ""} {
@@ -586,6 +602,38 @@ proc qskew::snap::clear_origin {x y width height} {
     return [lrange $best 1 2]
 }
 
+# Origin of a new buffer that legalization can keep
+# Where no free site lies within the apply's displacement limit, the buffer goes to the nearest free site
+# within ten times that limit, so that its trial sees it where it will stay. Such a site is claimed for
+# this buffer alone. Without a limit the origin is kept as it is.
+proc qskew::snap::free_origin {cell origin} {
+    upvar #0 ::qskew::snap_data::state state
+    set reach [dict get $state max_displacement]
+    if {$origin eq "" || $reach == 0} {
+        return $origin
+    }
+    set block [dict get $state block]
+    if {![dict exists $state occupancy]} {
+        dict set state occupancy [qskew::row_occupancy $block [dict get $state halo] qskew::export]
+        dict set state claimed {}
+    }
+    set master [[ord::get_db] findMaster $cell]
+    set center_x [expr {[lindex $origin 0] + [qskew::dbu_to_um $block [$master getWidth]] / 2.0}]
+    set center_y [expr {[lindex $origin 1] + [qskew::dbu_to_um $block [$master getHeight]] / 2.0}]
+    set occupancy [dict get $state occupancy]
+    if {[llength [qskew::free_site $block $occupancy [dict get $state claimed] $cell $center_x $center_y $reach]]} {
+        return $origin
+    }
+    set site [qskew::free_site $block $occupancy [dict get $state claimed] $cell $center_x $center_y [expr {10 * $reach}]]
+    if {![llength $site]} {
+        return {}
+    }
+    set x1 [qskew::um_to_dbu $block [lindex $site 0]]
+    dict lappend state claimed [list [qskew::um_to_dbu $block [lindex $site 1]] $x1 [expr {$x1 + [$master getWidth]}]]
+    dict incr state relocated
+    return $site
+}
+
 # Edits of every movable sink, the same in every session
 proc qskew::snap::make_edits {} {
     upvar #0 ::qskew::snap_data::state state
@@ -617,6 +665,37 @@ proc qskew::snap::make_edits {} {
         assign_taps
     }
 
+    # Nets that the moves offered onto them could take over the fanout limit
+    # The engine may choose every move onto a net at once, so each net must have room for all of them.
+    set full [dict create]
+    if {[dict get $state max_fanout] > 0} {
+        set demand [dict create]
+        foreach pin [lsort [array names sink]] {
+            if {[dict get $sink($pin) kind] ni {sram gate}} {
+                continue
+            }
+            set net_name [dict get $sink($pin) net]
+            set parent [dict get $net($net_name) parent]
+            if {[dict get $net($net_name) kind] eq "buffer" && $parent ne ""
+                && [llength [load_iterms [$block findNet $net_name]]] > 1} {
+                dict incr demand $parent
+            }
+            if {[dict exists $state taps $pin]} {
+                foreach to [dict get $state taps $pin] {
+                    dict incr demand $to
+                }
+            }
+        }
+        dict for {name count} $demand {
+            if {[llength [load_iterms [$block findNet $name]]] + $count > [dict get $state max_fanout]} {
+                dict set full $name 1
+            }
+        }
+        if {[dict size $full]} {
+            progress "[dict size $full] clock nets take no moved sink, for want of fanout room"
+        }
+    }
+
     set edits {}
     set edit_id 0
     set movable {}
@@ -645,7 +724,7 @@ proc qskew::snap::make_edits {} {
             set height [qskew::dbu_to_um $block [$master getHeight]]
             set records {}
             set from $net_name
-            set origin [clear_origin [expr {$pin_x - $width / 2}] [expr {$pin_y - $height / 2}] $width $height]
+            set origin [free_origin $cell [clear_origin [expr {$pin_x - $width / 2}] [expr {$pin_y - $height / 2}] $width $height]]
             for {set step 1} {$step <= $qskew::insert_steps && $origin ne ""} {incr step} {
                 set new_net ${prefix}net_${sink_id}_$step
                 lappend records [list insert ${prefix}buf_${sink_id}_$step $cell $pin $from $new_net \
@@ -653,7 +732,7 @@ proc qskew::snap::make_edits {} {
                 lappend sink_edits [dict create steps $step kind insert area [expr {$step * $area}] \
                     records $records changed [list $net_name]]
                 set from $new_net
-                set origin [clear_origin [expr {[lindex $origin 0] + $width}] [lindex $origin 1] $width $height]
+                set origin [free_origin $cell [clear_origin [expr {[lindex $origin 0] + $width}] [lindex $origin 1] $width $height]]
             }
         }
 
@@ -667,8 +746,10 @@ proc qskew::snap::make_edits {} {
             set frozen [expr {[llength [dict get $net($net_name) flags]] > 0}]
             set driver_cell [[$driver getMaster] getName]
             if {!$alone} {
-                lappend sink_edits [dict create steps -1 kind move area 0.0 \
-                    records [list [list move $pin $net_name $parent]] changed [list $parent $net_name]]
+                if {![dict exists $full $parent]} {
+                    lappend sink_edits [dict create steps -1 kind move area 0.0 \
+                        records [list [list move $pin $net_name $parent]] changed [list $parent $net_name]]
+                }
             } elseif {!$frozen} {
                 lappend sink_edits [dict create steps -1 kind remove area [expr {-[master_area [$driver getMaster]]}] \
                     records [list [list remove $driver_name $driver_cell $parent $net_name]] changed [list $parent]]
@@ -688,6 +769,9 @@ proc qskew::snap::make_edits {} {
         # direction the merge takes from the measured shift
         if {[dict exists $state taps $pin]} {
             foreach to [dict get $state taps $pin] {
+                if {[dict exists $full $to]} {
+                    continue
+                }
                 lappend sink_edits [dict create steps 0 kind move area 0.0 \
                     records [list [list move $pin $net_name $to]] changed [list $to $net_name]]
             }
@@ -710,6 +794,9 @@ proc qskew::snap::make_edits {} {
     dict set state movable $movable
     dict set state edits $edits
     progress "[dict size $movable] movable sinks, [llength $edits] edits"
+    if {[dict exists $state relocated]} {
+        progress "[dict get $state relocated] inserted buffers offered at the nearest free site"
+    }
 }
 
 # Tap moves of every movable sink: each net within the tap radius of the

@@ -25,14 +25,28 @@ proc qskew::target_pins {} {
   return $pins
 }
 
-# Recognize an integrated clock gate by the kits' cell names
-set qskew::clock_gate_patterns {ICG* *_lgcp_* *__dlclkp_*}
-
+# Recognize an integrated clock gate as its Liberty marks it, one instance of each master asked
 proc qskew::is_clock_gate {master} {
-  foreach pattern $qskew::clock_gate_patterns {
-    if {[string match $pattern [$master getName]]} { return 1 }
+  variable clock_gate_cache
+  set name [$master getName]
+  if {![info exists clock_gate_cache]} {
+    set clock_gate_cache [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set other [[$inst getMaster] getName]
+      if {[dict exists $clock_gate_cache $other] || [[$inst getMaster] isBlock]} continue
+      set gate 0
+      foreach iterm [$inst getITerms] {
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin ne "NULL"} {
+          set cell [get_cells -of_objects $pin]
+          set gate [expr {[get_property $cell liberty_cell] ne "" && [get_property $cell is_clock_gate]}]
+          break
+        }
+      }
+      dict set clock_gate_cache $other $gate
+    }
   }
-  return 0
+  return [expr {[dict exists $clock_gate_cache $name] && [dict get $clock_gate_cache $name]}]
 }
 
 proc qskew::gate_enable_pin {master} {
@@ -398,7 +412,6 @@ proc qskew::cell_area {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
-    if {[string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} continue
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     incr count
   }
@@ -430,11 +443,9 @@ proc qskew::measure {args} {
   foreach pin [qskew::target_pins] {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack eq "INF"} continue
+    set slack [qskew::timer_to_ps $slack]
     set kind sram
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    foreach pattern $qskew::clock_gate_patterns {
-      if {[string match $pattern $cell]} { set kind gate }
-    }
+    if {[get_property [get_cells -of_objects $pin] is_clock_gate]} { set kind gate }
     incr kind_count($kind)
     lappend rows [list [get_full_name $pin] $slack]
     if {$target_wns eq "" || $slack < $target_wns} { set target_wns $slack }
@@ -452,8 +463,8 @@ proc qskew::measure {args} {
       set times {}
       dict for {pin corners} $pins { lappend times {*}[dict values $corners] }
       if {[llength $times]} {
-        set low [sta::time_sta_ui [tcl::mathfunc::min {*}$times]]
-        set high [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]
+        set low [qskew::seconds_to_ps [tcl::mathfunc::min {*}$times]]
+        set high [qskew::seconds_to_ps [tcl::mathfunc::max {*}$times]]
         lappend latency $clock [format "%.1f %.1f %d" $low $high [llength $times]]
       }
     }
@@ -497,11 +508,11 @@ proc qskew::measure {args} {
   puts $file [format "gate_enable_tns %.3f" $kind_tns(gate)]
   puts $file "sram_inputs $kind_count(sram)"
   puts $file "gate_enables $kind_count(gate)"
-  puts $file [format "setup_wns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  puts $file [format "setup_tns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $file [format "setup_wns %.3f" [qskew::seconds_to_ps [sta::worst_slack_cmd max]]]
+  puts $file [format "setup_tns %.3f" [qskew::seconds_to_ps [sta::total_negative_slack_cmd max]]]
   puts $file "setup_violations [sta::endpoint_violation_count max]"
-  puts $file [format "hold_wns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  puts $file [format "hold_tns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $file [format "hold_wns %.3f" [qskew::seconds_to_ps [sta::worst_slack_cmd min]]]
+  puts $file [format "hold_tns %.3f" [qskew::seconds_to_ps [sta::total_negative_slack_cmd min]]]
   puts $file "hold_violations [sta::endpoint_violation_count min]"
   puts $file "clock_slew_violations $clock_slew"
   puts $file "clock_capacitance_violations $clock_capacitance"
@@ -531,7 +542,7 @@ proc qskew::measure {args} {
     foreach row [lsort -index 0 $rows] { puts $file [format "%s %.3f" {*}$row] }
     close $file
   }
-  puts "qskew::measure: $option(-scene) target TNS [format %.1f $target_tns] over $target_failing endpoints, WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]], hold violations [sta::endpoint_violation_count min]"
+  puts "qskew::measure: $option(-scene) target TNS [format %.1f $target_tns] ps over $target_failing endpoints, WNS [format %.1f [qskew::seconds_to_ps [sta::worst_slack_cmd max]]] ps, hold violations [sta::endpoint_violation_count min]"
   if {$option(-role) eq "typical"} {
     puts "qskew::measure: $option(-scene) clock pins over [format %g $option(-max_clock_slew)] ps: $pin_over of [llength $pin_slews], worst [format %.1f $worst_slew] ps at $worst_pin"
   }

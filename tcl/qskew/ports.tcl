@@ -76,7 +76,7 @@ proc qskew::port_figures {path} {
             error "qskew::port_figures: no single-corner arrival of $clock at its reference pin [sta::get_full_name $pin]"
         }
         set reference [lindex [dict get $arrivals $clock] 1]
-        dict set figures port_reference_$clock [qskew::format_time [sta::time_sta_ui $reference]]
+        dict set figures port_reference_$clock [qskew::format_time [qskew::seconds_to_ps $reference]]
 
         # A fresh session picks the register nearest the mean again, so the
         # budget can jump by twice this distance once the mean moves
@@ -85,7 +85,7 @@ proc qskew::port_figures {path} {
             error "qskew::port_figures: no single-corner mean arrival of $clock"
         }
         set offset [expr {abs($reference - [lindex $means 1])}]
-        dict set figures port_reference_offset_$clock [qskew::format_time [sta::time_sta_ui $offset]]
+        dict set figures port_reference_offset_$clock [qskew::format_time [qskew::seconds_to_ps $offset]]
 
         # Setup budgets count from the reference's late arrival and hold
         # budgets from its early one, so write both
@@ -95,13 +95,13 @@ proc qskew::port_figures {path} {
             if {[dict size $times] != 1} {
                 error "qskew::port_figures: no single $name arrival of $clock at its reference pin [sta::get_full_name $pin]"
             }
-            dict set figures port_reference_${name}_$clock [qskew::format_time [sta::time_sta_ui [lindex $times 1]]]
+            dict set figures port_reference_${name}_$clock [qskew::format_time [qskew::seconds_to_ps [lindex $times 1]]]
         }
         foreach {check side} {setup max hold min} {
             foreach kind {input output} {
                 set value -
                 if {[dict exists $worst $clock,$kind,$side]} {
-                    set value [qskew::format_time [sta::time_sta_ui [dict get $worst $clock,$kind,$side]]]
+                    set value [qskew::format_time [qskew::seconds_to_ps [dict get $worst $clock,$kind,$side]]]
                 }
                 dict set figures port_${kind}_${check}_$clock $value
             }
