@@ -56,7 +56,6 @@ flow_setting() {
 platform=$(flow_setting PLATFORM)
 [ -n "$platform" ] || pass_error "$config sets no PLATFORM"
 results=$root/build/$design/results/$platform/$design
-mkdir -p "$work"
 
 # Take the typical libraries by whichever name the platform gives them, and
 # the macros' views once
@@ -86,6 +85,7 @@ else
 fi
 [ -f "$QSKEW_RC" ] || pass_error "no wire RC script $QSKEW_RC (QSKEW_RC_FILE, the flow's LAYER_PARASITICS_FILE or the platform's setRC.tcl)"
 export QSKEW_HALO QSKEW_BUFFERS QSKEW_TAP_RADIUS QSKEW_MAX_CLOCK_FANOUT
+mkdir -p "$work"
 
 scenes=()
 for mode in $QSKEW_MODES; do

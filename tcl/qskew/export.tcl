@@ -605,8 +605,9 @@ proc qskew::snap::clear_origin {x y width height} {
 # Origin of a new buffer that legalization can keep
 # Where no free site lies within the apply's displacement limit, the buffer goes to the nearest free site
 # within ten times that limit, so that its trial sees it where it will stay. Such a site is claimed for
-# this buffer alone. Without a limit the origin is kept as it is.
-proc qskew::snap::free_origin {cell origin} {
+# its chain. A sink takes one edit, so the chains of one sink's other buffer cells may use it too.
+# Without a limit the origin is kept as it is.
+proc qskew::snap::free_origin {cell origin owner} {
     upvar #0 ::qskew::snap_data::state state
     set reach [dict get $state max_displacement]
     if {$origin eq "" || $reach == 0} {
@@ -615,21 +616,31 @@ proc qskew::snap::free_origin {cell origin} {
     set block [dict get $state block]
     if {![dict exists $state occupancy]} {
         dict set state occupancy [qskew::row_occupancy $block [dict get $state halo] qskew::export]
-        dict set state claimed {}
+        dict set state claims {}
+    }
+    set claimed {}
+    lassign $owner sink chain
+    dict for {key sites} [dict get $state claims] {
+        lassign $key other_sink other_chain
+        if {$other_sink ne $sink || $other_chain eq $chain} {
+            lappend claimed {*}$sites
+        }
     }
     set master [[ord::get_db] findMaster $cell]
     set center_x [expr {[lindex $origin 0] + [qskew::dbu_to_um $block [$master getWidth]] / 2.0}]
     set center_y [expr {[lindex $origin 1] + [qskew::dbu_to_um $block [$master getHeight]] / 2.0}]
     set occupancy [dict get $state occupancy]
-    if {[llength [qskew::free_site $block $occupancy [dict get $state claimed] $cell $center_x $center_y $reach]]} {
+    if {[llength [qskew::free_site $block $occupancy $claimed $cell $center_x $center_y $reach]]} {
         return $origin
     }
-    set site [qskew::free_site $block $occupancy [dict get $state claimed] $cell $center_x $center_y [expr {10 * $reach}]]
+    set site [qskew::free_site $block $occupancy $claimed $cell $center_x $center_y [expr {10 * $reach}]]
     if {![llength $site]} {
         return {}
     }
     set x1 [qskew::um_to_dbu $block [lindex $site 0]]
-    dict lappend state claimed [list [qskew::um_to_dbu $block [lindex $site 1]] $x1 [expr {$x1 + [$master getWidth]}]]
+    set claims [dict get $state claims]
+    dict lappend claims $owner [list [qskew::um_to_dbu $block [lindex $site 1]] $x1 [expr {$x1 + [$master getWidth]}]]
+    dict set state claims $claims
     dict incr state relocated
     return $site
 }
@@ -724,7 +735,8 @@ proc qskew::snap::make_edits {} {
             set height [qskew::dbu_to_um $block [$master getHeight]]
             set records {}
             set from $net_name
-            set origin [free_origin $cell [clear_origin [expr {$pin_x - $width / 2}] [expr {$pin_y - $height / 2}] $width $height]]
+            set origin [free_origin $cell [clear_origin [expr {$pin_x - $width / 2}] [expr {$pin_y - $height / 2}] $width $height] \
+                [list $pin $cell]]
             for {set step 1} {$step <= $qskew::insert_steps && $origin ne ""} {incr step} {
                 set new_net ${prefix}net_${sink_id}_$step
                 lappend records [list insert ${prefix}buf_${sink_id}_$step $cell $pin $from $new_net \
@@ -732,7 +744,8 @@ proc qskew::snap::make_edits {} {
                 lappend sink_edits [dict create steps $step kind insert area [expr {$step * $area}] \
                     records $records changed [list $net_name]]
                 set from $new_net
-                set origin [free_origin $cell [clear_origin [expr {[lindex $origin 0] + $width}] [lindex $origin 1] $width $height]]
+                set origin [free_origin $cell [clear_origin [expr {[lindex $origin 0] + $width}] [lindex $origin 1] $width $height] \
+                    [list $pin $cell]]
             }
         }
 

@@ -33,14 +33,18 @@ build() {
     echo "$name block: flow done in $(( $(date +%s) - start )) s"
 }
 
-# Build both blocks side by side
+# Build the blocks side by side
 tiny_work=${QSKEW_TINY_WORK:-$root/build/tiny}
 mux_work=${QSKEW_MUX_PORT_WORK:-$root/build/mux_port}
 build tiny finish "$tiny_work" "$tiny_work/results/asap7/qskew_tiny/base" 4_cts.odb 6_final.odb 6_final.spef &
 tiny_job=$!
 build mux_port cts "$mux_work" "$mux_work/results/asap7/qskew_mux_port/base" 4_cts.odb &
 mux_job=$!
+ihp_work=${QSKEW_TINY_IHP_WORK:-$root/build/tiny_ihp}
+build tiny_ihp cts "$ihp_work" "$ihp_work/results/ihp-sg13g2/qskew_tiny_ihp/base" 4_cts.odb &
+ihp_job=$!
 status=0
 wait $tiny_job || status=1
 wait $mux_job || status=1
+wait $ihp_job || status=1
 exit $status

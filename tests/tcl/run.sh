@@ -260,6 +260,9 @@ QSKEW_TINY_WORK=$work "$here/clock_pin_check.sh" || failed=$((failed + 1))
 QSKEW_TINY_WORK=$work "$here/mend_timing_check.sh" || failed=$((failed + 1))
 QSKEW_TINY_WORK=$work "$here/unloaded_check.sh" || failed=$((failed + 1))
 QSKEW_TINY_WORK=$work "$here/tap_check.sh" || failed=$((failed + 1))
+QSKEW_TINY_WORK=$work "$here/export_limits_check.sh" || failed=$((failed + 1))
+"$here/settings_check.sh" || failed=$((failed + 1))
+"$here/units_check.sh" || failed=$((failed + 1))
 
 echo "tree snapshot: $(wc -l <"$out/tree.snap") lines, $(wc -c <"$out/tree.snap") bytes"
 echo "$passed passed, $failed failed"

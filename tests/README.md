@@ -79,7 +79,7 @@ The comment at the top of each `expect.txt` works the case through. Where the us
 
 ## Tcl layer tests
 
-`make tcl-test` runs `tcl/run.sh` and then `tcl/route_apply_check.sh` on the tiny block in `cases/tiny`. Before them, `make test-blocks` (`tcl/build_blocks.sh`) takes the tiny block through the stock flow into `build/tiny` and the clock mux block to its tree into `build/mux_port`, side by side, where their layouts are missing, so that the planted faults can start as soon as those layouts exist. `tcl/run.sh` and `tcl/mux_port_check.sh` still build a missing layout themselves when run alone. Before the flow, `tcl/run.sh` runs the judge and port budget cases of `tcl/figures_check.tcl`, the route pass limits of `tcl/route_limits_check.sh` the route pass's decision to carry a rejected mend, in `tcl/carry_check.sh`, and the wiring of the route pass's rounds, in `tcl/route_wiring_check.sh`, which need no layout. Every check prints one line with its result, and a script exits with 1 if any check fails. You can run the figure cases alone:
+`make tcl-test` runs `tcl/run.sh` and then `tcl/route_apply_check.sh` on the tiny block in `cases/tiny`. Before them, `make test-blocks` (`tcl/build_blocks.sh`) takes the tiny block through the stock flow into `build/tiny`, and the clock mux block and the tiny IHP SG13G2 block to their trees into `build/mux_port` and `build/tiny_ihp`, side by side, where their layouts are missing, so that the planted faults can start as soon as those layouts exist. `tcl/run.sh` and `tcl/mux_port_check.sh` still build a missing layout themselves when run alone. Before the flow, `tcl/run.sh` runs the judge and port budget cases of `tcl/figures_check.tcl`, the route pass limits of `tcl/route_limits_check.sh` the route pass's decision to carry a rejected mend, in `tcl/carry_check.sh`, and the wiring of the route pass's rounds, in `tcl/route_wiring_check.sh`, which need no layout. Every check prints one line with its result, and a script exits with 1 if any check fails. You can run the figure cases alone:
 
     tclsh tests/tcl/figures_check.tcl /tmp/figures
 
@@ -103,6 +103,9 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `weaken`, `count.*`, `measure.*`, `judge.weak`, `judge.refused`, `judge.mended`, `mend.*`, `apply`, `bars.*` (clock-pin slew) | `tcl/clock_pin_check.sh`, which `tcl/run.sh` calls, swaps the driver of the tiny block's leaf with the most register clock pins (17, on `clknet_3_7__leaf_clk_regs`) for a hold buffer in a copy of the tree database, which puts those pins at 161.7 ps against the 60 ps clock-pin limit at typical. The checks show that the measured count, pin population and worst pin agree with a plain listing of signoff's population, that a typical scene without the limit stops the measurement, that the judge rejects the weakened copy for its clock pins, and that the mend, run at the slow scene and then at typical from the slow scene's list, clears them with buffers driven from the weakened net, with no `# unmended` line. A mend from its own list must add nothing, the applied list must leave no pin over the limit, and the bar table must give each variant's count and fail the clock-pin line of a result that keeps the weakened leaf. Crafted inputs show that the count comparison, the judge check, the series check of the mend's list and the bar-table check can fail. |
 | `mend.*`, `tighten.*`, `pick.sink`, `mixed.copy`, `spoiled`, `refused.*`, `weak.untouched` (mend timing) | `tcl/mend_timing_check.sh`, which `tcl/run.sh` calls, weakens the same leaf as the clock-pin checks and exports the weakened copy at the slow, fast and typical scenes of the first mode, as the route pass exports its start. Given the merged snapshot, the mend, run at the slow scene and then at typical, must clear the clock pins, and its line for the net must say whether it kept every timing arc of the shifted sinks. Copies of the snapshot then put arcs at their bound, min(guard, start). When every arc of the 17 sinks on the net is at its bound, every trial that clears the net breaks an arc, so the line must report broken arcs. When every arc of the one sink there whose arcs break on a shift either way (`valid_q`) is at its bound, the first buffer must break its arcs, and the line must end either with broken arcs or with every arc kept after a further buffer. There can be no more of them than the sinks on the net launch or capture, the worst one named must be such an arc, and it must lose slack when the applied list is timed again. Arcs of the other sinks at their bound must change neither the list nor the line. Without a snapshot the mend must write the list that it writes with the smallest buffer alone, which clears the net with one insert. With every arc raised by 1000 ps, so that none can break, it must write the list that it writes without a snapshot, on the weakened copy and on a copy where 8 of the net's loads already sit behind a buffer. On that copy, with the arcs of the 8 sinks behind the buffer at their bound, the line must report broken arcs, because a shift at the buffer's input moves every sink below it. A snapshot of the tree database, one without a typical scene, a version 2 header, a change list, an arc with a field missing, an arc that names an undeclared endpoint or launch sink, a snapshot without `hold_guard` or `setup_guard`, and a missing file must each stop the mend with a message that names the file and the fault, and no list may be written. The weakened database must be left as it was. |
 | `merge.tap.*`, `export.*`, `flag`, `taps.*` (tap moves) | `tcl/tap_check.sh`, which `tcl/run.sh` calls, first merges three hand-written scenes (`tcl/tap_merge_check.tcl`). A tap move whose own shift is at least +0.5 ps in every scene must get STEPS 1, one at most -0.5 ps in every scene -1, and one with mixed signs or a shift within 0.5 ps of zero in any scene must be left out with its delay and side lines. A sink whose only edits were left out must not be listed as movable. An insert, remove or resize with STEPS 0 must be refused with nothing written, and the message must read like `edit 8 is a remove with a step count of 0, which only a tap move may have`. The script then exports the tiny block's slow scene from a copy of the tree database with the radius unset and at 0, where no edit may have STEPS 0 and every move must go to the parent net, and at -5, `12um`, `nan` and `inf`, which must be refused with nothing written and a message that names `tap_radius` and the value. It also exports at 15 um, once from that copy and once from a second copy in which the nearest offered taps of four sinks are marked (one net dont-touch, one driver `FIRM`, one `LOCKED` and one leaf driver swapped for an inverter). `tcl/tap_export_check.tcl` derives the taps from OpenDB and the Liberty functions alone. It finds every SRAM and clock-gate clock pin in the database and fails if the snapshot lists a different set. The net above a chain of buffers and inverters stands for the root, gate, mux or divider, and a tap's distance is taken from its driver's center to the clock pin's average position. A net can serve a sink when it lies within the radius and has the same chain top and polarity, unless it is the sink's present net, the parent of any SRAM's or clock gate's net, marked, or a net with one load. The net goes to the nearest of the pins it can serve, and every movable sink must get the nearest four of its nets, or all of them where it has fewer, nearest first. Distances within 0.001 um of each other or of the radius may go either way. The check then recomputes the taps with each rule dropped in turn and fails if a rule changes no sink's taps. On the unmarked copy this is asked of the nearest pin, the limit of four, the parent, single-load, chain-top and radius rules, and on the marked copy of the marks and the polarity. All six SRAM and clock-gate pins of the tiny block are movable, so it cannot show whether a pin that is not movable keeps the nets nearest to it. |
+| `export.*`, `fanout.*`, `sites.*`, `apply.*` (export limits) | `tcl/export_limits_check.sh`, which `tcl/run.sh` calls, exports the tiny block's slow scene without limits and counts, from OpenDB, the loads of every net that moves are offered onto. A fanout limit of 0 must give the same edits as none. At the largest sum of loads and offered moves nothing may change, and one below it the moves onto the nets at that sum must go while every other move, insert, removal and resize stays. It then fills every free site within 2.5 um of each offered insert with fixed cells in a copy and exports it with and without a displacement limit of 1 um. Every insert must lie within 1 um of a free site, and a first buffer that was moved must sit at the nearest free site to its place, within 10 um, with the sites that the moved buffers of other sinks take counted as occupied. The longest insert of every sink, applied at once, must legalize within 1 um, and the places offered without the limit must not. |
+| `good`, bad settings, `env_missing` (settings) | `tcl/settings_check.sh` runs `scripts/qskew_pass.sh`, or the pass script given as its argument, on a throwaway design under `build/settings-tests` whose scripts are linked from the checkout. Good settings must reach the step. A guard, displacement or halo that is not a number, a fanout limit that is not a whole number, a missing SDC and a missing `qskew.env` must each stop the pass with a non-zero status and a message that names the setting, before any file or folder is written. |
+| `measure.*`, `units.*` (units) | `tcl/units_check.sh` takes the tiny IHP SG13G2 block of `cases/tiny_ihp`, whose Liberty time unit is the nanosecond, to its tree and measures its slow and typical scenes. Setup and hold WNS and TNS, every target slack, target TNS and WNS, and the worst clock-pin slew must equal the timer's figures in ns times 1000 within 0.002 ps, and every instance that the Liberty text marks `clock_gating_integrated_cell` must have its enable among the targets. Every row of the noise step, run on the placement estimate written as SPEF, must equal the timer's slacks in the same way. |
 
 The judge cases start from the figures of the full-size route pass, which must be kept, and change one rule's inputs each: a negative WNS that gets worse, target TNS that falls, each violation count rising by one, a scene or a key the judge needs left out. The port budget cases move every reference arrival by 5 ps and every port figure by what that shift costs, so the held figures equal the base's, and then take 4.2 ps or 2.5 ps from one held figure or leave a key out. The comment at the top of each table gives its columns.
 
