@@ -328,18 +328,27 @@ Parameters
 Size
 ----
 
-Yosys synthesis against the typical Liberty of the kit
-(``sg13g2_stdcell_typ_1p20V_25C``), with the SRAMs as black boxes, gives the
-counts below. They include the SRAM instances.
+The stock flow's synthesis (ABC's area script against the parse period,
+SRAMs by their views) gives the counts below, with the SRAM instances. The
+floorplan then removes ABC's buffers and adds a tie cell for every
+flip-flop without a reset, because every flip-flop of the kit has a reset
+pin.
 
-.. table:: Synthesis size
+.. table:: Flow size (full configuration)
 
-   ================  ======  ==========  ===========  ======================
-   Top               Cells   Flip-flops  Clock gates  Standard-cell area
-   ================  ======  ==========  ===========  ======================
-   ``hparse``        26,564  5,700       47           0.551 mm\ :sup:`2`
-   ``hparse_small``  6,718   2,002       19           0.160 mm\ :sup:`2`
-   ================  ======  ==========  ===========  ======================
+   ===========================  ======
+   Figure                       Count
+   ===========================  ======
+   Cells from synthesis         34,758
+   ABC's buffers, removed       5,741
+   Tie cells added              6,969
+   Flip-flops                   5,700
+   Clock gates                  47
+   ===========================  ======
+
+Each destination hash bit is written as the parity of a fixed set of key
+bits, computed at elaboration. The bit-serial form of the CRC's definition
+synthesized to a chain of about 300 stages, 50 ns at the slow corner.
 
 Periods
 -------

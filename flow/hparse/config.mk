@@ -35,8 +35,12 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
 export CORE_UTILIZATION ?= 65
-export CORE_ASPECT_RATIO = 1
+# A wide core leaves room for two destination ways along each long edge. On
+# a square core the macro placer stacked all four into one wall, and global
+# routing overflowed on the vertical layers beside it.
+export CORE_ASPECT_RATIO = 0.6
 export MACRO_PLACE_HALO = 40 40
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/hparse/macro_place.tcl
 export PLACE_DENSITY   ?= 0.72
 export PDN_TCL          = $(PROJECT_ROOT)/flow/hparse/pdn.tcl
 export MAKE_TRACKS      = $(PROJECT_ROOT)/flow/hparse/make_tracks.tcl
@@ -48,7 +52,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(PROJECT_ROOT)/flow/hparse/post_cts.tcl
-export HOLD_SLACK_MARGIN ?= 30
+export HOLD_SLACK_MARGIN ?= 0.03
 export TNS_END_PERCENT  = 100
 export SKIP_REPORT_METRICS = 1
 

@@ -1,0 +1,25 @@
+# Header parser, one variant of its layout
+include = ["signoff/hparse.limits.toml", "signoff/hparse.crossings.toml"]
+design = "designs/hparse.json"
+name = "hparse-$variant"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/hparse/results/ihp-sg13g2/hparse/base/1_2_yosys.v"
+odb = "build/hparse/results/ihp-sg13g2/hparse/$variant/6_final.odb"
+gds = "build/hparse/results/ihp-sg13g2/hparse/$variant/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/hparse/hparse.sdc"]

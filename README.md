@@ -28,8 +28,10 @@ Debian packages).
     make test
 
 builds the engine and runs its unit tests, and side by side the Tcl layer's
-tests (the judge and bar cases, a tiny ASAP7 block with bracketed names, and a
-block with a long net from a clock port to a clock mux), the check that the
+tests (the judge and bar cases, a tiny ASAP7 block with bracketed names, a
+block with a long net from a clock port to a clock mux, the pass driver's
+settings checks, and a tiny IHP SG13G2 block on which every time the tool
+writes is checked to be in ps), the check that the
 frozen block sources are unchanged, the header parser's testbench
 (`tests/hparse_bench.sh`, lint and eight self-checking runs in Verilator),
 and the tool end to end on the reduced
@@ -145,6 +147,18 @@ come from the runs recorded in `runs/`, each of which names its commit.
   the bars it missed are known issues 11 to 13.
 - The export fault that lost the side shifts of every sink but the last on a
   shared clock net is fixed and covered by the tiny block's checks.
+- The pass driver and the Tcl layer take the platform, each corner's
+  Liberty and the wire RC script from the flow, write every time in ps
+  whatever the Liberty's unit, know clock gates from Liberty, and check the
+  block's settings before they write anything (commits f628e72 and
+  daebc64). The export holds offered moves to a clock fanout limit and
+  offers an insert at the nearest free site where none lies within the
+  apply's displacement limit. The 10 settings checks, the 17 export-limit
+  checks and the 5 unit checks on a tiny IHP SG13G2 block were written
+  from the user guide, not from the code, and pass.
+  The tool ran end to end on the reduced header parser
+  (`runs/hparse_small/01-first-tool-run.md`), with the misses of known
+  issue 9.
 - The full block's flow carries the owner's constraints on the tree: a
   dont-touch leaf net, three fixed clock gates and a placement blockage at a
   descriptor queue's clock pin.
@@ -255,22 +269,30 @@ Every open item is in the known issues below.
    engine cases fail today and run as known misses
    (`ctest -L known_miss`). Keeping such edits apart closes them but raised
    the full-size cost to 10,111 ps, so it is not merged.
-9. The header parser on IHP SG13G2 is not finished. Its RTL, user guide
-   and testbench are written, and the testbench passes against its
-   reference model with the kit's SRAM and cell models, resets and drifting
-   clocks included. Its first layout (`runs/hparse/01-first-layout.md`)
-   stopped after the clock tree by choice: the two CRC-32 hashes of the
-   destination lookup sit in one pipeline stage, 52.7 ns of logic against
-   the 10 ns period, so setup WNS is -40.3 ns and hold repair could insert
-   nothing. The flow also gives 37,000 logic cells and 7,000 tie cells
-   against about 25,000 aimed at, and sizes the core from the area before
-   ABC's buffers are removed. The hashes must be pipelined and the period
-   and core size set again before the block is routed, frozen and
-   recorded. The reduced top has 6,718 cells in a plain Yosys mapping, more
-   than a reduced configuration needs. The pass driver (`qskew_pass.sh`)
-   still reads its results from the ASAP7 folder, no signoff configuration
-   or tool settings (`qskew.env`) exist for the block, and the tool has not
-   run on it.
+9. The header parser on IHP SG13G2 is not finished, and no bar has been
+   judged on it at full size. Its RTL, user guide and testbench are written,
+   and signoff's design, bench, coverage and mutants checks pass on its RTL.
+   The destination hashes now synthesize to balanced XOR trees, so the
+   block misses its 10 ns period by 0.17 to 2.1 ns after the tree, instead
+   of 40 ns. Every flip-flop of the kit has a reset pin, so the floorplan
+   adds 6,969 tie cells, and the block is about 40,000 cells once placed
+   against about 25,000 aimed at. Global routing at 65% utilization
+   overflowed on four floorplans and converged on a fifth, with the macros
+   placed by hand and less of Metal2 and Metal3 held back
+   (`runs/hparse/02-hashes-and-floorplan.md`). The block has not been
+   routed to its end, so its period is not yet set for a baseline WNS of 5
+   to 10%, and its signoff configuration (`signoff/hparse.toml`) has been
+   run on the RTL and the floorplan only. The tool ran on the reduced
+   configuration (`runs/hparse_small/01-first-tool-run.md`): target TNS
+   fell to 30.5% of the baseline, but the result has 29 hold violations
+   against the baseline's 8, because the tree pass's hold allowance of
+   100 ps is more than the flow's hold repair after global routing pads on
+   this kit (it kept no buffer), and the route pass's ECO route left 6
+   shorts at the input pins of two inserted buffers, whose cause was not
+   found, so its round was not kept. A retry that destroyed the nets named
+   in the router's report and routed again cleared none of them and was
+   not kept. The reduced block has no signoff configuration, and its tool
+   run is not in CI.
 10. CI meets the 20 minutes aimed at only on an idle machine.
    `.ci/run` on a clean clone of commit 33a6667, with an empty HOME and no
    full-size run beside it, passed in 19.7 minutes (20.6 at fe1c944; its gain check: target
@@ -386,3 +408,11 @@ Every open item is in the known issues below.
    and early arrivals, whose spread differs from register to register, so
    a new pick moved the input hold budget by 0.21 ps at full size where
    its midway arrival moved 0.03 ps (R7-7).
+19. The release figures come from commit 33a6667. Since then the export
+   offers an insert at the nearest free site where none lies within the
+   apply's displacement limit (10 um on the packet buffer), where it used
+   to offer it in place and let legalization fail, and the clock-gate test
+   of the bar table reads Liberty instead of cell names. Both can change a
+   full-size result, and the packet buffer has not been run through both
+   passes again since. CI's reduced packet buffer runs the new code on
+   every landing.
