@@ -298,7 +298,9 @@ Every open item is in the known issues below.
    full-size run beside it, passed in 19.7 minutes (20.6 at fe1c944; its gain check: target
    TNS -89.5 to -57.2 ps, 63.9% of the reduced block's baseline, every
    other bar met); commit f6762f7 took 43.4 minutes beside two full-size
-   detailed routes (46 of 47 GB in use). The reduced block sets it: 4.5
+   detailed routes (46 of 47 GB in use), and commit daebc64 43 minutes
+   beside a full-size global route of each test block, with the same gain
+   (-89.5 to -57.2 ps). The reduced block sets it: 4.5
    minutes to its tree, 1.5 for global routing, 9.5 for each of its two
    detailed routes (about 50 minutes of processor time each, run side by
    side on 8 threads; 15 threads each gained nothing), and 2 for the route
