@@ -65,3 +65,12 @@ destination ways along the long edges with their pins facing the core, the
 protocol and action tables on the short edges. After the tree, setup fails
 by 0.24 ns on 98 endpoints (slow corner, placement parasitics), and the
 global route's repair read -0.53 ns on 508 endpoints at its start.
+
+## Not done
+
+The global route stage's repair ran on from there, and its incremental
+global route after the repair had been running for about an hour when this
+record was written, so the block has no detailed route, no final database
+and no signoff run on a layout yet. Its period is therefore not yet set for
+a baseline WNS of 5 to 10% of the period, and the tool has not run on the
+full block.
