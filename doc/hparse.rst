@@ -288,8 +288,11 @@ Clock gates
 -----------
 
 Every clock gate is an ``sg13g2_lgcp_1`` inside the wrapper ``hp_clock_gate``.
-The flat name of each cell ends in ``.u_icg``. Every enable comes from
-registers, one stage ahead of the bank it gates.
+The flat name of each cell ends in ``.u_icg``. Every enable but one comes
+from registers, one stage ahead of the bank it gates. The match gate's enable
+is the tag compare of both destination ways, so it starts at the SRAMs'
+``A_DOUT`` and is one of the block's long paths. On a miss the stage 4 value
+bank keeps its old contents, and the result record gives zero in its place.
 
 .. table:: Clock gates
 
@@ -299,13 +302,14 @@ registers, one stage ahead of the bank it gates.
    ``lane[i].u_lane.u_intake.word[w].u_word_gate``           parse  24     Header word w is written, or word 0 clears
                                                                            the later words
    ``lane[i].u_lane.u_s1_gate`` to ``u_s4_gate``             parse  8      A packet enters that stage
+   ``lane[i].u_lane.u_match_gate``                           parse  2      A packet in stage 3 hits either way
    ``lane[i].u_lane.u_results.store[e].u_entry_gate``        parse  8      A result is written into entry e
    ``carry_stage[s].u_carry_gate``                           parse  3      An update for a later table moves down
    ``u_update_fifo.store[e].u_entry_gate``                   table  4      An update is written into entry e
    ========================================================  =====  =====  ===============================================
 
-The counts are for the full configuration (47 gates). The reduced
-configuration has 19.
+The counts are for the full configuration (49 gates). The reduced
+configuration has 20.
 
 Parameters
 ----------
@@ -343,7 +347,7 @@ pin.
    ABC's buffers, removed       5,741
    Tie cells added              6,969
    Flip-flops                   5,700
-   Clock gates                  47
+   Clock gates                  49
    ===========================  ======
 
 Each destination hash bit is written as the parity of a fixed set of key
@@ -385,5 +389,5 @@ last:
 * the stage 2 key through both CRC trees to ``A_ADDR`` of the destination ways,
 * the parse register through the tag and EtherType decode to ``A_ADDR`` of the
   protocol table,
-* the enables of the stage gates, which come from the issue decision and the
-  update slot a stage ahead of the banks they gate.
+* ``A_DOUT`` of both destination ways through the tag compare to the match
+  gate's enable.

@@ -397,10 +397,22 @@ module hp_lane #(
     .gated_clk (s4_clk)
   );
 
+  // Load the matched value on a hit alone. A miss leaves the bank as it was,
+  // and the result record masks it with s4_hit.
+  logic match_clk;
+
+  hp_clock_gate u_match_gate (
+    .clk       (clk),
+    .enable    (s3_valid & (hit_0 | hit_1)),
+    .gated_clk (match_clk)
+  );
+
+  always_ff @(posedge match_clk)
+    s4_value <= matched[31:0];
+
   always_ff @(posedge s4_clk) begin
     s4_hit      <= hit_0 | hit_1;
     s4_way      <= ~hit_0 & hit_1;
-    s4_value    <= (hit_0 | hit_1) ? matched[31:0] : 32'h0;
     s4_kind     <= s3_kind;
     s4_tags     <= s3_tags;
     s4_vlan     <= s3_vlan;
@@ -431,7 +443,7 @@ module hp_lane #(
   logic                   empty;
 
   assign result = {s4_epoch, s4_kind, s4_tags, s4_vlan, s4_selector, s4_fragment, s4_short,
-                   s4_hit, s4_way, s4_entry, s4_ports, s4_value, action};
+                   s4_hit, s4_way, s4_entry, s4_ports, s4_hit ? s4_value : 32'h0, action};
 
   hp_result_fifo #(
     .WIDTH (RESULT_BITS),
