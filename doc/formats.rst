@@ -94,6 +94,17 @@ edits that can be made on it, and the timing around every clock sink.
      - ``EDIT NET SCENE PS``. The shift, in that scene, of every sink in the
        subtree of ``NET`` other than the edited sink, when the edit is made
        alone. Side shifts of nested nets add up.
+   * - ``load``
+     - ``NET CAP_FF SLEW_PS SLEW_PER_FF``. The present load of clock net
+       ``NET`` (its ``ID``) at the typical scene, wire and pins included, the
+       worst slew at its loads, and the change of that slew per added fF of
+       load, from the net's driver. Written for every net that an edit's
+       ``added`` record names.
+   * - ``added``
+     - ``EDIT NET FF``. The change of load on clock net ``NET`` when the edit
+       is made alone: positive where it adds a pin, a buffer's input or a
+       moved sink, negative where it takes one off. Nets whose load the edit
+       does not change get no record.
    * - ``endpoint``
      - ``ID PIN KIND CAPTURE TARGET``. A timing endpoint. ``KIND`` is
        ``sram_data``, ``sram_address``, ``sram_control``, ``gate_enable``,
@@ -112,6 +123,11 @@ edits that can be made on it, and the timing around every clock sink.
    * - ``keepout``
      - ``KIND X1 Y1 X2 Y2``. ``KIND`` is ``core`` (exactly one record),
        ``macro`` (outline with halo) or ``blockage``.
+
+An ``added`` record whose net has no ``load`` record is an error. The engine
+adds the ``added`` loads of every chosen edit on one net, and keeps the sum
+within ``max_clock_cap`` and the slew it gives within ``max_clock_slew``, or
+no higher than at the start on a net that was already over.
 
 The ``limits`` keys:
 
@@ -221,6 +237,37 @@ database whose checksum it repeats.
 Inside an ``edit`` record of the snapshot the same records are written with
 ``:`` in place of blanks and ``;`` between records, for example
 ``insert:qskew_buf_12:BUFx4_ASAP7_75t_R:u_ram/clk:clknet_3:qskew_net_12:104.2:88.6``.
+
+Exclusions
+----------
+
+An exclusion file names the change-list fields that a pass must no longer
+offer, because ``qskew::apply`` rejected a record that holds them. The route
+pass writes one and hands it to every later solve of the pass with
+``qskew solve -exclude``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``qskew-exclude``
+     - ``VERSION BLOCK``. First line. ``VERSION`` is 1.
+   * - ``exclude``
+     - ``NAME REASON``. ``NAME`` is an instance, net or pin name as it
+       appears in a change-list record. ``REASON`` is free text to the end of
+       the line.
+
+The engine drops every edit whose ``ARGUMENTS`` hold ``NAME`` as one of
+their fields before it solves, and logs how many it dropped for each name. A
+name that matches no edit is logged too, and is not an error, because a
+later export may not offer that edit again.
+
+``qskew::apply -rejected FILE`` writes the same records, without the first
+line, for each record that it refuses or whose cell legalization cannot
+place within its displacement limit. The name is the record's instance
+(``insert``, ``remove``, ``resize``) or its pin (``move``), and the reason
+gives the record's line and the message.
 
 Measured figures
 ----------------

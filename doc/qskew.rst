@@ -216,11 +216,13 @@ Settings
      - 1, 2
      - the area budget: a share of the tree pass's start area, and the
        bar's share of the baseline area for the route pass
-   * - ``QSKEW_ROUTE_MINUTES``
-     - 30
-     - 30
-     - the route pass runs its recovery round only if that round can end
-       within this time from the pass's start
+   * - ``QSKEW_ROUTE_ROUNDS``
+     - 3
+     - 3
+     - the number of engine rounds of the route pass after its mend. The pass
+       stops early only when a kept round breaks no hard constraint. Time is
+       reported and never decides how many rounds run or which is kept, so
+       one commit gives one result on a busy machine and an idle one
    * - ``QSKEW_MEND_TNS_LOSS_PCT``
      - 1
      - 1
@@ -637,11 +639,12 @@ becomes the input of the next.
      - the engine's change list, solved against the pass's reference, on the
        start's export when the mend was not kept and on an export of the
        mended result when it was kept or carried (below)
-   * - ``round2``
-     - when the judge rejects round 1 and the round can end within
-       ``QSKEW_ROUTE_MINUTES`` of the pass's start
-     - a new solve from round 1's extracted result, against the same
-       reference
+   * - ``round2`` to ``roundN``
+     - while fewer than ``QSKEW_ROUTE_ROUNDS`` rounds have run and the last
+       kept result, or the start, breaks a hard constraint or the last round
+       was rejected
+     - a new solve from the last kept result's export, against the same
+       reference and without every record that an earlier apply rejected
 
 The pass keeps the last round that the judge kept, or its start. Each round
 is judged against the result it would replace, so round 1 and round 2 are
@@ -664,8 +667,13 @@ A round whose mend, export, engine, extraction, measurement or judge cannot
 run stops the pass with an error, and no ``tool_route`` is written, because
 a result that was not measured and judged must never be taken for one that
 was. A round whose apply or ECO route fails leaves its input untouched (see
-Routing the route pass's edits), so the pass notes ``ROUND apply failed, the
-round's start kept`` in its verdicts and goes on.
+Routing the route pass's edits) and counts as a rejected round. The pass
+notes ``ROUND apply failed`` in its verdicts with the records that the apply
+named (``qskew::apply -rejected``), adds their names to the pass's
+exclusion file, and the next round solves without them (see File formats,
+Exclusions). A failure that names no record, such as a crash of the router,
+excludes every inserted or resized instance of the failed list, so the next
+round never replays it.
 
 Each scene is exported and measured in an openroad session of its own, with
 one corner's Liberty loaded, because a session with several corners gives a
