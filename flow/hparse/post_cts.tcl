@@ -14,10 +14,12 @@ if {$::env(DESIGN_NAME) eq "hparse"} {
   set held_lane 0
 }
 
+# A rule's one wildcard is *, because flat names hold brackets
 proc owner_rule {block pattern} {
+  set glob [string map {[ \\[ ] \\] ? \\? \\ \\\\} $pattern]
   set found {}
   foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+    if {[string match $glob [string map {\\ {}} [$inst getName]]]} {
       lappend found $inst
     }
   }
