@@ -143,7 +143,10 @@ pktbuf-signoff: pktbuf-signoff-base pktbuf-signoff-tool pktbuf-signoff-after pkt
 
 # Everything from an empty build folder: one command
 full:
-	$(MAKE) --no-print-directory -j 4 -k pktbuf-signoff
+	status=0; $(MAKE) --no-print-directory -j 4 -k pktbuf-signoff || status=$$?; \
+	scripts/release_compare.sh build/pktbuf/qskew/bars.txt runs/pktbuf/release-1.0-figures.txt \
+	  build/pktbuf/qskew/release-compare.txt || status=1; \
+	exit $$status
 
 clean-engine:
 	rm -rf $(ENGINE)

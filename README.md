@@ -59,21 +59,39 @@ redone only when the content of its inputs changes.
 
 ## Status
 
-This is release 1.0, which does not meet every bar. The release run
-(`make full` on the 750 ps baseline, from a clean clone and an empty build
-folder, every stage built by the code of commit 33a6667) took the packet
-buffer through the stock flow, the tree pass, the stock routing of its
-result, the route pass, the no-edit rerun, the bar table and signoff
-(`runs/pktbuf/21-release-run.md`). Its result meets block WNS (-82.7 to
--70.5 ps), hold (2 violations to 0), clock-net slew and capacitance (0),
-the clock-pin slew at typical (0), area (+0.43%) and every other violation
-count, and signoff's clock, electrical, equiv, drc, lvs and frozen checks
-pass on it. It misses target TNS (54.6% of the baseline's -1,903.3 ps,
-against 40%, after the attempts of known issue 11) and the port-path bound
-(-4.0 ps against 3 ps, known issue 13). The route pass took 27.5 minutes.
-The run's figures equal those of the earlier release run and its route
-passes (records 15 and 19), whose databases it reproduces. Figures below
-come from the runs recorded in `runs/`, each of which names its commit.
+Release 1.0 does not meet every bar, and its figures come from commit
+33a6667 alone. The release run (`make full` on the 750 ps baseline, from a
+clean clone and an empty build folder, every stage built by the code of
+33a6667) took the packet buffer through the stock flow, the tree pass, the
+stock routing of its result, the route pass, the no-edit rerun, the bar
+table and signoff (`runs/pktbuf/21-release-run.md`). Its result meets block
+WNS (-82.7 to -70.5 ps), hold (2 violations to 0), clock-net slew and
+capacitance (0), the clock-pin slew at typical (0), area (+0.43%) and every
+other violation count, and signoff's clock, electrical, equiv, drc, lvs and
+frozen checks pass on it. It misses target TNS (54.6% of the baseline's
+-1,903.3 ps, against 40%, after the attempts of known issue 11) and the
+port-path bound (-4.0 ps against 3 ps, known issue 13).
+
+The head of main does not give that result. `make full CORES=15` on a clean
+clone of commit 77232db with an empty build folder, on an idle machine,
+reproduced the baseline to the last digit and gave the figures below
+(`runs/pktbuf/22-head-drift.md`, which records the cause). Until a
+full-size run at the head meets the release's figures, these are the
+head's figures.
+
+| figure | base | release 1.0 (33a6667) | head (77232db) |
+|---|---|---|---|
+| target TNS, both slow scenes | -1,903.3 ps | -1,039.2 ps (54.6%) | -1,819.7 ps (95.6%) |
+| failing targets, func_slow | 45 | 32 | 56 |
+| setup WNS, slow scenes | -82.678 ps | -70.452 ps | -70.578 ps |
+| hold violations, each fast scene | 2 | 0 | 1 |
+| worst port-path slack change, budgets held | | -4.0 ps | -7.7 ps |
+| cell area | 8,961.33 um2 | +0.43% | +0.22% |
+| `make full` time | | stages of record 21, in three parts | 2 h 57 min, exit status 2 |
+
+`make full` compares its bar table with the release's figures
+(`runs/pktbuf/release-1.0-figures.txt`) and prints every figure that
+differs, so a drift shows in the run that makes it.
 
 ### Met
 
@@ -193,12 +211,11 @@ Every open item is in the known issues below.
    stages stamped by content, and the route pass ran again from its start.
    The clone was fast-forwarded from 701be09 to 19fe68d before the tree
    pass and to 33a6667 before the route pass, and every stage's stamp is
-   current at 33a6667. A release run from an empty build folder takes about
-   seven hours (baseline to its tree 51 minutes, tree pass 8, the two global
-   routes 67 to 83 minutes side by side, each detailed route about 60
-   minutes alone and 90 to 105 beside another, then the route pass, the
-   rerun and signoff), which only just fits a working day on an idle
-   machine. No full-size route pass may run beside the two detailed routes
+   current at 33a6667. Its stages took 51 minutes to the tree, 8 for the
+   tree pass, 67 to 83 for the two global routes side by side and about 60
+   for each detailed route alone, then the route pass, the rerun and
+   signoff. A clean run of commit 77232db on an idle machine took 2 h 57
+   min in all, with a route pass that kept no round. No full-size route pass may run beside the two detailed routes
    of a release run, since the three together exceed the machine's 47 GB.
 3. The ECO route is confined to a window around the touched nets, not to
    the nets themselves, because the installed router has no net-list or area
