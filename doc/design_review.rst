@@ -289,27 +289,23 @@ where that test or run exists and passes today.
        moves -20 ps only, so its enable target stays at -37 ps and r1's
        setup falls to -7 ps against a bound of 5 ps.
      - serious
-     - Not fixed. Side shifts add as fixed amounts in the exact check, the
-       search and the program alike. Keeping apart every move and every
-       edit of another sink that side-shifts its old or new net closes
-       the case, but on the full packet buffer's tree pass it also keeps
-       apart 16 gate moves onto one net and raises the cost from 6,609 to
-       10,111 ps (175 endpoints below their bar against 111), more than the
-       searches alone reach, so it is not merged. The route pass's re-time
-       and judge see the real result.
-     - engine test ``r4_move_side_shift``, a known miss
-     - open
+     - A moved sink takes the side shifts of the nets above its new net,
+       not its old one, in the exact check and the searches, and the
+       program carries a product variable for each move and each edit whose
+       side shifts it changes. Keeping such edits apart was tried first and
+       raised the full-size cost from 6,609 to 10,111 ps.
+     - engine test ``r4_move_side_shift``
+     - covered
    * - R4-2
      - Load and slew limits are checked one edit at a time. Two SRAM moves
        to a tap of 12 fF each leave it at 37 fF under its 40 fF limit, and
        both together at 62 fF.
      - serious
-     - Not fixed. The snapshot carries no pin or net loads, so the engine
-       cannot sum them. At most one chosen edit adding load to a net closes
-       the cases at the cost given in R4-1. The export must write each
-       net's load and each edit's added load, for one load row per net.
-     - engine tests ``r4_tap_load`` and ``r4_leaf_load``, known misses
-     - open
+     - The snapshot gives each net's load and slope (``load``) and each
+       edit's added load (``added``), and the engine holds one load row per
+       net over the sum of the chosen edits' loads.
+     - engine tests ``r4_tap_load`` and ``r4_leaf_load``
+     - covered
    * - R4-3
      - Port arcs keep their outer side fixed, so a 3 ps mean shift allowed
        at the fast corner turns an input hold of +2 ps into -1 ps unseen.

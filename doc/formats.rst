@@ -244,7 +244,7 @@ Exclusions
 An exclusion file names the change-list fields that a pass must no longer
 offer, because ``qskew::apply`` rejected a record that holds them. The route
 pass writes one and hands it to every later solve of the pass with
-``qskew solve -exclude``.
+``qskew solve --exclude``.
 
 .. list-table::
    :header-rows: 1

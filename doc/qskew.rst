@@ -239,8 +239,9 @@ Settings
        taps (see Steps and edits), or 0 for none. Each sink then takes up
        to four more edits to measure by trial, so the export takes longer.
        Leave it unset. On the packet buffer's tree at 30 um the tree pass
-       ended with a target TNS worse than its start, because the engine
-       weighs the load and the side shifts of each edit alone (see Limits).
+       ended with a target TNS worse than its start, with an engine that
+       weighed the load and the side shifts of each edit alone. That run
+       has not been repeated since the engine adds them up (see Model).
 
 Model
 -----
@@ -272,10 +273,8 @@ driving buffer or inverter lies within that Manhattan distance of the sink's
 clock pin, and it has the same clock root, the same nearest clock gate, mux
 or divider and the same number of inverters from the root, modulo two, as
 the sink's present net. Each such net is offered to its nearest sink alone,
-and each sink takes up to four of the nets offered to it, nearest first. The
-engine weighs the load that an edit adds to a net by itself, so two sinks
-moved onto one net would slow it more than either edit shows. For the same
-reason these nets are never taken: the parent of any SRAM's or clock gate's
+and each sink takes up to four of the nets offered to it, nearest first.
+These nets are never taken: the parent of any SRAM's or clock gate's
 present net, which the one-step-earlier moves load, nets marked dont-touch
 or fixed, and nets with a single load, whose driver that load's own edit may
 remove or resize. Each scene's export writes
@@ -291,11 +290,39 @@ The shift of sink ``s`` in scene ``c`` is the sum of:
 - the side shift of every chosen edit on every net above ``s``, unless ``s``
   lies in the subtree of that edit's own sink.
 
-An edit whose clock slew or clock-net load exceeds the limits is never
-chosen, even when the export offers it. Nor is a ``move`` whose new tap does
+The nets above ``s`` are those above it once the chosen moves are made. A
+sink that a chosen move takes to another tap, with every sink in its
+subtree, no longer gets the side shifts that other chosen edits cause on the
+nets above its old net but not above its new one, and it gets those on the
+nets above its new net but not above its old one. For example, an SRAM moved
+from its leaf to the net above no longer arrives earlier when an insert at
+another SRAM takes that SRAM's pin off the leaf.
+
+An edit whose ``SLEW_PS`` or ``CAP_FF`` exceeds ``max_clock_slew`` or
+``max_clock_cap`` is never chosen, even when the export offers it, and
+neither is an edit whose own added load alone breaks a net's load rows
+(see Net loads). Nor is a ``move`` whose new tap does
 not have the same nearest clock gate, mux or divider above it as the sink's
 present net, because such a move would ungate the sink or give it the other
 mode's clock.
+
+Net loads
+~~~~~~~~~
+
+The snapshot's ``load`` record gives a clock net's load ``C`` at the typical
+scene, its worst slew ``S`` and the change ``k`` of that slew per added fF.
+Each ``added`` record gives the load ``A`` that one edit puts on a net, or
+takes off it where it is negative. The engine adds the added loads of every
+chosen edit on a net and keeps the net within two load rows::
+
+    C + sum(A) <= max(max_clock_cap, C)
+    S + k x sum(A) <= max(max_clock_slew, S)
+
+A net that was already over a limit at the start may therefore end no
+higher than it was. The rows are checked wherever the engine checks a set
+of edits, in the searches, the integer program and the final check. A net
+that no ``added`` record names has no rows. An ``added`` record on a net
+with no ``load`` record is an error.
 
 Timing
 ~~~~~~
@@ -352,7 +379,7 @@ outside.
 The edits together add at most ``area_budget`` of cell area. In the tree
 pass, each endpoint that uses the hold allowance is charged
 ``hold_pad_area`` as well, for the hold buffer that the flow's repair will
-add.
+add. Every clock net keeps its load rows (see Net loads).
 
 Cost
 ~~~~
@@ -382,12 +409,15 @@ relaxation solved again, for at most 12 rounds.
 Each sink is then snapped twice, to the edit whose own shifts lie closest to
 its relaxed shift over every scene and to the smallest edit that reaches it.
 Each snapped result is checked with the exact own and side shifts of each
-chosen edit. A hard constraint that the exact check finds broken is
-repaired by a local search that changes one sink by one step at a time,
-taking the change that lowers the broken amount the most and the cost the
-least. The mean and port-register constraints are enforced in the same
-search. The area budget is met last, by dropping the steps with the smallest
-gain per area until the edits fit. A third search starts from no edit and
+chosen edit, taken on the nets above each sink after the moves, and with
+the summed load of every net. A hard constraint that the exact check finds
+broken is repaired by a local search that changes one sink by one step at a
+time, taking the change that lowers the broken amount the most and the cost
+the least. Load above a net's rows counts ahead of any broken timing bound,
+so the search first takes back the edits that overload a net. The mean and
+port-register constraints are enforced in the same search. The area budget
+is met last, by dropping the steps with the smallest gain per area until the
+edits fit. A third search starts from no edit and
 only takes changes that lower the cost, or the area at equal cost.
 
 Integer program
@@ -405,8 +435,14 @@ of a sink is chosen (none leaves the sink where it is). Shifts add, so the
 shift of a sink in a scene is a fixed amount for every chosen edit: the
 edit's own shift where the sink lies in the edited sink's subtree, and its
 side shift where the sink lies below an edited net but outside that
-subtree. These are the amounts that the exact check adds up, so the program
-uses neither the step unit nor the ratios of the relaxation. All sinks on
+subtree. A move changes which side shifts reach its sink (see Steps and
+edits), so for every move and every edit of another sink whose side shifts
+it changes, the program has a product variable ``p``, which is one exactly
+when both are chosen. It is held to the two edit variables ``x`` and ``y``
+by ``p <= x``, ``p <= y`` and ``p >= x + y - 1``, and it carries the side
+shifts that the moved sink's subtree gains or loses. These are the amounts
+that the exact check adds up, so the program uses neither the step unit nor
+the ratios of the relaxation. All sinks on
 one clock net that have the same nearest movable sink above them (a movable
 sink being its own, and the fixed reference counting as one) shift alike, so
 each such class gets one integer shift variable a scene, equal to the sum of
@@ -438,6 +474,11 @@ formulas of the timing model give it. The rows are:
      - block
      - edit area plus ``hold_pad_area`` for each padded endpoint, at most
        ``area_budget``
+   * - load
+     - clock net whose load rows some choice can break
+     - sum of the added loads of the chosen edits on the net within the
+       tighter of its two load rows, all divided by their greatest common
+       divisor
    * - deficit
      - arc of every weighted endpoint check
      - the check's deficit, which is never negative, at or above the arc's
@@ -459,7 +500,8 @@ made in this order, keep the program small and leave its optimum unchanged:
   change is ruled out.
 - A row that no remaining choice can break is left out. That is the case
   when it still holds with every sink at whichever of its remaining edits,
-  or no edit, harms the row most.
+  or no edit, harms the row most, and with every product that can be one
+  at its worse value. A load row is left out in the same way.
 - Rows on the same two class shifts are merged into the tightest.
 - A weighted check whose hard bound is zero or above gets no deficit,
   because its hard rows already keep its slack from going negative.
@@ -470,17 +512,20 @@ made in this order, keep the program small and leave its optimum unchanged:
 
 The program is solved with the CP-SAT solver of OR-Tools, on one thread with
 a fixed seed, with the cheapest search result as its hint and a work limit
-of 4 of the solver's deterministic seconds. The limit counts the solver's
+of 16 of the solver's deterministic seconds. The limit counts the solver's
 own work rather than wall time, so the same inputs always give the same
 files, whatever the load of the machine. The solve keeps its hint unless it
 finds a choice with a lower objective. When it ends optimal, no choice of
 whole edits that meets every hard constraint costs less, and otherwise none
-costs less than the bound it reports. On the full
-packet buffer's tree pass the solve reaches the limit in about 40 s.
+costs less than the bound it reports. On the full packet buffer's tree
+pass, with 1,047 move products, a limit of 4 left the program at its hint
+(9,583.5 ps) and 16 reached 8,257.7 ps, 7,677.5 ps after the local search,
+in about 260 s beside three full-size routing runs.
 
-The program's choice is then checked with the exact own and side shifts like
-every other result. A broken hard constraint, or a cost that differs from the
-program's own, stops the engine with an internal error. The choice then goes
+The program's choice is then checked with the exact own and side shifts and
+the summed net loads, like every other result. A broken hard constraint, or
+a cost that differs from the program's own, stops the engine with an
+internal error. The choice then goes
 through the same one-sink improvement and area steps as the searches. These
 find nothing to change after an optimal solve, but a choice that the solve
 left at its limit often lies near a better one that they reach.
@@ -491,8 +536,12 @@ smallest area, then the first in that order. It keeps no edit at all unless
 that result costs less than the start. The log gives the program's size and
 then its result, for example from the full packet buffer's tree pass::
 
-    qskew: integer program: 482 edits, 6264 hard rows, 18570 cost rows, 18334 pad rows, 74604 bounds that no choice can break
-    qskew: integer program from 9460.052 ps: stopped at its work limit, cost 7709.616 ps, bound 5608.048 ps; local search to 6609.024 ps; 40.03 s
+    qskew: integer program: 479 edits, 6263 hard rows, 18374 cost rows, 18187 pad rows, 74857 bounds that no choice can break
+    qskew: integer program: 0 load rows, 1047 products of a move and an edit whose side shifts it changes
+    qskew: integer program from 9583.490 ps: stopped at its work limit, cost 8257.744 ps, bound 5701.329 ps; local search to 7677.496 ps; 260.98 s
+
+That snapshot was written before the export gave net loads, so it has no
+load rows.
 
 Unfixed endpoints
 -----------------
@@ -1163,16 +1212,27 @@ Limits
 - Latency moves in whole buffer steps. An SRAM step on ASAP7 is about 55 ps
   at the slow corner and 27 ps at the fast one, so an endpoint that needs less
   than a step is left with cause ``step``.
-- The engine's relaxation does not model side shifts, which the exact check,
-  the local search and the integer program see. The result is the best
-  choice of whole edits only when the program's log line says optimal. On
-  the full packet buffer it does not, and the bound in that line shows how
-  far the result may be from the best.
-- Side shifts add as fixed amounts, so a sink that a move takes to another
-  tap is still counted with the side shift of an edit on its old net, and
-  the load and slew limits of a net are checked for each edit alone, not for
-  every chosen edit on it together. The re-time and the judge see the real
-  result (design review, R4-1 and R4-2).
+- The engine's relaxation models neither side shifts nor net loads, which
+  the exact check, the local search and the integer program see. The result
+  is the best choice of whole edits only when the program's log line says
+  optimal. On the full packet buffer it does not, and the bound in that line
+  shows how far the result may be from the best.
+- Side shifts and added loads are first-order figures, each measured with
+  its edit made alone, and the engine adds them. A net's slew is taken as
+  linear in its added load, at the slope of its ``load`` record and at the
+  typical scene only. The re-time and the judge see the real result.
+- Only the nets that ``added`` records name get load rows. A snapshot
+  without them leaves every net to the per-edit ``SLEW_PS`` and ``CAP_FF``
+  check, so that several edits on one net can together exceed its limits.
+- The unfixed-endpoint report has no cause for a net's load. An endpoint
+  that only a load row leaves open is reported with the cause that its arcs
+  give, most often ``step``.
+- The full packet buffer has not been solved since the load rows and the
+  products were added. On a synthetic snapshot of 45,000 sinks with 376
+  usable edits (``qskew synth-snapshot --movable 120 --edits 500 --pass
+  tree``), its 20 products took the program from 330 to 1,559 hard
+  rows, 2,962 to 4,971 cost rows and 1,353 to 3,165 pad rows. Its solve
+  still ended optimal with the same result, in 3.7 s against 2.6 s.
 - Floors come from the pass start's export, not from a no-edit rerun matched
   by name.
 - A port arc's budget follows the mean register of its inner register's
@@ -1201,9 +1261,18 @@ Command line
 ::
 
     qskew solve --snapshot FILE --reference FILE --changes FILE
-                --predict FILE --report FILE [--max-steps N] [--quiet]
+                --predict FILE --report FILE [--exclude FILE]
+                [--max-steps N] [--quiet]
 
-``--max-steps`` caps the steps of one sink in either direction (default 4).
+``--exclude`` names an exclusion file (see File formats, Exclusions). Before
+it solves, the engine drops every edit whose change records hold one of the
+file's names as a field after the record kind, and logs for each name how
+many edits it dropped, or that it matches no edit. A name that matches
+nothing is not an error, because a later export may no longer offer that
+edit. The file must begin with ``qskew-exclude 1 BLOCK`` for the snapshot's
+block and hold only ``exclude NAME REASON`` records after it, each with a
+reason. Any other file is bad input. ``--max-steps`` caps the steps of one
+sink in either direction (default 4).
 The engine exits with 0 when it wrote all three outputs, 1 when an input is
 bad or unsupported (the error names the file and line, and nothing is
 written), and 2 on an internal failure.

@@ -40,6 +40,9 @@ set(QSKEW_CASES
     program_area_cause
     route_passing_target
     tree_passing_target
+    r4_move_side_shift
+    r4_tap_load
+    r4_leaf_load
 )
 
 # Add one test for each case folder
@@ -52,20 +55,4 @@ foreach(case IN LISTS QSKEW_CASES)
     set_tests_properties(solve_${case} PROPERTIES LABELS engine TIMEOUT 300)
 endforeach()
 
-# Known misses: cases of open review faults. Each passes only while the
-# engine shows its recorded failure, so that a fix, or any other change in
-# how the case fails, shows up as a failed test.
-function(qskew_known_miss case failure)
-    add_test(NAME known_miss_${case}
-        COMMAND ${TCLSH_PROGRAM} ${CMAKE_CURRENT_SOURCE_DIR}/unit/run_case.tcl
-                $<TARGET_FILE:qskew>
-                ${CMAKE_CURRENT_SOURCE_DIR}/cases/${case}
-                ${CMAKE_CURRENT_BINARY_DIR}/solve/${case})
-    set_tests_properties(known_miss_${case} PROPERTIES LABELS "engine;known_miss" TIMEOUT 300
-        PASS_REGULAR_EXPRESSION "${failure}")
-endfunction()
-
-qskew_known_miss(r4_move_side_shift "FAIL  unfixed-count 1 \\(found 0\\)\n9 of 21 checks passed")
-qskew_known_miss(r4_tap_load "FAIL  changes 1 \\(found 2\\).*6 of 9 checks passed")
-qskew_known_miss(r4_leaf_load "FAIL  shift u_egr/a_reg_0_/CLK func_ss == 2 \\(shift is 4\\.000\\).*6 of 10 checks passed")
 

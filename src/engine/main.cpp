@@ -31,14 +31,15 @@ public:
 #define QSKEW_VERSION "unknown"
 #endif
 
-// Limit the integer program to 4 of the solver's deterministic seconds,
-// about 40 s on the full packet buffer with two routing runs beside it
-constexpr double kProgramEffort = 4.0;
+// Limit the integer program to 16 of the solver's deterministic seconds.
+// With the move products of the full packet buffer's tree pass, 4 left it
+// at its hint; 16 took about 260 s beside three full-size routing runs.
+constexpr double kProgramEffort = 16.0;
 
 const char* kUsage =
     "usage: qskew version\n"
     "       qskew solve --snapshot FILE --reference FILE --changes FILE\n"
-    "                   --predict FILE --report FILE [--max-steps N] [--quiet]\n"
+    "                   --predict FILE --report FILE [--exclude FILE] [--max-steps N] [--quiet]\n"
     "       qskew synth-snapshot --snapshot FILE --reference FILE [--sinks N] [--movable N]\n"
     "                   [--edits N] [--scenes N] [--arcs N] [--seed N] [--pass tree|route]\n";
 
@@ -89,7 +90,8 @@ std::string ps(Time value)
 int solve(int argc, char** argv)
 {
     auto options = parseOptions(argc, argv,
-                                {"--snapshot", "--reference", "--changes", "--predict", "--report", "--max-steps"},
+                                {"--snapshot", "--reference", "--changes", "--predict", "--report", "--exclude",
+                                 "--max-steps"},
                                 {"--quiet"});
     OutputPaths outputs{required(options, "--changes"), required(options, "--predict"),
                         required(options, "--report")};
@@ -110,9 +112,21 @@ int solve(int argc, char** argv)
     // Read inputs
     Snapshot snapshot = readSnapshot(snapshotPath);
     Reference reference = readReference(referencePath, snapshot);
-    Model model = buildModel(snapshot, reference, static_cast<int>(maxSteps));
+    std::vector<std::string> exclusions;
+    if (options.count("--exclude"))
+        exclusions = readExclusions(options["--exclude"], snapshot);
+
+    // Drop the edits that hold an excluded name
+    std::vector<int> matched;
+    std::vector<char> excluded = excludedEdits(snapshot, exclusions, matched);
+    for (std::size_t i = 0; i < exclusions.size(); ++i)
+        say("exclude " + exclusions[i] + ": " +
+            (matched[i] == 0 ? std::string("matches no edit")
+                             : "drops " + std::to_string(matched[i]) + (matched[i] == 1 ? " edit" : " edits")));
+
+    Model model = buildModel(snapshot, reference, static_cast<int>(maxSteps), excluded);
     int usable = 0;
-    int dropped[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    int dropped[9] = {0, 0, 0, 0, 0, 0, 0, 0, 0};
     for (EditStatus status : model.status) {
         ++dropped[static_cast<int>(status)];
         usable += status == EditStatus::Usable ? 1 : 0;
@@ -125,7 +139,13 @@ int solve(int argc, char** argv)
             " over load, " + std::to_string(dropped[3]) + " beyond max steps, " + std::to_string(dropped[4]) +
             " in a keepout, " + std::to_string(dropped[5]) + " touching dont-touch or fixed cells, " +
             std::to_string(dropped[6]) + " tapping across a gate, mux or divider, " + std::to_string(dropped[7]) +
-            " changing a driver that other sinks share");
+            " changing a driver that other sinks share, " + std::to_string(dropped[8]) + " excluded");
+    int interactions = 0;
+    for (const auto& list : model.interactions)
+        interactions += static_cast<int>(list.size());
+    if (!model.loadRows.empty() || interactions > 0)
+        say(std::to_string(model.loadRows.size()) + " clock nets whose load the edits change, " +
+            std::to_string(interactions) + " pairs of a move and an edit whose side shifts it changes");
 
     // Relax in ps of the reference scene and solve exactly
     Relaxation relaxation = relax(model);
@@ -148,8 +168,11 @@ int solve(int argc, char** argv)
         search->improve();
         search->meetArea();
         const SearchStats& stats = search->stats();
+        std::string overloaded = stats.startOverloaded == 0
+                                     ? std::string()
+                                     : ", " + std::to_string(stats.startOverloaded) + " nets over their load limits";
         say(std::string(name) + " snap: exact check " + std::to_string(stats.startBroken) + " broken by " +
-            ps(stats.startViolation) + " ps, cost " + ps(snappedCost) + " ps; repaired in " +
+            ps(stats.startViolation) + " ps" + overloaded + ", cost " + ps(snappedCost) + " ps; repaired in " +
             std::to_string(stats.repairMoves) + " moves and " + std::to_string(stats.retreatMoves) +
             " retreats, improved in " + std::to_string(stats.improveMoves) + " moves, area budget dropped " +
             std::to_string(stats.areaDrops + stats.areaRetreats) + " steps, cost " + ps(search->cost()) + " ps");
@@ -175,10 +198,13 @@ int solve(int argc, char** argv)
     say("integer program: " + std::to_string(size.variables) + " edits, " + std::to_string(size.rows) +
         " hard rows, " + std::to_string(size.costRows) + " cost rows, " + std::to_string(size.padRows) +
         " pad rows, " + std::to_string(size.neverBinding) + " bounds that no choice can break");
+    if (size.loadRows > 0 || size.products > 0)
+        say("integer program: " + std::to_string(size.loadRows) + " load rows, " + std::to_string(size.products) +
+            " products of a move and an edit whose side shifts it changes");
     ProgramResult solved = program.solve(best->choice(), kProgramEffort);
     Search exact(model);
     exact.start(solved.choice);
-    if (exact.violation() != 0)
+    if (!exact.feasible())
         throw std::logic_error("the integer program's choice breaks a hard constraint");
     if (exact.cost() != solved.cost)
         throw std::logic_error("the integer program's cost differs from the exact check");
@@ -194,7 +220,7 @@ int solve(int argc, char** argv)
     // Keep the cheapest result, then the smallest area, then the first found
     const Search* kept = nullptr;
     for (const Search* result : {&outward, &nearest, &unmoved, &exact}) {
-        if (result->violation() != 0)
+        if (!result->feasible())
             throw std::logic_error("search ended with a broken hard constraint");
         if (!result->consistent())
             throw std::logic_error("incremental slack differs from a full recount");
@@ -207,7 +233,7 @@ int solve(int argc, char** argv)
     // area never moves a sink that other endpoints see
     Search untouched(model);
     untouched.start(std::vector<int>(model.movableCount(), -1));
-    if (untouched.violation() != 0)
+    if (!untouched.feasible())
         throw std::logic_error("the start breaks a hard constraint");
     if (kept->cost() >= untouched.cost())
         kept = &untouched;
@@ -235,7 +261,7 @@ int solve(int argc, char** argv)
         ProgramResult unlimited = program.solve(search.choice(), kProgramEffort, false);
         Search unbudgeted(model);
         unbudgeted.start(unlimited.choice);
-        if (unbudgeted.violation() == 0 && unbudgeted.cost() < search.cost()) {
+        if (unbudgeted.feasible() && unbudgeted.cost() < search.cost()) {
             for (int i = 0; i < static_cast<int>(model.checks.size()); ++i)
                 beforeArea[i] = std::max(beforeArea[i], unbudgeted.slack(i));
             say("integer program without the area budget: cost " + ps(unbudgeted.cost()) + " ps, area " +

@@ -3,6 +3,9 @@
 
 #include <algorithm>
 #include <cmath>
+#include <limits>
+#include <map>
+#include <tuple>
 #include <unordered_map>
 #include <unordered_set>
 
@@ -142,14 +145,57 @@ int nearestSelector(const Snapshot& s, int n)
     return -1;
 }
 
+constexpr Load kNoLow = std::numeric_limits<Load>::min() / 4;
+constexpr Load kNoHigh = std::numeric_limits<Load>::max() / 4;
+
+Load loadUnits(double load)
+{
+    return std::llround(load * kLoadScale);
+}
+
+// Range of added load that keeps a net within the load and slew limits, or
+// no worse than at the start where it was already over one
+struct NetRange {
+    Load capHigh = kNoHigh;
+    Load slewLow = kNoLow;
+    Load slewHigh = kNoHigh;
+};
+
+NetRange netRange(const Limits& limits, const Net& net)
+{
+    NetRange range;
+    if (!net.loaded)
+        return range;
+    auto clamp = [](double units) {
+        return static_cast<Load>(std::max<double>(kNoLow, std::min<double>(kNoHigh, units)));
+    };
+    double capRoom = std::max(limits.maxClockCap, net.load) - net.load;
+    range.capHigh = clamp(std::floor(capRoom * kLoadScale + 1e-3));
+    double slewRoom = static_cast<double>(std::max(limits.maxClockSlew, net.slew) - net.slew) / kTimeScale;
+    if (net.slewPerFF > 0)
+        range.slewHigh = clamp(std::floor(slewRoom / net.slewPerFF * kLoadScale + 1e-3));
+    else if (net.slewPerFF < 0)
+        range.slewLow = clamp(std::ceil(slewRoom / net.slewPerFF * kLoadScale - 1e-3));
+    return range;
+}
+
 EditStatus judgeEdit(const Snapshot& s, const Model& model, const Edit& edit, int maxSteps,
                      const std::unordered_map<std::string, int>& netByName,
-                     const std::unordered_map<std::string, std::vector<int>>& netsByDriver)
+                     const std::unordered_map<std::string, std::vector<int>>& netsByDriver,
+                     const std::vector<NetRange>& ranges)
 {
     if (edit.slew > s.limits.maxClockSlew)
         return EditStatus::OverSlew;
     if (edit.cap > s.limits.maxClockCap)
         return EditStatus::OverCap;
+    for (const AddedLoad& added : edit.added) {
+        Load units = loadUnits(added.load);
+        const NetRange& range = ranges[added.net];
+        if (units > range.slewHigh || units < range.slewLow)
+            return EditStatus::OverSlew;
+        if (units > range.capHigh)
+            return EditStatus::OverCap;
+    }
     if (edit.steps > maxSteps || edit.steps < -maxSteps)
         return EditStatus::OutOfRange;
 
@@ -209,7 +255,8 @@ EditStatus judgeEdit(const Snapshot& s, const Model& model, const Edit& edit, in
     return EditStatus::Usable;
 }
 
-void chooseOptions(const Snapshot& s, Model& model)
+void chooseOptions(const Snapshot& s, Model& model, const std::vector<char>& excluded,
+                   const std::vector<NetRange>& ranges)
 {
     std::unordered_map<std::string, int> netByName;
     std::unordered_map<std::string, std::vector<int>> netsByDriver;
@@ -223,7 +270,10 @@ void chooseOptions(const Snapshot& s, Model& model)
     model.status.assign(s.edits.size(), EditStatus::Usable);
     model.options.assign(movables, {});
     for (int e = 0; e < static_cast<int>(s.edits.size()); ++e) {
-        model.status[e] = judgeEdit(s, model, s.edits[e], model.maxSteps, netByName, netsByDriver);
+        if (!excluded.empty() && excluded[e])
+            model.status[e] = EditStatus::Excluded;
+        else
+            model.status[e] = judgeEdit(s, model, s.edits[e], model.maxSteps, netByName, netsByDriver, ranges);
         if (model.status[e] == EditStatus::Usable)
             model.options[model.movableOf[s.edits[e].sink]].push_back(e);
     }
@@ -247,6 +297,147 @@ void chooseOptions(const Snapshot& s, Model& model)
         model.low[m] = steps.front();
         model.high[m] = steps.back();
     }
+}
+
+// Give every net that usable edits load one row, in net order
+void buildLoadRows(const Snapshot& s, Model& model, const std::vector<NetRange>& ranges)
+{
+    std::vector<int> rowOf(s.nets.size(), -1);
+    for (int e = 0; e < static_cast<int>(s.edits.size()); ++e)
+        if (model.status[e] == EditStatus::Usable)
+            for (const AddedLoad& added : s.edits[e].added)
+                if (loadUnits(added.load) != 0)
+                    rowOf[added.net] = 0;
+    for (int n = 0; n < static_cast<int>(s.nets.size()); ++n) {
+        if (rowOf[n] < 0)
+            continue;
+        rowOf[n] = static_cast<int>(model.loadRows.size());
+        model.loadRows.push_back({n, ranges[n].slewLow, std::min(ranges[n].capHigh, ranges[n].slewHigh)});
+    }
+
+    model.loads.assign(s.edits.size(), {});
+    for (int e = 0; e < static_cast<int>(s.edits.size()); ++e) {
+        if (model.status[e] != EditStatus::Usable)
+            continue;
+        for (const AddedLoad& added : s.edits[e].added) {
+            Load units = loadUnits(added.load);
+            if (units != 0)
+                model.loads[e].push_back({rowOf[added.net], units});
+        }
+        std::sort(model.loads[e].begin(), model.loads[e].end());
+    }
+}
+
+// A sink that a move takes to another net leaves the subtrees of the nets
+// above its old net that are not above its new one, and joins the others.
+// Side shifts of other edits on those nets stop or start reaching it.
+void findInteractions(const Snapshot& s, Model& model)
+{
+    int netCount = static_cast<int>(s.nets.size());
+    int movables = model.movableCount();
+    std::unordered_map<std::string, int> netByName;
+    for (int n = 0; n < netCount; ++n)
+        netByName.emplace(s.nets[n].name, n);
+
+    // Index the side shifts of usable edits by net
+    std::vector<std::vector<std::pair<int, int>>> sidesOn(netCount);
+    for (int e = 0; e < static_cast<int>(s.edits.size()); ++e)
+        if (model.status[e] == EditStatus::Usable)
+            for (int k = 0; k < static_cast<int>(s.edits[e].sides.size()); ++k)
+                sidesOn[s.edits[e].sides[k].net].push_back({e, k});
+
+    auto pathOf = [&](int n) {
+        std::vector<int> path;
+        for (; n >= 0; n = s.nets[n].parent)
+            path.push_back(n);
+        return path;
+    };
+    auto contains = [&](int outer, int inner) {
+        return model.subBegin[outer] <= model.subBegin[inner] && model.subEnd[inner] <= model.subEnd[outer];
+    };
+
+    model.interactions.assign(s.edits.size(), {});
+    model.reachedBy.assign(s.edits.size(), {});
+    std::vector<std::vector<int>> partners(movables);
+    std::vector<int> signOf(netCount, 0);
+    for (int e = 0; e < static_cast<int>(s.edits.size()); ++e) {
+        if (model.status[e] != EditStatus::Usable)
+            continue;
+        const Edit& edit = s.edits[e];
+        const Sink& sink = s.sinks[edit.sink];
+        int to = -1;
+        for (const ChangeRecord& record : edit.records)
+            if (record.fields[0] == "move" && record.fields[1] == sink.pin) {
+                auto found = netByName.find(record.fields[3]);
+                to = found == netByName.end() ? -1 : found->second;
+            }
+        if (to < 0 || to == sink.net)
+            continue;
+
+        // Mark the nets left and joined
+        std::vector<int> before = pathOf(sink.net), after = pathOf(to), changed;
+        for (int n : before)
+            signOf[n] -= 1;
+        for (int n : after)
+            signOf[n] += 1;
+        for (int n : before)
+            if (signOf[n] != 0)
+                changed.push_back(n);
+        for (int n : after)
+            if (signOf[n] != 0)
+                changed.push_back(n);
+
+        // Gather the side shifts of other sinks' edits on them
+        int m = model.movableOf[edit.sink];
+        std::map<int, std::vector<Update>> byEdit;
+        for (int n : changed) {
+            for (auto [other, k] : sidesOn[n]) {
+                int o = model.movableOf[s.edits[other].sink];
+                if (o == m || contains(o, m))
+                    continue;
+                const SideShift& side = s.edits[other].sides[k];
+                Time delta = signOf[n] * side.shift;
+                std::vector<Update>& updates = byEdit[other];
+                updates.push_back({side.scene, model.subBegin[m], model.subEnd[m], delta});
+                if (contains(m, o))
+                    updates.push_back({side.scene, model.subBegin[o], model.subEnd[o], -delta});
+            }
+        }
+        for (int n : before)
+            signOf[n] = 0;
+        for (int n : after)
+            signOf[n] = 0;
+
+        // Merge shifts of one range and scene
+        for (auto& [other, updates] : byEdit) {
+            std::sort(updates.begin(), updates.end(), [](const Update& a, const Update& b) {
+                return std::tie(a.scene, a.begin, a.end) < std::tie(b.scene, b.begin, b.end);
+            });
+            std::vector<Update> merged;
+            for (const Update& update : updates) {
+                if (!merged.empty() && merged.back().scene == update.scene && merged.back().begin == update.begin &&
+                    merged.back().end == update.end)
+                    merged.back().delta += update.delta;
+                else
+                    merged.push_back(update);
+            }
+            merged.erase(std::remove_if(merged.begin(), merged.end(), [](const Update& u) { return u.delta == 0; }),
+                         merged.end());
+            if (merged.empty())
+                continue;
+            int index = static_cast<int>(model.interactions[e].size());
+            model.interactions[e].push_back({other, std::move(merged)});
+            model.reachedBy[other].push_back({e, index});
+            int o = model.movableOf[s.edits[other].sink];
+            partners[m].push_back(o);
+            partners[o].push_back(m);
+        }
+    }
+    for (auto& list : partners) {
+        std::sort(list.begin(), list.end());
+        list.erase(std::unique(list.begin(), list.end()), list.end());
+    }
+    model.partners = std::move(partners);
 }
 
 // Take the median own shift of one step over the usable edits, or over every
@@ -507,14 +698,46 @@ std::vector<int> Model::chainOfNode(int node) const
     return node == 0 ? std::vector<int>() : chain[node - 1];
 }
 
-Model buildModel(const Snapshot& snapshot, const Reference& reference, int maxSteps)
+std::vector<char> excludedEdits(const Snapshot& snapshot, const std::vector<std::string>& names,
+                                std::vector<int>& counts)
+{
+    std::unordered_map<std::string, int> indexOf;
+    for (int i = 0; i < static_cast<int>(names.size()); ++i)
+        indexOf.emplace(names[i], i);
+    counts.assign(names.size(), 0);
+    std::vector<char> excluded(snapshot.edits.size(), 0);
+    std::vector<int> seen(names.size(), -1);
+    for (int e = 0; e < static_cast<int>(snapshot.edits.size()); ++e) {
+        for (const ChangeRecord& record : snapshot.edits[e].records) {
+            for (std::size_t i = 1; i < record.fields.size(); ++i) {
+                auto found = indexOf.find(record.fields[i]);
+                if (found == indexOf.end())
+                    continue;
+                excluded[e] = 1;
+                if (seen[found->second] != e) {
+                    seen[found->second] = e;
+                    ++counts[found->second];
+                }
+            }
+        }
+    }
+    return excluded;
+}
+
+Model buildModel(const Snapshot& snapshot, const Reference& reference, int maxSteps,
+                 const std::vector<char>& excluded)
 {
     Model model;
     model.snapshot = &snapshot;
     model.scenes = static_cast<int>(snapshot.scenes.size());
     model.maxSteps = maxSteps;
+    std::vector<NetRange> ranges;
+    for (const Net& net : snapshot.nets)
+        ranges.push_back(netRange(snapshot.limits, net));
     orderTree(snapshot, model);
-    chooseOptions(snapshot, model);
+    chooseOptions(snapshot, model, excluded, ranges);
+    buildLoadRows(snapshot, model, ranges);
+    findInteractions(snapshot, model);
     measureSteps(snapshot, model);
     buildChecks(snapshot, reference, model);
     return model;

@@ -1,6 +1,7 @@
 // Solve model
 #pragma once
 
+#include <cstdint>
 #include <string>
 #include <vector>
 
@@ -45,7 +46,34 @@ struct AverageCheck {
     Time limit = 0;
 };
 
-enum class EditStatus { Usable, OverSlew, OverCap, OutOfRange, Keepout, Untouchable, AcrossTap, Shared };
+enum class EditStatus { Usable, OverSlew, OverCap, OutOfRange, Keepout, Untouchable, AcrossTap, Shared, Excluded };
+
+// Loads are held in millionths of a fF so that sums stay exact
+using Load = std::int64_t;
+constexpr Load kLoadScale = 1000000;
+
+// A shift over a range of positions in one scene
+struct Update {
+    int scene = 0;
+    int begin = 0;
+    int end = 0;
+    Time delta = 0;
+};
+
+// A clock net whose load the usable edits change. The added loads of the
+// chosen edits on it must sum to within low and high.
+struct LoadRow {
+    int net = -1;
+    Load low = 0;
+    Load high = 0;
+};
+
+// Shifts at the subtree of a sink that a move takes to another net, from the
+// side shifts of another edit on the nets that the sink leaves or joins
+struct Interaction {
+    int edit = -1;
+    std::vector<Update> updates;
+};
 
 struct Model {
     const Snapshot* snapshot = nullptr;
@@ -79,6 +107,16 @@ struct Model {
     std::vector<Time> ownMin;
     std::vector<Time> ownMax;
 
+    // Net load rows, and each edit's added load on them
+    std::vector<LoadRow> loadRows;
+    std::vector<std::vector<std::pair<int, Load>>> loads;
+
+    // Interactions of each move edit, the moves whose interactions name
+    // each edit (move, index), and the movable sinks that interact
+    std::vector<std::vector<Interaction>> interactions;
+    std::vector<std::vector<std::pair<int, int>>> reachedBy;
+    std::vector<std::vector<int>> partners;
+
     // Checks
     std::vector<Term> terms;
     std::vector<Check> checks;
@@ -101,6 +139,12 @@ struct Model {
     std::vector<int> chainOfNode(int node) const;
 };
 
-Model buildModel(const Snapshot& snapshot, const Reference& reference, int maxSteps);
+// Flags the edits whose change records hold one of the names as a field,
+// and counts the edits that each name matches
+std::vector<char> excludedEdits(const Snapshot& snapshot, const std::vector<std::string>& names,
+                                std::vector<int>& counts);
+
+Model buildModel(const Snapshot& snapshot, const Reference& reference, int maxSteps,
+                 const std::vector<char>& excluded = {});
 
 }  // namespace qskew

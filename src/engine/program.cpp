@@ -5,6 +5,7 @@
 #include <cmath>
 #include <map>
 #include <memory>
+#include <numeric>
 #include <stdexcept>
 #include <utility>
 
@@ -89,14 +90,18 @@ public:
 
 private:
     void numberEdits();
+    void pairMoves();
     void classify();
     void spreadEdits();
     int pairOf(const Term& term);
     void forbidEdits();
     void addChecks();
     void addAverages();
+    void addLoads();
+    void addProducts(std::vector<char>& picked) const;
     Time lowest(const Coefficients& coefficients) const;
     Time highest(const Coefficients& coefficients) const;
+    Time extreme(const Coefficients& coefficients, bool most) const;
     int soleMovable(const Coefficients& coefficients) const;
     Time valueAt(const Coefficients& coefficients, const std::vector<char>& picked) const;
     Time coefficientOf(const Coefficients& coefficients, int variable) const;
@@ -117,6 +122,22 @@ private:
     std::vector<int> movableOf_;
     std::vector<int> variableOf_;
     std::vector<int> firstOf_;
+
+    // A move and an edit of another sink whose side shifts it changes are
+    // both chosen exactly when their product variable is one. Products are
+    // numbered after the edits.
+    std::vector<std::pair<int, int>> products_;
+    std::vector<std::vector<Update>> productUpdates_;
+
+    // Rows on the added load of each net, divided by the gcd of their loads
+    struct LoadLimit {
+        Coefficients loads;
+        Load low = 0;
+        Load high = 0;
+        bool lowBinds = false;
+        bool highBinds = false;
+    };
+    std::vector<LoadLimit> loadLimits_;
 
     // Sinks on one net and in one group shift together, so each such class
     // has one shift a scene, spread over the edits
@@ -177,6 +198,32 @@ void Program::numberEdits()
     firstOf_.push_back(static_cast<int>(editOf_.size()));
 }
 
+// Number one product for every pair of edits that interact, in either order
+void Program::pairMoves()
+{
+    std::map<std::pair<int, int>, int> productOf;
+    for (int v = 0; v < static_cast<int>(editOf_.size()); ++v) {
+        for (const Interaction& interaction : model_.interactions[editOf_[v]]) {
+            int other = variableOf_[interaction.edit];
+            auto key = std::minmax(v, other);
+            auto [found, fresh] = productOf.emplace(key, static_cast<int>(products_.size()));
+            if (fresh) {
+                products_.push_back(key);
+                productUpdates_.emplace_back();
+            }
+            std::vector<Update>& updates = productUpdates_[found->second];
+            updates.insert(updates.end(), interaction.updates.begin(), interaction.updates.end());
+        }
+    }
+}
+
+void Program::addProducts(std::vector<char>& picked) const
+{
+    picked.resize(editOf_.size() + products_.size());
+    for (std::size_t p = 0; p < products_.size(); ++p)
+        picked[editOf_.size() + p] = picked[products_[p].first] && picked[products_[p].second];
+}
+
 // Every net range and subtree range holds either all sinks of a class or
 // none, because a class is the sinks of one net in one group
 void Program::classify()
@@ -212,8 +259,12 @@ void Program::spreadEdits()
     std::vector<char> seen(shifts_.size(), 0);
     std::vector<Update> updates;
 
-    for (int v = 0; v < static_cast<int>(editOf_.size()); ++v) {
-        editUpdates(model_, movableOf_[v], -1, editOf_[v], updates);
+    int variables = static_cast<int>(editOf_.size() + products_.size());
+    for (int v = 0; v < variables; ++v) {
+        if (v < static_cast<int>(editOf_.size()))
+            editUpdates(model_, movableOf_[v], -1, editOf_[v], updates);
+        else
+            updates = productUpdates_[v - editOf_.size()];
         touched.clear();
         for (const Update& update : updates) {
             int c = update.scene;
@@ -271,28 +322,45 @@ int Program::pairOf(const Term& term)
 // none that a row of its own rules out
 Time Program::lowest(const Coefficients& coefficients) const
 {
-    Time total = 0;
-    for (std::size_t i = 0; i < coefficients.size();) {
-        int m = movableOf_[coefficients[i].first];
-        Time least = 0;
-        for (; i < coefficients.size() && movableOf_[coefficients[i].first] == m; ++i)
-            if (!forbidden_[coefficients[i].first])
-                least = std::min(least, coefficients[i].second);
-        total += least;
-    }
-    return total;
+    return extreme(coefficients, false);
 }
 
 Time Program::highest(const Coefficients& coefficients) const
 {
+    return extreme(coefficients, true);
+}
+
+// A product is one only where both its edits are chosen, so it counts at
+// its worse value with its first edit, and not at all without it
+Time Program::extreme(const Coefficients& coefficients, bool most) const
+{
+    auto worse = [most](Time a, Time b) { return most ? std::max(a, b) : std::min(a, b); };
+    int edits = static_cast<int>(editOf_.size());
+    auto split = std::lower_bound(coefficients.begin(), coefficients.end(), std::make_pair(edits, kNoTime));
+    Coefficients own(coefficients.begin(), split);
+    if (split != coefficients.end()) {
+        for (auto it = split; it != coefficients.end(); ++it)
+            if (!forbidden_[it->first])
+                own.push_back({products_[it->first - edits].first, worse(0, it->second)});
+        std::sort(own.begin(), own.end());
+        Coefficients merged;
+        for (auto [v, amount] : own) {
+            if (!merged.empty() && merged.back().first == v)
+                merged.back().second += amount;
+            else
+                merged.push_back({v, amount});
+        }
+        own = std::move(merged);
+    }
+
     Time total = 0;
-    for (std::size_t i = 0; i < coefficients.size();) {
-        int m = movableOf_[coefficients[i].first];
-        Time most = 0;
-        for (; i < coefficients.size() && movableOf_[coefficients[i].first] == m; ++i)
-            if (!forbidden_[coefficients[i].first])
-                most = std::max(most, coefficients[i].second);
-        total += most;
+    for (std::size_t i = 0; i < own.size();) {
+        int m = movableOf_[own[i].first];
+        Time value = 0;
+        for (; i < own.size() && movableOf_[own[i].first] == m; ++i)
+            if (!forbidden_[own[i].first])
+                value = worse(value, own[i].second);
+        total += value;
     }
     return total;
 }
@@ -300,7 +368,7 @@ Time Program::highest(const Coefficients& coefficients) const
 // The one sink whose edits make up every coefficient, or -1
 int Program::soleMovable(const Coefficients& coefficients) const
 {
-    if (coefficients.empty())
+    if (coefficients.empty() || coefficients.back().first >= static_cast<int>(editOf_.size()))
         return -1;
     int sole = movableOf_[coefficients.front().first];
     return movableOf_[coefficients.back().first] == sole ? sole : -1;
@@ -328,7 +396,7 @@ Time Program::coefficientOf(const Coefficients& coefficients, int variable) cons
 // left out as well
 void Program::forbidEdits()
 {
-    forbidden_.assign(editOf_.size(), 0);
+    forbidden_.assign(editOf_.size() + products_.size(), 0);
     for (const Check& check : model_.checks) {
         for (int t = check.termBegin; t < check.termEnd; ++t) {
             const Term& term = model_.terms[t];
@@ -343,6 +411,8 @@ void Program::forbidEdits()
             }
         }
     }
+    for (std::size_t p = 0; p < products_.size(); ++p)
+        forbidden_[editOf_.size() + p] = forbidden_[products_[p].first] || forbidden_[products_[p].second];
     for (Pair& pair : pairs_)
         pair.least = lowest(pair.difference);
 }
@@ -472,6 +542,34 @@ void Program::addAverages()
     }
 }
 
+// Keep the load row of every net that some choice can take over its limit
+void Program::addLoads()
+{
+    std::vector<Coefficients> rows(model_.loadRows.size());
+    for (int v = 0; v < static_cast<int>(editOf_.size()); ++v)
+        for (auto [row, load] : model_.loads[editOf_[v]])
+            rows[row].push_back({v, load});
+    for (std::size_t r = 0; r < rows.size(); ++r) {
+        const LoadRow& row = model_.loadRows[r];
+        LoadLimit limit;
+        limit.lowBinds = lowest(rows[r]) < row.low;
+        limit.highBinds = highest(rows[r]) > row.high;
+        if (!limit.lowBinds && !limit.highBinds) {
+            ++neverBinding_;
+            continue;
+        }
+        Load divisor = 0;
+        for (auto [v, load] : rows[r])
+            divisor = std::gcd(divisor, load < 0 ? -load : load);
+        for (auto& entry : rows[r])
+            entry.second /= divisor;
+        limit.loads = std::move(rows[r]);
+        limit.low = limit.lowBinds ? -floorDiv(-row.low, divisor) : 0;
+        limit.high = limit.highBinds ? floorDiv(row.high, divisor) : 0;
+        loadLimits_.push_back(std::move(limit));
+    }
+}
+
 // Cost of a choice by the rows, with every deficit at its least, since a
 // solve stopped at its limit may leave a deficit above it
 Time Program::costAt(const std::vector<char>& picked) const
@@ -574,6 +672,26 @@ void Program::build(sat::CpModelBuilder& builder, const std::vector<char>& picke
             builder.AddAtMostOne(
                 std::vector<sat::BoolVar>(picks_.begin() + firstOf_[m], picks_.begin() + firstOf_[m + 1]));
 
+    // Make each product the conjunction of its two edits
+    for (std::size_t p = 0; p < products_.size(); ++p) {
+        sat::BoolVar first = picks_[products_[p].first];
+        sat::BoolVar second = picks_[products_[p].second];
+        sat::BoolVar both = builder.NewBoolVar();
+        builder.AddHint(both, picked[editOf_.size() + p] != 0);
+        builder.AddImplication(both, first);
+        builder.AddImplication(both, second);
+        builder.AddBoolOr({first.Not(), second.Not(), both});
+        picks_.push_back(both);
+    }
+
+    // Keep every net within its load row
+    for (const LoadLimit& limit : loadLimits_) {
+        if (limit.highBinds)
+            builder.AddLessOrEqual(sum(limit.loads), limit.high);
+        if (limit.lowBinds)
+            builder.AddGreaterOrEqual(sum(limit.loads), limit.low);
+    }
+
     // Keep every hard row
     shiftVars_.assign(shifts_.size(), sat::IntVar());
     shiftMade_.assign(shifts_.size(), 0);
@@ -635,11 +753,13 @@ void Program::prepare()
 {
     const Snapshot& s = *model_.snapshot;
     numberEdits();
+    pairMoves();
     classify();
     spreadEdits();
     forbidEdits();
     addChecks();
     addAverages();
+    addLoads();
 
     // Weigh cost above the widest spread of area that a choice can have
     long long spread = 0;
@@ -658,6 +778,8 @@ ProgramSize Program::size() const
         size.costRows += static_cast<int>(deficit.rows.rows.size());
     for (const Rows& pad : pads_)
         size.padRows += static_cast<int>(pad.rows.size());
+    size.loadRows = static_cast<int>(loadLimits_.size());
+    size.products = static_cast<int>(products_.size());
     size.neverBinding = neverBinding_;
     return size;
 }
@@ -668,6 +790,7 @@ ProgramResult Program::solve(const std::vector<int>& hint, double effort, bool b
     for (int m = 0; m < model_.movableCount(); ++m)
         if (hint[m] >= 0)
             picked[variableOf_[hint[m]]] = 1;
+    addProducts(picked);
 
     // Solve on one thread with a fixed seed, so that the result is repeatable
     sat::CpModelBuilder builder;
@@ -688,6 +811,7 @@ ProgramResult Program::solve(const std::vector<int>& hint, double effort, bool b
         std::vector<char> next(editOf_.size(), 0);
         for (std::size_t v = 0; v < editOf_.size(); ++v)
             next[v] = sat::SolutionBooleanValue(response, picks_[v]) ? 1 : 0;
+        addProducts(next);
         if (objectiveAt(next) < objectiveAt(picked))
             picked = next;
         result.optimal = response.status() == sat::CpSolverStatus::OPTIMAL;

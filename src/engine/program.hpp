@@ -13,6 +13,8 @@ struct ProgramSize {
     int rows = 0;
     int costRows = 0;
     int padRows = 0;
+    int loadRows = 0;
+    int products = 0;
     long long neverBinding = 0;
 };
 

@@ -419,7 +419,7 @@ Relaxation relax(const Model& model)
     std::vector<char> tightened(limits.size(), 0);
     std::vector<long long> potential(nodes);
     Search exact(model);
-    std::pair<Time, Time> bestScore;
+    std::tuple<Load, Time, Time> bestScore;
     std::vector<Time> bestShift;
     Time bestCost = 0;
     while (true) {
@@ -502,7 +502,7 @@ Relaxation relax(const Model& model)
         }
 
         // Keep the round whose nearest edits break least, then cost least
-        auto score = std::make_pair(exact.violation(), exact.cost());
+        auto score = std::make_tuple(exact.overload(), exact.violation(), exact.cost());
         if (result.rounds == 1 || score < bestScore) {
             bestScore = score;
             bestShift = result.shift;

@@ -48,6 +48,7 @@ Search::Search(const Model& model) : model_(model)
     keyStamp_.assign(model.snapshot->endpoints.size() + model.checks.size(), 0);
     watchers_.assign(keyStamp_.size(), {});
     outcomes_.assign(model.snapshot->edits.size() + model.movableSink.size(), Outcome());
+    loadDelta_.assign(model.loadRows.size(), 0);
     averageIndex_.assign(model.registersBefore.size() * model.scenes, -1);
     for (std::size_t a = 0; a < model.averages.size(); ++a)
         averageIndex_[model.averages[a].clock * model.scenes + model.averages[a].scene] = static_cast<int>(a);
@@ -73,6 +74,22 @@ Time Search::averageViolation(const AverageCheck& average, Time sum) const
     if (excess <= 0)
         return 0;
     return (excess + average.count - 1) / average.count;
+}
+
+Load Search::rowOverload(int row, Load sum) const
+{
+    const LoadRow& limit = model_.loadRows[row];
+    return sum > limit.high ? sum - limit.high : sum < limit.low ? limit.low - sum : 0;
+}
+
+std::vector<Load> Search::loads() const
+{
+    std::vector<Load> sum(model_.loadRows.size(), 0);
+    for (int edit : choice_)
+        if (edit >= 0)
+            for (auto [row, load] : model_.loads[edit])
+                sum[row] += load;
+    return sum;
 }
 
 std::vector<std::vector<Time>> Search::shifts() const
@@ -108,6 +125,17 @@ std::vector<std::vector<Time>> Search::shifts() const
                 add(std::min(end, ownEnd), end);
             }
         }
+
+        // Correct the side shifts that a moved sink no longer or newly sees
+        for (const Interaction& interaction : model_.interactions[edit]) {
+            int other = model_.movableOf[s.edits[interaction.edit].sink];
+            if (choice_[other] != interaction.edit)
+                continue;
+            for (const Update& update : interaction.updates) {
+                shift[update.scene][update.begin] += update.delta;
+                shift[update.scene][update.end] -= update.delta;
+            }
+        }
     }
     for (int c = 0; c < scenes; ++c) {
         for (int pos = 1; pos <= sinks; ++pos)
@@ -132,6 +160,11 @@ void Search::start(const std::vector<int>& choice)
     }
     recount();
 
+    loadSum_ = loads();
+    overload_ = 0;
+    for (int row = 0; row < static_cast<int>(loadSum_.size()); ++row)
+        overload_ += rowOverload(row, loadSum_[row]);
+
     sum_.assign(model_.averages.size(), 0);
     for (std::size_t a = 0; a < model_.averages.size(); ++a) {
         const AverageCheck& average = model_.averages[a];
@@ -142,6 +175,9 @@ void Search::start(const std::vector<int>& choice)
         violation_ += averageViolation(average, sum_[a]);
     }
     stats_.startBroken = brokenCount();
+    stats_.startOverloaded = 0;
+    for (int row = 0; row < static_cast<int>(loadSum_.size()); ++row)
+        stats_.startOverloaded += rowOverload(row, loadSum_[row]) > 0 ? 1 : 0;
     stats_.startViolation = violation_;
 }
 
@@ -190,8 +226,9 @@ bool Search::consistent() const
 {
     Search fresh(model_);
     fresh.start(choice_);
-    return fresh.value_ == value_ && fresh.slack_ == slack_ && fresh.sum_ == sum_ &&
-           fresh.violation_ == violation_ && fresh.cost_ == cost_ && fresh.padEndpoints_ == padEndpoints_;
+    return fresh.value_ == value_ && fresh.slack_ == slack_ && fresh.sum_ == sum_ && fresh.loadSum_ == loadSum_ &&
+           fresh.overload_ == overload_ && fresh.violation_ == violation_ && fresh.cost_ == cost_ &&
+           fresh.padEndpoints_ == padEndpoints_;
 }
 
 void editUpdates(const Model& model, int movable, int old, int edit, std::vector<Update>& out)
@@ -230,7 +267,62 @@ void editUpdates(const Model& model, int movable, int old, int edit, std::vector
 
 void Search::updatesFor(int movable, int edit, std::vector<Update>& out) const
 {
-    editUpdates(model_, movable, choice_[movable], edit, out);
+    const Snapshot& s = *model_.snapshot;
+    int old = choice_[movable];
+    editUpdates(model_, movable, old, edit, out);
+
+    auto add = [&](const Interaction& interaction, Time sign) {
+        for (const Update& update : interaction.updates)
+            out.push_back({update.scene, update.begin, update.end, sign * update.delta});
+    };
+
+    // Pair this sink's move with the other chosen edits
+    auto ownMove = [&](int e, Time sign) {
+        if (e < 0)
+            return;
+        for (const Interaction& interaction : model_.interactions[e])
+            if (choice_[model_.movableOf[s.edits[interaction.edit].sink]] == interaction.edit)
+                add(interaction, sign);
+    };
+    ownMove(old, -1);
+    ownMove(edit, 1);
+
+    // Pair the other chosen moves with this sink's edit
+    auto reached = [&](int e, Time sign) {
+        if (e < 0)
+            return;
+        for (auto [move, index] : model_.reachedBy[e]) {
+            int other = model_.movableOf[s.edits[move].sink];
+            if (other != movable && choice_[other] == move)
+                add(model_.interactions[move][index], sign);
+        }
+    };
+    reached(old, -1);
+    reached(edit, 1);
+}
+
+Load Search::overloadChange(int movable, int edit)
+{
+    touchedRows_.clear();
+    auto spread = [&](int e, Load sign) {
+        if (e < 0)
+            return;
+        for (auto [row, load] : model_.loads[e]) {
+            touchedRows_.push_back(row);
+            loadDelta_[row] += sign * load;
+        }
+    };
+    spread(choice_[movable], -1);
+    spread(edit, 1);
+
+    std::sort(touchedRows_.begin(), touchedRows_.end());
+    touchedRows_.erase(std::unique(touchedRows_.begin(), touchedRows_.end()), touchedRows_.end());
+    Load change = 0;
+    for (int row : touchedRows_) {
+        change += rowOverload(row, loadSum_[row] + loadDelta_[row]) - rowOverload(row, loadSum_[row]);
+        loadDelta_[row] = 0;
+    }
+    return change;
 }
 
 const Search::Crossing& Search::crossing(int begin, int end)
@@ -443,6 +535,7 @@ Change Search::tryMove(const Candidate& candidate)
                             averageViolation(model_.averages[a], sum_[a]);
     change.area = model_.area(candidate.edit) - model_.area(choice_[candidate.movable]) +
                   model_.snapshot->limits.holdPadArea * change.padEndpoints;
+    change.overload = overloadChange(candidate.movable, candidate.edit);
     return change;
 }
 
@@ -451,6 +544,14 @@ void Search::applyMove(const Candidate& candidate)
     int movable = candidate.movable;
     updatesFor(movable, candidate.edit, updates_);
     evaluate(updates_, true);
+    overload_ += overloadChange(movable, candidate.edit);
+    auto spread = [&](int e, Load sign) {
+        if (e >= 0)
+            for (auto [row, load] : model_.loads[e])
+                loadSum_[row] += sign * load;
+    };
+    spread(choice_[movable], -1);
+    spread(candidate.edit, 1);
     choice_[movable] = candidate.edit;
 
     // Forget the outcomes that read a changed check or this sink's edit
@@ -464,6 +565,13 @@ void Search::applyMove(const Candidate& candidate)
     for (int e : model_.options[movable])
         forget(e);
     forget(static_cast<int>(model_.snapshot->edits.size()) + movable);
+
+    // Forget the sinks whose shifts depend on this sink's edit through a move
+    for (int other : model_.partners[movable]) {
+        for (int e : model_.options[other])
+            forget(e);
+        forget(static_cast<int>(model_.snapshot->edits.size()) + other);
+    }
 }
 
 void Search::movesOf(int movable, bool towardZero, bool alternatives, std::vector<Candidate>& out) const
@@ -497,9 +605,10 @@ void Search::movesOf(int movable, bool towardZero, bool alternatives, std::vecto
     }
 }
 
-// Search for the move that lowers the broken amount most. When none does,
-// retreat one sink one step toward zero and cap it there, so the search
-// always ends, at the latest with every sink back at its start.
+// Search for the move that lowers the broken amount most, load above a
+// net's limit first. When none does, retreat one sink one step toward zero
+// and cap it there, so the search always ends, at the latest with every
+// sink back at its start.
 void Search::repair(const std::vector<int>* startCaps)
 {
     int movables = model_.movableCount();
@@ -508,8 +617,8 @@ void Search::repair(const std::vector<int>* startCaps)
         cap = *startCaps;
     std::vector<Candidate> moves;
 
-    while (violation_ > 0) {
-        Best<std::tuple<Time, Time, double>> best;
+    while (!feasible()) {
+        Best<std::tuple<Load, Time, Time, double>> best;
         for (int m = 0; m < movables; ++m) {
             movesOf(m, false, true, moves);
             for (const Candidate& move : moves) {
@@ -517,8 +626,9 @@ void Search::repair(const std::vector<int>* startCaps)
                 if (steps > cap[m] || -steps > cap[m])
                     continue;
                 Change change = tryMove(move);
-                if (change.violation < 0)
-                    best.offer({change.violation, change.cost, change.area}, move.movable, move.edit);
+                if (change.overload < 0 || (change.overload == 0 && change.violation < 0))
+                    best.offer({change.overload, change.violation, change.cost, change.area}, move.movable,
+                               move.edit);
             }
         }
         if (best.found) {
@@ -527,12 +637,13 @@ void Search::repair(const std::vector<int>* startCaps)
             continue;
         }
 
-        Best<std::tuple<Time, Time, double>> retreat;
+        Best<std::tuple<Load, Time, Time, double>> retreat;
         for (int m = 0; m < movables; ++m) {
             movesOf(m, true, false, moves);
             for (const Candidate& move : moves) {
                 Change change = tryMove(move);
-                retreat.offer({change.violation, change.cost, change.area}, move.movable, move.edit);
+                retreat.offer({change.overload, change.violation, change.cost, change.area}, move.movable,
+                              move.edit);
             }
         }
         if (!retreat.found)
@@ -556,7 +667,7 @@ void Search::improve()
             movesOf(m, false, true, moves);
             for (const Candidate& move : moves) {
                 Change change = tryMove(move);
-                if (violation_ + change.violation != 0)
+                if (violation_ + change.violation != 0 || overload_ + change.overload != 0)
                     continue;
                 if (change.area > 0 && area + change.area > budget)
                     continue;
@@ -583,7 +694,8 @@ void Search::meetArea()
             movesOf(m, true, true, moves);
             for (const Candidate& move : moves) {
                 Change change = tryMove(move);
-                if (violation_ + change.violation != 0 || change.area >= -1e-12)
+                if (violation_ + change.violation != 0 || overload_ + change.overload != 0 ||
+                    change.area >= -1e-12)
                     continue;
                 best.offer({static_cast<double>(change.cost) / -change.area, change.cost, change.area},
                            move.movable, move.edit);
@@ -596,12 +708,13 @@ void Search::meetArea()
         }
 
         // Step back toward zero, then repair without moving any sink further out
-        Best<std::tuple<double, Time, Time>> retreat;
+        Best<std::tuple<double, Load, Time, Time>> retreat;
         for (int m = 0; m < movables; ++m) {
             movesOf(m, true, false, moves);
             for (const Candidate& move : moves) {
                 Change change = tryMove(move);
-                retreat.offer({change.area, change.violation, change.cost}, move.movable, move.edit);
+                retreat.offer({change.area, change.overload, change.violation, change.cost}, move.movable,
+                              move.edit);
             }
         }
         if (!retreat.found)

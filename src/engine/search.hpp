@@ -8,18 +8,12 @@
 
 namespace qskew {
 
-struct Update {
-    int scene = 0;
-    int begin = 0;
-    int end = 0;
-    Time delta = 0;
-};
-
 // Shifts that changing one sink from edit old to edit (-1 for none) makes,
 // each over a range of positions in one scene
 void editUpdates(const Model& model, int movable, int old, int edit, std::vector<Update>& out);
 
 struct Change {
+    Load overload = 0;
     Time violation = 0;
     Time cost = 0;
     int padEndpoints = 0;
@@ -28,6 +22,7 @@ struct Change {
 
 struct SearchStats {
     int startBroken = 0;
+    int startOverloaded = 0;
     Time startViolation = 0;
     int repairMoves = 0;
     int retreatMoves = 0;
@@ -46,6 +41,9 @@ public:
     void meetArea();
 
     Time violation() const { return violation_; }
+    // Load above the rows' limits, summed over the nets
+    Load overload() const { return overload_; }
+    bool feasible() const { return violation_ == 0 && overload_ == 0; }
     Time cost() const { return cost_; }
     double area() const;
     int padEndpoints() const { return padEndpoints_; }
@@ -56,8 +54,10 @@ public:
     Time slackBeforeArea(int check) const { return beforeArea_.empty() ? slack_[check] : beforeArea_[check]; }
     const SearchStats& stats() const { return stats_; }
 
-    // Shift of every sink, by scene and position, recomputed from the choice
+    // Shift of every sink, by scene and position, recomputed from the choice,
+    // and the added load of every load row
     std::vector<std::vector<Time>> shifts() const;
+    std::vector<Load> loads() const;
     bool consistent() const;
 
     // Evaluate every candidate afresh and compare it with the cached outcome
@@ -76,7 +76,8 @@ private:
     };
 
     // Outcome of a candidate move, valid until a move changes a check that
-    // it reads or changes its own sink. Register averages are left out and
+    // it reads, changes its own sink, or changes a sink whose edits a move
+    // pairs with its own. Register averages are left out and
     // weighed at each look-up, because nearly every move shifts them.
     struct Outcome {
         bool valid = false;
@@ -90,6 +91,7 @@ private:
 
     void movesOf(int movable, bool towardZero, bool alternatives, std::vector<Candidate>& out) const;
     void updatesFor(int movable, int edit, std::vector<Update>& out) const;
+    Load overloadChange(int movable, int edit);
     Change evaluate(const std::vector<Update>& updates, bool apply);
     Change tryMove(const Candidate& candidate);
     void applyMove(const Candidate& candidate);
@@ -102,6 +104,7 @@ private:
     Time checkViolation(const Check& check, Time slack) const;
     Time checkCost(const Check& check, Time slack) const;
     Time averageViolation(const AverageCheck& average, Time sum) const;
+    Load rowOverload(int row, Load sum) const;
 
     const Model& model_;
     std::vector<int> choice_;
@@ -109,6 +112,8 @@ private:
     std::vector<Time> slack_;
     std::vector<Time> sum_;
     std::vector<int> padCount_;
+    std::vector<Load> loadSum_;
+    Load overload_ = 0;
     Time violation_ = 0;
     Time cost_ = 0;
     int padEndpoints_ = 0;
@@ -129,6 +134,8 @@ private:
     std::vector<int> padDelta_;
     std::vector<int> touchedEndpoints_;
     std::vector<Update> updates_;
+    std::vector<Load> loadDelta_;
+    std::vector<int> touchedRows_;
     std::unordered_map<long long, Crossing> crossings_;
     std::vector<int> keyStamp_;
     std::vector<int> touchedKeys_;

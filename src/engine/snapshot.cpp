@@ -106,6 +106,8 @@ private:
     void edit(const Fields& f);
     void delay(const Fields& f);
     void side(const Fields& f);
+    void load(const Fields& f);
+    void added(const Fields& f);
     void endpoint(const Fields& f);
     void arc(const Fields& f);
     void mean(const Fields& f);
@@ -128,7 +130,7 @@ private:
     std::unordered_map<std::string, int> sinkByPin_, endpointByPin_, limitSeen_;
     std::unordered_map<long long, int> netById_, sinkById_, editById_, endpointById_;
     std::vector<Pending> arrivals_, delays_;
-    std::vector<std::pair<std::uint64_t, int>> arcKeys_, sideKeys_;
+    std::vector<std::pair<std::uint64_t, int>> arcKeys_, sideKeys_, addedKeys_;
     std::unordered_set<std::uint64_t> meanKeys_;
     int coreCount_ = 0;
     int lastLine_ = 0;
@@ -175,6 +177,10 @@ Snapshot SnapshotReader::run()
             delay(f);
         else if (kind == "side")
             side(f);
+        else if (kind == "load")
+            load(f);
+        else if (kind == "added")
+            added(f);
         else if (kind == "endpoint")
             endpoint(f);
         else if (kind == "arc")
@@ -452,6 +458,33 @@ void SnapshotReader::side(const Fields& f)
     sideKeys_.emplace_back(key, in_.line());
 }
 
+void SnapshotReader::load(const Fields& f)
+{
+    expectFields(5);
+    Net& net = snapshot_.nets[lookup(netById_, f[1], "net")];
+    if (net.loaded)
+        in_.fail("duplicate load for net " + std::string(f[1]));
+    net.load = decimal(f[2], 6);
+    net.slew = time(f[3]);
+    net.slewPerFF = decimal(f[4], 6);
+    if (net.load < 0 || net.slew < 0)
+        in_.fail("net load and slew must not be negative");
+    net.loaded = true;
+}
+
+void SnapshotReader::added(const Fields& f)
+{
+    expectFields(4);
+    int edit = lookup(editById_, f[1], "edit");
+    AddedLoad added;
+    added.net = lookup(netById_, f[2], "net");
+    added.load = decimal(f[3], 6);
+    added.line = in_.line();
+    snapshot_.edits[edit].added.push_back(added);
+    addedKeys_.emplace_back((static_cast<std::uint64_t>(edit) << 32) ^ static_cast<std::uint64_t>(added.net),
+                            in_.line());
+}
+
 void SnapshotReader::endpoint(const Fields& f)
 {
     expectFields(6);
@@ -577,6 +610,18 @@ void SnapshotReader::finish()
         throw InputError(path, line, "duplicate arc for this scene, check, launch and endpoint");
     if (int line = firstDuplicate(sideKeys_))
         throw InputError(path, line, "duplicate side shift for this edit, net and scene");
+    if (int line = firstDuplicate(addedKeys_))
+        throw InputError(path, line, "duplicate added load for this edit and net");
+
+    // Refuse an added load on a net without a load record
+    const AddedLoad* unloaded = nullptr;
+    for (const Edit& edit : s.edits)
+        for (const AddedLoad& added : edit.added)
+            if (!s.nets[added.net].loaded && (!unloaded || added.line < unloaded->line))
+                unloaded = &added;
+    if (unloaded)
+        throw InputError(path, unloaded->line,
+                         "added load on net " + s.nets[unloaded->net].name + ", which has no load record");
 
     // Gather arrivals
     s.arrival.assign(s.sinks.size() * sceneCount, kNoTime);
@@ -697,6 +742,40 @@ Reference readReference(const std::string& path, const Snapshot& snapshot)
     if (records == 0)
         throw InputError(path, in.line(), "missing qskew-reference header");
     return reference;
+}
+
+std::vector<std::string> readExclusions(const std::string& path, const Snapshot& snapshot)
+{
+    LineReader in(path, readFile(path));
+    std::vector<std::string> names;
+    std::unordered_set<std::string> seen;
+    int records = 0;
+    while (in.next()) {
+        const auto& f = in.fields();
+        ++records;
+        if (records == 1) {
+            if (f[0] != "qskew-exclude")
+                in.fail("first record must be qskew-exclude");
+            if (f.size() != 3)
+                in.fail("qskew-exclude record needs 2 fields");
+            long long version;
+            if (!parseInteger(f[1], version) || version != 1)
+                in.fail("unsupported exclusion version '" + std::string(f[1]) + "'");
+            if (f[2] != snapshot.block)
+                in.fail("exclusions are for block " + std::string(f[2]) + ", snapshot for " + snapshot.block);
+            continue;
+        }
+        if (f[0] != "exclude")
+            in.fail("unknown record '" + std::string(f[0]) + "'");
+        if (f.size() < 3)
+            in.fail("exclude record needs a name and a reason");
+        std::string name(f[1]);
+        if (seen.insert(name).second)
+            names.push_back(name);
+    }
+    if (records == 0)
+        throw InputError(path, in.line(), "missing qskew-exclude header");
+    return names;
 }
 
 const char* passName(Pass pass)

@@ -41,6 +41,12 @@ struct Net {
     bool dontTouch = false;
     bool fixed = false;
     int line = 0;
+
+    // Present load at the typical scene, from the net's load record
+    bool loaded = false;
+    double load = 0.0;
+    Time slew = 0;
+    double slewPerFF = 0.0;
 };
 
 struct Sink {
@@ -65,6 +71,12 @@ struct SideShift {
     Time shift = 0;
 };
 
+struct AddedLoad {
+    int net = -1;
+    double load = 0.0;
+    int line = 0;
+};
+
 struct Edit {
     long long id = 0;
     int sink = -1;
@@ -76,6 +88,7 @@ struct Edit {
     std::vector<ChangeRecord> records;
     std::vector<Time> delay;
     std::vector<SideShift> sides;
+    std::vector<AddedLoad> added;
     int line = 0;
 };
 
@@ -161,6 +174,9 @@ struct Reference {
 };
 
 Snapshot readSnapshot(const std::string& path);
+
+// Names that an exclusion file lists, in file order, each once
+std::vector<std::string> readExclusions(const std::string& path, const Snapshot& snapshot);
 Reference readReference(const std::string& path, const Snapshot& snapshot);
 
 const char* passName(Pass pass);

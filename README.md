@@ -96,7 +96,8 @@ differs, so a drift shows in the run that makes it.
 ### Met
 
 - The engine, the Tcl layer and the pass driver are built. The engine tests
-  written from the user guide pass (37 cases, and 3 known misses), as do the
+  written from the user guide pass (40 of 40, the three cases of design
+  review R4-1 and R4-2 among them), as do the
   Tcl-layer checks (170, with 136 judge, gain-check and port-budget cases),
   the clock mux block's 34, the 24 clock-pin slew checks, 69 of the 70 mend
   timing checks (one a known miss, known issue 16), the 29 route-limit
@@ -282,10 +283,15 @@ Every open item is in the known issues below.
    used it and reached the same cost in 16 s; its routed result is not in.
    The review of the program found faults in the model that the searches
    share (a move and a side shift on its old net, net load checked one edit
-   at a time), listed in the design review as R4-1 to R4-4. Their three
-   engine cases fail today and run as known misses
-   (`ctest -L known_miss`). Keeping such edits apart closes them but raised
-   the full-size cost to 10,111 ps, so it is not merged.
+   at a time), listed in the design review as R4-1 to R4-4. The engine now
+   adds the loads of every chosen edit on a net and carries a product
+   variable for each move and each edit whose side shifts it changes, and
+   the three engine cases pass. On the head's full-size tree-pass snapshot
+   (1,047 products, no load records yet) the program needed 16 of the
+   solver's deterministic seconds instead of 4 to leave its hint, and the
+   exact model's cost came to 7,677.5 ps, against 7,752.8 ps for the old
+   model's choice on the same snapshot. No full-size tree pass has been
+   routed with it.
 9. The header parser on IHP SG13G2 is not finished, and no bar has been
    judged on it at full size. Its RTL, user guide and testbench are written,
    and signoff's design, bench, coverage and mutants checks pass on its RTL.
