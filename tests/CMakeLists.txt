@@ -43,6 +43,26 @@ set(QSKEW_CASES
     r4_move_side_shift
     r4_tap_load
     r4_leaf_load
+    load_cap_pair
+    load_slew_pair
+    load_over_start
+    load_over_start_cap
+    load_offset
+    bad_added_no_load
+    bad_load_fields
+    bad_load_number
+    bad_load_net
+    move_off_side_shift
+    move_onto_side_shift
+    exclude_instance
+    exclude_no_match
+    exclude_pin_move
+    exclude_pin_base
+    bad_exclude_header
+    bad_exclude_version
+    bad_exclude_block
+    bad_exclude_no_name
+    bad_exclude_no_reason
 )
 
 # Add one test for each case folder

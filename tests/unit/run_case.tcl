@@ -106,6 +106,7 @@ foreach line [read_lines $expect_path] {
         snapshot {set snapshot_path [file normalize [file join $case_dir [lindex $arguments 0]]]; continue}
         reference {set reference_path [file normalize [file join $case_dir [lindex $arguments 0]]]; continue}
         option {lappend options {*}$arguments; continue}
+        exclude {lappend options --exclude [file normalize [file join $case_dir [lindex $arguments 0]]]; continue}
     }
     if {![dict exists $arity $keyword]} {
         report "expect.txt:$line_number $line" 0 "unknown expectation"

@@ -6,12 +6,13 @@ Every folder under `cases/` that is listed in `CMakeLists.txt` is one ctest test
 
 ## Expectation lines
 
-Blank lines and lines that begin with `#` are ignored. The first three kinds set up the run, and every other line is a check. Numbers compare within 0.01 ps, and `OP` is one of `==`, `>=`, `<=`, `>` and `<`.
+Blank lines and lines that begin with `#` are ignored. The first four kinds set up the run, and every other line is a check. Numbers compare within 0.01 ps, and `OP` is one of `==`, `>=`, `<=`, `>` and `<`.
 
 | line | meaning |
 |---|---|
 | `snapshot FILE`, `reference FILE` | input in place of the case's own file, relative to the case folder |
 | `option ARGUMENT...` | extra arguments for `qskew solve` |
+| `exclude FILE` | an exclusion file for `qskew solve --exclude`, relative to the case folder |
 | `exit CODE` | exit status of the engine |
 | `outputs` | the change list, predict table and report all exist, and both headers repeat the snapshot's block (and checksum) |
 | `no-output` | none of the three output files exists |
@@ -61,17 +62,17 @@ Blank lines and lines that begin with `#` are ignored. The first three kinds set
 | `program_area_cause` | of two such pairs the one that cuts more is kept, and the targets of the other are listed with cause `area` |
 | `route_passing_target`, `tree_passing_target` | two SRAMs each launch a gate enable that passes at the start. The route pass leaves the SRAM whose every step takes its enable below its start (cause `chain`), and gives the other one step, which keeps its enable above the setup guard, where two steps would leave it passing but below the guard. The same numbers as a tree-pass snapshot take both trades, bounded by `baseline_wns` alone, and one enable ends at -25 ps |
 | | `program_rounding`, `program_tie` and `program_area_cause` are tree-pass snapshots, because their choices trade a passing gate enable into failing, which the route pass no longer allows |
-
-## Known misses
-
-These cases describe what the engine must do and fails to do today. Each is a
-ctest test `known_miss_CASE` that passes only while the engine shows the
-failure recorded in `CMakeLists.txt`, so a fix, or any other change in how the
-case fails, shows as a failed test. When the engine meets a case, move it to
-the list above.
-
-| case | what it shows |
-|---|---|
+| `load_cap_pair` | two SRAM moves onto one tap each meet the load limit alone but not together, while the slew row has room, and the move that gains more is kept |
+| `load_slew_pair` | two gate inserts on one leaf each meet its slew row alone but not together, while the load row has room, and the insert that gains more is kept |
+| `load_over_start` | on a leaf that starts over the slew limit, two SRAM inserts that take load off are kept together and leave it over the limit but below its start, and a gate insert that adds load is never kept, although with the other two the sum would be lower than the start |
+| `load_over_start_cap` | on a leaf over the load limit at the start, an SRAM insert that leaves it lighter but still over the limit is kept, and a gate insert that adds load is not |
+| `load_offset` | two gate inserts that overload a leaf together are both kept with an SRAM insert whose negative load brings the sum back within the limit |
+| `bad_added_no_load`, `bad_load_fields`, `bad_load_number`, `bad_load_net` | an `added` record on a net without a `load` record, and a `load` record with a field missing, a bad number or an undeclared net, give exit 1, an error that names the file and line, and no output |
+| `move_off_side_shift` | an SRAM moved up off its leaf is kept with an insert that speeds that leaf. The SRAM no longer gets that speed-up, so a fast-corner hold at the enable it launches stays above the guard |
+| `move_onto_side_shift` | an SRAM moved across to another leaf gets the speed-up that an insert causes there, and this makes that move better than the one up the tree |
+| `exclude_instance`, `exclude_no_match` | excluding an insert's instance drops both edits that name it, and the next best insert is kept. Names that match no field (an absent instance, the start of a name, a record kind) are logged and change nothing |
+| `exclude_pin_move`, `exclude_pin_base` | excluding an SRAM clock pin drops its move and its insert, and the resize of its driver, which names no pin, is kept in place of the move |
+| `bad_exclude_header`, `bad_exclude_version`, `bad_exclude_block`, `bad_exclude_no_name`, `bad_exclude_no_reason` | an exclusion file with a wrong first record, version or block, or a record without a name or a reason, gives exit 1, an error that names the file and line, and no output |
 | `r4_move_side_shift` | an SRAM moved to the tap above its leaf is never chosen with an insert whose side shift speeds that leaf, and the insert alone is kept at 20 ps |
 | `r4_tap_load`, `r4_leaf_load` | two SRAM moves onto one tap, or two gate inserts that each load one leaf, meet the load limit alone but not together, and only one of each pair is kept |
 
