@@ -75,10 +75,10 @@ edits that can be made on it, and the timing around every clock sink.
    * - ``edit``
      - ``ID SINK STEPS KIND AREA SLEW_PS CAP_FF ARGUMENTS``. One way to move
        ``SINK`` by ``STEPS`` whole steps (positive is later). In the snapshot of a
-       single scene a tap move has ``STEPS`` 0, and the merge replaces it by
-       1 or -1, the sign of the edit's own shift in every scene, or leaves
-       the edit out where the scenes disagree or a shift lies within 0.5 ps
-       of zero. ``KIND`` is
+       single scene a tap move or a resize has ``STEPS`` 0, and the merge
+       replaces it by 1 or -1, the sign of the edit's own shift in every
+       scene, or leaves the edit out where the scenes disagree or a shift
+       lies within 0.5 ps of zero. ``KIND`` is
        ``insert``, ``remove``, ``resize`` or ``move``. ``AREA`` is the change
        of standard-cell area. ``SLEW_PS`` and ``CAP_FF`` are the worst clock
        slew and the largest load of a clock net that the edit changes, at the

@@ -118,6 +118,8 @@ corner from the flow's own reading of ``config.mk``, with the settings that
 the stage runner puts on make's command line. The typical corner is read from
 ``TYP_LIB_FILES`` where the platform sets it (IHP SG13G2) and from
 ``TC_NLDM_LIB_FILES`` otherwise (ASAP7), with ``ADDITIONAL_LIBS`` added once.
+The clock buffer list comes from that typical Liberty and the flow's
+``DONT_USE_CELLS`` (see Steps and edits).
 Every file that the tool writes holds times in ps and loads in fF, whatever
 the Liberty's units, and check reports are read in the timer's own units and
 converted.
@@ -149,15 +151,22 @@ Settings
        flow's stages read, ``LAYER_PARASITICS_FILE`` or else the platform's
        ``setRC.tcl``
    * - ``QSKEW_BUFFERS``
-     - ``BUFx4_ASAP7_75t_R BUFx24_ASAP7_75t_R``
-     - ``sg13g2_buf_2 sg13g2_buf_16``
-     - clock buffers for inserts and the mend. Take a small buffer for the
-       clock gates, whose pins load little, and the smallest clock buffer
-       whose slew at an SRAM clock pin meets ``QSKEW_MAX_CLOCK_SLEW``. The
-       merge drops every insert over the limit, so an SRAM whose inserts all
-       fail it can only move earlier. Read the slew column of the typical
-       scene's snapshot to check (on the packet buffer, BUFx8 gave 75 to
-       110 ps at the SRAM clock pins and BUFx24 45 to 53 ps).
+     - unset
+     - unset
+     - narrows the clock buffer list of inserts, resizes and the mend (see
+       Steps and edits) to the cells named, each of which must be in it.
+       Write the reason beside it in ``qskew.env``. Leave it unset unless a
+       cell has to be kept out, because the merge already drops every edit
+       over ``QSKEW_MAX_CLOCK_SLEW`` (on the packet buffer, BUFx8 gave 75 to
+       110 ps at the SRAM clock pins and BUFx24 45 to 53 ps)
+   * - ``QSKEW_MAX_SINK_EDITS``
+     - 10
+     - unset (0)
+     - the most edits offered at one sink, or 0 for no cap (see Steps and
+       edits). Every edit is measured by trial in every scene. Uncapped, the
+       24 cells of the packet buffer's list give about 100 edits a sink (915
+       at the reduced block's 9 sinks). The full block has about 100 movable
+       sinks at about 0.3 s a trial, so 10 keeps a scene near 1,000 trials
    * - ``QSKEW_HALO``
      - ``4 4``
      - ``40 40``
@@ -260,12 +269,104 @@ Steps and edits
 ~~~~~~~~~~~~~~~
 
 Each movable sink ``m`` has an integer step count ``k(m)``, zero at the
-start. An edit realizes one step count at one sink: a positive count inserts
-clock buffers in front of the sink, and a negative count moves the sink to an
-earlier tap of the same clock gate, mux or divider, removes a buffer that
-serves it alone, or upsizes a driver that serves it alone. The edit records
-the sink's own shift in every scene and the side shift that it causes at
-other sinks because it changes the load of a shared net.
+start. An edit realizes one step count at one sink, and the edits of a sink
+form its ladder: a positive count makes its clock later and a negative count
+earlier. The edit records the sink's own shift in every scene, the side shift
+that it causes at other sinks because it changes the load of a shared net,
+and that change of load.
+
+Every insert and resize takes its cell from one clock buffer list, which the
+mend uses as well. The pass builds the list from the flow's own settings at
+the start of the tree and the route pass. It holds every cell of the typical
+Liberty that the timer takes for a buffer, whose name contains ``buf`` in any
+case and whose master the database has, less the flow's ``DONT_USE_CELLS``.
+The name test leaves out the delay and hold cells, which the timer also
+counts as buffers. On the packet buffer the list holds the twelve ASAP7 BUF
+cells in both RVT and LVT (24 cells), and on the header parser the five
+sg13g2_buf cells. ``QSKEW_BUFFERS`` can narrow it. ``qskew::apply`` is given
+the same list and refuses an ``insert`` or ``resize`` record whose new cell is
+not in it, or any such record when no list is given, naming the file and line
+of the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - step count
+     - where it is offered
+   * - ``insert``
+     - 1 to 4
+     - a chain of one to four buffers of one cell in front of the clock pin,
+       in every cell of the list
+   * - ``resize``
+     - +1 or -1, as measured
+     - the buffer that drives the sink alone, to every other cell of the list
+       that fits at its site
+   * - ``remove``
+     - -1
+     - the buffer that drives the sink alone
+   * - ``move``
+     - -1
+     - the sink to the input net of the buffer that drives it, where that
+       buffer drives other loads too
+   * - tap ``move``
+     - +1 or -1, as measured
+     - a nearby net of the same clock gate, mux or divider (below), only with
+       ``QSKEW_TAP_RADIUS`` above zero
+
+A resize to a slower or smaller cell is usually a later step and one to a
+faster or larger cell an earlier one, and a threshold-voltage swap is a
+resize like any other. The direction still depends on the net above, because
+the new cell's input pin changes that net's load. On the tiny test block a
+BUFx8 driving one clock-gate pin made the gate 2.2 ps earlier at the slow
+corner when it was resized to BUFx2. Each scene's export therefore writes a
+resize with a step count of 0, and the merge gives it its direction from the
+measured shift, as for a tap move (below). A wider cell is offered only where
+it fits in place: its row must have free sites beside the present cell,
+clear of every other cell, macro with its halo and placement blockage, so
+that a stretch of the new width on the site grid covers the present cell.
+Filler cells count as free. No resize is offered to a cell of another height.
+
+A fixed or dont-touch cell is never resized or removed, and neither is an
+inverter. A clock gate's own cell is never resized either, because a resize
+of a gate moves only its output, which the engine's one potential per sink
+cannot express. Its clock pin is moved by the edits of the net that feeds it.
+
+No edit adds, removes or replaces a pin on a dont-touch net. A sink whose net
+or cell is dont-touch gets no edit, a buffer whose input is on a dont-touch
+net is never removed or resized, and no sink is moved onto a dont-touch net.
+``qskew::apply`` refuses any record that would do so.
+
+Every move keeps the number of inverters from the clock root, modulo two. A
+one-step-earlier move and a removal cross a single buffer, never an
+inverter, and a tap move is offered only with the same parity (below).
+
+The typical scene's export also measures, by trial and wire included, the
+load that each edit adds to each clock net whose load it changes (the
+snapshot's ``added`` records). An insert puts the buffer's input pin on the
+sink's net in place of the sink pin, a move takes the sink pin off its net
+and puts it on the new one, a remove puts the removed buffer's loads on the
+net above in place of its input pin, and a resize changes the input pin on
+the net above. Each net so named gets a ``load`` record: its present load,
+the worst slew at its loads, and the change of that slew per added fF. The
+slope is measured by hanging the input pins of spare buffers of the list's
+largest cell on the net at its driver's pin, one at a time until they add at
+least 4 fF. They add next to no wire, and the change of the worst slew at the
+net's own loads divided by the change of its load gives the slope.
+
+The merge then prunes each sink's ladder. It leaves out every edit whose
+clock slew or load at typical exceeds ``max_clock_slew`` or
+``max_clock_cap``, every tap move and resize with no one direction, and every
+edit whose own shift lies within 1 ps of that of another kept edit of the
+same sink in every scene. Of such a group it keeps the edit with the smallest
+area, and the lower identifier at equal area. Every trial costs export time,
+so ``QSKEW_MAX_SINK_EDITS`` caps the edits offered at one sink before they
+are measured. The cap takes edits in turn from three lists until it is
+reached: the removes, moves and resizes, the single buffers, and the longer
+chains. Removes and moves lead the first list, and resizes follow by the
+change of area, smallest first, so that a threshold-voltage swap comes
+early. Inserts go from the largest cell down, because a large buffer keeps
+the slew at a heavy clock pin, and chains go by length, shortest first.
 
 With ``QSKEW_TAP_RADIUS`` above zero the export also offers tap moves, which
 give steps finer than a buffer. A clock net can be the tap of a sink when its
@@ -588,9 +689,11 @@ This inserts buffer ``qskew1_buf_303_1`` at (11.226, 21.4) um, driven from
 the net that fed the SRAM's clock pin, and moves the pin to the buffer's new
 net: a step that delays the SRAM's clock. ``remove`` takes a buffer out and
 joins its loads to its input net, ``resize`` swaps a buffer's cell, and
-``move`` moves a clock pin to another tap. The list is replayable: apply it to
-the database whose checksum its header gives, with
-``scripts/qskew_apply.tcl`` or ``scripts/qskew_route_apply.tcl``.
+``move`` moves a clock pin to another tap. The list is replayable. Apply it
+to the database whose checksum its header gives, with
+``scripts/qskew_apply.tcl`` or ``scripts/qskew_route_apply.tcl`` and the
+pass's clock buffer list in ``QSKEW_BUFFERS``, which the pass prints when it
+starts.
 
 The unfixed report names every endpoint left below its bar::
 
@@ -1120,8 +1223,8 @@ the head of its own list, so that one list clears both scenes. The driver
        made first and written ahead of this list's own
    * - ``QSKEW_BUFFERS``
      - ``-buffers``
-     - the clock buffers to insert (default: the buffers that already drive
-       the clock network)
+     - the clock buffers to insert, which the pass sets to its clock buffer
+       list (default: the buffers that already drive the clock network)
    * - ``QSKEW_HALO``
      - ``-halo``
      - ``X Y`` halo in um around a macro that has none of its own (default
@@ -1209,9 +1312,25 @@ again after you apply a list.
 Limits
 ------
 
-- Latency moves in whole buffer steps. An SRAM step on ASAP7 is about 55 ps
-  at the slow corner and 27 ps at the fast one, so an endpoint that needs less
-  than a step is left with cause ``step``.
+- Latency moves only by the edits of a sink's ladder, so an endpoint that
+  needs a shift between two of them is left with cause ``step``. One BUFx24
+  in front of an SRAM on ASAP7 is about 55 ps at the slow corner and 27 ps at
+  the fast one. Resizes give finer steps, but only where a buffer drives the
+  sink alone.
+- Chains hold buffers of one cell, so a shift that only a chain of mixed
+  cells would give is not offered.
+- The merge prunes a ladder on own shifts alone. Of two edits within 1 ps of
+  each other in every scene it keeps the smaller, even where the larger one
+  has smaller side shifts or adds less load to the net above.
+- The ``added`` loads and the slew slope of a net are measured for each edit
+  alone, at typical and on placement estimates. The slope is a straight line
+  through the present load and about 4 fF more, so several edits that load
+  one net far beyond that are weighed on its extension.
+- A resize is measured with the new cell at the present cell's origin, where
+  legalization may move a wider cell along its row by up to its extra width.
+  The fit check also does not see the buffers that other sinks' inserts may
+  place in the same free sites, which legalization then has to share out
+  within ``QSKEW_MAX_DISPLACEMENT``.
 - The engine's relaxation models neither side shifts nor net loads, which
   the exact check, the local search and the integer program see. The result
   is the best choice of whole edits only when the program's log line says
@@ -1227,12 +1346,9 @@ Limits
 - The unfixed-endpoint report has no cause for a net's load. An endpoint
   that only a load row leaves open is reported with the cause that its arcs
   give, most often ``step``.
-- The full packet buffer has not been solved since the load rows and the
-  products were added. On a synthetic snapshot of 45,000 sinks with 376
-  usable edits (``qskew synth-snapshot --movable 120 --edits 500 --pass
-  tree``), its 20 products took the program from 330 to 1,559 hard
-  rows, 2,962 to 4,971 cost rows and 1,353 to 3,165 pad rows. Its solve
-  still ended optimal with the same result, in 3.7 s against 2.6 s.
+- On the full packet buffer the products were solved on a tree-pass
+  snapshot written before the export gave loads (see Integer program), so
+  the load rows have not yet been solved at full size.
 - Floors come from the pass start's export, not from a no-edit rerun matched
   by name.
 - A port arc's budget follows the mean register of its inner register's

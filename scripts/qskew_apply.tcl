@@ -1,6 +1,7 @@
 # quinag-skew change list apply
-# Usage: QSKEW_ODB (input), QSKEW_CHANGES and QSKEW_OUT (output database) set, with QSKEW_MAX_DISPLACEMENT (um)
-# and QSKEW_EDITED (list of edited instances) optional, then openroad -exit -no_init scripts/qskew_apply.tcl
+# Usage: QSKEW_ODB (input), QSKEW_CHANGES and QSKEW_OUT (output database) set, with QSKEW_BUFFERS (the clock
+# buffer list, needed by inserts and resizes), QSKEW_MAX_DISPLACEMENT (um) and QSKEW_EDITED (list of edited
+# instances) optional, then openroad -exit -no_init scripts/qskew_apply.tcl
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -28,6 +29,9 @@ if {[catch {
     }
     if {[env_or QSKEW_EDITED ""] ne ""} {
         lappend arguments -edited [env_or QSKEW_EDITED ""]
+    }
+    if {[env_or QSKEW_BUFFERS ""] ne ""} {
+        lappend arguments -buffers [env_or QSKEW_BUFFERS ""]
     }
     qskew::apply {*}$arguments
 } message]} {

@@ -31,7 +31,7 @@ pass_error() { echo "qskew_pass.sh: $design: $*" >&2; exit 1; }
 [ -f "$root/flow/$design/qskew.env" ] || pass_error "no tool settings flow/$design/qskew.env"
 source "$root/flow/$design/qskew.env"
 [ -x "$engine" ] || pass_error "no engine at $engine (make engine)"
-for name in QSKEW_MODES QSKEW_SDC_FILE QSKEW_BUFFERS QSKEW_HALO; do
+for name in QSKEW_MODES QSKEW_SDC_FILE QSKEW_HALO; do
   [ -n "${!name:-}" ] || pass_error "flow/$design/qskew.env sets no $name"
 done
 for name in QSKEW_MAX_DISPLACEMENT QSKEW_HOLD_GUARD QSKEW_SETUP_GUARD QSKEW_MAX_CLOCK_SLEW QSKEW_MAX_CLOCK_CAP \
@@ -41,6 +41,7 @@ for name in QSKEW_MAX_DISPLACEMENT QSKEW_HOLD_GUARD QSKEW_SETUP_GUARD QSKEW_MAX_
 done
 [[ $QSKEW_HALO =~ ^[0-9]+(\.[0-9]+)?\ +[0-9]+(\.[0-9]+)?$ ]] || pass_error "flow/$design/qskew.env: QSKEW_HALO is '$QSKEW_HALO', not two distances in um"
 [[ ${QSKEW_MAX_CLOCK_FANOUT:-0} =~ ^[0-9]+$ ]] || pass_error "flow/$design/qskew.env: QSKEW_MAX_CLOCK_FANOUT is '$QSKEW_MAX_CLOCK_FANOUT', not a whole number"
+[[ ${QSKEW_MAX_SINK_EDITS:-0} =~ ^[0-9]+$ ]] || pass_error "flow/$design/qskew.env: QSKEW_MAX_SINK_EDITS is '$QSKEW_MAX_SINK_EDITS', not a whole number"
 
 # Ask the flow for a setting of this design, with the settings that the stage
 # runner puts on make's command line
@@ -84,8 +85,23 @@ else
   [ -n "$QSKEW_RC" ] || QSKEW_RC=$PLATFORM_DIR/setRC.tcl
 fi
 [ -f "$QSKEW_RC" ] || pass_error "no wire RC script $QSKEW_RC (QSKEW_RC_FILE, the flow's LAYER_PARASITICS_FILE or the platform's setRC.tcl)"
-export QSKEW_HALO QSKEW_BUFFERS QSKEW_TAP_RADIUS QSKEW_MAX_CLOCK_FANOUT
+export QSKEW_HALO QSKEW_TAP_RADIUS QSKEW_MAX_CLOCK_FANOUT QSKEW_MAX_SINK_EDITS
 mkdir -p "$work"
+
+# Clock buffers for inserts, resizes and the mend, which apply holds every
+# record to: the buffers of the typical Liberty less the flow's dont-use
+# cells, narrowed to QSKEW_BUFFERS where the block's settings give it
+narrow_buffers=${QSKEW_BUFFERS:-}
+dont_use=$(flow_setting DONT_USE_CELLS)
+clock_buffers() {
+  local odb=$1
+  [ -f "$odb" ] || { say "no $odb to read the clock buffers from"; return 1; }
+  QSKEW_BUFFERS=$(QSKEW_ODB=$odb QSKEW_LIBERTY="$typical_libs" QSKEW_DONT_USE="$dont_use" QSKEW_BUFFERS="$narrow_buffers" \
+      openroad -exit -no_init "$root/scripts/qskew_buffers.tcl" 2> "$work/buffers.log" | sed -n 's/^buffers //p') \
+    && [ -n "$QSKEW_BUFFERS" ] || { say "no clock buffer list:"; tail -n 8 "$work/buffers.log" >&2; return 1; }
+  export QSKEW_BUFFERS
+  say "clock buffers: $QSKEW_BUFFERS"
+}
 
 scenes=()
 for mode in $QSKEW_MODES; do
@@ -286,6 +302,7 @@ tree_stamp() {
       scripts/qskew_measure.tcl scripts/qskew_mend.tcl scripts/qskew_call.tcl -type f -print0 | sort -z | xargs -0 sha256sum)
     cat "$root/flow/$design/qskew.env" "$QSKEW_SDC" "$QSKEW_RC"
     echo "tap radius ${QSKEW_TAP_RADIUS:-0}"
+    echo "clock buffers $QSKEW_BUFFERS"
     declare -f tree_pass export_all measure_all mend_clock_nets solve limits worst_setup frozen_config corner_libs
     printf '%s\n' "${scenes[@]}" "${QSKEW_TREE_FROM:-base}" "${QSKEW_TREE_TO:-tool}" "$macro_libs $slow_libs $fast_libs $typical_libs"
   } | sha256sum | cut -d' ' -f1
@@ -818,13 +835,14 @@ measure_base() {
 case $what in tree|flow|all) ;; *) measure_scenes=("${check_scenes[@]}") ;; esac
 
 case $what in
-  tree) tree_pass ;;
+  tree) clock_buffers "$results/${QSKEW_TREE_FROM:-base}/4_cts.odb"; tree_pass ;;
   flow) tool_flow ;;
-  route) measure_base; route_pass ;;
+  route) measure_base; clock_buffers "$results/tool/6_final.odb"; route_pass ;;
   rerun) measure_base; rerun ;;
   measure) measure_results ;;
   noise) noise ;;
   check) tclsh "$root/scripts/qskew_call.tcl" qskew::check_result "$work/measure/base" "$work/measure/tool_route" ;;
-  all) tree_pass; tool_flow; measure_scenes=("${check_scenes[@]}"); measure_base; route_pass; measure_results ;;
+  all) clock_buffers "$results/${QSKEW_TREE_FROM:-base}/4_cts.odb"; tree_pass; tool_flow; measure_scenes=("${check_scenes[@]}")
+    measure_base; route_pass; measure_results ;;
   *) echo "usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|noise|check|all]" >&2; exit 1 ;;
 esac

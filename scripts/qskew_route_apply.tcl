@@ -274,6 +274,9 @@ if {[catch {
     if {[env_or QSKEW_EDITED ""] ne ""} {
         lappend arguments -edited [env_or QSKEW_EDITED ""]
     }
+    if {[env_or QSKEW_BUFFERS ""] ne ""} {
+        lappend arguments -buffers [env_or QSKEW_BUFFERS ""]
+    }
     timed apply {
         qskew::apply {*}$arguments
     }

@@ -2,7 +2,7 @@
 
 # Apply a change list to the loaded database, legalize, and write the result
 proc qskew::apply {args} {
-    set options [parse_options qskew::apply $args {-changes -out -input -max_displacement -edited} {-changes -out}]
+    set options [parse_options qskew::apply $args {-changes -out -input -max_displacement -edited -buffers} {-changes -out}]
     set path [dict get $options -changes]
     set out [dict get $options -out]
     set max_displacement [expr {[dict exists $options -max_displacement] ? [dict get $options -max_displacement] : 5}]
@@ -40,12 +40,14 @@ proc qskew::apply {args} {
 
     # Check what can be checked before any edit
     set db [ord::get_db]
+    set buffers [expr {[dict exists $options -buffers] ? [dict get $options -buffers] : {}}]
     foreach record [lrange $records 1 end] {
         lassign $record line kind fields
         switch $kind {
             insert {
                 lassign $fields name cell load from new x y
                 apply_master $path $line $db $cell
+                apply_listed $path $line $buffers $cell
                 foreach value [list $x $y] {
                     if {![string is double -strict $value]} {
                         error "$path:$line: insert location '$x $y' is not a number pair"
@@ -58,6 +60,7 @@ proc qskew::apply {args} {
             resize {
                 apply_master $path $line $db [lindex $fields 1]
                 apply_master $path $line $db [lindex $fields 2]
+                apply_listed $path $line $buffers [lindex $fields 2]
             }
         }
     }
@@ -228,6 +231,16 @@ proc qskew::apply_master {path line db cell} {
     return $master
 }
 
+# Refuse a new cell outside the clock buffer list that the export offered from
+proc qskew::apply_listed {path line buffers cell} {
+    if {![llength $buffers]} {
+        error "$path:$line: the record places cell $cell, but no clock buffer list was given (-buffers, QSKEW_BUFFERS)"
+    }
+    if {$cell ni $buffers} {
+        error "$path:$line: cell $cell is not in the clock buffer list ([join $buffers { }])"
+    }
+}
+
 # Input and output signal terminals of a one-input, one-output cell
 proc qskew::apply_buffer_terms {where master} {
     set inputs {}
@@ -367,6 +380,12 @@ proc qskew::apply_resize {where block db status name from_cell to_cell} {
         error "$where: instance $name is fixed in place"
     }
     set from_terms [apply_buffer_terms $where [$inst getMaster]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            error "$where: $name has a pin on net [$net getName], which is dont_touch"
+        }
+    }
     set to [$db findMaster $to_cell]
     if {[apply_buffer_terms $where $to] ne $from_terms} {
         error "$where: $to_cell does not have the terminals of $from_cell"

@@ -6,7 +6,7 @@ namespace eval qskew {
     # Field count of each record kind, the kind itself left out
     variable snapshot_fields {
         qskew-snapshot 4 units 3 scene 6 limits 2 clock 2 net 6 sink 6 movable 2
-        arrival 3 edit 8 delay 3 side 4 endpoint 5 arc 7 mean 4 keepout 5
+        arrival 3 load 4 edit 8 delay 3 side 4 added 3 endpoint 5 arc 7 mean 4 keepout 5
     }
     variable change_fields {qskew-changes 3 insert 7 remove 4 resize 3 move 3}
 
@@ -164,6 +164,50 @@ proc qskew::checksum {block} {
     return [string tolower [md5::md5 -hex $text]]
 }
 
+# Clock buffers of the loaded Liberty, less the flow's dont-use patterns
+# A cell counts where its Liberty marks it a buffer, the database holds its master with one signal input
+# and one output, and its name holds "buf" in any case. The name test leaves out the delay and hold
+# cells, which are buffers to the timer as well.
+proc qskew::clock_buffer_cells {dont_use {only {}}} {
+    set db [ord::get_db]
+    set found {}
+    foreach lib_cell [get_lib_cells -quiet */*] {
+        set name [get_name $lib_cell]
+        if {![get_property $lib_cell is_buffer] || ![string match -nocase *buf* $name]} {
+            continue
+        }
+        set master [$db findMaster $name]
+        if {$master eq "NULL" || [catch {apply_buffer_terms $name $master}]} {
+            continue
+        }
+        set barred 0
+        foreach pattern $dont_use {
+            if {[string match $pattern $name]} {
+                set barred 1
+                break
+            }
+        }
+        if {!$barred} {
+            lappend found $name
+        }
+    }
+    set found [lsort -unique $found]
+    if {![llength $found]} {
+        error "qskew: the loaded Liberty has no clock buffer outside the dont-use cells ([join $dont_use { }])"
+    }
+
+    # Narrow to the cells given, each of which must be a clock buffer
+    if {[llength $only]} {
+        foreach name $only {
+            if {$name ni $found} {
+                error "qskew: $name is not one of the clock buffers [join $found { }]"
+            }
+        }
+        set found [lsort -unique $only]
+    }
+    return $found
+}
+
 # Occupied stretches of every row level
 # Filler cells count as free, because both apply paths place into a block without them. Macros with
 # their halos and placement blockages are taken as occupied. A level can hold several rows where macros
@@ -233,11 +277,13 @@ proc qskew::row_occupancy {block halo caller} {
         }
     }
 
-    # Merge each level's stretches
+    # Merge each level's stretches, keeping them apart as well for the room beside one cell
     set merged [dict create]
+    set cells [dict create]
     foreach bottom $bottoms stretches $busy {
+        dict set cells $bottom [lsort -integer -index 0 $stretches]
         set list {}
-        foreach stretch [lsort -integer -index 0 $stretches] {
+        foreach stretch [dict get $cells $bottom] {
             lassign $stretch x1 x2
             if {[llength $list] && $x1 <= [lindex $list end 1]} {
                 lset list end 1 [expr {max([lindex $list end 1], $x2)}]
@@ -247,7 +293,7 @@ proc qskew::row_occupancy {block halo caller} {
         }
         dict set merged $bottom $list
     }
-    return [dict create levels $levels busy $merged]
+    return [dict create levels $levels busy $merged cells $cells]
 }
 
 # Lower-left corner of the free legal site nearest a point, within reach, or an empty list

@@ -4,7 +4,7 @@ namespace eval qskew::snap {}
 
 proc qskew::export {args} {
     set options [parse_options qskew::export $args \
-        {-out -pass -scenes -limits -buffers -halo -derates -sample -signoff_sdc -tap_radius -max_fanout -max_displacement} {-out -pass -scenes -limits}]
+        {-out -pass -scenes -limits -buffers -halo -derates -sample -signoff_sdc -tap_radius -max_fanout -max_displacement -max_sink_edits} {-out -pass -scenes -limits}]
     set started [clock milliseconds]
 
     # Reset the state of any earlier export in this session
@@ -93,6 +93,14 @@ proc qskew::export {args} {
         error "qskew::export: -max_displacement (QSKEW_MAX_DISPLACEMENT) is a distance in um, at least 0, not '$max_displacement'"
     }
     dict set state max_displacement $max_displacement
+    set max_sink_edits 0
+    if {[dict exists $options -max_sink_edits]} {
+        set max_sink_edits [dict get $options -max_sink_edits]
+    }
+    if {![string is integer -strict $max_sink_edits] || $max_sink_edits < 0} {
+        error "qskew::export: -max_sink_edits (QSKEW_MAX_SINK_EDITS) is a whole number of edits, or 0 for no limit, not '$max_sink_edits'"
+    }
+    dict set state max_sink_edits $max_sink_edits
 
     # Mean arrivals come from the signoff helper, which the constraints may not have read
     if {[info commands ::clock_arrival::measure] eq ""} {
@@ -602,6 +610,75 @@ proc qskew::snap::clear_origin {x y width height} {
     return [lrange $best 1 2]
 }
 
+proc qskew::snap::occupancy {} {
+    upvar #0 ::qskew::snap_data::state state
+    if {![dict exists $state occupancy]} {
+        dict set state occupancy [qskew::row_occupancy [dict get $state block] [dict get $state halo] qskew::export]
+        dict set state claims {}
+    }
+    return [dict get $state occupancy]
+}
+
+# Whether a master can replace a placed cell where it stands
+# A master no wider than the cell always fits. A wider one needs a site-aligned stretch of its width in the
+# cell's row that covers the cell and is clear of every other cell, macro halo and blockage, so that
+# legalization keeps it over its pins instead of moving it away along a longer wire.
+proc qskew::snap::fits_in_place {inst master} {
+    set present [$inst getMaster]
+    if {[$master getHeight] != [$present getHeight]} {
+        return 0
+    }
+    set width [$master getWidth]
+    if {$width <= [$present getWidth]} {
+        return 1
+    }
+    set occupancy [occupancy]
+    set box [$inst getBBox]
+    set bottom [$box yMin]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    if {![dict exists $occupancy levels $bottom]} {
+        return 0
+    }
+
+    # Find the row that holds the cell
+    set found {}
+    foreach row [dict get $occupancy levels $bottom] {
+        lassign $row top left right spacing
+        if {$top - $bottom == [$master getHeight] && $left <= $x1 && $x2 <= $right} {
+            set found $row
+            break
+        }
+    }
+    if {$found eq ""} {
+        return 0
+    }
+    lassign $found top left right spacing
+
+    # Bound the free stretch around the cell, its own box left out
+    set low $left
+    set high $right
+    foreach stretch [dict get $occupancy cells $bottom] {
+        lassign $stretch start end
+        if {$start == $x1 && $end == $x2} {
+            continue
+        }
+        if {$end <= $x1} {
+            set low [expr {max($low, $end)}]
+        } elseif {$start >= $x2} {
+            set high [expr {min($high, $start)}]
+        } else {
+            return 0
+        }
+    }
+
+    # Look for a site origin whose span covers the cell and stays in the stretch
+    set first [expr {max($low, $x2 - $width)}]
+    set last [expr {min($high - $width, $x1)}]
+    set origin [expr {$left + (($first - $left + $spacing - 1) / $spacing) * $spacing}]
+    return [expr {$origin <= $last}]
+}
+
 # Origin of a new buffer that legalization can keep
 # Where no free site lies within the apply's displacement limit, the buffer goes to the nearest free site
 # within ten times that limit, so that its trial sees it where it will stay. Such a site is claimed for
@@ -614,10 +691,7 @@ proc qskew::snap::free_origin {cell origin owner} {
         return $origin
     }
     set block [dict get $state block]
-    if {![dict exists $state occupancy]} {
-        dict set state occupancy [qskew::row_occupancy $block [dict get $state halo] qskew::export]
-        dict set state claims {}
-    }
+    set occupancy [occupancy]
     set claimed {}
     lassign $owner sink chain
     dict for {key sites} [dict get $state claims] {
@@ -629,7 +703,6 @@ proc qskew::snap::free_origin {cell origin owner} {
     set master [[ord::get_db] findMaster $cell]
     set center_x [expr {[lindex $origin 0] + [qskew::dbu_to_um $block [$master getWidth]] / 2.0}]
     set center_y [expr {[lindex $origin 1] + [qskew::dbu_to_um $block [$master getHeight]] / 2.0}]
-    set occupancy [dict get $state occupancy]
     if {[llength [qskew::free_site $block $occupancy $claimed $cell $center_x $center_y $reach]]} {
         return $origin
     }
@@ -724,28 +797,13 @@ proc qskew::snap::make_edits {} {
         set sink_id [dict get $state sink_id $pin]
         set sink_edits {}
 
-        # A chain of one to four clock buffers in front of the pin
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set pin_x [qskew::dbu_to_um $block $pin_x]
-        set pin_y [qskew::dbu_to_um $block $pin_y]
+        # A chain of one to four clock buffers of one cell in front of the pin, placed once the cap has
+        # chosen among them, because finding free sites is the slow part
         foreach buffer [dict get $state buffers] {
             lassign $buffer cell area
-            set master [$db findMaster $cell]
-            set width [qskew::dbu_to_um $block [$master getWidth]]
-            set height [qskew::dbu_to_um $block [$master getHeight]]
-            set records {}
-            set from $net_name
-            set origin [free_origin $cell [clear_origin [expr {$pin_x - $width / 2}] [expr {$pin_y - $height / 2}] $width $height] \
-                [list $pin $cell]]
-            for {set step 1} {$step <= $qskew::insert_steps && $origin ne ""} {incr step} {
-                set new_net ${prefix}net_${sink_id}_$step
-                lappend records [list insert ${prefix}buf_${sink_id}_$step $cell $pin $from $new_net \
-                    {*}[lmap value $origin {qskew::format_length $value}]]
+            for {set step 1} {$step <= $qskew::insert_steps} {incr step} {
                 lappend sink_edits [dict create steps $step kind insert area [expr {$step * $area}] \
-                    records $records changed [list $net_name]]
-                set from $new_net
-                set origin [free_origin $cell [clear_origin [expr {[lindex $origin 0] + $width}] [lindex $origin 1] $width $height] \
-                    [list $pin $cell]]
+                    cell $cell records {} changed [list $net_name]]
             }
         }
 
@@ -766,14 +824,20 @@ proc qskew::snap::make_edits {} {
             } elseif {!$frozen} {
                 lappend sink_edits [dict create steps -1 kind remove area [expr {-[master_area [$driver getMaster]]}] \
                     records [list [list remove $driver_name $driver_cell $parent $net_name]] changed [list $parent]]
+
+                # Every other cell of the list that fits at the driver's site, in either direction
+                # The merge takes the direction from the measured shift, as for a tap move, because a larger
+                # cell on a short leaf can be the slower one.
                 set driver_area [master_area [$driver getMaster]]
+                set terms [qskew::apply_buffer_terms $driver_name [$driver getMaster]]
                 foreach buffer [dict get $state buffers] {
                     lassign $buffer cell area
-                    if {$area > $driver_area && $cell ne $driver_cell} {
-                        lappend sink_edits [dict create steps -1 kind resize area [expr {$area - $driver_area}] \
-                            records [list [list resize $driver_name $driver_cell $cell]] changed [list $parent]]
-                        break
+                    set master [$db findMaster $cell]
+                    if {$cell eq $driver_cell || [qskew::apply_buffer_terms $cell $master] ne $terms || ![fits_in_place $driver $master]} {
+                        continue
                     }
+                    lappend sink_edits [dict create steps 0 kind resize area [expr {$area - $driver_area}] \
+                        records [list [list resize $driver_name $driver_cell $cell]] changed [list $parent]]
                 }
             }
         }
@@ -790,6 +854,10 @@ proc qskew::snap::make_edits {} {
             }
         }
 
+        if {![llength $sink_edits]} {
+            continue
+        }
+        set sink_edits [place_chains [cap_edits $sink_edits] $pin $iterm $net_name $sink_id $prefix]
         if {![llength $sink_edits]} {
             continue
         }
@@ -810,6 +878,110 @@ proc qskew::snap::make_edits {} {
     if {[dict exists $state relocated]} {
         progress "[dict get $state relocated] inserted buffers offered at the nearest free site"
     }
+    if {[dict exists $state capped]} {
+        progress "[dict get $state capped] edits left out at the cap of [dict get $state max_sink_edits] a sink"
+    }
+}
+
+# Records of the inserts among a sink's edits, each chain from the pin outward
+# A chain ends where no clear site is left, and its longer inserts are dropped.
+proc qskew::snap::place_chains {edits pin iterm net_name sink_id prefix} {
+    upvar #0 ::qskew::snap_data::state state
+    set block [dict get $state block]
+    set db [ord::get_db]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x [qskew::dbu_to_um $block $pin_x]
+    set pin_y [qskew::dbu_to_um $block $pin_y]
+
+    # Find how long a chain of each cell must be
+    set longest {}
+    foreach edit $edits {
+        if {[dict get $edit kind] eq "insert"} {
+            set cell [dict get $edit cell]
+            if {![dict exists $longest $cell] || [dict get $edit steps] > [dict get $longest $cell]} {
+                dict set longest $cell [dict get $edit steps]
+            }
+        }
+    }
+
+    # Place each chain
+    set chains {}
+    dict for {cell length} $longest {
+        set master [$db findMaster $cell]
+        set width [qskew::dbu_to_um $block [$master getWidth]]
+        set height [qskew::dbu_to_um $block [$master getHeight]]
+        set records {}
+        set from $net_name
+        set origin [free_origin $cell [clear_origin [expr {$pin_x - $width / 2}] [expr {$pin_y - $height / 2}] $width $height] \
+            [list $pin $cell]]
+        for {set step 1} {$step <= $length && $origin ne ""} {incr step} {
+            set new_net ${prefix}net_${sink_id}_$step
+            lappend records [list insert ${prefix}buf_${sink_id}_$step $cell $pin $from $new_net \
+                {*}[lmap value $origin {qskew::format_length $value}]]
+            set from $new_net
+            if {$step < $length} {
+                set origin [free_origin $cell [clear_origin [expr {[lindex $origin 0] + $width}] [lindex $origin 1] $width $height] \
+                    [list $pin $cell]]
+            }
+        }
+        dict set chains $cell $records
+    }
+
+    set placed {}
+    foreach edit $edits {
+        if {[dict get $edit kind] eq "insert"} {
+            set records [dict get $chains [dict get $edit cell]]
+            if {[llength $records] < [dict get $edit steps]} {
+                continue
+            }
+            dict set edit records [lrange $records 0 [expr {[dict get $edit steps] - 1}]]
+        }
+        lappend placed $edit
+    }
+    return $placed
+}
+
+# The edits of a sink up to the cap, in creation order
+# Three ladders take turns: removes, moves and resizes, then single buffers, then longer chains. Resizes go
+# nearest cell first, since they give the finest steps, and inserts largest cell first, since those keep
+# the slew at a heavy clock pin.
+proc qskew::snap::cap_edits {edits} {
+    upvar #0 ::qskew::snap_data::state state
+    set cap [dict get $state max_sink_edits]
+    if {$cap == 0 || [llength $edits] <= $cap} {
+        return $edits
+    }
+
+    # Order each ladder
+    set ladders {{} {} {}}
+    set index 0
+    foreach edit $edits {
+        set kind [dict get $edit kind]
+        set area [dict get $edit area]
+        if {$kind eq "resize"} {
+            lset ladders 0 end+1 [list [expr {abs($area)}] $index]
+        } elseif {$kind ne "insert"} {
+            lset ladders 0 end+1 [list -1.0 $index]
+        } elseif {[dict get $edit steps] == 1} {
+            lset ladders 1 end+1 [list [expr {-$area}] $index]
+        } else {
+            lset ladders 2 end+1 [list [expr {[dict get $edit steps] * 1e6 - $area}] $index]
+        }
+        incr index
+    }
+    set turns {}
+    foreach ladder $ladders number {0 1 2} {
+        set position 0
+        foreach entry [lsort -real -index 0 [lsort -integer -index 1 $ladder]] {
+            lappend turns [list $position $number [lindex $entry 1]]
+            incr position
+        }
+    }
+
+    # Take turns until the cap
+    set picked [lrange [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $turns]]] 0 [expr {$cap - 1}]]
+    dict incr state capped [expr {[llength $edits] - $cap}]
+    return [lmap index [lsort -integer [lmap entry $picked {lindex $entry 2}]] {lindex $edits $index}]
 }
 
 # Tap moves of every movable sink: each net within the tap radius of the
@@ -1296,6 +1468,13 @@ proc qskew::snap::measure_edits {} {
             }
         }
 
+        if {$typical} {
+            foreach name [dict get $edit changed] {
+                if {![info exists load($name)]} {
+                    set load($name) [lindex [dict get [net_slew_cap [list $name]] $name] 1]
+                }
+            }
+        }
         set undo [trial_apply [dict get $edit records]]
         set own [expr {[arrival $pin] - $base($pin)}]
         set sides {}
@@ -1317,8 +1496,15 @@ proc qskew::snap::measure_edits {} {
         }
         set slew -
         set cap -
+        set added {}
         if {$typical} {
             set after [net_slew_cap [dict get $undo nets]]
+            foreach name [dict get $edit changed] {
+                if {![dict exists $after $name]} {
+                    error "qskew::export: net $name of edit [dict get $edit id] is gone in its trial"
+                }
+                dict set added $name [expr {[lindex [dict get $after $name] 1] - $load($name)}]
+            }
         }
         trial_undo $undo
         set restored [arrival $pin]
@@ -1328,10 +1514,78 @@ proc qskew::snap::measure_edits {} {
         if {$typical} {
             lassign [edit_slew_cap $after [net_slew_cap [dict keys $after]]] slew cap
         }
-        lappend results [dict create own $own sides $sides slew $slew cap $cap]
+        lappend results [dict create own $own sides $sides slew $slew cap $cap added $added]
     }
-    pool_clear
     dict set state results $results
+
+    # Load and slew per added fF of every net that an edit loads, at typical
+    set loads {}
+    if {$typical} {
+        set names {}
+        foreach result $results {
+            lappend names {*}[dict keys [dict get $result added]]
+        }
+        foreach name [lsort -unique $names] {
+            dict set loads $name [net_load $name]
+        }
+    }
+    dict set state loads $loads
+    pool_clear
+}
+
+# Present load, worst load slew and its slope per added fF of a clock net
+# The slope is measured with the input pins of spare clock buffers hung on the net at its driver, which
+# adds their pin load and next to no wire, until at least 4 fF are added.
+proc qskew::snap::net_load {name} {
+    upvar #0 ::qskew::snap_data::state state
+    set block [dict get $state block]
+    set db_net [$block findNet $name]
+    set pins [lmap iterm [load_iterms $db_net] {sta::find_pin [qskew::iterm_name $iterm]}]
+    lassign [load_figures $name $pins] slew cap
+
+    # Place the spare loads at the driver's pin, or at the port that drives the net
+    set driver [$db_net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found x y
+    } else {
+        set bterm [lindex [$db_net getBTerms] 0]
+        if {$bterm eq ""} {
+            error "qskew::export: clock net $name has no driver to measure its slew against"
+        }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set cell [lindex [dict get $state buffers] end 0]
+    set spares {}
+    set after [list $slew $cap]
+    while {[lindex $after 1] - $cap < 4.0 && [llength $spares] < 16} {
+        set inst [pool_take $cell]
+        $inst setLocation $x $y
+        [lindex [input_iterms $inst] 0] connect $db_net
+        lappend spares $inst
+        estimate_nets [list $name]
+        set after [load_figures $name $pins]
+    }
+    foreach inst $spares {
+        [lindex [input_iterms $inst] 0] disconnect
+        pool_return $inst
+    }
+    estimate_nets [list $name]
+    set extra [expr {[lindex $after 1] - $cap}]
+    if {$extra < 1.0} {
+        error "qskew::export: [llength $spares] spare loads of $cell added only [format %.3f $extra] fF to clock net $name"
+    }
+    return [list $cap $slew [expr {([lindex $after 0] - $slew) / $extra}]]
+}
+
+# Worst slew at the given pins of a net and the net's load, in ps and fF
+proc qskew::snap::load_figures {name pins} {
+    set slew 0.0
+    foreach pin $pins {
+        set slew [expr {max($slew, [ps [get_property $pin slew_max]])}]
+    }
+    return [list $slew [expr {[[sta::find_net $name] capacitance [sta::cmd_scene] max] * 1e15}]]
 }
 
 # Sampled sinks of each net whose load the edit changes, with the changed nets above it
@@ -1630,6 +1884,11 @@ proc qskew::snap::edit_slew_cap {after before} {
     return [list $slew $cap]
 }
 
+proc qskew::snap::compare_id {a b} {
+    upvar #0 ::qskew::snap_data::state state
+    return [expr {[dict get $state net_id $a] - [dict get $state net_id $b]}]
+}
+
 proc qskew::snap::write {path} {
     upvar #0 ::qskew::snap_data::state state
     upvar #0 ::qskew::snap_data::net net
@@ -1675,6 +1934,19 @@ proc qskew::snap::write {path} {
     dict for {pin time} [dict get $state arrivals] {
         lappend lines "arrival [dict get $state sink_id $pin] $scene [qskew::format_time $time]"
     }
+    set named {}
+    foreach result [dict get $state results] {
+        dict for {name load} [dict get $result added] {
+            if {[qskew::format_number [format %.4f $load]] ne "0"} {
+                dict set named $name 1
+            }
+        }
+    }
+    foreach name [lsort -command [list qskew::snap::compare_id] [dict keys $named]] {
+        lassign [dict get $state loads $name] cap slew slope
+        lappend lines [join [list load [dict get $state net_id $name] [qskew::format_number [format %.4f $cap]] \
+            [qskew::format_time $slew] [qskew::format_number [format %.4f $slope]]]]
+    }
 
     # Edits with their own and side shifts
     foreach edit [dict get $state edits] result [dict get $state results] {
@@ -1690,6 +1962,12 @@ proc qskew::snap::write {path} {
             set text [qskew::format_time $shift]
             if {$text ne "0.000"} {
                 lappend lines "side [dict get $edit id] [dict get $state net_id $name] $scene $text"
+            }
+        }
+        dict for {name load} [dict get $result added] {
+            set text [qskew::format_number [format %.4f $load]]
+            if {$text ne "0"} {
+                lappend lines "added [dict get $edit id] [dict get $state net_id $name] $text"
             }
         }
     }

@@ -105,55 +105,121 @@ proc qskew::merge {args} {
         }
     }
 
-    # Keep the smallest insert of each step count that meets the slew and load limits
+    # Leave out every edit over the slew or load limit
     set limits {}
     foreach record $first_limits {
         dict set limits {*}$record
     }
-    set best {}
+    set dropped {}
+    set over_limit 0
     foreach record [merge_kind $first_records edit] {
         lassign $record id sink steps kind area
         lassign [dict get $slew_cap $id] slew cap
-        if {$kind ne "insert" || $slew > [dict get $limits max_clock_slew] || $cap > [dict get $limits max_clock_cap]} {
-            continue
-        }
-        set key $sink,$steps
-        if {![dict exists $best $key] || $area < [lindex [dict get $best $key] 1]} {
-            dict set best $key [list $id $area]
+        if {$slew > [dict get $limits max_clock_slew] || $cap > [dict get $limits max_clock_cap]} {
+            dict set dropped $id 1
+            incr over_limit
         }
     }
-    # A tap move comes with no direction: it is one step later or earlier as its
-    # own shift is in every scene, and is dropped where the scenes disagree
-    set directions {}
+
+    # Own shift of every edit in every scene
+    set shifts_of {}
     foreach file $files {
         foreach record [merge_kind [lindex $file 1] delay] {
             lassign $record id scene shift
-            set sign [expr {$shift >= 0.5 ? 1 : ($shift <= -0.5 ? -1 : 0)}]
-            dict lappend directions $id $sign
+            dict lappend shifts_of $id $shift
         }
     }
-    set dropped {}
-    set kept_sinks {}
+
+    # A tap move or a resize comes with no direction: it is one step later or earlier as its own shift
+    # is in every scene, and is left out where the scenes disagree
     set tap_steps {}
-    set tap_dropped 0
+    set undirected 0
     foreach record [merge_kind $first_records edit] {
         lassign $record id sink steps kind
-        if {$steps == 0} {
-            set signs [expr {[dict exists $directions $id] ? [lsort -unique [dict get $directions $id]] : 0}]
-            if {$kind ne "move"} {
-                error "$first_path: edit $id is a $kind with a step count of 0, which only a tap move may have"
-            }
-            if {[llength $signs] != 1 || $signs == 0} {
-                dict set dropped $id 1
-                incr tap_dropped
-                continue
-            }
-            dict set tap_steps $id $signs
+        if {$steps != 0 || [dict exists $dropped $id]} {
+            continue
         }
-        if {$kind eq "insert" && (![dict exists $best $sink,$steps] || [lindex [dict get $best $sink,$steps] 0] != $id)} {
+        if {$kind ni {move resize}} {
+            error "$first_path: edit $id is [expr {$kind eq "insert" ? "an" : "a"}] $kind with a step count of 0, which only a tap move or a resize may have"
+        }
+        set signs 0
+        if {[dict exists $shifts_of $id]} {
+            set signs [lsort -unique [lmap shift [dict get $shifts_of $id] {
+                expr {$shift >= 0.5 ? 1 : ($shift <= -0.5 ? -1 : 0)}
+            }]]
+        }
+        if {[llength $signs] != 1 || $signs == 0} {
             dict set dropped $id 1
-        } else {
+            incr undirected
+            continue
+        }
+        dict set tap_steps $id $signs
+    }
+
+    # Of edits whose own shifts lie within 1 ps of each other in every scene, keep the smallest area
+    set by_sink {}
+    foreach record [merge_kind $first_records edit] {
+        lassign $record id sink steps kind area
+        if {![dict exists $dropped $id]} {
+            dict lappend by_sink $sink [list $id $area]
+        }
+    }
+    set kept_sinks {}
+    set alike 0
+    dict for {sink entries} $by_sink {
+        set kept {}
+        foreach entry [lsort -real -index 1 [lsort -integer -index 0 $entries]] {
+            set id [lindex $entry 0]
+            set mine [expr {[dict exists $shifts_of $id] ? [dict get $shifts_of $id] : {}}]
+            set twin 0
+            foreach other $kept {
+                set theirs [dict get $shifts_of $other]
+                if {[llength $mine] == [llength $theirs] && [llength $mine]} {
+                    set twin 1
+                    foreach a $mine b $theirs {
+                        if {abs($a - $b) > 1.0} {
+                            set twin 0
+                            break
+                        }
+                    }
+                }
+                if {$twin} {
+                    break
+                }
+            }
+            if {$twin} {
+                dict set dropped $id 1
+                incr alike
+            } else {
+                lappend kept $id
+            }
+        }
+        if {[llength $kept]} {
             dict set kept_sinks $sink 1
+        }
+    }
+
+    # Net loads and added loads from the typical scene
+    set typical_records {}
+    foreach file $files {
+        if {[lindex $file 0] eq $typical} {
+            set typical_records [lindex $file 1]
+        }
+    }
+    set net_loads {}
+    foreach record [merge_kind $typical_records load] {
+        dict set net_loads [lindex $record 0] $record
+    }
+    set added {}
+    set loaded {}
+    foreach record [merge_kind $typical_records added] {
+        lassign $record id net_id load
+        if {![dict exists $net_loads $net_id]} {
+            error "$typical: edit $id adds load to net $net_id, which has no load record"
+        }
+        if {![dict exists $dropped $id]} {
+            dict lappend added $id "added [join $record]"
+            dict set loaded $net_id 1
         }
     }
 
@@ -199,6 +265,11 @@ proc qskew::merge {args} {
             lappend lines "arrival [join $record]"
         }
     }
+    dict for {net_id record} $net_loads {
+        if {[dict exists $loaded $net_id]} {
+            lappend lines "load [join $record]"
+        }
+    }
     set shifts {}
     foreach kind {delay side} {
         foreach file $files {
@@ -221,6 +292,9 @@ proc qskew::merge {args} {
         lappend lines "edit [join $record]"
         if {[dict exists $shifts $id]} {
             lappend lines {*}[dict get $shifts $id]
+        }
+        if {[dict exists $added $id]} {
+            lappend lines {*}[dict get $added $id]
         }
     }
     foreach record [merge_kind $first_records endpoint] {
@@ -257,11 +331,9 @@ proc qskew::merge {args} {
     puts $channel [join $lines \n]
     close $channel
     file rename -force $out.tmp $out
-    set message "qskew::merge: joined [llength $files] scenes into $out, [expr {[dict size $dropped] - $tap_dropped}] surplus inserts left out"
-    if {[dict size $tap_steps] || $tap_dropped} {
-        append message ", [dict size $tap_steps] tap moves kept and $tap_dropped with no one direction left out"
-    }
-    puts $message
+    puts "qskew::merge: joined [llength $files] scenes into $out, [expr {[llength [merge_kind $first_records edit]] - [dict size $dropped]}] edits kept;\
+        left out $over_limit over the slew or load limit, $undirected tap moves or resizes with no one direction\
+        and $alike within 1 ps of a smaller edit of their sink"
 }
 
 # Fields of every record of one kind
