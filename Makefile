@@ -8,7 +8,9 @@ CORES    ?= $(shell nproc)
 
 .PHONY: all engine unit test-blocks tcl-test test frozen hparse-bench planted planted-in-test pktbuf-small-cts pktbuf-small-baseline pktbuf-small-tree pktbuf-small-route pktbuf-small-check pktbuf-small-signoff pktbuf-small-tool \
         pktbuf-cts pktbuf-baseline pktbuf-tree pktbuf-route pktbuf-noise pktbuf-tool pktbuf-signoff-base \
-        pktbuf-signoff-tool pktbuf-signoff-rerun pktbuf-signoff-route pktbuf-signoff-after pktbuf-signoff full clean-engine
+        pktbuf-signoff-tool pktbuf-signoff-rerun pktbuf-signoff-route pktbuf-signoff-after pktbuf-signoff full clean-engine \
+        hparse-cts hparse-baseline hparse-tree hparse-route hparse-noise hparse-signoff-base hparse-signoff-tool \
+        hparse-signoff-rerun hparse-signoff-route hparse-signoff hparse
 
 all: engine
 
@@ -76,16 +78,42 @@ pktbuf-small-check: pktbuf-small-route
 pktbuf-small-signoff: pktbuf-small-route
 	signoff run signoff/pktbuf_small.toml -D variant=tool_route --only timing \
 	  --out build/signoff/pktbuf_small-tool_route-timing
-	signoff run build/pktbuf_small/qskew/frozen-tool_route.toml -D variant=tool_route --only frozen \
-	  --out build/signoff/pktbuf_small-tool_route-frozen
+	$(call FROZEN_ROUTE,pktbuf_small)
 
 pktbuf-small-tool: pktbuf-small-check pktbuf-small-signoff
 
+PLATFORM_pktbuf = asap7
+PLATFORM_pktbuf_small = asap7
+PLATFORM_hparse = ihp-sg13g2
+PLATFORM_hparse_small = ihp-sg13g2
+
+# Frozen check of a block's tool_route. When the route pass kept its start,
+# tool_route is a copy of the tool variant's routed database, which signoff
+# refuses as its own start, so the copy is compared byte for byte instead.
+FROZEN_ROUTE = if [ -f build/$(1)/qskew/route/kept.txt ] && [ ! -s build/$(1)/qskew/route/kept.txt ]; then \
+	  if cmp -s build/$(1)/results/$(PLATFORM_$(1))/$(1)/tool/6_final.odb build/$(1)/results/$(PLATFORM_$(1))/$(1)/tool_route/6_final.odb; then \
+	    echo "frozen: the route pass kept its start, and tool_route holds the tool variant's database unchanged"; \
+	  else \
+	    echo "frozen: the route pass kept its start, but tool_route differs from the tool variant's database" >&2; false; \
+	  fi; \
+	else \
+	  signoff run build/$(1)/qskew/frozen-tool_route.toml -D variant=tool_route --only frozen \
+	    --out build/signoff/$(1)-tool_route-frozen; \
+	fi
+
+# Check of an intermediate database: printed and its status kept in
+# build/signoff/NAME.status, but never the verdict of the target
+INTERMEDIATE = mkdir -p build/signoff; status=0; ( $(2) ) || status=$$?; echo $$status > build/signoff/$(1).status; \
+	if [ $$status = 0 ]; then echo "$(1): passed"; \
+	else echo "$(1): failed with status $$status, an intermediate check that does not decide the target"; fi
+
 # Full-size packet buffer, outside CI: the baseline, both passes, the no-edit
 # rerun and the bar table, then signoff's checks of each result in processes
-# of their own; the target fails if any signoff run fails. The tree pass and
-# the stock routing of its result start from the baseline's tree database
-# and run beside the baseline's own routing, each on half the cores.
+# of their own. The target's verdict is on the baseline, the no-edit rerun
+# and tool_route; the checks of the tool variant before its route pass and
+# the noise step are printed and recorded only. The tree pass and the stock
+# routing of its result start from the baseline's tree database and run
+# beside the baseline's own routing, each on half the cores.
 pktbuf-cts:
 	NUM_CORES=$(CORES) scripts/flow.sh pktbuf base cts
 
@@ -101,41 +129,48 @@ pktbuf-route: pktbuf-baseline pktbuf-tree
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf rerun
 	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf measure
 
-# The rerouting noise of the route pass; it fails when the pass kept no
-# round, since nothing was rerouted to measure, and signoff runs regardless
+# The rerouting noise of the route pass. It fails when the pass kept no
+# round, since nothing was rerouted to measure, which is recorded only.
 pktbuf-noise: pktbuf-route
-	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf noise
+	@$(call INTERMEDIATE,pktbuf-noise,NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf noise)
 
 pktbuf-tool: pktbuf-route pktbuf-noise
 
-# signoff of one variant: timing, layout and logic, then drc and lvs, each
-# with its own output folder; the tool's results also get the frozen check
-SIGNOFF_VARIANT = status=0; v=$(1); \
-	signoff run signoff/pktbuf.toml -D variant=$$v --only timing,layout,logic \
-	  --out build/signoff/pktbuf-$$v || status=1; \
+# signoff of one variant of a block: timing, layout and logic, then drc and
+# lvs, each with its own output folder
+SIGNOFF_CHECKS = status=0; d=$(1); v=$(2); \
+	signoff run signoff/$$d.toml -D variant=$$v --only timing,layout,logic \
+	  --out build/signoff/$$d-$$v || status=1; \
 	for check in drc lvs; do \
-	  signoff run signoff/pktbuf.toml -D variant=$$v --only $$check \
-	    --out build/signoff/pktbuf-$$v-$$check || status=1; \
+	  signoff run signoff/$$d.toml -D variant=$$v --only $$check \
+	    --out build/signoff/$$d-$$v-$$check || status=1; \
 	done; \
-	if [ -f build/pktbuf/qskew/frozen-$$v.toml ]; then \
-	  signoff run build/pktbuf/qskew/frozen-$$v.toml -D variant=$$v --only frozen \
-	    --out build/signoff/pktbuf-$$v-frozen || status=1; \
-	elif [ $$v != base ] && [ $$v != rerun ]; then \
-	  echo "signoff: no frozen configuration for $$v" >&2; status=1; \
-	fi; \
 	exit $$status
 
+# The frozen check of a tool result, which holds the block owner's tree
+# constraints, so it decides the target for the tool variant as well
+SIGNOFF_FROZEN = if [ $(2) = tool_route ]; then \
+	  $(call FROZEN_ROUTE,$(1)); \
+	elif [ -f build/$(1)/qskew/frozen-$(2).toml ]; then \
+	  signoff run build/$(1)/qskew/frozen-$(2).toml -D variant=$(2) --only frozen \
+	    --out build/signoff/$(1)-$(2)-frozen; \
+	else \
+	  echo "signoff: no frozen configuration for $(1) $(2)" >&2; false; \
+	fi
+
 pktbuf-signoff-base: pktbuf-baseline
-	$(call SIGNOFF_VARIANT,base)
+	$(call SIGNOFF_CHECKS,pktbuf,base)
 
 pktbuf-signoff-tool: pktbuf-tree
-	$(call SIGNOFF_VARIANT,tool)
+	@$(call INTERMEDIATE,pktbuf-signoff-tool,$(call SIGNOFF_CHECKS,pktbuf,tool))
+	$(call SIGNOFF_FROZEN,pktbuf,tool)
 
 pktbuf-signoff-rerun: pktbuf-route
-	$(call SIGNOFF_VARIANT,rerun)
+	$(call SIGNOFF_CHECKS,pktbuf,rerun)
 
 pktbuf-signoff-route: pktbuf-route
-	$(call SIGNOFF_VARIANT,tool_route)
+	status=0; ( $(call SIGNOFF_CHECKS,pktbuf,tool_route) ) || status=1; \
+	( $(call SIGNOFF_FROZEN,pktbuf,tool_route) ) || status=1; exit $$status
 
 pktbuf-signoff-after: pktbuf-signoff-rerun pktbuf-signoff-route
 
@@ -147,6 +182,47 @@ full:
 	scripts/release_compare.sh build/pktbuf/qskew/bars.txt runs/pktbuf/release-1.0-figures.txt \
 	  build/pktbuf/qskew/release-compare.txt || status=1; \
 	exit $$status
+
+# Full-size header parser, outside CI, in the same order as the packet
+# buffer: the baseline with its start and routed figures, both passes, the
+# no-edit rerun, the bar table and signoff of each result
+hparse-cts:
+	NUM_CORES=$(CORES) scripts/flow.sh hparse base cts
+
+hparse-baseline: hparse-cts
+	NUM_CORES=$(HALF) scripts/flow.sh hparse base gds
+	NUM_CORES=$(HALF) scripts/qskew_pass.sh hparse baseline
+
+hparse-tree: engine hparse-cts
+	NUM_CORES=$(HALF) scripts/qskew_pass.sh hparse tree
+	QSKEW_FLOW_LAST=gds NUM_CORES=$(HALF) scripts/qskew_pass.sh hparse flow
+
+hparse-route: hparse-baseline hparse-tree
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh hparse route
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh hparse rerun
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh hparse measure
+
+hparse-noise: hparse-route
+	@$(call INTERMEDIATE,hparse-noise,NUM_CORES=$(CORES) scripts/qskew_pass.sh hparse noise)
+
+hparse-signoff-base: hparse-baseline
+	$(call SIGNOFF_CHECKS,hparse,base)
+
+hparse-signoff-tool: hparse-tree
+	@$(call INTERMEDIATE,hparse-signoff-tool,$(call SIGNOFF_CHECKS,hparse,tool))
+	$(call SIGNOFF_FROZEN,hparse,tool)
+
+hparse-signoff-rerun: hparse-route
+	$(call SIGNOFF_CHECKS,hparse,rerun)
+
+hparse-signoff-route: hparse-route
+	status=0; ( $(call SIGNOFF_CHECKS,hparse,tool_route) ) || status=1; \
+	( $(call SIGNOFF_FROZEN,hparse,tool_route) ) || status=1; exit $$status
+
+hparse-signoff: hparse-signoff-base hparse-signoff-tool hparse-signoff-rerun hparse-signoff-route hparse-noise
+
+hparse:
+	$(MAKE) --no-print-directory -j 4 -k hparse-signoff
 
 clean-engine:
 	rm -rf $(ENGINE)

@@ -97,9 +97,10 @@ Run the steps in this order::
 
 Each pass keeps its files under ``build/DESIGN/qskew``: the snapshot, the
 reference, the change list, the predicted slack, the unfixed report, the
-measured figures of every scene, and ``times.txt`` with the time of each step.
-The route pass also keeps ``verdicts.txt``, the judge's verdict on each of its
-rounds. Judge the final result with signoff in fresh processes: its timing,
+measured figures of every scene, and ``times.txt`` with the time of each step
+and each round. The route pass also keeps ``verdicts.txt``, the verdict on each
+of its rounds, and ``exclude``, the records that its failed applies named.
+Judge the final result with signoff in fresh processes: its timing,
 layout and logic checks with ``signoff run signoff/DESIGN.toml -D
 variant=tool_route --only timing,layout,logic``, and the frozen clock tree
 with the configurations that the passes write. ``build/DESIGN/qskew/frozen-tool.toml``
@@ -228,10 +229,11 @@ Settings
    * - ``QSKEW_ROUTE_ROUNDS``
      - 3
      - 3
-     - the number of engine rounds of the route pass after its mend. The pass
-       stops early only when a kept round breaks no hard constraint. Time is
-       reported and never decides how many rounds run or which is kept, so
-       one commit gives one result on a busy machine and an idle one
+     - the number of engine rounds of the route pass after its mend, at
+       least 1. The pass stops early only when a kept round breaks no hard
+       constraint. Time is reported and never decides how many rounds run
+       or which is kept, so one commit gives one result on a busy machine
+       and an idle one
    * - ``QSKEW_MEND_TNS_LOSS_PCT``
      - 1
      - 1
@@ -736,6 +738,11 @@ among them, are in ``flow/DESIGN/qskew.env``. The steps are:
    * - ``measure``
      - extracts and measures ``base``, ``tool`` and ``tool_route`` and writes
        the bar table
+   * - ``baseline``
+     - measures the ``base`` variant's tree database on placement estimates
+       and its routed database on extracted parasitics, every scene, and
+       prints both figures side by side, for the baseline's record before
+       any tool run
    * - ``check``
      - fails unless ``tool_route`` cuts the target TNS of ``base`` and breaks
        no other bar (``qskew::check_result``), as CI runs it on the reduced
@@ -825,7 +832,26 @@ named (``qskew::apply -rejected``), adds their names to the pass's
 exclusion file, and the next round solves without them (see File formats,
 Exclusions). A failure that names no record, such as a crash of the router,
 excludes every inserted or resized instance of the failed list, so the next
-round never replays it.
+round never replays it. The exclusion file is written at the first failed
+apply, and every solve after it gets ``-exclude``.
+
+A kept result breaks a hard constraint when, in a slow or fast scene, its
+hold WNS lies below the smaller of ``QSKEW_HOLD_GUARD`` and the start's hold
+WNS, or its setup WNS lies below the smallest of ``QSKEW_SETUP_GUARD``, the
+start's setup WNS and the baseline's worst setup slack. Only the worst slack
+of each scene is read, so a constraint broken at an endpoint that is not the
+worst in its scene is not seen. The start breaks none by this rule. A round
+with no edits is neither kept nor rejected, so the rounds end there unless
+the last kept result breaks a hard constraint.
+
+A round after a rejected one solves on the last kept result's export again,
+so it gives the same change list as the round before it on that result
+unless the exclusion file has grown. A list that
+an earlier round already routed on the same database is not routed again,
+because it would give the same result. The round counts as rejected, and the
+pass notes ``ROUND rejected: the same change list as ROUND on the same
+database``. After a carried mend and a rejected round 1, round 2 solves from
+the start, which is then the last kept result.
 
 Each scene is exported and measured in an openroad session of its own, with
 one corner's Liberty loaded, because a session with several corners gives a
@@ -861,6 +887,14 @@ output only when every check has passed:
 - the router leaves no DRC marker,
 - every net is routed,
 - there are no more antenna violations than in the input.
+
+Given ``QSKEW_REJECTED``, the script hands that file to ``qskew::apply`` as
+``-rejected``. When the apply refuses a record, the file names that record.
+When legalization fails, the displacement limit is exceeded or
+``check_placement`` fails, each cell that the legalizer's report names is
+traced to the insert or resize record that placed it, and where the report
+names none of them, every insert and resize of the list is named. A failure
+in the route itself names no record.
 
 The detailed router has no option that routes a list of nets or an area.
 Given a routed database, it leaves the nets that have wires out of its first

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Skew passes on a block
 #
-# usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|noise|check|all]
+# usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|baseline|noise|check|all]
 #
 # The tree pass edits the base variant's tree database into the tool variant,
 # the stock flow then routes it, and the route pass edits the routed tool
@@ -36,9 +36,10 @@ for name in QSKEW_MODES QSKEW_SDC_FILE QSKEW_HALO; do
 done
 for name in QSKEW_MAX_DISPLACEMENT QSKEW_HOLD_GUARD QSKEW_SETUP_GUARD QSKEW_MAX_CLOCK_SLEW QSKEW_MAX_CLOCK_CAP \
     QSKEW_PORT_SKEW QSKEW_MEAN_SHIFT QSKEW_HOLD_STEP_ALLOWANCE QSKEW_HOLD_PAD_AREA QSKEW_ARC_CUTOFF \
-    QSKEW_TREE_AREA_PCT QSKEW_AREA_PCT QSKEW_ROUTE_MINUTES QSKEW_MEND_TNS_LOSS_PCT; do
+    QSKEW_TREE_AREA_PCT QSKEW_AREA_PCT QSKEW_MEND_TNS_LOSS_PCT; do
   [[ ${!name:-} =~ ^[0-9]+(\.[0-9]+)?$ ]] || pass_error "flow/$design/qskew.env: $name is '${!name:-}', not a number at or above 0"
 done
+[[ ${QSKEW_ROUTE_ROUNDS:-} =~ ^[1-9][0-9]*$ ]] || pass_error "flow/$design/qskew.env: QSKEW_ROUTE_ROUNDS is '${QSKEW_ROUTE_ROUNDS:-}', not a whole number at or above 1"
 [[ $QSKEW_HALO =~ ^[0-9]+(\.[0-9]+)?\ +[0-9]+(\.[0-9]+)?$ ]] || pass_error "flow/$design/qskew.env: QSKEW_HALO is '$QSKEW_HALO', not two distances in um"
 [[ ${QSKEW_MAX_CLOCK_FANOUT:-0} =~ ^[0-9]+$ ]] || pass_error "flow/$design/qskew.env: QSKEW_MAX_CLOCK_FANOUT is '$QSKEW_MAX_CLOCK_FANOUT', not a whole number"
 [[ ${QSKEW_MAX_SINK_EDITS:-0} =~ ^[0-9]+$ ]] || pass_error "flow/$design/qskew.env: QSKEW_MAX_SINK_EDITS is '$QSKEW_MAX_SINK_EDITS', not a whole number"
@@ -207,10 +208,11 @@ worst_setup() {
 }
 
 solve() {
-  local dir=$1 reference=${2:-$1/reference}
+  local dir=$1 reference=${2:-$1/reference} exclusions=()
   [ -n "${2:-}" ] || tclsh "$root/scripts/qskew_call.tcl" qskew::write_reference "$dir/snapshot" "$reference" > /dev/null
+  [ -z "${3:-}" ] || exclusions=(--exclude "$3")
   "$engine" solve --snapshot "$dir/snapshot" --reference "$reference" \
-    --changes "$dir/changes" --predict "$dir/predict" --report "$dir/report" 2> "$dir/solve.log"
+    --changes "$dir/changes" --predict "$dir/predict" --report "$dir/report" "${exclusions[@]}" 2> "$dir/solve.log"
   cat "$dir/solve.log"
   say "$(grep -c -v '^qskew-changes' "$dir/changes") change records, $(grep -c '^unfixed' "$dir/report") endpoints left below their bar"
 }
@@ -414,12 +416,12 @@ EOF
 }
 
 # Apply a change list to a routed database and route what it touched:
-# route_apply INPUT CHANGES OUTPUT DIR, with the log and the list of edited
-# instances in DIR
+# route_apply INPUT CHANGES OUTPUT DIR, with the log, the list of edited
+# instances and the records that a failed apply names in DIR
 route_apply() {
   local input=$1 changes=$2 output=$3 dir=$4
   QSKEW_ODB=$input QSKEW_CHANGES=$changes QSKEW_OUT=$output QSKEW_THREADS=$cores \
-    QSKEW_EDITED=$dir/edited.list QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
+    QSKEW_EDITED=$dir/edited.list QSKEW_REJECTED=$dir/rejected QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
     QSKEW_GRT_TCL=$(flow_setting FASTROUTE_TCL) QSKEW_FILL_CELLS="$(flow_setting FILL_CELLS)" \
     QSKEW_MIN_ROUTING_LAYER=$(flow_setting MIN_ROUTING_LAYER) QSKEW_MAX_ROUTING_LAYER=$(flow_setting MAX_ROUTING_LAYER) \
     QSKEW_MIN_CLK_ROUTING_LAYER=$(flow_setting MIN_CLK_ROUTING_LAYER) PLATFORM_DIR=$(flow_setting PLATFORM_DIR) \
@@ -473,13 +475,16 @@ route_limits() {
 
 # One round of the route pass from FROM_ODB and its parasitics: the clock-net
 # mend alone (KIND mend) or an engine solve against the pass's reference (KIND
-# engine), applied and routed into DIR/edited.odb, extracted and measured.
-# Returns 1 when there is nothing to judge.
+# engine) on SNAPSHOT, or on a fresh export where none is given, applied and
+# routed into DIR/edited.odb, extracted and measured. Returns 1 when the round
+# has no edits, 2 when its apply or ECO route failed, and 3 when an earlier
+# round routed the same list on the same database.
 route_round() {
-  local pass_dir=$1 dir=$2 from_odb=$3 from_spef=$4 from_figures=$5 kind=$6 start
-  local records name
+  local pass_dir=$1 dir=$2 from_odb=$3 from_spef=$4 from_figures=$5 kind=$6 snapshot=${7:-} start
+  local records name earlier exclusions=""
   name=$(basename "$dir")
   mkdir -p "$dir"
+  echo "$from_odb" > "$dir/from"
 
   # A step of a round that cannot run stops the pass, since the rounds run
   # inside conditions that would otherwise pass over the failure
@@ -488,9 +493,9 @@ route_round() {
     mend_clock_nets "$from_odb" "$from_spef" "$dir" "$pass_dir/start_export/snapshot" || { say "$name: mend failed"; exit 1; }
     cp "$dir/mend.changes" "$dir/all.changes"
     step_time "$pass_dir" "$name mend" "$start"
-  elif [ "$from_spef" = "$pass_dir/start.spef" ]; then
-    # Solving from the pass's start reuses its export
-    cp "$pass_dir/start_export/snapshot" "$dir/snapshot"
+  elif [ -n "$snapshot" ]; then
+    # A database that the pass has exported already is not exported again
+    cp "$snapshot" "$dir/snapshot"
   else
     start=$(date +%s)
     local round_limits
@@ -502,7 +507,8 @@ route_round() {
     # Floors come from the pass's one reference, never from a later export
     start=$(date +%s)
     [ -f "$pass_dir/reference" ] || tclsh "$root/scripts/qskew_call.tcl" qskew::write_reference "$dir/snapshot" "$pass_dir/reference" > /dev/null
-    solve "$dir" "$pass_dir/reference"
+    [ ! -f "$pass_dir/exclude" ] || exclusions=$pass_dir/exclude
+    solve "$dir" "$pass_dir/reference" ${exclusions:+"$exclusions"}
     # The engine writes nothing when it fails
     [ -f "$dir/changes" ] && [ -f "$dir/report" ] || { say "$name: the engine wrote no change list:"; tail -n 8 "$dir/solve.log" >&2; exit 1; }
     cp "$dir/changes" "$dir/all.changes"
@@ -514,11 +520,22 @@ route_round() {
     return 1
   fi
 
+  # Route no list twice on one database, since it would give the same result
+  for earlier in "$pass_dir"/round*; do
+    [ "$earlier" != "$dir" ] && [ "$(cat "$earlier/from" 2>/dev/null)" = "$from_odb" ] \
+      && cmp -s "$earlier/all.changes" "$dir/all.changes" || continue
+    say "$name: the same change list as $(basename "$earlier") on the same database, so it is not routed again"
+    echo "$name rejected: the same change list as $(basename "$earlier") on the same database" >> "$pass_dir/verdicts.txt"
+    return 3
+  done
+
   start=$(date +%s)
-  route_apply "$from_odb" "$dir/all.changes" "$dir/edited.odb" "$dir" || {
-      say "$name: route apply failed:"; tail -n 8 "$dir/route_apply.log" >&2
-      echo "$name apply failed, the round's start kept" >> "$pass_dir/verdicts.txt"
-      return 1; }
+  if ! route_apply "$from_odb" "$dir/all.changes" "$dir/edited.odb" "$dir"; then
+    say "$name: route apply failed:"; tail -n 8 "$dir/route_apply.log" >&2
+    exclude_rejected "$pass_dir" "$dir"
+    step_time "$pass_dir" "$name apply and route" "$start"
+    return 2
+  fi
   grep '^qskew_route_apply: ' "$dir/route_apply.log" | sed "s/^qskew_route_apply: /  /" >> "$pass_dir/times.txt"
   step_time "$pass_dir" "$name apply and route" "$start"
 
@@ -527,6 +544,55 @@ route_round() {
   measure_all "$dir/edited.odb" "$dir/edited.spef" "$dir/edited" || exit 1
   step_time "$pass_dir" "$name extract and measure" "$start"
   [ "$kind" = mend ] || say "$(tclsh "$root/scripts/qskew_call.tcl" qskew::compare_predict "$dir/predict" "${first_mode}_slow" "$from_figures/${first_mode}_slow.targets" "$dir/edited/${first_mode}_slow.targets")"
+}
+
+# Add the records that a failed apply named to the pass's exclusion file, or
+# every insert and resize of the list where it named none, as after a crash
+# of the router
+exclude_rejected() {
+  local pass_dir=$1 dir=$2 name cause names
+  name=$(basename "$dir")
+  grep '^exclude ' "$dir/rejected" > "$dir/excluded" 2>/dev/null || true
+  if [ ! -s "$dir/excluded" ]; then
+    cause=$(tail -n 1 "$dir/route_apply.log" 2>/dev/null | tr -s '[:space:]' ' ' | sed 's/ $//')
+    awk -v reason="$name failed without naming a record: ${cause:-no log}" \
+      '$1 == "insert" || $1 == "resize" { print "exclude " $2 " " reason }' "$dir/all.changes" > "$dir/excluded"
+  fi
+  [ -f "$pass_dir/exclude" ] || awk 'NR == 1 { print "qskew-exclude 1 " $3 }' "$dir/all.changes" > "$pass_dir/exclude"
+  cat "$dir/excluded" >> "$pass_dir/exclude"
+  names=$(awk '{ print $2 }' "$dir/excluded" | paste -sd' ')
+  say "$name: excluded from later solves: ${names:-nothing, the list has no insert or resize}"
+  echo "$name apply failed: excluded ${names:-nothing}" >> "$pass_dir/verdicts.txt"
+}
+
+# Hard constraints that a measured result breaks against the pass's start,
+# one a line, from the worst slack of each slow and fast scene: hold below the
+# smaller of the hold guard and the start's, and setup below the smallest of
+# the setup guard, the start's and the baseline's worst setup slack
+broken_hard_constraints() {
+  local start=$1 result=$2 baseline scene
+  baseline=$(worst_setup "$work/measure/base")
+  for scene in "${scenes[@]}"; do
+    set -- $scene
+    [ "$4" = typical ] && continue
+    awk -v scene="$1" -v hold_guard="$QSKEW_HOLD_GUARD" -v setup_guard="$QSKEW_SETUP_GUARD" -v baseline="$baseline" '
+      FNR == 1 { side++; file[side] = FILENAME }
+      $1 == "setup_wns" || $1 == "hold_wns" { value[side, $1] = $2 }
+      END {
+        number = "^-?[0-9]+(\\.[0-9]+)?$"
+        if (baseline !~ number) { print "qskew_pass.sh: no worst setup slack of the baseline" > "/dev/stderr"; exit 1 }
+        for (s = 1; s <= 2; s++) {
+          if (!((s, "setup_wns") in value) || value[s, "setup_wns"] !~ number || !((s, "hold_wns") in value) || value[s, "hold_wns"] !~ number) {
+            print "qskew_pass.sh: " (s in file ? file[s] : "a figures file of " scene) " has no setup_wns or hold_wns" > "/dev/stderr"; exit 1
+          }
+        }
+        bound = value[1, "hold_wns"] < hold_guard ? value[1, "hold_wns"] : hold_guard
+        if (value[2, "hold_wns"] < bound) print scene " hold_wns " value[2, "hold_wns"] " below " bound
+        bound = value[1, "setup_wns"] < setup_guard ? value[1, "setup_wns"] : setup_guard
+        if (baseline < bound) bound = baseline
+        if (value[2, "setup_wns"] < bound) print scene " setup_wns " value[2, "setup_wns"] " below " bound
+      }' "$start/$1.figures" "$result/$1.figures" || return 1
+  done
 }
 
 # Judge a round against the result it would replace (the pass's start or a
@@ -642,7 +708,7 @@ clock_violation_count() {
 }
 
 route_pass() {
-  local dir=$work/route start begin round_begin
+  local dir=$work/route start begin
   local input=$results/tool/6_final.odb
   [ -f "$input" ] || { say "no $input (run the tree pass and the flow first)"; return 1; }
   [ -f "$work/tool.edited" ] || { say "no $work/tool.edited, the tree pass's list of edited instances (run the tree pass again)"; return 1; }
@@ -663,17 +729,20 @@ route_pass() {
   tclsh "$root/scripts/qskew_call.tcl" qskew::write_reference "$dir/start_export/snapshot" "$dir/reference" > /dev/null
   step_time "$dir" "start export" "$start"
 
-  # The kept result and the rounds it took, and the result that round 1
-  # solves on with the rounds that it carries
-  local result=$input kept=()
-  local odb=$input spef=$dir/start.spef figures=$dir/start carried=()
+  # The kept result with its parasitics, figures, export and the rounds it
+  # took, and the result that the next round solves on with the rounds that
+  # it carries
+  local result=$input result_spef=$dir/start.spef result_figures=$dir/start
+  local result_snapshot=$dir/start_export/snapshot kept=()
+  local odb=$input spef=$dir/start.spef figures=$dir/start snapshot=$dir/start_export/snapshot carried=()
 
   # Mend the clock network in a round of its own first, so that the engine
   # solves on the mended tree. A mend that clears clock-network violations
   # and loses timing elsewhere is carried into round 1, which solves on it
   # and is judged with it. Each later round is judged against the result it
   # would replace.
-  local against=$dir/start mend_verdict=""
+  local against=$dir/start mend_verdict="" round_begin
+  round_begin=$(date +%s)
   if route_round "$dir" "$dir/mend" "$odb" "$spef" "$figures" mend; then
     mend_decision "$dir"
     case $mend_verdict in
@@ -681,30 +750,53 @@ route_pass() {
         [ "$mend_verdict" = clock ] && {
           say "mend kept: it clears clock-network violations and loses target TNS alone"
           echo "mend kept for the clock network" >> "$dir/verdicts.txt"; }
-        result=$dir/mend/edited.odb kept+=(mend)
-        odb=$result spef=$dir/mend/edited.spef figures=$dir/mend/edited against=$dir/mend/edited ;;
+        result=$dir/mend/edited.odb result_spef=$dir/mend/edited.spef result_figures=$dir/mend/edited
+        result_snapshot="" kept+=(mend) against=$dir/mend/edited
+        odb=$result spef=$result_spef figures=$result_figures snapshot="" ;;
       carried)
         say "mend carried into round 1: it clears clock-network violations and breaks timing bars alone"
         echo "mend carried into round 1" >> "$dir/verdicts.txt"
-        odb=$dir/mend/edited.odb spef=$dir/mend/edited.spef figures=$dir/mend/edited carried=(mend) ;;
+        odb=$dir/mend/edited.odb spef=$dir/mend/edited.spef figures=$dir/mend/edited snapshot="" carried=(mend) ;;
     esac
   fi
+  step_time "$dir" "mend round" "$round_begin"
 
-  # Round 1 solves from there. If its routed result breaks a bar, round 2
-  # solves again from that result against the same reference, if the time
-  # left allows, and the rounds fall back to the last kept result otherwise.
-  round_begin=$(date +%s)
-  if route_round "$dir" "$dir/round1" "$odb" "$spef" "$figures" engine; then
-    if judge_round "$dir" round1 "$against"; then
-      result=$dir/round1/edited.odb kept+=("${carried[@]}" round1)
-    elif [ $(( $(date +%s) - begin + $(date +%s) - round_begin )) -gt $(( QSKEW_ROUTE_MINUTES * 60 )) ]; then
-      say "round2 left out: it would end past QSKEW_ROUTE_MINUTES=$QSKEW_ROUTE_MINUTES"
-      echo "round2 left out for time" >> "$dir/verdicts.txt"
-    elif route_round "$dir" "$dir/round2" "$dir/round1/edited.odb" "$dir/round1/edited.spef" "$dir/round1/edited" engine \
-        && judge_round "$dir" round2 "$against"; then
-      result=$dir/round2/edited.odb kept+=("${carried[@]}" round1 round2)
+  # Engine rounds, each solved from the last kept result's export. Rounds go
+  # on after a rejected round, and after a kept one while the kept result
+  # breaks a hard constraint.
+  local number status outcome breaks round
+  for (( number = 1; number <= QSKEW_ROUTE_ROUNDS; number++ )); do
+    round=round$number
+    round_begin=$(date +%s)
+    status=0
+    route_round "$dir" "$dir/$round" "$odb" "$spef" "$figures" engine "$snapshot" || status=$?
+    outcome=rejected
+    if [ "$status" = 0 ] && judge_round "$dir" "$round" "$against"; then
+      outcome=kept
+      result=$dir/$round/edited.odb result_spef=$dir/$round/edited.spef result_figures=$dir/$round/edited
+      result_snapshot="" kept+=("${carried[@]}" "$round") against=$dir/$round/edited
+    else
+      if [ "$status" = 1 ]; then
+        outcome=empty
+      fi
+      if [ "$odb" = "$result" ] && [ -f "$dir/$round/snapshot" ]; then
+        result_snapshot=$dir/$round/snapshot
+      fi
     fi
-  fi
+    odb=$result spef=$result_spef figures=$result_figures snapshot=$result_snapshot carried=()
+    step_time "$dir" "$round" "$round_begin"
+    [ "$number" -lt "$QSKEW_ROUTE_ROUNDS" ] || break
+    [ "$outcome" = rejected ] && continue
+
+    breaks=$(broken_hard_constraints "$dir/start" "$result_figures") \
+      || { say "the hard constraints of $result_figures cannot be read"; exit 1; }
+    if [ -z "$breaks" ]; then
+      say "no round after $round: the kept result (${kept[*]:-the start}) breaks no hard constraint"
+      break
+    fi
+    say "the kept result (${kept[*]:-the start}) breaks hard constraints:"
+    echo "$breaks" | sed 's/^/  /'
+  done
   odb=$result
 
   local variant=$results/tool_route round
@@ -824,6 +916,21 @@ measure_results() {
   cat "$work/bars.txt"
 }
 
+# Start figures (the tree database on placement estimates) and routed
+# figures of the baseline, for its record before any tool run
+baseline_figures() {
+  local scene
+  measure_all "$results/base/4_cts.odb" "" "$work/baseline/start"
+  measure_base
+  rm -rf "$work/baseline/routed"
+  cp -r "$work/measure/base" "$work/baseline/routed"
+  for scene in "${measure_scenes[@]}"; do
+    set -- $scene
+    awk -v scene="$1" 'FILENAME ~ /start/ { start[$1] = $2; next } { printf "%-14s %-30s %14s %14s\n", scene, $1, start[$1], $2 }' \
+      "$work/baseline/start/$1.figures" "$work/baseline/routed/$1.figures"
+  done | tee "$work/baseline/figures.txt"
+}
+
 measure_base() {
   local odb=$results/base/6_final.odb
   mkdir -p "$work/measure"
@@ -840,9 +947,10 @@ case $what in
   route) measure_base; clock_buffers "$results/tool/6_final.odb"; route_pass ;;
   rerun) measure_base; rerun ;;
   measure) measure_results ;;
+  baseline) baseline_figures ;;
   noise) noise ;;
   check) tclsh "$root/scripts/qskew_call.tcl" qskew::check_result "$work/measure/base" "$work/measure/tool_route" ;;
   all) clock_buffers "$results/${QSKEW_TREE_FROM:-base}/4_cts.odb"; tree_pass; tool_flow; measure_scenes=("${check_scenes[@]}")
     measure_base; route_pass; measure_results ;;
-  *) echo "usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|noise|check|all]" >&2; exit 1 ;;
+  *) echo "usage: scripts/qskew_pass.sh DESIGN [tree|flow|route|rerun|measure|baseline|noise|check|all]" >&2; exit 1 ;;
 esac

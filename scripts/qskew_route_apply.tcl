@@ -196,6 +196,10 @@ if {[catch {
     set unfilled $out.unfilled.changes
     set scratch [list $out.tmp $placed $placed.tmp $unfilled]
     file delete -force $out {*}$scratch
+    set rejected [env_or QSKEW_REJECTED ""]
+    if {$rejected ne ""} {
+        file delete -force $rejected
+    }
     set_thread_count [env_or QSKEW_THREADS [cpu_count]]
 
     timed read_db {
@@ -276,6 +280,9 @@ if {[catch {
     }
     if {[env_or QSKEW_BUFFERS ""] ne ""} {
         lappend arguments -buffers [env_or QSKEW_BUFFERS ""]
+    }
+    if {$rejected ne ""} {
+        lappend arguments -rejected $rejected
     }
     timed apply {
         qskew::apply {*}$arguments

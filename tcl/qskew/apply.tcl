@@ -2,9 +2,10 @@
 
 # Apply a change list to the loaded database, legalize, and write the result
 proc qskew::apply {args} {
-    set options [parse_options qskew::apply $args {-changes -out -input -max_displacement -edited -buffers} {-changes -out}]
+    set options [parse_options qskew::apply $args {-changes -out -input -max_displacement -edited -buffers -rejected} {-changes -out}]
     set path [dict get $options -changes]
     set out [dict get $options -out]
+    set rejected [expr {[dict exists $options -rejected] ? [dict get $options -rejected] : ""}]
     set max_displacement [expr {[dict exists $options -max_displacement] ? [dict get $options -max_displacement] : 5}]
     if {![string is integer -strict $max_displacement] || $max_displacement < 1} {
         error "qskew::apply: -max_displacement is a whole number of um, not '$max_displacement'"
@@ -15,6 +16,9 @@ proc qskew::apply {args} {
 
     # Remove a stale output, so that after a failure no output exists
     file delete -force $out $out.tmp
+    if {$rejected ne ""} {
+        file delete -force $rejected
+    }
 
     set block [ord::get_db_block]
     if {$block eq "NULL"} {
@@ -43,25 +47,30 @@ proc qskew::apply {args} {
     set buffers [expr {[dict exists $options -buffers] ? [dict get $options -buffers] : {}}]
     foreach record [lrange $records 1 end] {
         lassign $record line kind fields
-        switch $kind {
-            insert {
-                lassign $fields name cell load from new x y
-                apply_master $path $line $db $cell
-                apply_listed $path $line $buffers $cell
-                foreach value [list $x $y] {
-                    if {![string is double -strict $value]} {
-                        error "$path:$line: insert location '$x $y' is not a number pair"
+        if {[catch {
+            switch $kind {
+                insert {
+                    lassign $fields name cell load from new x y
+                    apply_master $path $line $db $cell
+                    apply_listed $path $line $buffers $cell
+                    foreach value [list $x $y] {
+                        if {![string is double -strict $value]} {
+                            error "$path:$line: insert location '$x $y' is not a number pair"
+                        }
                     }
                 }
+                remove {
+                    apply_master $path $line $db [lindex $fields 1]
+                }
+                resize {
+                    apply_master $path $line $db [lindex $fields 1]
+                    apply_master $path $line $db [lindex $fields 2]
+                    apply_listed $path $line $buffers [lindex $fields 2]
+                }
             }
-            remove {
-                apply_master $path $line $db [lindex $fields 1]
-            }
-            resize {
-                apply_master $path $line $db [lindex $fields 1]
-                apply_master $path $line $db [lindex $fields 2]
-                apply_listed $path $line $buffers [lindex $fields 2]
-            }
+        } message]} {
+            apply_reject $rejected $path [list $record] $message
+            error $message
         }
     }
 
@@ -77,34 +86,37 @@ proc qskew::apply {args} {
     foreach record [lrange $records 1 end] {
         lassign $record line kind fields
         set where "$path:$line"
-        switch $kind {
-            insert {
-                lappend moved [apply_insert $where $block $db {*}$fields]
-                lappend edited [list added [lindex $fields 0]] [list driver [file dirname [lindex $fields 2]]]
-            }
-            remove {
-                # Note the loads before the buffer goes, since they change driver
-                set out_net [$block findNet [lindex $fields 3]]
-                if {$out_net ne "NULL"} {
-                    foreach iterm [$out_net getITerms] {
-                        if {[$iterm isInputSignal]} {
-                            lappend edited [list driver [[$iterm getInst] getName]]
+        if {[catch {
+            switch $kind {
+                insert {
+                    lappend moved [apply_insert $where $block $db {*}$fields]
+                    lappend edited [list added [lindex $fields 0]] [list driver [file dirname [lindex $fields 2]]]
+                }
+                remove {
+                    # Note the loads before the buffer goes, since they change driver
+                    set out_net [$block findNet [lindex $fields 3]]
+                    if {$out_net ne "NULL"} {
+                        foreach iterm [$out_net getITerms] {
+                            if {[$iterm isInputSignal]} {
+                                lappend edited [list driver [[$iterm getInst] getName]]
+                            }
                         }
                     }
+                    apply_remove $where $block $status {*}$fields
+                    lappend edited [list removed [lindex $fields 0]]
                 }
-                apply_remove $where $block $status {*}$fields
-                lappend edited [list removed [lindex $fields 0]]
+                resize {
+                    lappend moved [apply_resize $where $block $db $status {*}$fields]
+                    lappend edited [list resized [lindex $fields 0]]
+                }
+                move {
+                    apply_move $where $block {*}$fields
+                    lappend edited [list driver [file dirname [lindex $fields 0]]]
+                }
             }
-            resize {
-                lappend moved [apply_resize $where $block $db $status {*}$fields]
-            }
-            move {
-                apply_move $where $block {*}$fields
-                lappend edited [list driver [file dirname [lindex $fields 0]]]
-            }
-        }
-        if {$kind eq "resize"} {
-            lappend edited [list resized [lindex $fields 0]]
+        } message]} {
+            apply_reject $rejected $path [list $record] $message
+            error $message
         }
         incr count
     }
@@ -173,12 +185,15 @@ proc qskew::apply {args} {
             lappend locked $inst
         }
     }
-    set failed [catch {detailed_placement -max_displacement $max_displacement} message]
+    # Keep the legalizer's report, which names the cells it could not place
+    set failed [catch {tee -variable placement_log [list detailed_placement -max_displacement $max_displacement]} message]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     if {$failed} {
-        error "qskew::apply: legalization failed: $message"
+        set message "qskew::apply: legalization failed: $message"
+        apply_reject $rejected $path [apply_placed_records $records $placement_log] $message
+        error $message
     }
 
     # The legalizer may exceed its displacement limit rather than fail, so hold it to the limit here
@@ -188,11 +203,15 @@ proc qskew::apply {args} {
         lassign [$inst getLocation] placed_x placed_y
         set distance [expr {abs([dbu_to_um $block $placed_x] - $x) + abs([dbu_to_um $block $placed_y] - $y)}]
         if {$distance > $max_displacement} {
-            error "qskew::apply: legalization failed: $name had to move [format %.2f $distance] um from where its record placed it, more than $max_displacement um"
+            set message "qskew::apply: legalization failed: $name had to move [format %.2f $distance] um from where its record placed it, more than $max_displacement um"
+            apply_reject $rejected $path [apply_placed_records $records $name] $message
+            error $message
         }
     }
-    if {[catch {check_placement -verbose} message]} {
-        error "qskew::apply: check_placement failed: $message"
+    if {[catch {tee -variable check_log {check_placement -verbose}} message]} {
+        set message "qskew::apply: check_placement failed: $message"
+        apply_reject $rejected $path [apply_placed_records $records $check_log] $message
+        error $message
     }
 
     write_db $out.tmp
@@ -221,6 +240,43 @@ proc qskew::drives_anything {inst} {
         }
     }
     return 0
+}
+
+# Insert and resize records whose instance the legalizer's text names, or every one where it names none
+proc qskew::apply_placed_records {records text} {
+    set words [dict create]
+    foreach word [regexp -all -inline {\S+} $text] {
+        dict set words $word 1
+    }
+    set placed {}
+    set named {}
+    foreach record [lrange $records 1 end] {
+        lassign $record line kind fields
+        if {$kind ni {insert resize}} {
+            continue
+        }
+        lappend placed $record
+        if {[dict exists $words [lindex $fields 0]]} {
+            lappend named $record
+        }
+    }
+    return [expr {[llength $named] ? $named : $placed}]
+}
+
+# Write an exclude record for each rejected change record
+# The reason drops the path of the list, which the route pass hands over as a copy.
+proc qskew::apply_reject {file path records message} {
+    if {$file eq ""} {
+        return
+    }
+    set reason [regsub -all {\s+} [string map [list "$path:" "line "] $message] " "]
+    set channel [open $file a]
+    foreach record $records {
+        lassign $record line kind fields
+        set name [lindex $fields 0]
+        puts $channel "exclude $name [expr {[string match "line *" $reason] ? $reason : "line $line: $reason"}]"
+    }
+    close $channel
 }
 
 proc qskew::apply_master {path line db cell} {
