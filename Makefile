@@ -33,6 +33,7 @@ test-blocks:
 tcl-test: engine test-blocks
 	QSKEW_ENGINE=$(QSKEW) NUM_CORES=4 tests/tcl/run.sh
 	QSKEW_THREADS=4 tests/tcl/route_apply_check.sh
+	NUM_CORES=4 tests/tcl/route_crossing_check.sh
 
 # Planted faults, each in a copy of the tree, on the tiny block and the placed reduced block
 PLANTED = tclsh tests/planted/run.tcl --cores 4 --jobs 3 --tiny $(BUILD)/tiny \

@@ -212,10 +212,11 @@ Settings
        budgets follow; also the bound of the port-path figure in the bar table
    * - ``QSKEW_HOLD_STEP_ALLOWANCE``, ``QSKEW_HOLD_PAD_AREA``
      - 15 ps, 0.0729 um2
-     - 100 ps, 7.2576 um2
+     - 0 ps, 16.3296 um2
      - in the tree pass only, how far data-path hold may fall below its
        guard where the flow's hold repair will pad it, and the area charged
-       for each such pad (one delay buffer)
+       for each such pad (one delay cell). On IHP SG13G2 the allowance must
+       stay 0 (see Guard bands and limits)
    * - ``QSKEW_ARC_CUTOFF``
      - 0.5
      - 0.5
@@ -878,7 +879,8 @@ Routing the route pass's edits
 The route pass applies its change list to the routed database with
 ``scripts/qskew_route_apply.tcl``. The script removes the filler cells, starts
 an incremental global route, applies the list and legalizes it with every
-unchanged cell locked, destroys the wires of the nets that the list touched,
+unchanged cell locked, destroys the wires of the nets that the list touched
+and of the untouched nets whose wires cross a pin of a new or changed cell,
 ends the global route, routes those nets in detail, places the fillers again
 and checks the block. It prints the time of every step, and it writes its
 output only when every check has passed:
@@ -907,13 +909,24 @@ clock nets that carry the CTS non-default rule (twice the default spacing on
 M2 to M7) and 18 other nets. A plain ``detailed_route`` therefore sweeps the
 whole die several times and rewires nets that the change list never touched.
 
-The script confines the route with these steps:
+The script confines the route with these steps, in this order:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - what it does
+   * - ``crossing_nets``
+     - adds to the nets to route every untouched net with a wire or via on
+       the pin layer of a new or changed cell, or on the routing layer above
+       it, within one pitch of that layer around a signal pin. Wires run over
+       filler cells, and pin access sees only the cells, so a frozen wire
+       over a pin leaves its access via a short or a spacing violation on
+       the layer above, whichever access point the via takes. Such a net
+       keeps its guides and loses its wires. The first route pass on the
+       reduced header parser stopped with 6 shorts and a spacing violation
+       of this kind on Metal2, at the input pins of two inserted buffers. It
+       has not been run again with this step
    * - ``pin_access``
      - gives each new or changed cell the stored pin access of an unchanged
        cell with the same master and orientation that sees the same track
@@ -1074,6 +1087,99 @@ bands therefore still rest on the earlier, unconfined figures above.
    * - area budget
      - 1% of the start in the tree pass, 2% of the baseline in all
      - the area bar
+
+Hold allowance on IHP SG13G2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree pass may leave a hold below its guard only where the flow's
+``repair_timing`` after global routing will pad it. That repair pads a
+failing endpoint by inserting a delay cell after a driver on its worst hold
+path, and it does so only when the setup slack of the failing loads, less the
+setup margin, exceeds both the hold deficit and the delay of the pad itself at
+the first corner (the slow one). After each insert it undoes the pad only if
+the block's worst setup slack has become worse and lies below the setup
+margin. On a block whose worst setup path lies elsewhere that check never
+fires, so a pad that passes the first test can still leave its own endpoint
+failing setup.
+
+On IHP SG13G2 the repair takes ``sg13g2_dlygate4sd3_1``, because it prefers
+cells whose Liberty footprint names a delay cell and, among them, the most
+delay per area. The Liberty gives these delays, and with the 5% derates of
+the constraints a pad costs about 630 ps of setup at the slow corner and adds
+about 235 ps of hold at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - delay at 18.6 ps slew and 1 fF (rise, fall)
+     - delay in place at a register input (2 to 3 fF)
+   * - slow, 1.08 V, 125 C
+     - 538 ps, 570 ps
+     - 567 to 599 ps
+   * - fast, 1.32 V, -40 C
+     - 240 ps, 244 ps
+     - 247 to 252 ps
+
+The repair was run as the flow calls it (``-setup_margin 0 -hold_margin
+0.03 -repair_tns 100 -skip_last_gasp``, with ``-hold``) on the tiny IHP
+SG13G2 block after its clock tree, on placement estimates
+(``tests/cases/tiny_ihp/hold_pad.tcl``). A ``sg13g2_dlygate4sd3_1`` in front
+of the clock pin of ``sum_q[0]`` took its hold to -47 ps at the fast corner,
+and a setup uncertainty on that clock pin alone set the setup slack of the
+same endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup slack before the repair
+     - pads
+     - setup slack after
+     - hold slack after
+     - repair message
+   * - 902 ps
+     - 2
+     - 298 ps
+     - 198 ps
+     - RSZ-0032
+   * - 652 ps
+     - 2
+     - 48 ps
+     - 198 ps
+     - RSZ-0032
+   * - 582 ps
+     - 2
+     - -22 ps
+     - 198 ps
+     - RSZ-0032
+   * - 452 ps
+     - 0
+     - 452 ps
+     - -47 ps
+     - RSZ-0064
+   * - 52 ps
+     - 0
+     - 52 ps
+     - -47 ps
+     - RSZ-0064
+
+The endpoint took two pads, one on each of the two branches that meet at its
+input gate, although one pad covered the deficit. Below about 570 ps of setup
+slack no pad is placed whatever the deficit, and between 570 and 630 ps the
+pad breaks setup. On the reduced header parser the repair after global
+routing of the tool variant ended with RSZ-0064 and kept no pad. The setup
+slack of its failing holds at that point was not read, so the cause there is
+taken from the tiny block.
+
+The engine keeps only the hold bound and charges the pad's area. It does not
+know the setup slack that a pad needs at the endpoint, so the header parser
+sets ``QSKEW_HOLD_STEP_ALLOWANCE=0`` and every hold keeps its guard in the
+tree pass. A nonzero allowance on this kit needs, for every endpoint that uses
+it, a setup slack after the edits of at least 630 ps for each launch whose
+hold arc falls below its bound, plus the setup guard and the setup that the
+block loses from the tree pass's estimate to global routing, in every slow
+scene. The allowance must then also stay below one pad's 235 ps. The
+``QSKEW_HOLD_PAD_AREA`` of 16.3296 um2 is the delay cell's area.
 
 Measuring the bars
 ------------------

@@ -108,6 +108,52 @@ proc track_offsets {grids inst} {
     return $offsets
 }
 
+# Names of the untouched routed nets with a wire or via on the given layers inside the given boxes
+# Each box is a list of the highest routing level to look at and the box corners.
+proc crossing_nets {block boxes touched} {
+    set skip [dict create]
+    foreach name $touched {
+        dict set skip $name 1
+    }
+    set shape [odb::dbWirePathShape]
+    set path [odb::dbWirePath]
+    set found {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [dict exists $skip [$net getName]]} {
+            continue
+        }
+        set iterator [odb::dbWirePathItr]
+        $iterator begin $wire
+        set crosses 0
+        while {!$crosses && [$iterator getNextPath $path]} {
+            while {!$crosses && [$iterator getNextShape $shape]} {
+                set rect [$shape cget -shape]
+                if {[$rect isVia]} {
+                    set via [$rect getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$rect getVia]
+                    }
+                    set level [[$via getBottomLayer] getRoutingLevel]
+                } else {
+                    set level [[$shape cget -layer] getRoutingLevel]
+                }
+                foreach box $boxes {
+                    lassign $box top x0 y0 x1 y1
+                    if {$level <= $top && [$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+                        set crosses 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$crosses} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
 # Write a wire again with every path of the given type
 # The opcodes are those of dbWireDecoder (0 path, 1 junction, 4 point, 5 extended point, 6 via, 7 tech via, 8 rect, 11 rule, 12 end).
 # The decoder gives no access to a patch rectangle from Tcl, so those are read from the raw wire data in order.
@@ -319,6 +365,45 @@ if {[catch {
         }
     }
     set touched [lsort -unique $touched]
+
+    # Route again the untouched nets whose wires cross a pin of a new or changed cell
+    # Filler cells leave their sites free for wires, and the router's pin access sees only the cells. A frozen
+    # wire over a pin, on its layer or the routing layer above, leaves the pin's access via a short or a
+    # spacing violation that no repair step can clear, whichever access point the via takes.
+    set tech [[ord::get_db] getTech]
+    set pin_boxes {}
+    foreach name $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set top 0
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    set layer [$geometry getTechLayer]
+                    if {$layer ne "NULL"} {
+                        set top [expr {max($top, [$layer getRoutingLevel])}]
+                    }
+                }
+            }
+            if {$top == 0} {
+                continue
+            }
+            set above [$tech findRoutingLayer [expr {$top + 1}]]
+            set margin [expr {$above eq "NULL" ? 0 : [$above getPitch]}]
+            set box [$iterm getBBox]
+            lappend pin_boxes [list [expr {$top + 1}] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    timed crossing_nets {
+        set crossing [crossing_nets $block $pin_boxes $touched]
+    }
+    if {[llength $crossing]} {
+        puts "qskew_route_apply: [llength $crossing] untouched nets cross pins of new or changed cells and are routed again: [join [lrange $crossing 0 9] {, }]"
+        set touched [lsort -unique [concat $touched $crossing]]
+    }
+
     timed destroy_wires {
         set destroyed [destroy_wires $block $touched]
     }

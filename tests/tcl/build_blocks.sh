@@ -41,7 +41,7 @@ tiny_job=$!
 build mux_port cts "$mux_work" "$mux_work/results/asap7/qskew_mux_port/base" 4_cts.odb &
 mux_job=$!
 ihp_work=${QSKEW_TINY_IHP_WORK:-$root/build/tiny_ihp}
-build tiny_ihp cts "$ihp_work" "$ihp_work/results/ihp-sg13g2/qskew_tiny_ihp/base" 4_cts.odb &
+build tiny_ihp finish "$ihp_work" "$ihp_work/results/ihp-sg13g2/qskew_tiny_ihp/base" 4_cts.odb 6_final.odb &
 ihp_job=$!
 status=0
 wait $tiny_job || status=1

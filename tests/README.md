@@ -80,7 +80,7 @@ The comment at the top of each `expect.txt` works the case through. Where the us
 
 ## Tcl layer tests
 
-`make tcl-test` runs `tcl/run.sh` and then `tcl/route_apply_check.sh` on the tiny block in `cases/tiny`. Before them, `make test-blocks` (`tcl/build_blocks.sh`) takes the tiny block through the stock flow into `build/tiny`, and the clock mux block and the tiny IHP SG13G2 block to their trees into `build/mux_port` and `build/tiny_ihp`, side by side, where their layouts are missing, so that the planted faults can start as soon as those layouts exist. `tcl/run.sh` and `tcl/mux_port_check.sh` still build a missing layout themselves when run alone. Before the flow, `tcl/run.sh` runs the judge and port budget cases of `tcl/figures_check.tcl`, the route pass limits of `tcl/route_limits_check.sh` the route pass's decision to carry a rejected mend, in `tcl/carry_check.sh`, and the wiring of the route pass's rounds, in `tcl/route_wiring_check.sh`, which need no layout. Every check prints one line with its result, and a script exits with 1 if any check fails. You can run the figure cases alone:
+`make tcl-test` runs `tcl/run.sh` and then `tcl/route_apply_check.sh` on the tiny block in `cases/tiny`, and `tcl/route_crossing_check.sh` on the tiny IHP SG13G2 block in `cases/tiny_ihp`. Before them, `make test-blocks` (`tcl/build_blocks.sh`) takes the tiny block and the tiny IHP SG13G2 block through the stock flow into `build/tiny` and `build/tiny_ihp`, and the clock mux block to its tree into `build/mux_port`, side by side, where their layouts are missing, so that the planted faults can start as soon as those layouts exist. `tcl/run.sh` and `tcl/mux_port_check.sh` still build a missing layout themselves when run alone. Before the flow, `tcl/run.sh` runs the judge and port budget cases of `tcl/figures_check.tcl`, the route pass limits of `tcl/route_limits_check.sh` the route pass's decision to carry a rejected mend, in `tcl/carry_check.sh`, and the wiring of the route pass's rounds, in `tcl/route_wiring_check.sh`, which need no layout. Every check prints one line with its result, and a script exits with 1 if any check fails. You can run the figure cases alone:
 
     tclsh tests/tcl/figures_check.tcl /tmp/figures
 
@@ -106,6 +106,7 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `merge.tap.*`, `export.*`, `flag`, `taps.*` (tap moves) | `tcl/tap_check.sh`, which `tcl/run.sh` calls, first merges three hand-written scenes (`tcl/tap_merge_check.tcl`). A tap move whose own shift is at least +0.5 ps in every scene must get STEPS 1, one at most -0.5 ps in every scene -1, and one with mixed signs or a shift within 0.5 ps of zero in any scene must be left out with its delay and side lines. A sink whose only edits were left out must not be listed as movable. An insert, remove or resize with STEPS 0 must be refused with nothing written, and the message must read like `edit 8 is a remove with a step count of 0, which only a tap move may have`. The script then exports the tiny block's slow scene from a copy of the tree database with the radius unset and at 0, where no edit may have STEPS 0 and every move must go to the parent net, and at -5, `12um`, `nan` and `inf`, which must be refused with nothing written and a message that names `tap_radius` and the value. It also exports at 15 um, once from that copy and once from a second copy in which the nearest offered taps of four sinks are marked (one net dont-touch, one driver `FIRM`, one `LOCKED` and one leaf driver swapped for an inverter). `tcl/tap_export_check.tcl` derives the taps from OpenDB and the Liberty functions alone. It finds every SRAM and clock-gate clock pin in the database and fails if the snapshot lists a different set. The net above a chain of buffers and inverters stands for the root, gate, mux or divider, and a tap's distance is taken from its driver's center to the clock pin's average position. A net can serve a sink when it lies within the radius and has the same chain top and polarity, unless it is the sink's present net, the parent of any SRAM's or clock gate's net, marked, or a net with one load. The net goes to the nearest of the pins it can serve, and every movable sink must get the nearest four of its nets, or all of them where it has fewer, nearest first. Distances within 0.001 um of each other or of the radius may go either way. The check then recomputes the taps with each rule dropped in turn and fails if a rule changes no sink's taps. On the unmarked copy this is asked of the nearest pin, the limit of four, the parent, single-load, chain-top and radius rules, and on the marked copy of the marks and the polarity. All six SRAM and clock-gate pins of the tiny block are movable, so it cannot show whether a pin that is not movable keeps the nets nearest to it. |
 | `export.*`, `fanout.*`, `sites.*`, `apply.*` (export limits) | `tcl/export_limits_check.sh`, which `tcl/run.sh` calls, exports the tiny block's slow scene without limits and counts, from OpenDB, the loads of every net that moves are offered onto. A fanout limit of 0 must give the same edits as none. At the largest sum of loads and offered moves nothing may change, and one below it the moves onto the nets at that sum must go while every other move, insert, removal and resize stays. It then fills every free site within 2.5 um of each offered insert with fixed cells in a copy and exports it with and without a displacement limit of 1 um. Every insert must lie within 1 um of a free site, and a first buffer that was moved must sit at the nearest free site to its place, within 10 um, with the sites that the moved buffers of other sinks take counted as occupied. The longest insert of every sink, applied at once, must legalize within 1 um, and the places offered without the limit must not. |
 | `good`, bad settings, `env_missing` (settings) | `tcl/settings_check.sh` runs `scripts/qskew_pass.sh`, or the pass script given as its argument, on a throwaway design under `build/settings-tests` whose scripts are linked from the checkout. Good settings must reach the step. A guard, displacement or halo that is not a number, a fanout limit that is not a whole number, a missing SDC and a missing `qskew.env` must each stop the pass with a non-zero status and a message that names the setting, before any file or folder is written. |
+| `plant`, `input.drc`, `route`, `result`, `result.drc` (route crossing) | `tcl/route_crossing_check.sh` removes the fillers of the routed tiny IHP SG13G2 block in a scratch session and finds free sites for an `sg13g2_buf_1` whose input pin has every Metal2 track over it taken by the wire of an untouched net, for an insert in front of the nearest register clock pin. The route apply must write its output, keep the buffer on the planted sites, name every crossing net among those it routes again, and leave every net routed, with no violation in a fresh DRC check that the input lacks. Before the route apply routed crossing nets again, this case left two Metal Spacing violations on Metal2 at the buffer's input pin. |
 | `measure.*`, `units.*` (units) | `tcl/units_check.sh` takes the tiny IHP SG13G2 block of `cases/tiny_ihp`, whose Liberty time unit is the nanosecond, to its tree and measures its slow and typical scenes. Setup and hold WNS and TNS, every target slack, target TNS and WNS, and the worst clock-pin slew must equal the timer's figures in ns times 1000 within 0.002 ps, and every instance that the Liberty text marks `clock_gating_integrated_cell` must have its enable among the targets. Every row of the noise step, run on the placement estimate written as SPEF, must equal the timer's slacks in the same way. |
 
 The judge cases start from the figures of the full-size route pass, which must be kept, and change one rule's inputs each: a negative WNS that gets worse, target TNS that falls, each violation count rising by one, a scene or a key the judge needs left out. The port budget cases move every reference arrival by 5 ps and every port figure by what that shift costs, so the held figures equal the base's, and then take 4.2 ps or 2.5 ps from one held figure or leave a key out. The comment at the top of each table gives its columns.
