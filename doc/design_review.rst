@@ -11,7 +11,11 @@ requirements, the plan and the user guide's section on solving. A fifth
 a note of the method, a sixth (R6) the route pass's timing-weighed mend in
 the same way, and a seventh (R7) the keeping of a mend for the clock network
 and the bound on the mean's shift from the pick of the register nearest the
-mean. The table gives each failing case, its severity, the fix that the
+mean. The plan of the second release (a ladder of realizations per sink,
+load rows over every chosen edit on a net, the block owner's tree
+constraints on both blocks and a netlist drop of the packet buffer's
+scheduler) was reviewed against the requirements and the plan alone, and
+its faults are DR-13 to DR-23. The table gives each failing case, its severity, the fix that the
 design carries, and the test or run that covers it. Status is "covered" only
 where that test or run exists and passes today.
 
@@ -269,10 +273,15 @@ where that test or run exists and passes today.
    * - R3-12
      - Two routed rounds overrun the 30-minute pass.
      - minor
-     - Round 2 runs only if it can end within ``QSKEW_ROUTE_MINUTES``.
+     - Round 2 ran only if it could end within ``QSKEW_ROUTE_MINUTES``.
+       That rule let the machine's load choose the result (DR-16), so the
+       pass now runs ``QSKEW_ROUTE_ROUNDS`` rounds, stopping early only when
+       a kept result breaks no hard constraint, and a repeated list is not
+       routed again.
      - release run (27.5 minutes with mend and round 1, round 2 not
-       started)
-     - covered
+       started), under the old rule; no full-size route pass under the new
+       one yet
+     - open
    * - R3-13
      - Tree-pass floors are written after the mend, so a path the mend
        hurts keeps its loss as its floor.
@@ -637,8 +646,8 @@ where that test or run exists and passes today.
        (DR-4).
      - minor
      - Try further buffers only on nets that carry an end of a broken arc.
-       Stop the search at a share of ``QSKEW_ROUTE_MINUTES`` and keep the
-       best trial so far. Record the trial count and minutes per net.
+       Bound the search by a trial count, not by time, and keep the best
+       trial so far. Record the trial count and minutes per net.
      - full-size route pass record of the mend's trials and time
      - open
    * - R7-1
@@ -804,3 +813,100 @@ where that test or run exists and passes today.
        by a known midway amount and compares the change of input setup
        slack
      - open
+   * - DR-13
+     - A buffer that drives only an SRAM hangs from the owner's dont-touch
+       net. Its removal, or the SRAM's move to an earlier tap, puts 25 fF on
+       the dont-touch net and moves every sink below it, and a refused list
+       was replayed in every round.
+     - serious
+     - No edit adds, removes or replaces a pin on a dont-touch net, and
+       apply refuses a resize of a cell with a pin on one. Apply names each
+       record it rejects (``-rejected``), and every later round of the
+       route pass solves without them (``--exclude``).
+     - engine cases ``exclude_*``; Tcl-layer checks of the export and apply
+       on the tiny block; frozen check of every full-size result
+     - tests covered, no full-size run
+   * - DR-14
+     - An LVT swap of a shared leaf driver counted as a step of the node
+       above and again as a side shift.
+     - serious
+     - Not built. Resizes are offered only of a driver that serves the sink
+       alone, so a shared driver is never resized and the case cannot
+       arise. A resize as a step of the node of its own output net needs
+       nodes without a sink of their own in the model.
+     - none
+     - open
+   * - DR-15
+     - An RVT swap of a clock gate moves only its output, but the engine
+       raises the gate's one potential and counts its enable as closed.
+     - serious
+     - Not built. The export never resizes a clock gate's own cell, so the
+       engine's one potential per sink stays exact. Two potentials per gate
+       are needed before gate resizes are offered.
+     - none
+     - open
+   * - DR-16
+     - Rounds run within the time left, so the same commit keeps round 3 on
+       an idle machine and its start beside another run.
+     - serious
+     - ``QSKEW_ROUTE_ROUNDS`` rounds, stopping early only when a kept result
+       breaks no hard constraint. Time is printed and never decides.
+     - route wiring check; a rerun of a full-size route pass giving the
+       same change lists (not yet run)
+     - test covered, run open
+   * - DR-17
+     - The drop's freeze hashes the tool's settings only, so a later change
+       of the engine passes unseen.
+     - serious
+     - Not built: the netlist drop has not been written.
+     - none
+     - open
+   * - DR-18
+     - Two SRAMs moved onto one tap each meet the slew limit alone and
+       break it together, and the engine had no load data to see it.
+     - minor
+     - The snapshot carries each net's load, slew and slope (``load``) and
+       each edit's added loads (``added``), and the engine holds one load
+       row per net over every chosen edit.
+     - engine cases ``r4_tap_load``, ``r4_leaf_load``, ``load_*``
+     - covered
+   * - DR-19
+     - After the drop the tree is renamed, so the owner's constraints by
+       name bind nothing.
+     - minor
+     - The header parser's constraints are rules on the netlist (patterns
+       on instance names whose one wildcard is ``*``), and the stage stops
+       when a rule matches nothing. It did so once, when a rule's brackets
+       were read as a character class. The packet buffer's constraints name
+       RTL instances and stop on a missing one. The drop is not built.
+     - the header parser's clock-tree stage log
+     - parser covered, drop open
+   * - DR-20
+     - A drop that registers the descriptor addresses leaves nothing
+       failing, so the 60% cut is met with no edit.
+     - minor
+     - Not built: the netlist drop has not been written.
+     - none
+     - open
+   * - DR-21
+     - The ladder offers LVT buffers that apply's list does not hold.
+     - minor
+     - One cell list, the platform's clock buffers in every drive strength
+       and threshold voltage less the flow's dont-use cells, for the export,
+       the mend and apply. Apply refuses a cell outside it.
+     - Tcl-layer checks on the tiny blocks
+     - see tests/README.md
+   * - DR-22
+     - A move across an inverter pair gives the sink the opposite edge.
+     - minor
+     - One-step-earlier moves and removals cross only a buffer, and a tap
+       must have the same inversion parity from the root.
+     - Tcl-layer checks on the tiny blocks
+     - see tests/README.md
+   * - DR-23
+     - An upsize that does not fit in place is legalized away from its pin.
+     - minor
+     - A wider cell is offered only where a free stretch of its width
+       covers the present cell, clear of cells, halos and blockages.
+     - Tcl-layer checks on the tiny blocks
+     - see tests/README.md

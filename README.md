@@ -415,13 +415,18 @@ Every open item is in the known issues below.
    instead of losing the predicted 17.8 ps, because that register's hold
    time falls with its clock slew (252 to 88 ps), which the mend does not
    model (design review R6-8).
-17. `make full` ends with an error on the release run, because the tool
-   variant (the stock routing of the tree pass's result) fails signoff's
+17. `make full` ended with an error on the release run, because the tool
+   variant (the stock routing of the tree pass's result) failed signoff's
    clock check with 8 register clock pins over the limit at typical, which
-   the route pass's mend then clears. When the route pass keeps its start,
-   `tool_route` is a copy of the tool variant's routed database, and signoff
-   refuses its frozen check as well ("frozen.start is the final layout
-   itself"). The tree pass's frozen check covers that database.
+   the route pass's mend then cleared. Each block's make target now decides
+   on the baseline, the no-edit rerun and `tool_route`, and the tool
+   variant's signoff checks and the noise step are printed and recorded in
+   `build/signoff/*.status` only. The tool variant's frozen check, which
+   holds the owner's tree constraints against the tree pass's edits, still
+   decides. When the route pass keeps its start, `tool_route` is a copy of
+   the tool variant's routed database, which signoff refuses as its own
+   start, so the two databases are compared byte for byte instead. Neither
+   rule has been run in a full `make full` yet.
 18. Six rows of the design review's R7 table are open. Floors of rounds
    after a kept mend still come from the pass's start (R7-2). The bound on
    the mean's shift protects only port paths that pass, assumes that the
