@@ -10,7 +10,8 @@ CORES    ?= $(shell nproc)
         pktbuf-cts pktbuf-baseline pktbuf-tree pktbuf-route pktbuf-noise pktbuf-tool pktbuf-signoff-base \
         pktbuf-signoff-tool pktbuf-signoff-rerun pktbuf-signoff-route pktbuf-signoff-after pktbuf-signoff full clean-engine \
         hparse-cts hparse-baseline hparse-tree hparse-route hparse-noise hparse-signoff-base hparse-signoff-tool \
-        hparse-signoff-rerun hparse-signoff-route hparse-signoff hparse
+        hparse-signoff-rerun hparse-signoff-route hparse-signoff hparse \
+        hparse-small-cts hparse-small-baseline hparse-small-tree hparse-small-route hparse-small-tool
 
 all: engine
 
@@ -82,6 +83,29 @@ pktbuf-small-signoff: pktbuf-small-route
 	$(call FROZEN_ROUTE,pktbuf_small)
 
 pktbuf-small-tool: pktbuf-small-check pktbuf-small-signoff
+
+# Reduced header parser end to end, outside CI: the baseline, both passes,
+# the no-edit rerun, the bar table with the gain check, and signoff's timing,
+# layout and logic checks and frozen check of the result
+hparse-small-cts:
+	NUM_CORES=$(CORES) scripts/flow.sh hparse_small base cts
+
+hparse-small-baseline: hparse-small-cts
+	NUM_CORES=$(HALF) scripts/flow.sh hparse_small base gds
+
+hparse-small-tree: engine hparse-small-cts
+	NUM_CORES=$(HALF) scripts/qskew_pass.sh hparse_small tree
+	QSKEW_FLOW_LAST=gds NUM_CORES=$(HALF) scripts/qskew_pass.sh hparse_small flow
+
+hparse-small-route: hparse-small-baseline hparse-small-tree
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh hparse_small route
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh hparse_small rerun
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh hparse_small measure
+	scripts/qskew_pass.sh hparse_small check
+
+hparse-small-tool: hparse-small-route
+	status=0; ( $(call SIGNOFF_CHECKS,hparse_small,tool_route) ) || status=1; \
+	( $(call SIGNOFF_FROZEN,hparse_small,tool_route) ) || status=1; exit $$status
 
 PLATFORM_pktbuf = asap7
 PLATFORM_pktbuf_small = asap7

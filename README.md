@@ -55,7 +55,14 @@ redone only when the content of its inputs changes.
 | `make pktbuf-tree` | the tree pass on the baseline's tree database and the stock routing of its result, beside the baseline's own routing |
 | `make pktbuf-tool` | then the route pass, the no-edit rerun, the bar table and the rerouting noise |
 | `make pktbuf-signoff` | signoff's timing, layout and logic checks, drc and lvs of the baseline, the rerun and both results, and the frozen check of both results, each with its own output folder |
-| `make full` | all of them, from a clean checkout, four make jobs at once |
+| `make full` | all of them, from a clean checkout, four make jobs at once, then the bar table against the release's figures |
+| `make hparse` | the same for the full header parser: its baseline with the start and routed figures (`qskew_pass.sh hparse baseline`), both passes, the rerun, the bar table and signoff |
+| `make hparse-small-tool` | the reduced header parser end to end, with the gain check and signoff's checks of the result; not in CI, which would pass its 20 minutes |
+
+Each target's exit status is the verdict on its final result and its
+baseline. The checks of the tool variant before its route pass, and the
+noise step, are printed and kept in `build/signoff/*.status`, except the
+tool variant's frozen check, which decides.
 
 ## Status
 
