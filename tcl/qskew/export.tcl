@@ -791,7 +791,8 @@ proc qskew::snap::make_edits {} {
         set iterm [qskew::find_iterm $block $pin]
         set inst [$iterm getInst]
         set net_name [dict get $sink($pin) net]
-        if {[$inst isDoNotTouch] || "dont_touch" in [dict get $net($net_name) flags]} {
+        # A dont-touch driver may not change, but an insert at its load leaves it as it is
+        if {[$inst isDoNotTouch] || [[$block findNet $net_name] isDoNotTouch]} {
             continue
         }
         set sink_id [dict get $state sink_id $pin]
@@ -1825,8 +1826,13 @@ proc qskew::snap::estimate_nets {names} {
         }
         set load [lindex [load_iterms $db_net] 0]
         if {$load ne ""} {
+            # Lift a dont-touch mark for the reconnection alone, since OpenDB refuses to disconnect such a pin
+            set inst [$load getInst]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             $load disconnect
             $load connect $db_net
+            $inst setDoNotTouch $held
         }
         lappend nets $name
     }

@@ -67,7 +67,8 @@ refused no_typical "no typical scene" $first $second
 refused same_scene_twice "is also in" $first $first $typical
 refused short_record "needs" $first [altered short $second sink {\s\S+$} {}] $typical
 
-# A good merge keeps one insert of each step count, the smallest that meets the limits
+# A good merge keeps, of each sink's edits within the limits and with one
+# direction, those not within 1 ps of a smaller kept edit in every scene
 set merged [file join $scratch good.merged]
 qskew::merge -out $merged {*}$files
 set records [qskew::read_records $merged]
@@ -75,36 +76,118 @@ set limits {}
 foreach record [qskew::merge_kind $records limits] {
     dict set limits {*}$record
 }
-set typical_edits {}
-foreach record [qskew::merge_kind [qskew::read_records $typical] edit] {
-    lassign $record id sink steps kind area slew cap
-    if {$kind eq "insert" && $slew <= [dict get $limits max_clock_slew] && $cap <= [dict get $limits max_clock_cap]} {
-        if {![dict exists $typical_edits $sink,$steps] || $area < [lindex [dict get $typical_edits $sink,$steps] 1]} {
-            dict set typical_edits $sink,$steps [list $id $area]
+
+# Edits and own shifts of the scene files
+set given {}
+set shifts {}
+set scene_names {}
+foreach file $files {
+    set file_records [qskew::read_records $file]
+    set names [lmap record [qskew::merge_kind $file_records scene] {lindex $record 0}]
+    lappend scene_names {*}$names
+    set typical_file [expr {$file eq $typical}]
+    foreach record [qskew::merge_kind $file_records edit] {
+        lassign $record id sink steps kind area slew cap
+        if {$typical_file || ![dict exists $given $id]} {
+            dict set given $id [list $sink $steps $kind $area $slew $cap]
         }
     }
+    foreach record [qskew::merge_kind $file_records delay] {
+        lassign $record id scene_name value
+        dict set shifts $id $scene_name $value
+    }
 }
+
+# Direction that the merge must give an edit, or empty where it must be left out
+proc direction {id steps} {
+    global shifts scene_names
+    if {$steps != 0} {
+        return $steps
+    }
+    set signs {}
+    foreach name $scene_names {
+        if {![dict exists $shifts $id $name]} {
+            return ""
+        }
+        set value [dict get $shifts $id $name]
+        lappend signs [expr {$value >= 0.5 ? 1 : ($value <= -0.5 ? -1 : 0)}]
+    }
+    set signs [lsort -unique $signs]
+    return [expr {[llength $signs] == 1 && $signs != 0 ? $signs : ""}]
+}
+
+proc near {first second} {
+    global shifts scene_names
+    foreach name $scene_names {
+        if {abs([dict get $shifts $first $name] - [dict get $shifts $second $name]) > 1.0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Expected ladder of each sink, smallest area and lowest identifier first
+set candidates {}
+set over 0
+set undirected 0
+dict for {id entry} $given {
+    lassign $entry sink steps kind area slew cap
+    if {$slew > [dict get $limits max_clock_slew] || $cap > [dict get $limits max_clock_cap]} {
+        incr over
+        continue
+    }
+    set steps [direction $id $steps]
+    if {$steps eq ""} {
+        incr undirected
+        continue
+    }
+    dict lappend candidates $sink [list $id $area $steps]
+}
+set expected {}
+set pruned 0
+dict for {sink entries} $candidates {
+    set kept_ids {}
+    foreach entry [lsort -real -index 1 [lsort -integer -index 0 $entries]] {
+        lassign $entry id area steps
+        set close [lmap other $kept_ids {expr {[near $id $other] ? $other : [continue]}}]
+        if {[llength $close]} {
+            incr pruned
+            continue
+        }
+        lappend kept_ids $id
+        dict set expected $id $steps
+    }
+}
+puts "  [dict size $given] edits given: $over over a limit, $undirected with no one direction, $pruned within 1 ps of a smaller one, [dict size $expected] to keep"
+if {!$pruned} {
+    fail "no edit lies within 1 ps of another in every scene, so the pruning goes unchecked"
+}
+
+# Kept edits against the expected ones
 set kept {}
 foreach record [qskew::merge_kind $records edit] {
     lassign $record id sink steps kind area slew cap
     if {$slew eq "-" || $cap eq "-"} {
         fail "edit $id has no slew or load after the merge"
     }
-    if {$kind ne "insert"} {
-        continue
-    }
-    if {[dict exists $kept $sink,$steps]} {
-        fail "two inserts of $steps steps kept for sink $sink"
-    }
-    dict set kept $sink,$steps $id
-    if {![dict exists $typical_edits $sink,$steps] || [lindex [dict get $typical_edits $sink,$steps] 0] != $id} {
-        fail "insert $id kept for sink $sink, $steps steps, but the smallest within limits is [expr {[dict exists $typical_edits $sink,$steps] ? [lindex [dict get $typical_edits $sink,$steps] 0] : {none}}]"
+    dict set kept $id $steps
+    if {![dict exists $expected $id]} {
+        lassign [dict get $given $id] given_sink given_steps given_kind given_area given_slew given_cap
+        set close [lmap other [dict keys $expected] {
+            expr {[lindex [dict get $given $other] 0] == $sink && [near $id $other] ? $other : [continue]}
+        }]
+        fail "$kind $id of sink $sink kept, but [expr {[llength $close] ? "it lies within 1 ps of kept edit [join $close {, }]" : "it is over a limit or has no one direction"}]"
+    } elseif {[dict get $expected $id] != $steps} {
+        fail "edit $id kept with STEPS $steps, but its own shifts give [dict get $expected $id]"
     }
 }
-if {[dict size $kept] != [dict size $typical_edits]} {
-    fail "[dict size $kept] inserts kept, [dict size $typical_edits] expected"
+dict for {id steps} $expected {
+    if {![dict exists $kept $id]} {
+        lassign [dict get $given $id] sink given_steps kind area
+        fail "$kind $id of sink $sink (area $area) left out, but no smaller kept edit lies within 1 ps of it in every scene"
+    }
 }
-puts "  [dict size $kept] inserts kept, one for each sink and step count"
+puts "  [dict size $kept] edits kept"
 
 # Clock names come from the first scene
 set alt_clocks {}

@@ -3,7 +3,7 @@
 
 set fields {
     qskew-snapshot 4 units 3 scene 6 limits 2 clock 2 net 6 sink 6 movable 2
-    arrival 3 edit 8 delay 3 side 4 endpoint 5 arc 7 mean 4 keepout 5
+    arrival 3 edit 8 delay 3 side 4 load 4 added 3 endpoint 5 arc 7 mean 4 keepout 5
 }
 set limit_keys {
     hold_guard setup_guard baseline_wns area_budget max_clock_slew
@@ -51,6 +51,8 @@ array set endpoint {}
 array set limit {}
 array set kind_count {}
 set delays {}
+set loads {}
+set added_nets {}
 set cores 0
 foreach line $lines {
     incr number
@@ -138,6 +140,10 @@ foreach line $lines {
         edit {
             lassign $rest id sink_id steps edit_kind area slew cap arguments
             declared $where sink $sink_id
+            if {$edit_kind ni {insert remove resize move} || ![string is integer -strict $steps]} {
+                fail "$where: bad edit '$line'"
+                continue
+            }
             expect_time $where $slew
             if {![string is double -strict $cap] || ![string is double -strict $area]} {
                 fail "$where: area or load not a number"
@@ -164,6 +170,27 @@ foreach line $lines {
             declared $where net $net_id
             declared $where scene $scene_name
             expect_time $where $time
+        }
+        load {
+            lassign $rest net_id cap slew slope
+            declared $where net $net_id
+            if {[dict exists $loads $net_id]} {
+                fail "$where: second load record of net $net_id"
+            }
+            if {![string is double -strict $cap] || ![string is double -strict $slope]} {
+                fail "$where: load or slope not a number"
+            }
+            expect_time $where $slew
+            dict set loads $net_id $where
+        }
+        added {
+            lassign $rest id net_id value
+            declared $where edit $id
+            declared $where net $net_id
+            if {![string is double -strict $value]} {
+                fail "$where: added load '$value' is not a number"
+            }
+            dict lappend added_nets $net_id $where
         }
         endpoint {
             lassign $rest id pin endpoint_kind capture target
@@ -219,6 +246,21 @@ foreach id [array names edit] {
         }
     }
 }
+dict for {net_id places} $added_nets {
+    if {![dict exists $loads $net_id]} {
+        fail "[lindex $places 0]: added load on net $net_id, which has no load record"
+    }
+}
+
+# Only a single scene may leave a tap move or a resize without its direction
+set single [expr {[array size scene] == 1}]
+foreach id [lsort -integer [array names edit]] {
+    lassign $edit($id) sink_id steps edit_kind
+    if {$steps == 0 && !($single && $edit_kind in {move resize})} {
+        fail "edit $id is a $edit_kind with a step count of 0 in a snapshot of [array size scene] scenes"
+    }
+}
+puts "  [dict size $loads] load records, [llength [concat {*}[dict values $added_nets]]] added records"
 
 # Contents the tiny block must show
 if {$expectation eq "tiny"} {
@@ -229,7 +271,7 @@ if {$expectation eq "tiny"} {
     if {![info exists movable] || [lsort $movable] ne $want} {
         fail "movable sinks are '[expr {[info exists movable] ? [lsort $movable] : {}}]', expected '$want'"
     }
-    foreach {kind_name minimum} {scene 5 net 20 sink 100 edit 6 endpoint 100 arc 50 mean 9} {
+    foreach {kind_name minimum} {scene 5 net 20 sink 100 edit 6 load 1 added 6 endpoint 100 arc 50 mean 9} {
         if {![info exists kind_count($kind_name)] || $kind_count($kind_name) < $minimum} {
             fail "fewer than $minimum $kind_name records"
         }
@@ -263,7 +305,7 @@ if {$expectation eq "tiny"} {
         }
     }
     set edit_kinds [lsort -unique [lmap {id entry} [array get edit] {lindex $entry 2}]]
-    foreach wanted {insert remove} {
+    foreach wanted {insert remove resize move} {
         if {$wanted ni $edit_kinds} {
             fail "no $wanted edit (found $edit_kinds)"
         }

@@ -223,13 +223,30 @@ foreach edit $edits {
 }
 puts "$parent_moves moves of a whole step checked against the parent net"
 
-# With no radius, no edit has a step count of 0
-if {$mode eq "none"} {
-    set zero [lmap edit $edits {expr {[lindex $edit 2] == 0 ? [lindex $edit 0] : [continue]}}]
-    if {[llength $zero]} {
-        fail "[llength $zero] edits have a step count of 0 (first [lindex $zero 0]) with no tap radius"
+# A single scene leaves only tap moves and resizes at a step count of 0, and every resize there
+set unsigned {}
+foreach edit $edits {
+    lassign $edit id sink steps kind
+    if {$steps == 0} {
+        dict lappend unsigned $kind $id
+    } elseif {$kind eq "resize"} {
+        fail "resize $id has a step count of $steps in the export of one scene"
     }
-    puts "[llength $edits] edits, [llength $zero] with a step count of 0"
+}
+dict for {kind ids} $unsigned {
+    if {$kind ni {move resize}} {
+        fail "[llength $ids] ${kind}s have a step count of 0 (first [lindex $ids 0])"
+    }
+}
+puts "step count of 0: [expr {[dict size $unsigned] ? [join [lmap {kind ids} $unsigned {format "%d %ss" [llength $ids] $kind}] {, }] : {none}}]"
+
+# With no radius, no tap move
+if {$mode eq "none"} {
+    if {[dict exists $unsigned move]} {
+        set zero [dict get $unsigned move]
+        fail "[llength $zero] moves have a step count of 0 (first [lindex $zero 0]) with no tap radius"
+    }
+    puts "[llength $edits] edits, no tap move"
     if {$failures} {
         exit 1
     }
@@ -456,12 +473,10 @@ proc refusal {pin name} {
 set tap_edits {}
 foreach edit $edits {
     lassign $edit id sink steps kind area slew cap arguments
-    if {$steps != 0} {
+    if {$steps != 0 || $kind ne "move"} {
         continue
     }
-    if {$kind ne "move"} {
-        fail "edit $id has a step count of 0, but is a $kind"
-    } elseif {![dict exists $movable_pins $sink]} {
+    if {![dict exists $movable_pins $sink]} {
         fail "tap move $id is on sink $sink, which is not movable"
     } else {
         dict lappend tap_edits [dict get $movable_pins $sink] $edit

@@ -68,6 +68,18 @@ set edits {
         {-1.500 -0.700 -1.100} {}}
     {10 3 0 move 0 move:u_gate_c/CLK:clknet_1_2_leaf:clknet_1_3_leaf
         {4.000 2.000 3.000} {{6 0.700 0.300 0.500}}}
+    {11 3 0 resize 0.0437 resize:clkbuf_1_2_leaf:BUFx2_ASAP7_75t_R:BUFx5_ASAP7_75t_R
+        {1.200 0.600 0.900} {{2 -0.100 -0.050 -0.080}}}
+    {12 3 0 resize 0.0292 resize:clkbuf_1_2_leaf:BUFx2_ASAP7_75t_R:BUFx4_ASAP7_75t_R
+        {-3.000 -1.800 -2.400} {{2 0.100 0.050 0.080}}}
+    {13 3 0 resize 0.0583 resize:clkbuf_1_2_leaf:BUFx2_ASAP7_75t_R:BUFx6f_ASAP7_75t_R
+        {0.800 -0.600 0.100} {}}
+    {14 3 0 resize 0.0729 resize:clkbuf_1_2_leaf:BUFx2_ASAP7_75t_R:BUFx8_ASAP7_75t_R
+        {3.000 0.499 2.000} {}}
+    {15 1 1 insert 0.4374 insert:qskew1_buf_1_15:BUFx8_ASAP7_75t_R:u_ram_a/clk:clknet_1_0_leaf:qskew1_net_1_15:10.0000:12.0000
+        {21.900 11.300 15.900} {{3 -0.700 -0.350 -0.500}}}
+    {16 1 1 insert 0.2916 insert:qskew1_buf_1_16:BUFx4_ASAP7_75t_R:u_ram_a/clk:clknet_1_0_leaf:qskew1_net_1_16:10.5000:12.0000
+        {22.000 11.500 15.500} {{3 -0.800 -0.400 -0.600}}}
 }
 
 set limits {
@@ -252,6 +264,16 @@ expect_dropped merge.tap.near_zero_typical 5
 expect_dropped merge.tap.near_zero_first 6
 expect_dropped merge.tap.zero 7
 
+# Resizes written with a step count of 0 take their direction as tap moves do
+expect_kept merge.resize.later 11 1
+expect_kept merge.resize.earlier 12 -1
+expect_dropped merge.resize.mixed 13
+expect_dropped merge.resize.near_zero 14
+
+# Of two edits within 1 ps in every scene, the smaller stays, or the lower identifier at equal area
+expect_dropped merge.prune.larger 15
+expect_dropped merge.prune.equal_area 16
+
 # Other edits pass through unchanged
 expect_kept merge.tap.insert_untouched 1 1
 expect_kept merge.tap.remove_untouched 8 -1
@@ -278,16 +300,15 @@ if {$movable ne {1 3}} {
     pass merge.tap.movable "sinks 1 and 3 movable, sink 2 with every tap move left out is not"
 }
 
-# A step count of 0 on any other kind is refused, naming the edit and its kind, and nothing is written
-foreach {id kind} {1 insert 8 remove 9 resize} {
+# A step count of 0 on an insert or a remove is refused, naming the edit and its kind, and nothing is written
+foreach {id kind} {1 insert 8 remove} {
     set name merge.tap.refused_$kind
     set case_paths [write_case zero_$kind [dict create $id 0]]
     set out [file join $work zero_$kind.merged]
-    set wanted "edit $id is an? $kind with a step count of 0, which only a tap move may have"
     if {![catch {qskew::merge -out $out {*}$case_paths} message]} {
         failure $name "edit $id ($kind) with a step count of 0 was accepted"
-    } elseif {![regexp "\\m$wanted\$" $message]} {
-        failure $name "refused with '$message', which does not name edit $id as a $kind whose step count of 0 only a tap move may have"
+    } elseif {![regexp "\\medit $id\\M" $message] || ![regexp "\\m$kind\\M" $message] || ![string match "*step count of 0*" $message]} {
+        failure $name "refused with '$message', which does not name edit $id, its kind $kind and its step count of 0"
     } elseif {[file exists $out] || [file exists $out.tmp]} {
         failure $name "refused, but a merged file was written"
     } else {

@@ -88,7 +88,7 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 
 | checks | what they show |
 |---|---|
-| `exported.*`, `merge.*`, `read.*`, `spef.read` | every scene exports in its own process, the merge keeps one insert per step count and refuses snapshots that differ, and the reader refuses a short record |
+| `exported.*`, `merge.*`, `read.*`, `spef.read` | every scene exports in its own process, and the merge refuses snapshots that differ. Of each sink's edits within the slew and load limits and with one direction, the merge must keep exactly those that lie more than 1 ps from every smaller kept edit in at least one scene, taken by area and then by identifier, and the tiny block must have such a pair. The reader checks every record against the File formats guide, `load` and `added` among them, fails an `added` record on a net without a `load` record, and a step count of 0 other than on a tap move or a resize of a single scene, and refuses a short record |
 | `trials` | every trial edit, and its undo, agrees with a full estimate of the parasitics |
 | `sides.own` | no sample of a side shift holds a pin that moves with the edit itself, comparing database pins rather than their names, so that a mix of escaped and plain names is caught |
 | `sides.retimed` | under a full estimate, every sink that does not move with an edit moves by the sum of the side shifts recorded on its net and on the nets above it, within 2 ps |
@@ -103,11 +103,12 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `block.*`, `network.*`, `parser.refused`, `before.*`, `mend.*`, `after.*`, `connections.*` | `tcl/mux_port_check.sh`, which `tcl/run.sh` calls, takes the clock mux block of `cases/mux_port` to its clock tree. There the net from clock port clk_b to the mux breaks the 320 ps slew limit at the slow corner in both modes, and no other pin breaks a limit. The checks show that the measurement counts it in each mode and refuses a report line it cannot read, that the mend clears it in both modes with no `# unmended` line and without writing the database, and that the applied list rewires no other net. |
 | `weaken`, `count.*`, `measure.*`, `judge.weak`, `judge.refused`, `judge.mended`, `mend.*`, `apply`, `bars.*` (clock-pin slew) | `tcl/clock_pin_check.sh`, which `tcl/run.sh` calls, swaps the driver of the tiny block's leaf with the most register clock pins (17, on `clknet_3_7__leaf_clk_regs`) for a hold buffer in a copy of the tree database, which puts those pins at 161.7 ps against the 60 ps clock-pin limit at typical. The checks show that the measured count, pin population and worst pin agree with a plain listing of signoff's population, that a typical scene without the limit stops the measurement, that the judge rejects the weakened copy for its clock pins, and that the mend, run at the slow scene and then at typical from the slow scene's list, clears them with buffers driven from the weakened net, with no `# unmended` line. A mend from its own list must add nothing, the applied list must leave no pin over the limit, and the bar table must give each variant's count and fail the clock-pin line of a result that keeps the weakened leaf. Crafted inputs show that the count comparison, the judge check, the series check of the mend's list and the bar-table check can fail. |
 | `mend.*`, `tighten.*`, `pick.sink`, `mixed.copy`, `spoiled`, `refused.*`, `weak.untouched` (mend timing) | `tcl/mend_timing_check.sh`, which `tcl/run.sh` calls, weakens the same leaf as the clock-pin checks and exports the weakened copy at the slow, fast and typical scenes of the first mode, as the route pass exports its start. Given the merged snapshot, the mend, run at the slow scene and then at typical, must clear the clock pins, and its line for the net must say whether it kept every timing arc of the shifted sinks. Copies of the snapshot then put arcs at their bound, min(guard, start). When every arc of the 17 sinks on the net is at its bound, every trial that clears the net breaks an arc, so the line must report broken arcs. When every arc of the one sink there whose arcs break on a shift either way (`valid_q`) is at its bound, the first buffer must break its arcs, and the line must end either with broken arcs or with every arc kept after a further buffer. There can be no more of them than the sinks on the net launch or capture, the worst one named must be such an arc, and it must lose slack when the applied list is timed again. Arcs of the other sinks at their bound must change neither the list nor the line. Without a snapshot the mend must write the list that it writes with the smallest buffer alone, which clears the net with one insert. With every arc raised by 1000 ps, so that none can break, it must write the list that it writes without a snapshot, on the weakened copy and on a copy where 8 of the net's loads already sit behind a buffer. On that copy, with the arcs of the 8 sinks behind the buffer at their bound, the line must report broken arcs, because a shift at the buffer's input moves every sink below it. A snapshot of the tree database, one without a typical scene, a version 2 header, a change list, an arc with a field missing, an arc that names an undeclared endpoint or launch sink, a snapshot without `hold_guard` or `setup_guard`, and a missing file must each stop the mend with a message that names the file and the fault, and no list may be written. The weakened database must be left as it was. |
-| `merge.tap.*`, `export.*`, `flag`, `taps.*` (tap moves) | `tcl/tap_check.sh`, which `tcl/run.sh` calls, first merges three hand-written scenes (`tcl/tap_merge_check.tcl`). A tap move whose own shift is at least +0.5 ps in every scene must get STEPS 1, one at most -0.5 ps in every scene -1, and one with mixed signs or a shift within 0.5 ps of zero in any scene must be left out with its delay and side lines. A sink whose only edits were left out must not be listed as movable. An insert, remove or resize with STEPS 0 must be refused with nothing written, and the message must read like `edit 8 is a remove with a step count of 0, which only a tap move may have`. The script then exports the tiny block's slow scene from a copy of the tree database with the radius unset and at 0, where no edit may have STEPS 0 and every move must go to the parent net, and at -5, `12um`, `nan` and `inf`, which must be refused with nothing written and a message that names `tap_radius` and the value. It also exports at 15 um, once from that copy and once from a second copy in which the nearest offered taps of four sinks are marked (one net dont-touch, one driver `FIRM`, one `LOCKED` and one leaf driver swapped for an inverter). `tcl/tap_export_check.tcl` derives the taps from OpenDB and the Liberty functions alone. It finds every SRAM and clock-gate clock pin in the database and fails if the snapshot lists a different set. The net above a chain of buffers and inverters stands for the root, gate, mux or divider, and a tap's distance is taken from its driver's center to the clock pin's average position. A net can serve a sink when it lies within the radius and has the same chain top and polarity, unless it is the sink's present net, the parent of any SRAM's or clock gate's net, marked, or a net with one load. The net goes to the nearest of the pins it can serve, and every movable sink must get the nearest four of its nets, or all of them where it has fewer, nearest first. Distances within 0.001 um of each other or of the radius may go either way. The check then recomputes the taps with each rule dropped in turn and fails if a rule changes no sink's taps. On the unmarked copy this is asked of the nearest pin, the limit of four, the parent, single-load, chain-top and radius rules, and on the marked copy of the marks and the polarity. All six SRAM and clock-gate pins of the tiny block are movable, so it cannot show whether a pin that is not movable keeps the nets nearest to it. |
+| `merge.tap.*`, `export.*`, `flag`, `taps.*` (tap moves) | `tcl/tap_check.sh`, which `tcl/run.sh` calls, first merges three hand-written scenes (`tcl/tap_merge_check.tcl`). A tap move whose own shift is at least +0.5 ps in every scene must get STEPS 1, one at most -0.5 ps in every scene -1, and one with mixed signs or a shift within 0.5 ps of zero in any scene must be left out with its delay and side lines. A sink whose only edits were left out must not be listed as movable. A resize with STEPS 0 (`merge.resize.*`) takes its direction by the same rule. Of two edits of a sink within 1 ps of each other in every scene, the larger must be left out, and at equal area the one with the higher identifier (`merge.prune.*`). An insert or a remove with STEPS 0 must be refused with nothing written, and the message must name the edit, its kind and the step count of 0. The script then exports the tiny block's slow scene from a copy of the tree database with the radius unset and at 0, where no move may have STEPS 0, every resize must have it, no other kind may, and every move must go to the parent net, and at -5, `12um`, `nan` and `inf`, which must be refused with nothing written and a message that names `tap_radius` and the value. It also exports at 15 um, once from that copy and once from a second copy in which the nearest offered taps of four sinks are marked (one net dont-touch, one driver `FIRM`, one `LOCKED` and one leaf driver swapped for an inverter). `tcl/tap_export_check.tcl` derives the taps from OpenDB and the Liberty functions alone. It finds every SRAM and clock-gate clock pin in the database and fails if the snapshot lists a different set. The net above a chain of buffers and inverters stands for the root, gate, mux or divider, and a tap's distance is taken from its driver's center to the clock pin's average position. A net can serve a sink when it lies within the radius and has the same chain top and polarity, unless it is the sink's present net, the parent of any SRAM's or clock gate's net, marked, or a net with one load. The net goes to the nearest of the pins it can serve, and every movable sink must get the nearest four of its nets, or all of them where it has fewer, nearest first. Distances within 0.001 um of each other or of the radius may go either way. The check then recomputes the taps with each rule dropped in turn and fails if a rule changes no sink's taps. On the unmarked copy this is asked of the nearest pin, the limit of four, the parent, single-load, chain-top and radius rules, and on the marked copy of the marks and the polarity. All six SRAM and clock-gate pins of the tiny block are movable, so it cannot show whether a pin that is not movable keeps the nets nearest to it. |
 | `export.*`, `fanout.*`, `sites.*`, `apply.*` (export limits) | `tcl/export_limits_check.sh`, which `tcl/run.sh` calls, exports the tiny block's slow scene without limits and counts, from OpenDB, the loads of every net that moves are offered onto. A fanout limit of 0 must give the same edits as none. At the largest sum of loads and offered moves nothing may change, and one below it the moves onto the nets at that sum must go while every other move, insert, removal and resize stays. It then fills every free site within 2.5 um of each offered insert with fixed cells in a copy and exports it with and without a displacement limit of 1 um. Every insert must lie within 1 um of a free site, and a first buffer that was moved must sit at the nearest free site to its place, within 10 um, with the sites that the moved buffers of other sinks take counted as occupied. The longest insert of every sink, applied at once, must legalize within 1 um, and the places offered without the limit must not. |
 | `good`, bad settings, `env_missing` (settings) | `tcl/settings_check.sh` runs `scripts/qskew_pass.sh`, or the pass script given as its argument, on a throwaway design under `build/settings-tests` whose scripts are linked from the checkout. Good settings must reach the step. A guard, displacement or halo that is not a number, a fanout limit that is not a whole number, a missing SDC and a missing `qskew.env` must each stop the pass with a non-zero status and a message that names the setting, before any file or folder is written. |
 | `plant`, `input.drc`, `route`, `result`, `result.drc` (route crossing) | `tcl/route_crossing_check.sh` removes the fillers of the routed tiny IHP SG13G2 block in a scratch session and finds free sites for an `sg13g2_buf_1` whose input pin has every Metal2 track over it taken by the wire of an untouched net, for an insert in front of the nearest register clock pin. The route apply must write its output, keep the buffer on the planted sites, name every crossing net among those it routes again, and leave every net routed, with no violation in a fresh DRC check that the input lacks. Before the route apply routed crossing nets again, this case left two Metal Spacing violations on Metal2 at the buffer's input pin. |
 | `measure.*`, `units.*` (units) | `tcl/units_check.sh` takes the tiny IHP SG13G2 block of `cases/tiny_ihp`, whose Liberty time unit is the nanosecond, to its tree and measures its slow and typical scenes. Setup and hold WNS and TNS, every target slack, target TNS and WNS, and the worst clock-pin slew must equal the timer's figures in ns times 1000 within 0.002 ps, and every instance that the Liberty text marks `clock_gating_integrated_cell` must have its enable among the targets. Every row of the noise step, run on the placement estimate written as SPEF, must equal the timer's slacks in the same way. |
+| `cells.*`, `mark.*`, `export.*`, `merge.*`, `read.*`, `ladder.*`, `case.*`, `control.*`, `apply.*` (ladders) | `tcl/ladder_check.sh`, which `tcl/run.sh` calls last, works on the tree databases of both tiny blocks. `tcl/ladder_check.tcl` derives the clock buffer list from the typical Liberty, OpenDB and the flow's `DONT_USE_CELLS` alone (every cell the timer takes for a buffer whose name contains `buf` and whose master the database has, less the dont-use patterns), and `scripts/qskew_buffers.tcl` must give the same cells (12 on ASAP7, 5 on IHP SG13G2), drop a cell that an added dont-use pattern names, and narrow the list to the two cells that `QSKEW_BUFFERS` names. A hold or delay cell, a cell of another threshold voltage, an unknown name and a dont-use cell in `QSKEW_BUFFERS` must each stop it with a message that names the cell and no list. The slow and typical scenes of both blocks are exported with the whole list and merged. In the export of one scene every SRAM and clock-gate pin whose net and cell are not dont-touch must have a chain of one to four buffers of one cell of the list, in every cell and length. A resize must change the buffer that drives its sink alone, which is no inverter, clock gate, fixed or dont-touch cell and whose input is on no dont-touch net, to another cell of the list of the same height. Every such cell that fits at the site must be offered, and no other. A cell fits where a stretch of its width on the row's site grid covers the present cell and meets no other cell, macro with the `QSKEW_HALO` halo, or placement blockage, and a fit that the halo alone decides is printed and may go either way. On ASAP7 the resizes must go both to wider and to narrower cells. No edit may change a pin on a dont-touch net, remove or resize a fixed or dont-touch cell, move a sink across an odd number of inverters, or remove anything but a buffer. In the typical scene and in the merged snapshot every `load` record must have a load, slew and slope above zero, every net that an `added` record names must have a `load` record, and each edit must name exactly the nets that the user guide says it changes: an insert the sink's net, a move both nets (negative on the one it leaves, positive on the other), a remove the net above, and a resize the net above, with the sign of the Liberty input-pin change where that is over 5%. Marked copies of the ASAP7 tree (`mark.*`) must then show their rule (`case.*`), and the unmarked export the opposite (`control.*`), so that each mark decides something. With the nets above the egress gates' own buffers dont-touch, those buffers are neither removed nor resized while the gates keep their inserts. With the lane gates' shared leaf dont-touch, the lane gates get no edit. With the net above the SRAMs' leaf buffer dont-touch, no SRAM is moved onto it. With one SRAM cell dont-touch, that SRAM gets no edit and the other keeps its inserts. With one egress buffer `FIRM` and the other dont-touch, neither is resized or removed and both gates keep their inserts. With one egress buffer boxed in by abutting fixed cells and the other by placement blockages, neither gets a wider cell and both keep narrower ones. With the egress buffers, the buffer above them, the SRAMs' leaf buffer and the buffer above it swapped for inverters, which keeps every sink's parity, no egress buffer is removed or resized and no SRAM is moved onto the net above its leaf. `qskew::apply` must refuse an insert and a resize whose cell is outside its list, and an insert with no list, and on the dont-touch copy the removal, resize, move and insert that the marks forbid, each with a message that names the change list and line 2 and with the input database unchanged, while the same lists apply to the unmarked copy. With `-rejected` it must name the refused removal's instance and line in an exclusion record. |
 
 The judge cases start from the figures of the full-size route pass, which must be kept, and change one rule's inputs each: a negative WNS that gets worse, target TNS that falls, each violation count rising by one, a scene or a key the judge needs left out. The port budget cases move every reference arrival by 5 ps and every port figure by what that shift costs, so the held figures equal the base's, and then take 4.2 ps or 2.5 ps from one held figure or leave a key out. The comment at the top of each table gives its columns.
 
