@@ -823,8 +823,9 @@ where that test or run exists and passes today.
        apply refuses a resize of a cell with a pin on one. Apply names each
        record it rejects (``-rejected``), and every later round of the
        route pass solves without them (``--exclude``).
-     - engine cases ``exclude_*``; Tcl-layer checks of the export and apply
-       on the tiny block; frozen check of every full-size result
+     - engine cases ``exclude_*``; Tcl-layer ladder checks
+       (``ladder.dont_touch``, ``apply.dont_touch_*``, ``apply.rejected``);
+       frozen check of every full-size result
      - tests covered, no full-size run
    * - DR-14
      - An LVT swap of a shared leaf driver counted as a step of the node
@@ -894,19 +895,21 @@ where that test or run exists and passes today.
      - One cell list, the platform's clock buffers in every drive strength
        and threshold voltage less the flow's dont-use cells, for the export,
        the mend and apply. Apply refuses a cell outside it.
-     - Tcl-layer checks on the tiny blocks
-     - see tests/README.md
+     - Tcl-layer ladder checks on the tiny blocks (``cells.*``, ``apply.*``)
+     - covered
    * - DR-22
      - A move across an inverter pair gives the sink the opposite edge.
      - minor
      - One-step-earlier moves and removals cross only a buffer, and a tap
        must have the same inversion parity from the root.
-     - Tcl-layer checks on the tiny blocks
-     - see tests/README.md
+     - Tcl-layer ladder checks on the tiny block (``ladder.parity``,
+       ``case.inverted``)
+     - covered
    * - DR-23
      - An upsize that does not fit in place is legalized away from its pin.
      - minor
      - A wider cell is offered only where a free stretch of its width
        covers the present cell, clear of cells, halos and blockages.
-     - Tcl-layer checks on the tiny blocks
-     - see tests/README.md
+     - Tcl-layer ladder checks on the tiny block (``ladder.resizes`` with a
+       driver boxed in by fixed cells and another by blockages)
+     - covered
