@@ -197,16 +197,27 @@ proc qskew::apply {args} {
     }
 
     # The legalizer may exceed its displacement limit rather than fail, so hold it to the limit here
+    # Every cell over the limit is named, so that a later round offers none of them again.
+    set far {}
     foreach name $moved {
         set inst [$block findInst $name]
         lassign [dict get $requested $name] x y
         lassign [$inst getLocation] placed_x placed_y
         set distance [expr {abs([dbu_to_um $block $placed_x] - $x) + abs([dbu_to_um $block $placed_y] - $y)}]
         if {$distance > $max_displacement} {
-            set message "qskew::apply: legalization failed: $name had to move [format %.2f $distance] um from where its record placed it, more than $max_displacement um"
-            apply_reject $rejected $path [apply_placed_records $records $name] $message
-            error $message
+            lappend far $name [format %.2f $distance]
         }
+    }
+    if {[llength $far]} {
+        set first_message ""
+        foreach {name distance} $far {
+            set message "qskew::apply: legalization failed: $name had to move $distance um from where its record placed it, more than $max_displacement um"
+            apply_reject $rejected $path [apply_placed_records $records $name] $message
+            if {$first_message eq ""} {
+                set first_message $message
+            }
+        }
+        error "$first_message[expr {[llength $far] > 2 ? " ([expr {[llength $far] / 2 - 1}] more over the limit)" : ""}]"
     }
     if {[catch {tee -variable check_log {check_placement -verbose}} message]} {
         set message "qskew::apply: check_placement failed: $message"

@@ -42,8 +42,9 @@ sed -n '/^scenes=()/,/^corner_libs() {/p' "$pass_script" | sed '$d' >"$out/scene
 
 # Check the extracted text before any case uses it
 problem=""
-for wanted in route_pass route_round judge_round rejection_reasons timing_only tns_only fewer_clock_violations \
-    clock_violation_count mend_loss_within mend_decision step_time elapsed say; do
+for wanted in route_pass route_round route_apply solve exclude_rejected broken_hard_constraints worst_setup figure \
+    judge_round rejection_reasons timing_only tns_only fewer_clock_violations clock_violation_count \
+    mend_loss_within mend_decision step_time elapsed say; do
     if ! grep -q "^$wanted() {" "$out/functions.sh"; then
         problem="no $wanted in $pass_script"
         break
@@ -56,31 +57,7 @@ elif [ -z "$problem" ] && ! grep -q '^check_scenes=' "$out/scenes.sh"; then
 fi
 if [ -n "$problem" ]; then
     fail extract "$problem"
-    # Stop the pass, writing no result, when a step of a round cannot run
-stopped_case() {
-    local name=$1 wanted=$2 status
-    status=$(cat "$out/$name/status")
-    if [ "$status" != 0 ] && [ ! -f "$out/$name/results/tool_route/6_final.odb" ] \
-            && grep -q -- "$wanted" "$out/$name/stdout" "$out/$name/stderr"; then
-        pass "$name.stopped" "exit $status: $wanted"
-    else
-        fail "$name.stopped" "exit $status, tool_route $( [ -f "$out/$name/results/tool_route/6_final.odb" ] && echo written || echo absent), no '$wanted'"
-    fi
-}
-
-make_case fail_mend_measure "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000"
-fail_measure=mend/edited run_pass fail_mend_measure real 30
-stopped_case fail_mend_measure "stub measure_all: measure of .*mend/edited failed"
-
-make_case fail_round_measure "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000"
-fail_measure=round1/edited run_pass fail_round_measure real 30
-stopped_case fail_round_measure "stub measure_all: measure of .*round1/edited failed"
-
-make_case fail_engine "round1/func_slow:target_tns=-145.000"
-fail_solve=1 run_pass fail_engine real 30 mend=none
-stopped_case fail_engine "the engine wrote no change list"
-
-echo "route wiring: $passed passed, $failed failed"
+    echo "route wiring: $passed passed, $failed failed"
     exit 1
 fi
 pass extract "$(grep -c '() {' "$out/functions.sh") functions, scene list of $(wc -l <"$out/scenes.sh") lines"
@@ -96,28 +73,78 @@ scene_names=$(
 )
 echo "route wiring cases in $out, scenes $(cut -d' ' -f1 <<<"$scene_names" | tr '\n' ' ')"
 
-# Stand-ins for every step that runs openroad, the engine or the flow. Each
-# one logs its arguments to the case's calls.log and writes small files where
-# the pass reads them. The clock is a file that a round moves on by its
-# planned minutes, so that the time checks do not depend on the machine.
+# Change list of a round, from the case's lists folder or one insert named
+# after the round, with no record when the plan gives the round no edits.
+# The engine stand-in and the mend stand-in both write through it.
+cat >"$out/lists.sh" <<'EOF'
+write_changes() {
+    local file=$1 round=$2
+    echo "qskew-changes 1 $design 0" >"$file"
+    [ "$(awk -v round="$round" '$1 == round { print $2 }' "$case_dir/plan")" != none ] || return 0
+    if [ -f "$case_dir/lists/$round" ]; then
+        cat "$case_dir/lists/$round" >>"$file"
+    else
+        echo "insert u_${round}_buf BUFx4_ASAP7_75t_R u_${round}_ram/clk clknet_0 qskew_net_$round 10.0 20.0" >>"$file"
+    fi
+}
+EOF
+
+# Stand-in for the engine. It logs the snapshot it was given (by the
+# database that was exported), its reference, its exclusion file and the
+# names that file held at the time, and writes the round's list.
+cat >"$out/engine" <<'EOF'
+#!/bin/bash
+set -u
+source "$(dirname "$0")/lists.sh"
+[ "${1:-}" = solve ] || { echo "stub engine: no solve command" >&2; exit 2; }
+shift
+snapshot="" reference="" changes="" predict="" report="" exclude=""
+while [ $# -gt 0 ]; do
+    case $1 in
+        --snapshot) snapshot=$2 ;;
+        --reference) reference=$2 ;;
+        --changes) changes=$2 ;;
+        --predict) predict=$2 ;;
+        --report) report=$2 ;;
+        --exclude) exclude=$2 ;;
+        *) echo "stub engine: unknown argument $1" >&2; exit 2 ;;
+    esac
+    shift 2
+done
+round=$(basename "$(dirname "$changes")")
+echo "engine $round snapshot=$(sed 's/^snapshot of //' "$snapshot") reference=$reference exclude=${exclude:--}" >>"$case_dir/calls.log"
+if [ -n "$exclude" ]; then
+    echo "excluded $round $(awk 'NR > 1 { print $2 }' "$exclude" | sort | paste -sd' ')" >>"$case_dir/calls.log"
+fi
+if [ -n "${fail_solve:-}" ]; then
+    echo "$snapshot:1: stub engine refuses the snapshot" >&2
+    exit 1
+fi
+write_changes "$changes" "$round"
+: >"$predict"
+echo "# unfixed endpoints of $design: 0" >"$report"
+EOF
+chmod +x "$out/engine"
+
+# Stand-ins for every other step that runs openroad or the flow. Each one
+# logs its arguments to the case's calls.log and writes small files where
+# the pass reads them. The clock moves on by the case's tick at every
+# reading, so that a fast and a slow machine can be played.
 cat >"$out/stubs.sh" <<'EOF'
+source "$out/lists.sh"
+
 record() { echo "$*" >>"$case_dir/calls.log"; }
 
 date() {
     if [ "$*" = +%s ]; then
-        cat "$case_dir/clock"
+        local now
+        now=$(cat "$case_dir/clock")
+        echo $((now + tick)) >"$case_dir/clock"
+        echo "$now"
     else
         command date "$@"
     fi
 }
-
-advance() {
-    local minutes
-    minutes=$(awk -v round="$1" '$1 == round { print $3 }' "$case_dir/plan")
-    echo $(( $(cat "$case_dir/clock") + ${minutes:-1} * 60 )) >"$case_dir/clock"
-}
-
-has_edits() { [ "$(awk -v round="$1" '$1 == round { print $2 }' "$case_dir/plan")" != none ]; }
 
 # Take a measured folder's figures from the case's prepared sides
 measure_all() {
@@ -154,8 +181,9 @@ export_all() {
 
 stream() { record stream "$@"; }
 frozen_config() { record frozen_config "$@"; }
+flow_setting() { echo "stub_$1"; }
 
-# Let the judge run, and stand in for the engine's other Tcl calls
+# Let the judge run, and stand in for the other Tcl calls
 tclsh() {
     case ${2:-} in
         qskew::judge)
@@ -177,49 +205,67 @@ tclsh() {
     esac
 }
 
-write_changes() {
-    local file=$1 round=$2
-    echo "qskew-changes 1 $design 0" >"$file"
-    has_edits "$round" && echo "insert u_${round}_buf BUFx4_ASAP7_75t_R" >>"$file"
-    return 0
-}
-
 mend_clock_nets() {
     record mend_clock_nets "$@"
     write_changes "$3/mend.changes" "$(basename "$3")"
 }
 
-solve() {
-    record solve "$@"
-    if [ -n "${fail_solve:-}" ]; then
-        echo "stub solve: engine failed" >"$1/solve.log"
-        return 0
+# The route apply script, as the pass's own route_apply calls it. The case's
+# apply plan gives each round's outcome: ok, named:NAME,NAME (the apply
+# names those records in QSKEW_REJECTED), none (a router crash that names
+# nothing) or empty (a rejected file with no record).
+openroad() {
+    local script=${!#} dir round outcome name
+    if [[ $script != */qskew_route_apply.tcl ]]; then
+        echo "stub openroad: no stand-in for $script" >&2
+        return 1
     fi
-    write_changes "$1/changes" "$(basename "$1")"
-    : >"$1/predict"
-    echo "# unfixed endpoints of pktbuf: 0" >"$1/report"
-}
-
-route_apply() {
-    local round
-    round=$(basename "$4")
-    record route_apply "$@"
-    advance "$round"
-    echo "database of $round" >"$3"
-    echo "u_${round}_buf" >"$4/edited.list"
-    echo "qskew_route_apply: routed" >"$4/route_apply.log"
+    dir=$(dirname "$QSKEW_OUT")
+    round=$(basename "$dir")
+    record route_apply "$QSKEW_ODB" "$QSKEW_OUT" "$round"
+    outcome=$(awk -v round="$round" '$1 == round { print $2 }' "$case_dir/apply")
+    case ${outcome:-ok} in
+        ok)
+            echo "database of $round" >"$QSKEW_OUT"
+            awk '$1 == "insert" || $1 == "resize" || $1 == "remove" { print $2 }' "$QSKEW_CHANGES" >"$QSKEW_EDITED"
+            echo "qskew_route_apply: routed"
+            ;;
+        named:*)
+            [ -n "${QSKEW_REJECTED:-}" ] || { echo "stub openroad: no QSKEW_REJECTED"; return 1; }
+            for name in $(tr ',' ' ' <<<"${outcome#named:}"); do
+                echo "exclude $name line $(grep -n " $name " "$QSKEW_CHANGES" | cut -d: -f1 | head -n 1): qskew::apply: legalization failed: $name cannot be placed within 10 um" >>"$QSKEW_REJECTED"
+            done
+            echo "qskew_route_apply: qskew::apply: legalization failed"
+            return 1
+            ;;
+        empty)
+            [ -z "${QSKEW_REJECTED:-}" ] || : >"$QSKEW_REJECTED"
+            echo "[ERROR DRT-0218] stub router stopped"
+            return 1
+            ;;
+        none)
+            echo "[ERROR DRT-1231] stub router stopped on a pin"
+            return 1
+            ;;
+    esac
 }
 EOF
 
-# A round in one piece: log what it starts from, and write its routed
-# result, or return 1 when its plan has no edits
+# A round in one piece: log what it starts from and the export it solves
+# on, and write its routed result, or return 1 when its plan has no edits
 cat >"$out/round_stub.sh" <<'EOF'
 route_round() {
-    local dir=$2 round
+    local dir=$2 round given=fresh
     round=$(basename "$dir")
-    record route_round "$round" "$3" "$4" "$5" "$6"
-    advance "$round"
-    has_edits "$round" || return 1
+    mkdir -p "$dir"
+    if [ -n "${7:-}" ]; then
+        given=$(sed 's/^snapshot of //' "$7")
+        cp "$7" "$dir/snapshot"
+    elif [ "$6" = engine ]; then
+        echo "snapshot of $3" >"$dir/snapshot"
+    fi
+    record route_round "$round" "$3" "$4" "$5" "$6" "export=$given"
+    [ "$(awk -v round="$round" '$1 == round { print $2 }' "$case_dir/plan")" != none ] || return 1
     mkdir -p "$dir/edited"
     cp "$case_dir/prepared/$round/"*.figures "$dir/edited/"
     echo "database of $round" >"$dir/edited.odb"
@@ -261,7 +307,7 @@ EOF
 # Make a case folder with the pass's input files and a prepared figures
 # folder for the start and for each round's routed result. Every
 # SIDE/SCENE:KEY=VALUE argument sets one figure, where SIDE is start, mend,
-# round1, round2 or base, and SIDE and SCENE may be patterns. The start has
+# round1 to round5 or base, and SIDE and SCENE may be patterns. The start has
 # two clock-net slew violations at func_slow, which the mend clears unless a
 # setting puts them back.
 make_case() {
@@ -269,7 +315,7 @@ make_case() {
     shift
     local dir=$out/$name side folder scene role setting file
     rm -rf "$dir"
-    for side in start mend round1 round2 base; do
+    for side in start mend round1 round2 round3 round4 round5 base; do
         folder=$dir/prepared/$side
         [ "$side" = base ] && folder=$dir/work/measure/base
         mkdir -p "$folder"
@@ -289,31 +335,39 @@ make_case() {
             done
         done <<<"$scene_names"
     done
-    mkdir -p "$dir/results/tool"
+    mkdir -p "$dir/results/tool" "$dir/lists"
     echo "database of the start" >"$dir/results/tool/6_final.odb"
     echo "constraints of the start" >"$dir/results/tool/6_final.sdc"
     echo "u_tree_buf" >"$dir/work/tool.edited"
 }
 
+# Give a round of a case its own change list, one record an argument
+write_list() {
+    local name=$1 round=$2
+    shift 2
+    printf '%s\n' "$@" >"$out/$name/lists/$round"
+}
+
 # Run the real route_pass on a case in a strict shell, as the route step
 # runs it. MODE is stub for a round in one piece or real for the pass's own
-# route_round over stubbed steps. Each ROUND=none or ROUND=MINUTES argument
-# plans one round, which otherwise has edits and takes a minute.
+# route_round over stubbed steps. ROUND=none gives a round no edits,
+# ROUND=apply:OUTCOME sets its apply's outcome, rounds=N sets
+# QSKEW_ROUTE_ROUNDS (3 in the block's settings) and tick=S the seconds
+# that each reading of the clock takes (1 by default).
 run_pass() {
-    local name=$1 mode=$2 minutes=$3
-    shift 3
-    local dir=$out/$name round entry
+    local name=$1 mode=$2
+    shift 2
+    local dir=$out/$name round setting rounds="" tick=1
     : >"$dir/plan"
-    for round in mend round1 round2; do
-        entry="$round edits 1"
-        for setting in "$@"; do
-            [ "${setting%%=*}" = "$round" ] || continue
-            case ${setting#*=} in
-                none) entry="$round none 1" ;;
-                *) entry="$round edits ${setting#*=}" ;;
-            esac
-        done
-        echo "$entry" >>"$dir/plan"
+    : >"$dir/apply"
+    for setting in "$@"; do
+        case $setting in
+            rounds=*) rounds=${setting#rounds=} ;;
+            tick=*) tick=${setting#tick=} ;;
+            *=none) echo "${setting%%=*} none" >>"$dir/plan" ;;
+            *=apply:*) echo "${setting%%=*} ${setting#*=apply:}" >>"$dir/apply" ;;
+            *) echo "route_wiring_check.sh: case $name has an unknown setting $setting" >&2; exit 2 ;;
+        esac
     done
     echo 1000000 >"$dir/clock"
     : >"$dir/calls.log"
@@ -324,19 +378,20 @@ run_pass() {
     [ "$mode" = real ] && round_file=/dev/null
     (
         set -euo pipefail
-        design=$design
+        export design case_dir=$dir tick
+        export fail_solve=${fail_solve:-}
         root=$root
-        case_dir=$dir
         results=$dir/results
         work=$dir/work
         cores=1
         source "$root/flow/$design/qskew.env"
-        QSKEW_ROUTE_MINUTES=$minutes
+        [ -z "$rounds" ] || QSKEW_ROUTE_ROUNDS=$rounds
         source "$out/scenes.sh"
         measure_scenes=("${check_scenes[@]}")
         source "$out/functions.sh"
         source "$out/stubs.sh"
         source "$round_file"
+        engine=$out/engine
         route_pass
         echo "route pass returned"
     ) >"$dir/stdout" 2>"$dir/stderr"
@@ -362,11 +417,18 @@ expect() {
     fi
 }
 
+# Verdict lines with the judge's reasons and the excluded names cut off
+verdicts() {
+    sed -E -e 's/^((mend|round[0-9]+) (keep|reject):).*/\1/' -e 's/^((mend|round[0-9]+) apply failed).*/\1/' \
+        "$out/$1/work/route/verdicts.txt" 2>/dev/null | paste -sd'|'
+}
+
 # Every check on a case's run, given the expected rounds with their inputs,
 # the folders each round is judged against, the verdict lines, and the kept
-# rounds, the last of which supplies the final database
+# rounds, the last of which supplies the final database. A - leaves the
+# rounds or the verdicts to the case's own checks.
 check_pass() {
-    local name=$1 rounds=$2 against=$3 verdicts=$4 kept=$5
+    local name=$1 rounds=$2 against=$3 verdict_lines=$4 kept=$5
     local dir=$out/$name route=$out/$name/work/route expected_odb got round expected_list
 
     if [ "$(cat "$dir/status")" = 0 ] && grep -qx "route pass returned" "$dir/stdout"; then
@@ -377,9 +439,7 @@ check_pass() {
 
     [ "$rounds" = - ] || expect "$name.from" "$(calls "$name" route_round)" "$rounds"
     expect "$name.against" "$(calls "$name" judge)" "$against"
-
-    got=$(sed -E 's/^((mend|round1|round2) (keep|reject):).*/\1/' "$route/verdicts.txt" 2>/dev/null | paste -sd'|')
-    expect "$name.verdicts" "$got" "$verdicts"
+    [ "$verdict_lines" = - ] || expect "$name.verdicts" "$(verdicts "$name")" "$verdict_lines"
 
     got=$(paste -sd' ' "$route/kept.txt" 2>/dev/null)
     [ -f "$route/kept.txt" ] || got="no kept.txt"
@@ -387,7 +447,11 @@ check_pass() {
 
     expected_list=""
     for round in $kept; do
-        expected_list="$expected_list u_${round}_buf"
+        if [ -f "$dir/lists/$round" ]; then
+            expected_list="$expected_list $(awk '$1 == "insert" || $1 == "resize" || $1 == "remove" { print $2 }' "$dir/lists/$round" | paste -sd' ')"
+        else
+            expected_list="$expected_list u_${round}_buf"
+        fi
     done
     got=$(sort "$dir/work/route.edited" 2>/dev/null | paste -sd' ')
     [ -f "$dir/work/route.edited" ] || got="no route.edited"
@@ -407,24 +471,51 @@ check_pass() {
     expect "$name.written" "$got" "tool_route / tool_route tool/6_final.odb route.edited"
 }
 
-# Inputs of each round as calls() prints them
+# The exclusion file of a case holds a version 1 header for the block, and
+# then one record with a reason for each expected name and no other
+check_exclusions() {
+    local name=$1 expected=$2 file=$out/$1/work/route/exclude problem="" got
+    if [ ! -f "$file" ]; then
+        problem="no exclusion file"
+    elif [ "$(head -n 1 "$file")" != "qskew-exclude 1 $design" ]; then
+        problem="first line '$(head -n 1 "$file")'"
+    elif awk 'NR > 1 && !/^exclude [^ ]+ [^ ].*$/' "$file" | grep -q .; then
+        problem="a record without a name and a reason: $(awk 'NR > 1 && !/^exclude [^ ]+ [^ ].*$/' "$file" | head -n 1)"
+    fi
+    if [ -n "$problem" ]; then
+        fail "$name.exclude" "$problem"
+        return
+    fi
+    got=$(awk 'NR > 1 { print $2 }' "$file" | sort -u | paste -sd' ')
+    expect "$name.exclude" "$got" "$expected"
+}
+
+# Inputs of each round as calls() prints them: database, parasitics,
+# figures, kind, and the database whose export it solves on (fresh for a
+# new export of its own input)
 from_start="input.odb start.spef start"
 from_mend="mend/edited.odb mend/edited.spef mend/edited"
-from_round1="round1/edited.odb round1/edited.spef round1/edited"
-mend_round="mend $from_start mend"
-start_round1="round1 $from_start engine"
-mend_round1="round1 $from_mend engine"
-round2="round2 $from_round1 engine"
+mend_round="mend $from_start mend export=fresh"
+start_round1="round1 $from_start engine export=input.odb"
+mend_round1="round1 $from_mend engine export=fresh"
+carried_round1="round1 $from_mend engine export=fresh"
+on_mend() { echo "$1 $from_mend engine export=mend/edited.odb"; }
+on_start() { echo "$1 $from_start engine export=input.odb"; }
+on_round() { echo "$1 $2/edited.odb $2/edited.spef $2/edited engine export=${3:-fresh}"; }
 
 # Folders each round is judged against, as start|result
 mend_judged="start mend/edited"
-round1_by_start="start round1/edited"
-round1_by_mend="mend/edited round1/edited"
-round2_by_start="start round2/edited"
-round2_by_mend="mend/edited round2/edited"
+by_start() { echo "start $1/edited"; }
+by_mend() { echo "mend/edited $1/edited"; }
+by_round() { echo "$2/edited $1/edited"; }
 
 source "$root/flow/$design/qskew.env"
-echo "route wiring with QSKEW_ROUTE_MINUTES=$QSKEW_ROUTE_MINUTES, QSKEW_MEND_TNS_LOSS_PCT=$QSKEW_MEND_TNS_LOSS_PCT"
+echo "route wiring with QSKEW_ROUTE_ROUNDS=$QSKEW_ROUTE_ROUNDS, QSKEW_MEND_TNS_LOSS_PCT=$QSKEW_MEND_TNS_LOSS_PCT"
+if [ "$QSKEW_ROUTE_ROUNDS" = 3 ]; then
+    pass settings "QSKEW_ROUTE_ROUNDS=3, as the cases assume"
+else
+    fail settings "the cases assume QSKEW_ROUTE_ROUNDS=3 in flow/$design/qskew.env, which sets $QSKEW_ROUTE_ROUNDS"
+fi
 
 # Mends of each kind. The start's target TNS is -301.400 over alt_slow and
 # func_slow, and 1% of the baseline's is 3.014 ps.
@@ -433,143 +524,186 @@ mend_clock=("mend/func_slow:target_tns=-152.700")
 mend_carried=("mend/func_slow:target_tns=-190.200")
 mend_dropped=("mend/func_slow:target_tns=-140.000" "mend/alt_fast:max_fanout_violations=1")
 
-# Kept mend at -140 ps. Round 1 at -120 ps beats it, and at -145 ps loses
-# to it but beats the start.
+# A kept result breaks a hard constraint when a slow or fast hold WNS falls
+# below the smaller of the 5 ps guard and the start's 0.310 ps. The judge
+# keeps a positive hold loss, so these rounds are kept and the pass goes on.
+breaks_hold=0.200
+
+# Kept mend at -140 ps. Round 1 at -120 ps beats it and breaks nothing, so
+# the pass stops there with rounds to spare.
 make_case kept_round1 "${mend_kept[@]}" "round1/func_slow:target_tns=-120.000"
-run_pass kept_round1 stub 30
-check_pass kept_round1 "$mend_round|$mend_round1" "$mend_judged|$round1_by_mend" \
+run_pass kept_round1 stub
+check_pass kept_round1 "$mend_round|$mend_round1" "$mend_judged|$(by_mend round1)" \
     "mend keep:|round1 keep:" "mend round1"
 
+# Round 1 at -145 ps loses to the mend, so round 2 solves again on the
+# mend's export and is judged against the mend
 make_case kept_round2 "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000" "round2/func_slow:target_tns=-130.000"
-run_pass kept_round2 stub 30
-check_pass kept_round2 "$mend_round|$mend_round1|$round2" "$mend_judged|$round1_by_mend|$round2_by_mend" \
-    "mend keep:|round1 reject:|round2 keep:" "mend round1 round2"
+run_pass kept_round2 stub
+check_pass kept_round2 "$mend_round|$mend_round1|$(on_mend round2)" \
+    "$mend_judged|$(by_mend round1)|$(by_mend round2)" "mend keep:|round1 reject:|round2 keep:" "mend round2"
 
-make_case kept_rejected "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000" "round2/func_slow:target_tns=-148.000"
-run_pass kept_rejected stub 30
-check_pass kept_rejected "$mend_round|$mend_round1|$round2" "$mend_judged|$round1_by_mend|$round2_by_mend" \
-    "mend keep:|round1 reject:|round2 reject:" "mend"
-
-make_case kept_time "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000" "round2/func_slow:target_tns=-130.000"
-run_pass kept_time stub 0
-check_pass kept_time "$mend_round|$mend_round1" "$mend_judged|$round1_by_mend" \
-    "mend keep:|round1 reject:|round2 left out for time" "mend"
+make_case kept_rejected "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000" \
+    "round2/func_slow:target_tns=-148.000" "round3/func_slow:target_tns=-147.000" "round4/func_slow:target_tns=-120.000"
+run_pass kept_rejected stub
+check_pass kept_rejected "$mend_round|$mend_round1|$(on_mend round2)|$(on_mend round3)" \
+    "$mend_judged|$(by_mend round1)|$(by_mend round2)|$(by_mend round3)" \
+    "mend keep:|round1 reject:|round2 reject:|round3 reject:" "mend"
 
 make_case kept_no_edits "${mend_kept[@]}"
-run_pass kept_no_edits stub 30 round1=none
+run_pass kept_no_edits stub round1=none
 check_pass kept_no_edits "$mend_round|$mend_round1" "$mend_judged" "mend keep:" "mend"
+
+# A kept round 1 that breaks a hard constraint is followed by round 2 on
+# its own export, and round 2 breaks none
+make_case kept_break "${mend_kept[@]}" "round1/func_slow:target_tns=-130.000" "round1/func_fast:hold_wns=$breaks_hold" \
+    "round2/func_slow:target_tns=-125.000"
+run_pass kept_break stub
+check_pass kept_break "$mend_round|$mend_round1|$(on_round round2 round1)" \
+    "$mend_judged|$(by_mend round1)|$(by_round round2 round1)" "mend keep:|round1 keep:|round2 keep:" "mend round1 round2"
 
 # Mend kept for the clock network: round 1 at -151.7 ps beats the mend's
 # -303.400 total but not the start's -301.400
 make_case clock_round1 "${mend_clock[@]}" "round1/func_slow:target_tns=-151.700"
-run_pass clock_round1 stub 30
-check_pass clock_round1 "$mend_round|$mend_round1" "$mend_judged|$round1_by_mend" \
+run_pass clock_round1 stub
+check_pass clock_round1 "$mend_round|$mend_round1" "$mend_judged|$(by_mend round1)" \
     "mend reject:|mend kept for the clock network|round1 keep:" "mend round1"
 
 make_case clock_round2 "${mend_clock[@]}" "round1/func_slow:target_tns=-153.700" "round2/func_slow:target_tns=-151.700"
-run_pass clock_round2 stub 30
-check_pass clock_round2 "$mend_round|$mend_round1|$round2" "$mend_judged|$round1_by_mend|$round2_by_mend" \
-    "mend reject:|mend kept for the clock network|round1 reject:|round2 keep:" "mend round1 round2"
+run_pass clock_round2 stub
+check_pass clock_round2 "$mend_round|$mend_round1|$(on_mend round2)" "$mend_judged|$(by_mend round1)|$(by_mend round2)" \
+    "mend reject:|mend kept for the clock network|round1 reject:|round2 keep:" "mend round2"
 
-make_case clock_time "${mend_clock[@]}" "round1/func_slow:target_tns=-153.700"
-run_pass clock_time stub 0
-check_pass clock_time "$mend_round|$mend_round1" "$mend_judged|$round1_by_mend" \
-    "mend reject:|mend kept for the clock network|round1 reject:|round2 left out for time" "mend"
+make_case clock_rejected "${mend_clock[@]}" "round1/func_slow:target_tns=-153.700" \
+    "round2/func_slow:target_tns=-153.000" "round3/func_slow:target_tns=-154.000"
+run_pass clock_rejected stub
+check_pass clock_rejected "$mend_round|$mend_round1|$(on_mend round2)|$(on_mend round3)" \
+    "$mend_judged|$(by_mend round1)|$(by_mend round2)|$(by_mend round3)" \
+    "mend reject:|mend kept for the clock network|round1 reject:|round2 reject:|round3 reject:" "mend"
 
 # Carried mend: round 1 with one clock-net violation back beats the start
-# but not the mend, and one at -170 ps beats the mend but not the start
+# but not the mend. After a rejected round 1 the start is the last kept
+# result, so round 2 solves on the start's export without the mend's edits.
 make_case carried_round1 "${mend_carried[@]}" "round1/func_slow:target_tns=-140.000" \
     "round1/func_slow:clock_slew_violations=1"
-run_pass carried_round1 stub 30
-check_pass carried_round1 "$mend_round|$mend_round1" "$mend_judged|$round1_by_start" \
+run_pass carried_round1 stub
+check_pass carried_round1 "$mend_round|$carried_round1" "$mend_judged|$(by_start round1)" \
     "mend reject:|mend carried into round 1|round1 keep:" "mend round1"
 
 make_case carried_round2 "${mend_carried[@]}" "round1/func_slow:target_tns=-170.000" \
     "round2/func_slow:target_tns=-140.000" "round2/func_slow:clock_slew_violations=1"
-run_pass carried_round2 stub 30
-check_pass carried_round2 "$mend_round|$mend_round1|$round2" "$mend_judged|$round1_by_start|$round2_by_start" \
-    "mend reject:|mend carried into round 1|round1 reject:|round2 keep:" "mend round1 round2"
+run_pass carried_round2 stub
+check_pass carried_round2 "$mend_round|$carried_round1|$(on_start round2)" \
+    "$mend_judged|$(by_start round1)|$(by_start round2)" \
+    "mend reject:|mend carried into round 1|round1 reject:|round2 keep:" "round2"
 
-make_case carried_rejected "${mend_carried[@]}" "round1/func_slow:target_tns=-170.000" "round2/func_slow:target_tns=-165.000"
-run_pass carried_rejected stub 30
-check_pass carried_rejected "$mend_round|$mend_round1|$round2" "$mend_judged|$round1_by_start|$round2_by_start" \
-    "mend reject:|mend carried into round 1|round1 reject:|round2 reject:" ""
-
-make_case carried_time "${mend_carried[@]}" "round1/func_slow:target_tns=-170.000"
-run_pass carried_time stub 0
-check_pass carried_time "$mend_round|$mend_round1" "$mend_judged|$round1_by_start" \
-    "mend reject:|mend carried into round 1|round1 reject:|round2 left out for time" ""
+make_case carried_rejected "${mend_carried[@]}" "round1/func_slow:target_tns=-170.000" \
+    "round2/func_slow:target_tns=-165.000" "round3/func_slow:target_tns=-160.000"
+run_pass carried_rejected stub
+check_pass carried_rejected "$mend_round|$carried_round1|$(on_start round2)|$(on_start round3)" \
+    "$mend_judged|$(by_start round1)|$(by_start round2)|$(by_start round3)" \
+    "mend reject:|mend carried into round 1|round1 reject:|round2 reject:|round3 reject:" ""
 
 make_case carried_hold "mend/func_fast:hold_wns=-1.450" "mend/func_fast:hold_violations=3" \
     "round1/func_slow:target_tns=-140.000" "round1/func_slow:clock_slew_violations=1"
-run_pass carried_hold stub 30
-check_pass carried_hold "$mend_round|$mend_round1" "$mend_judged|$round1_by_start" \
+run_pass carried_hold stub
+check_pass carried_hold "$mend_round|$carried_round1" "$mend_judged|$(by_start round1)" \
     "mend reject:|mend carried into round 1|round1 keep:" "mend round1"
 
 make_case carried_no_edits "${mend_carried[@]}"
-run_pass carried_no_edits stub 30 round1=none
-check_pass carried_no_edits "$mend_round|$mend_round1" "$mend_judged" "mend reject:|mend carried into round 1" ""
+run_pass carried_no_edits stub round1=none
+check_pass carried_no_edits "$mend_round|$carried_round1" "$mend_judged" "mend reject:|mend carried into round 1" ""
 
 # Dropped mend at -140 ps with a fanout violation. Round 1 at -145 ps
 # beats the start but not the mend.
 make_case dropped_round1 "${mend_dropped[@]}" "round1/func_slow:target_tns=-145.000"
-run_pass dropped_round1 stub 30
-check_pass dropped_round1 "$mend_round|$start_round1" "$mend_judged|$round1_by_start" \
+run_pass dropped_round1 stub
+check_pass dropped_round1 "$mend_round|$start_round1" "$mend_judged|$(by_start round1)" \
     "mend reject:|round1 keep:" "round1"
 
 make_case dropped_round2 "${mend_dropped[@]}" "round1/func_slow:target_tns=-160.000" "round2/func_slow:target_tns=-145.000"
-run_pass dropped_round2 stub 30
-check_pass dropped_round2 "$mend_round|$start_round1|$round2" "$mend_judged|$round1_by_start|$round2_by_start" \
-    "mend reject:|round1 reject:|round2 keep:" "round1 round2"
+run_pass dropped_round2 stub
+check_pass dropped_round2 "$mend_round|$start_round1|$(on_start round2)" "$mend_judged|$(by_start round1)|$(by_start round2)" \
+    "mend reject:|round1 reject:|round2 keep:" "round2"
 
-make_case dropped_time "${mend_dropped[@]}" "round1/func_slow:target_tns=-160.000"
-run_pass dropped_time stub 0
-check_pass dropped_time "$mend_round|$start_round1" "$mend_judged|$round1_by_start" \
-    "mend reject:|round1 reject:|round2 left out for time" ""
+make_case dropped_rejected "${mend_dropped[@]}" "round1/func_slow:target_tns=-160.000" \
+    "round2/func_slow:target_tns=-155.000" "round3/func_slow:target_tns=-152.000"
+run_pass dropped_rejected stub
+check_pass dropped_rejected "$mend_round|$start_round1|$(on_start round2)|$(on_start round3)" \
+    "$mend_judged|$(by_start round1)|$(by_start round2)|$(by_start round3)" \
+    "mend reject:|round1 reject:|round2 reject:|round3 reject:" ""
 
 # A mend that clears nothing and loses target TNS is dropped too
 make_case dropped_clean "mend/func_slow:clock_slew_violations=2" "mend/func_slow:target_tns=-151.700" \
     "round1/func_slow:target_tns=-145.000"
-run_pass dropped_clean stub 30
-check_pass dropped_clean "$mend_round|$start_round1" "$mend_judged|$round1_by_start" \
+run_pass dropped_clean stub
+check_pass dropped_clean "$mend_round|$start_round1" "$mend_judged|$(by_start round1)" \
     "mend reject:|round1 keep:" "round1"
 
 # No mend edits: no mend verdict, and round 1 from the start
 make_case none_round1 "round1/func_slow:target_tns=-145.000"
-run_pass none_round1 stub 30 mend=none
-check_pass none_round1 "$mend_round|$start_round1" "$round1_by_start" "round1 keep:" "round1"
+run_pass none_round1 stub mend=none
+check_pass none_round1 "$mend_round|$start_round1" "$(by_start round1)" "round1 keep:" "round1"
 
 make_case none_round2 "round1/func_slow:target_tns=-160.000" "round2/func_slow:target_tns=-145.000"
-run_pass none_round2 stub 30 mend=none
-check_pass none_round2 "$mend_round|$start_round1|$round2" "$round1_by_start|$round2_by_start" \
-    "round1 reject:|round2 keep:" "round1 round2"
+run_pass none_round2 stub mend=none
+check_pass none_round2 "$mend_round|$start_round1|$(on_start round2)" "$(by_start round1)|$(by_start round2)" \
+    "round1 reject:|round2 keep:" "round2"
 
-make_case none_time "round1/func_slow:target_tns=-160.000"
-run_pass none_time stub 0 mend=none
-check_pass none_time "$mend_round|$start_round1" "$round1_by_start" "round1 reject:|round2 left out for time" ""
+make_case none_rejected "round1/func_slow:target_tns=-160.000" "round2/func_slow:target_tns=-155.000" \
+    "round3/func_slow:target_tns=-151.000"
+run_pass none_rejected stub mend=none
+check_pass none_rejected "$mend_round|$start_round1|$(on_start round2)|$(on_start round3)" \
+    "$(by_start round1)|$(by_start round2)|$(by_start round3)" "round1 reject:|round2 reject:|round3 reject:" ""
 
 make_case none_no_edits
-run_pass none_no_edits stub 30 mend=none round1=none
+run_pass none_no_edits stub mend=none round1=none
 check_pass none_no_edits "$mend_round|$start_round1" "" "" ""
 
-# Time left for round 2. The pass has used 35 minutes of 30 in the first
-# case. In the second, round 1 ends at 25 minutes but took 20, so a round
-# like it cannot end within 30. In the third, round 1 ends at 20 minutes of
-# 45 after 10, which leaves room.
-make_case time_spent "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000" "round2/func_slow:target_tns=-130.000"
-run_pass time_spent stub 30 mend=20 round1=15
-check_pass time_spent "$mend_round|$mend_round1" "$mend_judged|$round1_by_mend" \
-    "mend keep:|round1 reject:|round2 left out for time" "mend"
+# Every kept round breaks hold, so exactly three rounds run, each on the
+# export of the one before
+make_case none_break_all "round1/func_slow:target_tns=-145.000" "round1/func_fast:hold_wns=$breaks_hold" \
+    "round2/func_slow:target_tns=-140.000" "round2/func_fast:hold_wns=$breaks_hold" \
+    "round3/func_slow:target_tns=-135.000" "round3/func_fast:hold_wns=$breaks_hold" \
+    "round4/func_slow:target_tns=-130.000"
+run_pass none_break_all stub mend=none
+check_pass none_break_all "$mend_round|$start_round1|$(on_round round2 round1)|$(on_round round3 round2)" \
+    "$(by_start round1)|$(by_round round2 round1)|$(by_round round3 round2)" "round1 keep:|round2 keep:|round3 keep:" \
+    "round1 round2 round3"
 
-make_case time_long_round "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000" "round2/func_slow:target_tns=-130.000"
-run_pass time_long_round stub 30 mend=5 round1=20
-check_pass time_long_round "$mend_round|$mend_round1" "$mend_judged|$round1_by_mend" \
-    "mend keep:|round1 reject:|round2 left out for time" "mend"
+# A round with no edits after a kept round that breaks hold is neither kept
+# nor rejected, and the pass goes on from the kept round's export
+make_case none_empty_after_break "round1/func_slow:target_tns=-145.000" "round1/func_fast:hold_wns=$breaks_hold" \
+    "round3/func_slow:target_tns=-140.000"
+run_pass none_empty_after_break stub mend=none round2=none
+check_pass none_empty_after_break \
+    "$mend_round|$start_round1|$(on_round round2 round1)|$(on_round round3 round1 round1/edited.odb)" \
+    "$(by_start round1)|$(by_round round3 round1)" "round1 keep:|round3 keep:" "round1 round3"
 
-make_case time_room "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000" "round2/func_slow:target_tns=-130.000"
-run_pass time_room stub 45 mend=10 round1=10
-check_pass time_room "$mend_round|$mend_round1|$round2" "$mend_judged|$round1_by_mend|$round2_by_mend" \
-    "mend keep:|round1 reject:|round2 keep:" "mend round1 round2"
+# A setup WNS that stays positive but falls below the baseline's worst
+# setup slack (4 ps here) breaks a hard constraint that the judge does not see
+make_case setup_break "base/*:setup_wns=4.000" "start/func_fast:setup_wns=8.000" \
+    "round1/func_slow:target_tns=-145.000" "round1/func_fast:setup_wns=3.500" \
+    "round2/func_slow:target_tns=-140.000" "round2/func_fast:setup_wns=4.500"
+run_pass setup_break stub mend=none
+check_pass setup_break "$mend_round|$start_round1|$(on_round round2 round1)" \
+    "$(by_start round1)|$(by_round round2 round1)" "round1 keep:|round2 keep:" "round1 round2"
+
+# QSKEW_ROUTE_ROUNDS alone sets how many rounds may run
+make_case rounds_one "round1/func_slow:target_tns=-160.000" "round2/func_slow:target_tns=-145.000"
+run_pass rounds_one stub mend=none rounds=1
+check_pass rounds_one "$mend_round|$start_round1" "$(by_start round1)" "round1 reject:" ""
+
+make_case rounds_one_break "round1/func_slow:target_tns=-145.000" "round1/func_fast:hold_wns=$breaks_hold" \
+    "round2/func_slow:target_tns=-140.000"
+run_pass rounds_one_break stub mend=none rounds=1
+check_pass rounds_one_break "$mend_round|$start_round1" "$(by_start round1)" "round1 keep:" "round1"
+
+make_case rounds_five "${mend_kept[@]}" "round[1-5]/func_slow:target_tns=-145.000"
+run_pass rounds_five stub rounds=5
+check_pass rounds_five "$mend_round|$mend_round1|$(on_mend round2)|$(on_mend round3)|$(on_mend round4)|$(on_mend round5)" \
+    "$mend_judged|$(by_mend round1)|$(by_mend round2)|$(by_mend round3)|$(by_mend round4)|$(by_mend round5)" \
+    "mend keep:|round1 reject:|round2 reject:|round3 reject:|round4 reject:|round5 reject:" "mend"
 
 # Start of the pass: extracted, measured and exported once, with the
 # reference written from that export
@@ -578,49 +712,175 @@ expect start.steps \
     "extract input.odb start.spef;measure_all input.odb start.spef start;route_limits start;export_all route input.odb start.spef start_export;write_reference start_export/snapshot reference"
 
 # The pass's own route_round over stubbed steps. A round on the mended
-# result exports it, a round on the start solves on the start's export, and
-# every solve uses the one reference.
+# result exports it, a round on the start solves on the start's export, a
+# round after a rejected one solves on the export that the rejected round
+# used, and every solve uses the one reference.
 make_case real_kept "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000" "round2/func_slow:target_tns=-130.000"
-run_pass real_kept real 30
-check_pass real_kept - "$mend_judged|$round1_by_mend|$round2_by_mend" \
-    "mend keep:|round1 reject:|round2 keep:" "mend round1 round2"
+run_pass real_kept real
+check_pass real_kept - "$mend_judged|$(by_mend round1)|$(by_mend round2)" \
+    "mend keep:|round1 reject:|round2 keep:" "mend round2"
 expect real_kept.mend "$(calls real_kept mend_clock_nets)" "input.odb start.spef mend start_export/snapshot"
 expect real_kept.exports "$(calls real_kept export_all)" \
-    "route input.odb start.spef start_export|route mend/edited.odb mend/edited.spef round1|route round1/edited.odb round1/edited.spef round2"
-expect real_kept.limits "$(calls real_kept route_limits)" "start|mend/edited|round1/edited"
-expect real_kept.solves "$(calls real_kept solve)" "round1 reference|round2 reference"
-expect real_kept.applies "$(calls real_kept route_apply | sed 's/ [^ |]*\.changes / /g')" \
-    "input.odb mend/edited.odb mend|mend/edited.odb round1/edited.odb round1|round1/edited.odb round2/edited.odb round2"
+    "route input.odb start.spef start_export|route mend/edited.odb mend/edited.spef round1"
+expect real_kept.limits "$(calls real_kept route_limits)" "start|mend/edited"
+expect real_kept.solves "$(calls real_kept engine)" \
+    "round1 snapshot=mend/edited.odb reference=reference exclude=-|round2 snapshot=mend/edited.odb reference=reference exclude=-"
+expect real_kept.applies "$(calls real_kept route_apply)" \
+    "input.odb mend/edited.odb mend|mend/edited.odb round1/edited.odb round1|mend/edited.odb round2/edited.odb round2"
 expect real_kept.reference "$(calls real_kept write_reference)" "start_export/snapshot reference"
 
 make_case real_carried "${mend_carried[@]}" "round1/func_slow:target_tns=-140.000" "round1/func_slow:clock_slew_violations=1"
-run_pass real_carried real 30
-check_pass real_carried - "$mend_judged|$round1_by_start" \
+run_pass real_carried real
+check_pass real_carried - "$mend_judged|$(by_start round1)" \
     "mend reject:|mend carried into round 1|round1 keep:" "mend round1"
 expect real_carried.exports "$(calls real_carried export_all)" \
     "route input.odb start.spef start_export|route mend/edited.odb mend/edited.spef round1"
-expect real_carried.applies "$(calls real_carried route_apply | sed 's/ [^ |]*\.changes / /g')" \
+expect real_carried.applies "$(calls real_carried route_apply)" \
     "input.odb mend/edited.odb mend|mend/edited.odb round1/edited.odb round1"
 
 make_case real_dropped "${mend_dropped[@]}" "round1/func_slow:target_tns=-160.000" "round2/func_slow:target_tns=-145.000"
-run_pass real_dropped real 30
-check_pass real_dropped - "$mend_judged|$round1_by_start|$round2_by_start" \
-    "mend reject:|round1 reject:|round2 keep:" "round1 round2"
-expect real_dropped.exports "$(calls real_dropped export_all)" \
-    "route input.odb start.spef start_export|route round1/edited.odb round1/edited.spef round2"
-if cmp -s "$out/real_dropped/work/route/start_export/snapshot" "$out/real_dropped/work/route/round1/snapshot"; then
-    pass real_dropped.snapshot "round1 solves on the start's export"
-else
-    fail real_dropped.snapshot "round1/snapshot is not the start's export"
-fi
-expect real_dropped.solves "$(calls real_dropped solve)" "round1 reference|round2 reference"
+run_pass real_dropped real
+check_pass real_dropped - "$mend_judged|$(by_start round1)|$(by_start round2)" \
+    "mend reject:|round1 reject:|round2 keep:" "round2"
+expect real_dropped.exports "$(calls real_dropped export_all)" "route input.odb start.spef start_export"
+expect real_dropped.solves "$(calls real_dropped engine)" \
+    "round1 snapshot=input.odb reference=reference exclude=-|round2 snapshot=input.odb reference=reference exclude=-"
+expect real_dropped.applies "$(calls real_dropped route_apply)" \
+    "input.odb mend/edited.odb mend|input.odb round1/edited.odb round1|input.odb round2/edited.odb round2"
 
 make_case real_none "round1/func_slow:target_tns=-145.000"
-run_pass real_none real 30 mend=none
-check_pass real_none - "$round1_by_start" "round1 keep:" "round1"
+run_pass real_none real mend=none
+check_pass real_none - "$(by_start round1)" "round1 keep:" "round1"
 expect real_none.exports "$(calls real_none export_all)" "route input.odb start.spef start_export"
-expect real_none.applies "$(calls real_none route_apply | sed 's/ [^ |]*\.changes / /g')" \
-    "input.odb round1/edited.odb round1"
+expect real_none.applies "$(calls real_none route_apply)" "input.odb round1/edited.odb round1"
+
+make_case real_break "round1/func_slow:target_tns=-145.000" "round1/func_fast:hold_wns=$breaks_hold" \
+    "round2/func_slow:target_tns=-140.000"
+run_pass real_break real mend=none
+check_pass real_break - "$(by_start round1)|$(by_round round2 round1)" "round1 keep:|round2 keep:" "round1 round2"
+expect real_break.exports "$(calls real_break export_all)" \
+    "route input.odb start.spef start_export|route round1/edited.odb round1/edited.spef round2"
+expect real_break.limits "$(calls real_break route_limits)" "start|round1/edited"
+expect real_break.solves "$(calls real_break engine)" \
+    "round1 snapshot=input.odb reference=reference exclude=-|round2 snapshot=round1/edited.odb reference=reference exclude=-"
+
+# An earlier round's change list on the same database is not routed again,
+# and counts as a rejected round
+make_case same_list "round[1-3]/func_slow:target_tns=-160.000"
+for round in round1 round2 round3; do
+    write_list same_list "$round" "insert u_same_buf BUFx4_ASAP7_75t_R u_ram/clk clknet_0 qskew_net_same 10.0 20.0"
+done
+run_pass same_list real mend=none
+check_pass same_list - "$(by_start round1)" - ""
+expect same_list.applies "$(calls same_list route_apply)" "input.odb round1/edited.odb round1"
+got=$(verdicts same_list)
+if [[ $got =~ ^"round1 reject:|round2 rejected: the same change list as round1 on the same database|round3 rejected: the same change list as round"[12]" on the same database"$ ]]; then
+    pass same_list.verdicts "$got"
+else
+    fail same_list.verdicts "got '$got', expected round 1 rejected and rounds 2 and 3 refused as the same change list"
+fi
+
+# A failed apply that names records: each name goes into the pass's
+# exclusion file, whatever else the list held, and every solve after the
+# first failure gets that file. Round 3 is kept from the start.
+make_case exclude_named "round3/func_slow:target_tns=-145.000"
+write_list exclude_named round1 "insert u_round1_buf BUFx4_ASAP7_75t_R u_round1_ram/clk clknet_0 qskew_net_1 10.0 20.0" \
+    "resize u_round1_drv BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R"
+write_list exclude_named round2 "insert u_round2_buf BUFx4_ASAP7_75t_R u_round2_ram/clk clknet_0 qskew_net_2 10.0 20.0" \
+    "resize u_round2_drv BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R" "move u_round2_gate/CLK clknet_0 clknet_1"
+run_pass exclude_named real mend=none round1=apply:named:u_round1_buf round2=apply:named:u_round2_drv
+check_pass exclude_named - "$(by_start round3)" "round1 apply failed|round2 apply failed|round3 keep:" "round3"
+check_exclusions exclude_named "u_round1_buf u_round2_drv"
+expect exclude_named.solves "$(calls exclude_named engine)" \
+    "round1 snapshot=input.odb reference=reference exclude=-|round2 snapshot=input.odb reference=reference exclude=exclude|round3 snapshot=input.odb reference=reference exclude=exclude"
+expect exclude_named.excluded "$(calls exclude_named excluded)" "round2 u_round1_buf|round3 u_round1_buf u_round2_drv"
+expect exclude_named.applies "$(calls exclude_named route_apply)" \
+    "input.odb round1/edited.odb round1|input.odb round2/edited.odb round2|input.odb round3/edited.odb round3"
+expect exclude_named.noted "$(grep -c -e '^round1 apply failed.*u_round1_buf' -e '^round2 apply failed.*u_round2_drv' \
+    "$out/exclude_named/work/route/verdicts.txt" 2>/dev/null)" 2
+
+# A failed apply that names no record, with no rejected file or an empty
+# one, excludes every insert and resize of its list and nothing else
+for outcome in none empty; do
+    name=exclude_$outcome
+    make_case "$name" "round2/func_slow:target_tns=-145.000"
+    write_list "$name" round1 "insert u_round1_buf BUFx4_ASAP7_75t_R u_round1_ram/clk clknet_0 qskew_net_1 10.0 20.0" \
+        "resize u_round1_drv BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R" "remove u_round1_old BUFx4_ASAP7_75t_R clknet_0 clknet_5" \
+        "move u_round1_gate/CLK clknet_0 clknet_1"
+    run_pass "$name" real mend=none round1=apply:$outcome
+    check_pass "$name" - "$(by_start round2)" "round1 apply failed|round2 keep:" "round2"
+    check_exclusions "$name" "u_round1_buf u_round1_drv"
+    expect "$name.solves" "$(calls "$name" engine)" \
+        "round1 snapshot=input.odb reference=reference exclude=-|round2 snapshot=input.odb reference=reference exclude=exclude"
+    expect "$name.excluded" "$(calls "$name" excluded)" "round2 u_round1_buf u_round1_drv"
+done
+
+# A mend whose apply fails is a rejected round as well, and round 1 solves
+# without its records
+make_case exclude_mend "round1/func_slow:target_tns=-145.000"
+run_pass exclude_mend real mend=apply:named:u_mend_buf
+check_pass exclude_mend - "$(by_start round1)" "mend apply failed|round1 keep:" "round1"
+check_exclusions exclude_mend "u_mend_buf"
+expect exclude_mend.solves "$(calls exclude_mend engine)" "round1 snapshot=input.odb reference=reference exclude=exclude"
+expect exclude_mend.excluded "$(calls exclude_mend excluded)" "round1 u_mend_buf"
+
+# Every apply fails: exactly QSKEW_ROUTE_ROUNDS rounds, each solving
+# without every record named before it, and the start is kept
+make_case exclude_every "round[1-4]/func_slow:target_tns=-145.000"
+run_pass exclude_every real mend=none round1=apply:named:u_round1_buf round2=apply:named:u_round2_buf \
+    round3=apply:named:u_round3_buf round4=apply:named:u_round4_buf
+check_pass exclude_every - "" "round1 apply failed|round2 apply failed|round3 apply failed" ""
+check_exclusions exclude_every "u_round1_buf u_round2_buf u_round3_buf"
+expect exclude_every.excluded "$(calls exclude_every excluded)" "round2 u_round1_buf|round3 u_round1_buf u_round2_buf"
+
+# Time never decides: a fast and a slow clock give the same rounds, the
+# same verdicts and the same result, while the slow clock's round times
+# show that the pass read it
+time_case() {
+    local name=$1
+    shift
+    local speed
+    for speed in fast slow; do
+        make_case "${name}_$speed" "$@"
+    done
+}
+time_compare() {
+    local name=$1 file differs="" seconds
+    for file in calls.log work/route/verdicts.txt work/route/kept.txt work/route.edited results/tool_route/6_final.odb; do
+        if [ ! -f "$out/${name}_fast/$file" ] || [ ! -f "$out/${name}_slow/$file" ]; then
+            differs="$differs $file (missing)"
+        elif ! cmp -s <(sed "s|$out/${name}_fast/||g" "$out/${name}_fast/$file") \
+                <(sed "s|$out/${name}_slow/||g" "$out/${name}_slow/$file"); then
+            differs="$differs $file"
+        fi
+    done
+    if [ -z "$differs" ]; then
+        pass "$name.clock" "same calls, verdicts, kept rounds and result with either clock"
+    else
+        fail "$name.clock" "the clocks differ in$differs"
+    fi
+    seconds=$(awk '$1 == "round1" && NF == 3 { print $2 }' "$out/${name}_slow/work/route/times.txt" 2>/dev/null)
+    if [[ $seconds =~ ^[0-9]+$ ]] && [ "$seconds" -ge 7200 ]; then
+        pass "$name.slow" "round1 took $seconds s on the slow clock"
+    else
+        fail "$name.slow" "round1 took '${seconds:-no time}' on the slow clock, not the 7200 s or more that it reads"
+    fi
+}
+
+time_case time_kept "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000" \
+    "round2/func_slow:target_tns=-135.000" "round2/func_fast:hold_wns=$breaks_hold" "round3/func_slow:target_tns=-130.000"
+run_pass time_kept_fast real tick=1
+run_pass time_kept_slow real tick=7200
+check_pass time_kept_slow - "$mend_judged|$(by_mend round1)|$(by_mend round2)|$(by_round round3 round2)" \
+    "mend keep:|round1 reject:|round2 keep:|round3 keep:" "mend round2 round3"
+time_compare time_kept
+
+time_case time_rejected "round[1-4]/func_slow:target_tns=-160.000"
+run_pass time_rejected_fast real mend=none tick=1
+run_pass time_rejected_slow real mend=none tick=7200
+check_pass time_rejected_slow - "$(by_start round1)|$(by_start round2)|$(by_start round3)" \
+    "round1 reject:|round2 reject:|round3 reject:" ""
+time_compare time_rejected
 
 # Stop the pass, writing no result, when a step of a round cannot run
 stopped_case() {
@@ -635,15 +895,15 @@ stopped_case() {
 }
 
 make_case fail_mend_measure "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000"
-fail_measure=mend/edited run_pass fail_mend_measure real 30
+fail_measure=mend/edited run_pass fail_mend_measure real
 stopped_case fail_mend_measure "stub measure_all: measure of .*mend/edited failed"
 
 make_case fail_round_measure "${mend_kept[@]}" "round1/func_slow:target_tns=-145.000"
-fail_measure=round1/edited run_pass fail_round_measure real 30
+fail_measure=round1/edited run_pass fail_round_measure real
 stopped_case fail_round_measure "stub measure_all: measure of .*round1/edited failed"
 
 make_case fail_engine "round1/func_slow:target_tns=-145.000"
-fail_solve=1 run_pass fail_engine real 30 mend=none
+fail_solve=1 run_pass fail_engine real mend=none
 stopped_case fail_engine "the engine wrote no change list"
 
 echo "route wiring: $passed passed, $failed failed"

@@ -244,6 +244,9 @@ check apply.bad_checksum.untouched untouched bad_checksum
 check_refused apply.bad_cell "is not in the database's libraries" apply_list bad_cell
 check apply.bad_cell.untouched untouched bad_cell
 
+# Records that a failed apply names, on hand-written lists
+QSKEW_TINY_WORK=$work "$here/apply_rejected_check.sh" || failed=$((failed + 1))
+
 # Route pass on extracted parasitics
 start=$(date +%s)
 route_scenes=("func_slow func slow slow" "func_typical func typical typical")
