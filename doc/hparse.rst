@@ -357,24 +357,33 @@ synthesized to a chain of about 300 stages, 50 ns at the slow corner.
 Periods
 -------
 
-.. table:: Periods (first estimates)
+.. table:: Periods
 
    =============  ========  =================================================
    Clock          Period    Source
    =============  ========  =================================================
-   ``clk_parse``  10.0 ns   pin, both configurations
+   ``clk_parse``  9.6 ns    pin (8.5 ns in the reduced configuration)
    ``clk_table``  12.5 ns   pin
    =============  ========  =================================================
 
-These are first estimates from synthesis and the SRAM Liberty figures, made
-before any layout. At the slow corner the SRAM clock-to-output is about 6.4 ns
-(3.8 ns at typical). The longest path is expected from the destination ways'
-outputs through the tag compare and the way select to the action table's
-address, about 1.5 ns of logic after the SRAM, so the parse period is set at
-10 ns with some room for the clock tree. The table clock clocks only the write
-side of the update FIFO, and its period is free. Both values must be set again
-from the stock flow's results so that the baseline's slow-corner WNS lies
-between 5 and 10% of the period.
+The first estimate of the parse period was 10 ns, from synthesis and the
+SRAM Liberty figures. At the slow corner the SRAM clock-to-output is about
+6.4 ns (3.8 ns at typical), and the longest paths start at the destination
+ways' outputs and run through the tag compare, about 1.5 ns of logic after
+the SRAM.
+
+At 10 ns the stock flow's routed and extracted baseline had a slow-corner
+WNS of -968 ps (9.7% of the period, on output ports), and both match gates'
+enables failed (-873 and -814 ps), but no SRAM input failed. The worst was
+the action table's ``A_ADDR`` at +223 ps, whose path starts at the same
+destination-way outputs as the match gate's enable. The repair after global
+routing had left the match gates' enables 0.6 ns short on the same kind of
+path, so it closes little there. The parse period is therefore 9.6 ns,
+400 ps shorter, which puts the action-table addresses about 180 ps short
+before that repair. The WNS then lies outside 5 to 10% of the period, since
+the output ports and the match gates fail by more than the SRAM inputs. The
+table clock clocks only the write side of the update FIFO, and its period is
+free.
 
 Expected long paths
 -------------------

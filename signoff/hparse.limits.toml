@@ -13,7 +13,7 @@ uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
 name = "clk_parse"
-period_ns = 10
+period_ns = 9.6
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.port]]

@@ -4,7 +4,7 @@ source /opt/signoff/sdc.tcl
 
 # Parse clock
 # The flow reads the next line for synthesis, so it keeps the name clk_period.
-set clk_period 10.0
+set clk_period 9.6
 if {[info exists ::env(HPARSE_PARSE_PERIOD)]} {
   set clk_period $::env(HPARSE_PARSE_PERIOD)
 }
