@@ -70,7 +70,14 @@ export QSKEW_MIN_CLK_ROUTING_LAYER=$(flow_variable MIN_CLK_ROUTING_LAYER)
 export QSKEW_FILL_CELLS=$(flow_variable FILL_CELLS)
 export QSKEW_THREADS=$cores
 end_iteration=$(flow_variable DETAILED_ROUTE_END_ITERATION)
-for variable in QSKEW_GRT_TCL QSKEW_MIN_ROUTING_LAYER QSKEW_MAX_ROUTING_LAYER QSKEW_FILL_CELLS end_iteration; do
+
+# Build the clock buffer list that apply holds inserts to, as the pass does
+typical=$(flow_variable TYP_LIB_FILES)
+[ -n "$typical" ] || typical=$(flow_variable TC_NLDM_LIB_FILES)
+export QSKEW_BUFFERS=$(QSKEW_ODB=$results/6_final.odb QSKEW_LIBERTY="$typical" \
+    QSKEW_DONT_USE="$(flow_variable DONT_USE_CELLS)" openroad -exit -no_init "$root/scripts/qskew_buffers.tcl" 2>"$logs/buffers.log" \
+    | sed -n 's/^buffers //p')
+for variable in QSKEW_GRT_TCL QSKEW_MIN_ROUTING_LAYER QSKEW_MAX_ROUTING_LAYER QSKEW_FILL_CELLS QSKEW_BUFFERS end_iteration; do
     if [ -z "${!variable}" ]; then
         echo "FAIL  the flow gave no value for $variable"
         failed=$((failed + 1))
