@@ -299,30 +299,24 @@ Every open item is in the known issues below.
    exact model's cost came to 7,677.5 ps, against 7,752.8 ps for the old
    model's choice on the same snapshot. No full-size tree pass has been
    routed with it.
-9. The header parser on IHP SG13G2 is not finished, and no bar has been
-   judged on it at full size. Its RTL, user guide and testbench are written,
-   and signoff's design, bench, coverage and mutants checks pass on its RTL.
-   The destination hashes now synthesize to balanced XOR trees, so the
-   block misses its 10 ns period by 0.17 to 2.1 ns after the tree, instead
-   of 40 ns. Every flip-flop of the kit has a reset pin, so the floorplan
-   adds 6,969 tie cells, and the block is about 40,000 cells once placed
-   against about 25,000 aimed at. Global routing at 65% utilization
-   overflowed on four floorplans and converged on a fifth, with the macros
-   placed by hand and less of Metal2 and Metal3 held back
-   (`runs/hparse/02-hashes-and-floorplan.md`). The block has not been
-   routed to its end, so its period is not yet set for a baseline WNS of 5
-   to 10%, and its signoff configuration (`signoff/hparse.toml`) has been
-   run on the RTL and the floorplan only. The tool ran on the reduced
-   configuration (`runs/hparse_small/01-first-tool-run.md`): target TNS
-   fell to 30.5% of the baseline, but the result has 29 hold violations
-   against the baseline's 8, because the tree pass's hold allowance of
-   100 ps is more than the flow's hold repair after global routing pads on
-   this kit (it kept no buffer), and the route pass's ECO route left 6
-   shorts at the input pins of two inserted buffers, whose cause was not
-   found, so its round was not kept. A retry that destroyed the nets named
-   in the router's report and routed again cleared none of them and was
-   not kept. The reduced block has no signoff configuration, and its tool
-   run is not in CI.
+9. The header parser on IHP SG13G2 has no frozen baseline yet, and no bar
+   has been judged on it at full size. It was routed to its end at 10 ns
+   (`runs/hparse/03-routed-10ns.md`): both match gates' enables failed
+   (-873 ps) but no SRAM input (worst +223 ps), so the parse period is now
+   9.6 ns, the second and last routed period, whose routing had not
+   finished when this was written. Its WNS will lie outside the
+   specification's 5 to 10% window, since the output ports and the match
+   gates fail by more than the SRAM inputs (the 10 ns layout had -968 ps,
+   9.7%, on output ports). The block is 43,576 cells routed against about
+   25,000 aimed at, with 6,969 tie cells on flip-flop reset pins (user guide
+   of the block, Size). The tool's hold allowance on this kit is 0, because
+   the flow's hold repair pads only endpoints with more setup room than its
+   delay cell's 630 ps (user guide, Hold allowance on IHP SG13G2); an
+   allowance that follows each endpoint's setup room needs the engine to
+   hold it, which is not built. The route apply now reroutes untouched wires
+   that cross a new cell's pins, which left the ECO route's shorts on the
+   reduced block. The reduced block has a signoff configuration and a make
+   target (`make hparse-small-tool`), which has not been run since.
 10. CI meets the 20 minutes aimed at only on an idle machine.
    `.ci/run` on a clean clone of commit 33a6667, with an empty HOME and no
    full-size run beside it, passed in 19.7 minutes (20.6 at fe1c944; its gain check: target
@@ -445,11 +439,18 @@ Every open item is in the known issues below.
    and early arrivals, whose spread differs from register to register, so
    a new pick moved the input hold budget by 0.21 ps at full size where
    its midway arrival moved 0.03 ps (R7-7).
-19. The release figures come from commit 33a6667. Since then the export
-   offers an insert at the nearest free site where none lies within the
-   apply's displacement limit (10 um on the packet buffer), where it used
-   to offer it in place and let legalization fail, and the clock-gate test
-   of the bar table reads Liberty instead of cell names. Both can change a
-   full-size result, and the packet buffer has not been run through both
-   passes again since. CI's reduced packet buffer runs the new code on
-   every landing.
+19. The head does not give release 1.0's figures on the packet buffer
+   (`runs/pktbuf/22-head-drift.md`). The tree pass at the head offers 101
+   inserts at relocated free sites, whose claims crowd out sites that the
+   release's in-place offers legalized into, and the stock repair after
+   global routing then re-decides what survives of the tree pass's gain.
+   The route pass now solves again after a failed apply, and the engine,
+   the export's ladder and the route pass changed since; none of this has
+   been run through both passes at full size. The free-site claims of
+   offers that are never chosen are unchanged.
+20. Not built from the second release's plan: a resize of a shared driver
+   as a step of its own output net (design review DR-14), two potentials
+   for a clock gate (DR-15, so gates are never resized), the port-path
+   bound held to the bound less a routing allowance in the tree pass, tap
+   moves at full size under the new model, and the packet buffer's netlist
+   drop with its manifest and baseline (DR-17, DR-19, DR-20).
