@@ -34,7 +34,11 @@ export ABC_AREA        = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-export CORE_UTILIZATION ?= 65
+# Utilization is set for about 65% of the core once routed, as signoff
+# counts it (cells and macros over the core). At 65% here the routed block
+# came to 71.5%, because tie cells, repair and hold buffers add 142,000 um2
+# to the 576,000 um2 of cells at the floorplan, beside 901,000 um2 of SRAMs.
+export CORE_UTILIZATION ?= 59
 # A wide core leaves room for two destination ways along each long edge. On
 # a square core the macro placer stacked all four into one wall, and global
 # routing overflowed on the vertical layers beside it.
