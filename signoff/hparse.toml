@@ -23,3 +23,8 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["flow/hparse/hparse.sdc"]
+
+# Power from the run that keeps both clocks at their signed-off periods; the
+# other runs drift the table clock faster than its period
+[power]
+workload = "+seed=5 +parse_ns=9.6 +table_ns=12.5 +steady"

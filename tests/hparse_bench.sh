@@ -66,7 +66,8 @@ for top in "${tops[@]}"; do
     > "$build/$top/build.log" 2>&1 || { echo "== $top: build failed, see $build/$top/build.log"; status=1; continue; }
 
   # Run each clock setting
-  for args in "+seed=1" "+seed=2 +table_ns=3.1" "+seed=3 +table_ns=37" "+seed=4 +parse_ns=7.3 +table_ns=7.3"; do
+  for args in "+seed=1" "+seed=2 +table_ns=3.1" "+seed=3 +table_ns=37" "+seed=4 +parse_ns=7.3 +table_ns=7.3" \
+      "+seed=5 +parse_ns=9.6 +table_ns=12.5 +steady"; do
     echo "== $top $args"
     log="$build/$top/run_${args//[^a-z0-9]/_}.log"
     if timeout 1200 "$build/$top/V$top" $args 2>&1 | tee "$log" | grep -E "^[0-9]+ ns:|ERROR|BENCH|packets sent|kinds"; then :; fi

@@ -32,6 +32,7 @@
   real   parse_scale = 1.0;
   real   table_scale = 1.0;
   bit    drifting    = 1'b0;
+  bit    steady      = 1'b0;
   int    seed        = 1;
   int    errors      = 0;
 
@@ -39,6 +40,7 @@
     void'($value$plusargs("parse_ns=%f", parse_ns));
     void'($value$plusargs("table_ns=%f", table_ns));
     void'($value$plusargs("seed=%d", seed));
+    steady = $test$plusargs("steady");
     void'($urandom(seed));
   end
 
@@ -733,9 +735,10 @@
     drain("random traffic");
     if (hits == 0) fail("no packet hit the destination table");
 
-    // Updates during traffic, with drifting clocks
-    $display("%0t ns: updates during traffic, drifting clocks", $time);
-    drifting = 1'b1;
+    // Updates during traffic, with drifting clocks unless the run keeps both
+    // periods, as the power workload must
+    $display("%0t ns: updates during traffic, %s clocks", $time, steady ? "steady" : "drifting");
+    drifting = !steady;
     epoch_before = epoch_zero;
     traffic(TRAFFIC_PACKETS);
     random_updates(UPDATES);
