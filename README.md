@@ -102,6 +102,24 @@ differs, so a drift shows in the run that makes it.
 
 ### Met
 
+- The second release's engine and export work is built and tested on the
+  engine cases and the tiny blocks, not yet at full size: a ladder of
+  inserts in every clock buffer of one cell list that apply also holds
+  (every drive strength and threshold voltage less the flow's dont-use
+  cells), resizes both ways of a driver that serves the sink alone where the
+  new cell fits at its site, per-net load rows over every chosen edit, a
+  moved sink's side shifts taken on its new net, no edit on a dont-touch
+  net, and a route pass that runs a fixed number of rounds and solves again
+  without the records of a failed apply (user guide, Steps and edits, Net
+  loads and Running a pass; design review DR-13, DR-16, DR-18, DR-21 to
+  DR-23). The tests were written from the user guide, not from the code,
+  and caught four faults, since fixed (a dont-touch SRAM stopping the
+  export, no insert below a dont-touch driver, one rejected record named
+  where two were over the limit, and the crossing check's missing cell
+  list).
+- The route apply reroutes untouched wires that cross a new cell's pins,
+  which left the ECO route's shorts on IHP SG13G2; a planted check on the
+  routed tiny IHP block fails without it.
 - The engine, the Tcl layer and the pass driver are built. The engine tests
   written from the user guide pass (40 of 40, the three cases of design
   review R4-1 and R4-2 among them), as do the
