@@ -466,7 +466,13 @@ Every open item is in the known issues below.
    the export's ladder and the route pass changed since; none of this has
    been run through both passes at full size. The free-site claims of
    offers that are never chosen are unchanged.
-20. Not built from the second release's plan: a resize of a shared driver
+20. After a round that the judge rejects, the route pass's next round
+   solves from the same start with nothing excluded, gives the same list,
+   and does not route it again, so the further rounds do nothing
+   (`runs/pktbuf_small/03-ladder-and-rounds.md`). The plan's export of the
+   rejected result, solved from again against the same reference, is not
+   built. Only a failed apply gives a later round something new.
+21. Not built from the second release's plan: a resize of a shared driver
    as a step of its own output net (design review DR-14), two potentials
    for a clock gate (DR-15, so gates are never resized), the port-path
    bound held to the bound less a routing allowance in the tree pass, tap
