@@ -96,6 +96,14 @@ head's figures.
 | cell area | 8,961.33 um2 | +0.43% | +0.22% |
 | `make full` time | | stages of record 21, in three parts | 2 h 57 min, exit status 2 |
 
+Release 2.0 is not reached. Its engine, export and route-pass work is built
+and tested on the reduced and tiny blocks (below), but not yet run through
+both passes at full size. The header parser was routed to its end once, at
+10 ns (`runs/hparse/03-routed-10ns.md`), which set its period at 9.6 ns and
+its floorplan at 59% utilization, and its baseline at those settings had not
+been routed when this was written, so it is not frozen and the tool has not
+run on it. The packet buffer's netlist drop is not written.
+
 `make full` compares its bar table with the release's figures
 (`runs/pktbuf/release-1.0-figures.txt`) and prints every figure that
 differs, so a drift shows in the run that makes it.
