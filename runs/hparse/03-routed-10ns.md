@@ -75,9 +75,26 @@ less, the second and last routed period allowed for it. The WNS will lie
 outside 5 to 10% of the period, because the output ports and the match
 gates fail by more than the SRAM inputs.
 
+## signoff
+
+`signoff run signoff/hparse.toml -D variant=base --only timing,layout,logic`
+on this layout (its own output folder) passed 15 checks and failed these:
+
+| check | what it found |
+|---|---|
+| slack | setup -1.412 ns (`s4_hit` to a result entry) and output setup -1.468 ns (`rd_pointer` to `out_result[110]`) at the slow corner, 269 and 68 endpoints; input holds from `in_data` to the intake registers, -0.065 ns slow, -0.050 ns typical, -0.058 ns fast (16 endpoints) |
+| clocks | 35 register clock pins over 150 ps at typical, worst 224 ps at a result entry |
+| electrical | 116 pins over the slew limit and 44 over the capacitance limit at the slow corner, worst a 646 fF placement buffer and `s4_hit`'s 499 fF |
+| power, ir | the bench's workload drives the table clock faster than its period (4.55 ns against 12.5 ns); a run with steady clocks at the signed-off periods was added to the bench for it |
+
+signoff counts the utilization as 71.5% (cells and macros over the core),
+against about 65% aimed at, so the floorplan is now set at 59%. Its figures
+of slack are worse than the tool's measurement (-968 ps) because it extracts
+the layout itself and times the fast corner at -40 C, where the flow's SRAM
+views are at -55 C. The drc and lvs checks were still running when this was
+written.
+
 ## Not done
 
-signoff's timing, layout, logic, drc and lvs checks were started on this
-layout, but it is not the baseline. The slew, capacitance and fanout
-violations after routing, the input-port holds and the output-port paths
-were not traced.
+The slew, capacitance and fanout violations after routing, the input-port
+holds and the output-port paths were not traced.
