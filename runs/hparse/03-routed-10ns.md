@@ -88,11 +88,10 @@ on this layout (its own output folder) passed 15 checks and failed these:
 | power, ir | the bench's workload drives the table clock faster than its period (4.55 ns against 12.5 ns); a run with steady clocks at the signed-off periods was added to the bench for it |
 
 signoff counts the utilization as 71.5% (cells and macros over the core),
-against about 65% aimed at, so the floorplan is now set at 59%. Its figures
-of slack are worse than the tool's measurement (-968 ps) because it extracts
-the layout itself and times the fast corner at -40 C, where the flow's SRAM
-views are at -55 C. The drc and lvs checks were still running when this was
-written.
+against about 65% aimed at, so the floorplan is now set at 59%. Its
+slow-corner setup slack is 0.44 to 0.50 ns worse than the tool's own
+measurement (-968 ps) on the same layout; the cause was not traced. The drc
+and lvs checks were still running when this was written.
 
 ## Not done
 
