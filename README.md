@@ -342,7 +342,11 @@ Every open item is in the known issues below.
    hold it, which is not built. The route apply now reroutes untouched wires
    that cross a new cell's pins, which left the ECO route's shorts on the
    reduced block. The reduced block has a signoff configuration and a make
-   target (`make hparse-small-tool`), which has not been run since.
+   target (`make hparse-small-tool`), which has not been run since. On the
+   10 ns layout signoff's slow-corner setup slack was 0.44 to 0.50 ns worse
+   than `qskew::measure`'s, where on the packet buffer the two agree to the
+   last digit; the cause was not traced, and until it is the tool's figures
+   on this kit cannot stand in for signoff's.
 10. CI meets the 20 minutes aimed at only on an idle machine.
    `.ci/run` on a clean clone of commit 33a6667, with an empty HOME and no
    full-size run beside it, passed in 19.7 minutes (20.6 at fe1c944; its gain check: target
