@@ -347,7 +347,11 @@ Every open item is in the known issues below.
    than `qskew::measure`'s, where on the packet buffer the two agree to the
    last digit; the cause was not traced, and until it is the tool's figures
    on this kit cannot stand in for signoff's.
-10. CI meets the 20 minutes aimed at only on an idle machine.
+10. CI meets the 20 minutes aimed at only on an idle machine. Commit
+   f461d02 passed in 58 minutes beside a full-size detailed route and a
+   full-size global route, with the routed tiny IHP block now built for the
+   crossing check and a gain check of 74.3% (target TNS -89.5 to -66.5 ps,
+   every other bar met); it has not been timed on an idle machine.
    `.ci/run` on a clean clone of commit 33a6667, with an empty HOME and no
    full-size run beside it, passed in 19.7 minutes (20.6 at fe1c944; its gain check: target
    TNS -89.5 to -57.2 ps, 63.9% of the reduced block's baseline, every
