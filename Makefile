@@ -12,7 +12,9 @@ CORES    ?= $(shell nproc)
         hparse-cts hparse-baseline hparse-tree hparse-route hparse-noise hparse-signoff-base hparse-signoff-tool \
         hparse-signoff-rerun hparse-signoff-route hparse-signoff hparse \
         hparse-small-cts hparse-small-baseline hparse-small-tree hparse-small-route hparse-small-tool \
-        pktbuf_drop-cts pktbuf_drop-baseline pktbuf_drop-signoff-base
+        pktbuf_drop-cts pktbuf_drop-baseline pktbuf_drop-signoff-base pktbuf_drop-frozen pktbuf_drop-tree \
+        pktbuf_drop-route pktbuf_drop-noise pktbuf_drop-signoff-tool pktbuf_drop-signoff-rerun pktbuf_drop-signoff-route \
+        pktbuf_drop-signoff pktbuf_drop
 
 all: engine
 
@@ -220,6 +222,41 @@ pktbuf_drop-baseline: pktbuf_drop-cts
 
 pktbuf_drop-signoff-base: pktbuf_drop-baseline
 	$(call SIGNOFF_CHECKS,pktbuf_drop,base)
+
+# The tool on the drop starts only from its frozen baseline, and prints any
+# change of the tool's sources and settings since the drop was frozen
+pktbuf_drop-frozen:
+	@[ -s runs/pktbuf_drop/frozen.sha256 ] || { echo "pktbuf_drop: no frozen baseline (runs/pktbuf_drop/frozen.sha256)" >&2; false; }
+	scripts/check_frozen.sh
+	scripts/check_frozen.sh --tool pktbuf_drop
+
+pktbuf_drop-tree: engine pktbuf_drop-frozen
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_drop tree
+	QSKEW_FLOW_LAST=gds NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_drop flow
+
+pktbuf_drop-route: pktbuf_drop-baseline pktbuf_drop-tree
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_drop route
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_drop rerun
+	NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_drop measure
+
+pktbuf_drop-noise: pktbuf_drop-route
+	@$(call INTERMEDIATE,pktbuf_drop-noise,NUM_CORES=$(CORES) scripts/qskew_pass.sh pktbuf_drop noise)
+
+pktbuf_drop-signoff-tool: pktbuf_drop-tree
+	@$(call INTERMEDIATE,pktbuf_drop-signoff-tool,$(call SIGNOFF_CHECKS,pktbuf_drop,tool))
+	$(call SIGNOFF_FROZEN,pktbuf_drop,tool)
+
+pktbuf_drop-signoff-rerun: pktbuf_drop-route
+	$(call SIGNOFF_CHECKS,pktbuf_drop,rerun)
+
+pktbuf_drop-signoff-route: pktbuf_drop-route
+	status=0; ( $(call SIGNOFF_CHECKS,pktbuf_drop,tool_route) ) || status=1; \
+	( $(call SIGNOFF_FROZEN,pktbuf_drop,tool_route) ) || status=1; exit $$status
+
+pktbuf_drop-signoff: pktbuf_drop-signoff-base pktbuf_drop-signoff-tool pktbuf_drop-signoff-rerun pktbuf_drop-signoff-route pktbuf_drop-noise
+
+pktbuf_drop:
+	$(MAKE) --no-print-directory -j 4 -k pktbuf_drop-signoff
 
 # Full-size header parser, outside CI, in the same order as the packet
 # buffer: the baseline with its start and routed figures, both passes, the

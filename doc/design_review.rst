@@ -859,9 +859,13 @@ where that test or run exists and passes today.
      - The drop's freeze hashes the tool's settings only, so a later change
        of the engine passes unseen.
      - serious
-     - Not built: the netlist drop has not been written.
-     - none
-     - open
+     - Before the tool's first run on the drop, ``scripts/check_frozen.sh
+       --write-tool`` hashes the engine, the Tcl layer, the pass driver and
+       the drop's settings with the commit, and ``make pktbuf_drop`` prints
+       every file changed since, so that the figures of a later tool are
+       given beside the first.
+     - the drop's tool manifest and first run record (not yet written)
+     - built, run open
    * - DR-18
      - Two SRAMs moved onto one tap each meet the slew limit alone and
        break it together, and the engine had no load data to see it.
@@ -879,17 +883,21 @@ where that test or run exists and passes today.
        on instance names whose one wildcard is ``*``), and the stage stops
        when a rule matches nothing. It did so once, when a rule's brackets
        were read as a character class. The packet buffer's constraints name
-       RTL instances and stop on a missing one. The drop is not built.
-     - the header parser's clock-tree stage log
-     - parser covered, drop open
+       RTL instances and stop on a missing one, and the drop reads the same
+       rules, which all matched at its clock-tree stage.
+     - the clock-tree stage logs of the header parser and the drop
+     - covered
    * - DR-20
      - A drop that registers the descriptor addresses leaves nothing
        failing, so the 60% cut is met with no edit.
      - minor
-     - Not built: the netlist drop has not been written.
-     - none
-     - open
-   * - DR-21
+     - The drop decides one cycle after the descriptor read, from the
+       registered counter, so paths out of the descriptor SRAMs still fail.
+       After its tree 127 SRAM and gate endpoints fail at the slow corner,
+       and the fixed FIFO entry gate's enable by 3.1 ps.
+     - the drop's tree record; the routed baseline's record (not yet
+       written)
+     - tree covered, routed baseline open
      - The ladder offers LVT buffers that apply's list does not hold.
      - minor
      - One cell list, the platform's clock buffers in every drive strength

@@ -57,6 +57,8 @@ redone only when the content of its inputs changes.
 | `make pktbuf-signoff` | signoff's timing, layout and logic checks, drc and lvs of the baseline, the rerun and both results, and the frozen check of both results, each with its own output folder |
 | `make full` | all of them, from a clean checkout, four make jobs at once, then the bar table against the release's figures |
 | `make hparse` | the same for the full header parser: its baseline with the start and routed figures (`qskew_pass.sh hparse baseline`), both passes, the rerun, the bar table and signoff |
+| `make pktbuf_drop-signoff-base` | the scheduler drop's stock-flow baseline and its signoff checks |
+| `make pktbuf_drop` | the tool on the frozen drop, as for the packet buffer; it starts only once the drop's baseline is frozen (`runs/pktbuf_drop/frozen.sha256`) and prints every change of the tool's sources and settings since the freeze (`scripts/check_frozen.sh --tool pktbuf_drop`) |
 | `make hparse-small-tool` | the reduced header parser end to end, with the gain check and signoff's checks of the result; not in CI, which would pass its 20 minutes |
 
 Each target's exit status is the verdict on its final result and its
