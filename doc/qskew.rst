@@ -240,6 +240,15 @@ Settings
      - 30 ps
      - how far the edits may move a clock's mean arrival, which the port
        budgets follow; also the bound of the port-path figure in the bar table
+   * - ``QSKEW_PORT_ROUTE_ALLOWANCE``
+     - unset (0)
+     - unset (0)
+     - in the tree pass only, the mean's shift is held to ``QSKEW_MEAN_SHIFT``
+       less this allowance, and never below 0. The stock routing and repair
+       after the tree pass change port paths that no edit touched, so a
+       result whose mean moved by the whole bound can end over it. Take it
+       from the ``path`` share of the tool variant's port-path line in the
+       bar table (below) on a routed run of your block
    * - ``QSKEW_HOLD_STEP_ALLOWANCE``, ``QSKEW_HOLD_PAD_AREA``
      - 15 ps, 0.0729 um2
      - 0 ps, 16.3296 um2
@@ -1314,7 +1323,10 @@ limit, whatever the baseline had. The bar table's last line,
 from ``qskew::port_budget_change``, is the worst change of port-path slack
 over every scene and clock, with the result's port budgets moved back to the
 baseline's reference arrival; a loss beyond ``mean_shift`` is marked
-``EXCEEDED``. Setup budgets are moved back by the change of the reference's
+``EXCEEDED``. The line gives the worst change in two shares, the
+reference's move and the path's own change with its budget following, which
+is what rerouting and repair alone cost. A second line gives the same figure
+for the tool variant, the tree pass's result after the stock routing. Setup budgets are moved back by the change of the reference's
 late arrival and hold budgets by that of its early arrival, as the timer
 counts them, so the held figure is exact where both files give the two
 arrivals.

@@ -43,6 +43,8 @@ done
 [[ $QSKEW_HALO =~ ^[0-9]+(\.[0-9]+)?\ +[0-9]+(\.[0-9]+)?$ ]] || pass_error "flow/$design/qskew.env: QSKEW_HALO is '$QSKEW_HALO', not two distances in um"
 [[ ${QSKEW_MAX_CLOCK_FANOUT:-0} =~ ^[0-9]+$ ]] || pass_error "flow/$design/qskew.env: QSKEW_MAX_CLOCK_FANOUT is '$QSKEW_MAX_CLOCK_FANOUT', not a whole number"
 [[ ${QSKEW_MAX_SINK_EDITS:-0} =~ ^[0-9]+$ ]] || pass_error "flow/$design/qskew.env: QSKEW_MAX_SINK_EDITS is '$QSKEW_MAX_SINK_EDITS', not a whole number"
+[[ ${QSKEW_PORT_ROUTE_ALLOWANCE:-0} =~ ^[0-9]+(\.[0-9]+)?$ ]] \
+  || pass_error "flow/$design/qskew.env: QSKEW_PORT_ROUTE_ALLOWANCE is '$QSKEW_PORT_ROUTE_ALLOWANCE', not a number at or above 0"
 rc_scale_pattern='^ *((slow|fast|typical) +[0-9]+(\.[0-9]+)?( +|$))*$'
 [[ ${QSKEW_RC_SCALE:-} =~ $rc_scale_pattern ]] \
   || pass_error "flow/$design/qskew.env: QSKEW_RC_SCALE is '$QSKEW_RC_SCALE', not pairs of a corner (slow, fast or typical) and a factor"
@@ -374,9 +376,16 @@ tree_pass() {
   fi
   step_time "$dir" "clock-net mend" "$start"
 
+  # Hold the mean's shift below the port-path bound by the routing allowance,
+  # because the stock routing after the tree pass moves port paths as well
+  local mean_shift
+  mean_shift=$(awk -v bound="$QSKEW_MEAN_SHIFT" -v allowance="${QSKEW_PORT_ROUTE_ALLOWANCE:-0}" \
+    'BEGIN { d = bound - allowance; printf "%.3f", d > 0 ? d : 0 }')
+  say "tree pass mean shift limit $mean_shift ps (bound $QSKEW_MEAN_SHIFT ps less routing allowance ${QSKEW_PORT_ROUTE_ALLOWANCE:-0} ps)"
+
   start=$(date +%s)
   export_all tree "$input" "" "$dir" \
-    "$(limits tree "$wns" "$(awk -v a="$area" -v p="$QSKEW_TREE_AREA_PCT" 'BEGIN { printf "%.3f", a * p / 100 }')" "$QSKEW_HOLD_STEP_ALLOWANCE")"
+    "$(limits tree "$wns" "$(awk -v a="$area" -v p="$QSKEW_TREE_AREA_PCT" 'BEGIN { printf "%.3f", a * p / 100 }')" "$QSKEW_HOLD_STEP_ALLOWANCE" "$mean_shift")"
   step_time "$dir" "export" "$start"
 
   start=$(date +%s)

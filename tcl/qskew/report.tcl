@@ -199,7 +199,7 @@ proc qskew::port_budget_change {base_dir result_dir bound} {
         }
         set change [expr {[qskew::milli [expr {$now + $sign * $d - $was}]] / 1000.0}]
         if {$worst eq "" || $change < [lindex $worst 0]} {
-          set worst [list $change "$scene $clock $kind $check"]
+          set worst [list $change "$scene $clock $kind $check" [expr {$sign * $d}] [expr {$now - $was}]]
         }
       }
     }
@@ -207,9 +207,11 @@ proc qskew::port_budget_change {base_dir result_dir bound} {
   if {$worst eq ""} {
     return "worst port-path slack change with budgets held: none, no port delay has a reference pin; bound $bound ps: within"
   }
-  lassign $worst change where
-  return [format "worst port-path slack change with budgets held: %+.1f ps (%s); bound %s ps: %s" \
-    $change $where $bound [expr {[qskew::milli $change] < -[qskew::milli $bound] ? "EXCEEDED" : "within"}]]
+  # Split the change into the reference's share and the path's own, with the
+  # budget following, which is what routing alone moves
+  lassign $worst change where reference path
+  return [format "worst port-path slack change with budgets held: %+.1f ps (%s; reference %+.1f ps, path %+.1f ps); bound %s ps: %s" \
+    $change $where $reference $path $bound [expr {[qskew::milli $change] < -[qskew::milli $bound] ? "EXCEEDED" : "within"}]]
 }
 
 # Table of the bar figures of base, tool and tool_route, with the verdicts.
@@ -309,6 +311,7 @@ proc qskew::bar_table {dir out {mean_shift ""}} {
   set growth [expr {100.0 * ($area_result - $area_base) / $area_base}]
   lappend lines [format "cell area: base %.2f, result %.2f, %+.2f%% (bar: +2%% at most) %s" $area_base $area_result $growth [expr {$growth <= 2.0 ? "met" : "NOT MET"}]]
   lappend lines [qskew::port_budget_change [file join $dir base] [file join $dir tool_route] $mean_shift]
+  lappend lines "tool variant, [qskew::port_budget_change [file join $dir base] [file join $dir tool] $mean_shift]"
 
   set output [open $out w]
   puts $output [join $lines "\n"]
