@@ -380,7 +380,7 @@ tree_pass() {
   # because the stock routing after the tree pass moves port paths as well
   local mean_shift
   mean_shift=$(awk -v bound="$QSKEW_MEAN_SHIFT" -v allowance="${QSKEW_PORT_ROUTE_ALLOWANCE:-0}" \
-    'BEGIN { d = bound - allowance; printf "%.3f", d > 0 ? d : 0 }')
+    'BEGIN { d = bound - allowance; printf "%.3f", (d > 0 ? d : 0) }')
   say "tree pass mean shift limit $mean_shift ps (bound $QSKEW_MEAN_SHIFT ps less routing allowance ${QSKEW_PORT_ROUTE_ALLOWANCE:-0} ps)"
 
   start=$(date +%s)

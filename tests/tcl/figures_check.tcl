@@ -283,6 +283,170 @@ foreach fields [case_lines [file join $cases cases.txt]] {
     }
 }
 
+# Set keys of one figures file, adding those it lacks
+proc set_figures {path settings} {
+    set lines {}
+    foreach line [split [string trimright [read_text $path] \n] \n] {
+        set key [lindex [split $line] 0]
+        if {[dict exists $settings $key]} {
+            set line "$key [dict get $settings $key]"
+            dict unset settings $key
+        }
+        lappend lines $line
+    }
+    dict for {key value} $settings {
+        lappend lines "$key $value"
+    }
+    write_text $path "[join $lines \n]\n"
+}
+
+# Figure of one key in a figures file
+proc figure_of {path key} {
+    foreach line [split [read_text $path] \n] {
+        if {[lindex [split $line] 0] eq $key} {
+            return [lindex [split $line] 1]
+        }
+    }
+    error "no $key in $path"
+}
+
+# Give every reference of a folder its late and early arrival, 1 ps either
+# side of the midway figure
+proc add_arrivals {folder} {
+    foreach path [glob [file join $folder *.figures]] {
+        set settings {}
+        foreach line [split [read_text $path] \n] {
+            if {[regexp {^port_reference_(\w+) (\S+)$} $line -> clock value]
+                    && ![regexp {^(late|early|offset)_} $clock]} {
+                dict set settings port_reference_late_$clock [format %.3f [expr {$value + 1.0}]]
+                dict set settings port_reference_early_$clock [format %.3f [expr {$value - 1.0}]]
+            }
+        }
+        set_figures $path $settings
+    }
+}
+
+# Worst change and its two shares of a port-path line, as {change reference path}
+proc port_shares {line} {
+    set number {[-+]\d+\.\d}
+    if {![regexp "held: ($number) ps \\(\[^;)\]*; reference ($number) ps, path ($number) ps\\)" $line -> change reference path]} {
+        return ""
+    }
+    return [list $change $reference $path]
+}
+
+# Check one port-path line against hand-worked shares
+proc check_shares {name line where expected} {
+    set shares [port_shares $line]
+    if {$shares eq ""} {
+        failure $name "no 'held: CHANGE ps (...; reference R ps, path P ps)' in '$line'"
+        return
+    }
+    set wrong {}
+    foreach label {change reference path} got $shares want $expected {
+        if {abs($got - $want) > 0.05} {
+            lappend wrong "$label $got, not [format %+.1f $want]"
+        }
+    }
+    if {[string first "($where;" $line] < 0} {
+        lappend wrong "worst path is not '$where'"
+    }
+    if {[llength $wrong]} {
+        failure $name "[join $wrong {, }] in '$line'"
+    } else {
+        pass $name $line
+    }
+}
+
+# Port-path shares worked by hand. Both folders start from the port budget
+# base with late and early reference arrivals. In func_slow the egress
+# clock's reference arrives 2.0 ps later (late, and 1.0 ps midway) and its
+# output setup path loses 1.0 ps with the budget following it. Holding the
+# budget at the base's reference takes 2.0 ps more from that setup, so the
+# worst change is -3.0 ps, -2.0 ps of it the reference's and -1.0 ps the
+# path's own. In func_fast the core clock's early arrival is 1.5 ps later
+# and its input hold path loses 0.5 ps. Moving the input budget back 1.5 ps
+# earlier costs hold 1.5 ps more, so that case gives -2.0 ps, -1.5 ps and
+# -0.5 ps.
+set source [file join $root tests cases port_budget base]
+set hand [file join $work ports_hand]
+file mkdir $hand
+set hand_cases {
+    setup func_slow clk_egress_a late 2.0 port_output_setup_clk_egress_a -1.0 {-3.0 -2.0 -1.0} {output setup}
+    hold  func_fast clk_core     early 1.5 port_input_hold_clk_core       -0.5 {-2.0 -1.5 -0.5} {input hold}
+}
+foreach {case scene clock arrival move key loss expected check} $hand_cases {
+    set name ports.shares_$case
+    set dir [file join $hand $case]
+    if {[catch {
+        file mkdir $dir
+        file copy $source [file join $dir base]
+        add_arrivals [file join $dir base]
+        file copy [file join $dir base] [file join $dir result]
+        set path [file join $dir result $scene.figures]
+        set settings {}
+        foreach reference [list port_reference_${arrival}_$clock port_reference_$clock] share [list $move [expr {$move / 2.0}]] {
+            dict set settings $reference [format %.3f [expr {[figure_of $path $reference] + $share}]]
+        }
+        dict set settings $key [format %.3f [expr {[figure_of $path $key] + $loss}]]
+        set_figures $path $settings
+    } message]} {
+        failure $name "case cannot be built: $message"
+        continue
+    }
+    set result [call qskew::port_budget_change [file join $dir base] [file join $dir result] 5]
+    lassign $result code output errors
+    if {$code != 0} {
+        failure $name "expected a line, got exit $code: '[string trim $errors]'"
+        continue
+    }
+    check_shares $name $output "$scene $clock $check" $expected
+}
+
+# Bar table with the hand-worked setup case as the tool variant and the
+# cancelled port budget case as the route pass's result, whose held change
+# is 0.0 ps. The typical scenes get the clock-pin figures that the table
+# lists.
+set dir [file join $work bars_hand]
+set name bars.tool_variant
+if {[catch {
+    file mkdir $dir
+    file copy [file join $hand setup base] [file join $dir base]
+    file copy [file join $hand setup result] [file join $dir tool]
+    file copy [file join $root tests cases port_budget result] [file join $dir tool_route]
+    add_arrivals [file join $dir tool_route]
+    foreach path [glob [file join $dir * *_typical.figures]] {
+        set_figures $path {clock_pin_slew_limit 60 clock_pin_slew_pins 40 clock_pin_slew_worst 41.200 clock_pin_slew_worst_pin u_reg/CLK}
+    }
+} message]} {
+    failure $name "case cannot be built: $message"
+} else {
+    set result [call qskew::bar_table $dir [file join $dir bars.txt] 5]
+    lassign $result code output errors
+    if {$code != 0 || ![file exists [file join $dir bars.txt]]} {
+        failure $name "no bar table, exit $code: '[string trim $errors]'"
+    } else {
+        set lines [split [string trimright [read_text [file join $dir bars.txt]] \n] \n]
+        set tool_lines [lsearch -all -inline -glob $lines "tool variant, *"]
+        set route_lines [lsearch -all -inline -glob $lines "worst port-path slack change*"]
+        if {[llength $tool_lines] != 1} {
+            failure $name "expected one line beginning 'tool variant, ', got [llength $tool_lines]"
+        } else {
+            check_shares $name [lindex $tool_lines 0] "func_slow clk_egress_a output setup" {-3.0 -2.0 -1.0}
+        }
+        set name bars.route_result
+        if {[llength $route_lines] != 1} {
+            failure $name "expected one line beginning 'worst port-path slack change', got [llength $route_lines]"
+        } elseif {[set shares [port_shares [lindex $route_lines 0]]] eq ""} {
+            failure $name "no shares in '[lindex $route_lines 0]'"
+        } elseif {abs([lindex $shares 0]) > 0.05} {
+            failure $name "expected the route result's held change +0.0 ps, got '[lindex $route_lines 0]'"
+        } else {
+            pass $name [lindex $route_lines 0]
+        }
+    }
+}
+
 # Slew and load of an edit against the clock limits of 60 ps and 40 fF: a net
 # over a limit before the edit counts at the limit only if the edit makes it
 # no worse

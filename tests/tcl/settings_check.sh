@@ -10,6 +10,7 @@ pass_script=${1:-$root/scripts/qskew_pass.sh}
 engine=${QSKEW_ENGINE:-$root/build/engine/qskew}
 out=${QSKEW_SETTINGS_OUT:-$root/build/settings-tests}
 design=settings_block
+tiny_results=${QSKEW_TINY_WORK:-$root/build/tiny}/results/asap7/qskew_tiny/base
 rm -rf "$out"
 mkdir -p "$out/logs"
 
@@ -140,6 +141,9 @@ accepted good
 make_tree "$out/rc_scale_good"
 set_setting "$out/rc_scale_good" QSKEW_RC_SCALE '"slow 1.12 fast 0.88 typical 1.0"'
 accepted rc_scale_good
+make_tree "$out/port_route_allowance_good"
+set_setting "$out/port_route_allowance_good" QSKEW_PORT_ROUTE_ALLOWANCE 1.5
+accepted port_route_allowance_good
 
 # Bad values, one setting at a time
 bad_cases=(
@@ -156,6 +160,9 @@ bad_cases=(
     "rc_scale_text|QSKEW_RC_SCALE|\"slow high\"|QSKEW_RC_SCALE"
     "rc_scale_order|QSKEW_RC_SCALE|\"1.12 slow\"|QSKEW_RC_SCALE"
     "rc_scale_joined|QSKEW_RC_SCALE|\"slow 1.12fast 0.88\"|QSKEW_RC_SCALE"
+    "port_route_allowance_text|QSKEW_PORT_ROUTE_ALLOWANCE|two|QSKEW_PORT_ROUTE_ALLOWANCE"
+    "port_route_allowance_negative|QSKEW_PORT_ROUTE_ALLOWANCE|-1|QSKEW_PORT_ROUTE_ALLOWANCE"
+    "port_route_allowance_unit|QSKEW_PORT_ROUTE_ALLOWANCE|1ps|QSKEW_PORT_ROUTE_ALLOWANCE"
 )
 for entry in "${bad_cases[@]}"; do
     IFS='|' read -r name setting value pattern <<<"$entry"
@@ -168,5 +175,61 @@ done
 make_tree "$out/env_missing"
 rm "$out/env_missing/flow/$design/qskew.env"
 refused env_missing "qskew.env"
+
+# Run the tree pass on the tiny block's tree database up to its solve, where
+# a stand-in engine stops it, and read the mean's shift limit from its line
+# and from the merged snapshot. QSKEW_MEAN_SHIFT is 3 ps, so an allowance of
+# 1.25 ps must give 1.75 ps and one of 5 ps must give 0.
+stand_in=$out/stand_in_engine
+printf '#!/bin/bash\necho "stand-in engine: $*" >&2\nexit 1\n' >"$stand_in"
+chmod +x "$stand_in"
+
+tree_limit_run() {
+    local name=$1 allowance=$2 tree=$out/$1
+    local base=$tree/build/$design/results/asap7/$design/base
+    make_tree "$tree"
+    ln -s "$root/src" "$tree/src"
+    ln -s "$root/CMakeLists.txt" "$tree/CMakeLists.txt"
+    set_setting "$tree" QSKEW_PORT_ROUTE_ALLOWANCE "$allowance"
+    mkdir -p "$base"
+    cp "$tiny_results/4_cts.odb" "$tiny_results/4_cts.sdc" "$base/"
+    (cd "$tree" && QSKEW_ENGINE=$stand_in NUM_CORES=1 nice -n 10 scripts/qskew_pass.sh "$design" tree) >"$out/logs/$name.log" 2>&1
+}
+
+tree_limit() {
+    local name=$1 expected=$2 tree=$out/$1 log=$out/logs/$1.log
+    local snapshot=$tree/build/$design/qskew/tree/snapshot line printed recorded
+    line=$(grep -m1 "tree pass mean shift limit" "$log")
+    printed=$(sed -n 's/.*tree pass mean shift limit \([-0-9.]*\) *ps.*/\1/p' <<<"$line")
+    recorded=$(awk '$1 == "limits" && $2 == "mean_shift" { print $3 }' "$snapshot" 2>/dev/null | head -n 1)
+    if ! grep -q "stand-in engine: solve" "$tree/build/$design/qskew/tree/solve.log" 2>/dev/null; then
+        fail "$name" "the pass did not reach its solve: $(tail -n 1 "$log" | cut -c1-110)"
+    elif [ -z "$line" ]; then
+        fail "$name" "no line 'tree pass mean shift limit N ps' in $log"
+    elif [ -z "$printed" ]; then
+        fail "$name" "the line gives no limit: '${line#*: }', and the snapshot records ${recorded:-no} mean_shift"
+    elif [ -z "$recorded" ]; then
+        fail "$name" "no 'limits mean_shift' record in $snapshot"
+    elif ! awk -v a="$printed" -v b="$recorded" -v e="$expected" \
+            'BEGIN { exit !(a - e < 0.0005 && e - a < 0.0005 && b - e < 0.0005 && e - b < 0.0005) }'; then
+        fail "$name" "expected $expected ps, the pass printed $printed ps and the snapshot records $recorded ps"
+    else
+        pass "$name" "limit $printed ps printed, $recorded ps in the snapshot: $(cut -c1-70 <<<"${line#*limit }")"
+    fi
+}
+
+if [ ! -f "$tiny_results/4_cts.odb" ] || [ ! -f "$tiny_results/4_cts.sdc" ]; then
+    fail tree_limit "no tree database of the tiny block in $tiny_results (make test-blocks)"
+else
+    echo "tree passes on the tiny block up to the solve"
+    tree_limit_run tree_limit_below 1.25 &
+    below_job=$!
+    tree_limit_run tree_limit_floor 5 &
+    floor_job=$!
+    wait $below_job
+    wait $floor_job
+    tree_limit tree_limit_below 1.750
+    tree_limit tree_limit_floor 0
+fi
 
 finish

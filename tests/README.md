@@ -106,14 +106,15 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `mend.*`, `tighten.*`, `pick.sink`, `mixed.copy`, `spoiled`, `refused.*`, `weak.untouched` (mend timing) | `tcl/mend_timing_check.sh`, which `tcl/run.sh` calls, weakens the same leaf as the clock-pin checks and exports the weakened copy at the slow, fast and typical scenes of the first mode, as the route pass exports its start. Given the merged snapshot, the mend, run at the slow scene and then at typical, must clear the clock pins, and its line for the net must say whether it kept every timing arc of the shifted sinks. Copies of the snapshot then put arcs at their bound, min(guard, start). When every arc of the 17 sinks on the net is at its bound, every trial that clears the net breaks an arc, so the line must report broken arcs. When every arc of the one sink there whose arcs break on a shift either way (`valid_q`) is at its bound, the first buffer must break its arcs, and the line must end either with broken arcs or with every arc kept after a further buffer. There can be no more of them than the sinks on the net launch or capture, the worst one named must be such an arc, and it must lose slack when the applied list is timed again. Arcs of the other sinks at their bound must change neither the list nor the line. Without a snapshot the mend must write the list that it writes with the smallest buffer alone, which clears the net with one insert. With every arc raised by 1000 ps, so that none can break, it must write the list that it writes without a snapshot, on the weakened copy and on a copy where 8 of the net's loads already sit behind a buffer. On that copy, with the arcs of the 8 sinks behind the buffer at their bound, the line must report broken arcs, because a shift at the buffer's input moves every sink below it. A snapshot of the tree database, one without a typical scene, a version 2 header, a change list, an arc with a field missing, an arc that names an undeclared endpoint or launch sink, a snapshot without `hold_guard` or `setup_guard`, and a missing file must each stop the mend with a message that names the file and the fault, and no list may be written. The weakened database must be left as it was. |
 | `merge.tap.*`, `export.*`, `flag`, `taps.*` (tap moves) | `tcl/tap_check.sh`, which `tcl/run.sh` calls, first merges three hand-written scenes (`tcl/tap_merge_check.tcl`). A tap move whose own shift is at least +0.5 ps in every scene must get STEPS 1, one at most -0.5 ps in every scene -1, and one with mixed signs or a shift within 0.5 ps of zero in any scene must be left out with its delay and side lines. A sink whose only edits were left out must not be listed as movable. A resize with STEPS 0 (`merge.resize.*`) takes its direction by the same rule. Of two edits of a sink within 1 ps of each other in every scene, the larger must be left out, and at equal area the one with the higher identifier (`merge.prune.*`). An insert or a remove with STEPS 0 must be refused with nothing written, and the message must name the edit, its kind and the step count of 0. The script then exports the tiny block's slow scene from a copy of the tree database with the radius unset and at 0, where no move may have STEPS 0, every resize must have it, no other kind may, and every move must go to the parent net, and at -5, `12um`, `nan` and `inf`, which must be refused with nothing written and a message that names `tap_radius` and the value. It also exports at 15 um, once from that copy and once from a second copy in which the nearest offered taps of four sinks are marked (one net dont-touch, one driver `FIRM`, one `LOCKED` and one leaf driver swapped for an inverter). `tcl/tap_export_check.tcl` derives the taps from OpenDB and the Liberty functions alone. It finds every SRAM and clock-gate clock pin in the database and fails if the snapshot lists a different set. The net above a chain of buffers and inverters stands for the root, gate, mux or divider, and a tap's distance is taken from its driver's center to the clock pin's average position. A net can serve a sink when it lies within the radius and has the same chain top and polarity, unless it is the sink's present net, the parent of any SRAM's or clock gate's net, marked, or a net with one load. The net goes to the nearest of the pins it can serve, and every movable sink must get the nearest four of its nets, or all of them where it has fewer, nearest first. Distances within 0.001 um of each other or of the radius may go either way. The check then recomputes the taps with each rule dropped in turn and fails if a rule changes no sink's taps. On the unmarked copy this is asked of the nearest pin, the limit of four, the parent, single-load, chain-top and radius rules, and on the marked copy of the marks and the polarity. All six SRAM and clock-gate pins of the tiny block are movable, so it cannot show whether a pin that is not movable keeps the nets nearest to it. |
 | `export.*`, `fanout.*`, `sites.*`, `apply.*` (export limits) | `tcl/export_limits_check.sh`, which `tcl/run.sh` calls, exports the tiny block's slow scene without limits and counts, from OpenDB, the loads of every net that moves are offered onto. A fanout limit of 0 must give the same edits as none. At the largest sum of loads and offered moves nothing may change, and one below it the moves onto the nets at that sum must go while every other move, insert, removal and resize stays. It then fills every free site within 2.5 um of each offered insert with fixed cells in a copy and exports it with and without a displacement limit of 1 um. Every insert must lie within 1 um of a free site, and a first buffer that was moved must sit at the nearest free site to its place, within 10 um, with the sites that the moved buffers of other sinks take counted as occupied. The longest insert of every sink, applied at once, must legalize within 1 um, and the places offered without the limit must not. |
-| `good`, `rc_scale_good`, bad settings, `env_missing` (settings) | `tcl/settings_check.sh` runs `scripts/qskew_pass.sh`, or the pass script given as its argument, on a throwaway design under `build/settings-tests` whose scripts are linked from the checkout. Good settings must reach the step, also with a `QSKEW_RC_SCALE` of `slow 1.12 fast 0.88 typical 1.0`. A guard, displacement or halo that is not a number, a fanout limit that is not a whole number, a missing SDC and a missing `qskew.env` must each stop the pass with a non-zero status and a message that names the setting, before any file or folder is written. So must a `QSKEW_RC_SCALE` with an unknown corner, a corner without its factor, a factor that is not a number, a factor ahead of its corner, or a factor run into the next corner (`slow 1.12fast 0.88`), and the message must name `QSKEW_RC_SCALE`. |
+| `good`, `rc_scale_good`, `port_route_allowance_good`, bad settings, `env_missing`, `tree_limit_*` (settings) | `tcl/settings_check.sh` runs `scripts/qskew_pass.sh`, or the pass script given as its argument, on a throwaway design under `build/settings-tests` whose scripts are linked from the checkout. Good settings must reach the step, also with a `QSKEW_RC_SCALE` of `slow 1.12 fast 0.88 typical 1.0`. A guard, displacement or halo that is not a number, a fanout limit that is not a whole number, a missing SDC and a missing `qskew.env` must each stop the pass with a non-zero status and a message that names the setting, before any file or folder is written. So must a `QSKEW_RC_SCALE` with an unknown corner, a corner without its factor, a factor that is not a number, a factor ahead of its corner, or a factor run into the next corner (`slow 1.12fast 0.88`), and the message must name `QSKEW_RC_SCALE`. A `QSKEW_PORT_ROUTE_ALLOWANCE` of 1.5 must be accepted, and one that is not a number (`two`), is negative (`-1`) or has a unit (`1ps`) must stop the pass in the same way. The `tree_limit_*` checks copy the tiny block's tree database from `build/tiny` into two such designs, with `QSKEW_MEAN_SHIFT` at 3 ps and an allowance of 1.25 ps or 5 ps, and run the tree pass until a stand-in engine stops it at the solve. The limit in the pass's line `tree pass mean shift limit` and the `mean_shift` limit of the merged snapshot must both be 1.75 ps, and 0 ps where the allowance exceeds the bound. A missing tree database fails them. |
+| `write*`, `tool.*` (tool manifest) | `tcl/frozen_tool_check.sh` clones the checkout into `build/frozen-tool-tests`, with its working changes committed in the clone, and runs `scripts/check_frozen.sh` there on the scheduler drop, whose `qskew.env` sources the packet buffer's. `--write-tool pktbuf_drop` must refuse, and write no manifest, while an engine source or the sourced `flow/pktbuf/qskew.env` differs from the commit. On a clean clone it must write `tool.sha256`, which verifies and lists the engine, Tcl, pass script and both settings files, and `tool.commit` with the clone's commit. `--tool pktbuf_drop` must then exit with 0 and say that the tool is as frozen. With a changed engine source, an added Tcl file, the changed sourced settings, a removed Tcl file, all three at once, and the three committed, it must exit with 0, name each such file and no unchanged one. A missing manifest, a missing commit file, an empty manifest and no block must each give exit 1. |
 | `extract`, `scaled.*`, `typical.*`, `unscaled.*`, `*_unit.refused`, `no_unit.unscaled`, `extract.failed`, `corner.*`, `sessions.*` (capacitance scale) | `tcl/rc_scale_check.sh` takes the shell functions and scene lists out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and runs the pass's `extract` with `openroad` replaced by a stand-in that writes the hand-written SPEF of `cases/rc_scale`. With `QSKEW_RC_SCALE` at `slow 1.12 fast 0.88`, and at `typical 1.05`, each corner named must get a copy that holds every line of the extracted file but the `*C_UNIT 1 PF` line of its header, which must give the factor in PF, and the extracted file must stay as it was written. With the setting unset no copy may be written. A header whose unit line is missing, is in FF, or stands only below the body must stop the extraction with a message that names `C_UNIT` and leave no copy, while with no scale the unit is not read. A failed extraction fails the step. `corner_spef` must give the copy of a named corner, the extracted file for any other corner or with the setting unset, and nothing where the pass has no parasitics. The `sessions.*` checks run the pass's `measure_all`, `export_all` and `mend_clock_nets` with both modes and every typical scene, and each of the 14 sessions must be handed its own corner's file, which must exist. |
 | `real.count`, `none`, `insert.*`, `resize.*`, `remove.in_net`, `move.*`, `foreign`, `supplies`, `all`, `script.*` (antenna records) | `tcl/antenna_records_check.sh`, which `tcl/run.sh` calls, takes `antenna_records` and the antenna check that calls it out of `scripts/qskew_route_apply.tcl`, or out of the script given as its argument, because the script's main body runs on source. `tcl/antenna_records_check.tcl` fills in the list of `cases/antenna_records` from the tiny block's tree database (an insert in front of `lane[0].u_ram`, a resize of the lane gates' leaf driver, the removal of a buffer that drives registers alone, and a move of `half[1].u_gate_out/CLK` onto the other egress leaf), applies it with `qskew::apply` and connects the supplies, as the route apply does before its checks. `check_antennas` is then a stand-in that finds a violation only on the nets that a case gives. A record must be named when a net that it names, or a signal net of its own instance, is in violation: the insert for its new net or the net that drives it, the resize for its input or its output net, neither of which the record names, the removal for its input net, and the move for the net it leaves or the net it joins. No record may be named for the other nets of the SRAM and the clock gate whose pins the insert and the move name, for the gated clock of a lane gate, or for the supplies, and with the nets of every record in violation each record must be named once. A move has no instance of its own, and the pin's instance does not count, a case that the user guide does not settle. Given a rise from 3 to 5 violations, the script's antenna check must write one `exclude NAME REASON` record for each record named, with its instance or pin and a reason that gives its line and the antenna violation, and must stop with an error, also without `QSKEW_REJECTED`. At equal counts it must name nothing. `real.count` shows on the routed tiny block that the real `check_antennas -net` returns a count, as the stand-in does. No case routes an edit that really adds an antenna violation. |
 | `plant`, `input.drc`, `route`, `result`, `result.drc` (route crossing) | `tcl/route_crossing_check.sh` removes the fillers of the routed tiny IHP SG13G2 block in a scratch session and finds free sites for an `sg13g2_buf_1` whose input pin has every Metal2 track over it taken by the wire of an untouched net, for an insert in front of the nearest register clock pin. The route apply must write its output, keep the buffer on the planted sites, name every crossing net among those it routes again, and leave every net routed, with no violation in a fresh DRC check that the input lacks. Before the route apply routed crossing nets again, this case left two Metal Spacing violations on Metal2 at the buffer's input pin. |
 | `measure.*`, `units.*` (units) | `tcl/units_check.sh` takes the tiny IHP SG13G2 block of `cases/tiny_ihp`, whose Liberty time unit is the nanosecond, to its tree and measures its slow and typical scenes. Setup and hold WNS and TNS, every target slack, target TNS and WNS, and the worst clock-pin slew must equal the timer's figures in ns times 1000 within 0.002 ps, and every instance that the Liberty text marks `clock_gating_integrated_cell` must have its enable among the targets. Every row of the noise step, run on the placement estimate written as SPEF, must equal the timer's slacks in the same way. |
 | `cells.*`, `mark.*`, `export.*`, `merge.*`, `read.*`, `ladder.*`, `case.*`, `control.*`, `apply.*` (ladders) | `tcl/ladder_check.sh`, which `tcl/run.sh` calls last, works on the tree databases of both tiny blocks. `tcl/ladder_check.tcl` derives the clock buffer list from the typical Liberty, OpenDB and the flow's `DONT_USE_CELLS` alone (every cell the timer takes for a buffer whose name contains `buf` and whose master the database has, less the dont-use patterns), and `scripts/qskew_buffers.tcl` must give the same cells (12 on ASAP7, 5 on IHP SG13G2), drop a cell that an added dont-use pattern names, and narrow the list to the two cells that `QSKEW_BUFFERS` names. A hold or delay cell, a cell of another threshold voltage, an unknown name and a dont-use cell in `QSKEW_BUFFERS` must each stop it with a message that names the cell and no list. The slow and typical scenes of both blocks are exported with the whole list and merged. In the export of one scene every SRAM and clock-gate pin whose net and cell are not dont-touch must have a chain of one to four buffers of one cell of the list, in every cell and length. A resize must change the buffer that drives its sink alone, which is no inverter, clock gate, fixed or dont-touch cell and whose input is on no dont-touch net, to another cell of the list of the same height. Every such cell that fits at the site must be offered, and no other. A cell fits where a stretch of its width on the row's site grid covers the present cell and meets no other cell, macro with the `QSKEW_HALO` halo, or placement blockage, and a fit that the halo alone decides is printed and may go either way. On ASAP7 the resizes must go both to wider and to narrower cells. No edit may change a pin on a dont-touch net, remove or resize a fixed or dont-touch cell, move a sink across an odd number of inverters, or remove anything but a buffer. In the typical scene and in the merged snapshot every `load` record must have a load, slew and slope above zero, every net that an `added` record names must have a `load` record, and each edit must name exactly the nets that the user guide says it changes: an insert the sink's net, a move both nets (negative on the one it leaves, positive on the other), a remove the net above, and a resize the net above, with the sign of the Liberty input-pin change where that is over 5%. Marked copies of the ASAP7 tree (`mark.*`) must then show their rule (`case.*`), and the unmarked export the opposite (`control.*`), so that each mark decides something. With the nets above the egress gates' own buffers dont-touch, those buffers are neither removed nor resized while the gates keep their inserts. With the lane gates' shared leaf dont-touch, the lane gates get no edit. With the net above the SRAMs' leaf buffer dont-touch, no SRAM is moved onto it. With one SRAM cell dont-touch, that SRAM gets no edit and the other keeps its inserts. With one egress buffer `FIRM` and the other dont-touch, neither is resized or removed and both gates keep their inserts. With one egress buffer boxed in by abutting fixed cells and the other by placement blockages, neither gets a wider cell and both keep narrower ones. With the egress buffers, the buffer above them, the SRAMs' leaf buffer and the buffer above it swapped for inverters, which keeps every sink's parity, no egress buffer is removed or resized and no SRAM is moved onto the net above its leaf. `qskew::apply` must refuse an insert and a resize whose cell is outside its list, and an insert with no list, and on the dont-touch copy the removal, resize, move and insert that the marks forbid, each with a message that names the change list and line 2 and with the input database unchanged, while the same lists apply to the unmarked copy. With `-rejected` it must name the refused removal's instance and line in an exclusion record. |
 
-The judge cases start from the figures of the full-size route pass, which must be kept, and change one rule's inputs each: a negative WNS that gets worse, target TNS that falls, each violation count rising by one, a scene or a key the judge needs left out. The port budget cases move every reference arrival by 5 ps and every port figure by what that shift costs, so the held figures equal the base's, and then take 4.2 ps or 2.5 ps from one held figure or leave a key out. The comment at the top of each table gives its columns.
+The judge cases start from the figures of the full-size route pass, which must be kept, and change one rule's inputs each: a negative WNS that gets worse, target TNS that falls, each violation count rising by one, a scene or a key the judge needs left out. The port budget cases move every reference arrival by 5 ps and every port figure by what that shift costs, so the held figures equal the base's, and then take 4.2 ps or 2.5 ps from one held figure or leave a key out. Two more cases are worked by hand on the base with late and early reference arrivals. An egress reference arriving 2.0 ps later with an output setup path that loses 1.0 ps must give -3.0 ps, with shares of -2.0 ps for the reference and -1.0 ps for the path, and a core reference whose early arrival is 1.5 ps later with an input hold path that loses 0.5 ps must give -2.0 ps, -1.5 ps and -0.5 ps. In the bar table built on the first of them as the tool variant, the line that begins `tool variant, ` must give the same three figures, and the route result's line the 0.0 ps of the cancelled case. The comment at the top of each table gives its columns.
 
 ## Header parser testbench
 
