@@ -200,8 +200,13 @@ Settings
        sinks at about 0.3 s a trial, so 10 keeps a scene near 1,000 trials
    * - ``QSKEW_HALO``
      - ``4 4``
-     - ``40 40``
-     - the macro halo of the floorplan, in um, kept free of inserted buffers
+     - ``3 3``
+     - the distance from a macro, in um, that the floorplan keeps free of
+       standard cells, and so of inserted buffers. Take it from the rows
+       that the floorplan cut around the macros, not from the macro
+       placer's halo, which spaces the macros alone. On the header parser the
+       macro placer keeps 40 um between SRAMs, but the rows end 2.3 um beside
+       a macro and 3.0 um above it, and the flow places logic up to them
    * - ``QSKEW_MAX_DISPLACEMENT``
      - 10 um
      - 20 um
