@@ -831,21 +831,36 @@ where that test or run exists and passes today.
      - An LVT swap of a shared leaf driver counted as a step of the node
        above and again as a side shift.
      - serious
-     - Not built. Resizes are offered only of a driver that serves the sink
-       alone, so a shared driver is never resized and the case cannot
-       arise. A resize as a step of the node of its own output net needs
-       nodes without a sink of their own in the model.
-     - none
-     - open
+     - A shared driver's resize is an edit of the node of its own output
+       net, a sink with no timing check whose subtree is every sink below
+       that net, so it reaches each sink once through the potentials. Its
+       only side shift is its input pin load on the net above. It is
+       offered only for a buffer whose loads are all sinks, at least two,
+       with a movable SRAM or clock gate below, and left out where the
+       shifts at its loads spread by more than 1 ps. A move that takes a
+       sink out of the node's subtree trades the node's own shift for its
+       side shifts. The export writes nodes only with ``QSKEW_NODES`` set
+       to 1.
+     - engine cases ``node_shared_leaf``, ``node_shared_leaf_both``,
+       ``node_move_out``, ``node_resize_load`` and ``node_bad_*``; Tcl-layer
+       node checks (``nodes.*``, ``merge.*``); no full-size run
+     - tests covered, run open
    * - DR-15
      - An RVT swap of a clock gate moves only its output, but the engine
        raises the gate's one potential and counts its enable as closed.
      - serious
-     - Not built. The export never resizes a clock gate's own cell, so the
-       engine's one potential per sink stays exact. Two potentials per gate
-       are needed before gate resizes are offered.
-     - none
-     - open
+     - A clock gate or divider has two potentials: its clock pin, which
+       captures the enable, and its node, which carries the gated sinks. A
+       resize of the gate's cell is an edit of the node only, within the
+       gate list (clock-gate cells of the same function and pin names, less
+       the flow's dont-use cells), never of a fixed or dont-touch gate, and
+       apply refuses any other cell for a gate. The engine never chooses a
+       resize of a gate's own cell as an edit of its clock pin.
+     - engine cases ``node_gate_enable``, ``node_gate_pin_resize``,
+       ``node_gate_unfixed`` and ``node_gate_fixed``; Tcl-layer node checks
+       (``gates.*``, ``apply.gate.*``). Both kits' dont-use cells hold every
+       clock-gate cell, so no gate is resized on either block
+     - tests covered
    * - DR-16
      - Rounds run within the time left, so the same commit keeps round 3 on
        an idle machine and its start beside another run.

@@ -61,14 +61,16 @@ edits that can be made on it, and the timing around every clock sink.
        resized).
    * - ``sink``
      - ``ID PIN KIND NET CLOCK PORT_REGISTER``. A clock pin at the end of the
-       tree. ``KIND`` is ``register``, ``sram``, ``gate`` or ``divider``.
-       ``NET`` is the ``ID`` of the net that drives it. ``CLOCK`` is the clock
-       that reaches it in the first scene (``-`` if none). ``PORT_REGISTER``
-       is 1 if the register launches or captures a path to a block port.
+       tree, or a node (below). ``KIND`` is ``register``, ``sram``, ``gate``,
+       ``divider`` or ``node``. ``NET`` is the ``ID`` of the net that drives
+       it. ``CLOCK`` is the clock that reaches it in the first scene (``-``
+       if none). ``PORT_REGISTER`` is 1 if the register launches or captures
+       a path to a block port.
    * - ``movable``
      - ``SINK FLAGS``. The sink may be moved by edits. ``FLAGS`` is ``-`` or
        ``fixed`` for a clock gate whose placement is fixed (buffers are then
-       inserted beside it, and it is never resized).
+       inserted beside it, and it is never resized). Only ``sram``, ``gate``
+       and ``node`` sinks can be movable, and a node's ``FLAGS`` is ``-``.
    * - ``arrival``
      - ``SINK SCENE RISE_PS``. Arrival of the active clock edge at the sink,
        clock source latency included, midway between early and late.
@@ -123,6 +125,35 @@ edits that can be made on it, and the timing around every clock sink.
    * - ``keepout``
      - ``KIND X1 Y1 X2 Y2``. ``KIND`` is ``core`` (exactly one record),
        ``macro`` (outline with halo) or ``blockage``.
+
+A ``node`` sink is the output of a clock driver that has no timing check of
+its own: the cell of a clock gate or divider, or a buffer that drives a
+shared leaf. Its ``PIN`` is the driver's clock input pin and its ``NET`` the
+net that drives that pin, exactly as for a clock gate, so a gate's node has
+the same ``PIN`` and ``NET`` as the gate's own sink. No other two sinks may
+share a ``PIN``, and a node may share it only with one ``gate`` or
+``divider`` sink on the same ``NET``. The node's subtree is every sink below
+the net that its driver drives, and the gate or divider sink that shares its
+``PIN`` holds the node in its own subtree. A node has ``PORT_REGISTER`` 0,
+no ``arrival`` record, and is named by no ``arc`` as its ``LAUNCH``, by no
+``endpoint`` as its ``CAPTURE`` and by no ``mean``.
+
+Every edit of a node is a ``resize`` whose one change record swaps the cell
+of the node's driver (the instance of its ``PIN``). Its ``delay`` is the own
+shift of the node, the mean of the shifts measured at the loads of the
+driver's output net. Its ``side`` records name only ``NET``, the net above
+the driver, and give the shift there of every sink in the subtree of
+``NET`` that lies outside the node's subtree, the gate's own sink of a gate
+node among them. Its ``added`` record gives the change of the driver's
+input pin load on ``NET``. In the snapshot of a single scene, a node's
+resize whose load shifts spread by more than 1 ps has no ``delay`` record
+in that scene, and the merge leaves out every edit of a node that lacks a
+``delay`` in some scene. Otherwise a node's resize is merged as any other
+resize, with its direction from the sign of its own shift. Any other edit
+of a node, or a ``node`` sink that breaks a rule of this paragraph or the
+one above, is an error. An edit of a ``gate`` or ``divider`` sink that
+resizes the sink's own cell is never chosen, because that resize moves only
+the node.
 
 An ``added`` record whose net has no ``load`` record is an error. The engine
 adds the ``added`` loads of every chosen edit on one net, and keeps the sum
@@ -215,7 +246,8 @@ record that meets another state stops the apply.
      - ``INSTANCE CELL IN_NET OUT_NET``. Removes a buffer and joins its loads
        to ``IN_NET``.
    * - ``resize``
-     - ``INSTANCE FROM_CELL TO_CELL``. Swaps a clock buffer's master.
+     - ``INSTANCE FROM_CELL TO_CELL``. Swaps the master of a clock buffer, or
+       of a clock gate within the gate list.
    * - ``move``
      - ``PIN FROM_NET TO_NET``. Moves a load pin to another net, a sink to
        another tap.
@@ -291,7 +323,8 @@ Predicted slack
    * - ``qskew-predict``
      - ``VERSION BLOCK``. First line.
    * - ``shift``
-     - ``SINK_PIN SCENE PS``. Predicted arrival shift of every sink that moves.
+     - ``SINK_PIN SCENE PS``. Predicted arrival shift of every sink that
+       moves, nodes left out.
    * - ``predict``
      - ``PIN SCENE START_SETUP START_HOLD SETUP HOLD``. Slack of every endpoint
        whose slack changes, before and after, as the engine predicts it.

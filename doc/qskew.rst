@@ -190,6 +190,19 @@ Settings
        cell has to be kept out, because the merge already drops every edit
        over ``QSKEW_MAX_CLOCK_SLEW`` (on the packet buffer, BUFx8 gave 75 to
        110 ps at the SRAM clock pins and BUFx24 45 to 53 ps)
+   * - ``QSKEW_GATES``
+     - unset
+     - unset
+     - narrows the gate list of clock-gate resizes (see Steps and edits) to
+       the cells named, each of which must be in it. On both blocks the list
+       is empty, because the platforms' dont-use cells hold every clock-gate
+       cell
+   * - ``QSKEW_NODES``
+     - unset (0)
+     - unset (0)
+     - 1 makes the export write nodes and offer the resizes of shared
+       drivers and clock gates (see Clock tree). It stays off on both
+       blocks until a full-size pass has been run with it
    * - ``QSKEW_MAX_SINK_EDITS``
      - 10
      - unset (0)
@@ -306,11 +319,26 @@ Clock tree
 ~~~~~~~~~~
 
 The snapshot gives the nets of the clock tree, each with its driver and the
-net above it, and the sinks at their ends. A sink is movable when the export
-has offered at least one edit for it. Only SRAM clock pins and clock-gate
-clock pins are movable. The subtree of a movable clock gate is every sink
-below the net that the gate drives, so a step at a gate moves the gate's own
-clock pin and every register it gates by the same amount.
+net above it, and the sinks at their ends. Most sinks are clock pins. A
+node is a sink of another kind: the output of a clock driver that has no
+timing check of its own. Its subtree is every sink below the net that its
+driver drives, and it neither launches nor captures a path.
+
+A sink is movable when the export has offered at least one edit for it.
+Only SRAM clock pins, clock-gate clock pins and nodes are movable. Every
+sink in the subtree of a movable sink moves with it. The subtree of a clock
+gate's clock pin holds the pin itself, the gate's node and every sink below
+the net that the gate drives, so a step at the clock pin moves the gate's
+enable capture and every register it gates by the same amount.
+
+A clock gate or divider therefore has two potentials. Its clock pin
+captures the enable (or the divider's data), and its node carries
+everything behind the cell. An edit in front of the clock pin moves both,
+and a resize of the cell moves only the node. With ``QSKEW_NODES`` set to 1
+the export writes a node for every clock gate and divider, and for every
+buffer that drives a shared leaf and is offered a resize (see Steps and
+edits). Without it the snapshot has no node, and no shared driver or clock
+gate is resized.
 
 Steps and edits
 ~~~~~~~~~~~~~~~
@@ -320,7 +348,7 @@ start. An edit realizes one step count at one sink, and the edits of a sink
 form its ladder: a positive count makes its clock later and a negative count
 earlier. The edit records the sink's own shift in every scene, the side shift
 that it causes at other sinks because it changes the load of a shared net,
-and that change of load.
+and that change of load. A node is moved only by resizes of its driver.
 
 Every insert and resize takes its cell from one clock buffer list, which the
 mend uses as well. The pass builds the list from the flow's own settings at
@@ -334,6 +362,19 @@ sg13g2_buf cells. ``QSKEW_BUFFERS`` can narrow it. ``qskew::apply`` is given
 the same list and refuses an ``insert`` or ``resize`` record whose new cell is
 not in it, or any such record when no list is given, naming the file and line
 of the record.
+
+A clock gate's cell is resized within a second list, the gate list. It holds
+every cell of the typical Liberty that the timer takes for a clock gate and
+whose master the database has, less the flow's ``DONT_USE_CELLS``.
+``QSKEW_GATES`` can narrow it. A gate is offered only the cells of the list
+whose Liberty function and pin names are those of its present cell. Both
+kits' platform settings put their clock-gate cells among the
+``DONT_USE_CELLS`` (``ICG*`` on ASAP7, ``sg13g2_lgcp_1`` and
+``sg13g2_slgcp_1`` on IHP SG13G2), so on the packet buffer and the header
+parser the gate list is empty and no gate is resized. ``qskew::apply`` is
+given the gate list as well. It refuses a ``resize`` whose present cell is
+in the gate list unless the new cell is in it too and has the same pin
+names, and it refuses a resize of any other clock gate.
 
 ``scripts/ladder_steps.sh SNAPSHOT`` prints the ladder of every movable SRAM
 and clock-gate sink of a snapshot in each scene: the number of edits, the
@@ -368,6 +409,15 @@ the slow corner, where the first insert of release 1.0 was 62 to 75 ps.
      - +1 or -1, as measured
      - a nearby net of the same clock gate, mux or divider (below), only with
        ``QSKEW_TAP_RADIUS`` above zero
+   * - ``resize`` of a shared driver
+     - +1 or -1, as measured, at the driver's node
+     - a buffer whose loads are all sinks, at least two of them, with at
+       least one movable SRAM or clock-gate sink among them, to every other
+       cell of the list that fits at its site
+   * - ``resize`` of a clock gate
+     - +1 or -1, as measured, at the gate's node
+     - the gate's own cell, to every other cell of the gate list with its
+       function and pin names that fits at its site
 
 A resize to a slower or smaller cell is usually a later step and one to a
 faster or larger cell an earlier one, and a threshold-voltage swap is a
@@ -383,9 +433,18 @@ that a stretch of the new width on the site grid covers the present cell.
 Filler cells count as free. No resize is offered to a cell of another height.
 
 A fixed or dont-touch cell is never resized or removed, and neither is an
-inverter. A clock gate's own cell is never resized either, because a resize
-of a gate moves only its output, which the engine's one potential per sink
-cannot express. Its clock pin is moved by the edits of the net that feeds it.
+inverter. A driver that serves several sinks is resized only as an edit of
+its node, and a clock gate's own cell only as an edit of the gate's node, so
+the resize reaches each sink below once, through the node, and a gate
+resize never counts toward the gate's enable. The gate's clock pin is moved
+by its own edits in front of the pin. A divider's cell is never resized.
+
+The own shift of a node's resize in a scene is the shift measured at the
+loads of the node's driver, and the export writes their mean. Where those
+shifts spread by more than 1 ps in any scene, the loads do not move as one
+and the resize is left out. The resize's only side shift is the change of
+its driver's input pin load on the net above, which moves the sinks below
+that net outside the node's subtree (a gate's own clock pin among them).
 
 No edit adds, removes or replaces a pin on a dont-touch net. A sink whose net
 or cell is dont-touch gets no edit, a buffer whose input is on a dont-touch
@@ -415,10 +474,10 @@ clock slew or load at typical exceeds ``max_clock_slew`` or
 edit whose own shift lies within 1 ps of that of another kept edit of the
 same sink in every scene. Of such a group it keeps the edit with the smallest
 area, and the lower identifier at equal area. Every trial costs export time,
-so ``QSKEW_MAX_SINK_EDITS`` caps the edits offered at one sink before they
-are measured. The cap takes edits in turn from three lists until it is
-reached: the removes, moves and resizes, the single buffers, and the longer
-chains. Removes and moves lead the first list, and resizes follow by the
+so ``QSKEW_MAX_SINK_EDITS`` caps the edits offered at one sink, or at one
+node, before they are measured. The cap takes edits in turn from three lists
+until it is reached: the removes, moves and resizes, the single buffers, and
+the longer chains. Removes and moves lead the first list, and resizes follow by the
 change of area, smallest first, so that a threshold-voltage swap comes
 early. Inserts go from the largest cell down, because a large buffer keeps
 the slew at a heavy clock pin, and chains go by length, shortest first.
@@ -454,13 +513,20 @@ nets above its new net but not above its old one. For example, an SRAM moved
 from its leaf to the net above no longer arrives earlier when an insert at
 another SRAM takes that SRAM's pin off the leaf.
 
+A move can also take a sink out of the subtree of a node, as a one step
+earlier move off a shared leaf does, or into one. A sink that leaves a
+node's subtree no longer gets the own shift of the node's chosen edit and
+gets its side shifts on the nets above its new net instead, and a sink that
+joins one gets the own shift in place of those side shifts.
+
 An edit whose ``SLEW_PS`` or ``CAP_FF`` exceeds ``max_clock_slew`` or
 ``max_clock_cap`` is never chosen, even when the export offers it, and
 neither is an edit whose own added load alone breaks a net's load rows
 (see Net loads). Nor is a ``move`` whose new tap does
 not have the same nearest clock gate, mux or divider above it as the sink's
 present net, because such a move would ungate the sink or give it the other
-mode's clock.
+mode's clock. A resize of a clock gate's or divider's own cell is never
+chosen as an edit of its clock pin, only of its node.
 
 Net loads
 ~~~~~~~~~
@@ -747,8 +813,8 @@ joins its loads to its input net, ``resize`` swaps a buffer's cell, and
 ``move`` moves a clock pin to another tap. The list is replayable. Apply it
 to the database whose checksum its header gives, with
 ``scripts/qskew_apply.tcl`` or ``scripts/qskew_route_apply.tcl`` and the
-pass's clock buffer list in ``QSKEW_BUFFERS``, which the pass prints when it
-starts.
+pass's clock buffer list in ``QSKEW_BUFFERS`` and its gate list in
+``QSKEW_GATES``, which the pass prints when it starts.
 
 The unfixed report names every endpoint left below its bar::
 
@@ -759,7 +825,8 @@ predicted slack, the bar, and the cause (see Unfixed endpoints). A ``chain``
 cause is followed by the cycle's lines, each an arc with its scene and bound,
 and a total. The predicted-slack table (``predict``) gives, for every endpoint
 that an edit moves, its start and predicted slack in each scene, and the
-``shift`` lines give each moved sink's predicted arrival shift. The pass
+``shift`` lines give each moved sink's predicted arrival shift (a node has
+no line, because its pin is its driver's input). The pass
 prints the mean and the largest error of the prediction against the re-timed
 target slack.
 
@@ -1524,7 +1591,11 @@ Limits
   needs a shift between two of them is left with cause ``step``. One BUFx24
   in front of an SRAM on ASAP7 is about 55 ps at the slow corner and 27 ps at
   the fast one. Resizes give finer steps, but only where a buffer drives the
-  sink alone.
+  sink alone or drives a shared leaf, whose resize moves every sink on it.
+- A node's side shift is measured with its driver where it stands. Where a
+  gate's clock pin is moved to another tap and its node resized in the same
+  choice, the engine still counts the resize's small change of input pin
+  load on the net that the pin left.
 - Chains hold buffers of one cell, so a shift that only a chain of mixed
   cells would give is not offered.
 - The merge prunes a ladder on own shifts alone. Of two edits within 1 ps of

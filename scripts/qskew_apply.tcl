@@ -1,6 +1,6 @@
 # quinag-skew change list apply
 # Usage: QSKEW_ODB (input), QSKEW_CHANGES and QSKEW_OUT (output database) set, with QSKEW_BUFFERS (the clock
-# buffer list, needed by inserts and resizes), QSKEW_MAX_DISPLACEMENT (um) and QSKEW_EDITED (list of edited
+# buffer list, needed by inserts and resizes), QSKEW_GATES (the gate list, needed by gate resizes), QSKEW_MAX_DISPLACEMENT (um) and QSKEW_EDITED (list of edited
 # instances) optional, then openroad -exit -no_init scripts/qskew_apply.tcl
 
 proc env_or {name default} {
@@ -32,6 +32,9 @@ if {[catch {
     }
     if {[env_or QSKEW_BUFFERS ""] ne ""} {
         lappend arguments -buffers [env_or QSKEW_BUFFERS ""]
+    }
+    if {[env_or QSKEW_GATES ""] ne ""} {
+        lappend arguments -gates [env_or QSKEW_GATES ""]
     }
     qskew::apply {*}$arguments
 } message]} {

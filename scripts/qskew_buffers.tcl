@@ -1,6 +1,6 @@
 # quinag-skew clock buffer list
 # Usage: QSKEW_ODB, QSKEW_LIBERTY (one corner's files) and QSKEW_DONT_USE (the flow's dont-use patterns) set,
-# with QSKEW_BUFFERS (cells to narrow the list to) optional, then openroad -exit -no_init scripts/qskew_buffers.tcl
+# with QSKEW_BUFFERS and QSKEW_GATES (cells to narrow the two lists to) optional, then openroad -exit -no_init scripts/qskew_buffers.tcl
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -18,6 +18,9 @@ if {[catch {
     set cells [qskew::clock_buffer_cells [env_or QSKEW_DONT_USE ""] [env_or QSKEW_BUFFERS ""]]
     puts "qskew_buffers: [llength $cells] clock buffers"
     puts "buffers [join $cells { }]"
+    set gates [qskew::clock_gate_cells [env_or QSKEW_DONT_USE ""] [env_or QSKEW_GATES ""]]
+    puts "qskew_buffers: [llength $gates] clock-gate cells"
+    puts "gates [join $gates { }]"
 } message]} {
     puts stderr "qskew_buffers: $message"
     exit 1

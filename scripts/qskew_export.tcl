@@ -1,5 +1,5 @@
 # quinag-skew export of one scene
-# Usage: QSKEW_ODB, QSKEW_LIBERTY (the corner's files), QSKEW_SDC, QSKEW_SCENE ("NAME MODE CORNER ROLE"), QSKEW_PASS, QSKEW_RC, QSKEW_LIMITS and QSKEW_OUT set, with QSKEW_SPEF, QSKEW_BUFFERS, QSKEW_HALO, QSKEW_DERATES, QSKEW_TAP_RADIUS, QSKEW_MAX_CLOCK_FANOUT, QSKEW_MAX_DISPLACEMENT, QSKEW_MAX_SINK_EDITS and QSKEW_SDC_VARS optional, then openroad -exit -no_init scripts/qskew_export.tcl
+# Usage: QSKEW_ODB, QSKEW_LIBERTY (the corner's files), QSKEW_SDC, QSKEW_SCENE ("NAME MODE CORNER ROLE"), QSKEW_PASS, QSKEW_RC, QSKEW_LIMITS and QSKEW_OUT set, with QSKEW_SPEF, QSKEW_BUFFERS, QSKEW_GATES, QSKEW_NODES, QSKEW_HALO, QSKEW_DERATES, QSKEW_TAP_RADIUS, QSKEW_MAX_CLOCK_FANOUT, QSKEW_MAX_DISPLACEMENT, QSKEW_MAX_SINK_EDITS and QSKEW_SDC_VARS optional, then openroad -exit -no_init scripts/qskew_export.tcl
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -29,7 +29,7 @@ if {[catch {
 
     set arguments [list -out [env_required QSKEW_OUT] -pass $pass -scenes [list $scene] \
         -limits [env_required QSKEW_LIMITS]]
-    foreach {variable option} {QSKEW_BUFFERS -buffers QSKEW_HALO -halo QSKEW_DERATES -derates QSKEW_TAP_RADIUS -tap_radius
+    foreach {variable option} {QSKEW_BUFFERS -buffers QSKEW_GATES -gates QSKEW_NODES -nodes QSKEW_HALO -halo QSKEW_DERATES -derates QSKEW_TAP_RADIUS -tap_radius
         QSKEW_MAX_CLOCK_FANOUT -max_fanout QSKEW_MAX_DISPLACEMENT -max_displacement QSKEW_MAX_SINK_EDITS -max_sink_edits} {
         if {[env_or $variable ""] ne ""} {
             lappend arguments $option [env_or $variable ""]

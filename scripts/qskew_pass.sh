@@ -45,6 +45,7 @@ done
 [[ ${QSKEW_MAX_SINK_EDITS:-0} =~ ^[0-9]+$ ]] || pass_error "flow/$design/qskew.env: QSKEW_MAX_SINK_EDITS is '$QSKEW_MAX_SINK_EDITS', not a whole number"
 [[ ${QSKEW_PORT_ROUTE_ALLOWANCE:-0} =~ ^[0-9]+(\.[0-9]+)?$ ]] \
   || pass_error "flow/$design/qskew.env: QSKEW_PORT_ROUTE_ALLOWANCE is '$QSKEW_PORT_ROUTE_ALLOWANCE', not a number at or above 0"
+[[ ${QSKEW_NODES:-0} =~ ^[01]$ ]] || pass_error "flow/$design/qskew.env: QSKEW_NODES is '$QSKEW_NODES', not 0 or 1"
 rc_scale_pattern='^ *((slow|fast|typical) +[0-9]+(\.[0-9]+)?( +|$))*$'
 [[ ${QSKEW_RC_SCALE:-} =~ $rc_scale_pattern ]] \
   || pass_error "flow/$design/qskew.env: QSKEW_RC_SCALE is '$QSKEW_RC_SCALE', not pairs of a corner (slow, fast or typical) and a factor"
@@ -91,22 +92,29 @@ else
   [ -n "$QSKEW_RC" ] || QSKEW_RC=$PLATFORM_DIR/setRC.tcl
 fi
 [ -f "$QSKEW_RC" ] || pass_error "no wire RC script $QSKEW_RC (QSKEW_RC_FILE, the flow's LAYER_PARASITICS_FILE or the platform's setRC.tcl)"
-export QSKEW_HALO QSKEW_TAP_RADIUS QSKEW_MAX_CLOCK_FANOUT QSKEW_MAX_SINK_EDITS
+export QSKEW_HALO QSKEW_TAP_RADIUS QSKEW_MAX_CLOCK_FANOUT QSKEW_MAX_SINK_EDITS QSKEW_NODES
 mkdir -p "$work"
 
-# Clock buffers for inserts, resizes and the mend, which apply holds every
-# record to: the buffers of the typical Liberty less the flow's dont-use
-# cells, narrowed to QSKEW_BUFFERS where the block's settings give it
+# Clock buffers for inserts, resizes and the mend, and clock-gate cells for
+# gate resizes, which apply holds every record to: the cells of the typical
+# Liberty less the flow's dont-use cells, narrowed to QSKEW_BUFFERS and
+# QSKEW_GATES where the block's settings give them
 narrow_buffers=${QSKEW_BUFFERS:-}
+narrow_gates=${QSKEW_GATES:-}
 dont_use=$(flow_setting DONT_USE_CELLS)
 clock_buffers() {
   local odb=$1
   [ -f "$odb" ] || { say "no $odb to read the clock buffers from"; return 1; }
-  QSKEW_BUFFERS=$(QSKEW_ODB=$odb QSKEW_LIBERTY="$typical_libs" QSKEW_DONT_USE="$dont_use" QSKEW_BUFFERS="$narrow_buffers" \
-      openroad -exit -no_init "$root/scripts/qskew_buffers.tcl" 2> "$work/buffers.log" | sed -n 's/^buffers //p') \
-    && [ -n "$QSKEW_BUFFERS" ] || { say "no clock buffer list:"; tail -n 8 "$work/buffers.log" >&2; return 1; }
-  export QSKEW_BUFFERS
+  QSKEW_ODB=$odb QSKEW_LIBERTY="$typical_libs" QSKEW_DONT_USE="$dont_use" QSKEW_BUFFERS="$narrow_buffers" \
+      QSKEW_GATES="$narrow_gates" openroad -exit -no_init "$root/scripts/qskew_buffers.tcl" \
+      > "$work/buffers.txt" 2> "$work/buffers.log" \
+    && QSKEW_BUFFERS=$(sed -n 's/^buffers //p' "$work/buffers.txt") && [ -n "$QSKEW_BUFFERS" ] \
+    && grep -q '^gates' "$work/buffers.txt" \
+    || { say "no clock buffer list:"; tail -n 8 "$work/buffers.log" >&2; return 1; }
+  QSKEW_GATES=$(sed -n 's/^gates *//p' "$work/buffers.txt")
+  export QSKEW_BUFFERS QSKEW_GATES
   say "clock buffers: $QSKEW_BUFFERS"
+  say "clock-gate cells: ${QSKEW_GATES:-none}"
 }
 
 scenes=()
@@ -332,7 +340,9 @@ tree_stamp() {
       scripts/qskew_measure.tcl scripts/qskew_mend.tcl scripts/qskew_call.tcl -type f -print0 | sort -z | xargs -0 sha256sum)
     cat "$root/flow/$design/qskew.env" "$QSKEW_SDC" "$QSKEW_RC"
     echo "tap radius ${QSKEW_TAP_RADIUS:-0}"
+    echo "nodes ${QSKEW_NODES:-0}"
     echo "clock buffers $QSKEW_BUFFERS"
+    echo "clock-gate cells ${QSKEW_GATES:-}"
     declare -f tree_pass export_all measure_all mend_clock_nets solve limits worst_setup frozen_config corner_libs
     printf '%s\n' "${scenes[@]}" "${QSKEW_TREE_FROM:-base}" "${QSKEW_TREE_TO:-tool}" "$macro_libs $slow_libs $fast_libs $typical_libs"
   } | sha256sum | cut -d' ' -f1

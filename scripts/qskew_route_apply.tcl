@@ -357,6 +357,9 @@ if {[catch {
     if {[env_or QSKEW_BUFFERS ""] ne ""} {
         lappend arguments -buffers [env_or QSKEW_BUFFERS ""]
     }
+    if {[env_or QSKEW_GATES ""] ne ""} {
+        lappend arguments -gates [env_or QSKEW_GATES ""]
+    }
     if {$rejected ne ""} {
         lappend arguments -rejected $rejected
     }

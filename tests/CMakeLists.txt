@@ -63,6 +63,28 @@ set(QSKEW_CASES
     bad_exclude_block
     bad_exclude_no_name
     bad_exclude_no_reason
+    node_shared_leaf
+    node_shared_leaf_both
+    node_gate_enable
+    node_gate_pin_resize
+    node_gate_unfixed
+    node_gate_fixed
+    node_move_out
+    node_resize_load
+    node_bad_insert
+    node_bad_resize_instance
+    node_bad_resize_two
+    node_bad_side_net
+    node_bad_pin_register
+    node_bad_pin_node
+    node_bad_gate_net
+    node_bad_net
+    node_bad_port_register
+    node_bad_arrival
+    node_bad_launch
+    node_bad_capture
+    node_bad_mean
+    node_bad_flags
 )
 
 # Add one test for each case folder

@@ -4,6 +4,7 @@
 #include <algorithm>
 #include <cmath>
 #include <limits>
+#include <iterator>
 #include <map>
 #include <tuple>
 #include <unordered_map>
@@ -34,11 +35,30 @@ void orderTree(const Snapshot& s, Model& model)
         if (s.nets[n].driverKind != DriverKind::Port)
             netsByDriver[s.nets[n].driver].push_back(n);
     }
+
+    // Nest each node under the gate or divider sink that shares its pin
+    std::vector<int> nodeOf(sinkCount, -1);
+    std::vector<char> nested(sinkCount, 0);
+    std::unordered_map<std::string, int> gateByPin;
     for (int i = 0; i < sinkCount; ++i)
-        sinksOn[s.sinks[i].net].push_back(i);
+        if (s.sinks[i].kind == SinkKind::Gate || s.sinks[i].kind == SinkKind::Divider)
+            gateByPin.emplace(s.sinks[i].pin, i);
+    for (int i = 0; i < sinkCount; ++i) {
+        if (s.sinks[i].kind != SinkKind::Node)
+            continue;
+        auto gate = gateByPin.find(s.sinks[i].pin);
+        if (gate != gateByPin.end()) {
+            nodeOf[gate->second] = i;
+            nested[i] = 1;
+        }
+    }
+    for (int i = 0; i < sinkCount; ++i)
+        if (!nested[i])
+            sinksOn[s.sinks[i].net].push_back(i);
 
     // Find the nets that each sink drives
     std::vector<char> claimed(netCount, 0);
+    model.netOwner.assign(netCount, -1);
     for (int i = 0; i < sinkCount; ++i) {
         const Sink& sink = s.sinks[i];
         auto found = netsByDriver.find(instanceOf(sink.pin));
@@ -46,8 +66,11 @@ void orderTree(const Snapshot& s, Model& model)
             continue;
         for (int n : found->second) {
             if (s.nets[n].parent == sink.net && !claimed[n]) {
+                if (nodeOf[i] >= 0)
+                    continue;
                 outputs[i].push_back(n);
                 claimed[n] = 1;
+                model.netOwner[n] = i;
             } else if (sink.movable && s.nets[n].parent != sink.net) {
                 throw InputError(s.path, s.nets[n].line,
                                  "net " + s.nets[n].name + " is driven by movable gate " + sink.pin +
@@ -95,6 +118,8 @@ void orderTree(const Snapshot& s, Model& model)
                 stack.push_back({EndSink, task.id});
                 for (auto it = outputs[task.id].rbegin(); it != outputs[task.id].rend(); ++it)
                     stack.push_back({VisitNet, *it});
+                if (nodeOf[task.id] >= 0)
+                    stack.push_back({EmitSink, nodeOf[task.id]});
                 break;
             case EndSink:
                 sinkEnd[task.id] = here;
@@ -182,7 +207,7 @@ NetRange netRange(const Limits& limits, const Net& net)
 EditStatus judgeEdit(const Snapshot& s, const Model& model, const Edit& edit, int maxSteps,
                      const std::unordered_map<std::string, int>& netByName,
                      const std::unordered_map<std::string, std::vector<int>>& netsByDriver,
-                     const std::vector<NetRange>& ranges)
+                     const std::vector<NetRange>& ranges, const std::unordered_set<std::string>& fixedGates)
 {
     if (edit.slew > s.limits.maxClockSlew)
         return EditStatus::OverSlew;
@@ -241,6 +266,12 @@ EditStatus judgeEdit(const Snapshot& s, const Model& model, const Edit& edit, in
         } else if (f[0] == "resize") {
             if (sink.fixedPlacement && f[1] == instanceOf(sink.pin))
                 return EditStatus::Untouchable;
+
+            // A gate's or divider's own cell moves only its node, never its clock pin
+            if ((sink.kind == SinkKind::Gate || sink.kind == SinkKind::Divider) && f[1] == instanceOf(sink.pin))
+                return EditStatus::Shared;
+            if (sink.kind == SinkKind::Node && (s.nets[sink.net].dontTouch || fixedGates.count(sink.pin)))
+                return EditStatus::Untouchable;
             auto driven = netsByDriver.find(f[1]);
             if (driven == netsByDriver.end())
                 return EditStatus::Shared;
@@ -266,6 +297,11 @@ void chooseOptions(const Snapshot& s, Model& model, const std::vector<char>& exc
             netsByDriver[s.nets[n].driver].push_back(n);
     }
 
+    std::unordered_set<std::string> fixedGates;
+    for (const Sink& sink : s.sinks)
+        if (sink.kind == SinkKind::Gate && sink.fixedPlacement)
+            fixedGates.insert(sink.pin);
+
     int movables = model.movableCount();
     model.status.assign(s.edits.size(), EditStatus::Usable);
     model.options.assign(movables, {});
@@ -273,7 +309,8 @@ void chooseOptions(const Snapshot& s, Model& model, const std::vector<char>& exc
         if (!excluded.empty() && excluded[e])
             model.status[e] = EditStatus::Excluded;
         else
-            model.status[e] = judgeEdit(s, model, s.edits[e], model.maxSteps, netByName, netsByDriver, ranges);
+            model.status[e] = judgeEdit(s, model, s.edits[e], model.maxSteps, netByName, netsByDriver, ranges,
+                                          fixedGates);
         if (model.status[e] == EditStatus::Usable)
             model.options[model.movableOf[s.edits[e].sink]].push_back(e);
     }
@@ -387,13 +424,54 @@ void findInteractions(const Snapshot& s, Model& model)
             if (signOf[n] != 0)
                 changed.push_back(n);
 
-        // Gather the side shifts of other sinks' edits on them
+        // Find the movable sinks whose subtree the move leaves or joins, from
+        // the nearest sink that drives a net at or above the new net
         int m = model.movableOf[edit.sink];
+        std::vector<int> inside, crossed;
+        for (int g : model.chain[m])
+            if (g != m)
+                inside.push_back(g);
+        std::vector<int> insideAfter;
+        for (int n : after) {
+            int owner = model.netOwner[n];
+            if (owner < 0)
+                continue;
+            int group = model.groupAt[model.position[owner]];
+            if (group >= 0)
+                for (int g : model.chain[group])
+                    if (g != m)
+                        insideAfter.push_back(g);
+            break;
+        }
+        std::sort(inside.begin(), inside.end());
+        std::sort(insideAfter.begin(), insideAfter.end());
+        std::set_symmetric_difference(inside.begin(), inside.end(), insideAfter.begin(), insideAfter.end(),
+                                      std::back_inserter(crossed));
+
+        // A sink that leaves a subtree trades the own shift of its edits for their
+        // side shifts on the nets above the new net, and one that joins the reverse
         std::map<int, std::vector<Update>> byEdit;
+        for (int o : crossed) {
+            bool leaving = std::binary_search(inside.begin(), inside.end(), o);
+            const std::vector<int>& path = leaving ? after : before;
+            for (int other : model.options[o]) {
+                std::vector<Time> sides(model.scenes, 0);
+                for (const SideShift& side : s.edits[other].sides)
+                    if (std::find(path.begin(), path.end(), side.net) != path.end())
+                        sides[side.scene] += side.shift;
+                std::vector<Update>& updates = byEdit[other];
+                for (int c = 0; c < model.scenes; ++c) {
+                    Time delta = leaving ? sides[c] - s.edits[other].delay[c] : s.edits[other].delay[c] - sides[c];
+                    updates.push_back({c, model.subBegin[m], model.subEnd[m], delta});
+                }
+            }
+        }
+
+        // Gather the side shifts of other sinks' edits on them
         for (int n : changed) {
             for (auto [other, k] : sidesOn[n]) {
                 int o = model.movableOf[s.edits[other].sink];
-                if (o == m || contains(o, m))
+                if (o == m || contains(o, m) || std::binary_search(crossed.begin(), crossed.end(), o))
                     continue;
                 const SideShift& side = s.edits[other].sides[k];
                 Time delta = signOf[n] * side.shift;

@@ -85,6 +85,7 @@ struct Model {
     std::vector<int> sinkAt;
     std::vector<int> netBegin;
     std::vector<int> netEnd;
+    std::vector<int> netOwner;
 
     // Movable sinks and their groups
     std::vector<int> movableSink;

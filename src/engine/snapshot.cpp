@@ -132,6 +132,7 @@ private:
     std::vector<Pending> arrivals_, delays_;
     std::vector<std::pair<std::uint64_t, int>> arcKeys_, sideKeys_, addedKeys_;
     std::unordered_set<std::uint64_t> meanKeys_;
+    std::unordered_set<std::string> nodePins_;
     int coreCount_ = 0;
     int lastLine_ = 0;
 };
@@ -350,15 +351,35 @@ void SnapshotReader::sink(const Fields& f)
         sink.kind = SinkKind::Gate;
     else if (f[3] == "divider")
         sink.kind = SinkKind::Divider;
+    else if (f[3] == "node")
+        sink.kind = SinkKind::Node;
     else
         in_.fail("unknown sink kind '" + std::string(f[3]) + "'");
     sink.net = lookup(netById_, f[4], "net");
     sink.clock = f[5] == "-" ? -1 : lookupName(clockByName_, f[5], "clock");
     sink.portRegister = flag(f[6]) == 1;
+    if (sink.kind == SinkKind::Node && sink.portRegister)
+        in_.fail("a node sink is never a port register");
     sink.line = in_.line();
     int index = static_cast<int>(snapshot_.sinks.size());
     declare(sinkById_, sink.id, index, "sink", f[1]);
-    declare(sinkByPin_, sink.pin, index, "sink pin", f[2]);
+
+    // A node shares its pin with the gate or divider whose output it is, and with nothing else
+    auto found = sinkByPin_.find(sink.pin);
+    if (found == sinkByPin_.end()) {
+        sinkByPin_.emplace(sink.pin, index);
+    } else {
+        const Sink& other = snapshot_.sinks[found->second];
+        auto gateLike = [](SinkKind kind) { return kind == SinkKind::Gate || kind == SinkKind::Divider; };
+        bool pair = (sink.kind == SinkKind::Node) != (other.kind == SinkKind::Node) &&
+                    gateLike(sink.kind == SinkKind::Node ? other.kind : sink.kind) && other.net == sink.net;
+        if (!pair || nodePins_.count(sink.pin))
+            in_.fail("duplicate sink pin " + std::string(f[2]) +
+                     " (only a node may share the pin of one gate or divider sink on the same net)");
+        nodePins_.insert(sink.pin);
+        if (sink.kind != SinkKind::Node)
+            found->second = index;
+    }
     snapshot_.sinks.push_back(sink);
 }
 
@@ -366,10 +387,12 @@ void SnapshotReader::movable(const Fields& f)
 {
     expectFields(3);
     Sink& sink = snapshot_.sinks[lookup(sinkById_, f[1], "sink")];
-    if (sink.kind != SinkKind::Sram && sink.kind != SinkKind::Gate)
-        in_.fail("only SRAM and clock-gate sinks can be movable");
+    if (sink.kind != SinkKind::Sram && sink.kind != SinkKind::Gate && sink.kind != SinkKind::Node)
+        in_.fail("only SRAM, clock-gate and node sinks can be movable");
     if (sink.movable)
         in_.fail("duplicate movable " + std::string(f[1]));
+    if (f[2] == "fixed" && sink.kind == SinkKind::Node)
+        in_.fail("a node's movable flags must be -");
     if (f[2] == "fixed")
         sink.fixedPlacement = true;
     else if (f[2] != "-")
@@ -381,6 +404,8 @@ void SnapshotReader::arrival(const Fields& f)
 {
     expectFields(4);
     int sink = lookup(sinkById_, f[1], "sink");
+    if (snapshot_.sinks[sink].kind == SinkKind::Node)
+        in_.fail("a node sink has no arrival");
     int scene = lookupName(sceneByName_, f[2], "scene");
     arrivals_.push_back({sink, scene, time(f[3]), in_.line()});
 }
@@ -432,6 +457,14 @@ void SnapshotReader::edit(const Fields& f)
     edit.slew = time(f[6]);
     edit.cap = decimal(f[7], 6);
     edit.records = changeRecords(f[8]);
+    const Sink& sink = snapshot_.sinks[edit.sink];
+    if (sink.kind == SinkKind::Node) {
+        std::size_t slash = sink.pin.rfind('/');
+        std::string driver = slash == std::string::npos ? std::string() : sink.pin.substr(0, slash);
+        if (edit.kind != "resize" || edit.records.size() != 1 || edit.records[0].fields[0] != "resize" ||
+            edit.records[0].fields[1] != driver)
+            in_.fail("an edit of a node must be one resize of its driver " + driver);
+    }
     edit.line = in_.line();
     declare(editById_, edit.id, static_cast<int>(snapshot_.edits.size()), "edit", f[1]);
     snapshot_.edits.push_back(std::move(edit));
@@ -450,6 +483,10 @@ void SnapshotReader::side(const Fields& f)
     expectFields(5);
     int edit = lookup(editById_, f[1], "edit");
     int net = lookup(netById_, f[2], "net");
+    const Sink& owner = snapshot_.sinks[snapshot_.edits[edit].sink];
+    if (owner.kind == SinkKind::Node && net != owner.net)
+        in_.fail("a side shift of a node's resize names only the net above the node, " +
+                 snapshot_.nets[owner.net].name);
     int scene = lookupName(sceneByName_, f[3], "scene");
     Time shift = time(f[4]);
     snapshot_.edits[edit].sides.push_back({net, scene, shift});
@@ -478,6 +515,10 @@ void SnapshotReader::added(const Fields& f)
     int edit = lookup(editById_, f[1], "edit");
     AddedLoad added;
     added.net = lookup(netById_, f[2], "net");
+    const Sink& owner = snapshot_.sinks[snapshot_.edits[edit].sink];
+    if (owner.kind == SinkKind::Node && added.net != owner.net)
+        in_.fail("an added load of a node's resize names only the net above the node, " +
+                 snapshot_.nets[owner.net].name);
     added.load = decimal(f[3], 6);
     added.line = in_.line();
     snapshot_.edits[edit].added.push_back(added);
@@ -512,6 +553,8 @@ void SnapshotReader::endpoint(const Fields& f)
         if (output)
             in_.fail("an output endpoint has no capture sink");
         endpoint.capture = lookup(sinkById_, f[4], "sink");
+        if (snapshot_.sinks[endpoint.capture].kind == SinkKind::Node)
+            in_.fail("a node sink captures no endpoint");
     }
     endpoint.target = flag(f[5]) == 1;
     bool targetKind = endpoint.kind == EndpointKind::SramData || endpoint.kind == EndpointKind::SramAddress ||
@@ -537,6 +580,8 @@ void SnapshotReader::arc(const Fields& f)
     else
         in_.fail("arc check must be setup or hold");
     arc.launch = f[3] == "port" ? -1 : lookup(sinkById_, f[3], "sink");
+    if (arc.launch >= 0 && snapshot_.sinks[arc.launch].kind == SinkKind::Node)
+        in_.fail("a node sink launches no arc");
     arc.endpoint = lookup(endpointById_, f[4], "endpoint");
     arc.slack = time(f[5]);
     arc.start = std::string(f[6]);

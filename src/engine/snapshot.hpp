@@ -15,7 +15,7 @@ constexpr Time kNoTime = std::numeric_limits<Time>::min();
 enum class Pass { Tree, Route };
 enum class Role { Slow, Typical, Fast };
 enum class DriverKind { Port, Buffer, Inverter, Gate, Mux, Divider, Other };
-enum class SinkKind { Register, Sram, Gate, Divider };
+enum class SinkKind { Register, Sram, Gate, Divider, Node };
 enum class EndpointKind { SramData, SramAddress, SramControl, GateEnable, Register, Output, Other };
 
 struct Scene {

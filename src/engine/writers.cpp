@@ -60,7 +60,9 @@ std::string changeList(const Model& model, const Search& search)
     for (int m = 0; m < model.movableCount(); ++m)
         order[m] = m;
     std::sort(order.begin(), order.end(), [&](int a, int b) {
-        return s.sinks[model.movableSink[a]].pin < s.sinks[model.movableSink[b]].pin;
+        const std::string& first = s.sinks[model.movableSink[a]].pin;
+        const std::string& second = s.sinks[model.movableSink[b]].pin;
+        return first != second ? first < second : a < b;
     });
     for (int m : order) {
         int edit = search.choice()[m];
@@ -85,6 +87,8 @@ std::string predictTable(const Model& model, const Search& search)
     std::vector<std::vector<Time>> shift = search.shifts();
     std::vector<int> sinks;
     for (int pos = 0; pos < model.sinkCount(); ++pos) {
+        if (s.sinks[model.sinkAt[pos]].kind == SinkKind::Node)
+            continue;
         bool moves = false;
         for (int c = 0; c < scenes; ++c)
             moves = moves || shift[c][pos] != 0;

@@ -2,7 +2,7 @@
 
 # Apply a change list to the loaded database, legalize, and write the result
 proc qskew::apply {args} {
-    set options [parse_options qskew::apply $args {-changes -out -input -max_displacement -edited -buffers -rejected} {-changes -out}]
+    set options [parse_options qskew::apply $args {-changes -out -input -max_displacement -edited -buffers -gates -rejected} {-changes -out}]
     set path [dict get $options -changes]
     set out [dict get $options -out]
     set rejected [expr {[dict exists $options -rejected] ? [dict get $options -rejected] : ""}]
@@ -45,6 +45,7 @@ proc qskew::apply {args} {
     # Check what can be checked before any edit
     set db [ord::get_db]
     set buffers [expr {[dict exists $options -buffers] ? [dict get $options -buffers] : {}}]
+    set gates [expr {[dict exists $options -gates] ? [dict get $options -gates] : {}}]
     foreach record [lrange $records 1 end] {
         lassign $record line kind fields
         if {[catch {
@@ -63,9 +64,18 @@ proc qskew::apply {args} {
                     apply_master $path $line $db [lindex $fields 1]
                 }
                 resize {
-                    apply_master $path $line $db [lindex $fields 1]
-                    apply_master $path $line $db [lindex $fields 2]
-                    apply_listed $path $line $buffers [lindex $fields 2]
+                    lassign $fields name from_cell to_cell
+                    apply_master $path $line $db $from_cell
+                    apply_master $path $line $db $to_cell
+                    if {$from_cell in $gates || $to_cell in $gates} {
+                        foreach cell [list $from_cell $to_cell] {
+                            if {$cell ni $gates} {
+                                error "$path:$line: a clock gate is resized only within the gate list ([join $gates { }]), and $cell is not in it"
+                            }
+                        }
+                    } else {
+                        apply_listed $path $line $buffers $to_cell
+                    }
                 }
             }
         } message]} {
@@ -106,7 +116,7 @@ proc qskew::apply {args} {
                     lappend edited [list removed [lindex $fields 0]]
                 }
                 resize {
-                    lappend moved [apply_resize $where $block $db $status {*}$fields]
+                    lappend moved [apply_resize $where $block $db $status $gates {*}$fields]
                     lappend edited [list resized [lindex $fields 0]]
                 }
                 move {
@@ -331,6 +341,17 @@ proc qskew::apply_buffer_terms {where master} {
     return [list [lindex $inputs 0] [lindex $outputs 0]]
 }
 
+# Signal terminals of a clock gate with their directions, which a gate resize must keep
+proc qskew::apply_gate_terms {where master} {
+    set terms {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            lappend terms [$mterm getName]:[$mterm getIoType]
+        }
+    }
+    return [lsort $terms]
+}
+
 proc qskew::apply_net {where block name} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -432,7 +453,7 @@ proc qskew::apply_remove {where block status name cell in_name out_name} {
     odb::dbNet_destroy $out
 }
 
-proc qskew::apply_resize {where block db status name from_cell to_cell} {
+proc qskew::apply_resize {where block db status gates name from_cell to_cell} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "$where: instance $name does not exist"
@@ -446,7 +467,11 @@ proc qskew::apply_resize {where block db status name from_cell to_cell} {
     if {[dict exists $status $name] && [dict get $status $name] in {FIRM LOCKED COVER}} {
         error "$where: instance $name is fixed in place"
     }
-    set from_terms [apply_buffer_terms $where [$inst getMaster]]
+    set terms apply_buffer_terms
+    if {$from_cell in $gates} {
+        set terms apply_gate_terms
+    }
+    set from_terms [$terms $where [$inst getMaster]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net isDoNotTouch]} {
@@ -454,7 +479,7 @@ proc qskew::apply_resize {where block db status name from_cell to_cell} {
         }
     }
     set to [$db findMaster $to_cell]
-    if {[apply_buffer_terms $where $to] ne $from_terms} {
+    if {[$terms $where $to] ne $from_terms} {
         error "$where: $to_cell does not have the terminals of $from_cell"
     }
     if {![$inst swapMaster $to]} {

@@ -208,6 +208,91 @@ proc qskew::clock_buffer_cells {dont_use {only {}}} {
     return $found
 }
 
+# Clock-gating kind of every cell of a Liberty file, from its clock_gating_integrated_cell attribute
+# The timer keeps no such property of a library cell, so the file is read once and the attribute taken
+# from its text.
+proc qskew::liberty_gate_kinds {path} {
+    variable gate_kinds
+    if {[info exists gate_kinds($path)]} {
+        return $gate_kinds($path)
+    }
+    set channel [open $path rb]
+    set text [read $channel]
+    close $channel
+    if {[string match *.gz $path]} {
+        set text [zlib gunzip $text]
+    }
+    set kinds [dict create]
+    set cell ""
+    foreach {match name kind} [regexp -all -inline -line \
+            {^\s*(?:cell\s*\(\s*"?([^")\s]+)|clock_gating_integrated_cell\s*:\s*"?([A-Za-z_]+))} $text] {
+        if {$name ne ""} {
+            set cell $name
+        } elseif {$cell ne ""} {
+            dict set kinds $cell $kind
+        }
+    }
+    set gate_kinds($path) $kinds
+    return $kinds
+}
+
+# Function of a clock-gate cell of the loaded Liberty: its clock-gating kind and its signal pins with their
+# directions, or empty for a cell that is no clock gate
+proc qskew::gate_function {name} {
+    set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+    if {$lib_cell eq ""} {
+        return {}
+    }
+    set kinds [liberty_gate_kinds [get_property $lib_cell filename]]
+    if {![dict exists $kinds $name]} {
+        return {}
+    }
+    set pins {}
+    foreach pin [get_lib_pins -of_objects $lib_cell] {
+        set direction [get_property $pin direction]
+        if {$direction in {input output}} {
+            lappend pins [get_name $pin]:$direction
+        }
+    }
+    return [list [dict get $kinds $name] [lsort $pins]]
+}
+
+# Clock-gate cells of the loaded Liberty, less the flow's dont-use patterns
+# Unlike the buffer list, an empty gate list is no error: the platforms put their clock-gate cells among
+# the dont-use cells, and a gate is then never resized.
+proc qskew::clock_gate_cells {dont_use {only {}}} {
+    set db [ord::get_db]
+    set found {}
+    foreach lib_cell [get_lib_cells -quiet */*] {
+        set name [get_name $lib_cell]
+        if {[$db findMaster $name] eq "NULL" || ![llength [gate_function $name]]} {
+            continue
+        }
+        set barred 0
+        foreach pattern $dont_use {
+            if {[string match $pattern $name]} {
+                set barred 1
+                break
+            }
+        }
+        if {!$barred} {
+            lappend found $name
+        }
+    }
+    set found [lsort -unique $found]
+
+    # Narrow to the cells given, each of which must be in the list
+    if {[llength $only]} {
+        foreach name $only {
+            if {$name ni $found} {
+                error "qskew: $name is not one of the clock-gate cells outside the dont-use cells ([join $found { }])"
+            }
+        }
+        set found [lsort -unique $only]
+    }
+    return $found
+}
+
 # Occupied stretches of every row level
 # Filler cells count as free, because both apply paths place into a block without them. Macros with
 # their halos and placement blockages are taken as occupied. A level can hold several rows where macros

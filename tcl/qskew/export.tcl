@@ -4,7 +4,7 @@ namespace eval qskew::snap {}
 
 proc qskew::export {args} {
     set options [parse_options qskew::export $args \
-        {-out -pass -scenes -limits -buffers -halo -derates -sample -signoff_sdc -tap_radius -max_fanout -max_displacement -max_sink_edits} {-out -pass -scenes -limits}]
+        {-out -pass -scenes -limits -buffers -gates -nodes -halo -derates -sample -signoff_sdc -tap_radius -max_fanout -max_displacement -max_sink_edits} {-out -pass -scenes -limits}]
     set started [clock milliseconds]
 
     # Reset the state of any earlier export in this session
@@ -101,6 +101,14 @@ proc qskew::export {args} {
         error "qskew::export: -max_sink_edits (QSKEW_MAX_SINK_EDITS) is a whole number of edits, or 0 for no limit, not '$max_sink_edits'"
     }
     dict set state max_sink_edits $max_sink_edits
+    set nodes 0
+    if {[dict exists $options -nodes]} {
+        set nodes [dict get $options -nodes]
+    }
+    if {$nodes ni {0 1}} {
+        error "qskew::export: -nodes (QSKEW_NODES) is 0 or 1, not '$nodes'"
+    }
+    dict set state write_nodes $nodes
 
     # Mean arrivals come from the signoff helper, which the constraints may not have read
     if {[info commands ::clock_arrival::measure] eq ""} {
@@ -119,7 +127,9 @@ proc qskew::export {args} {
     snap::build_tree
     snap::keepouts
     snap::choose_buffers [expr {[dict exists $options -buffers] ? [dict get $options -buffers] : {}}]
+    snap::choose_gates [expr {[dict exists $options -gates] ? [dict get $options -gates] : {}}]
     snap::make_edits
+    snap::make_node_edits
     snap::assign_groups
 
     snap::progress "reading timing"
@@ -436,6 +446,21 @@ proc qskew::snap::build_tree {} {
     foreach pin [lsort [array names sink]] {
         dict set state sink_id $pin [incr id]
     }
+
+    # Give every clock gate and divider a node for its output
+    dict set state nodes {}
+    foreach name $order {
+        set kind [dict get $net($name) kind]
+        set driver [dict get $net($name) driver]
+        if {$kind ni {gate divider} || ![dict exists $state sink_of_inst $driver]} {
+            continue
+        }
+        set pin [dict get $state sink_of_inst $driver]
+        if {[dict get $sink($pin) kind] eq $kind && [dict get $sink($pin) net] eq [dict get $net($name) parent]
+            && ![dict exists $state nodes $pin]} {
+            dict set state nodes $pin [dict create kind $kind net [dict get $sink($pin) net] output $name driver $driver]
+        }
+    }
     progress "[llength $order] clock nets, [array size sink] sinks"
 }
 
@@ -560,6 +585,24 @@ proc qskew::snap::choose_buffers {given} {
         error "qskew::export: no clock buffer cells; give -buffers"
     }
     dict set state buffers [lsort -real -index 1 [lsort -index 0 $cells]]
+}
+
+# Clock-gate cells for gate resizes, each with its function
+proc qskew::snap::choose_gates {given} {
+    upvar #0 ::qskew::snap_data::state state
+    set db [ord::get_db]
+    set gates {}
+    foreach name [lsort -unique $given] {
+        if {[$db findMaster $name] eq "NULL"} {
+            error "qskew::export: clock-gate cell $name is not a master in the database"
+        }
+        set function [qskew::gate_function $name]
+        if {![llength $function]} {
+            error "qskew::export: clock-gate cell $name is not a clock gate in the loaded Liberty"
+        }
+        dict set gates $name $function
+    }
+    dict set state gates $gates
 }
 
 proc qskew::snap::master_area {master} {
@@ -884,6 +927,126 @@ proc qskew::snap::make_edits {} {
     }
 }
 
+# Resizes of the drivers that have no timing check of their own, each an edit of the node of its output
+# A shared driver is a buffer whose loads are all sinks, at least two, with a movable SRAM or clock gate below it.
+proc qskew::snap::make_node_edits {} {
+    upvar #0 ::qskew::snap_data::state state
+    upvar #0 ::qskew::snap_data::net net
+    upvar #0 ::qskew::snap_data::sink sink
+    set block [dict get $state block]
+    set db [ord::get_db]
+    set movable [dict get $state movable]
+    set nodes [dict get $state nodes]
+    dict set state node_movable {}
+    if {![dict get $state write_nodes]} {
+        dict set state nodes {}
+        return
+    }
+
+    # Find the shared drivers
+    foreach name [dict get $state net_order] {
+        set parent [dict get $net($name) parent]
+        set driver [$block findInst [dict get $net($name) driver]]
+        if {[dict get $net($name) kind] ne "buffer" || $driver eq "NULL" || $parent eq ""} {
+            continue
+        }
+        set loads [load_iterms [$block findNet $name]]
+        if {[llength $loads] < 2} {
+            continue
+        }
+        set leaf 1
+        foreach iterm $loads {
+            if {![info exists sink([qskew::iterm_name $iterm])]} {
+                set leaf 0
+                break
+            }
+        }
+        set below 0
+        foreach pin [subtree_sinks $name] {
+            if {[dict exists $movable $pin] && [dict get $sink($pin) kind] in {sram gate}} {
+                set below 1
+                break
+            }
+        }
+        if {!$leaf || !$below} {
+            continue
+        }
+        foreach iterm [input_iterms $driver] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $parent} {
+                dict set nodes [qskew::iterm_name $iterm] [dict create kind buffer net $parent output $name \
+                    driver [$driver getName]]
+                break
+            }
+        }
+    }
+
+    # Offer every other cell of the buffer list, or of the gate list with the same function
+    set edits [dict get $state edits]
+    set edit_id [llength $edits]
+    set node_movable {}
+    set kept {}
+    dict for {pin node} $nodes {
+        set kind [dict get $node kind]
+        set parent [dict get $node net]
+        set output [dict get $node output]
+        set driver [$block findInst [dict get $node driver]]
+        set present [$driver getMaster]
+        set driver_cell [$present getName]
+        set driver_area [master_area $present]
+        set node_edits {}
+        if {$kind ne "divider" && ![$driver isDoNotTouch] && [$driver getPlacementStatus] ni {FIRM LOCKED COVER}
+            && ![llength [dict get $net($output) flags]] && "dont_touch" ni [dict get $net($parent) flags]} {
+            if {$kind eq "buffer"} {
+                set terms [qskew::apply_buffer_terms [$driver getName] $present]
+                foreach buffer [dict get $state buffers] {
+                    lassign $buffer cell area
+                    set master [$db findMaster $cell]
+                    if {$cell eq $driver_cell || [qskew::apply_buffer_terms $cell $master] ne $terms || ![fits_in_place $driver $master]} {
+                        continue
+                    }
+                    lappend node_edits [dict create steps 0 kind resize area [expr {$area - $driver_area}] \
+                        records [list [list resize [$driver getName] $driver_cell $cell]] changed [list $parent]]
+                }
+            } else {
+                set function [qskew::gate_function $driver_cell]
+                dict for {cell other} [dict get $state gates] {
+                    set master [$db findMaster $cell]
+                    if {$cell eq $driver_cell || $other ne $function || ![fits_in_place $driver $master]} {
+                        continue
+                    }
+                    lappend node_edits [dict create steps 0 kind resize area [expr {[master_area $master] - $driver_area}] \
+                        records [list [list resize [$driver getName] $driver_cell $cell]] changed [list $parent]]
+                }
+            }
+        }
+        if {$kind eq "buffer" && ![llength $node_edits]} {
+            continue
+        }
+        dict set kept $pin $node
+        if {![llength $node_edits]} {
+            continue
+        }
+        dict set node_movable $pin -
+        foreach edit [cap_edits $node_edits] {
+            dict set edit id [incr edit_id]
+            dict set edit sink $pin
+            dict set edit node 1
+            lappend edits $edit
+        }
+    }
+
+    # Number the nodes after the sinks
+    set id [array size sink]
+    foreach pin [lsort [dict keys $kept]] {
+        dict set state node_id $pin [incr id]
+        dict set state node_output [dict get $kept $pin output] $pin
+    }
+    dict set state nodes $kept
+    dict set state node_movable $node_movable
+    dict set state edits $edits
+    progress "[dict size $kept] nodes, [dict size $node_movable] of them movable, [llength $edits] edits in all"
+}
+
 # Records of the inserts among a sink's edits, each chain from the pin outward
 # A chain ends where no clear site is left, and its longer inserts are dropped.
 proc qskew::snap::place_chains {edits pin iterm net_name sink_id prefix} {
@@ -1105,6 +1268,9 @@ proc qskew::snap::assign_groups {} {
                     set group $gate_pin
                 }
             }
+        }
+        if {[dict exists $state node_output $name] && [dict exists $state node_movable [dict get $state node_output $name]]} {
+            set group [list node [dict get $state node_output $name]]
         }
         dict set net_group $name $group
     }
@@ -1460,8 +1626,25 @@ proc qskew::snap::measure_edits {} {
     set results {}
     foreach edit [dict get $state edits] {
         set pin [dict get $edit sink]
+
+        # A node's own shift is taken at the loads of its driver
+        set probes [list $pin]
+        if {[dict exists $edit node]} {
+            set block [dict get $state block]
+            set output [dict get $state nodes $pin output]
+            set probes {}
+            foreach iterm [load_iterms [$block findNet $output]] {
+                if {[arrival_known [qskew::iterm_name $iterm]]} {
+                    lappend probes [qskew::iterm_name $iterm]
+                }
+            }
+            if {![llength $probes]} {
+                error "qskew::export: no load of node [dict get $edit sink] has a clock arrival"
+            }
+            set pin [lindex $probes 0]
+        }
         set sets [side_sets $edit]
-        foreach pins [list [list $pin] {*}[lmap entry $sets {lindex $entry 1}]] {
+        foreach pins [list $probes {*}[lmap entry $sets {lindex $entry 1}]] {
             foreach member $pins {
                 if {![info exists base($member)]} {
                     set base($member) [arrival $member]
@@ -1477,7 +1660,14 @@ proc qskew::snap::measure_edits {} {
             }
         }
         set undo [trial_apply [dict get $edit records]]
-        set own [expr {[arrival $pin] - $base($pin)}]
+        set shifts [lmap probe $probes {expr {[arrival $probe] - $base($probe)}}]
+        set own [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
+
+        # Loads that spread by more than 1 ps do not move as one, so the scene writes no own shift
+        if {[tcl::mathfunc::max {*}$shifts] - [tcl::mathfunc::min {*}$shifts] > 1.0} {
+            set own ""
+            dict incr state spread
+        }
         set sides {}
         set above 0.0
         foreach entry $sets {
@@ -1518,6 +1708,9 @@ proc qskew::snap::measure_edits {} {
         lappend results [dict create own $own sides $sides slew $slew cap $cap added $added]
     }
     dict set state results $results
+    if {[dict exists $state spread]} {
+        progress "[dict get $state spread] node resizes left out, their loads spreading by more than 1 ps"
+    }
 
     # Load and slew per added fF of every net that an edit loads, at typical
     set loads {}
@@ -1595,7 +1788,12 @@ proc qskew::snap::side_sets {edit} {
     upvar #0 ::qskew::snap_data::net net
     # Compare names without escapes: the edit names its sink as OpenDB does,
     # while the subtree lists may hold the same pin unescaped
-    set own [lmap pin [own_subtree [dict get $edit sink]] {string map {\\ {}} $pin}]
+    if {[dict exists $edit node]} {
+        set own [subtree_sinks [dict get $state nodes [dict get $edit sink] output]]
+    } else {
+        set own [own_subtree [dict get $edit sink]]
+    }
+    set own [lmap pin $own {string map {\\ {}} $pin}]
     set changed [dict get $edit changed]
     set sets {}
     foreach name $changed {
@@ -1670,6 +1868,7 @@ proc qskew::snap::is_below {name above} {
 # Apply change records to the session for a trial, returning how to undo them
 proc qskew::snap::trial_apply {records} {
     upvar #0 ::qskew::snap_data::state state
+    upvar #0 ::qskew::snap_data::net net
     set block [dict get $state block]
     set db [ord::get_db]
     set steps {}
@@ -1712,8 +1911,10 @@ proc qskew::snap::trial_apply {records} {
                 set inst [$block findInst $name]
                 $inst swapMaster [$db findMaster $to_cell]
                 lappend steps [list resize $inst [$db findMaster $from_cell]]
+                # Keep a clock gate's enable out, since only clock nets are held to the clock limits
                 foreach iterm [$inst getITerms] {
-                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}
+                        && [info exists net([[$iterm getNet] getName])]} {
                         lappend nets [[$iterm getNet] getName]
                     }
                 }
@@ -1934,8 +2135,22 @@ proc qskew::snap::write {path} {
         lappend lines [join [list sink [dict get $state sink_id $pin] [qskew::check_name $pin pin] [dict get $entry kind] \
             [dict get $state net_id [dict get $entry net]] [dict get $entry clock] [dict get $entry port_register]]]
     }
+    foreach pin [lsort [dict keys [dict get $state nodes]]] {
+        set node [dict get $state nodes $pin]
+        if {[info exists sink($pin)]} {
+            set clock [dict get $sink($pin) clock]
+        } else {
+            set names [lsort [lmap clock [get_property [sta::find_pin $pin] clocks] {get_name $clock}]]
+            set clock [expr {[llength $names] ? [lindex $names 0] : "-"}]
+        }
+        lappend lines [join [list sink [dict get $state node_id $pin] [qskew::check_name $pin pin] node \
+            [dict get $state net_id [dict get $node net]] $clock 0]]
+    }
     dict for {pin flags} [dict get $state movable] {
         lappend lines "movable [dict get $state sink_id $pin] $flags"
+    }
+    dict for {pin flags} [dict get $state node_movable] {
+        lappend lines "movable [dict get $state node_id $pin] $flags"
     }
     dict for {pin time} [dict get $state arrivals] {
         lappend lines "arrival [dict get $state sink_id $pin] $scene [qskew::format_time $time]"
@@ -1959,11 +2174,14 @@ proc qskew::snap::write {path} {
         set arguments [join [lmap record [dict get $edit records] {join $record :}] \;]
         set slew [dict get $result slew]
         set cap [dict get $result cap]
-        lappend lines [join [list edit [dict get $edit id] [dict get $state sink_id [dict get $edit sink]] \
+        set owner [dict get $state [expr {[dict exists $edit node] ? "node_id" : "sink_id"}] [dict get $edit sink]]
+        lappend lines [join [list edit [dict get $edit id] $owner \
             [dict get $edit steps] [dict get $edit kind] [qskew::format_number [dict get $edit area]] \
             [expr {$slew eq "-" ? "-" : [qskew::format_time $slew]}] \
             [expr {$cap eq "-" ? "-" : [qskew::format_number $cap]}] $arguments]]
-        lappend lines "delay [dict get $edit id] $scene [qskew::format_time [dict get $result own]]"
+        if {[dict get $result own] ne ""} {
+            lappend lines "delay [dict get $edit id] $scene [qskew::format_time [dict get $result own]]"
+        }
         dict for {name shift} [dict get $result sides] {
             set text [qskew::format_time $shift]
             if {$text ne "0.000"} {

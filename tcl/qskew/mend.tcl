@@ -755,6 +755,10 @@ proc qskew::mend::read_timing {path checksum} {
             }
             sink {
                 lassign $fields - id pin kind net clock
+                # A node shares its pin with its gate and carries no timing
+                if {$kind eq "node"} {
+                    continue
+                }
                 dict set sink_id $pin $id
                 dict set sink_net $id $net
                 dict set sink_clock $id $clock

@@ -130,6 +130,23 @@ proc qskew::merge {args} {
         }
     }
 
+    # A node's resize whose loads spread in some scene has no own shift there, and is left out
+    set nodes {}
+    foreach record [merge_kind $first_records sink] {
+        if {[lindex $record 2] eq "node"} {
+            dict set nodes [lindex $record 0] 1
+        }
+    }
+    set spread 0
+    foreach record [merge_kind $first_records edit] {
+        lassign $record id sink
+        if {[dict exists $nodes $sink] && ![dict exists $dropped $id]
+            && (![dict exists $shifts_of $id] || [llength [dict get $shifts_of $id]] < [dict size $scenes])} {
+            dict set dropped $id 1
+            incr spread
+        }
+    }
+
     # A tap move or a resize comes with no direction: it is one step later or earlier as its own shift
     # is in every scene, and is left out where the scenes disagree
     set tap_steps {}
@@ -332,8 +349,8 @@ proc qskew::merge {args} {
     close $channel
     file rename -force $out.tmp $out
     puts "qskew::merge: joined [llength $files] scenes into $out, [expr {[llength [merge_kind $first_records edit]] - [dict size $dropped]}] edits kept;\
-        left out $over_limit over the slew or load limit, $undirected tap moves or resizes with no one direction\
-        and $alike within 1 ps of a smaller edit of their sink"
+        left out $over_limit over the slew or load limit, $undirected tap moves or resizes with no one direction,\
+        $spread node resizes whose loads spread and $alike within 1 ps of a smaller edit of their sink"
 }
 
 # Fields of every record of one kind

@@ -273,6 +273,7 @@ QSKEW_TINY_WORK=$work "$here/export_limits_check.sh" || failed=$((failed + 1))
 QSKEW_TINY_WORK=$work "$here/settings_check.sh" || failed=$((failed + 1))
 "$here/frozen_tool_check.sh" || failed=$((failed + 1))
 "$here/units_check.sh" || failed=$((failed + 1))
+QSKEW_TINY_WORK=$work "$here/node_check.sh" || failed=$((failed + 1))
 QSKEW_TINY_WORK=$work "$here/ladder_check.sh" || failed=$((failed + 1))
 
 echo "tree snapshot: $(wc -l <"$out/tree.snap") lines, $(wc -c <"$out/tree.snap") bytes"

@@ -119,7 +119,7 @@ foreach line $lines {
             if {$clock_name ne "-"} {
                 declared $where clock $clock_name
             }
-            if {$sink_kind ni {register sram gate divider} || $port_register ni {0 1}} {
+            if {$sink_kind ni {register sram gate divider node} || $port_register ni {0 1}} {
                 fail "$where: bad sink '$line'"
             }
             set sink($id) [list $pin $sink_kind]
@@ -295,6 +295,9 @@ if {$expectation eq "tiny"} {
     }
     set port_registers {}
     foreach {id entry} [array get sink] {
+        if {[lindex $entry 1] eq "node"} {
+            continue
+        }
         dict set port_registers [lindex $entry 0] [lindex $port_flag($id) 0]
     }
     foreach {pin flag} {

@@ -515,11 +515,18 @@ Every open item is in the known issues below.
    header parser's full-size route pass no round was rejected by the judge,
    and the packet buffer's full-size route pass at the head was still
    running when this was written.
-21. Not built from the second release's plan: a resize of a shared driver
-   as a step of its own output net (design review DR-14), two potentials
-   for a clock gate (DR-15, so gates are never resized), the port-path
-   bound held to the bound less a routing allowance in the tree pass, and
-   tap moves at full size under the new model. The packet buffer's netlist
+21. Not built from the second release's plan: tap moves at full size under
+   the new model. The tree pass's mean limit less a routing allowance
+   (`QSKEW_PORT_ROUTE_ALLOWANCE`) is built and tested on the tiny block, but
+   neither block sets it, because its value comes from the path share of a
+   routed tool variant's port-path line, which no full-size run has printed
+   yet. Nodes (design review DR-14 and DR-15) are built in the engine, the
+   export, the merge and apply, and tested by 22 engine cases and 65
+   Tcl-layer checks written from the user guide, but no full-size pass has
+   run with them, so the export writes them only with `QSKEW_NODES=1`,
+   which neither block sets. On both blocks
+   the gate list is empty, because the platforms' dont-use cells hold every
+   clock-gate cell, so no gate would be resized there. The packet buffer's netlist
    drop (`rtl/pktbuf_drop`, user guide of the block, Scheduler drop) has
    been taken through the stock flow to its tree only
    (`runs/pktbuf_drop/01-tree.md`); its routed baseline, its manifest with

@@ -75,6 +75,15 @@ Blank lines and lines that begin with `#` are ignored. The first four kinds set 
 | `bad_exclude_header`, `bad_exclude_version`, `bad_exclude_block`, `bad_exclude_no_name`, `bad_exclude_no_reason` | an exclusion file with a wrong first record, version or block, or a record without a name or a reason, gives exit 1, an error that names the file and line, and no output |
 | `r4_move_side_shift` | an SRAM moved to the tap above its leaf is never chosen with an insert whose side shift speeds that leaf, and the insert alone is kept at 20 ps |
 | `r4_tap_load`, `r4_leaf_load` | two SRAM moves onto one tap, or two gate inserts that each load one leaf, meet the load limit alone but not together, and only one of each pair is kept |
+| `node_shared_leaf` | the resize of a leaf driver that serves an SRAM and three registers, an edit of its node, moves every sink on the leaf by the node's own shift once, and its side shift on the net above reaches only the sinks outside the node's subtree, so the SRAM's setup closes at 5.2 ps where a second count as a side shift would give 4.0 ps |
+| `node_shared_leaf_both` | the same node resize taken with an SRAM insert on the leaf: the SRAM gets both own shifts, the leaf registers the node's own shift and the insert's side shift, and none of them the node's side shift |
+| `node_gate_enable` | a clock gate whose enable fails 35 ps takes two buffers in front of its pin with the earlier resize of its cell, which brings the gated registers back within hold. The resize moves only the gated registers, and were it credited to the enable, one buffer alone would be taken |
+| `node_gate_pin_resize` | a swap of a gate's own cell offered as an edit of the gate's clock pin is never chosen, although it would clear the enable's hold violation, which is listed |
+| `node_gate_unfixed` | a gate node's resize closes an SRAM behind the gate, the gate's enable moves by the resize's side shift alone, keeps failing and is the one listed endpoint, and the gate's pin, which the node shares, has no shift line of the node's |
+| `node_gate_fixed` | the same gate with its placement fixed: its cell is never resized, so nothing changes and both targets are listed at their start |
+| `node_move_out` | an SRAM moved up off a shared leaf leaves the leaf driver's node: with the node's resize it gets the node's side shift on the net above instead of its own shift, which keeps a hold that it launches above the guard |
+| `node_resize_load` | a node resize's input-pin load and an SRAM move onto the same net each meet the net's load row alone and break it together, and only the move, which gains more, is kept |
+| `node_bad_*` | a node with an insert, with a resize of another instance or of two records, with a side record on another net than the one above its driver, sharing its pin with a register, another node or a gate on another net, on a net that does not drive its driver, marked as a port register, with an arrival, named as an arc's launch, an endpoint's capture or a mean, or movable with flag `fixed`, gives exit 1, an error that names the file and the line of the node or of the record at fault, and no output |
 
 The comment at the top of each `expect.txt` works the case through. Where the user guide leaves a choice open, the comment says which reading the case takes.
 
@@ -112,6 +121,7 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `real.count`, `none`, `insert.*`, `resize.*`, `remove.in_net`, `move.*`, `foreign`, `supplies`, `all`, `script.*` (antenna records) | `tcl/antenna_records_check.sh`, which `tcl/run.sh` calls, takes `antenna_records` and the antenna check that calls it out of `scripts/qskew_route_apply.tcl`, or out of the script given as its argument, because the script's main body runs on source. `tcl/antenna_records_check.tcl` fills in the list of `cases/antenna_records` from the tiny block's tree database (an insert in front of `lane[0].u_ram`, a resize of the lane gates' leaf driver, the removal of a buffer that drives registers alone, and a move of `half[1].u_gate_out/CLK` onto the other egress leaf), applies it with `qskew::apply` and connects the supplies, as the route apply does before its checks. `check_antennas` is then a stand-in that finds a violation only on the nets that a case gives. A record must be named when a net that it names, or a signal net of its own instance, is in violation: the insert for its new net or the net that drives it, the resize for its input or its output net, neither of which the record names, the removal for its input net, and the move for the net it leaves or the net it joins. No record may be named for the other nets of the SRAM and the clock gate whose pins the insert and the move name, for the gated clock of a lane gate, or for the supplies, and with the nets of every record in violation each record must be named once. A move has no instance of its own, and the pin's instance does not count, a case that the user guide does not settle. Given a rise from 3 to 5 violations, the script's antenna check must write one `exclude NAME REASON` record for each record named, with its instance or pin and a reason that gives its line and the antenna violation, and must stop with an error, also without `QSKEW_REJECTED`. At equal counts it must name nothing. `real.count` shows on the routed tiny block that the real `check_antennas -net` returns a count, as the stand-in does. No case routes an edit that really adds an antenna violation. |
 | `plant`, `input.drc`, `route`, `result`, `result.drc` (route crossing) | `tcl/route_crossing_check.sh` removes the fillers of the routed tiny IHP SG13G2 block in a scratch session and finds free sites for an `sg13g2_buf_1` whose input pin has every Metal2 track over it taken by the wire of an untouched net, for an insert in front of the nearest register clock pin. The route apply must write its output, keep the buffer on the planted sites, name every crossing net among those it routes again, and leave every net routed, with no violation in a fresh DRC check that the input lacks. Before the route apply routed crossing nets again, this case left two Metal Spacing violations on Metal2 at the buffer's input pin. |
 | `measure.*`, `units.*` (units) | `tcl/units_check.sh` takes the tiny IHP SG13G2 block of `cases/tiny_ihp`, whose Liberty time unit is the nanosecond, to its tree and measures its slow and typical scenes. Setup and hold WNS and TNS, every target slack, target TNS and WNS, and the worst clock-pin slew must equal the timer's figures in ns times 1000 within 0.002 ps, and every instance that the Liberty text marks `clock_gating_integrated_cell` must have its enable among the targets. Every row of the noise step, run on the placement estimate written as SPEF, must equal the timer's slacks in the same way. |
+| `merge.node.*`, `lists.*`, `gates.*`, `export.*`, `merge.asap7`, `read.merged`, `nodes.*`, `apply.gate.*` (nodes) | `tcl/node_check.sh`, which `tcl/run.sh` calls, first merges three hand-written scenes in `tcl/node_check.tcl`. A node resize with one sign in every scene must get STEPS 1 or -1 and keep its delay, side and added lines, one without a delay in any one scene, or with mixed signs, must be left out with those lines, and a node whose only resize is left out must not be movable. On both tiny blocks every cell that the typical Liberty marks `clock_gating_integrated_cell` and the database has must match a pattern of the flow's `DONT_USE_CELLS`, and `scripts/qskew_buffers.tcl` must give an empty gate list. The slow and typical scenes of the ASAP7 block are then exported with `QSKEW_NODES` at 1 and merged. In the slow and the merged snapshot every gate and divider sink must have one node on its pin and net, with one gate sink for each clock-gate instance of the database. Every node must sit on its driver's clock input on its net, drive a net of the tree below it, and be named by no arrival, arc, endpoint or mean. Every edit of a node must be one resize of its driver from its present cell, with side and added records on the net above alone. A buffer node's driver must have only sinks as its loads, at least two, a movable SRAM or gate among them, and at least one resize, and the block must have such a node (the SRAMs' leaf driver, because the lane gates' leaf also drives a load cell). No edit of a pin may resize a driver of several loads or a gate's own cell, no edit may resize a divider's cell, and with the gate list empty no gate may be resized. A control export of the slow scene with three RVT ICG cells as the gate list must resize gates, each only to a clock gate of the list with the pin names of its present cell, an export with `QSKEW_MAX_SINK_EDITS` at 2 must give no node more than two edits, and one with `QSKEW_NODES` at 0 and the same gate list must write no node and resize no gate or shared driver. `qskew::apply` must refuse a resize of `lane[0].u_gate_bank` to ICGx2 with the gate list empty or holding the present cell alone, and one to a buffer, each naming line 2 and leaving the input unchanged, and must apply the resize with both cells in the gate list. Every ICG cell of ASAP7 has the same pin names, so no case shows the refusal of a gate cell with other pins. |
 | `cells.*`, `mark.*`, `export.*`, `merge.*`, `read.*`, `ladder.*`, `case.*`, `control.*`, `apply.*` (ladders) | `tcl/ladder_check.sh`, which `tcl/run.sh` calls last, works on the tree databases of both tiny blocks. `tcl/ladder_check.tcl` derives the clock buffer list from the typical Liberty, OpenDB and the flow's `DONT_USE_CELLS` alone (every cell the timer takes for a buffer whose name contains `buf` and whose master the database has, less the dont-use patterns), and `scripts/qskew_buffers.tcl` must give the same cells (12 on ASAP7, 5 on IHP SG13G2), drop a cell that an added dont-use pattern names, and narrow the list to the two cells that `QSKEW_BUFFERS` names. A hold or delay cell, a cell of another threshold voltage, an unknown name and a dont-use cell in `QSKEW_BUFFERS` must each stop it with a message that names the cell and no list. The slow and typical scenes of both blocks are exported with the whole list and merged. In the export of one scene every SRAM and clock-gate pin whose net and cell are not dont-touch must have a chain of one to four buffers of one cell of the list, in every cell and length. A resize must change the buffer that drives its sink alone, which is no inverter, clock gate, fixed or dont-touch cell and whose input is on no dont-touch net, to another cell of the list of the same height. Every such cell that fits at the site must be offered, and no other. A cell fits where a stretch of its width on the row's site grid covers the present cell and meets no other cell, macro with the `QSKEW_HALO` halo, or placement blockage, and a fit that the halo alone decides is printed and may go either way. On ASAP7 the resizes must go both to wider and to narrower cells. No edit may change a pin on a dont-touch net, remove or resize a fixed or dont-touch cell, move a sink across an odd number of inverters, or remove anything but a buffer. In the typical scene and in the merged snapshot every `load` record must have a load, slew and slope above zero, every net that an `added` record names must have a `load` record, and each edit must name exactly the nets that the user guide says it changes: an insert the sink's net, a move both nets (negative on the one it leaves, positive on the other), a remove the net above, and a resize the net above, with the sign of the Liberty input-pin change where that is over 5%. Marked copies of the ASAP7 tree (`mark.*`) must then show their rule (`case.*`), and the unmarked export the opposite (`control.*`), so that each mark decides something. With the nets above the egress gates' own buffers dont-touch, those buffers are neither removed nor resized while the gates keep their inserts. With the lane gates' shared leaf dont-touch, the lane gates get no edit. With the net above the SRAMs' leaf buffer dont-touch, no SRAM is moved onto it. With one SRAM cell dont-touch, that SRAM gets no edit and the other keeps its inserts. With one egress buffer `FIRM` and the other dont-touch, neither is resized or removed and both gates keep their inserts. With one egress buffer boxed in by abutting fixed cells and the other by placement blockages, neither gets a wider cell and both keep narrower ones. With the egress buffers, the buffer above them, the SRAMs' leaf buffer and the buffer above it swapped for inverters, which keeps every sink's parity, no egress buffer is removed or resized and no SRAM is moved onto the net above its leaf. `qskew::apply` must refuse an insert and a resize whose cell is outside its list, and an insert with no list, and on the dont-touch copy the removal, resize, move and insert that the marks forbid, each with a message that names the change list and line 2 and with the input database unchanged, while the same lists apply to the unmarked copy. With `-rejected` it must name the refused removal's instance and line in an exclusion record. |
 
 The judge cases start from the figures of the full-size route pass, which must be kept, and change one rule's inputs each: a negative WNS that gets worse, target TNS that falls, each violation count rising by one, a scene or a key the judge needs left out. The port budget cases move every reference arrival by 5 ps and every port figure by what that shift costs, so the held figures equal the base's, and then take 4.2 ps or 2.5 ps from one held figure or leave a key out. Two more cases are worked by hand on the base with late and early reference arrivals. An egress reference arriving 2.0 ps later with an output setup path that loses 1.0 ps must give -3.0 ps, with shares of -2.0 ps for the reference and -1.0 ps for the path, and a core reference whose early arrival is 1.5 ps later with an input hold path that loses 0.5 ps must give -2.0 ps, -1.5 ps and -0.5 ps. In the bar table built on the first of them as the tool variant, the line that begins `tool variant, ` must give the same three figures, and the route result's line the 0.0 ps of the cancelled case. The comment at the top of each table gives its columns.
