@@ -350,26 +350,36 @@ Every open item is in the known issues below.
    model's choice on the same snapshot. No full-size tree pass has been
    routed with it.
 9. The header parser misses three bars at full size
-   (`runs/hparse/05-tool-run.md`). Its result keeps 14 hold violations at
-   the fast corner (the baseline has 66 over the three corners), 45
-   register clock pins over 150 ps at typical against the rerun's 43 (the
-   mend cleared one of 46 and the leaves at the result FIFOs are resistive,
-   which was not traced further), and 24 capacitance and 7 fanout
+   (`runs/hparse/05-tool-run.md`, reproduced to the figure by `make hparse`
+   from a clean checkout of 324e8b3, `runs/hparse/06-clean-checkout.md`).
+   Its result keeps 14 hold violations at the fast corner (the baseline has
+   66 over the three corners), 45 register clock pins over 150 ps at
+   typical against the rerun's 43, and 24 capacitance and 7 fanout
    violations at slow against 11 and 6, which the stock routing of the tree
-   pass's result already had. The engine's unfixed report names two of the
-   holds as `step`; the other twelve lie on arcs that its snapshot does not
-   hold as failing, which was not traced. The baseline's WNS is 21.9% of
-   the 9.6 ns period (an output port path), outside the packet buffer's
-   window, and the period stays, since both routed periods allowed for it
-   are spent (`runs/hparse/04-baseline-9.6ns.md`). The block is 43,430
-   cells routed against about 25,000 aimed at, with 6,969 tie cells on
-   flip-flop reset pins (user guide of the block, Size). The tool's hold
-   allowance on this kit is 0, because the flow's hold repair pads only
-   endpoints with more setup room than its delay cell's 630 ps (user guide,
-   Hold allowance on IHP SG13G2); an allowance that follows each endpoint's
-   setup room is not built. `make hparse` has not been run as one target
-   from a clean checkout, and `make hparse-small-tool` was still running
-   when this was written.
+   pass's result already had and which were not traced. Ten of the holds
+   are the baseline's input-port holds at plain registers, which no edit of
+   an SRAM or clock gate reaches and which the engine, holding port arcs
+   with the budget fixed as well as following, cannot credit. Four are the
+   tool's own: three come from the stock routing of the tree pass's result
+   (an action table's data input from +199.7 to -33.5 ps), one from the
+   route pass, whose prediction misses the re-timed slack by up to 140 ps
+   on this kit, and the judge keeps a round whose hold figures improve over
+   the block even where one endpoint breaks. The mend left the clock pins
+   for want of a free site: the tool took a 40 um band around each SRAM for
+   its halo, the macro placer's spacing, while the floorplan's rows reach to
+   within 3 um. `QSKEW_HALO` is now 3 um (commit 8124643); even so the
+   result FIFO's rows are full within the 20 um that legalization may move
+   a buffer. A run of both passes with the 3 um halo was started. The
+   baseline's WNS is 21.9% of the 9.6 ns period (an output port path),
+   outside the packet buffer's window, and the period stays, since both
+   routed periods allowed for it are spent
+   (`runs/hparse/04-baseline-9.6ns.md`). The block is 43,430 cells routed
+   against about 25,000 aimed at, with 6,969 tie cells on flip-flop reset
+   pins (user guide of the block, Size). The tool's hold allowance on this
+   kit is 0, because the flow's hold repair pads only endpoints with more
+   setup room than its delay cell's 630 ps (user guide, Hold allowance on
+   IHP SG13G2); an allowance that follows each endpoint's setup room is not
+   built.
 10. CI meets the 20 minutes aimed at only on an idle machine. Commit
    8a546e7 (every later commit changes documents and run records only)
    passed in 59 minutes beside the packet buffer's full-size route pass and
