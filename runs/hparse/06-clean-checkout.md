@@ -38,6 +38,9 @@ hold -22.634 ps, 14 of 6,220 endpoints).
 | route pass (mend 454 s, round 1 740 s, round 2 565 s) | 2,054 s |
 | no-edit rerun | 210 s |
 
+`06-clean-checkout-edits.png` marks in yellow the cells that the tree pass's
+list, the mend and the kept round 2 name (51 cells) on the final placement.
+
 ## The fourteen holds
 
 signoff's hold report at the fast corner for tool_route, against the same
