@@ -210,7 +210,7 @@ proc check_tcl {copy dir limit file} {
     set from [file join $tiny results asap7 qskew_tiny base]
     set to [file join $dir tiny results asap7 qskew_tiny base]
     file mkdir $to
-    foreach name {4_cts.odb 6_final.odb 6_final.spef} {
+    foreach name {4_cts.odb 4_cts.sdc 6_final.odb 6_final.spef} {
         if {![file isfile [file join $from $name]]} {
             return [list cannot "no [file join $from $name]; make tcl-test builds the tiny block"]
         }

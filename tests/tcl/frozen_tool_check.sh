@@ -34,17 +34,26 @@ finish() {
 echo "tool manifest checks, clone in $out/clone"
 
 # Clone this checkout with its working changes committed, so that the
-# script under test and its files are the ones in this checkout
+# script under test and its files are the ones in this checkout. A copy of
+# the tree that is no repository (the planted-fault runs make such copies)
+# becomes one of its own.
 clone=$out/clone
 git_clone() { git -C "$clone" -c user.name=frozen-tool-check -c user.email=frozen-tool-check@localhost "$@"; }
-if ! git clone -q "$root" "$clone" >"$out/logs/clone.log" 2>&1; then
-    fail setup "git clone of $root failed: $(tail -n 1 "$out/logs/clone.log")"
-    finish
+if git -C "$root" rev-parse --is-inside-work-tree >/dev/null 2>&1; then
+    if ! git clone -q "$root" "$clone" >"$out/logs/clone.log" 2>&1; then
+        fail setup "git clone of $root failed: $(tail -n 1 "$out/logs/clone.log")"
+        finish
+    fi
+    (cd "$root" && git diff --binary HEAD) | git -C "$clone" apply --binary --allow-empty >>"$out/logs/clone.log" 2>&1 \
+        || { fail setup "the working changes do not apply to the clone, see $out/logs/clone.log"; finish; }
+    (cd "$root" && git ls-files --others --exclude-standard -z) | (cd "$root" && xargs -0 -r cp --parents -t "$clone") \
+        || { fail setup "the new files of $root cannot be copied into the clone"; finish; }
+else
+    mkdir -p "$clone"
+    tar -C "$root" --exclude=./build -cf - . | tar -C "$clone" -xf - \
+        || { fail setup "$root cannot be copied into $clone"; finish; }
+    git_clone init -q >"$out/logs/clone.log" 2>&1 || { fail setup "git init in $clone failed"; finish; }
 fi
-(cd "$root" && git diff --binary HEAD) | git -C "$clone" apply --binary --allow-empty >>"$out/logs/clone.log" 2>&1 \
-    || { fail setup "the working changes do not apply to the clone, see $out/logs/clone.log"; finish; }
-(cd "$root" && git ls-files --others --exclude-standard -z) | (cd "$root" && xargs -0 -r cp --parents -t "$clone") \
-    || { fail setup "the new files of $root cannot be copied into the clone"; finish; }
 git_clone add -A >>"$out/logs/clone.log" 2>&1
 git_clone commit -q --allow-empty -m "working changes" >>"$out/logs/clone.log" 2>&1 \
     || { fail setup "cannot commit in the clone, see $out/logs/clone.log"; finish; }
