@@ -93,8 +93,18 @@ the FIFO's rows are full there. The narrower halo also lets the tree pass
 put SRAM clock buffers near the pins instead of 40 um off, which the
 routed misses above may come from. That was not shown.
 
+## drc, lvs and frozen
+
+On this machine signoff's drc check finished, in 7,058 s on the baseline,
+where the machine of record 04 had timed out after 180 minutes. The
+baseline and tool_route each have the same two NW.b1 markers, 1.1 um below
+the lower edge of the two protocol tables, which the stock floorplan left
+(listed in `signoff/pending`), and no other. lvs passes on both, and the
+frozen check passes on the tool variant and on tool_route. The drc checks
+of the tool variant and of the no-edit rerun were stopped to free memory
+for the packet buffer's detailed routes, so they have no verdict.
+
 ## Not done
 
-signoff's drc, lvs and frozen checks of these variants were still running
-when this was written. A run of both passes with the 3 um halo (commit
-8124643) on the same baseline was started.
+A run of both passes with the 3 um halo (commit 8124643) on the same
+baseline was started; its result is not recorded here.
