@@ -127,8 +127,22 @@ the finest SRAM step at the slow corner came to 26 ps on average against
 from -3,911.4 to -2,119.7 ps a slow scene on placement parasitics. Routed
 with the stock repair, the tool variant kept -865.5 ps against the base's
 -951.7 ps (`runs/pktbuf/23-ladder-tree-pass.md`, tree pass at commit
-568f77f), and its route pass was still running when this was written. The
-scheduler drop is written and taken to its tree (known issue 21).
+568f77f). `make full CORES=8` on a clean clone of commit 324e8b3 with an
+empty build folder, on a new machine, reproduced the baseline (signoff:
+setup -82.678 ps, hold -2.85 ps at two input-port paths, drc and lvs pass)
+and the tool variant's routed figures to the digit
+(`runs/pktbuf/24-clean-checkout.md`). Its route pass, which solves on the
+routed tool variant and must carry the gain past the stock repair, had not
+ended when these figures were written, so no bar of the packet buffer has
+been judged at the head. The scheduler drop is written and taken to its
+tree (known issue 21).
+
+Since 324e8b3 the head adds nodes (design review DR-14 and DR-15, off on
+both blocks), the tree pass's routing allowance on the port-path bound
+(unset on both blocks), the tool manifest of the scheduler drop, and the
+header parser's halo of 3 um in place of 40 um. None of these has run at
+full size, and the last changes the parser's tree pass, so the parser's
+figures above are those of 324e8b3 and not of the head.
 
 `make full` compares its bar table with the release's figures
 (`runs/pktbuf/release-1.0-figures.txt`) and prints every figure that
