@@ -169,9 +169,10 @@ differs, so a drift shows in the run that makes it.
   which left the ECO route's shorts on IHP SG13G2; a planted check on the
   routed tiny IHP block fails without it.
 - The engine, the Tcl layer and the pass driver are built. The engine tests
-  written from the user guide pass (40 of 40, the three cases of design
-  review R4-1 and R4-2 among them), as do the
-  Tcl-layer checks (170, with 136 judge, gain-check and port-budget cases),
+  written from the user guide pass (81 engine cases, the three cases of
+  design review R4-1 and R4-2 and the 22 node cases among them), as do the
+  Tcl-layer checks (174, with 140 judge, gain-check and port-budget cases),
+  the 65 node checks, the 14 tool-manifest checks, the 22 settings checks,
   the clock mux block's 34, the 24 clock-pin slew checks, 69 of the 70 mend
   timing checks (one a known miss, known issue 16), the 29 route-limit
   checks, the 96 checks of the route pass's decision on its mend, the 455
@@ -247,7 +248,7 @@ differs, so a drift shows in the run that makes it.
   block's settings before they write anything (commits f628e72 and
   daebc64). The export holds offered moves to a clock fanout limit and
   offers an insert at the nearest free site where none lies within the
-  apply's displacement limit. The 16 settings checks, the 17 export-limit
+  apply's displacement limit. The 22 settings checks, the 17 export-limit
   checks and the 5 unit checks on a tiny IHP SG13G2 block were written
   from the user guide, not from the code, and pass.
   The tool ran end to end on the reduced header parser
