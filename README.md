@@ -400,8 +400,13 @@ Every open item is in the known issues below.
    IHP SG13G2); an allowance that follows each endpoint's setup room is not
    built.
 10. CI meets the 20 minutes aimed at only on an idle machine. Commit
-   8a546e7 (every later commit changes documents and run records only)
-   passed in 59 minutes beside the packet buffer's full-size route pass and
+   2d01a28 (every later commit changes documents, run records and the
+   parser's pending list only) passed in 41 minutes beside the packet
+   buffer's full-size route pass and the parser's detailed route, with a
+   gain check of 74.3% and all six planted faults caught. A first run of it
+   beside the packet buffer's two full-size detailed routes was killed by
+   the out-of-memory killer in the reduced block's detailed route. Commit
+   8a546e7 passed in 59 minutes beside the packet buffer's full-size route pass and
    the header parser's signoff, with a gain check of 74.3% and the new
    antenna, capacitance-scale and settings checks. Commit
    f461d02 passed in 58 minutes beside a full-size detailed route and a
