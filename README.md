@@ -403,9 +403,12 @@ Every open item is in the known issues below.
    2d01a28 (every later commit changes documents, run records and the
    parser's pending list only) passed in 41 minutes beside the packet
    buffer's full-size route pass and the parser's detailed route, with a
-   gain check of 74.3% and all six planted faults caught. A first run of it
-   beside the packet buffer's two full-size detailed routes was killed by
-   the out-of-memory killer in the reduced block's detailed route. Commit
+   gain check of 74.3% and all six planted faults caught. The run of
+   commit 452b185 before it failed twice over: beside the packet buffer's
+   two full-size detailed routes the out-of-memory killer stopped the
+   reduced block's detailed route, and the planted-fault run's clean copy
+   failed the new tool-manifest and tree-limit checks, which 2d01a28 fixed.
+   Commit
    8a546e7 passed in 59 minutes beside the packet buffer's full-size route pass and
    the header parser's signoff, with a gain check of 74.3% and the new
    antenna, capacitance-scale and settings checks. Commit
