@@ -213,13 +213,13 @@ Settings
        sinks at about 0.3 s a trial, so 10 keeps a scene near 1,000 trials
    * - ``QSKEW_HALO``
      - ``4 4``
-     - ``3 3``
-     - the distance from a macro, in um, that the floorplan keeps free of
-       standard cells, and so of inserted buffers. Take it from the rows
-       that the floorplan cut around the macros, not from the macro
-       placer's halo, which spaces the macros alone. On the header parser the
-       macro placer keeps 40 um between SRAMs, but the rows end 2.3 um beside
-       a macro and 3.0 um above it, and the flow places logic up to them
+     - ``40 40``
+     - the distance from a macro, in um, kept free of inserted buffers. The
+       floorplan's rows mark the least it can be. On the header parser the
+       rows end 2.3 um beside an SRAM and 3.0 um above it, but with a 3 um
+       halo the tree pass's result was worse once the stock flow had routed
+       it (target TNS -2,190.6 against -1,133.7 ps, a cause not traced), so
+       the parser keeps the macro placer's 40 um
    * - ``QSKEW_MAX_DISPLACEMENT``
      - 10 um
      - 20 um

@@ -139,10 +139,10 @@ tree (known issue 21).
 
 Since 324e8b3 the head adds nodes (design review DR-14 and DR-15, off on
 both blocks), the tree pass's routing allowance on the port-path bound
-(unset on both blocks), the tool manifest of the scheduler drop, and the
-header parser's halo of 3 um in place of 40 um. None of these has run at
-full size, and the last changes the parser's tree pass, so the parser's
-figures above are those of 324e8b3 and not of the head.
+(unset on both blocks), and the tool manifest of the scheduler drop. None of
+these has run at full size. With nodes and the allowance unset the passes
+should do as at 324e8b3, but only the tiny blocks' checks show it, and the
+export's changes for nodes touch the code that every pass runs.
 
 `make full` compares its bar table with the release's figures
 (`runs/pktbuf/release-1.0-figures.txt`) and prints every figure that
@@ -386,9 +386,10 @@ Every open item is in the known issues below.
    the block even where one endpoint breaks. The mend left the clock pins
    for want of a free site: the tool took a 40 um band around each SRAM for
    its halo, the macro placer's spacing, while the floorplan's rows reach to
-   within 3 um. `QSKEW_HALO` is now 3 um (commit 8124643); even so the
-   result FIFO's rows are full within the 20 um that legalization may move
-   a buffer. A run of both passes with the 3 um halo was started. The
+   within 3 um. Even at 3 um the result FIFO's rows are full within the
+   20 um that legalization may move a buffer, and a tree pass with a 3 um
+   halo left a worse routed tool variant (target TNS -2,190.6 against
+   -1,133.7 ps, 60 clock pins against 46), so the halo stays 40 um. The
    baseline's WNS is 21.9% of the 9.6 ns period (an output port path),
    outside the packet buffer's window, and the period stays, since both
    routed periods allowed for it are spent

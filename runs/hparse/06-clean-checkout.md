@@ -82,16 +82,14 @@ The route pass's mend left 45 register clock pins over the 150 ps limit at
 typical, on the leaves of the lane 0 result FIFOs (`u_results.store[0..3]`),
 each with the reason "no buffer fits, for want of a single driver, a movable
 load or a free site within reach". The leaf drivers are single and their
-loads movable, so the site is what fails. `QSKEW_HALO` was 40 um, the macro
+loads movable, so the site is what fails. `QSKEW_HALO` is 40 um, the macro
 placer's spacing, and the result FIFOs lie 3 to 30 um above the lane 0
-destination table, so the tool took every row there for the SRAM's halo. The
-floorplan's rows end 2.3 um beside each SRAM and 3.0 um above it, and the
-flow places logic up to them. Commit 8124643 sets `QSKEW_HALO` to 3 um. Even
-so, the nearest free site for an `sg13g2_buf_1` to the store 1 leaf driver
-is 34 um away, beyond the 20 um that legalization may move a buffer, because
-the FIFO's rows are full there. The narrower halo also lets the tree pass
-put SRAM clock buffers near the pins instead of 40 um off, which the
-routed misses above may come from. That was not shown.
+destination table, so the tool takes every row there for the SRAM's halo.
+The floorplan's rows end 2.3 um beside each SRAM and 3.0 um above it, and
+the flow places logic up to them. Even with a 3 um halo, the nearest free
+site for an `sg13g2_buf_1` to the store 1 leaf driver is 34 um away, beyond
+the 20 um that legalization may move a buffer, because the FIFO's rows are
+full there.
 
 ## drc, lvs and frozen
 
@@ -104,7 +102,22 @@ frozen check passes on the tool variant and on tool_route. The drc checks
 of the tool variant and of the no-edit rerun were stopped to free memory
 for the packet buffer's detailed routes, so they have no verdict.
 
-## Not done
+## The 3 um halo, tried
 
-A run of both passes with the 3 um halo (commit 8124643) on the same
-baseline was started; its result is not recorded here.
+Both passes were started again with `QSKEW_HALO` at 3 um (commit 8124643)
+on the same baseline, from a copy of its build folder. The tree pass chose
+21 records (18 before) and left 13 endpoints below their bar, with a
+prediction error of 5.0 ps on average and 14.1 ps at worst. After the stock
+routing its result was worse than with 40 um, as the route pass's start
+measured it:
+
+| figure | 40 um (above) | 3 um |
+|---|---|---|
+| target TNS, func_slow | -1,133.7 ps | -2,190.6 ps |
+| hold violations, fast | 51 | 40 |
+| clock pins over 150 ps at typical | 46 | 60 |
+| max capacitance / fanout violations, slow | 24 / 7 | 26 / 7 |
+
+Its route pass was still running when this was written. The cause of the
+worse routed result was not traced, the result FIFOs' rows hold no free site
+within 20 um at either halo, and `QSKEW_HALO` goes back to 40 um.
