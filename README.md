@@ -401,8 +401,9 @@ Every open item is in the known issues below.
    IHP SG13G2); an allowance that follows each endpoint's setup room is not
    built.
 10. CI meets the 20 minutes aimed at only on an idle machine. Commit
-   2d01a28 (every later commit changes documents, run records and the
-   parser's pending list only) passed in 41 minutes beside the packet
+   2d01a28 (every later commit changes documents, run records, the
+   parser's pending list and the parser's tool settings, none of which CI
+   reads) passed in 41 minutes beside the packet
    buffer's full-size route pass and the parser's detailed route, with a
    gain check of 74.3% and all six planted faults caught. The run of
    commit 452b185 before it failed twice over: beside the packet buffer's
