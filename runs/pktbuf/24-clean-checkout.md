@@ -40,12 +40,40 @@ tree pass's list names, on the routed tool variant.
 
 ## Route pass
 
-The route pass started at 23:45 with a mean shift limit of 0.650 ps (half
-the smallest passing port-path slack less the reference offset).
+The route pass started with a mean shift limit of 0.650 ps (half the
+smallest passing port-path slack less the reference offset). Its mend found
+no clock-network violation. Round 1 solved 36 records (7 inserts, 8
+removals, 8 moves, 13 resizes) and left 22 endpoints below their bar (13
+step, 4 range, 5 chain). Its ECO route touched 114 nets, 60 of them
+untouched nets rerouted because they cross the pins of the 20 new or
+changed cells, and took 1,927 s. The judge kept it:
+
+    round1 result: keep: target TNS -1730.934 -> -1155.416
+    the kept result (round1) breaks hard constraints:
+      func_fast hold_wns 1.098 below 1.303
+
+| figure, each slow scene | routed base | tool variant (start) | round 1, kept |
+|---|---|---|---|
+| target TNS | -951.7 ps | -865.5 ps | -577.7 ps (60.7% of the base) |
+| failing targets, func_slow | 45 | 46 | 31 |
+| setup WNS | -82.7 ps | -77.6 ps | -55.4 ps |
+| hold WNS (violations), fast | -2.9 ps (2) | +1.303 ps (0) | +1.098 ps (0) |
+| clock pins over 60 ps at typical | | 0 | 0 |
+| cell area | 8,961.3 um2 | +0.73% | +0.72% |
+
+Round 1's prediction missed the re-timed target slack by 3.6 ps on average
+and 13.8 ps at worst. Its fast hold WNS fell by 0.2 ps while staying
+positive, which the pass counts as a broken hard constraint, so round 2
+started (mean shift limit 0.549 ps).
+
+At round 1 the head's target TNS is 60.7% of the baseline's, against 54.6%
+for release 1.0 and 95.6% for the drift run of record 22, so the route pass
+now carries a good part of the gain that the stock repair took from the
+tree pass, and misses the 40% bar.
 
 ## Not done
 
-The route pass, the no-edit rerun, the bar table, `release_compare.sh` and
-signoff of the result had not finished when this was written, so no bar of
-the release is judged here, and whether the head's route pass carries the
-gain that the stock repair left (record 22) is still not shown.
+Round 2 and, where it runs, round 3, the no-edit rerun, the bar table,
+`release_compare.sh` and signoff of the result had not finished when this
+was written, so the figures above are the pass's own measure of its kept
+round 1, not the bar table or signoff.
