@@ -131,10 +131,14 @@ with the stock repair, the tool variant kept -865.5 ps against the base's
 empty build folder, on a new machine, reproduced the baseline (signoff:
 setup -82.678 ps, hold -2.85 ps at two input-port paths, drc and lvs pass)
 and the tool variant's routed figures to the digit
-(`runs/pktbuf/24-clean-checkout.md`). Its route pass, which solves on the
-routed tool variant and must carry the gain past the stock repair, had not
-ended when these figures were written, so no bar of the packet buffer has
-been judged at the head. The scheduler drop is written and taken to its
+(`runs/pktbuf/24-clean-checkout.md`). Its route pass kept round 1, which
+took the slow scenes' target TNS from the tool variant's -865.5 ps to
+-577.7 ps a scene, 60.7% of the baseline's -951.7 ps (release 1.0: 54.6%;
+the drift run of record 22: 95.6%), with WNS -55.4 ps, no hold violation,
+no clock pin over the limit and area +0.73%, by the pass's own measure.
+Its rounds 2 and 3, the rerun, the bar table and signoff had not ended when
+these figures were written, so no bar of the packet buffer has been judged
+at the head by the bar table or by signoff. The scheduler drop is written and taken to its
 tree (known issue 21).
 
 Since 324e8b3 the head adds nodes (design review DR-14 and DR-15, off on

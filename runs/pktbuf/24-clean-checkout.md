@@ -59,7 +59,7 @@ changed cells, and took 1,927 s. The judge kept it:
 | setup WNS | -82.7 ps | -77.6 ps | -55.4 ps |
 | hold WNS (violations), fast | -2.9 ps (2) | +1.303 ps (0) | +1.098 ps (0) |
 | clock pins over 60 ps at typical | | 0 | 0 |
-| cell area | 8,961.3 um2 | +0.73% | +0.72% |
+| cell area | 8,961.3 um2 | +0.73% | +0.73% |
 
 Round 1's prediction missed the re-timed target slack by 3.6 ps on average
 and 13.8 ps at worst. Its fast hold WNS fell by 0.2 ps while staying
