@@ -31,11 +31,11 @@ to BUFx8 LVT, `clkbuf_leaf_3_clk_stats` to BUFx10 RVT, `delaybuf_9_clk_core`
 to BUFx8 LVT), each of which moves every register on its net.
 
 With tap moves the relaxation fell by 60 ps, but whole edits ended 48.6 ps
-worse than without them. The taps export splits sinks that take a tap
-into groups of their own and drops 8 edits that the other export keeps
-(within 1 ps of a smaller edit of the same sink), so the two programs solve
-different models, and the one with taps has 3,669 move-and-edit products
-against 1,732. The taps run was stopped after its round 1 solve, to keep
+worse than without them. The taps export offers 57 more moves but 51 fewer
+inserts and 14 fewer resizes, which fits the cap of ten edits a sink
+(`QSKEW_MAX_SINK_EDITS`) handing slots to moves, and its program has 3,669
+move-and-edit products against 1,732. Which dropped edits the nodes run's
+list used was not traced. The taps run was stopped after its round 1 solve, to keep
 memory for the scheduler drop's detailed route, and was never routed.
 
 ## Nodes, routed
