@@ -210,6 +210,7 @@ full:
 	status=0; $(MAKE) --no-print-directory -j 4 -k pktbuf-signoff || status=$$?; \
 	scripts/release_compare.sh build/pktbuf/qskew/bars.txt runs/pktbuf/release-1.0-figures.txt \
 	  build/pktbuf/qskew/release-compare.txt || status=1; \
+	scripts/bars_verdict.sh build/pktbuf/qskew/bars.txt || status=1; \
 	exit $$status
 
 # Packet buffer after the scheduler drop, outside CI: its own stock-flow
@@ -256,7 +257,9 @@ pktbuf_drop-signoff-route: pktbuf_drop-route
 pktbuf_drop-signoff: pktbuf_drop-signoff-base pktbuf_drop-signoff-tool pktbuf_drop-signoff-rerun pktbuf_drop-signoff-route pktbuf_drop-noise
 
 pktbuf_drop:
-	$(MAKE) --no-print-directory -j 4 -k pktbuf_drop-signoff
+	status=0; $(MAKE) --no-print-directory -j 4 -k pktbuf_drop-signoff || status=$$?; \
+	scripts/bars_verdict.sh build/pktbuf_drop/qskew/bars.txt || status=1; \
+	exit $$status
 
 # Full-size header parser, outside CI, in the same order as the packet
 # buffer: the baseline with its start and routed figures, both passes, the
@@ -297,7 +300,9 @@ hparse-signoff-route: hparse-route
 hparse-signoff: hparse-signoff-base hparse-signoff-tool hparse-signoff-rerun hparse-signoff-route hparse-noise
 
 hparse:
-	$(MAKE) --no-print-directory -j 4 -k hparse-signoff
+	status=0; $(MAKE) --no-print-directory -j 4 -k hparse-signoff || status=$$?; \
+	scripts/bars_verdict.sh build/hparse/qskew/bars.txt || status=1; \
+	exit $$status
 
 clean-engine:
 	rm -rf $(ENGINE)
