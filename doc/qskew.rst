@@ -259,14 +259,16 @@ Settings
      - how far the edits may move a clock's mean arrival, which the port
        budgets follow; also the bound of the port-path figure in the bar table
    * - ``QSKEW_PORT_ROUTE_ALLOWANCE``
-     - unset (0)
+     - 2.3 ps
      - unset (0)
      - in the tree pass only, the mean's shift is held to ``QSKEW_MEAN_SHIFT``
        less this allowance, and never below 0. The stock routing and repair
        after the tree pass change port paths that no edit touched, so a
        result whose mean moved by the whole bound can end over it. Take it
        from the ``path`` share of the tool variant's port-path line in the
-       bar table (below) on a routed run of your block
+       bar table (below) on a routed run of your block. On the header
+       parser that share was 22.1 ps with the whole port-path change 5.6 ps
+       inside its 30 ps bound, so it is left unset there
    * - ``QSKEW_HOLD_STEP_ALLOWANCE``, ``QSKEW_HOLD_PAD_AREA``
      - 15 ps, 0.0729 um2
      - 0 ps, 16.3296 um2
