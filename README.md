@@ -62,7 +62,9 @@ redone only when the content of its inputs changes.
 | `make hparse-small-tool` | the reduced header parser end to end, with the gain check and signoff's checks of the result; not in CI, which would pass its 20 minutes |
 
 Each target's exit status is the verdict on its final result and its
-baseline. The checks of the tool variant before its route pass, and the
+baseline, and on the bar table: `scripts/bars_verdict.sh` prints each bar
+of the result as met or missed and fails when one is missed, missing or
+unreadable. The checks of the tool variant before its route pass, and the
 noise step, are printed and kept in `build/signoff/*.status`, except the
 tool variant's frozen check, which decides.
 
@@ -81,22 +83,28 @@ frozen checks pass on it. It misses target TNS (54.6% of the baseline's
 -1,903.3 ps, against 40%, after the attempts of known issue 11) and the
 port-path bound (-4.0 ps against 3 ps, known issue 13).
 
-The head of main does not give that result. `make full CORES=15` on a clean
-clone of commit 77232db with an empty build folder, on an idle machine,
-reproduced the baseline to the last digit and gave the figures below
-(`runs/pktbuf/22-head-drift.md`, which records the cause). Until a
-full-size run at the head meets the release's figures, these are the
-head's figures.
+At the head the packet buffer's result is better than release 1.0's on
+every figure but area, and still misses the same two bars.
+`make full CORES=8` on a clean clone of commit 6ed550f, resumed by content
+from the build folder of an empty-folder run of 324e8b3 whose stock-flow
+stages and tree pass it reproduced (`runs/pktbuf/24-clean-checkout.md`),
+ran the route pass, the no-edit rerun, the bar table and signoff at
+6ed550f (`runs/pktbuf/26-head-route-pass.md`). The route pass kept all
+three of its rounds. signoff passes every check on the result (drc, lvs,
+equiv, clocks, electrical and frozen among them) but slack, which is open
+on the setup items that the pending list keeps for every variant, and every
+hold item passes. The drift that commit 77232db showed
+(`runs/pktbuf/22-head-drift.md`) is gone.
 
-| figure | base | release 1.0 (33a6667) | head (77232db) |
-|---|---|---|---|
-| target TNS, both slow scenes | -1,903.3 ps | -1,039.2 ps (54.6%) | -1,819.7 ps (95.6%) |
-| failing targets, func_slow | 45 | 32 | 56 |
-| setup WNS, slow scenes | -82.678 ps | -70.452 ps | -70.578 ps |
-| hold violations, each fast scene | 2 | 0 | 1 |
-| worst port-path slack change, budgets held | | -4.0 ps | -7.7 ps |
-| cell area | 8,961.33 um2 | +0.43% | +0.22% |
-| `make full` time | | stages of record 21, in three parts | 2 h 57 min, exit status 2 |
+| figure | base | release 1.0 (33a6667) | drift (77232db) | head (6ed550f) |
+|---|---|---|---|---|
+| target TNS, both slow scenes | -1,903.3 ps | -1,039.2 ps (54.6%) | -1,819.7 ps (95.6%) | -936.8 ps (49.2%) |
+| failing targets, func_slow | 45 | 32 | 56 | 20 |
+| setup WNS, slow scenes | -82.678 ps | -70.452 ps | -70.578 ps | -55.029 ps |
+| hold violations, each fast scene | 2 | 0 | 1 | 0 |
+| worst port-path slack change, budgets held | | -4.0 ps | -7.7 ps | -3.7 ps |
+| cell area | 8,961.33 um2 | +0.43% | +0.22% | +0.72% |
+| route pass | | 1,648 s | kept no round | 6,980 s, three rounds |
 
 Release 2.0 is not reached. The header parser's 9.6 ns baseline is routed,
 frozen and recorded (`runs/hparse/04-baseline-9.6ns.md`), and both passes
@@ -120,33 +128,20 @@ fanout counts (known issue 9):
 | max capacitance / fanout violations, slow | 11 / 6 | 24 / 7 |
 | cell area | 718,821.7 um2 | +0.02% |
 
-The packet buffer's engine, export and route-pass work (the ladder, per-net
-loads, carried rounds) has run through the tree pass at full size, where
-the finest SRAM step at the slow corner came to 26 ps on average against
-62 to 75 ps in release 1.0, and the tree pass took the start's target TNS
-from -3,911.4 to -2,119.7 ps a slow scene on placement parasitics. Routed
-with the stock repair, the tool variant kept -865.5 ps against the base's
--951.7 ps (`runs/pktbuf/23-ladder-tree-pass.md`, tree pass at commit
-568f77f). `make full CORES=8` on a clean clone of commit 324e8b3 with an
-empty build folder, on a new machine, reproduced the baseline (signoff:
-setup -82.678 ps, hold -2.85 ps at two input-port paths, drc and lvs pass)
-and the tool variant's routed figures to the digit
-(`runs/pktbuf/24-clean-checkout.md`). Its route pass kept round 1, which
-took the slow scenes' target TNS from the tool variant's -865.5 ps to
--577.7 ps a scene, 60.7% of the baseline's -951.7 ps (release 1.0: 54.6%;
-the drift run of record 22: 95.6%), with WNS -55.4 ps, no hold violation,
-no clock pin over the limit and area +0.73%, by the pass's own measure.
-Its rounds 2 and 3, the rerun, the bar table and signoff had not ended when
-these figures were written, so no bar of the packet buffer has been judged
-at the head by the bar table or by signoff. The scheduler drop is written and taken to its
-tree (known issue 21).
+The tree pass with the ladder and per-net loads reached -2,119.7 ps a slow
+scene on placement parasitics from the start's -3,911.4 ps, and the stock
+routing of its result kept -865.5 ps against the base's -951.7 ps
+(`runs/pktbuf/23-ladder-tree-pass.md`), so the route pass, which sees the
+final timing, carries the gain. The scheduler drop is written and taken to
+its tree, and its routed baseline was running when this was written (known
+issue 21).
 
-Since 324e8b3 the head adds nodes (design review DR-14 and DR-15, off on
-both blocks), the tree pass's routing allowance on the port-path bound
-(unset on both blocks), and the tool manifest of the scheduler drop. None of
-these has run at full size. With nodes and the allowance unset the passes
-should do as at 324e8b3, but only the tiny blocks' checks show it, and the
-export's changes for nodes touch the code that every pass runs.
+After 6ed550f the head adds the packet buffer's routing allowance on the
+port-path bound (2.3 ps, the path share of record 26's tool variant, commit
+56a7163), which changes its tree pass and has not run at full size, and
+each block's make target now fails when the bar table reads a missed bar
+(`scripts/bars_verdict.sh`). Nodes and tap moves ran in the route pass at
+full size and stay off (`runs/pktbuf/25-route-pass-nodes-taps.md`).
 
 `make full` compares its bar table with the release's figures
 (`runs/pktbuf/release-1.0-figures.txt`) and prints every figure that
@@ -314,7 +309,14 @@ Every open item is in the known issues below.
    kept round 1 the pass exports twice and routes twice, and took 1,863 s
    (record 19) and 1,648 s (the release run, `21-release-run.md`) on the
    same tree, the same 13 nets taking 545 and 302 s of detailed routing, so
-   the 30 minutes aimed at is met only narrowly.
+   the 30 minutes aimed at is met only narrowly. At 6ed550f the edits of
+   every round spread over the block, so each round's window was the whole
+   die and took 26 to 30 minutes to route, and the pass took 116 minutes in
+   three rounds (record 26). Routing the nets in several windows was not
+   tried again: on the round 1 list of record 24, the nets' own windows
+   (ten gcells of margin), merged wherever one window sweeps less than two,
+   still cover about 50,000 of the die's 61,504 gcells, by a count made
+   from the route apply's net boxes without routing.
 4. The route pass's round 1 on the 780 ps tool result stopped with DRT-0218
    because an inserted buffer had copied the pin access of a CTS dummy load,
    which has no access point on its output. A twin must now have an access
@@ -467,6 +469,14 @@ Every open item is in the known issues below.
    14), and was kept at de0bd4f with 54.6%, the best figure so far
    (`runs/pktbuf/19-route-pass-round1-kept.md`). Of the 24 endpoints that
    round 1 left below their bar, 20 give `step`, 1 `range` and 2 a chain.
+   With the ladder of inserts and resizes, the route pass at 6ed550f kept
+   three rounds and reached 49.2%, the best figure so far
+   (`runs/pktbuf/26-head-route-pass.md`). Of the 18 endpoints it leaves, 7
+   give a chain, 4 `range` and 7 `step`. The chains and ranges sit at the
+   descriptor queues' enables and the data banks' write data, whose own
+   read paths or the scheduler's occupancy registers bound the shift, so
+   finer steps cannot close them. Nodes and tap moves in the route pass did
+   not improve its round 1 (`runs/pktbuf/25-route-pass-nodes-taps.md`).
 12. Block WNS: the first attempt's result ended at -84.9 ps against the
    baseline's -82.7 ps, at the enable of descriptor SRAM 3. The release
    result meets the bar at -70.5 ps.
@@ -481,8 +491,12 @@ Every open item is in the known issues below.
    so held at the base's budget it lost 3.9 ps. The tree pass bounds only
    the mean's shift, not the paths that the stock flow routes anew after
    it, so a tree-pass mean limit below 3 ps by a routing allowance would be
-   needed to hold the bound. That was not tried, because it changes the
-   tree pass and so every routed database after it.
+   needed to hold the bound. At 6ed550f the result's worst change was
+   -3.7 ps (alt_typical `clk_egress_b` output setup), -1.4 ps from the
+   reference and -2.3 ps from the path itself, all of it present in the
+   tool variant before the route pass (record 26). The packet buffer now
+   sets that 2.3 ps as its routing allowance (commit 56a7163), which holds
+   the tree pass's mean to 0.7 ps. No full-size run has used it.
 14. The clock-pin miss of the release run (8 register clock pins a mode at
    up to 64.9 ps against 60 ps at typical, on one leaf of ingress 3 whose
    route in the tool variant is resistive, 3.1 against 1.9 kohm in the
@@ -530,8 +544,13 @@ Every open item is in the known issues below.
    holds the owner's tree constraints against the tree pass's edits, still
    decides. When the route pass keeps its start, `tool_route` is a copy of
    the tool variant's routed database, which signoff refuses as its own
-   start, so the two databases are compared byte for byte instead. Neither
-   rule has been run in a full `make full` yet.
+   start, so the two databases are compared byte for byte instead. At
+   6ed550f `make full` exited 0 on these rules (record 26), with every
+   check of the tool variant and the noise step passing; the byte-for-byte
+   rule was not reached, since the route pass kept its rounds. That exit
+   status did not count the bar table, which reads two missed bars; since
+   commit 9a5e213 each block's target also fails when its bar table reads
+   a missed bar.
 18. Six rows of the design review's R7 table are open. Floors of rounds
    after a kept mend still come from the pass's start (R7-2). The bound on
    the mean's shift protects only port paths that pass, assumes that the
@@ -543,36 +562,38 @@ Every open item is in the known issues below.
    and early arrivals, whose spread differs from register to register, so
    a new pick moved the input hold budget by 0.21 ps at full size where
    its midway arrival moved 0.03 ps (R7-7).
-19. The head does not give release 1.0's figures on the packet buffer
-   (`runs/pktbuf/22-head-drift.md`). The tree pass at the head offers 101
-   inserts at relocated free sites, whose claims crowd out sites that the
-   release's in-place offers legalized into, and the stock repair after
-   global routing then re-decides what survives of the tree pass's gain.
-   The route pass now solves again after a failed apply, and the engine,
-   the export's ladder and the route pass changed since; none of this has
-   been run through both passes at full size. The free-site claims of
-   offers that are never chosen are unchanged.
+19. Commit 77232db did not give release 1.0's figures on the packet buffer
+   (`runs/pktbuf/22-head-drift.md`), because its tree pass's free-site
+   offers crowded out sites that the release's in-place offers legalized
+   into, the stock repair after global routing re-decided the tree pass's
+   gain, and its route pass stopped on a failed apply. At 6ed550f the route
+   pass carries the gain and the result beats the release on every figure
+   but area (record 26). The tree pass's gain is still largely re-decided
+   by the stock repair (-2,119.7 ps on placement parasitics, -865.5 ps
+   routed against the base's -951.7 ps), and the free-site claims of offers
+   that are never chosen are unchanged.
 20. A round that the judge rejects is now carried: the next round solves on
    its routed and extracted result against the same reference (commit
    84d4221, route wiring check). It has run only in the wiring check; on the
-   header parser's full-size route pass no round was rejected by the judge,
-   and the packet buffer's full-size route pass at the head was still
-   running when this was written.
-21. Not built from the second release's plan: tap moves at full size under
-   the new model. The tree pass's mean limit less a routing allowance
-   (`QSKEW_PORT_ROUTE_ALLOWANCE`) is built and tested on the tiny block, but
-   neither block sets it, because its value comes from the path share of a
-   routed tool variant's port-path line, which no full-size run has printed
-   yet. Nodes (design review DR-14 and DR-15) are built in the engine, the
-   export, the merge and apply, and tested by 22 engine cases and 65
-   Tcl-layer checks written from the user guide, but no full-size pass has
-   run with them, so the export writes them only with `QSKEW_NODES=1`,
-   which neither block sets. On both blocks
+   header parser's full-size route pass and on the packet buffer's at
+   6ed550f no round was rejected. The route pass with nodes rejected and
+   carried its round 1 (record 25), but was stopped before round 2 solved
+   on it.
+21. Tap moves and nodes (design review DR-14 and DR-15) ran in the packet
+   buffer's route pass at full size (record 25). With tap moves the
+   integer program ended 48.6 ps worse than without them, and with nodes it
+   reached the same cost with three leaf-driver resizes, whose routed round
+   1 broke a core-clock input-port hold by 0.1 ps through the early arrival
+   of the port reference (R7-7), so both stay off (`QSKEW_TAP_RADIUS`,
+   `QSKEW_NODES`). Neither run went past its round 1. The tree pass's
+   routing allowance is set on the packet buffer (known issue 13) and left
+   unset on the header parser. On both blocks
    the gate list is empty, because the platforms' dont-use cells hold every
    clock-gate cell, so no gate would be resized there. The packet buffer's netlist
    drop (`rtl/pktbuf_drop`, user guide of the block, Scheduler drop) has
-   been taken through the stock flow to its tree only
-   (`runs/pktbuf_drop/01-tree.md`); its routed baseline, its manifest with
+   been taken through the stock flow to its tree
+   (`runs/pktbuf_drop/01-tree.md`), and its detailed route was running when
+   this was written; its frozen baseline, its manifest with
    the tool's sources and commit (DR-17) and its tool run are not done, and
    its one failing fixed gate enable misses by 3.1 ps after the tree, so
    the routed baseline may not keep it failing (DR-20). `qskew version`
