@@ -17,7 +17,7 @@ status=0
 for bar in "target TNS, slow scenes:" "block WNS:" "hold violations over all scenes of the result:" \
   "clock-net slew and capacitance violations of the result:" "clock pins over the slew limit at typical in the result:" \
   "cell area:" "worst port-path slack change with budgets held:"; do
-  lines=$(grep -F -- "$bar" "$bars" | grep -v '^tool variant, ' || true)
+  lines=$(awk -v bar="$bar" 'index($0, bar) == 1' "$bars")
   count=$(printf '%s' "$lines" | grep -c '' || true)
   if [ "$count" != 1 ]; then
     echo "bars_verdict.sh: $bars has $count lines for '$bar', not one" >&2
@@ -29,7 +29,7 @@ for bar in "target TNS, slow scenes:" "block WNS:" "hold violations over all sce
   case $lines in
     *"NOT MET"*|*": EXCEEDED") echo "missed  $lines"; status=1 ;;
     *" met"|*": within") echo "met     $lines" ;;
-    *"so the bar does not apply)") echo "n/a     $lines" ;;
+    "target TNS, slow scenes:"*"so the bar does not apply)") echo "n/a     $lines" ;;
     *) echo "bars_verdict.sh: no verdict can be read from: $lines" >&2; status=1 ;;
   esac
 done
