@@ -1,5 +1,5 @@
 cmake_minimum_required(VERSION 3.16)
-project(quinag-skew VERSION 1.0 LANGUAGES CXX)
+project(quinag-skew VERSION 2.0 LANGUAGES CXX)
 
 set(CMAKE_CXX_STANDARD 17)
 set(CMAKE_CXX_STANDARD_REQUIRED ON)

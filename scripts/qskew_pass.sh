@@ -339,6 +339,10 @@ tree_stamp() {
     (cd "$root" && find CMakeLists.txt src/engine tcl/qskew scripts/qskew_export.tcl scripts/qskew_apply.tcl \
       scripts/qskew_measure.tcl scripts/qskew_mend.tcl scripts/qskew_call.tcl -type f -print0 | sort -z | xargs -0 sha256sum)
     cat "$root/flow/$design/qskew.env" "$QSKEW_SDC" "$QSKEW_RC"
+    # Count the settings files that the block's own settings source
+    sed -n 's|^ *source "\$root/\(flow/[^"]*\)".*|\1|p' "$root/flow/$design/qskew.env" | while read -r sourced; do
+      cat "$root/$sourced"
+    done
     echo "tap radius ${QSKEW_TAP_RADIUS:-0}"
     echo "nodes ${QSKEW_NODES:-0}"
     echo "clock buffers $QSKEW_BUFFERS"

@@ -42,7 +42,8 @@ baseline's target TNS and breaks no other bar), and signoff's timing and
 frozen checks on the result. Last it plants the faults of
 `tests/cases/planted_faults.tsv` in copies of the tree and fails unless a
 check catches each (`make planted`). `make unit` runs the engine tests alone.
-`qskew version` prints the tool's version (1.0).
+`qskew version` prints the tool's version (2.0, the version that the second
+release's runs are made with; release 2.0 is not reached).
 
 ## Full-size runs
 
@@ -596,8 +597,7 @@ Every open item is in the known issues below.
    this was written; its frozen baseline, its manifest with
    the tool's sources and commit (DR-17) and its tool run are not done, and
    its one failing fixed gate enable misses by 3.1 ps after the tree, so
-   the routed baseline may not keep it failing (DR-20). `qskew version`
-   still prints 1.0.
+   the routed baseline may not keep it failing (DR-20).
 22. signoff's drc check of the full header parser takes about two hours.
    On the machine of record 04 two of the kit's rule decks, run flat on one
    thread, had not finished after its 180-minute time-out. On the machine of
