@@ -843,8 +843,12 @@ where that test or run exists and passes today.
        to 1.
      - engine cases ``node_shared_leaf``, ``node_shared_leaf_both``,
        ``node_move_out``, ``node_resize_load`` and ``node_bad_*``; Tcl-layer
-       node checks (``nodes.*``, ``merge.*``); no full-size run
-     - tests covered, run open
+       node checks (``nodes.*``, ``merge.*``); the packet buffer's route
+       pass with nodes, whose round 1 chose three leaf-driver resizes and
+       missed the re-timed target slack by 3.4 ps on average and 12.0 ps at
+       worst (run record 25 of the packet buffer). Arrivals at the resized
+       leaves' sinks were not compared with the prediction one by one
+     - tests covered, run partly covered
    * - DR-15
      - An RVT swap of a clock gate moves only its output, but the engine
        raises the gate's one potential and counts its enable as closed.
@@ -867,9 +871,10 @@ where that test or run exists and passes today.
      - serious
      - ``QSKEW_ROUTE_ROUNDS`` rounds, stopping early only when a kept result
        breaks no hard constraint. Time is printed and never decides.
-     - route wiring check; a rerun of a full-size route pass giving the
-       same change lists (not yet run)
-     - test covered, run open
+     - route wiring check; the packet buffer's route pass at two commits
+       (run records 24 and 26) wrote the same round 1 change list and the
+       same routed database byte for byte; rounds 2 and 3 ran once
+     - test covered, run partly covered
    * - DR-17
      - The drop's freeze hashes the tool's settings only, so a later change
        of the engine passes unseen.
