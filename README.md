@@ -172,7 +172,7 @@ differs, so a drift shows in the run that makes it.
   written from the user guide pass (81 engine cases, the three cases of
   design review R4-1 and R4-2 and the 22 node cases among them), as do the
   Tcl-layer checks (174, with 140 judge, gain-check and port-budget cases),
-  the 65 node checks, the 14 tool-manifest checks, the 22 settings checks,
+  the 65 node checks, the 14 tool-manifest checks, the 31 bar-verdict checks, the 22 settings checks,
   the clock mux block's 34, the 24 clock-pin slew checks, 69 of the 70 mend
   timing checks (one a known miss, known issue 16), the 29 route-limit
   checks, the 96 checks of the route pass's decision on its mend, the 455
