@@ -915,9 +915,11 @@ where that test or run exists and passes today.
        registered counter, so paths out of the descriptor SRAMs still fail.
        After its tree 127 SRAM and gate endpoints fail at the slow corner,
        and the fixed FIFO entry gate's enable by 3.1 ps.
-     - the drop's tree record; the routed baseline's record (not yet
-       written)
-     - tree covered, routed baseline open
+     - the drop's tree record; the routed baseline's record, whose 65
+       failing targets include two FIFO gate enables but no fixed gate's
+       enable (the fixed FIFO entry gate passes by 2.6 ps), so that
+       baseline is not frozen and the drop's RTL must change again
+     - tree covered, routed baseline fails the rule
      - The ladder offers LVT buffers that apply's list does not hold.
      - minor
      - One cell list, the platform's clock buffers in every drive strength

@@ -133,9 +133,9 @@ The tree pass with the ladder and per-net loads reached -2,119.7 ps a slow
 scene on placement parasitics from the start's -3,911.4 ps, and the stock
 routing of its result kept -865.5 ps against the base's -951.7 ps
 (`runs/pktbuf/23-ladder-tree-pass.md`), so the route pass, which sees the
-final timing, carries the gain. The scheduler drop is written and taken to
-its tree, and its routed baseline was running when this was written (known
-issue 21).
+final timing, carries the gain. The scheduler drop's routed baseline has no
+failing fixed-gate enable, so it is not frozen and its RTL must change
+again (known issue 21).
 
 After 6ed550f the head adds the packet buffer's routing allowance on the
 port-path bound (2.3 ps, the path share of record 26's tool variant, commit
@@ -592,12 +592,17 @@ Every open item is in the known issues below.
    the gate list is empty, because the platforms' dont-use cells hold every
    clock-gate cell, so no gate would be resized there. The packet buffer's netlist
    drop (`rtl/pktbuf_drop`, user guide of the block, Scheduler drop) has
-   been taken through the stock flow to its tree
-   (`runs/pktbuf_drop/01-tree.md`), and its detailed route was running when
-   this was written; its frozen baseline, its manifest with
-   the tool's sources and commit (DR-17) and its tool run are not done, and
-   its one failing fixed gate enable misses by 3.1 ps after the tree, so
-   the routed baseline may not keep it failing (DR-20).
+   been taken through the stock flow to its routed baseline
+   (`runs/pktbuf_drop/02-routed-baseline.md`, signoff's drc and lvs pass).
+   It keeps 65 failing targets a slow scene (-1,235.3 ps), two FIFO gate
+   enables among them, but the fixed FIFO entry gate's enable, which
+   failed by 3.1 ps after the tree, passes by 2.6 ps once routed, and no
+   other fixed gate fails. The plan asks for a fixed gate's failing
+   enable in the drop's baseline and for an RTL change, not a period
+   change, where it has none (DR-20), so that baseline is not frozen, no
+   tool manifest is written (DR-17) and the tool has not run on the drop.
+   The next drop must make the scheduler's deficit gate enable depend on
+   the descriptor read again, within what a clock edit can reach.
 22. signoff's drc check of the full header parser takes about two hours.
    On the machine of record 04 two of the kit's rule decks, run flat on one
    thread, had not finished after its 180-minute time-out. On the machine of
