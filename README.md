@@ -408,9 +408,13 @@ Every open item is in the known issues below.
    IHP SG13G2); an allowance that follows each endpoint's setup room is not
    built.
 10. CI meets the 20 minutes aimed at only on an idle machine. Commit
-   2d01a28 (every later commit changes documents, run records, the
-   parser's pending list and the parser's tool settings, none of which CI
-   reads) passed in 41 minutes beside the packet
+   2ef29d1 passed in 40 minutes beside a full-size tree pass and two
+   global routes, with a gain check of 72.4% (the packet buffer's routing
+   allowance reaches the reduced block through its settings) and the 31
+   bar-verdict checks; later commits change documents, run records and
+   the drop's pending row. Commit bbc8203 passed in 39 minutes beside
+   the drop's detailed route. Commit
+   2d01a28 passed in 41 minutes beside the packet
    buffer's full-size route pass and the parser's detailed route, with a
    gain check of 74.3% and all six planted faults caught. The run of
    commit 452b185 before it failed twice over: beside the packet buffer's
