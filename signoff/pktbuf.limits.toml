@@ -8,7 +8,7 @@ max_delay_ns = 1.4
 
 [[timing.clock]]
 name = "clk_stats"
-period_ns = 1.64
+period_ns = 1.5
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
@@ -23,7 +23,7 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "*"
-period_ns = 0.82
+period_ns = 0.75
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]
