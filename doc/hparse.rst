@@ -20,7 +20,8 @@ Header input
 
 Every lane has a valid/ready stream of 64-bit words on the parse clock. A word
 is transferred on a rising edge of ``clk_parse`` at which both ``in_valid`` and
-``in_ready`` are high. A packet is a run of words ending with a word that has
+``in_ready`` are high. You may lower ``in_valid`` before the word is taken.
+A packet is a run of words ending with a word that has
 ``in_last`` set. Byte 0 of a word is its most significant byte, in bits 63:56,
 so the header bytes arrive in network order. Only the first ``HEADER_WORDS``
 words of a packet are parsed, and the rest are taken and dropped. Words that
@@ -47,7 +48,8 @@ header.
 * An EtherType of ``0x86DD`` is IPv6 (kind 2) when ``IPV6`` is set and the
   version is 6, and bad (kind 3) when the version is not 6. The next header
   field and both addresses are read, and the transport header starts 40 bytes
-  after the network header. Extension headers are not followed.
+  after the network header. Extension headers are not followed. With ``IPV6``
+  clear, ``0x86DD`` is any other EtherType (kind 0).
 * Any other EtherType is kind 0.
 
 The selector is the protocol (IPv4), the next header (IPv6), or the low byte of
@@ -70,7 +72,8 @@ Each packet is looked up in three tables, one after another.
 When the protocol entry has its ports bit set and the packet is IPv4 or IPv6
 and not a fragment, the ports are the four bytes at the transport header plus
 twice the entry's port step (source port first). Otherwise the ports are zero.
-The short flag is set when those four bytes reach past the words received.
+The short flag is set when those four bytes reach past the parsed words (at
+most ``HEADER_WORDS``). It is clear when the ports are not read.
 
 .. table:: Destination key, by key mode
 
@@ -83,9 +86,9 @@ The short flag is set when those four bytes reach past the words received.
    3     IP source         mode, kind, 8 zero bits, source address, zero field, 32 zero bits
    ====  ================  =======================================================
 
-Each address field is ``F`` bits wide (128 with ``IPV6``, 48 without), with
-the value in its low bits and zeros above. The key is 2F + 44 bits. Addresses
-are zero for kinds 0 and 3.
+Each address field, the VLAN ID and the zero field is ``F`` bits wide (128
+with ``IPV6``, 48 without), with the value in its low bits and zeros above.
+The key is 2F + 44 bits. Addresses are zero for kinds 0 and 3.
 
 Hash A uses the polynomial ``0x04C11DB7`` and hash B uses ``0x1EDC6F41``. Each
 is a 32-bit CRC over the key, most significant bit first, starting from
@@ -99,7 +102,9 @@ Results
 
 Every lane has a valid/ready result stream on the parse clock. A record is
 transferred on a rising edge at which ``out_valid`` and ``out_ready`` are both
-high. Records of one lane leave in the order the packets arrived. A lane takes
+high. Once ``out_valid`` is high, it and ``out_result`` stay unchanged until
+the record is taken or the parse domain is reset.
+Records of one lane leave in the order the packets arrived. A lane takes
 a packet into its pipeline only when a result entry is free for it, so
 ``out_ready`` can stay low for as long as you like without loss.
 
@@ -113,10 +118,10 @@ a packet into its pipeline only when a result entry is free for it, so
    147:146    Number of tags
    145:134    VLAN ID of the first tag, or zero
    133:126    Selector
-   125        Fragment (IPv4 with a nonzero fragment offset)
+   125        Fragment (kind 1 with a nonzero fragment offset)
    124        Short
    123        Hit
-   122        Hitting way
+   122        Hitting way (0 on a miss)
    121:118    Class
    117:112    Flags of the protocol entry
    111:96     Source port
@@ -151,7 +156,8 @@ Updates
 ~~~~~~~
 
 You write one entry per transfer on the update port, which is a valid/ready
-stream on the table clock. ``upd_table`` selects the table, ``upd_address``
+stream on the table clock. You may lower ``upd_valid`` before the update is
+taken. ``upd_table`` selects the table, ``upd_address``
 the entry (only its low bits are used), and ``upd_data`` the value (only its
 low bits for the narrower tables). The update FIFO holds ``UPDATE_DEPTH``
 updates.
@@ -185,11 +191,12 @@ each reset pin low for at least two cycles of the slower clock.
 
 No port accepts a transfer while the logic behind it is in reset. ``in_ready``
 and ``out_valid`` are low while the parse domain is in reset. ``upd_ready`` is
-low while either domain is in reset, because the parse side of the update FIFO
-is behind it. Each falls as soon as its reset pin is asserted. ``in_ready``
+low from the fall of either reset pin until the FIFO's table-side reset ends.
+Each falls as soon as its reset pin is asserted. ``in_ready``
 is high in the first parse cycle after the parse reset ends, and ``upd_ready``
 in the first table cycle after the FIFO's table-side reset ends, so each port
-takes a transfer in that cycle.
+takes a transfer in that cycle. An update taken before the parse domain has
+left reset waits in the FIFO and is the first update that the new epoch counts.
 
 .. table:: Effect of one reset alone
 

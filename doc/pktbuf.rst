@@ -20,7 +20,8 @@ Ingress
 
 Every ingress port is a valid/ready stream on the core clock. A word is
 transferred on a rising edge of ``clk_core`` at which both ``in_valid`` and
-``in_ready`` are high. A packet starts with a word that has ``in_sop`` set and
+``in_ready`` are high. You may lower ``in_valid`` before the word is taken.
+A packet starts with a word that has ``in_sop`` set and
 ends with a word that has ``in_eop`` set (a one-word packet has both). The
 first word is the header, and it is stored and sent out with the packet.
 ``in_sop`` is looked at only on the first word of a packet. Words that arrive
@@ -99,8 +100,9 @@ Each egress port serves its queues by deficit round robin in its surplus form.
 When the scheduler moves to a queue, it adds the queue's quantum (in words) to
 that queue's deficit counter. It then starts packets from the queue while the
 counter is above zero, and subtracts each packet's length in the cycle after
-its descriptor is read. A counter left below zero carries over to the next round. A queue found
-empty loses its counter. The scheduler starts at most one packet at a time per
+its descriptor is read. A counter left below zero carries over to the next round.
+A queue that is empty when the scheduler leaves it loses its counter.
+The scheduler starts at most one packet at a time per
 egress port.
 
 A started packet reads its descriptor, and in the next cycle the head cell
@@ -118,7 +120,10 @@ go to the output register and the CRC is computed.
 
 The egress port is a valid/ready stream on the egress clock. A word is
 transferred on a rising edge of the egress clock at which ``out_valid`` and
-``out_ready`` are both high. A packet is sent as its words followed by one CRC
+``out_ready`` are both high. Once ``out_valid`` is high, it and the word
+(``out_data``, ``out_sop``, ``out_eop`` and ``out_error``) stay unchanged until
+the word is taken or the egress domain is reset.
+A packet is sent as its words followed by one CRC
 word. ``out_sop`` marks the header and ``out_eop`` marks the CRC word.
 
 The CRC is the Ethernet CRC-32 (reflected polynomial ``0xEDB88320``, initial
