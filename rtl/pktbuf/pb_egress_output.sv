@@ -37,6 +37,7 @@ module pb_egress_output (
   logic [31:0] crc;
   logic        in_packet;
   logic        crc_due;
+  logic        cut_pending;
 
   logic        advance;
   logic        cut;
@@ -46,9 +47,16 @@ module pb_egress_output (
 
   assign {word_sop, word_eop, word} = fifo_data;
 
+  // Keep a cut pending until a stalled output advances, because the flush
+  // holds the FIFO for only a few cycles. Leave the reset out of the pop,
+  // which moves the FIFO's read pointer, so the pointer sees it only at an edge.
   assign advance  = ~valid_q | out_ready;
-  assign cut      = in_packet & fifo_hold & ~crc_due;
-  assign fifo_pop = ~reset & advance & ~crc_due & ~cut & ~fifo_empty;
+  assign cut      = cut_pending | (in_packet & fifo_hold & ~crc_due);
+  assign fifo_pop = advance & ~crc_due & ~cut & ~fifo_empty;
+
+  always_ff @(posedge clk)
+    if (reset) cut_pending <= 1'b0;
+    else       cut_pending <= cut & ~advance;
 
   always_ff @(posedge clk)
     if (reset) begin
