@@ -77,7 +77,10 @@ module pb_scheduler #(
   assign following = current + 1'b1;
   assign credit    = $signed(deficit[current]) > 0;
   assign advance   = ~head_slot & ~charge & |nonempty & ~(nonempty[current] & credit);
-  assign request   = ~reset & egress_idle & egress_open & ~ram_busy & ~head_slot & ~charge
+
+  // Leave the reset out of the request, because its grant reaches the
+  // descriptor SRAM's enable. The queues are empty from the first reset edge.
+  assign request   = egress_idle & egress_open & ~ram_busy & ~head_slot & ~charge
                    & nonempty[current] & credit;
 
   assign dequeue_queue = current;

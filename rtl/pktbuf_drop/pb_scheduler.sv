@@ -81,7 +81,10 @@ module pb_scheduler #(
   assign credit        = $signed(deficit[current]) > 0;
   assign drr_waiting   = |nonempty[QUEUES-1:1];
   assign dequeue_queue = nonempty[PRIORITY] ? PRIORITY : current;
-  assign request       = ~reset & egress_idle & egress_open & ~ram_busy & ~head_slot
+
+  // Leave the reset out of the request, because its grant reaches the
+  // descriptor SRAM's enable. The queues are empty from the first reset edge.
+  assign request       = egress_idle & egress_open & ~ram_busy & ~head_slot
                        & (nonempty[PRIORITY] | (nonempty[current] & credit));
 
   always_ff @(posedge clk)
