@@ -242,12 +242,15 @@ generated clock on the buffer output pin ``u_stats_clock_buffer/Y``, divided by
 two from ``clk_core``. The divider has no reset, so a core reset does not stop
 the statistics clock.
 
-Paths between the core and statistics domains are synchronous and are timed
-as they are, with no exception. The core domain knows the divider phase and
-changes the hand-over registers only on the core edge between two statistics
-edges. Paths between the core and egress domains pass only through the FIFO
-synchronizers and the FIFO storage read, and need a clock-group or maximum-delay
-constraint.
+Paths between the core and statistics domains are synchronous. The core domain
+knows the divider phase and changes the hand-over registers only on the core
+edge between two statistics edges, also while it is in reset. A statistics
+rising edge therefore never sees them change, so the constraints move the hold
+check of paths from the hand-over registers back one statistics cycle. This is
+the only exception between the two domains. Setup keeps its one core period.
+Paths between the core and egress domains pass only through the FIFO
+synchronizers and the FIFO storage read, and need a clock-group or
+maximum-delay constraint.
 
 .. table:: Clock crossings
 

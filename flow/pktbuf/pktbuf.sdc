@@ -107,8 +107,9 @@ foreach egress [get_clocks clk_egress_*] {
 
 # Statistics handoff
 # The core domain changes its handoff registers only on the core edge between
-# two statistics edges (an assertion in the statistics block checks this), so
-# the statistics edge that coincides with a core edge never sees them change.
+# two statistics edges, in reset too (an assertion in the statistics block
+# checks this), so the statistics edge that coincides with a core edge never
+# sees them change.
 # Move the hold check of these paths back one statistics cycle; setup keeps its
 # one core period.
 set_multicycle_path 1 -hold -end -from [get_cells -hierarchical *handoff_*] -to [get_clocks clk_stats]

@@ -56,28 +56,33 @@ module pb_statistics #(
 
     // Collect two core cycles of events and hand them over on the core edge
     // between two statistics edges, so the statistics edge that follows takes
-    // them one core period later with no race at the coincident edge.
+    // them one core period later with no race at the coincident edge. A core
+    // reset clears the handoff registers on that edge too, because the
+    // constraints' hold exception relies on it.
     always_ff @(posedge clk_core)
-      if (core_reset) begin
-        held_enqueued    <= 1'b0;
-        held_dropped     <= 1'b0;
-        held_dequeued    <= 1'b0;
-        held_words       <= '0;
-        handoff_enqueued <= '0;
-        handoff_dropped  <= '0;
-        handoff_dequeued <= '0;
-        handoff_words    <= '0;
-        handoff_any      <= 1'b0;
-      end else if (handoff) begin
-        held_enqueued    <= 1'b0;
-        held_dropped     <= 1'b0;
-        held_dequeued    <= 1'b0;
-        held_words       <= '0;
-        handoff_enqueued <= 2'(held_enqueued) + 2'(enqueued);
-        handoff_dropped  <= 2'(held_dropped) + 2'(dropped);
-        handoff_dequeued <= 2'(held_dequeued) + 2'(dequeued);
-        handoff_words    <= (LENGTH_BITS+1)'(held_words) + (LENGTH_BITS+1)'(words);
-        handoff_any      <= held_enqueued | held_dropped | held_dequeued | enqueued | dropped | dequeued;
+      if (handoff) begin
+        held_enqueued <= 1'b0;
+        held_dropped  <= 1'b0;
+        held_dequeued <= 1'b0;
+        held_words    <= '0;
+        if (core_reset) begin
+          handoff_enqueued <= '0;
+          handoff_dropped  <= '0;
+          handoff_dequeued <= '0;
+          handoff_words    <= '0;
+          handoff_any      <= 1'b0;
+        end else begin
+          handoff_enqueued <= 2'(held_enqueued) + 2'(enqueued);
+          handoff_dropped  <= 2'(held_dropped) + 2'(dropped);
+          handoff_dequeued <= 2'(held_dequeued) + 2'(dequeued);
+          handoff_words    <= (LENGTH_BITS+1)'(held_words) + (LENGTH_BITS+1)'(words);
+          handoff_any      <= held_enqueued | held_dropped | held_dequeued | enqueued | dropped | dequeued;
+        end
+      end else if (core_reset) begin
+        held_enqueued <= 1'b0;
+        held_dropped  <= 1'b0;
+        held_dequeued <= 1'b0;
+        held_words    <= '0;
       end else begin
         held_enqueued <= enqueued;
         held_dropped  <= dropped;
