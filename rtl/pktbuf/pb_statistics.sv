@@ -92,17 +92,18 @@ module pb_statistics #(
 
     // Check the phase that the constraints' hold exception relies on: the
     // handoff registers never change on a core edge where the statistics
-    // clock rises, which is an edge with handoff low before it.
+    // clock rises, which is an edge with handoff low before it. This holds
+    // in core reset too, because the statistics clock keeps running.
     logic [2*3+LENGTH_BITS+1:0] handoff_before;
     logic                       phase_before;
 
     always_ff @(posedge clk_core) begin
       handoff_before <= {handoff_enqueued, handoff_dropped, handoff_dequeued, handoff_words, handoff_any};
-      phase_before   <= handoff | core_reset;
+      phase_before   <= handoff;
     end
 
     always @(negedge clk_core)
-      if (!core_reset && !phase_before)
+      if (!phase_before)
         handoff_phase : assert ({handoff_enqueued, handoff_dropped, handoff_dequeued, handoff_words, handoff_any}
                                 == handoff_before);
 

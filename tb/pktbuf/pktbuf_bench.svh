@@ -259,6 +259,8 @@
   // Egress receivers
   int          ready_percent = 85;
   bit [NUM_OUT-1:0] blocked = '0;
+  int          stall_after [NUM_OUT];
+  int          cut_length  [NUM_OUT];
   logic [31:0] packet_words [NUM_OUT][$];
   int          last_output_time = 0;
 
@@ -286,6 +288,14 @@
       if (!cut_allowed) fail($sformatf("port %0d: packet %0h cut with no reset", dest, id));
       if (packet_words[dest][count-1] != crc)
         fail($sformatf("port %0d: cut packet %0h closes with %0h, expected %0h", dest, id, packet_words[dest][count-1], crc));
+      if (cut_length[dest] >= 0 && count - 1 != cut_length[dest])
+        fail($sformatf("port %0d: cut packet %0h closes after %0d words, expected %0d", dest, id, count - 1,
+                       cut_length[dest]));
+      for (int k = 1; k < count - 1; k++)
+        if (packet_words[dest][k] != packet_word(id, dest, queue, k)) begin
+          fail($sformatf("port %0d: cut packet %0h word %0d is %0h", dest, id, k, packet_words[dest][k]));
+          break;
+        end
       void'(match_entry(source, dest, queue, id, length, 1'b1));
       cut++;
       return;
@@ -318,10 +328,16 @@
         packet_words[d].delete();
         out_ready[d] = 1'b1;
       end else begin
-        out_ready[d] = !blocked[d] && $urandom_range(99) < ready_percent;
+        out_ready[d] = !blocked[d] && !(stall_after[d] >= 0 && packet_words[d].size() >= stall_after[d]) &&
+                       $urandom_range(99) < ready_percent;
         if (out_valid[d] && out_ready[d]) begin
           last_output_time = int'($time);
-          if (out_sop[d] && packet_words[d].size() != 0) fail($sformatf("port %0d: start inside a packet", d));
+
+          // Drop a partial packet on a new start, so one fault is reported once
+          if (out_sop[d] && packet_words[d].size() != 0) begin
+            fail($sformatf("port %0d: start inside a packet", d));
+            packet_words[d].delete();
+          end
           if (!out_sop[d] && packet_words[d].size() == 0) fail($sformatf("port %0d: word outside a packet", d));
           if (!out_sop[d] || packet_words[d].size() == 0) begin
             packet_words[d].push_back(out_data[d*32 +: 32]);
@@ -391,6 +407,55 @@
         end
       end
     $display("%0t ns: %s statistics checked", $time, label);
+  endtask
+
+  // Stall an egress output with a word of a packet on it, then reset the core.
+  // The packet closes with an error word after that word, before the next one.
+  task automatic stalled_cut(input int dest, input int taken);
+    int cut_before;
+    int waited;
+    int id;
+
+    $display("%0t ns: port %0d stalled after %0d words", $time, dest, taken);
+    cut_before        = cut;
+    stall_after[dest] = taken;
+    cut_length[dest]  = taken + 1;
+    id = sequence_number[0] & ((1 << SOURCE_SHIFT) - 1);
+    queue_packet(0, dest, 0, 5);
+
+    // Wait for word `taken` to stand on the stalled output, and let the last
+    // transfer's edge pass
+    waited = 0;
+    while ((packet_words[dest].size() < taken || !out_valid[dest]) && waited < 2000) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(8);
+    if (packet_words[dest].size() != taken || !out_valid[dest] ||
+        out_data[dest*32 +: 32] != packet_word(id, dest, 0, taken) || out_sop[dest] != (taken == 0))
+      fail($sformatf("port %0d: output did not stall on word %0d of packet %0h", dest, taken, id));
+
+    // Reset the core for three cycles
+    @(posedge clk_core); #0.1;
+    lossy = 1'b1; cut_allowed = 1'b1;
+    mark_lossable();
+    rst_core_n = 1'b0;
+    repeat (3) @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1'b1;
+    lossy = 1'b0;
+
+    // Send the next packet and release the output thirty cycles later
+    queue_packet(0, dest, 0, 2);
+    wait_core(30);
+    stall_after[dest] = -1;
+    drain("stalled output");
+    cut_allowed      = 1'b0;
+    cut_length[dest] = -1;
+    if (cut != cut_before + 1)
+      fail($sformatf("port %0d: packet %0h cut after %0d words taken was not closed", dest, id, taken));
+    if (packet_words[dest].size() != 0)
+      fail($sformatf("port %0d: packet left open after %0d words", dest, packet_words[dest].size()));
   endtask
 
   // Traffic helpers
@@ -470,6 +535,10 @@
     logic [31:0] value;
 
     clear_counts();
+    for (int d = 0; d < NUM_OUT; d++) begin
+      stall_after[d] = -1;
+      cut_length[d]  = -1;
+    end
     for (int s = 0; s < NUM_IN; s++) begin
       sequence_number[s] = 0;
       word_index[s] = 0;
@@ -583,6 +652,36 @@
     drain("core reset");
     cut_allowed = 1'b0;
     if (cut == drops_before) fail("no packet was cut by the core reset");
+
+    // Core reset with an egress output stalled after 0 to 3 words
+    $display("%0t ns: core reset with a stalled output", $time);
+    valid_percent = 100;
+    ready_percent = 100;
+    for (int taken = 0; taken < 4; taken++) stalled_cut(taken % NUM_OUT, taken);
+    ready_percent = 85;
+
+    // Core reset just after a statistics hand-off, three times in dense traffic,
+    // so the hand-over registers hold counts at the statistics edge in reset
+    $display("%0t ns: core reset after a statistics hand-off", $time);
+    fixed_traffic(2 * RESET_PACKETS, 1);
+    for (int n = 0; n < 3; n++) begin
+      wait_core(30);
+
+      // Lower the reset just after the core edge that follows a statistics
+      // rising edge, which is the hand-off edge
+      stats_edge();
+      @(posedge clk_core); #0.1;
+      lossy = 1'b1; cut_allowed = 1'b1;
+      mark_lossable();
+      rst_core_n = 1'b0;
+      repeat (3) @(posedge clk_core);
+      #0.1;
+      rst_core_n = 1'b1;
+      lossy = 1'b0;
+    end
+    drain("core reset after a hand-off");
+    cut_allowed   = 1'b0;
+    valid_percent = RESET_VALID;
 
     // Egress reset alone, mid-traffic, three times while queues are backlogged
     $display("%0t ns: egress reset", $time);
