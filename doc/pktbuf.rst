@@ -140,8 +140,9 @@ final inversion, so a receiver that checks the CRC also rejects it.
 Statistics
 ~~~~~~~~~~
 
-Four 32-bit counters are kept for every queue of every egress port. They wrap
-at 2\ :sup:`32`.
+Four 24-bit counters are kept for every queue of every egress port. They wrap
+at 2\ :sup:`24`, and a read returns the count in the low 24 bits of
+``stat_data`` with zeros above.
 
 .. table:: Statistics counters
 
@@ -366,7 +367,7 @@ Parameters
    ``NUM_BANKS``     Data banks, words per cell         8                     1
    ``QUEUES``        Queues per egress port, a power    4                     2
                      of two from 2 to 64
-   ``CELL_BITS``     Cell pointer width, at most 8      8                     6
+   ``CELL_BITS``     Cell pointer width, at most 8      7                     6
    ``FIFO_DEPTH``    Egress FIFO words, a power of two  8                     4
                      of at least 4
    ``QUANTUM_BITS``  Width of one quantum               12                    12
@@ -374,7 +375,7 @@ Parameters
                      bits q x 12 + 11 to q x 12
    ================  =================================  ====================  ===================
 
-The buffer holds ``NUM_BANKS`` x 2\ :sup:`CELL_BITS` words (2048 and 64). A
+The buffer holds ``NUM_BANKS`` x 2\ :sup:`CELL_BITS` words (1024 and 64). A
 packet longer than the buffer can never be stored, so it is always dropped.
 
 Expected long paths
@@ -425,12 +426,15 @@ deficit registers behind their gates, and their slack is set less by the
 period than by the skew that the tree's latency balancing leaves between the
 gated and SRAM branches and the plain registers. The balancing inserted 27 to
 42 delay buffers on the core clock from run to run, and the core skew at the
-registers ranged from 90 to 247 ps at the slow corner. With repair of every
-failing endpoint after global routing, the routed WNS was -119.4 ps at 765 ps
+registers ranged from 90 to 247 ps at the slow corner. The period was set on
+an earlier configuration of 256 cells with 32-bit counters, which had about
+60,000 cells routed. There, with repair of every failing endpoint after
+global routing, the routed WNS was -119.4 ps at 765 ps
 (15.6%) and -82.7 ps at 750 ps (11.0%). At 790 ps the post-tree repair
 already left only -23.3 ps (3%). No period has yet landed in the window. The
-constraints keep 750 ps, the nearest, and the baseline is the routed 750 ps
-result.
+constraints keep 750 ps, the nearest. The baseline is the routed 750 ps
+result of the configuration in the Parameters table, about 42,000 cells at
+synthesis.
 
 The post-tree repair covers the worst 5% of the failing endpoints, not all of
 them, because at 750 ps the repair of every one took 2 h 33 min (2,277
@@ -448,7 +452,8 @@ core periods.
 The flow sizes the core for 58% utilization of the synthesized design. At 55%
 the routed baseline had 60.6% as signoff reports it, so the buffering, the
 clock tree and the repair add about a tenth. At 58% the routed 750 ps
-baseline has 64.3%, inside the 63 to 67% aimed at.
+baseline of the earlier configuration had 64.3%, inside the 63 to 67% aimed
+at.
 Scheduler drop
 --------------
 
@@ -546,14 +551,14 @@ Testbench of the drop
 The testbench top ``pktbuf_drop_tb`` runs the same sequence and the same four
 runs as ``pktbuf_tb``, in both clock mux modes, with the priority rule turned
 on in the reference model. In the scheduling phase of each egress port every
-queue is filled with 64-word packets while the port is held, and then released.
+queue is filled with 32-word packets while the port is held, and then released.
 The testbench then checks the following:
 
 * once the first packet has left, no packet of queues 1 to 3 leaves while
   queue 0 still has a packet waiting,
 * while each of the other round-robin queues has at least three packets
   waiting, a round-robin queue sends at most its quantum divided by the packet
-  length, rounded up, in a row (4, 2 and 1 packets for queues 1 to 3),
+  length, rounded up, in a row (8, 4 and 2 packets for queues 1 to 3),
 * at least one such run reaches two packets.
 
 The testbench sees the order of service only, so the cycle in which the charge

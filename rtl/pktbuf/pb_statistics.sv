@@ -3,7 +3,8 @@
 module pb_statistics #(
   parameter int QUEUES_TOTAL = 16,
   parameter int LENGTH_BITS  = 13,
-  parameter int ADDR_BITS    = 6
+  parameter int ADDR_BITS    = 6,
+  parameter int COUNT_BITS   = 24
 ) (
   input  logic                    clk_core,
   input  logic                    core_reset,
@@ -25,7 +26,7 @@ module pb_statistics #(
   output logic [31:0]             stat_data
 );
 
-  logic [QUEUES_TOTAL*128-1:0] counters;
+  logic [QUEUES_TOTAL*4*COUNT_BITS-1:0] counters;
 
   for (genvar q = 0; q < QUEUES_TOTAL; q++) begin : queue
     logic                   enqueued;
@@ -44,10 +45,10 @@ module pb_statistics #(
     logic [LENGTH_BITS:0]   handoff_words;
     logic                   handoff_any;
     logic                   bank_clk;
-    logic [31:0]            enqueued_count;
-    logic [31:0]            word_count;
-    logic [31:0]            dropped_count;
-    logic [31:0]            dequeued_count;
+    logic [COUNT_BITS-1:0]  enqueued_count;
+    logic [COUNT_BITS-1:0]  word_count;
+    logic [COUNT_BITS-1:0]  dropped_count;
+    logic [COUNT_BITS-1:0]  dequeued_count;
 
     assign enqueued = enqueue & enqueue_index == (ADDR_BITS-2)'(q);
     assign dropped  = drop    & drop_index    == (ADDR_BITS-2)'(q);
@@ -121,13 +122,13 @@ module pb_statistics #(
         dropped_count  <= '0;
         dequeued_count <= '0;
       end else begin
-        enqueued_count <= enqueued_count + 32'(handoff_enqueued);
-        word_count     <= word_count + 32'(handoff_words);
-        dropped_count  <= dropped_count + 32'(handoff_dropped);
-        dequeued_count <= dequeued_count + 32'(handoff_dequeued);
+        enqueued_count <= enqueued_count + COUNT_BITS'(handoff_enqueued);
+        word_count     <= word_count + COUNT_BITS'(handoff_words);
+        dropped_count  <= dropped_count + COUNT_BITS'(handoff_dropped);
+        dequeued_count <= dequeued_count + COUNT_BITS'(handoff_dequeued);
       end
 
-    assign counters[q*128 +: 128] = {dequeued_count, dropped_count, word_count, enqueued_count};
+    assign counters[q*4*COUNT_BITS +: 4*COUNT_BITS] = {dequeued_count, dropped_count, word_count, enqueued_count};
   end
 
   // Answer a read on the edge after it is sampled
@@ -148,7 +149,7 @@ module pb_statistics #(
       ack_q     <= request_q;
     end
     addr_q <= stat_addr;
-    if (request_q) data_q <= (int'(read_index) < QUEUES_TOTAL * 4) ? counters[read_index*32 +: 32] : '0;
+    if (request_q) data_q <= (int'(read_index) < QUEUES_TOTAL * 4) ? 32'(counters[read_index*COUNT_BITS +: COUNT_BITS]) : '0;
   end
 
   assign stat_ack  = ack_q & ~stats_reset;

@@ -5,7 +5,7 @@ module pktbuf #(
   parameter int NUM_OUT      = 4,
   parameter int NUM_BANKS    = 8,
   parameter int QUEUES       = 4,
-  parameter int CELL_BITS    = 8,
+  parameter int CELL_BITS    = 7,
   parameter int FIFO_DEPTH   = 8,
   parameter int QUANTUM_BITS = 12,
   parameter logic [QUEUES*QUANTUM_BITS-1:0] QUANTA = {12'd64, 12'd128, 12'd256, 12'd512}
