@@ -189,6 +189,13 @@ flip-flops are the only ones with an asynchronous reset.
 Control registers have a synchronous reset, and data registers have none. Hold
 each reset pin low for at least two cycles of the slower clock.
 
+Only the ports see a reset at once. All other logic takes it from a third
+flip-flop in each synchronizer, which has no asynchronous reset, so the logic
+enters reset on the first rising edge of its clock after the pin falls and
+leaves it on the same edge as the ports. The read side of the update FIFO
+leaves reset one parse cycle later, so that the write pointer's return to zero
+has passed its synchronizer first.
+
 No port accepts a transfer while the logic behind it is in reset. ``in_ready``
 and ``out_valid`` are low while the parse domain is in reset. ``upd_ready`` is
 low from the fall of either reset pin until the FIFO's table-side reset ends.

@@ -73,8 +73,18 @@ module hp_update_fifo #(
     assign entries[e*WIDTH +: WIDTH] = entry;
   end
 
+  // Release the read side one edge after its reset. The write side clears
+  // its pointer on its own edge after the pin falls, so with the shortest
+  // reset that cleared pointer needs the extra edge to pass u_to_read.
+  logic rd_reset_held;
+  logic read_reset;
+
+  always_ff @(posedge rd_clk) rd_reset_held <= rd_reset;
+
+  assign read_reset = rd_reset | rd_reset_held;
+
   always_ff @(posedge rd_clk)
-    if (rd_reset) begin
+    if (read_reset) begin
       rd_pointer <= '0;
       rd_gray    <= '0;
     end else if (pop) begin
@@ -82,7 +92,7 @@ module hp_update_fifo #(
       rd_gray    <= gray(rd_pointer + 1'b1);
     end
 
-  assign rd_empty = rd_reset | rd_gray == wr_gray_sync;
+  assign rd_empty = read_reset | rd_gray == wr_gray_sync;
   assign pop_data = entries[rd_pointer[ADDR_BITS-1:0]*WIDTH +: WIDTH];
 
 endmodule

@@ -31,32 +31,45 @@ module hparse #(
 
   localparam int UPDATE_BITS = 76;
 
-  // Resets
+  // Close each port as soon as its pin falls, but let all other logic see a
+  // reset only from the next clock edge (reset_q). An asynchronous change
+  // would reach the update slot, the table write ports and the lanes' clock
+  // gates inside the cycle. A word or update taken behind a closed port at
+  // that edge is cleared by the reset while its sender still holds it, and a
+  // result dropped there is lost like every result not yet taken.
   logic parse_reset;
-  logic update_parse_reset;
+  logic parse_reset_q;
+  logic update_parse_reset_q;
   logic update_table_reset;
+  logic update_table_reset_q;
   logic either_reset_n;
 
   hp_reset_sync u_parse_reset (
     .clk     (clk_parse),
     .reset_n (rst_parse_n),
-    .reset   (parse_reset)
+    .reset   (parse_reset),
+    .reset_q (parse_reset_q)
   );
 
   // Reset both sides of the update FIFO from either pin, so its pointers
   // return to zero together
   assign either_reset_n = rst_parse_n & rst_table_n;
 
+  // Leave the read side's immediate reset open, since no port is behind it
+  /* verilator lint_off PINCONNECTEMPTY */
   hp_reset_sync u_update_parse_reset (
     .clk     (clk_parse),
     .reset_n (either_reset_n),
-    .reset   (update_parse_reset)
+    .reset   (),
+    .reset_q (update_parse_reset_q)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   hp_reset_sync u_update_table_reset (
     .clk     (clk_table),
     .reset_n (either_reset_n),
-    .reset   (update_table_reset)
+    .reset   (update_table_reset),
+    .reset_q (update_table_reset_q)
   );
 
   // Update FIFO into the parse clock
@@ -73,24 +86,24 @@ module hparse #(
     .DEPTH (UPDATE_DEPTH)
   ) u_update_fifo (
     .wr_clk    (clk_table),
-    .wr_reset  (update_table_reset),
-    .push      (upd_valid & upd_ready),
+    .wr_reset  (update_table_reset_q),
+    .push      (upd_valid & ~update_table_reset_q & ~update_full),
     .push_data ({upd_table, upd_address, upd_data}),
     .wr_full   (update_full),
     .rd_clk    (clk_parse),
-    .rd_reset  (update_parse_reset),
+    .rd_reset  (update_parse_reset_q),
     .pop       (update_slot),
     .pop_data  (update_head),
     .rd_empty  (update_empty)
   );
 
   // Give every other slot at most to an update, in every lane at once
-  assign update_slot = ~update_empty & ~slot_q & ~parse_reset;
+  assign update_slot = ~update_empty & ~slot_q & ~parse_reset_q;
 
   logic [15:0] epoch;
 
   always_ff @(posedge clk_parse)
-    if (parse_reset) begin
+    if (parse_reset_q) begin
       slot_q <= 1'b0;
       epoch  <= '0;
     end else begin
@@ -107,8 +120,8 @@ module hparse #(
   assign carry[0]   = update_head;
 
   always_ff @(posedge clk_parse)
-    if (parse_reset) carry_valid <= '0;
-    else             carry_valid <= {carry_valid[2:1], update_slot & head_table != 2'd0};
+    if (parse_reset_q) carry_valid <= '0;
+    else               carry_valid <= {carry_valid[2:1], update_slot & head_table != 2'd0};
 
   for (genvar s = 1; s <= 3; s++) begin : carry_stage
     logic                   stage_clk;
@@ -134,6 +147,12 @@ module hparse #(
   assign at_write = carry_valid[3] & carry[3][75:74] == 2'd3;
 
   // Lanes
+  logic [NUM_LANES-1:0] lane_ready;
+  logic [NUM_LANES-1:0] lane_valid;
+
+  assign in_ready  = lane_ready & ~{NUM_LANES{parse_reset}};
+  assign out_valid = lane_valid & ~{NUM_LANES{parse_reset}};
+
   for (genvar l = 0; l < NUM_LANES; l++) begin : lane
     hp_lane #(
       .HEADER_WORDS (HEADER_WORDS),
@@ -142,12 +161,12 @@ module hparse #(
       .RESULT_DEPTH (RESULT_DEPTH)
     ) u_lane (
       .clk         (clk_parse),
-      .reset       (parse_reset),
+      .reset       (parse_reset_q),
       .in_valid    (in_valid[l]),
-      .in_ready    (in_ready[l]),
+      .in_ready    (lane_ready[l]),
       .in_last     (in_last[l]),
       .in_data     (in_data[l*64 +: 64]),
-      .out_valid   (out_valid[l]),
+      .out_valid   (lane_valid[l]),
       .out_ready   (out_ready[l]),
       .out_result  (out_result[l*166 +: 166]),
       .update_slot (update_slot),
