@@ -183,4 +183,21 @@ module hparse #(
     );
   end
 
+`ifndef SYNTHESIS
+  // Parse edge checks
+  // The update slot, the protocol table's write and each issue drive registers
+  // and SRAM pins that no reset clears, so they may change only at a parse edge.
+  realtime parse_edge;
+
+  always @(posedge clk_parse) parse_edge <= $realtime;
+
+  always @(update_slot or pt_write)
+    slot_at_edge : assert ($realtime == parse_edge);
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : issue_check
+    always @(lane[l].u_lane.issue)
+      issue_at_edge : assert ($realtime == parse_edge);
+  end
+`endif
+
 endmodule

@@ -396,6 +396,7 @@
   int          valid_percent = 70;
   int          ready_percent = 70;
   bit          hold_first    = 1'b0;
+  bit          by_hand       = 1'b0;
   int          sent          = 0;
   int          checked       = 0;
   int          lost          = 0;
@@ -419,28 +420,31 @@
         fire[l] = 1'b0;
       end
 
-      if (fire[l]) begin
-        word_index[l]++;
-        if (word_index[l] * 8 == packet_size[list_front(sending(l))]) begin
-          id = list_pop(sending(l));
-          list_push(waiting(l), id);
-          word_index[l] = 0;
-          sent++;
+      // Leave the pins to the test sequence while it drives them itself
+      if (!by_hand) begin
+        if (fire[l]) begin
+          word_index[l]++;
+          if (word_index[l] * 8 == packet_size[list_front(sending(l))]) begin
+            id = list_pop(sending(l));
+            list_push(waiting(l), id);
+            word_index[l] = 0;
+            sent++;
+          end
         end
-      end
 
-      if (list_size(sending(l)) > 0 && (hold_first || $urandom_range(99) < valid_percent)) begin
-        packet = list_front(sending(l));
-        in_valid[l] = 1'b1;
-        in_last[l]  = (word_index[l] + 1) * 8 == packet_size[packet];
-        for (int b = 0; b < 8; b++) in_data[l*64 + 63 - 8*b -: 8] = pool[packet_start[packet] + word_index[l] * 8 + b];
-      end else begin
-        in_valid[l]        = 1'b0;
-        in_last[l]         = 1'($urandom_range(1));
-        in_data[l*64 +: 64] = {$urandom, $urandom};
-      end
+        if (list_size(sending(l)) > 0 && (hold_first || $urandom_range(99) < valid_percent)) begin
+          packet = list_front(sending(l));
+          in_valid[l] = 1'b1;
+          in_last[l]  = (word_index[l] + 1) * 8 == packet_size[packet];
+          for (int b = 0; b < 8; b++) in_data[l*64 + 63 - 8*b -: 8] = pool[packet_start[packet] + word_index[l] * 8 + b];
+        end else begin
+          in_valid[l]        = 1'b0;
+          in_last[l]         = 1'($urandom_range(1));
+          in_data[l*64 +: 64] = {$urandom, $urandom};
+        end
 
-      fire[l] = in_valid[l] & in_ready[l];
+        fire[l] = in_valid[l] & in_ready[l];
+      end
     end
   end
 
@@ -503,29 +507,30 @@
   bit      update_fire    = 1'b0;
   int      update_percent = 60;
 
-  always @(negedge clk_table) begin
-    if (update_fire) begin
-      history.push_back(offered);
-      offered_valid = 1'b0;
-      accepted++;
+  always @(negedge clk_table)
+    if (!by_hand) begin
+      if (update_fire) begin
+        history.push_back(offered);
+        offered_valid = 1'b0;
+        accepted++;
+      end
+      if (!offered_valid && to_update.size() > 0) begin
+        offered       = to_update.pop_front();
+        offered_valid = 1'b1;
+      end
+      if (offered_valid && (hold_first || $urandom_range(99) < update_percent)) begin
+        upd_valid   = 1'b1;
+        upd_table   = 2'(offered.table_id);
+        upd_address = 10'(offered.address);
+        upd_data    = offered.data;
+      end else begin
+        upd_valid   = 1'b0;
+        upd_table   = 2'($urandom);
+        upd_address = 10'($urandom);
+        upd_data    = {$urandom, $urandom};
+      end
+      update_fire = upd_valid & upd_ready;
     end
-    if (!offered_valid && to_update.size() > 0) begin
-      offered       = to_update.pop_front();
-      offered_valid = 1'b1;
-    end
-    if (offered_valid && (hold_first || $urandom_range(99) < update_percent)) begin
-      upd_valid   = 1'b1;
-      upd_table   = 2'(offered.table_id);
-      upd_address = 10'(offered.address);
-      upd_data    = offered.data;
-    end else begin
-      upd_valid   = 1'b0;
-      upd_table   = 2'($urandom);
-      upd_address = 10'($urandom);
-      upd_data    = {$urandom, $urandom};
-    end
-    update_fire = upd_valid & upd_ready;
-  end
 
   // Table contents that give the traffic a mix of outcomes
   function automatic logic [15:0] protocol_entry(input int address);
@@ -685,6 +690,137 @@
   always @(negedge clk_table)
     if (watching && (!rst_table_n || !rst_parse_n) && upd_ready) fail("upd_ready high during a reset");
 
+  // Update slot stimulus. The test sequence drives the pins itself: one
+  // protocol table update is taken at a table edge in the middle of a parse
+  // cycle, and the last word of a header in every lane is taken at the next
+  // parse edge. The update reaches the parse side through the FIFO's two-flop
+  // synchronizer, so its slot is the cycle after that edge, in which every
+  // lane holds its complete header.
+  realtime parse_rise = 0.0;
+  int      slot_packet [NUM_LANES];
+
+  always @(posedge clk_parse) parse_rise = $realtime;
+
+  task automatic drive_word(input int lane, input int packet, input int index);
+    in_valid[lane] = 1'b1;
+    in_last[lane]  = (index + 1) * 8 == packet_size[packet];
+    for (int b = 0; b < 8; b++) in_data[lane*64 + 63 - 8*b -: 8] = pool[packet_start[packet] + index * 8 + b];
+  endtask
+
+  task automatic meet_slot(input string label);
+    update_t u;
+    int      words [NUM_LANES];
+    int      most;
+    int      tries;
+    realtime period;
+    realtime phase;
+
+    // Send all but the last word of a new packet on every lane
+    most = 0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      slot_packet[l] = make_packet();
+      words[l]       = packet_size[slot_packet[l]] / 8;
+      if (words[l] > most) most = words[l];
+    end
+    for (int w = 0; w < most; w++) begin
+      @(negedge clk_parse);
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (w < words[l] - 1) begin
+          if (!in_ready[l]) fail($sformatf("%s: lane %0d is not ready for word %0d", label, l, w));
+          drive_word(l, slot_packet[l], w);
+        end else in_valid[l] = 1'b0;
+      end
+    end
+
+    // Offer the update where its table edge falls mid-cycle of the parse clock
+    u.table_id = 0;
+    u.address  = $urandom_range(1023);
+    u.data     = 64'(protocol_entry(u.address));
+    period     = parse_ns * parse_scale;
+    tries      = 0;
+    do begin
+      @(negedge clk_table);
+      phase = $realtime + table_ns * table_scale / 2.0 - parse_rise;
+      phase = phase - period * $floor(phase / period);
+      tries++;
+    end while ((phase < 0.3 * period || phase > 0.7 * period || !upd_ready) && tries < 1000);
+    if (tries == 1000) begin
+      fail($sformatf("%s: no table edge fell in the middle of a parse cycle", label));
+      return;
+    end
+    upd_valid   = 1'b1;
+    upd_table   = 2'(u.table_id);
+    upd_address = 10'(u.address);
+    upd_data    = u.data;
+
+    // Take the update, then the last words at the next parse edge
+    @(posedge clk_table);
+    history.push_back(u);
+    accepted++;
+    for (int l = 0; l < NUM_LANES; l++) drive_word(l, slot_packet[l], words[l] - 1);
+    fork
+      begin
+        @(negedge clk_table);
+        upd_valid = 1'b0;
+      end
+    join_none
+    @(posedge clk_parse);
+    for (int l = 0; l < NUM_LANES; l++) begin
+      list_push(waiting(l), slot_packet[l]);
+      sent++;
+    end
+    @(negedge clk_parse);
+    in_valid = '0;
+
+    // Return in the slot's cycle
+    @(posedge clk_parse);
+  endtask
+
+  // Check that the slot is where the stimulus expects it. A header that is
+  // complete in an update slot issues one cycle later, so in_ready stays low
+  // one cycle longer than after a header that met no slot.
+  task automatic probe_slot();
+    bit waited [NUM_LANES];
+    by_hand = 1'b1;
+    meet_slot("update slot probe");
+    @(negedge clk_parse);
+    @(negedge clk_parse);
+    for (int l = 0; l < NUM_LANES; l++) waited[l] = !in_ready[l];
+    @(negedge clk_parse);
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (!waited[l]) fail($sformatf("update slot probe: lane %0d took its header with no wait, so it met no update slot", l));
+      else if (!in_ready[l]) fail($sformatf("update slot probe: lane %0d still holds its header a cycle after the update slot", l));
+    end
+    $display("%0t ns: the header in every lane waited out the update slot", $time);
+    by_hand = 1'b0;
+    drain("update slot probe");
+  endtask
+
+  // Lower reset pins in the middle of the update slot, hold them, then release
+  task automatic reset_in_slot(input bit parse_pin, input bit table_pin, input string label);
+    $display("%0t ns: %s", $time, label);
+    by_hand = 1'b1;
+    meet_slot(label);
+
+    // Lower the pins three quarters into the slot's cycle
+    @(negedge clk_parse);
+    #(parse_ns * parse_scale / 4.0);
+    if (parse_pin) rst_parse_n = 1'b0;
+    if (table_pin) rst_table_n = 1'b0;
+    @(negedge clk_table); #0.1;
+    open_reset(!parse_pin);
+
+    // Hold for six cycles of each clock, then release
+    wait_parse(6);
+    repeat (6) @(posedge clk_table);
+    #0.1;
+    rst_table_n = 1'b1;
+    @(posedge clk_parse); #0.1;
+    rst_parse_n = 1'b1;
+    by_hand = 1'b0;
+    drain(label);
+  endtask
+
   // Watchdog
   initial begin
     #1;
@@ -814,6 +950,16 @@
     @(posedge clk_parse); #0.1;
     rst_parse_n = 1'b1;
     drain("overlapping resets");
+
+    // Each reset pin lowered in the middle of an update slot, with steady clocks
+    $display("%0t ns: resets in an update slot", $time);
+    drifting = 1'b0;
+    wait_parse(4);
+    probe_slot();
+    reset_in_slot(1'b0, 1'b1, "table reset in an update slot");
+    reset_in_slot(1'b1, 1'b0, "parse reset in an update slot");
+    reset_in_slot(1'b1, 1'b1, "both resets in an update slot");
+    drifting = !steady;
 
     $display("%0t ns: final traffic", $time);
     traffic(TRAFFIC_PACKETS);

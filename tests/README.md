@@ -136,8 +136,13 @@ both periods drifting in the later phases). The bench reads the kit's own
 SRAM and cell models and checks every result record against its reference
 model, through normal traffic with stalls, table updates during traffic, a
 reset of each clock domain alone in mid-traffic, and a transfer in the first
-cycle after each reset ends. A run passes only when its log has the line
-`BENCH PASS`. A missing Verilator or kit stops the script with an error.
+cycle after each reset ends. Each reset pin, alone and then both together, is
+also lowered in the middle of a parse cycle in which an update slot is due and
+every lane holds a complete header. An assertion in `hparse` fails the run if
+the update slot, the protocol table's write or a lane's issue changes at any
+time other than a rising edge of `clk_parse`. A run passes only when its log
+has the line `BENCH PASS`. A missing Verilator or kit stops the script with an
+error.
 
 ## Planted faults
 
