@@ -99,7 +99,9 @@ module pb_scheduler #(
   always_ff @(posedge clk)
     if (head_slot) charge_length <= head_length;
 
-  // Update deficits behind their own gate
+  // Update deficits behind their own gate. The reset enters the enable as it
+  // is asserted; the gate clocks only deficits that this reset clears, and the
+  // reset is still high at the edge after any racing one.
   pb_clock_gate u_deficit_gate (
     .clk       (clk),
     .enable    (reset | advance | charge),

@@ -108,7 +108,9 @@ module pb_statistics #(
         handoff_phase : assert ({handoff_enqueued, handoff_dropped, handoff_dequeued, handoff_words, handoff_any}
                                 == handoff_before);
 
-    // Count on the statistics clock, one gate per queue
+    // Count on the statistics clock, one gate per queue. The reset enters the
+    // enable as it is asserted, which is safe because the gate clocks only
+    // counters that this reset clears.
     pb_clock_gate u_bank_gate (
       .clk       (clk_stats),
       .enable    (stats_reset | handoff_any),
