@@ -33,7 +33,7 @@ block with a long net from a clock port to a clock mux, the pass driver's
 settings checks, and a tiny IHP SG13G2 block on which every time the tool
 writes is checked to be in ps), the check that the
 frozen block sources are unchanged, the header parser's testbench
-(`tests/hparse_bench.sh`, lint and eight self-checking runs in Verilator),
+(`tests/hparse_bench.sh`, lint and ten self-checking runs in Verilator),
 and the tool end to end on the reduced
 packet buffer: the stock flow, the tree pass, the stock routing of the edited
 tree, the route pass, the bar table against the baseline, the gain check
@@ -70,6 +70,17 @@ noise step, are printed and kept in `build/signoff/*.status`, except the
 tool variant's frozen check, which decides.
 
 ## Status
+
+The sources of both test blocks changed after every full-size figure in this
+section. In the packet buffer a packet cut by a core reset is now closed when
+its egress output is stalled, the statistics hand-off registers change only
+on a hand-off edge in reset too, the schedulers see the core reset only from
+a clock edge, and the block has 128 cells and 24-bit statistics counters to
+bring it to about 45,000 cells. In the header parser every register and SRAM
+input sees a reset only from an edge of its own clock. The frozen manifests
+were written again for these sources, and no full-size layout of them has
+run to the end yet (known issue 23), so the release 1.0 and head figures
+below are of the earlier sources, up to commit af01403.
 
 Release 1.0 does not meet every bar, and its figures come from commit
 33a6667 alone. The release run (`make full` on the 750 ps baseline, from a
@@ -616,3 +627,10 @@ Every open item is in the known issues below.
    no-edit rerun was stopped to free memory for the packet buffer's
    detailed routes. The result (tool_route) has the baseline's two markers
    and no other, so the tool adds no DRC violation there.
+23. No full-size layout of the current sources of the packet buffer, the
+   scheduler drop or the header parser has run to the end, so none of their
+   baselines is recorded and the tool has not run on them. Every full-size
+   figure in this file is of the earlier sources. The earlier packet buffer
+   had 59,950 cells routed against the requirements' about 45,000
+   (`runs/pktbuf/12-baseline-750.md`). The current configuration synthesizes
+   to 41,495 cells in the flow, and its routed count is not yet known.

@@ -130,9 +130,10 @@ The judge cases start from the figures of the full-size route pass, which must b
 ## Header parser testbench
 
 `tests/hparse_bench.sh` lints both tops of the header parser with Verilator
-and runs the self-checking testbench of `tb/hparse` on each top at four clock
+and runs the self-checking testbench of `tb/hparse` on each top at five clock
 settings (table clock at 3.1, 13 and 37 ns, and both clocks at 7.3 ns, with
-both periods drifting in the later phases). The bench reads the kit's own
+both periods drifting in the later phases, and the signed-off periods of
+9.6 and 12.5 ns held steady). The bench reads the kit's own
 SRAM and cell models and checks every result record against its reference
 model, through normal traffic with stalls, table updates during traffic, a
 reset of each clock domain alone in mid-traffic, and a transfer in the first
