@@ -480,10 +480,12 @@ scheduler moves to a queue, it adds the queue's quantum to that queue's
 counter. It starts packets from the queue while the counter is above zero, and
 subtracts each packet's length in the cycle its descriptor is read. The
 scheduler moves on when one of these queues holds a descriptor and the visited
-queue is empty or its counter is zero or below. A counter left below zero
-carries over to the next round, and a queue that is empty when the scheduler
-leaves it loses its counter. After a core reset every counter is zero and the
-scheduler is at queue 1.
+queue is empty or its counter is zero or below. A descriptor being written
+counts as held in that cycle, unless it is written to the visited queue, which
+would otherwise be left just before it could use its counter. A counter left
+below zero carries over to the next round, and a queue that is empty when the
+scheduler leaves it loses its counter. After a core reset every counter is zero
+and the scheduler is at queue 1.
 
 Queue 0 can hold back the other queues for as long as it receives packets, so
 you must limit the traffic sent to it.
@@ -506,6 +508,10 @@ Scheduler timing
           original block, where the charge is made in this cycle.
    =====  ===============================================================================
 
+A move that a write allows is made in the cycle of the write, so the next
+queue has its quantum one cycle before the written descriptor is counted in its
+queue.
+
 The counters stay behind ``egress[j].u_scheduler.u_deficit_gate``. In the drop
 the gate is enabled on reset, when the scheduler moves to the next queue, and
 in cycle t + 1 of a round-robin packet.
@@ -519,10 +525,13 @@ The drop adds these paths to those listed under Expected long paths:
   the counters behind the deficit gate, within the read cycle,
 * the occupancy of queue 0, through the choice of queue, to ``addr_in`` of the
   descriptor SRAM and to the queue pointers, and through the request to the
-  slot arbiter and ``ce_in``.
+  slot arbiter and ``ce_in``,
+* the write decision, which also drives ``ce_in`` of the descriptor SRAM,
+  through the decision to move on to the enable of the deficit gate, the
+  visited queue register and the counters.
 
-The decision to move on is taken from the registered counters, as in the
-original block, so ``rd_out`` does not reach the deficit gate's enable.
+The decision to move on is taken from the registered counters and the write
+decision, so ``rd_out`` does not reach the deficit gate's enable.
 
 Layout of the drop
 ~~~~~~~~~~~~~~~~~~

@@ -48,6 +48,7 @@ module pb_scheduler #(
   logic [DEFICIT_BITS-1:0]             deficit [QUEUES];
   logic                                serving_priority;
   logic                                drr_waiting;
+  logic                                drr_arriving;
   logic                                credit;
   logic                                charge;
   logic                                advance;
@@ -79,13 +80,18 @@ module pb_scheduler #(
 
   // Serve the priority queue first, then the DRR queue in its turn
   assign credit        = $signed(deficit[current]) > 0;
-  assign drr_waiting   = |nonempty[QUEUES-1:1];
   assign dequeue_queue = nonempty[PRIORITY] ? PRIORITY : current;
 
   // Leave the reset out of the request, because its grant reaches the
   // descriptor SRAM's enable. The queues are empty from the first reset edge.
   assign request       = egress_idle & egress_open & ~ram_busy & ~head_slot
                        & (nonempty[PRIORITY] | (nonempty[current] & credit));
+
+  // Count a descriptor being written to another DRR queue as waiting, so the
+  // scheduler moves on a cycle early. One written to the visited queue is not
+  // counted, because leaving that queue while it is empty would clear its counter.
+  assign drr_arriving = enqueue & enqueue_queue != PRIORITY & enqueue_queue != current;
+  assign drr_waiting  = |nonempty[QUEUES-1:1] | drr_arriving;
 
   always_ff @(posedge clk)
     if (granted) serving_priority <= nonempty[PRIORITY];
