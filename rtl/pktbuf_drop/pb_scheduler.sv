@@ -106,7 +106,9 @@ module pb_scheduler #(
     if (reset)        current <= FIRST_DRR;
     else if (advance) current <= following;
 
-  // Update deficits behind their own gate
+  // Update deficits behind their own gate. The reset enters the enable as it
+  // is asserted; the gate clocks only deficits that this reset clears, and the
+  // reset is still high at the edge after any racing one.
   pb_clock_gate u_deficit_gate (
     .clk       (clk),
     .enable    (reset | advance | charge),
