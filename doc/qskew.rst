@@ -851,8 +851,9 @@ among them, are in ``flow/DESIGN/qskew.env``. The steps are:
    * - ``flow``
      - runs the stock flow's routing and finishing on the ``tool`` variant
    * - ``route``
-     - the route pass on the routed ``tool`` variant, into ``tool_route``
-       (below)
+     - the route pass on the routed ``tool`` variant, or on the routed
+       ``base`` variant where the ``tool`` variant breaks a bar, into
+       ``tool_route`` (below)
    * - ``rerun``
      - puts the routed ``base`` variant through the route pass's apply and
        ECO route with an empty change list, into ``rerun``, and measures it.
@@ -898,8 +899,18 @@ The script reads a few settings from the environment as well:
      - the last stage that the ``flow`` step runs on the ``tool`` variant
        (``gds`` to stream it for signoff's layout checks)
 
-The route pass extracts, measures and exports its start, writes the pass's
-reference from that export, and then works in rounds, each applied and
+The route pass first extracts and measures the routed ``tool`` variant and
+compares it with ``base`` on every bar but target TNS, as the ``check`` step
+does (``qskew::broken_bars``). The stock routing of the tree pass's result
+reroutes every net, so it can leave a data path slower than in ``base``,
+which no clock edit reaches. Where the ``tool`` variant breaks such a bar
+(setup WNS worse where negative, a setup, slew, capacitance or fanout
+violation count above the base's, any hold, clock-net or clock-pin
+violation, or area over 2%), the pass starts from the routed ``base``
+variant instead, lists the broken bars in ``route/tool_breaks.txt``, and
+leaves the tree pass's edits out of ``tool_route``. ``route/start_variant``
+names the variant it started from. The pass then exports its start, writes
+the pass's reference from that export, and works in rounds, each applied and
 routed as an ECO, extracted, measured and judged against the result it
 would replace (see Measuring the bars). A round that the judge keeps
 becomes the input of the next.

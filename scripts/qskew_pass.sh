@@ -769,6 +769,24 @@ route_pass() {
   measure_all "$input" "$dir/start.spef" "$dir/start"
   step_time "$dir" "start extract and measure" "$start"
 
+  # Start from the routed baseline instead when the stock routing of the tree
+  # pass's result breaks a bar other than target TNS. That routing reroutes
+  # every net, and a data path it slows is out of a clock edit's reach.
+  local start_variant=tool breaks
+  breaks=$(tclsh "$root/scripts/qskew_call.tcl" qskew::broken_bars "$work/measure/base" "$dir/start") \
+    || { say "the bars of the tool variant cannot be read against the baseline"; return 1; }
+  if [ -n "$breaks" ]; then
+    say "the tool variant breaks bars that the baseline meets, so the route pass starts from the baseline:"
+    echo "$breaks" | sed 's/^/  /'
+    echo "$breaks" > "$dir/tool_breaks.txt"
+    start_variant=base
+    input=$results/base/6_final.odb
+    rm -rf "$dir/start"
+    cp -r "$work/measure/base" "$dir/start"
+    cp "$work/measure/base.spef" "$dir/start.spef"
+  fi
+  echo "$start_variant" > "$dir/start_variant"
+
   # Export the start once: the mend keeps the timing arcs it gives, round 1
   # solves on it when the mend is not kept, and the pass's floors come from it
   start=$(date +%s)
@@ -858,12 +876,16 @@ route_pass() {
   mkdir -p "$variant"
   rm -f "$variant"/*.odb "$variant"/*.sdc
   cp "$odb" "$variant/6_final.odb"
-  cp "$results/tool/6_final.sdc" "$variant/6_final.sdc"
+  cp "$results/$start_variant/6_final.sdc" "$variant/6_final.sdc"
   : > "$work/route.edited"
   for round in "${kept[@]}"; do
     cat "$dir/$round/edited.list" >> "$work/route.edited"
   done
-  cat "$work/tool.edited" "$work/route.edited" > "$work/tool_route.edited"
+  if [ "$start_variant" = tool ]; then
+    cat "$work/tool.edited" "$work/route.edited" > "$work/tool_route.edited"
+  else
+    cp "$work/route.edited" "$work/tool_route.edited"
+  fi
   printf '%s\n' "${kept[@]}" | sed '/^$/d' > "$dir/kept.txt"
   say "route pass keeps ${kept[*]:-its start} ($odb)"
   stream tool_route
@@ -871,7 +893,7 @@ route_pass() {
 
   # The stock flow's routing moves clock gates of the tree too, in the
   # baseline as well, so the route pass is held to its own start and edits
-  frozen_config tool_route tool/6_final.odb route.edited
+  frozen_config tool_route "$start_variant/6_final.odb" route.edited
   step_time "$dir" "route pass" "$begin"
 }
 
@@ -909,8 +931,10 @@ EOF
 # scene
 noise() {
   local dir=$work/noise pass=$work/route scene name round rounds changes spef
-  local start_odb=$results/tool/6_final.odb result_odb=$results/tool_route/6_final.odb
-  [ -f "$pass/start.spef" ] && [ -f "$result_odb" ] || { say "no route pass to measure (run the route pass first)"; return 1; }
+  local start_odb result_odb=$results/tool_route/6_final.odb
+  [ -f "$pass/start.spef" ] && [ -f "$result_odb" ] && [ -s "$pass/start_variant" ] \
+    || { say "no route pass to measure (run the route pass first)"; return 1; }
+  start_odb=$results/$(cat "$pass/start_variant")/6_final.odb
   rm -rf "$dir"; mkdir -p "$dir"
 
   # Gather the kept rounds' records under one header

@@ -404,6 +404,18 @@ proc qskew::check_result {base_dir result_dir} {
   if {[qskew::milli $after] <= [qskew::milli $before]} {
     lappend broken [format "target TNS not cut: %.3f -> %.3f" $before $after]
   }
+  lappend broken {*}[qskew::other_bars $base $result $base_dir $timed]
+  if {[llength $broken]} {
+    error "qskew::check_result: [join $broken {; }]"
+  }
+  return [format "qskew::check_result: target TNS %.3f -> %.3f (%.1f%% of the base), every other bar met" \
+    $before $after [expr {[qskew::milli $after] == 0 ? 0.0 : 100.0 * $after / $before}]]
+}
+
+# The bars other than target TNS that a result breaks against the base, one
+# line each
+proc qskew::other_bars {base result base_dir timed} {
+  set broken {}
   foreach scene $timed {
     set was [dict get $base $scene setup_wns]
     set now [dict get $result $scene setup_wns]
@@ -425,9 +437,22 @@ proc qskew::check_result {base_dir result_dir} {
   set first [lindex $timed 0]
   set growth [expr {100.0 * ([dict get $result $first cell_area] - [dict get $base $first cell_area]) / [dict get $base $first cell_area]}]
   if {$growth > 2.0} { lappend broken [format "cell area +%.4f%%, over 2%%" $growth] }
-  if {[llength $broken]} {
-    error "qskew::check_result: [join $broken {; }]"
+  return $broken
+}
+
+# The bars other than target TNS that the figures in result_dir break
+# against those in base_dir, one per line; nothing when every bar is met
+proc qskew::broken_bars {base_dir result_dir} {
+  set base [qskew::read_figures $base_dir base_paths]
+  set result [qskew::read_figures $result_dir result_paths]
+  foreach scene [dict keys $base] {
+    if {![dict exists $result $scene]} { error "qskew::broken_bars: $result_dir has no scene $scene, which $base_dir has" }
   }
-  return [format "qskew::check_result: target TNS %.3f -> %.3f (%.1f%% of the base), every other bar met" \
-    $before $after [expr {[qskew::milli $after] == 0 ? 0.0 : 100.0 * $after / $before}]]
+  set timed [qskew::timed_scenes $base]
+  foreach scene $timed {
+    foreach side {base result} {
+      qskew::require_figures [dict get [set ${side}_paths] $scene] [dict get [set $side] $scene] cell_area
+    }
+  }
+  join [qskew::other_bars $base $result $base_dir $timed] "\n"
 }

@@ -38,7 +38,8 @@ and the tool end to end on the reduced
 packet buffer: the stock flow, the tree pass, the stock routing of the edited
 tree, the route pass, the bar table against the baseline, the gain check
 (`qskew_pass.sh pktbuf_small check`, which fails unless the result cuts the
-baseline's target TNS and breaks no other bar), and signoff's timing and
+baseline's target TNS and breaks no other bar, and which runs as a known miss,
+known issue 24), and signoff's timing and
 frozen checks on the result. Last it plants the faults of
 `tests/cases/planted_faults.tsv` in copies of the tree and fails unless a
 check catches each (`make planted`). `make unit` runs the engine tests alone.
@@ -634,3 +635,17 @@ Every open item is in the known issues below.
    had 59,950 cells routed against the requirements' about 45,000
    (`runs/pktbuf/12-baseline-750.md`). The current configuration synthesizes
    to 41,495 cells in the flow, and its routed count is not yet known.
+24. The reduced packet buffer's gain check fails and runs in CI as a known
+   miss (`tests/known_miss.sh`), which passes only while the check fails on
+   target TNS alone. On the current sources its 560 ps baseline has target
+   TNS -111.4 ps a slow scene (3 failing targets) and setup WNS -83.7 ps
+   (113 violations), at a scheduler's deficit register. The tree pass cut
+   target TNS to -66.0 ps, but the stock routing of its result left the
+   deficit path 1.3 ps slower (WNS -85.0 ps) and six plain registers newly
+   failing by 0.3 to 2.3 ps, which no clock edit reaches. The route pass
+   now starts from the routed baseline whenever the tool variant breaks a
+   bar other than target TNS (user guide, Running a pass), and there the
+   engine finds no edit that keeps every hard constraint (two chains), so
+   the result equals the baseline. These figures come from a CI run of
+   commit 2339071 and a route pass run again on its build folder with the
+   new start rule.

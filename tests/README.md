@@ -118,6 +118,7 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `good`, `rc_scale_good`, `port_route_allowance_good`, bad settings, `env_missing`, `tree_limit_*` (settings) | `tcl/settings_check.sh` runs `scripts/qskew_pass.sh`, or the pass script given as its argument, on a throwaway design under `build/settings-tests` whose scripts are linked from the checkout. Good settings must reach the step, also with a `QSKEW_RC_SCALE` of `slow 1.12 fast 0.88 typical 1.0`. A guard, displacement or halo that is not a number, a fanout limit that is not a whole number, a missing SDC and a missing `qskew.env` must each stop the pass with a non-zero status and a message that names the setting, before any file or folder is written. So must a `QSKEW_RC_SCALE` with an unknown corner, a corner without its factor, a factor that is not a number, a factor ahead of its corner, or a factor run into the next corner (`slow 1.12fast 0.88`), and the message must name `QSKEW_RC_SCALE`. A `QSKEW_PORT_ROUTE_ALLOWANCE` of 1.5 must be accepted, and one that is not a number (`two`), is negative (`-1`) or has a unit (`1ps`) must stop the pass in the same way. The `tree_limit_*` checks copy the tiny block's tree database from `build/tiny` into two such designs, with `QSKEW_MEAN_SHIFT` at 3 ps and an allowance of 1.25 ps or 5 ps, and run the tree pass until a stand-in engine stops it at the solve. The limit in the pass's line `tree pass mean shift limit` and the `mean_shift` limit of the merged snapshot must both be 1.75 ps, and 0 ps where the allowance exceeds the bound. A missing tree database fails them. |
 | `write*`, `tool.*` (tool manifest) | `tcl/frozen_tool_check.sh` clones the checkout into `build/frozen-tool-tests`, with its working changes committed in the clone, and runs `scripts/check_frozen.sh` there on the scheduler drop, whose `qskew.env` sources the packet buffer's. `--write-tool pktbuf_drop` must refuse, and write no manifest, while an engine source or the sourced `flow/pktbuf/qskew.env` differs from the commit. On a clean clone it must write `tool.sha256`, which verifies and lists the engine, Tcl, pass script and both settings files, and `tool.commit` with the clone's commit. `--tool pktbuf_drop` must then exit with 0 and say that the tool is as frozen. With a changed engine source, an added Tcl file, the changed sourced settings, a removed Tcl file, all three at once, and the three committed, it must exit with 0, name each such file and no unchanged one. A missing manifest, a missing commit file, an empty manifest and no block must each give exit 1. |
 | `all_met`, `missed.*`, `missing.*`, `duplicated.*`, `unreadable.*`, `joined.*`, `not_applicable.*` (bar verdict) | `tcl/bars_verdict_check.sh` runs `scripts/bars_verdict.sh` on bar tables derived from `cases/bars/met.txt` (every bar met) and `cases/bars/pktbuf.txt` (a full-size table trimmed to six figure rows, its bar lines as written). A table with every bar met, and one whose tool variant line alone reads EXCEEDED or is missing, must give exit 0, as must a target TNS line that reads that the bar does not apply. Each of the seven bars missed (NOT MET, NOT MET with its list, EXCEEDED) must give exit 1 and be printed as missed by name. A bar line missing, repeated, cut short, without a verdict, run together with the line before it, or a cell area line that claims the bar does not apply, must give exit 1 and name the bar, and so must an empty, missing or unnamed table. |
+| `listed.*`, `other.alone`, `passes`, `silent.failure`, `unparsed.failure`, `usage` (known miss) | `tcl/known_miss_check.sh` runs `tests/known_miss.sh`, which CI wraps around the reduced block's gain check, on stand-in commands. A check that fails on the listed item alone must give exit 0. One that also fails on another item, fails on another item alone, passes, fails with no message or with an unparsed one must give exit 1, and a call without the `--` separator exit 2. |
 | `extract`, `scaled.*`, `typical.*`, `unscaled.*`, `*_unit.refused`, `no_unit.unscaled`, `extract.failed`, `corner.*`, `sessions.*` (capacitance scale) | `tcl/rc_scale_check.sh` takes the shell functions and scene lists out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and runs the pass's `extract` with `openroad` replaced by a stand-in that writes the hand-written SPEF of `cases/rc_scale`. With `QSKEW_RC_SCALE` at `slow 1.12 fast 0.88`, and at `typical 1.05`, each corner named must get a copy that holds every line of the extracted file but the `*C_UNIT 1 PF` line of its header, which must give the factor in PF, and the extracted file must stay as it was written. With the setting unset no copy may be written. A header whose unit line is missing, is in FF, or stands only below the body must stop the extraction with a message that names `C_UNIT` and leave no copy, while with no scale the unit is not read. A failed extraction fails the step. `corner_spef` must give the copy of a named corner, the extracted file for any other corner or with the setting unset, and nothing where the pass has no parasitics. The `sessions.*` checks run the pass's `measure_all`, `export_all` and `mend_clock_nets` with both modes and every typical scene, and each of the 14 sessions must be handed its own corner's file, which must exist. |
 | `real.count`, `none`, `insert.*`, `resize.*`, `remove.in_net`, `move.*`, `foreign`, `supplies`, `all`, `script.*` (antenna records) | `tcl/antenna_records_check.sh`, which `tcl/run.sh` calls, takes `antenna_records` and the antenna check that calls it out of `scripts/qskew_route_apply.tcl`, or out of the script given as its argument, because the script's main body runs on source. `tcl/antenna_records_check.tcl` fills in the list of `cases/antenna_records` from the tiny block's tree database (an insert in front of `lane[0].u_ram`, a resize of the lane gates' leaf driver, the removal of a buffer that drives registers alone, and a move of `half[1].u_gate_out/CLK` onto the other egress leaf), applies it with `qskew::apply` and connects the supplies, as the route apply does before its checks. `check_antennas` is then a stand-in that finds a violation only on the nets that a case gives. A record must be named when a net that it names, or a signal net of its own instance, is in violation: the insert for its new net or the net that drives it, the resize for its input or its output net, neither of which the record names, the removal for its input net, and the move for the net it leaves or the net it joins. No record may be named for the other nets of the SRAM and the clock gate whose pins the insert and the move name, for the gated clock of a lane gate, or for the supplies, and with the nets of every record in violation each record must be named once. A move has no instance of its own, and the pin's instance does not count, a case that the user guide does not settle. Given a rise from 3 to 5 violations, the script's antenna check must write one `exclude NAME REASON` record for each record named, with its instance or pin and a reason that gives its line and the antenna violation, and must stop with an error, also without `QSKEW_REJECTED`. At equal counts it must name nothing. `real.count` shows on the routed tiny block that the real `check_antennas -net` returns a count, as the stand-in does. No case routes an edit that really adds an antenna violation. |
 | `plant`, `input.drc`, `route`, `result`, `result.drc` (route crossing) | `tcl/route_crossing_check.sh` removes the fillers of the routed tiny IHP SG13G2 block in a scratch session and finds free sites for an `sg13g2_buf_1` whose input pin has every Metal2 track over it taken by the wire of an untouched net, for an insert in front of the nearest register clock pin. The route apply must write its output, keep the buffer on the planted sites, name every crossing net among those it routes again, and leave every net routed, with no violation in a fresh DRC check that the input lacks. Before the route apply routed crossing nets again, this case left two Metal Spacing violations on Metal2 at the buffer's input pin. |
