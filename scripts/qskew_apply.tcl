@@ -1,7 +1,7 @@
 # quinag-skew change list apply
 # Usage: QSKEW_ODB (input), QSKEW_CHANGES and QSKEW_OUT (output database) set, with QSKEW_BUFFERS (the clock
-# buffer list, needed by inserts and resizes), QSKEW_GATES (the gate list, needed by gate resizes), QSKEW_MAX_DISPLACEMENT (um) and QSKEW_EDITED (list of edited
-# instances) optional, then openroad -exit -no_init scripts/qskew_apply.tcl
+# buffer list, needed by inserts and resizes), QSKEW_GATES (the gate list, needed by gate resizes), QSKEW_MAX_DISPLACEMENT (um), QSKEW_EDITED (list of edited
+# instances) and QSKEW_REJECTED (exclude records of the records it rejects) optional, then openroad -exit -no_init scripts/qskew_apply.tcl
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -35,6 +35,10 @@ if {[catch {
     }
     if {[env_or QSKEW_GATES ""] ne ""} {
         lappend arguments -gates [env_or QSKEW_GATES ""]
+    }
+    if {[env_or QSKEW_REJECTED ""] ne ""} {
+        file delete -force [env_or QSKEW_REJECTED ""]
+        lappend arguments -rejected [env_or QSKEW_REJECTED ""]
     }
     qskew::apply {*}$arguments
 } message]} {

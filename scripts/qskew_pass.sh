@@ -45,6 +45,9 @@ done
 [[ ${QSKEW_MAX_SINK_EDITS:-0} =~ ^[0-9]+$ ]] || pass_error "flow/$design/qskew.env: QSKEW_MAX_SINK_EDITS is '$QSKEW_MAX_SINK_EDITS', not a whole number"
 [[ ${QSKEW_PORT_ROUTE_ALLOWANCE:-0} =~ ^[0-9]+(\.[0-9]+)?$ ]] \
   || pass_error "flow/$design/qskew.env: QSKEW_PORT_ROUTE_ALLOWANCE is '$QSKEW_PORT_ROUTE_ALLOWANCE', not a number at or above 0"
+QSKEW_TREE_APPLY_TRIES=${QSKEW_TREE_APPLY_TRIES:-3}
+[[ $QSKEW_TREE_APPLY_TRIES =~ ^[1-9][0-9]*$ ]] \
+  || pass_error "flow/$design/qskew.env: QSKEW_TREE_APPLY_TRIES is '$QSKEW_TREE_APPLY_TRIES', not a whole number at or above 1"
 [[ ${QSKEW_NODES:-0} =~ ^[01]$ ]] || pass_error "flow/$design/qskew.env: QSKEW_NODES is '$QSKEW_NODES', not 0 or 1"
 rc_scale_pattern='^ *((slow|fast|typical) +[0-9]+(\.[0-9]+)?( +|$))*$'
 [[ ${QSKEW_RC_SCALE:-} =~ $rc_scale_pattern ]] \
@@ -402,20 +405,39 @@ tree_pass() {
     "$(limits tree "$wns" "$(awk -v a="$area" -v p="$QSKEW_TREE_AREA_PCT" 'BEGIN { printf "%.3f", a * p / 100 }')" "$QSKEW_HOLD_STEP_ALLOWANCE" "$mean_shift")"
   step_time "$dir" "export" "$start"
 
-  start=$(date +%s)
-  solve "$dir"
-  step_time "$dir" "solve" "$start"
-
-  # Apply into the tool variant and let the stock flow route it
-  start=$(date +%s)
-  local variant=$results/${QSKEW_TREE_TO:-tool}
+  # Solve and apply into the tool variant, which the stock flow then routes.
+  # Records that the apply rejects, as where legalization moves an insert
+  # too far, are excluded and the engine solves again, a few times at most.
+  local variant=$results/${QSKEW_TREE_TO:-tool} attempt names
   mkdir -p "$variant"
-  rm -f "$variant/4_cts.odb" "$variant/4_cts.sdc"
-  QSKEW_ODB=$input QSKEW_CHANGES=$dir/changes QSKEW_OUT=$variant/4_cts.odb QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
-    QSKEW_EDITED=$dir/edited.list openroad -exit -no_init "$root/scripts/qskew_apply.tcl" > "$dir/apply.log" 2>&1 || {
-      say "apply failed, the tool variant keeps no database:"; tail -n 8 "$dir/apply.log" >&2; return 1; }
+  rm -f "$dir/exclude"
+  for (( attempt = 1; ; attempt++ )); do
+    start=$(date +%s)
+    local exclusions=""
+    [ ! -f "$dir/exclude" ] || exclusions=$dir/exclude
+    solve "$dir" "" $exclusions
+    step_time "$dir" "solve" "$start"
+
+    start=$(date +%s)
+    rm -f "$variant/4_cts.odb" "$variant/4_cts.sdc"
+    if QSKEW_ODB=$input QSKEW_CHANGES=$dir/changes QSKEW_OUT=$variant/4_cts.odb QSKEW_MAX_DISPLACEMENT=$QSKEW_MAX_DISPLACEMENT \
+        QSKEW_EDITED=$dir/edited.list QSKEW_REJECTED=$dir/rejected \
+        openroad -exit -no_init "$root/scripts/qskew_apply.tcl" > "$dir/apply.log" 2>&1; then
+      step_time "$dir" "apply" "$start"
+      break
+    fi
+    say "apply failed:"; tail -n 8 "$dir/apply.log" >&2
+    if [ "$attempt" -ge "$QSKEW_TREE_APPLY_TRIES" ] || ! grep -q '^exclude ' "$dir/rejected" 2>/dev/null; then
+      say "the tool variant keeps no database (attempt $attempt of $QSKEW_TREE_APPLY_TRIES)"
+      return 1
+    fi
+    [ -f "$dir/exclude" ] || awk 'NR == 1 { print "qskew-exclude 1 " $3 }' "$dir/changes" > "$dir/exclude"
+    grep '^exclude ' "$dir/rejected" >> "$dir/exclude"
+    names=$(grep '^exclude ' "$dir/rejected" | awk '{ print $2 }' | paste -sd' ')
+    say "excluded from the next solve: $names"
+    cp "$dir/changes" "$dir/changes.attempt$attempt"
+  done
   cp "$results/${QSKEW_TREE_FROM:-base}/4_cts.sdc" "$variant/4_cts.sdc"
-  step_time "$dir" "apply" "$start"
 
   # Re-time the edited tree against the prediction
   start=$(date +%s)
