@@ -294,6 +294,14 @@ Settings
        constraint. Time is reported and never decides how many rounds run
        or which is kept, so one commit gives one result on a busy machine
        and an idle one
+   * - ``QSKEW_TREE_APPLY_TRIES``
+     - unset (3)
+     - unset (3)
+     - the number of times the tree pass solves and applies, at least 1.
+       After a failed apply the records that it rejects (an insert that
+       legalization moves beyond ``QSKEW_MAX_DISPLACEMENT``, for instance)
+       are excluded and the engine solves again. The pass stops with no
+       tool variant when an apply names no record or the tries are spent
    * - ``QSKEW_MEND_TNS_LOSS_PCT``
      - 1
      - 1
