@@ -914,8 +914,8 @@ reroutes every net, so it can leave a data path slower than in ``base``,
 which no clock edit reaches. Where the ``tool`` variant breaks such a bar
 (setup WNS worse where negative, a setup, slew, capacitance or fanout
 violation count above the base's, any hold, clock-net or clock-pin
-violation, or area over 2%), the pass starts from the routed ``base``
-variant instead, lists the broken bars in ``route/tool_breaks.txt``, and
+violation, or area over 2%) and ``base`` meets it, the pass starts from the
+routed ``base`` variant instead, lists the broken bars in ``route/tool_breaks.txt``, and
 leaves the tree pass's edits out of ``tool_route``. ``route/start_variant``
 names the variant it started from. The pass then exports its start, writes
 the pass's reference from that export, and works in rounds, each applied and

@@ -441,7 +441,8 @@ proc qskew::other_bars {base result base_dir timed} {
 }
 
 # The bars other than target TNS that the figures in result_dir break
-# against those in base_dir, one per line; nothing when every bar is met
+# against those in base_dir and that base_dir itself meets, one per line;
+# nothing when there is none
 proc qskew::broken_bars {base_dir result_dir} {
   set base [qskew::read_figures $base_dir base_paths]
   set result [qskew::read_figures $result_dir result_paths]
@@ -454,5 +455,13 @@ proc qskew::broken_bars {base_dir result_dir} {
       qskew::require_figures [dict get [set ${side}_paths] $scene] [dict get [set $side] $scene] cell_area
     }
   }
-  join [qskew::other_bars $base $result $base_dir $timed] "\n"
+  set own {}
+  foreach item [qskew::other_bars $base $base $base_dir $timed] {
+    lappend own [lrange [split $item] 0 1]
+  }
+  set broken {}
+  foreach item [qskew::other_bars $base $result $base_dir $timed] {
+    if {[lrange [split $item] 0 1] ni $own} { lappend broken $item }
+  }
+  join $broken "\n"
 }
