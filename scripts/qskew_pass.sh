@@ -803,9 +803,11 @@ route_pass() {
     echo "$breaks" > "$dir/tool_breaks.txt"
     start_variant=base
     input=$results/base/6_final.odb
-    rm -rf "$dir/start"
+    rm -rf "$dir/start" "$dir"/start.spef*
     cp -r "$work/measure/base" "$dir/start"
-    cp "$work/measure/base.spef" "$dir/start.spef"
+    for spef in "$work/measure/base.spef"*; do
+      cp "$spef" "$dir/start.spef${spef#"$work/measure/base.spef"}"
+    done
   fi
   echo "$start_variant" > "$dir/start_variant"
 

@@ -446,8 +446,10 @@ proc qskew::other_bars {base result base_dir timed} {
 proc qskew::broken_bars {base_dir result_dir} {
   set base [qskew::read_figures $base_dir base_paths]
   set result [qskew::read_figures $result_dir result_paths]
-  foreach scene [dict keys $base] {
-    if {![dict exists $result $scene]} { error "qskew::broken_bars: $result_dir has no scene $scene, which $base_dir has" }
+  foreach {side other here there} [list $result_dir $base_dir $result $base $base_dir $result_dir $base $result] {
+    foreach scene [dict keys $there] {
+      if {![dict exists $here $scene]} { error "qskew::broken_bars: $side has no scene $scene, which $other has" }
+    }
   }
   set timed [qskew::timed_scenes $base]
   foreach scene $timed {

@@ -1,4 +1,4 @@
-# Judge, result check and port budget cases
+# Judge, result check, broken bar and port budget cases
 # Usage: tclsh figures_check.tcl WORK_DIR
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
@@ -127,10 +127,10 @@ proc unnamed {name text} {
     return $missing
 }
 
-# Match a verdict's reasons, split at semicolons, to a comma list of bars, one
-# reason each; returns what is wrong, or nothing
-proc unmatched_reasons {text bars} {
-    set reasons [lmap reason [split $text ";"] {string trim $reason}]
+# Match a verdict's reasons, split at semicolons or at the given separator,
+# to a comma list of bars, one reason each; returns what is wrong, or nothing
+proc unmatched_reasons {text bars {separator ";"}} {
+    set reasons [lmap reason [split $text $separator] {string trim $reason}]
     foreach bar [split $bars ,] {
         set index 0
         foreach reason $reasons {
@@ -245,6 +245,38 @@ foreach fields [case_lines [file join $cases cases.txt]] {
         failure $name "$wrong, in '$errors'"
     } else {
         pass $name "fails: $errors"
+    }
+}
+
+# Broken bar cases, on the figures of the result check cases
+set figures [file join $root tests cases check_result]
+foreach fields [case_lines [file join $root tests cases broken_bars cases.txt]] {
+    set changes [lassign $fields case expected]
+    set name broken.$case
+    set dir [file join $work broken [incr built]]
+    if {[catch {build_case $figures $dir {base result} $changes} message]} {
+        failure $name "case cannot be built: $message"
+        continue
+    }
+    set result [call qskew::broken_bars [file join $dir base] [file join $dir result]]
+    lassign $result code output errors
+    set errors [string trim [string map [list $work WORK_DIR] $errors]]
+    if {[string match error:* $expected]} {
+        check_error $name $expected $result
+    } elseif {$expected eq "none"} {
+        if {$code == 0 && $output eq ""} {
+            pass $name "nothing broken"
+        } else {
+            failure $name "expected exit 0 and no output, got exit $code, '$output' '$errors'"
+        }
+    } elseif {![regexp {^broken:(\S+)$} $expected -> bars]} {
+        failure $name "unknown outcome '$expected' in the table"
+    } elseif {$code != 0} {
+        failure $name "expected exit 0 naming $bars, got exit $code, '$errors'"
+    } elseif {[set wrong [unmatched_reasons $output $bars \n]] ne ""} {
+        failure $name "$wrong, in '[string map {\n { | }} $output]'"
+    } else {
+        pass $name "broken: [string map {\n { | }} $output]"
     }
 }
 

@@ -163,9 +163,16 @@ measure_all() {
     cp "$case_dir/prepared/$side/"*.figures "$3/"
 }
 
+# Write a scaled copy for each corner that QSKEW_RC_SCALE names, as the
+# pass's extraction does
 extract() {
+    local corner
     record extract "$@"
     echo "parasitics of $1" >"$2"
+    for corner in ${QSKEW_RC_SCALE:-}; do
+        [[ $corner =~ ^[a-z]+$ ]] && echo "parasitics of $1 at $corner" >"$2.$corner"
+    done
+    return 0
 }
 
 route_limits() {
@@ -183,9 +190,17 @@ stream() { record stream "$@"; }
 frozen_config() { record frozen_config "$@"; }
 flow_setting() { echo "stub_$1"; }
 
-# Let the judge run, and stand in for the other Tcl calls
+# Let the judge run, and stand in for the other Tcl calls. The round
+# cases' start has the clock-net violations that the mend clears, which the
+# start choice never leaves in a tool variant, so there the choice is
+# replaced by one that keeps the tool variant. The start_* cases run the
+# real one.
 tclsh() {
     case ${2:-} in
+        qskew::broken_bars)
+            record broken_bars "$3" "$4"
+            [ -z "${real_bars:-}" ] || command tclsh "$@"
+            ;;
         qskew::judge)
             record judge "$3" "$4"
             command tclsh "$@"
@@ -313,7 +328,7 @@ EOF
 make_case() {
     local name=$1
     shift
-    local dir=$out/$name side folder scene role setting file
+    local dir=$out/$name side folder scene role setting file corner
     rm -rf "$dir"
     for side in start mend round1 round2 round3 round4 round5 base; do
         folder=$dir/prepared/$side
@@ -335,10 +350,19 @@ make_case() {
             done
         done <<<"$scene_names"
     done
-    mkdir -p "$dir/results/tool" "$dir/lists"
+    mkdir -p "$dir/results/tool" "$dir/results/base" "$dir/lists"
     echo "database of the start" >"$dir/results/tool/6_final.odb"
     echo "constraints of the start" >"$dir/results/tool/6_final.sdc"
     echo "u_tree_buf" >"$dir/work/tool.edited"
+
+    # Give the routed baseline its database, constraints and parasitics,
+    # with a scaled copy for each corner as the measure step writes them
+    echo "database of the baseline" >"$dir/results/base/6_final.odb"
+    echo "constraints of the baseline" >"$dir/results/base/6_final.sdc"
+    echo "parasitics of the baseline" >"$dir/work/measure/base.spef"
+    for corner in slow fast typical; do
+        echo "parasitics of the baseline at $corner" >"$dir/work/measure/base.spef.$corner"
+    done
 }
 
 # Give a round of a case its own change list, one record an argument
@@ -353,17 +377,21 @@ write_list() {
 # route_round over stubbed steps. ROUND=none gives a round no edits,
 # ROUND=apply:OUTCOME sets its apply's outcome, rounds=N sets
 # QSKEW_ROUTE_ROUNDS (3 in the block's settings) and tick=S the seconds
-# that each reading of the clock takes (1 by default).
+# that each reading of the clock takes (1 by default). bars=real lets the
+# real qskew::broken_bars choose the start, and rc_scale=SETTING sets
+# QSKEW_RC_SCALE.
 run_pass() {
     local name=$1 mode=$2
     shift 2
-    local dir=$out/$name round setting rounds="" tick=1
+    local dir=$out/$name round setting rounds="" tick=1 real_bars="" rc_scale=""
     : >"$dir/plan"
     : >"$dir/apply"
     for setting in "$@"; do
         case $setting in
             rounds=*) rounds=${setting#rounds=} ;;
             tick=*) tick=${setting#tick=} ;;
+            bars=real) real_bars=1 ;;
+            rc_scale=*) rc_scale=${setting#rc_scale=} ;;
             *=none) echo "${setting%%=*} none" >>"$dir/plan" ;;
             *=apply:*) echo "${setting%%=*} ${setting#*=apply:}" >>"$dir/apply" ;;
             *) echo "route_wiring_check.sh: case $name has an unknown setting $setting" >&2; exit 2 ;;
@@ -378,7 +406,7 @@ run_pass() {
     [ "$mode" = real ] && round_file=/dev/null
     (
         set -euo pipefail
-        export design case_dir=$dir tick
+        export design case_dir=$dir tick real_bars
         export fail_solve=${fail_solve:-}
         root=$root
         results=$dir/results
@@ -386,6 +414,7 @@ run_pass() {
         cores=1
         source "$root/flow/$design/qskew.env"
         [ -z "$rounds" ] || QSKEW_ROUTE_ROUNDS=$rounds
+        [ -z "$rc_scale" ] || QSKEW_RC_SCALE=$rc_scale
         source "$out/scenes.sh"
         measure_scenes=("${check_scenes[@]}")
         source "$out/functions.sh"
@@ -399,11 +428,13 @@ run_pass() {
 }
 
 # Log lines of one kind with the case's paths cut short: the pass's input
-# becomes input.odb and paths under work/route lose that prefix
+# becomes input.odb, the routed baseline base.odb, and paths under
+# work/route lose that prefix
 calls() {
     local name=$1 kind=$2
     awk -v kind="$kind" '$1 == kind' "$out/$name/calls.log" | cut -d' ' -f2- |
-        sed -e "s|$out/$name/results/tool/6_final.odb|input.odb|g" -e "s|$out/$name/work/route/||g" \
+        sed -e "s|$out/$name/results/tool/6_final.odb|input.odb|g" -e "s|$out/$name/results/base/6_final.odb|base.odb|g" \
+            -e "s|$out/$name/work/route/||g" \
             -e "s|$out/$name/||g" | paste -sd'|'
 }
 
@@ -1057,6 +1088,144 @@ stopped_case fail_round_measure "stub measure_all: measure of .*round1/edited fa
 make_case fail_engine "round1/func_slow:target_tns=-145.000"
 fail_solve=1 run_pass fail_engine real mend=none
 stopped_case fail_engine "the engine wrote no change list"
+
+# Start choice. The real qskew::broken_bars compares the tool variant, whose
+# figures are the case's prepared start, with the routed baseline in
+# work/measure/base, which has 0.55% less cell area and otherwise the same
+# figures. start_clean takes out the start's clock-net slew violations, so
+# that a case's own settings alone decide the choice.
+start_clean=("start/func_slow:clock_slew_violations=0")
+
+# Lines of tool_breaks.txt against a comma list of SCENE/KEY bars (or
+# cell_area), one line each and no other line
+breaks_lines() {
+    local file=$1 bars=$2 bar scene key pattern count lines
+    [ -f "$file" ] || { echo "no tool_breaks.txt"; return; }
+    lines=$(grep -c . "$file")
+    for bar in ${bars//,/ }; do
+        if [ "$bar" = cell_area ]; then
+            pattern='cell[_ ]area'
+        else
+            scene=${bar%/*} key=${bar#*/}
+            pattern="\\<$scene\\>.*\\<$key\\>"
+        fi
+        count=$(grep -Ec "$pattern" "$file")
+        [ "$count" = 1 ] || { echo "$count lines name $bar"; return; }
+    done
+    [ "$lines" = "$(tr ',' '\n' <<<"$bars" | grep -c .)" ] || { echo "$lines lines for the bars $bars"; return; }
+    echo "one line each for $bars"
+}
+
+# Every check of a start case: the variant it starts from, the bars listed
+# as broken (- for no tool_breaks.txt), the kept rounds and what the result
+# is written against
+check_start() {
+    local name=$1 variant=$2 bars=$3 kept=$4 edited=$5
+    local dir=$out/$name route=$out/$name/work/route odb start_figures start_spef expected_odb got corner
+
+    if [ "$(cat "$dir/status")" = 0 ] && grep -qx "route pass returned" "$dir/stdout"; then
+        pass "$name.status" "exit 0"
+    else
+        fail "$name.status" "exit $(cat "$dir/status"): $(tail -n 1 "$dir/stderr" | cut -c1-100)"
+    fi
+    expect "$name.compared" "$(calls "$name" broken_bars)" "work/measure/base start"
+    expect "$name.variant" "$(cat "$route/start_variant" 2>/dev/null || echo no start_variant)" "$variant"
+
+    if [ "$bars" = - ]; then
+        expect "$name.breaks" "$( [ -e "$route/tool_breaks.txt" ] && echo "tool_breaks.txt: $(paste -sd'|' "$route/tool_breaks.txt")")" ""
+    else
+        expect "$name.breaks" "$(breaks_lines "$route/tool_breaks.txt" "$bars")" "one line each for $bars"
+    fi
+
+    # The start's figures and parasitics are those of the chosen variant
+    odb=input.odb start_figures=$dir/prepared/start start_spef="parasitics of $dir/results/tool/6_final.odb"
+    if [ "$variant" = base ]; then
+        odb=base.odb start_figures=$dir/work/measure/base start_spef=$(cat "$dir/work/measure/base.spef")
+    fi
+    if diff -r "$start_figures" "$route/start" >"$dir/start.diff" 2>&1; then
+        pass "$name.start" "route/start holds the figures of ${start_figures#$dir/}"
+    else
+        fail "$name.start" "route/start differs from ${start_figures#$dir/}: $(head -n 1 "$dir/start.diff")"
+    fi
+    expect "$name.spef" "$(cat "$route/start.spef" 2>/dev/null)" "$start_spef"
+    for corner in ${rc_corners:-}; do
+        expect "$name.spef.$corner" "$(cat "$route/start.spef.$corner" 2>/dev/null)" \
+            "$(sed -n "s|^parasitics of \(.*\)|parasitics of \1 at $corner|p" <<<"$start_spef")"
+    done
+    expect "$name.exported" "$(calls "$name" export_all)" "route $odb start.spef start_export"
+    expect "$name.from" "$(calls "$name" route_round | tr '|' '\n' | cut -d' ' -f1-2 | paste -sd'|')" "$(
+        printf 'mend %s|round1 %s' "$odb" "$odb")"
+
+    got=$(paste -sd' ' "$route/kept.txt" 2>/dev/null)
+    [ -f "$route/kept.txt" ] || got="no kept.txt"
+    expect "$name.kept" "$got" "$kept"
+    expected_odb=$dir/results/$variant/6_final.odb
+    [ -z "$kept" ] || expected_odb=$route/${kept##* }/edited.odb
+    if cmp -s "$expected_odb" "$dir/results/tool_route/6_final.odb"; then
+        pass "$name.final" "$(cat "$dir/results/tool_route/6_final.odb")"
+    else
+        fail "$name.final" "expected a copy of ${expected_odb#$dir/}"
+    fi
+    if cmp -s "$dir/results/$variant/6_final.sdc" "$dir/results/tool_route/6_final.sdc"; then
+        pass "$name.sdc" "$(cat "$dir/results/tool_route/6_final.sdc")"
+    else
+        fail "$name.sdc" "expected a copy of results/$variant/6_final.sdc"
+    fi
+    expect "$name.edited" "$(paste -sd' ' "$dir/work/tool_route.edited" 2>/dev/null || echo no tool_route.edited)" "$edited"
+    expect "$name.written" "$(calls "$name" frozen_config)" "tool_route $variant/6_final.odb route.edited"
+}
+
+# A tool variant that meets every bar, also with a target TNS far worse than
+# the baseline's and with cell area just within 2% (4180.0824 um2), is kept
+# as the start, and its edits stay in tool_route
+make_case start_tool "${start_clean[@]}" "round1/func_slow:target_tns=-145.000"
+run_pass start_tool stub mend=none bars=real
+check_start start_tool tool - round1 "u_round1_buf u_tree_buf"
+
+make_case start_tool_target "${start_clean[@]}" "start/*_slow:target_tns=-400.000" "round1/func_slow:target_tns=-145.000"
+run_pass start_tool_target stub mend=none bars=real
+check_start start_tool_target tool - round1 "u_round1_buf u_tree_buf"
+
+make_case start_tool_area "${start_clean[@]}" "start/*:cell_area=4180.0800" "round1/func_slow:target_tns=-145.000"
+run_pass start_tool_area stub mend=none bars=real
+check_start start_tool_area tool - round1 "u_round1_buf u_tree_buf"
+
+# A tool variant that breaks one bar hands the start to the baseline, whose
+# figures, parasitics and database the rounds then take, and the tree
+# pass's edits are left out
+make_case start_base_hold "${start_clean[@]}" "start/func_fast:hold_violations=2" "round1/func_slow:target_tns=-145.000"
+run_pass start_base_hold stub mend=none bars=real
+check_start start_base_hold base func_fast/hold_violations round1 "u_round1_buf"
+
+make_case start_base_area "${start_clean[@]}" "start/*:cell_area=4180.1000"
+run_pass start_base_area stub mend=none round1=none bars=real
+check_start start_base_area base cell_area "" ""
+
+make_case start_base_several "start/alt_slow:setup_wns=-20.000" "start/alt_fast:max_fanout_violations=1" \
+    "start/alt_typical:clock_pin_slew_violations=3" "round1/func_slow:target_tns=-145.000"
+run_pass start_base_several stub mend=none bars=real
+check_start start_base_several base \
+    func_slow/clock_slew_violations,alt_slow/setup_wns,alt_fast/max_fanout_violations,alt_typical/clock_pin_slew_violations \
+    round1 "u_round1_buf"
+
+# With QSKEW_RC_SCALE the slow and fast scenes read the scaled copies of the
+# start's parasitics, so those must be the baseline's too
+make_case start_base_scaled "${start_clean[@]}" "start/func_fast:hold_violations=2" "round1/func_slow:target_tns=-145.000"
+run_pass start_base_scaled stub mend=none bars=real "rc_scale=slow 1.12 fast 0.88"
+rc_corners="slow fast" check_start start_base_scaled base func_fast/hold_violations round1 "u_round1_buf"
+
+# Figures that the choice cannot read stop the pass before its export
+make_case start_base_unreadable "${start_clean[@]}" "round1/func_slow:target_tns=-145.000"
+sed -i '/^hold_violations /d' "$out/start_base_unreadable/work/measure/base/func_fast.figures"
+run_pass start_base_unreadable stub mend=none bars=real
+stopped_case start_base_unreadable "cannot be read against the baseline"
+expect start_base_unreadable.no_export "$(calls start_base_unreadable export_all)" ""
+
+make_case start_tool_missing_scene "${start_clean[@]}" "round1/func_slow:target_tns=-145.000"
+rm "$out/start_tool_missing_scene/prepared/start/alt_fast.figures"
+run_pass start_tool_missing_scene stub mend=none bars=real
+stopped_case start_tool_missing_scene "cannot be read against the baseline"
+expect start_tool_missing_scene.no_export "$(calls start_tool_missing_scene export_all)" ""
 
 echo "route wiring: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -86,6 +86,9 @@ QSKEW_CARRY_OUT=$out/carry "$here/carry_check.sh" || failed=$((failed + 1))
 # Wire the route pass's rounds together over stubbed steps
 QSKEW_WIRING_OUT=$out/route-wiring "$here/route_wiring_check.sh" || failed=$((failed + 1))
 
+# Compare a kept start with the database of the variant it started from
+QSKEW_FROZEN_ROUTE_OUT=$out/frozen-route "$here/frozen_route_check.sh" || failed=$((failed + 1))
+
 # Scale the extracted capacitance of each named corner
 QSKEW_RC_SCALE_OUT=$out/rc-scale "$here/rc_scale_check.sh" || failed=$((failed + 1))
 

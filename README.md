@@ -186,10 +186,12 @@ differs, so a drift shows in the run that makes it.
   Tcl-layer checks (174, with 140 judge, gain-check and port-budget cases),
   the 65 node checks, the 14 tool-manifest checks, the 31 bar-verdict checks, the 22 settings checks,
   the clock mux block's 34, the 24 clock-pin slew checks, 69 of the 70 mend
-  timing checks (one a known miss, known issue 16), the 29 route-limit
-  checks, the 96 checks of the route pass's decision on its mend, the 455
-  checks of how the route pass wires its rounds together (carried rounds
-  included), the 16 checks of the route apply's antenna naming, the 23
+  timing checks (one a known miss, known issue 16), the 57 checks of
+  the bars by which the route pass chooses its start, the 29 route-limit
+  checks, the 96 checks of the route pass's decision on its mend, the
+  552 checks of how the route pass chooses its start and wires its rounds
+  together (carried rounds included), the 11 checks of the frozen check of
+  its result, the 16 checks of the route apply's antenna naming, the 23
   checks of the corner capacitance scale, the
   17 checks of drivers left without loads, the 29 tap-move
   checks and the 21 route-apply checks.
