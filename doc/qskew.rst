@@ -913,10 +913,10 @@ does (``qskew::broken_bars``). The stock routing of the tree pass's result
 reroutes every net, so it can leave a data path slower than in ``base``,
 which no clock edit reaches. Where the ``tool`` variant breaks such a bar
 (setup WNS worse where negative, a setup, slew, capacitance or fanout
-violation count above the base's, any hold, clock-net or clock-pin
-violation, or area over 2%) and ``base`` meets it, the pass starts from the
-routed ``base`` variant instead, lists the broken bars in ``route/tool_breaks.txt``, and
-leaves the tree pass's edits out of ``tool_route``. ``route/start_variant``
+violation count above the base's, any hold violation, or area over 2%) and
+``base`` meets it, the pass starts from the routed ``base`` variant instead, lists the broken bars in ``route/tool_breaks.txt``, and
+leaves the tree pass's edits out of ``tool_route``. Clock-net and clock-pin
+violations do not count here, since the pass's mend clears them. ``route/start_variant``
 names the variant it started from. The pass then exports its start, writes
 the pass's reference from that export, and works in rounds, each applied and
 routed as an ECO, extracted, measured and judged against the result it

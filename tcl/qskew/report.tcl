@@ -441,8 +441,8 @@ proc qskew::other_bars {base result base_dir timed} {
 }
 
 # The bars other than target TNS that the figures in result_dir break
-# against those in base_dir and that base_dir itself meets, one per line;
-# nothing when there is none
+# against those in base_dir and that base_dir itself meets, one per line,
+# leaving out the clock-net and clock-pin counts; nothing when there is none
 proc qskew::broken_bars {base_dir result_dir} {
   set base [qskew::read_figures $base_dir base_paths]
   set result [qskew::read_figures $result_dir result_paths]
@@ -461,9 +461,12 @@ proc qskew::broken_bars {base_dir result_dir} {
   foreach item [qskew::other_bars $base $base $base_dir $timed] {
     lappend own [lrange [split $item] 0 1]
   }
+  # Leave clock-net and clock-pin counts to the route pass's mend
   set broken {}
   foreach item [qskew::other_bars $base $result $base_dir $timed] {
-    if {[lrange [split $item] 0 1] ni $own} { lappend broken $item }
+    set key [lrange [split $item] 0 1]
+    if {$key in $own || [lindex $key 1] in {clock_slew_violations clock_capacitance_violations clock_pin_slew_violations}} continue
+    lappend broken $item
   }
   join $broken "\n"
 }

@@ -1190,6 +1190,12 @@ make_case start_tool_area "${start_clean[@]}" "start/*:cell_area=4180.0800" "rou
 run_pass start_tool_area stub mend=none bars=real
 check_start start_tool_area tool - round1 "u_round1_buf u_tree_buf"
 
+# Clock-net and clock-pin violations are the mend's to clear, so a tool
+# variant whose only broken bars are those is kept as the start
+make_case start_tool_clock "start/alt_typical:clock_pin_slew_violations=3" "round1/func_slow:target_tns=-145.000"
+run_pass start_tool_clock stub mend=none bars=real
+check_start start_tool_clock tool - round1 "u_round1_buf u_tree_buf"
+
 # A tool variant that breaks one bar hands the start to the baseline, whose
 # figures, parasitics and database the rounds then take, and the tree
 # pass's edits are left out
@@ -1205,7 +1211,7 @@ make_case start_base_several "start/alt_slow:setup_wns=-20.000" "start/alt_fast:
     "start/alt_typical:clock_pin_slew_violations=3" "round1/func_slow:target_tns=-145.000"
 run_pass start_base_several stub mend=none bars=real
 check_start start_base_several base \
-    func_slow/clock_slew_violations,alt_slow/setup_wns,alt_fast/max_fanout_violations,alt_typical/clock_pin_slew_violations \
+    alt_slow/setup_wns,alt_fast/max_fanout_violations \
     round1 "u_round1_buf"
 
 # With QSKEW_RC_SCALE the slow and fast scenes read the scaled copies of the

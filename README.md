@@ -189,7 +189,7 @@ differs, so a drift shows in the run that makes it.
   timing checks (one a known miss, known issue 16), the 57 checks of
   the bars by which the route pass chooses its start, the 29 route-limit
   checks, the 96 checks of the route pass's decision on its mend, the
-  552 checks of how the route pass chooses its start and wires its rounds
+  565 checks of how the route pass chooses its start and wires its rounds
   together (carried rounds included), the 11 checks of the frozen check of
   its result, the 16 checks of the route apply's antenna naming, the 23
   checks of the corner capacitance scale, the

@@ -105,11 +105,11 @@ The tiny block has two lanes, made by a generate loop, each with a clock gate (`
 | `*.applied`, `*.no_rejected`, `*.refused`, `*.rejected`, `*.untouched`, `*.run` (apply rejected) | `tcl/apply_rejected_check.sh`, which `tcl/run.sh` calls, applies each change list of `cases/apply_rejected` to the tiny block's tree database with `qskew::apply -rejected` through `tcl/apply_rejected_cases.tcl`, which first fills in the checksum, the clock nets and drivers, a free stretch of row and the SRAM centres from the database. The head of `cases.txt` gives the table's columns. Each case starts with a stale record in the rejected file. A good list must be applied and leave no rejected file. An insert and a resize to a cell outside the clock buffer list, each refused before any edit, and a move whose pin is not on its net, refused after an insert was made in the session, must each give exactly one record that names the instance, or the pin of the move, and gives the record's line. An insert at the centre of an SRAM, which lies farther from every free site than the 2 um limit, must be named alone, without the good insert in the same list, and with a second such insert both must be named, as the File formats guide's section Exclusions asks for every record whose cell legalization cannot place within the limit. A failing case must write no output, and the input database must be unchanged after every case. A case fails when the driver cannot set it up, for instance when the two SRAMs no longer share a leaf, BUFx24 is missing from the libraries or in the list, or an SRAM's half side is within the limit. |
 | `judge.*` | `qskew::judge` on the cases of `cases/judge/cases.txt`, each rejection naming exactly the bars that broke, including a hold WNS that goes deeper below zero at an equal hold count, more clock pins over the slew limit in the typical scene, and an area over the given limit |
 | `check.*` | `qskew::check_result`, the check CI runs on the reduced block's result, on the cases of `cases/check_result/cases.txt`: it passes only a result that cuts the base's target TNS and breaks no other bar, fails naming every broken bar, fails when the base has no failing target endpoint, and stops with an error on a missing folder, scene or key |
-| `broken.*` | `qskew::broken_bars`, with which the route pass chooses its start, on the 57 cases of `cases/broken_bars/cases.txt`, which build on the figures of the result check cases with the result standing for the routed tool variant. It must print nothing when every bar but target TNS is met, also where the result loses target TNS or the base has no failing target endpoint, a negative setup WNS is equal or better, a positive one falls to 0.5 ps or to zero, a count equals or falls below the base's, a hold, clock-net or clock-pin count is nonzero in the base as well, the cell area grows by just under 2%, or a typical scene gets worse in any figure but its clock-pin count. It must print one line for each broken bar, naming its scene and figure or the cell area, and no other line: a negative setup WNS that gets worse, by 0.001 ps too, or a fast setup WNS that turns negative, a setup, slew, capacitance or fanout count above the base's, any hold, clock-net slew or clock-net capacitance violation in a slow or fast scene and any clock pin over the limit in a typical scene where the base has none, and a cell area more than 2% over the base's. A missing folder, a scene of the base missing from the result, a missing figure of a bar or typical scene, and a figure that is not a number must each end the call with exit 1, a message that names them and nothing on standard output. A scene missing from the base must do the same, as it does in the result check, even where the result breaks a bar in that scene. |
+| `broken.*` | `qskew::broken_bars`, with which the route pass chooses its start, on the 57 cases of `cases/broken_bars/cases.txt`, which build on the figures of the result check cases with the result standing for the routed tool variant. It must print nothing when every bar but target TNS is met, also where the result loses target TNS or the base has no failing target endpoint, a negative setup WNS is equal or better, a positive one falls to 0.5 ps or to zero, a count equals or falls below the base's, a hold count is nonzero in the base as well, any clock-net or clock-pin count (the mend clears them), the cell area grows by just under 2%, or a typical scene gets worse in any figure but its clock-pin count. It must print one line for each broken bar, naming its scene and figure or the cell area, and no other line: a negative setup WNS that gets worse, by 0.001 ps too, or a fast setup WNS that turns negative, a setup, slew, capacitance or fanout count above the base's, any hold violation in a slow or fast scene where the base has none, and a cell area more than 2% over the base's. A missing folder, a scene of the base missing from the result, a missing figure of a bar or typical scene, and a figure that is not a number must each end the call with exit 1, a message that names them and nothing on standard output. A scene missing from the base must do the same, as it does in the result check, even where the result breaks a bar in that scene. |
 | `ports.*` | `qskew::port_budget_change` on the cases of `cases/port_budget/cases.txt` |
 | `extract`, `mean.*`, `offset.*`, `missing.*`, `limits.*`, `message.stderr` (route limits) | `tcl/route_limits_check.sh` takes the shell functions and scene lists out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and calls `route_limits` on folders of hand-written figures with the packet buffer's settings. The `mean_shift` it gives must be half the smallest port-path slack of zero or more over the slow and fast scenes (1.3 ps from 2.6 ps at `alt_fast`, 0.55 ps from 1.1 ps at `func_slow`, 0 from a slack of exactly 0), whatever the typical scenes and the failing slacks hold, and `QSKEW_MEAN_SHIFT` where that half is larger or no slack passes. The `offset.*` checks add each clock's `port_reference_offset_CLOCK`, and the `mean_shift` must then be the smallest room over the slow and fast scenes and the clocks, where a clock's room is half its smallest passing port-path slack less its own offset in that scene, never below 0 (0.9 ps from 2.6 ps less 0.4 ps, 0 from an offset of half the slack or more, 0.5 ps where clk_io's 3.0 ps less 1.0 ps binds beside clk_core's 2.6 ps). It must not depend on the typical scenes, the failing or `-` slacks, or the offset of a clock without a passing slack. A clock with a passing port slack but no offset line, or an offset that is not a distance (`-`, a negative figure, `nan`), must end the call with a non-zero status and no limits line. A missing figures file, of the first scene read or of the last, must end the call with a non-zero status and no limits line. The line must hold only key and value pairs, every key of the snapshot's `limits` among them, with the guards of the settings and no hold allowance, while the progress message goes to standard error. |
 | `extract`, `only.*`, `other.*`, `kept`, `absent.*`, `own.*`, `twice.*`, `tns.*`, `fewer.*`, `same`, `same.other`, `moved`, `more`, `zero`, `missing.*`, `judge.*`, `against.*` (carry) | `tcl/carry_check.sh` takes the same functions out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and calls `timing_only` on hand-written `verdicts.txt` files and `fewer_clock_violations` on folders of hand-written figures. A rejection that names target TNS, setup or hold WNS, or setup or hold violations, alone or together, must count as one on timing alone. One that also names clock pins over the slew limit, clock-net slew or capacitance, the slew, capacitance or fanout counts, or the cell area must not, and neither must a kept round, a round without a line, or a note such as `round2 left out for time`. Where a round has two lines the last one counts, a case that the user guide does not settle. The clock-net slew and capacitance counts of every scene and the clock-pin counts of the typical scenes are summed, and only a smaller sum than the start's counts as fewer. A missing folder, file or count of the mended result must never count as fewer. The `judge.*` checks let the pass's `mend_decision` call `judge_round` and the real judge on crafted figures. A mend that clears the clock network but loses hold and target TNS must be carried, and one that also raises a fanout count, a clock-pin count or the area, clears nothing, or leaves a figures file out must be dropped. `tns_only` must hold for a round whose last rejection names target TNS alone, and not when another reason stands beside it, nor for a kept round or a missing line or file. Through `mend_decision`, a mend that lowers the clock-net and clock-pin sum and loses target TNS alone must be kept for the clock network (`clock`), one that also worsens a negative setup WNS or a setup or hold count must be carried, and one whose sum does not fall, whose violation only moves into a typical scene, or that raises another count or the area must be dropped. The `against.*` checks call `judge_round` with the folder that a round would replace, and a round must be held to a kept mend's figures rather than the start's, appended to `verdicts.txt` under its own name, and never kept against a missing or empty folder. |
-| `extract`, `settings`, `*.status`, `*.from`, `*.against`, `*.verdicts`, `*.kept`, `*.edited`, `*.final`, `*.written`, `start.steps`, `real_*`, `same_list*`, `exclude_*`, `time_*`, `fail_*` (route wiring) | `tcl/route_wiring_check.sh` takes the same functions out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and runs the pass's own `route_pass` in a strict shell, with its mend decision and `qskew::judge` deciding on hand-written figures. The cases assume the block's `QSKEW_ROUTE_ROUNDS` of 3, and `settings` fails on any other value. Every step that needs openroad, the engine or the flow is replaced by a stand-in that logs its arguments and writes small placeholder files, and `date` moves on by a set tick at every reading. The engine's stand-in logs the database whose export it was given, its reference, and its exclusion file with the names that it held. In most cases `route_round` is a stand-in as well, which writes a prepared result for the round or reports no edits. The pass must end with status 0 after extracting, measuring and exporting its start once and writing the reference from that export. After a mend that is kept, or kept for the clock network, round 1 must start from the mend's database, parasitics and figures and be judged against the mend's figures. A carried mend must give round 1 the same inputs, judged against the start. After a dropped mend, or a mend round with no edits, round 1 must start from the start and be judged against it, and a mend with no edits must get no verdict line. A round that the judge rejects is carried. The next round must start from its database, parasitics and figures with a fresh export and be judged against the last kept result (the start, a kept mend, or a kept round 1 that breaks hold). Kept, that round must keep every carried round with it (round 1 and round 2 after a rejected round 1, the mend, round 1 and round 2 after a carried mend and a rejected round 1, and all three rounds after two rejected ones). A chain that runs out of rounds, or that ends at a round with no edits, must leave the last kept result and none of the chain's edits. A round with no edits inside a chain, while round 1 breaks hold, must leave the carried database to the next round, which solves on it through the empty round's export. Every other round must start from the last kept result, solve on that result's export and be judged against it. Rounds must go on after a rejected round and after a kept round whose result breaks a hard constraint (a hold WNS of 0.2 ps against the start's 0.31 ps, or a setup WNS of 3.5 ps against a baseline worst of 4 ps, both of which the judge keeps), up to exactly `QSKEW_ROUTE_ROUNDS` rounds (three rejected rounds of three, five of five, one of one, and three kept rounds that each break hold). They must stop after a kept round that breaks nothing, and after a round with no edits unless the last kept result breaks a constraint. `verdicts.txt` must hold the judge's lines with the notes `mend kept for the clock network`, `mend carried into round 1` and `ROUND carried into the next round` in their place. Whether a rejected last round, which has no next round, gets that note is a case that the user guide does not settle, and either is accepted. `kept.txt` and `route.edited` must name exactly the rounds whose edits the kept database holds, so a carried mend or round counts only when a later round of its chain is kept. `results/tool_route/6_final.odb` must be a copy of the last kept round's database, or of the input when no round is kept, and the pass must stream `tool_route` and write its frozen check against `tool/6_final.odb` with `route.edited`. The start of these cases has the clock-net violations that the mend clears, which the start choice never leaves in a tool variant, so in them the choice is replaced by one that keeps the tool variant. The 97 checks of the `start_*` cases let the real `qskew::broken_bars` compare the start's figures, those of the routed tool variant, with the baseline's in `work/measure/base`, which has 0.55% less cell area. With every bar met, also with a far worse target TNS or a cell area just under 2% over the baseline's, the pass must start from the tool variant. `route/start_variant` must then read `tool`, no `route/tool_breaks.txt` may be written, and `tool_route` must keep the tool variant's constraints and the tree pass's edits. With a hold violation, a cell area over 2%, or four bars broken at once, `route/start_variant` must read `base` and `tool_breaks.txt` must hold one line for each broken bar. The start's figures and parasitics must then be the baseline's, the export, the mend and round 1 must take the baseline's database, and `tool_route` must hold the kept round's database or the baseline's, the baseline's constraints, no edit of the tree pass, and a frozen check against `base/6_final.odb`. With `QSKEW_RC_SCALE` at `slow 1.12 fast 0.88`, the scaled slow and fast copies of the start's parasitics must be the baseline's too. A figure missing from the baseline, or a scene missing from the start, must stop the pass before its export, with a message and no `tool_route` database. The `real_*`, `same_list*`, `exclude_*` and `time_*` cases run the pass's own `route_round` and `route_apply` over stand-ins for the mend, the engine, the route apply script, extraction and measurement. The mend must be given the start's export, so that it keeps that export's timing arcs. A round on a newly kept or carried result must export it with limits from that result's figures, a round after a failed apply must solve on the export of the round before it, and every solve must use the one reference. A change list that an earlier round routed on the same database must not be routed again and counts as a rejected round, with no carry note. An engine round solves on the database that an earlier engine round routed its list on only after a failed apply, so `same_list` repeats a list of a removal and a move whose apply fails without naming a record, which excludes nothing. That a list whose apply failed counts as routed is a case that the user guide does not settle. The same list on a carried result is on another database and must be routed. When the route apply script fails and names records in `QSKEW_REJECTED`, the round's `ROUND apply failed` line must name them, and they and no other name must enter `exclude` under a `qskew-exclude 1 pktbuf` line, each with a reason. No solve before the first failure may get `--exclude`, and every solve after it must get `--exclude` with that file, holding the names of every earlier failure. A failure that names no record, with no rejected file or an empty one, must exclude the inserted and resized instances of its list and not its removed instance or its moved pin. A failed apply of the mend counts the same way, and round 1 then solves without its records. After a failed apply on a carried round's result, or on a carried mend's, the next round must solve on that same database through the failed round's export, with `--exclude`, and when kept must keep the carried rounds and not the failed one. The round table of the user guide says that a round solves on the last kept result's export unless the judge rejected the round before it, while the text says that a failed apply leaves the database unchanged. The two differ here, a case that the user guide does not settle, and the cases follow the text. The `time_*` cases run the same pass with a clock that moves 1 s at each reading and with one that moves 7200 s, and the calls, verdicts, kept rounds and result must be the same, while the slow run's `times.txt` must show at least 7200 s for round 1. The `fail_*` cases make the measurement of the mend or of round 1, or the engine, fail, and the pass must then stop with a non-zero status, a message naming the step, and no `tool_route` database. |
+| `extract`, `settings`, `*.status`, `*.from`, `*.against`, `*.verdicts`, `*.kept`, `*.edited`, `*.final`, `*.written`, `start.steps`, `real_*`, `same_list*`, `exclude_*`, `time_*`, `fail_*` (route wiring) | `tcl/route_wiring_check.sh` takes the same functions out of `scripts/qskew_pass.sh`, or out of the pass script given as its argument, and runs the pass's own `route_pass` in a strict shell, with its mend decision and `qskew::judge` deciding on hand-written figures. The cases assume the block's `QSKEW_ROUTE_ROUNDS` of 3, and `settings` fails on any other value. Every step that needs openroad, the engine or the flow is replaced by a stand-in that logs its arguments and writes small placeholder files, and `date` moves on by a set tick at every reading. The engine's stand-in logs the database whose export it was given, its reference, and its exclusion file with the names that it held. In most cases `route_round` is a stand-in as well, which writes a prepared result for the round or reports no edits. The pass must end with status 0 after extracting, measuring and exporting its start once and writing the reference from that export. After a mend that is kept, or kept for the clock network, round 1 must start from the mend's database, parasitics and figures and be judged against the mend's figures. A carried mend must give round 1 the same inputs, judged against the start. After a dropped mend, or a mend round with no edits, round 1 must start from the start and be judged against it, and a mend with no edits must get no verdict line. A round that the judge rejects is carried. The next round must start from its database, parasitics and figures with a fresh export and be judged against the last kept result (the start, a kept mend, or a kept round 1 that breaks hold). Kept, that round must keep every carried round with it (round 1 and round 2 after a rejected round 1, the mend, round 1 and round 2 after a carried mend and a rejected round 1, and all three rounds after two rejected ones). A chain that runs out of rounds, or that ends at a round with no edits, must leave the last kept result and none of the chain's edits. A round with no edits inside a chain, while round 1 breaks hold, must leave the carried database to the next round, which solves on it through the empty round's export. Every other round must start from the last kept result, solve on that result's export and be judged against it. Rounds must go on after a rejected round and after a kept round whose result breaks a hard constraint (a hold WNS of 0.2 ps against the start's 0.31 ps, or a setup WNS of 3.5 ps against a baseline worst of 4 ps, both of which the judge keeps), up to exactly `QSKEW_ROUTE_ROUNDS` rounds (three rejected rounds of three, five of five, one of one, and three kept rounds that each break hold). They must stop after a kept round that breaks nothing, and after a round with no edits unless the last kept result breaks a constraint. `verdicts.txt` must hold the judge's lines with the notes `mend kept for the clock network`, `mend carried into round 1` and `ROUND carried into the next round` in their place. Whether a rejected last round, which has no next round, gets that note is a case that the user guide does not settle, and either is accepted. `kept.txt` and `route.edited` must name exactly the rounds whose edits the kept database holds, so a carried mend or round counts only when a later round of its chain is kept. `results/tool_route/6_final.odb` must be a copy of the last kept round's database, or of the input when no round is kept, and the pass must stream `tool_route` and write its frozen check against `tool/6_final.odb` with `route.edited`. The start of these cases has the clock-net violations that the mend clears, which the start choice never leaves in a tool variant, so in them the choice is replaced by one that keeps the tool variant. The 110 checks of the `start_*` cases let the real `qskew::broken_bars` compare the start's figures, those of the routed tool variant, with the baseline's in `work/measure/base`, which has 0.55% less cell area. With every bar met, also with a far worse target TNS or a cell area just under 2% over the baseline's, the pass must start from the tool variant. `route/start_variant` must then read `tool`, no `route/tool_breaks.txt` may be written, and `tool_route` must keep the tool variant's constraints and the tree pass's edits. With clock pins over the slew limit alone, which the mend clears, the pass must start from the tool variant as well. With a hold violation, a cell area over 2%, or several bars broken at once, `route/start_variant` must read `base` and `tool_breaks.txt` must hold one line for each broken bar. The start's figures and parasitics must then be the baseline's, the export, the mend and round 1 must take the baseline's database, and `tool_route` must hold the kept round's database or the baseline's, the baseline's constraints, no edit of the tree pass, and a frozen check against `base/6_final.odb`. With `QSKEW_RC_SCALE` at `slow 1.12 fast 0.88`, the scaled slow and fast copies of the start's parasitics must be the baseline's too. A figure missing from the baseline, or a scene missing from the start, must stop the pass before its export, with a message and no `tool_route` database. The `real_*`, `same_list*`, `exclude_*` and `time_*` cases run the pass's own `route_round` and `route_apply` over stand-ins for the mend, the engine, the route apply script, extraction and measurement. The mend must be given the start's export, so that it keeps that export's timing arcs. A round on a newly kept or carried result must export it with limits from that result's figures, a round after a failed apply must solve on the export of the round before it, and every solve must use the one reference. A change list that an earlier round routed on the same database must not be routed again and counts as a rejected round, with no carry note. An engine round solves on the database that an earlier engine round routed its list on only after a failed apply, so `same_list` repeats a list of a removal and a move whose apply fails without naming a record, which excludes nothing. That a list whose apply failed counts as routed is a case that the user guide does not settle. The same list on a carried result is on another database and must be routed. When the route apply script fails and names records in `QSKEW_REJECTED`, the round's `ROUND apply failed` line must name them, and they and no other name must enter `exclude` under a `qskew-exclude 1 pktbuf` line, each with a reason. No solve before the first failure may get `--exclude`, and every solve after it must get `--exclude` with that file, holding the names of every earlier failure. A failure that names no record, with no rejected file or an empty one, must exclude the inserted and resized instances of its list and not its removed instance or its moved pin. A failed apply of the mend counts the same way, and round 1 then solves without its records. After a failed apply on a carried round's result, or on a carried mend's, the next round must solve on that same database through the failed round's export, with `--exclude`, and when kept must keep the carried rounds and not the failed one. The round table of the user guide says that a round solves on the last kept result's export unless the judge rejected the round before it, while the text says that a failed apply leaves the database unchanged. The two differ here, a case that the user guide does not settle, and the cases follow the text. The `time_*` cases run the same pass with a clock that moves 1 s at each reading and with one that moves 7200 s, and the calls, verdicts, kept rounds and result must be the same, while the slow run's `times.txt` must show at least 7200 s for round 1. The `fail_*` cases make the measurement of the mend or of round 1, or the engine, fail, and the pass must then stop with a non-zero status, a message naming the step, and no `tool_route` database. |
 | `route.*`, `verify.*` | a change list applied to the routed block, routed again and checked for placement, fill, routing and DRC |
 | `block.*`, `network.*`, `parser.refused`, `before.*`, `mend.*`, `after.*`, `connections.*` | `tcl/mux_port_check.sh`, which `tcl/run.sh` calls, takes the clock mux block of `cases/mux_port` to its clock tree. There the net from clock port clk_b to the mux breaks the 320 ps slew limit at the slow corner in both modes, and no other pin breaks a limit. The checks show that the measurement counts it in each mode and refuses a report line it cannot read, that the mend clears it in both modes with no `# unmended` line and without writing the database, and that the applied list rewires no other net. |
 | `weaken`, `count.*`, `measure.*`, `judge.weak`, `judge.refused`, `judge.mended`, `mend.*`, `apply`, `bars.*` (clock-pin slew) | `tcl/clock_pin_check.sh`, which `tcl/run.sh` calls, swaps the driver of the tiny block's leaf with the most register clock pins (17, on `clknet_3_7__leaf_clk_regs`) for a hold buffer in a copy of the tree database, which puts those pins at 161.7 ps against the 60 ps clock-pin limit at typical. The checks show that the measured count, pin population and worst pin agree with a plain listing of signoff's population, that a typical scene without the limit stops the measurement, that the judge rejects the weakened copy for its clock pins, and that the mend, run at the slow scene and then at typical from the slow scene's list, clears them with buffers driven from the weakened net, with no `# unmended` line. A mend from its own list must add nothing, the applied list must leave no pin over the limit, and the bar table must give each variant's count and fail the clock-pin line of a result that keeps the weakened leaf. Crafted inputs show that the count comparison, the judge check, the series check of the mend's list and the bar-table check can fail. |
