@@ -79,9 +79,18 @@ on a hand-off edge in reset too, the schedulers see the core reset only from
 a clock edge, and the block has 128 cells and 24-bit statistics counters to
 bring it to about 45,000 cells. In the header parser every register and SRAM
 input sees a reset only from an edge of its own clock. The frozen manifests
-were written again for these sources, and no full-size layout of them has
-run to the end yet (known issue 23), so the release 1.0 and head figures
-below are of the earlier sources, up to commit af01403.
+were written again for these sources. Of the full-size blocks only the
+header parser has been laid out from them and run through the tool, at
+commit 2339071 (`runs/hparse/07-new-sources.md`): its result meets target
+TNS (19.0% of the baseline's -2,054.7 ps), block WNS (-1,134.4 to
+-1,031.9 ps) and area (-0.18%), and misses hold (17 violations at the fast
+corner, against the baseline's 25), the clock pins at typical (33, against
+44), the slow corner's slew count (35 against 33) and the port-path bound
+(-108.3 ps), and signoff's crossing check fails on its new reset copy
+(known issue 25). The packet buffer's and the drop's new layouts have not
+run to the end (known issue 23). The release 1.0 and head figures below,
+and the parser's figures under them, are of the earlier sources, up to
+commit af01403.
 
 Release 1.0 does not meet every bar, and its figures come from commit
 33a6667 alone. The release run (`make full` on the 750 ps baseline, from a
@@ -630,9 +639,15 @@ Every open item is in the known issues below.
    no-edit rerun was stopped to free memory for the packet buffer's
    detailed routes. The result (tool_route) has the baseline's two markers
    and no other, so the tool adds no DRC violation there.
-23. No full-size layout of the current sources of the packet buffer, the
-   scheduler drop or the header parser has run to the end, so none of their
-   baselines is recorded and the tool has not run on them. Every full-size
+23. No full-size layout of the current sources of the packet buffer or the
+   scheduler drop has run to the end, so neither baseline is recorded and
+   the tool has not run on them. On the packet buffer the tree pass's
+   first apply failed legalization (an insert 12.6 um from its record,
+   over the 10 um limit), which the tree pass's new retry then passed by
+   leaving three records out. The drop's detailed route was stopped by the
+   out-of-memory killer beside the packet buffer's, so whether its fixed
+   deficit gate's enable now fails (design review DR-20) is not yet known.
+   The header parser's new layout is in `runs/hparse/07-new-sources.md`. Every full-size
    figure in this file is of the earlier sources. The earlier packet buffer
    had 59,950 cells routed against the requirements' about 45,000
    (`runs/pktbuf/12-baseline-750.md`). The current configuration synthesizes
@@ -651,3 +666,11 @@ Every open item is in the known issues below.
    the result equals the baseline. These figures come from a CI run of
    commit 2339071 and a route pass run again on its build folder with the
    new start rule.
+25. signoff's crossing check fails on the header parser's current sources:
+   the copy of each reset that the logic takes samples the first
+   synchronizer stage, which must feed the second stage alone
+   (`runs/hparse/07-new-sources.md`). A copy that samples the second stage,
+   with the ports held until it releases, passed the bench but for the
+   reduced top's table reset with a 3.1 ns table clock, whose results then
+   disagreed with the reference model; that run was not traced, so the
+   sources keep the first version and the parser needs one more layout.
