@@ -628,8 +628,12 @@ Every open item is in the known issues below.
    enable in the drop's baseline and for an RTL change, not a period
    change, where it has none (DR-20), so that baseline is not frozen, no
    tool manifest is written (DR-17) and the tool has not run on the drop.
-   The next drop must make the scheduler's deficit gate enable depend on
-   the descriptor read again, within what a clock edit can reach.
+   The drop's scheduler now also moves on in the cycle a descriptor is
+   written to another round-robin queue, which puts the write decision on
+   the deficit gate's enable: with ideal clocks its slack went from +198 to
+   +256 ps to +47 to +71 ps on the four gates (OpenSTA on the synthesized
+   netlist at the slow corner). The drop was frozen again with its tool
+   manifest, and its new baseline is not yet routed (known issue 23).
 22. signoff's drc check of the full header parser takes about two hours.
    On the machine of record 04 two of the kit's rule decks, run flat on one
    thread, had not finished after its 180-minute time-out. On the machine of
