@@ -918,8 +918,12 @@ where that test or run exists and passes today.
      - the drop's tree record; the routed baseline's record, whose 65
        failing targets include two FIFO gate enables but no fixed gate's
        enable (the fixed FIFO entry gate passes by 2.6 ps), so that
-       baseline is not frozen and the drop's RTL must change again
-     - tree covered, routed baseline fails the rule
+       baseline is not frozen and the drop's RTL was changed: the scheduler
+       also moves on in the cycle a descriptor is written to another
+       round-robin queue, which brings the deficit gates' enables to +47 to
+       +71 ps with ideal clocks
+     - earlier tree covered, earlier routed baseline fails the rule; the
+       changed drop's baseline not yet routed
      - The ladder offers LVT buffers that apply's list does not hold.
      - minor
      - One cell list, the platform's clock buffers in every drive strength
