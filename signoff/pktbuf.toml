@@ -26,3 +26,10 @@ sdc = ["flow/pktbuf/pktbuf.sdc"]
 [[mode]]
 name = "alt"
 sdc = ["flow/pktbuf/pktbuf.sdc"]
+
+# Counters are 24 bits wide, and a read gives zeros above them (user guide of
+# the block, Statistics)
+[[allow]]
+what = "constant_output"
+names = ["stat_data[24]", "stat_data[25]", "stat_data[26]", "stat_data[27]", "stat_data[28]", "stat_data[29]", "stat_data[30]", "stat_data[31]"]
+reason = "the statistics counters are 24 bits wide and a read returns zeros above them"
