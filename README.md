@@ -87,8 +87,13 @@ TNS (19.0% of the baseline's -2,054.7 ps), block WNS (-1,134.4 to
 corner, against the baseline's 25), the clock pins at typical (33, against
 44), the slow corner's slew count (35 against 33) and the port-path bound
 (-108.3 ps), and signoff's crossing check fails on its new reset copy
-(known issue 25). The packet buffer's and the drop's new layouts have not
-run to the end (known issue 23). The release 1.0 and head figures below,
+(known issue 25). The packet buffer's new baseline is routed
+(`runs/pktbuf/27-new-sources-baseline.md`): 45,520 cells, the
+requirements' size, setup WNS -57.2 ps (7.6% of the period, inside the
+specification's window), and target TNS -106.3 ps a slow scene over 25
+SRAM inputs, with no failing clock-gate enable (known issue 26). The tool
+has not finished on it, and the drop's new baseline is not routed (known
+issue 23). The release 1.0 and head figures below,
 and the parser's figures under them, are of the earlier sources, up to
 commit af01403.
 
@@ -289,8 +294,9 @@ Every open item is in the known issues below.
 
 ## Known issues
 
-1. The baseline's slow-corner WNS is outside the specification's window of 5
-   to 10% of the period. Three periods were routed to the end with every
+1. On the earlier sources the baseline's slow-corner WNS was outside the
+   specification's window of 5 to 10% of the period; the new sources'
+   routed baseline has -57.2 ps at 750 ps (7.6%, record 27), inside it. Three periods were routed to the end with every
    repair after global routing at 100%: 780 ps gave -14.7 ps (1.9%), 765 ps
    -119.4 ps (15.6%) and 750 ps -82.7 ps (11.0%, the nearest, kept as the
    baseline). The cause is the tree's latency balancing, which leaves the
@@ -643,9 +649,9 @@ Every open item is in the known issues below.
    no-edit rerun was stopped to free memory for the packet buffer's
    detailed routes. The result (tool_route) has the baseline's two markers
    and no other, so the tool adds no DRC violation there.
-23. No full-size layout of the current sources of the packet buffer or the
-   scheduler drop has run to the end, so neither baseline is recorded and
-   the tool has not run on them. On the packet buffer the tree pass's
+23. The tool has not run to its end on the current sources of the packet
+   buffer, whose baseline is recorded (record 27), nor on the scheduler
+   drop, whose baseline is not routed. On the packet buffer the tree pass's
    first apply failed legalization (an insert 12.6 um from its record,
    over the 10 um limit), which the tree pass's new retry then passed by
    leaving three records out. The drop's detailed route was stopped by the
@@ -654,8 +660,8 @@ Every open item is in the known issues below.
    The header parser's new layout is in `runs/hparse/07-new-sources.md`. Every full-size
    figure in this file is of the earlier sources. The earlier packet buffer
    had 59,950 cells routed against the requirements' about 45,000
-   (`runs/pktbuf/12-baseline-750.md`). The current configuration synthesizes
-   to 41,495 cells in the flow, and its routed count is not yet known.
+   (`runs/pktbuf/12-baseline-750.md`). The current configuration has
+   41,495 cells at synthesis and 45,520 routed.
 24. The reduced packet buffer's gain check fails and runs in CI as a known
    miss (`tests/known_miss.sh`), which passes only while the check fails on
    target TNS alone. On the current sources its 560 ps baseline has target
@@ -678,3 +684,14 @@ Every open item is in the known issues below.
    reduced top's table reset with a 3.1 ns table clock, whose results then
    disagreed with the reference model; that run was not traced, so the
    sources keep the first version and the parser needs one more layout.
+26. The packet buffer's new routed baseline has no failing clock-gate
+   endpoint: the repair after global routing closed the 379.2 ps of gate
+   enable TNS that the tree left, so its 25 targets are SRAM inputs and no
+   fixed gate's enable fails, where the plan asks for failing SRAM and
+   clock-gate endpoints. signoff also fails it on 17 data pins over the
+   slew limit at the slow corner (by up to 12.9 ps), one input-port hold at
+   the slow corner and four at typical (by up to 11.7 ps), and the core
+   clock's port-register skew (38.6 against 37.5 ps), none of which has a
+   pending row (record 27). These are the stock flow's results and the
+   baseline is kept as the flow left it; no change of the RTL for the gate
+   enables has been made.
