@@ -433,8 +433,9 @@ global routing, the routed WNS was -119.4 ps at 765 ps
 (15.6%) and -82.7 ps at 750 ps (11.0%). At 790 ps the post-tree repair
 already left only -23.3 ps (3%). No period has yet landed in the window. The
 constraints keep 750 ps, the nearest. The baseline is the routed 750 ps
-result of the configuration in the Parameters table, about 42,000 cells at
-synthesis.
+result of the configuration in the Parameters table, 41,495 cells at
+synthesis and 45,520 routed, whose setup WNS of -57.2 ps (7.6%) lies in
+the window.
 
 The post-tree repair covers the worst 5% of the failing endpoints, not all of
 them, because at 750 ps the repair of every one took 2 h 33 min (2,277
