@@ -437,7 +437,10 @@ Every open item is in the known issues below.
    IHP SG13G2); an allowance that follows each endpoint's setup room is not
    built.
 10. CI meets the 20 minutes aimed at only on an idle machine. Commit
-   32b8d08 passed in 44 minutes beside the packet buffer's and the drop's
+   0cb481f, whose later commits change documents and run records alone,
+   passed in 36 minutes beside the drop's detailed route and the packet
+   buffer's tool variant in global routing, with the same known miss.
+   Commit 32b8d08 passed in 44 minutes beside the packet buffer's and the drop's
    full-size detailed routes and the header parser's signoff, with the
    reduced block's gain check as its known miss (known issue 24) and all
    six planted faults caught. Commit 2ef29d1 passed in 40 minutes beside a full-size tree pass and two
