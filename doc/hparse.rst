@@ -179,22 +179,25 @@ of them. Updates are written in the order you sent them.
 Resets
 ------
 
-Each reset is asserted asynchronously and released on the second rising edge
-of the clock it resets, through a two-flop synchronizer. ``rst_parse_n``
-resets the lanes and the update slots through ``u_parse_reset``. The update
-FIFO has its own pair of synchronizers, one on each clock, both driven by the
-AND of the two pins, so that both sides of the FIFO are reset whenever either
-pin is low. The table domain holds nothing but the FIFO's write side. These six
-flip-flops are the only ones with an asynchronous reset.
-Control registers have a synchronous reset, and data registers have none. Hold
-each reset pin low for at least two cycles of the slower clock.
+Each reset is asserted asynchronously and released on the third rising edge
+of the clock it resets, through a two-flop synchronizer and one more
+flip-flop. ``rst_parse_n`` resets the lanes and the update slots through
+``u_parse_reset``. The update FIFO has its own pair of synchronizers, one on
+each clock, both driven by the AND of the two pins, so that both sides of the
+FIFO are reset whenever either pin is low. The table domain holds nothing but
+the FIFO's write side. These six flip-flops are the only ones with an
+asynchronous reset. Control registers have a synchronous reset, and data
+registers have none. Hold each reset pin low for at least two cycles of the
+slower clock, because the FIFO's pointers return to zero only while both of
+its sides are in reset together.
 
-Only the ports see a reset at once. All other logic takes it from a third
-flip-flop in each synchronizer, which has no asynchronous reset, so the logic
-enters reset on the first rising edge of its clock after the pin falls and
-leaves it on the same edge as the ports. The read side of the update FIFO
-leaves reset one parse cycle later, so that the write pointer's return to zero
-has passed its synchronizer first.
+Only the ports see a reset at once. All other logic takes it from the third
+flip-flop in each synchronizer, which samples the second stage and has no
+asynchronous reset, so the logic enters reset on the first rising edge of its
+clock after the pin falls. The ports are held in reset until this flip-flop
+releases, so both leave reset on the same edge. The read side of the update
+FIFO leaves reset one parse cycle later, so that the write pointer's return to
+zero has passed its synchronizer first.
 
 No port accepts a transfer while the logic behind it is in reset. ``in_ready``
 and ``out_valid`` are low while the parse domain is in reset. ``upd_ready`` is

@@ -593,6 +593,14 @@
     repeat (cycles) @(negedge clk_parse);
   endtask
 
+  // Hold a reset pin low for a number of cycles of each clock. The pin must
+  // stay low for two cycles of the slower clock, so that both sides of the
+  // update FIFO are in reset together.
+  task automatic hold_reset(input int cycles);
+    wait_parse(cycles);
+    repeat (cycles) @(posedge clk_table);
+  endtask
+
   function automatic bit lanes_busy();
     for (int l = 0; l < NUM_LANES; l++)
       if (list_size(sending(l)) != 0 || list_size(waiting(l)) != 0) return 1'b1;
@@ -811,8 +819,7 @@
     open_reset(!parse_pin);
 
     // Hold for six cycles of each clock, then release
-    wait_parse(6);
-    repeat (6) @(posedge clk_table);
+    hold_reset(6);
     #0.1;
     rst_table_n = 1'b1;
     @(posedge clk_parse); #0.1;
@@ -847,7 +854,7 @@
     // Bring both domains out of reset
     wait_parse(2);
     watching = 1'b1;
-    wait_parse(6);
+    hold_reset(6);
     @(posedge clk_parse); #0.1;
     rst_parse_n = 1'b1;
     rst_table_n = 1'b1;
@@ -892,7 +899,7 @@
     open_reset(1'b0);
     hold_first = 1'b1;
     traffic(1);
-    wait_parse(6);
+    hold_reset(6);
     @(posedge clk_parse); #0.1;
     rst_parse_n = 1'b1;
     waited = 0;
@@ -917,8 +924,8 @@
     @(negedge clk_table); #0.1;
     open_reset(1'b1);
     hold_first = 1'b1;
-    repeat (6) @(posedge clk_table);
-    #0.1;
+    hold_reset(6);
+    @(posedge clk_table); #0.1;
     rst_table_n = 1'b1;
     waited = 0;
     while (upd_ready !== 1'b1 && waited < 4) begin
@@ -943,10 +950,10 @@
     rst_parse_n = 1'b0;
     @(negedge clk_table); #0.1;
     open_reset(1'b0);
-    wait_parse(5);
+    hold_reset(5);
     @(posedge clk_table); #0.1;
     rst_table_n = 1'b1;
-    wait_parse(5);
+    hold_reset(5);
     @(posedge clk_parse); #0.1;
     rst_parse_n = 1'b1;
     drain("overlapping resets");

@@ -682,14 +682,17 @@ Every open item is in the known issues below.
    the result equals the baseline. These figures come from a CI run of
    commit 2339071 and a route pass run again on its build folder with the
    new start rule.
-25. signoff's crossing check fails on the header parser's current sources:
-   the copy of each reset that the logic takes samples the first
-   synchronizer stage, which must feed the second stage alone
-   (`runs/hparse/07-new-sources.md`). A copy that samples the second stage,
-   with the ports held until it releases, passed the bench but for the
-   reduced top's table reset with a 3.1 ns table clock, whose results then
-   disagreed with the reference model; that run was not traced, so the
-   sources keep the first version and the parser needs one more layout.
+25. signoff's crossing check fails on the header parser's layout of commit
+   2339071 (`runs/hparse/07-new-sources.md`): the copy of each reset that the
+   logic takes sampled the first synchronizer stage. The sources now take
+   the copy from the second stage and hold the ports until it releases, so
+   every reset leaves on the third edge. The bench run that failed with this
+   version (reduced top, 3.1 ns table clock) held the table reset for six
+   cycles of a drifting table clock, less than the specification's two
+   cycles of the slower clock, so the FIFO's two sides were not in reset
+   together. The bench now holds every reset for a number of cycles of each
+   clock. The layout of commit 2339071 predates the change, so the parser
+   needs one more layout.
 26. The packet buffer's new routed baseline has no failing clock-gate
    endpoint: the repair after global routing closed the 379.2 ps of gate
    enable TNS that the tree left, so its 25 targets are SRAM inputs and no
