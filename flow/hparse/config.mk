@@ -49,6 +49,7 @@ export PLACE_DENSITY   ?= 0.72
 export PDN_TCL          = $(PROJECT_ROOT)/flow/hparse/pdn.tcl
 export MAKE_TRACKS      = $(PROJECT_ROOT)/flow/hparse/make_tracks.tcl
 export FILL_CELLS       = sg13g2_fill_1 sg13g2_fill_2
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/hparse/io_place.tcl
 
 # Clock tree and repair
 # Liberty's fanout limit of 8 holds on clock nets too
