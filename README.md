@@ -436,48 +436,21 @@ Every open item is in the known issues below.
    setup room than its delay cell's 630 ps (user guide, Hold allowance on
    IHP SG13G2); an allowance that follows each endpoint's setup room is not
    built.
-10. CI meets the 20 minutes aimed at only on an idle machine. Commit
-   0cb481f, whose later commits change documents and run records alone,
-   passed in 36 minutes beside the drop's detailed route and the packet
-   buffer's tool variant in global routing, with the same known miss.
-   Commit 32b8d08 passed in 44 minutes beside the packet buffer's and the drop's
-   full-size detailed routes and the header parser's signoff, with the
-   reduced block's gain check as its known miss (known issue 24) and all
-   six planted faults caught. Commit 2ef29d1 passed in 40 minutes beside a full-size tree pass and two
-   global routes, with a gain check of 72.4% (the packet buffer's routing
-   allowance reaches the reduced block through its settings) and the 31
-   bar-verdict checks; later commits change documents, run records and
-   the drop's pending row. Commit bbc8203 passed in 39 minutes beside
-   the drop's detailed route. Commit
-   2d01a28 passed in 41 minutes beside the packet
-   buffer's full-size route pass and the parser's detailed route, with a
-   gain check of 74.3% and all six planted faults caught. The run of
-   commit 452b185 before it failed twice over: beside the packet buffer's
-   two full-size detailed routes the out-of-memory killer stopped the
-   reduced block's detailed route, and the planted-fault run's clean copy
-   failed the new tool-manifest and tree-limit checks, which 2d01a28 fixed.
-   Commit
-   8a546e7 passed in 59 minutes beside the packet buffer's full-size route pass and
-   the header parser's signoff, with a gain check of 74.3% and the new
-   antenna, capacitance-scale and settings checks. Commit
-   f461d02 passed in 58 minutes beside a full-size detailed route and a
-   full-size global route, with the routed tiny IHP block now built for the
-   crossing check and a gain check of 74.3% (target TNS -89.5 to -66.5 ps,
-   every other bar met); it has not been timed on an idle machine.
-   `.ci/run` on a clean clone of commit 33a6667, with an empty HOME and no
-   full-size run beside it, passed in 19.7 minutes (20.6 at fe1c944; its gain check: target
-   TNS -89.5 to -57.2 ps, 63.9% of the reduced block's baseline, every
-   other bar met); commit f6762f7 took 43.4 minutes beside two full-size
-   detailed routes (46 of 47 GB in use), and commit daebc64 43 minutes
-   beside a full-size global route of each test block, with the same gain
-   (-89.5 to -57.2 ps). The reduced block sets it: 4.5
-   minutes to its tree, 1.5 for global routing, 9.5 for each of its two
-   detailed routes (about 50 minutes of processor time each, run side by
-   side on 8 threads; 15 threads each gained nothing), and 2 for the route
-   pass. The planted faults start once the test blocks are laid out
-   instead of after the whole Tcl-layer run (commit fbe283f), and end
-   inside that time. The reduced block's flow settings are frozen, so its
-   routing was not made lighter.
+10. CI meets the 20 minutes aimed at only on an idle machine. `.ci/run` on
+   a clean clone of commit 33a6667, with an empty HOME and nothing beside
+   it, passed in 19.7 minutes. Beside full-size runs it takes 36 to 59
+   minutes. Commit 058e0ab passed in 36 minutes beside the packet buffer's
+   and the drop's full-size detailed routes and the header parser's
+   placement, with the reduced block's gain check as its known miss (known
+   issue 24) and all six planted faults caught; later commits change the
+   header parser's flow settings, documents and run records, which CI does
+   not build. The reduced block sets the time: 4.5 minutes to its tree,
+   1.5 for global routing, 9.5 for each of its two detailed routes (about
+   50 minutes of processor time each, run side by side on 8 threads; 15
+   threads each gained nothing), and 2 for the route pass. The planted
+   faults start once the test blocks are laid out and end inside that
+   time. The reduced block's flow settings are frozen, so its routing was
+   not made lighter.
 11. Target TNS: the 750 ps route pass's first attempt ended at 69.5% of the
    baseline, against a bar of 40% (`runs/pktbuf/13-tool-run-750.md`). Of the
    35 targets left below their bar, 27 give `step`, 7 `range` and 1 a chain.
