@@ -72,30 +72,28 @@ tool variant's frozen check, which decides.
 
 ## Status
 
-The sources of both test blocks changed after every full-size figure in this
-section. In the packet buffer a packet cut by a core reset is now closed when
-its egress output is stalled, the statistics hand-off registers change only
-on a hand-off edge in reset too, the schedulers see the core reset only from
-a clock edge, and the block has 128 cells and 24-bit statistics counters to
-bring it to about 45,000 cells. In the header parser every register and SRAM
-input sees a reset only from an edge of its own clock. The frozen manifests
-were written again for these sources. Of the full-size blocks only the
-header parser has been laid out from them and run through the tool, at
-commit 2339071 (`runs/hparse/07-new-sources.md`): its result meets target
-TNS (19.0% of the baseline's -2,054.7 ps), block WNS (-1,134.4 to
--1,031.9 ps) and area (-0.18%), and misses hold (17 violations at the fast
-corner, against the baseline's 25), the clock pins at typical (33, against
-44), the slow corner's slew count (35 against 33) and the port-path bound
-(-108.3 ps), and signoff's crossing check fails on its new reset copy
-(known issue 25). The packet buffer's new baseline is routed
-(`runs/pktbuf/27-new-sources-baseline.md`): 45,520 cells, the
-requirements' size, setup WNS -57.2 ps (7.6% of the period, inside the
-specification's window), and target TNS -106.3 ps a slow scene over 25
-SRAM inputs, with no failing clock-gate enable (known issue 26). The tool
-has not finished on it, and the drop's new baseline is not routed (known
-issue 23). The release 1.0 and head figures below,
-and the parser's figures under them, are of the earlier sources, up to
-commit af01403.
+All three full-size blocks have been laid out again from the current
+sources, which close a packet cut by a core reset on a stalled egress
+output, change the statistics hand-off registers only on a hand-off edge
+in reset too, give every register and SRAM input of the header parser a
+reset only from an edge of its own clock, and bring the packet buffer to
+128 cells and 24-bit counters. On them the tool meets no target TNS bar
+yet (known issues 23, 25 and 27):
+
+| block, record | cells routed | base target TNS, slow scene | result | setup WNS, base = result | hold violations of the result |
+|---|---|---|---|---|---|
+| packet buffer, `runs/pktbuf/28-new-sources-tool-run.md` | 45,520 | -106.3 ps | 100.0% (best rejected round 58.0%) | -57.2 ps | 18 (the baseline's) |
+| header parser, `runs/hparse/08-reset-copy-and-pins.md` | 43,146 | -8,979.7 ps | 100.0% (best rejected round 98.9%) | -2,141.2 ps | 86 (the baseline's) |
+
+On both the route pass kept its start, so the result is the baseline and
+meets block WNS, clock-net slew and capacitance, the clock-pin slew count,
+area and the port-path bound. The packet buffer's runs are of commit
+d596faf, and the parser's of commits c576053 (layout) and f8e44a5 (route
+pass and bar table), with the same tool sources. The drop's new baseline
+(`runs/pktbuf_drop/03-new-sources-baseline.md`) fails at SRAM inputs and
+gate enables, the fixed deficit gate's among them. The release 1.0 and
+head figures below, and the parser's figures under them, are of the
+earlier sources, up to commit af01403.
 
 Release 1.0 does not meet every bar, and its figures come from commit
 33a6667 alone. The release run (`make full` on the 750 ps baseline, from a
@@ -602,23 +600,7 @@ Every open item is in the known issues below.
    routing allowance is set on the packet buffer (known issue 13) and left
    unset on the header parser. On both blocks
    the gate list is empty, because the platforms' dont-use cells hold every
-   clock-gate cell, so no gate would be resized there. The packet buffer's netlist
-   drop (`rtl/pktbuf_drop`, user guide of the block, Scheduler drop) has
-   been taken through the stock flow to its routed baseline
-   (`runs/pktbuf_drop/02-routed-baseline.md`, signoff's drc and lvs pass).
-   It keeps 65 failing targets a slow scene (-1,235.3 ps), two FIFO gate
-   enables among them, but the fixed FIFO entry gate's enable, which
-   failed by 3.1 ps after the tree, passes by 2.6 ps once routed, and no
-   other fixed gate fails. The plan asks for a fixed gate's failing
-   enable in the drop's baseline and for an RTL change, not a period
-   change, where it has none (DR-20), so that baseline is not frozen, no
-   tool manifest is written (DR-17) and the tool has not run on the drop.
-   The drop's scheduler now also moves on in the cycle a descriptor is
-   written to another round-robin queue, which puts the write decision on
-   the deficit gate's enable: with ideal clocks its slack went from +198 to
-   +256 ps to +47 to +71 ps on the four gates (OpenSTA on the synthesized
-   netlist at the slow corner). The drop was frozen again with its tool
-   manifest, and its new baseline is not yet routed (known issue 23).
+   clock-gate cell, so no gate would be resized there.
 22. signoff's drc check of the full header parser takes about two hours.
    On the machine of record 04 two of the kit's rule decks, run flat on one
    thread, had not finished after its 180-minute time-out. On the machine of
@@ -628,19 +610,23 @@ Every open item is in the known issues below.
    no-edit rerun was stopped to free memory for the packet buffer's
    detailed routes. The result (tool_route) has the baseline's two markers
    and no other, so the tool adds no DRC violation there.
-23. The tool has not run to its end on the current sources of the packet
-   buffer, whose baseline is recorded (record 27), nor on the scheduler
-   drop, whose baseline is not routed. On the packet buffer the tree pass's
-   first apply failed legalization (an insert 12.6 um from its record,
-   over the 10 um limit), which the tree pass's new retry then passed by
-   leaving three records out. The drop's detailed route was stopped by the
-   out-of-memory killer beside the packet buffer's, so whether its fixed
-   deficit gate's enable now fails (design review DR-20) is not yet known.
-   The header parser's new layout is in `runs/hparse/07-new-sources.md`. Every full-size
-   figure in this file is of the earlier sources. The earlier packet buffer
-   had 59,950 cells routed against the requirements' about 45,000
-   (`runs/pktbuf/12-baseline-750.md`). The current configuration has
-   41,495 cells at synthesis and 45,520 routed.
+23. On the current sources the tool keeps its start on the packet buffer
+   and on the header parser, so both results equal their baselines and
+   miss target TNS (100.0% of the baseline) and hold (the baselines' own
+   18 and 86 violations). On the packet buffer
+   (`runs/pktbuf/28-new-sources-tool-run.md`) the stock routing of the tree
+   pass's result lost setup WNS (-57.2 to -59.4 ps) and left target TNS at
+   -695.2 ps against the baseline's -106.3 ps, on the data banks' write
+   data, for a reason not traced. The route pass from the baseline reached
+   58.0% of its target TNS in two rounds, both rejected for block WNS
+   (known issue 27). On the header parser
+   (`runs/hparse/08-reset-copy-and-pins.md`) two rounds failed their route
+   apply on one or two new antenna violations and the third was rejected
+   for setup WNS (1.5 ps) and fast hold WNS (3.2 ps). The drop's new
+   baseline is routed and frozen
+   (`runs/pktbuf_drop/03-new-sources-baseline.md`), with the fixed deficit
+   gate's enable failing by 70.3 ps (design review DR-20). The packet
+   buffer has 41,495 cells at synthesis and 45,520 routed.
 24. The reduced packet buffer's gain check fails and runs in CI as a known
    miss (`tests/known_miss.sh`), which passes only while the check fails on
    target TNS alone. On the current sources its 560 ps baseline has target
@@ -655,25 +641,35 @@ Every open item is in the known issues below.
    the result equals the baseline. These figures come from a CI run of
    commit 2339071 and a route pass run again on its build folder with the
    new start rule.
-25. signoff's crossing check fails on the header parser's layout of commit
-   2339071 (`runs/hparse/07-new-sources.md`): the copy of each reset that the
-   logic takes sampled the first synchronizer stage. The sources now take
-   the copy from the second stage and hold the ports until it releases, so
-   every reset leaves on the third edge. The bench run that failed with this
-   version (reduced top, 3.1 ns table clock) held the table reset for six
-   cycles of a drifting table clock, less than the specification's two
-   cycles of the slower clock, so the FIFO's two sides were not in reset
-   together. The bench now holds every reset for a number of cycles of each
-   clock. The layout of commit 2339071 predates the change, so the parser
-   needs one more layout.
+25. The header parser's baseline on the current sources
+   (`runs/hparse/08-reset-copy-and-pins.md`) is far worse than on the
+   layout of record 07: target TNS -8,979.7 against -2,054.7 ps and setup
+   WNS -2,141.2 against -1,134.4 ps (22.3% of the period, at an output
+   port). Its pins were moved off the edges that the macros face, because
+   the incremental global route after repair stopped the flow on nets from
+   pins behind a destination way (GRT-0116); why the internal targets got
+   worse was not traced. signoff's crossing check passes on it. The layout
+   of commit 2339071, on which the crossing check failed, is superseded.
 26. The packet buffer's new routed baseline has no failing clock-gate
    endpoint: the repair after global routing closed the 379.2 ps of gate
    enable TNS that the tree left, so its 25 targets are SRAM inputs and no
    fixed gate's enable fails, where the plan asks for failing SRAM and
    clock-gate endpoints. signoff also fails it on 17 data pins over the
-   slew limit at the slow corner (by up to 12.9 ps), one input-port hold at
-   the slow corner and four at typical (by up to 11.7 ps), and the core
-   clock's port-register skew (38.6 against 37.5 ps), none of which has a
-   pending row (record 27). These are the stock flow's results and the
-   baseline is kept as the flow left it; no change of the RTL for the gate
-   enables has been made.
+   slew limit at the slow corner (by up to 12.9 ps), input-port holds at
+   every corner (1 slow, 4 typical and 8 fast, by up to 14.4 ps), and the
+   core clock's port-register skew (38.6 against 37.5 ps), none of which
+   has a pending row (records 27 and 28). These are the stock flow's
+   results and the baseline is kept as the flow left it; no change of the
+   RTL for the gate enables has been made, and the tool pads no hold on
+   input-port paths.
+27. The route pass rejects a round whose block WNS is worse than its
+   start's by any amount. On the packet buffer both of its rounds were
+   rejected for 0.007 ps on the scheduler's deficit path, which no record
+   touches (record 28). A change this small comes from the clock-net loads
+   that the edits change or from the ECO route's rerouting, and the bar
+   (block WNS no worse) is kept as it stands.
+28. Full-size runs beside one another overran the machine's 47 GB: the
+   out-of-memory killer stopped the header parser's route pass and one of
+   the packet buffer's signoff routing checks while the drop's detailed
+   route, both blocks' signoff and the parser's DRC ran (records 28 and
+   08). The parser's DRC of its result and rerun was not run.
