@@ -915,15 +915,12 @@ where that test or run exists and passes today.
        registered counter, so paths out of the descriptor SRAMs still fail.
        After its tree 127 SRAM and gate endpoints fail at the slow corner,
        and the fixed FIFO entry gate's enable by 3.1 ps.
-     - the drop's tree record; the routed baseline's record, whose 65
-       failing targets include two FIFO gate enables but no fixed gate's
-       enable (the fixed FIFO entry gate passes by 2.6 ps), so that
-       baseline is not frozen and the drop's RTL was changed: the scheduler
-       also moves on in the cycle a descriptor is written to another
-       round-robin queue, which brings the deficit gates' enables to +47 to
-       +71 ps with ideal clocks
-     - earlier tree covered, earlier routed baseline fails the rule; the
-       changed drop's baseline not yet routed
+     - the drop's routed baseline on the current sources, whose 56 failing
+       targets a slow scene include 19 gate enables, the fixed deficit
+       gate's among them (-70.3 ps); the scheduler also moves on in the
+       cycle a descriptor is written to another round-robin queue, which
+       puts the write decision on the deficit gates' enables
+     - covered
      - The ladder offers LVT buffers that apply's list does not hold.
      - minor
      - One cell list, the platform's clock buffers in every drive strength
