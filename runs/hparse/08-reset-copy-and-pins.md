@@ -101,6 +101,19 @@ database.
 
 The 86 hold violations are the baseline's own (8 slow, 78 fast).
 
+signoff of the result (`tool_route`, the baseline's database) and of the
+rerun, `--only timing,layout,logic` and lvs each, one at a time:
+
+    tool_route  FAIL  electrical   4 of 10 items passed (the baseline's 21 slew and 15 capacitance pins at slow)
+                FAIL  slack        13 of 18 items passed (the baseline's holds, 8 slow, 13 typical, 78 fast)
+                PASS  crossings, equiv, clocks and every other group; lvs 7 of 7
+    rerun       FAIL  clocks       8 of 9 items passed
+                      fail pending/slew/*: nothing fails under the pending row hparse-rerun:clocks:slew/*: remove the row
+                OPEN  electrical, slack
+
+The result has no pending row, so it fails on the stock flow's items. The
+rerun's clock-pin slew row was removed (commit b6d037a).
+
 ## Outcome
 
 The crossing check passes on this layout, and the tool misses target TNS
