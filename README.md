@@ -80,18 +80,23 @@ reset only from an edge of its own clock, and bring the packet buffer to
 128 cells and 24-bit counters. On them the tool meets no target TNS bar
 yet (known issues 23, 25 and 27):
 
-| block, record | cells routed | base target TNS, slow scene | result | setup WNS, base = result | hold violations of the result |
+| block, record | cells routed | base target TNS, slow scene | result | setup WNS | hold violations of the result |
 |---|---|---|---|---|---|
 | packet buffer, `runs/pktbuf/28-new-sources-tool-run.md` | 45,520 | -106.3 ps | 100.0% (best rejected round 58.0%) | -57.2 ps | 18 (the baseline's) |
 | header parser, `runs/hparse/08-reset-copy-and-pins.md` | 43,146 | -8,979.7 ps | 100.0% (best rejected round 98.9%) | -2,141.2 ps | 86 (the baseline's) |
+| scheduler drop, `runs/pktbuf_drop/04-tool-run.md` | 44,380 | -1,372.6 ps | 79.8% | -123.8 to -105.5 ps | 0 |
 
-On both the route pass kept its start, so the result is the baseline and
-meets block WNS, clock-net slew and capacitance, the clock-pin slew count,
-area and the port-path bound. The packet buffer's runs are of commit
-d596faf, and the parser's of commits c576053 (layout) and f8e44a5 (route
-pass and bar table), with the same tool sources. The drop's new baseline
-(`runs/pktbuf_drop/03-new-sources-baseline.md`) fails at SRAM inputs and
-gate enables, the fixed deficit gate's among them. The release 1.0 and
+On the packet buffer and the parser the route pass kept its start, so the
+result is the baseline and meets block WNS, clock-net slew and
+capacitance, the clock-pin slew count, area and the port-path bound. On
+the drop (`runs/pktbuf_drop/03-new-sources-baseline.md` for its frozen
+baseline, whose failing gate enables include the fixed deficit gate's)
+the route pass kept one round, which meets every bar but target TNS, and
+signoff passes every check on it but slack, open on the setup items that
+the pending list keeps for every variant of the drop. The packet buffer's
+runs are of commit d596faf, the parser's of commits c576053 (layout) and
+f8e44a5 (route pass and bar table), and the drop's of commit c4d811c, all
+with the tool sources of the drop's tool manifest (commit 2d9eded). The release 1.0 and
 head figures below, and the parser's figures under them, are of the
 earlier sources, up to commit af01403.
 
@@ -625,8 +630,13 @@ Every open item is in the known issues below.
    for setup WNS (1.5 ps) and fast hold WNS (3.2 ps). The drop's new
    baseline is routed and frozen
    (`runs/pktbuf_drop/03-new-sources-baseline.md`), with the fixed deficit
-   gate's enable failing by 70.3 ps (design review DR-20). The packet
-   buffer has 41,495 cells at synthesis and 45,520 routed.
+   gate's enable failing by 70.3 ps (design review DR-20). On it the tool
+   kept one round at 79.8% of the baseline's target TNS
+   (`runs/pktbuf_drop/04-tool-run.md`): the gate enables fell from -644.9
+   to -394.3 ps, and the SRAM inputs, the data banks' write data first,
+   are left at whole-buffer steps or in chains. The route pass stops after
+   a kept round that breaks no hard constraint, so no second round ran.
+   The packet buffer has 41,495 cells at synthesis and 45,520 routed.
 24. The reduced packet buffer's gain check fails and runs in CI as a known
    miss (`tests/known_miss.sh`), which passes only while the check fails on
    target TNS alone. On the current sources its 560 ps baseline has target
@@ -672,4 +682,5 @@ Every open item is in the known issues below.
    out-of-memory killer stopped the header parser's route pass and one of
    the packet buffer's signoff routing checks while the drop's detailed
    route, both blocks' signoff and the parser's DRC ran (records 28 and
-   08). The parser's DRC of its result and rerun was not run.
+   08). The parser's DRC of its result and rerun was not run, and the
+   drop's rerouting-noise step was stopped by hand (record 04).
