@@ -67,7 +67,7 @@ The rerouting-noise step was stopped by hand to free memory while the
 machine ran out of it (the drop's signoff, the header parser's DRC and a
 CI run beside it), so the drop has no noise figure. For the same reason the routing check of
 the no-edit rerun's signoff was stopped (`rerun`, routing ERROR), and it
-was run again on its own afterwards. The picture marks
+was run again on its own afterwards and passed (4 of 4 items). The picture marks
 round 1's cells.
 
 ## signoff
