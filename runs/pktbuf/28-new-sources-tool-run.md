@@ -80,7 +80,8 @@ fails the baseline's stock-flow items, with no pending row for them:
 
 The no-edit rerun's routing check was stopped by the out-of-memory killer
 (`openroad exited with -9`) while the header parser's route pass and DRC
-and the drop's detailed route ran beside it.
+and the drop's detailed route ran beside it. Run again on its own
+(`--only routing`), it passed 4 of 4 items.
 
 ## Outcome
 
