@@ -120,5 +120,13 @@ The crossing check passes on this layout, and the tool misses target TNS
 and hold on it, where on record 07's layout it reached 19.0%. The
 engine's unfixed report names range and step for most of the 36 endpoints
 that round 3 left, and chains through the destination ways' clock pins for
-eight fast-corner holds. The DRC of the base was still running when this
-record was written, and the DRC of the result and the rerun was not run.
+eight fast-corner holds. The DRC of the result and the rerun was not run.
+The base's DRC took 5,202 s and reads OPEN on the pending list's two NW.b1
+markers under the protocol tables:
+
+    OPEN  drc          3 of 4 items passed, 5202 s
+          fail rule/NW.b1: 2 of '5.1.NW.b1 : Min. PWell width between NWell regions
+               (different net) is 1.8 um' at (176.42, 590.94), (1897.70, 590.94) [open]
+
+The second marker sits 3.8 um left of where the pending row places it; the
+row matches on the rule, not the place.
