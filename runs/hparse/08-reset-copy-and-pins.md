@@ -128,5 +128,5 @@ markers under the protocol tables:
           fail rule/NW.b1: 2 of '5.1.NW.b1 : Min. PWell width between NWell regions
                (different net) is 1.8 um' at (176.42, 590.94), (1897.70, 590.94) [open]
 
-The second marker sits 3.8 um left of where the pending row places it; the
-row matches on the rule, not the place.
+The second marker sits 3.8 um left of the earlier layout's; the pending
+rows, which match on the rule, now give the new place (commit ef7778e).
