@@ -442,12 +442,14 @@ Every open item is in the known issues below.
 10. CI meets the 20 minutes aimed at only on an idle machine. `.ci/run` on
    a clean clone of commit 33a6667, with an empty HOME and nothing beside
    it, passed in 19.7 minutes. Beside full-size runs it takes 36 to 59
-   minutes. Commit 058e0ab passed in 36 minutes beside the packet buffer's
-   and the drop's full-size detailed routes and the header parser's
-   placement, with the reduced block's gain check as its known miss (known
-   issue 24) and all six planted faults caught; later commits change the
-   header parser's flow settings, documents and run records, which CI does
-   not build. The reduced block sets the time: 4.5 minutes to its tree,
+   minutes. Commit 0a47e40 passed in 27 minutes with only the header
+   parser's DRC beside it, with the reduced block's gain check as its known
+   miss (known issue 24) and all six planted faults caught; later commits
+   change run records and pending rows of the full-size blocks. The run of
+   commit 4864785 before it failed when the out-of-memory killer stopped
+   the reduced block's detailed route beside the drop's signoff. Commit
+   058e0ab passed in 36 minutes beside the packet buffer's and the drop's
+   full-size detailed routes. The reduced block sets the time: 4.5 minutes to its tree,
    1.5 for global routing, 9.5 for each of its two detailed routes (about
    50 minutes of processor time each, run side by side on 8 threads; 15
    threads each gained nothing), and 2 for the route pass. The planted
